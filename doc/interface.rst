@@ -1,0 +1,908 @@
+Aweigh-DIR interface
+====================
+
+Aweigh-DIR is one slice of the coherence directory of a 256-core processor. It
+tracks which cores hold each line of its share of the address space, grants
+read and ownership permission, sends invalidations and recalls to the mesh, and
+orders the reads and writes that it sends to the memory side. It carries no
+line data. Data moves on the tile's data network, and the slice only decides
+when the memory side's copy may be used or must be written.
+
+This note is the contract of the slice at its ports and at the ports of its
+partitions. The testbench and the reference model are written from it.
+
+Cores and lines
+---------------
+
+A core number has 8 bits. Bits [7:4] are the segment and bits [3:0] the core
+within the segment. A line address has 42 bits (48-bit physical addresses, 64
+byte lines).
+
+.. list-table::
+   :header-rows: 1
+
+   * - line bits
+     - use
+   * - [5:0]
+     - slice number; not checked by the slice
+   * - [7:6]
+     - bank
+   * - [14:8]
+     - set
+   * - [41:15]
+     - tag (27 bits)
+
+Core clock domain ports
+-----------------------
+
+Every port below is timed on ``core_clk`` unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``req0_valid``, ``req1_valid``
+     - in
+     - 1
+     - a request flit is on ``reqN_flit`` this cycle
+   * - ``req0_flit``, ``req1_flit``
+     - in
+     - 96
+     - request flit
+   * - ``req0_credit``, ``req1_credit``
+     - out
+     - 1
+     - one buffer place freed (one pulse per flit)
+   * - ``ack0_valid`` to ``ack3_valid``
+     - in
+     - 1
+     - an ack flit is on ``ackN_flit``
+   * - ``ack0_flit`` to ``ack3_flit``
+     - in
+     - 16
+     - ack flit
+   * - ``ack0_credit`` to ``ack3_credit``
+     - out
+     - 1
+     - one ack buffer place freed
+   * - ``rsp0_valid``, ``rsp1_valid``
+     - out
+     - 1
+     - a response flit is on ``rspN_flit``
+   * - ``rsp0_flit``, ``rsp1_flit``
+     - out
+     - 96
+     - response flit
+   * - ``rsp0_credit``, ``rsp1_credit``
+     - in
+     - 1
+     - the router freed one place of that channel
+   * - ``inv_valid``
+     - out
+     - 1
+     - an invalidation flit is on ``inv_flit``
+   * - ``inv_flit``
+     - out
+     - 96
+     - invalidation flit
+   * - ``inv_credit``
+     - in
+     - 1
+     - the router freed one place
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 1.05 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core domain reset, active low, asynchronous
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, both domains
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 146
+     - scan chains; see the plan for their order
+
+Fabric clock domain ports
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``mem_req_valid``
+     - out
+     - 1
+     - a fabric request is on ``mem_req_data``
+   * - ``mem_req_ready``
+     - in
+     - 1
+     - the memory side takes it this cycle
+   * - ``mem_req_data``
+     - out
+     - 96
+     - fabric request
+   * - ``mem_rsp_valid``
+     - in
+     - 1
+     - a fabric response is on ``mem_rsp_data``
+   * - ``mem_rsp_ready``
+     - out
+     - 1
+     - the slice takes it this cycle
+   * - ``mem_rsp_data``
+     - in
+     - 96
+     - fabric response
+   * - ``fabric_clk``
+     - in
+     - 1
+     - fabric clock, 800 MHz, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - fabric domain reset, active low, asynchronous
+
+The fabric pair is a plain valid/ready handshake: a transfer happens in a cycle
+with valid and ready both high, and a valid flit is held unchanged until it is
+taken. The memory side answers every request with exactly one response and
+handles the requests of one line in the order it takes them.
+
+Flit formats
+------------
+
+Unused bits are sent as zero and ignored on receipt.
+
+Request flit (``reqN_flit``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [95:93]
+     - op: 0 RDS (read shared), 1 RDX (read for ownership), 2 WB (writeback of
+       an owned line), 3 EVS (clean eviction notice), 4 CFG_RD, 5 CFG_WR;
+       6 and 7 are answered ERR
+   * - [92:85]
+     - requesting core
+   * - [84:43]
+     - line address (not used by CFG_RD and CFG_WR)
+   * - [42:11]
+     - data: the line's version for WB, the value for CFG_WR
+   * - [10:8]
+     - configuration target: 0 to 3 bank, 4 tracker
+   * - [7:4]
+     - configuration register
+   * - [3:0]
+     - zero
+
+Response flit (``rspN_flit``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [95:92]
+     - type: 0 GNT_S, 1 GNT_X, 2 WB_ACK, 3 EVS_ACK, 4 RETRY, 5 CFG_ACK, 6 ERR
+   * - [91:84]
+     - destination core
+   * - [83:42]
+     - line address (zero for CFG_ACK)
+   * - [41:10]
+     - data: the version from the fabric read for a grant that followed one,
+       the register value for CFG_ACK, else zero
+   * - [9:0]
+     - zero
+
+A response leaves on ``rsp0`` when bit 4 of its destination core (the low bit
+of the segment) is 0, and on ``rsp1`` otherwise, so the responses to one core
+keep their order.
+
+Invalidation flit (``inv_flit``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [95:94]
+     - type: 0 INV (sent to sharers), 1 RECALL_S (owner keeps a shared copy),
+       2 RECALL_I (owner gives the line up), 3 FLUSH (every core drops every
+       line of this slice)
+   * - [93:90]
+     - segment
+   * - [89:74]
+     - core mask within the segment
+   * - [73:32]
+     - line address (zero for FLUSH)
+   * - [31]
+     - epoch
+   * - [30:25]
+     - transaction number
+   * - [24:0]
+     - zero
+
+Ack flit (``ackN_flit``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15]
+     - epoch, copied from the invalidation
+   * - [14:9]
+     - transaction number, copied from the invalidation
+   * - [8:4]
+     - count: how many cores this flit answers for (0 to 16; the mesh may
+       combine the acks of one segment)
+   * - [3]
+     - writeback flag: one of the counted cores has a writeback of this line
+       in flight
+   * - [2:0]
+     - zero
+
+Fabric request (``mem_req_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [95:94]
+     - op: 0 READ, 1 WRITE
+   * - [93]
+     - epoch
+   * - [92:87]
+     - transaction number
+   * - [86:45]
+     - line address
+   * - [44:13]
+     - version to write (WRITE only)
+   * - [12:0]
+     - zero
+
+Fabric response (``mem_rsp_data``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [95:94]
+     - op of the request that it answers
+   * - [93]
+     - epoch, copied from the request
+   * - [92:87]
+     - transaction number, copied from the request
+   * - [86:45]
+     - line address
+   * - [44:13]
+     - the memory's version of the line (READ only)
+   * - [12]
+     - error
+   * - [11:0]
+     - zero
+
+Credits
+-------
+
+Each mesh link is credit based and a flit is never refused. A sender holds one
+credit for each free place in the receiver and sends only while it holds one.
+
+- Ingress (``req0``, ``req1``, ``ack0`` to ``ack3``): the slice returns a credit
+  pulse for each flit that leaves its buffer. The request channels have 16
+  places each and the ack channels 2.
+- Egress (``rsp0``, ``rsp1``, ``inv``): the slice spends one credit for each flit
+  that it sends and gains one for each ``credit`` pulse.
+- After a core reset the slice holds no egress credits, and it grants its
+  ingress buffer sizes (16 pulses on each request channel and 2 on each ack
+  channel, one pulse a cycle) only once its own reset has ended and every bank
+  has swept its sets. The router is expected to do the same on its side.
+
+A flit that arrives without a credit is a protocol error of the sender; the
+testbench asserts that the slice never sends one.
+
+Directory state
+---------------
+
+Every line that some core may hold has one entry in its set for each segment
+that holds it. An entry holds the tag, a state, the segment and the 16-bit
+presence vector of that segment, and a link to the line's next entry. A line
+owned by a core has one entry, in the owner's segment, with only the owner's
+bit set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - SHARED
+     - the listed cores may hold read-only copies; the memory side's copy is
+       current
+   * - OWNED
+     - the one listed core may hold the line modified
+   * - BUSY
+     - a transaction on the line is open; no request completes on it until
+       the transaction's final update
+
+Presence bits may list a core that has already dropped its copy (a superset).
+Every listed core answers every invalidation, so a stale bit costs one ack and
+is never wrong.
+
+Requests
+--------
+
+A request is handled in one pass of its bank when it needs no other core's
+action and no fabric access. Otherwise it opens a transaction, which ends with
+a final update pass in the bank. The slice answers every request exactly once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - line state
+     - outcome
+   * - RDS
+     - absent
+     - miss: an entry is allocated busy, a fabric READ is sent, then GNT_S
+       with the fabric's version
+   * - RDS
+     - SHARED
+     - GNT_S in one pass; the requester's bit is set, in a new entry if its
+       segment has none
+   * - RDS
+     - OWNED by another core
+     - recall: RECALL_S to the owner, then GNT_S; the owner stays listed
+   * - RDS or RDX
+     - OWNED by the requester
+     - GNT_X in one pass, no change
+   * - RDX
+     - absent
+     - miss: fabric READ, then GNT_X with the fabric's version
+   * - RDX
+     - SHARED, the requester alone
+     - GNT_X in one pass
+   * - RDX
+     - SHARED with other sharers
+     - INV to every other listed core, then GNT_X
+   * - RDX
+     - OWNED by another core
+     - RECALL_I to the owner, then GNT_X
+   * - WB
+     - not busy
+     - the requester's entry, if listed as owner, is freed; a fabric WRITE is
+       sent with the request's version, then WB_ACK. A writeback from a core
+       that is not listed is written to memory all the same and leaves the
+       entries unchanged.
+   * - WB
+     - BUSY
+     - matched to the open transaction: its fabric WRITE is sent before any
+       fabric READ of that transaction, the transaction ends only after the
+       write completes, and WB_ACK follows the write's completion
+   * - EVS
+     - not busy
+     - the requester's bit is cleared (its entry freed when empty), then
+       EVS_ACK in one pass
+   * - EVS
+     - BUSY or absent
+     - EVS_ACK in one pass, no change
+   * - any
+     - BUSY
+     - the request waits in the tracker behind the line's transaction, in
+       arrival order, and is replayed when that transaction ends
+   * - any that needs a tracker entry
+     - the crossbar had none to give
+     - RETRY in one pass, no change; the core sends the request again later
+
+A transaction ends when the count of expected acks has reached zero, every
+writeback that an ack flagged has been matched, and every fabric access of the
+transaction has completed.
+
+Invalidations. The invalidation set is the merged presence of the line less the
+requester. The tracker sends one flit a cycle for each segment with a listed
+core, carrying that segment's 16-bit mask, and expects one ack for each set bit.
+An owner receives RECALL_S or RECALL_I, every other listed core INV.
+
+Allocation and victims. A request that needs an entry takes a free way that is
+not disabled. When no such way is free, victim choice takes the pseudo-LRU way
+among those that are not busy, not disabled and not the requested line's, and
+the victim's whole chain is evicted through the bank's eviction entry (number
+16b+15 for bank b). The request then waits in its own entry for that eviction.
+The eviction's final update frees the victim's entries and then decides the
+waiting request in the same pass as if it had just arrived, so a line that
+another request allocated meanwhile is never allocated twice. If every
+candidate way is busy, or the eviction entry is taken, the request waits in its
+own entry until a transaction of that bank ends, and is then replayed.
+
+Grouped grants. When a read transaction (a miss or a recall for RDS) ends, its
+final update also grants up to three more waiting RDS requests for that line,
+the oldest ones, in one write, with entries added for new segments where free
+ways allow. A waiting reader that finds no free way is left waiting and is
+replayed after the update. Any other waiter is replayed, oldest first.
+
+Deferred requests. A request that found its line busy but reaches the tracker
+after that line's transaction has ended is replayed at once.
+
+Ordering
+--------
+
+Requests for one line keep their order within one request channel. The order
+between the two channels is free. A bank handles its passes in the order that
+the crossbar issues them, and the crossbar never issues a request to a bank
+whose set equals that of either of the last two requests it issued there, so
+every pass sees the writes of all earlier passes to its set.
+
+Where requests meet:
+
+- Two requests for one line from different channels: the order is free; the
+  second sees the first's outcome, either completed or as a busy line.
+- A writeback and a read or write of the same line: if the writeback reaches
+  the bank first, the line is freed and the other request misses and waits
+  behind the writeback's transaction, so its fabric READ follows the WRITE. If
+  the other request reaches the bank first, the writeback is matched to its
+  transaction.
+- An eviction notice and an invalidation of the same core: the notice never
+  changes the ack count, and the core answers the invalidation as well.
+- A grant and an invalidation for one core: a core with a request pending
+  acks an INV at once and uses the data of a later GNT_S once, without caching
+  it. It holds a RECALL_S or RECALL_I until its pending grant has arrived.
+- Two requests that both need the bank's eviction entry: the first takes it,
+  the second waits for the bank and is replayed.
+- Fabric responses may return in any order for different lines.
+
+Core-side rules
+---------------
+
+These are the rules of the cores' caches that the slice relies on. The
+testbench's core models keep them.
+
+- A core sends WB only for a line that it owns, and then holds the line's data
+  until WB_ACK arrives.
+- A core answers INV with an ack (writeback flag clear) whatever it holds.
+- A core answers RECALL_S or RECALL_I, once any pending grant for the line has
+  arrived: if it owns the line it sends a WB request and an ack with the
+  writeback flag set (keeping a shared copy for RECALL_S); if it has a WB of
+  the line not yet acknowledged it acks with the flag set; otherwise it acks
+  with the flag clear.
+- A core answers FLUSH by sending WB for each owned line of this slice and
+  dropping every copy, then one ack.
+- A core that receives RETRY sends the same request again later.
+
+Configuration registers
+-----------------------
+
+A CFG_RD or CFG_WR request names a target and a register. Each is answered with
+one CFG_ACK carrying the register's value (after the write, for CFG_WR). An
+unknown register reads as zero and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - register
+     - bits
+     - access
+     - meaning
+   * - bank 0 to 3
+     - 0 WAY_DISABLE
+     - [15:0]
+     - RW
+     - a set bit stops allocation into that way at once; entries already in
+       the way keep matching until they leave; reset value 0
+   * - bank 0 to 3
+     - 1 BANK_STATUS
+     - [0]
+     - RW1C
+     - fatal: an uncorrectable entry was found (sticky)
+   * -
+     -
+     - [7:1]
+     - RO
+     - set of the first uncorrectable entry
+   * -
+     -
+     - [11:8]
+     - RO
+     - way of the first uncorrectable entry
+   * -
+     -
+     - [12]
+     - RO
+     - the first uncorrectable word was the replacement word
+   * -
+     -
+     - [23:16]
+     - RW1C (any write of bit 0 clears it too)
+     - corrected single-bit errors, saturating at 255
+   * - bank 0 to 3
+     - 2 INJECT
+     - [0]
+     - RW
+     - armed: the next write pass that writes way [7:4] flips bit [13:8] of
+       the stored word, and also bit [13:8]+1 (mod 64) if [1] is set; the bit
+       clears after that write
+   * -
+     -
+     - [1]
+     - RW
+     - double-bit error
+   * -
+     -
+     - [7:4]
+     - RW
+     - way
+   * -
+     -
+     - [13:8]
+     - RW
+     - bit of the 64-bit word
+   * - tracker (4)
+     - 0 TRK_STATUS
+     - [0]
+     - RW1C
+     - fabric error: a transaction ended with ERR because of a fabric reset or
+       an error response (sticky)
+   * -
+     -
+     - [1]
+     - RO
+     - kept free (reads 0)
+   * -
+     -
+     - [2]
+     - RO
+     - flush in progress
+   * -
+     -
+     - [3]
+     - RO
+     - current epoch
+   * - tracker (4)
+     - 1 TRK_COUNTS
+     - [7:0]
+     - RW1C (any write clears)
+     - acks dropped because of an old epoch, saturating
+   * -
+     -
+     - [15:8]
+     -
+     - acks dropped because their count would take a counter below zero or
+       named an entry with no expected acks, saturating
+   * -
+     -
+     - [23:16]
+     -
+     - fabric responses dropped because of an old epoch, saturating
+
+ECC. Each 64-bit SRAM word holds 57 data bits and 7 check bits of a SEC-DED
+code. A single-bit error is corrected on read, counted in BANK_STATUS, and the
+corrected entry is written back in the pass's own write. An uncorrectable entry
+sets the fatal bit (with its set and way if the bit was clear), is treated as
+empty and is written as empty. An uncorrectable replacement word is rewritten
+with a fresh pseudo-LRU tree and no chained flags, and sets the fatal bit with
+BANK_STATUS[12] set in place of a way.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` may each be asserted at any time, alone or
+together, for at least four cycles of their own clock.
+
+Core reset. Every register of the core domain returns to its reset value. The
+SRAMs keep their contents, so after the reset each bank writes all 128 sets as
+empty, with valid check bits and a fresh replacement word, before it takes a
+request. No ingress credit is granted before every bank has finished, and no
+egress flit is sent before the router has granted credits again.
+
+Epoch. Every transaction number that leaves the slice (invalidations, fabric
+requests) carries the epoch bit. A core reset during which the fabric reset was
+not seen toggles the epoch; a reset of both domains clears it. Acks and fabric
+responses of the other epoch are dropped and counted in TRK_COUNTS.
+
+Flush after a core reset alone. Other tiles' cores keep their caches through
+this slice's core reset, but the directory has forgotten them. So after such a
+reset, once the sweep is done, the tracker sends FLUSH to all 16 segments (mask
+0xFFFF, transaction 63) and waits for 256 acks. Until then every RDS and RDX is
+answered RETRY, EVS is acknowledged without change, and each WB is written to
+memory as from a core that is not listed. TRK_STATUS[2] shows the flush. A reset
+of both domains needs no flush, because the cores are reset with it.
+
+Fabric reset. The fabric bridge synchronizes each domain's reset into the
+other. Both halves of each bridge FIFO stay in reset while either reset is
+seen, and leave it only after both sides have seen the release. Meanwhile
+``mem_req_valid`` and ``mem_rsp_ready`` stay low and the mesh links keep
+working. Every transaction that is waiting for a fabric access when the fabric
+reset is seen ends at once: its final update writes the line back without the
+busy state and without the requester, the requester gets ERR (a writer of a WB
+gets ERR in place of WB_ACK), and TRK_STATUS[0] is set. New requests that need
+the fabric during the reset wait in the tracker until the bridge is out of
+reset.
+
+Timing at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - hit latency without contention
+     - the router samples ``rspN_valid`` 10 cycles after the slice sampled
+       ``reqN_valid``
+   * - sustained requests per cycle, workload below
+     - at least 1.6
+   * - a bank's pass rate
+     - one request every two cycles
+
+Sustained workload. The directory is warmed first: 1,024 read lines, spread
+evenly over the four banks and their sets, are read by cores of four segments
+each, and 256 write lines are each taken by RDX. Then both request channels
+send a request in every cycle that they hold a credit, for 4,000 cycles, drawn
+from this mix: 85% RDS to a read line by a core already listed (a hit), 10% RDS
+to a read line by a core not yet listed in one of its segments (a hit that sets
+a bit), and 5% RDX to a write line by another core (a recall transaction). The
+figure is requests answered in the measured window over its cycles, with the
+router granting credits without delay.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition, next to its pin.
+``core_rst_n`` of a partition is the top's synchronized core reset.
+
+Bank (``dir_bank``), hub to bank. One pass may be issued every two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock and synchronized reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - scan
+   * - ``in_valid``
+     - in
+     - 1
+     - a pass starts
+   * - ``in_kind``
+     - in
+     - 3
+     - 0 CORE, 1 UPDATE, 2 REPLAY, 3 EVDONE, 4 CFG_RD, 5 CFG_WR
+   * - ``in_op``
+     - in
+     - 3
+     - request op (CORE, REPLAY, EVDONE); the transaction's op (UPDATE)
+   * - ``in_core``
+     - in
+     - 8
+     - requester
+   * - ``in_line``
+     - in
+     - 42
+     - line address
+   * - ``in_txn``, ``in_has_txn``
+     - in
+     - 6, 1
+     - the tracker entry reserved for a CORE pass (``in_has_txn`` clear when
+       none was free), or held by a tracker pass
+   * - ``in_data``
+     - in
+     - 32
+     - WB version; version for the grants of an UPDATE; CFG_WR value
+   * - ``in_victim_tag``
+     - in
+     - 27
+     - tag of the evicted line (EVDONE)
+   * - ``in_grants``
+     - in
+     - 2
+     - how many more readers an UPDATE grants (0 to 3)
+   * - ``in_grant_cores``
+     - in
+     - 24
+     - those readers, the first at [7:0]
+   * - ``in_error``
+     - in
+     - 1
+     - the UPDATE ends in error (ERR, requester not added)
+   * - ``in_cfg_reg``
+     - in
+     - 4
+     - register of a CFG pass
+   * - ``ready``
+     - out
+     - 1
+     - the sweep after reset is done
+   * - ``rsp_valid``
+     - out
+     - 1
+     - a response record
+   * - ``rsp_type``
+     - out
+     - 4
+     - response type
+   * - ``rsp_count``
+     - out
+     - 3
+     - destinations, 1 to 4
+   * - ``rsp_cores``
+     - out
+     - 32
+     - destination i at [8i+7:8i]
+   * - ``rsp_line``, ``rsp_data``
+     - out
+     - 42, 32
+     - response fields
+   * - ``msg_valid``, ``msg_beat``
+     - out
+     - 1, 1
+     - a tracker message, beat 0 then beat 1 in the next cycle
+   * - ``msg_kind``
+     - out
+     - 4
+     - MISS, INVAL, WB, WB_MATCH, DEFER, EVICT, WAIT, DONE (beat 0)
+   * - ``msg_txn``, ``msg_has_txn``
+     - out
+     - 6, 1
+     - the request's entry (beat 0)
+   * - ``msg_op``, ``msg_core``, ``msg_line``, ``msg_data``
+     - out
+     - 3, 8, 42, 32
+     - the request (beat 0)
+   * - ``msg_victim_tag``
+     - out
+     - 27
+     - EVICT: the victim's tag, whose line the eviction entry holds (beat 0)
+   * - ``msg_recall``
+     - out
+     - 1
+     - the invalidation set is an owner (beat 0)
+   * - ``msg_granted``
+     - out
+     - 4
+     - DONE after an UPDATE: which grantees were granted, bit 0 the
+       requester (beat 0)
+   * - ``msg_set``
+     - out
+     - 128
+     - invalidation set, cores 0 to 127 in beat 0 and 128 to 255 in beat 1
+   * - ``rel_valid``
+     - out
+     - 1
+     - a CORE or CFG pass ended without a tracker message
+   * - ``rel_entry``, ``rel_txn``
+     - out
+     - 1, 6
+     - the pass gives back its reserved entry
+
+Every pass ends with either one tracker message or one ``rel_valid`` pulse.
+Tracker passes (UPDATE, REPLAY, EVDONE) always end with a message: DONE when the
+request completed in the bank, otherwise the message of its new outcome. The
+response record of a pass and its message or release come in the same cycle or
+later, never earlier than the pass's decision.
+
+Tracker (``dir_tracker``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock and synchronized reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 56, 56
+     - scan
+   * - ``msg_valid``, ``msg_beat`` and the ``msg_*`` fields
+     - in
+     - 4 of each
+     - the four banks' messages, as the banks send them, bank b in slice b
+   * - ``msg_credit``
+     - out
+     - 4
+     - one place of bank b's message queue freed
+   * - ``treq_valid``
+     - out
+     - 1
+     - a tracker request to the crossbar
+   * - ``treq_kind``
+     - out
+     - 3
+     - 1 UPDATE, 2 REPLAY, 3 EVDONE, 6 RSP (a response of its own)
+   * - ``treq_op``, ``treq_core``, ``treq_line``, ``treq_txn``, ``treq_data``
+     - out
+     - 3, 8, 42, 6, 32
+     - as the bank's ``in_*`` fields; for RSP, ``treq_op`` holds the response
+       type's low 3 bits and ``treq_data`` its data
+   * - ``treq_victim_tag``, ``treq_grants``, ``treq_grant_cores``, ``treq_error``
+     - out
+     - 27, 2, 24, 1
+     - as the bank's ``in_*`` fields
+   * - ``treq_credit``
+     - in
+     - 1
+     - one place of the crossbar's tracker queue (4 places) freed
+   * - ``free_valid``, ``free_mask``
+     - out
+     - 1, 64
+     - these transaction numbers are free again
+   * - ``ack_valid``, ``ack_flit``
+     - in
+     - 4, 64
+     - the four ack channels, taken every cycle
+   * - ``inv_valid``, ``inv_flit``
+     - out
+     - 1, 96
+     - invalidation flits to the egress
+   * - ``inv_credit``
+     - in
+     - 1
+     - one place of the egress invalidation queue (4 places) freed
+   * - ``freq_valid``, ``freq_data``
+     - out
+     - 1, 96
+     - fabric requests to the bridge
+   * - ``freq_credit``
+     - in
+     - 1
+     - one place of the bridge's request FIFO (4 places) freed
+   * - ``frsp_valid``, ``frsp_data``
+     - in
+     - 1, 96
+     - fabric responses from the bridge, taken every cycle
+   * - ``fabric_down``
+     - in
+     - 1
+     - the bridge is in reset
+   * - ``epoch``
+     - in
+     - 1
+     - the current epoch
+   * - ``flush_start``
+     - in
+     - 1
+     - one pulse: the core reset that just ended was a core reset alone
+   * - ``banks_ready``
+     - in
+     - 1
+     - every bank has finished its sweep
+   * - ``flush_active``
+     - out
+     - 1
+     - the flush runs; the crossbar reserves entries only for WB meanwhile
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_reg``, ``cfg_data``, ``cfg_core``
+     - in
+     - 1, 1, 4, 32, 8
+     - a configuration access of the tracker; answered by a ``treq`` RSP
+
+The crossbar issues a CORE pass to bank b only while it holds a response place
+on the requester's response channel, a place in bank b's message queue, and, if
+one is free, an entry of bank b's pool (numbers 16b to 16b+14), which it passes
+as ``in_txn`` with ``in_has_txn`` set. It issues a tracker request only while it
+holds a response place for each core that the request may answer (the requester
+and the ``treq_grants`` readers) and a place in the target bank's message queue.
+During a flush it reserves pool entries only for WB.
