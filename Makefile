@@ -1,0 +1,116 @@
+LEVELS := dir_bank dir_tracker aweigh_dir
+PARTITIONS := dir_bank dir_tracker
+STAGES := synth floorplan pdn place cts route finish
+THREADS := 8
+BUILD := build
+
+RTL := rtl/dir_pkg.sv $(filter-out rtl/dir_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.DELETE_ON_ERROR:
+.PHONY: all FORCE $(STAGES) eq $(foreach stage,$(STAGES) eq,$(addprefix $(stage)-,$(LEVELS)))
+all: place
+
+include tools/tools.mk
+-include tools/sim.mk
+
+# LEVELS
+CLOCKS_dir_bank := core_clk
+CLOCKS_dir_tracker := core_clk
+CLOCKS_aweigh_dir := core_clk fabric_clk
+RESETS_dir_bank := core_rst_n
+RESETS_dir_tracker := core_rst_n
+RESETS_aweigh_dir := core_rst_n fabric_rst_n
+BLACKBOXES_aweigh_dir := dir_bank dir_tracker
+SDC_PIECES_dir_bank := constraints/partition.sdc constraints/derates.sdc
+SDC_PIECES_dir_tracker := constraints/partition.sdc constraints/derates.sdc
+SDC_PIECES_aweigh_dir := constraints/top.sdc constraints/derates.sdc
+
+# The top is laid out around the placed partitions.
+BLOCKS_aweigh_dir := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/4_place.odb)
+
+# STAGES
+# Each layout stage reads the database of the stage before and saves its own, with a DEF beside it.
+database_floorplan := 2_floorplan
+database_pdn := 3_pdn
+database_place := 4_place
+database_cts := 5_cts
+database_route := 6_route
+database_finish := 7_finish
+previous_floorplan := synth
+previous_pdn := floorplan
+previous_place := pdn
+previous_cts := place
+previous_route := cts
+previous_finish := route
+scripts_floorplan := flow/floorplan.tcl flow/scan.tcl
+scripts_pdn := flow/pdn.tcl
+scripts_place := flow/place.tcl flow/scan.tcl
+scripts_cts := flow/cts.tcl
+scripts_route := flow/route.tcl
+scripts_finish := flow/finish.tcl
+
+# output of stage $2 at level $1
+output = $(if $(filter synth,$2),$(BUILD)/$1/synth/$1.v,$(BUILD)/$1/$(database_$2).odb)
+
+# HASH STAMPS
+# A stage's stamp holds the hash of its command and of the content of its inputs. It is rewritten
+# only when that hash changes, so make redoes a stage on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(dir $1)
+	@sha256sum $2 > $1.files
+	@{ echo '$(strip $3)'; cat $1.files; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$1: inputs changed"; fi
+endef
+
+# SYNTHESIS
+define synthesis_rules
+synth_environment_$1 = DESIGN=$1 BUILD=$(BUILD)/$1 SDC=constraints/$1.func.sdc THREADS=$(THREADS) \
+  RTL="$(RTL)" BLACKBOXES="$(BLACKBOXES_$1)" RESETS="$(RESETS_$1)"
+synth_inputs_$1 = $(RTL) tools/synth.tcl tools/cell_counts.tcl flow/common.tcl constraints/$1.func.sdc $(SDC_PIECES_$1)
+
+$(BUILD)/$1/stamps/synth.sha256: FORCE
+	$$(call stamp,$$@,$$(synth_inputs_$1),$$(synth_environment_$1) $$(synthesis_command) $$(synthesis_version))
+
+$(BUILD)/$1/synth/$1.v: $(BUILD)/$1/stamps/synth.sha256
+	@mkdir -p $(BUILD)/$1/synth
+	@echo "synth $1"
+	@$$(synth_environment_$1) $$(synthesis_command) > $(BUILD)/$1/synth/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$1/synth/synth.log; rm -f $$@; exit 1; }
+	@$$(call synthesis_slack,$(BUILD)/$1/synth/synth.log) > $(BUILD)/$1/synth/slack.txt
+	@cat $(BUILD)/$1/synth/cells.txt $(BUILD)/$1/synth/slack.txt
+
+synth-$1: $(BUILD)/$1/synth/$1.v
+endef
+
+# LAYOUT
+define layout_rules
+layout_environment_$1_$2 = DESIGN=$1 BUILD=$(BUILD)/$1 NETLIST=$(BUILD)/$1/synth/$1.v SDC=constraints/$1.func.sdc \
+  INPUT=$(call output,$1,$(previous_$2)) THREADS=$(THREADS)
+layout_inputs_$1_$2 = $(call output,$1,$(previous_$2)) flow/common.tcl flow/$1.tcl $(scripts_$2) \
+  constraints/$1.func.sdc $(SDC_PIECES_$1) $(if $(filter floorplan,$2),$(BLOCKS_$1))
+
+$(BUILD)/$1/stamps/$2.sha256: $(call output,$1,$(previous_$2)) $(if $(filter floorplan,$2),$(BLOCKS_$1)) FORCE
+	$$(call stamp,$$@,$$(layout_inputs_$1_$2),$$(layout_environment_$1_$2) $$(layout_command) $$(layout_version))
+
+$(call output,$1,$2): $(BUILD)/$1/stamps/$2.sha256
+	@echo "$2 $1"
+	@$$(layout_environment_$1_$2) $$(layout_command) flow/$2.tcl > $(BUILD)/$1/$2.log 2>&1 \
+	  || { tail -20 $(BUILD)/$1/$2.log; rm -f $$@; exit 1; }
+
+$2-$1: $(call output,$1,$2)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call layout_rules,$(level),$(stage)))))
+$(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
+
+# EQUIVALENCE
+# The last netlist of the flow, from EQ_STAGE, against the RTL.
+EQ_STAGE ?= place
+define equivalence_rules
+eq-$1: $(call output,$1,$(EQ_STAGE))
+	@echo "eq $1 ($(EQ_STAGE))"
+	$$(call equivalence,$1,$(call output,$1,$(EQ_STAGE)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+eq: $(addprefix eq-,$(LEVELS))

@@ -1,0 +1,30 @@
+set core_period 952
+set fabric_period 1250
+set scan_en_value 0
+source constraints/top.sdc
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set fabric_outside [at_mean_arrival fabric_clk]
+
+# Router channels
+set router_inputs [get_ports -filter "direction == input" {req* rsp* inv* ack*}]
+set router_outputs [get_ports -filter "direction == output" {req* rsp* inv* ack*}]
+set_input_delay {*}$core_outside -max 380 $router_inputs
+set_input_delay {*}$core_outside -min 0 $router_inputs
+set_output_delay {*}$core_outside -max 380 $router_outputs
+set_output_delay {*}$core_outside -min 0 $router_outputs
+
+# Memory side
+set memory_inputs [get_ports -filter "direction == input" mem_*]
+set_input_delay {*}$fabric_outside -max 625 $memory_inputs
+set_input_delay {*}$fabric_outside -min 0 $memory_inputs
+set_output_delay {*}$fabric_outside -max 625 $memory_outputs
+set_output_delay {*}$fabric_outside -min 0 $memory_outputs
+
+# Scan chains
+# The scan flops time SI whatever scan_en holds, but the chains carry no functional data in this
+# mode, so their ports are only bounded here. The shift mode holds them to their port budgets.
+set_max_delay 952 -from [get_ports scan_in*]
+set_max_delay 952 -to [get_ports scan_out*]
