@@ -1,0 +1,178 @@
+Floorplan
+=========
+
+The slice is laid out as an L: the square of side 2S less its north-east
+quarter, which holds the tile's mesh router. Four bank partitions and the
+tracker partition are placed as blocks from the abstracts of their own placed
+layouts, and the top logic fills the strips between them. The partitions route
+to M6 and the top to M7, so top wires cross a partition only on M7.
+
+All sizes below are set by the level files in flow/ (``dir_bank.tcl``,
+``dir_tracker.tcl``, ``aweigh_dir.tcl``) and worked out again from the netlist
+at every floorplan run.
+
+Grid steps
+----------
+
+We keep every outline and macro position on a few steps so that pins land on
+tracks after any placement of a block:
+
+- heights on 2.16 um, the common step of the 0.27 um row and the 0.048 um M4
+  track, so SRAM pins sit on M4 tracks and mirrored blocks keep their rows;
+- widths and block x positions on 0.432 um, eight sites and nine M5 tracks;
+- SRAM positions on the 0.048 um M4 and M5 grid.
+
+Bank
+----
+
+The 16 way SRAMs stand in two columns against the west and east core edges,
+with their pin edges facing the datapath spine between them. The west column
+is mirrored (MY). The replacement SRAM sits at the north (pin) end of the east
+column, so that column holds nine macros:
+
+- column: 9 x 21.6 = 194.4 um, plus a foot of 6.48 um, so a core height of
+  200.88 um;
+- core width: the area of cells (with scan flops) and macros over 56% of that
+  height, on the 0.432 um step;
+- die: the core plus a 2.16 um margin on each side.
+
+The way count is read from the netlist, so fewer ways give a shorter bank.
+Rows stop 1.08 um from the SRAM edges (0.54 um at their ends). A 2 um soft
+blockage along each pin edge keeps the placer's logic away, so the hold buffers
+of the SRAM inputs (about five an input) find room there after the clock tree.
+Every port is on the north edge, over the spine only. In the top, banks 2 and 3
+are placed R0 and banks 0 and 1 are mirrored (MX), so the pins face the hub
+either way.
+
+Tracker
+-------
+
+The tracker stands in one row with banks 2 and 3, so it takes the bank's core
+height of 200.88 um and its width from 55% utilization. At the planned 20,000
+um2 this gives a core about 100 um wide. The two register files share one read
+port, so they face each other across a 10.8 um channel, 30 um below the north
+edge. That band is left to the registers of the ports, which all sit on the
+north edge, on M3 and M5, because the tracker has over 1,400 of them.
+
+Top
+---
+
+The strip of top logic under the notch carries about 700 horizontal wires. At
+60% use they need 1,167 tracks. M4 gives 20.8 tracks a micron and M6 15.6, of
+which the grid takes 14%, so 34.2 in all, and the global router counts 75% of
+that. The wires then need 45.5 um, and the ingress queues (about 3,200 flops)
+another 19 um of rows, so the strip is 64.8 um tall.
+
+S is the largest of:
+
+- margin + bank height + strip: 2.16 + 205.2 + 64.8 = 272.16 um;
+- the tracker height + strip, in the same way;
+- two banks, a 6.48 um gap and a 30.24 um egress strip along the notch's
+  west-facing edge, plus margins;
+- half the south row (tracker, two banks, two gaps and a 30.24 um bridge strip).
+
+At the planned sizes the first term sets S to 272.16 um, a die of 544.32 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - orientation
+     - place
+   * - ``u_bank3``
+     - R0
+     - south-east corner
+   * - ``u_bank2``
+     - R0
+     - west of bank 3, 6.48 um apart
+   * - ``u_tracker``
+     - R0
+     - west of bank 2, 6.48 um apart
+   * - ``u_bank0``
+     - MX
+     - north-west corner
+   * - ``u_bank1``
+     - MX
+     - east of bank 0, 6.48 um apart
+
+Blocks that face each other with no top logic between them stand 6.48 um
+apart, inside the 12 um that the boundary paths allow. The hub fills the inner
+corner, between the pin edges of all five blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, from the inner corner outwards
+   * - notch, south-facing
+     - ``core_clk``, ``core_rst_n``, ``ack3`` to ``ack0``, ``req1``, ``req0``
+   * - notch, west-facing
+     - ``inv``, ``rsp1``, ``rsp0``
+   * - outer west, south-west quadrant
+     - ``mem_*``, ``fabric_clk``, ``fabric_rst_n``
+   * - outer south, west of the tracker
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - partitions
+     - top
+   * - M1, M2
+     - rails
+     - rails
+   * - M5
+     - 0.12 um every 2.7 um a net pair
+     - as the partitions, outside the blocks
+   * - M6
+     - 0.288 um every 5.4 um; the block pins
+     - as the partitions, outside the blocks
+   * - M7
+     -
+     - 0.544 um every 10.8 um, over the blocks too
+   * - M8, M9
+     -
+     - 1.6 um, each net every 40 um
+
+SRAM supply pins run on M4 and join the M5 straps that cross them. The top's M7
+straps join the partitions' M6 pins. V6 cuts between M6 and M7 stand 0.08 um
+apart and V8 cuts 0.114 um, for the deck's via spacing. The chip grid feeds
+each crossing of an M8 and an M9 strap of the same net, so feeds of one net
+stand 40 um apart. The pdn stage writes them to
+``build/aweigh_dir/power_sources.toml`` in the sign-off's ``power.sources``
+form.
+
+A bank's 17 SRAMs at 2.5 mW draw about 43 mW, so we tried the bank's grid
+before fixing it, with the grid fed over its M6 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 pitch
+     - VDD drop
+     - VSS drop
+   * - 5.4 um
+     - 0.41%
+     - 0.48%
+   * - 2.7 um
+     - 0.31%
+     - 0.39%
+
+The denser M5 keeps the bank inside its 0.5% share with some room for the
+cells that repair and the clock tree add. These figures are at the slow corner
+(0.63 V) on a placed bank, before the clock tree.
+
+Scan
+----
+
+Every flop is swapped for its SDFH twin after the floorplan, so utilization is
+measured with scan flops. The chains are stitched in serpentine order over
+10 um bands after the first global placement. SDFH has QN only, so each chain
+inverts at every stage. Each chain holds one clock domain and at most 390
+flops, and a synchronizer's first stage is never the last flop of a chain. The
+free ``scan_in`` and ``scan_out`` bits are taken in index order, core domain
+first. ``scan_en`` gets a buffer tree of 24 loads a buffer.

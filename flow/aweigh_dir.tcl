@@ -1,0 +1,192 @@
+# PARTITIONS
+# Each partition comes in as the abstract and timing view of its placed layout.
+set partition_dir [file dirname $::env(BUILD)]
+set level_lefs [list $partition_dir/dir_bank/dir_bank.lef $partition_dir/dir_tracker/dir_tracker.lef]
+set level_libs [list $partition_dir/dir_bank/dir_bank.slow.lib $partition_dir/dir_tracker/dir_tracker.slow.lib]
+
+# OUTLINE
+# The die is the square of side 2S less its north-east quarter, which holds the
+# mesh router. S follows from the partitions and the strips of top logic.
+set core_margin 2.16
+set pair_gap 6.48
+set strip_height 64.8
+set egress_width 30.24
+set bridge_width 30.24
+set place_density 0.60
+
+# KEEP-OUTS
+set halo_x 1.08
+set halo_y 1.08
+
+# PINS
+set notch_pin_pitch 0.192
+set notch_corner_gap 4.32
+set notch_pin_length 0.48
+
+# SCAN
+set scan_domains {core_clk 24 fabric_clk 2}
+
+# ROUTING AND VIEWS
+set max_routing_layer M7
+set abstract 0
+
+# GRID
+# M8 and M9 rails of each net stand 40 um apart, and the chip grid feeds each
+# crossing of a VDD (or VSS) M8 strap with one of its M9 straps.
+set feed_pitch 40.0
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "no abstract of $name" }
+  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+
+proc quadrant_side {} {
+  lassign [master_size dir_bank] bank_width bank_height
+  lassign [master_size dir_tracker] tracker_width tracker_height
+  set margin $::core_margin
+  set side [tcl::mathfunc::max \
+    [expr {$margin + $bank_height + $::strip_height}] \
+    [expr {$margin + $tracker_height + $::strip_height}] \
+    [expr {2 * $margin + 2 * $bank_width + $::pair_gap + $::egress_width}] \
+    [expr {$margin + (2 * $bank_width + $tracker_width + 2 * $::pair_gap + $::bridge_width) / 2}]]
+  return [expr {ceil($side / 4.32) * 4.32}]
+}
+
+proc plan_outline {cell_area} {
+  set side [quadrant_side]
+  set full [expr {2 * $side}]
+  set die [list 0 0 $full 0 $full $side $side $side $side $full 0 $full]
+  set m $::core_margin
+  set core [list $m $m [expr {$full - $m}] $m [expr {$full - $m}] [expr {$side - $m}] \
+    [expr {$side - $m}] [expr {$side - $m}] [expr {$side - $m}] [expr {$full - $m}] $m [expr {$full - $m}]]
+  puts [format "outline: quadrant side %.2f um" $side]
+  return [list $die $core]
+}
+
+proc partitions {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+  }
+  return [lsort -dictionary $names]
+}
+
+# MACRO PLAN
+# Banks 2 and 3 and the tracker stand along the south edge with their pins
+# north. Banks 0 and 1 stand along the north edge mirrored, pins south.
+proc plan_macros {} {
+  set side [quadrant_side]
+  set full [expr {2 * $side}]
+  set m $::core_margin
+  lassign [master_size dir_bank] bank_width bank_height
+  lassign [master_size dir_tracker] tracker_width tracker_height
+  lassign [partitions dir_bank] bank0 bank1 bank2 bank3
+
+  set x3 [expr {floor(($full - $m - $bank_width) / 0.432) * 0.432}]
+  set x2 [expr {floor(($x3 - $::pair_gap - $bank_width) / 0.432) * 0.432}]
+  set xt [expr {floor(($x2 - $::pair_gap - $tracker_width) / 0.432) * 0.432}]
+  set y_north [expr {floor(($full - $m - $bank_height) / 2.16) * 2.16}]
+  set x1 [expr {ceil(($m + $bank_width + $::pair_gap) / 0.432) * 0.432}]
+
+  place_macro -macro_name $bank0 -location [list $m $y_north] -orientation MX -exact
+  place_macro -macro_name $bank1 -location [list $x1 $y_north] -orientation MX -exact
+  place_macro -macro_name $bank2 -location [list $x2 $m] -orientation R0 -exact
+  place_macro -macro_name $bank3 -location [list $x3 $m] -orientation R0 -exact
+  place_macro -macro_name [partitions dir_tracker] -location [list $xt $m] -orientation R0 -exact
+}
+
+proc plan_keepouts {} {}
+
+# PIN PLAN
+# Ports on the notch are set one by one in order from the inner corner: on its
+# south-facing edge the core clock and reset, the ack channels, then the
+# request channels; on its west-facing edge the invalidation channel, then
+# the response channels.
+proc notch_ports {patterns} {
+  set ports {}
+  foreach pattern $patterns {
+    set names [lmap port [get_ports $pattern] { get_full_name $port }]
+    lappend ports {*}[lsort -dictionary $names]
+  }
+  return $ports
+}
+
+proc plan_pins {} {
+  set side [quadrant_side]
+  set full [expr {2 * $side}]
+  set horizontal [dict get $::pin_layers horizontal]
+  set vertical [dict get $::pin_layers vertical]
+
+  set south [notch_ports {core_clk core_rst_n ack3_* ack2_* ack1_* ack0_* req1_* req0_*}]
+  set west [notch_ports {inv_* rsp1_* rsp0_*}]
+  foreach {ports edge} [list $south south $west west] {
+    set step [expr {($side - 2 * $::notch_corner_gap) / [llength $ports]}]
+    set step [expr {max($::notch_pin_pitch, floor($step / 0.048) * 0.048)}]
+    set offset [expr {$side + $::notch_corner_gap}]
+    foreach port $ports {
+      set inside [expr {$side - $::notch_pin_length / 2}]
+      if {$edge eq "south"} {
+        place_pin -pin_name $port -layer $vertical -location [list $offset $inside] \
+          -pin_size [list 0.024 $::notch_pin_length]
+      } else {
+        place_pin -pin_name $port -layer $horizontal -location [list $inside $offset] \
+          -pin_size [list $::notch_pin_length 0.024]
+      }
+      set offset [expr {$offset + $step}]
+    }
+  }
+
+  lassign [master_size dir_tracker] tracker_width
+  set tracker [partitions dir_tracker]
+  set tracker_x [lindex [[[ord::get_db_block] findInst $tracker] getLocation] 0]
+  set_io_pin_constraint -pin_names [get_ports {mem_* fabric_clk fabric_rst_n}] \
+    -region left:$::core_margin-[expr {$side - $::core_margin}]
+  set_io_pin_constraint -pin_names [get_ports {scan_en scan_in* scan_out*}] \
+    -region bottom:$::core_margin-[expr {$tracker_x / 1000.0 - $::core_margin}]
+  place_pins -hor_layers $horizontal -ver_layers $vertical
+}
+
+# GRID
+proc plan_grid {} {
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 1.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$::feed_pitch / 2 - 1.6}] \
+    -pitch $::feed_pitch -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$::feed_pitch / 2 - 1.6}] \
+    -pitch $::feed_pitch -offset 4.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  # The partitions' M6 pin straps meet the top's M7 straps.
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dir_bank dir_tracker} \
+    -halo [list $::halo_x $::halo_y $::halo_x $::halo_y]
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+  # FEED POINTS
+  # Written for the sign-off's power.sources: each VDD crossing of M8 and M9
+  # (VSS half a pitch further) that lies on the core.
+  set side [quadrant_side]
+  set full [expr {2 * $side}]
+  set m $::core_margin
+  set file [open $::env(BUILD)/power_sources.toml w]
+  foreach {net shift} [list VDD 0.0 VSS [expr {$::feed_pitch / 2}]] {
+    set points {}
+    for {set x [expr {$m + 4.8 + $shift}]} {$x < $full - $m} {set x [expr {$x + $::feed_pitch}]} {
+      for {set y [expr {$m + 4.8 + $shift}]} {$y < $full - $m} {set y [expr {$y + $::feed_pitch}]} {
+        if {$x > $side - $m && $y > $side - $m} { continue }
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      }
+    }
+    puts $file "sources.$net = \[[join $points {, }]\]"
+  }
+  close $file
+}
