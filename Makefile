@@ -12,6 +12,7 @@ all: place
 
 include tools/tools.mk
 -include tools/sim.mk
+include model/model.mk
 
 # LEVELS
 CLOCKS_dir_bank := core_clk

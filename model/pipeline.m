@@ -1,0 +1,956 @@
+-- Cycle model of one bank's pass pipeline with the crossbar's set rule and the tracker entries.
+
+const
+  CORE_COUNT: 3;
+  LINE_COUNT: 3;             -- lines 0 and 1 in set 0, line 2 in set 1
+  SET_COUNT: 2;
+  WAY_COUNT: 2;
+  POOL_SIZE: 2;
+  TXN_COUNT: 3;
+  EVICT_TXN: 2;
+  REQ_PLACES: 2;
+  TREQ_PLACES: 6;
+  GRANT_MAX: 2;              -- two other cores can wait behind a reader
+  BURST: 3;
+
+  -- the line of the other set is only read, by one core, to fill issue slots
+  OTHER_SET_LINE: 2;
+  OTHER_SET_CORE: 2;
+
+  -- a pass reads at its issue slot, decides one slot later and writes two slots later
+  WRITE_AGE: 2;
+
+  -- false gives the literal rule: the sets of the last two passes issued, however long ago
+  SET_RULE_BY_SLOT: true;
+
+type
+  Core: 0..CORE_COUNT-1;
+  Segment: 0..1;
+  Line: 0..LINE_COUNT-1;
+  SetIndex: 0..SET_COUNT-1;
+  Way: 0..WAY_COUNT-1;
+  Txn: 0..TXN_COUNT-1;
+  Age: 0..WRITE_AGE;
+
+  Op: enum {RDS, RDX, WB};
+  EntryState: enum {SHARED, OWNED, BUSY_NEW, BUSY_SHARED, BUSY_OWNED};
+  MsgKind: enum {M_NONE, M_MISS, M_INVAL, M_WB, M_WB_MATCH, M_DEFER, M_EVICT, M_WAIT, M_DONE};
+  PassKind: enum {CORE_PASS, UPDATE_PASS, REPLAY_PASS, EVDONE_PASS};
+  TreqKind: enum {T_UPDATE, T_REPLAY, T_EVDONE};
+  TxnState: enum {FREE, RESERVED, OPEN, UPDATING, DEFERRED, WAITBANK, WAITEVICT, REPLAYING};
+  TxnKind: enum {K_MISS, K_INVAL, K_WB, K_EVICT};
+  Perm: enum {C_I, C_S, C_M};
+
+  CoreSet: array [Core] of boolean;
+  TxnSet: array [Txn] of boolean;
+
+  Request: record
+    op: Op;
+    core: Core;
+    line: Line;
+  end;
+
+  Entry: record
+    valid: boolean;
+    line: Line;
+    state: EntryState;
+    seg: Segment;
+    pres: CoreSet;
+  end;
+
+  SetWays: array [Way] of Entry;
+
+  Message: record
+    kind: MsgKind;
+    pass: PassKind;
+    txn: Txn;
+    op: Op;
+    core: Core;
+    line: Line;
+    victim: Line;
+    set: CoreSet;
+    recall: boolean;
+    granted: TxnSet;
+  end;
+
+  Pass: record
+    valid: boolean;
+    kind: PassKind;
+    txn: Txn;
+    hasTxn: boolean;
+    op: Op;
+    core: Core;
+    line: Line;
+    grants: array [0..GRANT_MAX-1] of Txn;
+    grantCount: 0..GRANT_MAX;
+    ways: SetWays;               -- read data, then the data to write
+    message: Message;
+  end;
+
+  TrackerRequest: record
+    kind: TreqKind;
+    txn: Txn;
+    grants: array [0..GRANT_MAX-1] of Txn;
+    grantCount: 0..GRANT_MAX;
+  end;
+
+  Transaction: record
+    state: TxnState;
+    kind: TxnKind;
+    op: Op;
+    core: Core;
+    line: Line;
+    recall: boolean;
+    matched: boolean;
+    writer: Core;
+    waiters: array [0..TXN_COUNT-1] of Txn;
+    waitCount: 0..TXN_COUNT;
+    requester: Txn;
+  end;
+
+  CoreState: record
+    perm: array [Line] of Perm;
+    wbPend: array [Line] of boolean;
+    recallPend: array [Line] of boolean;
+    wbRetry: array [Line] of boolean;
+    busy: boolean;               -- a request awaits its answer
+    retry: boolean;
+    request: Request;
+  end;
+
+var
+  core: array [Core] of CoreState;
+  reqq: array [Segment] of record items: array [0..REQ_PLACES-1] of Request; count: 0..REQ_PLACES; end;
+
+  -- BANK
+  sram: array [SetIndex] of SetWays;
+  evictBusy: boolean;
+  pipe: array [Age] of Pass;     -- pipe[a] was issued a slots ago
+  lastSet: array [0..1] of record valid: boolean; set: SetIndex; end;
+
+  -- TRACKER
+  txn: array [Txn] of Transaction;
+  bankWait: record items: array [0..TXN_COUNT-1] of Txn; count: 0..TXN_COUNT; end;
+  treq: record items: array [0..TREQ_PLACES-1] of TrackerRequest; count: 0..TREQ_PLACES; end;
+
+  budget: 0..BURST;
+
+-- HELPERS
+
+function SegOf(c: Core): Segment;
+begin
+  if c = 2 then return 1; else return 0; endif;
+end;
+
+function SetOf(l: Line): SetIndex;
+begin
+  if l = 2 then return 1; else return 0; endif;
+end;
+
+function IsBusy(st: EntryState): boolean;
+begin
+  return st = BUSY_NEW | st = BUSY_SHARED | st = BUSY_OWNED;
+end;
+
+procedure PushRequest(c: Core; op: Op; l: Line);
+var ch: Segment;
+begin
+  ch := SegOf(c);
+  assert reqq[ch].count < REQ_PLACES "request channel overflow";
+  reqq[ch].items[reqq[ch].count].op := op;
+  reqq[ch].items[reqq[ch].count].core := c;
+  reqq[ch].items[reqq[ch].count].line := l;
+  reqq[ch].count := reqq[ch].count + 1;
+end;
+
+procedure PopRequest(ch: Segment);
+begin
+  for i: 0..REQ_PLACES-2 do
+    reqq[ch].items[i] := reqq[ch].items[i+1];
+  endfor;
+  undefine reqq[ch].items[REQ_PLACES-1];
+  reqq[ch].count := reqq[ch].count - 1;
+end;
+
+procedure PushTreq(kind: TreqKind; t: Txn);
+begin
+  assert treq.count < TREQ_PLACES "tracker queue overflow";
+  undefine treq.items[treq.count];
+  treq.items[treq.count].kind := kind;
+  treq.items[treq.count].txn := t;
+  treq.items[treq.count].grantCount := 0;
+  treq.count := treq.count + 1;
+end;
+
+procedure PopTreq();
+begin
+  for i: 0..TREQ_PLACES-2 do
+    treq.items[i] := treq.items[i+1];
+  endfor;
+  undefine treq.items[TREQ_PLACES-1];
+  treq.count := treq.count - 1;
+end;
+
+procedure FreeTxn(t: Txn);
+begin
+  undefine txn[t];
+  txn[t].state := FREE;
+  txn[t].waitCount := 0;
+end;
+
+procedure ClearEntry(var e: Entry);
+begin
+  undefine e;
+  e.valid := false;
+end;
+
+function PoolFree(): boolean;
+begin
+  return exists t: Txn do t != EVICT_TXN & txn[t].state = FREE endexists;
+end;
+
+-- RESPONSES, TAKEN BY THE CORES AT ONCE
+
+procedure Grant(c: Core; l: Line; exclusive: boolean);
+begin
+  assert core[c].busy & core[c].request.line = l "grant without a request";
+  if exclusive then
+    assert forall d: Core do d = c | core[d].perm[l] = C_I endforall "second owner";
+    core[c].perm[l] := C_M;
+  else
+    assert forall d: Core do core[d].perm[l] != C_M endforall "reader beside an owner";
+    core[c].perm[l] := C_S;
+  endif;
+  core[c].busy := false;
+  undefine core[c].request;
+end;
+
+procedure Retry(c: Core; op: Op; l: Line);
+begin
+  if op = WB then
+    core[c].wbRetry[l] := true;
+  else
+    core[c].retry := true;
+  endif;
+end;
+
+-- BANK DECISION ON THE READ DATA
+
+function LinePresent(var w: SetWays; l: Line): boolean;
+begin
+  return exists i: Way do w[i].valid & w[i].line = l endexists;
+end;
+
+function LineBusy(var w: SetWays; l: Line): boolean;
+begin
+  return exists i: Way do w[i].valid & w[i].line = l & IsBusy(w[i].state) endexists;
+end;
+
+function LineOwned(var w: SetWays; l: Line): boolean;
+begin
+  return exists i: Way do w[i].valid & w[i].line = l & w[i].state = OWNED endexists;
+end;
+
+function Listed(var w: SetWays; l: Line; c: Core): boolean;
+begin
+  return exists i: Way do w[i].valid & w[i].line = l & w[i].pres[c] endexists;
+end;
+
+function HasSegEntry(var w: SetWays; l: Line; s: Segment): boolean;
+begin
+  return exists i: Way do w[i].valid & w[i].line = l & w[i].seg = s endexists;
+end;
+
+function HasFreeWay(var w: SetWays): boolean;
+begin
+  return exists i: Way do !w[i].valid endexists;
+end;
+
+procedure AllocEntry(var w: SetWays; l: Line; st: EntryState; s: Segment; c: Core; setBit: boolean);
+var found: boolean;
+begin
+  found := false;
+  for i: Way do
+    if !found & !w[i].valid then
+      w[i].valid := true;
+      w[i].line := l;
+      w[i].state := st;
+      w[i].seg := s;
+      for d: Core do w[i].pres[d] := false; endfor;
+      if setBit then w[i].pres[c] := true; endif;
+      found := true;
+    endif;
+  endfor;
+  assert found "no free way";
+end;
+
+procedure MarkBusy(var w: SetWays; l: Line);
+begin
+  for i: Way do
+    if w[i].valid & w[i].line = l then
+      switch w[i].state
+      case SHARED: w[i].state := BUSY_SHARED;
+      case OWNED: w[i].state := BUSY_OWNED;
+      else error "line already busy";
+      endswitch;
+    endif;
+  endfor;
+end;
+
+procedure FreeLine(var w: SetWays; l: Line);
+begin
+  for i: Way do
+    if w[i].valid & w[i].line = l then ClearEntry(w[i]); endif;
+  endfor;
+end;
+
+procedure SetMessage(var p: Pass; kind: MsgKind);
+begin
+  p.message.kind := kind;
+  p.message.pass := p.kind;
+  p.message.txn := p.txn;
+  p.message.op := p.op;
+  p.message.core := p.core;
+  p.message.line := p.line;
+  p.message.recall := false;
+  for c: Core do p.message.set[c] := false; endfor;
+  for t: Txn do p.message.granted[t] := false; endfor;
+end;
+
+-- a request decided on the read data of its pass
+procedure Decide(var p: Pass);
+var
+  s: Segment;
+  needTxn: boolean;
+  haveVictim: boolean;
+  victim: Line;
+begin
+  s := SegOf(p.core);
+
+  if LineBusy(p.ways, p.line) then
+    if p.op = WB then
+      assert p.kind = CORE_PASS "writeback replayed";
+      SetMessage(p, M_WB_MATCH);
+    elsif p.kind = CORE_PASS & !p.hasTxn then
+      Retry(p.core, p.op, p.line);
+    else
+      SetMessage(p, M_DEFER);
+    endif;
+    return;
+  endif;
+
+  needTxn := false;
+  switch p.op
+  case WB:
+    needTxn := true;
+  case RDS:
+    if !LinePresent(p.ways, p.line) | LineOwned(p.ways, p.line) then
+      needTxn := true;
+    elsif !HasSegEntry(p.ways, p.line, s) & !HasFreeWay(p.ways) then
+      needTxn := true;
+    else
+      if HasSegEntry(p.ways, p.line, s) then
+        for i: Way do
+          if p.ways[i].valid & p.ways[i].line = p.line & p.ways[i].seg = s then p.ways[i].pres[p.core] := true; endif;
+        endfor;
+      else
+        AllocEntry(p.ways, p.line, SHARED, s, p.core, true);
+      endif;
+      Grant(p.core, p.line, false);
+    endif;
+  case RDX:
+    if !LinePresent(p.ways, p.line) | LineOwned(p.ways, p.line) |
+       exists c: Core do c != p.core & Listed(p.ways, p.line, c) endexists then
+      needTxn := true;
+    else
+      for i: Way do
+        if p.ways[i].valid & p.ways[i].line = p.line then p.ways[i].state := OWNED; endif;
+      endfor;
+      Grant(p.core, p.line, true);
+    endif;
+  endswitch;
+
+  if !needTxn then
+    if p.kind != CORE_PASS then SetMessage(p, M_DONE); endif;
+    return;
+  endif;
+  if p.kind = CORE_PASS & !p.hasTxn then
+    Retry(p.core, p.op, p.line);
+    return;
+  endif;
+
+  if p.op = WB then
+    for i: Way do
+      if p.ways[i].valid & p.ways[i].line = p.line & p.ways[i].state = OWNED & p.ways[i].pres[p.core] then
+        ClearEntry(p.ways[i]);
+      endif;
+    endfor;
+    SetMessage(p, M_WB);
+    return;
+  endif;
+
+  if p.op = RDX & LinePresent(p.ways, p.line) then
+    SetMessage(p, M_INVAL);
+    for c: Core do p.message.set[c] := c != p.core & Listed(p.ways, p.line, c); endfor;
+    p.message.recall := LineOwned(p.ways, p.line);
+    MarkBusy(p.ways, p.line);
+    return;
+  endif;
+
+  if HasSegEntry(p.ways, p.line, s) | HasFreeWay(p.ways) then
+    if LinePresent(p.ways, p.line) then
+      SetMessage(p, M_INVAL);
+      for c: Core do p.message.set[c] := Listed(p.ways, p.line, c); endfor;
+      p.message.recall := true;
+      MarkBusy(p.ways, p.line);
+      if !HasSegEntry(p.ways, p.line, s) then AllocEntry(p.ways, p.line, BUSY_NEW, s, p.core, false); endif;
+    else
+      SetMessage(p, M_MISS);
+      AllocEntry(p.ways, p.line, BUSY_NEW, s, p.core, false);
+    endif;
+    return;
+  endif;
+
+  haveVictim := false;
+  for i: Way do
+    if p.ways[i].valid & p.ways[i].line != p.line & !IsBusy(p.ways[i].state) then
+      haveVictim := true;
+      victim := p.ways[i].line;
+    endif;
+  endfor;
+  if evictBusy | !haveVictim then
+    SetMessage(p, M_WAIT);
+    return;
+  endif;
+  SetMessage(p, M_EVICT);
+  p.message.victim := victim;
+  for c: Core do p.message.set[c] := Listed(p.ways, victim, c); endfor;
+  p.message.recall := LineOwned(p.ways, victim);
+  MarkBusy(p.ways, victim);
+  evictBusy := true;
+end;
+
+procedure DecideUpdate(var p: Pass);
+var
+  first: Way;
+  found: boolean;
+  g: Txn;
+  gc: Core;
+  s: Segment;
+begin
+  SetMessage(p, M_DONE);
+  if txn[p.txn].matched & txn[p.txn].kind != K_WB then
+    core[txn[p.txn].writer].wbPend[p.line] := false;
+  endif;
+  switch txn[p.txn].kind
+  case K_WB:
+    core[p.core].wbPend[p.line] := false;
+  case K_MISS, K_INVAL:
+    if p.op = RDS then
+      for i: Way do
+        if p.ways[i].valid & p.ways[i].line = p.line then
+          p.ways[i].state := SHARED;
+          if p.ways[i].seg = SegOf(p.core) then p.ways[i].pres[p.core] := true; endif;
+        endif;
+      endfor;
+      assert Listed(p.ways, p.line, p.core) "reader has no entry";
+      Grant(p.core, p.line, false);
+
+      -- grouped grants
+      for i: 0..GRANT_MAX-1 do
+        if i < p.grantCount then
+          g := p.grants[i];
+          gc := txn[g].core;
+          s := SegOf(gc);
+          if HasSegEntry(p.ways, p.line, s) then
+            for w: Way do
+              if p.ways[w].valid & p.ways[w].line = p.line & p.ways[w].seg = s then p.ways[w].pres[gc] := true; endif;
+            endfor;
+            p.message.granted[g] := true;
+          elsif HasFreeWay(p.ways) then
+            AllocEntry(p.ways, p.line, SHARED, s, gc, true);
+            p.message.granted[g] := true;
+          endif;
+          if p.message.granted[g] then Grant(gc, p.line, false); endif;
+        endif;
+      endfor;
+    else
+      found := false;
+      for w: Way do
+        if p.ways[w].valid & p.ways[w].line = p.line then
+          if !found then first := w; found := true; endif;
+          ClearEntry(p.ways[w]);
+        endif;
+      endfor;
+      assert found "writer has no entry";
+      AllocEntry(p.ways, p.line, OWNED, SegOf(p.core), p.core, true);
+      Grant(p.core, p.line, true);
+    endif;
+  else
+    error "update of an eviction";
+  endswitch;
+end;
+
+procedure DecidePass(var p: Pass);
+begin
+  switch p.kind
+  case CORE_PASS, REPLAY_PASS:
+    Decide(p);
+  case UPDATE_PASS:
+    DecideUpdate(p);
+  case EVDONE_PASS:
+    if txn[EVICT_TXN].matched then
+      core[txn[EVICT_TXN].writer].wbPend[txn[EVICT_TXN].line] := false;
+    endif;
+    FreeLine(p.ways, txn[EVICT_TXN].line);
+    evictBusy := false;
+    Decide(p);
+  endswitch;
+  if p.kind = CORE_PASS & p.hasTxn & (p.message.kind = M_NONE | p.message.kind = M_WB_MATCH) then
+    FreeTxn(p.txn);
+  endif;
+end;
+
+-- TRACKER
+
+procedure FindLineTxn(l: Line; var found: boolean; var h: Txn);
+begin
+  found := false;
+  for t: Txn do
+    if (txn[t].state = OPEN | txn[t].state = UPDATING) & txn[t].kind != K_WB & txn[t].line = l then
+      assert !found "two transactions hold one line";
+      found := true;
+      h := t;
+    endif;
+  endfor;
+end;
+
+procedure Replay(t: Txn);
+begin
+  txn[t].state := REPLAYING;
+  PushTreq(T_REPLAY, t);
+end;
+
+procedure ReplayBankWaiters();
+begin
+  for i: 0..TXN_COUNT-1 do
+    if i < bankWait.count then Replay(bankWait.items[i]); endif;
+  endfor;
+  undefine bankWait;
+  bankWait.count := 0;
+end;
+
+procedure ReplayWaiters(h: Txn; var granted: TxnSet);
+begin
+  for i: 0..TXN_COUNT-1 do
+    if i < txn[h].waitCount then
+      if granted[txn[h].waiters[i]] then
+        FreeTxn(txn[h].waiters[i]);
+      else
+        Replay(txn[h].waiters[i]);
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure Hold(t: Txn; st: TxnState; var m: Message);
+begin
+  undefine txn[t];
+  txn[t].state := st;
+  txn[t].op := m.op;
+  txn[t].core := m.core;
+  txn[t].line := m.line;
+  txn[t].waitCount := 0;
+end;
+
+procedure Open(t: Txn; kind: TxnKind; var m: Message);
+begin
+  Hold(t, OPEN, m);
+  txn[t].kind := kind;
+  txn[t].recall := false;
+  txn[t].matched := false;
+end;
+
+-- sharers drop their copies, an owner is asked for its writeback
+procedure Invalidate(t: Txn; l: Line; var set: CoreSet);
+begin
+  for c: Core do
+    if set[c] then
+      if core[c].perm[l] = C_M then
+        core[c].recallPend[l] := true;
+        txn[t].recall := true;
+      elsif core[c].wbPend[l] then
+        txn[t].recall := true;
+      else
+        core[c].perm[l] := C_I;
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure TakeMessage(var m: Message);
+var
+  h: Txn;
+  found: boolean;
+  none: TxnSet;
+begin
+  if m.kind = M_NONE then return; endif;
+  for i: Txn do none[i] := false; endfor;
+
+  if m.pass = EVDONE_PASS then
+    ReplayWaiters(EVICT_TXN, none);
+    FreeTxn(EVICT_TXN);
+    ReplayBankWaiters();
+  endif;
+
+  switch m.kind
+  case M_MISS:
+    Open(m.txn, K_MISS, m);
+  case M_INVAL:
+    Open(m.txn, K_INVAL, m);
+    Invalidate(m.txn, m.line, m.set);
+  case M_WB:
+    FindLineTxn(m.line, found, h);
+    assert !found "writeback beside a busy line";
+    Open(m.txn, K_WB, m);
+  case M_WB_MATCH:
+    FindLineTxn(m.line, found, h);
+    assert found "writeback matched to no transaction";
+    assert txn[h].state = OPEN "writeback matched after its transaction ended";
+    assert !txn[h].matched "second writeback matched";
+    txn[h].matched := true;
+    txn[h].writer := m.core;
+  case M_DEFER:
+    FindLineTxn(m.line, found, h);
+    Hold(m.txn, DEFERRED, m);
+    if found then
+      txn[h].waiters[txn[h].waitCount] := m.txn;
+      txn[h].waitCount := txn[h].waitCount + 1;
+    else
+      Replay(m.txn);
+    endif;
+  case M_EVICT:
+    assert txn[EVICT_TXN].state = FREE "eviction entry taken twice";
+    Hold(m.txn, WAITEVICT, m);
+    undefine txn[EVICT_TXN];
+    txn[EVICT_TXN].state := OPEN;
+    txn[EVICT_TXN].kind := K_EVICT;
+    txn[EVICT_TXN].line := m.victim;
+    txn[EVICT_TXN].recall := false;
+    txn[EVICT_TXN].matched := false;
+    txn[EVICT_TXN].waitCount := 0;
+    txn[EVICT_TXN].requester := m.txn;
+    Invalidate(EVICT_TXN, m.victim, m.set);
+  case M_WAIT:
+    Hold(m.txn, WAITBANK, m);
+    bankWait.items[bankWait.count] := m.txn;
+    bankWait.count := bankWait.count + 1;
+  case M_DONE:
+    if m.pass = UPDATE_PASS then
+      ReplayWaiters(m.txn, m.granted);
+      FreeTxn(m.txn);
+      ReplayBankWaiters();
+    else
+      FreeTxn(m.txn);
+    endif;
+  endswitch;
+end;
+
+-- CROSSBAR
+
+function SetAllowed(s: SetIndex): boolean;
+begin
+  return forall i: 0..1 do !(lastSet[i].valid & lastSet[i].set = s) endforall;
+end;
+
+function TreqLine(var q: TrackerRequest): Line;
+begin
+  if q.kind = T_EVDONE then
+    return txn[txn[EVICT_TXN].requester].line;
+  else
+    return txn[q.txn].line;
+  endif;
+end;
+
+function CanIssueTreq(): boolean;
+begin
+  return treq.count > 0 & SetAllowed(SetOf(TreqLine(treq.items[0])));
+end;
+
+function CanIssueCore(ch: Segment): boolean;
+begin
+  return reqq[ch].count > 0 & SetAllowed(SetOf(reqq[ch].items[0].line));
+end;
+
+procedure ReadSet(var p: Pass);
+begin
+  -- every earlier pass to this set has written
+  for a: Age do
+    if a > 0 & pipe[a].valid then
+      assert SetOf(pipe[a].line) != SetOf(p.line) "pass reads a set before an earlier pass has written it";
+    endif;
+  endfor;
+  p.ways := sram[SetOf(p.line)];
+  p.message.kind := M_NONE;
+end;
+
+procedure IssueTreq(var p: Pass);
+var q: TrackerRequest;
+begin
+  q := treq.items[0];
+  PopTreq();
+  undefine p;
+  p.valid := true;
+  p.txn := q.txn;
+  p.hasTxn := true;
+  p.grantCount := 0;
+  switch q.kind
+  case T_UPDATE:
+    p.kind := UPDATE_PASS;
+    p.grantCount := q.grantCount;
+    for i: 0..GRANT_MAX-1 do
+      if i < q.grantCount then p.grants[i] := q.grants[i]; endif;
+    endfor;
+  case T_REPLAY:
+    p.kind := REPLAY_PASS;
+  case T_EVDONE:
+    p.kind := EVDONE_PASS;
+    p.txn := txn[EVICT_TXN].requester;
+  endswitch;
+  p.op := txn[p.txn].op;
+  p.core := txn[p.txn].core;
+  p.line := txn[p.txn].line;
+  ReadSet(p);
+end;
+
+procedure IssueCore(var p: Pass; ch: Segment);
+var found: boolean;
+begin
+  undefine p;
+  p.valid := true;
+  p.kind := CORE_PASS;
+  p.op := reqq[ch].items[0].op;
+  p.core := reqq[ch].items[0].core;
+  p.line := reqq[ch].items[0].line;
+  p.grantCount := 0;
+  PopRequest(ch);
+  p.hasTxn := false;
+  for t: Txn do
+    if !p.hasTxn & t != EVICT_TXN & txn[t].state = FREE then
+      p.txn := t;
+      p.hasTxn := true;
+      txn[t].state := RESERVED;
+    endif;
+  endfor;
+  if !p.hasTxn then p.txn := 0; endif;
+  ReadSet(p);
+end;
+
+function PipeBusy(): boolean;
+begin
+  return exists a: Age do pipe[a].valid endexists;
+end;
+
+-- STARTSTATE
+
+startstate "empty bank"
+  undefine core;
+  for c: Core do
+    for l: Line do
+      core[c].perm[l] := C_I;
+      core[c].wbPend[l] := false;
+      core[c].recallPend[l] := false;
+      core[c].wbRetry[l] := false;
+    endfor;
+    core[c].busy := false;
+    core[c].retry := false;
+  endfor;
+  undefine reqq;
+  for s: Segment do reqq[s].count := 0; endfor;
+  for s: SetIndex do
+    for w: Way do ClearEntry(sram[s][w]); endfor;
+  endfor;
+  evictBusy := false;
+  for a: Age do
+    undefine pipe[a];
+    pipe[a].valid := false;
+  endfor;
+  for i: 0..1 do
+    undefine lastSet[i];
+    lastSet[i].valid := false;
+  endfor;
+  for t: Txn do FreeTxn(t); endfor;
+  undefine bankWait;
+  bankWait.count := 0;
+  undefine treq;
+  treq.count := 0;
+  budget := BURST;
+endstartstate;
+
+-- CORES
+
+ruleset c: Core; l: Line; op: Op do
+  rule "core sends a request"
+    !core[c].busy & budget > 0 & reqq[SegOf(c)].count < REQ_PLACES &
+    (l != OTHER_SET_LINE | (c = OTHER_SET_CORE & op = RDS)) &
+    !core[c].recallPend[l] & !core[c].wbPend[l] & !core[c].wbRetry[l] &
+    ((op = RDS & core[c].perm[l] = C_I) | (op = RDX & core[c].perm[l] != C_M) | (op = WB & core[c].perm[l] = C_M))
+  ==>
+    budget := budget - 1;
+    PushRequest(c, op, l);
+    if op = WB then
+      core[c].perm[l] := C_I;
+      core[c].wbPend[l] := true;
+    else
+      core[c].busy := true;
+      core[c].request.op := op;
+      core[c].request.core := c;
+      core[c].request.line := l;
+    endif;
+  endrule;
+endruleset;
+
+ruleset c: Core; l: Line do
+  rule "owner answers a recall"
+    core[c].recallPend[l] & reqq[SegOf(c)].count < REQ_PLACES
+  ==>
+    PushRequest(c, WB, l);
+    core[c].perm[l] := C_I;
+    core[c].wbPend[l] := true;
+    core[c].recallPend[l] := false;
+  endrule;
+endruleset;
+
+ruleset c: Core; l: Line do
+  rule "core sends WB again"
+    core[c].wbRetry[l] & reqq[SegOf(c)].count < REQ_PLACES &
+    (PoolFree() | LineBusy(sram[SetOf(l)], l))
+  ==>
+    PushRequest(c, WB, l);
+    core[c].wbRetry[l] := false;
+  endrule;
+endruleset;
+
+ruleset c: Core do
+  -- a request is sent again once the crossbar has an entry to give
+  rule "core sends a request again"
+    core[c].retry & reqq[SegOf(c)].count < REQ_PLACES & PoolFree()
+  ==>
+    PushRequest(c, core[c].request.op, core[c].request.line);
+    core[c].retry := false;
+  endrule;
+endruleset;
+
+-- TRACKER
+
+-- acks and fabric accesses are not modeled: an open transaction may end at any time once its
+-- recalled owner's writeback has been matched and, for a miss, no writeback of the line is open
+ruleset t: Txn do
+  rule "transaction ends"
+    txn[t].state = OPEN & (!txn[t].recall | txn[t].matched) &
+    !(txn[t].kind = K_MISS &
+      exists u: Txn do (txn[u].state = OPEN | txn[u].state = UPDATING) &
+        txn[u].kind = K_WB & txn[u].line = txn[t].line endexists)
+  ==>
+  var n: 0..GRANT_MAX;
+  begin
+    txn[t].state := UPDATING;
+    if t = EVICT_TXN then
+      PushTreq(T_EVDONE, t);
+    else
+      PushTreq(T_UPDATE, t);
+      if txn[t].op = RDS & txn[t].kind != K_WB then
+        n := 0;
+        for i: 0..TXN_COUNT-1 do
+          if i < txn[t].waitCount & n < GRANT_MAX then
+            if txn[txn[t].waiters[i]].op = RDS then
+              treq.items[treq.count-1].grants[n] := txn[t].waiters[i];
+              n := n + 1;
+            endif;
+          endif;
+        endfor;
+        treq.items[treq.count-1].grantCount := n;
+      endif;
+    endif;
+  endrule;
+endruleset;
+
+-- CLOCK
+
+function Quiet(): boolean;
+begin
+  return !PipeBusy() & treq.count = 0 &
+    (forall s: Segment do reqq[s].count = 0 endforall) &
+    (forall t: Txn do txn[t].state = FREE endforall) &
+    (forall c: Core do !core[c].busy &
+       forall l: Line do !core[c].wbPend[l] & !core[c].recallPend[l] & !core[c].wbRetry[l] endforall endforall);
+end;
+
+-- one issue slot of two cycles: decide, write, deliver the message, then issue
+ruleset pick: Segment do
+  rule "slot"
+    (PipeBusy() | CanIssueTreq() | CanIssueCore(pick) |
+     (SET_RULE_BY_SLOT & (lastSet[0].valid | lastSet[1].valid))) &
+    (CanIssueTreq() | CanIssueCore(pick) | !CanIssueCore(1 - pick))
+  ==>
+  var
+    p: Pass;
+    issued: boolean;
+  begin
+    if pipe[1].valid then DecidePass(pipe[1]); endif;
+
+    if pipe[WRITE_AGE].valid then
+      alias p2: pipe[WRITE_AGE] do
+        sram[SetOf(p2.line)] := p2.ways;
+        TakeMessage(p2.message);
+      endalias;
+    endif;
+
+    for a := WRITE_AGE to 1 by -1 do
+      pipe[a] := pipe[a-1];
+    endfor;
+    undefine pipe[0];
+    pipe[0].valid := false;
+
+    issued := false;
+    undefine p;
+    if CanIssueTreq() then
+      IssueTreq(p);
+      issued := true;
+    elsif CanIssueCore(pick) then
+      IssueCore(p, pick);
+      issued := true;
+    endif;
+    if issued then pipe[0] := p; endif;
+
+    if SET_RULE_BY_SLOT | issued then
+      lastSet[1] := lastSet[0];
+      if issued then
+        lastSet[0].valid := true;
+        lastSet[0].set := SetOf(p.line);
+      else
+        undefine lastSet[0];
+        lastSet[0].valid := false;
+      endif;
+    endif;
+  endrule;
+endruleset;
+
+rule "slice is quiet, cores may start again"
+  budget < BURST & Quiet()
+==>
+  budget := BURST;
+endrule;
+
+-- PROPERTIES
+
+invariant "one entry for each line and segment"
+  forall s: SetIndex do forall i: Way do forall j: Way do
+    (i != j & sram[s][i].valid & sram[s][j].valid) ->
+      !(sram[s][i].line = sram[s][j].line & sram[s][i].seg = sram[s][j].seg)
+  endforall endforall endforall;
+
+invariant "single writer or many readers"
+  forall l: Line do forall c: Core do forall d: Core do
+    (c != d & core[c].perm[l] = C_M) -> core[d].perm[l] = C_I
+  endforall endforall endforall;

@@ -1,0 +1,1298 @@
+-- Message model of the directory slice: three cores in two segments, two lines of one set.
+
+const
+  CORE_COUNT: 3;
+  LINE_COUNT: 2;
+  WAY_COUNT: 2;              -- one line shared by both segments fills the set
+  POOL_SIZE: 2;              -- crossbar entries of the bank
+  TXN_COUNT: 3;              -- pool entries and the eviction entry
+  EVICT_TXN: 2;
+  REQ_PLACES: 3;
+  RSP_PLACES: 3;
+  MSG_PLACES: 4;
+  TREQ_PLACES: 6;
+  FREQ_PLACES: 3;
+  FRSP_PLACES: 4;
+  GRANT_MAX: 3;
+
+  -- new requests between two quiet points
+  BURST: 4;
+
+  -- the second line is only read, by one core of the other segment
+  SECOND_LINE_CORE: 2;
+
+  -- set true to let a core request a line again before its WB_ACK
+  REQUEST_DURING_WB: false;
+
+  -- set true to answer a matched WB when its write completes, before its writer's ack
+  WB_ACK_AT_WRITE: false;
+
+  -- set true to make a writeback that meets a busy line take a pool entry
+  WB_MATCH_NEEDS_ENTRY: false;
+
+type
+  Core: 0..CORE_COUNT-1;
+  Segment: 0..1;
+  Line: 0..LINE_COUNT-1;
+  Way: 0..WAY_COUNT-1;
+  Txn: 0..TXN_COUNT-1;
+  Value: scalarset(2);
+
+  Op: enum {RDS, RDX, WB, EVS};
+  RspType: enum {GNT_S, GNT_X, WB_ACK, EVS_ACK, RETRY};
+  InvType: enum {INV, RECALL_S, RECALL_I};
+  EntryState: enum {SHARED, OWNED, BUSY_NEW, BUSY_SHARED, BUSY_OWNED};
+  MsgKind: enum {M_MISS, M_INVAL, M_WB, M_WB_MATCH, M_DEFER, M_EVICT, M_WAIT, M_DONE};
+  PassKind: enum {CORE_PASS, UPDATE_PASS, REPLAY_PASS, EVDONE_PASS};
+  TreqKind: enum {T_UPDATE, T_REPLAY, T_EVDONE, T_RSP};
+  TxnState: enum {FREE, PENDING, OPEN, UPDATING, DEFERRED, WAITBANK, WAITEVICT, REPLAYING};
+  TxnKind: enum {K_MISS, K_INVAL, K_WB, K_EVICT};
+  Perm: enum {C_I, C_S, C_M};
+  FabricOp: enum {READ, WRITE};
+
+  CoreSet: array [Core] of boolean;
+  TxnSet: array [Txn] of boolean;
+
+  -- CHANNEL RECORDS
+  Request: record
+    op: Op;
+    core: Core;
+    line: Line;
+    data: Value;                 -- WB only
+  end;
+
+  Response: record
+    kind: RspType;
+    line: Line;
+    data: Value;                 -- grants only
+    op: Op;                      -- RETRY only, which request it answers
+  end;
+
+  InvSlot: record
+    full: boolean;
+    kind: InvType;
+    txn: Txn;
+  end;
+
+  AckSlot: record
+    full: boolean;
+    txn: Txn;
+    flag: boolean;
+  end;
+
+  Message: record
+    kind: MsgKind;
+    pass: PassKind;
+    txn: Txn;
+    op: Op;
+    core: Core;
+    line: Line;
+    data: Value;                 -- WB and WB_MATCH
+    victim: Line;                -- EVICT
+    set: CoreSet;                -- INVAL and EVICT
+    recall: boolean;
+    granted: TxnSet;             -- DONE after an UPDATE
+  end;
+
+  TrackerRequest: record
+    kind: TreqKind;
+    txn: Txn;
+    grants: array [0..GRANT_MAX-1] of Txn;
+    grantCount: 0..GRANT_MAX;
+    core: Core;                  -- RSP
+    line: Line;                  -- RSP
+  end;
+
+  FabricRequest: record
+    op: FabricOp;
+    txn: Txn;
+    line: Line;
+    data: Value;
+  end;
+
+  FabricResponse: record
+    full: boolean;
+    op: FabricOp;
+    txn: Txn;
+    data: Value;
+  end;
+
+  -- DIRECTORY AND TRACKER
+  Entry: record
+    valid: boolean;
+    line: Line;
+    state: EntryState;
+    seg: Segment;
+    pres: CoreSet;
+  end;
+
+  Transaction: record
+    state: TxnState;
+    kind: TxnKind;
+    op: Op;
+    core: Core;
+    line: Line;
+    data: Value;
+    acks: 0..CORE_COUNT;
+    flagged: boolean;
+    matched: boolean;
+    writer: Core;
+    wbData: Value;
+    wrSent: boolean;
+    wrDone: boolean;
+    rdNeed: boolean;
+    rdSent: boolean;
+    rdDone: boolean;
+    rdData: Value;
+    waiters: array [0..TXN_COUNT-1] of Txn;
+    waitCount: 0..TXN_COUNT;
+    requester: Txn;              -- eviction: the request waiting for it
+  end;
+
+  CoreLine: record
+    perm: Perm;
+    pend: enum {P_NONE, P_RDS, P_RDX, P_EVS};
+    retry: boolean;
+    wbPend: boolean;
+    wbRetry: boolean;
+    useOnce: boolean;
+    data: Value;
+  end;
+
+var
+  -- CORES AND MESH
+  cache: array [Core] of array [Line] of CoreLine;
+  reqq: array [Segment] of record items: array [0..REQ_PLACES-1] of Request; count: 0..REQ_PLACES; end;
+  rspq: array [Core] of record items: array [0..RSP_PLACES-1] of Response; count: 0..RSP_PLACES; end;
+  inv: array [Core] of array [Line] of InvSlot;
+  ack: array [Core] of array [Line] of AckSlot;
+
+  -- BANK
+  dir: array [Way] of Entry;
+  evictBusy: boolean;
+  msgq: record items: array [0..MSG_PLACES-1] of Message; count: 0..MSG_PLACES; end;
+
+  -- TRACKER
+  txn: array [Txn] of Transaction;
+  bankWait: record items: array [0..TXN_COUNT-1] of Txn; count: 0..TXN_COUNT; end;
+  treq: record items: array [0..TREQ_PLACES-1] of TrackerRequest; count: 0..TREQ_PLACES; end;
+
+  -- MEMORY SIDE
+  freq: record items: array [0..FREQ_PLACES-1] of FabricRequest; count: 0..FREQ_PLACES; end;
+  frsp: array [0..FRSP_PLACES-1] of FabricResponse;
+  memory: array [Line] of Value;
+
+  -- new requests left before the slice must go quiet
+  budget: 0..BURST;
+
+  -- last value written to each line
+  lastWrite: array [Line] of Value;
+
+-- HELPERS
+
+function SegOf(c: Core): Segment;
+begin
+  if c = 2 then return 1; else return 0; endif;
+end;
+
+function ChannelOf(c: Core): Segment;
+begin
+  return SegOf(c);
+end;
+
+procedure PushRequest(ch: Segment; op: Op; c: Core; l: Line);
+begin
+  assert reqq[ch].count < REQ_PLACES "request channel overflow";
+  alias r: reqq[ch].items[reqq[ch].count] do
+    r.op := op;
+    r.core := c;
+    r.line := l;
+  endalias;
+  reqq[ch].count := reqq[ch].count + 1;
+end;
+
+procedure PushWriteback(ch: Segment; c: Core; l: Line; d: Value);
+begin
+  PushRequest(ch, WB, c, l);
+  reqq[ch].items[reqq[ch].count-1].data := d;
+end;
+
+procedure PopRequest(ch: Segment);
+begin
+  for i: 0..REQ_PLACES-2 do
+    reqq[ch].items[i] := reqq[ch].items[i+1];
+  endfor;
+  undefine reqq[ch].items[REQ_PLACES-1];
+  reqq[ch].count := reqq[ch].count - 1;
+end;
+
+procedure Respond(c: Core; kind: RspType; l: Line; op: Op);
+begin
+  assert rspq[c].count < RSP_PLACES "response channel overflow";
+  alias r: rspq[c].items[rspq[c].count] do
+    r.kind := kind;
+    r.line := l;
+    if kind = RETRY then r.op := op; endif;
+  endalias;
+  rspq[c].count := rspq[c].count + 1;
+end;
+
+procedure RespondData(c: Core; kind: RspType; l: Line; d: Value);
+begin
+  assert d = lastWrite[l] "grant carries a stale version";
+  assert rspq[c].count < RSP_PLACES "response channel overflow";
+  alias r: rspq[c].items[rspq[c].count] do
+    r.kind := kind;
+    r.line := l;
+    r.data := d;
+  endalias;
+  rspq[c].count := rspq[c].count + 1;
+end;
+
+procedure PopResponse(c: Core);
+begin
+  for i: 0..RSP_PLACES-2 do
+    rspq[c].items[i] := rspq[c].items[i+1];
+  endfor;
+  undefine rspq[c].items[RSP_PLACES-1];
+  rspq[c].count := rspq[c].count - 1;
+end;
+
+procedure PushMessage(var m: Message);
+begin
+  assert msgq.count < MSG_PLACES "message queue overflow";
+  msgq.items[msgq.count] := m;
+  msgq.count := msgq.count + 1;
+end;
+
+procedure PopMessage();
+begin
+  for i: 0..MSG_PLACES-2 do
+    msgq.items[i] := msgq.items[i+1];
+  endfor;
+  undefine msgq.items[MSG_PLACES-1];
+  msgq.count := msgq.count - 1;
+end;
+
+procedure PushTreq(kind: TreqKind; t: Txn);
+begin
+  assert treq.count < TREQ_PLACES "tracker queue overflow";
+  undefine treq.items[treq.count];
+  treq.items[treq.count].kind := kind;
+  treq.items[treq.count].txn := t;
+  treq.items[treq.count].grantCount := 0;
+  treq.count := treq.count + 1;
+end;
+
+procedure PushTreqResponse(c: Core; l: Line; t: Txn);
+begin
+  assert treq.count < TREQ_PLACES "tracker queue overflow";
+  undefine treq.items[treq.count];
+  treq.items[treq.count].kind := T_RSP;
+  treq.items[treq.count].txn := t;
+  treq.items[treq.count].grantCount := 0;
+  treq.items[treq.count].core := c;
+  treq.items[treq.count].line := l;
+  treq.count := treq.count + 1;
+end;
+
+procedure PopTreq();
+begin
+  for i: 0..TREQ_PLACES-2 do
+    treq.items[i] := treq.items[i+1];
+  endfor;
+  undefine treq.items[TREQ_PLACES-1];
+  treq.count := treq.count - 1;
+end;
+
+procedure PushFabric(op: FabricOp; t: Txn; l: Line);
+begin
+  assert freq.count < FREQ_PLACES "fabric request overflow";
+  undefine freq.items[freq.count];
+  freq.items[freq.count].op := op;
+  freq.items[freq.count].txn := t;
+  freq.items[freq.count].line := l;
+  freq.count := freq.count + 1;
+end;
+
+procedure FreeTxn(t: Txn);
+begin
+  undefine txn[t];
+  txn[t].state := FREE;
+  txn[t].waitCount := 0;
+end;
+
+procedure AddBankWaiter(t: Txn);
+begin
+  assert bankWait.count < TXN_COUNT "bank wait list overflow";
+  bankWait.items[bankWait.count] := t;
+  bankWait.count := bankWait.count + 1;
+end;
+
+-- DIRECTORY VIEW
+
+function LinePresent(l: Line): boolean;
+begin
+  return exists w: Way do dir[w].valid & dir[w].line = l endexists;
+end;
+
+function LineBusy(l: Line): boolean;
+begin
+  return exists w: Way do dir[w].valid & dir[w].line = l &
+    (dir[w].state = BUSY_NEW | dir[w].state = BUSY_SHARED | dir[w].state = BUSY_OWNED) endexists;
+end;
+
+function LineOwned(l: Line): boolean;
+begin
+  return exists w: Way do dir[w].valid & dir[w].line = l & dir[w].state = OWNED endexists;
+end;
+
+function Listed(l: Line; c: Core): boolean;
+begin
+  return exists w: Way do dir[w].valid & dir[w].line = l & dir[w].pres[c] endexists;
+end;
+
+function HasSegEntry(l: Line; s: Segment): boolean;
+begin
+  return exists w: Way do dir[w].valid & dir[w].line = l & dir[w].seg = s endexists;
+end;
+
+function HasFreeWay(): boolean;
+begin
+  return exists w: Way do !dir[w].valid endexists;
+end;
+
+function PresenceEmpty(w: Way): boolean;
+begin
+  return forall c: Core do !dir[w].pres[c] endforall;
+end;
+
+procedure ClearWay(w: Way);
+begin
+  undefine dir[w];
+  dir[w].valid := false;
+end;
+
+procedure WriteEntry(w: Way; l: Line; st: EntryState; s: Segment);
+begin
+  dir[w].valid := true;
+  dir[w].line := l;
+  dir[w].state := st;
+  dir[w].seg := s;
+  for c: Core do dir[w].pres[c] := false; endfor;
+end;
+
+procedure AllocEntry(l: Line; st: EntryState; s: Segment; c: Core; setBit: boolean);
+var found: boolean;
+begin
+  found := false;
+  for w: Way do
+    if !found & !dir[w].valid then
+      WriteEntry(w, l, st, s);
+      if setBit then dir[w].pres[c] := true; endif;
+      found := true;
+    endif;
+  endfor;
+  assert found "no free way";
+end;
+
+procedure MarkBusy(l: Line);
+begin
+  for w: Way do
+    if dir[w].valid & dir[w].line = l then
+      switch dir[w].state
+      case SHARED: dir[w].state := BUSY_SHARED;
+      case OWNED: dir[w].state := BUSY_OWNED;
+      else error "line already busy";
+      endswitch;
+    endif;
+  endfor;
+end;
+
+procedure FreeLine(l: Line);
+begin
+  for w: Way do
+    if dir[w].valid & dir[w].line = l then ClearWay(w); endif;
+  endfor;
+end;
+
+procedure LineSet(l: Line; var set: CoreSet);
+begin
+  for c: Core do set[c] := Listed(l, c); endfor;
+end;
+
+-- BANK PASS OUTCOMES
+
+procedure NewMessage(var m: Message; kind: MsgKind; pass: PassKind; t: Txn; var r: Request);
+begin
+  undefine m;
+  m.kind := kind;
+  m.pass := pass;
+  m.txn := t;
+  m.op := r.op;
+  m.core := r.core;
+  m.line := r.line;
+  m.recall := false;
+  for c: Core do m.set[c] := false; endfor;
+  for i: Txn do m.granted[i] := false; endfor;
+end;
+
+-- a request decided in the bank: at its first pass, a replay, or after its eviction
+procedure Decide(pass: PassKind; t: Txn; hasTxn: boolean; var r: Request);
+var
+  m: Message;
+  needTxn: boolean;
+  victim: Line;
+  haveVictim: boolean;
+  s: Segment;
+  others: CoreSet;
+  anyOther: boolean;
+  owner: Core;
+begin
+  s := SegOf(r.core);
+
+  -- busy line
+  if LineBusy(r.line) then
+    switch r.op
+    case EVS:
+      Respond(r.core, EVS_ACK, r.line, r.op);
+      if pass = CORE_PASS then
+        if hasTxn then FreeTxn(t); endif;
+      else
+        NewMessage(m, M_DONE, pass, t, r);
+        PushMessage(m);
+      endif;
+    case WB:
+      -- the writer and version ride in the transaction's own entry
+      assert pass = CORE_PASS "writeback replayed";
+      if WB_MATCH_NEEDS_ENTRY & !hasTxn then
+        Respond(r.core, RETRY, r.line, r.op);
+        return;
+      endif;
+      if hasTxn then FreeTxn(t); endif;
+      NewMessage(m, M_WB_MATCH, pass, t, r);
+      m.data := r.data;
+      PushMessage(m);
+    else
+      if pass = CORE_PASS & !hasTxn then
+        Respond(r.core, RETRY, r.line, r.op);
+      else
+        NewMessage(m, M_DEFER, pass, t, r);
+        PushMessage(m);
+        if pass = CORE_PASS then txn[t].state := PENDING; endif;
+      endif;
+    endswitch;
+    return;
+  endif;
+
+  -- requests that complete in this pass
+  needTxn := false;
+  switch r.op
+  case EVS:
+    for w: Way do
+      if dir[w].valid & dir[w].line = r.line & dir[w].seg = s then
+        dir[w].pres[r.core] := false;
+        if PresenceEmpty(w) then ClearWay(w); endif;
+      endif;
+    endfor;
+    Respond(r.core, EVS_ACK, r.line, r.op);
+  case WB:
+    needTxn := true;
+  case RDS:
+    if !LinePresent(r.line) then
+      needTxn := true;
+    elsif LineOwned(r.line) then
+      assert !Listed(r.line, r.core) "request from the listed owner";
+      needTxn := true;
+    elsif !HasSegEntry(r.line, s) & !HasFreeWay() then
+      needTxn := true;
+    else
+      if HasSegEntry(r.line, s) then
+        for w: Way do
+          if dir[w].valid & dir[w].line = r.line & dir[w].seg = s then dir[w].pres[r.core] := true; endif;
+        endfor;
+      else
+        AllocEntry(r.line, SHARED, s, r.core, true);
+      endif;
+      RespondData(r.core, GNT_S, r.line, memory[r.line]);
+    endif;
+  case RDX:
+    if !LinePresent(r.line) then
+      needTxn := true;
+    elsif LineOwned(r.line) then
+      assert !Listed(r.line, r.core) "request from the listed owner";
+      needTxn := true;
+    else
+      anyOther := exists c: Core do c != r.core & Listed(r.line, c) endexists;
+      if anyOther then
+        needTxn := true;
+      else
+        for w: Way do
+          if dir[w].valid & dir[w].line = r.line then
+            assert dir[w].seg = s "lone sharer outside its segment";
+            dir[w].state := OWNED;
+          endif;
+        endfor;
+        RespondData(r.core, GNT_X, r.line, memory[r.line]);
+      endif;
+    endif;
+  endswitch;
+
+  -- a CORE pass gives its entry back, a tracker pass reports DONE
+  if !needTxn then
+    if pass = CORE_PASS then
+      if hasTxn then FreeTxn(t); endif;
+    else
+      NewMessage(m, M_DONE, pass, t, r);
+      PushMessage(m);
+    endif;
+    return;
+  endif;
+
+  if pass = CORE_PASS & !hasTxn then
+    Respond(r.core, RETRY, r.line, r.op);
+    return;
+  endif;
+  if pass = CORE_PASS then txn[t].state := PENDING; endif;
+
+  -- writeback to a line that is not busy
+  if r.op = WB then
+    for w: Way do
+      if dir[w].valid & dir[w].line = r.line & dir[w].state = OWNED & dir[w].pres[r.core] then
+        ClearWay(w);
+      endif;
+    endfor;
+    NewMessage(m, M_WB, pass, t, r);
+    m.data := r.data;
+    PushMessage(m);
+    return;
+  endif;
+
+  -- RDX that invalidates sharers or recalls the owner: no new entry
+  if r.op = RDX & LinePresent(r.line) then
+    NewMessage(m, M_INVAL, pass, t, r);
+    LineSet(r.line, m.set);
+    m.set[r.core] := false;
+    m.recall := LineOwned(r.line);
+    MarkBusy(r.line);
+    PushMessage(m);
+    return;
+  endif;
+
+  -- the rest needs an entry in the requester's segment
+  if HasSegEntry(r.line, s) | HasFreeWay() then
+    if LinePresent(r.line) then
+      -- RDS recall of an owner
+      NewMessage(m, M_INVAL, pass, t, r);
+      LineSet(r.line, m.set);
+      m.recall := true;
+      MarkBusy(r.line);
+      if !HasSegEntry(r.line, s) then AllocEntry(r.line, BUSY_NEW, s, r.core, false); endif;
+    else
+      NewMessage(m, M_MISS, pass, t, r);
+      AllocEntry(r.line, BUSY_NEW, s, r.core, false);
+    endif;
+    PushMessage(m);
+    return;
+  endif;
+
+  -- no free way: evict a victim chain or wait for the bank
+  haveVictim := false;
+  for w: Way do
+    if dir[w].valid & dir[w].line != r.line &
+       !(dir[w].state = BUSY_NEW | dir[w].state = BUSY_SHARED | dir[w].state = BUSY_OWNED) then
+      haveVictim := true;
+      victim := dir[w].line;
+    endif;
+  endfor;
+  if evictBusy | !haveVictim then
+    NewMessage(m, M_WAIT, pass, t, r);
+    PushMessage(m);
+    return;
+  endif;
+  NewMessage(m, M_EVICT, pass, t, r);
+  m.victim := victim;
+  LineSet(victim, m.set);
+  m.recall := LineOwned(victim);
+  MarkBusy(victim);
+  evictBusy := true;
+  PushMessage(m);
+end;
+
+-- final update of a transaction
+procedure Update(var q: TrackerRequest);
+var
+  m: Message;
+  r: Request;
+  d: Value;
+  first: Way;
+  found: boolean;
+  g: Txn;
+  gc: Core;
+  s: Segment;
+begin
+  alias x: txn[q.txn] do
+    undefine r;
+    r.op := x.op;
+    r.core := x.core;
+    r.line := x.line;
+    NewMessage(m, M_DONE, UPDATE_PASS, q.txn, r);
+
+    if x.kind = K_WB then
+      Respond(x.core, WB_ACK, x.line, x.op);
+    else
+      if x.rdNeed then d := x.rdData; else d := memory[x.line]; endif;
+      if x.op = RDS then
+        for w: Way do
+          if dir[w].valid & dir[w].line = x.line then
+            dir[w].state := SHARED;
+            if dir[w].seg = SegOf(x.core) then dir[w].pres[x.core] := true; endif;
+          endif;
+        endfor;
+        assert Listed(x.line, x.core) "reader has no entry";
+        RespondData(x.core, GNT_S, x.line, d);
+
+        -- grouped grants
+        for i: 0..GRANT_MAX-1 do
+          if i < q.grantCount then
+            g := q.grants[i];
+            gc := txn[g].core;
+            s := SegOf(gc);
+            if HasSegEntry(x.line, s) then
+              for w: Way do
+                if dir[w].valid & dir[w].line = x.line & dir[w].seg = s then dir[w].pres[gc] := true; endif;
+              endfor;
+              m.granted[g] := true;
+            elsif HasFreeWay() then
+              AllocEntry(x.line, SHARED, s, gc, true);
+              m.granted[g] := true;
+            endif;
+            if m.granted[g] then RespondData(gc, GNT_S, x.line, d); endif;
+          endif;
+        endfor;
+      else
+        found := false;
+        for w: Way do
+          if dir[w].valid & dir[w].line = x.line then
+            if !found then first := w; found := true; endif;
+            ClearWay(w);
+          endif;
+        endfor;
+        assert found "writer has no entry";
+        WriteEntry(first, x.line, OWNED, SegOf(x.core));
+        dir[first].pres[x.core] := true;
+        RespondData(x.core, GNT_X, x.line, d);
+      endif;
+    endif;
+    PushMessage(m);
+  endalias;
+end;
+
+-- TRACKER
+
+procedure SendInvalidations(t: Txn; l: Line; var set: CoreSet; recall: boolean; kind: InvType);
+var n: 0..CORE_COUNT;
+begin
+  n := 0;
+  for c: Core do
+    if set[c] then
+      assert !inv[c][l].full "second invalidation of one line in flight";
+      inv[c][l].full := true;
+      if recall then inv[c][l].kind := kind; else inv[c][l].kind := INV; endif;
+      inv[c][l].txn := t;
+      n := n + 1;
+    endif;
+  endfor;
+  txn[t].acks := n;
+end;
+
+procedure OpenTxn(t: Txn; kind: TxnKind; var m: Message);
+begin
+  undefine txn[t];
+  txn[t].state := OPEN;
+  txn[t].kind := kind;
+  txn[t].op := m.op;
+  txn[t].core := m.core;
+  txn[t].line := m.line;
+  txn[t].acks := 0;
+  txn[t].flagged := false;
+  txn[t].matched := false;
+  txn[t].wrSent := false;
+  txn[t].wrDone := false;
+  txn[t].rdNeed := false;
+  txn[t].rdSent := false;
+  txn[t].rdDone := false;
+  txn[t].waitCount := 0;
+end;
+
+-- a waiting request keeps its request in its own entry
+procedure HoldRequest(t: Txn; st: TxnState; var m: Message);
+begin
+  undefine txn[t];
+  txn[t].state := st;
+  txn[t].op := m.op;
+  txn[t].core := m.core;
+  txn[t].line := m.line;
+  txn[t].waitCount := 0;
+end;
+
+-- the transaction that holds a busy line, if any
+procedure FindLineTxn(l: Line; var found: boolean; var h: Txn);
+begin
+  found := false;
+  for t: Txn do
+    if (txn[t].state = OPEN | txn[t].state = UPDATING) & txn[t].kind != K_WB & txn[t].line = l then
+      assert !found "two transactions hold one line";
+      found := true;
+      h := t;
+    endif;
+  endfor;
+end;
+
+procedure Replay(t: Txn);
+begin
+  txn[t].state := REPLAYING;
+  PushTreq(T_REPLAY, t);
+end;
+
+procedure ReplayBankWaiters();
+begin
+  for i: 0..TXN_COUNT-1 do
+    if i < bankWait.count then Replay(bankWait.items[i]); endif;
+  endfor;
+  undefine bankWait;
+  bankWait.count := 0;
+end;
+
+procedure ReplayWaiters(h: Txn; var granted: TxnSet);
+begin
+  for i: 0..TXN_COUNT-1 do
+    if i < txn[h].waitCount then
+      if granted[txn[h].waiters[i]] then
+        FreeTxn(txn[h].waiters[i]);
+      else
+        Replay(txn[h].waiters[i]);
+      endif;
+    endif;
+  endfor;
+end;
+
+procedure TakeMessage(var m: Message);
+var
+  h: Txn;
+  found: boolean;
+  none: TxnSet;
+begin
+  for i: Txn do none[i] := false; endfor;
+
+  -- the eviction ends with the pass that decides its waiting request
+  if m.pass = EVDONE_PASS then
+    ReplayWaiters(EVICT_TXN, none);
+    FreeTxn(EVICT_TXN);
+    ReplayBankWaiters();
+  endif;
+
+  switch m.kind
+  case M_MISS:
+    OpenTxn(m.txn, K_MISS, m);
+    txn[m.txn].rdNeed := true;
+  case M_INVAL:
+    OpenTxn(m.txn, K_INVAL, m);
+    if m.op = RDS then
+      SendInvalidations(m.txn, m.line, m.set, m.recall, RECALL_S);
+    else
+      SendInvalidations(m.txn, m.line, m.set, m.recall, RECALL_I);
+    endif;
+  case M_WB:
+    FindLineTxn(m.line, found, h);
+    assert !found "writeback beside a busy line";
+    OpenTxn(m.txn, K_WB, m);
+    txn[m.txn].matched := true;
+    txn[m.txn].writer := m.core;
+    txn[m.txn].wbData := m.data;
+  case M_WB_MATCH:
+    FindLineTxn(m.line, found, h);
+    assert found "writeback matched to no transaction";
+    assert txn[h].state = OPEN "writeback matched after its transaction ended";
+    assert !txn[h].matched "second writeback matched";
+    assert !txn[h].rdSent "writeback matched after the fabric read";
+    txn[h].matched := true;
+    txn[h].writer := m.core;
+    txn[h].wbData := m.data;
+  case M_DEFER:
+    FindLineTxn(m.line, found, h);
+    if !found then
+      HoldRequest(m.txn, DEFERRED, m);
+      Replay(m.txn);
+    else
+      HoldRequest(m.txn, DEFERRED, m);
+      txn[h].waiters[txn[h].waitCount] := m.txn;
+      txn[h].waitCount := txn[h].waitCount + 1;
+    endif;
+  case M_EVICT:
+    assert txn[EVICT_TXN].state = FREE "eviction entry taken twice";
+    HoldRequest(m.txn, WAITEVICT, m);
+    undefine txn[EVICT_TXN];
+    txn[EVICT_TXN].state := OPEN;
+    txn[EVICT_TXN].kind := K_EVICT;
+    txn[EVICT_TXN].line := m.victim;
+    txn[EVICT_TXN].acks := 0;
+    txn[EVICT_TXN].flagged := false;
+    txn[EVICT_TXN].matched := false;
+    txn[EVICT_TXN].wrSent := false;
+    txn[EVICT_TXN].wrDone := false;
+    txn[EVICT_TXN].rdNeed := false;
+    txn[EVICT_TXN].rdSent := false;
+    txn[EVICT_TXN].rdDone := false;
+    txn[EVICT_TXN].waitCount := 0;
+    txn[EVICT_TXN].requester := m.txn;
+    SendInvalidations(EVICT_TXN, m.victim, m.set, m.recall, RECALL_I);
+  case M_WAIT:
+    HoldRequest(m.txn, WAITBANK, m);
+    AddBankWaiter(m.txn);
+  case M_DONE:
+    if m.pass = UPDATE_PASS then
+      ReplayWaiters(m.txn, m.granted);
+      FreeTxn(m.txn);
+      ReplayBankWaiters();
+    else
+      FreeTxn(m.txn);
+    endif;
+  endswitch;
+end;
+
+function PoolFree(): boolean;
+begin
+  return exists t: Txn do t != EVICT_TXN & txn[t].state = FREE endexists;
+end;
+
+-- STARTSTATE
+
+ruleset v: Value do
+  startstate "empty directory"
+    undefine cache;
+    for c: Core do
+      for l: Line do
+        cache[c][l].perm := C_I;
+        cache[c][l].pend := P_NONE;
+        cache[c][l].retry := false;
+        cache[c][l].wbPend := false;
+        cache[c][l].wbRetry := false;
+        cache[c][l].useOnce := false;
+        undefine inv[c][l];
+        inv[c][l].full := false;
+        undefine ack[c][l];
+        ack[c][l].full := false;
+      endfor;
+    endfor;
+    undefine reqq;
+    for s: Segment do reqq[s].count := 0; endfor;
+    undefine rspq;
+    for c: Core do rspq[c].count := 0; endfor;
+    for w: Way do ClearWay(w); endfor;
+    evictBusy := false;
+    undefine msgq;
+    msgq.count := 0;
+    for t: Txn do FreeTxn(t); endfor;
+    undefine bankWait;
+    bankWait.count := 0;
+    undefine treq;
+    treq.count := 0;
+    undefine freq;
+    freq.count := 0;
+    for i: 0..FRSP_PLACES-1 do
+      undefine frsp[i];
+      frsp[i].full := false;
+    endfor;
+    for l: Line do
+      memory[l] := v;
+      lastWrite[l] := v;
+    endfor;
+    budget := BURST;
+  endstartstate;
+endruleset;
+
+-- CORE RULES
+
+ruleset c: Core; l: Line do
+  alias cl: cache[c][l]; ch: ChannelOf(c) do
+
+    rule "core sends RDS"
+      (l = 0 | c = SECOND_LINE_CORE) & cl.perm = C_I & cl.pend = P_NONE & !cl.wbRetry & (!cl.wbPend | REQUEST_DURING_WB) &
+      reqq[ch].count < REQ_PLACES & budget > 0
+    ==>
+      PushRequest(ch, RDS, c, l);
+      cl.pend := P_RDS;
+      cl.useOnce := false;
+      budget := budget - 1;
+    endrule;
+
+    rule "core sends RDX"
+      l = 0 & cl.perm != C_M & cl.pend = P_NONE & !cl.wbRetry & (!cl.wbPend | REQUEST_DURING_WB) &
+      reqq[ch].count < REQ_PLACES & budget > 0
+    ==>
+      PushRequest(ch, RDX, c, l);
+      cl.pend := P_RDX;
+      cl.useOnce := false;
+      budget := budget - 1;
+    endrule;
+
+    rule "core sends EVS"
+      cl.perm = C_S & cl.pend = P_NONE & reqq[ch].count < REQ_PLACES & budget > 0
+    ==>
+      PushRequest(ch, EVS, c, l);
+      cl.perm := C_I;
+      undefine cl.data;
+      cl.pend := P_EVS;
+      budget := budget - 1;
+    endrule;
+
+    rule "core sends WB"
+      cl.perm = C_M & cl.pend = P_NONE & reqq[ch].count < REQ_PLACES & budget > 0
+    ==>
+      PushWriteback(ch, c, l, cl.data);
+      cl.perm := C_I;
+      cl.wbPend := true;
+      budget := budget - 1;
+    endrule;
+
+    -- a request is sent again once the crossbar has an entry to give
+    rule "core sends a request again"
+      cl.retry & reqq[ch].count < REQ_PLACES & PoolFree()
+    ==>
+      switch cl.pend
+      case P_RDS: PushRequest(ch, RDS, c, l);
+      case P_RDX: PushRequest(ch, RDX, c, l);
+      else error "retry without a pending request";
+      endswitch;
+      cl.retry := false;
+    endrule;
+
+    rule "core sends WB again"
+      cl.wbRetry & reqq[ch].count < REQ_PLACES & (PoolFree() | (LineBusy(l) & !WB_MATCH_NEEDS_ENTRY))
+    ==>
+      PushWriteback(ch, c, l, cl.data);
+      cl.wbRetry := false;
+    endrule;
+
+    rule "core takes an invalidation"
+      inv[c][l].full & inv[c][l].kind = INV & !ack[c][l].full
+    ==>
+      assert cl.perm != C_M "INV sent to an owner";
+      if cl.pend = P_RDS then cl.useOnce := true; endif;
+      if cl.perm = C_S then
+        cl.perm := C_I;
+        if !cl.wbPend then undefine cl.data; endif;
+      endif;
+      ack[c][l].full := true;
+      ack[c][l].txn := inv[c][l].txn;
+      ack[c][l].flag := false;
+      undefine inv[c][l];
+      inv[c][l].full := false;
+    endrule;
+
+    -- a recall waits for the core's pending grant
+    rule "core takes a recall"
+      inv[c][l].full & inv[c][l].kind != INV & !ack[c][l].full &
+      cl.pend != P_RDS & cl.pend != P_RDX & reqq[ch].count < REQ_PLACES
+    ==>
+      ack[c][l].full := true;
+      ack[c][l].txn := inv[c][l].txn;
+      if cl.perm = C_M then
+        PushWriteback(ch, c, l, cl.data);
+        cl.wbPend := true;
+        ack[c][l].flag := true;
+        if inv[c][l].kind = RECALL_S then cl.perm := C_S; else cl.perm := C_I; endif;
+      else
+        ack[c][l].flag := cl.wbPend;
+        if inv[c][l].kind = RECALL_I & cl.perm = C_S then
+          cl.perm := C_I;
+          if !cl.wbPend then undefine cl.data; endif;
+        endif;
+      endif;
+      undefine inv[c][l];
+      inv[c][l].full := false;
+    endrule;
+
+  endalias;
+endruleset;
+
+ruleset c: Core do
+  rule "core takes a response"
+    rspq[c].count > 0
+  ==>
+    alias r: rspq[c].items[0]; cl: cache[c][r.line] do
+      switch r.kind
+      case GNT_S:
+        assert cl.pend = P_RDS "unexpected GNT_S";
+        assert !cl.wbPend "grant overtook the core's own WB_ACK";
+        if cl.useOnce then
+          cl.perm := C_I;
+          undefine cl.data;
+        else
+          cl.perm := C_S;
+          cl.data := r.data;
+        endif;
+        cl.pend := P_NONE;
+        cl.useOnce := false;
+      case GNT_X:
+        assert cl.pend = P_RDS | cl.pend = P_RDX "unexpected GNT_X";
+        assert !cl.wbPend "grant overtook the core's own WB_ACK";
+        cl.perm := C_M;
+        cl.pend := P_NONE;
+
+        -- an owner writes the line as soon as it is granted
+        for v: Value do
+          if v != r.data then cl.data := v; endif;
+        endfor;
+        lastWrite[r.line] := cl.data;
+        cl.useOnce := false;
+      case WB_ACK:
+        assert cl.wbPend & !cl.wbRetry "unexpected WB_ACK";
+        cl.wbPend := false;
+        if cl.perm = C_I then undefine cl.data; endif;
+      case EVS_ACK:
+        assert cl.pend = P_EVS "unexpected EVS_ACK";
+        cl.pend := P_NONE;
+      case RETRY:
+        if r.op = WB then
+          assert cl.wbPend & !cl.wbRetry "unexpected RETRY of a WB";
+          cl.wbRetry := true;
+        else
+          assert (r.op = RDS & cl.pend = P_RDS) | (r.op = RDX & cl.pend = P_RDX) "unexpected RETRY";
+          assert !cl.retry "second RETRY";
+          cl.retry := true;
+        endif;
+      endswitch;
+    endalias;
+    PopResponse(c);
+  endrule;
+endruleset;
+
+-- BANK PASSES
+
+function RoomForAll(): boolean;
+begin
+  return msgq.count < MSG_PLACES & forall c: Core do rspq[c].count < RSP_PLACES endforall;
+end;
+
+ruleset ch: Segment do
+  rule "bank takes a request"
+    reqq[ch].count > 0 & RoomForAll()
+  ==>
+  var
+    t: Txn;
+    hasTxn: boolean;
+  begin
+    -- crossbar reserves a pool entry if one is free
+    hasTxn := false;
+    for i: Txn do
+      if !hasTxn & i != EVICT_TXN & txn[i].state = FREE then
+        t := i;
+        hasTxn := true;
+      endif;
+    endfor;
+    if !hasTxn then t := 0; endif;
+    Decide(CORE_PASS, t, hasTxn, reqq[ch].items[0]);
+    PopRequest(ch);
+  endrule;
+endruleset;
+
+rule "bank takes a tracker request"
+  treq.count > 0 & RoomForAll()
+==>
+var
+  r: Request;
+  q: TrackerRequest;
+begin
+  q := treq.items[0];
+  PopTreq();
+  switch q.kind
+  case T_RSP:
+    Respond(q.core, WB_ACK, q.line, WB);
+  case T_UPDATE:
+    Update(q);
+  case T_REPLAY:
+    undefine r;
+    r.op := txn[q.txn].op;
+    r.core := txn[q.txn].core;
+    r.line := txn[q.txn].line;
+    Decide(REPLAY_PASS, q.txn, true, r);
+  case T_EVDONE:
+    FreeLine(txn[EVICT_TXN].line);
+    evictBusy := false;
+    alias w: txn[EVICT_TXN].requester do
+      undefine r;
+      r.op := txn[w].op;
+      r.core := txn[w].core;
+      r.line := txn[w].line;
+      Decide(EVDONE_PASS, w, true, r);
+    endalias;
+  endswitch;
+endrule;
+
+-- TRACKER RULES
+
+rule "tracker takes a bank message"
+  msgq.count > 0
+==>
+var m: Message;
+begin
+  m := msgq.items[0];
+  PopMessage();
+  TakeMessage(m);
+endrule;
+
+ruleset c: Core; l: Line do
+  rule "tracker takes an ack"
+    ack[c][l].full
+  ==>
+    alias x: txn[ack[c][l].txn] do
+      assert x.state = OPEN & x.acks > 0 "ack for a transaction with no expected acks";
+      x.acks := x.acks - 1;
+      if ack[c][l].flag then x.flagged := true; endif;
+    endalias;
+    undefine ack[c][l];
+    ack[c][l].full := false;
+  endrule;
+endruleset;
+
+ruleset t: Txn do
+  alias x: txn[t] do
+
+    rule "tracker sends the fabric WRITE"
+      x.state = OPEN & x.matched & !x.wrSent & freq.count < FREQ_PLACES
+    ==>
+      PushFabric(WRITE, t, x.line);
+      freq.items[freq.count-1].data := x.wbData;
+      x.wrSent := true;
+    endrule;
+
+    -- the READ follows a matched WB and any WB transaction of the line
+    rule "tracker sends the fabric READ"
+      x.state = OPEN & x.rdNeed & !x.rdSent & (!x.matched | x.wrDone) &
+      !(exists u: Txn do (txn[u].state = OPEN | txn[u].state = UPDATING) &
+          txn[u].kind = K_WB & txn[u].line = x.line endexists) &
+      freq.count < FREQ_PLACES
+    ==>
+      PushFabric(READ, t, x.line);
+      x.rdSent := true;
+    endrule;
+
+    rule "tracker ends a transaction"
+      x.state = OPEN & x.acks = 0 & (!x.flagged | x.matched) & (!x.matched | x.wrDone) &
+      (!x.rdNeed | x.rdDone)
+    ==>
+    var n: 0..GRANT_MAX;
+    begin
+      x.state := UPDATING;
+
+      -- a matched WB is answered only after its writer's ack
+      if !WB_ACK_AT_WRITE & x.matched & x.kind != K_WB then PushTreqResponse(x.writer, x.line, t); endif;
+
+      if t = EVICT_TXN then
+        PushTreq(T_EVDONE, t);
+      else
+        PushTreq(T_UPDATE, t);
+        if x.op = RDS & x.kind != K_WB then
+          n := 0;
+          for i: 0..TXN_COUNT-1 do
+            if i < x.waitCount & n < GRANT_MAX then
+              if txn[x.waiters[i]].op = RDS then
+                treq.items[treq.count-1].grants[n] := x.waiters[i];
+                n := n + 1;
+              endif;
+            endif;
+          endfor;
+          treq.items[treq.count-1].grantCount := n;
+        endif;
+      endif;
+    endrule;
+
+  endalias;
+endruleset;
+
+-- MEMORY SIDE
+
+rule "memory takes a fabric request"
+  freq.count > 0 & exists i: 0..FRSP_PLACES-1 do !frsp[i].full endexists
+==>
+var
+  done: boolean;
+begin
+  done := false;
+  for i: 0..FRSP_PLACES-1 do
+    if !done & !frsp[i].full then
+      alias q: freq.items[0] do
+        frsp[i].full := true;
+        frsp[i].op := q.op;
+        frsp[i].txn := q.txn;
+        if q.op = WRITE then
+          memory[q.line] := q.data;
+        else
+          frsp[i].data := memory[q.line];
+        endif;
+      endalias;
+      done := true;
+    endif;
+  endfor;
+  for i: 0..FREQ_PLACES-2 do
+    freq.items[i] := freq.items[i+1];
+  endfor;
+  undefine freq.items[FREQ_PLACES-1];
+  freq.count := freq.count - 1;
+endrule;
+
+ruleset i: 0..FRSP_PLACES-1 do
+  rule "tracker takes a fabric response"
+    frsp[i].full
+  ==>
+    alias x: txn[frsp[i].txn] do
+      assert x.state = OPEN "fabric response for a closed transaction";
+      if frsp[i].op = READ then
+        x.rdDone := true;
+        x.rdData := frsp[i].data;
+      else
+        x.wrDone := true;
+        if WB_ACK_AT_WRITE & x.kind != K_WB then PushTreqResponse(x.writer, x.line, frsp[i].txn); endif;
+      endif;
+    endalias;
+    undefine frsp[i];
+    frsp[i].full := false;
+  endrule;
+endruleset;
+
+function Quiet(): boolean;
+begin
+  return msgq.count = 0 & treq.count = 0 & freq.count = 0 &
+  (forall s: Segment do reqq[s].count = 0 endforall) &
+  (forall c: Core do rspq[c].count = 0 endforall) &
+  (forall t: Txn do txn[t].state = FREE endforall) &
+  (forall c: Core do forall l: Line do
+     cache[c][l].pend = P_NONE & !cache[c][l].wbPend & !inv[c][l].full & !ack[c][l].full
+   endforall endforall);
+end;
+
+rule "slice is quiet, cores may start again"
+  budget < BURST & Quiet()
+==>
+  budget := BURST;
+endrule;
+
+-- PROPERTIES
+
+invariant "single writer or many readers"
+  forall l: Line do forall c: Core do forall d: Core do
+    (c != d & cache[c][l].perm = C_M) -> cache[d][l].perm = C_I
+  endforall endforall endforall;
+
+invariant "cached data is the last written"
+  forall l: Line do forall c: Core do
+    cache[c][l].perm != C_I -> cache[c][l].data = lastWrite[l]
+  endforall endforall;
+
+invariant "a shared line has a current memory copy"
+  forall l: Line do
+    (forall c: Core do cache[c][l].perm != C_M endforall &
+     !(exists c: Core do cache[c][l].wbPend endexists)) -> memory[l] = lastWrite[l]
+  endforall;
