@@ -106,7 +106,7 @@ Every port below is timed on ``core_clk`` unless it says otherwise.
      - scan shift enable, both domains
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 146
+     - 178
      - scan chains; see the plan for their order
 
 Fabric clock domain ports
@@ -388,9 +388,10 @@ a final update pass in the bank. The slice answers every request exactly once.
        entries unchanged.
    * - WB
      - BUSY
-     - matched to the open transaction: its fabric WRITE is sent before any
-       fabric READ of that transaction, the transaction ends only after the
-       write completes, and WB_ACK follows the write's completion
+     - matched to the open transaction, taking no tracker entry and never
+       answered RETRY: its fabric WRITE is sent before any fabric READ of that
+       transaction, the transaction ends only after the write completes, and
+       WB_ACK is sent when the transaction ends
    * - EVS
      - not busy
      - the requester's bit is cleared (its entry freed when empty), then
@@ -402,7 +403,8 @@ a final update pass in the bank. The slice answers every request exactly once.
      - BUSY
      - the request waits in the tracker behind the line's transaction, in
        arrival order, and is replayed when that transaction ends
-   * - any that needs a tracker entry
+   * - any that needs a tracker entry (every outcome that opens or waits,
+       except a WB on a busy line)
      - the crossbar had none to give
      - RETRY in one pass, no change; the core sends the request again later
 
@@ -435,14 +437,23 @@ replayed after the update. Any other waiter is replayed, oldest first.
 Deferred requests. A request that found its line busy but reaches the tracker
 after that line's transaction has ended is replayed at once.
 
+End of a transaction. A transaction stays open until the tracker takes the
+DONE message of its final update. Requests waiting for the bank are replayed
+then, and the eviction entry is freed when the tracker takes the message of
+the EVDONE pass. The banks' messages reach the tracker in the order that each
+bank sent them.
+
 Ordering
 --------
 
 Requests for one line keep their order within one request channel. The order
 between the two channels is free. A bank handles its passes in the order that
-the crossbar issues them, and the crossbar never issues a request to a bank
-whose set equals that of either of the last two requests it issued there, so
-every pass sees the writes of all earlier passes to its set.
+the crossbar issues them. A pass reads its set one cycle after it enters the
+bank and writes it six cycles after, so the crossbar never issues a pass to a
+bank one or five cycles after another, and never issues one whose set equals
+that of a pass it issued to that bank in the four cycles before. With passes
+every two cycles these are the last two passes. Every pass therefore sees the
+writes of all earlier passes to its set.
 
 Where requests meet:
 
@@ -468,8 +479,10 @@ Core-side rules
 These are the rules of the cores' caches that the slice relies on. The
 testbench's core models keep them.
 
+- A core sends all its requests on one channel, ``req0`` when bit 4 of its
+  number is 0 and ``req1`` otherwise, the same rule as for its responses.
 - A core sends WB only for a line that it owns, and then holds the line's data
-  until WB_ACK arrives.
+  until WB_ACK arrives. It sends no other request for that line until then.
 - A core answers INV with an ack (writeback flag clear) whatever it holds.
 - A core answers RECALL_S or RECALL_I, once any pending grant for the line has
   arrived: if it owns the line it sends a WB request and an ack with the
@@ -815,7 +828,7 @@ Tracker (``dir_tracker``).
      - clock and synchronized reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 56, 56
+     - 1, 80, 80
      - scan
    * - ``msg_valid``, ``msg_beat`` and the ``msg_*`` fields
      - in
