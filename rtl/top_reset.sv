@@ -1,0 +1,123 @@
+// Reset synchronizers, the bridge reset handshake and the epoch of the slice.
+module top_reset (
+  input  logic core_clk,
+  input  logic fabric_clk,
+  input  logic core_rst_n,
+  input  logic fabric_rst_n,
+  output logic partition_rst_n,     // synchronized core reset for the partitions
+  output logic core_reset,          // top core logic, active high
+  output logic bridge_core_reset,   // core half of the bridge FIFOs
+  output logic bridge_fabric_reset, // fabric half of the bridge FIFOs and the fabric ports
+  output logic epoch,
+  output logic flush_start
+);
+
+  // CORE DOMAIN SYNCHRONIZERS
+  logic core_sync_n;
+  logic fabric_in_core_n;
+  logic fabric_half_in_core;
+
+  sync_cell u_core_sync (
+    .clk (core_clk),
+    .d   (core_rst_n),
+    .q   (core_sync_n)
+  );
+
+  sync_cell u_fabric_to_core (
+    .clk (core_clk),
+    .d   (fabric_rst_n),
+    .q   (fabric_in_core_n)
+  );
+
+  sync_cell u_fabric_half_to_core (
+    .clk (core_clk),
+    .d   (bridge_fabric_reset),
+    .q   (fabric_half_in_core)
+  );
+
+  assign partition_rst_n = core_sync_n;
+
+  // Registered once, like the partitions do on their own core_rst_n pin, so
+  // that the top and the partitions leave reset on the same edge.
+  always_ff @(posedge core_clk) begin
+    core_reset <= !core_sync_n;
+  end
+
+  // EPOCH AND FLUSH
+  // None of these flops is reset, because the epoch must live through a core
+  // reset alone. A reset of both domains defines them before it ends.
+  logic core_reset_q;
+  logic fabric_seen;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_q <= core_reset;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      fabric_seen <= (core_reset_q && fabric_seen) || !fabric_in_core_n;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q && !core_reset) begin
+      epoch <= !fabric_seen && !epoch;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    flush_start <= core_reset_q && !core_reset && !fabric_seen;
+  end
+
+  // BRIDGE RESET, CORE HALF
+  // The core half leaves reset only after it has seen the fabric half go
+  // through reset and out of it, so the two halves never run on pointers
+  // from different resets.
+  logic any_reset_core;
+  logic fabric_half_seen;
+
+  always_ff @(posedge core_clk) begin
+    any_reset_core <= !core_sync_n || !fabric_in_core_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (any_reset_core && !bridge_core_reset) begin
+      fabric_half_seen <= fabric_half_in_core;
+    end
+    else begin
+      fabric_half_seen <= fabric_half_seen || fabric_half_in_core;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    bridge_core_reset <= any_reset_core || (bridge_core_reset && !(fabric_half_seen && !fabric_half_in_core));
+  end
+
+  // FABRIC DOMAIN
+  logic fabric_sync_n;
+  logic core_in_fabric_n;
+  logic any_core_in_fabric;
+
+  sync_cell u_fabric_sync (
+    .clk (fabric_clk),
+    .d   (fabric_rst_n),
+    .q   (fabric_sync_n)
+  );
+
+  sync_cell u_core_to_fabric (
+    .clk (fabric_clk),
+    .d   (core_rst_n),
+    .q   (core_in_fabric_n)
+  );
+
+  sync_cell u_core_any_to_fabric (
+    .clk (fabric_clk),
+    .d   (any_reset_core),
+    .q   (any_core_in_fabric)
+  );
+
+  always_ff @(posedge fabric_clk) begin
+    bridge_fabric_reset <= !fabric_sync_n || !core_in_fabric_n || any_core_in_fabric;
+  end
+
+endmodule
