@@ -1,0 +1,25 @@
+{
+  "top": "aweigh_dir",
+  "files": ["rtl/dir_pkg.sv", "rtl/sram_*.sv", "rtl/clock_gate.sv", "rtl/sync_cell.sv", "rtl/bank_*.sv", "rtl/dir_bank.sv",
+            "rtl/trk_*.sv", "rtl/dir_tracker.sv", "rtl/top_*.sv", "rtl/aweigh_dir.sv"],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 0.952, "target_ns": 0.952},
+             {"port": "fabric_clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "aweigh_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=latency", "+test=random", "+test=directed", "+test=config",
+                 "+test=core_reset", "+test=fabric_reset", "+test=fill"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/tb_refmodel.sv",
+  "macros": ["fakeram7_128x64", "fakeregfile_64x64", "dir_bank", "dir_tracker"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/aweigh_dir.func.sdc", "constraints/aweigh_dir.shift.sdc"]},
+  "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,45 @@
+include = "signoff/aweigh_dir.limits.toml"
+design = "designs/aweigh_dir.json"
+patience = 3
+
+[files]
+synth = "build/aweigh_dir/synth/aweigh_dir.v"
+def = "build/aweigh_dir/7_finish.def"
+gds = "build/aweigh_dir/aweigh_dir.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aweigh_dir.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aweigh_dir.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "dir_bank"
+lef = "build/dir_bank/dir_bank.lef"
+gds = "build/dir_bank/dir_bank.gds"
+lib = { slow = "build/dir_bank/dir_bank.slow.lib", fast = "build/dir_bank/dir_bank.fast.lib", typical = "build/dir_bank/dir_bank.typical.lib" }
+
+[[macro]]
+name = "dir_tracker"
+lef = "build/dir_tracker/dir_tracker.lef"
+gds = "build/dir_tracker/dir_tracker.gds"
+lib = { slow = "build/dir_tracker/dir_tracker.slow.lib", fast = "build/dir_tracker/dir_tracker.fast.lib", typical = "build/dir_tracker/dir_tracker.typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,45 @@
+include = "signoff/dir_bank.limits.toml"
+design = "designs/dir_bank.json"
+
+[files]
+synth = "build/dir_bank/synth/dir_bank.v"
+def = "build/dir_bank/7_finish.def"
+gds = "build/dir_bank/dir_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_bank.shift.sdc"]
+
+# Every partition port is registered beside its pin, so the top takes 60% of the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5712]
+output_ns = [0.0, 0.5712]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+[power]
+workload = "test=workload"
