@@ -13,6 +13,7 @@ all: place
 include tools/tools.mk
 -include tools/sim.mk
 include model/model.mk
+include checks/checks.mk
 
 # LEVELS
 CLOCKS_dir_bank := core_clk

@@ -1,0 +1,42 @@
+OPENROAD ?= openroad
+CHECK_LEVELS := dir_bank dir_tracker aweigh_dir
+CASES ?= tests/cases/floorplan
+FAULT_LEVELS := $(foreach level,$(CHECK_LEVELS),$(if $(wildcard $(CASES)/$(level)/*.tcl),$(level)))
+check_script = $(OPENROAD) -exit -no_init -no_splash checks/$1.tcl
+
+.PHONY: check-floorplan check-floorplan-faults
+.PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS)) $(addprefix check-floorplan-faults-,$(FAULT_LEVELS))
+
+# FLOORPLAN AND SCAN TARGETS
+# Each level's floorplan and placed layouts against checks/targets.tcl. Only
+# the summary and the failures are printed, and the full log stays in build/checks.
+check-floorplan: $(addprefix check-floorplan-,$(CHECK_LEVELS))
+
+$(addprefix check-floorplan-,$(CHECK_LEVELS)): check-floorplan-%: place-%
+	@mkdir -p $(BUILD)/checks/$*
+	@LEVEL=$* BUILD=$(BUILD)/$* FLOORPLAN_DEF=$(BUILD)/$*/2_floorplan.def PLACE_DEF=$(BUILD)/$*/4_place.def \
+	  $(call check_script,floorplan) > $(BUILD)/checks/$*/floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(BUILD)/checks/$*/floorplan.log; \
+	  [ $$status -eq 0 ] && grep -q '^PASS $*:' $(BUILD)/checks/$*/floorplan.log
+
+# FAULT CASES
+# Each case in tests/cases/floorplan/LEVEL spoils a copy of the level's layout,
+# and the check must then fail with the line the case expects. The layout itself
+# must pass first, or a case could match a fault that was already there.
+check-floorplan-faults: $(addprefix check-floorplan-faults-,$(FAULT_LEVELS))
+
+$(addprefix check-floorplan-faults-,$(FAULT_LEVELS)): check-floorplan-faults-%: check-floorplan-%
+	@for case in $(sort $(wildcard $(CASES)/$*/*.tcl)); do \
+	  name=$$(basename $$case .tcl); \
+	  out=$(BUILD)/checks/faults/$*/$$name; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  CASE=$$case OUTPUT=$$out BUILD=$(BUILD) $(call check_script,fault) > $$out/inject.log 2>&1 \
+	    || { echo "$* $$name: fault not injected"; tail -5 $$out/inject.log; exit 1; }; \
+	  env $$(cat $$out/check.env) $(call check_script,floorplan) > $$out/check.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -E -q -f $$out/expect $$out/check.log; then \
+	    echo "$* $$name: caught: $$(grep -E -m1 -f $$out/expect $$out/check.log)"; \
+	  else \
+	    echo "$* $$name: not caught (exit $$status)"; grep -E '^(PASS|FAIL) ' $$out/check.log; exit 1; \
+	  fi; \
+	done

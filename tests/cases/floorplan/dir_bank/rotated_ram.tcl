@@ -1,0 +1,17 @@
+set stage floorplan
+set expect {in the west column is R180, not MY}
+
+proc inject {block} {
+  foreach inst [$block getInsts] {
+    if {[$inst getOrient] eq "MY" && [[$inst getMaster] getName] eq "fakeram7_128x64"} {
+      set status [$inst getPlacementStatus]
+      set x [[$inst getBBox] xMin]
+      set y [[$inst getBBox] yMin]
+      $inst setPlacementStatus PLACED
+      $inst setOrient R180
+      $inst setLocation $x $y
+      $inst setPlacementStatus $status
+      return
+    }
+  }
+}
