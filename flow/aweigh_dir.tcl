@@ -24,7 +24,7 @@ set notch_corner_gap 4.32
 set notch_pin_length 0.48
 
 # SCAN
-set scan_domains {core_clk 24 fabric_clk 2}
+set scan_domains {core_clk 32 fabric_clk 2}
 
 # ROUTING AND VIEWS
 set max_routing_layer M7

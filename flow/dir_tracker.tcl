@@ -21,7 +21,7 @@ set halo_y 0.54
 set hold_strip 2.0
 
 # SCAN
-set scan_domains {core_clk 56}
+set scan_domains {core_clk 80}
 
 # ROUTING AND VIEWS
 set max_routing_layer M6

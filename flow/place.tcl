@@ -31,6 +31,7 @@ global_connect
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
 

@@ -14,6 +14,15 @@ sdc = ["constraints/dir_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/dir_bank.shift.sdc"]
 
+# Scan ports carry no functional data in func mode, so the top keeps only 10% of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0952]
+output_ns = [0.0, 0.0952]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # Every partition port is registered beside its pin, so the top takes 60% of the period.
 [[timing.port]]
 name = "*"
