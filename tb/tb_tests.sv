@@ -1,0 +1,815 @@
+module tb_tests;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import dir_pkg::*;
+
+  localparam int LINES = 1344;
+  localparam int RDS = int'(OP_RDS);
+  localparam int RDX = int'(OP_RDX);
+  localparam int WB  = int'(OP_WB);
+  localparam int EVS = int'(OP_EVS);
+
+  int cycle_limit = 40000;
+
+  // Traffic pools of the random generator
+  int pool_lines [$];
+  int pool_cores [$];
+  int pool_rate;
+  bit pool_reads_only;
+  bit pool_config;
+  bit traffic_on;
+
+  // COMMON STEPS
+  task automatic cycles(int count);
+    repeat (count) @(aweigh_tb.tick);
+  endtask
+
+  function automatic int core_of(int segment, int position);
+    return segment * SEG_CORES + position;
+  endfunction
+
+  function automatic int line(int bank, int set, int tag);
+    return aweigh_tb.refmodel.add_line(bank, set, tag);
+  endfunction
+
+  task automatic wait_ready();
+    int start;
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.router.req_credits[0] != REQ_BUFFER || aweigh_tb.router.req_credits[1] != REQ_BUFFER ||
+           aweigh_tb.router.ack_credits[0] != ACK_BUFFER || aweigh_tb.router.ack_credits[3] != ACK_BUFFER) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > 2000) begin
+        aweigh_tb.scoreboard.fail("the slice granted no ingress credits after the reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    int start;
+    start = aweigh_tb.scoreboard.cycle;
+    do begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > limit) begin
+        aweigh_tb.scoreboard.fail($sformatf("%0d requests still open after %0d cycles",
+                                            aweigh_tb.scoreboard.outstanding, limit));
+        return;
+      end
+    end while (aweigh_tb.scoreboard.outstanding != 0 || !aweigh_tb.router.queues_empty() ||
+               !aweigh_tb.cores.idle());
+    cycles(4);
+  endtask
+
+  task automatic wait_answer(int core, int index, int limit = 5000);
+    int start;
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.busy(core, index)) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > limit) begin
+        aweigh_tb.scoreboard.fail($sformatf("no answer to core %0d on line %0d", core, index));
+        return;
+      end
+    end
+  endtask
+
+  task automatic request(int core, int op, int index, int channel = -1);
+    if (!aweigh_tb.cores.issue(core, op, index, channel))
+      aweigh_tb.scoreboard.fail($sformatf("bench: core %0d cannot send op %0d on line %0d", core, op, index));
+  endtask
+
+  // Reads and writes a register and waits for its CFG_ACK.
+  task automatic access(int core, bit write, int target, int register, logic [31:0] value,
+                        logic [31:0] expect_value, logic [31:0] mask, output logic [31:0] result);
+    int start;
+    aweigh_tb.cores.issue_config(core, write, target, register, value, expect_value, mask);
+    start = aweigh_tb.scoreboard.cycle;
+    while (!aweigh_tb.scoreboard.config_done[core] || aweigh_tb.scoreboard.config_pending[core]) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > 3000) begin
+        aweigh_tb.scoreboard.fail($sformatf("no CFG_ACK for target %0d register %0d", target, register));
+        break;
+      end
+    end
+    result = aweigh_tb.scoreboard.config_value[core];
+  endtask
+
+  task automatic check_register(int target, int register, logic [31:0] expect_value, logic [31:0] mask);
+    logic [31:0] value;
+    access(255, 0, target, register, '0, expect_value, mask, value);
+  endtask
+
+  task automatic write_register(int target, int register, logic [31:0] value, logic [31:0] expect_value,
+                                logic [31:0] mask);
+    logic [31:0] result;
+    access(254, 1, target, register, value, expect_value, mask, result);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic random_op();
+    int core;
+    int index;
+    int slot;
+    int draw;
+    core = pool_cores[$urandom_range(pool_cores.size() - 1)];
+    index = pool_lines[$urandom_range(pool_lines.size() - 1)];
+    slot = core * LINES + index;
+    draw = $urandom_range(99);
+    if (aweigh_tb.cores.busy(core, index)) return;
+    if (pool_config && draw < 2) begin
+      if (!aweigh_tb.scoreboard.config_pending[core])
+        aweigh_tb.cores.issue_config(core, 0, $urandom_range(4), $urandom_range(7), '0, '0, '0);
+      return;
+    end
+    if (pool_config && draw < 3) begin
+      void'(aweigh_tb.cores.issue(core, 6 + $urandom_range(1), index));
+      return;
+    end
+    case (aweigh_tb.cores.state[slot])
+      aweigh_tb.cores.MODIFIED: if (draw < 40) void'(aweigh_tb.cores.issue(core, WB, index));
+      aweigh_tb.cores.SHARED: begin
+        if (draw < 15) void'(aweigh_tb.cores.issue(core, EVS, index));
+        else if (draw < 30) aweigh_tb.cores.drop(core, index);
+        else if (draw < 50 && !pool_reads_only) void'(aweigh_tb.cores.issue(core, RDX, index));
+      end
+      default: begin
+        if (draw < 60 || pool_reads_only) void'(aweigh_tb.cores.issue(core, RDS, index));
+        else void'(aweigh_tb.cores.issue(core, RDX, index));
+      end
+    endcase
+  endtask
+
+  task automatic traffic();
+    forever begin
+      cycles(1);
+      // Closed loop: the generator waits while the router queues are long.
+      if (traffic_on && aweigh_tb.router.queued_requests(0) + aweigh_tb.router.queued_requests(1) < 6) begin
+        repeat (2) if ($urandom_range(99) < pool_rate) random_op();
+      end
+    end
+  endtask
+
+  task automatic start_traffic(int rate);
+    pool_rate = rate;
+    traffic_on = 1;
+  endtask
+
+  // FINAL CHECKS
+  // Counts the slice must show after every run: no ack dropped for a count
+  // below zero, no ECC error, no fabric error unless the run expects one.
+  task automatic final_checks(logic [31:0] counts = '0, logic [31:0] counts_mask = 32'h00ff_ffff);
+    traffic_on = 0;
+    wait_idle();
+    for (int b = 0; b < BANKS; b++) check_register(b, int'(REG_BANK_STATUS), '0, 32'h00ff_0001);
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), counts, counts_mask);
+    for (int i = 0; i < LINES; i++)
+      if (aweigh_tb.cores.owed_total[i] != 0) aweigh_tb.scoreboard.fail($sformatf("acks for line %0d never sent", i));
+  endtask
+
+  // WORKLOAD
+  int read_lines [1024];
+  int write_lines [256];
+
+  function automatic int read_segment(int line_number, int j);
+    return (line_number + 4 * j) % SEGMENTS;
+  endfunction
+
+  function automatic int listed_core(int index, bit listed, int number);
+    int choices [$];
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < SEG_CORES; k++) begin
+        int core;
+        core = core_of(read_segment(number, j), k);
+        if (aweigh_tb.refmodel.granted[index][core] == listed && !aweigh_tb.cores.busy(core, index))
+          choices.push_back(core);
+      end
+    end
+    if (choices.size() == 0) return -1;
+    return choices[$urandom_range(choices.size() - 1)];
+  endfunction
+
+  function automatic bit workload_request(int channel);
+    int draw;
+    int index;
+    int core;
+    draw = $urandom_range(99);
+    repeat (16) begin
+      if (draw < 95) begin
+        int number;
+        number = $urandom_range(1023);
+        index = read_lines[number];
+        core = listed_core(index, draw < 85, number);
+        if (core < 0) continue;
+        aweigh_tb.cores.drop(core, index);
+        if (aweigh_tb.cores.issue(core, RDS, index, channel)) return 1;
+      end else begin
+        index = write_lines[$urandom_range(255)];
+        core = $urandom_range(CORES - 1);
+        if (aweigh_tb.cores.issue(core, RDX, index, channel)) return 1;
+      end
+    end
+    aweigh_tb.scoreboard.fail("bench: the workload found no request to send");
+    return 0;
+  endfunction
+
+  task automatic run_workload();
+    real figure;
+    int retries;
+    int stalls;
+    aweigh_tb.cores.write_percent = 100;
+    aweigh_tb.fabric.latency_min = 20;
+    aweigh_tb.fabric.latency_max = 40;
+    wait_ready();
+
+    // Warm the directory
+    for (int i = 0; i < 1024; i++) begin
+      read_lines[i] = line(i % BANKS, (i / BANKS) % SETS, 1 + i / 512);
+      for (int j = 0; j < 4; j++) request(core_of(read_segment(i, j), (i / 16) % SEG_CORES), RDS, read_lines[i]);
+      while (aweigh_tb.router.queued_requests(0) + aweigh_tb.router.queued_requests(1) > 64) cycles(1);
+    end
+    for (int j = 0; j < 256; j++) begin
+      write_lines[j] = line(j % BANKS, ((j / BANKS) * 2 + 1) % SETS, 5);
+      request((j * 37 + 5) % CORES, RDX, write_lines[j]);
+    end
+    wait_idle();
+
+    // Measure
+    retries = aweigh_tb.scoreboard.retries;
+    aweigh_tb.scoreboard.open_window();
+    stalls = 0;
+    for (int t = 0; t < 4000; t++) begin
+      for (int ch = 0; ch < 2; ch++) begin
+        if (aweigh_tb.router.req_credits[ch] == 0) stalls++;
+        else if (aweigh_tb.router.queued_requests(ch) == 0) void'(workload_request(ch));
+      end
+      cycles(1);
+    end
+    aweigh_tb.scoreboard.close_window();
+    $display("window: %0d answered, %0d retries, %0d channel cycles without a credit",
+             aweigh_tb.scoreboard.window_answered, aweigh_tb.scoreboard.retries - retries, stalls);
+    // The check takes the figure as printed, to two decimals.
+    figure = real'((aweigh_tb.scoreboard.window_answered * 100 + 2000) / 4000) / 100.0;
+    $display("FIGURE requests_per_cycle %0.2f", figure);
+    if (figure < 1.6 - 1.0e-6) aweigh_tb.scoreboard.fail($sformatf("requests per cycle %0.2f below 1.6", figure));
+    final_checks();
+  endtask
+
+  // LATENCY
+  task automatic run_latency();
+    int index [BANKS];
+    int worst;
+    aweigh_tb.scoreboard.retry_allowed = 0;
+    wait_ready();
+    for (int b = 0; b < BANKS; b++) begin
+      index[b] = line(b, 10 + b, 77);
+      request(core_of(0, 1), RDS, index[b]);
+      request(core_of(1, 1), RDS, index[b]);
+    end
+    wait_idle();
+    worst = 0;
+    for (int ch = 0; ch < 2; ch++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int segment = 0; segment < 2; segment++) begin
+          int core;
+          int grants;
+          core = core_of(segment, 1);
+          grants = aweigh_tb.scoreboard.grants;
+          aweigh_tb.cores.drop(core, index[b]);
+          request(core, RDS, index[b], ch);
+          wait_answer(core, index[b]);
+          if (aweigh_tb.scoreboard.grants != grants + 1)
+            aweigh_tb.scoreboard.fail($sformatf("idle hit of core %0d on bank %0d was not granted", core, b));
+          $display("hit latency req%0d bank %0d rsp%0d: %0d cycles", ch, b, segment,
+                   aweigh_tb.scoreboard.last_latency);
+          if (aweigh_tb.scoreboard.last_latency > worst) worst = aweigh_tb.scoreboard.last_latency;
+          cycles(8);
+        end
+      end
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > 11) aweigh_tb.scoreboard.fail($sformatf("hit latency %0d cycles above 11", worst));
+    final_checks();
+  endtask
+
+  // RANDOM
+  task automatic run_random();
+    for (int ch = 0; ch < 3; ch++)
+      aweigh_tb.router.set_egress(ch, 3 + $urandom_range(5), 0, 2 + $urandom_range(10));
+    aweigh_tb.router.send_percent = 70;
+    aweigh_tb.router.ack_percent = 80;
+    aweigh_tb.cores.ack_delay_max = 6;
+    aweigh_tb.fabric.ready_percent = 70;
+    aweigh_tb.fabric.latency_min = 4;
+    aweigh_tb.fabric.latency_max = 60;
+    wait_ready();
+    for (int i = 0; i < 22; i++) pool_lines.push_back(line(0, 5, 100 + i));
+    for (int i = 0; i < 20; i++) pool_lines.push_back(line(1, 9, 200 + i));
+    for (int i = 0; i < 18; i++) pool_lines.push_back(line(3, 9, 300 + i));
+    for (int segment = 0; segment < SEGMENTS; segment++)
+      for (int k = 0; k < 3; k++) pool_cores.push_back(core_of(segment, (segment * 5 + k * 6) % SEG_CORES));
+    pool_config = 1;
+    start_traffic(60);
+    cycles(7000);
+    final_checks();
+  endtask
+
+  // DIRECTED
+  // Hits to the cores of one response channel use up its router places.
+  task automatic drain_credits(int channel, int index);
+    int segment;
+    segment = channel;
+    aweigh_tb.router.hold_credit[channel] = 1;
+    for (int k = 0; k < SEG_CORES && aweigh_tb.router.slice_credits[channel] > 0; k++) begin
+      int core;
+      core = core_of(segment + 2 * (k % 4), k);
+      aweigh_tb.cores.drop(core, index);
+      void'(aweigh_tb.cores.issue(core, RDS, index));
+      cycles(30);
+    end
+    if (aweigh_tb.router.slice_credits[channel] != 0) aweigh_tb.scoreboard.fail("bench: credits not drained");
+  endtask
+
+  task automatic run_directed();
+    int a;
+    int b;
+    int c;
+    int x;
+    int y;
+    int z;
+    int victims;
+    int reads;
+    int held;
+    int hit_line;
+    wait_ready();
+
+    // Writeback meeting a read of the same line, both orders and both channels
+    a = core_of(2, 3);
+    b = core_of(3, 5);
+    x = line(1, 20, 1);
+    for (int order = 0; order < 4; order++) begin
+      request(a, RDX, x);
+      wait_idle();
+      case (order)
+        0: begin request(a, WB, x, 0); request(b, RDS, x, 0); end
+        1: begin request(b, RDS, x, 0); request(a, WB, x, 0); end
+        2: begin request(a, WB, x, 0); request(b, RDS, x, 1); end
+        default: begin request(b, RDS, x, 1); request(a, WB, x, 0); end
+      endcase
+      wait_idle();
+      if (aweigh_tb.cores.state[b * LINES + x] != aweigh_tb.cores.SHARED)
+        aweigh_tb.scoreboard.fail("reader not granted after the writeback race");
+      aweigh_tb.cores.drop(b, x);
+    end
+
+    // Miss into a full set, with a second reader of the missing line
+    for (int i = 0; i < WAYS; i++) request(core_of(i, 0), RDS, line(1, 30, 10 + i));
+    wait_idle();
+    x = line(1, 30, 40);
+    victims = 0;
+    for (int i = 0; i < WAYS; i++) victims += aweigh_tb.cores.inv_flits[line(1, 30, 10 + i)];
+    reads = aweigh_tb.fabric.reads;
+    request(core_of(7, 4), RDS, x, 0);
+    cycles(2);
+    request(core_of(7, 9), RDS, x, 1);
+    wait_idle();
+    for (int i = 0; i < WAYS; i++) victims -= aweigh_tb.cores.inv_flits[line(1, 30, 10 + i)];
+    if (victims == 0) aweigh_tb.scoreboard.fail("miss into a full set evicted nothing");
+    if (aweigh_tb.fabric.reads != reads + 1)
+      aweigh_tb.scoreboard.fail($sformatf("line allocated %0d times in a full set", aweigh_tb.fabric.reads - reads));
+    y = line(1, 30, 41);
+    z = line(1, 30, 42);
+    request(core_of(8, 1), RDS, y, 0);
+    request(core_of(9, 1), RDS, z, 1);
+    wait_idle();
+    request(core_of(11, 2), RDX, x);
+    wait_idle();
+
+    // Grouped grant of four readers with rsp0 nearly out of credits
+    hit_line = line(2, 44, 3);
+    for (int k = 0; k < SEG_CORES; k++) request(core_of(2 * (k % 4), k), RDS, hit_line);
+    wait_idle();
+    x = line(1, 40, 1);
+    reads = aweigh_tb.fabric.reads;
+    aweigh_tb.fabric.hold_line = x;
+    request(core_of(0, 2), RDS, x);
+    cycles(20);
+    request(core_of(2, 2), RDS, x);
+    request(core_of(4, 2), RDS, x);
+    request(core_of(6, 2), RDS, x);
+    cycles(40);
+    aweigh_tb.router.hold_credit[0] = 1;
+    for (int k = 0; k < SEG_CORES && aweigh_tb.router.slice_credits[0] > 1; k++) begin
+      aweigh_tb.cores.drop(core_of(2 * (k % 4), k), hit_line);
+      request(core_of(2 * (k % 4), k), RDS, hit_line);
+      cycles(20);
+    end
+    aweigh_tb.fabric.hold_line = -1;
+    cycles(60);
+    aweigh_tb.router.set_egress(0, 8, 10, 30);
+    aweigh_tb.router.hold_credit[0] = 0;
+    wait_idle();
+    aweigh_tb.router.set_egress(0, 8, 0, 0);
+    if (aweigh_tb.fabric.reads != reads + 1) aweigh_tb.scoreboard.fail("grouped readers caused more than one READ");
+
+    // Back-to-back requests to one set
+    x = line(1, 50, 1);
+    request(core_of(5, 0), RDS, x);
+    wait_idle();
+    for (int k = 1; k < 7; k++) begin
+      request(core_of(5, k), RDS, x, k % 2);
+      request(core_of(5, k + 7), RDS, line(1, 50, 10 + k), (k + 1) % 2);
+      cycles(1);
+    end
+    wait_idle();
+    c = aweigh_tb.cores.inv_flits[x];
+    request(core_of(9, 0), RDX, x);
+    wait_idle();
+    if (aweigh_tb.cores.inv_flits[x] != c + 1)
+      aweigh_tb.scoreboard.fail($sformatf("%0d INV flits for one segment of sharers", aweigh_tb.cores.inv_flits[x] - c));
+
+    // Deferred requests around the end of a miss
+    aweigh_tb.fabric.latency_min = 24;
+    aweigh_tb.fabric.latency_max = 24;
+    for (int delay = 16; delay < 40; delay += 2) begin
+      x = line(1, 60 + delay, 2);
+      reads = aweigh_tb.fabric.reads;
+      request(core_of(1, 1), RDS, x, 0);
+      cycles(delay);
+      request(core_of(3, 1), RDS, x, 1);
+      wait_idle();
+      if (aweigh_tb.fabric.reads != reads + 1) aweigh_tb.scoreboard.fail("deferred reader caused a second READ");
+    end
+    aweigh_tb.fabric.latency_min = 4;
+    aweigh_tb.fabric.latency_max = 12;
+
+    // An INV overtaking a GNT_S, then a RECALL held for its GNT_X
+    a = core_of(0, 4);
+    b = core_of(1, 4);
+    x = line(1, 100, 1);
+    y = line(1, 101, 1);
+    drain_credits(0, hit_line);
+    request(a, RDS, x);
+    cycles(60);
+    held = aweigh_tb.cores.used_once_grants;
+    request(b, RDX, x);
+    wait_answer(b, x);
+    aweigh_tb.router.hold_credit[0] = 0;
+    wait_idle();
+    if (aweigh_tb.cores.used_once_grants != held + 1) aweigh_tb.scoreboard.fail("INV did not overtake the GNT_S");
+    drain_credits(0, hit_line);
+    request(a, RDX, y);
+    cycles(60);
+    held = aweigh_tb.cores.recalls_held;
+    request(b, RDS, y);
+    cycles(60);
+    aweigh_tb.router.hold_credit[0] = 0;
+    wait_idle();
+    if (aweigh_tb.cores.recalls_held != held + 1) aweigh_tb.scoreboard.fail("no recall was held for a pending grant");
+
+    // Eviction notice racing an invalidation
+    x = line(1, 110, 1);
+    for (int order = 0; order < 3; order++) begin
+      a = core_of(3, 6);
+      b = core_of(12, 6);
+      request(a, RDS, x);
+      request(core_of(3, 7), RDS, x);
+      wait_idle();
+      case (order)
+        0: begin request(a, EVS, x, 0); request(b, RDX, x, 1); end
+        1: begin request(b, RDX, x, 0); request(a, EVS, x, 0); end
+        default: begin request(a, EVS, x, 0); request(b, RDX, x, 0); end
+      endcase
+      wait_idle();
+      request(b, WB, x);
+      wait_idle();
+    end
+
+    // RETRY with the pool full of readers waiting for a writeback
+    a = core_of(6, 6);
+    x = line(2, 70, 1);
+    request(a, RDX, x);
+    wait_idle();
+    aweigh_tb.cores.writeback_delay = 200;
+    held = aweigh_tb.scoreboard.retries;
+    request(core_of(7, 0), RDS, x);
+    cycles(20);
+    for (int k = 1; k < 25; k++) begin
+      request(core_of(7 + k / SEG_CORES, k % SEG_CORES), RDS, x);
+      cycles(2);
+    end
+    aweigh_tb.cores.writeback_delay = 0;
+    wait_answer(a, x, 1000);
+    if (aweigh_tb.scoreboard.retries == held) aweigh_tb.scoreboard.fail("a full pool gave no RETRY");
+    wait_idle();
+    final_checks();
+  endtask
+
+  // CONFIGURATION
+  task automatic run_config();
+    logic [31:0] value;
+    int w;
+    int x;
+    int y;
+    int base;
+    int reads;
+    wait_ready();
+
+    // Reset values and plain accesses
+    for (int b = 0; b < BANKS; b++) begin
+      check_register(b, int'(REG_WAY_DISABLE), '0, '1);
+      check_register(b, int'(REG_BANK_STATUS), '0, '1);
+      check_register(b, int'(REG_INJECT), '0, '1);
+      check_register(b, 7, '0, '1);
+      write_register(b, int'(REG_WAY_DISABLE), 32'hffff_a5c3, 32'h0000_a5c3, '1);
+      check_register(b, int'(REG_WAY_DISABLE), 32'h0000_a5c3, '1);
+      write_register(b, int'(REG_WAY_DISABLE), '0, '0, '1);
+      write_register(b, int'(REG_INJECT), 32'h0000_3bf2, 32'h0000_3bf2, 32'h0000_3ff3);
+      check_register(b, int'(REG_INJECT), 32'h0000_3bf2, 32'h0000_3ff3);
+      write_register(b, int'(REG_INJECT), '0, '0, 32'h0000_3ff3);
+      write_register(b, int'(REG_BANK_STATUS), '1, '0, '1);
+      write_register(b, 7, '1, '0, '1);
+    end
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), '0, 32'h0000_000f);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), '1, '0, 32'h0000_000f);
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), '0, 32'h00ff_ffff);
+    check_register(int'(CFG_TRACKER), 5, '0, '1);
+
+    // Acks of the other epoch and acks for an entry with nothing to count
+    aweigh_tb.router.push_ack(0, 16'h8000 | (6'd62 << AK_TXN_LSB) | (5'd1 << AK_COUNT_LSB), {16'hffff, 48'h0});
+    aweigh_tb.router.push_ack(1, (6'd61 << AK_TXN_LSB) | (5'd1 << AK_COUNT_LSB), {16'hffff, 48'h0});
+    cycles(20);
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), 32'h0000_0101, 32'h00ff_ffff);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), 32'h1, '0, 32'h00ff_ffff);
+
+    // WAY_DISABLE in mid-traffic
+    for (int i = 0; i < 20; i++) pool_lines.push_back(line(0, 7, 500 + i));
+    for (int i = 0; i < 20; i++) pool_lines.push_back(line(2, 7, 600 + i));
+    for (int segment = 0; segment < SEGMENTS; segment++) pool_cores.push_back(core_of(segment, 9));
+    start_traffic(40);
+    write_register(1, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    x = line(1, 12, 1);
+    y = line(1, 12, 2);
+    request(core_of(4, 0), RDS, x);
+    request(core_of(4, 1), RDS, y);
+    wait_answer(core_of(4, 0), x);
+    wait_answer(core_of(4, 1), y);
+    write_register(1, int'(REG_WAY_DISABLE), 32'hfffe, 32'hfffe, 32'hffff);
+    base = aweigh_tb.cores.inv_flits[x] + aweigh_tb.cores.inv_flits[y];
+    request(core_of(4, 2), RDS, line(1, 12, 3));
+    wait_answer(core_of(4, 2), line(1, 12, 3));
+    cycles(20);
+    if (aweigh_tb.cores.inv_flits[x] + aweigh_tb.cores.inv_flits[y] != base + 1)
+      aweigh_tb.scoreboard.fail("a line allocated into a disabled way");
+    // The survivor sits in the disabled way and must still hit.
+    w = aweigh_tb.cores.state[core_of(4, 0) * LINES + x] == aweigh_tb.cores.SHARED ? x : y;
+    base = aweigh_tb.cores.inv_flits[w];
+    request(core_of(4, 5), RDS, w);
+    wait_answer(core_of(4, 5), w);
+    request(core_of(4, 6), RDS, line(1, 12, 4));
+    wait_answer(core_of(4, 6), line(1, 12, 4));
+    cycles(20);
+    if (aweigh_tb.cores.inv_flits[w] != base)
+      aweigh_tb.scoreboard.fail("an entry in a disabled way stopped matching");
+    final_checks();
+    write_register(1, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+
+    // Single-bit error, corrected and counted
+    w = 5;
+    x = line(3, 33, 1);
+    write_register(3, int'(REG_WAY_DISABLE), ~(32'h1 << w), ~(32'h1 << w), 32'hffff);
+    request(core_of(6, 1), RDS, x);
+    wait_idle();
+    write_register(3, int'(REG_INJECT), (w << 4) | (13 << 8) | 1, '0, '0);
+    request(core_of(6, 2), RDS, x);
+    wait_idle();
+    check_register(3, int'(REG_INJECT), '0, 32'h1);
+    request(core_of(6, 3), RDS, x);
+    wait_idle();
+    check_register(3, int'(REG_BANK_STATUS), 32'h0001_0000, 32'h00ff_0001);
+    request(core_of(9, 3), RDX, x);
+    wait_idle();
+    write_register(3, int'(REG_BANK_STATUS), 32'h1, '0, 32'h00ff_0001);
+
+    // Double-bit error: fatal with set and way, entry written empty
+    y = line(3, 34, 1);
+    request(core_of(6, 1), RDS, y);
+    wait_idle();
+    write_register(3, int'(REG_INJECT), (w << 4) | (40 << 8) | 3, '0, '0);
+    request(core_of(6, 2), RDS, y);
+    wait_idle();
+    aweigh_tb.cores.drop(core_of(6, 1), y);
+    aweigh_tb.cores.drop(core_of(6, 2), y);
+    reads = aweigh_tb.fabric.reads;
+    request(core_of(6, 3), RDS, y);
+    wait_idle();
+    if (aweigh_tb.fabric.reads != reads + 1) aweigh_tb.scoreboard.fail("an uncorrectable entry still matched");
+    check_register(3, int'(REG_BANK_STATUS), 1 | (34 << 1) | (w << 8), 32'h0000_1fff);
+    write_register(3, int'(REG_BANK_STATUS), 32'h1, '0, 32'h00ff_0001);
+    write_register(3, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
+  // CORE RESET
+  task automatic run_core_reset();
+    int shared;
+    int invalidations;
+    int first;
+    int late;
+    int old_responses;
+    int x;
+    aweigh_tb.router.set_egress(0, 6, 0, 6);
+    aweigh_tb.router.set_egress(1, 6, 0, 6);
+    aweigh_tb.router.set_egress(2, 4, 0, 6);
+    aweigh_tb.fabric.latency_min = 10;
+    aweigh_tb.fabric.latency_max = 40;
+    wait_ready();
+    for (int i = 0; i < 24; i++) pool_lines.push_back(line(i % BANKS, 3 + i % 5, 700 + i));
+    for (int segment = 0; segment < SEGMENTS; segment++)
+      for (int k = 0; k < 2; k++) pool_cores.push_back(core_of(segment, k * 7 + segment % 3));
+    shared = line(1, 90, 1);
+    for (int segment = 0; segment < 3; segment++) request(core_of(segment, 12), RDS, shared);
+    wait_idle();
+    start_traffic(50);
+    cycles(1200);
+
+    // An INV whose acks are kept back and a READ whose response is kept
+    // back leave acks and a fabric response of the old epoch for later.
+    x = line(1, 91, 1);
+    aweigh_tb.cores.hold_ack_line = shared;
+    aweigh_tb.fabric.hold_line = x;
+    invalidations = aweigh_tb.cores.inv_flits[shared];
+    request(core_of(3, 12), RDX, shared);
+    request(core_of(4, 12), RDS, x);
+    while (aweigh_tb.cores.inv_flits[shared] < invalidations + 3 || aweigh_tb.fabric.read_count[x] == 0) cycles(1);
+    cycles(10);
+    #(0.3);
+    traffic_on = 0;
+    aweigh_tb.core_rst_n = 0;
+    aweigh_tb.refmodel.epoch = !aweigh_tb.refmodel.epoch;
+    aweigh_tb.cores.flush_expected = 1;
+    aweigh_tb.scoreboard.flush_phase = 1;
+    aweigh_tb.router.grant_delay = 3;
+    cycles(6);
+    aweigh_tb.cores.hold_acks = 1;
+    aweigh_tb.cores.hold_ack_line = -1;
+    aweigh_tb.fabric.hold_line = -1;
+    aweigh_tb.core_rst_n = 1;
+    x = line(2, 9, 900);
+
+    // The first request goes in the first cycle that a credit allows
+    while (aweigh_tb.router.req_credits[0] == 0) begin
+      cycles(1);
+      if (aweigh_tb.router.release_cycle + 3000 < aweigh_tb.scoreboard.cycle) begin
+        aweigh_tb.scoreboard.fail("no request credit after the core reset");
+        return;
+      end
+    end
+    first = aweigh_tb.router.first_credit_cycle;
+    $display("first ingress credit %0d cycles after the reset", first - aweigh_tb.router.release_cycle);
+    request(core_of(5, 5), RDS, x, 0);
+
+    // Acks stay back until the flush has been seen in progress
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'hc, 32'hf);
+    aweigh_tb.cores.hold_acks = 0;
+
+    // The flush ends once every core has answered
+    while (aweigh_tb.cores.flush_acks_sent < CORES) cycles(1);
+    if (aweigh_tb.cores.flush_flits != SEGMENTS)
+      aweigh_tb.scoreboard.fail($sformatf("%0d FLUSH flits", aweigh_tb.cores.flush_flits));
+    cycles(40);
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h8, 32'hf);
+    aweigh_tb.cores.flush_expected = 0;
+    late = aweigh_tb.cores.late_acks;
+    old_responses = aweigh_tb.fabric.old_epoch_taken;
+    $display("late acks %0d, old fabric responses %0d", late, old_responses);
+    if (late == 0 || old_responses == 0) aweigh_tb.scoreboard.fail("no ack or fabric response of the old epoch");
+
+    // Normal traffic afterwards
+    start_traffic(50);
+    cycles(1500);
+    final_checks((old_responses > 255 ? 255 : old_responses) << 16 | (late > 255 ? 255 : late),
+                 32'h00ff_ffff);
+  endtask
+
+  // FABRIC RESET
+  task automatic run_fabric_reset();
+    int owned [$];
+    int errors;
+    int answered;
+    int x;
+    aweigh_tb.cores.write_percent = 0;
+    aweigh_tb.scoreboard.error_allowed = 1;
+    aweigh_tb.fabric.latency_min = 10;
+    aweigh_tb.fabric.latency_max = 30;
+    wait_ready();
+
+    // A fabric error response first
+    x = line(0, 40, 1);
+    aweigh_tb.fabric.error_line = x;
+    errors = aweigh_tb.scoreboard.errors;
+    request(core_of(2, 2), RDS, x);
+    wait_idle();
+    if (aweigh_tb.scoreboard.errors != errors + 1) aweigh_tb.scoreboard.fail("fabric error gave no ERR");
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
+
+    // Owners whose writebacks will meet the reset
+    for (int i = 0; i < 8; i++) begin
+      owned.push_back(line(i % BANKS, 50 + i, 800));
+      request(core_of(8 + i, 8), RDX, owned[i]);
+    end
+    wait_idle();
+    for (int i = 0; i < 30; i++) pool_lines.push_back(line(i % BANKS, 60 + i % 7, 810 + i));
+    for (int segment = 0; segment < SEGMENTS; segment++) pool_cores.push_back(core_of(segment, 3));
+    pool_reads_only = 1;
+    start_traffic(50);
+    cycles(600);
+    aweigh_tb.fabric.hold_all = 1;
+    for (int i = 0; i < 8; i++) request(core_of(8 + i, 8), WB, owned[i]);
+    cycles(40);
+    errors = aweigh_tb.scoreboard.errors;
+
+    @(negedge aweigh_tb.fabric_clk);
+    #(0.2);
+    aweigh_tb.fabric_rst_n = 0;
+    answered = aweigh_tb.scoreboard.answered;
+    repeat (10) @(negedge aweigh_tb.fabric_clk);
+    aweigh_tb.fabric.hold_all = 0;
+    if (aweigh_tb.scoreboard.answered == answered) aweigh_tb.scoreboard.fail("no response during the fabric reset");
+    #(0.3);
+    aweigh_tb.fabric_rst_n = 1;
+
+    // An access in the first cycle after the reset
+    @(aweigh_tb.tick);
+    x = line(1, 45, 2);
+    request(core_of(4, 4), RDS, x);
+    wait_answer(core_of(4, 4), x);
+    if (aweigh_tb.cores.state[core_of(4, 4) * LINES + x] != aweigh_tb.cores.SHARED)
+      aweigh_tb.scoreboard.fail("the access after the fabric reset was not granted");
+    cycles(400);
+    traffic_on = 0;
+    wait_idle();
+    if (aweigh_tb.scoreboard.errors == errors) aweigh_tb.scoreboard.fail("no ERR for transactions waiting on the fabric");
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
+    start_traffic(50);
+    cycles(600);
+    final_checks();
+  endtask
+
+  // FILL
+  task automatic run_fill();
+    int x;
+    int held;
+    aweigh_tb.fabric.latency_min = 6;
+    aweigh_tb.fabric.latency_max = 20;
+    wait_ready();
+
+    // Sixteen lines fill set 20 of bank 2
+    for (int i = 0; i < WAYS; i++) request(core_of(i, 15), RDS, line(2, 20, 1 + i));
+    wait_idle();
+
+    // With the memory side stalled, readers pile up behind one busy line
+    aweigh_tb.fabric.hold_all = 1;
+    held = aweigh_tb.scoreboard.retries;
+    x = line(2, 20, 50);
+    request(core_of(0, 0), RDS, x);
+    cycles(10);
+    for (int k = 1; k < 40; k++) begin
+      request(core_of(k / SEG_CORES, k % SEG_CORES), k % 3 == 0 ? RDX : RDS,
+              k % 5 == 0 ? line(2, 20, 60 + k) : x);
+      cycles(1);
+    end
+    cycles(300);
+    if (aweigh_tb.scoreboard.retries == held) aweigh_tb.scoreboard.fail("the full pool gave no RETRY");
+    $display("retries while full: %0d", aweigh_tb.scoreboard.retries - held);
+    aweigh_tb.fabric.hold_all = 0;
+    wait_idle();
+    final_checks();
+  endtask
+
+  // DISPATCH
+  task automatic run(string name);
+    pool_rate = 0;
+    pool_reads_only = 0;
+    pool_config = 0;
+    traffic_on = 0;
+    fork
+      traffic();
+    join_none
+    cycles(2);
+    aweigh_tb.router.checks_on = 1;
+    aweigh_tb.fabric.checks_on = 1;
+    case (name)
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "random":       run_random();
+      "directed":     run_directed();
+      "config":       run_config();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "fill":         run_fill();
+      default:        aweigh_tb.scoreboard.fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+endmodule
