@@ -116,3 +116,23 @@ eq-$1: $(call output,$1,$(EQ_STAGE))
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 eq: $(addprefix eq-,$(LEVELS))
+
+# PICTURES
+# A layout picture of a stage's DEF, drawn by OpenROAD without a display.
+PICTURE_STAGE ?= 4_place
+picture-%:
+	DESIGN=$* BUILD=$(BUILD)/$* STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+# EARLY TRIALS
+# The IR trial of one bank and the global route of the top, on their placed databases.
+trial-ir: $(call output,dir_bank,place)
+	DESIGN=dir_bank BUILD=$(BUILD)/dir_bank SDC=constraints/dir_bank.func.sdc \
+	  $(layout_command) flow/trial_ir.tcl > $(BUILD)/dir_bank/trial_ir.log 2>&1
+	@grep -E "Worstcase voltage|Average IR drop|Worstcase IR drop|Percentage drop" $(BUILD)/dir_bank/trial_ir.log
+
+trial-groute: $(call output,aweigh_dir,place)
+	DESIGN=aweigh_dir BUILD=$(BUILD)/aweigh_dir SDC=constraints/aweigh_dir.func.sdc \
+	  $(layout_command) flow/trial_groute.tcl > $(BUILD)/aweigh_dir/trial_groute.log 2>&1
+	@grep -E "Total overflow|overflow|Routing resources analysis" $(BUILD)/aweigh_dir/trial_groute.log | tail -12

@@ -13,9 +13,13 @@ read_def $build/$stage.def
 
 # Supply straps are drawn only for the grid stage, signal wires never.
 set grid [expr {$stage eq "3_pdn" ? "true" : "false"}]
-save_image -width [expr {$design eq "aweigh_dir" ? 4000 : 1600}] \
+set width [expr {$design eq "aweigh_dir" ? 4000 : 1600}]
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+set image $build/$stage.png
+if {[info exists ::env(PICTURE)]} { set image $::env(PICTURE) }
+save_image -width $width \
   -display_option [list Nets/Power $grid] \
   -display_option [list Nets/Ground $grid] \
   -display_option {Instances/Physical/* false} \
   -display_option [list "Misc/Scale bar" true] \
-  $build/$stage.png
+  $image
