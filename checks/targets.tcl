@@ -64,11 +64,21 @@ dict set targets aweigh_dir {
   }
   pin_order       {{ack* req*} {inv* rsp*}}
   corner_reach    6.0
-  chains {
-    {0 15 u_bank0} {16 31 u_bank1} {32 47 u_bank2} {48 63 u_bank3} {64 143 u_tracker}
-    {144 175 core_clk} {176 177 fabric_clk}
-  }
   chain_limit     390
   first_stage     *first_stage*
   enable_fanout   24
 }
+
+# TOP SCAN CHAINS
+# The top's chain ranges follow the RTL package: the banks', the tracker's, then its own.
+source constraints/scan_chains.tcl
+set chain_plan {}
+set bank_chains $scan_count(BANK_CHAINS)
+for {set bank 0} {$bank < $scan_count(BANKS)} {incr bank} {
+  lappend chain_plan [list [expr {$bank * $bank_chains}] [expr {($bank + 1) * $bank_chains - 1}] u_bank$bank]
+}
+set tracker_first [expr {$scan_count(BANKS) * $bank_chains}]
+lappend chain_plan [list $tracker_first [expr {$scan_first_top_chain - 1}] u_tracker]
+lappend chain_plan [list $scan_first_top_chain [expr {$scan_first_fabric_chain - 1}] core_clk]
+lappend chain_plan [list $scan_first_fabric_chain $scan_last_chain fabric_clk]
+dict set targets aweigh_dir chains $chain_plan

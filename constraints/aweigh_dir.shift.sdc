@@ -4,13 +4,18 @@ set scan_en_value 1
 source constraints/top.sdc
 
 # PORT BUDGETS
-# Every port has 3200 ps outside, on the clock of its own domain. Chains 144 and 145, the last
-# two, are the top's fabric chains.
+# Every port has 3200 ps outside, on the clock of its own domain. The last chains are the top's
+# fabric chains.
 source /opt/signoff/sdc.tcl
+source constraints/scan_chains.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
-set fabric_chain_inputs [get_ports {scan_in[144] scan_in[145]}]
-set fabric_chain_outputs [get_ports {scan_out[144] scan_out[145]}]
+set fabric_chain_inputs {}
+set fabric_chain_outputs {}
+for {set chain $scan_first_fabric_chain} {$chain <= $scan_last_chain} {incr chain} {
+  lappend fabric_chain_inputs [get_ports "scan_in\[$chain\]"]
+  lappend fabric_chain_outputs [get_ports "scan_out\[$chain\]"]
+}
 
 # Core domain
 set core_inputs [delete_from_list [get_ports -filter "direction == input" {req* rsp* inv* ack* scan_in*}] $fabric_chain_inputs]

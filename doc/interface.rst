@@ -106,7 +106,7 @@ Every port below is timed on ``core_clk`` unless it says otherwise.
      - scan shift enable, both domains
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 178
+     - 182
      - scan chains; see the plan for their order
 
 Fabric clock domain ports
@@ -636,7 +636,9 @@ Fabric reset. The fabric bridge synchronizes each domain's reset into the
 other. Both halves of each bridge FIFO stay in reset while either reset is
 seen, and leave it only after both sides have seen the release. Meanwhile
 ``mem_req_valid`` and ``mem_rsp_ready`` stay low and the mesh links keep
-working. Every transaction that is waiting for a fabric access when the fabric
+working. The tracker holds all its fabric request credits while the bridge is
+in reset, so the bridge returns no credit for a request that it took before the
+reset. Every transaction that is waiting for a fabric access when the fabric
 reset is seen ends at once: its final update writes the line back without the
 busy state and without the requester, the requester gets ERR (a writer of a WB
 gets ERR in place of WB_ACK), and TRK_STATUS[0] is set. New requests that need
@@ -833,7 +835,9 @@ Tracker (``dir_tracker``).
    * - ``msg_valid``, ``msg_beat`` and the ``msg_*`` fields
      - in
      - 4 of each
-     - the four banks' messages, as the banks send them, bank b in slice b
+     - the four banks' messages, bank b in slice b, in the order and with the
+       back-to-back beats that the bank sent, possibly held in the top's
+       one-message relay of that bank
    * - ``msg_credit``
      - out
      - 4
@@ -913,7 +917,8 @@ Tracker (``dir_tracker``).
      - a configuration access of the tracker; answered by a ``treq`` RSP
 
 The crossbar issues a CORE pass to bank b only while it holds a response place
-on the requester's response channel, a place in bank b's message queue, and, if
+on the requester's response channel, a place in bank b's message path (the
+tracker's four-place queue and the top's one-message relay), and, if
 one is free, an entry of bank b's pool (numbers 16b to 16b+14), which it passes
 as ``in_txn`` with ``in_has_txn`` set. It issues a tracker request only while it
 holds a response place for each core that the request may answer (the requester

@@ -3,6 +3,12 @@
 set partition_dir [file dirname $::env(BUILD)]
 set level_lefs [list $partition_dir/dir_bank/dir_bank.lef $partition_dir/dir_tracker/dir_tracker.lef]
 set level_libs [list $partition_dir/dir_bank/dir_bank.slow.lib $partition_dir/dir_tracker/dir_tracker.slow.lib]
+set level_gds [list $partition_dir/dir_bank/dir_bank.gds $partition_dir/dir_tracker/dir_tracker.gds]
+
+# The later stages time the partitions by the views of their finished layouts, one a corner.
+proc level_views {corner} {
+  lmap level {dir_bank dir_tracker} { file join $::partition_dir $level $level.$corner.lib }
+}
 
 # OUTLINE
 # The die is the square of side 2S less its north-east quarter, which holds the
@@ -12,7 +18,10 @@ set pair_gap 6.48
 set strip_height 64.8
 set egress_width 30.24
 set bridge_width 30.24
-set place_density 0.60
+# The hub logic gathers at the inner corner, where the pin edges of all five blocks meet. At a
+# density of 0.60 it overflowed 1,548 gcell edges within about 60 um of the corner while the die
+# as a whole used 12.8% of its tracks, so the placer spreads it thinner.
+set place_density 0.35
 
 # KEEP-OUTS
 set halo_x 1.08
@@ -24,10 +33,13 @@ set notch_corner_gap 4.32
 set notch_pin_length 0.48
 
 # SCAN
-set scan_domains {core_clk 32 fabric_clk 2}
+source constraints/scan_chains.tcl
+set scan_domains [list core_clk $scan_count(TOP_CORE_CHAINS) fabric_clk $scan_count(TOP_FABRIC_CHAINS)]
 
 # ROUTING AND VIEWS
 set max_routing_layer M7
+# The strip under the notch needs all but 5% of its tracks.
+set routing_adjustment 0.05
 set abstract 0
 
 # GRID

@@ -1,7 +1,7 @@
 # OUTLINE
 set utilization 0.56
 set core_margin 2.16
-set place_density 0.66
+set place_density 0.60
 
 # The way SRAMs stand in two columns, the replacement SRAM on top of one of
 # them, so the core height follows the taller column.
@@ -10,6 +10,10 @@ set replacement_pattern *repl*
 set ram_height 21.6
 set ram_width 16.72
 set column_foot 6.48
+# Stacked SRAMs stand apart by two M4 tracks. Abutted, the lowest pin of each (rd_out[0], 0.03 um
+# above its edge) breaks M4 spacing to the obstruction of the SRAM below, and the router cannot
+# mend that. The gaps come out of the foot, so the core keeps its height.
+set ram_gap 0.096
 
 # KEEP-OUTS
 set halo_x 1.08
@@ -17,7 +21,8 @@ set halo_y 0.54
 set hold_strip 2.0
 
 # SCAN
-set scan_domains {core_clk 16}
+source constraints/scan_chains.tcl
+set scan_domains [list core_clk $scan_count(BANK_CHAINS)]
 
 # ROUTING AND VIEWS
 set max_routing_layer M6
@@ -33,11 +38,13 @@ proc bank_rams {} {
 
 proc column_height {} {
   set ways [expr {[llength [bank_rams]] - 1}]
-  return [expr {(($ways + 1) / 2 + 1) * $::ram_height}]
+  set stack [expr {($ways + 1) / 2 + 1}]
+  return [expr {$stack * $::ram_height + ($stack - 1) * $::ram_gap}]
 }
 
 proc plan_outline {cell_area} {
-  set height [expr {[column_height] + $::column_foot}]
+  set ways [expr {[llength [bank_rams]] - 1}]
+  set height [expr {(($ways + 1) / 2 + 1) * $::ram_height + $::column_foot}]
   set width [expr {ceil($cell_area / ($::utilization * $height) / 0.432) * 0.432}]
   set margin $::core_margin
   set die [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
@@ -70,6 +77,7 @@ proc plan_macros {} {
     foreach name $names {
       set y [expr {$y - $::ram_height}]
       place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+      set y [expr {$y - $::ram_gap}]
     }
   }
 }

@@ -21,10 +21,14 @@ set halo_y 0.54
 set hold_strip 2.0
 
 # SCAN
-set scan_domains {core_clk 80}
+source constraints/scan_chains.tcl
+set scan_domains [list core_clk $scan_count(TRACKER_CHAINS)]
 
 # ROUTING AND VIEWS
 set max_routing_layer M6
+# Hold and port buffers take the tracker to 63%, and the global router needs all but 2% of
+# the tracks in the port band.
+set routing_adjustment 0.02
 set abstract 1
 
 proc tracker_rams {} {

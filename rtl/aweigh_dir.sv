@@ -519,6 +519,41 @@ module aweigh_dir
     .rel_entry      (rel_entry[3]),
     .rel_txn        (rel_txn[3])
   );
+
+  // MESSAGE RELAYS
+  logic [BANKS-1:0]               relay_valid;
+  logic [BANKS-1:0]               relay_beat;
+  logic [BANKS-1:0][3:0]          relay_kind;
+  logic [BANKS-1:0][TXN_W-1:0]    relay_txn;
+  logic [BANKS-1:0]               relay_has_txn;
+  logic [BANKS-1:0][2:0]          relay_op;
+  logic [BANKS-1:0][CORE_W-1:0]   relay_core;
+  logic [BANKS-1:0][LINE_W-1:0]   relay_line;
+  logic [BANKS-1:0][DATA_W-1:0]   relay_data;
+  logic [BANKS-1:0][TAG_W-1:0]    relay_victim_tag;
+  logic [BANKS-1:0]               relay_recall;
+  logic [BANKS-1:0][3:0]          relay_granted;
+  logic [BANKS-1:0][127:0]        relay_set;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_relay
+    top_msg_relay u_relay (
+      .clk            (core_clk),
+      .reset          (core_reset),
+      .scan_en        (scan_en),
+      .bank_valid     (msg_valid[bank]),
+      .bank_beat      (msg_beat[bank]),
+      .bank_header    ({msg_kind[bank], msg_txn[bank], msg_has_txn[bank], msg_op[bank], msg_core[bank], msg_line[bank],
+                        msg_data[bank], msg_victim_tag[bank], msg_recall[bank], msg_granted[bank]}),
+      .bank_set       (msg_set[bank]),
+      .tracker_valid  (relay_valid[bank]),
+      .tracker_beat   (relay_beat[bank]),
+      .tracker_header ({relay_kind[bank], relay_txn[bank], relay_has_txn[bank], relay_op[bank], relay_core[bank], relay_line[bank],
+                        relay_data[bank], relay_victim_tag[bank], relay_recall[bank], relay_granted[bank]}),
+      .tracker_set    (relay_set[bank]),
+      .tracker_credit (msg_credit[bank])
+    );
+  end
+
   // TRACKER
   dir_tracker u_tracker (
     .core_clk         (core_clk),
@@ -526,19 +561,19 @@ module aweigh_dir
     .scan_en          (scan_en),
     .scan_in          (scan_in[TRACKER_SCAN_LSB +: TRACKER_CHAINS]),
     .scan_out         (scan_out[TRACKER_SCAN_LSB +: TRACKER_CHAINS]),
-    .msg_valid        (msg_valid),
-    .msg_beat         (msg_beat),
-    .msg_kind         (msg_kind),
-    .msg_txn          (msg_txn),
-    .msg_has_txn      (msg_has_txn),
-    .msg_op           (msg_op),
-    .msg_core         (msg_core),
-    .msg_line         (msg_line),
-    .msg_data         (msg_data),
-    .msg_victim_tag   (msg_victim_tag),
-    .msg_recall       (msg_recall),
-    .msg_granted      (msg_granted),
-    .msg_set          (msg_set),
+    .msg_valid        (relay_valid),
+    .msg_beat         (relay_beat),
+    .msg_kind         (relay_kind),
+    .msg_txn          (relay_txn),
+    .msg_has_txn      (relay_has_txn),
+    .msg_op           (relay_op),
+    .msg_core         (relay_core),
+    .msg_line         (relay_line),
+    .msg_data         (relay_data),
+    .msg_victim_tag   (relay_victim_tag),
+    .msg_recall       (relay_recall),
+    .msg_granted      (relay_granted),
+    .msg_set          (relay_set),
     .msg_credit       (msg_credit),
     .treq_valid       (treq_valid),
     .treq_kind        (treq_kind),

@@ -23,7 +23,7 @@ package dir_pkg;
   // SCAN CHAINS PER LEVEL
   localparam int BANK_CHAINS    = 16;
   localparam int TRACKER_CHAINS = 80;
-  localparam int TOP_CORE_CHAINS   = 32;
+  localparam int TOP_CORE_CHAINS   = 36;
   localparam int TOP_FABRIC_CHAINS = 2;
   localparam int SCAN_CHAINS = BANKS * BANK_CHAINS + TRACKER_CHAINS + TOP_CORE_CHAINS + TOP_FABRIC_CHAINS;
 

@@ -16,14 +16,12 @@ module top_ack_ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_valid <= '0;
+      ack_flit <= '0;
     end
     else begin
       ack_valid <= port_valid;
+      ack_flit <= port_flit;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    ack_flit <= port_flit;
   end
 
   // CREDITS

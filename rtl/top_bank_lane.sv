@@ -144,12 +144,14 @@ module top_bank_lane
   // MESSAGE QUEUE CREDITS
   // Releases from the bank count at once, without a hub register: four
   // credits cover exactly the eight cycles from issue to release, so one
-  // more cycle would hold the bank below one pass in two.
+  // more cycle would hold the bank below one pass in two. The fifth credit
+  // is the place of the bank's message relay, so that a message waiting in
+  // the tracker does not cost the bank a pass.
   logic [2:0] msg_credits;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      msg_credits <= 3'(MSG_QUEUE);
+      msg_credits <= 3'(MSG_QUEUE + 1);
     end
     else begin
       msg_credits <= msg_credits + 3'(msg_credit) + 3'(rel_valid) - 3'(go);
@@ -323,26 +325,43 @@ module top_bank_lane
     end
   end
 
+  // Reset, so that the bank's pins are known from the end of the reset on.
   clock_gate u_hub_gate (
     .clk       (clk),
-    .enable    (pass_valid),
+    .enable    (pass_valid || reset),
     .scan_en   (scan_en),
     .gated_clk (hub_clk)
   );
 
   always_ff @(posedge hub_clk) begin
-    in_kind <= pass_kind;
-    in_op <= pass_op;
-    in_core <= pass_core;
-    in_line <= pass_line;
-    in_txn <= pass_txn;
-    in_has_txn <= pass_has_txn;
-    in_data <= pass_data;
-    in_victim_tag <= pass_victim_tag;
-    in_grants <= pass_grants;
-    in_grant_cores <= pass_grant_cores;
-    in_error <= pass_error;
-    in_cfg_reg <= pass_cfg_reg;
+    if (reset) begin
+      in_kind <= '0;
+      in_op <= '0;
+      in_core <= '0;
+      in_line <= '0;
+      in_txn <= '0;
+      in_has_txn <= 1'b0;
+      in_data <= '0;
+      in_victim_tag <= '0;
+      in_grants <= '0;
+      in_grant_cores <= '0;
+      in_error <= 1'b0;
+      in_cfg_reg <= '0;
+    end
+    else begin
+      in_kind <= pass_kind;
+      in_op <= pass_op;
+      in_core <= pass_core;
+      in_line <= pass_line;
+      in_txn <= pass_txn;
+      in_has_txn <= pass_has_txn;
+      in_data <= pass_data;
+      in_victim_tag <= pass_victim_tag;
+      in_grants <= pass_grants;
+      in_grant_cores <= pass_grant_cores;
+      in_error <= pass_error;
+      in_cfg_reg <= pass_cfg_reg;
+    end
   end
 
   // RESERVATIONS IN FLIGHT

@@ -57,17 +57,18 @@ module top_bridge
   );
 
   // REQUEST CREDITS
-  // A request that arrives while the core half is in reset is dropped, and
-  // so are those still queued when the reset came. Each of them still owes
-  // the tracker its credit, so credits follow the count of requests taken
-  // that are no longer in the FIFO.
+  // Credits follow the count of requests taken that are no longer in the
+  // FIFO. The tracker takes back all its credits while fabric_down is high
+  // and ignores freq_credit then, so the count is cleared for as long as the
+  // core half is in reset: a request dropped by the reset, or still queued
+  // when it came, owes no credit.
   logic [ADDR_W:0] credits_owed;
   logic            credit_now;
 
   assign credit_now = credits_owed > request_count;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (core_reset || bridge_core_reset) begin
       credits_owed <= '0;
       freq_credit <= 1'b0;
     end
@@ -95,13 +96,18 @@ module top_bridge
 
   clock_gate u_request_gate (
     .clk       (fabric_clk),
-    .enable    (request_pop),
+    .enable    (request_pop || bridge_fabric_reset),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    request_port_data <= request_data;
+    if (bridge_fabric_reset) begin
+      request_port_data <= '0;
+    end
+    else begin
+      request_port_data <= request_data;
+    end
   end
 
   assign mem_req_data = {request_port_data, MQ_DATA_LSB'(0)};
@@ -174,13 +180,18 @@ module top_bridge
 
   clock_gate u_frsp_gate (
     .clk       (core_clk),
-    .enable    (response_valid),
+    .enable    (response_valid || bridge_core_reset),
     .scan_en   (scan_en),
     .gated_clk (frsp_clk)
   );
 
   always_ff @(posedge frsp_clk) begin
-    frsp_payload <= response_data;
+    if (bridge_core_reset) begin
+      frsp_payload <= '0;
+    end
+    else begin
+      frsp_payload <= response_data;
+    end
   end
 
   assign frsp_data = {frsp_payload, MQ_ERROR_BIT'(0)};

@@ -304,16 +304,24 @@ module top_crossbar
 
   clock_gate u_cfg_gate (
     .clk       (clk),
-    .enable    (local_cfg),
+    .enable    (local_cfg || reset),
     .scan_en   (scan_en),
     .gated_clk (cfg_clk)
   );
 
   always_ff @(posedge cfg_clk) begin
-    cfg_write <= local_op == OP_CFG_WR;
-    cfg_reg <= local_flit[RQ_REG_LSB +: 4];
-    cfg_data <= local_flit[RQ_DATA_LSB +: DATA_W];
-    cfg_core <= local_flit[RQ_CORE_LSB +: CORE_W];
+    if (reset) begin
+      cfg_write <= 1'b0;
+      cfg_reg <= '0;
+      cfg_data <= '0;
+      cfg_core <= '0;
+    end
+    else begin
+      cfg_write <= local_op == OP_CFG_WR;
+      cfg_reg <= local_flit[RQ_REG_LSB +: 4];
+      cfg_data <= local_flit[RQ_DATA_LSB +: DATA_W];
+      cfg_core <= local_flit[RQ_CORE_LSB +: CORE_W];
+    end
   end
 
   // HUB RECORD

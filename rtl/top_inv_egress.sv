@@ -62,13 +62,18 @@ module top_inv_egress
 
   clock_gate u_port_gate (
     .clk       (clk),
-    .enable    (send),
+    .enable    (send || reset),
     .scan_en   (scan_en),
     .gated_clk (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    port_payload <= queued_flit;
+    if (reset) begin
+      port_payload <= '0;
+    end
+    else begin
+      port_payload <= queued_flit;
+    end
   end
 
   assign port_flit = {port_payload, IV_TXN_LSB'(0)};

@@ -59,8 +59,13 @@ module top_reset (
     end
   end
 
+  // A fabric reset seen during the core reset clears the epoch at once, so
+  // that it is known at the tracker's pin when the tracker leaves reset.
   always_ff @(posedge core_clk) begin
-    if (core_reset_q && !core_reset) begin
+    if (core_reset && !fabric_in_core_n) begin
+      epoch <= 1'b0;
+    end
+    else if (core_reset_q && !core_reset) begin
       epoch <= !fabric_seen && !epoch;
     end
   end

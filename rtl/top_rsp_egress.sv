@@ -174,17 +174,25 @@ module top_rsp_egress
   logic [CORE_W-1:0]           port_core;
   logic [LINE_W+DATA_W-1:0]    port_payload;
 
+  // Reset, so that the flit pins are known while port_valid is low.
   clock_gate u_port_gate (
     .clk       (clk),
-    .enable    (emitted),
+    .enable    (emitted || reset),
     .scan_en   (scan_en),
     .gated_clk (port_clk)
   );
 
   always_ff @(posedge port_clk) begin
-    port_type <= head_record[RECORD_W-1 -: 4];
-    port_core <= head_core;
-    port_payload <= head_record[LINE_W+DATA_W-1:0];
+    if (reset) begin
+      port_type <= '0;
+      port_core <= '0;
+      port_payload <= '0;
+    end
+    else begin
+      port_type <= head_record[RECORD_W-1 -: 4];
+      port_core <= head_core;
+      port_payload <= head_record[LINE_W+DATA_W-1:0];
+    end
   end
 
   assign port_flit = {port_type, port_core, port_payload, RS_DATA_LSB'(0)};

@@ -65,7 +65,8 @@ module top_sync_fifo #(
   // HEAD REGISTER
   // The head is kept in its own register so that the consumer's decision
   // starts from a flop; a flit written into an empty place at the head
-  // goes there directly.
+  // goes there directly. It is reset because the consumer's choices read it
+  // before read_valid qualifies them.
   logic             head_clk;
   logic             head_load;
   logic [WIDTH-1:0] head_next;
@@ -75,13 +76,18 @@ module top_sync_fifo #(
 
   clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (head_load || reset),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    read_data <= head_next;
+    if (reset) begin
+      read_data <= '0;
+    end
+    else begin
+      read_data <= head_next;
+    end
   end
 
 endmodule
