@@ -17,6 +17,10 @@ synthesis_slack = sed -n 's/^Note: \[FLOW-040\] //p' $1
 # Each stage script reads DESIGN, BUILD, NETLIST, SDC, INPUT and THREADS from the environment.
 layout_command = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
+# GDS
+# KLayout streams the finished DEF; the finish stage writes the arguments (LEFs, cell layouts).
+stream_command = $(or $(PYTHON_EXE),/opt/eda/bin/python) flow/gds.py
+
 # EQUIVALENCE
 # $(call equivalence,LEVEL,NETLIST) checks a Verilog netlist or a layout database against the RTL
 # in build/LEVEL/eq. The checker refuses links and inputs in its own folder, so it runs in the real
