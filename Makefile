@@ -7,7 +7,8 @@ BUILD := build
 RTL := rtl/dir_pkg.sv $(filter-out rtl/dir_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE $(STAGES) eq $(foreach stage,$(STAGES) eq,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: all FORCE $(STAGES) eq views gds $(foreach stage,$(STAGES) eq gds,$(addprefix $(stage)-,$(LEVELS))) \
+  $(addprefix views-,$(PARTITIONS))
 all: place
 
 include tools/tools.mk
@@ -102,9 +103,42 @@ $(call output,$1,$2): $(BUILD)/$1/stamps/$2.sha256
 $2-$1: $(call output,$1,$2)
 endef
 
+# VIEWS AND GDS
+# A partition's LEF and its Liberty at each corner come from its finished layout, each corner in a
+# session of its own. The GDS merges the finished DEF with the cells' layouts, and the top's with
+# those of the partitions.
+VIEW_CORNERS := slow typical fast
+define view_rules
+$(BUILD)/$1/$1.$2.lib: $(call output,$1,finish) flow/views.tcl flow/common.tcl flow/$1.tcl $(SDC_PIECES_$1)
+	@echo "views $1 $2"
+	@DESIGN=$1 BUILD=$(BUILD)/$1 SDC=constraints/$1.func.sdc INPUT=$(call output,$1,finish) THREADS=$(THREADS) \
+	  CORNER=$2 PARTITION_VIEWS=1 $$(layout_command) flow/views.tcl > $(BUILD)/$1/views.$2.log 2>&1 \
+	  || { tail -20 $(BUILD)/$1/views.$2.log; rm -f $$@; exit 1; }
+endef
+
+define finish_rules
+$(BUILD)/$1/$1.gds: $(call output,$1,finish) flow/gds.py
+	@echo "gds $1"
+	@$$(stream_command) @$(BUILD)/$1/7_finish.gds.args --out $$@ > $(BUILD)/$1/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$1/gds.log; rm -f $$@; exit 1; }
+
+$(BUILD)/$1/$1.lef: $(BUILD)/$1/$1.slow.lib
+views-$1: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$1/$1.$(corner).lib) $(BUILD)/$1/$1.lef
+gds-$1: $(BUILD)/$1/$1.gds
+endef
+
+# The top's later stages time the partitions by their finished views, and its GDS takes theirs.
+VIEWS_aweigh_dir := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/$(level).$(corner).lib))
+$(BUILD)/aweigh_dir/stamps/cts.sha256 $(BUILD)/aweigh_dir/stamps/route.sha256 $(BUILD)/aweigh_dir/stamps/finish.sha256: $(VIEWS_aweigh_dir)
+$(BUILD)/aweigh_dir/aweigh_dir.gds: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).gds)
+
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(filter-out synth,$(STAGES)),$(eval $(call layout_rules,$(level),$(stage)))))
 $(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
+$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(eval $(call finish_rules,$(level))))
+views: $(addprefix views-,$(PARTITIONS))
+gds: $(addprefix gds-,$(LEVELS))
 
 # EQUIVALENCE
 # The last netlist of the flow, from EQ_STAGE, against the RTL.
@@ -136,3 +170,43 @@ trial-groute: $(call output,aweigh_dir,place)
 	DESIGN=aweigh_dir BUILD=$(BUILD)/aweigh_dir SDC=constraints/aweigh_dir.func.sdc \
 	  $(layout_command) flow/trial_groute.tcl > $(BUILD)/aweigh_dir/trial_groute.log 2>&1
 	@grep -E "Total overflow|overflow|Routing resources analysis" $(BUILD)/aweigh_dir/trial_groute.log | tail -12
+
+# CI
+# Every landing: the bench at every level, the flow at full size through CI_STAGE, the early
+# sign-off of each level's DEF, equivalence, the floorplan check and the flow's own gate.
+CI_STAGE ?= place
+database_of_stage = $(database_$(CI_STAGE))
+SIGNOFF := signoff
+
+# Before the partitions' views of every corner exist, the top's early run times them by their
+# placed slow view.
+early_views_aweigh_dir = $(foreach part,bank tracker,$(foreach corner,typical fast, \
+  -D $(part)_$(corner)=$(BUILD)/dir_$(part)/dir_$(part).slow.lib))
+
+.PHONY: ci ci-function ci-flow ci-early ci-gate
+ci: ci-function ci-flow
+
+ci-function:
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.ci -j $(THREADS) \
+	    || exit 1; \
+	done
+
+ci-flow: $(CI_STAGE)
+	$(MAKE) --no-print-directory eq EQ_STAGE=$(CI_STAGE)
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory ci-early
+	$(MAKE) --no-print-directory ci-gate
+
+ci-early:
+	@for level in $(LEVELS); do \
+	  views="$(if $(filter place,$(CI_STAGE)),$$(echo '$(early_views_aweigh_dir)'))"; \
+	  [ $$level = aweigh_dir ] || views=""; \
+	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/$(database_of_stage).def \
+	    --out $(BUILD)/signoff/$$level.early -j $(THREADS) $$views || exit 1; \
+	done
+
+ci-gate:
+	@status=0; for level in $(LEVELS); do \
+	  tclsh checks/flow_gate.tcl $$level $(CI_STAGE) $(BUILD)/$$level/$(CI_STAGE).log || status=1; \
+	done; exit $$status

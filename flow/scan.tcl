@@ -2,6 +2,7 @@ set scan_max_chain 390
 set scan_band 10.0
 set scan_fanout 24
 set scan_buffer BUFx4f_ASAP7_75t_R
+set scan_root_buffer BUFx12f_ASAP7_75t_R
 set scan_first_stage *first_stage*
 
 proc scan_port_net {name} {
@@ -295,5 +296,26 @@ proc scan_enable_tree {} {
     set loads $next
     incr level
   }
-  puts "scan: scan_en tree of $level levels over $enables enable pins, [llength $loads] loads at the port"
+
+  # The port's own driver cannot drive the top level across the block within the slew
+  # limit, so one strong buffer at the top level's centre drives it.
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $loads]
+  set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_root_buffer] scan_en_root]
+  set root_net [odb::dbNet_create $block scan_en_root_net]
+  [$root_buffer findITerm Y] connect $root_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  $root_buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+  $root_buffer setPlacementStatus PLACED
+  [$root_buffer findITerm A] connect $root
+  puts "scan: scan_en tree of $level levels and a root buffer over $enables enable pins, $count loads on the root"
 }

@@ -1,0 +1,147 @@
+set flow_dir [file dirname [info script]]
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set level_lefs {}
+set level_libs {}
+source $flow_dir/common.tcl
+source $flow_dir/$design.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+read_corners
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source $rc_tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+hold_scan_enable
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. scan_en, under case analysis, is buffered
+# by repair_design below.
+buffer_ports -inputs -outputs
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, balanced apart from the
+# registers, so their clock pins leave the clock for the build and hang on its leaves after.
+set held_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} { continue }
+  foreach pin $macro_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    lappend held_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "clock: [llength $held_clock_pins] SRAM clock pins held off the tree"
+
+# CLOCK TREE
+# At the top the partitions are sinks whose insertion delay their timing views give, so the
+# trunk from core_clk on the inner corner reaches their pins that much earlier.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin gets a buffer of its own beside the leaf buffer that drives the nearest
+# register under its old clock net. It is fed one level above that leaf buffer, so the SRAM is
+# clocked with the gated registers that write it rather than later. The buffer is a strong one
+# because the pin loads as much as fifty registers.
+set copies 0
+foreach held $held_clock_pins {
+  lassign $held name pin net_name
+  set iterm [[$block findInst $name] findITerm $pin]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set nearest NULL
+  set nearest_distance inf
+  set pending [list [$block findNet $net_name]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} { continue }
+      set master [[[$sink getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set output [[[$sink getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[string match SDF* $master]} {
+        set sink_box [$sink getBBox]
+        set distance [expr {abs(([$sink_box xMin] + [$sink_box xMax]) / 2 - $x)
+          + abs(([$sink_box yMin] + [$sink_box yMax]) / 2 - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $sink
+          set nearest_distance $distance
+        }
+      }
+    }
+  }
+  if {$nearest eq "NULL"} { error "clock: no register under $net_name for $name/$pin" }
+
+  set leaf [$nearest getNet]
+  set driver NULL
+  foreach candidate [$leaf getITerms] {
+    if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+  }
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+    $iterm connect $leaf
+    continue
+  }
+  # One level up the branch, where the gated registers of the same way are clocked.
+  set feed [[$driver findITerm A] getNet]
+  foreach candidate [$feed getITerms] {
+    set upper [$candidate getInst]
+    if {[$candidate isOutputSignal] && [string match BUF* [[$upper getMaster] getName]]} {
+      set feed [[$upper findITerm A] getNet]
+    }
+  }
+  set master [$driver getMaster]
+  if {[string match BUF* [$master getName]]} { set master [[ord::get_db] findMaster $macro_clock_buffer] }
+  set copy [odb::dbInst_create $block $master sram_clock_$copies]
+  set net [odb::dbNet_create $block sram_clock_${copies}_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect $feed
+  [$copy findITerm Y] connect $net
+  $iterm connect $net
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  incr copies
+}
+puts "clock: [llength $held_clock_pins] SRAM clock pins on the register tree, $copies leaf copies"
+detailed_placement
+global_connect
+repair_clock_tree -max_skew $clock_max_skew
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean arrival at the registers once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_corners tree
+
+# TIMING REPAIR
+repair_design -case_ports -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+release_scan_enable
+
+# REPORTS
+estimate_parasitics -placement
+report_corners cts
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# SAVE
+write_db $build/5_cts.odb
+write_def $build/5_cts.def
