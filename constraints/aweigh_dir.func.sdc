@@ -25,6 +25,24 @@ set_output_delay {*}$fabric_outside -min 0 $memory_outputs
 
 # Scan chains
 # The scan flops time SI whatever scan_en holds, but the chains carry no functional data in this
-# mode, so their ports are only bounded here. The shift mode holds them to their port budgets.
-set_max_delay 952 -from [get_ports scan_in*]
-set_max_delay 952 -to [get_ports scan_out*]
+# mode, so their ports keep only 10% of the period outside, as the partitions' scan ports do.
+# The shift mode holds them to their port budgets.
+source constraints/scan_chains.tcl
+set scan_budget [expr {0.1 * $core_period}]
+set fabric_scan_inputs {}
+set fabric_scan_outputs {}
+for {set chain $scan_first_fabric_chain} {$chain <= $scan_last_chain} {incr chain} {
+  lappend fabric_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend fabric_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set core_scan_inputs [delete_from_list [get_ports scan_in*] $fabric_scan_inputs]
+set core_scan_outputs [delete_from_list [get_ports scan_out*] $fabric_scan_outputs]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set scan_budget [expr {0.1 * $fabric_period}]
+set_input_delay {*}$fabric_outside -max $scan_budget $fabric_scan_inputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
+set_output_delay {*}$fabric_outside -max $scan_budget $fabric_scan_outputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs

@@ -44,6 +44,11 @@ load_ff = 4
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# The top's bench also holds the other partition, whose memory needs its model here.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
