@@ -172,18 +172,15 @@ trial-groute: $(call output,aweigh_dir,place)
 	@grep -E "Total overflow|overflow|Routing resources analysis" $(BUILD)/aweigh_dir/trial_groute.log | tail -12
 
 # CI
-# Every landing: the bench at every level, the flow at full size through CI_STAGE, the early
-# sign-off of each level's DEF, equivalence, the floorplan check and the flow's own gate.
-CI_STAGE ?= place
-database_of_stage = $(database_$(CI_STAGE))
+# Every landing: the bench at every level, the flow at full size as far as each level reaches
+# (the partitions to their GDS, the top to its clock tree), the early sign-off of each placed DEF,
+# equivalence of the last netlist, the floorplan check and the flow's own gate.
+CI_STAGE_dir_bank := finish
+CI_STAGE_dir_tracker := finish
+CI_STAGE_aweigh_dir := cts
 SIGNOFF := signoff
 
-# Before the partitions' views of every corner exist, the top's early run times them by their
-# placed slow view.
-early_views_aweigh_dir = $(foreach part,bank tracker,$(foreach corner,typical fast, \
-  -D $(part)_$(corner)=$(BUILD)/dir_$(part)/dir_$(part).slow.lib))
-
-.PHONY: ci ci-function ci-flow ci-early ci-gate
+.PHONY: ci ci-function ci-flow ci-early ci-gate ci-eq
 ci: ci-function ci-flow
 
 ci-function:
@@ -192,21 +189,30 @@ ci-function:
 	    || exit 1; \
 	done
 
-ci-flow: $(CI_STAGE)
-	$(MAKE) --no-print-directory eq EQ_STAGE=$(CI_STAGE)
+ci-flow:
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),$(CI_STAGE_$(level))-$(level)) views gds-dir_bank gds-dir_tracker
+	$(MAKE) --no-print-directory ci-eq
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory ci-gate
 
+ci-eq:
+	@for level in $(LEVELS); do \
+	  stage=$$(case $$level in dir_bank) echo $(CI_STAGE_dir_bank);; dir_tracker) echo $(CI_STAGE_dir_tracker);; \
+	    *) echo $(CI_STAGE_aweigh_dir);; esac); \
+	  $(MAKE) --no-print-directory eq-$$level EQ_STAGE=$$stage || exit 1; \
+	done
+
 ci-early:
 	@for level in $(LEVELS); do \
-	  views="$(if $(filter place,$(CI_STAGE)),$$(echo '$(early_views_aweigh_dir)'))"; \
-	  [ $$level = aweigh_dir ] || views=""; \
-	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/$(database_of_stage).def \
-	    --out $(BUILD)/signoff/$$level.early -j $(THREADS) $$views || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/$$level/$(database_place).def \
+	    --out $(BUILD)/signoff/$$level.early -j $(THREADS) || exit 1; \
 	done
 
 ci-gate:
-	@status=0; for level in $(LEVELS); do \
-	  tclsh checks/flow_gate.tcl $$level $(CI_STAGE) $(BUILD)/$$level/$(CI_STAGE).log || status=1; \
+	@status=0; \
+	for level in $(LEVELS); do \
+	  stage=$$(case $$level in dir_bank) echo $(CI_STAGE_dir_bank);; dir_tracker) echo $(CI_STAGE_dir_tracker);; \
+	    *) echo $(CI_STAGE_aweigh_dir);; esac); \
+	  tclsh checks/flow_gate.tcl $$level $$stage $(BUILD)/$$level/$$stage.log || status=1; \
 	done; exit $$status

@@ -22,22 +22,32 @@ set text [read $handle]
 close $handle
 
 set figures [dict create]
-if {![regexp -line {^worst slack max (-?[0-9.]+)} $text -> setup]} {
-  puts "FAIL $level $stage: the log has no line 'worst slack max'"
+# Later stages report each corner; the worst corner counts.
+proc worst_of {text check} {
+  set worst ""
+  foreach {all corner value} [regexp -all -inline -line "^\\S+: (\\S+) $check worst slack (-?\[0-9.e+-\]+)" $text] {
+    if {$worst eq "" || $value < $worst} { set worst $value }
+  }
+  return $worst
+}
+set setup [worst_of $text setup]
+if {$setup eq "" && ![regexp -line {^worst slack max (-?[0-9.]+)} $text -> setup]} {
+  puts "FAIL $level $stage: the log has no setup slack"
   exit 2
 }
 dict set figures setup $setup
 # Hold is judged once the clock tree is built.
 if {$stage ne "place"} {
-  if {![regexp -line {^worst slack min (-?[0-9.]+)} $text -> hold]} {
-    puts "FAIL $level $stage: the log has no line 'worst slack min'"
+  set hold [worst_of $text hold]
+  if {$hold eq ""} {
+    puts "FAIL $level $stage: the log has no hold slack"
     exit 2
   }
   dict set figures hold $hold
 }
 if {$stage in {route finish}} {
-  if {![regexp -line {^router violations ([0-9]+)} $text -> violations]} {
-    puts "FAIL $level $stage: the log has no line 'router violations'"
+  if {![regexp -line {^\S+: ([0-9]+) markers in DRC} $text -> violations]} {
+    puts "FAIL $level $stage: the log has no count of router markers"
     exit 2
   }
   dict set figures drc $violations

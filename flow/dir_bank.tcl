@@ -26,6 +26,9 @@ set scan_domains [list core_clk $scan_count(BANK_CHAINS)]
 
 # ROUTING AND VIEWS
 set max_routing_layer M6
+# The spine's vertical tracks run one short on one gcell edge at the common 10%, so the
+# bank keeps 5% of them back.
+set routing_adjustment 0.05
 set abstract 1
 
 proc bank_rams {} {
