@@ -2,6 +2,15 @@ include = "signoff/aweigh_dir.limits.toml"
 design = "designs/aweigh_dir.json"
 patience = 3
 
+# The partitions' timing views; an early run before the views exist points them at the placed ones.
+[vars]
+bank_slow = "build/dir_bank/dir_bank.slow.lib"
+bank_typical = "build/dir_bank/dir_bank.typical.lib"
+bank_fast = "build/dir_bank/dir_bank.fast.lib"
+tracker_slow = "build/dir_tracker/dir_tracker.slow.lib"
+tracker_typical = "build/dir_tracker/dir_tracker.typical.lib"
+tracker_fast = "build/dir_tracker/dir_tracker.fast.lib"
+
 [files]
 synth = "build/aweigh_dir/synth/aweigh_dir.v"
 def = "build/aweigh_dir/7_finish.def"
@@ -27,13 +36,13 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "dir_bank"
 lef = "build/dir_bank/dir_bank.lef"
 gds = "build/dir_bank/dir_bank.gds"
-lib = { slow = "build/dir_bank/dir_bank.slow.lib", fast = "build/dir_bank/dir_bank.fast.lib", typical = "build/dir_bank/dir_bank.typical.lib" }
+lib = { slow = "$bank_slow", typical = "$bank_typical", fast = "$bank_fast" }
 
 [[macro]]
 name = "dir_tracker"
 lef = "build/dir_tracker/dir_tracker.lef"
 gds = "build/dir_tracker/dir_tracker.gds"
-lib = { slow = "build/dir_tracker/dir_tracker.slow.lib", fast = "build/dir_tracker/dir_tracker.fast.lib", typical = "build/dir_tracker/dir_tracker.typical.lib" }
+lib = { slow = "$tracker_slow", typical = "$tracker_typical", fast = "$tracker_fast" }
 
 [[inserted]]
 hold = { scan_en = 0 }
