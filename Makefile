@@ -173,11 +173,11 @@ trial-groute: $(call output,aweigh_dir,place)
 
 # CI
 # Every landing: the bench at every level, the flow at full size as far as each level reaches
-# (the partitions to their GDS, the top to its clock tree), the early sign-off of each placed DEF,
+# (the partitions to their GDS, the top through detailed routing), the early sign-off of each placed DEF,
 # equivalence of the last netlist, the floorplan check and the flow's own gate.
 CI_STAGE_dir_bank := finish
 CI_STAGE_dir_tracker := finish
-CI_STAGE_aweigh_dir := cts
+CI_STAGE_aweigh_dir := route
 SIGNOFF := signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-gate ci-eq
@@ -215,4 +215,6 @@ ci-gate:
 	  stage=$$(case $$level in dir_bank) echo $(CI_STAGE_dir_bank);; dir_tracker) echo $(CI_STAGE_dir_tracker);; \
 	    *) echo $(CI_STAGE_aweigh_dir);; esac); \
 	  tclsh checks/flow_gate.tcl $$level $$stage $(BUILD)/$$level/$$stage.log || status=1; \
+	  netlist=$$(ls -t $(BUILD)/$$level/[0-9]_*.v | head -1); \
+	  tclsh checks/vt_share.tcl $$level $$netlist || status=1; \
 	done; exit $$status

@@ -22,15 +22,16 @@ set text [read $handle]
 close $handle
 
 set figures [dict create]
-# Later stages report each corner; the worst corner counts.
-proc worst_of {text check} {
+# Later stages report each corner after each step; the stage's own last report counts, at its
+# worst corner.
+proc worst_of {text stage check} {
   set worst ""
-  foreach {all corner value} [regexp -all -inline -line "^\\S+: (\\S+) $check worst slack (-?\[0-9.e+-\]+)" $text] {
+  foreach {all corner value} [regexp -all -inline -line "^$stage: (\\S+) $check worst slack (-?\[0-9.e+-\]+)" $text] {
     if {$worst eq "" || $value < $worst} { set worst $value }
   }
   return $worst
 }
-set setup [worst_of $text setup]
+set setup [worst_of $text $stage setup]
 if {$setup eq "" && ![regexp -line {^worst slack max (-?[0-9.]+)} $text -> setup]} {
   puts "FAIL $level $stage: the log has no setup slack"
   exit 2
@@ -38,7 +39,7 @@ if {$setup eq "" && ![regexp -line {^worst slack max (-?[0-9.]+)} $text -> setup
 dict set figures setup $setup
 # Hold is judged once the clock tree is built.
 if {$stage ne "place"} {
-  set hold [worst_of $text hold]
+  set hold [worst_of $text $stage hold]
   if {$hold eq ""} {
     puts "FAIL $level $stage: the log has no hold slack"
     exit 2

@@ -38,8 +38,10 @@ set scan_domains [list core_clk $scan_count(TOP_CORE_CHAINS) fabric_clk $scan_co
 
 # ROUTING AND VIEWS
 set max_routing_layer M7
-# The strip under the notch needs all but 5% of its tracks.
-set routing_adjustment 0.05
+# The gcells at the inner corner, where every bank's and the tracker's wires meet the hub,
+# need every track: at a 5% reserve 13 edges overflowed by one or two, at none the global
+# route is clean while the die as a whole uses 11% of its tracks.
+set routing_adjustment 0.0
 set abstract 0
 
 # GRID
@@ -135,7 +137,10 @@ proc plan_pins {} {
   foreach {ports edge} [list $south south $west west] {
     set step [expr {($side - 2 * $::notch_corner_gap) / [llength $ports]}]
     set step [expr {max($::notch_pin_pitch, floor($step / 0.048) * 0.048)}]
+    # Pin centres sit on the M4 and M5 tracks (0.012 um plus 0.048 um steps), or the router
+    # reaches them off its grid and leaves shorts and end-of-line markers at the edge.
     set offset [expr {$side + $::notch_corner_gap}]
+    set offset [expr {0.012 + round(($offset - 0.012) / 0.048) * 0.048}]
     foreach port $ports {
       set inside [expr {$side - $::notch_pin_length / 2}]
       if {$edge eq "south"} {
