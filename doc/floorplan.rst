@@ -48,8 +48,9 @@ Tracker
 -------
 
 The tracker stands in one row with banks 2 and 3, so it takes the bank's core
-height of 200.88 um and its width from 55% utilization. At the planned 20,000
-um2 this gives a core about 100 um wide. The two register files share one read
+height of 200.88 um and its width from 55% utilization. With the first
+synthesis's 29,930 flops this gives a core of 165.5 um and a die of 169.8 um,
+wider than the 100 um that the planned 20,000 um2 would have given. The two register files share one read
 port, so they face each other across a 10.8 um channel, 30 um below the north
 edge. That band is left to the registers of the ports, which all sit on the
 north edge, on M3 and M5, because the tracker has over 1,400 of them.
@@ -155,12 +156,12 @@ before fixing it, with the grid fed over its M6 pins:
    * - M5 pitch
      - VDD drop
      - VSS drop
-   * - 5.4 um
+   * - 5.4 um (first trial, placed bank of that time)
      - 0.41%
      - 0.48%
-   * - 2.7 um
-     - 0.31%
-     - 0.39%
+   * - 2.7 um (run ``trial-ir``, runs/trials.rst)
+     - 0.26%
+     - 0.27%
 
 The denser M5 keeps the bank inside its 0.5% share with some room for the
 cells that repair and the clock tree add. These figures are at the slow corner

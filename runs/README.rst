@@ -1,0 +1,166 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS, TNS and
+hold are the worst over the corners timed at that stage, in ps; placement
+stages have ideal clocks and no hold figure. Overflow counts gcell edges,
+DRC counts the router's markers, and area is the level's design area in um2
+(standard cells and macros; the top's includes its blocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - ``synth-1``
+     - 84779e5
+     - all
+     - synthesis
+     - tracker -317 (estimate)
+     -
+     -
+     -
+     -
+     - bank 10,880, tracker 16,080 (cells and SRAMs), top 6,831
+     - first_synthesis.rst
+   * - ``place-1``
+     - 79c7997
+     - ``dir_bank``
+     - placement
+     - -182.0
+     - -81,900
+     -
+     -
+     -
+     - 11,559
+     - first_placement.rst
+   * - ``place-1``
+     - 79c7997
+     - ``dir_tracker``
+     - placement
+     - -201.2
+     - -668,000
+     -
+     -
+     -
+     - 18,239
+     - first_placement.rst
+   * - ``place-1``
+     - 79c7997
+     - ``aweigh_dir``
+     - placement
+     - -248.9 (scan), -50.5 (functional)
+     - -5,000
+     -
+     -
+     -
+     -
+     - first_placement.rst
+   * - ``place-2``
+     - 33583c4
+     - ``dir_bank``
+     - placement
+     - +45.2
+     - 0
+     -
+     -
+     -
+     - 12,031
+     - first_placement.rst
+   * - ``place-2``
+     - 33583c4
+     - ``dir_tracker``
+     - placement
+     - +18.4
+     - 0
+     -
+     -
+     -
+     - 19,183
+     - first_placement.rst
+   * - ``place-2``
+     - 33583c4
+     - ``aweigh_dir``
+     - placement
+     - +14.6
+     - 0
+     -
+     -
+     -
+     - 132,801
+     - first_placement.rst
+   * - ``trial-ir``
+     - c57b6b1
+     - ``dir_bank``
+     - IR trial on the placed bank
+     -
+     -
+     -
+     -
+     -
+     - drop 0.26% VDD, 0.27% VSS
+     - trials.rst
+   * - ``trial-groute``
+     - c57b6b1
+     - ``aweigh_dir``
+     - global route trial
+     -
+     -
+     -
+     - 1,548
+     -
+     -
+     - trials.rst
+   * - ``bench-workload``
+     - 3e1c91f
+     - ``aweigh_dir``
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     - 1.69 to 1.75 requests a cycle
+     - throughput.rst
+   * - ``route-1``
+     - 9a9db61
+     - ``dir_bank``
+     - finish, views, GDS
+     - +11.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 12,571
+     - first_route.rst
+   * - ``route-1``
+     - 9a9db61
+     - ``dir_tracker``
+     - finish, views, GDS
+     - +29.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 21,121
+     - first_route.rst
+   * - ``route-2``
+     - 49a0a81
+     - ``aweigh_dir``
+     - detailed route
+     - +546.9
+     - 0
+     - +1.7
+     - 0
+     - 1,128
+     - 135,960
+     - top_route.rst
