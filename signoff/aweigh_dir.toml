@@ -24,6 +24,15 @@ sdc = ["constraints/aweigh_dir.func.sdc"]
 name = "shift"
 sdc = ["constraints/aweigh_dir.shift.sdc"]
 
+# Scan ports carry no functional data in func mode, so they keep only 10% of the period outside.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0952]
+output_ns = [0.0, 0.0952]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
