@@ -1,0 +1,10 @@
+name,figure,value
+dir_bank,cell_area_um2,6364.42
+dir_bank,core_area_um2,20480.1
+dir_bank,die_area_um2,21807
+dir_bank,hold_slack_ns,0.010087
+dir_bank,period_ns,0.952
+dir_bank,power_mw,98.4687
+dir_bank,setup_slack_ns,0.024492
+dir_bank,synth_cells,36959
+dir_bank,wire_length_um,563687
