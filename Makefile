@@ -185,7 +185,7 @@ ci: ci-function ci-flow
 
 ci-function:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.ci -j $(THREADS) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.ci -j $(THREADS) \
 	    || exit 1; \
 	done
 
