@@ -421,7 +421,9 @@ Allocation and victims. A request that needs an entry takes a free way that is
 not disabled. When no such way is free, victim choice takes the pseudo-LRU way
 among those that are not busy, not disabled and not the requested line's, and
 the victim's whole chain is evicted through the bank's eviction entry (number
-16b+15 for bank b). The request then waits in its own entry for that eviction.
+16b+15 for bank b). The pseudo-LRU is the binary tree of 15 bits over the 16
+ways, updated on every hit and allocation so that each node on the way's path
+points away from it. The request then waits in its own entry for that eviction.
 The eviction's final update frees the victim's entries and then decides the
 waiting request in the same pass as if it had just arrived, so a line that
 another request allocated meanwhile is never allocated twice. If every

@@ -328,6 +328,24 @@ module tb_tests;
     if (aweigh_tb.router.slice_credits[channel] != 0) aweigh_tb.scoreboard.fail("bench: credits not drained");
   endtask
 
+  function automatic int inv_total(int lines [WAYS]);
+    int total;
+    total = 0;
+    for (int i = 0; i < WAYS; i++) total += aweigh_tb.cores.inv_flits[lines[i]];
+    return total;
+  endfunction
+
+  // A miss into the full set must evict exactly the line in the given way.
+  task automatic expect_victim(int core, int index, int lines [WAYS], int way);
+    int counts [WAYS];
+    for (int i = 0; i < WAYS; i++) counts[i] = aweigh_tb.cores.inv_flits[lines[i]];
+    request(core, RDS, index);
+    wait_idle();
+    for (int i = 0; i < WAYS; i++)
+      if (aweigh_tb.cores.inv_flits[lines[i]] != counts[i] + (i == way ? 1 : 0))
+        aweigh_tb.scoreboard.fail($sformatf("miss into a full set evicted way %0d, the pseudo-LRU way is %0d", i, way));
+  endtask
+
   task automatic run_directed();
     int a;
     int b;
@@ -339,6 +357,7 @@ module tb_tests;
     int reads;
     int held;
     int hit_line;
+    int lru_lines [WAYS];
     wait_ready();
 
     // Writeback meeting a read of the same line, both orders and both channels
@@ -483,6 +502,63 @@ module tb_tests;
       wait_idle();
     end
 
+    // Pseudo-LRU victims in a set filled in way order
+    // Set 22 differs from the full set 30 in one address bit, so aliased way
+    // addresses show up as an eviction.
+    reads = aweigh_tb.fabric.reads;
+    for (int i = 0; i < WAYS; i++) begin
+      lru_lines[i] = line(1, 22, 10 + i);
+      request(core_of(i, 0), RDS, lru_lines[i]);
+      wait_idle();
+    end
+    if (aweigh_tb.fabric.reads != reads + WAYS || inv_total(lru_lines) != 0)
+      aweigh_tb.scoreboard.fail("filling an empty set evicted a line");
+    request(core_of(0, 1), RDS, lru_lines[0]);
+    wait_idle();
+    expect_victim(core_of(7, 4), line(1, 22, 40), lru_lines, 8);
+    expect_victim(core_of(7, 5), line(1, 22, 41), lru_lines, 4);
+
+    // EVS of the only sharer frees its way
+    request(core_of(9, 0), EVS, lru_lines[9]);
+    wait_idle();
+    c = inv_total(lru_lines);
+    request(core_of(7, 6), RDS, line(1, 22, 42));
+    wait_idle();
+    if (inv_total(lru_lines) != c) aweigh_tb.scoreboard.fail("the way of an evicted sharer was not freed");
+
+    // Grouped grant that adds three segments in the freed ways 11 to 13
+    for (int i = 10; i < 14; i++) request(core_of(i, 0), EVS, lru_lines[i]);
+    wait_idle();
+    x = line(1, 22, 43);
+    aweigh_tb.fabric.hold_line = x;
+    request(core_of(1, 3), RDS, x);
+    cycles(20);
+    request(core_of(4, 3), RDS, x);
+    request(core_of(9, 3), RDS, x);
+    request(core_of(14, 3), RDS, x);
+    cycles(40);
+    aweigh_tb.fabric.hold_line = -1;
+    wait_idle();
+    c = aweigh_tb.cores.inv_flits[x];
+    request(core_of(6, 3), RDX, x);
+    wait_idle();
+    if (aweigh_tb.cores.inv_flits[x] != c + 4)
+      aweigh_tb.scoreboard.fail($sformatf("%0d INV flits for four segments of sharers", aweigh_tb.cores.inv_flits[x] - c));
+
+    // Upgrade of the only sharer
+    a = core_of(10, 2);
+    x = line(2, 33, 1);
+    request(a, RDS, x);
+    wait_idle();
+    reads = aweigh_tb.fabric.reads;
+    c = aweigh_tb.cores.inv_flits[x];
+    request(a, RDX, x);
+    wait_answer(a, x, 200);
+    if (aweigh_tb.fabric.reads != reads || aweigh_tb.cores.inv_flits[x] != c ||
+        aweigh_tb.cores.state[a * LINES + x] != aweigh_tb.cores.MODIFIED)
+      aweigh_tb.scoreboard.fail("the only sharer's RDX was not granted in place");
+    wait_idle();
+
     // RETRY with the pool full of readers waiting for a writeback
     a = core_of(6, 6);
     x = line(2, 70, 1);
@@ -585,11 +661,14 @@ module tb_tests;
     request(core_of(6, 3), RDS, x);
     wait_idle();
     check_register(3, int'(REG_BANK_STATUS), 32'h0001_0000, 32'h00ff_0001);
+    write_register(3, int'(REG_BANK_STATUS), 32'h0, 32'h0001_0000, 32'h00ff_0001);
     request(core_of(9, 3), RDX, x);
     wait_idle();
     write_register(3, int'(REG_BANK_STATUS), 32'h1, '0, 32'h00ff_0001);
 
     // Double-bit error: fatal with set and way, entry written empty
+    w = 10;
+    write_register(3, int'(REG_WAY_DISABLE), ~(32'h1 << w), ~(32'h1 << w), 32'hffff);
     y = line(3, 34, 1);
     request(core_of(6, 1), RDS, y);
     wait_idle();
@@ -696,6 +775,8 @@ module tb_tests;
     int errors;
     int answered;
     int x;
+    int y;
+    int z;
     aweigh_tb.cores.write_percent = 0;
     aweigh_tb.scoreboard.error_allowed = 1;
     aweigh_tb.fabric.latency_min = 10;
@@ -717,6 +798,8 @@ module tb_tests;
       owned.push_back(line(i % BANKS, 50 + i, 800));
       request(core_of(8 + i, 8), RDX, owned[i]);
     end
+    y = line(2, 58, 801);
+    request(core_of(5, 8), RDX, y);
     wait_idle();
     for (int i = 0; i < 30; i++) pool_lines.push_back(line(i % BANKS, 60 + i % 7, 810 + i));
     for (int segment = 0; segment < SEGMENTS; segment++) pool_cores.push_back(core_of(segment, 3));
@@ -725,14 +808,20 @@ module tb_tests;
     cycles(600);
     aweigh_tb.fabric.hold_all = 1;
     for (int i = 0; i < 8; i++) request(core_of(8 + i, 8), WB, owned[i]);
-    cycles(40);
+    request(core_of(6, 9), RDS, y);
+    cycles(60);
     errors = aweigh_tb.scoreboard.errors;
 
     @(negedge aweigh_tb.fabric_clk);
     #(0.2);
     aweigh_tb.fabric_rst_n = 0;
     answered = aweigh_tb.scoreboard.answered;
-    repeat (10) @(negedge aweigh_tb.fabric_clk);
+    repeat (2) @(negedge aweigh_tb.fabric_clk);
+
+    // A miss that arrives during the reset waits for it
+    z = line(3, 47, 2);
+    request(core_of(9, 9), RDS, z);
+    repeat (8) @(negedge aweigh_tb.fabric_clk);
     aweigh_tb.fabric.hold_all = 0;
     if (aweigh_tb.scoreboard.answered == answered) aweigh_tb.scoreboard.fail("no response during the fabric reset");
     #(0.3);
@@ -745,6 +834,9 @@ module tb_tests;
     wait_answer(core_of(4, 4), x);
     if (aweigh_tb.cores.state[core_of(4, 4) * LINES + x] != aweigh_tb.cores.SHARED)
       aweigh_tb.scoreboard.fail("the access after the fabric reset was not granted");
+    wait_answer(core_of(9, 9), z);
+    if (aweigh_tb.cores.state[core_of(9, 9) * LINES + z] != aweigh_tb.cores.SHARED)
+      aweigh_tb.scoreboard.fail("a miss during the fabric reset was not granted after it");
     cycles(400);
     traffic_on = 0;
     wait_idle();
