@@ -35,14 +35,36 @@ there the mutants ran:
      - all modules (bar 85%)
      - control logic (bar 70%)
    * - ``dir_bank``, first bench
-     - 25 of 30 (83.3%)
-     - 15 of 20
+     - 21 of 30
+     - 11 of 20
    * - ``dir_bank``, with the added tests
-     - passed
-     - passed
+     - 26 of 30 (86.7%), passed
+     - 15 of 20 (75%), passed
    * - ``dir_tracker``, with the added tests
      - 25 of 30 (83.3%)
-     - 14 of 20
+     - 14 of 20 (70%)
+   * - ``aweigh_dir``, with the added tests
+     - 25 of 30 (83.3%)
+     - 17 of 20 (85%)
+
+The first difference at the bank's ports is bank 3's ``rsp_cores`` at cycle
+249: ``b07030f0`` on the RTL, ``000030f0`` as the mutant flow reads it, so the
+third and fourth cores of a grouped grant read as zero. The flow writes the
+byte write at a variable position as a part-select with a negative signed
+offset, which its simulator warns about (SELRANGE) and reads unshifted. A ten
+line test of the construct alone gives the same wrong value in that simulator
+and the right one in another.
+
+The added tests caught nine bank mutants and two tracker mutants. The bank's
+remaining survivors change only the chained flags and links that no output
+reads yet, an unreachable bad-op check (the hub answers ops 6 and 7 itself),
+message fields that the tracker ignores, or registers whose effect the bench
+cannot see at the ports; one (an owner's own RDS) is not yet analysed.
+
+Coverage on the real configurations passes at every level: the bank 100% of
+lines and 99.5% of branches, the tracker 98.2% and 97.2%, the top 99.2% and
+98.2%. What is left uncovered is mostly counter saturation, the tracker's
+configuration retry and a few abort and fabric-error branches.
 
 The fault is in the command's reading of the design, not in the design, so the
 RTL keeps its form and the three levels' mutants stand in signoff/pending as
