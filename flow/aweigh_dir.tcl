@@ -110,7 +110,30 @@ proc plan_macros {} {
   place_macro -macro_name [partitions dir_tracker] -location [list $xt $m] -orientation R0 -exact
 }
 
-proc plan_keepouts {} {}
+# The outline's polygon leaves an obstruction over the notch on every layer, and each notch pin
+# ends on its edge, which the router reads as a short and an end-of-line miss. On the two pin
+# layers the obstruction steps back from the pin edge by a strip that holds no right-way track.
+set notch_pin_clearance 0.192
+
+proc plan_keepouts {} {
+  set block [ord::get_db_block]
+  set clearance [expr {round($::notch_pin_clearance * 1000)}]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    set name [$layer getName]
+    if {$name ni {M4 M5} || ![$obstruction isSystemReserved]} { continue }
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$name eq [dict get $::pin_layers horizontal]} {
+      lset rect 0 [expr {[lindex $rect 0] + $clearance}]
+    } else {
+      lset rect 1 [expr {[lindex $rect 1] + $clearance}]
+    }
+    odb::dbObstruction_destroy $obstruction
+    set trimmed [odb::dbObstruction_create $block $layer {*}$rect]
+    $trimmed setIsSystemReserved 1
+  }
+}
 
 # PIN PLAN
 # Ports on the notch are set one by one in order from the inner corner: on its
