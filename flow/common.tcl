@@ -100,12 +100,21 @@ proc read_corners {} {
   }
 }
 
+# One path comes back for each path group, in no order of slack.
+proc worst_slack {side corner} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
 proc report_corners {stage} {
   foreach corner $::repair_corners {
     foreach {side check} {max setup min hold} {
-      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
-      set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-      puts [format "%s: %s %s worst slack %s" $stage $corner $check $worst]
+      set worst [worst_slack $side $corner]
+      puts [format "%s: %s %s worst slack %s" $stage $corner $check [expr {$worst eq "" ? "none" : $worst}]]
     }
   }
   foreach side {max min} { report_tns -$side -digits 1 }

@@ -18,7 +18,6 @@ set_extraction_rules_file $rcx_rules
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
-hold_scan_enable
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -29,6 +28,7 @@ estimate_parasitics -global_routing
 report_corners groute
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin
+hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -41,9 +41,9 @@ report_corners repaired
 
 # Detailed routing starts only from timing within reach of closing at the slow corner.
 set setup_floor [expr {-$route_setup_reach * [get_property [get_clocks core_clk] period]}]
-set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1]
-if {[llength $paths] && [get_property [lindex $paths 0] slack] < $setup_floor} {
-  error "route: setup slack [get_property [lindex $paths 0] slack] on global routes, below $setup_floor"
+set worst [worst_slack max slow]
+if {$worst ne "" && $worst < $setup_floor} {
+  error "route: setup slack $worst on global routes, below $setup_floor"
 }
 
 # ANTENNAS
