@@ -1,6 +1,6 @@
 LEVELS := dir_bank dir_tracker aweigh_dir
 PARTITIONS := dir_bank dir_tracker
-STAGES := synth floorplan pdn place cts route finish
+STAGES := synth floorplan pdn place cts route repair finish
 THREADS := 8
 BUILD := build
 
@@ -38,18 +38,21 @@ database_pdn := 3_pdn
 database_place := 4_place
 database_cts := 5_cts
 database_route := 6_route
+database_repair := 6_repair
 database_finish := 7_finish
 previous_floorplan := synth
 previous_pdn := floorplan
 previous_place := pdn
 previous_cts := place
 previous_route := cts
-previous_finish := route
+previous_repair := route
+previous_finish := repair
 scripts_floorplan := flow/floorplan.tcl flow/scan.tcl
 scripts_pdn := flow/pdn.tcl
 scripts_place := flow/place.tcl flow/scan.tcl
 scripts_cts := flow/cts.tcl
 scripts_route := flow/route.tcl
+scripts_repair := flow/repair.tcl
 scripts_finish := flow/finish.tcl
 
 # output of stage $2 at level $1
@@ -129,7 +132,8 @@ endef
 
 # The top's later stages time the partitions by their finished views, and its GDS takes theirs.
 VIEWS_aweigh_dir := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/$(level).$(corner).lib))
-$(BUILD)/aweigh_dir/stamps/cts.sha256 $(BUILD)/aweigh_dir/stamps/route.sha256 $(BUILD)/aweigh_dir/stamps/finish.sha256: $(VIEWS_aweigh_dir)
+$(BUILD)/aweigh_dir/stamps/cts.sha256 $(BUILD)/aweigh_dir/stamps/route.sha256 $(BUILD)/aweigh_dir/stamps/repair.sha256 \
+  $(BUILD)/aweigh_dir/stamps/finish.sha256: $(VIEWS_aweigh_dir)
 $(BUILD)/aweigh_dir/aweigh_dir.gds: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).gds)
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
@@ -177,7 +181,7 @@ trial-groute: $(call output,aweigh_dir,place)
 # equivalence of the last netlist, the floorplan check and the flow's own gate.
 CI_STAGE_dir_bank := finish
 CI_STAGE_dir_tracker := finish
-CI_STAGE_aweigh_dir := route
+CI_STAGE_aweigh_dir := repair
 SIGNOFF := signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-gate ci-eq

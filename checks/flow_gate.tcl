@@ -46,7 +46,7 @@ if {$stage ne "place"} {
   }
   dict set figures hold $hold
 }
-if {$stage in {route finish}} {
+if {$stage in {route repair finish}} {
   if {![regexp -line {^\S+: ([0-9]+) markers in DRC} $text -> violations]} {
     puts "FAIL $level $stage: the log has no count of router markers"
     exit 2

@@ -15,7 +15,6 @@ source $rc_tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
-hold_scan_enable
 set block [ord::get_db_block]
 
 # PORT BUFFERS
@@ -127,6 +126,9 @@ report_corners tree
 
 # TIMING REPAIR
 repair_design -case_ports -slew_margin $slew_margin
+# The enable tree takes repair_design's buffers for slew, and is then held, since
+# repair_timing removes buffers that it reads as needless under case analysis.
+hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,0 +1,63 @@
+set flow_dir [file dirname [info script]]
+set design $::env(DESIGN)
+set build $::env(BUILD)
+set level_lefs {}
+set level_libs {}
+source $flow_dir/common.tcl
+source $flow_dir/$design.tcl
+set_thread_count $::env(THREADS)
+
+# READ
+read_corners
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $rc_tcl
+set_extraction_rules_file $rcx_rules
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_wire_rc -clock -layer $clock_wire_layer
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_corners routed
+
+# MISSES
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+set misses 0
+foreach corner $repair_corners {
+  foreach side {max min} {
+    set worst [worst_slack $side $corner]
+    if {$worst ne "" && $worst < 0} { incr misses }
+  }
+}
+puts "repair: $misses corner checks missed, $limits pins past a limit"
+
+# ROUTED REPAIR
+# A route that meets timing and limits passes through unchanged. Otherwise the routed layout is
+# repaired on its extracted parasitics, rerouted and extracted again, round by round. The scan
+# enable tree keeps its buffers, which repair_timing would read as needless under case analysis.
+if {$misses || $limits} {
+  hold_scan_enable
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
+    -extract_args [list -ext_model_file $rcx_rules] \
+    -design_args [list -case_ports -slew_margin $slew_margin] \
+    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+  release_scan_enable
+  global_connect
+}
+
+# SAVE
+# The database is written ahead of extraction, which may drop the router's patches.
+report_markers repair
+set faults [check_wiring]
+puts "repair: $faults wiring faults"
+write_db $build/6_repair.odb
+write_def $build/6_repair.def
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_corners repair
+report_clock_skew -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
