@@ -40,3 +40,22 @@ $(addprefix check-floorplan-faults-,$(FAULT_LEVELS)): check-floorplan-faults-%: 
 	    echo "$* $$name: not caught (exit $$status)"; grep -E '^(PASS|FAIL) ' $$out/check.log; exit 1; \
 	  fi; \
 	done
+
+# POWER SOURCES
+# The top's sign-off configuration carries the feed points that its grid plan writes. Both of
+# the plan's lines must stand there unchanged. The fault target spoils one point in a copy of
+# the plan's list, and the comparison must then fail.
+POWER_SOURCES := $(BUILD)/aweigh_dir/power_sources.toml
+compare_sources = test -s $1 && test $$(wc -l < $1) -eq 2 && test $$(grep -c -F -x -f $1 signoff/aweigh_dir.toml) -eq 2
+
+.PHONY: check-power-sources check-power-sources-fault
+check-power-sources: pdn-aweigh_dir
+	@if $(call compare_sources,$(POWER_SOURCES)); then echo "PASS power sources"; \
+	else echo "FAIL power sources: signoff/aweigh_dir.toml differs from $(POWER_SOURCES)"; exit 1; fi
+
+check-power-sources-fault: pdn-aweigh_dir
+	@mkdir -p $(BUILD)/checks/faults
+	@sed '1s/\["M9", \([0-9.]*\), /["M9", 1\1, /' $(POWER_SOURCES) > $(BUILD)/checks/faults/power_sources.toml
+	@if $(call compare_sources,$(BUILD)/checks/faults/power_sources.toml); then \
+	  echo "power sources: a moved feed point was not caught"; exit 1; \
+	else echo "power sources: a moved feed point was caught"; fi

@@ -24,12 +24,19 @@ sdc = ["constraints/aweigh_dir.func.sdc"]
 name = "shift"
 sdc = ["constraints/aweigh_dir.shift.sdc"]
 
-# Scan ports carry no functional data in func mode, so they keep only 10% of the period outside.
+# Scan ports carry no functional data in func mode. Inputs keep 10% of the period outside, and
+# outputs none, since a partition's chain end leaves the top only that 10% to reach the edge.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.0952]
-output_ns = [0.0, 0.0952]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -61,3 +68,8 @@ reason = "scan flops are swapped in and stitched by location after placement"
 
 [power]
 workload = "test=workload"
+# The chip grid feeds every crossing of an M8 and an M9 strap of a net, 40 um apart, from its
+# bumps. These lines are the floorplan's own list (build/aweigh_dir/power_sources.toml, written
+# by plan_grid in flow/aweigh_dir.tcl), and make check-power-sources compares the two.
+sources.VDD = [["M9", 6.960, 6.960], ["M9", 6.960, 46.960], ["M9", 6.960, 86.960], ["M9", 6.960, 126.960], ["M9", 6.960, 166.960], ["M9", 6.960, 206.960], ["M9", 6.960, 246.960], ["M9", 6.960, 286.960], ["M9", 6.960, 326.960], ["M9", 6.960, 366.960], ["M9", 6.960, 406.960], ["M9", 6.960, 446.960], ["M9", 6.960, 486.960], ["M9", 6.960, 526.960], ["M9", 46.960, 6.960], ["M9", 46.960, 46.960], ["M9", 46.960, 86.960], ["M9", 46.960, 126.960], ["M9", 46.960, 166.960], ["M9", 46.960, 206.960], ["M9", 46.960, 246.960], ["M9", 46.960, 286.960], ["M9", 46.960, 326.960], ["M9", 46.960, 366.960], ["M9", 46.960, 406.960], ["M9", 46.960, 446.960], ["M9", 46.960, 486.960], ["M9", 46.960, 526.960], ["M9", 86.960, 6.960], ["M9", 86.960, 46.960], ["M9", 86.960, 86.960], ["M9", 86.960, 126.960], ["M9", 86.960, 166.960], ["M9", 86.960, 206.960], ["M9", 86.960, 246.960], ["M9", 86.960, 286.960], ["M9", 86.960, 326.960], ["M9", 86.960, 366.960], ["M9", 86.960, 406.960], ["M9", 86.960, 446.960], ["M9", 86.960, 486.960], ["M9", 86.960, 526.960], ["M9", 126.960, 6.960], ["M9", 126.960, 46.960], ["M9", 126.960, 86.960], ["M9", 126.960, 126.960], ["M9", 126.960, 166.960], ["M9", 126.960, 206.960], ["M9", 126.960, 246.960], ["M9", 126.960, 286.960], ["M9", 126.960, 326.960], ["M9", 126.960, 366.960], ["M9", 126.960, 406.960], ["M9", 126.960, 446.960], ["M9", 126.960, 486.960], ["M9", 126.960, 526.960], ["M9", 166.960, 6.960], ["M9", 166.960, 46.960], ["M9", 166.960, 86.960], ["M9", 166.960, 126.960], ["M9", 166.960, 166.960], ["M9", 166.960, 206.960], ["M9", 166.960, 246.960], ["M9", 166.960, 286.960], ["M9", 166.960, 326.960], ["M9", 166.960, 366.960], ["M9", 166.960, 406.960], ["M9", 166.960, 446.960], ["M9", 166.960, 486.960], ["M9", 166.960, 526.960], ["M9", 206.960, 6.960], ["M9", 206.960, 46.960], ["M9", 206.960, 86.960], ["M9", 206.960, 126.960], ["M9", 206.960, 166.960], ["M9", 206.960, 206.960], ["M9", 206.960, 246.960], ["M9", 206.960, 286.960], ["M9", 206.960, 326.960], ["M9", 206.960, 366.960], ["M9", 206.960, 406.960], ["M9", 206.960, 446.960], ["M9", 206.960, 486.960], ["M9", 206.960, 526.960], ["M9", 246.960, 6.960], ["M9", 246.960, 46.960], ["M9", 246.960, 86.960], ["M9", 246.960, 126.960], ["M9", 246.960, 166.960], ["M9", 246.960, 206.960], ["M9", 246.960, 246.960], ["M9", 246.960, 286.960], ["M9", 246.960, 326.960], ["M9", 246.960, 366.960], ["M9", 246.960, 406.960], ["M9", 246.960, 446.960], ["M9", 246.960, 486.960], ["M9", 246.960, 526.960], ["M9", 286.960, 6.960], ["M9", 286.960, 46.960], ["M9", 286.960, 86.960], ["M9", 286.960, 126.960], ["M9", 286.960, 166.960], ["M9", 286.960, 206.960], ["M9", 286.960, 246.960], ["M9", 326.960, 6.960], ["M9", 326.960, 46.960], ["M9", 326.960, 86.960], ["M9", 326.960, 126.960], ["M9", 326.960, 166.960], ["M9", 326.960, 206.960], ["M9", 326.960, 246.960], ["M9", 366.960, 6.960], ["M9", 366.960, 46.960], ["M9", 366.960, 86.960], ["M9", 366.960, 126.960], ["M9", 366.960, 166.960], ["M9", 366.960, 206.960], ["M9", 366.960, 246.960], ["M9", 406.960, 6.960], ["M9", 406.960, 46.960], ["M9", 406.960, 86.960], ["M9", 406.960, 126.960], ["M9", 406.960, 166.960], ["M9", 406.960, 206.960], ["M9", 406.960, 246.960], ["M9", 446.960, 6.960], ["M9", 446.960, 46.960], ["M9", 446.960, 86.960], ["M9", 446.960, 126.960], ["M9", 446.960, 166.960], ["M9", 446.960, 206.960], ["M9", 446.960, 246.960], ["M9", 486.960, 6.960], ["M9", 486.960, 46.960], ["M9", 486.960, 86.960], ["M9", 486.960, 126.960], ["M9", 486.960, 166.960], ["M9", 486.960, 206.960], ["M9", 486.960, 246.960], ["M9", 526.960, 6.960], ["M9", 526.960, 46.960], ["M9", 526.960, 86.960], ["M9", 526.960, 126.960], ["M9", 526.960, 166.960], ["M9", 526.960, 206.960], ["M9", 526.960, 246.960]]
+sources.VSS = [["M9", 26.960, 26.960], ["M9", 26.960, 66.960], ["M9", 26.960, 106.960], ["M9", 26.960, 146.960], ["M9", 26.960, 186.960], ["M9", 26.960, 226.960], ["M9", 26.960, 266.960], ["M9", 26.960, 306.960], ["M9", 26.960, 346.960], ["M9", 26.960, 386.960], ["M9", 26.960, 426.960], ["M9", 26.960, 466.960], ["M9", 26.960, 506.960], ["M9", 66.960, 26.960], ["M9", 66.960, 66.960], ["M9", 66.960, 106.960], ["M9", 66.960, 146.960], ["M9", 66.960, 186.960], ["M9", 66.960, 226.960], ["M9", 66.960, 266.960], ["M9", 66.960, 306.960], ["M9", 66.960, 346.960], ["M9", 66.960, 386.960], ["M9", 66.960, 426.960], ["M9", 66.960, 466.960], ["M9", 66.960, 506.960], ["M9", 106.960, 26.960], ["M9", 106.960, 66.960], ["M9", 106.960, 106.960], ["M9", 106.960, 146.960], ["M9", 106.960, 186.960], ["M9", 106.960, 226.960], ["M9", 106.960, 266.960], ["M9", 106.960, 306.960], ["M9", 106.960, 346.960], ["M9", 106.960, 386.960], ["M9", 106.960, 426.960], ["M9", 106.960, 466.960], ["M9", 106.960, 506.960], ["M9", 146.960, 26.960], ["M9", 146.960, 66.960], ["M9", 146.960, 106.960], ["M9", 146.960, 146.960], ["M9", 146.960, 186.960], ["M9", 146.960, 226.960], ["M9", 146.960, 266.960], ["M9", 146.960, 306.960], ["M9", 146.960, 346.960], ["M9", 146.960, 386.960], ["M9", 146.960, 426.960], ["M9", 146.960, 466.960], ["M9", 146.960, 506.960], ["M9", 186.960, 26.960], ["M9", 186.960, 66.960], ["M9", 186.960, 106.960], ["M9", 186.960, 146.960], ["M9", 186.960, 186.960], ["M9", 186.960, 226.960], ["M9", 186.960, 266.960], ["M9", 186.960, 306.960], ["M9", 186.960, 346.960], ["M9", 186.960, 386.960], ["M9", 186.960, 426.960], ["M9", 186.960, 466.960], ["M9", 186.960, 506.960], ["M9", 226.960, 26.960], ["M9", 226.960, 66.960], ["M9", 226.960, 106.960], ["M9", 226.960, 146.960], ["M9", 226.960, 186.960], ["M9", 226.960, 226.960], ["M9", 226.960, 266.960], ["M9", 226.960, 306.960], ["M9", 226.960, 346.960], ["M9", 226.960, 386.960], ["M9", 226.960, 426.960], ["M9", 226.960, 466.960], ["M9", 226.960, 506.960], ["M9", 266.960, 26.960], ["M9", 266.960, 66.960], ["M9", 266.960, 106.960], ["M9", 266.960, 146.960], ["M9", 266.960, 186.960], ["M9", 266.960, 226.960], ["M9", 266.960, 266.960], ["M9", 266.960, 306.960], ["M9", 266.960, 346.960], ["M9", 266.960, 386.960], ["M9", 266.960, 426.960], ["M9", 266.960, 466.960], ["M9", 266.960, 506.960], ["M9", 306.960, 26.960], ["M9", 306.960, 66.960], ["M9", 306.960, 106.960], ["M9", 306.960, 146.960], ["M9", 306.960, 186.960], ["M9", 306.960, 226.960], ["M9", 306.960, 266.960], ["M9", 346.960, 26.960], ["M9", 346.960, 66.960], ["M9", 346.960, 106.960], ["M9", 346.960, 146.960], ["M9", 346.960, 186.960], ["M9", 346.960, 226.960], ["M9", 346.960, 266.960], ["M9", 386.960, 26.960], ["M9", 386.960, 66.960], ["M9", 386.960, 106.960], ["M9", 386.960, 146.960], ["M9", 386.960, 186.960], ["M9", 386.960, 226.960], ["M9", 386.960, 266.960], ["M9", 426.960, 26.960], ["M9", 426.960, 66.960], ["M9", 426.960, 106.960], ["M9", 426.960, 146.960], ["M9", 426.960, 186.960], ["M9", 426.960, 226.960], ["M9", 426.960, 266.960], ["M9", 466.960, 26.960], ["M9", 466.960, 66.960], ["M9", 466.960, 106.960], ["M9", 466.960, 146.960], ["M9", 466.960, 186.960], ["M9", 466.960, 226.960], ["M9", 466.960, 266.960], ["M9", 506.960, 26.960], ["M9", 506.960, 66.960], ["M9", 506.960, 106.960], ["M9", 506.960, 146.960], ["M9", 506.960, 186.960], ["M9", 506.960, 226.960], ["M9", 506.960, 266.960]]
