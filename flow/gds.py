@@ -46,7 +46,10 @@ def main():
 
     instances = sum(1 for _ in top.each_inst())
     print(f"gds: {args.top} with {instances} instances of {len(top.called_cells())} cells")
-    layout.write(args.out)
+    # Without a timestamp the same layout streams to the same bytes, so a rebuild keeps its hash.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     return 0
 
 
