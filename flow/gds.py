@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -20,11 +21,12 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    # The reader takes a relative LEF path from the DEF's folder, and then reads no block LEF.
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     # Macros take their layout from the GDS files alone; one that none holds stays an empty cell.
     config.macro_resolution_mode = 2
-    config.macro_layout_files = args.gds
+    config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     options.lefdef_config = config
 
     layout = db.Layout()
