@@ -15,6 +15,8 @@ include tools/tools.mk
 -include tools/sim.mk
 include model/model.mk
 include checks/checks.mk
+-include tools/gls.mk
+-include checks/timing.mk
 
 # LEVELS
 CLOCKS_dir_bank := core_clk
@@ -176,7 +178,7 @@ trial-groute: $(call output,aweigh_dir,place)
 	@grep -E "Total overflow|overflow|Routing resources analysis" $(BUILD)/aweigh_dir/trial_groute.log | tail -12
 
 # CI
-# Every landing: the bench at every level, the flow at full size as far as each level reaches
+# Every landing: the bench with its coverage and mutants at every level, the flow at full size as far as each level reaches
 # (the partitions to their GDS, the top through detailed routing), the early sign-off of each placed DEF,
 # equivalence of the last netlist, the floorplan check and the flow's own gate.
 CI_STAGE_dir_bank := finish
@@ -184,12 +186,12 @@ CI_STAGE_dir_tracker := finish
 CI_STAGE_aweigh_dir := repair
 SIGNOFF := signoff
 
-.PHONY: ci ci-function ci-flow ci-early ci-gate ci-eq
+.PHONY: ci ci-function ci-flow ci-early ci-gate ci-eq signoff
 ci: ci-function ci-flow
 
 ci-function:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.ci -j $(THREADS) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$$level.ci -j $(THREADS) \
 	    || exit 1; \
 	done
 
@@ -222,3 +224,21 @@ ci-gate:
 	  netlist=$$(ls -t $(BUILD)/$$level/[0-9]_*.v | head -1); \
 	  tclsh checks/vt_share.tcl $$level $$netlist || status=1; \
 	done; exit $$status
+
+# SIGN-OFF
+# From a clean checkout: every level to its GDS, a whole sign-off run of each level in turn
+# (the partitions first, since the top's run reads theirs), then the project's own scripts.
+# Every step runs when an earlier one fails, and the target fails at the end.
+SIGNOFF_JOBS ?= 3
+PROJECT_CHECKS := scan-shift reset-x flat-timing clock-report check-floorplan check-vt-share check-power-sources
+
+signoff:
+	$(MAKE) --no-print-directory gds views
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

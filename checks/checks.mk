@@ -59,3 +59,21 @@ check-power-sources-fault: pdn-aweigh_dir
 	@if $(call compare_sources,$(BUILD)/checks/faults/power_sources.toml); then \
 	  echo "power sources: a moved feed point was not caught"; exit 1; \
 	else echo "power sources: a moved feed point was caught"; fi
+
+# SLVT SHARE
+# Each level's finished netlist against the 35% bar. The fault target renames every RVT cell
+# of a copy of the bank's netlist to its SLVT twin, and the check must then fail.
+.PHONY: check-vt-share check-vt-share-fault
+check-vt-share:
+	@status=0; \
+	for level in $(CHECK_LEVELS); do \
+	  tclsh checks/vt_share.tcl $$level $(BUILD)/$$level/7_finish.v || status=1; \
+	done; exit $$status
+
+check-vt-share-fault:
+	@mkdir -p $(BUILD)/checks/faults
+	@test -s $(BUILD)/dir_bank/7_finish.v || { echo "FAIL vt share fault: no $(BUILD)/dir_bank/7_finish.v"; exit 1; }
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/' $(BUILD)/dir_bank/7_finish.v > $(BUILD)/checks/faults/all_slvt.v
+	@if tclsh checks/vt_share.tcl dir_bank $(BUILD)/checks/faults/all_slvt.v; then \
+	  echo "vt share: a netlist of SLVT cells was not caught"; exit 1; \
+	else echo "vt share: a netlist of SLVT cells was caught"; fi
