@@ -66,6 +66,49 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
+# CLOCK-DOMAIN CROSSINGS
+# The bridge's two FIFOs pass Gray pointers through two-flop synchronizers, and their words are
+# read only once the synchronized pointer shows them written.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.u_request_fifo.read_gray", "u_bridge.u_request_fifo.write_gray",
+        "u_bridge.u_response_fifo.read_gray", "u_bridge.u_response_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit change a step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_request_fifo.g_slot[*].stored"]
+to = ["u_bridge.request_port_data"]
+reason = "request FIFO words, read behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.u_response_fifo.g_slot[*].stored"]
+to = ["u_bridge.frsp_payload"]
+reason = "response FIFO words, read behind the synchronized write pointer"
+
+# Both reset pins are asserted asynchronously and leave reset through a synchronizer in each
+# domain. The bridge halves tell each other of their resets through synchronizers too.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.first_stage", "u_reset.u_core_to_fabric.first_stage"]
+modes = ["func"]
+reason = "core reset pin, synchronized in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_reset.u_fabric_sync.first_stage", "u_reset.u_fabric_to_core.first_stage"]
+modes = ["func"]
+reason = "fabric reset pin, synchronized in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.any_reset_core", "u_reset.bridge_fabric_reset"]
+modes = ["func"]
+reason = "the bridge halves' reset handshake, each side's reset synchronized into the other"
+
 [power]
 workload = "test=workload"
 # The chip grid feeds every crossing of an M8 and an M9 strap of a net, 40 um apart, from its
