@@ -186,7 +186,7 @@ CI_STAGE_dir_tracker := finish
 CI_STAGE_aweigh_dir := repair
 SIGNOFF := signoff
 
-.PHONY: ci ci-function ci-flow ci-early ci-gate ci-eq signoff
+.PHONY: ci ci-function ci-flow ci-early ci-gate ci-eq signoff pin-table
 ci: ci-function ci-flow
 
 ci-function:
@@ -242,3 +242,8 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# PIN TABLES
+# The partitions' pin order for the top, written from their LEF views into doc/.
+pin-table: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+	tclsh flow/pin_table.tcl doc/partition_pins.rst $(foreach level,$(PARTITIONS),$(level) $(BUILD)/$(level)/$(level).lef)

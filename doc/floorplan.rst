@@ -44,6 +44,11 @@ Every port is on the north edge, over the spine only. In the top, banks 2 and 3
 are placed R0 and banks 0 and 1 are mirrored (MX), so the pins face the hub
 either way.
 
+The pin placer orders each partition's pins to shorten the block's own wires,
+so most buses are not in bit order along the edge. The note Partition pins
+lists every port's span and layer, and its two CSV files give each bit's
+position; ``make pin-table`` writes all three from the LEF views.
+
 Tracker
 -------
 
