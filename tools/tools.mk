@@ -62,3 +62,9 @@ define equivalence
 	@cd "$$(realpath $(BUILD)/$1/eq)" && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
 	  status=$$?; grep "Verdict" verdict.txt; exit $$status
 endef
+
+# TIMING SESSION WARNINGS
+# $(call layout_warnings,LOG) prints every warning or error of a timing session but the two that
+# a netlist linked for timing always gives: no LEF read, and fill, decap and tap cells linked as
+# empty boxes. The flat check stops on any other cell without Liberty.
+layout_warnings = grep -E '^\[(WARNING|ERROR)|^(Warning|Error):' $1 | grep -v -E '^\[WARNING (LPN-0068|STA-0198)\] '
