@@ -164,3 +164,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 1,128
      - 135,960
      - top_route.rst
+   * - ``flat-1``
+     - d987345
+     - all, flat
+     - flat timing, clock trees
+     - +11.0
+     - 0
+     - +5.2
+     -
+     -
+     -
+     - flat_timing.rst

@@ -1,0 +1,329 @@
+Flat timing and clock trees
+===========================
+
+Run ``flat-1`` times the whole slice as one netlist: the top's finished netlist
+with the finished netlists of ``dir_bank`` (four instances) and ``dir_tracker``,
+each instance annotated with its own level's SPEF (``read_spef -path``). The
+layouts are those of the flow at d987345, whose layout inputs are unchanged up
+to 92d7383. The SPEFs were extracted from these databases:
+
+.. code-block:: text
+
+   da115a7fc6aa606b02567ab32871bd0c20b01a4d1891f3a34b8d6f4df4981a7e  build/dir_bank/7_finish.odb
+   f1bd8b0b6ebbbd10ec1543b73aae6e0610235f282d30200565cb48635bb17954  build/dir_tracker/7_finish.odb
+   1bd89d61ef209701e330e45f6e1a8f3411c71907a0b900037ed83f279588815c  build/aweigh_dir/7_finish.odb
+
+Every session ran with ``THREADS=4``. Wall time and peak memory are those of
+the session, as ``/usr/bin/time`` gives them.
+
+Extraction
+----------
+
+We extract each level once. The platform's rules file holds a single model, so
+the slow and the fast corner read the same SPEF. ``make spef-LEVEL`` redoes the
+extraction when the hash of the database, ``flow/spef.tcl``, ``flow/common.tcl``,
+the rules file or the router's version changes. A new date alone does nothing
+(``touch flow/spef.tcl`` left the SPEF as it was, and a changed line redid it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - nets
+     - SPEF size
+     - wall
+     - peak memory
+   * - ``dir_bank``
+     - 51,959
+     - 103 MB
+     - 4.9 s
+     - 0.40 GB
+   * - ``dir_tracker``
+     - 129,175
+     - 174 MB
+     - 8.8 s
+     - 0.85 GB
+   * - ``aweigh_dir``
+     - 95,820
+     - 192 MB
+     - 11.1 s
+     - 0.89 GB
+
+As a check of the SPEF itself, the bank timed alone from ``7_finish.v`` and its
+SPEF reads +10.96 ps setup at SS and +9.64 ps hold at FF, the same as the
+finish stage's own extraction.
+
+Flat timing
+-----------
+
+Each mode and corner is one session with one corner's Liberty loaded, the top's
+constraints of that mode, the 5% derate of ``constraints/derates.sdc`` and twice
+that on the SRAMs. A run passes only with no negative slack, no untimed endpoint,
+no input without a delay (unless a path bound times it), no loaded driver
+without parasitics and no warning from the SPEF reader or in the log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup ps
+     - hold ps
+     - wall
+     - peak memory
+   * - func
+     - SS
+     - +11.0
+     - +14.2
+     - 27.9 s
+     - 2.44 GB
+   * - func
+     - FF
+     - +280.7
+     - +5.2
+     - 29.6 s
+     - 2.44 GB
+   * - shift
+     - SS
+     - +606.0
+     - +14.2
+     - 33.7 s
+     - 2.44 GB
+   * - shift
+     - FF
+     - +778.4
+     - +5.2
+     - 36.8 s
+     - 2.44 GB
+
+All four pass. The worst paths are these:
+
+.. code-block:: text
+
+   func SS setup  u_bank1/pass_kind[1]$_SDFF_PP0_/QN -> u_bank1/g_way[5].g_used.u_way.next_entry[50]$_SDFF_PP0_/D
+   func SS hold   ack1_flit[6] -> u_ack_ingress.ack_flit[22]$_SDFF_PP0_/D
+   func FF setup  u_ingress0.u_credit.credit$_SDFF_PP0_/QN -> req0_credit
+   func FF hold   u_ingress1.g_slot[5].stored[55]$_DFF_P_/QN -> u_ingress1.g_slot[13].stored[55]$_DFF_P_/SI
+   shift setup    core_rst_n -> u_reset.u_core_to_fabric.first_stage$_DFF_P_/D
+
+Every run reads 2,651 drivers without parasitics, all of them open outputs
+(2,635 inverted carry outputs of full adders and 16 unread data bits of the
+tracker's register files), and none partly annotated. The setup check
+lists 24 endpoints that we count apart: 20 input bits that drive nothing (the
+low bits of the request flits and of the memory response) and the first stage
+of the four reset synchronizers, whose only start is a reset port bounded by
+``set_max_delay``. ``core_rst_n`` and ``fabric_rst_n`` are the only inputs
+without a delay.
+
+Inside the partitions the flat figures match each level timed alone to 0.1 ps,
+where the alone figure is taken over paths from its own registers. Paths that
+enter from the top count in the flat column only, and one of them is the
+tracker's worst setup at FF (from ``u_bank3/msg_core[1]``, 1.1 ps below its own
+worst). The top's row compares its own endpoints in flat timing with the whole
+top of the finish stage, which also times the partitions' pins by their views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints in
+     - corner
+     - alone setup / hold ps
+     - flat setup / hold ps
+   * - each bank
+     - SS
+     - +10.96 / +25.83
+     - +11.0 / +25.8
+   * - each bank
+     - FF
+     - +399.07 / +9.64
+     - +399.1 / +9.6
+   * - tracker
+     - SS
+     - +28.96 / +28.84
+     - +29.0 / +28.8
+   * - tracker
+     - FF
+     - +416.80 / +6.73
+     - +415.7 / +6.7
+   * - top's own endpoints
+     - SS
+     - +24.1 / +32.6 (finish stage)
+     - +19.1 / +14.2
+   * - top's own endpoints
+     - FF
+     - +285.6 / +5.2 (finish stage)
+     - +280.7 / +5.2
+
+The 4 to 6 ps of extra hold inside a block that ``flow/common.tcl`` allows for
+was not seen. The top's worst setup path in flat timing runs from a tracker scan
+flop to ``scan_out[93]`` (+19.1 ps), 5 ps below the finish stage's figure, which
+times the tracker by its view.
+
+Clock trees
+-----------
+
+``make clock-report`` times each level's finished layout with its own SPEF and
+its functional constraints, one corner a session. Latency is the earliest early
+and the latest late arrival at register clock pins, and at the SRAM and partition
+clock pins apart. The port registers are those whose D is reached from an input
+port through logic, or whose output reaches an output port, and their skew is
+the spread of their mean arrivals. All times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - clock
+     - registers
+     - latency
+     - macros
+     - macro latency
+     - worst slew
+     - port registers
+     - port skew
+   * - ``dir_bank``
+     - SS
+     - core_clk
+     - 5,014
+     - 359.1 to 463.7
+     - 17
+     - 334.7 to 410.3
+     - 45.8
+     - 549
+     - 35.0
+   * - ``dir_bank``
+     - FF
+     - core_clk
+     - 5,014
+     - 190.0 to 249.6
+     - 17
+     - 178.9 to 220.9
+     - 25.7
+     - 549
+     - 23.1
+   * - ``dir_tracker``
+     - SS
+     - core_clk
+     - 29,930
+     - 374.7 to 472.5
+     - 4
+     - 369.0 to 434.0
+     - 47.9
+     - 1,637
+     - 30.2
+   * - ``dir_tracker``
+     - FF
+     - core_clk
+     - 29,930
+     - 203.0 to 254.9
+     - 4
+     - 197.8 to 231.4
+     - 28.0
+     - 1,637
+     - 16.9
+   * - ``aweigh_dir``
+     - SS
+     - core_clk
+     - 12,980
+     - 653.9 to 786.3
+     - 5
+     - 256.3 to 299.2
+     - 47.5
+     - 543
+     - 40.3
+   * - ``aweigh_dir``
+     - SS
+     - fabric_clk
+     - 537
+     - 210.1 to 250.5
+     - 0
+     -
+     - 23.9
+     - 179
+     - 2.0
+   * - ``aweigh_dir``
+     - FF
+     - core_clk
+     - 12,980
+     - 343.6 to 419.6
+     - 5
+     - 134.2 to 159.1
+     - 30.3
+     - 543
+     - 28.5
+   * - ``aweigh_dir``
+     - FF
+     - fabric_clk
+     - 537
+     - 109.6 to 129.8
+     - 0
+     -
+     - 12.7
+     - 179
+     - 3.1
+
+The bank's latencies agree with ``report_clock_latency`` in the same setting
+(334.7 to 463.7 at SS, 178.9 to 249.6 at FF over all its clock pins). The top's
+macro columns are the partitions' clock pins, so its latency into a partition
+is that column plus the partition's own row. Each session took 3 to 8 s and at
+most 1.05 GB.
+
+Spoiled inputs
+--------------
+
+``make flat-timing-faults`` runs each case of ``tests/cases/flat_timing`` at
+func SS after the good inputs, and ``make clock-report-faults`` each case of
+``tests/cases/clock_report`` on the bank at SS. Every case was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - line that caught it
+   * - ``bank_given_tracker_spef``
+     - SPEF of u_bank0 is written for 'dir_tracker', not dir_bank
+   * - ``cut_tracker_spef``
+     - 127350 loaded drivers unannotated
+   * - ``dropped_input_delay``
+     - no input delay: mem_rsp_data[65]
+   * - ``dropped_output_delay``
+     - unconstrained: mem_req_valid
+   * - ``missing_tracker_spef``
+     - no file .../dir_tracker.spef
+   * - ``stale_bank_spef``
+     - SPEF of u_bank0: the reader warned once (there is no net retired_net)
+   * - ``stray_warning``
+     - warnings in the log (1), port 'retired_port' not found
+   * - ``tight_core_clock``
+     - core_clk setup -289.0 ps at 32782 endpoints
+   * - ``tight_hold``
+     - core_clk hold -277.8 ps at 128049 endpoints
+   * - ``clock_on_reset``
+     - no clock reaches a register or macro
+   * - ``cut_spef``
+     - 51959 loaded drivers without parasitics
+   * - ``missing_spef``
+     - no file .../dir_bank.spef
+   * - ``stale_spef``
+     - the SPEF reader warned once
+   * - ``stray_warning`` (clock report)
+     - warnings in the log (1), port 'retired_port' not found
+   * - ``wrong_level_spef``
+     - .../dir_tracker.spef is written for 'dir_tracker'
+
+Limits
+------
+
+- Coupling capacitance is timed as grounded, and no crosstalk analysis was run.
+- The SRAMs have a typical view only, at every corner, with the doubled derate.
+- The port budgets of the top's constraints count from the register nearest
+  the mean clock arrival. In the flat netlist that register is taken among the
+  partitions' registers too (at SS, ``u_tracker/u_inv.pending[142]``), while the
+  top's own stages take it among the top's registers alone.
+- A SPEF of the right level but an older layout, with every net name still
+  present, would not be seen by the check. The hash stamp of ``spef-LEVEL`` is
+  what keeps the SPEF in step with its database.
+- The clock report refuses registers clocked on the falling edge; the design
+  has none.
+- The typical corner was not timed.

@@ -1,0 +1,3 @@
+source constraints/dir_bank.func.sdc
+# A port that the netlist no longer has.
+get_ports retired_port

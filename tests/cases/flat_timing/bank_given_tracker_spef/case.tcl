@@ -1,0 +1,1 @@
+dict set spefs dir_bank [dict get $spefs dir_tracker]

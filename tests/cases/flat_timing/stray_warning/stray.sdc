@@ -1,0 +1,2 @@
+# A port that the netlist no longer has.
+get_ports retired_port

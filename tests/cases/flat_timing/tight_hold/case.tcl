@@ -1,0 +1,1 @@
+lappend extra_sdc [file join [file dirname [info script]] hold.sdc]
