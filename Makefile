@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tools/sim.mk
 include model/model.mk
 include checks/checks.mk
+-include checks/fifo.mk
 -include tools/gls.mk
 -include checks/timing.mk
 

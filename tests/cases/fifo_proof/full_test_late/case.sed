@@ -1,0 +1,1 @@
+s/ < (ADDR_W+1)'(FREQ_QUEUE);/ <= (ADDR_W+1)'(FREQ_QUEUE);/
