@@ -179,15 +179,16 @@ trial-groute: $(call output,aweigh_dir,place)
 	@grep -E "Total overflow|overflow|Routing resources analysis" $(BUILD)/aweigh_dir/trial_groute.log | tail -12
 
 # CI
-# Every landing: the bench with its coverage and mutants at every level, the flow at full size as far as each level reaches
-# (the partitions to their GDS, the top through detailed routing), the early sign-off of each placed DEF,
-# equivalence of the last netlist, the floorplan check and the flow's own gate.
+# Every landing: the bench with its coverage and mutants at every level, the flow at full size
+# (every level through detailed routing, repair and fill, and the partitions to their GDS), the
+# early sign-off of each placed DEF, equivalence of the last netlist, the floorplan check, the
+# flow's own gate and the project's checks of the finished netlists.
 CI_STAGE_dir_bank := finish
 CI_STAGE_dir_tracker := finish
-CI_STAGE_aweigh_dir := repair
+CI_STAGE_aweigh_dir := finish
 SIGNOFF := signoff
 
-.PHONY: ci ci-function ci-flow ci-early ci-gate ci-eq signoff pin-table
+.PHONY: ci ci-function ci-flow ci-early ci-gate ci-eq ci-checks signoff pin-table
 ci: ci-function ci-flow
 
 ci-function:
@@ -202,6 +203,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory ci-early
 	$(MAKE) --no-print-directory ci-gate
+	$(MAKE) --no-print-directory ci-checks
 
 ci-eq:
 	@for level in $(LEVELS); do \
@@ -226,12 +228,20 @@ ci-gate:
 	  tclsh checks/vt_share.tcl $$level $$netlist || status=1; \
 	done; exit $$status
 
+# The project's checks of the finished levels. Each runs when an earlier one fails.
+CI_CHECKS := scan-shift reset-x flat-timing clock-report check-vt-share prove-fifo
+ci-checks:
+	@status=0; \
+	for check in $(CI_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
 # SIGN-OFF
 # From a clean checkout: every level to its GDS, a whole sign-off run of each level in turn
 # (the partitions first, since the top's run reads theirs), then the project's own scripts.
 # Every step runs when an earlier one fails, and the target fails at the end.
 SIGNOFF_JOBS ?= 3
-PROJECT_CHECKS := scan-shift reset-x flat-timing clock-report check-floorplan check-vt-share check-power-sources
+PROJECT_CHECKS := $(CI_CHECKS) check-floorplan check-power-sources
 
 signoff:
 	$(MAKE) --no-print-directory gds views
