@@ -8,8 +8,7 @@ FIFO_TRACE_DEPTH := 32
 # A run that takes longer than this many seconds fails.
 FIFO_LIMIT := 300
 
-# The FIFO uses one of its signals before declaring it, which the reader refuses by default.
-fifo_reader := read_slang --allow-use-before-declare
+fifo_reader := read_slang
 
 .PHONY: prove-fifo prove-fifo-faults
 

@@ -20,6 +20,9 @@ module top_async_fifo #(
 
   localparam int DEPTH = 1 << ADDR_W;
 
+  // Each side's Gray pointer is declared here, since the other side's synchronizers read it first.
+  logic [ADDR_W:0] read_gray;
+
   // WRITE SIDE
   logic [ADDR_W:0] write_ptr;
   logic [ADDR_W:0] write_gray;
@@ -86,7 +89,6 @@ module top_async_fifo #(
 
   // READ SIDE
   logic [ADDR_W:0] read_ptr;
-  logic [ADDR_W:0] read_gray;
   logic [ADDR_W:0] read_ptr_next;
   logic [ADDR_W:0] write_gray_synced;
 
