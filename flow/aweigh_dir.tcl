@@ -35,6 +35,8 @@ set notch_pin_length 0.48
 # SCAN
 source constraints/scan_chains.tcl
 set scan_domains [list core_clk $scan_count(TOP_CORE_CHAINS) fabric_clk $scan_count(TOP_FABRIC_CHAINS)]
+# The enable tree broke its slew limit under case analysis, so it is repaired with the case lifted.
+set live_enable_repair 1
 
 # ROUTING AND VIEWS
 set max_routing_layer M7

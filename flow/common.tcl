@@ -142,6 +142,20 @@ proc scan_enable_network {} {
   return [list $nets $buffers]
 }
 
+# Under case analysis the scan enable is a constant with no slew, so repair_design and the
+# limit counts would pass its tree by. At the levels that set live_enable_repair they run with
+# the case lifted, and the mode's value is then set again. The bank's tree meets its limits as
+# built and keeps the layout that was signed off.
+set live_enable_repair 0
+proc with_scan_enable_live {script} {
+  if {!$::live_enable_repair} { return [uplevel 1 $script] }
+  unset_case_analysis [get_ports scan_en]
+  set status [catch {uplevel 1 $script} result]
+  set_case_analysis $::scan_en_value [get_ports scan_en]
+  if {$status} { error $result }
+  return $result
+}
+
 # The nets of the tree are held, so no repair restructures it. The port's own net stays free
 # for repair_design -case_ports to buffer, and the buffers may be resized for slew.
 proc hold_scan_enable {} {

@@ -125,7 +125,7 @@ report_clock_skew -digits 1
 report_corners tree
 
 # TIMING REPAIR
-repair_design -case_ports -slew_margin $slew_margin
+with_scan_enable_live { repair_design -case_ports -slew_margin $slew_margin }
 # The enable tree takes repair_design's buffers for slew, and is then held, since
 # repair_timing removes buffers that it reads as needless under case analysis.
 hold_scan_enable

@@ -23,6 +23,8 @@ set hold_strip 2.0
 # SCAN
 source constraints/scan_chains.tcl
 set scan_domains [list core_clk $scan_count(TRACKER_CHAINS)]
+# The enable tree broke its slew limit under case analysis, so it is repaired with the case lifted.
+set live_enable_repair 1
 
 # ROUTING AND VIEWS
 set max_routing_layer M6

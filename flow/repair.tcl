@@ -22,8 +22,9 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_corners routed
 
 # MISSES
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
+set limits [with_scan_enable_live {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}]
 set misses 0
 foreach corner $repair_corners {
   foreach side {max min} {
@@ -44,6 +45,10 @@ if {$misses || $limits} {
     -design_args [list -case_ports -slew_margin $slew_margin] \
     -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
   release_scan_enable
+  set limits [with_scan_enable_live {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+  }]
+  puts "repair: $limits pins past a limit after the repair"
   global_connect
 }
 
@@ -59,5 +64,5 @@ write_def $build/6_repair.def
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_corners repair
 report_clock_skew -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_scan_enable_live { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 report_design_area

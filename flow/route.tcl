@@ -27,7 +27,7 @@ route_globally -congestion_iterations 100 -congestion_report_file $build/6_route
 estimate_parasitics -global_routing
 report_corners groute
 global_route -start_incremental
-repair_design -case_ports -slew_margin $slew_margin
+with_scan_enable_live { repair_design -case_ports -slew_margin $slew_margin }
 hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
