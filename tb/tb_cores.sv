@@ -22,6 +22,7 @@ module tb_cores;
   int           writebacks_open [CORES];
   bit           flush_wait [CORES];
   int           inv_flits [LINES];
+  logic [15:0]  inv_segments [TXNS];       // segments that each transaction number has invalidated
 
   // REQUESTS AND ACKS FOR LATER CYCLES
   int           later_due [$];
@@ -75,6 +76,7 @@ module tb_cores;
       writebacks_open[c] = 0;
       flush_wait[c] = 0;
     end
+    for (int t = 0; t < TXNS; t++) inv_segments[t] = '0;
     write_percent = 50;
     ack_delay_max = 0;
     combine_percent = 50;
@@ -368,6 +370,7 @@ module tb_cores;
       return;
     end
     inv_flits[index]++;
+    inv_segments[tag[5:0]][segment] = 1'b1;
     if (int'(tag[5:4]) != aweigh_tb.refmodel.bank_of(index) || mask == '0)
       aweigh_tb.scoreboard.fail($sformatf("malformed invalidation %h", flit));
     if (kind != int'(INV_SHARER) && $countones(mask) != 1)

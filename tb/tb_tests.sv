@@ -358,6 +358,12 @@ module tb_tests;
     int held;
     int hit_line;
     int lru_lines [WAYS];
+    int fill [BANKS][WAYS];
+    int group [BANKS];
+    int earlier [BANKS];
+    int wide [BANKS*POOL_PER_BANK];
+    int expected;
+    int start;
     wait_ready();
 
     // Writeback meeting a read of the same line, both orders and both channels
@@ -576,6 +582,95 @@ module tb_tests;
     wait_answer(a, x, 1000);
     if (aweigh_tb.scoreboard.retries == held) aweigh_tb.scoreboard.fail("a full pool gave no RETRY");
     wait_idle();
+
+    // Grouped grants with the free ways moved along a full set
+    // Set 102 of every bank is filled one line at a time. Each step frees the
+    // next line in fill order and refills the first of the four freed, so the
+    // four free ways move along the set and each grant places its three
+    // readers in a different group of ways.
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int i = 0; i < WAYS; i++) fill[bank][i] = line(bank, 102, 20 + i);
+    for (int i = 0; i < WAYS; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) request(core_of(i, 11), RDS, fill[bank][i]);
+      wait_idle();
+    end
+    for (int i = 0; i < 3; i++)
+      for (int bank = 0; bank < BANKS; bank++) request(core_of(i, 11), EVS, fill[bank][i]);
+    wait_idle();
+    for (int w = 0; w + 3 < WAYS; w++) begin
+      for (int bank = 0; bank < BANKS; bank++) request(core_of(w + 3, 11), EVS, fill[bank][w + 3]);
+      wait_idle();
+
+      aweigh_tb.fabric.hold_all = 1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        group[bank] = line(bank, 102, 60 + w);
+        request(core_of(12, w), RDS, group[bank]);
+      end
+      cycles(20);
+      for (int segment = 13; segment < SEGMENTS; segment++)
+        for (int bank = 0; bank < BANKS; bank++) request(core_of(segment, w), RDS, group[bank]);
+      cycles(40);
+      aweigh_tb.fabric.hold_all = 0;
+      wait_idle();
+
+      // Every grantee must be listed, so the write invalidates all four segments
+      for (int bank = 0; bank < BANKS; bank++) begin
+        earlier[bank] = aweigh_tb.cores.inv_flits[group[bank]];
+        request(core_of(1, w), RDX, group[bank]);
+      end
+      wait_idle();
+      for (int bank = 0; bank < BANKS; bank++)
+        if (aweigh_tb.cores.inv_flits[group[bank]] != earlier[bank] + 4)
+          aweigh_tb.scoreboard.fail($sformatf("%0d INV flits after a grouped grant to four segments in bank %0d, step %0d",
+                                              aweigh_tb.cores.inv_flits[group[bank]] - earlier[bank], bank, w));
+      for (int bank = 0; bank < BANKS; bank++) request(core_of(1, w), WB, group[bank]);
+      for (int bank = 0; bank < BANKS; bank++) request(core_of(w, 11), RDS, fill[bank][w]);
+      wait_idle();
+    end
+
+    // Invalidations of all 16 segments through every pool entry
+    // Each line misses once and then gets its other 15 segments as hits. The
+    // acks stay back until every flit is out, so the 60 writes are open
+    // together and each holds its own transaction number.
+    for (int i = 0; i < BANKS * POOL_PER_BANK; i++) begin
+      wide[i] = line(i / POOL_PER_BANK, 112 + i % POOL_PER_BANK, 3);
+      request(core_of(0, i % SEG_CORES), RDS, wide[i]);
+    end
+    wait_idle();
+    for (int segment = 1; segment < SEGMENTS; segment++) begin
+      for (int i = 0; i < BANKS * POOL_PER_BANK; i++)
+        request(core_of(segment, (i + segment) % SEG_CORES), RDS, wide[i]);
+      while (aweigh_tb.router.queued_requests(0) + aweigh_tb.router.queued_requests(1) > 64) cycles(1);
+    end
+    wait_idle();
+    for (int t = 0; t < TXNS; t++) aweigh_tb.cores.inv_segments[t] = '0;
+    expected = 0;
+    for (int i = 0; i < BANKS * POOL_PER_BANK; i++) expected += aweigh_tb.cores.inv_flits[wide[i]] + SEGMENTS;
+    aweigh_tb.cores.hold_acks = 1;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int k = 0; k < POOL_PER_BANK; k++)
+        request(core_of(k, (2 * k + 8 + bank) % SEG_CORES), RDX, wide[bank * POOL_PER_BANK + k]);
+    start = aweigh_tb.scoreboard.cycle;
+    forever begin
+      c = 0;
+      for (int i = 0; i < BANKS * POOL_PER_BANK; i++) c += aweigh_tb.cores.inv_flits[wide[i]];
+      if (c >= expected) break;
+      if (aweigh_tb.scoreboard.cycle - start > 2500) begin
+        aweigh_tb.scoreboard.fail($sformatf("%0d of %0d INV flits for 60 writes to lines of 16 segments",
+                                            c - expected + BANKS * POOL_PER_BANK * SEGMENTS,
+                                            BANKS * POOL_PER_BANK * SEGMENTS));
+        break;
+      end
+      cycles(1);
+    end
+    cycles(20);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int k = 0; k < POOL_PER_BANK; k++)
+        if (aweigh_tb.cores.inv_segments[16 * bank + k] != 16'hffff)
+          aweigh_tb.scoreboard.fail($sformatf("transaction %0d invalidated segments %h of all 16",
+                                              16 * bank + k, aweigh_tb.cores.inv_segments[16 * bank + k]));
+    aweigh_tb.cores.hold_acks = 0;
+    wait_idle();
     final_checks();
   endtask
 
@@ -587,6 +682,8 @@ module tb_tests;
     int y;
     int base;
     int reads;
+    int grants;
+    int start;
     wait_ready();
 
     // Reset values and plain accesses
@@ -597,12 +694,15 @@ module tb_tests;
       check_register(b, 7, '0, '1);
       write_register(b, int'(REG_WAY_DISABLE), 32'hffff_a5c3, 32'h0000_a5c3, '1);
       check_register(b, int'(REG_WAY_DISABLE), 32'h0000_a5c3, '1);
-      write_register(b, int'(REG_WAY_DISABLE), '0, '0, '1);
       write_register(b, int'(REG_INJECT), 32'h0000_3bf2, 32'h0000_3bf2, 32'h0000_3ff3);
       check_register(b, int'(REG_INJECT), 32'h0000_3bf2, 32'h0000_3ff3);
+      for (int register = 3; register < 16; register++) write_register(b, register, '1, '0, '1);
+      check_register(b, int'(REG_WAY_DISABLE), 32'h0000_a5c3, '1);
+      check_register(b, int'(REG_INJECT), 32'h0000_3bf2, 32'h0000_3ff3);
+      check_register(b, int'(REG_BANK_STATUS), '0, '1);
+      write_register(b, int'(REG_WAY_DISABLE), '0, '0, '1);
       write_register(b, int'(REG_INJECT), '0, '0, 32'h0000_3ff3);
       write_register(b, int'(REG_BANK_STATUS), '1, '0, '1);
-      write_register(b, 7, '1, '0, '1);
     end
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), '0, 32'h0000_000f);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), '1, '0, 32'h0000_000f);
@@ -614,6 +714,44 @@ module tb_tests;
     aweigh_tb.router.push_ack(1, (6'd61 << AK_TXN_LSB) | (5'd1 << AK_COUNT_LSB), {16'hffff, 48'h0});
     cycles(20);
     check_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), 32'h0000_0101, 32'h00ff_ffff);
+    for (int register = 2; register < 16; register++) write_register(int'(CFG_TRACKER), register, '1, '0, '1);
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), 32'h0000_0101, 32'h00ff_ffff);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), 32'h1, '0, 32'h00ff_ffff);
+
+    // Acks for open entries that expect none
+    // Each of the 60 pool entries holds a miss whose READ is kept back, and
+    // gets an ack of count 0 with the writeback flag and one of count 1. They
+    // go one at a time over the four channels and must all be dropped.
+    aweigh_tb.fabric.hold_all = 1;
+    reads = aweigh_tb.fabric.reads;
+    grants = aweigh_tb.scoreboard.grants;
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < POOL_PER_BANK; k++) request(core_of(k, 4 + b), RDS, line(b, 40 + k, 700));
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.reads < reads + BANKS * POOL_PER_BANK) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > 2000) begin
+        aweigh_tb.scoreboard.fail("bench: the misses of the ack test sent no READ");
+        break;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < POOL_PER_BANK; k++) begin
+        for (int count = 0; count < 2; count++) begin
+          aweigh_tb.router.push_ack((k + b + count) % 4,
+                                    {aweigh_tb.refmodel.epoch, 6'(16 * b + k), 5'(count), count == 0, 3'b000},
+                                    {16'hffff, 48'h0});
+          cycles(3);
+        end
+      end
+    end
+    cycles(20);
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), (2 * BANKS * POOL_PER_BANK) << 8, 32'h00ff_ffff);
+    aweigh_tb.fabric.hold_all = 0;
+    wait_idle();
+    if (aweigh_tb.scoreboard.grants != grants + BANKS * POOL_PER_BANK)
+      aweigh_tb.scoreboard.fail($sformatf("%0d of 60 misses granted after the dropped acks",
+                                          aweigh_tb.scoreboard.grants - grants));
     write_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), 32'h1, '0, 32'h00ff_ffff);
 
     // WAY_DISABLE in mid-traffic
@@ -769,6 +907,80 @@ module tb_tests;
                  32'h00ff_ffff);
   endtask
 
+  // Every pool entry holds a recall whose owner's writeback is matched to it.
+  // Two thirds of the WRITEs are taken and kept back, the rest stay queued in
+  // the slice, and the fabric reset must answer all 60 readers and all 60
+  // writers with ERR. The writers send their writebacks again after the
+  // given delay. Returns the number of ERR responses until the slice is idle.
+  task automatic matched_writebacks_at_reset(int resend_delay, output int answered_err);
+    int recalled [$];
+    int errors;
+    int writes;
+    int start;
+    int recalls;
+    int c;
+    int delay_min;
+    int delay_max;
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < POOL_PER_BANK; k++) begin
+        recalled.push_back(line(b, 100 + k, 830));
+        request(core_of(k, 12 + b), RDX, recalled[$]);
+      end
+    wait_idle();
+    aweigh_tb.fabric.hold_all = 1;
+    writes = aweigh_tb.fabric.writes;
+    errors = aweigh_tb.scoreboard.errors;
+    recalls = 0;
+    for (int i = 0; i < recalled.size(); i++) recalls += aweigh_tb.cores.inv_flits[recalled[i]];
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < POOL_PER_BANK; k++)
+        request(core_of((k + 5) % SEGMENTS, 12 + b), RDX, recalled[b * POOL_PER_BANK + k]);
+
+    // A reader that arrives while writeback passes hold the last free pool
+    // entries is answered RETRY and sends again, so wait for all 60 recalls
+    start = aweigh_tb.scoreboard.cycle;
+    forever begin
+      c = 0;
+      for (int i = 0; i < recalled.size(); i++) c += aweigh_tb.cores.inv_flits[recalled[i]];
+      if (c >= recalls + recalled.size() && aweigh_tb.fabric.writes >= writes + 40) break;
+      if (aweigh_tb.scoreboard.cycle - start > 3000) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: %0d of 60 recalls and %0d of 40 WRITEs before the reset",
+                                            c - recalls, aweigh_tb.fabric.writes - writes));
+        break;
+      end
+      cycles(1);
+    end
+    aweigh_tb.fabric.ready_percent = 0;
+    cycles(200);
+    delay_min = aweigh_tb.cores.retry_delay_min;
+    delay_max = aweigh_tb.cores.retry_delay_max;
+    aweigh_tb.cores.retry_delay_min = resend_delay;
+    aweigh_tb.cores.retry_delay_max = resend_delay + 32;
+    @(negedge aweigh_tb.fabric_clk);
+    #(0.2);
+    aweigh_tb.fabric_rst_n = 0;
+    repeat (8) @(negedge aweigh_tb.fabric_clk);
+    aweigh_tb.fabric.hold_all = 0;
+    aweigh_tb.fabric.ready_percent = 100;
+    #(0.3);
+    aweigh_tb.fabric_rst_n = 1;
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.scoreboard.errors < errors + 2 * BANKS * POOL_PER_BANK) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > 2000) begin
+        aweigh_tb.scoreboard.fail($sformatf("%0d ERR for 60 readers and their 60 matched writers at the reset",
+                                            aweigh_tb.scoreboard.errors - errors));
+        break;
+      end
+    end
+    wait_idle();
+    answered_err = aweigh_tb.scoreboard.errors - errors;
+    aweigh_tb.cores.retry_delay_min = delay_min;
+    aweigh_tb.cores.retry_delay_max = delay_max;
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
+  endtask
+
   // FABRIC RESET
   task automatic run_fabric_reset();
     int owned [$];
@@ -790,6 +1002,8 @@ module tb_tests;
     request(core_of(2, 2), RDS, x);
     wait_idle();
     if (aweigh_tb.scoreboard.errors != errors + 1) aweigh_tb.scoreboard.fail("fabric error gave no ERR");
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
+    for (int register = 2; register < 16; register++) write_register(int'(CFG_TRACKER), register, '1, '0, '1);
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
 
@@ -843,8 +1057,27 @@ module tb_tests;
     if (aweigh_tb.scoreboard.errors == errors) aweigh_tb.scoreboard.fail("no ERR for transactions waiting on the fabric");
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
+
+    // The writers send their writebacks again only once every transaction has
+    // ended. Sent at the usual retry delay they meet their own open transactions
+    // with the pool full, and the slice deadlocks (run fabric_reset_resend).
+    matched_writebacks_at_reset(1000, answered);
+    if (answered != 2 * BANKS * POOL_PER_BANK)
+      aweigh_tb.scoreboard.fail($sformatf("%0d ERR for 60 readers and their 60 matched writers at the reset", answered));
     start_traffic(50);
     cycles(600);
+    final_checks();
+  endtask
+
+  // Matched writebacks at a fabric reset, sent again at the usual retry delay
+  task automatic run_fabric_reset_resend();
+    int answered;
+    aweigh_tb.cores.write_percent = 0;
+    aweigh_tb.scoreboard.error_allowed = 1;
+    aweigh_tb.fabric.latency_min = 10;
+    aweigh_tb.fabric.latency_max = 30;
+    wait_ready();
+    matched_writebacks_at_reset(aweigh_tb.cores.retry_delay_min, answered);
     final_checks();
   endtask
 
@@ -899,6 +1132,7 @@ module tb_tests;
       "config":       run_config();
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
+      "fabric_reset_resend": run_fabric_reset_resend();
       "fill":         run_fill();
       default:        aweigh_tb.scoreboard.fail($sformatf("unknown test %s", name));
     endcase
