@@ -72,3 +72,57 @@ RTL keeps its form and the three levels' mutants stand in signoff/pending as
 in the bench. The tracker's survivors (the release order of waiting requests,
 the invalidation pick, the WB_ACK timing of a matched writeback and the flush's
 start) still need better tests, and the top has drawn no mutant yet.
+
+Run ``mutants-2`` repeated the check on the same scratch copy with the bench of
+a01002e, which adds tests written from the specification for the tracker's
+and the top's survivors: grouped grants across a full set, invalidations of
+all 16 segments through every pool entry, dropped acks and register writes in
+the configuration run, and matched writebacks at a fabric reset. Each targeted
+mutant was also applied by hand to a scratch copy and seen to fail its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules (bar 85%)
+     - control logic (bar 70%)
+   * - ``dir_bank``
+     - 26 of 30 (86.7%), passed
+     - 15 of 20 (75%), passed
+   * - ``dir_tracker``
+     - 27 of 30 (90%), passed
+     - 16 of 20 (80%), passed
+   * - ``aweigh_dir``
+     - 28 of 30 (93.3%), passed
+     - 17 of 20 (85%), passed
+
+Of the survivors that remain, we judge these equivalent at the ports: the
+flush's free check on entry 63 (a flush follows a core reset, which frees
+every entry), the early write of an entry's pass kind (read only once the
+entry is SENT), the line field of a FLUSH flit, a hand-off flag that RELEASE
+always holds, one bit of the tracker's request order between transactions
+(which the specification leaves free), an eviction kind on pool entry 35
+(which never holds an eviction), one extra credit pulse in the first reset
+cycle, the bank's chained flags, the bad-op check for ops the hub answers, and
+one cycle of hub queueing for configuration answers. Two are not caught: the
+release order of a waiting writeback (``trk_control.sv`` line 320) and the
+held-entry index of a matched writeback (line 468). Both need writebacks sent
+again after ERR while their transactions are open.
+
+The test that was first written for those two found a fault in the design.
+When 60 writebacks are sent again 8 to 40 cycles after a fabric reset answered
+their transactions ERR, they meet those transactions still open, with the pool
+full, and are answered RETRY (``trk_control.sv`` line 472), while the
+specification never refuses a WB to a BUSY line. The RETRY then waits for room
+in the tracker's own-response queue, that queue for crossbar credits held
+behind a bank update, the update for a bank lane's message credits, and the
+lane for the tracker, which takes no message meanwhile. The slice deadlocks at
+cycle 3,000 in both simulators. The bench keeps this case as the run
+``fabric_reset_resend``, which fails and stands in signoff/pending; the
+``fabric_reset`` run sends the writebacks again only after every transaction
+has ended. The RTL change is open.
+
+The sign-off's ``[[mutants.keep]]`` would let the check run, by simulating
+``bank_decide`` and ``trk_control`` as written, but it would also take both
+modules out of the draw, and most of the tracker's control mutants lie in
+``trk_control``. We keep the 'tool:' rows instead.
