@@ -175,3 +175,47 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - flat_timing.rst
+   * - ``route-3``
+     - 8b137d4
+     - all
+     - GDS, views
+     - +11.3, +29.3, +24.3
+     - 0
+     - +9.6, +6.7, +5.2
+     - 0
+     - 0
+     - 12,571, 21,121, 135,667
+     - full_pass.rst
+   * - ``route-4``
+     - 9ee5c1e
+     - ``dir_tracker``, ``aweigh_dir``
+     - GDS, views
+     - +41.1, +26.2
+     - 0
+     - +4.6, +4.2
+     - 0
+     - 0
+     -
+     - full_pass.rst
+   * - ``flat-2``
+     - 9ee5c1e
+     - all, flat
+     - flat timing, clock trees
+     - +11.0
+     - 0
+     - +4.2
+     -
+     -
+     -
+     - flat_timing.rst
+   * - ``mutants-2``
+     - a01002e
+     - all, scratch copy
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst

@@ -327,3 +327,41 @@ Limits
 - The clock report refuses registers clocked on the falling edge; the design
   has none.
 - The typical corner was not timed.
+
+Second run
+----------
+
+Run ``flat-2`` repeated ``make flat-timing`` and ``make clock-report`` on the
+layouts of 9ee5c1e, where the tracker and the top repair their scan enable
+trees with the case analysis lifted. The bank's layout is unchanged. All four
+flat runs pass with every driver annotated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup ps
+     - hold ps
+   * - func
+     - SS
+     - +11.0
+     - +20.1
+   * - func
+     - FF
+     - +276.5
+     - +4.2
+   * - shift
+     - SS
+     - +589.6
+     - +20.1
+   * - shift
+     - FF
+     - +774.1
+     - +4.2
+
+The worst hold path at FF is now inside the top's message relay
+(``g_relay[2].u_relay.credits[1]`` to ``held_header[55]``, a scan link), 4.2 ps,
+the same figure as the top's own finish stage. The clock report changed only
+at the tracker and the top, by less than 7 ps in latency; the top's core port
+skew is now 34.7 ps at SS and 23.4 ps at FF.

@@ -8,3 +8,8 @@ dir_bank,power_mw,98.4687
 dir_bank,setup_slack_ns,0.024492
 dir_bank,synth_cells,36959
 dir_bank,wire_length_um,563687
+dir_bank,bench_hit_latency_cycles,10
+dir_bank,bench_requests_per_cycle,1.75
+dir_bank,excepted_endpoints,0
+dir_bank,exceptions,1
+dir_bank,timed_endpoints,23420
