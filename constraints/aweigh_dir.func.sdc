@@ -27,7 +27,8 @@ set_output_delay {*}$fabric_outside -min 0 $memory_outputs
 # The scan flops time SI whatever scan_en holds, but the chains carry no functional data in this
 # mode, so their inputs keep only 10% of the period outside, as the partitions' scan ports do.
 # A partition's chain end already leaves the top only that 10% for the way to the edge, so
-# the outputs keep nothing outside. The shift mode holds them to their port budgets.
+# the outputs keep 2% outside, since the sign-off takes no zero budget. The shift mode
+# holds them to their port budgets.
 source constraints/scan_chains.tcl
 set scan_budget [expr {0.1 * $core_period}]
 set fabric_scan_inputs {}
@@ -40,10 +41,12 @@ set core_scan_inputs [delete_from_list [get_ports scan_in*] $fabric_scan_inputs]
 set core_scan_outputs [delete_from_list [get_ports scan_out*] $fabric_scan_outputs]
 set_input_delay {*}$core_outside -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+set scan_output_budget [expr {0.02 * $core_period}]
+set_output_delay {*}$core_outside -max $scan_output_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set scan_budget [expr {0.1 * $fabric_period}]
 set_input_delay {*}$fabric_outside -max $scan_budget $fabric_scan_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
-set_output_delay {*}$fabric_outside -max 0 $fabric_scan_outputs
+set scan_output_budget [expr {0.02 * $fabric_period}]
+set_output_delay {*}$fabric_outside -max $scan_output_budget $fabric_scan_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs

@@ -25,7 +25,7 @@ name = "shift"
 sdc = ["constraints/aweigh_dir.shift.sdc"]
 
 # Scan ports carry no functional data in func mode. Inputs keep 10% of the period outside, and
-# outputs none, since a partition's chain end leaves the top only that 10% to reach the edge.
+# outputs 2%, since a partition's chain end leaves the top only that 10% to reach the edge.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -36,7 +36,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.019]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
