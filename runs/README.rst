@@ -219,3 +219,36 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - mutants.rst
+   * - ``signoff-top-timing-1``
+     - 9195f34
+     - ``aweigh_dir`` (``route-3``)
+     - sign-off timing group
+     - +34.2
+     - 0
+     - +6.0
+     -
+     -
+     -
+     - full_pass.rst
+   * - ``route-5``
+     - c7e5766
+     - ``aweigh_dir``
+     - GDS
+     - +1.9
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 136,115
+     - full_pass.rst
+   * - ``flat-3``
+     - c7e5766
+     - all, flat
+     - flat timing, clock trees
+     - +11.0
+     - 0
+     - +4.0
+     -
+     -
+     -
+     - full_pass.rst

@@ -143,4 +143,34 @@ off (same hashes).
      - 0
      - 0
 
+Scan output budget
+------------------
+
+The same timing run of the top also failed the sign-off's sdc check, which
+takes no zero output budget:
+
+.. code-block:: text
+
+   FAIL  sdc          22 of 23 items passed
+           fail output_delay/func: scan_out[0], scan_out[100], scan_out[101] and 179 more:
+             [0, 0] ns against the mean clock arrival at SS (max above 0)
+
+Its slack check had passed on that layout (setup +34.2 ps at SS, hold +6.0 ps
+at FF, and +86.9 ps on ``scan_out[93]``). Run ``route-5`` (commit c7e5766)
+gives the scan outputs 2% of the period outside in func mode. The top was
+synthesized and laid out again from that SDC.
+
+.. code-block:: text
+
+   finish: slow setup worst slack 1.93103
+   finish: fast hold worst slack 3.969543
+   repair: 0 corner checks missed, 0 pins past a limit
+
+The worst setup path is now ``scan_out[93]`` itself: the tracker's chain end
+(``u_tracker/scan_out[29]``) leaves the tracker 1,031 ps after its clock pin
+at SS, and five buffers take 255 ps across the top to the port. The next paths
+are the crossbar's tracker queue (+11.6 ps) and an egress port register
+(+26.2 ps). Flat timing (``make flat-timing``) passes in both modes, func SS
++11.0/+15.0 ps and FF +274.9/+4.0 ps.
+
 The whole sign-off of each level follows in runs/signoff_pass.rst.
