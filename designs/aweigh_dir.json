@@ -13,7 +13,8 @@
     "inc": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=random", "+test=directed", "+test=config",
-                 "+test=core_reset", "+test=fabric_reset", "+test=fill"]
+                 "+test=core_reset", "+test=fabric_reset", "+test=fill",
+                 "+test=fabric_reset_resend"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tb_refmodel.sv",

@@ -135,10 +135,10 @@ open.
      - high
      - The crossbar issues a request even with no free entry. One that needs
        an entry is answered RETRY, and a writeback to a busy line needs none.
-     - bench runs ``fill`` and ``directed``; the run ``fabric_reset_resend``
-       still fails (open): writebacks sent again after ERR meet their
-       transactions still open, with the pool full, are answered RETRY and
-       the slice hangs
+     - bench runs ``fill``, ``directed`` and ``fabric_reset_resend``; the
+       last found writebacks sent again after ERR meeting their transactions
+       still open, so a matched writer's answer now follows the final update
+       (runs/deadlock.rst)
    * - S2
      - A miss waiting for an eviction left its line unmarked. Another request
        allocated the line, and the eviction's update allocated it again.

@@ -391,7 +391,9 @@ a final update pass in the bank. The slice answers every request exactly once.
      - matched to the open transaction, taking no tracker entry and never
        answered RETRY: its fabric WRITE is sent before any fabric READ of that
        transaction, the transaction ends only after the write completes, and
-       WB_ACK is sent when the transaction ends
+       WB_ACK is sent when the transaction ends, behind its final update (or
+       EVDONE) in the crossbar's tracker queue. A WB that the writer sends
+       again after ERR therefore finds the line no longer busy.
    * - EVS
      - not busy
      - the requester's bit is cleared (its entry freed when empty), then
@@ -492,8 +494,14 @@ testbench's core models keep them.
   the line not yet acknowledged it acks with the flag set; otherwise it acks
   with the flag clear.
 - A core answers FLUSH by sending WB for each owned line of this slice and
-  dropping every copy, then one ack.
-- A core that receives RETRY sends the same request again later.
+  dropping every copy, then one ack once every one of those WBs has been
+  answered.
+- A core that receives RETRY sends the same request again later. A core whose
+  WB is answered ERR still owns the line and sends the WB again later.
+
+Under these rules a WB never meets a busy line whose transaction already holds
+a matched writeback or has issued its final update, so the tracker never
+answers RETRY itself.
 
 Configuration registers
 -----------------------
@@ -642,8 +650,9 @@ working. The tracker holds all its fabric request credits while the bridge is
 in reset, so the bridge returns no credit for a request that it took before the
 reset. Every transaction that is waiting for a fabric access when the fabric
 reset is seen ends at once: its final update writes the line back without the
-busy state and without the requester, the requester gets ERR (a writer of a WB
-gets ERR in place of WB_ACK), and TRK_STATUS[0] is set. New requests that need
+busy state and without the requester, the requester gets ERR (a matched
+writer gets ERR in place of WB_ACK, at the point where its WB_ACK would have
+been sent), and TRK_STATUS[0] is set. New requests that need
 the fabric during the reset wait in the tracker until the bridge is out of
 reset.
 

@@ -107,7 +107,9 @@ below, and each needs a sentence in doc/interface.rst.
   are kept in the transaction's entry, which can hold one, because a line has
   one owner. See fault 3.
 - WB_ACK for a matched WB is sent when its transaction ends, which is after the
-  writer's ack, not when the write completes. See fault 1.
+  writer's ack, not when the write completes. It follows the final update in
+  the tracker's queue, so that a writer answered ERR finds the line no longer
+  busy when it sends the WB again. See fault 1.
 - A core sends no request for a line while its WB of that line awaits WB_ACK.
   See fault 2.
 - The set rule counts time, not passes. A set is blocked for the two issue

@@ -1187,9 +1187,6 @@ ruleset t: Txn do
     begin
       x.state := UPDATING;
 
-      -- a matched WB is answered only after its writer's ack
-      if !WB_ACK_AT_WRITE & x.matched & x.kind != K_WB then PushTreqResponse(x.writer, x.line, t); endif;
-
       if t = EVICT_TXN then
         PushTreq(T_EVDONE, t);
       else
@@ -1207,6 +1204,9 @@ ruleset t: Txn do
           treq.items[treq.count-1].grantCount := n;
         endif;
       endif;
+
+      -- a matched WB is answered after its writer's ack and behind the final pass
+      if !WB_ACK_AT_WRITE & x.matched & x.kind != K_WB then PushTreqResponse(x.writer, x.line, t); endif;
     endrule;
 
   endalias;

@@ -121,7 +121,7 @@ module trk_control (
   localparam logic [1:0] SENT_EVDONE = 2'd2;
 
   // CROSSBAR REQUEST JOBS
-  localparam logic [2:0] JOB_ACK    = 3'd0;  // WB_ACK or ERR to a matched writer
+  localparam logic [2:0] JOB_ACK    = 3'd0;  // matched writer of an eviction, read ahead of its EVDONE
   localparam logic [2:0] JOB_UPDATE = 3'd1;
   localparam logic [2:0] JOB_WB_END = 3'd2;  // WB_ACK or ERR that ends a writeback
   localparam logic [2:0] JOB_EVDONE = 3'd3;
@@ -132,6 +132,7 @@ module trk_control (
   localparam logic [2:0] BUILD_GRANT = 3'd2;
   localparam logic [2:0] BUILD_READ  = 3'd3;
   localparam logic [2:0] BUILD_DATA  = 3'd4;
+  localparam logic [2:0] BUILD_ANSWER = 3'd5;
 
   localparam logic [1:0] FLUSH_IDLE  = 2'd0;
   localparam logic [1:0] FLUSH_ARMED = 2'd1;
@@ -230,7 +231,7 @@ module trk_control (
       line_valid[entry] = (is_open[entry] || is_held[entry] || (entry_state[entry] == ENTRY_SENT && entry_sent[entry] == SENT_UPDATE)) && entry_kind[entry] != KIND_FLUSH;
       listed[entry] = is_held[entry] || is_waiting[entry];
       fabric_busy[entry] = read_pending[entry] || read_out[entry] || write_pending[entry] || write_out[entry];
-      finished[entry] = is_open[entry] && ack_zero[entry] && !(ack_flagged[entry] && !wb_matched[entry] && entry_kind[entry] != KIND_FLUSH) && !fabric_busy[entry] && !wb_ack_due[entry] && !inv_busy[entry];
+      finished[entry] = is_open[entry] && ack_zero[entry] && !(ack_flagged[entry] && !wb_matched[entry] && entry_kind[entry] != KIND_FLUSH) && !fabric_busy[entry] && !inv_busy[entry];
       complete[entry] = finished[entry] && !ending[entry] && entry_kind[entry] != KIND_FLUSH;
       ack_waiting[entry] = is_open[entry] && (entry_kind[entry] == KIND_INVAL || entry_kind[entry] == KIND_EVICT || entry_kind[entry] == KIND_FLUSH);
       fabric_want_write[entry] = is_open[entry] && write_pending[entry];
@@ -627,6 +628,7 @@ module trk_control (
   // CROSSBAR REQUEST BUILDER
   logic [2:0]  build_state;
   logic [2:0]  build_job;
+  logic        build_answer;    // the transaction owes its matched writer WB_ACK or ERR
   logic [5:0]  build_entry;
   logic [5:0]  build_read_entry;
   logic [1:0]  build_step;
@@ -634,7 +636,6 @@ module trk_control (
   logic [1:0]  build_grants;
   logic [23:0] build_cores;
   logic [2:0]  credits;
-  logic [63:0] want_ack;
   logic [63:0] want_end;
   logic [63:0] build_candidates;
   logic [63:0] build_pick;
@@ -652,10 +653,15 @@ module trk_control (
   logic [3:0]  grant_local;
   logic [5:0]  grant_entry;
   logic        build_send;
+  logic        answer_take;
+  logic        answer_send;
+  logic        answer_held;
+  logic [7:0]  answer_core;
+  logic [41:0] answer_line;
+  logic        answer_error;
 
-  assign want_ack = is_open & wb_ack_due;
   assign want_end = complete;
-  assign build_candidates = want_ack | want_end | is_ready;
+  assign build_candidates = want_end | is_ready;
   assign builder_free = build_state == BUILD_IDLE && credits != 3'd0;
   assign own_take = builder_free && own_valid;
   assign build_start = builder_free && !own_valid && build_candidates != '0;
@@ -675,9 +681,7 @@ module trk_control (
     for (int entry = 0; entry < 64; entry++) begin
       picked_kind = picked_kind | ({3{build_pick[entry]}} & entry_kind[entry]);
     end
-    if ((build_pick & want_ack) != '0) begin
-      picked_job = JOB_ACK;
-    end else if ((build_pick & want_end) == '0) begin
+    if ((build_pick & want_end) == '0) begin
       picked_job = JOB_REPLAY;
     end else if (picked_kind == KIND_WB) begin
       picked_job = JOB_WB_END;
@@ -709,12 +713,37 @@ module trk_control (
   assign grant_found = grant_candidates != '0;
   assign grant_local = encode16(grant_pick);
   assign grant_entry = {build_bank, grant_local};
-  assign build_send = build_state == BUILD_DATA;
+  assign build_send = build_state == BUILD_DATA && build_job != JOB_ACK;
+
+  // MATCHED WRITER'S ANSWER
+  // WB_ACK or ERR goes to the crossbar after the transaction's UPDATE or
+  // EVDONE, so the final pass reaches the bank first. A writer that sends its
+  // WB again after ERR then finds the line no longer BUSY. The writer and line
+  // are held here, because the entry may be reused before a credit comes back.
+  assign answer_take = build_state == BUILD_DATA && (build_job == JOB_ACK || (build_job == JOB_UPDATE && build_answer));
+  assign answer_send = build_state == BUILD_ANSWER && credits != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_held <= 1'b0;
+    end else begin
+      answer_held <= answer_take || (answer_held && !answer_send);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_take) begin
+      answer_core <= payload_read_b[39:32];
+      answer_line <= read_line;
+      answer_error <= txn_error[build_entry];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       build_state <= BUILD_IDLE;
       build_job <= JOB_ACK;
+      build_answer <= 1'b0;
       build_entry <= '0;
       build_read_entry <= '0;
       build_step <= '0;
@@ -726,9 +755,10 @@ module trk_control (
         BUILD_IDLE: begin
           if (build_start) begin
             build_job <= picked_job;
+            build_answer <= (build_pick & wb_ack_due) != '0;
             build_entry <= picked_entry;
             build_read_entry <= picked_entry;
-            if (picked_job == JOB_ACK || picked_job == JOB_REPLAY) begin
+            if (picked_job == JOB_REPLAY) begin
               build_state <= BUILD_READ;
             end else begin
               build_state <= BUILD_CHECK;
@@ -742,6 +772,9 @@ module trk_control (
           build_used <= 16'(1) << entry_core[build_entry][7:4];
           if (build_abort) begin
             build_state <= BUILD_IDLE;
+          end else if (build_job == JOB_EVDONE && build_answer) begin
+            build_job <= JOB_ACK;
+            build_state <= BUILD_READ;
           end else if (build_job == JOB_EVDONE) begin
             build_read_entry <= {build_bank, evict_waiter[build_bank]};
             build_state <= BUILD_READ;
@@ -767,6 +800,22 @@ module trk_control (
             build_state <= BUILD_DATA;
           end
         end
+        BUILD_DATA: begin
+          if (build_job == JOB_ACK) begin
+            build_job <= JOB_EVDONE;
+            build_read_entry <= {build_bank, evict_waiter[build_bank]};
+            build_state <= BUILD_READ;
+          end else if (answer_take || answer_held) begin
+            build_state <= BUILD_ANSWER;
+          end else begin
+            build_state <= BUILD_IDLE;
+          end
+        end
+        BUILD_ANSWER: begin
+          if (answer_send) begin
+            build_state <= BUILD_IDLE;
+          end
+        end
         default: begin
           build_state <= BUILD_IDLE;
         end
@@ -782,7 +831,7 @@ module trk_control (
     if (reset) begin
       credits <= 3'(TREQ_QUEUE);
     end else begin
-      credits <= credits + {2'b0, credit_in} - {2'b0, build_send || own_take};
+      credits <= credits + {2'b0, credit_in} - {2'b0, build_send || own_take || answer_send};
     end
   end
 
@@ -811,7 +860,7 @@ module trk_control (
       treq_grant_cores <= '0;
       treq_error <= 1'b0;
     end else begin
-      treq_valid <= own_take || build_send;
+      treq_valid <= own_take || build_send || answer_send;
       if (own_take) begin
         treq_kind <= TREQ_RSP;
         treq_op <= own_type;
@@ -834,12 +883,6 @@ module trk_control (
         treq_grant_cores <= '0;
         treq_error <= 1'b0;
         case (build_job)
-          JOB_ACK: begin
-            treq_kind <= TREQ_RSP;
-            treq_op <= txn_error[build_entry] ? RSP_ERR[2:0] : RSP_WB_ACK[2:0];
-            treq_core <= payload_read_b[39:32];
-            treq_data <= '0;
-          end
           JOB_WB_END: begin
             treq_kind <= TREQ_RSP;
             treq_op <= txn_error[build_entry] ? RSP_ERR[2:0] : RSP_WB_ACK[2:0];
@@ -860,6 +903,17 @@ module trk_control (
             treq_kind <= TREQ_REPLAY;
           end
         endcase
+      end else if (answer_send) begin
+        treq_kind <= TREQ_RSP;
+        treq_op <= answer_error ? RSP_ERR[2:0] : RSP_WB_ACK[2:0];
+        treq_core <= answer_core;
+        treq_line <= answer_line;
+        treq_txn <= '0;
+        treq_data <= '0;
+        treq_victim_tag <= '0;
+        treq_grants <= '0;
+        treq_grant_cores <= '0;
+        treq_error <= 1'b0;
       end
     end
   end
@@ -935,7 +989,7 @@ module trk_control (
     end
 
     // CROSSBAR REQUESTS
-    if (build_start && picked_job != JOB_ACK && picked_job != JOB_REPLAY) begin
+    if (build_start && picked_job != JOB_REPLAY) begin
       ending_next[picked_entry] = 1'b1;
     end
 
@@ -947,11 +1001,12 @@ module trk_control (
       slot_next[grant_entry] = build_step + 2'd1;
     end
 
+    if (answer_take) begin
+      wb_ack_due_next[build_entry] = 1'b0;
+    end
+
     if (build_send) begin
       case (build_job)
-        JOB_ACK: begin
-          wb_ack_due_next[build_entry] = 1'b0;
-        end
         JOB_UPDATE: begin
           state_next[build_entry] = ENTRY_SENT;
           sent_next[build_entry] = SENT_UPDATE;

@@ -1059,8 +1059,7 @@ module tb_tests;
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
 
     // The writers send their writebacks again only once every transaction has
-    // ended. Sent at the usual retry delay they meet their own open transactions
-    // with the pool full, and the slice deadlocks (run fabric_reset_resend).
+    // ended; run fabric_reset_resend sends them at the usual retry delay.
     matched_writebacks_at_reset(1000, answered);
     if (answered != 2 * BANKS * POOL_PER_BANK)
       aweigh_tb.scoreboard.fail($sformatf("%0d ERR for 60 readers and their 60 matched writers at the reset", answered));
