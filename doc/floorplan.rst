@@ -144,7 +144,11 @@ Power grid
      -
      - 1.6 um, each net every 40 um
 
-SRAM supply pins run on M4 and join the M5 straps that cross them. The top's M7
+SRAM supply pins run on M4 and join the M5 straps that cross them. Over each
+of the tracker's two register files, which draw about 6 mW each on the
+workload, the M5 straps stand four times closer (every 0.675 um) and join the
+M6 straps, because the tracker's first sign-off read 0.69% of static drop at
+one of them with the core's pitch alone. The top's M7
 straps join the partitions' M6 pins. V6 cuts between M6 and M7 stand 0.08 um
 apart and V8 cuts 0.114 um, for the deck's via spacing. The chip grid feeds
 each crossing of an M8 and an M9 strap of the same net, so feeds of one net

@@ -96,7 +96,11 @@ proc plan_grid {} {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
+  # Each register file draws about 6 mW through its M4 rails, so it gets M5 straps of its own
+  # at a quarter of the core's pitch, joined to the M6 straps above.
   define_pdn_grid -name rams -voltage_domains CORE -macro -cells $::ram_master \
     -halo [list $::halo_x $::halo_y $::halo_x $::halo_y]
+  add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 0.675 -offset 0.3
   add_pdn_connect -grid rams -layers {M4 M5}
+  add_pdn_connect -grid rams -layers {M5 M6}
 }
