@@ -49,6 +49,12 @@ if {$misses || $limits} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
   }]
   puts "repair: $limits pins past a limit after the repair"
+
+  # The repair's reroute can leave a wire that loops on itself, which one more pass of the
+  # router takes up, since it routes unsound wires anew.
+  if {[check_wiring] > 0} {
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  }
   global_connect
 }
 
