@@ -64,7 +64,7 @@ foreach line [split $annotation \n] {
   if {$pin eq ""} { set pin [get_ports -quiet $name] }
   if {$pin eq ""} { give_up "unannotated driver $name not found" }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
+  if {$net eq "" || $net eq "NULL"} continue
   set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
   incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
   if {$loads} { incr loaded }
