@@ -252,3 +252,58 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - full_pass.rst
+   * - ``signoff-bank-2``
+     - 9195f34
+     - ``dir_bank``
+     - whole sign-off
+     - +24.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 12,571
+     - signoff_pass.rst
+   * - ``signoff-tracker-1``
+     - 901a143
+     - ``dir_tracker`` (``route-4``)
+     - whole sign-off
+     - passed
+     - 0
+     - passed
+     - 0
+     - 0
+     - 21,121
+     - signoff_pass.rst
+   * - ``bench-resend``
+     - a01002e
+     - ``aweigh_dir``
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     - deadlock, fixed in c519d43
+     - deadlock.rst
+   * - ``route-6``
+     - c0d0a2f
+     - ``dir_tracker``, ``aweigh_dir``
+     - GDS, views
+     - +24.4, +5.4
+     - 0
+     - +2.0, +16.4
+     - 0
+     - 0
+     - 21,118, 136,502
+     - deadlock.rst
+   * - ``flat-4``
+     - c0d0a2f
+     - all, flat
+     - flat timing, clock trees
+     - +5.4
+     - 0
+     - +7.2
+     -
+     -
+     -
+     - flat_timing.rst

@@ -365,3 +365,36 @@ The worst hold path at FF is now inside the top's message relay
 the same figure as the top's own finish stage. The clock report changed only
 at the tracker and the top, by less than 7 ps in latency; the top's core port
 skew is now 34.7 ps at SS and 23.4 ps at FF.
+
+Run ``flat-4`` repeated both on the layouts of ``route-6`` (commit c0d0a2f:
+the tracker with the matched-writer change and its register files' grid, and
+the top around it). All four flat runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup ps
+     - hold ps
+   * - func
+     - SS
+     - +5.4
+     - +25.8
+   * - func
+     - FF
+     - +282.7
+     - +7.2
+   * - shift
+     - SS
+     - +552.1
+     - +25.8
+   * - shift
+     - FF
+     - +760.0
+     - +7.2
+
+The clock report first failed on the new tracker: ten open driver pins with no
+net made the timer warn, which the report counts as a failure. The report now
+skips such pins, and its six fault cases are still caught. Port skew is 34.5
+and 28.1 ps in the tracker, 27.2 and 21.5 ps at the top's core clock (SS, FF).
