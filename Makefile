@@ -1,7 +1,14 @@
 LEVELS := dir_bank dir_tracker aweigh_dir
 PARTITIONS := dir_bank dir_tracker
 STAGES := synth floorplan pdn place cts route repair finish
-THREADS := 8
+# The layouts follow the thread count, and the router takes no more threads than the machine has
+# cores: with 8 asked on a machine of 4, the top came out another layout. Every layout is made
+# with 4 threads, which CI's machine has, and a machine with fewer stops here.
+THREADS := 4
+CORES := $(shell nproc)
+ifneq ($(shell test $(CORES) -ge $(THREADS) && echo enough),enough)
+$(error THREADS is $(THREADS) but this machine gives $(CORES) cores, and the layouts would differ)
+endif
 BUILD := build
 
 RTL := rtl/dir_pkg.sv $(filter-out rtl/dir_pkg.sv,$(sort $(wildcard rtl/*.sv)))

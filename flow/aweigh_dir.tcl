@@ -32,6 +32,14 @@ set notch_pin_pitch 0.192
 set notch_corner_gap 4.32
 set notch_pin_length 0.48
 
+# MARGINS
+# A path that starts or ends inside a partition reads up to 7 ps worse in flat timing than by
+# the partition's view, whose clock port has no driver: a route with +2.0 ps at the slow corner
+# gave -5.3 ps flat, from the tracker's last chain register to scan_out[69]. The top aims for
+# 15 ps and repairs a routed layout that keeps less than 10.
+set setup_margin 15
+set routed_setup_floor 10
+
 # SCAN
 source constraints/scan_chains.tcl
 set scan_domains [list core_clk $scan_count(TOP_CORE_CHAINS) fabric_clk $scan_count(TOP_FABRIC_CHAINS)]

@@ -72,6 +72,9 @@ set macro_clock_pins {clk rclk wclk}
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so every level keeps 10 ps.
 set hold_margin 10
 set setup_margin 5
+# The routed repair stage runs where a corner's setup slack falls below this floor, or hold
+# slack below zero. A level whose paths read worse in flat timing than alone raises it.
+set routed_setup_floor 0
 # Extraction reads slews a few percent above the estimates that repair_design works from.
 set slew_margin 10
 

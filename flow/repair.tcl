@@ -29,10 +29,11 @@ set misses 0
 foreach corner $repair_corners {
   foreach side {max min} {
     set worst [worst_slack $side $corner]
-    if {$worst ne "" && $worst < 0} { incr misses }
+    set floor [expr {$side eq "max" ? $routed_setup_floor : 0}]
+    if {$worst ne "" && $worst < $floor} { incr misses }
   }
 }
-puts "repair: $misses corner checks missed, $limits pins past a limit"
+puts "repair: $misses corner checks under their floor, $limits pins past a limit"
 
 # ROUTED REPAIR
 # A route that meets timing and limits passes through unchanged. Otherwise the routed layout is
