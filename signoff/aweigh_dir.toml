@@ -109,6 +109,51 @@ from = ["u_reset.any_reset_core", "u_reset.bridge_fabric_reset"]
 modes = ["func"]
 reason = "the bridge halves' reset handshake, each side's reset synchronized into the other"
 
+# Fields that the interface defines as zero: sent as zero, and ignored on receipt.
+[[allow]]
+what = "constant_output"
+names = ["inv_flit[0]", "inv_flit[1]", "inv_flit[2]", "inv_flit[3]", "inv_flit[4]", "inv_flit[5]",
+         "inv_flit[6]", "inv_flit[7]", "inv_flit[8]", "inv_flit[9]", "inv_flit[10]", "inv_flit[11]",
+         "inv_flit[12]", "inv_flit[13]", "inv_flit[14]", "inv_flit[15]", "inv_flit[16]", "inv_flit[17]",
+         "inv_flit[18]", "inv_flit[19]", "inv_flit[20]", "inv_flit[21]", "inv_flit[22]", "inv_flit[23]",
+         "inv_flit[24]"]
+reason = "bits [24:0] of an invalidation flit are zero by the interface's definition"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_req_data[0]", "mem_req_data[1]", "mem_req_data[2]", "mem_req_data[3]", "mem_req_data[4]", "mem_req_data[5]",
+         "mem_req_data[6]", "mem_req_data[7]", "mem_req_data[8]", "mem_req_data[9]", "mem_req_data[10]", "mem_req_data[11]",
+         "mem_req_data[12]"]
+reason = "bits [12:0] of a fabric request are zero by the interface's definition"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp0_flit[0]", "rsp0_flit[1]", "rsp0_flit[2]", "rsp0_flit[3]", "rsp0_flit[4]", "rsp0_flit[5]",
+         "rsp0_flit[6]", "rsp0_flit[7]", "rsp0_flit[8]", "rsp0_flit[9]"]
+reason = "bits [9:0] of a response flit are zero by the interface's definition"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp1_flit[0]", "rsp1_flit[1]", "rsp1_flit[2]", "rsp1_flit[3]", "rsp1_flit[4]", "rsp1_flit[5]",
+         "rsp1_flit[6]", "rsp1_flit[7]", "rsp1_flit[8]", "rsp1_flit[9]"]
+reason = "bits [9:0] of a response flit are zero by the interface's definition"
+
+[[allow]]
+what = "unread_input"
+names = ["mem_rsp_data[0]", "mem_rsp_data[1]", "mem_rsp_data[2]", "mem_rsp_data[3]", "mem_rsp_data[4]", "mem_rsp_data[5]",
+         "mem_rsp_data[6]", "mem_rsp_data[7]", "mem_rsp_data[8]", "mem_rsp_data[9]", "mem_rsp_data[10]", "mem_rsp_data[11]"]
+reason = "bits [11:0] of a fabric response are zero by the interface's definition"
+
+[[allow]]
+what = "unread_input"
+names = ["req0_flit[0]", "req0_flit[1]", "req0_flit[2]", "req0_flit[3]"]
+reason = "bits [3:0] of a request flit are zero by the interface's definition"
+
+[[allow]]
+what = "unread_input"
+names = ["req1_flit[0]", "req1_flit[1]", "req1_flit[2]", "req1_flit[3]"]
+reason = "bits [3:0] of a request flit are zero by the interface's definition"
+
 [power]
 workload = "test=workload"
 # The chip grid feeds every crossing of an M8 and an M9 strap of a net, 40 um apart, from its
