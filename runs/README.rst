@@ -307,3 +307,25 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - flat_timing.rst
+   * - ``route-7``
+     - 909c097
+     - ``aweigh_dir``
+     - GDS (4 threads)
+     - +19.0
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 136,323
+     - flat_timing.rst
+   * - ``flat-5``
+     - 909c097
+     - all, flat
+     - flat timing, clock trees
+     - +11.0
+     - 0
+     - +7.2
+     -
+     -
+     -
+     - flat_timing.rst

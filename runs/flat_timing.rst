@@ -398,3 +398,73 @@ The clock report first failed on the new tracker: ten open driver pins with no
 net made the timer warn, which the report counts as a failure. The report now
 skips such pins, and its six fault cases are still caught. Port skew is 34.5
 and 28.1 ps in the tracker, 27.2 and 21.5 ps at the top's core clock (SS, FF).
+
+Thread count and run ``flat-5``
+-------------------------------
+
+CI failed on commit 4e14795 in its flat timing, which passed here on the same
+commit:
+
+.. code-block:: text
+
+   worst setup -5.3 ps: u_tracker/u_control.older[555]$_SDFFE_PP0P_/QN -> scan_out[69]
+   FAIL flat func slow: core_clk setup -5.3 ps at 2 endpoints
+   PASS aweigh_dir: SLVT 13456 of 97801 cells, 13.8% (at most 35.0%)
+
+The bank and the tracker came out with the same cell counts as here, the top
+with 97,801 cells against 101,535. The flow asked for 8 threads, and the router
+takes no more threads than the machine gives cores. The top, laid out again
+here from synthesis under ``taskset`` on 4 cores, printed ``Using 4 thread(s)``
+and gave CI's layout exactly: 97,801 cells, 13.8% SLVT and the same -5.3 ps
+flat. Its global placement parted from the 8-thread run at the first
+timing-driven step (``repair_design delta area`` 1,168.9 against 1,212.1 um2),
+and its route met at +2.0 ps, so the routed repair, which ran only below 0 ps,
+left it alone. The bank and the tracker laid out with 4 threads are identical
+to those with 8, DEF, GDS, netlist, LEF and both views alike.
+
+The failing path starts at the tracker's last register of a chain: 133 ps of
+clock to output into ten loads, 357 ps of slew buffers inside the tracker, and
+305 ps of buffers across the top to the port. Flat timing reads such a path up
+to 7 ps worse than the top's own timing by the tracker's view, whose clock port
+has no driver.
+
+Mended in 909c097: the Makefile pins 4 threads and stops on a machine with
+fewer cores, and the top aims for 15 ps of setup (5 before) and repairs a
+routed layout with less than 10 ps. Run ``route-7`` (that commit, built from
+an empty folder): the top's route read -16.6 ps at SS, the repair took it to
++20.5 ps in two rounds with hold at FF +16.0 ps, 99,292 cells, 10.9% SLVT, no
+router marker; the bank and the tracker are those of ``route-6``. Run
+``flat-5`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup ps
+     - hold ps
+   * - func
+     - SS
+     - +11.0
+     - +25.8
+   * - func
+     - FF
+     - +284.0
+     - +7.2
+   * - shift
+     - SS
+     - +523.0
+     - +25.8
+   * - shift
+     - FF
+     - +745.4
+     - +7.2
+
+The worst setup path at SS is now the bank's own (+11.0 ps, as the bank alone
+reads it). The top's finish stage reads +19.0 ps at SS and +16.0 ps at FF; the
+flow's gate, the floorplan, scan-shift, reset, clock, SLVT and FIFO checks all
+pass on it, and the finished top is EQUIVALENT to its RTL.
+
+The clock report on ``route-7`` gives the top's core clock 619.7 to 735.9 ps of
+latency and 23.1 ps of port skew at SS (329.3 to 396.6 ps and 17.8 ps at FF);
+the fabric clock 3.3 and 3.1 ps of port skew.

@@ -126,3 +126,42 @@ The sign-off's ``[[mutants.keep]]`` would let the check run, by simulating
 ``bank_decide`` and ``trk_control`` as written, but it would also take both
 modules out of the draw, and most of the tracker's control mutants lie in
 ``trk_control``. We keep the 'tool:' rows instead.
+
+Third draw
+----------
+
+Run ``mutants-3`` repeated the check with signoff 1.6d, first on the RTL as
+written and then on a new scratch copy: the RTL and bench of 909c097 (with the
+matched-writer change of c519d43 and the run ``fabric_reset_resend``), with
+only the two byte writes written as shifts. On the RTL as written the bank's
+baseline run still fails at cycle 250, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+     - time
+   * - ``dir_bank``
+     - 26 of 30, passed
+     - 15 of 20, passed
+     - 774 s
+   * - ``dir_tracker``
+     - 27 of 30, passed
+     - 16 of 20, passed
+     - 1,300 s
+   * - ``aweigh_dir``
+     - 27 of 30, passed
+     - 16 of 20, passed
+     - 1,976 s
+
+The matched-writer change moved the draw. Among the new survivors at the top
+are an egress buffer's ``stored`` flag stuck at 1, the inverted decide
+condition of ``dir_bank.sv`` line 635 (also a bank survivor), the held-entry
+index of ``target_ok`` (``trk_control.sv`` line 469) and a queue match in
+``top_ingress.sv`` line 126. The tracker's new survivors are the release order
+of waiting requests (line 321), the round-robin mask of the grant build, the
+eviction kind on entry 35, the flush's free check on entry 63, the grant
+build's send case and the release term of ``message_blocked``. Tests for them
+are being written; until then they are listed here as survivors.
