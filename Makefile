@@ -38,8 +38,10 @@ SDC_PIECES_dir_bank := constraints/partition.sdc constraints/derates.sdc
 SDC_PIECES_dir_tracker := constraints/partition.sdc constraints/derates.sdc
 SDC_PIECES_aweigh_dir := constraints/top.sdc constraints/derates.sdc
 
-# The top is laid out around the placed partitions.
-BLOCKS_aweigh_dir := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/4_place.odb)
+# The top is laid out around the finished partitions, from their abstracts and slow views. It
+# once started from views written at their placement, which the finished views overwrote while
+# the top was placed, so its layout followed make's order.
+BLOCKS_aweigh_dir := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(BUILD)/$(level)/$(level).slow.lib)
 
 # STAGES
 # Each layout stage reads the database of the stage before and saves its own, with a DEF beside it.

@@ -1,5 +1,5 @@
 # PARTITIONS
-# Each partition comes in as the abstract and timing view of its placed layout.
+# Each partition comes in as the abstract and timing views of its finished layout.
 set partition_dir [file dirname $::env(BUILD)]
 set level_lefs [list $partition_dir/dir_bank/dir_bank.lef $partition_dir/dir_tracker/dir_tracker.lef]
 set level_libs [list $partition_dir/dir_bank/dir_bank.slow.lib $partition_dir/dir_tracker/dir_tracker.slow.lib]
@@ -223,15 +223,16 @@ proc plan_grid {} {
 
   # FEED POINTS
   # Written for the sign-off's power.sources: each VDD crossing of M8 and M9
-  # (VSS half a pitch further) that lies on the core.
+  # (VSS half a pitch further) that lies on the core. A stripe's offset places its centre line,
+  # and a point on the edge of a strap counts as off it.
   set side [quadrant_side]
   set full [expr {2 * $side}]
   set m $::core_margin
   set file [open $::env(BUILD)/power_sources.toml w]
   foreach {net shift} [list VDD 0.0 VSS [expr {$::feed_pitch / 2}]] {
     set points {}
-    for {set x [expr {$m + 4.8 + $shift}]} {$x < $full - $m} {set x [expr {$x + $::feed_pitch}]} {
-      for {set y [expr {$m + 4.8 + $shift}]} {$y < $full - $m} {set y [expr {$y + $::feed_pitch}]} {
+    for {set x [expr {$m + 4.0 + $shift}]} {$x < $full - $m} {set x [expr {$x + $::feed_pitch}]} {
+      for {set y [expr {$m + 4.0 + $shift}]} {$y < $full - $m} {set y [expr {$y + $::feed_pitch}]} {
         if {$x > $side - $m && $y > $side - $m} { continue }
         lappend points [format {["M9", %.3f, %.3f]} $x $y]
       }

@@ -47,7 +47,3 @@ report_design_area
 write_db $build/4_place.odb
 write_def $build/4_place.def
 write_verilog $build/4_place.v
-if {$abstract} {
-  write_abstract_lef -bloat_occupied_layers $build/$design.lef
-  write_timing_model -library_name ${design}_slow $build/$design.slow.lib
-}

@@ -2,7 +2,7 @@ include = "signoff/aweigh_dir.limits.toml"
 design = "designs/aweigh_dir.json"
 patience = 3
 
-# The partitions' timing views; an early run before the views exist points them at the placed ones.
+# The partitions' timing views, one a corner.
 [vars]
 bank_slow = "build/dir_bank/dir_bank.slow.lib"
 bank_typical = "build/dir_bank/dir_bank.typical.lib"
