@@ -310,7 +310,7 @@ DRC counts the router's markers, and area is the level's design area in um2
    * - ``route-7``
      - 909c097
      - ``aweigh_dir``
-     - GDS (4 threads)
+     - GDS, superseded (make order)
      - +19.0
      - 0
      - +16.0
@@ -320,6 +320,28 @@ DRC counts the router's markers, and area is the level's design area in um2
      - flat_timing.rst
    * - ``flat-5``
      - 909c097
+     - all, flat
+     - flat timing, clock trees
+     - +11.0
+     - 0
+     - +7.2
+     -
+     -
+     -
+     - flat_timing.rst
+   * - ``route-8``
+     - ba61dab
+     - ``aweigh_dir``
+     - GDS
+     - +19.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 135,948
+     - flat_timing.rst
+   * - ``flat-6``
+     - ba61dab
      - all, flat
      - flat timing, clock trees
      - +11.0

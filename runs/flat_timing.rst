@@ -431,10 +431,44 @@ has no driver.
 Mended in 909c097: the Makefile pins 4 threads and stops on a machine with
 fewer cores, and the top aims for 15 ps of setup (5 before) and repairs a
 routed layout with less than 10 ps. Run ``route-7`` (that commit, built from
-an empty folder): the top's route read -16.6 ps at SS, the repair took it to
-+20.5 ps in two rounds with hold at FF +16.0 ps, 99,292 cells, 10.9% SLVT, no
-router marker; the bank and the tracker are those of ``route-6``. Run
-``flat-5`` on it:
+an empty folder) gave the top +20.5 ps after a routed repair, and ``flat-5``
+on it passed, but a second empty build of the same commit placed the top
+otherwise again. The thread count was not the whole cause.
+
+Make order
+----------
+
+The top's floorplan and placement read each partition's LEF and slow view.
+The partition's placement wrote both, and its views stage overwrote them with
+those of the finished layout. The top's placement waited only for the
+partitions' placement, so under ``make -j2`` it read whichever file was there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - views read by the top's placement
+     - first timing-driven repair
+   * - 8 threads (``route-6``), and ``route-7``
+     - placed
+     - +1,212.1 um2
+   * - ``route-7`` rebuilt
+     - placed, partly finished
+     - +1,259.8 um2
+   * - 4 cores, and CI
+     - finished
+     - +1,168.9 um2
+
+Four placements from one database with the finished views, two with 1 thread
+and two with 4, all gave the same DEF. Since ba61dab the top's floorplan
+depends on the partitions' finished views and abstracts, and the partitions'
+placement writes no view. Run ``route-8`` is that commit from an empty folder,
+with the bank and tracker of ``route-6``: the top placed exactly as the 4-core
+build did, met setup after routing at +19.8 ps (SS) with hold +8.2 ps (FF),
+so the routed repair left it, and finished at +19.4 and +8.2 ps with 94,481
+cells, 12.2% SLVT, no router marker and 135,948 um2. It is EQUIVALENT to its
+RTL, and the flow's gate, floorplan, scan-shift, reset, clock, SLVT and FIFO
+checks pass on it. Run ``flat-6`` on it:
 
 .. list-table::
    :header-rows: 1
@@ -446,25 +480,22 @@ router marker; the bank and the tracker are those of ``route-6``. Run
    * - func
      - SS
      - +11.0
-     - +25.8
+     - +17.6
    * - func
      - FF
-     - +284.0
+     - +291.7
      - +7.2
    * - shift
      - SS
-     - +523.0
-     - +25.8
+     - +559.2
+     - +17.6
    * - shift
      - FF
-     - +745.4
+     - +767.3
      - +7.2
 
-The worst setup path at SS is now the bank's own (+11.0 ps, as the bank alone
-reads it). The top's finish stage reads +19.0 ps at SS and +16.0 ps at FF; the
-flow's gate, the floorplan, scan-shift, reset, clock, SLVT and FIFO checks all
-pass on it, and the finished top is EQUIVALENT to its RTL.
-
-The clock report on ``route-7`` gives the top's core clock 619.7 to 735.9 ps of
-latency and 23.1 ps of port skew at SS (329.3 to 396.6 ps and 17.8 ps at FF);
-the fabric clock 3.3 and 3.1 ps of port skew.
+The worst setup path at SS is the bank's own (+11.0 ps, as the bank alone
+reads it), and the worst hold at FF is inside the tracker (+7.2 ps, a scan
+link). The clock report gives the top's core clock 624.3 to 746.2 ps of
+latency with 30.3 ps of port skew at SS (324.1 to 390.4 ps and 15.7 ps at
+FF), and the fabric clock 2.0 and 3.7 ps.
