@@ -159,5 +159,5 @@ workload = "test=workload"
 # The chip grid feeds every crossing of an M8 and an M9 strap of a net, 40 um apart, from its
 # bumps. These lines are the floorplan's own list (build/aweigh_dir/power_sources.toml, written
 # by plan_grid in flow/aweigh_dir.tcl), and make check-power-sources compares the two.
-sources.VDD = [["M9", 6.960, 6.960], ["M9", 6.960, 46.960], ["M9", 6.960, 86.960], ["M9", 6.960, 126.960], ["M9", 6.960, 166.960], ["M9", 6.960, 206.960], ["M9", 6.960, 246.960], ["M9", 6.960, 286.960], ["M9", 6.960, 326.960], ["M9", 6.960, 366.960], ["M9", 6.960, 406.960], ["M9", 6.960, 446.960], ["M9", 6.960, 486.960], ["M9", 6.960, 526.960], ["M9", 46.960, 6.960], ["M9", 46.960, 46.960], ["M9", 46.960, 86.960], ["M9", 46.960, 126.960], ["M9", 46.960, 166.960], ["M9", 46.960, 206.960], ["M9", 46.960, 246.960], ["M9", 46.960, 286.960], ["M9", 46.960, 326.960], ["M9", 46.960, 366.960], ["M9", 46.960, 406.960], ["M9", 46.960, 446.960], ["M9", 46.960, 486.960], ["M9", 46.960, 526.960], ["M9", 86.960, 6.960], ["M9", 86.960, 46.960], ["M9", 86.960, 86.960], ["M9", 86.960, 126.960], ["M9", 86.960, 166.960], ["M9", 86.960, 206.960], ["M9", 86.960, 246.960], ["M9", 86.960, 286.960], ["M9", 86.960, 326.960], ["M9", 86.960, 366.960], ["M9", 86.960, 406.960], ["M9", 86.960, 446.960], ["M9", 86.960, 486.960], ["M9", 86.960, 526.960], ["M9", 126.960, 6.960], ["M9", 126.960, 46.960], ["M9", 126.960, 86.960], ["M9", 126.960, 126.960], ["M9", 126.960, 166.960], ["M9", 126.960, 206.960], ["M9", 126.960, 246.960], ["M9", 126.960, 286.960], ["M9", 126.960, 326.960], ["M9", 126.960, 366.960], ["M9", 126.960, 406.960], ["M9", 126.960, 446.960], ["M9", 126.960, 486.960], ["M9", 126.960, 526.960], ["M9", 166.960, 6.960], ["M9", 166.960, 46.960], ["M9", 166.960, 86.960], ["M9", 166.960, 126.960], ["M9", 166.960, 166.960], ["M9", 166.960, 206.960], ["M9", 166.960, 246.960], ["M9", 166.960, 286.960], ["M9", 166.960, 326.960], ["M9", 166.960, 366.960], ["M9", 166.960, 406.960], ["M9", 166.960, 446.960], ["M9", 166.960, 486.960], ["M9", 166.960, 526.960], ["M9", 206.960, 6.960], ["M9", 206.960, 46.960], ["M9", 206.960, 86.960], ["M9", 206.960, 126.960], ["M9", 206.960, 166.960], ["M9", 206.960, 206.960], ["M9", 206.960, 246.960], ["M9", 206.960, 286.960], ["M9", 206.960, 326.960], ["M9", 206.960, 366.960], ["M9", 206.960, 406.960], ["M9", 206.960, 446.960], ["M9", 206.960, 486.960], ["M9", 206.960, 526.960], ["M9", 246.960, 6.960], ["M9", 246.960, 46.960], ["M9", 246.960, 86.960], ["M9", 246.960, 126.960], ["M9", 246.960, 166.960], ["M9", 246.960, 206.960], ["M9", 246.960, 246.960], ["M9", 246.960, 286.960], ["M9", 246.960, 326.960], ["M9", 246.960, 366.960], ["M9", 246.960, 406.960], ["M9", 246.960, 446.960], ["M9", 246.960, 486.960], ["M9", 246.960, 526.960], ["M9", 286.960, 6.960], ["M9", 286.960, 46.960], ["M9", 286.960, 86.960], ["M9", 286.960, 126.960], ["M9", 286.960, 166.960], ["M9", 286.960, 206.960], ["M9", 286.960, 246.960], ["M9", 326.960, 6.960], ["M9", 326.960, 46.960], ["M9", 326.960, 86.960], ["M9", 326.960, 126.960], ["M9", 326.960, 166.960], ["M9", 326.960, 206.960], ["M9", 326.960, 246.960], ["M9", 366.960, 6.960], ["M9", 366.960, 46.960], ["M9", 366.960, 86.960], ["M9", 366.960, 126.960], ["M9", 366.960, 166.960], ["M9", 366.960, 206.960], ["M9", 366.960, 246.960], ["M9", 406.960, 6.960], ["M9", 406.960, 46.960], ["M9", 406.960, 86.960], ["M9", 406.960, 126.960], ["M9", 406.960, 166.960], ["M9", 406.960, 206.960], ["M9", 406.960, 246.960], ["M9", 446.960, 6.960], ["M9", 446.960, 46.960], ["M9", 446.960, 86.960], ["M9", 446.960, 126.960], ["M9", 446.960, 166.960], ["M9", 446.960, 206.960], ["M9", 446.960, 246.960], ["M9", 486.960, 6.960], ["M9", 486.960, 46.960], ["M9", 486.960, 86.960], ["M9", 486.960, 126.960], ["M9", 486.960, 166.960], ["M9", 486.960, 206.960], ["M9", 486.960, 246.960], ["M9", 526.960, 6.960], ["M9", 526.960, 46.960], ["M9", 526.960, 86.960], ["M9", 526.960, 126.960], ["M9", 526.960, 166.960], ["M9", 526.960, 206.960], ["M9", 526.960, 246.960]]
-sources.VSS = [["M9", 26.960, 26.960], ["M9", 26.960, 66.960], ["M9", 26.960, 106.960], ["M9", 26.960, 146.960], ["M9", 26.960, 186.960], ["M9", 26.960, 226.960], ["M9", 26.960, 266.960], ["M9", 26.960, 306.960], ["M9", 26.960, 346.960], ["M9", 26.960, 386.960], ["M9", 26.960, 426.960], ["M9", 26.960, 466.960], ["M9", 26.960, 506.960], ["M9", 66.960, 26.960], ["M9", 66.960, 66.960], ["M9", 66.960, 106.960], ["M9", 66.960, 146.960], ["M9", 66.960, 186.960], ["M9", 66.960, 226.960], ["M9", 66.960, 266.960], ["M9", 66.960, 306.960], ["M9", 66.960, 346.960], ["M9", 66.960, 386.960], ["M9", 66.960, 426.960], ["M9", 66.960, 466.960], ["M9", 66.960, 506.960], ["M9", 106.960, 26.960], ["M9", 106.960, 66.960], ["M9", 106.960, 106.960], ["M9", 106.960, 146.960], ["M9", 106.960, 186.960], ["M9", 106.960, 226.960], ["M9", 106.960, 266.960], ["M9", 106.960, 306.960], ["M9", 106.960, 346.960], ["M9", 106.960, 386.960], ["M9", 106.960, 426.960], ["M9", 106.960, 466.960], ["M9", 106.960, 506.960], ["M9", 146.960, 26.960], ["M9", 146.960, 66.960], ["M9", 146.960, 106.960], ["M9", 146.960, 146.960], ["M9", 146.960, 186.960], ["M9", 146.960, 226.960], ["M9", 146.960, 266.960], ["M9", 146.960, 306.960], ["M9", 146.960, 346.960], ["M9", 146.960, 386.960], ["M9", 146.960, 426.960], ["M9", 146.960, 466.960], ["M9", 146.960, 506.960], ["M9", 186.960, 26.960], ["M9", 186.960, 66.960], ["M9", 186.960, 106.960], ["M9", 186.960, 146.960], ["M9", 186.960, 186.960], ["M9", 186.960, 226.960], ["M9", 186.960, 266.960], ["M9", 186.960, 306.960], ["M9", 186.960, 346.960], ["M9", 186.960, 386.960], ["M9", 186.960, 426.960], ["M9", 186.960, 466.960], ["M9", 186.960, 506.960], ["M9", 226.960, 26.960], ["M9", 226.960, 66.960], ["M9", 226.960, 106.960], ["M9", 226.960, 146.960], ["M9", 226.960, 186.960], ["M9", 226.960, 226.960], ["M9", 226.960, 266.960], ["M9", 226.960, 306.960], ["M9", 226.960, 346.960], ["M9", 226.960, 386.960], ["M9", 226.960, 426.960], ["M9", 226.960, 466.960], ["M9", 226.960, 506.960], ["M9", 266.960, 26.960], ["M9", 266.960, 66.960], ["M9", 266.960, 106.960], ["M9", 266.960, 146.960], ["M9", 266.960, 186.960], ["M9", 266.960, 226.960], ["M9", 266.960, 266.960], ["M9", 266.960, 306.960], ["M9", 266.960, 346.960], ["M9", 266.960, 386.960], ["M9", 266.960, 426.960], ["M9", 266.960, 466.960], ["M9", 266.960, 506.960], ["M9", 306.960, 26.960], ["M9", 306.960, 66.960], ["M9", 306.960, 106.960], ["M9", 306.960, 146.960], ["M9", 306.960, 186.960], ["M9", 306.960, 226.960], ["M9", 306.960, 266.960], ["M9", 346.960, 26.960], ["M9", 346.960, 66.960], ["M9", 346.960, 106.960], ["M9", 346.960, 146.960], ["M9", 346.960, 186.960], ["M9", 346.960, 226.960], ["M9", 346.960, 266.960], ["M9", 386.960, 26.960], ["M9", 386.960, 66.960], ["M9", 386.960, 106.960], ["M9", 386.960, 146.960], ["M9", 386.960, 186.960], ["M9", 386.960, 226.960], ["M9", 386.960, 266.960], ["M9", 426.960, 26.960], ["M9", 426.960, 66.960], ["M9", 426.960, 106.960], ["M9", 426.960, 146.960], ["M9", 426.960, 186.960], ["M9", 426.960, 226.960], ["M9", 426.960, 266.960], ["M9", 466.960, 26.960], ["M9", 466.960, 66.960], ["M9", 466.960, 106.960], ["M9", 466.960, 146.960], ["M9", 466.960, 186.960], ["M9", 466.960, 226.960], ["M9", 466.960, 266.960], ["M9", 506.960, 26.960], ["M9", 506.960, 66.960], ["M9", 506.960, 106.960], ["M9", 506.960, 146.960], ["M9", 506.960, 186.960], ["M9", 506.960, 226.960], ["M9", 506.960, 266.960]]
+sources.VDD = [["M9", 6.160, 6.160], ["M9", 6.160, 46.160], ["M9", 6.160, 86.160], ["M9", 6.160, 126.160], ["M9", 6.160, 166.160], ["M9", 6.160, 206.160], ["M9", 6.160, 246.160], ["M9", 6.160, 286.160], ["M9", 6.160, 326.160], ["M9", 6.160, 366.160], ["M9", 6.160, 406.160], ["M9", 6.160, 446.160], ["M9", 6.160, 486.160], ["M9", 6.160, 526.160], ["M9", 46.160, 6.160], ["M9", 46.160, 46.160], ["M9", 46.160, 86.160], ["M9", 46.160, 126.160], ["M9", 46.160, 166.160], ["M9", 46.160, 206.160], ["M9", 46.160, 246.160], ["M9", 46.160, 286.160], ["M9", 46.160, 326.160], ["M9", 46.160, 366.160], ["M9", 46.160, 406.160], ["M9", 46.160, 446.160], ["M9", 46.160, 486.160], ["M9", 46.160, 526.160], ["M9", 86.160, 6.160], ["M9", 86.160, 46.160], ["M9", 86.160, 86.160], ["M9", 86.160, 126.160], ["M9", 86.160, 166.160], ["M9", 86.160, 206.160], ["M9", 86.160, 246.160], ["M9", 86.160, 286.160], ["M9", 86.160, 326.160], ["M9", 86.160, 366.160], ["M9", 86.160, 406.160], ["M9", 86.160, 446.160], ["M9", 86.160, 486.160], ["M9", 86.160, 526.160], ["M9", 126.160, 6.160], ["M9", 126.160, 46.160], ["M9", 126.160, 86.160], ["M9", 126.160, 126.160], ["M9", 126.160, 166.160], ["M9", 126.160, 206.160], ["M9", 126.160, 246.160], ["M9", 126.160, 286.160], ["M9", 126.160, 326.160], ["M9", 126.160, 366.160], ["M9", 126.160, 406.160], ["M9", 126.160, 446.160], ["M9", 126.160, 486.160], ["M9", 126.160, 526.160], ["M9", 166.160, 6.160], ["M9", 166.160, 46.160], ["M9", 166.160, 86.160], ["M9", 166.160, 126.160], ["M9", 166.160, 166.160], ["M9", 166.160, 206.160], ["M9", 166.160, 246.160], ["M9", 166.160, 286.160], ["M9", 166.160, 326.160], ["M9", 166.160, 366.160], ["M9", 166.160, 406.160], ["M9", 166.160, 446.160], ["M9", 166.160, 486.160], ["M9", 166.160, 526.160], ["M9", 206.160, 6.160], ["M9", 206.160, 46.160], ["M9", 206.160, 86.160], ["M9", 206.160, 126.160], ["M9", 206.160, 166.160], ["M9", 206.160, 206.160], ["M9", 206.160, 246.160], ["M9", 206.160, 286.160], ["M9", 206.160, 326.160], ["M9", 206.160, 366.160], ["M9", 206.160, 406.160], ["M9", 206.160, 446.160], ["M9", 206.160, 486.160], ["M9", 206.160, 526.160], ["M9", 246.160, 6.160], ["M9", 246.160, 46.160], ["M9", 246.160, 86.160], ["M9", 246.160, 126.160], ["M9", 246.160, 166.160], ["M9", 246.160, 206.160], ["M9", 246.160, 246.160], ["M9", 246.160, 286.160], ["M9", 246.160, 326.160], ["M9", 246.160, 366.160], ["M9", 246.160, 406.160], ["M9", 246.160, 446.160], ["M9", 246.160, 486.160], ["M9", 246.160, 526.160], ["M9", 286.160, 6.160], ["M9", 286.160, 46.160], ["M9", 286.160, 86.160], ["M9", 286.160, 126.160], ["M9", 286.160, 166.160], ["M9", 286.160, 206.160], ["M9", 286.160, 246.160], ["M9", 326.160, 6.160], ["M9", 326.160, 46.160], ["M9", 326.160, 86.160], ["M9", 326.160, 126.160], ["M9", 326.160, 166.160], ["M9", 326.160, 206.160], ["M9", 326.160, 246.160], ["M9", 366.160, 6.160], ["M9", 366.160, 46.160], ["M9", 366.160, 86.160], ["M9", 366.160, 126.160], ["M9", 366.160, 166.160], ["M9", 366.160, 206.160], ["M9", 366.160, 246.160], ["M9", 406.160, 6.160], ["M9", 406.160, 46.160], ["M9", 406.160, 86.160], ["M9", 406.160, 126.160], ["M9", 406.160, 166.160], ["M9", 406.160, 206.160], ["M9", 406.160, 246.160], ["M9", 446.160, 6.160], ["M9", 446.160, 46.160], ["M9", 446.160, 86.160], ["M9", 446.160, 126.160], ["M9", 446.160, 166.160], ["M9", 446.160, 206.160], ["M9", 446.160, 246.160], ["M9", 486.160, 6.160], ["M9", 486.160, 46.160], ["M9", 486.160, 86.160], ["M9", 486.160, 126.160], ["M9", 486.160, 166.160], ["M9", 486.160, 206.160], ["M9", 486.160, 246.160], ["M9", 526.160, 6.160], ["M9", 526.160, 46.160], ["M9", 526.160, 86.160], ["M9", 526.160, 126.160], ["M9", 526.160, 166.160], ["M9", 526.160, 206.160], ["M9", 526.160, 246.160]]
+sources.VSS = [["M9", 26.160, 26.160], ["M9", 26.160, 66.160], ["M9", 26.160, 106.160], ["M9", 26.160, 146.160], ["M9", 26.160, 186.160], ["M9", 26.160, 226.160], ["M9", 26.160, 266.160], ["M9", 26.160, 306.160], ["M9", 26.160, 346.160], ["M9", 26.160, 386.160], ["M9", 26.160, 426.160], ["M9", 26.160, 466.160], ["M9", 26.160, 506.160], ["M9", 66.160, 26.160], ["M9", 66.160, 66.160], ["M9", 66.160, 106.160], ["M9", 66.160, 146.160], ["M9", 66.160, 186.160], ["M9", 66.160, 226.160], ["M9", 66.160, 266.160], ["M9", 66.160, 306.160], ["M9", 66.160, 346.160], ["M9", 66.160, 386.160], ["M9", 66.160, 426.160], ["M9", 66.160, 466.160], ["M9", 66.160, 506.160], ["M9", 106.160, 26.160], ["M9", 106.160, 66.160], ["M9", 106.160, 106.160], ["M9", 106.160, 146.160], ["M9", 106.160, 186.160], ["M9", 106.160, 226.160], ["M9", 106.160, 266.160], ["M9", 106.160, 306.160], ["M9", 106.160, 346.160], ["M9", 106.160, 386.160], ["M9", 106.160, 426.160], ["M9", 106.160, 466.160], ["M9", 106.160, 506.160], ["M9", 146.160, 26.160], ["M9", 146.160, 66.160], ["M9", 146.160, 106.160], ["M9", 146.160, 146.160], ["M9", 146.160, 186.160], ["M9", 146.160, 226.160], ["M9", 146.160, 266.160], ["M9", 146.160, 306.160], ["M9", 146.160, 346.160], ["M9", 146.160, 386.160], ["M9", 146.160, 426.160], ["M9", 146.160, 466.160], ["M9", 146.160, 506.160], ["M9", 186.160, 26.160], ["M9", 186.160, 66.160], ["M9", 186.160, 106.160], ["M9", 186.160, 146.160], ["M9", 186.160, 186.160], ["M9", 186.160, 226.160], ["M9", 186.160, 266.160], ["M9", 186.160, 306.160], ["M9", 186.160, 346.160], ["M9", 186.160, 386.160], ["M9", 186.160, 426.160], ["M9", 186.160, 466.160], ["M9", 186.160, 506.160], ["M9", 226.160, 26.160], ["M9", 226.160, 66.160], ["M9", 226.160, 106.160], ["M9", 226.160, 146.160], ["M9", 226.160, 186.160], ["M9", 226.160, 226.160], ["M9", 226.160, 266.160], ["M9", 226.160, 306.160], ["M9", 226.160, 346.160], ["M9", 226.160, 386.160], ["M9", 226.160, 426.160], ["M9", 226.160, 466.160], ["M9", 226.160, 506.160], ["M9", 266.160, 26.160], ["M9", 266.160, 66.160], ["M9", 266.160, 106.160], ["M9", 266.160, 146.160], ["M9", 266.160, 186.160], ["M9", 266.160, 226.160], ["M9", 266.160, 266.160], ["M9", 266.160, 306.160], ["M9", 266.160, 346.160], ["M9", 266.160, 386.160], ["M9", 266.160, 426.160], ["M9", 266.160, 466.160], ["M9", 266.160, 506.160], ["M9", 306.160, 26.160], ["M9", 306.160, 66.160], ["M9", 306.160, 106.160], ["M9", 306.160, 146.160], ["M9", 306.160, 186.160], ["M9", 306.160, 226.160], ["M9", 306.160, 266.160], ["M9", 346.160, 26.160], ["M9", 346.160, 66.160], ["M9", 346.160, 106.160], ["M9", 346.160, 146.160], ["M9", 346.160, 186.160], ["M9", 346.160, 226.160], ["M9", 346.160, 266.160], ["M9", 386.160, 26.160], ["M9", 386.160, 66.160], ["M9", 386.160, 106.160], ["M9", 386.160, 146.160], ["M9", 386.160, 186.160], ["M9", 386.160, 226.160], ["M9", 386.160, 266.160], ["M9", 426.160, 26.160], ["M9", 426.160, 66.160], ["M9", 426.160, 106.160], ["M9", 426.160, 146.160], ["M9", 426.160, 186.160], ["M9", 426.160, 226.160], ["M9", 426.160, 266.160], ["M9", 466.160, 26.160], ["M9", 466.160, 66.160], ["M9", 466.160, 106.160], ["M9", 466.160, 146.160], ["M9", 466.160, 186.160], ["M9", 466.160, 226.160], ["M9", 466.160, 266.160], ["M9", 506.160, 26.160], ["M9", 506.160, 66.160], ["M9", 506.160, 106.160], ["M9", 506.160, 146.160], ["M9", 506.160, 186.160], ["M9", 506.160, 226.160], ["M9", 506.160, 266.160]]
