@@ -158,6 +158,14 @@ module tb_cores;
     return 1;
   endfunction
 
+  // An owner may read its own line again. The slice answers GNT_X without
+  // data and changes nothing.
+  function automatic bit read_owned(int core, int index, int channel = -1);
+    if (index < 0 || busy(core, index) || state[slot_of(core, index)] != MODIFIED) return 0;
+    send(core, int'(OP_RDS), index, channel);
+    return 1;
+  endfunction
+
   function automatic void open_writeback(int core, int index);
     int slot;
     slot = slot_of(core, index);
@@ -261,6 +269,11 @@ module tb_cores;
     int slot;
     bit once;
     slot = slot_of(core, index);
+    // Owner reading its own line again
+    if (state[slot] == MODIFIED) begin
+      if (data != '0) aweigh_tb.scoreboard.fail($sformatf("owner %0d granted line %0d again with data %h", core, index, data));
+      return;
+    end
     once = used_once[slot];
     used_once[slot] = 0;
     if (once) begin

@@ -112,10 +112,11 @@ module tb_refmodel;
     end
   endfunction
 
-  // Response types that a request may see
-  function automatic bit type_allowed(int op, int kind);
+  // Response types that a request may see. An owner's RDS is answered GNT_X.
+  function automatic bit type_allowed(int op, int kind, bit owns);
     case (op)
-      int'(OP_RDS):    return kind == int'(RSP_GNT_S) || kind == int'(RSP_RETRY) || kind == int'(RSP_ERR);
+      int'(OP_RDS):    return kind == (owns ? int'(RSP_GNT_X) : int'(RSP_GNT_S)) || kind == int'(RSP_RETRY) ||
+                              kind == int'(RSP_ERR);
       int'(OP_RDX):    return kind == int'(RSP_GNT_X) || kind == int'(RSP_RETRY) || kind == int'(RSP_ERR);
       int'(OP_WB):     return kind == int'(RSP_WB_ACK) || kind == int'(RSP_RETRY) || kind == int'(RSP_ERR);
       int'(OP_EVS):    return kind == int'(RSP_EVS_ACK);

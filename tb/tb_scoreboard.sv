@@ -169,7 +169,7 @@ module tb_scoreboard;
     outstanding--;
     last_latency = cycle - sent_cycle[core*LINES + index];
 
-    if (!aweigh_tb.refmodel.type_allowed(op, kind))
+    if (!aweigh_tb.refmodel.type_allowed(op, kind, aweigh_tb.cores.state[core*LINES + index] == aweigh_tb.cores.MODIFIED))
       fail($sformatf("response type %0d to op %0d of core %0d on line %h", kind, op, core, addr));
     if (kind == int'(RSP_RETRY)) begin
       retries++;

@@ -286,7 +286,7 @@ module tb_tests;
       end
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
-    if (worst > 11) aweigh_tb.scoreboard.fail($sformatf("hit latency %0d cycles above 11", worst));
+    if (worst > 10) aweigh_tb.scoreboard.fail($sformatf("hit latency %0d cycles above the 10 of the interface", worst));
     final_checks();
   endtask
 
@@ -358,6 +358,7 @@ module tb_tests;
     int held;
     int hit_line;
     int lru_lines [WAYS];
+    int full_set [WAYS];
     int fill [BANKS][WAYS];
     int group [BANKS];
     int earlier [BANKS];
@@ -628,6 +629,34 @@ module tb_tests;
       wait_idle();
     end
 
+    // Grouped grant decided right behind a hit to a full set
+    // Set 80 of bank 3 is full, and hits to it are the last passes of that
+    // bank before the final update. The grant must still list every reader.
+    for (int i = 0; i < WAYS; i++) begin
+      full_set[i] = line(3, 80, 10 + i);
+      request(core_of(i, 13), RDS, full_set[i]);
+    end
+    wait_idle();
+    x = line(3, 81, 1);
+    aweigh_tb.fabric.hold_line = x;
+    request(core_of(0, 14), RDS, x);
+    cycles(20);
+    for (int segment = 1; segment < 4; segment++) request(core_of(segment, 14), RDS, x);
+    cycles(40);
+    for (int i = 0; i < 4; i++) begin
+      aweigh_tb.cores.drop(core_of(i, 13), full_set[i]);
+      request(core_of(i, 13), RDS, full_set[i]);
+    end
+    cycles(40);
+    aweigh_tb.fabric.hold_line = -1;
+    wait_idle();
+    c = aweigh_tb.cores.inv_flits[x];
+    request(core_of(5, 14), RDX, x);
+    wait_idle();
+    if (aweigh_tb.cores.inv_flits[x] != c + 4)
+      aweigh_tb.scoreboard.fail($sformatf("%0d INV flits after a grouped grant behind a full set",
+                                          aweigh_tb.cores.inv_flits[x] - c));
+
     // Invalidations of all 16 segments through every pool entry
     // Each line misses once and then gets its other 15 segments as hits. The
     // acks stay back until every flit is out, so the 60 writes are open
@@ -684,6 +713,9 @@ module tb_tests;
     int reads;
     int grants;
     int start;
+    int owner;
+    int owned;
+    int retries;
     wait_ready();
 
     // Reset values and plain accesses
@@ -718,6 +750,11 @@ module tb_tests;
     check_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), 32'h0000_0101, 32'h00ff_ffff);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), 32'h1, '0, 32'h00ff_ffff);
 
+    owner = core_of(11, 12);
+    owned = line(0, 60, 701);
+    request(owner, RDX, owned);
+    wait_idle();
+
     // Acks for open entries that expect none
     // Each of the 60 pool entries holds a miss whose READ is kept back, and
     // gets an ack of count 0 with the writeback flag and one of count 1. They
@@ -747,6 +784,14 @@ module tb_tests;
     end
     cycles(20);
     check_register(int'(CFG_TRACKER), int'(REG_TRK_COUNTS), (2 * BANKS * POOL_PER_BANK) << 8, 32'h00ff_ffff);
+
+    // An owner's RDS needs no pool entry, so it is granted with the pool full
+    retries = aweigh_tb.scoreboard.retries;
+    if (!aweigh_tb.cores.read_owned(owner, owned)) aweigh_tb.scoreboard.fail("bench: the owner cannot read its line");
+    wait_answer(owner, owned, 300);
+    if (aweigh_tb.scoreboard.retries != retries)
+      aweigh_tb.scoreboard.fail("an owner's RDS was answered RETRY with the pool full");
+    grants++;  // the owner's GNT_X
     aweigh_tb.fabric.hold_all = 0;
     wait_idle();
     if (aweigh_tb.scoreboard.grants != grants + BANKS * POOL_PER_BANK)
@@ -1071,12 +1116,72 @@ module tb_tests;
   // Matched writebacks at a fabric reset, sent again at the usual retry delay
   task automatic run_fabric_reset_resend();
     int answered;
+    int writer;
+    int owner;
+    int reader;
+    int x;
+    int errors;
+    int writes;
+    int start;
+    int delay_min;
+    int delay_max;
     aweigh_tb.cores.write_percent = 0;
     aweigh_tb.scoreboard.error_allowed = 1;
     aweigh_tb.fabric.latency_min = 10;
     aweigh_tb.fabric.latency_max = 30;
     wait_ready();
     matched_writebacks_at_reset(aweigh_tb.cores.retry_delay_min, answered);
+
+    // Writeback sent again after ERR, once another core owns the line
+    // The writer is no longer listed, so its second WB opens a write of its
+    // own in entry 0 of bank 0. A recall queued behind that write takes
+    // entry 1, and the new owner's WB must be matched to it.
+    writer = core_of(3, 6);
+    owner = core_of(4, 6);
+    reader = core_of(5, 6);
+    x = line(0, 120, 850);
+    request(writer, RDX, x);
+    wait_idle();
+    delay_min = aweigh_tb.cores.retry_delay_min;
+    delay_max = aweigh_tb.cores.retry_delay_max;
+    aweigh_tb.cores.retry_delay_min = 600;
+    aweigh_tb.cores.retry_delay_max = 600;
+    aweigh_tb.fabric.hold_all = 1;
+    writes = aweigh_tb.fabric.writes;
+    errors = aweigh_tb.scoreboard.errors;
+    request(writer, WB, x);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.writes == writes && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    @(negedge aweigh_tb.fabric_clk);
+    #(0.2);
+    aweigh_tb.fabric_rst_n = 0;
+    repeat (8) @(negedge aweigh_tb.fabric_clk);
+    aweigh_tb.fabric.hold_all = 0;
+    #(0.3);
+    aweigh_tb.fabric_rst_n = 1;
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.scoreboard.errors == errors && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (aweigh_tb.scoreboard.errors != errors + 1)
+      aweigh_tb.scoreboard.fail("no ERR for a writeback waiting on the fabric at its reset");
+    aweigh_tb.cores.retry_delay_min = delay_min;
+    aweigh_tb.cores.retry_delay_max = delay_max;
+    request(owner, RDX, x);
+    wait_answer(owner, x);
+    aweigh_tb.fabric.hold_line = x;
+    while (aweigh_tb.cores.waiting[writer * LINES + x]) cycles(1);
+    cycles(40);
+    request(reader, RDX, x);
+    cycles(40);
+    request(owner, WB, x);
+    cycles(40);
+    aweigh_tb.fabric.hold_line = -1;
+    wait_idle();
+    if (aweigh_tb.cores.state[reader * LINES + x] != aweigh_tb.cores.MODIFIED)
+      aweigh_tb.scoreboard.fail("the recall behind a second writeback was not granted");
+    if (aweigh_tb.scoreboard.errors != errors + 1)
+      aweigh_tb.scoreboard.fail($sformatf("%0d ERR around a writeback sent again", aweigh_tb.scoreboard.errors - errors));
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
     final_checks();
   endtask
 
