@@ -163,5 +163,60 @@ index of ``target_ok`` (``trk_control.sv`` line 469) and a queue match in
 ``top_ingress.sv`` line 126. The tracker's new survivors are the release order
 of waiting requests (line 321), the round-robin mask of the grant build, the
 eviction kind on entry 35, the flush's free check on entry 63, the grant
-build's send case and the release term of ``message_blocked``. Tests for them
-are being written; until then they are listed here as survivors.
+build's send case and the release term of ``message_blocked``.
+
+Run ``mutants-4`` repeated the three draws with the bench of 55ec29e, whose
+new tests were written from the specification for these survivors. The draws
+are the same, and every baseline run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - ``dir_bank``
+     - 26 of 30
+     - 16 of 20 (15 before)
+   * - ``dir_tracker``
+     - 27 of 30
+     - 16 of 20
+   * - ``aweigh_dir``
+     - 28 of 30 (27 before)
+     - 18 of 20 (16 before)
+
+The latency run, now held to the interface's 10 cycles for an idle hit (11
+before), catches the egress ``stored`` flag; the directed run's four grouped
+readers catch the inverted decide condition at the top; the resend run's
+matched recall catches the held-entry index of ``target_ok``; the config run's
+owner reading its own line with the pool full catches the bank's
+``read_recall`` term.
+
+The other survivors stay. By reading the RTL, and with assertions on scratch
+copies that held in all nine runs (and fired on inverted copies), we judge
+these to change nothing that the specification states:
+
+- tracker: an order between two HELD entries that needs a second owner's
+  writeback on one line (line 321), the round-robin order of independent
+  final updates, the eviction kind on entry 35 (never an eviction entry), the
+  flush's free check on entry 63 (free whenever a flush starts), an early
+  write of ``entry_sent`` (read only in SENT), the FLUSH flit's line (zero
+  after reset), and a redundant release term in ``message_blocked``;
+- top: a credit pulse in the first reset cycle, the chained flags that nothing
+  reads yet, the bad-op check for ops that the hub answers, and one cycle more
+  of hub queueing for configuration requests;
+- bank: the chained flags, the link field, an inverted clock on a decide gate
+  (a timing fault that RTL simulation cannot show), a WAY_DISABLE write one
+  cycle early, ``msg_has_txn`` (read only at beat 0), ``msg_op`` loaded a
+  cycle early, and repeated status writes.
+
+Two observations from this work are not settled by a test:
+
+- A plain WB answered ERR at a fabric reset leaves its writer owning the line
+  while the entry no longer lists it, so another core can be granted the line
+  from memory's older copy, and the resent WB later overwrites it. For a while
+  there are two owners. The fabric runs send no writes, so the bench does not
+  see stale data; the message model does not cover this case.
+- Parked requests of one bank appear to be replayed in entry order rather than
+  arrival order, which may break the order that the interface keeps for one
+  line within one request channel. This comes from reading the RTL only.
