@@ -1,6 +1,6 @@
 LEVELS := dir_bank dir_tracker aweigh_dir
 PARTITIONS := dir_bank dir_tracker
-STAGES := synth floorplan pdn place cts route repair finish
+STAGES := synth floorplan pdn place cts route repair eco finish
 # The layouts follow the thread count, and the router takes no more threads than the machine has
 # cores: with 8 asked on a machine of 4, the top came out another layout. Every layout is made
 # with 4 threads, which CI's machine has, and a machine with fewer stops here.
@@ -51,6 +51,7 @@ database_place := 4_place
 database_cts := 5_cts
 database_route := 6_route
 database_repair := 6_repair
+database_eco := 6_eco
 database_finish := 7_finish
 previous_floorplan := synth
 previous_pdn := floorplan
@@ -58,13 +59,15 @@ previous_place := pdn
 previous_cts := place
 previous_route := cts
 previous_repair := route
-previous_finish := repair
+previous_eco := repair
+previous_finish := eco
 scripts_floorplan := flow/floorplan.tcl flow/scan.tcl
 scripts_pdn := flow/pdn.tcl
 scripts_place := flow/place.tcl flow/scan.tcl
 scripts_cts := flow/cts.tcl
 scripts_route := flow/route.tcl
 scripts_repair := flow/repair.tcl
+scripts_eco := flow/repair.tcl
 scripts_finish := flow/finish.tcl
 
 # output of stage $2 at level $1
@@ -101,6 +104,16 @@ synth-$1: $(BUILD)/$1/synth/$1.v
 endef
 
 # LAYOUT
+# The ECO stage repairs the routed layout once a corner, each in a session with only that corner
+# loaded: hold at the fast corner first, then setup and hold at the slow one.
+define eco_passes
+	@$(layout_environment_$1_eco) CORNER=fast OUTPUT=$(BUILD)/$1/6_eco_fast $(layout_command) flow/repair.tcl \
+	  > $(BUILD)/$1/eco.fast.log 2>&1 || { tail -20 $(BUILD)/$1/eco.fast.log; exit 1; }
+	@$(layout_environment_$1_eco) INPUT=$(BUILD)/$1/6_eco_fast.odb CORNER=slow OUTPUT=$(BUILD)/$1/6_eco \
+	  $(layout_command) flow/repair.tcl > $(BUILD)/$1/eco.slow.log 2>&1 \
+	  || { tail -20 $(BUILD)/$1/eco.slow.log; rm -f $(BUILD)/$1/6_eco.odb; exit 1; }
+endef
+
 define layout_rules
 layout_environment_$1_$2 = DESIGN=$1 BUILD=$(BUILD)/$1 NETLIST=$(BUILD)/$1/synth/$1.v SDC=constraints/$1.func.sdc \
   INPUT=$(call output,$1,$(previous_$2)) THREADS=$(THREADS)
@@ -112,8 +125,8 @@ $(BUILD)/$1/stamps/$2.sha256: $(call output,$1,$(previous_$2)) $(if $(filter flo
 
 $(call output,$1,$2): $(BUILD)/$1/stamps/$2.sha256
 	@echo "$2 $1"
-	@$$(layout_environment_$1_$2) $$(layout_command) flow/$2.tcl > $(BUILD)/$1/$2.log 2>&1 \
-	  || { tail -20 $(BUILD)/$1/$2.log; rm -f $$@; exit 1; }
+	$(if $(filter eco,$2),$$(call eco_passes,$1),@$$(layout_environment_$1_$2) $$(layout_command) flow/$2.tcl \
+	  > $(BUILD)/$1/$2.log 2>&1 || { tail -20 $(BUILD)/$1/$2.log; rm -f $$@; exit 1; })
 
 $2-$1: $(call output,$1,$2)
 endef
@@ -145,7 +158,7 @@ endef
 # The top's later stages time the partitions by their finished views, and its GDS takes theirs.
 VIEWS_aweigh_dir := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/$(level).$(corner).lib))
 $(BUILD)/aweigh_dir/stamps/cts.sha256 $(BUILD)/aweigh_dir/stamps/route.sha256 $(BUILD)/aweigh_dir/stamps/repair.sha256 \
-  $(BUILD)/aweigh_dir/stamps/finish.sha256: $(VIEWS_aweigh_dir)
+  $(BUILD)/aweigh_dir/stamps/eco.sha256 $(BUILD)/aweigh_dir/stamps/finish.sha256: $(VIEWS_aweigh_dir)
 $(BUILD)/aweigh_dir/aweigh_dir.gds: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).gds)
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))

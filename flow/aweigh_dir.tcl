@@ -222,14 +222,14 @@ proc plan_grid {} {
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
   # FEED POINTS
-  # Written for the sign-off's power.sources: each VDD crossing of M8 and M9
-  # (VSS half a pitch further) that lies on the core. A stripe's offset places its centre line,
-  # and a point on the edge of a strap counts as off it.
+  # Written for the sign-off's power.sources: each VSS crossing of M8 and M9
+  # (VDD half a pitch further) that lies on the core. A stripe's offset places its centre line,
+  # and a point on the edge of a strap counts as off it. The grid lays VSS first.
   set side [quadrant_side]
   set full [expr {2 * $side}]
   set m $::core_margin
   set file [open $::env(BUILD)/power_sources.toml w]
-  foreach {net shift} [list VDD 0.0 VSS [expr {$::feed_pitch / 2}]] {
+  foreach {net shift} [list VSS 0.0 VDD [expr {$::feed_pitch / 2}]] {
     set points {}
     for {set x [expr {$m + 4.0 + $shift}]} {$x < $full - $m} {set x [expr {$x + $::feed_pitch}]} {
       for {set y [expr {$m + 4.0 + $shift}]} {$y < $full - $m} {set y [expr {$y + $::feed_pitch}]} {

@@ -7,6 +7,12 @@ source $flow_dir/common.tcl
 source $flow_dir/$design.tcl
 set_thread_count $::env(THREADS)
 
+# The ECO stage runs this script once a corner, with only that corner loaded, as the sign-off
+# times them. With both loaded, an input timed from a register's clock pin behind a clock gate
+# read the tracker's scan inputs 8 to 14 ps better at hold than either corner alone.
+if {[info exists ::env(CORNER)]} { set repair_corners [list $::env(CORNER)] }
+set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "$build/6_repair"}]
+
 # READ
 read_corners
 read_db $::env(INPUT)
@@ -64,8 +70,8 @@ if {$misses || $limits} {
 report_markers repair
 set faults [check_wiring]
 puts "repair: $faults wiring faults"
-write_db $build/6_repair.odb
-write_def $build/6_repair.def
+write_db $output.odb
+write_def $output.def
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $rcx_rules

@@ -159,5 +159,5 @@ workload = "test=workload"
 # The chip grid feeds every crossing of an M8 and an M9 strap of a net, 40 um apart, from its
 # bumps. These lines are the floorplan's own list (build/aweigh_dir/power_sources.toml, written
 # by plan_grid in flow/aweigh_dir.tcl), and make check-power-sources compares the two.
-sources.VDD = [["M9", 6.160, 6.160], ["M9", 6.160, 46.160], ["M9", 6.160, 86.160], ["M9", 6.160, 126.160], ["M9", 6.160, 166.160], ["M9", 6.160, 206.160], ["M9", 6.160, 246.160], ["M9", 6.160, 286.160], ["M9", 6.160, 326.160], ["M9", 6.160, 366.160], ["M9", 6.160, 406.160], ["M9", 6.160, 446.160], ["M9", 6.160, 486.160], ["M9", 6.160, 526.160], ["M9", 46.160, 6.160], ["M9", 46.160, 46.160], ["M9", 46.160, 86.160], ["M9", 46.160, 126.160], ["M9", 46.160, 166.160], ["M9", 46.160, 206.160], ["M9", 46.160, 246.160], ["M9", 46.160, 286.160], ["M9", 46.160, 326.160], ["M9", 46.160, 366.160], ["M9", 46.160, 406.160], ["M9", 46.160, 446.160], ["M9", 46.160, 486.160], ["M9", 46.160, 526.160], ["M9", 86.160, 6.160], ["M9", 86.160, 46.160], ["M9", 86.160, 86.160], ["M9", 86.160, 126.160], ["M9", 86.160, 166.160], ["M9", 86.160, 206.160], ["M9", 86.160, 246.160], ["M9", 86.160, 286.160], ["M9", 86.160, 326.160], ["M9", 86.160, 366.160], ["M9", 86.160, 406.160], ["M9", 86.160, 446.160], ["M9", 86.160, 486.160], ["M9", 86.160, 526.160], ["M9", 126.160, 6.160], ["M9", 126.160, 46.160], ["M9", 126.160, 86.160], ["M9", 126.160, 126.160], ["M9", 126.160, 166.160], ["M9", 126.160, 206.160], ["M9", 126.160, 246.160], ["M9", 126.160, 286.160], ["M9", 126.160, 326.160], ["M9", 126.160, 366.160], ["M9", 126.160, 406.160], ["M9", 126.160, 446.160], ["M9", 126.160, 486.160], ["M9", 126.160, 526.160], ["M9", 166.160, 6.160], ["M9", 166.160, 46.160], ["M9", 166.160, 86.160], ["M9", 166.160, 126.160], ["M9", 166.160, 166.160], ["M9", 166.160, 206.160], ["M9", 166.160, 246.160], ["M9", 166.160, 286.160], ["M9", 166.160, 326.160], ["M9", 166.160, 366.160], ["M9", 166.160, 406.160], ["M9", 166.160, 446.160], ["M9", 166.160, 486.160], ["M9", 166.160, 526.160], ["M9", 206.160, 6.160], ["M9", 206.160, 46.160], ["M9", 206.160, 86.160], ["M9", 206.160, 126.160], ["M9", 206.160, 166.160], ["M9", 206.160, 206.160], ["M9", 206.160, 246.160], ["M9", 206.160, 286.160], ["M9", 206.160, 326.160], ["M9", 206.160, 366.160], ["M9", 206.160, 406.160], ["M9", 206.160, 446.160], ["M9", 206.160, 486.160], ["M9", 206.160, 526.160], ["M9", 246.160, 6.160], ["M9", 246.160, 46.160], ["M9", 246.160, 86.160], ["M9", 246.160, 126.160], ["M9", 246.160, 166.160], ["M9", 246.160, 206.160], ["M9", 246.160, 246.160], ["M9", 246.160, 286.160], ["M9", 246.160, 326.160], ["M9", 246.160, 366.160], ["M9", 246.160, 406.160], ["M9", 246.160, 446.160], ["M9", 246.160, 486.160], ["M9", 246.160, 526.160], ["M9", 286.160, 6.160], ["M9", 286.160, 46.160], ["M9", 286.160, 86.160], ["M9", 286.160, 126.160], ["M9", 286.160, 166.160], ["M9", 286.160, 206.160], ["M9", 286.160, 246.160], ["M9", 326.160, 6.160], ["M9", 326.160, 46.160], ["M9", 326.160, 86.160], ["M9", 326.160, 126.160], ["M9", 326.160, 166.160], ["M9", 326.160, 206.160], ["M9", 326.160, 246.160], ["M9", 366.160, 6.160], ["M9", 366.160, 46.160], ["M9", 366.160, 86.160], ["M9", 366.160, 126.160], ["M9", 366.160, 166.160], ["M9", 366.160, 206.160], ["M9", 366.160, 246.160], ["M9", 406.160, 6.160], ["M9", 406.160, 46.160], ["M9", 406.160, 86.160], ["M9", 406.160, 126.160], ["M9", 406.160, 166.160], ["M9", 406.160, 206.160], ["M9", 406.160, 246.160], ["M9", 446.160, 6.160], ["M9", 446.160, 46.160], ["M9", 446.160, 86.160], ["M9", 446.160, 126.160], ["M9", 446.160, 166.160], ["M9", 446.160, 206.160], ["M9", 446.160, 246.160], ["M9", 486.160, 6.160], ["M9", 486.160, 46.160], ["M9", 486.160, 86.160], ["M9", 486.160, 126.160], ["M9", 486.160, 166.160], ["M9", 486.160, 206.160], ["M9", 486.160, 246.160], ["M9", 526.160, 6.160], ["M9", 526.160, 46.160], ["M9", 526.160, 86.160], ["M9", 526.160, 126.160], ["M9", 526.160, 166.160], ["M9", 526.160, 206.160], ["M9", 526.160, 246.160]]
-sources.VSS = [["M9", 26.160, 26.160], ["M9", 26.160, 66.160], ["M9", 26.160, 106.160], ["M9", 26.160, 146.160], ["M9", 26.160, 186.160], ["M9", 26.160, 226.160], ["M9", 26.160, 266.160], ["M9", 26.160, 306.160], ["M9", 26.160, 346.160], ["M9", 26.160, 386.160], ["M9", 26.160, 426.160], ["M9", 26.160, 466.160], ["M9", 26.160, 506.160], ["M9", 66.160, 26.160], ["M9", 66.160, 66.160], ["M9", 66.160, 106.160], ["M9", 66.160, 146.160], ["M9", 66.160, 186.160], ["M9", 66.160, 226.160], ["M9", 66.160, 266.160], ["M9", 66.160, 306.160], ["M9", 66.160, 346.160], ["M9", 66.160, 386.160], ["M9", 66.160, 426.160], ["M9", 66.160, 466.160], ["M9", 66.160, 506.160], ["M9", 106.160, 26.160], ["M9", 106.160, 66.160], ["M9", 106.160, 106.160], ["M9", 106.160, 146.160], ["M9", 106.160, 186.160], ["M9", 106.160, 226.160], ["M9", 106.160, 266.160], ["M9", 106.160, 306.160], ["M9", 106.160, 346.160], ["M9", 106.160, 386.160], ["M9", 106.160, 426.160], ["M9", 106.160, 466.160], ["M9", 106.160, 506.160], ["M9", 146.160, 26.160], ["M9", 146.160, 66.160], ["M9", 146.160, 106.160], ["M9", 146.160, 146.160], ["M9", 146.160, 186.160], ["M9", 146.160, 226.160], ["M9", 146.160, 266.160], ["M9", 146.160, 306.160], ["M9", 146.160, 346.160], ["M9", 146.160, 386.160], ["M9", 146.160, 426.160], ["M9", 146.160, 466.160], ["M9", 146.160, 506.160], ["M9", 186.160, 26.160], ["M9", 186.160, 66.160], ["M9", 186.160, 106.160], ["M9", 186.160, 146.160], ["M9", 186.160, 186.160], ["M9", 186.160, 226.160], ["M9", 186.160, 266.160], ["M9", 186.160, 306.160], ["M9", 186.160, 346.160], ["M9", 186.160, 386.160], ["M9", 186.160, 426.160], ["M9", 186.160, 466.160], ["M9", 186.160, 506.160], ["M9", 226.160, 26.160], ["M9", 226.160, 66.160], ["M9", 226.160, 106.160], ["M9", 226.160, 146.160], ["M9", 226.160, 186.160], ["M9", 226.160, 226.160], ["M9", 226.160, 266.160], ["M9", 226.160, 306.160], ["M9", 226.160, 346.160], ["M9", 226.160, 386.160], ["M9", 226.160, 426.160], ["M9", 226.160, 466.160], ["M9", 226.160, 506.160], ["M9", 266.160, 26.160], ["M9", 266.160, 66.160], ["M9", 266.160, 106.160], ["M9", 266.160, 146.160], ["M9", 266.160, 186.160], ["M9", 266.160, 226.160], ["M9", 266.160, 266.160], ["M9", 266.160, 306.160], ["M9", 266.160, 346.160], ["M9", 266.160, 386.160], ["M9", 266.160, 426.160], ["M9", 266.160, 466.160], ["M9", 266.160, 506.160], ["M9", 306.160, 26.160], ["M9", 306.160, 66.160], ["M9", 306.160, 106.160], ["M9", 306.160, 146.160], ["M9", 306.160, 186.160], ["M9", 306.160, 226.160], ["M9", 306.160, 266.160], ["M9", 346.160, 26.160], ["M9", 346.160, 66.160], ["M9", 346.160, 106.160], ["M9", 346.160, 146.160], ["M9", 346.160, 186.160], ["M9", 346.160, 226.160], ["M9", 346.160, 266.160], ["M9", 386.160, 26.160], ["M9", 386.160, 66.160], ["M9", 386.160, 106.160], ["M9", 386.160, 146.160], ["M9", 386.160, 186.160], ["M9", 386.160, 226.160], ["M9", 386.160, 266.160], ["M9", 426.160, 26.160], ["M9", 426.160, 66.160], ["M9", 426.160, 106.160], ["M9", 426.160, 146.160], ["M9", 426.160, 186.160], ["M9", 426.160, 226.160], ["M9", 426.160, 266.160], ["M9", 466.160, 26.160], ["M9", 466.160, 66.160], ["M9", 466.160, 106.160], ["M9", 466.160, 146.160], ["M9", 466.160, 186.160], ["M9", 466.160, 226.160], ["M9", 466.160, 266.160], ["M9", 506.160, 26.160], ["M9", 506.160, 66.160], ["M9", 506.160, 106.160], ["M9", 506.160, 146.160], ["M9", 506.160, 186.160], ["M9", 506.160, 226.160], ["M9", 506.160, 266.160]]
+sources.VDD = [["M9", 26.160, 26.160], ["M9", 26.160, 66.160], ["M9", 26.160, 106.160], ["M9", 26.160, 146.160], ["M9", 26.160, 186.160], ["M9", 26.160, 226.160], ["M9", 26.160, 266.160], ["M9", 26.160, 306.160], ["M9", 26.160, 346.160], ["M9", 26.160, 386.160], ["M9", 26.160, 426.160], ["M9", 26.160, 466.160], ["M9", 26.160, 506.160], ["M9", 66.160, 26.160], ["M9", 66.160, 66.160], ["M9", 66.160, 106.160], ["M9", 66.160, 146.160], ["M9", 66.160, 186.160], ["M9", 66.160, 226.160], ["M9", 66.160, 266.160], ["M9", 66.160, 306.160], ["M9", 66.160, 346.160], ["M9", 66.160, 386.160], ["M9", 66.160, 426.160], ["M9", 66.160, 466.160], ["M9", 66.160, 506.160], ["M9", 106.160, 26.160], ["M9", 106.160, 66.160], ["M9", 106.160, 106.160], ["M9", 106.160, 146.160], ["M9", 106.160, 186.160], ["M9", 106.160, 226.160], ["M9", 106.160, 266.160], ["M9", 106.160, 306.160], ["M9", 106.160, 346.160], ["M9", 106.160, 386.160], ["M9", 106.160, 426.160], ["M9", 106.160, 466.160], ["M9", 106.160, 506.160], ["M9", 146.160, 26.160], ["M9", 146.160, 66.160], ["M9", 146.160, 106.160], ["M9", 146.160, 146.160], ["M9", 146.160, 186.160], ["M9", 146.160, 226.160], ["M9", 146.160, 266.160], ["M9", 146.160, 306.160], ["M9", 146.160, 346.160], ["M9", 146.160, 386.160], ["M9", 146.160, 426.160], ["M9", 146.160, 466.160], ["M9", 146.160, 506.160], ["M9", 186.160, 26.160], ["M9", 186.160, 66.160], ["M9", 186.160, 106.160], ["M9", 186.160, 146.160], ["M9", 186.160, 186.160], ["M9", 186.160, 226.160], ["M9", 186.160, 266.160], ["M9", 186.160, 306.160], ["M9", 186.160, 346.160], ["M9", 186.160, 386.160], ["M9", 186.160, 426.160], ["M9", 186.160, 466.160], ["M9", 186.160, 506.160], ["M9", 226.160, 26.160], ["M9", 226.160, 66.160], ["M9", 226.160, 106.160], ["M9", 226.160, 146.160], ["M9", 226.160, 186.160], ["M9", 226.160, 226.160], ["M9", 226.160, 266.160], ["M9", 226.160, 306.160], ["M9", 226.160, 346.160], ["M9", 226.160, 386.160], ["M9", 226.160, 426.160], ["M9", 226.160, 466.160], ["M9", 226.160, 506.160], ["M9", 266.160, 26.160], ["M9", 266.160, 66.160], ["M9", 266.160, 106.160], ["M9", 266.160, 146.160], ["M9", 266.160, 186.160], ["M9", 266.160, 226.160], ["M9", 266.160, 266.160], ["M9", 266.160, 306.160], ["M9", 266.160, 346.160], ["M9", 266.160, 386.160], ["M9", 266.160, 426.160], ["M9", 266.160, 466.160], ["M9", 266.160, 506.160], ["M9", 306.160, 26.160], ["M9", 306.160, 66.160], ["M9", 306.160, 106.160], ["M9", 306.160, 146.160], ["M9", 306.160, 186.160], ["M9", 306.160, 226.160], ["M9", 306.160, 266.160], ["M9", 346.160, 26.160], ["M9", 346.160, 66.160], ["M9", 346.160, 106.160], ["M9", 346.160, 146.160], ["M9", 346.160, 186.160], ["M9", 346.160, 226.160], ["M9", 346.160, 266.160], ["M9", 386.160, 26.160], ["M9", 386.160, 66.160], ["M9", 386.160, 106.160], ["M9", 386.160, 146.160], ["M9", 386.160, 186.160], ["M9", 386.160, 226.160], ["M9", 386.160, 266.160], ["M9", 426.160, 26.160], ["M9", 426.160, 66.160], ["M9", 426.160, 106.160], ["M9", 426.160, 146.160], ["M9", 426.160, 186.160], ["M9", 426.160, 226.160], ["M9", 426.160, 266.160], ["M9", 466.160, 26.160], ["M9", 466.160, 66.160], ["M9", 466.160, 106.160], ["M9", 466.160, 146.160], ["M9", 466.160, 186.160], ["M9", 466.160, 226.160], ["M9", 466.160, 266.160], ["M9", 506.160, 26.160], ["M9", 506.160, 66.160], ["M9", 506.160, 106.160], ["M9", 506.160, 146.160], ["M9", 506.160, 186.160], ["M9", 506.160, 226.160], ["M9", 506.160, 266.160]]
+sources.VSS = [["M9", 6.160, 6.160], ["M9", 6.160, 46.160], ["M9", 6.160, 86.160], ["M9", 6.160, 126.160], ["M9", 6.160, 166.160], ["M9", 6.160, 206.160], ["M9", 6.160, 246.160], ["M9", 6.160, 286.160], ["M9", 6.160, 326.160], ["M9", 6.160, 366.160], ["M9", 6.160, 406.160], ["M9", 6.160, 446.160], ["M9", 6.160, 486.160], ["M9", 6.160, 526.160], ["M9", 46.160, 6.160], ["M9", 46.160, 46.160], ["M9", 46.160, 86.160], ["M9", 46.160, 126.160], ["M9", 46.160, 166.160], ["M9", 46.160, 206.160], ["M9", 46.160, 246.160], ["M9", 46.160, 286.160], ["M9", 46.160, 326.160], ["M9", 46.160, 366.160], ["M9", 46.160, 406.160], ["M9", 46.160, 446.160], ["M9", 46.160, 486.160], ["M9", 46.160, 526.160], ["M9", 86.160, 6.160], ["M9", 86.160, 46.160], ["M9", 86.160, 86.160], ["M9", 86.160, 126.160], ["M9", 86.160, 166.160], ["M9", 86.160, 206.160], ["M9", 86.160, 246.160], ["M9", 86.160, 286.160], ["M9", 86.160, 326.160], ["M9", 86.160, 366.160], ["M9", 86.160, 406.160], ["M9", 86.160, 446.160], ["M9", 86.160, 486.160], ["M9", 86.160, 526.160], ["M9", 126.160, 6.160], ["M9", 126.160, 46.160], ["M9", 126.160, 86.160], ["M9", 126.160, 126.160], ["M9", 126.160, 166.160], ["M9", 126.160, 206.160], ["M9", 126.160, 246.160], ["M9", 126.160, 286.160], ["M9", 126.160, 326.160], ["M9", 126.160, 366.160], ["M9", 126.160, 406.160], ["M9", 126.160, 446.160], ["M9", 126.160, 486.160], ["M9", 126.160, 526.160], ["M9", 166.160, 6.160], ["M9", 166.160, 46.160], ["M9", 166.160, 86.160], ["M9", 166.160, 126.160], ["M9", 166.160, 166.160], ["M9", 166.160, 206.160], ["M9", 166.160, 246.160], ["M9", 166.160, 286.160], ["M9", 166.160, 326.160], ["M9", 166.160, 366.160], ["M9", 166.160, 406.160], ["M9", 166.160, 446.160], ["M9", 166.160, 486.160], ["M9", 166.160, 526.160], ["M9", 206.160, 6.160], ["M9", 206.160, 46.160], ["M9", 206.160, 86.160], ["M9", 206.160, 126.160], ["M9", 206.160, 166.160], ["M9", 206.160, 206.160], ["M9", 206.160, 246.160], ["M9", 206.160, 286.160], ["M9", 206.160, 326.160], ["M9", 206.160, 366.160], ["M9", 206.160, 406.160], ["M9", 206.160, 446.160], ["M9", 206.160, 486.160], ["M9", 206.160, 526.160], ["M9", 246.160, 6.160], ["M9", 246.160, 46.160], ["M9", 246.160, 86.160], ["M9", 246.160, 126.160], ["M9", 246.160, 166.160], ["M9", 246.160, 206.160], ["M9", 246.160, 246.160], ["M9", 246.160, 286.160], ["M9", 246.160, 326.160], ["M9", 246.160, 366.160], ["M9", 246.160, 406.160], ["M9", 246.160, 446.160], ["M9", 246.160, 486.160], ["M9", 246.160, 526.160], ["M9", 286.160, 6.160], ["M9", 286.160, 46.160], ["M9", 286.160, 86.160], ["M9", 286.160, 126.160], ["M9", 286.160, 166.160], ["M9", 286.160, 206.160], ["M9", 286.160, 246.160], ["M9", 326.160, 6.160], ["M9", 326.160, 46.160], ["M9", 326.160, 86.160], ["M9", 326.160, 126.160], ["M9", 326.160, 166.160], ["M9", 326.160, 206.160], ["M9", 326.160, 246.160], ["M9", 366.160, 6.160], ["M9", 366.160, 46.160], ["M9", 366.160, 86.160], ["M9", 366.160, 126.160], ["M9", 366.160, 166.160], ["M9", 366.160, 206.160], ["M9", 366.160, 246.160], ["M9", 406.160, 6.160], ["M9", 406.160, 46.160], ["M9", 406.160, 86.160], ["M9", 406.160, 126.160], ["M9", 406.160, 166.160], ["M9", 406.160, 206.160], ["M9", 406.160, 246.160], ["M9", 446.160, 6.160], ["M9", 446.160, 46.160], ["M9", 446.160, 86.160], ["M9", 446.160, 126.160], ["M9", 446.160, 166.160], ["M9", 446.160, 206.160], ["M9", 446.160, 246.160], ["M9", 486.160, 6.160], ["M9", 486.160, 46.160], ["M9", 486.160, 86.160], ["M9", 486.160, 126.160], ["M9", 486.160, 166.160], ["M9", 486.160, 206.160], ["M9", 486.160, 246.160], ["M9", 526.160, 6.160], ["M9", 526.160, 46.160], ["M9", 526.160, 86.160], ["M9", 526.160, 126.160], ["M9", 526.160, 166.160], ["M9", 526.160, 206.160], ["M9", 526.160, 246.160]]
