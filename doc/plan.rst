@@ -281,6 +281,17 @@ slack, the floorplan leaves placement room beside the allocation logic and the
 tracker's status register, TRK_STATUS bit 1 is kept free, and the scan chains
 leave room for the new flops.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit c519d43, the last change to ``rtl/`` (the
+matched writer's answer after a fabric reset, which the bench run
+``fabric_reset_resend`` called for). From here on a change to ``rtl/`` needs a
+reason from a sign-off report, a review finding or a failing test, named in
+its commit message and in its run record. The late changes A and B are made as
+ECOs on the routed databases and then carried into the RTL, which equivalence
+compares with the changed netlists.
+
 Floorplan
 ---------
 

@@ -351,3 +351,69 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - flat_timing.rst
+   * - ``signoff-tracker-2``
+     - ba61dab
+     - ``dir_tracker`` (``route-6``)
+     - whole sign-off
+     - 
+     - 
+     - -1.2 (SS)
+     - 
+     - 
+     - 
+     - signoff_pass.rst
+   * - ``route-9``
+     - b0d3225
+     - ``dir_tracker``, ``aweigh_dir``
+     - GDS, views (eco stage)
+     - +24.4, +22.4
+     - 0
+     - +10.1, +6.7
+     - 0
+     - 0
+     - 21,255, 136,070
+     - signoff_pass.rst
+   * - ``flat-7``
+     - b0d3225
+     - all, flat
+     - flat timing, clock trees
+     - +11.0
+     - 0
+     - +6.7
+     -
+     -
+     -
+     - flat_timing.rst
+   * - ``mutants-3``, ``mutants-4``
+     - 909c097, 55ec29e
+     - all, scratch copy
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - ``signoff-tracker-slack-3``
+     - b0d3225
+     - ``dir_tracker`` (``route-9``)
+     - sign-off slack and electrical
+     - +31.1
+     - 0
+     - +8.4
+     -
+     -
+     -
+     - signoff_pass.rst
+   * - ``signoff-top-*``
+     - 909c097 to b0d3225
+     - ``aweigh_dir`` (``route-7`` to ``route-9``)
+     - sign-off groups
+     - +31.6
+     - 0
+     - +7.9
+     -
+     -
+     -
+     - signoff_pass.rst

@@ -499,3 +499,36 @@ reads it), and the worst hold at FF is inside the tracker (+7.2 ps, a scan
 link). The clock report gives the top's core clock 624.3 to 746.2 ps of
 latency with 30.3 ps of port skew at SS (324.1 to 390.4 ps and 15.7 ps at
 FF), and the fabric clock 2.0 and 3.7 ps.
+
+Run ``flat-7`` repeated the checks on ``route-9`` (commit b0d3225), whose
+``eco`` stage repairs hold one corner at a time (runs/signoff_pass.rst): the
+tracker with its new hold buffers, the top laid out again around its views,
+and the bank unchanged. All four flat runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup ps
+     - hold ps
+   * - func
+     - SS
+     - +11.0
+     - +25.8
+   * - func
+     - FF
+     - +284.3
+     - +6.7
+   * - shift
+     - SS
+     - +521.4
+     - +25.8
+   * - shift
+     - FF
+     - +749.1
+     - +6.7
+
+The clock report gives the top's core clock 614.1 to 732.6 ps of latency with
+30.8 ps of port skew at SS (323.1 to 394.2 ps and 20.1 ps at FF), and the
+tracker 34.6 and 28.1 ps, as before.

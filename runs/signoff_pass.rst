@@ -99,12 +99,132 @@ faults that ``route-4`` and ``route-5`` mend: the scan enable slew at a bank
 pin and the zero scan output budget. The top of ``route-6`` passes the
 project's flat timing, scan shift, reset and clock checks.
 
+Second tracker run
+------------------
+
+Run ``signoff-tracker-2``: ``signoff run signoff/dir_tracker.toml -j 3`` at
+commit ba61dab, on the tracker of ``route-6`` (the matched-writer RTL and the
+register files' own straps). A first attempt of the same run was stopped by
+the machine's memory limit after an hour, when three more sign-off groups of
+the top and two mutant runs were going beside it; this one ran with one group
+of the top beside it.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 134 s
+   PASS  lvs          7 of 7 items passed, 786 s
+   PASS  equiv        6 of 6 items passed, 1217 s
+   PASS  electrical   13 of 13 items passed, 4322 s
+   FAIL  slack        34 of 36 items passed, 4343 s
+           fail hold/func/SS: -0.001151 ns (at least 0), scan_in[50] to u_control.entry_line[1863]$_DFFE_PP_/SI; 1 of 60250 endpoints miss
+           fail hold/shift/SS: -0.001151 ns (at least 0), scan_in[50] to u_control.entry_line[1863]$_DFFE_PP_/SI; 1 of 60250 endpoints miss
+   PASS  bench        12 of 12 items passed, 4919 s
+   PASS  coverage     3 of 3 items passed, 5253 s
+   OPEN  mutants      0 of 1 items passed, 5914 s
+   PASS  rtl          7 of 7 items passed, 6055 s
+   PASS  power        3 of 3 items passed, 6394 s
+   FAIL  ir           2 of 3 items passed, 6978 s
+           fail pending/*: nothing fails under the pending row dir_tracker:ir: remove the row
+   PASS  gatesim      18 of 18 items passed, 7638 s
+   PASS  drc          3 of 3 items passed, 8393 s
+   ERROR sdc          0 of 1 items passed, 11824 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   ERROR exceptions   0 of 1 items passed, 11824 s
+   ERROR clocks       0 of 1 items passed, 11824 s
+   ERROR constrained  0 of 1 items passed, 11824 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for dir_tracker: run once with --record, and commit it
+   SIGNOFF FAIL dir_tracker (not signed off): 20 passed; failed: ir, slack, clocks, sdc, constrained, exceptions, record; open: mutants
+
+Coverage is 98.1% of lines and 97.0% of branches, the workload runs at 1.70
+requests a cycle and an idle hit takes 10 cycles. The four timing audits run
+in one session a mode; func mode at SS took 52 minutes and shift mode ran out
+of the 60-minute time-out under the load of the other runs, so 11daaf7 gives
+the tracker ``patience = 3``, as the top has.
+
+The register files' straps closed the static drop: 0.32% on VDD and 0.49% on
+VSS (2.27 and 3.45 mV, limit 0.5%), against 0.69% before. The ir check then
+failed only because the pending row for it no longer failed, and 1df3a07
+removes the row. The VSS figure has 0.01% left.
+
+The hold miss is a scan input timed from the tracker's mean-arrival register,
+``u_sets.g_entry[60].set_high[7]``, whose clock comes through a clock gate 391
+ps after the edge, while ``entry_line[1863]`` is clocked at 442 ps. The flow
+had read this path at +7.6 ps at SS and +2.0 ps at FF, with both corners in
+one session. Timed with one corner loaded, as the sign-off times it, the same
+layout reads -6.0 ps at SS and -8.6 ps at FF, and setup at SS +8.5 ps against
++24.7. Commit b0d3225 adds the ``eco`` stage, which runs the routed repair
+once with only the fast corner and once with only the slow one. On the
+tracker it added hold buffers (124,560 to 126,290 cells, 21,118 to 21,255
+um2), after which it reads +10.1 ps hold at FF, +28.4 ps at SS and +8.5 ps
+setup at SS; the bank passes through unchanged (same GDS), and the top, laid
+out again around the new views, reads +22.4 ps setup and +6.7 ps hold. Both
+changed levels are EQUIVALENT to their RTL. These are ``route-9`` and
+``flat-7`` (runs/flat_timing.rst). Run ``signoff-tracker-slack-3``
+(``--only slack,electrical`` at b0d3225, on the tracker of ``route-9``) reads
+in func mode +31.1 ps setup and +27.6 ps hold at SS, +8.4 ps hold at FF and
++18.3 ps at TT, and in shift mode +27.6 ps hold at SS.
+
+The record check of this run had no rows of the tracker to compare with, since
+the tracker's figures were never recorded; the next whole run records them.
+
+The top's groups
+----------------
+
+The top had no whole run. Its groups ran on their own, each with its own
+output folder, on the tops of ``route-7``, ``route-8`` and ``route-9``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - groups
+     - layout
+     - result
+   * - ``signoff-top-logic-1``
+     - logic, function
+     - ``route-7``
+     - size, design, crossings (8 of 8), equiv, rtl, coverage (99.1% of lines,
+       98.1% of branches), bench (1.70 requests a cycle, hits in 10 cycles),
+       gatesim (18 of 18) pass; structure failed on 58 constant outputs and 20
+       unread inputs, all fields that the interface defines as zero, now
+       listed (b4f949d; structure passes with them on ``route-7``); mutants
+       open (tool)
+   * - ``signoff-top-layout-1``
+     - layout
+     - ``route-7``
+     - placement and grid pass; ir stopped on its feed points, which lay on
+       the edges of the M9 straps; stopped by hand after that
+   * - ``signoff-top-ir-1``
+     - power, ir, grid
+     - ``route-8``
+     - power (9.1 mW of the top's own cells) and grid pass; ir stopped again:
+       the grid lays VSS on the first M8 and M9 straps, and the list had VDD
+       there
+   * - ``signoff-top-ir-2``
+     - ir, with the lists of b0d3225
+     - ``route-8``
+     - passes: 0.35% on VDD and 0.31% on VSS (limit 2.5%), fed at 133 and 147
+       crossings of M8 and M9
+   * - ``signoff-top-timing-2``
+     - timing
+     - ``route-8``
+     - all pass: parasitics, electrical, slack (36 of 36, setup +31.6 ps,
+       hold +7.9 ps), corners, clocks (16 of 16), sdc (23 of 23), constrained
+       (19 of 19) and exceptions (3 of 3), in 7,510 s
+   * - ``signoff-top-early-2``
+     - early (placement)
+     - ``route-7``, ``route-8``
+     - passes (exceptions, constrained, sdc, placement)
+   * - ``signoff-top-routing-1``
+     - routing, placement, macros
+     - ``route-9``
+     - placement (4 of 4) and macros (11 of 11) pass; the routing check had
+       not finished when this record was written
+
 Not run
 -------
 
-- The tracker's whole run on the RTL and grid of ``route-6``, and the top's
-  whole run, are open. The tracker's run needed over three hours here and
-  the top's timing group alone about three.
-- The bank's run stands for its layout of ``route-6`` too, which is the same
-  (same DEF and GDS hashes); its bench now has a ninth run,
-  ``fabric_reset_resend``, which the bank's run did not include.
+- Whole runs of the tracker and the top on ``route-9``, and the bank's again
+  for the top's levels check, each with ``--record``.
+- The top's routing, drc and lvs checks.
