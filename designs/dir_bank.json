@@ -13,7 +13,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=random", "+test=directed", "+test=config",
                  "+test=core_reset", "+test=fabric_reset", "+test=fill",
-                 "+test=fabric_reset_resend"]
+                 "+test=fabric_reset_resend", "+test=park_order", "+test=wb_err_owner"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tb_refmodel.sv",

@@ -196,7 +196,7 @@ module aweigh_tb;
   initial begin
     #(1.0);
     wait (scoreboard.failed);
-    repeat (2) @(tick);
+    repeat (tests.fail_grace) @(tick);
     finish_run();
   end
 

@@ -10,6 +10,7 @@ module tb_tests;
   localparam int EVS = int'(OP_EVS);
 
   int cycle_limit = 40000;
+  int fail_grace = 2;   // cycles a run goes on after its first failure
 
   // Traffic pools of the random generator
   int pool_lines [$];
@@ -164,6 +165,179 @@ module tb_tests;
     for (int i = 0; i < LINES; i++)
       if (aweigh_tb.cores.owed_total[i] != 0) aweigh_tb.scoreboard.fail($sformatf("acks for line %0d never sent", i));
   endtask
+
+  // LINE WATCH
+  // Every message on a watched line is printed with its cycle, core and
+  // transaction number. Each exclusive grant is checked against the bench's
+  // coherence rule: it carries the newest written version when it carries
+  // one, and no other core holds the line modified or holds a written version
+  // that memory lacks (a WB not yet written, or answered ERR and not yet sent
+  // again).
+  localparam int EVENT_READ = 16;   // event kinds beyond the response types
+  localparam int EVENT_WRITE = 17;
+  localparam int EVENT_INV = 20;    // plus the invalidation type
+
+  int          watched [$];
+  int unsigned newest [LINES];
+  int          event_line [$];
+  int          event_kind [$];
+  int          event_core [$];
+  int          event_txn [$];
+
+  function automatic int watched_index(logic [LINE_W-1:0] addr);
+    int index;
+    index = aweigh_tb.refmodel.find_line(addr);
+    foreach (watched[i]) if (watched[i] == index) return index;
+    return -1;
+  endfunction
+
+  function automatic void watch(int index);
+    watched.push_back(index);
+    newest[index] = aweigh_tb.refmodel.last_written[index];
+  endfunction
+
+  function automatic void note_event(int index, int kind, int core, int txn);
+    event_line.push_back(index);
+    event_kind.push_back(kind);
+    event_core.push_back(core);
+    event_txn.push_back(txn);
+  endfunction
+
+  function automatic string op_name(int op);
+    case (op)
+      RDS: return "RDS";
+      RDX: return "RDX";
+      WB:  return "WB";
+      EVS: return "EVS";
+      default: return $sformatf("op %0d", op);
+    endcase
+  endfunction
+
+  function automatic string response_name(int kind);
+    case (kind)
+      int'(RSP_GNT_S):  return "GNT_S";
+      int'(RSP_GNT_X):  return "GNT_X";
+      int'(RSP_WB_ACK): return "WB_ACK";
+      int'(RSP_EVS_ACK): return "EVS_ACK";
+      int'(RSP_RETRY):  return "RETRY";
+      int'(RSP_ERR):    return "ERR";
+      default:          return $sformatf("type %0d", kind);
+    endcase
+  endfunction
+
+  function automatic string invalidation_name(int kind);
+    case (kind)
+      int'(INV_SHARER):   return "INV";
+      int'(INV_RECALL_S): return "RECALL_S";
+      int'(INV_RECALL_I): return "RECALL_I";
+      default:            return "FLUSH";
+    endcase
+  endfunction
+
+  function automatic string fabric_name(int kind);
+    if (kind == EVENT_WRITE) return "WRITE";
+    return "READ";
+  endfunction
+
+  function automatic void check_exclusive(int core, int index, logic [31:0] data);
+    if (data != '0 && data != newest[index])
+      aweigh_tb.scoreboard.fail($sformatf("GNT_X to core %0d on line %0d carries version %h, the newest written is %h",
+                                          core, index, data, newest[index]));
+    for (int other = 0; other < CORES; other++) begin
+      int slot;
+      if (other == core) continue;
+      slot = other * LINES + index;
+      if (aweigh_tb.cores.state[slot] == aweigh_tb.cores.MODIFIED)
+        aweigh_tb.scoreboard.fail($sformatf("two owners of line %0d: core %0d is granted it while core %0d holds it modified",
+                                            index, core, other));
+      else if (aweigh_tb.cores.writeback[slot] &&
+               aweigh_tb.cores.writeback_version[slot] != aweigh_tb.fabric.mem_version[index])
+        aweigh_tb.scoreboard.fail($sformatf("two owners of line %0d: core %0d is granted it while core %0d holds version %h, which memory lacks",
+                                            index, core, other, aweigh_tb.cores.writeback_version[slot]));
+    end
+  endfunction
+
+  function automatic void watch_response(logic [FLIT_W-1:0] flit);
+    int index;
+    int kind;
+    int core;
+    logic [31:0] data;
+    index = watched_index(flit[RS_LINE_LSB +: LINE_W]);
+    if (index < 0) return;
+    kind = int'(flit[RS_TYPE_LSB +: 4]);
+    core = int'(flit[RS_CORE_LSB +: CORE_W]);
+    data = flit[RS_DATA_LSB +: DATA_W];
+    $display("%0d %s to core %0d line %0d data %h", aweigh_tb.scoreboard.cycle, response_name(kind), core, index, data);
+    note_event(index, kind, core, -1);
+    if (kind == int'(RSP_GNT_X)) check_exclusive(core, index, data);
+  endfunction
+
+  function automatic void watch_request(int channel, logic [FLIT_W-1:0] flit);
+    int index;
+    index = watched_index(flit[RQ_LINE_LSB +: LINE_W]);
+    if (index < 0) return;
+    $display("%0d req%0d %s from core %0d line %0d data %h", aweigh_tb.scoreboard.cycle - 1, channel,
+             op_name(int'(flit[RQ_OP_LSB +: 3])), flit[RQ_CORE_LSB +: CORE_W], index, flit[RQ_DATA_LSB +: DATA_W]);
+  endfunction
+
+  function automatic void watch_invalidation(logic [FLIT_W-1:0] flit);
+    int index;
+    int kind;
+    int segment;
+    int txn;
+    logic [15:0] mask;
+    index = watched_index(flit[IV_LINE_LSB +: LINE_W]);
+    if (index < 0) return;
+    kind = int'(flit[IV_TYPE_LSB +: 2]);
+    segment = int'(flit[IV_SEG_LSB +: 4]);
+    mask = flit[IV_MASK_LSB +: 16];
+    txn = int'(flit[IV_TXN_LSB +: TXN_W]);
+    for (int k = 0; k < SEG_CORES; k++) begin
+      if (!mask[k]) continue;
+      $display("%0d %s to core %0d line %0d entry %0d", aweigh_tb.scoreboard.cycle - 1, invalidation_name(kind),
+               core_of(segment, k), index, txn);
+      note_event(index, EVENT_INV + kind, core_of(segment, k), txn);
+    end
+  endfunction
+
+  // The router has taken this cycle's flits when the tick comes.
+  always @(aweigh_tb.tick) begin
+    if (watched.size() != 0) begin
+      if (aweigh_tb.req0_valid) watch_request(0, aweigh_tb.req0_flit);
+      if (aweigh_tb.req1_valid) watch_request(1, aweigh_tb.req1_flit);
+      if (aweigh_tb.inv_valid) watch_invalidation(aweigh_tb.inv_flit);
+      if (aweigh_tb.rsp0_valid) watch_response(aweigh_tb.rsp0_flit);
+      if (aweigh_tb.rsp1_valid) watch_response(aweigh_tb.rsp1_flit);
+      foreach (watched[i]) newest[watched[i]] = aweigh_tb.refmodel.last_written[watched[i]];
+    end
+  end
+
+  // FABRIC ON THE WATCHED LINES
+  function automatic void watch_fabric(logic [FLIT_W-1:0] flit, bit answer);
+    int index;
+    int kind;
+    index = watched_index(flit[MQ_LINE_LSB +: LINE_W]);
+    if (index < 0) return;
+    kind = flit[MQ_OP_LSB +: 2] == MEM_WRITE ? EVENT_WRITE : EVENT_READ;
+    if (answer) begin
+      $display("%0d fabric answers %s of line %0d entry %0d with data %h, memory holds %h",
+               aweigh_tb.scoreboard.cycle, fabric_name(kind), index,
+               flit[MQ_TXN_LSB +: TXN_W], flit[MQ_DATA_LSB +: DATA_W], aweigh_tb.fabric.mem_version[index]);
+    end else begin
+      $display("%0d fabric takes %s of line %0d entry %0d data %h", aweigh_tb.scoreboard.cycle,
+               fabric_name(kind), index, flit[MQ_TXN_LSB +: TXN_W], flit[MQ_DATA_LSB +: DATA_W]);
+      note_event(index, kind, -1, int'(flit[MQ_TXN_LSB +: TXN_W]));
+    end
+  endfunction
+
+  // Sampled just after the memory model has acted on the cycle.
+  always @(negedge aweigh_tb.fabric_clk) begin
+    #(0.06);
+    if (watched.size() != 0 && aweigh_tb.fabric_rst_n) begin
+      if (aweigh_tb.mem_req_valid && aweigh_tb.mem_req_ready) watch_fabric(aweigh_tb.mem_req_data, 0);
+      if (aweigh_tb.mem_rsp_valid && aweigh_tb.mem_rsp_ready) watch_fabric(aweigh_tb.mem_rsp_data, 1);
+    end
+  end
 
   // WORKLOAD
   int read_lines [1024];
@@ -1216,6 +1390,286 @@ module tb_tests;
     final_checks();
   endtask
 
+  // PARK ORDER
+  function automatic string core_list(int cores [$]);
+    string text;
+    text = "";
+    foreach (cores[i]) text = i == 0 ? $sformatf("%0d", cores[i]) : $sformatf("%s %0d", text, cores[i]);
+    return text;
+  endfunction
+
+  // Every waiter on the line must be granted ownership in arrival order. A
+  // waiter's entry is the transaction number of the recall sent just before
+  // its grant (of the fabric READ for the first grant). The case itself fails
+  // when the waiters from first_waiter on did not take entries in the order
+  // it meant: rising with arrival, or falling when reversed is set.
+  task automatic check_grant_order(int index, int arrival [$], int first_waiter, bit reversed);
+    int seen [$];
+    int entries [$];
+    int arrival_entries [$];
+    int last_txn;
+    bit ordered;
+    string meant;
+    last_txn = -1;
+    for (int i = 0; i < event_line.size(); i++) begin
+      if (event_line[i] != index) continue;
+      if (event_kind[i] == EVENT_READ || event_kind[i] == EVENT_INV + int'(INV_RECALL_I)) last_txn = event_txn[i];
+      if (event_kind[i] == int'(RSP_GNT_X)) begin
+        seen.push_back(event_core[i]);
+        entries.push_back(last_txn);
+      end
+    end
+    foreach (arrival[i]) begin
+      arrival_entries.push_back(-1);
+      foreach (seen[k]) if (seen[k] == arrival[i]) arrival_entries[i] = entries[k];
+    end
+    $display("line %0d: arrival order %s in entries %s, granted in order %s", index, core_list(arrival),
+             core_list(arrival_entries), core_list(seen));
+    if (core_list(seen) != core_list(arrival)) begin
+      aweigh_tb.scoreboard.fail($sformatf("waiters on line %0d served out of arrival order: expected cores %s, seen %s (entries in arrival order %s)",
+                                          index, core_list(arrival), core_list(seen), core_list(arrival_entries)));
+      return;
+    end
+    ordered = 1;
+    for (int i = first_waiter + 1; i < arrival_entries.size(); i++)
+      if (reversed ? arrival_entries[i] >= arrival_entries[i - 1] : arrival_entries[i] <= arrival_entries[i - 1])
+        ordered = 0;
+    meant = "rising";
+    if (reversed) meant = "falling";
+    if (!ordered)
+      aweigh_tb.scoreboard.fail($sformatf("bench: waiters on line %0d took entries %s, not %s with their arrival",
+                                          index, core_list(arrival_entries), meant));
+  endtask
+
+  task automatic hold_miss(int core, int index);
+    int start;
+    aweigh_tb.fabric.hold_line = index;
+    request(core, RDX, index, core / SEG_CORES % 2);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.read_count[index] == 0) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no READ for line %0d", index));
+        return;
+      end
+    end
+  endtask
+
+  // Three RDX on req0 whose entries fall as they arrive. Two misses on other
+  // lines of the bank take the next two entries, the lower one for longer,
+  // so the first waiter takes the entry above them, the second the one the
+  // shorter miss frees and the third the lowest. No rotation of entry order
+  // then gives the arrival order.
+  task automatic reversed_waiters(int index, int waiters [$], int fillers [2], int filler_lines [2]);
+    int start;
+    for (int i = 0; i < 2; i++) begin
+      aweigh_tb.fabric.latency_min = 240 - 160 * i;
+      aweigh_tb.fabric.latency_max = 240 - 160 * i;
+      request(fillers[i], RDS, filler_lines[i], 0);
+      start = aweigh_tb.scoreboard.cycle;
+      while (aweigh_tb.fabric.read_count[filler_lines[i]] == 0) begin
+        cycles(1);
+        if (aweigh_tb.scoreboard.cycle - start > 500) begin
+          aweigh_tb.scoreboard.fail($sformatf("bench: no READ for line %0d", filler_lines[i]));
+          return;
+        end
+      end
+    end
+    aweigh_tb.fabric.latency_min = 4;
+    aweigh_tb.fabric.latency_max = 12;
+    request(waiters[0], RDX, index, 0);
+    for (int i = 1; i < 3; i++) begin
+      wait_answer(fillers[2 - i], filler_lines[2 - i]);
+      cycles(30);
+      request(waiters[i], RDX, index, 0);
+    end
+  endtask
+
+  task automatic run_park_order();
+    int arrival [$];
+    int waiters [$];
+    int fillers [2];
+    int filler_lines [2];
+    int owner;
+    int x;
+    fillers[0] = core_of(8, 2);
+    fillers[1] = core_of(10, 2);
+    wait_ready();
+
+    // Waiters that arrive in entry order
+    // All requests go on req0, whose order the slice keeps, and 30 cycles
+    // apart, so each one reaches the tracker before the next.
+    x = line(2, 40, 1);
+    watch(x);
+    owner = core_of(0, 1);
+    arrival.delete();
+    for (int i = 0; i < 4; i++) arrival.push_back(i == 0 ? owner : core_of(2 * i, 1));
+    hold_miss(owner, x);
+    for (int i = 1; i < 4; i++) begin
+      cycles(30);
+      request(arrival[i], RDX, x, 0);
+    end
+    cycles(40);
+    aweigh_tb.fabric.hold_line = -1;
+    wait_idle();
+    check_grant_order(x, arrival, 1, 0);
+
+    // Waiters whose entries fall as they arrive
+    x = line(2, 41, 1);
+    watch(x);
+    arrival.delete();
+    for (int i = 0; i < 4; i++) arrival.push_back(i == 0 ? owner : core_of(2 * i, 2));
+    waiters.delete();
+    for (int i = 1; i < 4; i++) waiters.push_back(arrival[i]);
+    hold_miss(owner, x);
+    for (int i = 0; i < 2; i++) filler_lines[i] = line(2, 42 + i, 1);
+    reversed_waiters(x, waiters, fillers, filler_lines);
+    cycles(40);
+    aweigh_tb.fabric.hold_line = -1;
+    wait_idle();
+    check_grant_order(x, arrival, 1, 1);
+
+    // Waiters parked for their bank, with entries falling as they arrive
+    // The set is full and an eviction holds the bank's eviction entry, its
+    // acks kept back, so three RDX for one absent line of that set wait for
+    // the bank. The interface keeps requests for one line in order within
+    // one request channel, and all three use req0.
+    for (int i = 0; i < WAYS; i++) request(core_of(i, 3), RDS, line(2, 50, 10 + i));
+    wait_idle();
+    for (int i = 0; i < WAYS; i++) watch(line(2, 50, 10 + i));
+    watch(line(2, 50, 40));
+    x = line(2, 50, 41);
+    watch(x);
+    arrival.delete();
+    for (int i = 1; i < 4; i++) arrival.push_back(core_of(2 * i, 3));
+    aweigh_tb.cores.hold_acks = 1;
+    request(core_of(0, 4), RDS, line(2, 50, 40), 0);
+    cycles(40);
+    for (int i = 0; i < 2; i++) filler_lines[i] = line(2, 44 + i, 1);
+    reversed_waiters(x, arrival, fillers, filler_lines);
+    cycles(40);
+    aweigh_tb.cores.hold_acks = 0;
+    wait_idle();
+    check_grant_order(x, arrival, 0, 1);
+    final_checks();
+  endtask
+
+  // WRITEBACK ERR AND A NEW OWNER
+  // The writer owns the line with a version of its own and sends WB. Its
+  // fabric WRITE is taken and held until a fabric reset, which ends the write
+  // with ERR. The writer sends the WB again after the retry delay.
+  task automatic writeback_meets_reset(int writer, int index);
+    int start;
+    int writes;
+    int errors;
+    aweigh_tb.fabric.hold_line = index;
+    writes = aweigh_tb.fabric.writes;
+    errors = aweigh_tb.scoreboard.errors;
+    request(writer, WB, index);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.writes == writes) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no WRITE for the WB of core %0d", writer));
+        return;
+      end
+    end
+    cycles(20);
+    @(negedge aweigh_tb.fabric_clk);
+    #(0.2);
+    $display("%0d fabric reset, memory holds %h for line %0d", aweigh_tb.scoreboard.cycle,
+             aweigh_tb.fabric.mem_version[index], index);
+    aweigh_tb.fabric_rst_n = 0;
+    repeat (8) @(negedge aweigh_tb.fabric_clk);
+    aweigh_tb.fabric.hold_line = -1;
+    #(0.3);
+    aweigh_tb.fabric_rst_n = 1;
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.scoreboard.errors == errors) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("no ERR for the WB of core %0d waiting on the fabric at its reset", writer));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_resent(int writer, int index);
+    int start;
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.writeback[writer * LINES + index]) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > 2000) begin
+        aweigh_tb.scoreboard.fail($sformatf("the WB of core %0d was never acknowledged", writer));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_wb_err_owner();
+    int writer;
+    int taker;
+    int reader;
+    int x;
+    int unsigned written;
+    aweigh_tb.cores.write_percent = 100;
+    aweigh_tb.cores.retry_delay_min = 400;
+    aweigh_tb.cores.retry_delay_max = 400;
+    aweigh_tb.scoreboard.error_allowed = 1;
+    // A stale grant fails the run at once, which then goes on to show where
+    // the two versions end.
+    fail_grace = 3000;
+    writer = core_of(3, 6);
+    taker = core_of(5, 6);
+    reader = core_of(9, 6);
+    wait_ready();
+
+    // The new owner asks after the WB was sent again
+    x = line(1, 60, 1);
+    watch(x);
+    request(writer, RDX, x);
+    wait_idle();
+    written = aweigh_tb.cores.version[writer * LINES + x];
+    $display("core %0d owns line %0d with version %h, memory holds %h", writer, x, written,
+             aweigh_tb.fabric.mem_version[x]);
+    writeback_meets_reset(writer, x);
+    wait_resent(writer, x);
+    request(taker, RDX, x);
+    wait_idle();
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
+
+    // The new owner asks before the WB is sent again
+    // The interface lists the writer no more after ERR, so the RDX misses and
+    // reads memory, which lacks the writer's version.
+    x = line(1, 61, 1);
+    watch(x);
+    request(writer, RDX, x);
+    wait_idle();
+    written = aweigh_tb.cores.version[writer * LINES + x];
+    $display("core %0d owns line %0d with version %h, memory holds %h", writer, x, written,
+             aweigh_tb.fabric.mem_version[x]);
+    writeback_meets_reset(writer, x);
+    request(taker, RDX, x);
+    wait_answer(taker, x);
+    cycles(1);
+    $display("%0d core %0d holds version %h as owner, core %0d still holds version %h for its WB",
+             aweigh_tb.scoreboard.cycle, taker, aweigh_tb.cores.version[taker * LINES + x], writer,
+             aweigh_tb.cores.writeback_version[writer * LINES + x]);
+    wait_resent(writer, x);
+    $display("%0d the writer's WB was sent again, memory holds %h", aweigh_tb.scoreboard.cycle,
+             aweigh_tb.fabric.mem_version[x]);
+
+    // A reader shows which core the directory lists
+    request(reader, RDS, x);
+    wait_idle();
+    $display("line %0d ends with memory at %h, after version %h of core %0d and %h of core %0d", x,
+             aweigh_tb.fabric.mem_version[x], written, writer, aweigh_tb.cores.version[taker * LINES + x], taker);
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
+    final_checks();
+  endtask
+
   // DISPATCH
   task automatic run(string name);
     pool_rate = 0;
@@ -1238,6 +1692,8 @@ module tb_tests;
       "fabric_reset": run_fabric_reset();
       "fabric_reset_resend": run_fabric_reset_resend();
       "fill":         run_fill();
+      "park_order":   run_park_order();
+      "wb_err_owner": run_wb_err_owner();
       default:        aweigh_tb.scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask

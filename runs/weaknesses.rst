@@ -1,0 +1,106 @@
+Order of waiting requests and writebacks after ERR
+==================================================
+
+Two weaknesses were found by reading the RTL during the mutant work
+(runs/mutants.rst). Two directed runs now test them, ``park_order`` and
+``wb_err_owner`` in tb/tb_tests.sv. Both end in BENCH FAIL on the RTL of
+c519d43 in the simulator, seed 1, and both stay in the bench as listed misses
+(``signoff/pending``). A line watch in the bench prints every request, grant,
+recall, INV and fabric access on the lines that a run names, and checks each
+GNT_X on them: it carries the newest written version, and no other core holds
+the line modified or holds a version that memory lacks.
+
+Requests waiting for their bank
+-------------------------------
+
+``park_order`` sends RDX from different cores on request channel 0, 30 cycles
+or more apart, and reads the tracker entry of each from the transaction
+number of the recall or fabric READ ahead of its grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - arrival (cores)
+     - entries taken
+     - granted
+     - result
+   * - waiters behind a busy line, entries in arrival order
+     - 1, 33, 65, 97
+     - 32, 33, 34, 35
+     - 1, 33, 65, 97
+     - pass
+   * - waiters behind a busy line, entries reversed
+     - 1, 34, 66, 98
+     - 32, 35, 34, 33
+     - 1, 34, 66, 98
+     - pass
+   * - waiters for their bank (full set, eviction entry taken)
+     - 35, 67, 99
+     - 35, 34, 33
+     - 99, 67, 35
+     - fail
+
+.. code-block:: text
+
+   2071 fabric takes READ of line 21 entry 33
+   2102 GNT_X to core 99 line 21
+   2131 RECALL_I to core 99 line 21 entry 34
+   2189 GNT_X to core 67 line 21
+   2218 RECALL_I to core 67 line 21 entry 35
+   2271 GNT_X to core 35 line 21
+   BENCH FAIL waiters on line 21 served out of arrival order: expected cores 35 67 99, seen 99 67 35 (entries in arrival order 35 34 33)
+
+Requests behind a busy line keep their order through the tracker's per-bank
+age matrix. Requests parked for their bank are all made ready by the bank's
+next event and then picked by the 64-entry round robin of the request
+builder, which goes by entry number. The interface keeps the order of
+requests for one line within one request channel, so this is an RTL fault.
+
+Writeback answered ERR
+----------------------
+
+``wb_err_owner`` lets core 54 own a line and write it back while the fabric
+holds the WRITE, then resets the fabric. In its first case the writer sends
+the WB again before another core asks, and the run passes. In its second case
+core 86's RDX arrives in the cycle of the ERR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 856
+     - GNT_X to core 54, version 40000009; core 54 writes 00100003
+   * - 882, 903
+     - the fabric takes the WRITE of 00100003 and is reset; memory holds 40000009
+   * - 917
+     - ERR to core 54; core 86 sends RDX
+   * - 974
+     - GNT_X to core 86 with 40000009 (two owners)
+   * - 1349
+     - core 54's WB sent again is written: memory holds 00100003 while core 86 owns the line
+   * - end
+     - memory holds 00100004, core 86's write on top of the older version
+
+.. code-block:: text
+
+   BENCH FAIL grant to core 86 on line 1 while memory holds version 40000009, last written 00100003
+
+The RTL does what the interface states: a transaction that a fabric reset ends
+writes its line back without the requester, and a writeback from a core that
+is not listed is written to memory and changes no entry. The hole is in the
+interface, which has no rule that keeps such a writer listed until its WB is
+written. The message model leaves fabric errors out (doc/model.rst), so it
+could not show this.
+
+Not settled
+-----------
+
+- Both runs were written from the interface, and the entry numbers of
+  ``park_order`` are inferred at the ports. The run checks that the entries
+  rise or fall with arrival as it intends, and fails with a ``bench:`` message
+  when they do not.
+- Only seed 1 was run. Both runs fail the same way in both simulators. The
+  runs with a wrong expectation, which showed each new check failing once,
+  were made in one simulator only.
