@@ -1,4 +1,5 @@
-SIM_RUNS    := workload latency random directed config core_reset fabric_reset fill fabric_reset_resend
+SIM_RUNS    := workload latency random directed config core_reset fabric_reset fill fabric_reset_resend \
+               park_order wb_err_owner
 SIM_DIR     := build/tb
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 0.952
