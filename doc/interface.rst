@@ -430,7 +430,9 @@ The eviction's final update frees the victim's entries and then decides the
 waiting request in the same pass as if it had just arrived, so a line that
 another request allocated meanwhile is never allocated twice. If every
 candidate way is busy, or the eviction entry is taken, the request waits in its
-own entry until a transaction of that bank ends, and is then replayed.
+own entry until a transaction of that bank ends, and is then replayed. The
+requests waiting for one bank are replayed in arrival order, and a request that
+finds the bank still full waits again in its place, ahead of later requests.
 
 Grouped grants. When a read transaction (a miss or a recall for RDS) ends, its
 final update also grants up to three more waiting RDS requests for that line,

@@ -202,6 +202,7 @@ module trk_control (
   logic [63:0][15:0] older_next;
   logic [3:0][3:0]   evict_waiter_next;
   logic [63:0]       freed;
+  logic [3:0]        bank_event;   // a transaction of the bank ended: wake its parked requests
 
   // ENTRY FLAGS
   logic [63:0] is_free;
@@ -362,6 +363,8 @@ module trk_control (
   logic [5:0]  m_entry;
   logic [5:0]  x_entry;
   logic [15:0] bank_listed;
+  logic [15:0] bank_queued;     // on a waiting list or waiting for the bank
+  logic        queue_join;
   logic [15:0] bank_held;
   logic [15:0] bank_writeback;
 
@@ -446,6 +449,7 @@ module trk_control (
   assign m_entry = {message_bank, m_local};
   assign x_entry = {message_bank, 4'd15};
   assign bank_listed = listed[{message_bank, 4'd0} +: 16];
+  assign bank_queued = bank_listed | park_for_bank[{message_bank, 4'd0} +: 16];
   assign bank_held = is_held[{message_bank, 4'd0} +: 16];
   assign bank_writeback = is_writeback[{message_bank, 4'd0} +: 16];
 
@@ -473,6 +477,10 @@ module trk_control (
   assign retry = k_match && !target_ok && !m_has;
   assign opens = m_has && (k_miss || k_inval || k_wb || as_writeback || k_evict);
   assign open_entry = k_evict ? x_entry : m_entry;
+
+  // An entry that starts to wait goes behind every entry of its bank that waits
+  // already. A replay that waits for its bank again keeps its place.
+  assign queue_join = m_has && ((root_found && (opens || k_defer)) || (k_wait && !park_for_bank[m_entry]));
 
   always_comb begin
     if (k_miss) begin
@@ -660,8 +668,37 @@ module trk_control (
   logic [41:0] answer_line;
   logic        answer_error;
 
+  // BANK WAITERS
+  // A woken request is held back while an older woken request of its bank is
+  // still to be replayed, so the bank sees the replays in arrival order. Parked
+  // requests hold back none, so each bank event still replays all that it wakes.
+  logic [63:0] bank_woken;
+  logic [63:0] bank_parked;
+  logic [63:0] replay_behind;   // an older woken request of the bank goes first
+
+  always_comb begin
+    for (int entry = 0; entry < 64; entry++) begin
+      bank_woken[entry] = park_for_bank[entry] && is_ready[entry];
+      bank_parked[entry] = park_for_bank[entry] && is_parked[entry];
+    end
+  end
+
+  // The mask is registered to keep it off the pick path. Requests that a bank
+  // event wakes count at once, and a replay frees the next one a cycle late.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_behind <= '0;
+    end else begin
+      for (int entry = 0; entry < 64; entry++) begin
+        replay_behind[entry] <= park_for_bank[entry]
+                             && ((older[entry] & bank_woken[16*(entry/16) +: 16]) != '0
+                             || (bank_event[entry/16] && (older[entry] & bank_parked[16*(entry/16) +: 16]) != '0));
+      end
+    end
+  end
+
   assign want_end = complete;
-  assign build_candidates = want_end | is_ready;
+  assign build_candidates = want_end | (is_ready & ~replay_behind);
   assign builder_free = build_state == BUILD_IDLE && credits != 3'd0;
   assign own_take = builder_free && own_valid;
   assign build_start = builder_free && !own_valid && build_candidates != '0;
@@ -919,8 +956,6 @@ module trk_control (
   end
 
   // ENTRY NEXT STATE
-  logic [3:0] bank_event;   // a transaction of the bank ended: wake its parked requests
-
   always_comb begin
     state_next = entry_state;
     kind_next = entry_kind;
@@ -1054,12 +1089,11 @@ module trk_control (
         wb_matched_next[open_entry] = 1'b0;
         wb_ack_due_next[open_entry] = 1'b0;
         error_next[open_entry] = 1'b0;
-        if (root_found) begin
-          older_next[open_entry] = bank_listed;
-          for (int local_entry = 0; local_entry < 16; local_entry++) begin
-            older_next[{message_bank, 4'(local_entry)}][open_entry[3:0]] = 1'b0;
-          end
-        end
+      end
+
+      // Any other outcome takes the request off its bank's wait list.
+      if (m_has && !k_wait) begin
+        park_next[m_entry] = 1'b0;
       end
 
       if (k_evict && m_has) begin
@@ -1080,9 +1114,7 @@ module trk_control (
           state_next[m_entry] = ENTRY_WAITING;
           blocker_next[m_entry] = root_local;
           slot_next[m_entry] = 2'd0;
-          older_next[m_entry] = bank_listed;
           for (int local_entry = 0; local_entry < 16; local_entry++) begin
-            older_next[{message_bank, 4'(local_entry)}][m_local] = 1'b0;
             if (own_members[local_entry]) begin
               blocker_next[{message_bank, 4'(local_entry)}] = root_local;
             end
@@ -1107,6 +1139,13 @@ module trk_control (
         end
         state_next[m_entry] = ENTRY_RELEASE;
         handoff_next[m_entry] = 1'b1;
+      end
+
+      if (queue_join) begin
+        older_next[open_entry] = bank_queued;
+        for (int local_entry = 0; local_entry < 16; local_entry++) begin
+          older_next[{message_bank, 4'(local_entry)}][open_entry[3:0]] = 1'b0;
+        end
       end
 
       if (attach) begin

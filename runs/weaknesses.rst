@@ -104,3 +104,49 @@ Not settled
 - Only seed 1 was run. Both runs fail the same way in both simulators. The
   runs with a wrong expectation, which showed each new check failing once,
   were made in one simulator only.
+
+Fix of the replay order
+-----------------------
+
+The tracker now records the order of the requests that wait for their bank in
+the rows of its age matrix ``older``, which a parked entry never uses for a
+waiting list. A request that starts to wait goes behind every waiter of its
+bank, and a replay that finds the bank still full keeps its place. A woken
+request is held back from the request builder while an older woken request
+of its bank has not been replayed. The mask is a register of 64 flops, so the
+round robin sees one more AND gate. Parked requests hold back nothing, so a
+bank event still replays every request that it wakes. The three writes of
+``older`` became one, which synthesis maps smaller than before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - ``park_order``, seeds 1 to 3
+     - fails (99, 67, 35)
+     - passes (35, 67, 99)
+   * - the other nine runs, seeds 1 to 3
+     - pass
+     - pass
+   * - ``park_order`` with the new mask forced off
+     -
+     - fails as before
+   * - synthesis alone (cells, registers, slack estimate)
+     - 95,528, 29,983, -130 ps
+     - 94,125, 30,047, +1 ps
+
+A monitor bound into the bench outside the repository held every replay to
+this rule over the 11 runs and 3 seeds and flagged each of five planted
+faults. It is not part of the bench, so two of those faults (a replay that
+goes to the back, a wait flag never cleared) are caught by no run of the
+bench today.
+
+One case stays open. When a bank event wakes request B while the replay of an
+older request A is still in the bank, and A comes back to wait again, B can be
+replayed first. For one line, B is then served first if a way frees between
+the two passes. The ``random`` run sees this interleaving about a thousand
+times a run, with no order check on it. Holding B back would leave it waiting
+on A's next bank event. The pipeline model (``model/pipeline.m``) still puts a
+replay that waits again at the back of the list and was not run again.
