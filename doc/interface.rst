@@ -383,17 +383,19 @@ a final update pass in the bank. The slice answers every request exactly once.
    * - WB
      - not busy
      - the requester's entry, if listed as owner, is freed; a fabric WRITE is
-       sent with the request's version, then WB_ACK. A writeback from a core
-       that is not listed is written to memory all the same and leaves the
-       entries unchanged.
+       sent with the request's version, and WB_ACK is sent once that write
+       has completed. A writeback from a core that is not listed is written
+       to memory all the same and leaves the entries unchanged.
    * - WB
      - BUSY
      - matched to the open transaction, taking no tracker entry and never
        answered RETRY: its fabric WRITE is sent before any fabric READ of that
        transaction, the transaction ends only after the write completes, and
-       WB_ACK is sent when the transaction ends, behind its final update (or
-       EVDONE) in the crossbar's tracker queue. A WB that the writer sends
-       again after ERR therefore finds the line no longer busy.
+       the writer's answer is sent when the transaction ends, behind its
+       final update (or EVDONE) in the crossbar's tracker queue. The answer
+       is WB_ACK, or ERR after a fabric error response (see below). A WB
+       that the writer sends again after ERR therefore finds the line no
+       longer busy.
    * - EVS
      - not busy
      - the requester's bit is cleared (its entry freed when empty), then
@@ -413,6 +415,13 @@ a final update pass in the bank. The slice answers every request exactly once.
 A transaction ends when the count of expected acks has reached zero, every
 writeback that an ack flagged has been matched, and every fabric access of the
 transaction has completed.
+
+Fabric error responses. A fabric response with its error bit set completes its
+access but puts the transaction in error, and TRK_STATUS[0] is set. When the
+transaction ends, after its other accesses, its requester gets ERR, and so
+does a matched writer in place of WB_ACK. A final update in error writes the
+line back without the busy state and without the requester. A fabric reset is
+handled differently (see Resets).
 
 Invalidations. The invalidation set is the merged presence of the line less the
 requester. The tracker sends one flit a cycle for each segment with a listed
@@ -499,7 +508,8 @@ testbench's core models keep them.
   dropping every copy, then one ack once every one of those WBs has been
   answered.
 - A core that receives RETRY sends the same request again later. A core whose
-  WB is answered ERR still owns the line and sends the WB again later.
+  WB is answered ERR, which only a fabric error response causes, still owns
+  the line and sends the WB again later.
 
 Under these rules a WB never meets a busy line whose transaction already holds
 a matched writeback or has issued its final update, so the tracker never
@@ -577,8 +587,8 @@ unknown register reads as zero and ignores writes.
      - 0 TRK_STATUS
      - [0]
      - RW1C
-     - fabric error: a transaction ended with ERR because of a fabric reset or
-       an error response (sticky)
+     - fabric error: a fabric reset caught a fabric access, or a fabric
+       response had its error bit set (sticky)
    * -
      -
      - [1]
@@ -650,13 +660,27 @@ seen, and leave it only after both sides have seen the release. Meanwhile
 ``mem_req_valid`` and ``mem_rsp_ready`` stay low and the mesh links keep
 working. The tracker holds all its fabric request credits while the bridge is
 in reset, so the bridge returns no credit for a request that it took before the
-reset. Every transaction that is waiting for a fabric access when the fabric
-reset is seen ends at once: its final update writes the line back without the
-busy state and without the requester, the requester gets ERR (a matched
-writer gets ERR in place of WB_ACK, at the point where its WB_ACK would have
-been sent), and TRK_STATUS[0] is set. New requests that need
-the fabric during the reset wait in the tracker until the bridge is out of
-reset.
+reset. New requests that need the fabric during the reset wait in the tracker
+until the bridge is out of reset.
+
+A fabric access of an open transaction that has not been answered when the
+fabric reset is seen, whether it was sent or still waits in the tracker, is
+caught by the reset, and TRK_STATUS[0] is set. What happens next depends on
+the access:
+
+- A caught WRITE is kept and sent again, with the same version, once the
+  bridge is out of reset. It completes only when the write sent again has been
+  answered, and a reset that comes meanwhile catches it once more. Its
+  transaction goes on, so a plain WB is answered WB_ACK after the write sent
+  again, and a request that misses on its line before then waits behind it
+  (see Ordering). A matched writer gets WB_ACK behind the final update or
+  EVDONE. A transaction that had no READ caught ends as if there had been no
+  reset, so the requester of a recall is granted. A WB is never answered ERR
+  because of a fabric reset.
+- A caught READ is not sent again, and its transaction ends in error once its
+  other fabric accesses have completed. The final update writes the line back
+  without the busy state and without the requester, and the requester gets
+  ERR. A matched writer of that transaction still gets WB_ACK.
 
 Timing at the ports
 -------------------

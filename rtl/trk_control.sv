@@ -179,6 +179,7 @@ module trk_control (
   logic [63:0]       wb_matched;
   logic [63:0]       wb_ack_due;
   logic [63:0]       txn_error;
+  logic [63:0]       response_failed; // an error response came back, so a matched writer gets ERR
   logic [63:0][15:0] older;           // entries of the same bank queued earlier
   logic [3:0][3:0]   evict_waiter;
 
@@ -199,6 +200,7 @@ module trk_control (
   logic [63:0]       wb_matched_next;
   logic [63:0]       wb_ack_due_next;
   logic [63:0]       error_next;
+  logic [63:0]       failed_next;
   logic [63:0][15:0] older_next;
   logic [3:0][3:0]   evict_waiter_next;
   logic [63:0]       freed;
@@ -772,7 +774,7 @@ module trk_control (
     if (answer_take) begin
       answer_core <= payload_read_b[39:32];
       answer_line <= read_line;
-      answer_error <= txn_error[build_entry];
+      answer_error <= response_failed[build_entry];
     end
   end
 
@@ -974,6 +976,7 @@ module trk_control (
     wb_matched_next = wb_matched;
     wb_ack_due_next = wb_ack_due;
     error_next = txn_error;
+    failed_next = response_failed;
     older_next = older;
     evict_waiter_next = evict_waiter;
     freed = '0;
@@ -996,6 +999,7 @@ module trk_control (
       wb_ack_due_next[fabric_response_entry] = write_matched[fabric_response_entry];
       if (fabric_response_error) begin
         error_next[fabric_response_entry] = 1'b1;
+        failed_next[fabric_response_entry] = 1'b1;
         fabric_error = 1'b1;
       end
     end
@@ -1004,20 +1008,26 @@ module trk_control (
       read_out_next[fabric_response_entry] = 1'b0;
       if (fabric_response_error) begin
         error_next[fabric_response_entry] = 1'b1;
+        failed_next[fabric_response_entry] = 1'b1;
         fabric_error = 1'b1;
       end
     end
 
-    // Every open transaction that waits for the fabric ends in error when its reset is seen.
+    // A fabric reset ends every READ that it catches in error. A WRITE that it
+    // catches is sent again once the bridge is out of reset, because its writer
+    // may hold the only copy of the data.
     if (down_rise) begin
       for (int entry = 0; entry < 64; entry++) begin
         if (is_open[entry] && fabric_busy[entry]) begin
           read_pending_next[entry] = 1'b0;
           read_out_next[entry] = 1'b0;
-          write_pending_next[entry] = 1'b0;
-          write_out_next[entry] = 1'b0;
-          wb_ack_due_next[entry] = write_matched[entry] && (write_pending[entry] || write_out[entry]);
-          error_next[entry] = 1'b1;
+          if (read_pending[entry] || read_out[entry]) begin
+            error_next[entry] = 1'b1;
+          end
+          if (write_out[entry]) begin
+            write_pending_next[entry] = 1'b1;
+            write_out_next[entry] = 1'b0;
+          end
           fabric_error = 1'b1;
         end
       end
@@ -1089,6 +1099,7 @@ module trk_control (
         wb_matched_next[open_entry] = 1'b0;
         wb_ack_due_next[open_entry] = 1'b0;
         error_next[open_entry] = 1'b0;
+        failed_next[open_entry] = 1'b0;
       end
 
       // Any other outcome takes the request off its bank's wait list.
@@ -1221,6 +1232,7 @@ module trk_control (
       wb_matched <= '0;
       wb_ack_due <= '0;
       txn_error <= '0;
+      response_failed <= '0;
       older <= '0;
       evict_waiter <= '0;
     end else begin
@@ -1241,6 +1253,7 @@ module trk_control (
       wb_matched <= wb_matched_next;
       wb_ack_due <= wb_ack_due_next;
       txn_error <= error_next;
+      response_failed <= failed_next;
       older <= older_next;
       evict_waiter <= evict_waiter_next;
     end

@@ -150,3 +150,58 @@ the two passes. The ``random`` run sees this interleaving about a thousand
 times a run, with no order check on it. Holding B back would leave it waiting
 on A's next bank event. The pipeline model (``model/pipeline.m``) still puts a
 replay that waits again at the back of the list and was not run again.
+
+Fix of the writeback after a fabric reset
+-----------------------------------------
+
+The interface now keeps every fabric WRITE that a fabric reset catches, pending
+or sent, and sends it again with the same version once the bridge is out of
+reset. Its transaction goes on until that write has been answered, so the line
+stays busy and a request that misses on it waits behind the write. A plain WB
+is answered WB_ACK after the second write and a matched writer gets WB_ACK
+behind the final update, so no WB is answered ERR because of a reset. A caught
+READ still ends its transaction in error, after the transaction's writes. Only
+a fabric error response now gives a writer ERR. The tracker keeps a second
+error bit for each entry (64 flops) that only error responses set, and the
+matched writer's answer reads it.
+
+The bench follows the new text. ``wb_err_owner`` now fails on any ERR and
+waits up to 300 cycles for the writer's WB_ACK (38 to 44 cycles seen). Its
+second case sends the other core's RDX in the first cycle after the reset,
+before the second write has completed, and the line watch's checks are
+unchanged. ``fabric_reset`` and ``fabric_reset_resend`` now write in every
+transaction, check the exact counts of grants, WB_ACK, ERR and resent WBs, and
+add a second reset during the second writes and an eviction whose matched
+write the reset catches. The core model fails a run on a WB answered ERR
+without a fabric error response on its line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - ``wb_err_owner``
+     - fails (two owners, core 54's version lost)
+     - passes
+   * - ``fabric_reset_resend``, seeds 1 to 5
+     - 120 ERR, 61 WBs sent again (new checks)
+     - 60 grants, 60 WB_ACK, 0 ERR, 0 WBs sent again
+   * - every run, seeds 1 to 3 (with the replay fix)
+     -
+     - pass
+   * - synthesis alone (cells, registers)
+     - 95,528, 29,983
+     - 96,349, 30,047 (this fix alone)
+
+Still open after this fix:
+
+- A plain WB whose WRITE gets a fabric error response (not a reset) is still
+  answered ERR after its writer was unlisted, which opens the same window. The
+  bench sends no error response to a WRITE, so this is untested.
+- A transaction with both a caught READ and a caught WRITE (a miss with a
+  matched WB) is not reached by any run.
+- The old second part of ``fabric_reset_resend`` (a recall held behind a plain
+  WB whose new owner's WB is matched into it) cannot be reached under the new
+  rule outside a flush, so no run aims at that path now.
+- The runs with ``fork`` in ``wb_err_owner`` were made in one simulator only.

@@ -55,6 +55,8 @@ module tb_cores;
   logic [15:0] flush_segments;
   int recalls_held;
   int used_once_grants;
+  int writeback_acks;
+  int writebacks_resent;    // after RETRY or ERR
 
   initial begin
     for (int i = 0; i < CORES*LINES; i++) begin
@@ -96,6 +98,8 @@ module tb_cores;
     flush_segments = '0;
     recalls_held = 0;
     used_once_grants = 0;
+    writeback_acks = 0;
+    writebacks_resent = 0;
   end
 
   function automatic int slot_of(int core, int index);
@@ -336,11 +340,19 @@ module tb_cores;
       int'(RSP_WB_ACK): begin
         writeback[slot] = 0;
         writebacks_open[core]--;
+        writeback_acks++;
       end
       int'(RSP_RETRY),
       int'(RSP_ERR): begin
-        if (op == int'(OP_WB)) send_later(core, op, index, retry_delay_min + $urandom_range(retry_delay_max - retry_delay_min));
-        else if (kind == int'(RSP_RETRY) && op <= int'(OP_RDX))
+        // A fabric reset never ends a WB in ERR. Only an error response on
+        // the line can, and the writer then still owns the line.
+        if (op == int'(OP_WB) && kind == int'(RSP_ERR) && aweigh_tb.fabric.errors_delivered[index] == 0)
+          aweigh_tb.scoreboard.fail($sformatf("WB of core %0d on line %0d answered ERR with no fabric error response on the line",
+                                              core, index));
+        if (op == int'(OP_WB)) begin
+          writebacks_resent++;
+          send_later(core, op, index, retry_delay_min + $urandom_range(retry_delay_max - retry_delay_min));
+        end else if (kind == int'(RSP_RETRY) && op <= int'(OP_RDX))
           send_later(core, op, index, retry_delay_min + $urandom_range(retry_delay_max - retry_delay_min));
       end
       default: ;

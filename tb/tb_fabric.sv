@@ -20,6 +20,7 @@ module tb_fabric
   int unsigned mem_version [LINES];
   int unsigned read_delivered [LINES];
   int          read_count [LINES];
+  int          errors_delivered [LINES];
 
   // REQUESTS TAKEN, OLDEST FIRST
   logic [FLIT_W-1:0] held_request [$];
@@ -51,6 +52,7 @@ module tb_fabric
       mem_version[i] = 32'h4000_0000 | (i * 8 + 1);
       read_delivered[i] = 0;
       read_count[i] = 0;
+      errors_delivered[i] = 0;
     end
     presenting = 0;
     response = '0;
@@ -193,7 +195,9 @@ module tb_fabric
       if (response[MQ_EPOCH_BIT] != aweigh_tb.refmodel.epoch) begin
         if (core_rst_n && reset_cycles == 0) old_epoch_taken++;
       end
-      else if (response[MQ_OP_LSB +: 2] == MEM_READ && !response[MQ_ERROR_BIT])
+      else if (response[MQ_ERROR_BIT])
+        errors_delivered[index]++;
+      else if (response[MQ_OP_LSB +: 2] == MEM_READ)
         read_delivered[index] = response[MQ_DATA_LSB +: DATA_W];
       presenting = 0;
     end

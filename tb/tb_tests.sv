@@ -1127,19 +1127,24 @@ module tb_tests;
   endtask
 
   // Every pool entry holds a recall whose owner's writeback is matched to it.
-  // Two thirds of the WRITEs are taken and kept back, the rest stay queued in
-  // the slice, and the fabric reset must answer all 60 readers and all 60
-  // writers with ERR. The writers send their writebacks again after the
-  // given delay. Returns the number of ERR responses until the slice is idle.
-  task automatic matched_writebacks_at_reset(int resend_delay, output int answered_err);
+  // At least 40 of the WRITEs are taken and kept back, the rest stay queued in
+  // the slice, when the fabric is reset. Every WRITE is sent again, so all 60
+  // readers are granted and all 60 writers get one WB_ACK each, with no ERR and
+  // no WB sent again. Each reset after the first catches the WRITEs that the
+  // slice has sent again.
+  task automatic matched_writebacks_at_reset(int resets);
     int recalled [$];
     int errors;
+    int grants;
+    int acks;
+    int resent;
     int writes;
     int start;
     int recalls;
     int c;
-    int delay_min;
-    int delay_max;
+    int percent;
+    percent = aweigh_tb.cores.write_percent;
+    aweigh_tb.cores.write_percent = 100;
     for (int b = 0; b < BANKS; b++)
       for (int k = 0; k < POOL_PER_BANK; k++) begin
         recalled.push_back(line(b, 100 + k, 830));
@@ -1149,6 +1154,9 @@ module tb_tests;
     aweigh_tb.fabric.hold_all = 1;
     writes = aweigh_tb.fabric.writes;
     errors = aweigh_tb.scoreboard.errors;
+    grants = aweigh_tb.scoreboard.grants;
+    acks = aweigh_tb.cores.writeback_acks;
+    resent = aweigh_tb.cores.writebacks_resent;
     recalls = 0;
     for (int i = 0; i < recalled.size(); i++) recalls += aweigh_tb.cores.inv_flits[recalled[i]];
     for (int b = 0; b < BANKS; b++)
@@ -1169,33 +1177,59 @@ module tb_tests;
       end
       cycles(1);
     end
-    aweigh_tb.fabric.ready_percent = 0;
-    cycles(200);
-    delay_min = aweigh_tb.cores.retry_delay_min;
-    delay_max = aweigh_tb.cores.retry_delay_max;
-    aweigh_tb.cores.retry_delay_min = resend_delay;
-    aweigh_tb.cores.retry_delay_max = resend_delay + 32;
-    @(negedge aweigh_tb.fabric_clk);
-    #(0.2);
-    aweigh_tb.fabric_rst_n = 0;
-    repeat (8) @(negedge aweigh_tb.fabric_clk);
-    aweigh_tb.fabric.hold_all = 0;
-    aweigh_tb.fabric.ready_percent = 100;
-    #(0.3);
-    aweigh_tb.fabric_rst_n = 1;
+
+    for (int reset = 1; reset <= resets; reset++) begin
+      aweigh_tb.fabric.ready_percent = 0;
+      cycles(200);
+      @(negedge aweigh_tb.fabric_clk);
+      #(0.2);
+      $display("%0d fabric reset %0d with %0d WRITEs held by the fabric", aweigh_tb.scoreboard.cycle, reset,
+               aweigh_tb.fabric.held_request.size());
+      aweigh_tb.fabric_rst_n = 0;
+      repeat (8) @(negedge aweigh_tb.fabric_clk);
+      aweigh_tb.fabric.hold_all = reset < resets;
+      aweigh_tb.fabric.ready_percent = 100;
+      #(0.3);
+      aweigh_tb.fabric_rst_n = 1;
+      if (reset == resets) break;
+
+      // The next reset comes once the slice has sent 40 WRITEs again
+      writes = aweigh_tb.fabric.writes;
+      start = aweigh_tb.scoreboard.cycle;
+      while (aweigh_tb.fabric.writes < writes + 40) begin
+        cycles(1);
+        if (aweigh_tb.scoreboard.cycle - start > 2000) begin
+          aweigh_tb.scoreboard.fail($sformatf("%0d of 60 WRITEs sent again after fabric reset %0d",
+                                              aweigh_tb.fabric.writes - writes, reset));
+          break;
+        end
+      end
+    end
+
     start = aweigh_tb.scoreboard.cycle;
-    while (aweigh_tb.scoreboard.errors < errors + 2 * BANKS * POOL_PER_BANK) begin
+    while (aweigh_tb.scoreboard.grants < grants + BANKS * POOL_PER_BANK ||
+           aweigh_tb.cores.writeback_acks < acks + BANKS * POOL_PER_BANK) begin
       cycles(1);
       if (aweigh_tb.scoreboard.cycle - start > 2000) begin
-        aweigh_tb.scoreboard.fail($sformatf("%0d ERR for 60 readers and their 60 matched writers at the reset",
-                                            aweigh_tb.scoreboard.errors - errors));
+        aweigh_tb.scoreboard.fail($sformatf("%0d grants to 60 readers and %0d WB_ACK to their 60 matched writers after the reset",
+                                            aweigh_tb.scoreboard.grants - grants, aweigh_tb.cores.writeback_acks - acks));
         break;
       end
     end
     wait_idle();
-    answered_err = aweigh_tb.scoreboard.errors - errors;
-    aweigh_tb.cores.retry_delay_min = delay_min;
-    aweigh_tb.cores.retry_delay_max = delay_max;
+    $display("after %0d fabric resets: %0d grants, %0d WB_ACK, %0d ERR, %0d WB sent again", resets,
+             aweigh_tb.scoreboard.grants - grants, aweigh_tb.cores.writeback_acks - acks,
+             aweigh_tb.scoreboard.errors - errors, aweigh_tb.cores.writebacks_resent - resent);
+    if (aweigh_tb.scoreboard.grants != grants + BANKS * POOL_PER_BANK ||
+        aweigh_tb.cores.writeback_acks != acks + BANKS * POOL_PER_BANK)
+      aweigh_tb.scoreboard.fail($sformatf("%0d grants and %0d WB_ACK for 60 readers and their 60 matched writers",
+                                          aweigh_tb.scoreboard.grants - grants, aweigh_tb.cores.writeback_acks - acks));
+    if (aweigh_tb.scoreboard.errors != errors)
+      aweigh_tb.scoreboard.fail($sformatf("%0d ERR for 60 readers and their 60 matched writers at the reset",
+                                          aweigh_tb.scoreboard.errors - errors));
+    if (aweigh_tb.cores.writebacks_resent != resent)
+      aweigh_tb.scoreboard.fail($sformatf("%0d matched writers sent their WB again", aweigh_tb.cores.writebacks_resent - resent));
+    aweigh_tb.cores.write_percent = percent;
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
   endtask
@@ -1205,10 +1239,13 @@ module tb_tests;
     int owned [$];
     int errors;
     int answered;
+    int acks;
+    int resent;
     int x;
     int y;
     int z;
-    aweigh_tb.cores.write_percent = 0;
+    int w;
+    aweigh_tb.cores.write_percent = 100;
     aweigh_tb.scoreboard.error_allowed = 1;
     aweigh_tb.fabric.latency_min = 10;
     aweigh_tb.fabric.latency_max = 30;
@@ -1240,9 +1277,14 @@ module tb_tests;
     start_traffic(50);
     cycles(600);
     aweigh_tb.fabric.hold_all = 1;
+    acks = aweigh_tb.cores.writeback_acks;
+    resent = aweigh_tb.cores.writebacks_resent;
+    w = line(0, 47, 3);
+    request(core_of(10, 9), RDS, w);
     for (int i = 0; i < 8; i++) request(core_of(8 + i, 8), WB, owned[i]);
     request(core_of(6, 9), RDS, y);
     cycles(60);
+    if (aweigh_tb.fabric.read_count[w] == 0) aweigh_tb.scoreboard.fail($sformatf("bench: no READ for line %0d", w));
     errors = aweigh_tb.scoreboard.errors;
 
     @(negedge aweigh_tb.fabric_clk);
@@ -1273,59 +1315,106 @@ module tb_tests;
     cycles(400);
     traffic_on = 0;
     wait_idle();
+
+    // The READ caught by the reset ends in ERR, the WRITEs are sent again
     if (aweigh_tb.scoreboard.errors == errors) aweigh_tb.scoreboard.fail("no ERR for transactions waiting on the fabric");
+    if (aweigh_tb.cores.state[core_of(10, 9) * LINES + w] != aweigh_tb.cores.INVALID)
+      aweigh_tb.scoreboard.fail($sformatf("the READ of line %0d caught by the fabric reset was granted", w));
+    if (aweigh_tb.cores.state[core_of(6, 9) * LINES + y] != aweigh_tb.cores.SHARED)
+      aweigh_tb.scoreboard.fail($sformatf("the recall of line %0d whose WRITE the fabric reset caught was not granted", y));
+    if (aweigh_tb.cores.writeback_acks != acks + 9 || aweigh_tb.cores.writebacks_resent != resent)
+      aweigh_tb.scoreboard.fail($sformatf("%0d WB_ACK and %0d WB sent again for 8 writers and a matched writer at the reset",
+                                          aweigh_tb.cores.writeback_acks - acks, aweigh_tb.cores.writebacks_resent - resent));
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
 
-    // The writers send their writebacks again only once every transaction has
-    // ended; run fabric_reset_resend sends them at the usual retry delay.
-    matched_writebacks_at_reset(1000, answered);
-    if (answered != 2 * BANKS * POOL_PER_BANK)
-      aweigh_tb.scoreboard.fail($sformatf("%0d ERR for 60 readers and their 60 matched writers at the reset", answered));
+    matched_writebacks_at_reset(1);
     start_traffic(50);
     cycles(600);
     final_checks();
   endtask
 
-  // Matched writebacks at a fabric reset, sent again at the usual retry delay
+  // Matched writebacks at a fabric reset, and a second reset that catches the
+  // WRITEs sent again
   task automatic run_fabric_reset_resend();
-    int answered;
     int writer;
     int owner;
     int reader;
     int x;
     int errors;
+    int acks;
+    int resent;
     int writes;
-    int start;
-    int delay_min;
-    int delay_max;
-    aweigh_tb.cores.write_percent = 0;
-    aweigh_tb.scoreboard.error_allowed = 1;
+    int owned [WAYS];
+    int recalls [WAYS];
+    int victim;
+    aweigh_tb.cores.write_percent = 100;
     aweigh_tb.fabric.latency_min = 10;
     aweigh_tb.fabric.latency_max = 30;
     wait_ready();
-    matched_writebacks_at_reset(aweigh_tb.cores.retry_delay_min, answered);
+    matched_writebacks_at_reset(2);
 
-    // Writeback sent again after ERR, once another core owns the line
-    // The writer is no longer listed, so its second WB opens a write of its
-    // own in entry 0 of bank 0. A recall queued behind that write takes
-    // entry 1, and the new owner's WB must be matched to it.
+    // A writeback caught by two resets, with requests queued behind it
+    // The new owner's RDX misses and waits behind the writeback, and the
+    // reader's RDX waits behind the owner. Both go in after the first reset.
     writer = core_of(3, 6);
     owner = core_of(4, 6);
     reader = core_of(5, 6);
     x = line(0, 120, 850);
+    watch(x);
     request(writer, RDX, x);
     wait_idle();
-    delay_min = aweigh_tb.cores.retry_delay_min;
-    delay_max = aweigh_tb.cores.retry_delay_max;
-    aweigh_tb.cores.retry_delay_min = 600;
-    aweigh_tb.cores.retry_delay_max = 600;
-    aweigh_tb.fabric.hold_all = 1;
-    writes = aweigh_tb.fabric.writes;
     errors = aweigh_tb.scoreboard.errors;
+    acks = aweigh_tb.cores.writeback_acks;
+    resent = aweigh_tb.cores.writebacks_resent;
+    aweigh_tb.fabric.hold_line = x;
+    writes = aweigh_tb.fabric.writes;
     request(writer, WB, x);
-    start = aweigh_tb.scoreboard.cycle;
-    while (aweigh_tb.fabric.writes == writes && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    for (int reset = 1; reset <= 2; reset++) begin
+      wait_write(writer, writes + reset);
+      cycles(20);
+      @(negedge aweigh_tb.fabric_clk);
+      #(0.2);
+      aweigh_tb.fabric_rst_n = 0;
+      repeat (8) @(negedge aweigh_tb.fabric_clk);
+      if (reset == 2) aweigh_tb.fabric.hold_line = -1;
+      #(0.3);
+      aweigh_tb.fabric_rst_n = 1;
+      if (reset == 1) begin
+        request(owner, RDX, x);
+        cycles(40);
+        request(reader, RDX, x);
+      end
+    end
+    wait_idle();
+    if (aweigh_tb.cores.state[reader * LINES + x] != aweigh_tb.cores.MODIFIED)
+      aweigh_tb.scoreboard.fail("the recall behind a writeback caught by two resets was not granted");
+    if (aweigh_tb.scoreboard.errors != errors)
+      aweigh_tb.scoreboard.fail($sformatf("%0d ERR around a writeback caught by two resets", aweigh_tb.scoreboard.errors - errors));
+    if (aweigh_tb.cores.writeback_acks != acks + 2 || aweigh_tb.cores.writebacks_resent != resent)
+      aweigh_tb.scoreboard.fail($sformatf("%0d WB_ACK and %0d WB sent again for the writer and the new owner",
+                                          aweigh_tb.cores.writeback_acks - acks, aweigh_tb.cores.writebacks_resent - resent));
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
+
+    // An eviction whose matched WRITE the reset catches
+    // Every way of the set is owned, so the miss into it recalls the victim's
+    // owner, whose WB is matched to the eviction.
+    for (int i = 0; i < WAYS; i++) begin
+      owned[i] = line(3, 30, 860 + i);
+      request(core_of(i, 7), RDX, owned[i]);
+    end
+    wait_idle();
+    for (int i = 0; i < WAYS; i++) recalls[i] = aweigh_tb.cores.inv_flits[owned[i]];
+    errors = aweigh_tb.scoreboard.errors;
+    acks = aweigh_tb.cores.writeback_acks;
+    resent = aweigh_tb.cores.writebacks_resent;
+    writes = aweigh_tb.fabric.writes;
+    aweigh_tb.fabric.hold_all = 1;
+    x = line(3, 30, 900);
+    request(core_of(0, 8), RDS, x);
+    wait_write(core_of(0, 8), writes + 1);
+    cycles(20);
     @(negedge aweigh_tb.fabric_clk);
     #(0.2);
     aweigh_tb.fabric_rst_n = 0;
@@ -1333,27 +1422,23 @@ module tb_tests;
     aweigh_tb.fabric.hold_all = 0;
     #(0.3);
     aweigh_tb.fabric_rst_n = 1;
-    start = aweigh_tb.scoreboard.cycle;
-    while (aweigh_tb.scoreboard.errors == errors && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
-    if (aweigh_tb.scoreboard.errors != errors + 1)
-      aweigh_tb.scoreboard.fail("no ERR for a writeback waiting on the fabric at its reset");
-    aweigh_tb.cores.retry_delay_min = delay_min;
-    aweigh_tb.cores.retry_delay_max = delay_max;
-    request(owner, RDX, x);
-    wait_answer(owner, x);
-    aweigh_tb.fabric.hold_line = x;
-    while (aweigh_tb.cores.waiting[writer * LINES + x]) cycles(1);
-    cycles(40);
-    request(reader, RDX, x);
-    cycles(40);
-    request(owner, WB, x);
-    cycles(40);
-    aweigh_tb.fabric.hold_line = -1;
     wait_idle();
-    if (aweigh_tb.cores.state[reader * LINES + x] != aweigh_tb.cores.MODIFIED)
-      aweigh_tb.scoreboard.fail("the recall behind a second writeback was not granted");
-    if (aweigh_tb.scoreboard.errors != errors + 1)
-      aweigh_tb.scoreboard.fail($sformatf("%0d ERR around a writeback sent again", aweigh_tb.scoreboard.errors - errors));
+    victim = -1;
+    for (int i = 0; i < WAYS; i++)
+      if (aweigh_tb.cores.inv_flits[owned[i]] != recalls[i]) victim = victim < 0 ? i : WAYS;
+    if (victim < 0 || victim == WAYS)
+      aweigh_tb.scoreboard.fail("bench: the miss into the full set did not recall exactly one owner");
+    if (aweigh_tb.cores.state[core_of(0, 8) * LINES + x] != aweigh_tb.cores.SHARED)
+      aweigh_tb.scoreboard.fail("the miss behind an eviction caught by the fabric reset was not granted");
+    if (aweigh_tb.scoreboard.errors != errors || aweigh_tb.cores.writeback_acks != acks + 1 ||
+        aweigh_tb.cores.writebacks_resent != resent)
+      aweigh_tb.scoreboard.fail($sformatf("%0d ERR, %0d WB_ACK and %0d WB sent again for the writer of an eviction",
+                                          aweigh_tb.scoreboard.errors - errors, aweigh_tb.cores.writeback_acks - acks,
+                                          aweigh_tb.cores.writebacks_resent - resent));
+    if (victim >= 0 && victim < WAYS) begin
+      request(core_of(15, 8), RDS, owned[victim]);
+      wait_idle();
+    end
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
     final_checks();
@@ -1554,26 +1639,25 @@ module tb_tests;
     final_checks();
   endtask
 
-  // WRITEBACK ERR AND A NEW OWNER
-  // The writer owns the line with a version of its own and sends WB. Its
-  // fabric WRITE is taken and held until a fabric reset, which ends the write
-  // with ERR. The writer sends the WB again after the retry delay.
-  task automatic writeback_meets_reset(int writer, int index);
+  // WRITEBACK AT A FABRIC RESET AND A NEW OWNER
+  task automatic wait_write(int writer, int count);
     int start;
-    int writes;
-    int errors;
-    aweigh_tb.fabric.hold_line = index;
-    writes = aweigh_tb.fabric.writes;
-    errors = aweigh_tb.scoreboard.errors;
-    request(writer, WB, index);
     start = aweigh_tb.scoreboard.cycle;
-    while (aweigh_tb.fabric.writes == writes) begin
+    while (aweigh_tb.fabric.writes < count) begin
       cycles(1);
       if (aweigh_tb.scoreboard.cycle - start > 500) begin
         aweigh_tb.scoreboard.fail($sformatf("bench: no WRITE for the WB of core %0d", writer));
         return;
       end
     end
+  endtask
+
+  // The writer owns the line with a version of its own and sends WB. Its
+  // fabric WRITE is taken and held until a fabric reset catches it.
+  task automatic writeback_meets_reset(int writer, int index);
+    aweigh_tb.fabric.hold_line = index;
+    request(writer, WB, index);
+    wait_write(writer, aweigh_tb.fabric.writes + 1);
     cycles(20);
     @(negedge aweigh_tb.fabric_clk);
     #(0.2);
@@ -1584,26 +1668,28 @@ module tb_tests;
     aweigh_tb.fabric.hold_line = -1;
     #(0.3);
     aweigh_tb.fabric_rst_n = 1;
-    start = aweigh_tb.scoreboard.cycle;
-    while (aweigh_tb.scoreboard.errors == errors) begin
-      cycles(1);
-      if (aweigh_tb.scoreboard.cycle - start > 500) begin
-        aweigh_tb.scoreboard.fail($sformatf("no ERR for the WB of core %0d waiting on the fabric at its reset", writer));
-        return;
-      end
-    end
   endtask
 
-  task automatic wait_resent(int writer, int index);
-    int start;
-    start = aweigh_tb.scoreboard.cycle;
+  // The slice sends the caught WRITE again and answers the writer WB_ACK once
+  // memory holds its version. The WB_ACK came about 40 cycles after the end
+  // of the reset, so 300 cycles is a generous bound.
+  task automatic wait_acknowledged(int writer, int index, int unsigned written, int errors, int released);
     while (aweigh_tb.cores.writeback[writer * LINES + index]) begin
-      cycles(1);
-      if (aweigh_tb.scoreboard.cycle - start > 2000) begin
-        aweigh_tb.scoreboard.fail($sformatf("the WB of core %0d was never acknowledged", writer));
+      if (aweigh_tb.scoreboard.errors != errors) begin
+        aweigh_tb.scoreboard.fail($sformatf("ERR for the WB of core %0d caught by the fabric reset", writer));
         return;
       end
+      if (aweigh_tb.scoreboard.cycle - released > 300) begin
+        aweigh_tb.scoreboard.fail($sformatf("no WB_ACK for core %0d within 300 cycles of the fabric reset", writer));
+        return;
+      end
+      cycles(1);
     end
+    $display("%0d WB_ACK to core %0d, %0d cycles after the fabric reset, memory holds %h", aweigh_tb.scoreboard.cycle,
+             writer, aweigh_tb.scoreboard.cycle - released, aweigh_tb.fabric.mem_version[index]);
+    if (aweigh_tb.fabric.mem_version[index] != written)
+      aweigh_tb.scoreboard.fail($sformatf("memory holds %h for line %0d after the WB_ACK to core %0d, which wrote %h",
+                                          aweigh_tb.fabric.mem_version[index], index, writer, written));
   endtask
 
   task automatic run_wb_err_owner();
@@ -1611,11 +1697,13 @@ module tb_tests;
     int taker;
     int reader;
     int x;
+    int errors;
+    int resent;
+    int released;
     int unsigned written;
     aweigh_tb.cores.write_percent = 100;
     aweigh_tb.cores.retry_delay_min = 400;
     aweigh_tb.cores.retry_delay_max = 400;
-    aweigh_tb.scoreboard.error_allowed = 1;
     // A stale grant fails the run at once, which then goes on to show where
     // the two versions end.
     fail_grace = 3000;
@@ -1623,8 +1711,9 @@ module tb_tests;
     taker = core_of(5, 6);
     reader = core_of(9, 6);
     wait_ready();
+    resent = aweigh_tb.cores.writebacks_resent;
 
-    // The new owner asks after the WB was sent again
+    // The new owner asks after the WB_ACK
     x = line(1, 60, 1);
     watch(x);
     request(writer, RDX, x);
@@ -1632,16 +1721,18 @@ module tb_tests;
     written = aweigh_tb.cores.version[writer * LINES + x];
     $display("core %0d owns line %0d with version %h, memory holds %h", writer, x, written,
              aweigh_tb.fabric.mem_version[x]);
+    errors = aweigh_tb.scoreboard.errors;
     writeback_meets_reset(writer, x);
-    wait_resent(writer, x);
+    released = aweigh_tb.scoreboard.cycle;
+    wait_acknowledged(writer, x, written, errors, released);
     request(taker, RDX, x);
     wait_idle();
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
 
-    // The new owner asks before the WB is sent again
-    // The interface lists the writer no more after ERR, so the RDX misses and
-    // reads memory, which lacks the writer's version.
+    // The new owner asks while the WRITE is sent again
+    // Sent in the first cycle after the reset, the RDX misses and must wait
+    // behind the writeback until memory holds the writer's version.
     x = line(1, 61, 1);
     watch(x);
     request(writer, RDX, x);
@@ -1649,22 +1740,29 @@ module tb_tests;
     written = aweigh_tb.cores.version[writer * LINES + x];
     $display("core %0d owns line %0d with version %h, memory holds %h", writer, x, written,
              aweigh_tb.fabric.mem_version[x]);
+    errors = aweigh_tb.scoreboard.errors;
     writeback_meets_reset(writer, x);
+    released = aweigh_tb.scoreboard.cycle;
+    if (!aweigh_tb.cores.writeback[writer * LINES + x] || aweigh_tb.fabric.mem_version[x] == written)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the WRITE of core %0d completed before the RDX of core %0d was sent",
+                                          writer, taker));
     request(taker, RDX, x);
-    wait_answer(taker, x);
-    cycles(1);
-    $display("%0d core %0d holds version %h as owner, core %0d still holds version %h for its WB",
-             aweigh_tb.scoreboard.cycle, taker, aweigh_tb.cores.version[taker * LINES + x], writer,
-             aweigh_tb.cores.writeback_version[writer * LINES + x]);
-    wait_resent(writer, x);
-    $display("%0d the writer's WB was sent again, memory holds %h", aweigh_tb.scoreboard.cycle,
-             aweigh_tb.fabric.mem_version[x]);
+    fork
+      wait_answer(taker, x);
+      wait_acknowledged(writer, x, written, errors, released);
+    join
 
     // A reader shows which core the directory lists
     request(reader, RDS, x);
     wait_idle();
     $display("line %0d ends with memory at %h, after version %h of core %0d and %h of core %0d", x,
              aweigh_tb.fabric.mem_version[x], written, writer, aweigh_tb.cores.version[taker * LINES + x], taker);
+    if (aweigh_tb.fabric.mem_version[x] != aweigh_tb.cores.version[taker * LINES + x])
+      aweigh_tb.scoreboard.fail($sformatf("line %0d ends with memory at %h, not at version %h of its last owner, core %0d",
+                                          x, aweigh_tb.fabric.mem_version[x], aweigh_tb.cores.version[taker * LINES + x],
+                                          taker));
+    if (aweigh_tb.cores.writebacks_resent != resent)
+      aweigh_tb.scoreboard.fail($sformatf("core %0d sent its WB again", writer));
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
     final_checks();
