@@ -179,3 +179,101 @@ open.
        slice before it accepts a read or write, and writebacks from unlisted
        cores go to memory.
      - bench run ``core_reset``
+
+Review of the changes after the RTL freeze
+------------------------------------------
+
+Two changes after the RTL freeze altered the specification: requests that wait
+for their bank are replayed in arrival order (018b6dc), and a fabric WRITE
+caught by a fabric reset is sent again instead of answering ERR (df9eea9). A
+reviewer who had no part in them read only the interface, the plan and the
+change, and worked cases through them. No simulation was run for the review.
+Rows L5 to L8 and L11 were fixed in the text. The rows marked open stand in the
+README and in runs/weaknesses.rst, and no test covers them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A plain WB whose WRITE gets a fabric error response is answered ERR
+       after the bank has freed the writer's entry, so a miss that waited
+       behind it is granted memory's older version while the writer still
+       owns the line.
+     - high
+     - open: keep the writer listed until its WRITE completes, and write it
+       back as owner after an error response
+     - none (the bench sends no error response to a WRITE)
+   * - L2
+     - An EVDONE whose matched WRITE gets an error response is both in error
+       and freeing its victim, and the text names no requester for it.
+     - medium
+     - open, with L1
+     - none
+   * - L3
+     - A fabric reset that overlaps a core reset counts as a reset of both
+       domains, so no FLUSH is sent while other tiles' cores may still hold
+       lines. This predates both changes.
+     - high
+     - open: the specification assumes that both resets together reset the
+       cores; a FLUSH after every core reset would remove the assumption
+     - none
+   * - L4
+     - A core reset alone while a caught WRITE waits to be sent again loses
+       it, and its writer, which acks FLUSH only once its WBs are answered,
+       waits for a WB_ACK that never comes. The second change makes this
+       window as long as the fabric reset, and a core reset during any plain
+       WB has the same shape.
+     - high
+     - open: a core rule that a WB not yet answered is sent again on FLUSH
+     - none
+   * - L5
+     - Nothing said that the memory side drops the requests it took before a
+       fabric reset, so a WRITE sent again could be answered twice.
+     - medium
+     - the interface states it (Fabric reset)
+     - bench model of the fabric; runs ``fabric_reset_resend``,
+       ``wb_err_owner``
+   * - L6
+     - Grouped grants of a read transaction that ends in error were undefined.
+     - medium
+     - such an update grants no waiting reader, and every waiter is replayed
+       (Grouped grants)
+     - none
+   * - L7
+     - No core rule covered ERR on RDS or RDX.
+     - low
+     - the core sends the request again (Core rules)
+     - none (the bench's cores do not send it again)
+   * - L8
+     - The instant at which a fabric reset is seen was undefined.
+     - low
+     - defined as the first core cycle of the synchronized reset; a second
+       pulse within one bridge reset is the same reset
+     - runs ``fabric_reset_resend`` (two resets)
+   * - L9
+     - A new request of the same line can reach the bank between a bank event
+       and the replay of an older waiter, and is served first.
+     - medium
+     - open, with the race of a replay that waits again
+       (runs/weaknesses.rst)
+     - none
+   * - L10
+     - With ways disabled, a request whose set holds no candidate way at all
+       waits for its bank forever, and a WAY_DISABLE write replays nothing.
+       This predates both changes.
+     - low
+     - open: answer RETRY when a set has no candidate way
+     - none
+   * - L11
+     - "Arrival order" and the events that replay the bank's waiters were not
+       defined.
+     - low
+     - defined as the order in which the tracker takes the WAIT messages, and
+       the three events are named (Allocation and victims)
+     - run ``park_order``

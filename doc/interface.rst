@@ -440,14 +440,19 @@ waiting request in the same pass as if it had just arrived, so a line that
 another request allocated meanwhile is never allocated twice. If every
 candidate way is busy, or the eviction entry is taken, the request waits in its
 own entry until a transaction of that bank ends, and is then replayed. The
-requests waiting for one bank are replayed in arrival order, and a request that
-finds the bank still full waits again in its place, ahead of later requests.
+requests waiting for one bank are replayed in the order in which the tracker
+took their WAIT messages, and a request whose replay is told to wait again
+keeps its place, ahead of later requests. The bank's waiters are replayed when
+the tracker takes the DONE of one of that bank's final updates or the message
+of its EVDONE pass, and when it sends the end of one of its writebacks.
 
 Grouped grants. When a read transaction (a miss or a recall for RDS) ends, its
 final update also grants up to three more waiting RDS requests for that line,
 the oldest ones, in one write, with entries added for new segments where free
 ways allow. A waiting reader that finds no free way is left waiting and is
-replayed after the update. Any other waiter is replayed, oldest first.
+replayed after the update. Any other waiter is replayed, oldest first. A final
+update that ends in error grants no waiting reader, and every waiter is
+replayed, oldest first.
 
 Deferred requests. A request that found its line busy but reaches the tracker
 after that line's transaction has ended is replayed at once.
@@ -507,7 +512,8 @@ testbench's core models keep them.
 - A core answers FLUSH by sending WB for each owned line of this slice and
   dropping every copy, then one ack once every one of those WBs has been
   answered.
-- A core that receives RETRY sends the same request again later. A core whose
+- A core that receives RETRY sends the same request again later, and so does
+  a core whose RDS or RDX is answered ERR. A core whose
   WB is answered ERR, which only a fabric error response causes, still owns
   the line and sends the WB again later.
 
@@ -661,7 +667,11 @@ seen, and leave it only after both sides have seen the release. Meanwhile
 working. The tracker holds all its fabric request credits while the bridge is
 in reset, so the bridge returns no credit for a request that it took before the
 reset. New requests that need the fabric during the reset wait in the tracker
-until the bridge is out of reset.
+until the bridge is out of reset. The memory side is reset by the same
+``fabric_rst_n`` and sends no response for a request that it took before the
+reset, so an access sent again is answered once. The reset is seen in the
+first core cycle in which the synchronized fabric reset is high, and a reset
+that falls and rises again before the bridge has left reset is one reset.
 
 A fabric access of an open transaction that has not been answered when the
 fabric reset is seen, whether it was sent or still waits in the tracker, is

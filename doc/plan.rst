@@ -288,7 +288,11 @@ The RTL is frozen as of commit c519d43, the last change to ``rtl/`` (the
 matched writer's answer after a fabric reset, which the bench run
 ``fabric_reset_resend`` called for). From here on a change to ``rtl/`` needs a
 reason from a sign-off report, a review finding or a failing test, named in
-its commit message and in its run record. The late changes A and B are made as
+its commit message and in its run record. Two such changes followed, both
+called for by failing bench runs: the replay of requests that wait for their
+bank in arrival order (018b6dc, ``park_order``) and the second send of a fabric
+WRITE that a fabric reset catches, which changed the interface (df9eea9,
+``wb_err_owner``). The late changes A and B are made as
 ECOs on the routed databases and then carried into the RTL, which equivalence
 compares with the changed netlists.
 
