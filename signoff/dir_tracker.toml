@@ -1,6 +1,6 @@
 include = "signoff/dir_tracker.limits.toml"
 design = "designs/dir_tracker.json"
-patience = 8
+patience = 3
 
 [files]
 synth = "build/dir_tracker/synth/dir_tracker.v"
