@@ -417,3 +417,58 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - signoff_pass.rst
+   * - ``bench-weak-1``
+     - dea32cb
+     - all, bench
+     - runs ``park_order``, ``wb_err_owner`` (both fail)
+     -
+     -
+     -
+     -
+     -
+     -
+     - weaknesses.rst
+   * - ``bench-fix-1``
+     - df9eea9
+     - all, bench
+     - 11 runs pass, seeds 1 to 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - weaknesses.rst
+   * - ``signoff-tracker-3``
+     - 5662e6f
+     - ``dir_tracker`` (``route-9``)
+     - whole sign-off, stopped after 2 h 20 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_pass.rst
+   * - ``route-10``
+     - df9eea9
+     - ``dir_tracker``, ``aweigh_dir``
+     - GDS, views, project checks
+     - +24.2, +32.0
+     - 0
+     - +10.1, +6.6
+     - 0
+     - 0
+     - 21,346, 135,981
+     - late_layout.rst
+   * - ``flat-8``
+     - df9eea9
+     - all, flat
+     - flat timing, clock trees
+     - +11.0
+     - 0
+     - +6.6
+     -
+     -
+     -
+     - late_layout.rst

@@ -168,6 +168,39 @@ in func mode +31.1 ps setup and +27.6 ps hold at SS, +8.4 ps hold at FF and
 The record check of this run had no rows of the tracker to compare with, since
 the tracker's figures were never recorded; the next whole run records them.
 
+Run ``signoff-tracker-3``: ``signoff run signoff/dir_tracker.toml -j 5
+--record`` at commit 5662e6f, on the tracker of ``route-9``, with eight times
+the tools' time-outs. It was stopped by hand after 2 hours 20 minutes, once the
+two fixes of runs/weaknesses.rst had made that tracker obsolete. By then 24
+checks had passed, slack among them (36 of 36 on the ECO'd tracker), and
+mutants was open for the known tool fault:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 503 s
+   PASS  lvs          7 of 7 items passed, 1536 s
+   PASS  coverage     3 of 3 items passed, 3078 s
+   PASS  bench        12 of 12 items passed, 3461 s
+   OPEN  mutants      0 of 1 items passed, 3652 s
+   PASS  slack        36 of 36 items passed, 4198 s
+   PASS  ir           2 of 2 items passed, 4241 s
+   PASS  gatesim      18 of 18 items passed, 4494 s
+   PASS  rtl          7 of 7 items passed, 4728 s
+   PASS  drc          3 of 3 items passed, 5521 s
+
+The four timing audits (clocks, sdc, constrained, exceptions) were still
+running. Each runs in one single-threaded session that traces every port on
+its own, before and after the exceptions. In an hour the func audit had traced
+41 of the tracker's 1,828 ports and the shift audit 60. A session of our own
+on the same routed netlist, parasitics and SDC took 498 s for its first
+timing update and 20 s for each search from one port (``ack_flit[10]``,
+``ack_flit[11]``, ``scan_in[3]``), so the audits need about 20 hours here. The
+bank, with 572 ports and a smaller netlist, finishes them in 18 minutes. They
+stand in signoff/pending as a tool fault. Their early run on the placed
+tracker passes in CI, and the slack, electrical and corners checks cover the
+routed paths. Three times the time-outs, which every other check needed, is
+set again.
+
 The top's groups
 ----------------
 

@@ -1,0 +1,70 @@
+Layout after the two late changes
+=================================
+
+Run ``route-10``: ``make -j2 gds views`` at commit df9eea9 (the replay order of
+018b6dc and the second fabric write of df9eea9, runs/weaknesses.rst), in a
+build that held the finished levels of ``route-9``. Only ``rtl/trk_control.sv``
+changed. The bank's netlist came out of synthesis unchanged, so its layout and
+GDS (bf07322e) stayed as they were, and the tracker and then the top were laid
+out again, about 20 minutes in all. The project's checks ran on the result
+(``make ci-eq ci-gate ci-checks check-floorplan check-power-sources``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route-9`` (b0d3225)
+     - ``route-10`` (df9eea9)
+   * - tracker: synthesized cells, registers
+     - 95,528, 29,983
+     - 94,357, 30,111
+   * - tracker: cells at the end, SLVT share
+     - 126,290, 11.1%
+     - 128,754, 11.7%
+   * - tracker: design area (um2)
+     - 21,255
+     - 21,346
+   * - tracker: setup SS, hold FF (ps)
+     - +24.4, +10.1
+     - +24.2, +10.1
+   * - top: cells at the end, SLVT share
+     - 95,845, 12.1%
+     - 97,088, 11.7%
+   * - top: setup SS, hold FF (ps)
+     - +22.4, +6.7
+     - +32.0, +6.6
+   * - router markers, every level
+     - 0
+     - 0
+   * - flat timing, func SS setup and hold (ps)
+     - +11.0, +25.8
+     - +11.0, +25.8
+   * - flat timing, func FF setup and hold (ps)
+     - +284.3, +6.7
+     - +284.2, +6.6
+   * - flat timing, shift SS and FF setup (ps)
+     - +521.4, +749.1
+     - +544.3, +753.1
+   * - placed cells, all levels (bank four times)
+     - 424,863
+     - 428,570
+
+Equivalence passes at every level. The scan shift passes through 80 tracker
+chains of 328 to 377 flops and 182 top chains of at most 377, the four-state
+reset runs leave no control output unknown, the SLVT shares, the floorplan
+check, the feed points and the FIFO proofs pass. The clock report of the
+tracker reads 382.7 to 482.5 ps of latency at SS, 41.1 ps of worst slew and
+30.7 ps of skew at the port registers, and at FF 204.1 to 262.6 ps, 23.9 ps
+and 14.6 ps.
+
+.. code-block:: text
+
+   eq dir_tracker (finish)  Verdict: EQUIVALENT (exit 0)
+   eq aweigh_dir (finish)   Verdict: EQUIVALENT (exit 0)
+   PASS flat func slow: setup +11.0 ps, hold +25.8 ps, 0 unconstrained, 0 undelayed, 0 unannotated
+   PASS flat func fast: setup +284.2 ps, hold +6.6 ps, 0 unconstrained, 0 undelayed, 0 unannotated
+   PASS dir_tracker: SLVT 15033 of 128754 cells, 11.7% (at most 35.0%)
+
+The pictures are runs/pictures/aweigh_dir_finish.png and
+runs/pictures/dir_tracker_finish.png. The worst flat path is still inside a
+bank, so the tracker's change moved no path that limits the design.
