@@ -25,6 +25,7 @@ include checks/checks.mk
 -include checks/fifo.mk
 -include tools/gls.mk
 -include checks/timing.mk
+-include eco/eco.mk
 
 # LEVELS
 CLOCKS_dir_bank := core_clk
