@@ -47,13 +47,19 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 # register under its old clock net. It is fed one level above that leaf buffer, so the SRAM is
 # clocked with the gated registers that write it rather than later. The buffer is a strong one
 # because the pin loads as much as fifty registers.
+# Two such buffers legalized beside one macro's clock pins shared a supply rail in the
+# register files' channel and read 0.6% of static drop there, so each further buffer of a
+# macro starts four rows lower, on rails of its own.
 set copies 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffers_of [dict create]
 foreach held $held_clock_pins {
   lassign $held name pin net_name
   set iterm [[$block findInst $name] findITerm $pin]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict incr buffers_of $name
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - ([dict get $buffers_of $name] - 1) * 4 * $row_height}]
 
   set nearest NULL
   set nearest_distance inf
