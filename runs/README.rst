@@ -355,12 +355,12 @@ DRC counts the router's markers, and area is the level's design area in um2
      - ba61dab
      - ``dir_tracker`` (``route-6``)
      - whole sign-off
-     - 
-     - 
+     -
+     -
      - -1.2 (SS)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - signoff_pass.rst
    * - ``route-9``
      - b0d3225
@@ -468,6 +468,50 @@ DRC counts the router's markers, and area is the level's design area in um2
      - +11.0
      - 0
      - +6.6
+     -
+     -
+     -
+     - late_layout.rst
+   * - ``signoff-tracker-4``
+     - 7736cfc
+     - ``dir_tracker`` (``route-10``)
+     - whole sign-off, stopped after 93 min (ir failed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_pass.rst
+   * - ``mutants-5``
+     - df9eea9, 7736cfc
+     - all, scratch copy
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - ``route-11``
+     - 70e9a95
+     - ``dir_tracker``, ``aweigh_dir``
+     - GDS, views, project checks
+     - +26.6, +22.4
+     - 0
+     - +7.6, +4.0
+     - 0
+     - 0
+     - 21,275, 136,055
+     - late_layout.rst
+   * - ``flat-9``
+     - 70e9a95
+     - all, flat
+     - flat timing, clock trees
+     - +11.0
+     - 0
+     - +4.0
      -
      -
      -

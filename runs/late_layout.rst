@@ -68,3 +68,55 @@ and 14.6 ps.
 The pictures are runs/pictures/aweigh_dir_finish.png and
 runs/pictures/dir_tracker_finish.png. The worst flat path is still inside a
 bank, so the tracker's change moved no path that limits the design.
+
+The clock buffers of the register files
+---------------------------------------
+
+The tracker's whole run on ``route-10`` failed its static drop on VSS, 0.615%
+against 0.5%, at two SRAM clock buffers that shared a rail
+(runs/signoff_pass.rst, ``signoff-tracker-4``). Run ``route-11`` at commit
+70e9a95 starts each further clock buffer of one macro four rows below its pin.
+The bank, whose SRAMs have one clock pin each, came out of the clock tree
+stage unchanged (GDS bf07322e), and the tracker and the top were laid out
+again. The buffers of the left register file now sit at y = 170.64 and
+169.29 um, those of the right one likewise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route-10`` (df9eea9)
+     - ``route-11`` (70e9a95)
+   * - tracker: cells at the end, SLVT share
+     - 128,754, 11.7%
+     - 127,247, 11.8%
+   * - tracker: design area (um2)
+     - 21,346
+     - 21,275
+   * - tracker: setup SS, hold FF (ps)
+     - +24.2, +10.1
+     - +26.6, +7.6
+   * - top: cells at the end, SLVT share
+     - 97,088, 11.7%
+     - 98,297, 11.9%
+   * - top: setup SS, hold FF (ps)
+     - +32.0, +6.6
+     - +22.4, +4.0
+   * - flat timing, func SS and FF (setup, hold, ps)
+     - +11.0 and +25.8, +284.2 and +6.6
+     - +11.0 and +15.6, +282.6 and +4.0
+   * - router markers, every level
+     - 0
+     - 0
+   * - placed cells, all levels (bank four times)
+     - 428,570
+     - 428,272
+
+Equivalence, the flow's gate, scan shift, the reset runs, the SLVT shares,
+the FIFO proofs, the floorplan check and the feed points pass again. The
+clock report of the tracker reads 383.3 to 483.0 ps of latency, 41.2 ps of
+slew and 31.2 ps of port skew at SS. The worst flat hold path is the top's
+own, ``u_crossbar.g_lane[0].u_lane.in_valid`` to the scan input of
+``in_kind[1]`` at FF, +4.0 ps. The routed repair runs only below zero hold, so
+the top keeps 4 ps where it aimed at 10 before routing. The tracker's static
+drop on this layout is judged by its next whole run.

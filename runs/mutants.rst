@@ -220,3 +220,46 @@ Two observations from this work are not settled by a test:
 - Parked requests of one bank appear to be replayed in entry order rather than
   arrival order, which may break the order that the interface keeps for one
   line within one request channel. This comes from reading the RTL only.
+
+Both observations are now settled by the runs ``park_order`` and
+``wb_err_owner`` and fixed (runs/weaknesses.rst).
+
+Draw on the RTL after the late changes
+--------------------------------------
+
+Run ``mutants-5``: the same scratch set-up as ``mutants-4`` (the two
+part-selects written as shifts, the sign-off's default draw, ``-j 2``) on the
+RTL of df9eea9 with the bench of 7736cfc, which has eleven runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 85%)
+     - control (bar 70%)
+   * - ``dir_bank``
+     - 26 of 30 (1 set aside)
+     - 16 of 20
+   * - ``dir_tracker``
+     - 27 of 30
+     - 16 of 20
+   * - ``aweigh_dir``
+     - 28 of 30 (2 proved equivalent)
+     - 17 of 20
+
+Every level passes its bars. Most survivors repeat the ones judged above (the
+bank's chained flags, link field, inverted decide clock, early WAY_DISABLE
+write, ``msg_has_txn``, ``msg_op``; the tracker's eviction kind on entry 35
+and the flush's free check on entry 63). These survivors are new and have not
+been examined yet, so they stand as open work for better tests:
+
+- tracker: bit 847 of ``older`` stuck at 0 where the release picks the head of
+  a waiting list (line 324), bit 49 of the builder's round-robin mask stuck at
+  1, ``build_send`` inverted as the condition of the job's state update (line
+  1054), the start match of the invalidation sender's line register
+  (``trk_inv.sv`` line 125), and the release term ``m_has &&
+  is_release[m_entry]`` stuck at 0 (line 506);
+- top: the reset of a credit counter in the ack ingress, ``out_bad`` of bank 3
+  stuck at 0, bit 0 of ``target_entry`` stuck at 0 where an attached
+  writeback checks a HELD entry (line 475), and the queue match of ingress 1
+  (``top_ingress.sv`` line 126).

@@ -201,6 +201,37 @@ tracker passes in CI, and the slack, electrical and corners checks cover the
 routed paths. Three times the time-outs, which every other check needed, is
 set again.
 
+Run ``signoff-tracker-4``: ``signoff run signoff/dir_tracker.toml -j 5
+--record`` at commit 7736cfc, on the tracker of ``route-10`` (both late changes
+in). It was stopped by hand after 93 minutes, once its static drop had failed
+and the fix below was laid out. By then:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1200 s
+   PASS  equiv        6 of 6 items passed, 1580 s
+   PASS  power        3 of 3 items passed, 3190 s
+   PASS  bench        14 of 14 items passed, 3530 s
+   FAIL  ir           1 of 2 items passed, 3713 s
+           fail drop/VSS: 0.615 % (at most 0.5), 4.3 mV at sram_clock_0 (81.324, 170.64)
+   PASS  coverage     3 of 3 items passed, 4008 s
+   OPEN  mutants      0 of 1 items passed, 4693 s
+   PASS  electrical   13 of 13 items passed, 4837 s
+   PASS  slack        36 of 36 items passed, 4863 s
+   PASS  corners      11 of 11 items passed, 4866 s
+
+and lock, size, placement, structure, grid, design, crossings and macros had
+passed. The bench now has its eleven runs, all passing, and coverage passes
+with them. The worst VSS drop sat on the two BUFx12 that clock the left
+register file. The clock tree step places such a buffer at its SRAM clock pin,
+and the legalizer put both in adjacent rows at the left edge of the channel
+between the register files, where they shared one VSS rail. The next four
+points by drop were those two cells and the row's end caps (4.26 mV); the
+register files themselves read 2.07 mV. On ``route-9`` the same spot read
+0.49%, just under the limit. The clock tree step now starts each further
+buffer of one macro four rows below the pin, so that no two share a rail
+(70e9a95, ``route-11``).
+
 The top's groups
 ----------------
 
