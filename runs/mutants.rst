@@ -247,19 +247,20 @@ RTL of df9eea9 with the bench of 7736cfc, which has eleven runs.
      - 28 of 30 (2 proved equivalent)
      - 17 of 20
 
-Every level passes its bars. Most survivors repeat the ones judged above (the
-bank's chained flags, link field, inverted decide clock, early WAY_DISABLE
-write, ``msg_has_txn``, ``msg_op``; the tracker's eviction kind on entry 35
-and the flush's free check on entry 63). These survivors are new and have not
-been examined yet, so they stand as open work for better tests:
+Every level passes its bars. The draw comes from the RTL's text, so it is the
+draw of ``mutants-4`` at shifted line numbers, and every survivor but one is a
+mutant judged above: at the bank the chained flags, the link field, the
+inverted decide clock, the early WAY_DISABLE write, ``msg_has_txn``,
+``msg_op``, the repeated status writes and the bad-op check; at the tracker
+the order between HELD entries (``older``, now line 324), the round robin of
+independent final updates, the eviction kind on entry 35, the flush's free
+check on entry 63, the early write of ``entry_sent``, the FLUSH flit's line
+and the release term of ``message_blocked``; at the top the credit pulse in
+the first reset cycle, the chained flags, the bad-op check and the hub's
+queueing of configuration requests.
 
-- tracker: bit 847 of ``older`` stuck at 0 where the release picks the head of
-  a waiting list (line 324), bit 49 of the builder's round-robin mask stuck at
-  1, ``build_send`` inverted as the condition of the job's state update (line
-  1054), the start match of the invalidation sender's line register
-  (``trk_inv.sv`` line 125), and the release term ``m_has &&
-  is_release[m_entry]`` stuck at 0 (line 506);
-- top: the reset of a credit counter in the ack ingress, ``out_bad`` of bank 3
-  stuck at 0, bit 0 of ``target_entry`` stuck at 0 where an attached
-  writeback checks a HELD entry (line 475), and the queue match of ingress 1
-  (``top_ingress.sv`` line 126).
+The exception is the top's mutant of bit 0 of ``target_entry`` stuck at 0
+where an attached writeback checks a HELD entry (``trk_control.sv`` line 475).
+The bench of ``mutants-4`` killed it, and it survives the bench of 7736cfc,
+whose fabric-reset runs no longer end matched writebacks with ERR. It has not
+been examined yet and stands as open work for a better test.
