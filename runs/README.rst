@@ -516,3 +516,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - late_layout.rst
+   * - ``mutants-6``
+     - this commit's bench
+     - ``aweigh_dir``, scratch copy
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst

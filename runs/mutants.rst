@@ -261,6 +261,15 @@ queueing of configuration requests.
 
 The exception is the top's mutant of bit 0 of ``target_entry`` stuck at 0
 where an attached writeback checks a HELD entry (``trk_control.sv`` line 475).
-The bench of ``mutants-4`` killed it, and it survives the bench of 7736cfc,
-whose fabric-reset runs no longer end matched writebacks with ERR. It has not
-been examined yet and stands as open work for a better test.
+The bench of ``mutants-4`` killed it, and it survived the bench of 7736cfc,
+whose fabric-reset runs no longer end matched writebacks with ERR. During a
+flush no transaction can wait behind another on its line, so the case is now
+built from a WRITE answered with a fabric error. A writer whose line equals
+memory's version has its WB answered ERR, another core takes the line and
+writes it back with its WRITE held, a reader's miss waits behind that in entry
+33 while the pool fills, and the first writer's WB, sent again, must be matched
+to the waiting miss with no RETRY and written before its READ. The mutant
+answers RETRY and reads first. ``wb_err_owner`` now holds this case, and run
+``mutants-6`` (the top's draw again with that bench) catches it: 28 of 30 and
+18 of 20. The case leans on hole L1 of doc/design_review.rst, which it does not
+fix: it stays safe only because the writer never changed the line.

@@ -35,6 +35,7 @@ module tb_fabric
   bit hold_all;
   int hold_line;
   int error_line;
+  int write_error_line;
   bit checks_on;
 
   // COUNTS
@@ -62,6 +63,7 @@ module tb_fabric
     hold_all = 0;
     hold_line = -1;
     error_line = -1;
+    write_error_line = -1;
     checks_on = 0;
     cycle = 0;
     reads = 0;
@@ -104,8 +106,14 @@ module tb_fabric
     response[MQ_EPOCH_BIT] = request[MQ_EPOCH_BIT];
     response[MQ_TXN_LSB +: TXN_W] = request[MQ_TXN_LSB +: TXN_W];
     response[MQ_LINE_LSB +: LINE_W] = request[MQ_LINE_LSB +: LINE_W];
+    // A WRITE answered with the error bit leaves memory as it was.
     if (request[MQ_OP_LSB +: 2] == MEM_WRITE) begin
-      mem_version[index] = request[MQ_DATA_LSB +: DATA_W];
+      if (index == write_error_line) begin
+        response[MQ_ERROR_BIT] = 1'b1;
+        write_error_line = -1;
+      end else begin
+        mem_version[index] = request[MQ_DATA_LSB +: DATA_W];
+      end
     end else begin
       response[MQ_DATA_LSB +: DATA_W] = mem_version[index];
       if (index == error_line) begin

@@ -1701,6 +1701,13 @@ module tb_tests;
     int resent;
     int released;
     int unsigned written;
+    int slot;
+    int writes;
+    int retries;
+    int start;
+    int first;
+    int write_entry;
+    int read_entry;
     aweigh_tb.cores.write_percent = 100;
     aweigh_tb.cores.retry_delay_min = 400;
     aweigh_tb.cores.retry_delay_max = 400;
@@ -1763,6 +1770,83 @@ module tb_tests;
                                           taker));
     if (aweigh_tb.cores.writebacks_resent != resent)
       aweigh_tb.scoreboard.fail($sformatf("core %0d sent its WB again", writer));
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
+
+    // A WB sent again after ERR meets a miss waiting behind another writeback
+    // The writer never changes the line, so the taker's grant from memory is
+    // current although the writer still owns the line after its ERR. The
+    // taker's WRITE is held, the reader's miss waits behind it in an odd
+    // entry, and bank 2's pool is full when the writer sends its WB again.
+    // That WB must be matched to the waiting miss, with no RETRY, and its
+    // WRITE must go ahead of the reader's READ in the same entry.
+    aweigh_tb.cores.write_percent = 0;
+    aweigh_tb.scoreboard.error_allowed = 1;
+    x = line(2, 70, 1);
+    watch(x);
+    slot = writer * LINES + x;
+    request(writer, RDX, x);
+    wait_idle();
+    errors = aweigh_tb.scoreboard.errors;
+    resent = aweigh_tb.cores.writebacks_resent;
+    aweigh_tb.fabric.write_error_line = x;
+    request(writer, WB, x);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.scoreboard.errors == errors) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("no ERR for the WB of core %0d whose WRITE failed", writer));
+        return;
+      end
+      cycles(1);
+    end
+    request(taker, RDX, x);
+    wait_answer(taker, x);
+    cycles(30);
+
+    aweigh_tb.fabric.hold_all = 1;
+    writes = aweigh_tb.fabric.writes;
+    request(taker, WB, x);
+    wait_write(taker, writes + 1);
+    request(reader, RDS, x);
+    cycles(30);
+    first = event_line.size();
+    retries = aweigh_tb.scoreboard.retries;
+    for (int k = 0; k < POOL_PER_BANK - 1; k++) request(core_of(k, 10), RDS, line(2, 71 + k, 1));
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.scoreboard.retries == retries && aweigh_tb.scoreboard.cycle - start < 200) cycles(1);
+    if (aweigh_tb.scoreboard.retries == retries || !aweigh_tb.cores.waiting[slot])
+      aweigh_tb.scoreboard.fail($sformatf("bench: bank 2's pool was not full before core %0d sent its WB again", writer));
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.waiting[slot] || aweigh_tb.scoreboard.sent_cycle[slot] < 0) begin
+      if (aweigh_tb.scoreboard.cycle - start > 600) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: core %0d did not send its WB again", writer));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(60);
+    aweigh_tb.fabric.hold_all = 0;
+    wait_idle();
+
+    write_entry = -1;
+    read_entry = -1;
+    for (int i = first; i < event_line.size() && read_entry < 0; i++) begin
+      if (event_line[i] != x) continue;
+      if (event_kind[i] == EVENT_WRITE) write_entry = event_txn[i];
+      if (event_kind[i] == EVENT_READ) read_entry = event_txn[i];
+    end
+    $display("line %0d: first READ after the pool filled in entry %0d, WRITE before it in entry %0d", x,
+             read_entry, write_entry);
+    if (read_entry < 0 || read_entry % 2 == 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the miss of core %0d took entry %0d, not an odd one", reader, read_entry));
+    if (write_entry != read_entry)
+      aweigh_tb.scoreboard.fail($sformatf("the WB of core %0d was not matched to the miss of core %0d waiting in entry %0d",
+                                          writer, reader, read_entry));
+    if (aweigh_tb.cores.writebacks_resent != resent + 1)
+      aweigh_tb.scoreboard.fail($sformatf("core %0d sent its WB %0d times after one ERR", writer,
+                                          aweigh_tb.cores.writebacks_resent - resent));
+    if (aweigh_tb.cores.state[reader * LINES + x] != aweigh_tb.cores.SHARED)
+      aweigh_tb.scoreboard.fail($sformatf("core %0d was not granted line %0d", reader, x));
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
     final_checks();
