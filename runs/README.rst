@@ -517,7 +517,7 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      - late_layout.rst
    * - ``mutants-6``
-     - this commit's bench
+     - c829572 (bench)
      - ``aweigh_dir``, scratch copy
      - mutants
      -
