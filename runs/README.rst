@@ -527,3 +527,25 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - mutants.rst
+   * - ``route-12``
+     - 23a566d
+     - all, from an empty build on a new machine
+     - GDS, views
+     - +24.5, +26.6, +23.1
+     - 0
+     - +10.1, +7.6, +10.0
+     - 0
+     - 0
+     - 20,480 (core), 21,275, 136,440
+     - late_layout.rst
+   * - ``signoff-bank-3``
+     - 23a566d
+     - ``dir_bank`` (``route-12``)
+     - whole sign-off: OPEN, mutants only (tool)
+     - +24.5
+     -
+     - +10.1
+     -
+     -
+     -
+     - signoff_pass.rst

@@ -120,3 +120,35 @@ own, ``u_crossbar.g_lane[0].u_lane.in_valid`` to the scan input of
 ``in_kind[1]`` at FF, +4.0 ps. The routed repair runs only below zero hold, so
 the top keeps 4 ps where it aimed at 10 before routing. The tracker's static
 drop on this layout is judged by its next whole run.
+
+Rebuild on a new machine (``route-12``)
+---------------------------------------
+
+The build folder was lost with the machine. ``make -j3 gds views`` at commit
+23a566d, whose layout inputs are those of 70e9a95, rebuilt every level from
+an empty build in 8 minutes 18 seconds (29 minutes of processor time, four
+threads a stage). A second build of the top on the same machine, from the
+same partition views, gave the same bytes (DEF edf10b8d, GDS b79f119e).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``route-11`` (as recorded)
+     - ``route-12``
+   * - ``dir_bank``
+     - GDS bf07322e, +24.5 / +10.1
+     - GDS bf07322e (the same bytes)
+   * - ``dir_tracker``: setup SS, hold FF (ps)
+     - +26.6, +7.6
+     - +26.6, +7.6
+   * - ``aweigh_dir``: setup SS, hold FF (ps), design area (um2)
+     - +22.4, +4.0, 136,055
+     - +23.1, +10.0, 136,440
+
+The partitions came out as before, but the top did not: with unchanged
+inputs and tool versions its design area grew by 385 um2 and its fast-corner
+hold by 6 ps. The cause is not found; the old database is gone, so the
+stages cannot be compared. It stands as an open weakness: the top's layout
+repeats on one machine but was not seen to repeat across machines. Flat
+timing and the project checks were not run again on ``route-12``.

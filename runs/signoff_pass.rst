@@ -286,9 +286,45 @@ output folder, on the tops of ``route-7``, ``route-8`` and ``route-9``:
      - placement (4 of 4) and macros (11 of 11) pass; the routing check had
        not finished when this record was written
 
+Bank run on a new machine
+-------------------------
+
+Run ``signoff-bank-3``: ``signoff run signoff/dir_bank.toml -j 8 --record``
+at commit 23a566d, on the layouts of ``route-12`` (bank GDS bf07322e, the same
+bytes as ``route-11``), in 15 minutes. Excerpt of its report::
+
+   PASS  lvs          7 of 7 items passed, 100 s
+   PASS  slack        36 of 36 items passed, 129 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  sdc          20 of 20 items passed, 536 s
+   PASS  coverage     3 of 3 items passed, 542 s
+   PASS  routing      5 of 5 items passed, 601 s
+   PASS  bench        14 of 14 items passed, 601 s
+   OPEN  mutants      0 of 1 items passed, 625 s
+   PASS  gatesim      22 of 22 items passed, 687 s
+   PASS  drc          3 of 3 items passed, 704 s
+           note: the deck ran on 47 of the die's 231 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 764 s
+   PASS  rtl          7 of 7 items passed, 874 s
+   figures: bench_requests_per_cycle=1.7 bench_hit_latency_cycles=10 ...
+     setup_slack_ns=0.024492 hold_slack_ns=0.010087 timed_endpoints=23420
+   SIGNOFF OPEN dir_bank (not signed off): 26 passed; open: mutants; not
+     applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every check passed but mutants, whose baseline run fails as before (the
+'tool:' row; retried on this machine by ``signoff run signoff/dir_bank.toml
+--only mutants`` as well, same failure at cycle 250). The figures went into
+runs/signoff.csv; power reads 98.46 mW against 98.47 on ``signoff-bank-2``.
+This run is on the RTL of 23a566d, so the top's levels check can use it.
+
+The tracker's whole run on the same layouts (``signoff-tracker-5``,
+``-j 8 --record``) was started at 16:43 after it; its result is recorded when
+it ends. The earlier start of ``signoff-tracker-5`` on ``route-11`` was lost
+with the machine it ran on, before its end.
+
 Not run
 -------
 
-- Whole runs of the tracker and the top on ``route-9``, and the bank's again
-  for the top's levels check, each with ``--record``.
+- A whole run of the tracker that ends (``signoff-tracker-5`` is running), and
+  then the top's, each with ``--record``.
 - The top's routing, drc and lvs checks.
