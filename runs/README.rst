@@ -549,3 +549,15 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - signoff_pass.rst
+   * - ``signoff-tracker-5``
+     - 23a566d
+     - ``dir_tracker`` (``route-12``)
+     - whole sign-off, every check but the audits ended (all pass, mutants
+       open); no verdict at the session's end
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_pass.rst

@@ -318,9 +318,37 @@ runs/signoff.csv; power reads 98.46 mW against 98.47 on ``signoff-bank-2``.
 This run is on the RTL of 23a566d, so the top's levels check can use it.
 
 The tracker's whole run on the same layouts (``signoff-tracker-5``,
-``-j 8 --record``) was started at 16:43 after it; its result is recorded when
-it ends. The earlier start of ``signoff-tracker-5`` on ``route-11`` was lost
-with the machine it ran on, before its end.
+``signoff run signoff/dir_tracker.toml -j 8 --record`` at 23a566d) was started
+at 16:43, after the bank's. The earlier start of a run of that name on
+``route-11`` was lost with the machine it ran on. When this record was
+written (18:15) every check had ended but the four timing audits, which had
+run 70 minutes in their single-threaded sessions; the session ends before
+their time-out, so the run has no verdict and wrote no figures. Excerpt of
+its log::
+
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  crossings    2 of 2 items passed, 282 s
+   PASS  equiv        6 of 6 items passed, 345 s
+   PASS  lvs          7 of 7 items passed, 523 s
+   PASS  bench        14 of 14 items passed, 840 s
+   PASS  coverage     3 of 3 items passed, 846 s
+   PASS  slack        36 of 36 items passed, 1442 s
+   PASS  corners      11 of 11 items passed, 1442 s
+   PASS  power        3 of 3 items passed, 1708 s
+   PASS  routing      5 of 5 items passed, 1827 s
+   PASS  rtl          7 of 7 items passed, 1900 s
+   PASS  gatesim      22 of 22 items passed, 1976 s
+   OPEN  mutants      0 of 1 items passed, 1980 s
+   PASS  ir           2 of 2 items passed, 1992 s
+   PASS  drc          3 of 3 items passed, 2002 s
+           note: the deck ran on 76 of the die's 378 windows; --seed draws others
+
+The static drop passes on ``route-12`` (the same tracker as ``route-11``),
+so moving each further SRAM clock buffer four rows lower (70e9a95) mended
+the 0.615% of ``route-10``. Placement, structure, grid, macros, parasitics
+and electrical passed too. At eight cores the tracker's checks took 34
+minutes where five cores took about two and a half hours; only the audits
+remain, as in every earlier tracker run (the 'tool:' rows).
 
 Not run
 -------
