@@ -1,6 +1,11 @@
 include = "signoff/dir_tracker.limits.toml"
 design = "designs/dir_tracker.json"
-patience = 3
+# Twice the tools' own time-outs. In run signoff-tracker-5 (-j 8) every check but the four
+# timing audits had ended within 34 minutes, so no tool there came near twice its time-out
+# (the shortest that it met, a bench run's 10 minutes, then allows 20, and the bench check
+# ended at 14). The audits need about 20 hours here (signoff/pending), and a longer
+# time-out would only delay the run's verdict.
+patience = 2
 
 [files]
 synth = "build/dir_tracker/synth/dir_tracker.v"
