@@ -561,3 +561,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - signoff_pass.rst
+   * - ``route-13``
+     - 12de97f
+     - all, from an empty build on a second new machine
+     - GDS, views; every level the same bytes as ``route-12``
+     - +24.5, +26.6, +23.1
+     - 0
+     - +10.1, +7.6, +10.0
+     - 0
+     - 0
+     - 20,480 (core), 21,275, 136,440
+     - late_layout.rst

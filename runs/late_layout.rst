@@ -152,3 +152,34 @@ hold by 6 ps. The cause is not found; the old database is gone, so the
 stages cannot be compared. It stands as an open weakness: the top's layout
 repeats on one machine but was not seen to repeat across machines. Flat
 timing and the project checks were not run again on ``route-12``.
+
+Rebuild on a second new machine (``route-13``)
+----------------------------------------------
+
+The machine was replaced again and the build folder was empty.
+``make -j3 gds views`` at commit 12de97f (layout inputs still those of
+70e9a95) rebuilt every level in 22 minutes 41 seconds of wall time (82
+minutes of processor time, four threads a stage; for its last quarter hour the
+bank's whole sign-off ran beside it at eight cores). Every file that the
+sign-off reads came out with the same bytes as in ``route-12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``route-12``
+     - ``route-13``
+   * - ``dir_bank`` GDS
+     - bf07322e
+     - bf07322e
+   * - ``dir_tracker`` GDS
+     - 70f29109
+     - 70f29109
+   * - ``aweigh_dir`` GDS, DEF
+     - b79f119e, edf10b8d
+     - b79f119e, edf10b8d
+
+So the top's layout repeats across machines as well, and its figures are
+those of ``route-12`` (+23.1 ps setup at SS, +10.0 ps hold at FF, 136,440
+um2). Only the ``route-11`` record differs; its database is gone, and the
+cause of that difference stays unknown.
