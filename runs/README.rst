@@ -572,3 +572,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 20,480 (core), 21,275, 136,440
      - late_layout.rst
+   * - ``signoff-bank-4``
+     - 12de97f
+     - ``dir_bank`` (``route-13``)
+     - whole sign-off: OPEN, mutants only (tool); as ``signoff-bank-3``
+     - +24.5
+     -
+     - +10.1
+     -
+     -
+     -
+     - signoff_pass.rst

@@ -350,6 +350,49 @@ and electrical passed too. At eight cores the tracker's checks took 34
 minutes where five cores took about two and a half hours; only the audits
 remain, as in every earlier tracker run (the 'tool:' rows).
 
+Runs on a second new machine (``route-13``)
+-------------------------------------------
+
+The machine was replaced again and its build folder was empty; ``route-13``
+rebuilt every level with the same bytes as ``route-12``
+(runs/late_layout.rst). The bank's earlier run went with the folder, and the
+top's drc, lvs and levels checks read the partitions' runs from it, so the
+bank ran again.
+
+Run ``signoff-bank-4``: ``signoff run signoff/dir_bank.toml -j 8 --record``
+at commit 12de97f, on the bank of ``route-13`` (GDS bf07322e), in 28 minutes
+(the top's layout ran beside it for the first 16). Excerpt of its log::
+
+   PASS  lvs          7 of 7 items passed, 277 s
+   PASS  slack        36 of 36 items passed, 311 s
+   PASS  crossings    2 of 2 items passed, 497 s
+   PASS  coverage     3 of 3 items passed, 914 s
+   PASS  bench        14 of 14 items passed, 1330 s
+   PASS  routing      5 of 5 items passed, 1407 s
+   OPEN  mutants      0 of 1 items passed, 1548 s
+           error run: with no mutant on, run test=workload of aweigh_tb does
+           not pass on the RTL as Yosys reads it: BENCH FAIL response type 0
+           to core 0 for line 000000080d5 that it has not requested, after:
+           ERROR cycle 250 ...
+   PASS  gatesim      22 of 22 items passed, 1555 s
+   PASS  power        3 of 3 items passed, 1564 s
+   PASS  drc          3 of 3 items passed, 1572 s
+   PASS  rtl          7 of 7 items passed, 1665 s
+   PASS  ir           2 of 2 items passed, 1665 s
+   PASS  exceptions   3 of 3 items passed, 1694 s
+   PASS  constrained  19 of 19 items passed, 1695 s
+   PASS  clocks       10 of 10 items passed, 1695 s
+   PASS  sdc          20 of 20 items passed, 1695 s
+   figures: ... power_mw=98.457 period_ns=0.952 setup_slack_ns=0.024492
+     hold_slack_ns=0.010087 timed_endpoints=23420 exceptions=1
+   SIGNOFF OPEN dir_bank (not signed off): 26 passed; open: mutants; not
+     applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The verdict and every figure equal ``signoff-bank-3``'s, and the rows that
+``--record`` wrote into runs/signoff.csv are unchanged. The mutants row was
+tried again, as the pending list's 'tool:' rows are each time, and its
+baseline run fails at the same cycle.
+
 Not run
 -------
 
