@@ -583,3 +583,15 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - signoff_pass.rst
+   * - ``checks-13``
+     - 12de97f
+     - all (``route-13``), flat
+     - the project's checks: floorplan, feed points, SLVT, clock trees, scan
+       shift, reset, FIFO proofs, flat timing; all pass
+     - +11.0
+     - 0
+     - +1.4
+     -
+     -
+     -
+     - late_layout.rst

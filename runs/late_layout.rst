@@ -183,3 +183,46 @@ So the top's layout repeats across machines as well, and its figures are
 those of ``route-12`` (+23.1 ps setup at SS, +10.0 ps hold at FF, 136,440
 um2). Only the ``route-11`` record differs; its database is gone, and the
 cause of that difference stays unknown.
+
+The project's checks ran again on ``route-13`` (``checks-13``, the same
+layouts as ``route-12``; ``make check-floorplan check-power-sources
+check-vt-share clock-report scan-shift reset-x prove-fifo flat-timing``, one
+after another, at 12de97f), all passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``route-13``
+   * - floorplan
+     - bank 55.77%, tracker 54.89%, top 60.18% utilization; channels 6.480,
+       6.480 and 6.912 um; chains of at most 314, 377 and 361 flops
+   * - SLVT share
+     - bank 22.2% (of 50,682 cells), tracker 11.8% (127,247), top 17.5%
+       (99,231)
+   * - scan shift, reset
+     - every chain of every level shifts (top: 182 chains, 63,684 flops);
+       no control output unknown after reset at any level
+   * - clock trees, SS
+     - bank 359.1 to 463.7 ps, tracker 383.3 to 483.0 ps, top core clock
+       603.6 to 757.0 ps; worst port skew 35.0, 31.2 and 53.9 ps
+   * - flat timing, func SS (setup, hold, ps)
+     - +11.0, +25.8
+   * - flat timing, func FF (setup, hold, ps)
+     - +262.8, +1.4
+   * - flat timing, shift SS and FF (setup, hold, ps)
+     - +469.0 and +25.8, +726.1 and +1.4
+
+Excerpt of ``make flat-timing``::
+
+   worst setup +11.0 ps: u_bank2/pass_kind[1]$_SDFF_PP0_/QN -> u_bank2/g_way[5].g_used.u_way.next_entry[50]$_SDFF_PP0_/D
+   PASS flat func slow: setup +11.0 ps, hold +25.8 ps, 0 unconstrained, 0 undelayed, 0 unannotated
+   worst hold +1.4 ps: u_inv_egress.port_payload[48]$_SDFF_PP0_/QN -> inv_flit[73]
+   PASS flat func fast: setup +262.8 ps, hold +1.4 ps, 0 unconstrained, 0 undelayed, 0 unannotated
+
+The worst flat hold path is now the top's own output ``inv_flit[73]`` at FF,
++1.4 ps, where the flow's final report of the same top reads +10.0 ps at FF
+(build/aweigh_dir/finish.log). On ``route-11`` the two agreed (+4.0 ps). The
+difference is not explained yet; it is positive either way, and the routed
+repair runs only below zero. The top's whole sign-off run times the same
+path with one corner loaded.
