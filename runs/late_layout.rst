@@ -222,7 +222,11 @@ Excerpt of ``make flat-timing``::
 
 The worst flat hold path is now the top's own output ``inv_flit[73]`` at FF,
 +1.4 ps, where the flow's final report of the same top reads +10.0 ps at FF
-(build/aweigh_dir/finish.log). On ``route-11`` the two agreed (+4.0 ps). The
-difference is not explained yet; it is positive either way, and the routed
-repair runs only below zero. The top's whole sign-off run times the same
+(build/aweigh_dir/finish.log). On ``route-11`` the two agreed (+4.0 ps). A likely
+cause, read from the constraints but not measured: the port budgets are set
+against the register clock pin nearest the mean clock arrival of every
+register in the session (``at_mean_arrival``), and in the flat session that
+mean takes in the partitions' registers, clocked later through their own
+trees, so the output's hold reference moves later. The slack is positive
+either way, and the routed repair runs only below zero. The top's whole sign-off run times the same
 path with one corner loaded.
