@@ -13,3 +13,14 @@ dir_bank,setup_slack_ns,0.024492
 dir_bank,synth_cells,36959
 dir_bank,timed_endpoints,23420
 dir_bank,wire_length_um,563687
+dir_tracker,bench_hit_latency_cycles,10
+dir_tracker,bench_requests_per_cycle,1.7
+dir_tracker,cell_area_um2,20688.2
+dir_tracker,core_area_um2,33323.6
+dir_tracker,die_area_um2,34926.7
+dir_tracker,hold_slack_ns,0.002648
+dir_tracker,period_ns,0.952
+dir_tracker,power_mw,39.3848
+dir_tracker,setup_slack_ns,0.033971
+dir_tracker,synth_cells,94355
+dir_tracker,wire_length_um,963087
