@@ -595,3 +595,15 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - late_layout.rst
+   * - ``signoff-tracker-6``
+     - d0f644e
+     - ``dir_tracker`` (``route-13``)
+     - whole sign-off: OPEN, on the 'tool:' rows only (mutants and the four
+       audits, stopped by their 120-minute time-out)
+     - +34.0
+     -
+     - +2.6
+     -
+     -
+     -
+     - signoff_pass.rst

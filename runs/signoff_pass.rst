@@ -393,6 +393,62 @@ The verdict and every figure equal ``signoff-bank-3``'s, and the rows that
 tried again, as the pending list's 'tool:' rows are each time, and its
 baseline run fails at the same cycle.
 
+Run ``signoff-tracker-6``: ``signoff run signoff/dir_tracker.toml -j 8
+--record`` at commit d0f644e, on the tracker of ``route-13`` (GDS 70f29109,
+the same bytes as ``route-12``), with twice the tools' time-outs (0728ad0),
+from 19:54 to 22:26. It is the first tracker run to reach its verdict::
+
+   PASS  size         2 of 2 items passed, 78 s
+   PASS  placement    4 of 4 items passed, 88 s
+   PASS  structure    7 of 7 items passed, 115 s
+   PASS  grid         7 of 7 items passed, 129 s
+   PASS  design       14 of 14 items passed, 149 s
+   PASS  crossings    2 of 2 items passed, 304 s
+   PASS  equiv        6 of 6 items passed, 388 s
+   PASS  lvs          7 of 7 items passed, 1216 s
+   PASS  macros       7 of 7 items passed, 1537 s
+   PASS  electrical   13 of 13 items passed, 1548 s
+   PASS  parasitics   3 of 3 items passed, 1554 s
+   PASS  slack        36 of 36 items passed, 1565 s
+   PASS  corners      11 of 11 items passed, 1565 s
+   PASS  coverage     3 of 3 items passed, 1565 s
+   OPEN  mutants      0 of 1 items passed, 1765 s
+   PASS  bench        14 of 14 items passed, 1770 s
+   PASS  gatesim      22 of 22 items passed, 2826 s
+   PASS  power        3 of 3 items passed, 2928 s
+   PASS  drc          3 of 3 items passed, 3170 s
+           note: the deck ran on 76 of the die's 378 windows; --seed draws others
+   PASS  routing      5 of 5 items passed, 3192 s
+   PASS  ir           2 of 2 items passed, 3217 s
+   PASS  rtl          7 of 7 items passed, 3716 s
+   OPEN  sdc          0 of 1 items passed, 9094 s
+           error run: openroad had not finished after 120 minutes (patience = 3
+           triples every time-out); see .../timing/func/SS/audit.log [open: tool: ...]
+   OPEN  exceptions   0 of 1 items passed, 9094 s
+   OPEN  constrained  0 of 1 items passed, 9094 s
+   OPEN  clocks       0 of 1 items passed, 9094 s
+   figures: bench_requests_per_cycle=1.7 bench_hit_latency_cycles=10 synth_cells=94355
+     die_area_um2=34927 core_area_um2=33324 cell_area_um2=20688 wire_length_um=9.6309e+05
+     power_mw=39.385 period_ns=0.952 setup_slack_ns=0.033971 hold_slack_ns=0.002648
+   SIGNOFF OPEN dir_tracker (not signed off): 22 passed; open: mutants, clocks, sdc,
+     constrained, exceptions; not applicable: frozen, antenna, rebuilt, levels, goals,
+     faults, record
+
+Every check passed but the five on the pending list's 'tool:' rows, so the
+verdict is OPEN. The time-out message names three times where the run had
+twice; the text is the tool's own. The audits wrote their traces to
+timing/func/SS/audit.tsv and timing/shift/SS/audit.tsv: 478 and 532 ports
+traced before the exceptions, in about 100 minutes from their first port
+(20:35 to 22:14 for func), out of the tracker's 1,828; with the second pass
+after the exceptions the audits need about thirteen hours here. The pending
+rows now give these figures. The figures went into runs/signoff.csv
+(7cd3d0a). Slack reads +34.0 ps setup and +2.6 ps hold, the worst over every
+mode and corner. The worst hold is an input path at SS, ``scan_in[53]`` to
+the scan input of ``u_sets.g_entry[54].set_high[84]``, timed with the
+port budget's minimum input delay of 0; at FF
+the worst is +5.7 ps (``msg_set[26]`` to ``g_bank[0].u_queue.in_set[26]``).
+The flow's own report read +7.6 ps at FF on the same layout.
+
 Not run
 -------
 
