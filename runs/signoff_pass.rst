@@ -449,6 +449,81 @@ port budget's minimum input delay of 0; at FF
 the worst is +5.7 ps (``msg_set[26]`` to ``g_bank[0].u_queue.in_set[26]``).
 The flow's own report read +7.6 ps at FF on the same layout.
 
+The top's whole run
+-------------------
+
+Run ``signoff-top-1``: ``signoff run signoff/aweigh_dir.toml -j 8 --record``
+at commit 7cd3d0a, on the top of ``route-13`` (GDS b79f119e) with the
+partitions' runs ``signoff-bank-4`` and ``signoff-tracker-6`` under
+build/signoff, started at 22:26. It is the top's first whole run. Checks
+ended so far::
+
+   PASS  structure    7 of 7 items passed, 82 s
+   PASS  placement    4 of 4 items passed, 158 s
+   PASS  design       14 of 14 items passed, 167 s
+   PASS  crossings    8 of 8 items passed, 280 s
+   PASS  grid         7 of 7 items passed, 1075 s
+   PASS  bench        15 of 15 items passed, 1142 s
+   PASS  equiv        6 of 6 items passed, 1147 s
+   PASS  coverage     3 of 3 items passed, 1491 s
+   PASS  macros       11 of 11 items passed, 1595 s
+   PASS  gatesim      22 of 22 items passed, 1598 s
+   PASS  parasitics   3 of 3 items passed, 1651 s
+   PASS  electrical   13 of 13 items passed, 1652 s
+   PASS  slack        36 of 36 items passed, 1659 s
+           note: timed by the project's Liberty views as given, not flat: dir_bank, dir_tracker
+   OPEN  mutants      0 of 1 items passed, 1667 s
+   PASS  corners      11 of 11 items passed, 1674 s
+   PASS  rtl          7 of 7 items passed, 1720 s
+   PASS  power        4 of 4 items passed, 2056 s
+           note: each dir_bank counts with the 98.46 mW of its own run
+           note: each dir_tracker counts with the 39.38 mW of its own run
+   PASS  lvs          7 of 7 items passed, 2406 s
+   FAIL  ir           0 of 2 items passed, 2843 s
+           fail drop/VDD: 6.1021 % (at most 2.5), 42.7 mV at u_bank1 (168.048, 439.203)
+           fail drop/VSS: 5.7239 % (at most 2.5), 40.1 mV at u_bank2 (375.84, 104.733)
+   PASS  exceptions   3 of 3 items passed, 4428 s
+   PASS  clocks       16 of 16 items passed, 4429 s
+   PASS  constrained  19 of 19 items passed, 4429 s
+   PASS  sdc          23 of 23 items passed, 4431 s
+
+The timing reports (timing/MODE/CORNER/setup.rpt and hold.rpt) give +14.0 ps
+setup at SS in func mode (``req0_flit[52]`` to ``u_ingress0.arrival[48]``)
+and +8.2 ps hold at FF (``mem_rsp_data[25]`` to
+``u_bridge.response_port_data[13]``). The four timing audits, which cannot
+finish on the tracker, took about 45 minutes here over the top's 1,127
+ports. The top's first lvs passed, with the partitions' GDS taken as passed
+by their own runs.
+
+The static drop fails, at the banks. Earlier runs of the top's ir check
+(``signoff-top-ir-2``, 0.35%) had no partition run to take power from, and
+counted only the top's own cells. Now each bank counts with its own run's
+98.46 mW, 0.44 W in all, and the drop reaches 6.10% on VDD. The run's
+current file shows where it lies. Along each M6 pin strap of a bank the
+current rises from both ends to the bank's centre line (x = 55.3 um for
+``u_bank0``, 168.0 um for ``u_bank1``), and falls off again between M7
+crossings every 10.8 um:
+
+.. code-block:: text
+
+   u_bank1, VDD strap at y = 436.503 um (M6, 0.288 um wide)
+   x (um)          123-134  134-145  145-156  156-167  167-168  168-177  177-188  188-199  199-210
+   current (mA)      0.11     0.29     0.81     1.16     1.65     1.34     0.90     0.33     0.13
+
+So the solver takes the whole bank's current from one point on each pin strap,
+at the block's centre. Summed along those straps the drop comes to 38 to 45
+mV, nearly all of the figure. In the layout the bank's current leaves its
+pin straps over their whole length, into its own M5 grid, and its own run
+reads 0.38% from ideal pins. This is a fault of how the sign-off models a
+hardened block, not of the top's grid, so ``aweigh_dir:ir`` stands in
+signoff/pending as a 'tool:' row. A check of the project's own that spreads
+each partition's current over its pin straps is still to be written; until
+it is, the top's own drop is not shown to meet its 2.5%.
+
+drc and routing were still running when this record was written; the drc
+check samples 605 windows of the top's die, about 3.7 a minute at eight
+cores.
+
 Not run
 -------
 
