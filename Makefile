@@ -264,7 +264,7 @@ ci-checks:
 # (the partitions first, since the top's run reads theirs), then the project's own scripts.
 # Every step runs when an earlier one fails, and the target fails at the end.
 SIGNOFF_JOBS ?= 3
-PROJECT_CHECKS := $(CI_CHECKS) check-floorplan check-power-sources
+PROJECT_CHECKS := $(CI_CHECKS) check-floorplan check-power-sources check-ir-spread
 
 signoff:
 	$(MAKE) --no-print-directory gds views

@@ -60,6 +60,26 @@ check-power-sources-fault: pdn-aweigh_dir
 	  echo "power sources: a moved feed point was not caught"; exit 1; \
 	else echo "power sources: a moved feed point was caught"; fi
 
+# STATIC DROP WITH SPREAD LOADS
+# The top's grid solved with each partition's current drawn along its pin straps, from the
+# partitions' and the top's sign-off runs. The fault target moves the VDD feed points off
+# the straps, and the check must then fail.
+IR_SPREAD = python3 checks/ir_spread.py --def $(BUILD)/aweigh_dir/7_finish.def \
+  $(foreach level,$(PARTITIONS),--lef $(level)=$(BUILD)/$(level)/$(level).lef \
+  --power $(level)=$(BUILD)/signoff/$(level)/report.json) \
+  --cells $(BUILD)/signoff/aweigh_dir/power/instances.tsv
+
+.PHONY: check-ir-spread check-ir-spread-fault
+check-ir-spread:
+	@$(IR_SPREAD) --sources $(POWER_SOURCES)
+
+check-ir-spread-fault:
+	@mkdir -p $(BUILD)/checks/faults
+	@sed '/^sources.VDD/s/\["M9", \([0-9.]*\), /["M9", 1\1, /g' $(POWER_SOURCES) > $(BUILD)/checks/faults/ir_sources.toml
+	@if $(IR_SPREAD) --sources $(BUILD)/checks/faults/ir_sources.toml; then \
+	  echo "ir spread: feed points off the straps were not caught"; exit 1; \
+	else echo "ir spread: feed points off the straps were caught"; fi
+
 # SLVT SHARE
 # Each level's finished netlist against the 35% bar. The fault target renames every RVT cell
 # of a copy of the bank's netlist to its SLVT twin, and the check must then fail.

@@ -499,10 +499,10 @@ The static drop fails, at the banks. Earlier runs of the top's ir check
 (``signoff-top-ir-2``, 0.35%) had no partition run to take power from, and
 counted only the top's own cells. Now each bank counts with its own run's
 98.46 mW, 0.44 W in all, and the drop reaches 6.10% on VDD. The run's
-current file shows where it lies. Along each M6 pin strap of a bank the
-current rises from both ends to the bank's centre line (x = 55.3 um for
-``u_bank0``, 168.0 um for ``u_bank1``), and falls off again between M7
-crossings every 10.8 um:
+current file shows how the solver loads a partition. Along each M6 pin strap
+of a bank the current rises from both ends to the bank's centre line
+(x = 55.3 um for ``u_bank0``, 168.0 um for ``u_bank1``), and falls off again
+between M7 crossings every 10.8 um:
 
 .. code-block:: text
 
@@ -510,15 +510,49 @@ crossings every 10.8 um:
    x (um)          123-134  134-145  145-156  156-167  167-168  168-177  177-188  188-199  199-210
    current (mA)      0.11     0.29     0.81     1.16     1.65     1.34     0.90     0.33     0.13
 
-So the solver takes the whole bank's current from one point on each pin strap,
-at the block's centre. Summed along those straps the drop comes to 38 to 45
-mV, nearly all of the figure. In the layout the bank's current leaves its
-pin straps over their whole length, into its own M5 grid, and its own run
-reads 0.38% from ideal pins. This is a fault of how the sign-off models a
-hardened block, not of the top's grid, so ``aweigh_dir:ir`` stands in
-signoff/pending as a 'tool:' row. A check of the project's own that spreads
-each partition's current over its pin straps is still to be written; until
-it is, the top's own drop is not shown to meet its 2.5%.
+So the sign-off draws a partition's whole current from one node joined to
+the middle of each pin strap, while in the layout the bank draws it along
+the whole strap into its own M5 grid. To see how much of the figure that
+model makes, we wrote our own solver of the top's M6 to M9 grid,
+checks/ir_spread.py (``make check-ir-spread``). It reads the straps and vias
+from the top's DEF and the partitions' pin straps from their LEF, uses the
+sheet and via resistances that the sign-off uses, feeds the grid at the same
+points, and loads it with the same power. With the sign-off's point model it
+reads 6.43% on VDD and 6.04% on VSS, within 0.3% of the run's 6.10% and
+5.72%. With each partition's current drawn along its pin straps every 2.7 um
+it reads 7.61% and 3.63%. So the point model is not the main cause: the top's
+grid is too weak over the banks, whose SRAMs alone draw about 1.85 W/mm2.
+Each rail's M8 and M9 straps stood 40 um apart, one per feed point, so the
+current ran up to 20 um along the 0.544 um M7 straps and the 1.6 um M8 straps
+(about 10 mV each), and the last VDD M8 strap lay 33 um below the north
+banks' top pin straps, where the worst point lies.
+
+The fix puts five M8 and M9 straps of each rail between feed points (8 um
+apart a rail, VDD and VSS 4 um apart), with the feed points where they were.
+M8 and M9 lie above the top's routing layers. Tried on the grid stage alone
+with our solver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 straps
+     - spread, VDD / VSS
+     - point model, VDD / VSS
+   * - 40 um apart, 1.6 um (``route-13``)
+     - 7.61% / 3.63%
+     - 6.43% / 6.04%
+   * - 8 um apart, 1.6 um
+     - 2.33% / 1.27%
+     - 3.65% / 3.63%
+   * - 8 um apart, 2.0 um (the layer's widest)
+     - 2.02% / 1.12%
+     - 3.38% / 3.38%
+
+We kept 1.6 um, the width that the grid already had; 2.0 um, the layer's
+widest, has not been through drc.
+The point model still reads about 3.6%, from the flow along the banks' own
+pin straps to their middle, which no change of the top can remove. That run
+is ``route-14`` below.
 
 drc and routing were still running when this record was written; the drc
 check samples 605 windows of the top's die, about 3.7 a minute at eight
