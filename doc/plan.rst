@@ -267,7 +267,10 @@ each rail, and an IR trial over one bank comes before the floorplan is fixed.
 
 The grid of each partition ends in M5 and M6 straps, and its pins are the M6
 straps. The top runs M7 straps over the partitions and M8 and M9 above, fed at
-the via stacks, which are sign-off's ``power.sources``.
+the via stacks, which are sign-off's ``power.sources``. Each rail has five M8
+and five M9 straps between via stacks (8 um apart), since with one strap a
+stack the banks' current ran up to 20 um along M7 and M8 and the top dropped
+over 6% (runs/signoff_pass.rst).
 
 Late changes
 ------------

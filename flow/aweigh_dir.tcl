@@ -55,8 +55,8 @@ set routing_adjustment 0.0
 set abstract 0
 
 # GRID
-# M8 and M9 rails of each net stand 40 um apart, and the chip grid feeds each
-# crossing of a VDD (or VSS) M8 strap with one of its M9 straps.
+# The chip grid's feed points of each rail stand 40 um apart, each on a crossing of
+# that rail's M8 and M9 straps.
 set feed_pitch 40.0
 
 proc master_size {name} {
@@ -205,10 +205,13 @@ proc plan_grid {} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$::feed_pitch / 2 - 1.6}] \
-    -pitch $::feed_pitch -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$::feed_pitch / 2 - 1.6}] \
-    -pitch $::feed_pitch -offset 4.0
+  # Five M8 and M9 straps a rail between feed points: at 40 um the banks' current ran up to 20 um
+  # along M7 and M8 and dropped 3 to 7%. Every fifth crossing of each rail is a feed point.
+  set strap_pitch [expr {$::feed_pitch / 5}]
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] \
+    -pitch $strap_pitch -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] \
+    -pitch $strap_pitch -offset 4.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
