@@ -607,3 +607,26 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - signoff_pass.rst
+   * - ``signoff-top-1``
+     - 7cd3d0a
+     - ``aweigh_dir`` (``route-13``)
+     - whole sign-off: static drop (6.10%) and routing (13 markers at the
+       notch) fail, mutants open (tool), the rest that ended passes
+     - +14.0
+     -
+     - +8.2
+     -
+     - 13
+     -
+     - signoff_pass.rst
+   * - ``route-14``
+     - 47c6226
+     - ``aweigh_dir``, with five M8 and M9 straps a rail between feed points
+     - GDS, views
+     - +14.6
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 136,300
+     - signoff_pass.rst

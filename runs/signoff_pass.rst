@@ -551,8 +551,51 @@ with our solver:
 We kept 1.6 um, the width that the grid already had; 2.0 um, the layer's
 widest, has not been through drc.
 The point model still reads about 3.6%, from the flow along the banks' own
-pin straps to their middle, which no change of the top can remove. That run
-is ``route-14`` below.
+pin straps to their middle, which no change of the top can remove.
+
+Run ``route-14``: the top laid out again with that grid (layout inputs of
+47c6226, ``make gds-aweigh_dir views`` on the partitions of ``route-13``, whose
+GDS and views kept their bytes), in 15 minutes beside the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route-13``
+     - ``route-14``
+   * - setup SS, hold FF, flow's final report (ps)
+     - +23.1, +10.0
+     - +14.6, +15.8
+   * - setup SS, hold FF, one corner loaded in the ECO stage (ps)
+     - +20.0, +10.0
+     - +12.3, +15.9
+   * - router markers, global route overflow
+     - 0, none
+     - 0, none
+   * - design area (um2)
+     - 136,440
+     - 136,300
+   * - own solver, spread, VDD / VSS
+     - 7.61% / 3.63% (fails)
+     - 2.33% / 1.27% (passes)
+   * - own solver, point model, VDD / VSS
+     - 6.43% / 6.04%
+     - 3.65% / 3.63%
+   * - GDS, DEF
+     - b79f119e, edf10b8d
+     - e1a04f09, c05210f2
+
+With the new grid the top lost about 8 ps of setup at SS, which leaves a
+positive margin; the sign-off has not run on ``route-14``, so the solver
+loads it with the power of ``signoff-top-1`` (the top's own cells of
+``route-13``, 9.4 mW). If it confirms
+the point model's figure of about 3.6%, the static drop becomes a 'tool:'
+row with ``make check-ir-spread`` standing in. The picture
+(runs/pictures/aweigh_dir_finish_route14.png) does not draw the supply
+straps.
+
+.. image:: pictures/aweigh_dir_finish_route14.png
+   :width: 400
 
 drc and routing were still running when this record was written; the drc
 check samples 605 windows of the top's die, about 3.7 a minute at eight
