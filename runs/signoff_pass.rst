@@ -597,13 +597,38 @@ straps.
 .. image:: pictures/aweigh_dir_finish_route14.png
    :width: 400
 
-drc and routing were still running when this record was written; the drc
-check samples 605 windows of the top's die, about 3.7 a minute at eight
-cores.
+The run ended at 00:23 (6,975 s) with the verdict FAIL::
+
+   FAIL  routing      4 of 6 items passed, 4897 s
+           fail rules/Metal_Spacing/M4: 3 in .../routing/violations.txt: net17852 and obstruction ...
+           fail rules/Metal_Spacing/M5: 10 in .../routing/violations.txt: ack0_flit[8] and obstruction ...
+   PASS  drc          3 of 3 items passed, 6975 s
+           note: the deck ran on 605 of the die's 3025 windows; --seed draws others
+   OPEN  levels       0 of 2 items passed, 0 s
+           fail dir_bank: build/signoff/dir_bank/report.json says OPEN [open: listed at the block's level]
+           fail dir_tracker: build/signoff/dir_tracker/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... power_mw=442.63 period_ns=0.952 setup_slack_ns=0.014011 hold_slack_ns=0.008168
+     timed_endpoints=59088 exceptions=7 excepted_endpoints=740
+   SIGNOFF FAIL aweigh_dir (not signed off): 25 passed; failed: routing, ir; open: mutants,
+     levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's first drc, on a fifth of its windows with the partitions' GDS
+merged in, and its first lvs pass. The levels check is open because both
+partitions' runs are OPEN on their tool rows. The routing check's 13 markers
+all lie 0.03 um inside the notch's two edges (x = 272.13 um on M4, y =
+272.13 um on M5), each between a wire and an obstruction. The floorplan
+trims the notch's obstruction on the two pin layers back by 0.192 um so
+that the notch pins can end on the edge, and some wires of the top, pins and
+internal nets alike, were routed in that strip; the flow's router check
+does not mark them. The fix, a keep-out in that strip for all but the pin
+shapes, is not made yet, and ``route-14`` has the same floorplan. The figures
+went into runs/signoff.csv; they are those of ``route-13``'s top.
 
 Not run
 -------
 
-- A whole run of the tracker that ends (``signoff-tracker-5`` is running), and
-  then the top's, each with ``--record``.
-- The top's routing, drc and lvs checks.
+- The top's whole run on ``route-14``, whose grid is new; the static drop
+  and routing checks are the ones to watch.
+- The drc windows that the sampling left out at every level (``--seed`` draws
+  others); each run checks a fifth of its die.
