@@ -617,12 +617,12 @@ The top's first drc, on a fifth of its windows with the partitions' GDS
 merged in, and its first lvs pass. The levels check is open because both
 partitions' runs are OPEN on their tool rows. The routing check's 13 markers
 all lie 0.03 um inside the notch's two edges (x = 272.13 um on M4, y =
-272.13 um on M5), each between a wire and an obstruction. The floorplan
-trims the notch's obstruction on the two pin layers back by 0.192 um so
-that the notch pins can end on the edge, and some wires of the top, pins and
-internal nets alike, were routed in that strip; the flow's router check
-does not mark them. The fix, a keep-out in that strip for all but the pin
-shapes, is not made yet, and ``route-14`` has the same floorplan. The figures
+272.13 um on M5), each between a wire and an obstruction. One of them,
+``ack0_flit[8]``, runs on M4 at y = 272.076 um along the south-facing edge
+and drops to its M5 pin there. The flow's router check marks none of them.
+The cause is not settled: the obstruction covers the whole notch, and the
+floorplan trims it on M4 and M5 in one direction only, by 0.192 um, so that
+the notch pins can end on the edge. No fix is made yet, and ``route-14`` has the same floorplan. The figures
 went into runs/signoff.csv; they are those of ``route-13``'s top.
 
 Not run
