@@ -630,3 +630,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 136,300
      - signoff_pass.rst
+   * - ``signoff-top-ir-3``
+     - 50a4677
+     - ``aweigh_dir`` (``route-14``)
+     - power and ir: 3.43% / 3.41%, the point model's share (tool row)
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_pass.rst

@@ -625,6 +625,21 @@ floorplan trims it on M4 and M5 in one direction only, by 0.192 um, so that
 the notch pins can end on the edge. No fix is made yet, and ``route-14`` has the same floorplan. The figures
 went into runs/signoff.csv; they are those of ``route-13``'s top.
 
+Run ``signoff-top-ir-3``: ``signoff run signoff/aweigh_dir.toml --only
+power,ir -j 8`` at 50a4677, on the top of ``route-14`` with the partitions'
+runs of this pass, in 36 minutes::
+
+   PASS  power        4 of 4 items passed, 1064 s
+   OPEN  ir           0 of 2 items passed, 2142 s
+           fail drop/VDD: 3.4257 % (at most 2.5), 24 mV at u_bank2 (375.84, 105.117)
+           fail drop/VSS: 3.4116 % (at most 2.5), 23.9 mV at u_bank2 (375.84, 104.733)
+
+The denser grid takes the sign-off's figure from 6.10% to 3.43%, and our
+solver's point model had read 3.65% (within 0.25%). What is left is the
+point model's flow along the banks' own pin straps, which no change of the
+top can remove, so ``aweigh_dir:ir`` is now a 'tool:' row and ``make
+check-ir-spread`` (2.33% and 1.27%) stands in for it.
+
 Not run
 -------
 
