@@ -119,6 +119,13 @@ corner, between the pin edges of all five blocks.
    * - outer south, west of the tracker
      - ``scan_en``, ``scan_in``, ``scan_out``
 
+Notch pins are 0.48 um long and 0.12 um wide, on M5 along the south-facing
+edge and on M4 along the west-facing edge, 0.96 um apart. The area outside the
+outline counts as wide metal, so every other wire must stay 0.072 um from the
+edge. An obstruction along the outside of the edge, open only over each pin,
+keeps the router to that distance, and the pin's own width keeps other nets as
+far from the pin.
+
 Power grid
 ----------
 

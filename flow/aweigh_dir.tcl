@@ -31,6 +31,10 @@ set halo_y 1.08
 set notch_pin_pitch 0.192
 set notch_corner_gap 4.32
 set notch_pin_length 0.48
+# Notch pins are wide (0.12 um, a width the pin layers allow), so that no other net's wire may run
+# within the wide-metal spacing of 0.072 um beside a pin as it reaches the notch's edge.
+set notch_pin_width 0.12
+set notch_wide_spacing 0.072
 
 # MARGINS
 # A path that starts or ends inside a partition reads up to 7 ps worse in flat timing than by
@@ -122,7 +126,10 @@ proc plan_macros {} {
 
 # The outline's polygon leaves an obstruction over the notch on every layer, and each notch pin
 # ends on its edge, which the router reads as a short and an end-of-line miss. On the two pin
-# layers the obstruction steps back from the pin edge by a strip that holds no right-way track.
+# layers the obstruction steps back from the pin edge by a strip that holds no right-way track,
+# and plan_notch_strips puts the strip back between the pins' windows: with the whole strip open
+# the router brought vias and wire ends to 0.03 um of the edge, inside the wide-metal spacing
+# that the sign-off's routing check holds between a wire and the area outside the outline.
 set notch_pin_clearance 0.192
 
 proc plan_keepouts {} {
@@ -165,6 +172,7 @@ proc plan_pins {} {
   set horizontal [dict get $::pin_layers horizontal]
   set vertical [dict get $::pin_layers vertical]
 
+  set centres {}
   set south [notch_ports {core_clk core_rst_n ack3_* ack2_* ack1_* ack0_* req1_* req0_*}]
   set west [notch_ports {inv_* rsp1_* rsp0_*}]
   foreach {ports edge} [list $south south $west west] {
@@ -178,14 +186,16 @@ proc plan_pins {} {
       set inside [expr {$side - $::notch_pin_length / 2}]
       if {$edge eq "south"} {
         place_pin -pin_name $port -layer $vertical -location [list $offset $inside] \
-          -pin_size [list 0.024 $::notch_pin_length]
+          -pin_size [list $::notch_pin_width $::notch_pin_length]
       } else {
         place_pin -pin_name $port -layer $horizontal -location [list $inside $offset] \
-          -pin_size [list $::notch_pin_length 0.024]
+          -pin_size [list $::notch_pin_length $::notch_pin_width]
       }
+      dict lappend centres $edge $offset
       set offset [expr {$offset + $step}]
     }
   }
+  plan_notch_strips $centres
 
   lassign [master_size dir_tracker] tracker_width
   set tracker [partitions dir_tracker]
@@ -195,6 +205,42 @@ proc plan_pins {} {
   set_io_pin_constraint -pin_names [get_ports {scan_en scan_in* scan_out*}] \
     -region bottom:$::core_margin-[expr {$tracker_x / 1000.0 - $::core_margin}]
   place_pins -hor_layers $horizontal -ver_layers $vertical
+}
+
+# Between the pins' windows the strip that plan_keepouts opened is obstructed again, from the
+# notch's edge outwards, on the layer of that edge's pins. A window reaches the wide-metal spacing
+# beyond its pin's sides, and the pin's own width keeps other nets' wires that far off it too.
+proc plan_notch_strips {centres} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set side [expr {round([quadrant_side] * 1000)}]
+  set full [expr {2 * $side}]
+  set depth [expr {round($::notch_pin_clearance * 1000)}]
+  set half [expr {round(($::notch_pin_width / 2 + $::notch_wide_spacing) * 1000)}]
+  set count 0
+  foreach {edge layer_name} [list south [dict get $::pin_layers vertical] \
+                                  west [dict get $::pin_layers horizontal]] {
+    set layer [$tech findLayer $layer_name]
+    set starts [list $side]
+    set ends {}
+    foreach centre [lsort -real [dict get $centres $edge]] {
+      set middle [expr {round($centre * 1000)}]
+      lappend ends [expr {$middle - $half}]
+      lappend starts [expr {$middle + $half}]
+    }
+    lappend ends $full
+    foreach start $starts end $ends {
+      if {$end <= $start} { error "notch strip: windows overlap on the $edge edge at $start" }
+      if {$edge eq "south"} {
+        set strip [odb::dbObstruction_create $block $layer $start $side $end [expr {$side + $depth}]]
+      } else {
+        set strip [odb::dbObstruction_create $block $layer $side $start [expr {$side + $depth}] $end]
+      }
+      $strip setIsSystemReserved 1
+      incr count
+    }
+  }
+  puts "notch strips: $count obstructions between the pins' windows"
 }
 
 # GRID
