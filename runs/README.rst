@@ -641,3 +641,25 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - signoff_pass.rst
+   * - ``route-15``
+     - fdbc0c1
+     - ``aweigh_dir``, with the notch strip obstructed between pin windows
+     - GDS
+     - +29.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 136,262
+     - signoff_pass.rst
+   * - ``signoff-top-routing-2``
+     - fdbc0c1
+     - ``aweigh_dir`` (``route-15``)
+     - routing: every rule item passes, no marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - signoff_pass.rst

@@ -640,10 +640,47 @@ point model's flow along the banks' own pin straps, which no change of the
 top can remove, so ``aweigh_dir:ir`` is now a 'tool:' row and ``make
 check-ir-spread`` (2.33% and 1.27%) stands in for it.
 
+Notch markers
+-------------
+
+The 13 markers of ``signoff-top-1`` are shapes that come nearer the area
+outside the outline than the wide-metal spacing. The routing check treats
+that area as an obstruction, and the pin layers' rule asks 0.072 um between
+a shape wider than 0.024 um and any other. The flow's own obstruction over
+the notch had opened a strip 0.192 um deep along both notch edges on the pin
+layers (M5 on the south-facing edge, M4 on the west-facing one), so that
+the pins could end on the edge. The router saw the strip as free, and at
+points where it ran a wire along the edge on the other pin layer it put a
+via whose pad came within 0.03 um of the edge. On ``ack0_flit[8]``, the
+M4 wire at y = 272.076 um and its via up to M5 reach y = 272.099 um, 0.061 um
+short of the edge. On the other layers the obstruction starts at the edge,
+and no marker was seen there.
+
+The fix (fdbc0c1) puts the strip's obstruction back between the pins. Each
+pin keeps a window 0.132 um either side of its centre, and the pins are now
+0.12 um wide, so the wide-metal spacing also keeps every other net's wire
+0.072 um from a pin. Nothing else in the top changed.
+
+Run ``route-15``: ``make gds-aweigh_dir`` at fdbc0c1 on the partitions of
+``route-13``, in 11 minutes. The floorplan placed 566 strip obstructions.
+The global route had no overflow, the router left no marker, and the repair
+stage took the routed -9.5 ps at SS to +29.7 ps. The finished top reads
++29.4 ps setup at SS and +10.0 ps hold at FF, 136,262 um2, GDS 23f3f43e.
+Picture: runs/pictures/aweigh_dir_finish_route15.png.
+
+Run ``signoff-top-routing-2``: ``signoff run signoff/aweigh_dir.toml --only
+routing -j 8`` at fdbc0c1 on ``route-15``, in 29 minutes::
+
+   FAIL  routing      5 of 6 items passed, 1716 s
+           fail pending/*: nothing fails under the pending row aweigh_dir:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+Every rule item passes, and the only failure is the stale pending row, which
+is now removed.
+
 Not run
 -------
 
-- The top's whole run on ``route-14``, whose grid is new; the static drop
-  and routing checks are the ones to watch.
+- The top's whole run on ``route-15``, whose grid and notch are new.
 - The drc windows that the sampling left out at every level (``--seed`` draws
   others); each run checks a fifth of its die.
