@@ -67,4 +67,8 @@ endef
 # $(call layout_warnings,LOG) prints every warning or error of a timing session but the two that
 # a netlist linked for timing always gives: no LEF read, and fill, decap and tap cells linked as
 # empty boxes. The flat check stops on any other cell without Liberty.
-layout_warnings = grep -E '^\[(WARNING|ERROR)|^(Warning|Error):' $1 | grep -v -E '^\[WARNING (LPN-0068|STA-0198)\] '
+# STA-3792 warns that a partition's view cannot tell two of its inputs that the top can switch in
+# the same cycle. It is passed over for the bank's in_cfg_reg bits alone: inside the bank each bit
+# meets only its load enable, in a gate of its own ahead of a register, so no gate takes two.
+layout_warnings = grep -E '^\[(WARNING|ERROR)|^(Warning|Error):' $1 | grep -v -E '^\[WARNING (LPN-0068|STA-0198)\] ' \
+  | grep -v -E '^\[WARNING STA-3792\] .*: u_bank[0-3]/in_cfg_reg\[[0-3]\], u_bank[0-3]/in_cfg_reg\[[0-3]\]\.$$'
