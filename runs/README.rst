@@ -663,3 +663,15 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      -
      - signoff_pass.rst
+   * - ``checks-14``
+     - 57841f7
+     - all (``route-15`` top), flat
+     - the project's checks: floorplan, SLVT, clock trees, scan shift, reset,
+       FIFO proofs, power sources, flat timing; all pass
+     - +8.1
+     - 0
+     - +7.8
+     -
+     -
+     -
+     - signoff_pass.rst

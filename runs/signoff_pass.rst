@@ -678,6 +678,55 @@ routing -j 8`` at fdbc0c1 on ``route-15``, in 29 minutes::
 Every rule item passes, and the only failure is the stale pending row, which
 is now removed.
 
+The project's checks ran on ``route-15`` (``checks-14``: ``make
+check-floorplan clock-report check-vt-share scan-shift reset-x flat-timing
+check-power-sources prove-fifo`` at fdbc0c1 and 57841f7). The partitions are
+those of ``route-13``, so only the top's figures are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``route-13`` (``checks-13``)
+     - ``route-15`` (``checks-14``)
+   * - top floorplan
+     - 60.18%, channels 6.480 to 6.912 um, chains of at most 361
+     - the same
+   * - top SLVT share
+     - 17.5% of 99,231 cells
+     - 12.4% of 102,396 cells
+   * - top core clock tree, SS
+     - 603.6 to 757.0 ps, port skew 53.9 ps
+     - 669.7 to 819.9 ps, port skew 45.2 ps
+   * - flat timing, func SS (setup, hold)
+     - +11.0, +25.8 ps
+     - +8.1, +12.5 ps
+   * - flat timing, func FF (setup, hold)
+     - +262.8, +1.4 ps
+     - +259.4, +7.8 ps
+   * - scan shift, reset, FIFO proofs, power sources
+     - pass
+     - pass
+
+The first clock report on ``route-15`` failed on a warning that the timing
+view gives at the top from the router on::
+
+   [WARNING STA-3792] a model cannot know that these pins switch as one: u_bank3/in_cfg_reg[0], u_bank3/in_cfg_reg[3].
+
+It says that the bank's view cannot know that the top may switch the two
+inputs in one cycle. In the bank's netlist each ``in_cfg_reg`` bit meets only
+its own load enable, in an AND gate ahead of its register, so no gate inside
+the bank takes two of them. The timing sessions now pass over this warning
+where it names two ``in_cfg_reg`` bits of one bank, and fail on any other
+(57841f7, tools/README.rst). ``route-14`` does not give it.
+
+Excerpt of ``make flat-timing``::
+
+   worst setup +8.1 ps: u_bank3/g_way[5].g_used.u_way.next_entry[14]$_SDFF_PP0_/QN -> scan_out[53]
+   PASS flat func slow: setup +8.1 ps, hold +12.5 ps, 0 unconstrained, 0 undelayed, 0 unannotated
+   worst hold +7.8 ps: u_tracker/u_sets.g_entry[28].set_low[58]$_DFF_P_/QN -> u_tracker/u_sets.g_entry[18].set_high[74]$_DFF_P_/SI
+   PASS flat func fast: setup +259.4 ps, hold +7.8 ps, 0 unconstrained, 0 undelayed, 0 unannotated
+
 Not run
 -------
 
