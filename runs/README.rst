@@ -675,3 +675,15 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - signoff_pass.rst
+   * - ``signoff-top-2``
+     - f061a92
+     - ``aweigh_dir`` (``route-15``)
+     - whole sign-off: OPEN, on the tool rows (mutants, static drop) and the
+       partitions' open runs (levels); routing and drc pass
+     - +30.9
+     -
+     - +9.0
+     -
+     - 0
+     -
+     - signoff_pass.rst

@@ -727,9 +727,62 @@ Excerpt of ``make flat-timing``::
    worst hold +7.8 ps: u_tracker/u_sets.g_entry[28].set_low[58]$_DFF_P_/QN -> u_tracker/u_sets.g_entry[18].set_high[74]$_DFF_P_/SI
    PASS flat func fast: setup +259.4 ps, hold +7.8 ps, 0 unconstrained, 0 undelayed, 0 unannotated
 
+Top run on the new grid and notch
+---------------------------------
+
+Run ``signoff-top-2``: ``signoff run signoff/aweigh_dir.toml -j 8 --record``
+at commit f061a92 in a clean worktree, on the top of ``route-15`` (GDS
+23f3f43e) and the partitions' runs ``signoff-bank-4`` and
+``signoff-tracker-6``, in 6,900 s. The verdict is OPEN, with every failure on
+a pending row::
+
+   PASS  slack        36 of 36 items passed, 1437 s
+   OPEN  mutants      0 of 1 items passed, 1588 s
+   PASS  power        4 of 4 items passed, 2144 s
+   PASS  lvs          7 of 7 items passed, 2338 s
+   OPEN  ir           0 of 2 items passed, 2925 s
+           fail drop/VDD: 3.4257 % (at most 2.5), 24 mV at u_bank2 (375.84, 105.117) [open: tool: ...]
+           fail drop/VSS: 3.4116 % (at most 2.5), 23.9 mV at u_bank2 (375.84, 104.733) [open: tool: ...]
+   PASS  routing      5 of 5 items passed, 4409 s
+   PASS  drc          3 of 3 items passed, 6877 s
+           note: the deck ran on 605 of the die's 3025 windows; --seed draws others
+   OPEN  levels       0 of 2 items passed, 0 s
+           fail dir_bank: build/signoff/dir_bank/report.json says OPEN [open: listed at the block's level]
+           fail dir_tracker: build/signoff/dir_tracker/report.json says OPEN [open: listed at the block's level]
+   figures: ... power_mw=442.26 period_ns=0.952 setup_slack_ns=0.030856 hold_slack_ns=0.009
+   SIGNOFF OPEN aweigh_dir (not signed off): 26 passed; open: mutants, ir, levels; not applicable:
+     frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff-top-1`` (``route-13``)
+     - ``signoff-top-2`` (``route-15``)
+   * - setup, hold
+     - +14.0, +8.2 ps
+     - +30.9, +9.0 ps
+   * - static drop, VDD and VSS
+     - 6.10%, 5.72% (fail)
+     - 3.43%, 3.41% (open, tool row)
+   * - routing
+     - 13 markers (fail)
+     - pass
+   * - power
+     - 442.6 mW
+     - 442.3 mW
+   * - verdict
+     - FAIL
+     - OPEN
+
+The mutants row was tried again and stops on the same baseline failure at
+cycle 250 of the workload run. The project's solver reads 2.33% on VDD and
+1.27% on VSS on this run's power (``make check-ir-spread``, the same as on
+``route-14``, since the grid did not change). The figures went into
+runs/signoff.csv.
+
 Not run
 -------
 
-- The top's whole run on ``route-15``, whose grid and notch are new.
 - The drc windows that the sampling left out at every level (``--seed`` draws
   others); each run checks a fifth of its die.
