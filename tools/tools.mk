@@ -33,15 +33,23 @@ comma := ,
 eq_quote = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$1,'$(item)')))]
 
 define equivalence
-	@rm -rf $(BUILD)/$1/eq
-	@mkdir -p $(BUILD)/$1/eq/in
+$(call equivalence_job,$1,$2,$(BUILD)/$1/eq,$(RTL),$(BUILD)/$1/synth/stages)
+	@cd "$$(realpath $(BUILD)/$1/eq)" && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
+	  status=$$?; grep "Verdict" verdict.txt; exit $$status
+endef
+
+# $(call equivalence_job,LEVEL,NETLIST,FOLDER,RTL,STAGES) writes the job of such a check in FOLDER,
+# against the given RTL files and with the given synthesis stages as hints.
+define equivalence_job
+	@rm -rf $3
+	@mkdir -p $3/in
 	@$(GATESYN) ref --top $1 $(foreach lib,$(eq_libs),--lib $(lib)) $(foreach box,$(BLACKBOXES_$1),--blackbox $(box)) \
-	  --remove-port scan_out --findings $(BUILD)/$1/eq/in/ref.findings -o $(BUILD)/$1/eq/in/ref.v $(RTL) \
-	  > $(BUILD)/$1/eq/ref.log 2>&1 || { tail -20 $(BUILD)/$1/eq/ref.log; exit 1; }
-	@$(if $(filter %.odb,$2),INPUT=$2 OUTPUT=$(BUILD)/$1/eq/netlist.v $(LAYPNR) -exit -no_init -no_splash tools/eq_netlist.tcl \
-	  > $(BUILD)/$1/eq/netlist.log 2>&1 || { tail -20 $(BUILD)/$1/eq/netlist.log; exit 1; },cp $2 $(BUILD)/$1/eq/netlist.v)
-	@tclsh tools/drop_ports.tcl $(BUILD)/$1/eq/netlist.v $(BUILD)/$1/eq/in/net.v scan_out
-	@cp -r $(BUILD)/$1/synth/stages $(BUILD)/$1/eq/in/stages
+	  --remove-port scan_out --findings $3/in/ref.findings -o $3/in/ref.v $4 \
+	  > $3/ref.log 2>&1 || { tail -20 $3/ref.log; exit 1; }
+	@$(if $(filter %.odb,$2),INPUT=$2 OUTPUT=$3/netlist.v $(LAYPNR) -exit -no_init -no_splash tools/eq_netlist.tcl \
+	  > $3/netlist.log 2>&1 || { tail -20 $3/netlist.log; exit 1; },cp $2 $3/netlist.v)
+	@tclsh tools/drop_ports.tcl $3/netlist.v $3/in/net.v scan_out
+	@cp -r $5 $3/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -58,9 +66,20 @@ define equivalence
 	  echo "budget_wall_s: 3600"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(BUILD)/$1/eq/job.yaml
-	@cd "$$(realpath $(BUILD)/$1/eq)" && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
-	  status=$$?; grep "Verdict" verdict.txt; exit $$status
+	  echo "log_file: eqcheck.log"; } > $3/job.yaml
+endef
+
+# $(call equivalence_differences,LEVEL,BASE,FOLDER,RTL,STAGES,NETLIST,OUTPUT) compares the netlist
+# synthesized from new RTL with an older netlist or layout, register by register, and writes each
+# compare point that differs to OUTPUT as its register and pin kind. The RTL gives the checker the
+# boxes. Only a refuted check passes: an equivalent or undecided one fails.
+define equivalence_differences
+$(call equivalence_job,$1,$2,$3,$4,$5)
+	@tclsh tools/drop_ports.tcl $6 $3/in/new.v scan_out
+	@sed -i -e 's/^mode: replace$$/registers: paired/' -e "s|'in/ref.v', |'in/new.v', |" -e '/^coarse_cells:/d' $3/job.yaml
+	@echo "max_reported_differences: 100000" >> $3/job.yaml
+	@cd "$$(realpath $3)" && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
+	  status=$$?; grep "Verdict" verdict.txt; cd - > /dev/null; python3 tools/eq_points.py $3 $$status $7
 endef
 
 # TIMING SESSION WARNINGS
