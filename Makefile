@@ -26,6 +26,7 @@ include checks/checks.mk
 -include tools/gls.mk
 -include checks/timing.mk
 -include eco/eco.mk
+-include eco/eco_a.mk
 
 # LEVELS
 CLOCKS_dir_bank := core_clk
