@@ -14,53 +14,46 @@ def main():
     folder, status, output = sys.argv[1], sys.argv[2], sys.argv[3]
 
     # VERDICT
-    # Only a refuted check names points. A pass means the change reaches no register, and any
-    # other status leaves points undecided.
+    # A sweep over the points ends with status 2 and the points left. A pass means that nothing
+    # differs, and any other end leaves the list unknown.
     if status == "0":
-        fail("the netlists are equivalent, so no register changes")
-    if status != "1":
-        fail(f"the check ended with status {status}, not with a difference")
+        fail("the netlists are equivalent, so no point differs")
+    if status != "2":
+        fail(f"the check ended with status {status}, not with the points left")
     try:
         with open(f"{folder}/report.json") as file:
             report = json.load(file)
-        with open(f"{folder}/eqcheck.log") as file:
-            log = file.read()
     except (OSError, ValueError) as error:
         fail(f"cannot read the check's report: {error}")
-    if report.get("verdict") != "NOT-EQUIVALENT":
-        fail(f"verdict {report.get('verdict')}")
-    comparison = report.get("comparison", {})
-    if comparison.get("compare_points_compared") != comparison.get("compare_points_comparable"):
-        fail(f"{comparison.get('compare_points_compared')} of {comparison.get('compare_points_comparable')} points compared")
-    for design in report.get("designs", []):
-        points = design.get("compare_points", {})
-        if points.get("open", 1) or points.get("broken", 1) or points.get("one_sided", 1):
-            fail(f"{design.get('role')} leaves points open, broken or one-sided: {points}")
+    reasons = [reason for reason in report.get("reasons", []) if reason.get("code") == "points-left"]
+    if len(reasons) != 1:
+        fail(f"no list of the points left, but: {report.get('why')}")
+    reason = reasons[0]
+    undecided = re.search(r"(\d+) are not decided", reason.get("detail", ""))
+    if not undecided or int(undecided.group(1)) != 0:
+        fail(f"points are left undecided: {reason.get('detail')}")
 
     # POINTS
-    # The log names every differing point, where the report keeps only the first few. The
-    # diagnosis line gives their count, which the list must reach.
+    # Every point left must be one that differs, and the list must be whole.
+    points = reason.get("objects", [])
+    if len(points) != reason.get("objects_count"):
+        fail(f"{len(points)} points listed of {reason.get('objects_count')}")
     names = []
-    for name in re.findall(r"Found difference for PO: (\S+) \(index \d+\)", log):
-        if name not in names:
-            names.append(name)
-    counts = re.findall(r"diagnosis: points that differ[^(]*\((\d+)\)", log)
-    if counts:
-        expected = int(counts[-1])
-    elif not comparison.get("differences_truncated", True):
-        expected = comparison.get("differences_found")
-    else:
-        fail("the list of differing points is cut short and no count is given")
-    if len(names) != expected:
-        fail(f"{len(names)} points listed, {expected} differ")
+    for point in points:
+        kind, _, name = point.partition(" ")
+        if kind != "differs" or not name:
+            fail(f"a point left that does not differ: {point}")
+        names.append(name)
+    if not names:
+        fail("the sweep lists no point")
 
     with open(output, "w") as file:
-        for name in sorted(names):
+        for name in sorted(set(names)):
             instance, _, kind = name.rpartition(":")
             if not instance:
                 instance, kind = name, "output"
             file.write(f"{instance} {kind}\n")
-    print(f"eq_points: {len(names)} points differ")
+    print(f"eq_points: {len(set(names))} points differ")
 
 
 if __name__ == "__main__":

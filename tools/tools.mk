@@ -34,7 +34,12 @@ eq_quote = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$1,'$(item)
 
 define equivalence
 $(call equivalence_job,$1,$2,$(BUILD)/$1/eq,$(RTL),$(BUILD)/$1/synth/stages)
-	@cd "$$(realpath $(BUILD)/$1/eq)" && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
+$(call equivalence_run,$(BUILD)/$1/eq)
+endef
+
+# $(call equivalence_run,FOLDER) runs the job written in FOLDER and passes on its status.
+define equivalence_run
+	@cd "$$(realpath $1)" && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
 	  status=$$?; grep "Verdict" verdict.txt; exit $$status
 endef
 
@@ -72,14 +77,16 @@ endef
 # $(call equivalence_differences,LEVEL,BASE,FOLDER,RTL,STAGES,NETLIST,OUTPUT) compares the netlist
 # synthesized from new RTL with an older netlist or layout, register by register, and writes each
 # compare point that differs to OUTPUT as its register and pin kind. The RTL gives the checker the
-# boxes. Only a refuted check passes: an equivalent or undecided one fails.
+# boxes. The check sweeps every point, where a plain run stops at the first few it refutes, and
+# only a sweep that leaves no point undecided passes.
 define equivalence_differences
 $(call equivalence_job,$1,$2,$3,$4,$5)
 	@tclsh tools/drop_ports.tcl $6 $3/in/new.v scan_out
-	@sed -i -e 's/^mode: replace$$/registers: paired/' -e "s|'in/ref.v', |'in/new.v', |" -e '/^coarse_cells:/d' $3/job.yaml
-	@echo "max_reported_differences: 100000" >> $3/job.yaml
+	@sed -i -e 's/^mode: replace$$/registers: paired/' -e "s|'in/ref.v', |'in/new.v', |" \
+	  -e '/^coarse_cells:/d' -e '/^hints:/d' $3/job.yaml
+	@echo "search: points" >> $3/job.yaml
 	@cd "$$(realpath $3)" && $(EQCHECK) --config job.yaml > verdict.txt 2>&1; \
-	  status=$$?; grep "Verdict" verdict.txt; cd - > /dev/null; python3 tools/eq_points.py $3 $$status $7
+	  status=$$?; grep "Verdict" verdict.txt | cut -c1-200; cd - > /dev/null; python3 tools/eq_points.py $3 $$status $7
 endef
 
 # TIMING SESSION WARNINGS
