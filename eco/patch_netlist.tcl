@@ -1,0 +1,3 @@
+read_db $::env(INPUT)
+source $::env(PATCH)
+write_db $::env(OUTPUT)
