@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import copy
 import gzip
 import random
@@ -409,14 +408,7 @@ class Patch:
             self.matched += 1
             return source
         self.inverted += 1
-        name = self.fresh("c")
-        output = self.fresh("n")
-        self.cells.append((name, self.inverter))
-        self.nets.append(output)
-        self.connections.append((name, "A", source))
-        self.connections.append((name, "Y", output))
-        self.added_loads[source].add((name, "A"))
-        return output
+        return self.invert(source)
 
     def support(self, netlist, net):
         leaves, nets = set(), set()
@@ -436,6 +428,16 @@ class Patch:
                 continue
             stack.extend(pins[pin] for pin in self.masters[master_name].inputs if pin in pins)
         return leaves, nets
+
+    def invert(self, source):
+        name = self.fresh("c")
+        output = self.fresh("n")
+        self.cells.append((name, self.inverter))
+        self.nets.append(output)
+        self.connections.append((name, "A", source))
+        self.connections.append((name, "Y", output))
+        self.added_loads[source].add((name, "A"))
+        return output
 
     def map_net(self, net):
         stack = [net]
@@ -527,7 +529,7 @@ def sweep(base, masters, freed, added_loads):
 
 # CHECK
 # The patched base is simulated again on the same patterns. Every register input, macro input and
-# output port must then read as in the new netlist, or the patch is not written.
+# output port must then read as in the new netlist, and the points that do not are returned.
 def check(base, new, masters, functions, leaves, width, patch, rewired, removed):
     patched = copy.deepcopy(base)
     for name in removed:
@@ -567,11 +569,10 @@ def check(base, new, masters, functions, leaves, width, patch, rewired, removed)
     for port, direction in new.ports.items():
         if direction == "output" and not port.startswith("scan_out"):
             points.append((port, port, port))
-    wrong = [name for name, new_net, base_net in points if reference.value(new_net) != after.value(base_net)]
-    if wrong:
-        raise PatchError(f"the patched base differs from the new netlist at {len(wrong)} of {len(points)} "
-                         f"points, such as {', '.join(wrong[:4])}")
-    print(f"cone patch: the patched base matches the new netlist at {len(points)} points on {width} patterns")
+    wrong = {name for name, new_net, base_net in points if reference.value(new_net) != after.value(base_net)}
+    if not wrong:
+        print(f"cone patch: the patched base matches the new netlist at {len(points)} points on {width} patterns")
+    return wrong
 
 
 # PROBES
@@ -741,8 +742,8 @@ def main():
                     patch.verified[net] = (source, inverted == "1")
         print(f"cone patch: {len(patch.verified)} offers proved, {len(refuted)} refuted")
 
+    # PATCH
     rewired = []
-    unchanged = 0
     for register in registers:
         new_master, new_pins = new.cells[register]
         base_master, base_pins = base.cells[register]
@@ -750,16 +751,15 @@ def main():
         pin = data_pin(masters, base_master, base_pins, register)
         patch.map_net(new_data)
         target = patch.mapped[new_data]
-        if target == base_pins[pin]:
-            unchanged += 1
-            continue
-        rewired.append((register, pin, base_pins[pin], target))
-
-    freed = [(register, pin, old) for register, pin, old, _ in rewired]
-    for register, pin, _, target in rewired:
-        patch.added_loads[target].add((register, pin))
+        if target != base_pins[pin]:
+            rewired.append((register, pin, base_pins[pin], target))
+            patch.added_loads[target].add((register, pin))
+    freed = [(cell, pin, old) for cell, pin, old, _ in rewired]
     removed, emptied = sweep(base, masters, freed, patch.added_loads)
-    check(base_before, new, masters, functions, leaves, args.patterns, patch, rewired, removed)
+    wrong = check(base_before, new, masters, functions, leaves, args.patterns, patch, rewired, removed)
+    if wrong:
+        raise PatchError(f"the patched base differs from the new netlist at {len(wrong)} points, "
+                         f"such as {', '.join(sorted(wrong)[:4])}")
 
     # TCL
     lines = [
@@ -810,7 +810,7 @@ def main():
     with open(args.output, "w") as file:
         file.write("\n".join(lines) + "\n")
 
-    print(f"cone patch: {len(registers)} registers, {len(rewired)} data pins rewired, {unchanged} already right")
+    print(f"cone patch: {len(registers)} registers, {len(rewired)} data pins rewired")
     print(f"cone patch: {patch.matched} new nets taken from the base, {patch.inverted} through an inverter")
     print(f"cone patch: {len(patch.cells)} cells added, {len(removed)} cells removed, "
           f"{len(patch.nets)} nets added, {len(emptied)} nets removed")

@@ -42,10 +42,8 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 set status [dict create]
-set places [dict create]
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
-  dict set places [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
 source $::env(PATCH)
@@ -54,14 +52,11 @@ set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $status [$inst getName]]} { lappend added $inst }
 }
-set freed {}
-dict for {name place} $places {
-  if {[$block findInst $name] eq "NULL"} { lappend freed $place }
-}
-puts "eco: [llength $added] cells added, [llength $freed] cells removed"
+set removed [expr {[dict size $status] + [llength $added] - [llength [$block getInsts]]}]
+puts "eco: [llength $added] cells added, $removed cells removed"
 
 # PLACEMENT
-# Each new cell first finds the mean place of the placed cells it shares a net with, pass by pass,
+# Each new cell starts at the mean place of the placed cells it shares a net with, pass by pass,
 # so that a cone fills in from its leaves. Wide nets such as resets would pull every cell to the
 # middle, so they are left out.
 proc place_near {cells} {
@@ -105,47 +100,6 @@ proc place_near {cells} {
 }
 place_near $added
 
-# Means bunch the new cells in the middle of their cones, where the wires are already dense. Each
-# new cell then takes the nearest place that a removed cell left, while any are left, so the new
-# logic spreads as the old did.
-proc take_freed_places {cells places} {
-  set bin 5000
-  set bins [dict create]
-  foreach place $places {
-    lassign $place x y
-    dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $place
-  }
-  set left [llength $places]
-  foreach inst $cells {
-    if {!$left} { break }
-    lassign [$inst getLocation] x y
-    set column [expr {$x / $bin}]
-    set row [expr {$y / $bin}]
-    set best ""
-    for {set reach 0} {$best eq "" || $reach <= 1} {incr reach} {
-      for {set i [expr {$column - $reach}]} {$i <= $column + $reach} {incr i} {
-        for {set j [expr {$row - $reach}]} {$j <= $row + $reach} {incr j} {
-          if {![dict exists $bins "$i $j"]} { continue }
-          set index 0
-          foreach place [dict get $bins "$i $j"] {
-            lassign $place px py
-            set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance "$i $j" $index $place] }
-            incr index
-          }
-        }
-      }
-      if {$reach > 400} { break }
-    }
-    if {$best eq ""} { break }
-    lassign $best distance key index place
-    dict set bins $key [lreplace [dict get $bins $key] $index $index]
-    $inst setLocation {*}$place
-    incr left -1
-  }
-}
-take_freed_places $added $freed
-
 # Only the new cells may move. Every other cell is locked for the legalizer and set back after.
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -153,6 +107,23 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# Means bunch the new cells in the middle of their cones, where the wires are already dense. The
+# global placer spreads them among the locked cells, which kept the wire length within 3% of the
+# base, where the places that removed cells left gave 20% more and overflowed the spine.
+global_placement -incremental -density $place_density -skip_io -keep_resize_below_overflow 0
+
+# BUFFERS
+# Synthesis leaves wide nets to layout, and the new victim lines reach over a hundred pins each.
+# They are buffered on placement estimates, as the placement stage did for the base.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+set copied [llength $added]
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $status [$inst getName]]} { lappend added $inst }
+}
+puts "eco: [expr {[llength $added] - $copied}] buffers added on the new nets"
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -161,6 +132,24 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement
+
+# A new cell must face as its row does, or its rails meet the wrong supply.
+set rows [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  dict set rows $y [$row getOrient]
+}
+set turned 0
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  if {![dict exists $rows $y]} { error "eco: [$inst getName] stands on no row" }
+  set orient [dict get $rows $y]
+  if {([$inst getOrient] in {MX R180}) != ($orient in {MX R180})} {
+    $inst setLocationOrient $orient
+    incr turned
+  }
+}
+puts "eco: $turned new cells turned to their row's orientation"
 
 # WIRES
 # A net whose pins changed loses its wires and is routed again. New nets have none yet.
@@ -183,7 +172,7 @@ puts "eco: $rerouted nets rerouted, $created nets added"
 global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 8
+  -top_routing_layer $max_routing_layer -droute_end_iter 2
 report_markers route
 
 # FULL REROUTE
@@ -204,8 +193,10 @@ if {$markers > 0} {
     }
   }
   puts "eco: wires of $destroyed nets destroyed"
+  # The new logic leaves a few gcell edges over, which the detailed router is left to clear.
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-  route_globally -congestion_iterations 100 -congestion_report_file $build/eco.congestion.rpt
+  global_route -congestion_iterations 100 -congestion_report_file $build/eco.congestion.rpt -allow_congestion
+  report_markers reroute
   set antennas [check_antennas -report_file $build/eco.antenna.rpt]
   if {$antennas > 0} {
     repair_antennas -jumper_only -ratio_margin $antenna_margin
