@@ -115,11 +115,9 @@ global_placement -incremental -routability_driven -density $place_density -keep_
 
 # BUFFERS
 # Synthesis leaves wide nets to layout, and the new victim lines reach over a hundred pins each.
-# They are buffered and the new paths repaired on placement estimates, as the placement stage did
-# for the base.
+# They are buffered on placement estimates, as the placement stage did for the base.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
 set copied [llength $added]
 set added {}
 foreach inst [$block getInsts] {
@@ -179,16 +177,15 @@ report_markers route
 
 # FULL REROUTE
 # Where the new logic is dense, the fixed wires around it leave the router too little room, and an
-# incremental route ends with tens of thousands of markers. Every signal wire but the clock tree's
-# is then destroyed and the block routed again from new global routes. Placement stays, and the
-# clock keeps its wires, so its latencies stay as signed off.
+# incremental route ends with tens of thousands of markers. Every signal wire is then destroyed and
+# the block routed again from new global routes, which takes about a minute here. Placement stays.
 set category [$block findMarkerCategory DRC]
 set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 if {$markers > 0} {
   puts "eco: $markers markers after the incremental route, so every signal net is routed again"
   set destroyed 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} { continue }
+    if {[$net isSpecial]} { continue }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
