@@ -109,7 +109,7 @@ foreach inst [$block getInsts] {
 }
 
 # Means bunch the new cells in the middle of their cones, where the wires are already dense. The
-# global placer spreads them among the locked cells, which kept the wire length within 3% of the
+# global placer spreads them among the locked cells, which kept the wire length about 3% over the
 # base, where the places that removed cells left gave 20% more and overflowed the spine.
 global_placement -incremental -routability_driven -density $place_density -keep_resize_below_overflow 0
 
