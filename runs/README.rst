@@ -663,3 +663,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      -
      - signoff_pass.rst
+   * - ``eco-a-1``
+     - 4214611
+     - ``dir_bank``, change A patched into the finished bank
+     - GDS
+     - -348.5
+     - -205,700
+     - +10.3
+     - 677
+     - 0
+     - 12,646
+     - eco_a.rst

@@ -1,0 +1,240 @@
+Change A on the frozen bank
+===========================
+
+Change A (``eco/rtl_a.patch``) makes the bank's victim the pseudo-LRU way among the unchained
+candidates, or among all candidates when every one is chained. We made it as an ECO on the routed
+bank in ``build/dir_bank/7_finish.odb``, on branch ``eco-a``. The base build was read and never
+remade. Every step is a make target of ``eco/eco_a.mk``. ``make eco-a`` makes the GDS and the final
+proof, with every step that they need, and the two checks of the patch run on their own:
+
+.. code-block:: text
+
+   make eco-a-synth        patched copy of rtl/ in build/eco_a/rtl, synthesized as the base was
+   make eco-a-points       registers whose next state differs from the base layout's
+   make eco-a-patch        offers of base nets, their proof, and the patch (build/eco_a/patch.tcl)
+   make eco-a-patch-eq     the patch alone, unplaced, against the patched RTL
+   make eco-a-patch-faults the generator on a netlist with a renamed leaf register
+   make eco-a-layout       flow/eco_change.tcl on a copy of the finished bank
+   make eco-a-eq           the ECO layout against the patched RTL
+   make eco-a-gds          the stream step on the ECO layout
+
+The base build holds up to date hashes for every stage, but ``make -n gds-dir_bank views-dir_bank``
+lists every stage, because each stage's stamp depends on ``FORCE`` and ``-n`` cannot tell that a
+stamp stays unchanged. We recomputed each stamp's hash by hand, and all nine matched, so no stage
+would run again. The views and the GDS have no stamps, though. Their scripts and constraints
+(``flow/views.tcl``, ``flow/gds.py``, ``flow/common.tcl``, ``flow/dir_bank.tcl``, the SDC pieces)
+are newer in a fresh checkout than the built files, so ``make views-dir_bank gds-dir_bank`` would
+write the bank's views and GDS again. We did not run those targets. The ECO rules name the base
+files only in their recipes (``eco-a-base`` checks that they are there), so no ECO target can
+start a base stage. ``make -n eco-a`` lists the ECO layout again for the same reason as the base
+stages: the patch is rewritten only when its text changes, and ``-n`` cannot see that.
+
+Changed registers
+-----------------
+
+The patched RTL synthesizes to 37,432 cells (base 36,959), with the same 5,014 registers and an
+estimated slack of +1 ps. The register-by-register comparison of this netlist with the base layout
+sweeps every compare point and leaves none undecided:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - bits
+   * - ``msg_set``
+     - 128
+   * - ``msg_victim_tag``
+     - 27
+   * - ``set_ways_q``
+     - 16
+   * - ``g_way[*].g_used.u_way.next_entry[29]``
+     - 16
+   * - ``g_way[*].g_used.u_way.next_write``
+     - 16
+   * - ``msg_recall``
+     - 1
+
+All 204 differ at their data pin. The comparison runs against the synthesized netlist rather than
+the RTL reference, whose registers are words: paired with the base layout's bits by name, that job
+ends undecided with unmatched registers. The synthesized netlist itself was proved equal to the
+patched RTL (below). A first version took the list from a plain refuted run, which
+named 182 of them. The patch built from that list left 22 registers different, so only the sweep is
+used now (``tools/README.rst``).
+
+The patch
+---------
+
+The new cones hold 7,119 cells. Synthesis restructured the logic around the change: for the first
+list of 182 registers only 608 cone cells had a structural twin in the base, and the copy came to
+6,493 cells. The generator therefore offers each cone net the base net that has the same value on 4,096 random
+patterns (or the inverse value), and a single register-paired check of two probe netlists, where
+every offer drives an output port of its own, proves or refutes all offers at once. Random patterns
+alone are not enough here: an earlier patch that trusted them was refuted at 115 of the 204
+registers, since the victim reaches most of them only in rare states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - offers of base nets
+     - 4,043
+   * - proved, refuted
+     - 3,589, 454
+   * - cone nets taken from the base, through an inverter
+     - 1,167, 391
+   * - cells added (``eco_a_`` prefix)
+     - 3,780
+   * - base cells removed
+     - 3,146
+   * - nets added, removed
+     - 3,780, 3,146
+   * - data pins rewired
+     - 204
+
+The generator simulates the patched base again before it writes the patch, and every register,
+SRAM input and output matches the new netlist at all 6,706 points. ``make eco-a-patch-faults``
+renames ``u_replacement.chained[0]`` in a copy of the new netlist, and the generator stops with
+``leaf register u_replacement.chained_moved[0]$_SDFF_PP0_ is not in the base``.
+
+Layout
+------
+
+``flow/eco_change.tcl`` reads the finished bank with both corners, takes the fill out, opens an
+incremental global route and sources the patch. Each new cell starts at the mean place of the cells
+it shares a net with, the global placer spreads the new cells among the locked base cells with its
+routability aim on, ``repair_design`` buffers the new wide nets (387 buffers, 50 cells resized), and
+the legalizer moves only the new cells. The nets whose pins changed (3,459 base nets and 4,167 new
+ones) lose their wires before the incremental route ends.
+
+Three things failed on the way, each in a run that was stopped:
+
+- New cells left at the mean place of their connections bunched in the middle of the spine, and the
+  incremental global route of the changed nets overflowed by 50,940 (up to 286% of the tracks
+  near 46.7, 41.0 um).
+- Putting each new cell on the place of a removed one spread them, but stretched the wire length
+  20 to 24% over the base (638 mm and more against 533 mm of half-perimeter), and a full reroute
+  started at 218,000 markers and still had 107,000 after three passes. The global placer, run on the
+  new cells alone, keeps it about 3% over (550 mm).
+- Synthesis leaves wide nets to layout, and the new victim lines reached 132 pins unbuffered, which
+  the router spent minutes on. ``repair_design`` on placement estimates now buffers them first.
+
+The incremental detailed route still ends with tens of thousands of markers, since the base wires
+around the new logic leave too little room in the spine. The stage then destroys every signal wire
+(52,980 nets) and routes the block again from new global routes, which converged to no marker. The
+routed layout missed setup at SS, so the stage repaired it in rounds as ``flow/repair.tcl`` does,
+which took the worst slack from -679.7 to -347.7 ps and the pins past a limit from 474 to none.
+
+.. code-block:: text
+
+   route: 46498 markers in DRC
+   eco: 46498 markers after the incremental route, so every signal net is routed again
+   reroute: 0 markers in DRC
+   reroute: 50 markers in Global route
+   routed: slow setup worst slack -679.656982
+   finish: 0 markers in DRC
+   finish: slow setup worst slack -348.520141
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (``build/dir_bank``)
+     - change A (``build/eco_a/dir_bank``)
+   * - setup SS, hold SS (ps)
+     - +11.0, +25.8
+     - -348.5, +26.6
+   * - setup FF, hold FF (ps)
+     - +142.2, +9.6
+     - +65.3, +10.3
+   * - setup TNS at SS (ns)
+     - 0
+     - -205.7
+   * - router markers after fill
+     - 0
+     - 0
+   * - nets rerouted
+     -
+     - 52,980 (every signal net)
+   * - global route overflow markers
+     - 0
+     - 677
+   * - design area (um2), utilization
+     - 12,571, 61%
+     - 12,646, 62%
+   * - instances in the GDS, fill included
+     - 794,489
+     - 846,815
+
+The layout at commit 4214611 streams to ``build/eco_a/dir_bank/dir_bank.gds`` (sha256
+64c85abcaa561052). An earlier run of the same script outside make gave the same GDS byte for byte.
+
+The ECO layout fails timing. The worst path runs from ``pass_kind[2]`` through the base's candidate
+logic and its repair inverters into 17 levels of copied cells to ``msg_set[33]``, 1,661 ps of
+arrival against 1,313 ps required. The copied cone was timed by synthesis as part of its own netlist,
+where the candidate logic ahead of it was shorter, and the layout joins the base's longer candidate
+logic to it. A run that also repaired setup on placement estimates (1,889 buffers, -612 to -56 ps on
+estimates) and kept the clock's wires was stopped with 1,400 router markers after 12 passes, because
+it would not have ended in this round.
+
+Equivalence
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - against
+     - verdict
+     - wall time
+   * - synthesized from the patched RTL (a one-off job from the same macros, in ``build/eco_a/eq_synth``)
+     - patched RTL
+     - EQUIVALENT (exit 0)
+     - 2 min
+   * - base with the patch, unplaced (``make eco-a-patch-eq``)
+     - patched RTL
+     - EQUIVALENT (exit 0)
+     - 1 min 20 s
+   * - ECO layout, routed and filled (``make eco-a-eq``)
+     - patched RTL
+     - EQUIVALENT (exit 0)
+     - 27 s, with the netlist
+
+Run times
+---------
+
+Wall times on this machine, with a whole sign-off run of the top going on beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+   * - synthesis of the patched RTL
+     - 17 s
+   * - changed registers (netlist from the layout, sweep)
+     - 13 s
+   * - offers (simulation of both netlists) and their proof
+     - 32 s and 12 s
+   * - patch generation, with its own simulation check
+     - 18 s
+   * - ECO layout stage
+     - 17 min (1,018 s)
+   * - GDS
+     - 14 s
+
+Open points
+-----------
+
+- The ECO is far larger than the RTL change. A patch that keeps the old victim muxes and only
+  feeds them the new victim would be some tens of cells, but the generator works register by
+  register and copies every part of a cone that it cannot prove equal to a base net.
+- The incremental route of the changed nets never closed (47,000 to 120,000 markers in its first
+  passes), so every signal net was routed again from new global routes, with the placement kept.
+  A ``[frozen]`` entry for this revision can keep logic, pins and outline, but not base_layers,
+  and placement only with the 3,146 removed cells as exceptions. No such entry was written.
+- No sign-off run was made, no partition views were written for the ECO revision, and the testbench
+  was not run again (``make eco-sim`` covers the patched RTL).
+- The repair stage's rounds stopped at -347.7 ps. Closing setup needs either a patch that keeps the
+  base's victim muxes, or the repair on placement estimates of the stopped run with the router given
+  the time to finish.
