@@ -8,7 +8,7 @@ ECO_A_OUT := $(ECO_A_DIR)/dir_bank
 ECO_A_RTL := $(patsubst rtl/%,$(ECO_A_DIR)/rtl/%,$(RTL))
 ECO_A_PREFIX := eco_a_
 
-.PHONY: eco-a eco-a-rtl eco-a-synth eco-a-points eco-a-patch eco-a-patch-eq eco-a-layout eco-a-gds eco-a-eq \
+.PHONY: eco-a eco-a-rtl eco-a-synth eco-a-synth-eq eco-a-points eco-a-patch eco-a-patch-eq eco-a-layout eco-a-gds eco-a-eq \
   eco-a-patch-faults eco-a-base
 
 # BASE
@@ -45,9 +45,15 @@ $(ECO_A_OUT)/synth/dir_bank.v: $(ECO_A_DIR)/rtl/patch.log $(synth_inputs_dir_ban
 
 eco-a-synth: $(ECO_A_OUT)/synth/dir_bank.v
 
+eco-a-synth-eq: $(ECO_A_OUT)/synth/dir_bank.v
+	@echo "eq dir_bank synthesis of change A"
+	$(call equivalence_job,dir_bank,$<,$(ECO_A_DIR)/eq_synth,$(ECO_A_RTL),$(ECO_A_OUT)/synth/stages)
+	$(call equivalence_run,$(ECO_A_DIR)/eq_synth)
+
 # CHANGED REGISTERS
-# The base layout against the patched RTL. The check must fail, and its differing compare points
-# are the registers whose cones change. A pass or an undecided run stops here.
+# The base layout against the netlist of the patched RTL, register by register, since the RTL
+# reference holds words that do not pair with the layout's bits. The points that differ are the
+# registers whose cones change. A pass or a point left undecided stops here.
 $(ECO_A_DIR)/registers.txt: $(ECO_A_OUT)/synth/dir_bank.v | eco-a-base
 	@echo "eq dir_bank base against change A"
 	$(call equivalence_differences,dir_bank,$(ECO_A_BASE)/7_finish.odb,$(ECO_A_DIR)/points,$(ECO_A_RTL),$(ECO_A_OUT)/synth/stages,$(ECO_A_OUT)/synth/dir_bank.v,$@)

@@ -5,11 +5,12 @@ Change A (``eco/rtl_a.patch``) makes the bank's victim the pseudo-LRU way among 
 candidates, or among all candidates when every one is chained. We made it as an ECO on the routed
 bank in ``build/dir_bank/7_finish.odb``, on branch ``eco-a``. The base build was read and never
 remade. Every step is a make target of ``eco/eco_a.mk``. ``make eco-a`` makes the GDS and the final
-proof, with every step that they need, and the two checks of the patch run on their own:
+proof, with every step that they need, and the other checks run on their own:
 
 .. code-block:: text
 
    make eco-a-synth        patched copy of rtl/ in build/eco_a/rtl, synthesized as the base was
+   make eco-a-synth-eq     that netlist against the patched RTL
    make eco-a-points       registers whose next state differs from the base layout's
    make eco-a-patch        offers of base nets, their proof, and the patch (build/eco_a/patch.tcl)
    make eco-a-patch-eq     the patch alone, unplaced, against the patched RTL
@@ -187,10 +188,10 @@ Equivalence
      - against
      - verdict
      - wall time
-   * - synthesized from the patched RTL (a one-off job from the same macros, in ``build/eco_a/eq_synth``)
+   * - synthesized from the patched RTL (``make eco-a-synth-eq``)
      - patched RTL
      - EQUIVALENT (exit 0)
-     - 2 min
+     - 16 s
    * - base with the patch, unplaced (``make eco-a-patch-eq``)
      - patched RTL
      - EQUIVALENT (exit 0)
