@@ -60,7 +60,8 @@ the RTL reference, whose registers are words: paired with the base layout's bits
 ends undecided with unmatched registers. The synthesized netlist itself was proved equal to the
 patched RTL (below). A first version took the list from a plain refuted run, which
 named 182 of them. The patch built from that list left 22 registers different, so only the sweep is
-used now (``tools/README.rst``).
+used now (``tools/README.rst``). The reader of that list fails on a report edited to leave 3 points
+undecided, and on a check that passes.
 
 The patch
 ---------
