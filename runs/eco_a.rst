@@ -3,7 +3,7 @@ Change A on the frozen bank
 
 Change A (``eco/rtl_a.patch``) makes the bank's victim the pseudo-LRU way among the unchained
 candidates, or among all candidates when every one is chained. We made it as an ECO on the routed
-bank in ``build/dir_bank/7_finish.odb``, on branch ``eco-a``. The base build was read and never
+bank in ``build/dir_bank/7_finish.odb``. The base build was read and never
 remade. Every step is a make target of ``eco/eco_a.mk``. ``make eco-a`` makes the GDS and the final
 proof, with every step that they need, and the other checks run on their own:
 
