@@ -110,14 +110,17 @@ foreach inst [$block getInsts] {
 
 # Means bunch the new cells in the middle of their cones, where the wires are already dense. The
 # global placer spreads them among the locked cells, which kept the wire length about 3% over the
-# base, where the places that removed cells left gave 20% more and overflowed the spine.
-global_placement -incremental -routability_driven -density $place_density -keep_resize_below_overflow 0
+# base, where the places that removed cells left gave 20% more and overflowed the spine. With the
+# timing aim on, the copied cones are drawn towards the base logic that they extend.
+global_placement -incremental -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # BUFFERS
 # Synthesis leaves wide nets to layout, and the new victim lines reach over a hundred pins each.
-# They are buffered on placement estimates, as the placement stage did for the base.
+# They are buffered, and the new paths repaired, on placement estimates as the placement stage did
+# for the base. Repaired only after routing, these paths stopped 348 ps short at SS.
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
 set copied [llength $added]
 set added {}
 foreach inst [$block getInsts] {
@@ -178,14 +181,16 @@ report_markers route
 # FULL REROUTE
 # Where the new logic is dense, the fixed wires around it leave the router too little room, and an
 # incremental route ends with tens of thousands of markers. Every signal wire is then destroyed and
-# the block routed again from new global routes, which takes about a minute here. Placement stays.
+# the block routed again from new global routes. Placement stays. The clock keeps its wires, since
+# a tree routed again reached msg_set[122] 36 ps later than in the base, which its output port
+# could not spare.
 set category [$block findMarkerCategory DRC]
 set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
 if {$markers > 0} {
   puts "eco: $markers markers after the incremental route, so every signal net is routed again"
   set destroyed 0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} { continue }
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} { continue }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -209,7 +214,7 @@ puts "eco: [check_wiring] wiring faults after routing"
 
 # REPAIR
 # As in the routed repair stage, the layout is repaired only where a corner misses its floor or
-# a pin its limit.
+# a pin its limit. The extra rounds cost a few minutes and go on while a round still gains.
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 report_corners routed
 set limits [with_scan_enable_live {
@@ -226,7 +231,7 @@ foreach corner $repair_corners {
 puts "eco: $misses corner checks under their floor, $limits pins past a limit"
 if {$misses || $limits} {
   hold_scan_enable
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
+  repair_routed_timing -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
     -extract_args [list -ext_model_file $rcx_rules] \
     -design_args [list -case_ports -slew_margin $slew_margin] \
     -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
