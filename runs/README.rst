@@ -698,3 +698,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 12,646
      - eco_a.rst
+   * - ``eco-a-4``
+     - be94e30
+     - ``dir_bank``, change A patched into the finished bank
+     - GDS
+     - -2.0
+     - -2
+     - +10.4
+     - 2,255
+     - 0
+     - 12,836
+     - eco_a.rst

@@ -104,10 +104,11 @@ Layout
 
 ``flow/eco_change.tcl`` reads the finished bank with both corners, takes the fill out, opens an
 incremental global route and sources the patch. Each new cell starts at the mean place of the cells
-it shares a net with, the global placer spreads the new cells among the locked base cells with its
-routability aim on, ``repair_design`` buffers the new wide nets (387 buffers, 50 cells resized), and
-the legalizer moves only the new cells. The nets whose pins changed (3,459 base nets and 4,167 new
-ones) lose their wires before the incremental route ends.
+it shares a net with, and the global placer spreads the new cells among the locked base cells with
+its routability and timing aims on. On placement estimates, ``repair_design`` buffers the new wide
+nets and ``repair_timing`` repairs setup (2,699 buffers in all, 9,248 cells resized, 506 cones
+rebuilt). The legalizer moves only the new cells. The nets whose pins changed (3,740 base nets and
+6,214 new ones) lose their wires before the incremental route ends.
 
 Three things failed on the way, each in a run that was stopped:
 
@@ -123,61 +124,165 @@ Three things failed on the way, each in a run that was stopped:
 
 The incremental detailed route still ends with tens of thousands of markers, since the base wires
 around the new logic leave too little room in the spine. The stage then destroys every signal wire
-(52,980 nets) and routes the block again from new global routes, which converged to no marker. The
-routed layout missed setup at SS, so the stage repaired it in rounds as ``flow/repair.tcl`` does,
-which took the worst slack from -679.7 to -347.7 ps and the pins past a limit from 474 to none.
+but the clock's (54,458 nets) and routes them again from new global routes, which converges to no
+marker in 9 passes. The routed repair then runs in rounds as ``flow/repair.tcl`` does, with its
+extra rounds allowed, and fill goes in last.
 
 .. code-block:: text
 
-   route: 46498 markers in DRC
-   eco: 46498 markers after the incremental route, so every signal net is routed again
+   route: 63997 markers in DRC
+   eco: 63997 markers after the incremental route, so every signal net is routed again
    reroute: 0 markers in DRC
-   reroute: 50 markers in Global route
-   routed: slow setup worst slack -679.656982
+   reroute: 12 markers in Global route
+   routed: slow setup worst slack -66.290039
+   [INFO RCX-0911] Round 5 kept: setup slack -1.546, total -1.546, hold slack 10.422, ...
    finish: 0 markers in DRC
-   finish: slow setup worst slack -348.520141
+   finish: slow setup worst slack -1.973266
+   finish: slow hold worst slack 23.750335
+   finish: fast hold worst slack 10.425964
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - base (``build/dir_bank``)
-     - change A (``build/eco_a/dir_bank``)
+     - ``eco-a-1``
+     - ``eco-a-4`` (``build/eco_a/dir_bank``)
    * - setup SS, hold SS (ps)
      - +11.0, +25.8
      - -348.5, +26.6
+     - -2.0, +23.8
    * - setup FF, hold FF (ps)
      - +142.2, +9.6
      - +65.3, +10.3
+     - +132.8, +10.4
    * - setup TNS at SS (ns)
      - 0
      - -205.7
+     - -0.002 (one end)
    * - router markers after fill
      - 0
      - 0
-   * - nets rerouted
+     - 0
+   * - nets routed again, overflowing gcell edges after their global route
      -
-     - 52,980 (every signal net)
-   * - global route overflow markers
+     - 52,980, 50
+     - 54,458 (clock kept), 12
+   * - global route markers at the end
      - 0
      - 677
+     - 2,255
    * - design area (um2), utilization
      - 12,571, 61%
      - 12,646, 62%
+     - 12,836, 63%
    * - instances in the GDS, fill included
      - 794,489
      - 846,815
+     - 909,004
+   * - layout stage wall time
+     -
+     - 1,018 s
+     - 634 s
 
-The layout at commit 4214611 streams to ``build/eco_a/dir_bank/dir_bank.gds`` (sha256
-64c85abcaa561052). An earlier run of the same script outside make gave the same GDS byte for byte.
+The markers of the global route at the end are those that the routed repair's incremental global
+routes leave. The detailed route after them ends clean, and these markers decide nothing here.
 
-The ECO layout fails timing. The worst path runs from ``pass_kind[2]`` through the base's candidate
-logic and its repair inverters into 17 levels of copied cells to ``msg_set[33]``, 1,661 ps of
-arrival against 1,313 ps required. The copied cone was timed by synthesis as part of its own netlist,
-where the candidate logic ahead of it was shorter, and the layout joins the base's longer candidate
-logic to it. A run that also repaired setup on placement estimates (1,889 buffers, -612 to -56 ps on
-estimates) and kept the clock's wires was stopped with 1,400 router markers after 12 passes, because
-it would not have ended in this round.
+The layout at commit be94e30 streams to ``build/eco_a/dir_bank/dir_bank.gds`` (sha256
+16bbab7334ab21c5), made by ``make eco-a``.
+
+Setup closure
+-------------
+
+In ``eco-a-1`` the worst path ran from ``pass_kind[2]`` through the base's candidate logic and its
+repair inverters into 17 levels of copied cells to ``msg_set[33]``, 1,661 ps of arrival against
+1,313 ps required. The copied cone was timed by synthesis as part of its own netlist, where the
+candidate logic ahead of it was shorter, and the layout joins the base's longer candidate logic to
+it. Its 348 um of wire spanned 150 um, and wire took 393 ps of the path. The routed repair changes
+few cells per round in a crowded spine, so it cannot restructure 26 levels. We therefore moved the
+repair ahead of routing, where cells can still move, and let the placer see the new paths.
+
+.. code-block:: text
+
+   eco-a-1, pass_kind[2] to msg_set[33] at SS
+   logic 622.2  buffer 100.6  wire 393.0  distance 149.84  length 348.44  gates 20
+   eco-a-4, worst end left at SS
+   msg_set[120]$_SDFFE_PP0P_/D  from pass_kind[1]  slack -2.0  gates 21  buffers 11
+
+Each run used the patch of ``eco-a-1`` and the base, with 4 threads. ``eco-a-4`` is the committed
+stage. The others ran from a copy of the script with one change, into a folder of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change to the stage
+     - setup SS (ps)
+     - TNS SS (ns)
+     - hold SS, FF (ps)
+     - markers
+     - overflow
+     - wall time
+   * - ``eco-a-1``
+     - repair after routing only
+     - -348.5
+     - -205.7
+     - +26.6, +10.3
+     - 0
+     - 50
+     - 1,018 s
+   * - ``eco-a-2``
+     - ``repair_timing -setup`` on estimates
+     - -32.5 on estimates
+     -
+     -
+     - 1,935 after 9 passes, stopped
+     - 8
+     - stopped at 1,070 s
+   * - ``eco-a-3``
+     - as ``eco-a-2``, with the placer's timing aim and the repair's extra rounds
+     - -15.2
+     - -0.26
+     - +18.4, +10.2
+     - 0
+     - 11
+     - 872 s
+   * - ``eco-a-4``
+     - as ``eco-a-3``, and the clock keeps its wires
+     - -2.0
+     - -0.002
+     - +23.8, +10.4
+     - 0
+     - 12
+     - 634 s
+   * - ``eco-a-5``
+     - as ``eco-a-4``, with a 50 ps setup margin on estimates
+     - -12.6
+     - -0.04
+     - +30.0, +10.6
+     - 0
+     - 16
+     - 689 s
+
+Overflow counts the gcell edges left over by the global route of the full reroute, markers those of
+the detailed route after fill.
+
+- ``eco-a-2`` is the repair on estimates of the stopped run in ``eco-a-1``, given the router's time.
+  Its 1,889 buffers sat where the placer had left the copied cones, and the reroute went down
+  slowly (13,684 markers after 2 passes, 1,935 after 9). It was stopped, since ``eco-a-3`` had
+  routed clean by then.
+- With the timing aim on, the placer drew the copied cells towards their base drivers. The repair
+  on estimates then reached +14.5 ps instead of -32.5 ps, and the full reroute closed after 30
+  passes, most of them on a single marker.
+  The routed layout started at -76.8 ps and the repair's rounds took it to -15.2 ps.
+- The worst end of ``eco-a-3`` was the output ``msg_set[122]``, whose 571.2 ps output delay leaves
+  little for clock latency. Its register's clock arrived at 481.3 ps against 445.7 ps in the base,
+  since the tree had been routed again. Keeping the clock's wires in ``eco-a-4`` took the routed
+  layout to -66.3 ps, and the repair reached -1.5 ps after five rounds. The layout missed by 2.0 ps
+  on one end after fill.
+- A larger margin on estimates (``eco-a-5``) added 3,372 buffers instead of 2,162 and ended worse.
+- At the end of ``eco-a-4`` the repair shortened 12 late nets that went round, which gave +3.6 ps,
+  and undid them again since skew or an SRAM's lag grew.
 
 Equivalence
 -----------
@@ -199,13 +304,14 @@ Equivalence
      - 1 min 20 s
    * - ECO layout, routed and filled (``make eco-a-eq``)
      - patched RTL
-     - EQUIVALENT (exit 0)
+     - EQUIVALENT (exit 0), ``eco-a-1`` and ``eco-a-4``
      - 27 s, with the netlist
 
 Run times
 ---------
 
-Wall times on this machine, with a whole sign-off run of the top going on beside them:
+Wall times on this machine, with a whole sign-off run of the top going on beside them (with
+another layout run beside it for ``eco-a-4``):
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +327,7 @@ Wall times on this machine, with a whole sign-off run of the top going on beside
    * - patch generation, with its own simulation check
      - 18 s
    * - ECO layout stage
-     - 17 min (1,018 s)
+     - 11 min (634 s), 17 min (1,018 s) in ``eco-a-1``
    * - GDS
      - 14 s
 
@@ -237,6 +343,10 @@ Open points
   and placement only with the 3,146 removed cells as exceptions. No such entry was written.
 - No sign-off run was made, no partition views were written for the ECO revision, and the testbench
   was not run again (``make eco-sim`` covers the patched RTL).
-- The repair stage's rounds stopped at -347.7 ps. Closing setup needs either a patch that keeps the
-  base's victim muxes, or the repair on placement estimates of the stopped run with the router given
-  the time to finish.
+- ``eco-a-4`` misses setup at SS by 2.0 ps on one end (``msg_set[120]`` from ``pass_kind[1]``,
+  32 cells deep). The routed repair's last rounds gained nothing, so closing it needs either a
+  patch that keeps the base's victim muxes or another draw of the placement.
+- The repair on placement estimates works on the whole bank, not only on the new paths. It resized
+  9,248 base and new cells (6,194 of them to another threshold voltage) and rebuilt 506 cones, so
+  the ECO layout differs from the base far beyond the patch. The proof of the routed layout covers
+  these changes, but a ``[frozen]`` entry would have to list them.
