@@ -110,8 +110,8 @@ foreach inst [$block getInsts] {
 
 # Means bunch the new cells in the middle of their cones, where the wires are already dense. The
 # global placer spreads them among the locked cells, which kept the wire length about 3% over the
-# base, where the places that removed cells left gave 20% more and overflowed the spine. With the
-# timing aim on, the copied cones are drawn towards the base logic that they extend.
+# base, where the places that removed cells left gave 20% more and overflowed the spine. The timing
+# aim weights the late new nets, which left the repair on estimates at +14.5 ps instead of -32.5 ps.
 global_placement -incremental -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # BUFFERS
