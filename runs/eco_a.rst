@@ -210,7 +210,7 @@ repair ahead of routing, where cells can still move, and let the placer see the 
    msg_set[120]$_SDFFE_PP0P_/D  from pass_kind[1]  slack -2.0  gates 21  buffers 11
 
 Each run used the patch of ``eco-a-1`` and the base, with 4 threads. ``eco-a-4`` is the committed
-stage. The others ran from a copy of the script with one change, into a folder of their own.
+stage. The others ran from copies of the script, each into a folder of its own.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +263,22 @@ stage. The others ran from a copy of the script with one change, into a folder o
      - 0
      - 16
      - 689 s
+   * - ``eco-a-6``
+     - as ``eco-a-4``, with a 15 ps setup margin for the routed repair
+     - -3.3
+     - -0.015
+     - +24.0, +10.4
+     - 0
+     - 12
+     - 877 s
+   * - ``eco-a-7``
+     - as ``eco-a-4``, with another seed for the global placer
+     - -8.2
+     - -0.008
+     - +26.2, +10.2
+     - 0
+     - 9
+     - 727 s
 
 Overflow counts the gcell edges left over by the global route of the full reroute, markers those of
 the detailed route after fill.
@@ -271,16 +287,19 @@ the detailed route after fill.
   Its 1,889 buffers sat where the placer had left the copied cones, and the reroute went down
   slowly (13,684 markers after 2 passes, 1,935 after 9). It was stopped, since ``eco-a-3`` had
   routed clean by then.
-- With the timing aim on, the placer drew the copied cells towards their base drivers. The repair
-  on estimates then reached +14.5 ps instead of -32.5 ps, and the full reroute closed after 30
-  passes, most of them on a single marker.
-  The routed layout started at -76.8 ps and the repair's rounds took it to -15.2 ps.
+- With the placer's timing aim on, which weights the late nets, the repair on estimates reached
+  +14.5 ps instead of -32.5 ps, and the full reroute closed after 30 passes, most of them on a
+  single marker. The routed layout started at -76.8 ps and the repair's rounds took it to -15.2 ps.
 - The worst end of ``eco-a-3`` was the output ``msg_set[122]``, whose 571.2 ps output delay leaves
   little for clock latency. Its register's clock arrived at 481.3 ps against 445.7 ps in the base,
   since the tree had been routed again. Keeping the clock's wires in ``eco-a-4`` took the routed
   layout to -66.3 ps, and the repair reached -1.5 ps after five rounds. The layout missed by 2.0 ps
   on one end after fill.
-- A larger margin on estimates (``eco-a-5``) added 3,372 buffers instead of 2,162 and ended worse.
+- A larger margin on estimates (``eco-a-5``) added 3,372 buffers instead of 2,162 and ended worse. A
+  higher aim for the routed repair (``eco-a-6``) reached -2.9 ps in its rounds and -3.3 ps after
+  fill, with more ends short (TNS -14.7 ps). Another seed for the placer (``eco-a-7``) routed at
+  -64.2 ps but stopped at -8.2 ps on the output ``msg_core[5]``. ``eco-a-6`` matched ``eco-a-4``
+  figure for figure up to the routed repair, as the same script on the same inputs should.
 - At the end of ``eco-a-4`` the repair shortened 12 late nets that went round, which gave +3.6 ps,
   and undid them again since skew or an SRAM's lag grew.
 
@@ -344,8 +363,9 @@ Open points
 - No sign-off run was made, no partition views were written for the ECO revision, and the testbench
   was not run again (``make eco-sim`` covers the patched RTL).
 - ``eco-a-4`` misses setup at SS by 2.0 ps on one end (``msg_set[120]`` from ``pass_kind[1]``,
-  32 cells deep). The routed repair's last rounds gained nothing, so closing it needs either a
-  patch that keeps the base's victim muxes or another draw of the placement.
+  32 cells deep). The routed repair's last rounds gained nothing, and a higher aim, a larger margin
+  on estimates and one other seed for the placer all ended worse. A patch that keeps the base's
+  victim muxes would take the copied cone off these paths.
 - The repair on placement estimates works on the whole bank, not only on the new paths. It resized
   9,248 base and new cells (6,194 of them to another threshold voltage) and rebuilt 506 cones, so
   the ECO layout differs from the base far beyond the patch. The proof of the routed layout covers
