@@ -22,3 +22,7 @@ ir_drop_pct = 0.5
 
 [power]
 macro_mw.fakeram7_128x64 = 2.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 21900

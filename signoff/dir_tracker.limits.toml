@@ -22,3 +22,7 @@ ir_drop_pct = 0.5
 
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 35000
