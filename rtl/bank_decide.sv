@@ -461,7 +461,10 @@ module bank_decide
     grant_list  = 32'd0;
     for (int grantee = 0; grantee < 4; grantee++) begin
       if (granted[grantee]) begin
-        grant_list[8 * grant_count[1:0] +: 8] = grantee_core[grantee];
+        // Shift and mask, not a part-select at a variable position: one mutant flow read that
+        // form unshifted, and every reader reads this one alike.
+        grant_list = (grant_list & ~(32'hff << (8 * grant_count[1:0])))
+                   | (32'(grantee_core[grantee]) << (8 * grant_count[1:0]));
         grant_count = grant_count + 3'd1;
       end
     end

@@ -826,7 +826,9 @@ module trk_control (
         BUILD_GRANT: begin
           if (grant_found) begin
             build_used <= build_used | (16'(1) << entry_core[grant_entry][7:4]);
-            build_cores[8*build_step +: 8] <= entry_core[grant_entry];
+            // Shift and mask, as in the bank's grant list (a step of 3 writes nothing).
+            build_cores <= (build_cores & ~(24'hff << (8 * build_step)))
+                         | (24'(entry_core[grant_entry]) << (8 * build_step));
             build_grants <= build_grants + 2'd1;
           end
           build_step <= build_step + 2'd1;
