@@ -17,6 +17,9 @@ synthesis_slack = sed -n 's/^Note: \[FLOW-040\] //p' $1
 # Each stage script reads DESIGN, BUILD, NETLIST, SDC, INPUT and THREADS from the environment.
 layout_command = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
+# The stages that call laypnr's own commands get this file in LAYOUT_HOOKS and source it.
+layout_hooks := tools/layout_hooks.tcl
+
 # GDS
 # KLayout streams the finished DEF; the finish stage writes the arguments (LEFs, cell layouts).
 stream_command = $(or $(PYTHON_EXE),/opt/eda/bin/python) flow/gds.py
