@@ -66,11 +66,12 @@ previous_finish := eco
 scripts_floorplan := flow/floorplan.tcl flow/scan.tcl
 scripts_pdn := flow/pdn.tcl
 scripts_place := flow/place.tcl flow/scan.tcl
-scripts_cts := flow/cts.tcl
-scripts_route := flow/route.tcl
-scripts_repair := flow/repair.tcl
-scripts_eco := flow/repair.tcl
-scripts_finish := flow/finish.tcl
+# From the clock tree on, the stages also source the router's hooks, passed in LAYOUT_HOOKS.
+scripts_cts := flow/cts.tcl $(layout_hooks)
+scripts_route := flow/route.tcl $(layout_hooks)
+scripts_repair := flow/repair.tcl $(layout_hooks)
+scripts_eco := flow/repair.tcl $(layout_hooks)
+scripts_finish := flow/finish.tcl $(layout_hooks)
 
 # output of stage $2 at level $1
 output = $(if $(filter synth,$2),$(BUILD)/$1/synth/$1.v,$(BUILD)/$1/$(database_$2).odb)
@@ -118,7 +119,8 @@ endef
 
 define layout_rules
 layout_environment_$1_$2 = DESIGN=$1 BUILD=$(BUILD)/$1 NETLIST=$(BUILD)/$1/synth/$1.v SDC=constraints/$1.func.sdc \
-  INPUT=$(call output,$1,$(previous_$2)) THREADS=$(THREADS)
+  INPUT=$(call output,$1,$(previous_$2)) THREADS=$(THREADS) \
+  $(if $(filter $(layout_hooks),$(scripts_$2)),LAYOUT_HOOKS=$(layout_hooks))
 layout_inputs_$1_$2 = $(call output,$1,$(previous_$2)) flow/common.tcl flow/$1.tcl $(scripts_$2) \
   constraints/$1.func.sdc $(SDC_PIECES_$1) $(if $(filter floorplan,$2),$(BLOCKS_$1))
 
@@ -139,10 +141,10 @@ endef
 # those of the partitions.
 VIEW_CORNERS := slow typical fast
 define view_rules
-$(BUILD)/$1/$1.$2.lib: $(call output,$1,finish) flow/views.tcl flow/common.tcl flow/$1.tcl $(SDC_PIECES_$1)
+$(BUILD)/$1/$1.$2.lib: $(call output,$1,finish) flow/views.tcl flow/common.tcl flow/$1.tcl $(layout_hooks) $(SDC_PIECES_$1)
 	@echo "views $1 $2"
 	@DESIGN=$1 BUILD=$(BUILD)/$1 SDC=constraints/$1.func.sdc INPUT=$(call output,$1,finish) THREADS=$(THREADS) \
-	  CORNER=$2 PARTITION_VIEWS=1 $$(layout_command) flow/views.tcl > $(BUILD)/$1/views.$2.log 2>&1 \
+	  LAYOUT_HOOKS=$(layout_hooks) CORNER=$2 PARTITION_VIEWS=1 $$(layout_command) flow/views.tcl > $(BUILD)/$1/views.$2.log 2>&1 \
 	  || { tail -20 $(BUILD)/$1/views.$2.log; rm -f $$@; exit 1; }
 endef
 

@@ -126,10 +126,10 @@ eco-a-patch-eq: $(ECO_A_DIR)/patched.odb
 # The patch goes into a copy of the finished bank, and only the new cells are placed and the
 # changed nets routed.
 eco_a_layout_environment = DESIGN=dir_bank BUILD=$(ECO_A_OUT) SDC=constraints/dir_bank.func.sdc \
-  INPUT=$(ECO_A_BASE)/7_finish.odb PATCH=$(ECO_A_DIR)/patch.tcl THREADS=$(THREADS)
+  INPUT=$(ECO_A_BASE)/7_finish.odb PATCH=$(ECO_A_DIR)/patch.tcl THREADS=$(THREADS) LAYOUT_HOOKS=$(layout_hooks)
 
 $(ECO_A_OUT)/7_finish.odb: $(ECO_A_DIR)/patch.tcl flow/eco_change.tcl flow/common.tcl flow/dir_bank.tcl \
-  constraints/dir_bank.func.sdc $(SDC_PIECES_dir_bank) | eco-a-base
+  $(layout_hooks) constraints/dir_bank.func.sdc $(SDC_PIECES_dir_bank) | eco-a-base
 	@echo "eco dir_bank (change A)"
 	@start=$$(date +%s); $(eco_a_layout_environment) $(layout_command) flow/eco_change.tcl > $(ECO_A_OUT)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_A_OUT)/eco.log; rm -f $@; exit 1; }; \

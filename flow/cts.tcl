@@ -5,6 +5,7 @@ set level_lefs {}
 set level_libs {}
 source $flow_dir/common.tcl
 source $flow_dir/$design.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 
 # READ
@@ -19,7 +20,7 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own. scan_en, under case analysis, is buffered
-# by repair_design below.
+# by the repair of case-held ports below.
 buffer_ports -inputs -outputs
 
 # SRAM CLOCK PINS
@@ -40,7 +41,7 @@ puts "clock: [llength $held_clock_pins] SRAM clock pins held off the tree"
 # CLOCK TREE
 # At the top the partitions are sinks whose insertion delay their timing views give, so the
 # trunk from core_clk on the inner corner reaches their pins that much earlier.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside the leaf buffer that drives the nearest
@@ -118,7 +119,7 @@ foreach held $held_clock_pins {
 puts "clock: [llength $held_clock_pins] SRAM clock pins on the register tree, $copies leaf copies"
 detailed_placement
 global_connect
-repair_clock_tree -max_skew $clock_max_skew
+balance_clock_tree $clock_max_skew
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean arrival at the registers once the tree is built.
@@ -131,7 +132,7 @@ report_clock_skew -digits 1
 report_corners tree
 
 # TIMING REPAIR
-with_scan_enable_live { repair_design -case_ports -slew_margin $slew_margin }
+with_scan_enable_live { repair_design_held_ports -slew_margin $slew_margin }
 # The enable tree takes repair_design's buffers for slew, and is then held, since
 # repair_timing removes buffers that it reads as needless under case analysis.
 hold_scan_enable

@@ -6,6 +6,7 @@ set level_libs {}
 set level_gds {}
 source $flow_dir/common.tcl
 source $flow_dir/$design.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 
 # READ
@@ -15,14 +16,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $rc_tcl
-set_extraction_rules_file $rcx_rules
+use_extraction_rules $rcx_rules
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 # BASE
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 report_corners base
 
 proc net_pins {} {
@@ -210,12 +211,12 @@ if {$markers > 0} {
     -top_routing_layer $max_routing_layer
   report_markers reroute
 }
-puts "eco: [check_wiring] wiring faults after routing"
+puts "eco: [wiring_faults] wiring faults after routing"
 
 # REPAIR
 # As in the routed repair stage, the layout is repaired only where a corner misses its floor or
 # a pin its limit. The extra rounds cost a few minutes and go on while a round still gains.
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 report_corners routed
 set limits [with_scan_enable_live {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
@@ -231,12 +232,9 @@ foreach corner $repair_corners {
 puts "eco: $misses corner checks under their floor, $limits pins past a limit"
 if {$misses || $limits} {
   hold_scan_enable
-  repair_routed_timing -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -design_args [list -case_ports -slew_margin $slew_margin] \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+  repair_routed_layout extra
   release_scan_enable
-  if {[check_wiring] > 0} {
+  if {[wiring_faults] > 0} {
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
   }
   global_connect
@@ -246,9 +244,9 @@ if {$misses || $limits} {
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -check_only -output_drc $build/7_finish.drc.rpt
+check_routing_rules $build/7_finish.drc.rpt
 report_markers finish
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults > 0} { error "eco: $faults wiring faults" }
 check_power_grid -net VDD {*}[expr {$abstract ? {} : {-dont_require_terminals}}]
 check_power_grid -net VSS {*}[expr {$abstract ? {} : {-dont_require_terminals}}]
@@ -259,7 +257,7 @@ write_def $build/7_finish.def
 write_verilog $build/7_finish.v
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 report_corners finish
 report_clock_skew -digits 1
 with_scan_enable_live { report_check_types -max_slew -max_capacitance -max_fanout -violators }

@@ -6,6 +6,7 @@ set level_libs {}
 set level_gds {}
 source $flow_dir/common.tcl
 source $flow_dir/$design.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 
 # READ
@@ -15,7 +16,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $rc_tcl
-set_extraction_rules_file $rcx_rules
+use_extraction_rules $rcx_rules
 
 # FILL
 # Every row is filled, since the layout deck wants the wells continuous.
@@ -25,15 +26,15 @@ check_placement
 
 # CHECKS
 # Fill can crowd wires that the router left near a cell edge, so the router's checker runs again.
-detailed_route -check_only -output_drc $build/7_finish.drc.rpt
+check_routing_rules $build/7_finish.drc.rpt
 report_markers finish
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults > 0} { error "finish: $faults wiring faults" }
 check_power_grid -net VDD {*}[expr {$abstract ? {} : {-dont_require_terminals}}]
 check_power_grid -net VSS {*}[expr {$abstract ? {} : {-dont_require_terminals}}]
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 report_corners finish
 report_clock_skew -digits 1
 report_design_area

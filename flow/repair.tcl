@@ -5,6 +5,7 @@ set level_lefs {}
 set level_libs {}
 source $flow_dir/common.tcl
 source $flow_dir/$design.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 
 # The ECO stage runs this script once a corner, with only that corner loaded, as the sign-off
@@ -20,11 +21,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $rc_tcl
-set_extraction_rules_file $rcx_rules
+use_extraction_rules $rcx_rules
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 report_corners routed
 
 # MISSES
@@ -47,10 +48,7 @@ puts "repair: $misses corner checks under their floor, $limits pins past a limit
 # enable tree keeps its buffers, which repair_timing would read as needless under case analysis.
 if {$misses || $limits} {
   hold_scan_enable
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -design_args [list -case_ports -slew_margin $slew_margin] \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+  repair_routed_layout
   release_scan_enable
   set limits [with_scan_enable_live {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
@@ -59,7 +57,7 @@ if {$misses || $limits} {
 
   # The repair's reroute can leave a wire that loops on itself, which one more pass of the
   # router takes up, since it routes unsound wires anew.
-  if {[check_wiring] > 0} {
+  if {[wiring_faults] > 0} {
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
   }
   global_connect
@@ -68,13 +66,13 @@ if {$misses || $limits} {
 # SAVE
 # The database is written ahead of extraction, which may drop the router's patches.
 report_markers repair
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "repair: $faults wiring faults"
 write_db $output.odb
 write_def $output.def
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 report_corners repair
 report_clock_skew -digits 1
 with_scan_enable_live { report_check_types -max_slew -max_capacitance -max_fanout -violators }

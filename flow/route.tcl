@@ -5,6 +5,7 @@ set level_lefs {}
 set level_libs {}
 source $flow_dir/common.tcl
 source $flow_dir/$design.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(THREADS)
 
 # READ
@@ -14,7 +15,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $rc_tcl
-set_extraction_rules_file $rcx_rules
+use_extraction_rules $rcx_rules
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $clock_wire_layer
@@ -27,7 +28,7 @@ route_globally -congestion_iterations 100 -congestion_report_file $build/6_route
 estimate_parasitics -global_routing
 report_corners groute
 global_route -start_incremental
-with_scan_enable_live { repair_design -case_ports -slew_margin $slew_margin }
+with_scan_enable_live { repair_design_held_ports -slew_margin $slew_margin }
 hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -56,12 +57,12 @@ if {$antennas > 0} {
 detailed_route -output_drc $build/6_route.drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer
 report_markers route
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "route: $faults wiring faults"
 release_scan_enable
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 report_corners route
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -5,6 +5,7 @@ set level_lefs {}
 set level_libs {}
 source $flow_dir/common.tcl
 source $flow_dir/$design.tcl
+source $::env(LAYOUT_HOOKS)
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
@@ -18,7 +19,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $rc_tcl
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 report_clock_latency -digits 1
 
 # VIEWS
