@@ -709,3 +709,15 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 12,836
      - eco_a.rst
+   * - ``hook-1``
+     - 0e1d16e
+     - all, from the clock tree on, with the router's commands in the layout
+       hooks
+     - GDS, views; every level the same bytes as ``route-13`` and ``route-15``
+     - +11.0, +26.6, +29.4 (finish reports)
+     - 0
+     - +9.6, +7.6, +10.0
+     - 0
+     - 0
+     - 12,571, 21,275, 136,262
+     - late_layout.rst

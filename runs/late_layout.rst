@@ -230,3 +230,81 @@ mean takes in the partitions' registers, clocked later through their own
 trees, so the output's hold reference moves later. The slack is positive
 either way, and the routed repair runs only below zero. The top's whole sign-off run times the same
 path with one corner loaded.
+
+Router commands moved to the layout hooks (``hook-1``)
+------------------------------------------------------
+
+The layout scripts called a few of the router's own commands and options
+directly. These calls now go through the procs of the layout hooks in tools/
+(64d76ff), and the scripts call those procs (0e1d16e). Each proc makes the
+call that the script made, with the options in the same order, so no layout
+should change. The moved calls:
+
+- the extraction rules for the estimates and the extraction for the timer
+  (route, routed repair, ECO, finish, views, change A)
+- the clock tree's skew limit and the repair of the built tree (clock tree)
+- the repair of ports under case analysis (clock tree, route)
+- the routed repair, with the extra rounds for change A (routed repair, ECO,
+  change A)
+- the wiring count and the check-only rule pass (route, routed repair, ECO,
+  finish, change A)
+
+Run ``hook-1`` proves it for every level. The build was a copy of the
+partitions of ``route-13`` and the top of ``route-15``. Before the run, each
+stage's stamp was computed again at 0e1d16e, and only those from the clock
+tree on had changed, since floorplan, grid and placement do not read the
+hooks. Then at 0e1d16e, one level at a time with four threads:
+
+- ``make -o build/dir_bank/synth/dir_bank.v gds-dir_bank views-dir_bank``,
+  4 minutes 22 seconds
+- ``make -o build/dir_tracker/synth/dir_tracker.v gds-dir_tracker
+  views-dir_tracker``, 6 minutes 5 seconds
+- ``make -o`` on the three netlists, then ``gds-aweigh_dir``, 12 minutes 45
+  seconds, on the new partition views
+
+Each level redid the clock tree, route, routed repair, ECO and finish
+stages, its GDS and, for a partition, its views. Every file came out with
+the same bytes as before (md5sum against the files of the earlier runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``7_finish.def``
+     - GDS
+   * - ``dir_bank``
+     - ad8244bdb74dc82f871c9840b2cbc402
+     - c76e0041bd4738593504aa8170b92518 (bf07322e in sha256, as
+       ``route-13``)
+   * - ``dir_tracker``
+     - 76c7ca2aa09186ba92733bf07f401362
+     - 9d115c86a1eab053eb83f06d69908ed8 (70f29109, as ``route-13``)
+   * - ``aweigh_dir``
+     - 66165f4997ff2c1988d7b6649adef416
+     - ef5b050fcaeebb9c20c45b00978081f1 (23f3f43e, as ``route-15``)
+
+The DEF of every stage from the clock tree on, the ``.odb`` databases, the
+finished netlists, the GDS arguments and the partitions' LEF and Liberty
+views at all three corners matched as well. The logs differ only in run
+times and memory. The finish reports read +11.0, +26.6 and +29.4 ps setup
+at SS and +9.6, +7.6 and +10.0 ps hold at FF, for the bank, tracker and top.
+The bank's +24.5 ps of the earlier rows is the sign-off's figure.
+
+The top's routed repair ran through the new proc::
+
+   repair: 1 corner checks under their floor, 0 pins past a limit
+   repair: 0 pins past a limit after the repair
+
+The partitions met their floors and passed through it unchanged. No level
+takes the extra rounds, which only the layout of change A
+(flow/eco_change.tcl) asks for, and that layout was not run again. Its calls
+were compared instead. In tclsh, with stand-ins for the router's commands
+that record their words, each original line and the proc that replaced it
+gave the same command, for all nine pairs. The comparison was seen to fail
+on a copy of the hooks without ``-all_gains``. It is not kept in the
+repository.
+
+One comment in flow/common.tcl still names the repair option for ports
+under case analysis. It stays because an edit there changes the stamps of
+every stage and of synthesis, at every level. The sign-off was not run on
+``hook-1``, since its inputs are the same bytes.
