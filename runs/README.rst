@@ -721,3 +721,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 12,571, 21,275, 136,262
      - late_layout.rst
+   * - ``mutants-7``
+     - f2612a9
+     - all
+     - mutants on the RTL itself
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst

@@ -273,3 +273,59 @@ answers RETRY and reads first. ``wb_err_owner`` now holds this case, and run
 ``mutants-6`` (the top's draw again with that bench) catches it: 28 of 30 and
 18 of 20. The case leans on hole L1 of doc/design_review.rst, which it does not
 fix: it stays safe only because the writer never changed the line.
+
+Draw on the RTL itself
+----------------------
+
+The two byte writes at a variable position are now written as a shift and a
+mask in the RTL (f2612a9), the form of the scratch copies above. Whichever
+reader was at fault, a line that two readers of one flow read differently is a
+hazard for any later reader, so the RTL takes the form that every reader reads
+alike. The finished netlists of every level (partitions of ``route-13``, top of
+``route-15``) were proved equal to the rewritten RTL before any run, and the
+bench's eleven runs pass on it (``make sim-all``).
+
+Run ``mutants-7``: ``signoff run signoff/LEVEL.toml --only mutants`` with
+signoff 1.6d on the RTL of f2612a9, the sign-off's default draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 85%)
+     - control (bar 70%)
+     - time
+   * - ``dir_bank``
+     - 26 of 30 (86.7%)
+     - 16 of 20 (80%)
+     - 431 s
+   * - ``dir_tracker``
+     - 27 of 30 (90%)
+     - 16 of 20 (80%)
+     - 684 s
+   * - ``aweigh_dir``
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90%)
+     - 823 s
+
+The baseline workload run now passes at every level, and every level passes
+its bars, so the three 'tool:' rows are gone from signoff/pending. Every
+survivor is one judged above: at the bank the chained flags
+(``member_below``), the inverted decide clock, the early WAY_DISABLE write, a
+link-way bit of the entry (bit 53, which no output reads before change A), and
+in control ``msg_has_txn``, ``msg_op``, the bad-op check and the repeated
+status write of ``stage3_valid``; at the tracker the order between HELD entries
+(``older``, line 324), the round robin of final updates, the eviction kind on
+entry 35, the flush's free check on entry 63, the early write of
+``entry_sent``, the FLUSH flit's line and the release term of
+``message_blocked``; at the top the credit pulse in the first reset cycle, the
+chained flags, the bad-op check and the hub's queueing of configuration
+requests.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 431 s
+           note: all: set aside by rule, without proof, and redrawn: 21. Each
+           changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: nothing fails under the pending row dir_bank:mutants in signoff
+           1.6d: remove the row if its fault is mended
