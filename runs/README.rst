@@ -732,3 +732,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - mutants.rst
+   * - ``signoff-bank-5``
+     - 400e247
+     - ``dir_bank``
+     - whole sign-off, SIGNOFF PASS
+     - +24.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 12,571
+     - signoff_pass.rst

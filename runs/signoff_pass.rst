@@ -781,6 +781,33 @@ cycle 250 of the workload run. The project's solver reads 2.33% on VDD and
 ``route-14``, since the grid did not change). The figures went into
 runs/signoff.csv.
 
+Bank run on the rewritten RTL
+-----------------------------
+
+Run ``signoff-bank-5``: ``signoff run signoff/dir_bank.toml --record`` at
+commit 400e247 in a clean worktree, on the bank of ``route-13`` (the same
+bytes as ``hook-1``, GDS bf07322e), in 1,458 s. The RTL holds the two byte
+writes in shift-and-mask form (f2612a9), and the netlist was proved equal to
+it before the run. The mutants check now runs, and the bank reaches its first
+SIGNOFF PASS::
+
+   PASS  slack        36 of 36 items passed, 360 s
+   PASS  bench        14 of 14 items passed, 957 s
+   PASS  rtl          7 of 7 items passed, 1037 s
+   PASS  drc          3 of 3 items passed, 1136 s
+   PASS  mutants      2 of 2 items passed, 1244 s
+   PASS  clocks       10 of 10 items passed, 1339 s
+   PASS  ir           2 of 2 items passed, 1458 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna, rebuilt,
+     levels, faults, record
+
+The figures equal those of ``signoff-bank-4`` (setup +24.5 ps at SS, hold
++10.1 ps at FF, 98.46 mW, drop 0.38%), so runs/signoff.csv did not change.
+The new die-area goal reads 21,807 um2 against at most 21,900. This is the
+bank as it stands before the protocol fixes, which change its RTL again, so
+the run does not sign off the base that will be frozen.
+
 Not run
 -------
 
