@@ -8,6 +8,11 @@ module tb_cores;
   localparam byte unsigned SHARED   = 1;
   localparam byte unsigned MODIFIED = 2;
 
+  // What a core does with a WB that a core reset of the slice has lost
+  localparam int KEEP_WAITING    = 0;   // the interface's core rules: wait for its answer
+  localparam int RESEND_AT_RESET = 1;   // the bench's default
+  localparam int RESEND_ON_FLUSH = 2;   // sent again when the FLUSH arrives
+
   // CACHE STATE PER CORE AND LINE
   byte unsigned state [CORES*LINES];
   int unsigned  version [CORES*LINES];
@@ -44,6 +49,7 @@ module tb_cores;
   bit hold_acks;
   int hold_ack_line;
   bit flush_expected;
+  int writeback_rule;        // open WBs after a core reset: see core_reset()
 
   // COUNTS
   int unsigned next_version;
@@ -89,6 +95,7 @@ module tb_cores;
     hold_acks = 0;
     hold_ack_line = -1;
     flush_expected = 0;
+    writeback_rule = RESEND_AT_RESET;
     next_version = 32'h0010_0000;
     generation = 0;
     late_acks = 0;
@@ -443,13 +450,19 @@ module tb_cores;
         send(core, int'(OP_WB), index, -1);
       end else if (state[slot] == SHARED) begin
         state[slot] = INVALID;
+      end else if (writeback_rule == RESEND_ON_FLUSH && writeback[slot] &&
+                   aweigh_tb.scoreboard.pending_op(core, index) < 0 && !waiting[slot]) begin
+        writebacks_resent++;
+        send(core, int'(OP_WB), index, -1);
       end
     end
     flush_wait[core] = 1;
   endfunction
 
-  // A core reset loses what is inside the slice. Writebacks lost with it are
-  // sent again, and recalls held for lost grants are answered late.
+  // A core reset loses what is inside the slice. Recalls held for lost
+  // grants are answered late. Writebacks lost with it are sent again at once
+  // by default, which the interface's core rules do not ask of a core: with
+  // KEEP_WAITING the cores keep to those rules and wait for the answer.
   function automatic void core_reset();
     logic [6:0] tag;
     aweigh_tb.scoreboard.drop_sent();
@@ -464,7 +477,8 @@ module tb_cores;
           schedule_ack(core / SEG_CORES, tag, 1, 0, -1, '0);
           held_kind[slot] = 0;
         end
-        if (writeback[slot] && aweigh_tb.scoreboard.pending_op(core, index) < 0 && !waiting[slot])
+        if (writeback_rule == RESEND_AT_RESET && writeback[slot] &&
+            aweigh_tb.scoreboard.pending_op(core, index) < 0 && !waiting[slot])
           send(core, int'(OP_WB), index, -1);
       end
     end

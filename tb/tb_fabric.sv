@@ -36,6 +36,7 @@ module tb_fabric
   int hold_line;
   int error_line;
   int write_error_line;
+  bit write_error_next;  // the next WRITE presented, whatever its line
   bit checks_on;
 
   // COUNTS
@@ -64,6 +65,7 @@ module tb_fabric
     hold_line = -1;
     error_line = -1;
     write_error_line = -1;
+    write_error_next = 0;
     checks_on = 0;
     cycle = 0;
     reads = 0;
@@ -108,9 +110,10 @@ module tb_fabric
     response[MQ_LINE_LSB +: LINE_W] = request[MQ_LINE_LSB +: LINE_W];
     // A WRITE answered with the error bit leaves memory as it was.
     if (request[MQ_OP_LSB +: 2] == MEM_WRITE) begin
-      if (index == write_error_line) begin
+      if (index == write_error_line || write_error_next) begin
         response[MQ_ERROR_BIT] = 1'b1;
         write_error_line = -1;
+        write_error_next = 0;
       end else begin
         mem_version[index] = request[MQ_DATA_LSB +: DATA_W];
       end

@@ -1852,6 +1852,493 @@ module tb_tests;
     final_checks();
   endtask
 
+  // OPEN PROTOCOL CASES
+  // Each run below builds one open case of the design review (rows L1 to L10)
+  // and checks the outcome that the case's fix asks for. Where the interface
+  // itself allows the fault, the run says so and checks that outcome all the
+  // same.
+  task automatic wait_writeback_error(string writer, int resent, int limit = 1000);
+    int start;
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.writebacks_resent == resent) begin
+      if (aweigh_tb.scoreboard.cycle - start > limit) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no ERR for the WB of %s within %0d cycles", writer, limit));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic clear_fabric_error();
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
+    write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
+  endtask
+
+  // L1: WRITE ANSWERED WITH AN ERROR
+  // The writer owns the line with a version that memory lacks and its WRITE
+  // is answered with the error bit, so the writer gets ERR, still owns the
+  // line and sends the WB again 400 cycles later. Another core's RDX must not
+  // be granted before memory holds the writer's version: first a miss that
+  // waits behind the WB, then an RDX sent in the cycle of the ERR. The
+  // interface unlists such a writer, so the fault is in its text too.
+  task automatic run_l1_write_error_owner();
+    int writer;
+    int taker;
+    int reader;
+    int x;
+    int resent;
+    int writes;
+    int unsigned written;
+    aweigh_tb.cores.write_percent = 100;
+    aweigh_tb.cores.retry_delay_min = 400;
+    aweigh_tb.cores.retry_delay_max = 400;
+    aweigh_tb.scoreboard.error_allowed = 1;
+    // The first stale grant fails the run, which goes on to show the second case.
+    fail_grace = 4000;
+    writer = core_of(3, 6);
+    taker = core_of(5, 6);
+    reader = core_of(9, 6);
+    wait_ready();
+
+    for (int step = 0; step < 2; step++) begin
+      x = line(1, 64 + step, 1);
+      watch(x);
+      request(writer, RDX, x);
+      wait_idle();
+      written = aweigh_tb.cores.version[writer * LINES + x];
+      $display("core %0d owns line %0d with version %h, memory holds %h", writer, x, written,
+               aweigh_tb.fabric.mem_version[x]);
+      resent = aweigh_tb.cores.writebacks_resent;
+      writes = aweigh_tb.fabric.writes;
+      aweigh_tb.fabric.write_error_line = x;
+      if (step == 0) begin
+        aweigh_tb.fabric.hold_line = x;
+        request(writer, WB, x);
+        wait_write(writer, writes + 1);
+        request(taker, RDX, x);
+        cycles(40);
+        aweigh_tb.fabric.hold_line = -1;
+        wait_writeback_error($sformatf("core %0d", writer), resent);
+      end else begin
+        request(writer, WB, x);
+        wait_writeback_error($sformatf("core %0d", writer), resent);
+        request(taker, RDX, x);
+      end
+      wait_answer(taker, x);
+      wait_idle();
+      request(reader, RDS, x);
+      wait_idle();
+      $display("line %0d ends with memory at %h, after version %h of core %0d and %h of core %0d", x,
+               aweigh_tb.fabric.mem_version[x], written, writer, aweigh_tb.cores.version[taker * LINES + x], taker);
+      if (aweigh_tb.fabric.mem_version[x] != aweigh_tb.cores.version[taker * LINES + x])
+        aweigh_tb.scoreboard.fail($sformatf("line %0d ends with memory at %h, not at version %h of its last owner, core %0d",
+                                            x, aweigh_tb.fabric.mem_version[x], aweigh_tb.cores.version[taker * LINES + x],
+                                            taker));
+      if (aweigh_tb.cores.writebacks_resent != resent + 1)
+        aweigh_tb.scoreboard.fail($sformatf("core %0d sent its WB %0d times after one error response", writer,
+                                            aweigh_tb.cores.writebacks_resent - resent));
+      clear_fabric_error();
+    end
+    final_checks();
+  endtask
+
+  // L2: EVICTION WHOSE MATCHED WRITE IS ANSWERED WITH AN ERROR
+  // Every way of a set is owned with a version that memory lacks, so a miss
+  // into it recalls the victim's owner, whose WB is matched to the eviction.
+  // That WRITE is answered with the error bit. The owner gets ERR, still
+  // owns the victim line and sends its WB again 400 cycles later. A read of
+  // the victim line sent in the cycle of the ERR must get the owner's
+  // version, and the miss that waited for the eviction must be granted. The
+  // interface names no outcome for such an eviction.
+  task automatic run_l2_evict_write_error();
+    int owned [WAYS];
+    int recalls [WAYS];
+    int requester;
+    int asker;
+    int owner;
+    int victim;
+    int x;
+    int resent;
+    int errors;
+    int unsigned written;
+    aweigh_tb.cores.write_percent = 100;
+    aweigh_tb.cores.retry_delay_min = 400;
+    aweigh_tb.cores.retry_delay_max = 400;
+    aweigh_tb.scoreboard.error_allowed = 1;
+    fail_grace = 3000;
+    requester = core_of(0, 8);
+    asker = core_of(15, 8);
+    wait_ready();
+
+    for (int i = 0; i < WAYS; i++) begin
+      owned[i] = line(3, 30, 860 + i);
+      request(core_of(i, 7), RDX, owned[i]);
+    end
+    wait_idle();
+    for (int i = 0; i < WAYS; i++) recalls[i] = aweigh_tb.cores.inv_flits[owned[i]];
+    x = line(3, 30, 900);
+    watch(x);
+    resent = aweigh_tb.cores.writebacks_resent;
+    errors = aweigh_tb.scoreboard.errors;
+    aweigh_tb.fabric.write_error_next = 1;
+    request(requester, RDS, x);
+    wait_writeback_error("the victim's owner", resent);
+    victim = -1;
+    for (int i = 0; i < WAYS; i++)
+      if (aweigh_tb.cores.inv_flits[owned[i]] != recalls[i]) victim = victim < 0 ? i : WAYS;
+    if (victim < 0 || victim == WAYS) begin
+      aweigh_tb.scoreboard.fail("bench: the miss into the full set did not recall exactly one owner");
+      return;
+    end
+    owner = core_of(victim, 7);
+    written = aweigh_tb.cores.writeback_version[owner * LINES + owned[victim]];
+    $display("%0d core %0d of victim line %0d answered ERR, its WB holds %h, memory %h", aweigh_tb.scoreboard.cycle,
+             owner, owned[victim], written, aweigh_tb.fabric.mem_version[owned[victim]]);
+    watch(owned[victim]);
+    request(asker, RDS, owned[victim]);
+    wait_idle();
+
+    // The requester of the eviction may be answered ERR, and then sends
+    // its RDS again as the core rules ask.
+    if (aweigh_tb.cores.state[requester * LINES + x] != aweigh_tb.cores.SHARED) begin
+      $display("core %0d was not granted line %0d by the eviction (%0d ERR in all), and sends its RDS again",
+               requester, x, aweigh_tb.scoreboard.errors - errors);
+      request(requester, RDS, x);
+      wait_idle();
+      if (aweigh_tb.cores.state[requester * LINES + x] != aweigh_tb.cores.SHARED)
+        aweigh_tb.scoreboard.fail($sformatf("core %0d was not granted line %0d after the eviction ended in error",
+                                            requester, x));
+    end
+    if (aweigh_tb.cores.writeback[owner * LINES + owned[victim]] ||
+        aweigh_tb.fabric.mem_version[owned[victim]] != written)
+      aweigh_tb.scoreboard.fail($sformatf("victim line %0d ends with memory at %h, not at version %h of core %0d",
+                                          owned[victim], aweigh_tb.fabric.mem_version[owned[victim]], written, owner));
+    clear_fabric_error();
+    final_checks();
+  endtask
+
+  // L3: A FABRIC RESET INSIDE A CORE RESET
+  // The bench's cores stand for other tiles and keep their caches through the
+  // slice's resets. The interface counts the two overlapping resets as a
+  // reset of both domains, which it assumes resets the cores, and sends no
+  // FLUSH. The run asks for the safe outcome that the review proposes, a
+  // FLUSH after every core reset: another core's RDX of a line that a core
+  // still owns must not be granted before the owner has written it back,
+  // and all 16 FLUSH flits must come.
+  task automatic run_l3_overlapping_resets();
+    int owner;
+    int taker;
+    int writer;
+    int x;
+    int y;
+    int start;
+    aweigh_tb.cores.write_percent = 100;
+    fail_grace = 3000;
+    owner = core_of(2, 5);
+    taker = core_of(6, 5);
+    writer = core_of(9, 5);
+    wait_ready();
+    x = line(0, 33, 1);
+    y = line(2, 33, 1);
+    watch(x);
+    watch(y);
+    request(owner, RDX, x);
+    for (int segment = 0; segment < 3; segment++) request(core_of(segment, 12), RDS, y);
+    wait_idle();
+    $display("core %0d owns line %0d with version %h, memory holds %h", owner, x,
+             aweigh_tb.cores.version[owner * LINES + x], aweigh_tb.fabric.mem_version[x]);
+
+    // Core reset with a fabric reset inside it
+    @(negedge aweigh_tb.core_clk);
+    #(0.3);
+    $display("%0d core reset", aweigh_tb.scoreboard.cycle);
+    aweigh_tb.core_rst_n = 0;
+    aweigh_tb.cores.flush_expected = 1;
+    aweigh_tb.router.grant_delay = 3;
+    cycles(3);
+    @(negedge aweigh_tb.fabric_clk);
+    #(0.2);
+    aweigh_tb.fabric_rst_n = 0;
+    repeat (6) @(negedge aweigh_tb.fabric_clk);
+    #(0.3);
+    aweigh_tb.fabric_rst_n = 1;
+    cycles(4);
+    #(0.3);
+    aweigh_tb.core_rst_n = 1;
+    $display("%0d end of the core reset", aweigh_tb.scoreboard.cycle);
+
+    // Both requests go as soon as the slice grants credits
+    request(taker, RDX, x);
+    request(writer, RDX, y);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.flush_acks_sent < CORES && aweigh_tb.scoreboard.cycle - start < 2000) cycles(1);
+    $display("%0d FLUSH flits and %0d flush acks in the %0d cycles after the reset", aweigh_tb.cores.flush_flits,
+             aweigh_tb.cores.flush_acks_sent, aweigh_tb.scoreboard.cycle - start);
+    if (aweigh_tb.cores.flush_flits != SEGMENTS || aweigh_tb.cores.flush_acks_sent < CORES)
+      aweigh_tb.scoreboard.fail($sformatf("%0d FLUSH flits after a core reset that a fabric reset overlapped, while core %0d owns line %0d",
+                                          aweigh_tb.cores.flush_flits, owner, x));
+    aweigh_tb.cores.flush_expected = 0;
+    wait_idle();
+    if (aweigh_tb.cores.state[taker * LINES + x] != aweigh_tb.cores.MODIFIED ||
+        aweigh_tb.cores.state[writer * LINES + y] != aweigh_tb.cores.MODIFIED)
+      aweigh_tb.scoreboard.fail("the two RDX after the reset were not granted");
+    final_checks();
+  endtask
+
+  // L4: A CORE RESET ALONE WHILE A WRITE IS OPEN
+  // The cores keep the interface's rules: a WB lost in the slice is not sent
+  // again, and a core acks FLUSH only once its WBs are answered. Under those
+  // rules the flush can hang, so the fault is in the interface's text. The
+  // writer owns a line with a version that memory lacks and sends WB. With
+  // caught set, a fabric reset catches its WRITE, which then waits in the
+  // slice to be sent again while the memory side takes nothing; otherwise
+  // the memory side takes the WRITE and keeps it. A core reset alone comes in
+  // that window. The flush must then end and the writer's WB be answered,
+  // with memory holding its version. The plusarg +resend_on_flush makes the
+  // cores send such a WB again when the FLUSH arrives, the core rule that the
+  // review proposes.
+  task automatic core_reset_with_writeback_open(bit caught);
+    int writer;
+    int x;
+    int start;
+    int writes;
+    int late;
+    int old_responses;
+    int unsigned written;
+    aweigh_tb.cores.write_percent = 100;
+    aweigh_tb.cores.writeback_rule = $test$plusargs("resend_on_flush") ? aweigh_tb.cores.RESEND_ON_FLUSH :
+                                                                        aweigh_tb.cores.KEEP_WAITING;
+    writer = core_of(3, 6);
+    wait_ready();
+    x = line(1, 70, 1);
+    watch(x);
+    request(writer, RDX, x);
+    request(core_of(8, 6), RDX, line(2, 70, 1));
+    request(core_of(8, 7), RDS, line(3, 70, 1));
+    wait_idle();
+    written = aweigh_tb.cores.version[writer * LINES + x];
+    $display("core %0d owns line %0d with version %h, memory holds %h", writer, x, written,
+             aweigh_tb.fabric.mem_version[x]);
+    writes = aweigh_tb.fabric.writes;
+    aweigh_tb.fabric.hold_line = x;
+    request(writer, WB, x);
+    wait_write(writer, writes + 1);
+    cycles(20);
+
+    if (caught) begin
+      @(negedge aweigh_tb.fabric_clk);
+      #(0.2);
+      $display("%0d fabric reset", aweigh_tb.scoreboard.cycle);
+      aweigh_tb.fabric_rst_n = 0;
+      repeat (8) @(negedge aweigh_tb.fabric_clk);
+      aweigh_tb.fabric.ready_percent = 0;
+      #(0.3);
+      aweigh_tb.fabric_rst_n = 1;
+      start = aweigh_tb.scoreboard.cycle;
+      while (!aweigh_tb.mem_req_valid) begin
+        if (aweigh_tb.scoreboard.cycle - start > 300) begin
+          aweigh_tb.scoreboard.fail("bench: the caught WRITE was not offered again after the fabric reset");
+          return;
+        end
+        cycles(1);
+      end
+      $display("%0d the slice offers the caught WRITE again, data %h", aweigh_tb.scoreboard.cycle,
+               aweigh_tb.mem_req_data[MQ_DATA_LSB +: DATA_W]);
+      cycles(20);
+    end
+
+    // A core reset alone
+    @(negedge aweigh_tb.core_clk);
+    #(0.3);
+    $display("%0d core reset, memory holds %h", aweigh_tb.scoreboard.cycle, aweigh_tb.fabric.mem_version[x]);
+    aweigh_tb.core_rst_n = 0;
+    aweigh_tb.refmodel.epoch = !aweigh_tb.refmodel.epoch;
+    aweigh_tb.cores.flush_expected = 1;
+    aweigh_tb.scoreboard.flush_phase = 1;
+    aweigh_tb.router.grant_delay = 3;
+    cycles(6);
+    aweigh_tb.fabric.ready_percent = 100;
+    aweigh_tb.fabric.hold_line = -1;
+    #(0.3);
+    aweigh_tb.core_rst_n = 1;
+
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.flush_acks_sent < CORES) begin
+      if (aweigh_tb.scoreboard.cycle - start > 3000) begin
+        aweigh_tb.scoreboard.fail($sformatf("the flush has not ended 3000 cycles after the core reset: %0d FLUSH flits, %0d of 256 acks, core %0d waits for the answer to its WB of line %0d (memory holds %h, the WB wrote %h)",
+                                            aweigh_tb.cores.flush_flits, aweigh_tb.cores.flush_acks_sent, writer, x,
+                                            aweigh_tb.fabric.mem_version[x], written));
+        return;
+      end
+      cycles(1);
+    end
+    $display("%0d the flush ends, %0d cycles after the core reset", aweigh_tb.scoreboard.cycle,
+             aweigh_tb.scoreboard.cycle - start);
+    aweigh_tb.cores.flush_expected = 0;
+    wait_idle();
+    if (aweigh_tb.fabric.mem_version[x] != written)
+      aweigh_tb.scoreboard.fail($sformatf("memory holds %h for line %0d after the flush, core %0d wrote %h",
+                                          aweigh_tb.fabric.mem_version[x], x, writer, written));
+    late = aweigh_tb.cores.late_acks;
+    old_responses = aweigh_tb.fabric.old_epoch_taken;
+    check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'(aweigh_tb.refmodel.epoch) << 3, 32'hf);
+    final_checks((old_responses > 255 ? 255 : old_responses) << 16 | (late > 255 ? 255 : late), 32'h00ff_ffff);
+  endtask
+
+  // L9: A NEW REQUEST AHEAD OF A WOKEN WAITER
+  // Set s of bank 2 is full and a miss into it holds the bank's eviction
+  // entry, its acks kept back, so core A's RDX of another absent line of
+  // the set waits for the bank. The acks are then let go, and core B's RDX
+  // of the same line follows A's on req0 a given number of cycles later.
+  // The interface keeps the order of two requests for one line on one
+  // request channel, so A must be granted first.
+  function automatic int first_owner(int index);
+    for (int i = 0; i < event_line.size(); i++)
+      if (event_line[i] == index && event_kind[i] == int'(RSP_GNT_X)) return event_core[i];
+    return -1;
+  endfunction
+
+  task automatic check_first_owner(int index, int a, int b, string when);
+    int first;
+    first = first_owner(index);
+    if (first != a)
+      aweigh_tb.scoreboard.fail($sformatf("core %0d was granted line %0d before core %0d, whose RDX came first on req0 (%s)",
+                                          first, index, a, when));
+  endtask
+
+  task automatic new_request_behind_waiter(int set, int delay);
+    int x;
+    int a;
+    int b;
+    a = core_of(2, 4);
+    b = core_of(4, 4);
+    for (int i = 0; i < WAYS; i++) request(core_of(i, 3), RDS, line(2, set, 10 + i));
+    wait_idle();
+    x = line(2, set, 41);
+    watch(x);
+    aweigh_tb.cores.hold_acks = 1;
+    request(core_of(0, 4), RDS, line(2, set, 40), 0);
+    cycles(40);
+    request(a, RDX, x, 0);
+    cycles(40);
+    if (aweigh_tb.scoreboard.pending_op(a, x) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDX of core %0d did not wait for its bank", a));
+    aweigh_tb.cores.hold_acks = 0;
+    cycles(delay);
+    request(b, RDX, x, 0);
+    wait_idle();
+    check_first_owner(x, a, b, $sformatf("core %0d sent it %0d cycles after the eviction's acks", b, delay));
+  endtask
+
+  task automatic run_l9_new_request_overtakes();
+    // The sweep goes on after the first failure to show every delay that fails.
+    fail_grace = 20000;
+    wait_ready();
+    for (int delay = 0; delay <= 32; delay += 2) new_request_behind_waiter(60 + delay / 2, delay);
+    final_checks();
+  endtask
+
+  // L9: A REPLAY THAT WAITS AGAIN
+  // Cores A and B send RDX of one absent line of a full set on req0, A first,
+  // while a miss holds the bank's eviction entry, so both wait for the bank.
+  // A miss on another set of the bank then ends, which wakes both: A is
+  // replayed first and waits again. The eviction's acks are let go a given
+  // number of cycles after that miss's READ, so the eviction entry may come
+  // free between the replays of A and B. A must still be granted first.
+  task automatic replay_behind_waiter(int set, int delay);
+    int x;
+    int m;
+    int a;
+    int b;
+    a = core_of(2, 4);
+    b = core_of(4, 4);
+    for (int i = 0; i < WAYS; i++) request(core_of(i, 3), RDS, line(2, set, 10 + i));
+    wait_idle();
+    x = line(2, set, 41);
+    m = line(2, set + 40, 1);
+    watch(x);
+    aweigh_tb.cores.hold_acks = 1;
+    request(core_of(0, 4), RDS, line(2, set, 40), 0);
+    cycles(40);
+    hold_miss(core_of(6, 4), m);
+    request(a, RDX, x, 0);
+    cycles(30);
+    request(b, RDX, x, 0);
+    cycles(30);
+    if (aweigh_tb.scoreboard.pending_op(a, x) < 0 || aweigh_tb.scoreboard.pending_op(b, x) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDX of core %0d or %0d did not wait for its bank", a, b));
+    aweigh_tb.fabric.hold_line = -1;
+    cycles(delay);
+    aweigh_tb.cores.hold_acks = 0;
+    wait_idle();
+    check_first_owner(x, a, b, $sformatf("the eviction's acks came %0d cycles after the other miss's READ", delay));
+  endtask
+
+  task automatic run_l9_replay_waits_again();
+    fail_grace = 20000;
+    aweigh_tb.fabric.latency_min = 4;
+    aweigh_tb.fabric.latency_max = 4;
+    wait_ready();
+    for (int delay = 10; delay <= 30; delay++) replay_behind_waiter(delay, delay);
+    final_checks();
+  endtask
+
+  function automatic bit granted(int core, int index);
+    for (int i = 0; i < event_line.size(); i++)
+      if (event_line[i] == index && event_core[i] == core &&
+          (event_kind[i] == int'(RSP_GNT_S) || event_kind[i] == int'(RSP_GNT_X))) return 1;
+    return 0;
+  endfunction
+
+  // L10: A SET WITH NO CANDIDATE WAY
+  // With every way of bank 1 disabled, a miss into a set that holds three
+  // lines finds no free way and no victim. The slice must answer it, RETRY
+  // being the answer that the fix asks for, and the core must be granted
+  // once the ways are enabled again. No other request runs in bank 1, so no
+  // bank event replays a request that waits for the bank. The interface lets
+  // such a request wait until a transaction of its bank ends.
+  task automatic run_l10_no_candidate_way();
+    int asker;
+    int x;
+    int start;
+    int retries;
+    // The run goes on after the first failure to show the write that
+    // enables the ways again.
+    fail_grace = 3000;
+    asker = core_of(4, 0);
+    wait_ready();
+    for (int i = 0; i < 3; i++) request(core_of(i, 2), RDS, line(1, 12, 10 + i));
+    wait_idle();
+    write_register(1, int'(REG_WAY_DISABLE), 32'hffff, 32'hffff, 32'hffff);
+    x = line(1, 12, 50);
+    watch(x);
+    retries = aweigh_tb.scoreboard.retries;
+    request(asker, RDS, x);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.scoreboard.pending_op(asker, x) >= 0 && aweigh_tb.scoreboard.cycle - start < 1000) cycles(1);
+    if (aweigh_tb.scoreboard.pending_op(asker, x) >= 0)
+      aweigh_tb.scoreboard.fail($sformatf("no answer within 1000 cycles to the RDS of core %0d on line %0d, whose set has no way enabled",
+                                          asker, x));
+
+    // The hits of the three lines in disabled ways still go through
+    for (int i = 0; i < 3; i++) begin
+      aweigh_tb.cores.drop(core_of(i, 2), line(1, 12, 10 + i));
+      request(core_of(i, 2), RDS, line(1, 12, 10 + i));
+      wait_answer(core_of(i, 2), line(1, 12, 10 + i), 300);
+    end
+
+    write_register(1, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    start = aweigh_tb.scoreboard.cycle;
+    while (!granted(asker, x) && aweigh_tb.scoreboard.cycle - start < 1000) cycles(1);
+    $display("%0d RETRY to core %0d while its set had no way enabled", aweigh_tb.scoreboard.retries - retries, asker);
+    if (!granted(asker, x)) begin
+      aweigh_tb.scoreboard.fail($sformatf("core %0d not granted line %0d within 1000 cycles of the ways being enabled again",
+                                          asker, x));
+      return;
+    end
+    final_checks();
+  endtask
+
   // DISPATCH
   task automatic run(string name);
     pool_rate = 0;
@@ -1876,6 +2363,14 @@ module tb_tests;
       "fill":         run_fill();
       "park_order":   run_park_order();
       "wb_err_owner": run_wb_err_owner();
+      "l1_write_error_owner": run_l1_write_error_owner();
+      "l2_evict_write_error": run_l2_evict_write_error();
+      "l3_overlapping_resets": run_l3_overlapping_resets();
+      "l4_caught_write_core_reset": core_reset_with_writeback_open(1);
+      "l4_plain_wb_core_reset": core_reset_with_writeback_open(0);
+      "l9_new_request_overtakes": run_l9_new_request_overtakes();
+      "l9_replay_waits_again": run_l9_replay_waits_again();
+      "l10_no_candidate_way": run_l10_no_candidate_way();
       default:        aweigh_tb.scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask
