@@ -97,3 +97,22 @@ check-vt-share-fault:
 	@if tclsh checks/vt_share.tcl dir_bank $(BUILD)/checks/faults/all_slvt.v; then \
 	  echo "vt share: a netlist of SLVT cells was not caught"; exit 1; \
 	else echo "vt share: a netlist of SLVT cells was caught"; fi
+
+# BENCH VERDICTS
+# Each made-up log in tests/cases/sim_verdict must get the verdict that its cases line names
+# against tb/misses.list. The bad inputs (a listed run that passes, fails for another reason,
+# fails on the bench's own set-up or leaves no verdict, and an unlisted run that fails) must
+# all fail, and a listed miss that fails as listed must not.
+VERDICT_CASES := tests/cases/sim_verdict
+VERDICT_MISSES ?= tb/misses.list
+
+.PHONY: check-sim-verdict
+check-sim-verdict:
+	@status=0; \
+	while read log run expect; do \
+	  line=$$(sh checks/sim_verdict.sh $$run $(VERDICT_CASES)/$$log $(VERDICT_MISSES)); code=$$?; \
+	  case $$expect in PASS|MISS) want=0;; *) want=1;; esac; \
+	  if [ "$${line%% *}" = "$$expect" ] && [ $$code -eq $$want ]; then echo "as expected, $$log: $$line"; \
+	  else echo "FAIL $$log: expected $$expect, got exit $$code: $$line"; status=1; fi; \
+	done < $(VERDICT_CASES)/cases; \
+	exit $$status
