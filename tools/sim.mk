@@ -1,10 +1,18 @@
 SIM_RUNS    := workload latency random directed config core_reset fabric_reset fill fabric_reset_resend \
-               park_order wb_err_owner
+               park_order wb_err_owner l1_write_error_owner l2_evict_write_error l3_overlapping_resets \
+               l4_caught_write_core_reset l4_plain_wb_core_reset l9_new_request_overtakes \
+               l9_replay_waits_again l10_no_candidate_way
 SIM_DIR     := build/tb
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 0.952
 SIM_SEED    ?= 1
 SIM_TOOL    ?= verilator
+
+# Runs that fail on the present RTL, one a line: the run, its case in doc/design_review.rst and
+# the failure that it must show (an extended regular expression on its BENCH FAIL line).
+SIM_MISSES  ?= tb/misses.list
+SIM_LISTED   = $(shell awk 'NF {print $$1}' $(SIM_MISSES))
+SIM_VERDICT  = sh checks/sim_verdict.sh $(1) $(SIM_DIR)/logs/$(1).log $(SIM_MISSES)
 
 SIM_RTL   := rtl/dir_pkg.sv $(filter-out rtl/dir_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_FILES := $(SIM_RTL) $(sort $(wildcard models/*.sv)) $(sort $(wildcard tb/*.sv))
@@ -32,16 +40,21 @@ $(SIM_DIR)/files.f: $(SIM_FILES)
 	@mkdir -p $(SIM_DIR)
 	printf '%s\n' $(SIM_FILES) > $@
 
-# A run passes only when its last line is BENCH PASS.
+# A run passes only when its last line is BENCH PASS. A listed miss must fail instead, with the
+# listed failure (MISS); one that passes (FIXED) or fails otherwise fails the target.
 $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BUILD)
 	@mkdir -p $(SIM_DIR)/logs
 	$(call SIM_RUN,$*) > $(SIM_DIR)/logs/$*.log 2>&1; tail -3 $(SIM_DIR)/logs/$*.log
-	@tail -1 $(SIM_DIR)/logs/$*.log | grep -qx 'BENCH PASS'
+	@$(call SIM_VERDICT,$*)
 
 sim-all: $(SIM_BUILD)
 	@mkdir -p $(SIM_DIR)/logs
-	@failed=0; for run in $(SIM_RUNS); do \
+	@unknown="$(filter-out $(SIM_RUNS),$(SIM_LISTED))"; \
+	if [ -n "$$unknown" ]; then echo "FAIL $(SIM_MISSES) lists runs that the bench does not run: $$unknown"; exit 1; fi
+	@passed=0; missed=0; failed=0; for run in $(SIM_RUNS); do \
 	  $(call SIM_RUN,$$run) > $(SIM_DIR)/logs/$$run.log 2>&1; \
-	  if tail -1 $(SIM_DIR)/logs/$$run.log | grep -qx 'BENCH PASS'; then echo "PASS $$run"; \
-	  else echo "FAIL $$run: $$(grep -m1 -E 'BENCH FAIL|ERROR' $(SIM_DIR)/logs/$$run.log)"; failed=1; fi; \
-	done; exit $$failed
+	  line=$$($(call SIM_VERDICT,$$run)); echo "$$line"; \
+	  case $$line in PASS*) passed=$$((passed + 1));; MISS*) missed=$$((missed + 1));; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "sim-all: $$passed passed, $$failed failed, $$missed listed misses"; \
+	[ $$failed -eq 0 ]
