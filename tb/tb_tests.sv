@@ -2360,9 +2360,6 @@ module tb_tests;
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
       "fabric_reset_resend": run_fabric_reset_resend();
-      "fill":         run_fill();
-      "park_order":   run_park_order();
-      "wb_err_owner": run_wb_err_owner();
       "l1_write_error_owner": run_l1_write_error_owner();
       "l2_evict_write_error": run_l2_evict_write_error();
       "l3_overlapping_resets": run_l3_overlapping_resets();
@@ -2371,6 +2368,9 @@ module tb_tests;
       "l9_new_request_overtakes": run_l9_new_request_overtakes();
       "l9_replay_waits_again": run_l9_replay_waits_again();
       "l10_no_candidate_way": run_l10_no_candidate_way();
+      "fill":         run_fill();
+      "park_order":   run_park_order();
+      "wb_err_owner": run_wb_err_owner();
       default:        aweigh_tb.scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask
