@@ -2067,10 +2067,12 @@ module tb_tests;
     aweigh_tb.core_rst_n = 1;
     $display("%0d end of the core reset", aweigh_tb.scoreboard.cycle);
 
-    // Both requests go as soon as the slice grants credits
-    request(taker, RDX, x);
-    request(writer, RDX, y);
+    // The owned line first, as soon as the slice grants credits, so that the
+    // first failure is the same whatever the channels and latencies drawn
     start = aweigh_tb.scoreboard.cycle;
+    request(taker, RDX, x);
+    wait_answer(taker, x, 2000);
+    request(writer, RDX, y);
     while (aweigh_tb.cores.flush_acks_sent < CORES && aweigh_tb.scoreboard.cycle - start < 2000) cycles(1);
     $display("%0d FLUSH flits and %0d flush acks in the %0d cycles after the reset", aweigh_tb.cores.flush_flits,
              aweigh_tb.cores.flush_acks_sent, aweigh_tb.scoreboard.cycle - start);
