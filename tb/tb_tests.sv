@@ -2074,7 +2074,7 @@ module tb_tests;
     wait_answer(taker, x, 2000);
     request(writer, RDX, y);
     while (aweigh_tb.cores.flush_acks_sent < CORES && aweigh_tb.scoreboard.cycle - start < 2000) cycles(1);
-    $display("%0d FLUSH flits and %0d flush acks in the %0d cycles after the reset", aweigh_tb.cores.flush_flits,
+    $display("%0d FLUSH flits and %0d flush acks by %0d cycles after the reset", aweigh_tb.cores.flush_flits,
              aweigh_tb.cores.flush_acks_sent, aweigh_tb.scoreboard.cycle - start);
     if (aweigh_tb.cores.flush_flits != SEGMENTS || aweigh_tb.cores.flush_acks_sent < CORES)
       aweigh_tb.scoreboard.fail($sformatf("%0d FLUSH flits after a core reset that a fabric reset overlapped, while core %0d owns line %0d",
