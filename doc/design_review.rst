@@ -7,7 +7,7 @@ through it and reported the faults they could show. A second reading of the
 plan added cases S1 to S6. Every finding below was fixed in the plan or the
 specification, and each names the test or run that covers it.
 
-Every bench run named here passes on the RTL of commit 49a0a81 in Verilator
+Every bench run of the first table passes on the RTL of 49a0a81 in Verilator
 and in four-state simulation. Both models pass ``make model``, and each of the
 faults they found is put back by a switch and caught (``make model-faults``).
 The placed timing of the bank (+45.2 ps, run ``place-2``), the IR trial (0.26%
@@ -189,7 +189,8 @@ caught by a fabric reset is sent again instead of answering ERR (df9eea9). A
 reviewer who had no part in them read only the interface, the plan and the
 change, and worked cases through them. No simulation was run for the review.
 Rows L5 to L8 and L11 were fixed in the text. The rows marked open stand in the
-README and in runs/weaknesses.rst, and no test covers them yet.
+README and in runs/weaknesses.rst. Each has a bench run that fails on the
+present RTL and is listed in tb/misses.list (runs/protocol_cases.rst).
 
 .. list-table::
    :header-rows: 1
@@ -208,13 +209,13 @@ README and in runs/weaknesses.rst, and no test covers them yet.
      - high
      - open: keep the writer listed until its WRITE completes, and write it
        back as owner after an error response
-     - none (the bench sends no error response to a WRITE)
+     - run ``l1_write_error_owner``, fails on the present RTL
    * - L2
      - An EVDONE whose matched WRITE gets an error response is both in error
        and freeing its victim, and the text names no requester for it.
      - medium
      - open, with L1
-     - none
+     - run ``l2_evict_write_error``, fails on the present RTL
    * - L3
      - A fabric reset that overlaps a core reset counts as a reset of both
        domains, so no FLUSH is sent while other tiles' cores may still hold
@@ -222,7 +223,7 @@ README and in runs/weaknesses.rst, and no test covers them yet.
      - high
      - open: the specification assumes that both resets together reset the
        cores; a FLUSH after every core reset would remove the assumption
-     - none
+     - run ``l3_overlapping_resets``, fails on the present RTL
    * - L4
      - A core reset alone while a caught WRITE waits to be sent again loses
        it, and its writer, which acks FLUSH only once its WBs are answered,
@@ -231,7 +232,8 @@ README and in runs/weaknesses.rst, and no test covers them yet.
        WB has the same shape.
      - high
      - open: a core rule that a WB not yet answered is sent again on FLUSH
-     - none
+     - runs ``l4_caught_write_core_reset`` and ``l4_plain_wb_core_reset``,
+       fail on the present RTL
    * - L5
      - Nothing said that the memory side drops the requests it took before a
        fabric reset, so a WRITE sent again could be answered twice.
@@ -262,14 +264,15 @@ README and in runs/weaknesses.rst, and no test covers them yet.
      - medium
      - open, with the race of a replay that waits again
        (runs/weaknesses.rst)
-     - none
+     - runs ``l9_new_request_overtakes`` and ``l9_replay_waits_again``, fail
+       on the present RTL
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.
        This predates both changes.
      - low
      - open: answer RETRY when a set has no candidate way
-     - none
+     - run ``l10_no_candidate_way``, fails on the present RTL
    * - L11
      - "Arrival order" and the events that replay the bank's waiters were not
        defined.

@@ -709,3 +709,15 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 12,836
      - eco_a.rst
+   * - ``bench-cases-1``
+     - a7693f8
+     - all, bench
+     - 8 runs of the open review cases fail as listed, 11 runs pass; both
+       simulators
+     -
+     -
+     -
+     -
+     -
+     -
+     - protocol_cases.rst

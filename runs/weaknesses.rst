@@ -149,7 +149,9 @@ replayed first. For one line, B is then served first if a way frees between
 the two passes. The ``random`` run sees this interleaving about a thousand
 times a run, with no order check on it. Holding B back would leave it waiting
 on A's next bank event. The pipeline model (``model/pipeline.m``) still puts a
-replay that waits again at the back of the list and was not run again.
+replay that waits again at the back of the list and was not run again. The
+directed run ``l9_replay_waits_again`` now shows the case and fails as a
+listed miss (runs/protocol_cases.rst).
 
 Fix of the writeback after a fabric reset
 -----------------------------------------
@@ -197,8 +199,9 @@ without a fabric error response on its line.
 Still open after this fix:
 
 - A plain WB whose WRITE gets a fabric error response (not a reset) is still
-  answered ERR after its writer was unlisted, which opens the same window. The
-  bench sends no error response to a WRITE, so this is untested.
+  answered ERR after its writer was unlisted, which opens the same window.
+  The run ``l1_write_error_owner`` shows it and fails as a listed miss
+  (runs/protocol_cases.rst).
 - A transaction with both a caught READ and a caught WRITE (a miss with a
   matched WB) is not reached by any run.
 - The old second part of ``fabric_reset_resend`` (a recall held behind a plain
