@@ -281,6 +281,11 @@ signoff:
 	exit $$status
 
 # PIN TABLES
-# The partitions' pin order for the top, written from their LEF views into doc/.
-pin-table: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
-	tclsh flow/pin_table.tcl doc/partition_pins.rst $(foreach level,$(PARTITIONS),$(level) $(BUILD)/$(level)/$(level).lef)
+# The partitions' pin order for the top, written from their LEF views into doc/. The LEF views
+# of each revision in PIN_REVISIONS, written by the hand-off, must keep every pin of the base.
+PIN_REVISIONS ?= eco
+pin-table: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef) \
+  $(foreach revision,$(PIN_REVISIONS),$(foreach level,$(PARTITIONS),$(BUILD)/handoff/$(revision)/$(level)/$(level).lef))
+	tclsh flow/pin_table.tcl doc/partition_pins.rst $(foreach level,$(PARTITIONS),$(level) $(BUILD)/$(level)/$(level).lef) \
+	  $(foreach revision,$(PIN_REVISIONS),-revision $(revision) \
+	    $(foreach level,$(PARTITIONS),$(level) $(BUILD)/handoff/$(revision)/$(level)/$(level).lef))

@@ -1,9 +1,32 @@
-# usage: tclsh flow/pin_table.tcl OUTPUT.rst LEVEL LEF [LEVEL LEF ...]
+# usage: tclsh flow/pin_table.tcl OUTPUT.rst LEVEL LEF [LEVEL LEF ...] [-revision NAME LEVEL LEF [LEVEL LEF ...]]
+set usage "usage: tclsh flow/pin_table.tcl OUTPUT.rst LEVEL LEF \[LEVEL LEF ...\] \[-revision NAME LEVEL LEF \[LEVEL LEF ...\]\]"
 set output [lindex $argv 0]
-set views [lrange $argv 1 end]
+set views {}
+set revisions {}
+set revision ""
+for {set index 1} {$index < [llength $argv]} {incr index} {
+  set word [lindex $argv $index]
+  if {$word eq "-revision"} {
+    incr index
+    set revision [lindex $argv $index]
+    if {$revision eq "" || [dict exists $revisions $revision]} { puts stderr $usage; exit 2 }
+    dict set revisions $revision {}
+    continue
+  }
+  if {$revision eq ""} { lappend views $word } else { dict lappend revisions $revision $word }
+}
 if {$output eq "" || [llength $views] == 0 || [llength $views] % 2} {
-  puts stderr "usage: tclsh flow/pin_table.tcl OUTPUT.rst LEVEL LEF \[LEVEL LEF ...\]"
+  puts stderr $usage
   exit 2
+}
+dict for {revision pairs} $revisions {
+  if {[llength $pairs] == 0 || [llength $pairs] % 2} { puts stderr $usage; exit 2 }
+  foreach {level lef} $pairs {
+    if {![dict exists $views $level]} {
+      puts stderr "revision $revision names $level, which has no base view"
+      exit 2
+    }
+  }
 }
 
 # LEF PINS
@@ -94,6 +117,81 @@ proc buses {pins width height} {
   return [lsort -real -index 0 $rows]
 }
 
+# WHOLE PINS
+# Every pin, signal and supply, as its direction, use and the sorted list of its shapes, with the
+# macro's size. Two views keep their pins when these are equal.
+proc read_shapes {lef} {
+  set handle [open $lef]
+  set pins {}
+  set size ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} { set size [list $width $height] }
+    if {$pin eq ""} {
+      if {[regexp {^PIN\s+(\S+)} $line -> pin]} {
+        set direction ""
+        set use ""
+        set layer ""
+        set shapes {}
+      }
+      continue
+    }
+    if {$line eq "END $pin"} {
+      dict set pins $pin [list $direction $use [lsort $shapes]]
+      set pin ""
+      continue
+    }
+    regexp {^DIRECTION\s+(\S+)} $line -> direction
+    regexp {^USE\s+(\S+)} $line -> use
+    regexp {^LAYER\s+(\S+)} $line -> layer
+    if {[regexp {^(RECT|POLYGON)\s+([^;]*)} $line -> kind points]} {
+      lappend shapes [concat $layer $kind [lmap value $points { format %.4f $value }]]
+    }
+  }
+  close $handle
+  if {[dict size $pins] == 0} {
+    puts stderr "no pins in $lef"
+    exit 1
+  }
+  return [list $size $pins]
+}
+
+proc compare_views {level revision base_lef lef} {
+  lassign [read_shapes $base_lef] base_size base_pins
+  lassign [read_shapes $lef] size pins
+  set faults {}
+  if {$size ne $base_size} { lappend faults "outline $size, base $base_size" }
+  dict for {pin entry} $base_pins {
+    if {![dict exists $pins $pin]} {
+      lappend faults "pin $pin is missing"
+    } elseif {[dict get $pins $pin] ne $entry} {
+      lappend faults "pin $pin differs: [dict get $pins $pin], base $entry"
+    }
+  }
+  dict for {pin entry} $pins {
+    if {![dict exists $base_pins $pin]} { lappend faults "pin $pin is new" }
+  }
+  foreach fault $faults { puts stderr "$level $revision: $fault" }
+  set signal 0
+  dict for {pin entry} $pins {
+    if {[lindex $entry 1] ni {POWER GROUND}} { incr signal }
+  }
+  return [list [llength $faults] $size [dict size $pins] $signal]
+}
+
+# Each revision is read against the base before anything is written.
+set compared {}
+set failed 0
+dict for {revision pairs} $revisions {
+  foreach {level lef} $pairs {
+    set result [compare_views $level $revision [dict get $views $level] $lef]
+    if {[lindex $result 0] > 0} { set failed 1 }
+    lappend compared [concat $level $revision $result]
+  }
+}
+if {$failed} { exit 1 }
+
 # TABLE
 set handle [open $output w]
 puts $handle "Partition pins"
@@ -132,6 +230,29 @@ foreach {level lef} $views {
     lassign $row -> base count direction layer side low high first order
     puts $handle "   * - ``$base``"
     foreach value [list $count [string tolower $direction] $layer $side $low $high $first $order] {
+      puts $handle "     - $value"
+    }
+  }
+}
+if {[llength $compared]} {
+  puts $handle ""
+  puts $handle "Revisions"
+  puts $handle "---------"
+  puts $handle ""
+  puts $handle "Each revision's LEF view of a partition is read against the base view above: the outline"
+  puts $handle "and every pin, signal and supply, with its direction, use, layers and shapes. The"
+  puts $handle "generator stops and writes nothing when one of them differs."
+  puts $handle ""
+  puts $handle ".. list-table::"
+  puts $handle "   :header-rows: 1"
+  puts $handle ""
+  foreach column {partition revision "outline (um)" pins "signal pins" "against the base"} {
+    puts $handle "   [expr {$column eq "partition" ? "*" : " "}] - $column"
+  }
+  foreach row $compared {
+    lassign $row level revision faults size count signal
+    puts $handle "   * - ``$level``"
+    foreach value [list "``$revision``" "[lindex $size 0] by [lindex $size 1]" $count $signal "every pin and the outline equal"] {
       puts $handle "     - $value"
     }
   }
