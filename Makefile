@@ -280,6 +280,9 @@ signoff:
 	done; \
 	exit $$status
 
+# HAND-OFF
+include flow/handoff.mk
+
 # PIN TABLES
 # The partitions' pin order for the top, written from their LEF views into doc/. The LEF views
 # of each revision in PIN_REVISIONS, written by the hand-off, must keep every pin of the base.
