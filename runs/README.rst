@@ -743,3 +743,26 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 12,571
      - signoff_pass.rst
+   * - ``handoff-1``
+     - dc81a32
+     - all (``route-13`` partitions, ``route-15`` top)
+     - hand-off of the base; every file the flow also makes has the same bytes
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff.rst
+   * - ``handoff-2``
+     - dc81a32
+     - all, change A's bank from ``make eco-a``, the base tracker standing in
+       for change B
+     - trial of the ECO path; every pin of the ECO bank as in the base
+     - +1.2 (the ECO bank)
+     -
+     - +10.3
+     -
+     - 0
+     -
+     - handoff.rst
