@@ -64,7 +64,8 @@ check-power-sources-fault: pdn-aweigh_dir
 # The top's grid solved with each partition's current drawn along its pin straps, from the
 # partitions' and the top's sign-off runs. The fault target moves the VDD feed points off
 # the straps, and the check must then fail.
-IR_SPREAD = python3 checks/ir_spread.py --def $(BUILD)/aweigh_dir/7_finish.def \
+# NumPy's linear algebra would take every core of the machine, so it keeps to one thread.
+IR_SPREAD = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 checks/ir_spread.py --def $(BUILD)/aweigh_dir/7_finish.def \
   $(foreach level,$(PARTITIONS),--lef $(level)=$(BUILD)/$(level)/$(level).lef \
   --power $(level)=$(BUILD)/signoff/$(level)/report.json) \
   --cells $(BUILD)/signoff/aweigh_dir/power/instances.tsv
@@ -79,6 +80,18 @@ check-ir-spread-fault:
 	@if $(IR_SPREAD) --sources $(BUILD)/checks/faults/ir_sources.toml; then \
 	  echo "ir spread: feed points off the straps were not caught"; exit 1; \
 	else echo "ir spread: feed points off the straps were caught"; fi
+
+# WHERE THE DROP SITS
+# The worst nodes of the top's sign-off drop, each partition's current at the middles of its pin
+# straps with the drop along M6 from there, and the largest drops on single segments of the top's
+# straps, read from the voltage and current files of a sign-off ir folder (IR_DIR) and the layout
+# that the sign-off read (IR_DEF).
+IR_DIR ?= $(BUILD)/signoff/aweigh_dir/ir
+IR_DEF ?= $(BUILD)/aweigh_dir/7_finish.def
+.PHONY: ir-sites
+ir-sites:
+	@python3 checks/ir_sites.py --ir $(IR_DIR) --def $(IR_DEF) \
+	  $(foreach level,$(PARTITIONS),--lef $(level)=$(BUILD)/$(level)/$(level).lef)
 
 # SLVT SHARE
 # Each level's finished netlist against the 35% bar. The fault target renames every RVT cell
