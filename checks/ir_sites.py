@@ -7,6 +7,7 @@ from pathlib import Path
 from ir_spread import SHEET, Failure, pairs, place_rect, read_def, read_pins
 
 TOP_LAYERS = ["M7", "M8", "M9"]
+MIDDLE_REACH_UM = 1.0
 
 
 def parse_args():
@@ -65,9 +66,13 @@ def strap_widths(wires):
 def middle_shares(net, placed, abstracts, segments):
     """Each partition's current at the middles of its pin straps, and the drop along M6 from there."""
     by_node = defaultdict(list)
+    rows_m6 = defaultdict(set)
     for segment in segments:
         by_node[(segment[0], segment[1])].append(segment)
         by_node[(segment[2], segment[3])].append(segment)
+        for layer, place in ((segment[0], segment[1]), (segment[2], segment[3])):
+            if layer == "M6":
+                rows_m6[place[1]].add(place[0])
     rows = {}
     for name, (master, x, y, orient) in sorted(placed.items()):
         if master not in abstracts:
@@ -76,10 +81,13 @@ def middle_shares(net, placed, abstracts, segments):
         along = up = weighted = worst = 0.0
         for rect in pins[net]:
             x0, y0, x1, y1 = place_rect(rect, x, y, orient, width, height)
+            # The solver draws the load at the strap's node nearest its middle, which is a via's own
+            # node where an M7 strap lies close by.
             middle = point((x0 + x1) / 2, (y0 + y1) / 2)
-            touching = by_node.get(("M6", middle))
-            if not touching:
-                raise Failure(f"{net}: no segment at the middle of a pin strap of {name} {middle}")
+            nearest = min(rows_m6.get(middle[1], []), key=lambda x: abs(x - middle[0]), default=None)
+            if nearest is None or abs(nearest - middle[0]) > MIDDLE_REACH_UM:
+                raise Failure(f"{net}: no node near the middle of a pin strap of {name} {middle}")
+            touching = by_node[("M6", (nearest, middle[1]))]
             for layer0, start, layer1, end, amperes in touching:
                 if layer0 == layer1 == "M6":
                     length = abs(start[0] - end[0])
