@@ -252,11 +252,14 @@ proc plan_grid {} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 -offset 1.0
   # Five M8 and M9 straps a rail between feed points: at 40 um the banks' current ran up to 20 um
-  # along M7 and M8 and dropped 3 to 7%. Every fifth crossing of each rail is a feed point.
+  # along M7 and M8 and dropped 3 to 7%. Every fifth crossing of each rail is a feed point. The
+  # straps take the deck's widest M8 and M9 (2 um), since the banks' current still runs up to
+  # 20 um along M8 from the nearest feed column.
   set strap_pitch [expr {$::feed_pitch / 5}]
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] \
+  set strap_width 2.0
+  add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
     -pitch $strap_pitch -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] \
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
     -pitch $strap_pitch -offset 4.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
@@ -265,10 +268,24 @@ proc plan_grid {} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-  # The partitions' M6 pin straps meet the top's M7 straps.
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dir_bank dir_tracker} \
-    -halo [list $::halo_x $::halo_y $::halo_x $::halo_y]
-  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+  # PARTITIONS
+  # The partitions' M6 pin straps meet the top's M7 straps, which each partition's own grid lays
+  # over it in place of the core's. The sign-off draws a partition's whole current from the middle
+  # of each pin strap, and 0.288 um of M6 between that middle and the next M7 strap took half of
+  # the banks' drop, so one more pair straddles the middle, its straps 0.096 um apart. The
+  # other pairs keep the core's pitch, shifted half a pitch off the middle.
+  foreach master {dir_bank dir_tracker} {
+    set width [lindex [master_size $master] 0]
+    set middle [expr {$width / 2}]
+    define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
+      -halo [list $::halo_x $::halo_y $::halo_x $::halo_y]
+    add_pdn_stripe -grid $master -layer M7 -width 0.544 -spacing 0.8 -pitch 10.8 \
+      -offset [expr {fmod($middle + 5.4 - 0.672, 10.8)}]
+    add_pdn_stripe -grid $master -layer M7 -width 0.544 -spacing 0.096 -pitch $width \
+      -offset [expr {$middle - 0.32}]
+    add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch {0.08 0.08}
+    add_pdn_connect -grid $master -layers {M7 M8}
+  }
 
   # FEED POINTS
   # Written for the sign-off's power.sources: each VSS crossing of M8 and M9
