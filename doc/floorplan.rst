@@ -146,10 +146,11 @@ Power grid
      - as the partitions, outside the blocks
    * - M7
      -
-     - 0.544 um every 10.8 um, over the blocks too
+     - 0.544 um pairs every 10.8 um; over each block, one more pair on its
+       middle
    * - M8, M9
      -
-     - 1.6 um, each net every 40 um
+     - 2 um, each net every 8 um, fed every 40 um
 
 SRAM supply pins run on M4 and join the M5 straps that cross them. Over each
 of the tracker's two register files, which draw about 6 mW each on the
@@ -158,10 +159,44 @@ M6 straps, because the tracker's first sign-off read 0.69% of static drop at
 one of them with the core's pitch alone. The top's M7
 straps join the partitions' M6 pins. V6 cuts between M6 and M7 stand 0.08 um
 apart and V8 cuts 0.114 um, for the deck's via spacing. The chip grid feeds
-each crossing of an M8 and an M9 strap of the same net, so feeds of one net
-stand 40 um apart. The pdn stage writes them to
+every fifth crossing of an M8 and an M9 strap of the same net, so feeds of one
+net stand 40 um apart, and VDD's sit half that pitch off VSS's in both
+directions. The pdn stage writes them to
 ``build/aweigh_dir/power_sources.toml`` in the sign-off's ``power.sources``
 form.
+
+The sign-off's static drop draws each partition's whole current from one node
+joined to the middle of each of its M6 pin straps. A bank draws 141 mA on each
+net, about 3.7 mA a strap, and a 0.288 um M6 strap has 1.32 ohm a um, so
+that current drops 4.9 mV in each um between the middle and the nearest M7
+strap. In ``signoff-top-2`` this took 7 to 13 mV of a bank's 21 to 24 mV. So
+each block carries its own M7 straps in place of the core's:
+
+- one pair straddles the block's middle, its straps 0.096 um apart, so each
+  net's via stands 0.32 um from the middle;
+- the other pairs keep the core's 10.8 um pitch and 0.8 um spacing, shifted
+  half a pitch off the middle.
+
+The rest of a bank's drop lies on M8, which carries the current up to 20 um
+from the nearest feed column to the block's middle, and on M9 next to the feed
+points. M8 and M9 are therefore 2 um wide, the deck's widest. M7 stays at
+0.544 um, close to the deck's limit of 0.64 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+     - VSS drop
+   * - core M7 over the blocks, 1.6 um M8 and M9 (``signoff-top-2``, route-15)
+     - 3.43%
+     - 3.41%
+   * - middle pair, 2 um M8 and M9 (``ir-1``, f8afb48)
+     - 1.89%
+     - 1.59%
+
+The limit is 2.5%. In ``ir-1`` the worst bank keeps about 4 mV on M6 and
+9 mV on the straps above it (``make ir-sites``, runs/top_ir.rst).
 
 A bank's 17 SRAMs at 2.5 mW draw about 43 mW, so we tried the bank's grid
 before fixing it, with the grid fed over its M6 pins:

@@ -709,3 +709,26 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 12,836
      - eco_a.rst
+   * - ``ir-1``
+     - f8afb48
+     - ``aweigh_dir``, with M7 pairs on the partitions' middles and 2 um M8
+       and M9 straps
+     - GDS; sign-off ir 1.89% (VDD) and 1.59% (VSS), passes
+     - +17.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 136,217
+     - top_ir.rst
+   * - ``signoff-top-routing-3``
+     - f8afb48
+     - ``aweigh_dir`` (``ir-1``)
+     - routing: every rule item passes, no marker
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - top_ir.rst
