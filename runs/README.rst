@@ -732,3 +732,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      -
      - top_ir.rst
+   * - ``signoff-top-slack-1``
+     - f8afb48
+     - ``aweigh_dir`` (``ir-1``)
+     - slack: 36 of 36 items pass
+     - +18.3
+     -
+     - +9.3
+     -
+     -
+     -
+     - top_ir.rst

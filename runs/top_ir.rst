@@ -150,6 +150,9 @@ Result
    * - fast hold, flow's finish report (ps)
      - +10.0
      - +10.2
+   * - setup / hold, sign-off slack group (ps)
+     - +30.9 / +9.0
+     - +18.3 / +9.3
    * - router markers, overflow
      - 0, 0
      - 0, 0
@@ -165,6 +168,14 @@ The routing check ran on the same layout (``signoff-top-routing-3``,
    PASS  routing      5 of 5 items passed, 1793 s
    figures: wire_length_um=1.3804e+06
 
+The sign-off's slack group ran on it too (``signoff-top-slack-1``,
+``--only slack --out /var/cache/h-ir/so_slack_1``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1373 s
+   figures: period_ns=0.952 setup_slack_ns=0.018309 hold_slack_ns=0.009253
+
 After ``ir-1`` about 70% of a bank's current leaves at the middle pair, and
 the worst bank keeps 4.1 mV on M6 and 9.2 mV above it. The largest single
 segments are now 5.6 mV on M8 and 4.8 mV on M9, next to the feed points.
@@ -173,8 +184,10 @@ sign-off's own model and no attempt after ``ir-1`` was needed.
 
 Setup at the slow corner fell from +29.4 to +17.9 ps. The routed layout read
 -3.8 ps before the routed repair, which brought it to +15.5 ps; route-15 had
-needed no repair. This is the router's spread on a new grid, not a miss: the
-top aims for 15 ps and repairs below 10. Hold did not get worse.
+needed no repair. The sign-off reads the same loss (+30.9 to +18.3 ps). We
+take it for the router's spread on a new grid rather than a miss, since the
+top aims for 15 ps and repairs below 10, but setup is worse than on route-15.
+Hold did not get worse.
 
 Not checked here
 ----------------
