@@ -1,0 +1,217 @@
+# Steps of the ECO layout stage that run more than once or on lists of cells and nets.
+
+# NETS AND PINS
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} { continue }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Nets that are new or whose pins changed since the snapshot.
+proc changed_nets {before} {
+  set changed {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} { lappend changed $name }
+  }
+  return $changed
+}
+
+proc placement_status {} {
+  set status [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+  }
+  return $status
+}
+
+proc new_cells {status} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $status [$inst getName]]} { lappend cells $inst }
+  }
+  return $cells
+}
+
+# PLACEMENT
+# Each new cell starts at the mean place of the placed cells and ports it shares a net with,
+# pass by pass, so that a cone fills in from its ends. Wide nets such as resets and the new
+# logic's own shared summaries would pull every cell to the middle, so they are left out.
+proc place_near {cells} {
+  set pending $cells
+  while {[llength $pending]} {
+    set left {}
+    foreach inst $pending {
+      set xs 0
+      set ys 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 12} { continue }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || ![$neighbour isPlaced]} { continue }
+          lassign [$neighbour getLocation] x y
+          incr xs $x
+          incr ys $y
+          incr count
+        }
+        foreach port [$net getBTerms] {
+          set box [$port getBBox]
+          incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr count
+        }
+      }
+      if {$count} {
+        $inst setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+        $inst setPlacementStatus PLACED
+      } else {
+        lappend left $inst
+      }
+    }
+    if {[llength $left] == [llength $pending]} {
+      error "eco: [llength $left] new cells share no net with a placed cell"
+    }
+    set pending $left
+  }
+}
+
+# Only new cells may move: the base cells are locked for the placers and set back after.
+proc lock_base {status} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name] && [dict get $status $name] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+proc unlock_base {status} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status $name] && [dict get $status $name] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+proc legalize_new {status} {
+  lock_base $status
+  detailed_placement
+  unlock_base $status
+  check_placement
+  face_rows [new_cells $status]
+}
+
+# A new cell must face as its row does, or its rails meet the wrong supply.
+proc face_rows {cells} {
+  set rows [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] x y
+    dict set rows $y [$row getOrient]
+  }
+  set turned 0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    if {![dict exists $rows $y]} { error "eco: [$inst getName] stands on no row" }
+    set orient [dict get $rows $y]
+    if {([$inst getOrient] in {MX R180}) != ($orient in {MX R180})} {
+      $inst setLocationOrient $orient
+      incr turned
+    }
+  }
+  return $turned
+}
+
+# WIRES
+# A net that is new or whose pins changed loses its wires, and the incremental global route
+# and the detailed route then route it alone.
+proc destroy_wires {nets} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+proc route_changes {build nets} {
+  set destroyed [destroy_wires $nets]
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer $::min_routing_layer \
+    -top_routing_layer $::max_routing_layer
+  return $destroyed
+}
+
+proc marker_count {} {
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+}
+
+# PARASITICS
+# An iteration times the base's own extraction for every net that the ECO left alone and a new
+# extraction for the nets it changed. Sign-off extracts the whole layout.
+proc time_changed_nets {build base_spef nets} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef -nets [get_nets $nets] $build/changed.spef
+  read_spef $base_spef
+  read_spef $build/changed.spef
+}
+
+proc time_full {} {
+  extract_parasitics -for_timing -ext_model_file $::rcx_rules
+}
+
+proc corner_figures {stage} {
+  set figures {}
+  foreach corner $::repair_corners {
+    foreach {side check} {max setup min hold} {
+      set worst [worst_slack $side $corner]
+      lappend figures $corner $check $worst
+      puts [format "%s: %s %s worst slack %s" $stage $corner $check [expr {$worst eq "" ? "none" : $worst}]]
+    }
+  }
+  return $figures
+}
+
+# REPAIR
+# The repair may size the new cells and buffer the nets that touch them, and nothing else: every
+# base cell and every other net is dont_touch, and the base cells are locked in place.
+proc repair_new {status nets} {
+  set block [ord::get_db_block]
+  set keep_cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $status [$inst getName]]} { lappend keep_cells [$inst getName] }
+  }
+  set free [dict create]
+  foreach name $nets { dict set free $name 1 }
+  set keep_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $free [$net getName]]} { continue }
+    lappend keep_nets [$net getName]
+  }
+  set_dont_touch [get_cells $keep_cells]
+  set_dont_touch [get_nets $keep_nets]
+  lock_base $status
+  repair_design -slew_margin $::slew_margin
+  repair_timing -setup -setup_margin $::setup_margin -skip_gate_cloning
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_dont_touch [get_cells $keep_cells]
+  unset_dont_touch [get_nets $keep_nets]
+  legalize_new $status
+}
