@@ -65,17 +65,20 @@ gls_shift_value = value=$$(sed -n 's/^set scan_en_value \([01]\)$$/\1/p' constra
 
 # PREPARED NETLISTS AND TRACED CHAINS
 # Physical-only cells are left out of the simulated copy. The chains are traced on the
-# finished netlist itself and compared with the scan stage's log of the flops it stitched.
+# finished netlist itself and compared with the scan stage's log of the flops it stitched, or
+# with GLS_RECORD_LEVEL where an ECO has added flops to a chain since.
+gls_record = $(or $(GLS_RECORD_$1),$(BUILD)/$1/place.log)
+
 define gls_rules
 $(GLS)/$1/netlist.v: $(wildcard $(BUILD)/$1/7_finish.v) checks/gls_netlist.tcl
 	@mkdir -p $(GLS)/$1
 	@tclsh checks/gls_netlist.tcl $$@ $(BUILD)/$1/7_finish.v > $(GLS)/$1/netlist.log 2>&1 \
 	  || { echo "FAIL $1: $$$$(tail -1 $(GLS)/$1/netlist.log)"; exit 1; }
 
-$(GLS)/$1/chains.txt: $(wildcard $(BUILD)/$1/7_finish.v $(BUILD)/$1/place.log) checks/scan_trace.tcl \
+$(GLS)/$1/chains.txt: $(wildcard $(BUILD)/$1/7_finish.v $(call gls_record,$1)) checks/scan_trace.tcl \
   $(foreach block,$(GLS_BLOCKS_$1),$(GLS)/$(block)/chains.txt)
 	@mkdir -p $(GLS)/$1
-	@$(call gls_trace,$1,$(BUILD)/$1/7_finish.v,$$@,$(BUILD)/$1/place.log) > $(GLS)/$1/trace.log 2>&1 \
+	@$(call gls_trace,$1,$(BUILD)/$1/7_finish.v,$$@,$(call gls_record,$1)) > $(GLS)/$1/trace.log 2>&1 \
 	  || { grep '^FAIL' $(GLS)/$1/trace.log || echo "FAIL $1: the chain trace gave no result (see $(GLS)/$1/trace.log)"; exit 1; }
 	@grep '^PASS' $(GLS)/$1/trace.log
 
