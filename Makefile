@@ -27,6 +27,7 @@ include checks/checks.mk
 -include checks/timing.mk
 -include eco/eco.mk
 -include eco/eco_a.mk
+-include eco/eco_b.mk
 
 # LEVELS
 CLOCKS_dir_bank := core_clk

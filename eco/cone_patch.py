@@ -593,8 +593,8 @@ def write_netlist(netlist, masters, path, top, probes, buffer, inverter):
         return net if net in netlist.ports and re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?", net) \
             else verilog_name(net)
 
-    lines = [f"module {top} ({', '.join(verilog_name(name) for name in buses)}, "
-             f"{', '.join(f'eco_probe_{index}' for index, _, _ in probes)});"]
+    names = [verilog_name(name) for name in buses] + [f"eco_probe_{index}" for index, _, _ in probes]
+    lines = [f"module {top} ({', '.join(names)});"]
     for name, bits in buses.items():
         direction = bits[0][1]
         if bits[0][0] is None:

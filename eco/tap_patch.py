@@ -25,9 +25,12 @@ class Change:
         self.cuts = spec.get("cuts", {})
         self.registers = spec.get("registers", [])
         self.inverter = spec.get("inverter")
-        for tap in self.cuts:
+        self.fallbacks = spec.get("fallbacks", {})
+        for tap in list(self.cuts) + list(self.fallbacks):
             if tap not in self.taps:
-                raise PatchError(f"{path}: the cut {tap} is not a tap")
+                raise PatchError(f"{path}: {tap} is not a tap")
+            if tap in self.cuts and tap in self.fallbacks:
+                raise PatchError(f"{path}: the cut {tap} cannot fall back on new logic")
 
 
 def bit_name(name, bit):
@@ -85,6 +88,9 @@ class Taps:
                 nets = {net: False for net in index.get(value, [])}
                 nets.update({net: True for net in index.get(value ^ self.mask, [])})
                 if not nets:
+                    if name in change.fallbacks:
+                        found[(name, bit)] = {}
+                        continue
                     raise PatchError(f"tap {bit_name(name, bit)} has no base net of its value")
                 roots = {}
                 for net, inverted in nets.items():
@@ -120,7 +126,7 @@ def write_probes(base, probe, masters, roots, folder, buffer, inverter):
     from cone_patch import write_netlist
     offers = []
     for (name, bit), nets in sorted(roots.items()):
-        for net, inverted in sorted(nets.items()):
+        for net, inverted in sorted(nets.items()):  # a bit that falls back on new logic has none
             offers.append((len(offers), name, bit, net, inverted))
     control = len(offers)
     first = offers[0]
@@ -242,6 +248,7 @@ class Patch:
             special["scan_en"] = pins["SE"]
 
         mapped = {}
+        self.fallen = []
         for port, direction in logic.ports.items():
             if direction != "input":
                 continue
@@ -254,6 +261,15 @@ class Patch:
                 name, inverted = name[:-2], True
             if name not in self.change.taps or bit is None:
                 raise PatchError(f"input {port} of the new logic is no tap bit")
+            if not self.roots.get((name, bit)) and name in self.change.fallbacks:
+                if inverted:
+                    raise PatchError(f"input {port} falls back on new logic, which gives one polarity")
+                fallback = bit_name(self.change.fallbacks[name], bit)
+                if fallback in logic.ports or fallback not in logic.drivers:
+                    raise PatchError(f"the new logic does not build {fallback}")
+                mapped[port] = self.local(fallback)
+                self.fallen.append(bit_name(name, bit))
+                continue
             mapped[port] = self.source(name, bit, inverted)
 
         outputs = {}
@@ -271,16 +287,19 @@ class Patch:
                 if net in mapped:
                     target = mapped[net]
                 elif net in logic.ports and logic.ports[net] == "output":
-                    target = mapped.setdefault(net, f"{self.change.prefix}{re.sub(r'[^A-Za-z0-9_]', '_', net)}")
+                    target = mapped.setdefault(net, self.local(net))
                     outputs[net] = target
                 else:
-                    target = mapped.setdefault(net, f"{self.change.prefix}{re.sub(r'[^A-Za-z0-9_]', '_', net)}")
+                    target = mapped.setdefault(net, self.local(net))
                 if target not in self.nets and target.startswith(self.change.prefix) and target not in self.base.drivers \
                         and target not in self.base.loads:
                     self.nets.append(target)
                 self.connections.append((names[cell], pin, target))
         self.names = names
         return outputs
+
+    def local(self, net):
+        return f"{self.change.prefix}{re.sub(r'[^A-Za-z0-9_]', '_', net)}"
 
     def base_register(self, name):
         found = [cell for cell in self.base.cells if self.masters[self.base.cells[cell][0]].kind == "register"
@@ -472,9 +491,18 @@ def write_tcl(path, patch):
         "  return $iterm",
         "}",
         "",
+        "# A port that the base leaves unread may have no net yet.",
         "proc eco_connect {inst pin name} {",
         "  set net [$::block findNet $name]",
-        "  if {$net eq \"NULL\"} { error \"eco: no net $name\" }",
+        "  if {$net eq \"NULL\"} {",
+        "    set port [$::block findBTerm $name]",
+        "    if {$port eq \"NULL\"} { error \"eco: no net $name\" }",
+        "    set net [$port getNet]",
+        "    if {$net eq \"NULL\"} {",
+        "      set net [odb::dbNet_create $::block $name]",
+        "      $port connect $net",
+        "    }",
+        "  }",
         "  set iterm [eco_pin $inst $pin]",
         "  if {[$iterm getNet] ne \"NULL\"} { $iterm disconnect }",
         "  $iterm connect $net",
@@ -521,7 +549,27 @@ def scan_record(path, output, patch):
             raise PatchError(f"{path} lists no chain {chain}")
     with open(output, "w") as file:
         file.writelines(result)
-    return dict(added)
+    return {chain: count for chain, count in added.items() if count}
+
+
+# BASE WITH THE NEW REGISTERS
+# The register-paired comparisons with the base need a partner for every new register. This copy
+# of the base holds each one under its new name, on its near register's clock, holding its own
+# value, so that only its own data point can differ.
+def write_base_plus(path, change, base, new, masters, logic, buffer, inverter):
+    from cone_patch import write_netlist
+    plus = copy.deepcopy(base)
+    helper = Patch(change, base, new, masters, None, {}, inverter)
+    for entry in change.registers:
+        name = helper.new_register(entry["name"])
+        near = helper.base_register(entry["near"])
+        master_name = logic.cells[entry["cell"]][0]
+        output = f"{change.prefix}hold_{len(plus.cells)}"
+        near_pins = base.cells[near][1]
+        pins = {"CLK": near_pins["CLK"], "SE": near_pins["SE"], "D": output, "SI": output, "QN": output}
+        plus.cells[name] = (master_name, pins)
+        plus.drivers[output] = (name, "QN")
+    write_netlist(plus, masters, path, base.top, [], buffer, inverter)
 
 
 def main():
@@ -537,6 +585,7 @@ def main():
     parser.add_argument("--roots", help="folder for the roots and the two probe netlists")
     parser.add_argument("--refuted", help="points that the sweep of the roots found different")
     parser.add_argument("--scan-record", help="the base's scan log")
+    parser.add_argument("--base-plus", help="netlist of the base with the new registers added")
     parser.add_argument("--output", help="folder for the patch, its scan record and its figures")
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--seed", type=int, default=1)
@@ -551,6 +600,14 @@ def main():
     base_values = Simulator(base, masters, functions, leaves, args.patterns)
     probe_values = Simulator(probe, masters, functions, leaves, args.patterns)
     taps = Taps(base, masters, base_values, probe_values)
+
+    if args.base_plus:
+        if not args.new:
+            raise PatchError("the base with the new registers needs --new")
+        write_base_plus(args.base_plus, change, base, read_netlist(args.new, masters), masters,
+                        read_netlist(change.logic, masters), args.buffer, args.inverter)
+        print(f"tap patch: {len(change.registers)} new registers added to a copy of the base")
+        return
 
     if args.roots:
         roots = taps.matches(change, taps.index())
@@ -584,9 +641,11 @@ def main():
             raise PatchError("new registers join a chain, but no --scan-record was given")
         added = scan_record(args.scan_record, f"{args.output}/scan.log", patch)
     cut_nets = len({old for _, _, old, _ in patch.moved})
+    if patch.fallen:
+        print(f"tap patch: {len(patch.fallen)} tap bits built by the new logic: {', '.join(patch.fallen)}")
     print(f"tap patch: {len(patch.cells)} cells added, {len(patch.nets)} nets added, "
           f"{len(patch.moved)} base pins moved from {cut_nets} nets")
-    for chain, count in sorted(added.items()):
+    for chain, count in sorted(item for item in added.items() if item[1]):
         print(f"tap patch: chain {chain} takes {count} new registers")
 
 
