@@ -117,7 +117,7 @@ eco-a-patch: $(ECO_A_DIR)/patch.stamp
 # generator's own check against the new netlist.
 eco-a-patch-faults: $(ECO_A_DIR)/roots/refuted.txt $(ECO_A_OUT)/synth/dir_bank.v
 	@mkdir -p $(ECO_A_DIR)/faults
-	@sed 's/\.B2(chained_n\[5\])/.B2(candidate[5])/' eco/change_a.v > $(ECO_A_DIR)/faults/change_a.v
+	@sed 's/choice5 (\.A1(chained_n\[5\])/choice5 (.A1(candidate[5])/' eco/change_a.v > $(ECO_A_DIR)/faults/change_a.v
 	@sed 's|^logic = .*|logic = "$(ECO_A_DIR)/faults/change_a.v"|' eco/change_a.toml > $(ECO_A_DIR)/faults/change_a.toml
 	@if cmp -s $(ECO_A_DIR)/faults/change_a.v eco/change_a.v; then \
 	  echo "eco-a-patch-faults: the pin to spoil is not in eco/change_a.v"; exit 1; fi
