@@ -107,7 +107,7 @@ write_verilog -remove_cells $physical $build/7_finish.eq.v
 
 # SIGN-OFF TIMING
 # The whole layout extracted again, against the last round's figures.
-time_full
+time_full $build
 set full [corner_figures full]
 foreach {corner check worst} $full {corner_i check_i inc} $incremental {
   if {$worst ne "" && $inc ne ""} {

@@ -173,8 +173,10 @@ proc time_changed_nets {build base_spef nets} {
   read_spef $build/changed.spef
 }
 
-proc time_full {} {
-  extract_parasitics -for_timing -ext_model_file $::rcx_rules
+proc time_full {build} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $build/7_finish.spef
+  read_spef $build/7_finish.spef
 }
 
 proc corner_figures {stage} {
