@@ -709,3 +709,36 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 12,836
      - eco_a.rst
+   * - ``eco-a-8``
+     - uncommitted, before 6bf1cbd
+     - ``dir_bank``, 44-cell masking patch
+     - GDS
+     - -274.1
+     -
+     - +9.7
+     - 1
+     - 0
+     -
+     - eco_a.rst
+   * - ``eco-a-14``
+     - 6bf1cbd
+     - ``dir_bank``, 100-cell masking patch
+     - GDS
+     - -351.2
+     - -63,056
+     - +8.9
+     - 226
+     - 0
+     - 12,590
+     - eco_a.rst
+   * - ``eco-b-1``
+     - 62eb8bf
+     - ``dir_tracker``, 111-cell stray-ack patch
+     - GDS
+     - +26.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 21,287
+     - eco_b.rst

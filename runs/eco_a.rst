@@ -3,21 +3,217 @@ Change A on the frozen bank
 
 Change A (``eco/rtl_a.patch``) makes the bank's victim the pseudo-LRU way among the unchained
 candidates, or among all candidates when every one is chained. We made it as an ECO on the routed
-bank in ``build/dir_bank/7_finish.odb``. The base build was read and never
-remade. Every step is a make target of ``eco/eco_a.mk``. ``make eco-a`` makes the GDS and the final
-proof, with every step that they need, and the other checks run on their own:
+bank in ``build/dir_bank/7_finish.odb`` (``route-13``), read and never remade. Runs ``eco-a-1`` to
+``eco-a-7`` copied the changed registers' cones from a new synthesis (the cone patch, below, as it
+stood at be94e30). From ``eco-a-8`` on, a hand-written netlist of the new choice is wired into the
+base in front of its pseudo-LRU pick (the masking patch, next section). Every step is a make
+target of ``eco/eco_a.mk``, and ``ECO_A_BASE`` names the base build:
 
 .. code-block:: text
 
-   make eco-a-synth        patched copy of rtl/ in build/eco_a/rtl, synthesized as the base was
-   make eco-a-synth-eq     that netlist against the patched RTL
-   make eco-a-points       registers whose next state differs from the base layout's
-   make eco-a-patch        offers of base nets, their proof, and the patch (build/eco_a/patch.tcl)
-   make eco-a-patch-eq     the patch alone, unplaced, against the patched RTL
-   make eco-a-patch-faults the generator on a netlist with a renamed leaf register
-   make eco-a-layout       flow/eco_change.tcl on a copy of the finished bank
-   make eco-a-eq           the ECO layout against the patched RTL
-   make eco-a-gds          the stream step on the ECO layout
+   make eco-a-synth          patched copy of rtl/ in build/eco_a/rtl, synthesized as the base was
+   make eco-a-synth-eq       that netlist against the patched RTL
+   make eco-a-points         registers whose next state differs from the base layout's
+   make eco-a-roots          base nets of the taps in eco/change_a.toml, and their proof
+   make eco-a-patch          the patch (build/eco_a/patch.tcl), checked on random patterns
+   make eco-a-patch-eq       the patch alone, unplaced, against the patched RTL
+   make eco-a-patch-base-eq  the patch alone against the base
+   make eco-a-patch-faults   the generator on a spoiled copy of the new logic
+   make eco-a-layout         flow/eco_patch.tcl on a copy of the finished bank
+   make eco-a-eq             the ECO layout against the patched RTL
+   make eco-a-base-eq        the ECO layout against the base
+   make eco-a-count          cells added, removed, resized and moved, clock tree, macros and pins
+   make eco-a-count-faults   the count on five spoiled copies and on ECO_A_COUNT_BAD
+   make eco-a-gds            the stream step on the ECO layout
+
+``make eco-a`` makes the GDS, both proofs of the layout and the count.
+
+The masking patch
+-----------------
+
+The 204 points of ``make eco-a-points`` (``msg_set``, ``msg_victim_tag``, ``set_ways_q``, the
+ways' ``next_entry[29]`` and ``next_write``, ``msg_recall``) all lie behind the victim, and the RTL
+diff changes only the candidate set that enters ``bank_victim``. Each candidate bit has a net of
+its own in the base: an AND, NOR or OR gate whose output feeds the pick's subtree ORs and path
+gates, 12 of them in true polarity and 4 inverted. The patch hands every load of these 16 nets to a
+choice gate, ``candidate & (!chained | none)``, and keeps every other base gate.
+
+A first patch (``eco-a-8``, 44 cells) formed ``none`` from the candidate nets themselves. Their
+slack at SS was 52 to 88 ps in the base, and the 16 of them stand over 80 um of the spine, so the
+sum of four gates and the wires between them took setup to -274.1 ps. The committed patch
+(``eco/change_a.v``, ``eco-a-14``) forms ``none`` from registers: the unchained candidates of an
+EVDONE pass and of every other pass (state, busy, hit, enabled, chained and victim-hit flags, all
+stage registers), each summed over the 16 ways, with the late pass kind (``is_evdone``) only
+selecting between the two sums. The generator (``eco/tap_patch.py``) finds each tap's base net by
+its value on 4,096 random patterns over a probe netlist that leads the taps out to ports
+(``eco/probe_rtl.py``), and one sweep of the equivalence checker proves or refutes the offers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - taps, tap bits
+     - 8, 145
+   * - root nets offered, proved, refuted
+     - 151, 146, 5 (a control pair, refuted on purpose, aside)
+   * - cells of the patch, inverters added by the generator
+     - 100, 0
+   * - base pins moved, from nets
+     - 54, 16
+   * - points checked on the patterns
+     - 6,706, all equal to the new netlist
+
+``make eco-a-patch-faults`` keeps the chained candidates in one choice gate of a copy of the new
+logic, and the generator stops: ``the patched base differs from the new netlist at 25 of 6706
+points``.
+
+Layout and count
+----------------
+
+``flow/eco_patch.tcl`` (with ``flow/eco_steps.tcl``) reads the finished bank, extracts it once and
+keeps that SPEF, takes the fill out, opens an incremental global route and sources the patch. The
+new cells start at the mean place of their connections, the global placer spreads them with its
+timing aim while every base cell is locked, and the legalizer moves only them. Only the nets that
+are new or whose pins changed lose their wires, and the incremental route closes with no marker.
+In each round the layout is extracted, but only the changed nets' parasitics are written out and
+read over the base's SPEF, so every other net keeps the base's figures (the extractor has no way
+to take a list of nets, so it still runs over the whole bank, in about 5 s). Then
+``repair_design`` and ``repair_timing`` run with every base cell and every other net dont_touch
+and the base cells locked, so they can size the new cells and buffer their nets only. Fill goes in
+last, and the whole layout is extracted again for the final figures.
+
+.. code-block:: text
+
+   eco: 100 cells added
+   placed: 100 new cells legalized, base cells locked
+   routed: 230 nets changed, 118 of them had wires, 0 markers
+   finish: 0 markers in DRC
+   finish: slow setup full -351.2 ps, incremental -346.2 ps, apart -5.0 ps
+   finish: slow hold full 25.4 ps, incremental 25.8 ps, apart -0.4 ps
+   finish: fast setup full 142.1 ps, incremental 142.2 ps, apart -0.1 ps
+   finish: fast hold full 8.9 ps, incremental 9.6 ps, apart -0.8 ps
+   count: 118 added, 0 removed, 0 resized, 0 moved, 0 moved in all
+   PASS count: 118 added, 0 moved, 569 clock nets and 572 pins kept, 0 new clock sinks
+
+The 18 cells beyond the patch are the repair's buffers. "Incremental" is the last round's figure
+(the changed nets' own parasitics over the base's SPEF), "full" the whole layout's after fill. The layout stage took 106 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - patch
+     - cells
+     - setup SS, full (ps)
+     - note
+   * - ``eco-a-8``
+     - choice from the candidate nets
+     - 44
+     - -274.1
+     - the sum of the 16 candidates comes after them
+   * - ``eco-a-9``
+     - a second pick among the unchained ways, muxed behind the base's
+     - 108
+     -
+     - refused by the generator's check: synthesis built two ``msg_victim_tag`` bits from the
+       pick's inner nodes, and ``go_right[0]`` has no base net to cut
+   * - ``eco-a-10``
+     - sums from registers, chosen by ``is_evdone``
+     - 125
+     - -449.4
+     - taps far down the registers' buffer chains, weak cells, long wires
+   * - ``eco-a-11``
+     - as ``eco-a-10``, one ``none`` gate a way, an OR2 for inverted nets
+     - 168
+     - -445.9
+     - 16-pin summary nets
+   * - ``eco-a-12``
+     - one ``none`` gate for four ways, timing aim of the global placer
+     - 156
+     - -342.9
+     - registers' own outputs loaded with long wires (190 ps at ``entry[29]``)
+   * - ``eco-a-13``
+     - AOI22 pairs, taps behind the registers' first buffer
+     - 140
+     - -427.8
+     - a hold buffer of a scan path taken as a tap
+   * - ``eco-a-14``
+     - state taps in the registers' polarity, no hold buffer as a tap
+     - 100
+     - -351.2
+     - committed; hold +25.4 ps SS and +8.9 ps FF
+   * - ``eco-a-15``
+     - as ``eco-a-14``, without the global placer
+     - 100
+     - -477.9
+     - not kept
+
+The repair gains little here. In ``eco-a-11`` its first pass reached -86.6 ps on its own figures
+and then took its moves back (RSZ-9934, "a few ends lie far behind all others"). In ``eco-a-14``
+it resized 11 new cells for 7 ps in the first round, and the later rounds changed nothing.
+
+Equivalence
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - against
+     - verdict
+   * - taps' roots (``make eco-a-roots``)
+     - probe netlist, register by register
+     - 146 proved, 5 refuted, control refuted
+   * - patch, unplaced (``make eco-a-patch-eq``)
+     - patched RTL
+     - EQUIVALENT (exit 0)
+   * - patch, unplaced (``make eco-a-patch-base-eq``)
+     - base layout
+     - differs at exactly the 204 points of ``eco-a-points``, none undecided
+   * - ECO layout (``make eco-a-eq``)
+     - patched RTL
+     - EQUIVALENT (exit 0)
+   * - ECO layout (``make eco-a-base-eq``)
+     - base layout
+     - differs at exactly the 204 points, none undecided
+
+Count faults
+------------
+
+``make eco-a-count-faults ECO_A_COUNT_BAD=/var/cache/eco/b/eco_a/dir_bank/7_finish.odb``:
+
+.. code-block:: text
+
+   count fault added: caught: FAIL count: 519 cells added, over 400
+   count fault moved: caught: FAIL count: 801 cells moved in all, over 800
+   count fault clock: caught: FAIL count: clock-tree cell u_pass_gate.u_icg changed
+   count fault pin: caught: FAIL count: pin core_clk changed
+   count fault macro: caught: FAIL count: macro g_way\[0\].g_used.u_way.u_sram.u_macro changed
+   count fault .../eco_a/dir_bank/7_finish.odb: caught: FAIL count: 6321 cells added, over 400
+     FAIL count: 3781 cells moved in all, over 800
+
+The last is ``eco-a-4``'s layout: by this count it added 6,321 cells and removed, resized or
+moved 3,781.
+
+Open
+----
+
+- ``eco-a-14`` misses setup at SS by 351.2 ps (TNS -63.1 ns). The choice gate now waits for a sum
+  of registers over all 16 ways, which stand over 160 um of the bank, and the base left 52 to 88 ps
+  at the candidate nets. The limits hold (118 added, 0 moved), but the change is not closed. A
+  closure needs either a pick of the unchained ways beside the base's, selected at its outputs,
+  which the base's netlist does not allow to cut cleanly (``eco-a-9``), or a repair that may also
+  size base cells on these paths, which the rules here leave out.
+- No sign-off run, no partition views and no top GDS were made for the ECO revision. The
+  frozen check of ``signoff/dir_bank_eco.toml`` is recorded in runs/eco_b.rst.
+
+The cone patch (``eco-a-1`` to ``eco-a-7``)
+-------------------------------------------
+
+The sections below describe the flow of ``eco/cone_patch.py`` and ``flow/eco_change.tcl`` as it
+stood at be94e30. Its make targets were replaced by those above. The generator's library stays in
+use by ``eco/tap_patch.py``, and ``flow/eco_change.tcl`` is no longer run by make.
 
 The base build holds up to date hashes for every stage, but ``make -n gds-dir_bank views-dir_bank``
 lists every stage, because each stage's stamp depends on ``FORCE`` and ``-n`` cannot tell that a
