@@ -205,8 +205,29 @@ Open
   closure needs either a pick of the unchained ways beside the base's, selected at its outputs,
   which the base's netlist does not allow to cut cleanly (``eco-a-9``), or a repair that may also
   size base cells on these paths, which the rules here leave out.
-- No sign-off run, no partition views and no top GDS were made for the ECO revision. The
-  frozen check of ``signoff/dir_bank_eco.toml`` is recorded in runs/eco_b.rst.
+- No whole sign-off run, no partition views and no top GDS were made for the ECO revision.
+
+Sign-off configuration
+----------------------
+
+``signoff/dir_bank_eco.toml`` includes ``signoff/dir_bank.limits.toml``, reads the patched RTL and
+bench of ``make eco-sim`` (``designs/dir_bank_eco.json``, with the runs ``victim_chain`` and
+``stray_ack``) and freezes the base's routed DEF. A first frozen check with all nine parts kept
+(``--only frozen``, at 6bf1cbd's layout) passed 7 of 10 items and failed netlist (84 base cells
+rewired), logic (207 registers whose cone takes new cells) and base_layers (the repair's 18
+buffers), which the change does make, so the configuration keeps the other six and gives the
+reason. Run ``so-frozen-a`` (``--only frozen,goals`` on the layout above):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 155 s
+   ERROR goals        2 of 3 items passed, 0 s
+           error die_area_um2: this run measured no figure die_area_um2; it has cells_added,
+           cells_moved, cells_removed, cells_resized, nets_rerouted
+   figures: eco_cells_moved=0
+
+The two goals of the configuration (cells added, cells moved in all) pass. The locked limits'
+die-area goal needs the placement check's figure, which this partial run left out.
 
 The cone patch (``eco-a-1`` to ``eco-a-7``)
 -------------------------------------------

@@ -125,5 +125,8 @@ Open
 ----
 
 - No sign-off run, no partition views and no top GDS were made for the ECO revision.
+  ``signoff/dir_tracker_eco.toml`` and ``signoff/aweigh_dir_eco.toml`` were read by
+  ``signoff validate`` only. The top's configuration points at partition views and a top GDS
+  (``build/eco_top/``) that no make target writes yet.
 - The shift bench ran on the ECO netlist without delays, so it checks the chain's connections and
   polarity, not its shift timing. The shift mode's hold is left to the sign-off's slack check.
