@@ -1,7 +1,3 @@
-# Two uses. In the layout tool, with INPUT and OUTPUT set, it lists one database's cells, clock
-# nets, macros and pins, after spoiling them for the fault case named by FAULT if that is set.
-# In tclsh, as count_changes.tcl BASE_LIST ECO_LIST ADDED MOVED, it compares two such lists.
-
 proc dump {input output} {
   read_db $input
   set block [ord::get_db_block]
@@ -213,6 +209,9 @@ proc compare {base_path eco_path limit_added limit_moved} {
     [dict size $eco_pins] pins kept, $sinks new clock sinks"
 }
 
+# USES
+# In the layout tool, with INPUT and OUTPUT set, the script lists one database, spoiled first for
+# the fault case that FAULT names. In tclsh it compares two such lists against the two limits.
 if {[info exists ::env(INPUT)] && [info exists ::env(OUTPUT)]} {
   dump $::env(INPUT) $::env(OUTPUT)
 } elseif {[llength $argv] == 4} {

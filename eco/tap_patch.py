@@ -126,7 +126,7 @@ def write_probes(base, probe, masters, roots, folder, buffer, inverter):
     from cone_patch import write_netlist
     offers = []
     for (name, bit), nets in sorted(roots.items()):
-        for net, inverted in sorted(nets.items()):  # a bit that falls back on new logic has none
+        for net, inverted in sorted(nets.items()):
             offers.append((len(offers), name, bit, net, inverted))
     control = len(offers)
     first = offers[0]
@@ -138,11 +138,10 @@ def write_probes(base, probe, masters, roots, folder, buffer, inverter):
     base_probes.append((control, first[3], not first[4]))
     probe_probes = [(number, bit_name(f"eco_tap_{name}", bit), False) for number, name, bit, _, _ in offers]
     probe_probes.append((control, bit_name(f"eco_tap_{first[1]}", first[2]), False))
+    # The tap ports turn into plain nets, so that both copies have the same ports.
     probe_copy = copy.deepcopy(probe)
     for port in [port for port in probe_copy.ports if port.startswith("eco_tap_")]:
         del probe_copy.ports[port]
-        probe_copy.drivers.setdefault(port, None)
-    probe_copy.drivers = {net: driver for net, driver in probe_copy.drivers.items() if driver is not None}
     write_netlist(base, masters, f"{folder}/base.v", base.top, base_probes, buffer, inverter)
     write_netlist(probe_copy, masters, f"{folder}/probe.v", probe.top, probe_probes, buffer, inverter)
     return len(offers)

@@ -1,5 +1,3 @@
-# Steps of the ECO layout stage that run more than once or on lists of cells and nets.
-
 # NETS AND PINS
 proc net_pins {} {
   set pins [dict create]

@@ -96,6 +96,10 @@ last, and the whole layout is extracted again for the final figures.
    count: 118 added, 0 removed, 0 resized, 0 moved, 0 moved in all
    PASS count: 118 added, 0 moved, 569 clock nets and 572 pins kept, 0 new clock sinks
 
+``make eco-a BUILD=/var/cache/h-eco/clean ECO_A_BASE=/var/cache/h-eco/dir_bank`` rebuilt every
+step from an empty build folder in 3 min 52 s and wrote the same patch and the same DEF (sha256
+8841a0ebc163deac); the GDS of this layout has sha256 f59f752d69cd362a.
+
 The 18 cells beyond the patch are the repair's buffers. "Incremental" is the last round's figure
 (the changed nets' own parasitics over the base's SPEF), "full" the whole layout's after fill. The layout stage took 106 s.
 

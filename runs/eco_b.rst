@@ -70,6 +70,8 @@ Layout, count and scan
    PASS count: 116 added, 0 moved, 2360 clock nets and 1828 pins kept, 2 new clock sinks
    PASS dir_tracker: 80 chains of 328 to 379 flops, 30113 flops, 822 shift cycles; 5.53 s
 
+The GDS of this layout has sha256 343d899aea311818.
+
 The new scan links missed hold after the first route, and the repair's 5 hold buffers on the
 changed nets closed it. The layout stage took 84 s.
 
