@@ -591,3 +591,12 @@ Open points
   9,248 base and new cells (6,194 of them to another threshold voltage) and rebuilt 506 cones, so
   the ECO layout differs from the base far beyond the patch. The proof of the routed layout covers
   these changes, but a ``[frozen]`` entry would have to list them.
+
+Layout hooks in the ECO stage
+-----------------------------
+
+Run ``eco-a-16``: ``make eco-a`` on the base of ``route-13`` after the ECO
+stage took its extraction rules through the layout hooks (309c5af), in 3 min
+46 s. The patch proves equal to the patched RTL, differs from the base at the
+same 204 registers, counts 118 added and 0 moved cells, and the finished DEF
+has the same bytes as that of ``eco-a-14`` (md5 c2b3846a).
