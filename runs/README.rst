@@ -845,3 +845,25 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 21,287
      - eco_b.rst
+   * - ``signoff-top-3``
+     - 0526431
+     - ``aweigh_dir`` (``ir-1``)
+     - whole run stopped by lack of memory after equiv; no verdict
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_ir.rst
+   * - ``signoff-top-drc-3``
+     - 0526431
+     - ``aweigh_dir`` (``ir-1``)
+     - drc (605 of 3,025 windows) and lvs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_ir.rst

@@ -189,13 +189,26 @@ take it for the router's spread on a new grid rather than a miss, since the
 top aims for 15 ps and repairs below 10, but setup is worse than on route-15.
 Hold did not get worse.
 
+Drc and lvs on the new grid
+---------------------------
+
+Run ``signoff-top-drc-3``: ``signoff run signoff/aweigh_dir.toml --only
+drc,lvs -j 4`` at 0526431 on ``ir-1`` (GDS 12bcbceb), in 8,257 s. Both pass,
+so the 2 um M8 and M9 straps and the 0.096 um gap of the M7 pairs meet the
+deck in the windows drawn::
+
+   PASS  lvs          7 of 7 items passed, 1857 s
+   PASS  drc          3 of 3 items passed, 8257 s
+           note: the deck ran on 605 of the die's 3025 windows; --seed draws others
+
 Not checked here
 ----------------
 
-- The new layout has had only the ir, routing and slack groups of the
-  sign-off, not a whole run, so drc, lvs and the rest stand on route-15 until
-  the next whole run. The 2 um M8 and M9 straps and the 0.096 um M7
-  spacing follow the deck's rules as read, and have not been through its drc.
+- The new layout has had the ir, routing, slack, drc and lvs checks of the
+  sign-off in partial runs, not a whole run, so the rest stands on route-15
+  until the next whole run. A whole run (``signoff-top-3``, 0526431, -j 8)
+  was started beside other jobs and stopped by the machine running out of
+  memory after its equiv check; it left no verdict.
 - runs/signoff.csv still holds route-15's figures for the top, which the
   next whole run's record check compares. The wire length has moved by 2.6%
   (1.4166e6 to 1.3804e6 um), more than that check's 2%.
