@@ -382,10 +382,14 @@ a final update pass in the bank. The slice answers every request exactly once.
      - RECALL_I to the owner, then GNT_X
    * - WB
      - not busy
-     - the requester's entry, if listed as owner, is freed; a fabric WRITE is
-       sent with the request's version, and WB_ACK is sent once that write
-       has completed. A writeback from a core that is not listed is written
-       to memory all the same and leaves the entries unchanged.
+     - a fabric WRITE is sent with the request's version. If the requester is
+       listed as owner, its entry is marked busy, and once the write has
+       completed a final update frees the entry and answers WB_ACK, or after
+       a fabric error response writes it back as owned and answers ERR, so
+       the writer stays listed while its data is not in memory. A writeback
+       from a core that is not listed is written to memory all the same,
+       leaves the entries unchanged and is answered once the write has
+       completed.
    * - WB
      - BUSY
      - matched to the open transaction, taking no tracker entry and never
@@ -407,6 +411,10 @@ a final update pass in the bank. The slice answers every request exactly once.
      - BUSY
      - the request waits in the tracker behind the line's transaction, in
        arrival order, and is replayed when that transaction ends
+   * - RDS or RDX that needs a new entry
+     - every way of the set is disabled or holds the line
+     - RETRY in one pass, no change; a tracker pass that meets this ends
+       with DONE
    * - any that needs a tracker entry (every outcome that opens or waits,
        except a WB on a busy line)
      - the crossbar had none to give
@@ -420,8 +428,21 @@ Fabric error responses. A fabric response with its error bit set completes its
 access but puts the transaction in error, and TRK_STATUS[0] is set. When the
 transaction ends, after its other accesses, its requester gets ERR, and so
 does a matched writer in place of WB_ACK. A final update in error writes the
-line back without the busy state and without the requester. A fabric reset is
-handled differently (see Resets).
+line back without the busy state and without the requester. A writer that gets
+ERR still holds the line's data, so its entry must stay listed as owner until
+a later write of that data completes:
+
+- A plain WB in error ends with its final update, which writes the writer's
+  entry back as owned and answers ERR (see Requests).
+- An eviction in error ends with an EVDONE pass that writes the victim's
+  entries back without the busy state instead of freeing them, so a matched
+  writer stays the owner. The pass then decides the request that waits for the
+  eviction, which is the eviction's requester, as any EVDONE does. That
+  request is not answered ERR, and it may evict another victim.
+- A recall in error keeps the recalled owner listed through the rule above,
+  because the requester is the only core that its final update removes.
+
+A fabric reset is handled differently (see Resets).
 
 Invalidations. The invalidation set is the merged presence of the line less the
 requester. The tracker sends one flit a cycle for each segment with a listed
@@ -439,12 +460,29 @@ The eviction's final update frees the victim's entries and then decides the
 waiting request in the same pass as if it had just arrived, so a line that
 another request allocated meanwhile is never allocated twice. If every
 candidate way is busy, or the eviction entry is taken, the request waits in its
-own entry until a transaction of that bank ends, and is then replayed. The
-requests waiting for one bank are replayed in the order in which the tracker
-took their WAIT messages, and a request whose replay is told to wait again
-keeps its place, ahead of later requests. The bank's waiters are replayed when
-the tracker takes the DONE of one of that bank's final updates or the message
-of its EVDONE pass, and when it sends the end of one of its writebacks.
+own entry until a transaction of that bank ends, and is then replayed. A set
+in which every way is disabled or holds the requested line has no candidate
+that could ever come free, so such a request is answered RETRY instead.
+
+Requests waiting for the bank. The requests waiting for one bank form one list
+in the order in which the tracker took their WAIT messages. Only the head of
+the list is replayed. A replay that is told to wait again stays at the head,
+and any other outcome takes the request off the list, so a later waiter is
+never decided before an older one. The list is replayed when the tracker takes
+the DONE of one of that bank's final updates or the message of its EVDONE
+pass, when it sends the end of one of its writebacks, and when it takes the
+outcome of a waiter's replay that does not wait again.
+
+While requests of a set wait for the bank, every RDS or RDX of that set whose
+line is not busy waits for the bank too, behind them, so that a new request
+never takes a way ahead of an older one. This holds for new requests and for
+requests replayed from a busy line's waiting list, not for the waiters' own
+replays or the request that an EVDONE pass decides. Each bank keeps a count of
+its waiters for every set in that set's replacement word, raised by each WAIT
+outcome and lowered by each replay of a waiter. A WAY_DISABLE write replays
+nothing: every waiter has either a busy candidate way or an older waiter ahead
+of it, and the end of that transaction or the older waiter's outcome replays
+the list.
 
 Grouped grants. When a read transaction (a miss or a recall for RDS) ends, its
 final update also grants up to three more waiting RDS requests for that line,
@@ -479,11 +517,15 @@ Where requests meet:
 
 - Two requests for one line from different channels: the order is free; the
   second sees the first's outcome, either completed or as a busy line.
-- A writeback and a read or write of the same line: if the writeback reaches
-  the bank first, the line is freed and the other request misses and waits
-  behind the writeback's transaction, so its fabric READ follows the WRITE. If
-  the other request reaches the bank first, the writeback is matched to its
-  transaction.
+- A writeback and a read or write of the same line: if the writeback of the
+  listed owner reaches the bank first, the line is busy until the write has
+  completed, and the other request waits behind the writeback and is replayed
+  after its final update. A request that misses behind a writeback from a core
+  that is not listed waits behind it in the tracker, so its fabric READ
+  follows the WRITE. If the other request reaches the bank first, the
+  writeback is matched to its transaction.
+- Two requests of one line on one channel, the first waiting for the bank: the
+  second finds the set's waiter count raised and waits behind the first.
 - An eviction notice and an invalidation of the same core: the notice never
   changes the ack count, and the core answers the invalidation as well.
 - A grant and an invalidation for one core: a core with a request pending
@@ -509,9 +551,10 @@ testbench's core models keep them.
   writeback flag set (keeping a shared copy for RECALL_S); if it has a WB of
   the line not yet acknowledged it acks with the flag set; otherwise it acks
   with the flag clear.
-- A core answers FLUSH by sending WB for each owned line of this slice and
-  dropping every copy, then one ack once every one of those WBs has been
-  answered.
+- A core answers FLUSH by sending WB for each owned line of this slice,
+  sending again each WB of this slice that has not been answered, because the
+  core reset before the FLUSH lost the WBs that the slice held, and dropping
+  every copy. It sends one ack once every one of those WBs has been answered.
 - A core that receives RETRY sends the same request again later, and so does
   a core whose RDS or RDX is answered ERR. A core whose
   WB is answered ERR, which only a fabric error response causes, still owns
@@ -632,8 +675,10 @@ code. A single-bit error is corrected on read, counted in BANK_STATUS, and the
 corrected entry is written back in the pass's own write. An uncorrectable entry
 sets the fatal bit (with its set and way if the bit was clear), is treated as
 empty and is written as empty. An uncorrectable replacement word is rewritten
-with a fresh pseudo-LRU tree and no chained flags, and sets the fatal bit with
-BANK_STATUS[12] set in place of a way.
+with a fresh pseudo-LRU tree, no chained flags and a waiter count of zero, and
+sets the fatal bit with BANK_STATUS[12] set in place of a way. The replays of
+that set's waiters then leave the count at zero, so a new request of the set
+may be decided ahead of them.
 
 Resets
 ------
@@ -652,13 +697,19 @@ requests) carries the epoch bit. A core reset during which the fabric reset was
 not seen toggles the epoch; a reset of both domains clears it. Acks and fabric
 responses of the other epoch are dropped and counted in TRK_COUNTS.
 
-Flush after a core reset alone. Other tiles' cores keep their caches through
-this slice's core reset, but the directory has forgotten them. So after such a
-reset, once the sweep is done, the tracker sends FLUSH to all 16 segments (mask
-0xFFFF, transaction 63) and waits for 256 acks. Until then every RDS and RDX is
+Flush after a core reset. Other tiles' cores keep their caches through this
+slice's core reset, but the directory has forgotten them. A fabric reset that
+overlaps the core reset does not reset the cores either, and the slice cannot
+tell such a pair from the reset at power-on. So after every core reset, once
+the sweep is done, the tracker sends FLUSH to all 16 segments (mask 0xFFFF,
+transaction 63) and waits for 256 acks. Until then every RDS and RDX is
 answered RETRY, EVS is acknowledged without change, and each WB is written to
-memory as from a core that is not listed. TRK_STATUS[2] shows the flush. A reset
-of both domains needs no flush, because the cores are reset with it.
+memory as from a core that is not listed. TRK_STATUS[2] shows the flush. At
+power-on the cores hold nothing and ack the FLUSH at once.
+
+The WBs that the slice held at the core reset are lost with it, with their
+fabric WRITEs, caught or not. Their writers send them again on FLUSH (see
+Core-side rules), so the flush ends only after memory holds their data.
 
 Fabric reset. The fabric bridge synchronizes each domain's reset into the
 other. Both halves of each bridge FIFO stay in reset while either reset is
@@ -785,7 +836,8 @@ Bank (``dir_bank``), hub to bank. One pass may be issued every two cycles.
    * - ``in_error``
      - in
      - 1
-     - the UPDATE ends in error (ERR, requester not added)
+     - the UPDATE or EVDONE ends in error (UPDATE: ERR, requester not added;
+       EVDONE: the victim is kept, not freed)
    * - ``in_cfg_reg``
      - in
      - 4
@@ -949,7 +1001,7 @@ Tracker (``dir_tracker``).
    * - ``flush_start``
      - in
      - 1
-     - one pulse: the core reset that just ended was a core reset alone
+     - one pulse: a core reset has just ended
    * - ``banks_ready``
      - in
      - 1
