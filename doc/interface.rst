@@ -889,7 +889,8 @@ Bank (``dir_bank``), hub to bank. One pass may be issued every two cycles.
    * - ``msg_recall``
      - out
      - 1
-     - the invalidation set is an owner (beat 0)
+     - the invalidation set is an owner; for WB, the writer is listed as
+       owner (beat 0)
    * - ``msg_granted``
      - out
      - 4

@@ -105,10 +105,17 @@ module bank_decide
   assign requester_segment = core[7:4];
   assign requester_bit     = 16'd1 << core[3:0];
 
-  // An EVDONE pass frees the victim's entries before it decides.
+  // An EVDONE pass frees the victim's entries before it decides. One in error
+  // keeps them, because the matched writer still holds the data.
+  logic evict_freed;
+  logic evict_kept;
+
+  assign evict_freed = is_evdone && !error;
+  assign evict_kept  = is_evdone && error;
+
   always_comb begin
     for (int way = 0; way < 16; way++) begin
-      present[way] = (state[way] != ST_INVALID) && !(is_evdone && victim_hit[way]);
+      present[way] = (state[way] != ST_INVALID) && !(evict_freed && victim_hit[way]);
     end
   end
 
@@ -251,13 +258,17 @@ module bank_decide
   assign out_wait      = want_wait && !retry;
 
   // UPDATE OUTCOME
+  // The final update of a listed owner's writeback frees its entry, or after
+  // an error response gives it back as owned.
   logic update_error;
   logic update_x;
   logic update_s;
+  logic update_wb;
 
-  assign update_error = is_update && error;
+  assign update_error = is_update && error && !is_wb;
   assign update_x     = is_update && !error && is_rdx;
-  assign update_s     = is_update && !error && !is_rdx;
+  assign update_s     = is_update && !error && !is_rdx && !is_wb;
+  assign update_wb    = is_update && is_wb;
 
   // GRANTEES OF A SHARED UPDATE
   // Grantee 0 is the requester. A grantee shares the entry of its segment, or
@@ -382,9 +393,9 @@ module bank_decide
   always_comb begin
     for (int way = 0; way < 16; way++) begin
       owner_here[way] = make_owner && hit[way] && owner_way[way];
-      freed[way] = (is_evdone && victim_hit[way])
+      freed[way] = (evict_freed && victim_hit[way])
                 || (hit[way] && make_owner && !owner_way[way])
-                || (hit[way] && out_wb && own_by_requester && segment_hit[way])
+                || (update_wb && !error && listed[way])
                 || (hit[way] && out_evs_clear && !other[way])
                 || (hit[way] && update_error && (!other[way] || state[way][1:0] == 2'b00));
       member[way] = (hit[way] && !freed[way]) || alloc[way];
@@ -398,9 +409,9 @@ module bank_decide
         next_state[way] = ST_OWNED;
       end else if (hit[way] && update_s) begin
         next_state[way] = ST_SHARED;
-      end else if (hit[way] && update_error) begin
+      end else if ((hit[way] && (update_error || update_wb)) || (evict_kept && victim_hit[way])) begin
         next_state[way] = {1'b0, state[way][1:0]};
-      end else if ((hit[way] && out_inval) || (victim_line[way] && out_evict)) begin
+      end else if ((hit[way] && (out_inval || (out_wb && own_by_requester))) || (victim_line[way] && out_evict)) begin
         next_state[way] = {1'b1, state[way][1:0]};
       end else begin
         next_state[way] = state[way];
@@ -475,8 +486,10 @@ module bank_decide
       rsp_type = RSP_GNT_S;
     end else if (update_x) begin
       rsp_type = RSP_GNT_X;
-    end else if (update_error || out_bad) begin
+    end else if (update_error || out_bad || (update_wb && error)) begin
       rsp_type = RSP_ERR;
+    end else if (update_wb) begin
+      rsp_type = RSP_WB_ACK;
     end else if (out_retry) begin
       rsp_type = RSP_RETRY;
     end else if (out_grant_s) begin
@@ -517,7 +530,7 @@ module bank_decide
   assign msg_valid          = !is_core || !completed;
   assign rel_valid          = is_core && completed;
   assign msg_has_txn        = held;
-  assign msg_recall         = no_way ? victim_owned : line_owned;
+  assign msg_recall         = no_way ? victim_owned : (is_wb ? own_by_requester : line_owned);
   assign msg_granted        = update_s ? granted : {3'b000, update_x};
   assign set_ways           = no_way ? victim_line : hit;
   assign set_less_requester = !no_way;

@@ -123,7 +123,7 @@ module trk_control (
   // CROSSBAR REQUEST JOBS
   localparam logic [2:0] JOB_ACK    = 3'd0;  // matched writer of an eviction, read ahead of its EVDONE
   localparam logic [2:0] JOB_UPDATE = 3'd1;
-  localparam logic [2:0] JOB_WB_END = 3'd2;  // WB_ACK or ERR that ends a writeback
+  localparam logic [2:0] JOB_WB_END = 3'd2;  // WB_ACK or ERR that ends the writeback of a core not listed
   localparam logic [2:0] JOB_EVDONE = 3'd3;
   localparam logic [2:0] JOB_REPLAY = 3'd4;
 
@@ -180,6 +180,7 @@ module trk_control (
   logic [63:0]       wb_ack_due;
   logic [63:0]       txn_error;
   logic [63:0]       response_failed; // an error response came back, so a matched writer gets ERR
+  logic [63:0]       writer_listed;   // a writeback whose owner's entry the bank holds busy
   logic [63:0][15:0] older;           // entries of the same bank queued earlier
   logic [3:0][3:0]   evict_waiter;
 
@@ -201,6 +202,7 @@ module trk_control (
   logic [63:0]       wb_ack_due_next;
   logic [63:0]       error_next;
   logic [63:0]       failed_next;
+  logic [63:0]       listed_next;
   logic [63:0][15:0] older_next;
   logic [3:0][3:0]   evict_waiter_next;
   logic [63:0]       freed;
@@ -652,6 +654,7 @@ module trk_control (
   logic [5:0]  picked_entry;
   logic [2:0]  picked_kind;
   logic [2:0]  picked_job;
+  logic        picked_listed;
   logic        builder_free;
   logic        own_take;
   logic        build_start;
@@ -720,9 +723,10 @@ module trk_control (
     for (int entry = 0; entry < 64; entry++) begin
       picked_kind = picked_kind | ({3{build_pick[entry]}} & entry_kind[entry]);
     end
+    picked_listed = (build_pick & writer_listed) != '0;
     if ((build_pick & want_end) == '0) begin
       picked_job = JOB_REPLAY;
-    end else if (picked_kind == KIND_WB) begin
+    end else if (picked_kind == KIND_WB && !picked_listed) begin
       picked_job = JOB_WB_END;
     end else if (picked_kind == KIND_EVICT) begin
       picked_job = JOB_EVDONE;
@@ -939,6 +943,7 @@ module trk_control (
           JOB_EVDONE: begin
             treq_kind <= TREQ_EVDONE;
             treq_victim_tag <= payload_read_b[58:32];
+            treq_error <= txn_error[build_entry];
           end
           default: begin
             treq_kind <= TREQ_REPLAY;
@@ -979,6 +984,7 @@ module trk_control (
     wb_ack_due_next = wb_ack_due;
     error_next = txn_error;
     failed_next = response_failed;
+    listed_next = writer_listed;
     older_next = older;
     evict_waiter_next = evict_waiter;
     freed = '0;
@@ -1102,6 +1108,7 @@ module trk_control (
         wb_ack_due_next[open_entry] = 1'b0;
         error_next[open_entry] = 1'b0;
         failed_next[open_entry] = 1'b0;
+        listed_next[open_entry] = k_wb && m_recall;
       end
 
       // Any other outcome takes the request off its bank's wait list.
@@ -1235,6 +1242,7 @@ module trk_control (
       wb_ack_due <= '0;
       txn_error <= '0;
       response_failed <= '0;
+      writer_listed <= '0;
       older <= '0;
       evict_waiter <= '0;
     end else begin
@@ -1256,6 +1264,7 @@ module trk_control (
       wb_ack_due <= wb_ack_due_next;
       txn_error <= error_next;
       response_failed <= failed_next;
+      writer_listed <= listed_next;
       older <= older_next;
       evict_waiter <= evict_waiter_next;
     end
