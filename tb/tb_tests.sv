@@ -1707,7 +1707,7 @@ module tb_tests;
     int start;
     int first;
     int write_entry;
-    int read_entry;
+    int recall_entry;
     aweigh_tb.cores.write_percent = 100;
     aweigh_tb.cores.retry_delay_min = 400;
     aweigh_tb.cores.retry_delay_max = 400;
@@ -1773,13 +1773,12 @@ module tb_tests;
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
 
-    // A WB sent again after ERR meets a miss waiting behind another writeback
-    // The writer never changes the line, so the taker's grant from memory is
-    // current although the writer still owns the line after its ERR. The
-    // taker's WRITE is held, the reader's miss waits behind it in an odd
-    // entry, and bank 2's pool is full when the writer sends its WB again.
-    // That WB must be matched to the waiting miss, with no RETRY, and its
-    // WRITE must go ahead of the reader's READ in the same entry.
+    // A WB sent again after ERR meets the recall of its writer
+    // The writer's WRITE is answered with an error, so the writer stays the
+    // listed owner and the taker's RDX recalls it. The writer acks with the
+    // writeback flag set and sends its WB again 400 cycles after the ERR,
+    // when bank 2's pool is full. That WB must be matched to the recall, with
+    // no RETRY, and its WRITE must be sent in the recall's entry.
     aweigh_tb.cores.write_percent = 0;
     aweigh_tb.scoreboard.error_allowed = 1;
     x = line(2, 70, 1);
@@ -1799,19 +1798,12 @@ module tb_tests;
       end
       cycles(1);
     end
-    request(taker, RDX, x);
-    wait_answer(taker, x);
-    cycles(30);
-
-    aweigh_tb.fabric.hold_all = 1;
-    writes = aweigh_tb.fabric.writes;
-    request(taker, WB, x);
-    wait_write(taker, writes + 1);
-    request(reader, RDS, x);
-    cycles(30);
     first = event_line.size();
+    aweigh_tb.fabric.hold_all = 1;
+    request(taker, RDX, x);
+    cycles(30);
     retries = aweigh_tb.scoreboard.retries;
-    for (int k = 0; k < POOL_PER_BANK - 1; k++) request(core_of(k, 10), RDS, line(2, 71 + k, 1));
+    for (int k = 0; k < POOL_PER_BANK; k++) request(core_of(k, 10), RDS, line(2, 71 + k, 1));
     start = aweigh_tb.scoreboard.cycle;
     while (aweigh_tb.scoreboard.retries == retries && aweigh_tb.scoreboard.cycle - start < 200) cycles(1);
     if (aweigh_tb.scoreboard.retries == retries || !aweigh_tb.cores.waiting[slot])
@@ -1829,24 +1821,24 @@ module tb_tests;
     wait_idle();
 
     write_entry = -1;
-    read_entry = -1;
-    for (int i = first; i < event_line.size() && read_entry < 0; i++) begin
+    recall_entry = -1;
+    for (int i = first; i < event_line.size() && write_entry < 0; i++) begin
       if (event_line[i] != x) continue;
+      if (event_kind[i] == EVENT_INV + int'(INV_RECALL_I) && recall_entry < 0) recall_entry = event_txn[i];
       if (event_kind[i] == EVENT_WRITE) write_entry = event_txn[i];
-      if (event_kind[i] == EVENT_READ) read_entry = event_txn[i];
     end
-    $display("line %0d: first READ after the pool filled in entry %0d, WRITE before it in entry %0d", x,
-             read_entry, write_entry);
-    if (read_entry < 0 || read_entry % 2 == 0)
-      aweigh_tb.scoreboard.fail($sformatf("bench: the miss of core %0d took entry %0d, not an odd one", reader, read_entry));
-    if (write_entry != read_entry)
-      aweigh_tb.scoreboard.fail($sformatf("the WB of core %0d was not matched to the miss of core %0d waiting in entry %0d",
-                                          writer, reader, read_entry));
+    $display("line %0d: recall of core %0d in entry %0d, WRITE sent again in entry %0d", x, writer, recall_entry,
+             write_entry);
+    if (recall_entry < 0)
+      aweigh_tb.scoreboard.fail($sformatf("the RDX of core %0d did not recall core %0d after its ERR", taker, writer));
+    else if (write_entry != recall_entry)
+      aweigh_tb.scoreboard.fail($sformatf("the WB of core %0d was not matched to its recall in entry %0d", writer,
+                                          recall_entry));
     if (aweigh_tb.cores.writebacks_resent != resent + 1)
       aweigh_tb.scoreboard.fail($sformatf("core %0d sent its WB %0d times after one ERR", writer,
                                           aweigh_tb.cores.writebacks_resent - resent));
-    if (aweigh_tb.cores.state[reader * LINES + x] != aweigh_tb.cores.SHARED)
-      aweigh_tb.scoreboard.fail($sformatf("core %0d was not granted line %0d", reader, x));
+    if (aweigh_tb.cores.state[taker * LINES + x] != aweigh_tb.cores.MODIFIED)
+      aweigh_tb.scoreboard.fail($sformatf("core %0d was not granted line %0d", taker, x));
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
     final_checks();
