@@ -70,8 +70,10 @@ module top_reset (
     end
   end
 
+  // Every core reset is flushed. A fabric reset inside it does not reset the
+  // other tiles' cores, and looks the same as the reset at power-on.
   always_ff @(posedge core_clk) begin
-    flush_start <= core_reset_q && !core_reset && !fabric_seen;
+    flush_start <= core_reset_q && !core_reset;
   end
 
   // BRIDGE RESET, CORE HALF

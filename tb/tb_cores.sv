@@ -94,7 +94,7 @@ module tb_cores;
     channel_mode = -1;
     hold_acks = 0;
     hold_ack_line = -1;
-    flush_expected = 0;
+    flush_expected = 1;       // the reset at power-on is flushed too
     writeback_rule = RESEND_AT_RESET;
     next_version = 32'h0010_0000;
     generation = 0;
@@ -229,7 +229,10 @@ module tb_cores;
     // The flush ends at the slice when the last of the 256 acks is taken.
     if (index == 16'hffff) begin
       flush_acks_sent += $countones(tag[15:0]);
-      if (flush_acks_sent >= CORES) aweigh_tb.scoreboard.flush_phase = 0;
+      if (flush_acks_sent >= CORES) begin
+        aweigh_tb.scoreboard.flush_phase = 0;
+        flush_expected = 0;
+      end
       return;
     end
     for (int k = 0; k < SEG_CORES; k++) begin
@@ -490,6 +493,8 @@ module tb_cores;
     flush_acks = 0;
     flush_acks_sent = 0;
     flush_segments = '0;
+    flush_expected = 1;
+    aweigh_tb.scoreboard.flush_phase = 1;
     aweigh_tb.refmodel.forget_all();
   endfunction
 

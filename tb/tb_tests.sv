@@ -33,6 +33,8 @@ module tb_tests;
     return aweigh_tb.refmodel.add_line(bank, set, tag);
   endfunction
 
+  // Every core reset, power-on included, is followed by a FLUSH. The slice
+  // takes RDS and RDX again a few cycles after the last flush ack.
   task automatic wait_ready();
     int start;
     start = aweigh_tb.scoreboard.cycle;
@@ -44,6 +46,15 @@ module tb_tests;
         return;
       end
     end
+    while (aweigh_tb.cores.flush_expected) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > 2000) begin
+        aweigh_tb.scoreboard.fail($sformatf("the flush after the reset has not ended: %0d FLUSH flits, %0d of 256 acks",
+                                            aweigh_tb.cores.flush_flits, aweigh_tb.cores.flush_acks_sent));
+        return;
+      end
+    end
+    cycles(16);
   endtask
 
   task automatic wait_idle(int limit = 20000);
