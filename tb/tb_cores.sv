@@ -9,9 +9,9 @@ module tb_cores;
   localparam byte unsigned MODIFIED = 2;
 
   // What a core does with a WB that a core reset of the slice has lost
-  localparam int KEEP_WAITING    = 0;   // the interface's core rules: wait for its answer
-  localparam int RESEND_AT_RESET = 1;   // the bench's default
-  localparam int RESEND_ON_FLUSH = 2;   // sent again when the FLUSH arrives
+  localparam int KEEP_WAITING    = 0;   // waits for an answer that never comes (the rule before L4)
+  localparam int RESEND_AT_RESET = 1;   // sent again at once, which no rule asks
+  localparam int RESEND_ON_FLUSH = 2;   // the interface's core rule: sent again on FLUSH
 
   // CACHE STATE PER CORE AND LINE
   byte unsigned state [CORES*LINES];
@@ -95,7 +95,7 @@ module tb_cores;
     hold_acks = 0;
     hold_ack_line = -1;
     flush_expected = 1;       // the reset at power-on is flushed too
-    writeback_rule = RESEND_AT_RESET;
+    writeback_rule = RESEND_ON_FLUSH;
     next_version = 32'h0010_0000;
     generation = 0;
     late_acks = 0;
@@ -447,25 +447,29 @@ module tb_cores;
     for (int index = 0; index < aweigh_tb.refmodel.line_count; index++) begin
       int slot;
       slot = slot_of(core, index);
+      // A core that answered RECALL_S keeps a shared copy beside its open WB.
+      if (writeback_rule == RESEND_ON_FLUSH && writeback[slot] &&
+          aweigh_tb.scoreboard.pending_op(core, index) < 0 && !waiting[slot]) begin
+        writebacks_resent++;
+        send(core, int'(OP_WB), index, -1);
+      end
       if (state[slot] == MODIFIED) begin
         state[slot] = INVALID;
         open_writeback(core, index);
         send(core, int'(OP_WB), index, -1);
       end else if (state[slot] == SHARED) begin
         state[slot] = INVALID;
-      end else if (writeback_rule == RESEND_ON_FLUSH && writeback[slot] &&
-                   aweigh_tb.scoreboard.pending_op(core, index) < 0 && !waiting[slot]) begin
-        writebacks_resent++;
-        send(core, int'(OP_WB), index, -1);
       end
     end
     flush_wait[core] = 1;
   endfunction
 
   // A core reset loses what is inside the slice. Recalls held for lost
-  // grants are answered late. Writebacks lost with it are sent again at once
-  // by default, which the interface's core rules do not ask of a core: with
-  // KEEP_WAITING the cores keep to those rules and wait for the answer.
+  // grants are answered late. Writebacks lost with it are sent again when the
+  // FLUSH arrives, as the interface's core rules ask; the other two rules
+  // stay as knobs. A WB still in the router's queue reaches the slice after
+  // the reset and is not sent again, which the bench knows and a core does
+  // not.
   function automatic void core_reset();
     logic [6:0] tag;
     aweigh_tb.scoreboard.drop_sent();

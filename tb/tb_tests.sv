@@ -2089,17 +2089,16 @@ module tb_tests;
   endtask
 
   // L4: A CORE RESET ALONE WHILE A WRITE IS OPEN
-  // The cores keep the interface's rules: a WB lost in the slice is not sent
-  // again, and a core acks FLUSH only once its WBs are answered. Under those
-  // rules the flush can hang, so the fault is in the interface's text. The
+  // The cores keep the interface's rules: a WB lost in the slice is sent
+  // again when the FLUSH arrives, and a core acks FLUSH only once its WBs are
+  // answered. The plusarg +keep_waiting gives the rule before the fix, under
+  // which the WB is never sent again and the flush hangs. The
   // writer owns a line with a version that memory lacks and sends WB. With
   // caught set, a fabric reset catches its WRITE, which then waits in the
   // slice to be sent again while the memory side takes nothing; otherwise
   // the memory side takes the WRITE and keeps it. A core reset alone comes in
   // that window. The flush must then end and the writer's WB be answered,
-  // with memory holding its version. The plusarg +resend_on_flush makes the
-  // cores send such a WB again when the FLUSH arrives, the core rule that the
-  // review proposes.
+  // with memory holding its version.
   task automatic core_reset_with_writeback_open(bit caught);
     int writer;
     int x;
@@ -2109,8 +2108,8 @@ module tb_tests;
     int old_responses;
     int unsigned written;
     aweigh_tb.cores.write_percent = 100;
-    aweigh_tb.cores.writeback_rule = $test$plusargs("resend_on_flush") ? aweigh_tb.cores.RESEND_ON_FLUSH :
-                                                                        aweigh_tb.cores.KEEP_WAITING;
+    aweigh_tb.cores.writeback_rule = $test$plusargs("keep_waiting") ? aweigh_tb.cores.KEEP_WAITING :
+                                                                     aweigh_tb.cores.RESEND_ON_FLUSH;
     writer = core_of(3, 6);
     wait_ready();
     x = line(1, 70, 1);
