@@ -200,6 +200,7 @@ module bank_decide
   logic read_miss;
   logic need_way;
   logic no_way;
+  logic no_candidate;
   logic can_evict;
   logic needs_entry;
   logic retry;
@@ -211,6 +212,9 @@ module bank_decide
   assign read_miss        = open_line && is_read && !any_hit;
   assign need_way         = !any_segment_hit && (read_miss || read_shared || read_recall);
   assign no_way           = need_way && !free_at_least[0];
+
+  // A set whose every way is disabled or the line's own can never give one.
+  assign no_candidate     = need_way && !(|(enabled & ~hit));
   assign can_evict        = victim_found && !(evict_busy && !is_evdone);
 
   logic out_grant_s;
@@ -220,6 +224,7 @@ module bank_decide
   logic out_evs_ack;
   logic out_bad;
   logic out_retry;
+  logic out_refuse;
   logic want_defer;
   logic want_miss;
   logic want_inval;
@@ -245,7 +250,8 @@ module bank_decide
   assign want_inval    = (read_recall && !no_way) || (open_line && is_rdx && !own_by_requester && (line_owned || others));
   assign want_wb       = open_line && is_wb;
   assign want_evict    = no_way && can_evict;
-  assign want_wait     = no_way && !can_evict;
+  assign want_wait     = no_way && !can_evict && !no_candidate;
+  assign out_refuse    = no_candidate;
   assign needs_entry   = want_defer || want_miss || want_inval || want_wb || want_evict || want_wait;
   assign retry         = !held && needs_entry;
   assign out_retry     = retry;
@@ -465,7 +471,7 @@ module bank_decide
   logic [2:0] grant_count;
   logic [31:0] grant_list;
 
-  assign completed = out_grant_s || out_grant_x || out_take || out_evs_clear || out_evs_ack || out_bad || out_retry;
+  assign completed = out_grant_s || out_grant_x || out_take || out_evs_clear || out_evs_ack || out_bad || out_retry || out_refuse;
 
   always_comb begin
     grant_count = 3'd0;
@@ -490,7 +496,7 @@ module bank_decide
       rsp_type = RSP_ERR;
     end else if (update_wb) begin
       rsp_type = RSP_WB_ACK;
-    end else if (out_retry) begin
+    end else if (out_retry || out_refuse) begin
       rsp_type = RSP_RETRY;
     end else if (out_grant_s) begin
       rsp_type = RSP_GNT_S;
