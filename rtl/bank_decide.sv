@@ -20,6 +20,8 @@ module bank_decide
   input  logic [15:0]                   victim_hit,
   input  logic [15:0][15:0]             same_line,   // entries i and j hold one line
   input  logic [14:0]                   plru,
+  input  logic                          set_waiting, // requests of this set wait for the bank
+  input  logic                          waiter_replay, // this replay is of such a request
 
   // BANK STATE
   input  logic [15:0]                   way_disable,
@@ -43,6 +45,7 @@ module bank_decide
   output logic [15:0]                   set_ways,    // entries that form the message's set
   output logic                          set_less_requester,
   output logic                          rel_valid,
+  output logic                          waits,
 
   // NEW SET CONTENTS
   output logic [15:0][ENTRY_DATA_W-1:0] next_entry,
@@ -79,6 +82,7 @@ module bank_decide
   // PASS DECODE
   logic              is_core;
   logic              is_update;
+  logic              is_replay;
   logic              is_evdone;
   logic              is_request;
   logic              held;
@@ -93,6 +97,7 @@ module bank_decide
 
   assign is_core           = kind == PASS_CORE;
   assign is_update         = kind == PASS_UPDATE;
+  assign is_replay         = kind == PASS_REPLAY;
   assign is_evdone         = kind == PASS_EVDONE;
   assign is_request        = !is_update;
   assign held              = !is_core || has_txn;
@@ -205,7 +210,12 @@ module bank_decide
   logic needs_entry;
   logic retry;
 
-  assign open_line        = is_request && !line_busy;
+  // While requests of the set wait for the bank, a read of the set waits
+  // behind them, unless it is one of them or the request of an EVDONE.
+  logic held_back;
+
+  assign held_back        = set_waiting && is_read && (is_core || (is_replay && !waiter_replay));
+  assign open_line        = is_request && !line_busy && !held_back;
   assign own_by_requester = line_owned && requester_listed;
   assign read_shared      = open_line && is_rds && any_hit && !line_owned;
   assign read_recall      = open_line && is_rds && line_owned && !requester_listed;
@@ -250,7 +260,7 @@ module bank_decide
   assign want_inval    = (read_recall && !no_way) || (open_line && is_rdx && !own_by_requester && (line_owned || others));
   assign want_wb       = open_line && is_wb;
   assign want_evict    = no_way && can_evict;
-  assign want_wait     = no_way && !can_evict && !no_candidate;
+  assign want_wait     = (no_way && !can_evict && !no_candidate) || (is_request && !line_busy && held_back);
   assign out_refuse    = no_candidate;
   assign needs_entry   = want_defer || want_miss || want_inval || want_wb || want_evict || want_wait;
   assign retry         = !held && needs_entry;
@@ -535,6 +545,7 @@ module bank_decide
 
   assign msg_valid          = !is_core || !completed;
   assign rel_valid          = is_core && completed;
+  assign waits              = out_wait;
   assign msg_has_txn        = held;
   assign msg_recall         = no_way ? victim_owned : (is_wb ? own_by_requester : line_owned);
   assign msg_granted        = update_s ? granted : {3'b000, update_x};

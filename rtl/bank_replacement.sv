@@ -1,4 +1,4 @@
-// Replacement word of a bank: pseudo-LRU tree and chained flags of every set.
+// Replacement word of a bank: pseudo-LRU tree, chained flags and waiter count of every set.
 module bank_replacement
   import dir_pkg::*;
 (
@@ -16,6 +16,7 @@ module bank_replacement
   input  logic               read_load,
   input  logic               check_load,
   output logic [14:0]        plru,
+  output logic               set_waiting,
   output logic               corrected,
   output logic               failed,
 
@@ -24,7 +25,9 @@ module bank_replacement
   input  logic               touch_valid,
   input  logic [15:0]        touch,
   input  logic [15:0]        member,
-  input  logic [15:0]        freed
+  input  logic [15:0]        freed,
+  input  logic               wait_add,
+  input  logic               wait_sub
 );
 
   logic [ENTRY_W-1:0]      read_data;
@@ -45,6 +48,7 @@ module bank_replacement
   logic                    read_clk;
   logic [ENTRY_W-1:0]      read_word;
   logic [15:0]             chained;
+  logic [3:0]              waiting;
 
   clock_gate u_read_gate (
     .clk       (clk),
@@ -63,7 +67,7 @@ module bank_replacement
 
   // CHECK
   // An uncorrectable word decodes as all zeros, which is a fresh tree with no
-  // chained flags, and the pass writes it back as such.
+  // chained flags and no waiters, and the pass writes it back as such.
   logic [ENTRY_DATA_W-1:0] check_data;
   logic                    check_corrected;
   logic                    check_failed;
@@ -88,11 +92,13 @@ module bank_replacement
     if (reset) begin
       plru      <= '0;
       chained   <= '0;
+      waiting   <= '0;
       corrected <= 1'b0;
       failed    <= 1'b0;
     end else begin
       plru      <= check_data[R_PLRU_LSB +: 15];
       chained   <= check_data[R_CHAIN_LSB +: 16];
+      waiting   <= check_data[R_WAIT_LSB +: 4];
       corrected <= check_corrected;
       failed    <= check_failed;
     end
@@ -140,12 +146,19 @@ module bank_replacement
     end
   end
 
+  // WAITER COUNT
+  // A count lost to an uncorrectable word stays at zero rather than wrap.
+  logic [3:0] next_waiting;
+
+  assign set_waiting  = waiting != 4'd0;
+  assign next_waiting = waiting + {3'd0, wait_add} - {3'd0, wait_sub && set_waiting};
+
   // ENCODE AND WRITE REGISTER
   logic [ENTRY_DATA_W-1:0] next_word;
   logic [ENTRY_W-1:0]      encoded;
   logic                    write_clk;
 
-  assign next_word = {26'd0, next_chained, next_plru};
+  assign next_word = {22'd0, next_waiting, next_chained, next_plru};
 
   bank_ecc_encode u_encode (
     .data (next_word),

@@ -332,6 +332,9 @@ module dir_bank
 
   // REPLACEMENT WORD
   logic [14:0] plru;
+  logic        set_waiting;
+  logic        wait_add_q;
+  logic        wait_sub_q;
   logic        replacement_corrected;
   logic        replacement_failed;
   logic        touch_valid_q;
@@ -350,13 +353,16 @@ module dir_bank
     .read_load   (stage1_read),
     .check_load  (stage2_read),
     .plru        (plru),
+    .set_waiting (set_waiting),
     .corrected   (replacement_corrected),
     .failed      (replacement_failed),
     .encode_load (stage4_read),
     .touch_valid (touch_valid_q),
     .touch       (touch_q),
     .member      (member_q),
-    .freed       (freed_q)
+    .freed       (freed_q),
+    .wait_add    (wait_add_q),
+    .wait_sub    (wait_sub_q)
   );
 
   // SAME-LINE PAIRS (edge E+3)
@@ -410,6 +416,9 @@ module dir_bank
 
   // DECISION (edge E+4)
   logic              evict_busy;
+  logic [15:0]       bank_waiter;   // entries of this bank waiting for it
+  logic              waiter_replay;
+  logic              decided_waits;
   logic [15:0]       way_disable;
   logic              decided_rsp_valid;
   logic [3:0]        decided_rsp_type;
@@ -446,6 +455,8 @@ module dir_bank
     .victim_hit         (victim_hit),
     .same_line          (same_line),
     .plru               (plru),
+    .set_waiting        (set_waiting),
+    .waiter_replay      (waiter_replay),
     .way_disable        (way_disable),
     .evict_busy         (evict_busy),
     .rsp_valid          (decided_rsp_valid),
@@ -463,6 +474,7 @@ module dir_bank
     .set_ways           (decided_set_ways),
     .set_less_requester (decided_set_less),
     .rel_valid          (decided_rel_valid),
+    .waits              (decided_waits),
     .next_entry         (decide_entry),
     .write              (decide_write),
     .member             (decided_member),
@@ -529,6 +541,19 @@ module dir_bank
     end
   end
 
+  // WAITERS
+  // The bank marks each entry that it tells to wait, so that the entry's
+  // replay lowers its set's count. Shift and mask, as in the grant list.
+  assign waiter_replay = pass_kind == PASS_REPLAY && |(bank_waiter & (16'd1 << pass_txn[3:0]));
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      bank_waiter <= '0;
+    end else if (decide_request && pass_kind != PASS_UPDATE && pass_has_txn) begin
+      bank_waiter <= (bank_waiter & ~(16'd1 << pass_txn[3:0])) | (16'(decided_waits) << pass_txn[3:0]);
+    end
+  end
+
   // DECISION REGISTERS FOR THE WRITE
   logic [15:0] set_ways_q;
   logic        set_less_q;
@@ -542,6 +567,8 @@ module dir_bank
       decided_set   <= '0;
       set_ways_q    <= '0;
       set_less_q    <= 1'b0;
+      wait_add_q    <= 1'b0;
+      wait_sub_q    <= 1'b0;
     end else if (decide_request) begin
       member_q      <= decided_member;
       freed_q       <= decided_freed | way_failed;
@@ -550,6 +577,8 @@ module dir_bank
       decided_set   <= pass_set;
       set_ways_q    <= decided_set_ways;
       set_less_q    <= decided_set_less;
+      wait_add_q    <= decided_waits;
+      wait_sub_q    <= waiter_replay;
     end
   end
 

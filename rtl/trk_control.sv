@@ -674,30 +674,18 @@ module trk_control (
   logic        answer_error;
 
   // BANK WAITERS
-  // A woken request is held back while an older woken request of its bank is
-  // still to be replayed, so the bank sees the replays in arrival order. Parked
-  // requests hold back none, so each bank event still replays all that it wakes.
-  logic [63:0] bank_woken;
-  logic [63:0] bank_parked;
-  logic [63:0] replay_behind;   // an older woken request of the bank goes first
+  // Only the oldest request waiting for its bank is replayed. One whose replay
+  // waits again stays the oldest, so a later waiter is never decided first.
+  // The mask is registered to keep it off the pick path. Older waiters only
+  // leave it, so a stale mask holds a replay back a cycle longer, never less.
+  logic [63:0] replay_behind;   // an older request of the bank still waits
 
-  always_comb begin
-    for (int entry = 0; entry < 64; entry++) begin
-      bank_woken[entry] = park_for_bank[entry] && is_ready[entry];
-      bank_parked[entry] = park_for_bank[entry] && is_parked[entry];
-    end
-  end
-
-  // The mask is registered to keep it off the pick path. Requests that a bank
-  // event wakes count at once, and a replay frees the next one a cycle late.
   always_ff @(posedge clk) begin
     if (reset) begin
       replay_behind <= '0;
     end else begin
       for (int entry = 0; entry < 64; entry++) begin
-        replay_behind[entry] <= park_for_bank[entry]
-                             && ((older[entry] & bank_woken[16*(entry/16) +: 16]) != '0
-                             || (bank_event[entry/16] && (older[entry] & bank_parked[16*(entry/16) +: 16]) != '0));
+        replay_behind[entry] <= park_for_bank[entry] && (older[entry] & park_for_bank[16*(entry/16) +: 16]) != '0;
       end
     end
   end
@@ -1111,9 +1099,14 @@ module trk_control (
         listed_next[open_entry] = k_wb && m_recall;
       end
 
-      // Any other outcome takes the request off its bank's wait list.
+      // Any other outcome takes the request off its bank's wait list, and the
+      // next waiter is replayed, which may have been parked after the last
+      // bank event.
       if (m_has && !k_wait) begin
         park_next[m_entry] = 1'b0;
+        if (park_for_bank[m_entry]) begin
+          bank_event[message_bank] = 1'b1;
+        end
       end
 
       if (k_evict && m_has) begin
