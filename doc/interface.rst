@@ -473,13 +473,14 @@ the DONE of one of that bank's final updates or the message of its EVDONE
 pass, when it sends the end of one of its writebacks, and when it takes the
 outcome of a waiter's replay that does not wait again.
 
-While requests of a set wait for the bank, every RDS or RDX of that set whose
-line is not busy waits for the bank too, behind them, so that a new request
-never takes a way ahead of an older one. This holds for new requests and for
-requests replayed from a busy line's waiting list, not for the waiters' own
-replays or the request that an EVDONE pass decides. Each bank keeps a count of
-its waiters for every set in that set's replacement word, raised by each WAIT
-outcome and lowered by each replay of a waiter. A WAY_DISABLE write replays
+While requests of a set wait for the bank or for an eviction, every RDS or RDX
+of that set whose line is not busy waits for the bank too, behind them, so
+that a new request never takes a way ahead of an older one. This holds for new
+requests and for requests replayed from a busy line's waiting list, not for
+the waiters' own replays or the request that an EVDONE pass decides. Each bank
+keeps a count of these requests for every set in that set's replacement word,
+raised by each WAIT or EVICT outcome and lowered by each replay of a request
+that waited for the bank and by each EVDONE pass. A WAY_DISABLE write replays
 nothing: every waiter has either a busy candidate way or an older waiter ahead
 of it, and the end of that transaction or the older waiter's outcome replays
 the list.
@@ -524,8 +525,9 @@ Where requests meet:
   that is not listed waits behind it in the tracker, so its fabric READ
   follows the WRITE. If the other request reaches the bank first, the
   writeback is matched to its transaction.
-- Two requests of one line on one channel, the first waiting for the bank: the
-  second finds the set's waiter count raised and waits behind the first.
+- Two requests of one line on one channel, the first waiting for the bank or
+  for an eviction: the second finds the set's count raised and waits behind
+  the first.
 - An eviction notice and an invalidation of the same core: the notice never
   changes the ack count, and the core answers the invalidation as well.
 - A grant and an invalidation for one core: a core with a request pending

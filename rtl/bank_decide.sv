@@ -46,6 +46,7 @@ module bank_decide
   output logic                          set_less_requester,
   output logic                          rel_valid,
   output logic                          waits,
+  output logic                          evicts,
 
   // NEW SET CONTENTS
   output logic [15:0][ENTRY_DATA_W-1:0] next_entry,
@@ -210,8 +211,9 @@ module bank_decide
   logic needs_entry;
   logic retry;
 
-  // While requests of the set wait for the bank, a read of the set waits
-  // behind them, unless it is one of them or the request of an EVDONE.
+  // While requests of the set wait for the bank or an eviction, a read of the
+  // set waits behind them, unless it is one of them or the request of an
+  // EVDONE.
   logic held_back;
 
   assign held_back        = set_waiting && is_read && (is_core || (is_replay && !waiter_replay));
@@ -546,6 +548,7 @@ module bank_decide
   assign msg_valid          = !is_core || !completed;
   assign rel_valid          = is_core && completed;
   assign waits              = out_wait;
+  assign evicts             = out_evict;
   assign msg_has_txn        = held;
   assign msg_recall         = no_way ? victim_owned : (is_wb ? own_by_requester : line_owned);
   assign msg_granted        = update_s ? granted : {3'b000, update_x};

@@ -419,6 +419,7 @@ module dir_bank
   logic [15:0]       bank_waiter;   // entries of this bank waiting for it
   logic              waiter_replay;
   logic              decided_waits;
+  logic              decided_evicts;
   logic [15:0]       way_disable;
   logic              decided_rsp_valid;
   logic [3:0]        decided_rsp_type;
@@ -475,6 +476,7 @@ module dir_bank
     .set_less_requester (decided_set_less),
     .rel_valid          (decided_rel_valid),
     .waits              (decided_waits),
+    .evicts             (decided_evicts),
     .next_entry         (decide_entry),
     .write              (decide_write),
     .member             (decided_member),
@@ -542,8 +544,10 @@ module dir_bank
   end
 
   // WAITERS
-  // The bank marks each entry that it tells to wait, so that the entry's
-  // replay lowers its set's count. Shift and mask, as in the grant list.
+  // A set's count is raised by each request told to wait for the bank or an
+  // eviction, and lowered by each EVDONE pass and each replay of an entry that
+  // the bank marked when it told it to wait. Shift and mask, as in the grant
+  // list.
   assign waiter_replay = pass_kind == PASS_REPLAY && |(bank_waiter & (16'd1 << pass_txn[3:0]));
 
   always_ff @(posedge core_clk) begin
@@ -577,8 +581,8 @@ module dir_bank
       decided_set   <= pass_set;
       set_ways_q    <= decided_set_ways;
       set_less_q    <= decided_set_less;
-      wait_add_q    <= decided_waits;
-      wait_sub_q    <= waiter_replay;
+      wait_add_q    <= decided_waits || decided_evicts;
+      wait_sub_q    <= waiter_replay || pass_kind == PASS_EVDONE;
     end
   end
 

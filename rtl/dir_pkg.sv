@@ -60,7 +60,7 @@ package dir_pkg;
   // REPLACEMENT WORD FIELDS (data bits 56:0, check bits 63:57)
   localparam int R_PLRU_LSB   = 0;    // 15-bit tree
   localparam int R_CHAIN_LSB  = 15;   // one flag per way
-  localparam int R_WAIT_LSB   = 31;   // 4 bits, requests of the set waiting for the bank
+  localparam int R_WAIT_LSB   = 31;   // 4 bits, requests of the set waiting for the bank or an eviction
 
   // ENTRY STATES
   localparam logic [2:0] ST_INVALID     = 3'b000;
