@@ -474,10 +474,11 @@ pass, when it sends the end of one of its writebacks, and when it takes the
 outcome of a waiter's replay that does not wait again.
 
 While requests of a set wait for the bank or for an eviction, every RDS or RDX
-of that set whose line is not busy waits for the bank too, behind them, so
-that a new request never takes a way ahead of an older one. This holds for new
-requests and for requests replayed from a busy line's waiting list, not for
-the waiters' own replays or the request that an EVDONE pass decides. Each bank
+of that set waits for the bank too, behind them, whether its line is busy or
+not, so that a new request never takes a way or a place in a line's waiting
+list ahead of an older one. This holds for new requests and for requests
+replayed from a busy line's waiting list, not for the waiters' own replays or
+the request that an EVDONE pass decides. Each bank
 keeps a count of these requests for every set in that set's replacement word,
 raised by each WAIT or EVICT outcome and lowered by each replay of a request
 that waited for the bank and by each EVDONE pass. A WAY_DISABLE write replays

@@ -257,12 +257,12 @@ module bank_decide
   assign out_evs_clear = open_line && is_evs && any_hit;
   assign out_evs_ack   = is_request && is_evs && !(open_line && any_hit);
   assign out_bad       = is_request && bad_op;
-  assign want_defer    = is_request && line_busy && is_read;
+  assign want_defer    = is_request && line_busy && is_read && !held_back;
   assign want_miss     = read_miss && !no_way;
   assign want_inval    = (read_recall && !no_way) || (open_line && is_rdx && !own_by_requester && (line_owned || others));
   assign want_wb       = open_line && is_wb;
   assign want_evict    = no_way && can_evict;
-  assign want_wait     = (no_way && !can_evict && !no_candidate) || (is_request && !line_busy && held_back);
+  assign want_wait     = (no_way && !can_evict && !no_candidate) || (is_request && held_back);
   assign out_refuse    = no_candidate;
   assign needs_entry   = want_defer || want_miss || want_inval || want_wb || want_evict || want_wait;
   assign retry         = !held && needs_entry;
