@@ -16,9 +16,15 @@ MODEL_FAULTS := \
   protocol:REQUEST_DURING_WB:false:true \
   protocol:WB_MATCH_NEEDS_ENTRY:false:true \
   pipeline:SET_RULE_BY_SLOT:true:false \
-  pipeline:WRITE_AGE:2:3
+  pipeline:WRITE_AGE:2:3 \
+  pipeline:REPLAY_ALL_WAITERS:false:true \
+  pipeline:HOLD_NEW_READS:true:false
 
-.PHONY: model model-faults $(addprefix model-,$(MODELS))
+# each open case, turned on by one switch, must still make its model fail
+MODEL_OPEN := \
+  pipeline:ORDER_BEHIND_BUSY_LINE:false:true
+
+.PHONY: model model-faults model-open $(addprefix model-,$(MODELS))
 .SECONDARY:
 
 model: $(addprefix model-,$(MODELS))
@@ -44,18 +50,19 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_BUILD)/%.verifier
 	  echo "model $*: FAILED, see $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi
 
-model-faults: | $(MODEL_BUILD)/faults
-	@for fault in $(MODEL_FAULTS); do \
+model-faults model-open: | $(MODEL_BUILD)/faults
+	@label="$(if $(filter model-open,$@),open case,fault)"; \
+	for fault in $(if $(filter model-open,$@),$(MODEL_OPEN),$(MODEL_FAULTS)); do \
 	  set -- $$(echo $$fault | tr ':' ' '); \
 	  dir=$(MODEL_BUILD)/faults/$$1-$$2; mkdir -p $$dir; \
 	  sed "s/^\( *$$2: *\)$$3;/\1$$4;/" $(MODEL_SOURCE)/$$1.m > $$dir/$$1.m; \
-	  if cmp -s $(MODEL_SOURCE)/$$1.m $$dir/$$1.m; then echo "fault $$2: switch not found"; exit 1; fi; \
+	  if cmp -s $(MODEL_SOURCE)/$$1.m $$dir/$$1.m; then echo "$$label $$2: switch not found"; exit 1; fi; \
 	  $(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $$dir/$$1.c $$dir/$$1.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$dir/$$1.verifier $$dir/$$1.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIMEOUT) $$dir/$$1.verifier > $$dir/$$1.log 2>&1; \
 	  if grep -q "error(s) found" $$dir/$$1.log; then \
-	    echo "fault $$2: found ($$(grep -v 'states explored' $$dir/$$1.log | grep -m1 -A2 'error trace for the error' | tail -1 | sed 's/^[[:space:]]*//'))"; \
+	    echo "$$label $$2: found ($$(grep -v 'states explored' $$dir/$$1.log | grep -m1 -A2 'error trace for the error' | tail -1 | sed 's/^[[:space:]]*//'))"; \
 	  else \
-	    echo "fault $$2: NOT found, see $$dir/$$1.log"; exit 1; \
+	    echo "$$label $$2: NOT found, see $$dir/$$1.log"; exit 1; \
 	  fi; \
 	done

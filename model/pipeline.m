@@ -5,11 +5,12 @@ const
   LINE_COUNT: 3;             -- lines 0 and 1 in set 0, line 2 in set 1
   SET_COUNT: 2;
   WAY_COUNT: 2;
-  POOL_SIZE: 2;
-  TXN_COUNT: 3;
-  EVICT_TXN: 2;
+  POOL_SIZE: 3;              -- a waiter, an eviction's requester and a third read of the line
+  TXN_COUNT: 4;
+  EVICT_TXN: 3;
   REQ_PLACES: 2;
   TREQ_PLACES: 6;
+  RELAY_PLACES: 2;           -- messages between the bank and the tracker
   GRANT_MAX: 2;              -- two other cores can wait behind a reader
   BURST: 3;
 
@@ -22,6 +23,17 @@ const
 
   -- false gives the literal rule: the sets of the last two passes issued, however long ago
   SET_RULE_BY_SLOT: true;
+
+  -- true gives the replay order before L9: a bank event replays every waiter, and a replay
+  -- that waits again goes to the back
+  REPLAY_ALL_WAITERS: false;
+
+  -- false lets a new read of a set take a way ahead of the set's waiters
+  HOLD_NEW_READS: true;
+
+  -- true also checks the order of an RDX that waited behind a busy line, which a new RDX
+  -- of its line can still overtake between the final update and the replay (open)
+  ORDER_BEHIND_BUSY_LINE: false;
 
 type
   Core: 0..CORE_COUNT-1;
@@ -59,6 +71,7 @@ type
   end;
 
   SetWays: array [Way] of Entry;
+  Count: 0..TXN_COUNT;
 
   Message: record
     kind: MsgKind;
@@ -84,6 +97,7 @@ type
     grants: array [0..GRANT_MAX-1] of Txn;
     grantCount: 0..GRANT_MAX;
     ways: SetWays;               -- read data, then the data to write
+    waiting: Count;              -- the set's count of waiting requests, read and written with it
     message: Message;
   end;
 
@@ -114,6 +128,7 @@ type
     recallPend: array [Line] of boolean;
     wbRetry: array [Line] of boolean;
     busy: boolean;               -- a request awaits its answer
+    waited: boolean;             -- the request waited for the bank or an eviction
     retry: boolean;
     request: Request;
   end;
@@ -124,6 +139,8 @@ var
 
   -- BANK
   sram: array [SetIndex] of SetWays;
+  sramWaiting: array [SetIndex] of Count;
+  marked: TxnSet;                -- entries that the bank told to wait for it
   evictBusy: boolean;
   pipe: array [Age] of Pass;     -- pipe[a] was issued a slots ago
   lastSet: array [0..1] of record valid: boolean; set: SetIndex; end;
@@ -132,8 +149,12 @@ var
   txn: array [Txn] of Transaction;
   bankWait: record items: array [0..TXN_COUNT-1] of Txn; count: 0..TXN_COUNT; end;
   treq: record items: array [0..TREQ_PLACES-1] of TrackerRequest; count: 0..TREQ_PLACES; end;
+  relay: record items: array [0..RELAY_PLACES-1] of Message; count: 0..RELAY_PLACES; end;
 
   budget: 0..BURST;
+
+  -- RDX of each line from each channel, in the order that the bank took them
+  arrival: array [Segment] of array [Line] of record items: array [0..1] of Core; count: 0..2; end;
 
 -- HELPERS
 
@@ -211,9 +232,49 @@ end;
 
 -- RESPONSES, TAKEN BY THE CORES AT ONCE
 
+procedure RemoveArrival(c: Core; l: Line);
+var ch: Segment;
+begin
+  ch := SegOf(c);
+  if arrival[ch][l].count = 2 & arrival[ch][l].items[0] = c then
+    arrival[ch][l].items[0] := arrival[ch][l].items[1];
+    undefine arrival[ch][l].items[1];
+    arrival[ch][l].count := 1;
+  elsif arrival[ch][l].count = 1 & arrival[ch][l].items[0] = c then
+    undefine arrival[ch][l].items[0];
+    arrival[ch][l].count := 0;
+  elsif arrival[ch][l].count = 2 & arrival[ch][l].items[1] = c then
+    undefine arrival[ch][l].items[1];
+    arrival[ch][l].count := 1;
+  endif;
+end;
+
+-- an RDX that takes its line or joins its waiting list must not pass an older RDX of its
+-- channel that waits for the bank or an eviction
+procedure CheckNotAhead(c: Core; l: Line);
+var ahead: boolean;
+begin
+  ahead := true;
+  alias a: arrival[SegOf(c)][l] do
+    for i: 0..1 do
+      if i < a.count then
+        if a.items[i] = c then ahead := false; endif;
+        if ahead then
+          assert !core[a.items[i]].waited "RDX taken ahead of an older RDX that waits for the bank";
+        endif;
+      endif;
+    endfor;
+  endalias;
+end;
+
 procedure Grant(c: Core; l: Line; exclusive: boolean);
 begin
   assert core[c].busy & core[c].request.line = l "grant without a request";
+  if core[c].request.op = RDX then
+    CheckNotAhead(c, l);
+    assert !ORDER_BEHIND_BUSY_LINE | arrival[SegOf(c)][l].items[0] = c "RDX granted ahead of an older RDX of its channel";
+    RemoveArrival(c, l);
+  endif;
   if exclusive then
     assert forall d: Core do d = c | core[d].perm[l] = C_I endforall "second owner";
     core[c].perm[l] := C_M;
@@ -222,6 +283,7 @@ begin
     core[c].perm[l] := C_S;
   endif;
   core[c].busy := false;
+  core[c].waited := false;
   undefine core[c].request;
 end;
 
@@ -230,6 +292,8 @@ begin
   if op = WB then
     core[c].wbRetry[l] := true;
   else
+    if op = RDX then RemoveArrival(c, l); endif;
+    core[c].waited := false;
     core[c].retry := true;
   endif;
 end;
@@ -317,6 +381,12 @@ begin
   for t: Txn do p.message.granted[t] := false; endfor;
 end;
 
+procedure TellWait(var p: Pass);
+begin
+  SetMessage(p, M_WAIT);
+  p.waiting := p.waiting + 1;
+end;
+
 -- a request decided on the read data of its pass
 procedure Decide(var p: Pass);
 var
@@ -326,6 +396,18 @@ var
   victim: Line;
 begin
   s := SegOf(p.core);
+
+  -- a read of a set with waiters waits behind them, unless it is one of them or the
+  -- request of an EVDONE
+  if HOLD_NEW_READS & p.waiting > 0 & p.op != WB &
+     (p.kind = CORE_PASS | (p.kind = REPLAY_PASS & !marked[p.txn])) then
+    if p.kind = CORE_PASS & !p.hasTxn then
+      Retry(p.core, p.op, p.line);
+    else
+      TellWait(p);
+    endif;
+    return;
+  endif;
 
   if LineBusy(p.ways, p.line) then
     if p.op = WB then
@@ -379,12 +461,9 @@ begin
     return;
   endif;
 
+  -- the listed owner's entry stays, busy, until its write has completed
   if p.op = WB then
-    for i: Way do
-      if p.ways[i].valid & p.ways[i].line = p.line & p.ways[i].state = OWNED & p.ways[i].pres[p.core] then
-        ClearEntry(p.ways[i]);
-      endif;
-    endfor;
+    if LineOwned(p.ways, p.line) & Listed(p.ways, p.line, p.core) then MarkBusy(p.ways, p.line); endif;
     SetMessage(p, M_WB);
     return;
   endif;
@@ -419,10 +498,11 @@ begin
     endif;
   endfor;
   if evictBusy | !haveVictim then
-    SetMessage(p, M_WAIT);
+    TellWait(p);
     return;
   endif;
   SetMessage(p, M_EVICT);
+  p.waiting := p.waiting + 1;
   p.message.victim := victim;
   for c: Core do p.message.set[c] := Listed(p.ways, victim, c); endfor;
   p.message.recall := LineOwned(p.ways, victim);
@@ -445,6 +525,7 @@ begin
   switch txn[p.txn].kind
   case K_WB:
     core[p.core].wbPend[p.line] := false;
+    FreeLine(p.ways, p.line);
   case K_MISS, K_INVAL:
     if p.op = RDS then
       for i: Way do
@@ -493,6 +574,10 @@ end;
 
 procedure DecidePass(var p: Pass);
 begin
+  -- a replay of a request that the bank told to wait, and every EVDONE, lowers the count
+  if (p.kind = REPLAY_PASS & marked[p.txn]) | p.kind = EVDONE_PASS then
+    if p.waiting > 0 then p.waiting := p.waiting - 1; endif;
+  endif;
   switch p.kind
   case CORE_PASS, REPLAY_PASS:
     Decide(p);
@@ -506,6 +591,15 @@ begin
     evictBusy := false;
     Decide(p);
   endswitch;
+  if p.kind != UPDATE_PASS & p.hasTxn then
+    marked[p.txn] := p.message.kind = M_WAIT;
+  endif;
+  if p.kind != UPDATE_PASS & p.op = RDX then
+    if p.message.kind = M_MISS | p.message.kind = M_INVAL | p.message.kind = M_EVICT | p.message.kind = M_DEFER then
+      CheckNotAhead(p.core, p.line);
+    endif;
+    core[p.core].waited := p.message.kind = M_WAIT | p.message.kind = M_EVICT;
+  endif;
   if p.kind = CORE_PASS & p.hasTxn & (p.message.kind = M_NONE | p.message.kind = M_WB_MATCH) then
     FreeTxn(p.txn);
   endif;
@@ -517,7 +611,7 @@ procedure FindLineTxn(l: Line; var found: boolean; var h: Txn);
 begin
   found := false;
   for t: Txn do
-    if (txn[t].state = OPEN | txn[t].state = UPDATING) & txn[t].kind != K_WB & txn[t].line = l then
+    if (txn[t].state = OPEN | txn[t].state = UPDATING) & txn[t].line = l then
       assert !found "two transactions hold one line";
       found := true;
       h := t;
@@ -531,13 +625,33 @@ begin
   PushTreq(T_REPLAY, t);
 end;
 
+-- only the oldest waiter is replayed; it leaves the list when its replay does not wait again
 procedure ReplayBankWaiters();
 begin
-  for i: 0..TXN_COUNT-1 do
-    if i < bankWait.count then Replay(bankWait.items[i]); endif;
+  if REPLAY_ALL_WAITERS then
+    for i: 0..TXN_COUNT-1 do
+      if i < bankWait.count then Replay(bankWait.items[i]); endif;
+    endfor;
+    undefine bankWait;
+    bankWait.count := 0;
+  elsif bankWait.count > 0 & txn[bankWait.items[0]].state = WAITBANK then
+    Replay(bankWait.items[0]);
+  endif;
+end;
+
+function IsBankWaiter(t: Txn): boolean;
+begin
+  return exists i: 0..TXN_COUNT-1 do i < bankWait.count & bankWait.items[i] = t endexists;
+end;
+
+procedure LeaveBankWaiters(t: Txn);
+begin
+  assert bankWait.items[0] = t "a later waiter was decided first";
+  for i: 0..TXN_COUNT-2 do
+    if i + 1 < bankWait.count then bankWait.items[i] := bankWait.items[i+1]; endif;
   endfor;
-  undefine bankWait;
-  bankWait.count := 0;
+  undefine bankWait.items[bankWait.count-1];
+  bankWait.count := bankWait.count - 1;
 end;
 
 procedure ReplayWaiters(h: Txn; var granted: TxnSet);
@@ -593,9 +707,16 @@ var
   h: Txn;
   found: boolean;
   none: TxnSet;
+  waiter: boolean;
 begin
   if m.kind = M_NONE then return; endif;
   for i: Txn do none[i] := false; endfor;
+
+  -- a waiter's replay that does not wait again takes it off the list and replays the next
+  waiter := !REPLAY_ALL_WAITERS & m.pass = REPLAY_PASS & IsBankWaiter(m.txn);
+  if waiter & m.kind != M_WAIT then
+    LeaveBankWaiters(m.txn);
+  endif;
 
   if m.pass = EVDONE_PASS then
     ReplayWaiters(EVICT_TXN, none);
@@ -643,8 +764,10 @@ begin
     Invalidate(EVICT_TXN, m.victim, m.set);
   case M_WAIT:
     Hold(m.txn, WAITBANK, m);
-    bankWait.items[bankWait.count] := m.txn;
-    bankWait.count := bankWait.count + 1;
+    if !waiter then
+      bankWait.items[bankWait.count] := m.txn;
+      bankWait.count := bankWait.count + 1;
+    endif;
   case M_DONE:
     if m.pass = UPDATE_PASS then
       ReplayWaiters(m.txn, m.granted);
@@ -654,6 +777,10 @@ begin
       FreeTxn(m.txn);
     endif;
   endswitch;
+
+  if waiter & m.kind != M_WAIT then
+    ReplayBankWaiters();
+  endif;
 end;
 
 -- CROSSBAR
@@ -691,6 +818,7 @@ begin
     endif;
   endfor;
   p.ways := sram[SetOf(p.line)];
+  p.waiting := sramWaiting[SetOf(p.line)];
   p.message.kind := M_NONE;
 end;
 
@@ -734,6 +862,12 @@ begin
   p.line := reqq[ch].items[0].line;
   p.grantCount := 0;
   PopRequest(ch);
+  if p.op = RDX then
+    alias a: arrival[SegOf(p.core)][p.line] do
+      a.items[a.count] := p.core;
+      a.count := a.count + 1;
+    endalias;
+  endif;
   p.hasTxn := false;
   for t: Txn do
     if !p.hasTxn & t != EVICT_TXN & txn[t].state = FREE then
@@ -763,12 +897,19 @@ startstate "empty bank"
       core[c].wbRetry[l] := false;
     endfor;
     core[c].busy := false;
+    core[c].waited := false;
     core[c].retry := false;
   endfor;
   undefine reqq;
   for s: Segment do reqq[s].count := 0; endfor;
   for s: SetIndex do
     for w: Way do ClearEntry(sram[s][w]); endfor;
+    sramWaiting[s] := 0;
+  endfor;
+  for t: Txn do marked[t] := false; endfor;
+  undefine arrival;
+  for ch: Segment do
+    for l: Line do arrival[ch][l].count := 0; endfor;
   endfor;
   evictBusy := false;
   for a: Age do
@@ -784,6 +925,8 @@ startstate "empty bank"
   bankWait.count := 0;
   undefine treq;
   treq.count := 0;
+  undefine relay;
+  relay.count := 0;
   budget := BURST;
 endstartstate;
 
@@ -879,7 +1022,7 @@ endruleset;
 
 function Quiet(): boolean;
 begin
-  return !PipeBusy() & treq.count = 0 &
+  return !PipeBusy() & treq.count = 0 & relay.count = 0 &
     (forall s: Segment do reqq[s].count = 0 endforall) &
     (forall t: Txn do txn[t].state = FREE endforall) &
     (forall c: Core do !core[c].busy &
@@ -889,6 +1032,7 @@ end;
 -- one issue slot of two cycles: decide, write, deliver the message, then issue
 ruleset pick: Segment do
   rule "slot"
+    relay.count < RELAY_PLACES &
     (PipeBusy() | CanIssueTreq() | CanIssueCore(pick) |
      (SET_RULE_BY_SLOT & (lastSet[0].valid | lastSet[1].valid))) &
     (CanIssueTreq() | CanIssueCore(pick) | !CanIssueCore(1 - pick))
@@ -902,7 +1046,12 @@ ruleset pick: Segment do
     if pipe[WRITE_AGE].valid then
       alias p2: pipe[WRITE_AGE] do
         sram[SetOf(p2.line)] := p2.ways;
-        TakeMessage(p2.message);
+        sramWaiting[SetOf(p2.line)] := p2.waiting;
+        if p2.message.kind != M_NONE then
+          assert relay.count < RELAY_PLACES "message relay overflow";
+          relay.items[relay.count] := p2.message;
+          relay.count := relay.count + 1;
+        endif;
       endalias;
     endif;
 
@@ -935,6 +1084,21 @@ ruleset pick: Segment do
     endif;
   endrule;
 endruleset;
+
+-- the tracker takes the bank's messages in order, some slots after the pass wrote
+rule "tracker takes a bank message"
+  relay.count > 0
+==>
+var m: Message;
+begin
+  m := relay.items[0];
+  for i: 0..RELAY_PLACES-2 do
+    if i + 1 < relay.count then relay.items[i] := relay.items[i+1]; endif;
+  endfor;
+  undefine relay.items[relay.count-1];
+  relay.count := relay.count - 1;
+  TakeMessage(m);
+endrule;
 
 rule "slice is quiet, cores may start again"
   budget < BURST & Quiet()
