@@ -561,7 +561,9 @@ testbench's core models keep them.
 - A core that receives RETRY sends the same request again later, and so does
   a core whose RDS or RDX is answered ERR. A core whose
   WB is answered ERR, which only a fabric error response causes, still owns
-  the line and sends the WB again later.
+  the line and sends the WB again later. It drops a shared copy that it kept
+  for RECALL_S, because the directory lists it as owner again and the final
+  update of the WB sent again frees its entry.
 
 Under these rules a WB never meets a busy line whose transaction already holds
 a matched writeback or has issued its final update, so the tracker never

@@ -359,6 +359,8 @@ module tb_cores;
         if (op == int'(OP_WB) && kind == int'(RSP_ERR) && aweigh_tb.fabric.errors_delivered[index] == 0)
           aweigh_tb.scoreboard.fail($sformatf("WB of core %0d on line %0d answered ERR with no fabric error response on the line",
                                               core, index));
+        // A shared copy kept for RECALL_S goes, since the directory lists the writer as owner again.
+        if (op == int'(OP_WB) && kind == int'(RSP_ERR) && state[slot] == SHARED) state[slot] = INVALID;
         if (op == int'(OP_WB)) begin
           writebacks_resent++;
           send_later(core, op, index, retry_delay_min + $urandom_range(retry_delay_max - retry_delay_min));
