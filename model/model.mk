@@ -10,11 +10,22 @@ MODEL_CFLAGS  ?= -std=gnu11 -O2 -mcx16
 
 MODELS := protocol pipeline
 
+# variants of a model, one switch away from it, checked as models of their own
+MODEL_VARIANTS := \
+  protocol_errors:protocol:WRITE_ERRORS:0:1 \
+  protocol_reset:protocol:CORE_RESETS:0:1
+
+variant_names := $(foreach variant,$(MODEL_VARIANTS),$(word 1,$(subst :, ,$(variant))))
+variant_sources := $(addprefix $(MODEL_BUILD)/variants/,$(addsuffix .m,$(variant_names)))
+
 # each known fault, put back by one switch, must make its model fail
 MODEL_FAULTS := \
   protocol:WB_ACK_AT_WRITE:false:true \
   protocol:REQUEST_DURING_WB:false:true \
   protocol:WB_MATCH_NEEDS_ENTRY:false:true \
+  protocol_errors:WB_UNLISTS_WRITER:false:true \
+  protocol_reset:FLUSH_AFTER_EVERY_RESET:true:false \
+  protocol_reset:RESEND_ON_FLUSH:true:false \
   pipeline:SET_RULE_BY_SLOT:true:false \
   pipeline:WRITE_AGE:2:3 \
   pipeline:REPLAY_ALL_WAITERS:false:true \
@@ -22,12 +33,28 @@ MODEL_FAULTS := \
 
 # each open case, turned on by one switch, must still make its model fail
 MODEL_OPEN := \
-  pipeline:ORDER_BEHIND_BUSY_LINE:false:true
+  pipeline:ORDER_BEHIND_BUSY_LINE:false:true \
+  protocol_reset:RESPONSES_SURVIVE_RESET:false:true \
+  protocol_reset:RESEND_WRITTEN_WB:false:true
 
-.PHONY: model model-faults model-open $(addprefix model-,$(MODELS))
+.PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))
 .SECONDARY:
 
-model: $(addprefix model-,$(MODELS))
+model: $(addprefix model-,$(MODELS) $(variant_names))
+
+# $(call model_variant,NAME,SOURCE,SWITCH,FROM,TO)
+define model_variant
+$(MODEL_BUILD)/variants/$1.m: $(MODEL_SOURCE)/$2.m
+	@mkdir -p $(MODEL_BUILD)/variants
+	sed "s/^\( *$3: *\)$4;/\1$5;/" $$< > $$@
+	@if cmp -s $$< $$@; then echo "variant $1: switch $3 not found"; rm -f $$@; exit 1; fi
+
+$(MODEL_BUILD)/$1.c: $(MODEL_BUILD)/variants/$1.m | $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $$@ $$<
+endef
+
+variant_word = $(word $2,$(subst :, ,$1))
+$(foreach variant,$(MODEL_VARIANTS),$(eval $(call model_variant,$(call variant_word,$(variant),1),$(call variant_word,$(variant),2),$(call variant_word,$(variant),3),$(call variant_word,$(variant),4),$(call variant_word,$(variant),5))))
 
 $(MODEL_BUILD) $(MODEL_BUILD)/faults:
 	mkdir -p $@
@@ -39,7 +66,7 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
 # the verifier exits non-zero on an error or deadlock, timeout on a run past the limit
-$(addprefix model-,$(MODELS)): model-%: $(MODEL_BUILD)/%.verifier
+$(addprefix model-,$(MODELS) $(variant_names)): model-%: $(MODEL_BUILD)/%.verifier
 	@echo "model $*: checking with $(MODEL_THREADS) threads"
 	@start=$$(date +%s); \
 	if timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 && grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
@@ -50,13 +77,14 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_BUILD)/%.verifier
 	  echo "model $*: FAILED, see $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi
 
-model-faults model-open: | $(MODEL_BUILD)/faults
+model-faults model-open: $(variant_sources) | $(MODEL_BUILD)/faults
 	@label="$(if $(filter model-open,$@),open case,fault)"; \
 	for fault in $(if $(filter model-open,$@),$(MODEL_OPEN),$(MODEL_FAULTS)); do \
 	  set -- $$(echo $$fault | tr ':' ' '); \
+	  source=$(MODEL_SOURCE)/$$1.m; [ -f $$source ] || source=$(MODEL_BUILD)/variants/$$1.m; \
 	  dir=$(MODEL_BUILD)/faults/$$1-$$2; mkdir -p $$dir; \
-	  sed "s/^\( *$$2: *\)$$3;/\1$$4;/" $(MODEL_SOURCE)/$$1.m > $$dir/$$1.m; \
-	  if cmp -s $(MODEL_SOURCE)/$$1.m $$dir/$$1.m; then echo "$$label $$2: switch not found"; exit 1; fi; \
+	  sed "s/^\( *$$2: *\)$$3;/\1$$4;/" $$source > $$dir/$$1.m; \
+	  if cmp -s $$source $$dir/$$1.m; then echo "$$label $$2: switch not found"; exit 1; fi; \
 	  $(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $$dir/$$1.c $$dir/$$1.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$dir/$$1.verifier $$dir/$$1.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIMEOUT) $$dir/$$1.verifier > $$dir/$$1.log 2>&1; \

@@ -15,9 +15,6 @@ const
   FRSP_PLACES: 4;
   GRANT_MAX: 3;
 
-  -- new requests between two quiet points
-  BURST: 4;
-
   -- the second line is only read, by one core of the other segment
   SECOND_LINE_CORE: 2;
 
@@ -30,6 +27,37 @@ const
   -- set true to make a writeback that meets a busy line take a pool entry
   WB_MATCH_NEEDS_ENTRY: false;
 
+  -- fabric WRITEs answered with the error bit, and core resets of the slice, in a whole run;
+  -- the variants protocol_errors and protocol_reset of model/model.mk set one of them to 1
+  WRITE_ERRORS: 0;
+  CORE_RESETS: 0;
+
+  -- new requests between two quiet points, fewer in the variants to stay in five minutes
+  BURST: 4 - WRITE_ERRORS - 2 * CORE_RESETS;
+
+  -- true gives the rules before L1 and L2: a plain WB frees its writer's entry at its pass,
+  -- and an eviction in error frees its victim
+  WB_UNLISTS_WRITER: false;
+
+  -- false gives the rule before L3: a fabric reset inside the core reset leaves out the FLUSH
+  FLUSH_AFTER_EVERY_RESET: true;
+
+  -- false gives the core rule before L4: a WB that the core reset lost is not sent again
+  RESEND_ON_FLUSH: true;
+
+  -- true keeps the responses on the mesh through a core reset, so that a grant can reach its
+  -- core after the FLUSH (open)
+  RESPONSES_SURVIVE_RESET: false;
+
+  -- true sends again on FLUSH every WB not answered, as the core rule reads, also one whose
+  -- write completed before the reset lost its answer (open: it can overwrite a newer owner's
+  -- version); false sends again only a WB whose write had not completed
+  RESEND_WRITTEN_WB: false;
+
+  -- true gives the replay order before L9: every bank waiter is replayed at once, a replay
+  -- that waits again goes to the back, and new reads are not held behind the waiters
+  REPLAY_ALL_WAITERS: false;
+
 type
   Core: 0..CORE_COUNT-1;
   Segment: 0..1;
@@ -39,7 +67,7 @@ type
   Value: scalarset(2);
 
   Op: enum {RDS, RDX, WB, EVS};
-  RspType: enum {GNT_S, GNT_X, WB_ACK, EVS_ACK, RETRY};
+  RspType: enum {GNT_S, GNT_X, WB_ACK, EVS_ACK, RETRY, ERR};
   InvType: enum {INV, RECALL_S, RECALL_I};
   EntryState: enum {SHARED, OWNED, BUSY_NEW, BUSY_SHARED, BUSY_OWNED};
   MsgKind: enum {M_MISS, M_INVAL, M_WB, M_WB_MATCH, M_DEFER, M_EVICT, M_WAIT, M_DONE};
@@ -65,7 +93,7 @@ type
     kind: RspType;
     line: Line;
     data: Value;                 -- grants only
-    op: Op;                      -- RETRY only, which request it answers
+    op: Op;                      -- RETRY and ERR only, which request it answers
   end;
 
   InvSlot: record
@@ -101,6 +129,7 @@ type
     grantCount: 0..GRANT_MAX;
     core: Core;                  -- RSP
     line: Line;                  -- RSP
+    err: boolean;                -- RSP: ERR in place of WB_ACK
   end;
 
   FabricRequest: record
@@ -108,6 +137,7 @@ type
     txn: Txn;
     line: Line;
     data: Value;
+    writer: Core;                -- WRITE: whose WB it writes
   end;
 
   FabricResponse: record
@@ -115,6 +145,7 @@ type
     op: FabricOp;
     txn: Txn;
     data: Value;
+    failed: boolean;
   end;
 
   -- DIRECTORY AND TRACKER
@@ -147,6 +178,8 @@ type
     waiters: array [0..TXN_COUNT-1] of Txn;
     waitCount: 0..TXN_COUNT;
     requester: Txn;              -- eviction: the request waiting for it
+    failed: boolean;             -- an error response came back
+    listed: boolean;             -- a WB whose writer's entry the bank holds busy
   end;
 
   CoreLine: record
@@ -170,6 +203,8 @@ var
   -- BANK
   dir: array [Way] of Entry;
   evictBusy: boolean;
+  setWaiting: 0..TXN_COUNT;      -- requests of the set waiting for the bank or an eviction
+  marked: TxnSet;                -- entries that the bank told to wait for it
   msgq: record items: array [0..MSG_PLACES-1] of Message; count: 0..MSG_PLACES; end;
 
   -- TRACKER
@@ -187,6 +222,16 @@ var
 
   -- last value written to each line
   lastWrite: array [Line] of Value;
+
+  -- FABRIC ERRORS, RESETS AND THE FLUSH
+  errorsLeft: 0..WRITE_ERRORS;
+  resetsLeft: 0..CORE_RESETS;
+  flushActive: boolean;
+  flushPend: array [Core] of boolean;      -- a FLUSH flit is on its way to the core
+  flushAckDue: array [Core] of boolean;    -- the core owes its FLUSH ack
+  flushAcks: 0..CORE_COUNT;
+  lost: array [Core] of array [Line] of boolean;  -- a WB that the core reset lost
+  written: array [Core] of array [Line] of boolean;  -- the core's last WB has been written
 
 -- HELPERS
 
@@ -215,6 +260,7 @@ procedure PushWriteback(ch: Segment; c: Core; l: Line; d: Value);
 begin
   PushRequest(ch, WB, c, l);
   reqq[ch].items[reqq[ch].count-1].data := d;
+  if CORE_RESETS > 0 then written[c][l] := false; endif;
 end;
 
 procedure PopRequest(ch: Segment);
@@ -232,7 +278,7 @@ begin
   alias r: rspq[c].items[rspq[c].count] do
     r.kind := kind;
     r.line := l;
-    if kind = RETRY then r.op := op; endif;
+    if kind = RETRY | kind = ERR then r.op := op; endif;
   endalias;
   rspq[c].count := rspq[c].count + 1;
 end;
@@ -284,7 +330,7 @@ begin
   treq.count := treq.count + 1;
 end;
 
-procedure PushTreqResponse(c: Core; l: Line; t: Txn);
+procedure PushTreqResponse(c: Core; l: Line; t: Txn; err: boolean);
 begin
   assert treq.count < TREQ_PLACES "tracker queue overflow";
   undefine treq.items[treq.count];
@@ -293,6 +339,7 @@ begin
   treq.items[treq.count].grantCount := 0;
   treq.items[treq.count].core := c;
   treq.items[treq.count].line := l;
+  treq.items[treq.count].err := err;
   treq.count := treq.count + 1;
 end;
 
@@ -437,6 +484,15 @@ begin
   for i: Txn do m.granted[i] := false; endfor;
 end;
 
+procedure TellWait(pass: PassKind; t: Txn; var r: Request);
+var m: Message;
+begin
+  NewMessage(m, M_WAIT, pass, t, r);
+  PushMessage(m);
+  marked[t] := true;
+  setWaiting := setWaiting + 1;
+end;
+
 -- a request decided in the bank: at its first pass, a replay, or after its eviction
 procedure Decide(pass: PassKind; t: Txn; hasTxn: boolean; var r: Request);
 var
@@ -448,8 +504,31 @@ var
   others: CoreSet;
   anyOther: boolean;
   owner: Core;
+  listed: boolean;
+  waiter: boolean;
 begin
   s := SegOf(r.core);
+
+  -- the set's count falls at each replay of a request that the bank told to wait and at
+  -- each EVDONE, whose request was counted at its EVICT
+  waiter := pass = REPLAY_PASS & marked[t];
+  if waiter | pass = EVDONE_PASS then
+    if setWaiting > 0 then setWaiting := setWaiting - 1; endif;
+  endif;
+  if hasTxn then marked[t] := false; endif;
+
+  -- a read of a set with waiters waits behind them, unless it is one of them or the
+  -- request of an EVDONE
+  if !REPLAY_ALL_WAITERS & setWaiting > 0 & (r.op = RDS | r.op = RDX) &
+     (pass = CORE_PASS | (pass = REPLAY_PASS & !waiter)) then
+    if pass = CORE_PASS & !hasTxn then
+      Respond(r.core, RETRY, r.line, r.op);
+    else
+      if pass = CORE_PASS then txn[t].state := PENDING; endif;
+      TellWait(pass, t, r);
+    endif;
+    return;
+  endif;
 
   -- busy line
   if LineBusy(r.line) then
@@ -555,15 +634,19 @@ begin
   endif;
   if pass = CORE_PASS then txn[t].state := PENDING; endif;
 
-  -- writeback to a line that is not busy
+  -- writeback to a line that is not busy: the listed owner's entry stays, busy, until the
+  -- write has completed
   if r.op = WB then
+    listed := false;
     for w: Way do
       if dir[w].valid & dir[w].line = r.line & dir[w].state = OWNED & dir[w].pres[r.core] then
-        ClearWay(w);
+        listed := true;
+        if WB_UNLISTS_WRITER then ClearWay(w); else dir[w].state := BUSY_OWNED; endif;
       endif;
     endfor;
     NewMessage(m, M_WB, pass, t, r);
     m.data := r.data;
+    m.recall := listed & !WB_UNLISTS_WRITER;
     PushMessage(m);
     return;
   endif;
@@ -606,10 +689,10 @@ begin
     endif;
   endfor;
   if evictBusy | !haveVictim then
-    NewMessage(m, M_WAIT, pass, t, r);
-    PushMessage(m);
+    TellWait(pass, t, r);
     return;
   endif;
+  setWaiting := setWaiting + 1;
   NewMessage(m, M_EVICT, pass, t, r);
   m.victim := victim;
   LineSet(victim, m.set);
@@ -639,7 +722,29 @@ begin
     NewMessage(m, M_DONE, UPDATE_PASS, q.txn, r);
 
     if x.kind = K_WB then
-      Respond(x.core, WB_ACK, x.line, x.op);
+      if x.listed then
+        for w: Way do
+          if dir[w].valid & dir[w].line = x.line then
+            if x.failed then dir[w].state := OWNED; else ClearWay(w); endif;
+          endif;
+        endfor;
+      endif;
+      if x.failed then Respond(x.core, ERR, x.line, x.op); else Respond(x.core, WB_ACK, x.line, x.op); endif;
+    elsif x.failed then
+      -- the requester is not added and the line is written back without the busy state
+      for w: Way do
+        if dir[w].valid & dir[w].line = x.line then
+          dir[w].pres[x.core] := false;
+          if dir[w].state = BUSY_NEW | PresenceEmpty(w) then
+            ClearWay(w);
+          elsif dir[w].state = BUSY_SHARED then
+            dir[w].state := SHARED;
+          elsif dir[w].state = BUSY_OWNED then
+            dir[w].state := OWNED;
+          endif;
+        endif;
+      endfor;
+      Respond(x.core, ERR, x.line, x.op);
     else
       if x.rdNeed then d := x.rdData; else d := memory[x.line]; endif;
       if x.op = RDS then
@@ -723,6 +828,8 @@ begin
   txn[t].rdSent := false;
   txn[t].rdDone := false;
   txn[t].waitCount := 0;
+  txn[t].failed := false;
+  txn[t].listed := false;
 end;
 
 -- a waiting request keeps its request in its own entry
@@ -741,7 +848,8 @@ procedure FindLineTxn(l: Line; var found: boolean; var h: Txn);
 begin
   found := false;
   for t: Txn do
-    if (txn[t].state = OPEN | txn[t].state = UPDATING) & txn[t].kind != K_WB & txn[t].line = l then
+    if (txn[t].state = OPEN | txn[t].state = UPDATING) & (txn[t].kind != K_WB | txn[t].listed) &
+       txn[t].line = l then
       assert !found "two transactions hold one line";
       found := true;
       h := t;
@@ -755,13 +863,33 @@ begin
   PushTreq(T_REPLAY, t);
 end;
 
+-- only the oldest waiter is replayed; it leaves the list when its replay does not wait again
 procedure ReplayBankWaiters();
 begin
-  for i: 0..TXN_COUNT-1 do
-    if i < bankWait.count then Replay(bankWait.items[i]); endif;
+  if REPLAY_ALL_WAITERS then
+    for i: 0..TXN_COUNT-1 do
+      if i < bankWait.count then Replay(bankWait.items[i]); endif;
+    endfor;
+    undefine bankWait;
+    bankWait.count := 0;
+  elsif bankWait.count > 0 & txn[bankWait.items[0]].state = WAITBANK then
+    Replay(bankWait.items[0]);
+  endif;
+end;
+
+function IsBankWaiter(t: Txn): boolean;
+begin
+  return exists i: 0..TXN_COUNT-1 do i < bankWait.count & bankWait.items[i] = t endexists;
+end;
+
+procedure LeaveBankWaiters(t: Txn);
+begin
+  assert bankWait.items[0] = t "a later waiter was decided first";
+  for i: 0..TXN_COUNT-2 do
+    if i + 1 < bankWait.count then bankWait.items[i] := bankWait.items[i+1]; endif;
   endfor;
-  undefine bankWait;
-  bankWait.count := 0;
+  undefine bankWait.items[bankWait.count-1];
+  bankWait.count := bankWait.count - 1;
 end;
 
 procedure ReplayWaiters(h: Txn; var granted: TxnSet);
@@ -782,8 +910,15 @@ var
   h: Txn;
   found: boolean;
   none: TxnSet;
+  waiter: boolean;
 begin
   for i: Txn do none[i] := false; endfor;
+
+  -- a waiter's replay that does not wait again takes it off the list and replays the next
+  waiter := !REPLAY_ALL_WAITERS & m.pass = REPLAY_PASS & IsBankWaiter(m.txn);
+  if waiter & m.kind != M_WAIT then
+    LeaveBankWaiters(m.txn);
+  endif;
 
   -- the eviction ends with the pass that decides its waiting request
   if m.pass = EVDONE_PASS then
@@ -810,6 +945,7 @@ begin
     txn[m.txn].matched := true;
     txn[m.txn].writer := m.core;
     txn[m.txn].wbData := m.data;
+    txn[m.txn].listed := m.recall;
   case M_WB_MATCH:
     FindLineTxn(m.line, found, h);
     assert found "writeback matched to no transaction";
@@ -846,10 +982,12 @@ begin
     txn[EVICT_TXN].rdDone := false;
     txn[EVICT_TXN].waitCount := 0;
     txn[EVICT_TXN].requester := m.txn;
+    txn[EVICT_TXN].failed := false;
+    txn[EVICT_TXN].listed := false;
     SendInvalidations(EVICT_TXN, m.victim, m.set, m.recall, RECALL_I);
   case M_WAIT:
     HoldRequest(m.txn, WAITBANK, m);
-    AddBankWaiter(m.txn);
+    if !waiter then AddBankWaiter(m.txn); endif;
   case M_DONE:
     if m.pass = UPDATE_PASS then
       ReplayWaiters(m.txn, m.granted);
@@ -859,6 +997,10 @@ begin
       FreeTxn(m.txn);
     endif;
   endswitch;
+
+  if waiter & m.kind != M_WAIT then
+    ReplayBankWaiters();
+  endif;
 end;
 
 function PoolFree(): boolean;
@@ -909,6 +1051,20 @@ ruleset v: Value do
       lastWrite[l] := v;
     endfor;
     budget := BURST;
+    setWaiting := 0;
+    for t: Txn do marked[t] := false; endfor;
+    errorsLeft := WRITE_ERRORS;
+    resetsLeft := CORE_RESETS;
+    flushActive := false;
+    flushAcks := 0;
+    for c: Core do
+      flushPend[c] := false;
+      flushAckDue[c] := false;
+      for l: Line do
+        lost[c][l] := false;
+        written[c][l] := false;
+      endfor;
+    endfor;
   endstartstate;
 endruleset;
 
@@ -938,7 +1094,7 @@ ruleset c: Core; l: Line do
     endrule;
 
     rule "core sends EVS"
-      cl.perm = C_S & cl.pend = P_NONE & reqq[ch].count < REQ_PLACES & budget > 0
+      cl.perm = C_S & cl.pend = P_NONE & (!cl.wbPend | REQUEST_DURING_WB) & reqq[ch].count < REQ_PLACES & budget > 0
     ==>
       PushRequest(ch, EVS, c, l);
       cl.perm := C_I;
@@ -1054,10 +1210,14 @@ ruleset c: Core do
       case EVS_ACK:
         assert cl.pend = P_EVS "unexpected EVS_ACK";
         cl.pend := P_NONE;
-      case RETRY:
+      case RETRY, ERR:
+        -- a WB answered ERR still owns the data and is sent again, as a request answered ERR is;
+        -- a shared copy kept for RECALL_S is dropped, because the directory lists the writer as
+        -- owner again and frees its entry when the WB sent again completes
         if r.op = WB then
           assert cl.wbPend & !cl.wbRetry "unexpected RETRY of a WB";
           cl.wbRetry := true;
+          if r.kind = ERR & cl.perm = C_S then cl.perm := C_I; endif;
         else
           assert (r.op = RDS & cl.pend = P_RDS) | (r.op = RDX & cl.pend = P_RDX) "unexpected RETRY";
           assert !cl.retry "second RETRY";
@@ -1093,7 +1253,14 @@ ruleset ch: Segment do
       endif;
     endfor;
     if !hasTxn then t := 0; endif;
-    Decide(CORE_PASS, t, hasTxn, reqq[ch].items[0]);
+    alias r: reqq[ch].items[0] do
+      -- during the flush every RDS and RDX is answered RETRY
+      if flushActive & (r.op = RDS | r.op = RDX) then
+        Respond(r.core, RETRY, r.line, r.op);
+      else
+        Decide(CORE_PASS, t, hasTxn, r);
+      endif;
+    endalias;
     PopRequest(ch);
   endrule;
 endruleset;
@@ -1109,7 +1276,7 @@ begin
   PopTreq();
   switch q.kind
   case T_RSP:
-    Respond(q.core, WB_ACK, q.line, WB);
+    if q.err then Respond(q.core, ERR, q.line, WB); else Respond(q.core, WB_ACK, q.line, WB); endif;
   case T_UPDATE:
     Update(q);
   case T_REPLAY:
@@ -1119,7 +1286,16 @@ begin
     r.line := txn[q.txn].line;
     Decide(REPLAY_PASS, q.txn, true, r);
   case T_EVDONE:
-    FreeLine(txn[EVICT_TXN].line);
+    -- an eviction in error keeps its victim, whose matched writer still holds the data
+    if txn[EVICT_TXN].failed & !WB_UNLISTS_WRITER then
+      for w: Way do
+        if dir[w].valid & dir[w].line = txn[EVICT_TXN].line then
+          if dir[w].state = BUSY_OWNED then dir[w].state := OWNED; else dir[w].state := SHARED; endif;
+        endif;
+      endfor;
+    else
+      FreeLine(txn[EVICT_TXN].line);
+    endif;
     evictBusy := false;
     alias w: txn[EVICT_TXN].requester do
       undefine r;
@@ -1165,6 +1341,7 @@ ruleset t: Txn do
     ==>
       PushFabric(WRITE, t, x.line);
       freq.items[freq.count-1].data := x.wbData;
+      if CORE_RESETS > 0 then freq.items[freq.count-1].writer := x.writer; endif;
       x.wrSent := true;
     endrule;
 
@@ -1191,7 +1368,7 @@ ruleset t: Txn do
         PushTreq(T_EVDONE, t);
       else
         PushTreq(T_UPDATE, t);
-        if x.op = RDS & x.kind != K_WB then
+        if x.op = RDS & x.kind != K_WB & !x.failed then
           n := 0;
           for i: 0..TXN_COUNT-1 do
             if i < x.waitCount & n < GRANT_MAX then
@@ -1206,7 +1383,7 @@ ruleset t: Txn do
       endif;
 
       -- a matched WB is answered after its writer's ack and behind the final pass
-      if !WB_ACK_AT_WRITE & x.matched & x.kind != K_WB then PushTreqResponse(x.writer, x.line, t); endif;
+      if !WB_ACK_AT_WRITE & x.matched & x.kind != K_WB then PushTreqResponse(x.writer, x.line, t, x.failed); endif;
     endrule;
 
   endalias;
@@ -1214,21 +1391,29 @@ endruleset;
 
 -- MEMORY SIDE
 
+-- a WRITE answered with the error bit leaves memory as it was
+ruleset bad: boolean do
 rule "memory takes a fabric request"
-  freq.count > 0 & exists i: 0..FRSP_PLACES-1 do !frsp[i].full endexists
+  freq.count > 0 & exists i: 0..FRSP_PLACES-1 do !frsp[i].full endexists &
+  (!bad | (freq.items[0].op = WRITE & errorsLeft > 0))
 ==>
 var
   done: boolean;
 begin
   done := false;
+  if bad then errorsLeft := errorsLeft - 1; endif;
   for i: 0..FRSP_PLACES-1 do
     if !done & !frsp[i].full then
       alias q: freq.items[0] do
         frsp[i].full := true;
         frsp[i].op := q.op;
         frsp[i].txn := q.txn;
+        frsp[i].failed := bad;
         if q.op = WRITE then
-          memory[q.line] := q.data;
+          if !bad then
+            memory[q.line] := q.data;
+            if CORE_RESETS > 0 then written[q.writer][q.line] := true; endif;
+          endif;
         else
           frsp[i].data := memory[q.line];
         endif;
@@ -1242,6 +1427,7 @@ begin
   undefine freq.items[FREQ_PLACES-1];
   freq.count := freq.count - 1;
 endrule;
+endruleset;
 
 ruleset i: 0..FRSP_PLACES-1 do
   rule "tracker takes a fabric response"
@@ -1249,12 +1435,13 @@ ruleset i: 0..FRSP_PLACES-1 do
   ==>
     alias x: txn[frsp[i].txn] do
       assert x.state = OPEN "fabric response for a closed transaction";
+      if frsp[i].failed then x.failed := true; endif;
       if frsp[i].op = READ then
         x.rdDone := true;
         x.rdData := frsp[i].data;
       else
         x.wrDone := true;
-        if WB_ACK_AT_WRITE & x.kind != K_WB then PushTreqResponse(x.writer, x.line, frsp[i].txn); endif;
+        if WB_ACK_AT_WRITE & x.kind != K_WB then PushTreqResponse(x.writer, x.line, frsp[i].txn, frsp[i].failed); endif;
       endif;
     endalias;
     undefine frsp[i];
@@ -1264,7 +1451,8 @@ endruleset;
 
 function Quiet(): boolean;
 begin
-  return msgq.count = 0 & treq.count = 0 & freq.count = 0 &
+  return msgq.count = 0 & treq.count = 0 & freq.count = 0 & !flushActive &
+  (forall c: Core do !flushPend[c] & !flushAckDue[c] endforall) &
   (forall s: Segment do reqq[s].count = 0 endforall) &
   (forall c: Core do rspq[c].count = 0 endforall) &
   (forall t: Txn do txn[t].state = FREE endforall) &
@@ -1279,7 +1467,147 @@ rule "slice is quiet, cores may start again"
   budget := BURST;
 endrule;
 
+-- CORE RESET OF THE SLICE
+-- Everything inside the slice is lost: directory, entries, queues, the bridge FIFO and the
+-- fabric responses, which come back in the old epoch. Invalidations and acks on the mesh are
+-- dropped as well, which stands for the old epoch's acks that the tracker drops, and so are
+-- the responses on the mesh, as in the bench, where they reach the cores at once. The cores
+-- keep their caches. A request that the slice held is forgotten by its core, as the bench's
+-- cores do. A WB that it held is marked lost, and the core sends it again on FLUSH, unless
+-- its write had completed, in which case it counts as answered: a core cannot tell the two
+-- apart, which RESEND_WRITTEN_WB shows.
+
+function RequestQueued(c: Core; l: Line; wb: boolean): boolean;
+begin
+  return exists i: 0..REQ_PLACES-1 do
+    i < reqq[ChannelOf(c)].count & reqq[ChannelOf(c)].items[i].core = c &
+    reqq[ChannelOf(c)].items[i].line = l & (reqq[ChannelOf(c)].items[i].op = WB) = wb
+  endexists;
+end;
+
+function AnswerQueued(c: Core; l: Line; wb: boolean): boolean;
+begin
+  return exists i: 0..RSP_PLACES-1 do
+    i < rspq[c].count & rspq[c].items[i].line = l &
+    (rspq[c].items[i].kind = WB_ACK |
+     ((rspq[c].items[i].kind = RETRY | rspq[c].items[i].kind = ERR) & rspq[c].items[i].op = WB)) = wb
+  endexists;
+end;
+
+ruleset both: boolean do
+  rule "core reset of the slice"
+    resetsLeft > 0
+  ==>
+    resetsLeft := resetsLeft - 1;
+    for w: Way do ClearWay(w); endfor;
+    evictBusy := false;
+    setWaiting := 0;
+    for t: Txn do
+      FreeTxn(t);
+      marked[t] := false;
+    endfor;
+    undefine msgq;
+    msgq.count := 0;
+    undefine bankWait;
+    bankWait.count := 0;
+    undefine treq;
+    treq.count := 0;
+    undefine freq;
+    freq.count := 0;
+    for i: 0..FRSP_PLACES-1 do
+      undefine frsp[i];
+      frsp[i].full := false;
+    endfor;
+    if !RESPONSES_SURVIVE_RESET then
+      undefine rspq;
+      for c: Core do rspq[c].count := 0; endfor;
+    endif;
+    for c: Core do
+      for l: Line do
+        undefine inv[c][l];
+        inv[c][l].full := false;
+        undefine ack[c][l];
+        ack[c][l].full := false;
+        alias cl: cache[c][l] do
+          if cl.pend != P_NONE & !cl.retry & !RequestQueued(c, l, false) & !AnswerQueued(c, l, false) then
+            cl.pend := P_NONE;
+            cl.useOnce := false;
+          endif;
+          if cl.wbPend & !cl.wbRetry & !RequestQueued(c, l, true) & !AnswerQueued(c, l, true) then
+            if RESEND_WRITTEN_WB | !written[c][l] then
+              lost[c][l] := true;
+            else
+              cl.wbPend := false;
+              if cl.perm = C_I then undefine cl.data; endif;
+            endif;
+          endif;
+        endalias;
+      endfor;
+    endfor;
+
+    -- a fabric reset inside the core reset (both) counted as a reset of the cores before L3
+    if FLUSH_AFTER_EVERY_RESET | !both then
+      flushActive := true;
+      flushAcks := 0;
+      for c: Core do
+        flushPend[c] := true;
+        flushAckDue[c] := false;
+      endfor;
+    endif;
+  endrule;
+endruleset;
+
+function FlushWrites(c: Core): 0..LINE_COUNT;
+var n: 0..LINE_COUNT;
+begin
+  n := 0;
+  for l: Line do
+    if cache[c][l].perm = C_M | (lost[c][l] & RESEND_ON_FLUSH) then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- a core drops every copy, writes back what it owns and sends again each WB that the reset
+-- lost, then acks once every WB is answered
+ruleset c: Core do
+  rule "core takes FLUSH"
+    flushPend[c] & reqq[ChannelOf(c)].count + FlushWrites(c) <= REQ_PLACES
+  ==>
+    for l: Line do
+      alias cl: cache[c][l] do
+        if lost[c][l] & RESEND_ON_FLUSH then
+          PushWriteback(ChannelOf(c), c, l, cl.data);
+          lost[c][l] := false;
+        endif;
+        if cl.perm = C_M then
+          PushWriteback(ChannelOf(c), c, l, cl.data);
+          cl.wbPend := true;
+          cl.perm := C_I;
+        elsif cl.perm = C_S then
+          cl.perm := C_I;
+          if !cl.wbPend then undefine cl.data; endif;
+        endif;
+      endalias;
+    endfor;
+    flushPend[c] := false;
+    flushAckDue[c] := true;
+  endrule;
+
+  rule "core acks FLUSH"
+    flushAckDue[c] & forall l: Line do !cache[c][l].wbPend endforall
+  ==>
+    flushAckDue[c] := false;
+    flushAcks := flushAcks + 1;
+    if flushAcks = CORE_COUNT then flushActive := false; endif;
+  endrule;
+endruleset;
+
 -- PROPERTIES
+
+invariant "the flush waits for no WB that the core reset lost"
+  forall c: Core do forall l: Line do
+    (flushAckDue[c] & cache[c][l].wbPend) -> !lost[c][l]
+  endforall endforall;
 
 invariant "single writer or many readers"
   forall l: Line do forall c: Core do forall d: Core do
