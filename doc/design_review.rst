@@ -188,8 +188,10 @@ for their bank are replayed in arrival order (018b6dc), and a fabric WRITE
 caught by a fabric reset is sent again instead of answering ERR (df9eea9). A
 reviewer who had no part in them read only the interface, the plan and the
 change, and worked cases through them. No simulation was run for the review.
-Rows L5 to L8 and L11 were fixed in the text. The rows marked open stand in the
-README and in runs/weaknesses.rst, and no test covers them yet.
+Rows L5 to L8 and L11 were fixed in the text. Rows L1 to L4, L9 and L10 were
+fixed later in the text, the RTL and the models, each with a directed run that
+failed before its fix (runs/protocol_cases.rst). What they leave open stands
+in runs/weaknesses.rst.
 
 .. list-table::
    :header-rows: 1
@@ -206,23 +208,34 @@ README and in runs/weaknesses.rst, and no test covers them yet.
        behind it is granted memory's older version while the writer still
        owns the line.
      - high
-     - open: keep the writer listed until its WRITE completes, and write it
-       back as owner after an error response
-     - none (the bench sends no error response to a WRITE)
+     - a listed owner's WB keeps its entry busy until the WRITE completes;
+       its final update frees it with WB_ACK or, after an error response,
+       writes it back as owned with ERR, and the writer drops a copy kept for
+       RECALL_S (Requests, Core rules; 1ed7b22, 01208d7, eff1f21)
+     - run ``l1_write_error_owner``; ``wb_err_owner`` (third case
+       rewritten, 203f632); message model variant ``protocol_errors``,
+       fault ``WB_UNLISTS_WRITER``
    * - L2
      - An EVDONE whose matched WRITE gets an error response is both in error
        and freeing its victim, and the text names no requester for it.
      - medium
-     - open, with L1
-     - none
+     - an eviction in error keeps its victim, not busy, so the matched writer
+       stays owner; the EVDONE decides the waiting request, the eviction's
+       requester, which is not answered ERR (Fabric error responses;
+       1ed7b22, 01208d7)
+     - run ``l2_evict_write_error``; variant ``protocol_errors``, fault
+       ``WB_UNLISTS_WRITER``
    * - L3
      - A fabric reset that overlaps a core reset counts as a reset of both
        domains, so no FLUSH is sent while other tiles' cores may still hold
        lines. This predates both changes.
      - high
-     - open: the specification assumes that both resets together reset the
-       cores; a FLUSH after every core reset would remove the assumption
-     - none
+     - a FLUSH follows every core reset, power-on included (Flush after a
+       core reset; 1ed7b22, 014cf4b); the epoch rule is unchanged, see
+       runs/weaknesses.rst
+     - run ``l3_overlapping_resets``; every run starts after the FLUSH of
+       power-on; variant ``protocol_reset``, fault
+       ``FLUSH_AFTER_EVERY_RESET``
    * - L4
      - A core reset alone while a caught WRITE waits to be sent again loses
        it, and its writer, which acks FLUSH only once its WBs are answered,
@@ -230,8 +243,13 @@ README and in runs/weaknesses.rst, and no test covers them yet.
        window as long as the fabric reset, and a core reset during any plain
        WB has the same shape.
      - high
-     - open: a core rule that a WB not yet answered is sent again on FLUSH
-     - none
+     - a core answering FLUSH sends again every WB that the reset lost (Core
+       rules; 1ed7b22); the bench's cores do so by default (a65762f); no RTL
+       change. A WB whose write completed but whose answer was lost is sent
+       again too and can overwrite newer data: open
+     - runs ``l4_caught_write_core_reset``, ``l4_plain_wb_core_reset``,
+       ``core_reset``; variant ``protocol_reset``, fault
+       ``RESEND_ON_FLUSH``; open case ``RESEND_WRITTEN_WB``
    * - L5
      - Nothing said that the memory side drops the requests it took before a
        fabric reset, so a WRITE sent again could be answered twice.
@@ -260,16 +278,22 @@ README and in runs/weaknesses.rst, and no test covers them yet.
      - A new request of the same line can reach the bank between a bank event
        and the replay of an older waiter, and is served first.
      - medium
-     - open, with the race of a replay that waits again
-       (runs/weaknesses.rst)
-     - none
+     - only the head of a bank's waiting list is replayed, and a set's count
+       of requests waiting for the bank or an eviction holds every new read
+       of the set behind them (Requests waiting for the bank; 1ed7b22,
+       b63b1a9, adb7152, 30e459d); a waiter behind a busy line is still open
+     - runs ``l9_new_request_overtakes``, ``l9_replay_waits_again``,
+       ``park_order``; pipeline model, faults ``REPLAY_ALL_WAITERS`` and
+       ``HOLD_NEW_READS``; open case ``ORDER_BEHIND_BUSY_LINE``
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.
        This predates both changes.
      - low
-     - open: answer RETRY when a set has no candidate way
-     - none
+     - a read whose set has every way disabled or its own is answered RETRY,
+       and a WAY_DISABLE write replays nothing (Allocation and victims;
+       1ed7b22, 646ee42)
+     - run ``l10_no_candidate_way`` (the models leave out way disable)
    * - L11
      - "Arrival order" and the events that replay the bank's waiters were not
        defined.

@@ -2,10 +2,12 @@ Protocol and pipeline models
 ============================
 
 We check the protocol of doc/interface.rst before the RTL with two Murphi
-models, run by rumur. ``make -f model/model.mk model`` builds and runs both with
-4 threads and fails on any error, deadlock or run past five minutes.
-``make -f model/model.mk model-faults`` puts each fault below back into its model
-by one switch and fails unless the model finds it.
+models, run by rumur. ``make -f model/model.mk model`` builds and runs both, and
+two variants of the message model, with 4 threads and fails on any error,
+deadlock or run past five minutes. ``make -f model/model.mk model-faults`` puts
+each fault below back into its model by one switch and fails unless the model
+finds it. ``make -f model/model.mk model-open`` does the same for the open cases,
+whose counterexamples must still show.
 
 .. list-table::
    :header-rows: 1
@@ -15,13 +17,23 @@ by one switch and fails unless the model finds it.
      - time (4 threads)
      - result
    * - ``model/protocol.m``
-     - 15,765,736
-     - 176 s
+     - 15,815,486
+     - 187 s
+     - no error
+   * - ``protocol_errors`` (one fabric WRITE error, 3 new requests)
+     - 10,311,146
+     - 117 s
+     - no error
+   * - ``protocol_reset`` (one core reset, 2 new requests)
+     - 2,628,062
+     - 36 s
      - no error
    * - ``model/pipeline.m``
-     - 7,584,038
-     - 70 s
+     - 20,351,081
+     - 191 s
      - no error
+
+The figures are those of run ``protocol-model-1`` (runs/protocol_cases.rst).
 
 Message model
 -------------
@@ -43,13 +55,28 @@ contains:
   and line (unordered against everything else), the bank-to-tracker message
   queue and the crossbar's tracker queue (in order);
 - the fabric request FIFO and a memory side with one version per line, whose
-  responses return in any order.
+  responses return in any order;
+- in the variant ``protocol_errors``, one WRITE answered with the error bit,
+  ERR to the requester and the matched writer, and a writer kept listed until
+  its write completes;
+- in the variant ``protocol_reset``, one core reset of the slice at any time,
+  alone or with a fabric reset inside it, the FLUSH after it and the cores'
+  FLUSH rules;
+- the bank's count of waiters for the set, head-of-list replay and new reads
+  held behind the waiters.
+
+At a core reset the model drops the invalidations, acks and responses on the
+mesh with everything inside the slice. A core forgets a request that the slice
+held, as the bench's cores do, and sends again on FLUSH a WB that the slice
+held, unless its write had completed; both use knowledge that a real core does
+not have (see the open cases).
 
 A message that a state does not expect stops the run with an assertion. The
 checks are single writer or many readers, cached data equal to the last write,
 memory current whenever no core owns the line or has a writeback in flight,
 every grant carrying the last write, responses to a core arriving in the order
-of its requests, and no deadlock.
+of its requests, no core waiting to ack FLUSH for a WB that the reset lost,
+and no deadlock.
 
 Pipeline model
 --------------
@@ -61,17 +88,23 @@ pass a slot, the tracker's queue first, and never to a set that a pass issued
 in either of the two previous slots used. Three lines (two in set 0, one in
 set 1), three cores and two ways per set are modeled, with the same entries,
 pool, eviction entry, deferral, replay, bank waits, grouped grants and
-writeback matching as the message model. The bank has no stall and no bypass.
+writeback matching as the message model, with three pool entries, the waiter
+count in each set, read and written with it, and a relay of two messages
+between bank and tracker, which takes a message some slots after its pass.
+The bank has no stall and no bypass.
 
 Its checks are that every pass reads a set only after every earlier pass to
 that set has written it, that no line ever has two entries in one segment, that
-no two owners or an owner and a reader exist, and no deadlock.
+no two owners or an owner and a reader exist, that no RDX takes its line or
+joins its waiting list ahead of an older RDX of its channel that waits for the
+bank or an eviction, and no deadlock.
 
 What the models leave out
 -------------------------
 
-- Configuration passes, way disable, ECC, resets, the epoch, FLUSH and fabric
-  errors.
+- Configuration passes, way disable, ECC, fabric resets and the epoch. Core
+  resets and FLUSH are only in ``protocol_reset``, fabric errors only in
+  ``protocol_errors``.
 - Credits, beyond a place in each queue, and the combining of acks (every ack
   counts one core).
 - The pseudo-LRU tree (any non-busy way of another line is a victim) and the
@@ -85,7 +118,8 @@ What the models leave out
 
 To stay under five minutes, both models let the cores start at most a fixed
 number of new requests between two points where the slice is quiet (4 in the
-message model, 3 in the pipeline model). Resent requests and the writebacks
+message model, 3 in ``protocol_errors`` and the pipeline model, 2 in
+``protocol_reset``). Resent requests and the writebacks
 that recalls cause are not counted. With 4, the pipeline model had explored more
 than 17 million states after 5 minutes with 2 threads. The second
 line of the message model and the set-1 line of the pipeline model are only
@@ -129,8 +163,9 @@ below, and each needs a sentence in doc/interface.rst.
   takes the message of the EVDONE pass. The message queue keeps its order, so
   a DEFER or WAIT decided before a final update always reaches the tracker
   before that update's DONE.
-- A WB transaction ends with an UPDATE pass that sends WB_ACK and changes no
-  entry.
+- A WB transaction ends with an UPDATE pass that sends WB_ACK or ERR, and
+  frees the writer's entry, or gives it back as owned after ERR, when the
+  writer was listed.
 - Grouped grants take the oldest waiting RDS requests and pass over a waiting
   RDX or WB.
 - A grant that follows no fabric read carries, in the model, the memory's
@@ -166,6 +201,23 @@ that the model fails.
    * - 5. write seven cycles after the read
      - ``WRITE_AGE``
      - read before write
+   * - 6. a plain WB frees its writer, an eviction in error frees its victim
+       (L1, L2)
+     - ``WB_UNLISTS_WRITER`` in ``protocol_errors``
+     - writeback matched after the fabric read (the writer, unlisted by its ERR, sends the WB again into a miss that has read memory)
+   * - 7. no FLUSH after a core reset with a fabric reset inside (L3)
+     - ``FLUSH_AFTER_EVERY_RESET`` in ``protocol_reset``
+     - deadlock (a WB that the reset lost is never sent again, since no FLUSH comes)
+   * - 8. a WB lost in a core reset is not sent again (L4)
+     - ``RESEND_ON_FLUSH`` in ``protocol_reset``
+     - a core waits to ack FLUSH for a WB that the reset lost
+   * - 9. every bank waiter replayed at once, a replay that waits again at
+       the back (L9)
+     - ``REPLAY_ALL_WAITERS``
+     - deadlock
+   * - 10. new reads not held behind a set's waiters (L9)
+     - ``HOLD_NEW_READS``
+     - RDX taken ahead of an older RDX that waits for the bank
 
 Fault 1. Core 2 owns line 0 and sends WB. Core 1's RDS reaches the bank first,
 so RECALL_S goes to core 2. The WB is matched, its write completes and WB_ACK
@@ -201,3 +253,37 @@ this fault.
 
 Fault 5 is not in the specification. It shows that the read-before-write check
 fails when the write comes later than the set rule covers.
+
+Faults 6 to 10 are the rules before the fixes of review rows L1 to L4 and L9
+(doc/design_review.rst). Each counterexample is the old rule's, found on the
+present models. Fault 9 ends in deadlock rather than an order failure,
+because without the replay of the next waiter at a waiter's outcome a read
+held behind the set's waiters can be parked after the last bank event. Fault 10
+gives the order failure. The message model cannot show L9: its only line that
+an RDX may ask for never waits for its bank.
+
+Open cases
+----------
+
+Each open case has a switch that turns on a behaviour which the interface
+allows and the fixes do not yet cover. ``make model-open`` checks that the
+model still finds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - switch
+     - model result
+   * - an RDX that waits behind a busy line is overtaken by a new RDX of its
+       line between the final update and its replay
+     - ``ORDER_BEHIND_BUSY_LINE`` (pipeline)
+     - RDX granted ahead of an older RDX of its channel
+   * - a grant on the mesh at a core reset reaches its core after the FLUSH,
+       and the core owns a line that the directory has forgotten
+     - ``RESPONSES_SURVIVE_RESET`` (``protocol_reset``)
+     - grant carries a stale version
+   * - a WB whose write completed but whose answer the reset lost is sent
+       again on FLUSH and overwrites a newer owner's version
+     - ``RESEND_WRITTEN_WB`` (``protocol_reset``)
+     - a shared line has a current memory copy (failed)

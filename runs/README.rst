@@ -743,3 +743,47 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 12,571
      - signoff_pass.rst
+   * - ``protocol-synth-1``
+     - adb7152 (bank), b63b1a9 (tracker)
+     - ``dir_bank``, ``dir_tracker``
+     - synthesis
+     - bank +2, tracker -33 (estimates)
+     -
+     -
+     -
+     -
+     -
+     - protocol_cases.rst
+   * - ``protocol-sim-1``
+     - 30e459d
+     - all, bench (four-state)
+     - 19 runs pass, seeds 1 to 5
+     -
+     -
+     -
+     -
+     -
+     -
+     - protocol_cases.rst
+   * - ``protocol-sim-2``
+     - 30e459d
+     - all, bench (Verilator)
+     - 19 runs pass, seed 1
+     -
+     -
+     -
+     -
+     -
+     -
+     - protocol_cases.rst
+   * - ``protocol-model-1``
+     - 70e2236
+     - message and pipeline models
+     - ``make model``, faults and open cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - protocol_cases.rst

@@ -149,7 +149,9 @@ replayed first. For one line, B is then served first if a way frees between
 the two passes. The ``random`` run sees this interleaving about a thousand
 times a run, with no order check on it. Holding B back would leave it waiting
 on A's next bank event. The pipeline model (``model/pipeline.m``) still puts a
-replay that waits again at the back of the list and was not run again.
+replay that waits again at the back of the list and was not run again. Review
+row L9 fixed this later (runs/protocol_cases.rst): only the oldest waiter is
+replayed, and the outcome of a waiter's replay replays the next.
 
 Fix of the writeback after a fabric reset
 -----------------------------------------
@@ -198,10 +200,50 @@ Still open after this fix:
 
 - A plain WB whose WRITE gets a fabric error response (not a reset) is still
   answered ERR after its writer was unlisted, which opens the same window. The
-  bench sends no error response to a WRITE, so this is untested.
+  bench sends no error response to a WRITE, so this is untested. Review row L1
+  fixed this later, with the run ``l1_write_error_owner``
+  (runs/protocol_cases.rst).
 - A transaction with both a caught READ and a caught WRITE (a miss with a
   matched WB) is not reached by any run.
 - The old second part of ``fabric_reset_resend`` (a recall held behind a plain
   WB whose new owner's WB is matched into it) cannot be reached under the new
   rule outside a flush, so no run aims at that path now.
 - The runs with ``fork`` in ``wb_err_owner`` were made in one simulator only.
+
+Left open by the fixes of L1 to L4, L9 and L10
+----------------------------------------------
+
+The fixes are in runs/protocol_cases.rst. These cases stay open. The first
+three were found by the models and are kept as open cases of ``make
+model-open``; the others were found by reading and no run or model covers them.
+
+- A waiter behind a busy line can still be overtaken (``ORDER_BEHIND_BUSY_LINE``,
+  pipeline model). Between a transaction's final update and the replay of the
+  line's waiters a new RDX of the line finds it free and is granted ahead of an
+  older RDX of its channel. The set's count covers only requests that wait for
+  the bank or an eviction. No bench run aims at it.
+- A grant on the mesh at a core reset can reach its core after the FLUSH
+  (``RESPONSES_SURVIVE_RESET``, ``protocol_reset``), and the core then holds a
+  line that the directory has forgotten. The bench's router hands responses to
+  the cores at once, so no run can reach it; the interface has no rule for it.
+- A WB whose write completed but whose answer the core reset lost is sent
+  again on FLUSH and can overwrite the version of a core that owned the line
+  after it (``RESEND_WRITTEN_WB``, ``protocol_reset``). The L4 rule sends again
+  every WB not answered, and a core cannot tell such a WB from one whose write
+  never happened. The model's cores use knowledge that a core lacks to leave it
+  out, and the bench's cores send again every WB that the slice had taken, so
+  they could meet it, but no run does.
+- A WB still in the mesh at a core reset reaches the slice after it. A core
+  cannot tell it from a WB that the reset lost, so under the L4 rule it is sent
+  twice and answered twice. The bench's cores send again only the WBs that the
+  slice had taken.
+- An RDS or RDX that the slice held at a core reset is never answered, and no
+  core rule sends it again. The bench's cores forget such requests.
+- The epoch rule is unchanged: a reset of both domains clears the epoch. Since
+  L3 no longer assumes that such a reset resets the cores, acks of
+  transactions from before it still come, and when the epoch was already 0
+  they are taken as current and may end a new transaction of the same number
+  early.
+- While a set has waiters, every read of it waits, hits too, and one that finds
+  no free pool entry is answered RETRY. The workload has no waiters and its
+  figure is unchanged; other loads were not measured.
