@@ -478,10 +478,10 @@ of that set waits for the bank too, behind them, whether its line is busy or
 not, so that a new request never takes a way or a place in a line's waiting
 list ahead of an older one. This holds for new requests and for requests
 replayed from a busy line's waiting list, not for the waiters' own replays or
-the request that an EVDONE pass decides. Each bank
-keeps a count of these requests for every set in that set's replacement word,
-raised by each WAIT or EVICT outcome and lowered by each replay of a request
-that waited for the bank and by each EVDONE pass. A WAY_DISABLE write replays
+the request that an EVDONE pass decides. Each bank keeps a count of these
+requests for every set in that set's replacement word, raised by each WAIT or
+EVICT outcome and lowered by each replay of a request that waited for the bank
+and by each EVDONE pass. A WAY_DISABLE write replays
 nothing: every waiter has either a busy candidate way or an older waiter ahead
 of it, and the end of that transaction or the older waiter's outcome replays
 the list.

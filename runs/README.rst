@@ -744,10 +744,10 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 12,571
      - signoff_pass.rst
    * - ``protocol-synth-1``
-     - adb7152 (bank), b63b1a9 (tracker)
+     - 30e459d (bank), b63b1a9 (tracker)
      - ``dir_bank``, ``dir_tracker``
      - synthesis
-     - bank +2, tracker -33 (estimates)
+     - bank +5, tracker -33 (estimates)
      -
      -
      -

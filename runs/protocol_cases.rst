@@ -144,10 +144,12 @@ Run ``protocol-sim-1`` is the four-state simulator on 30e459d and later, seeds
      - 10 cycles
 
 Synthesis alone (run ``protocol-synth-1``, estimates at 952 ps, compared with
-the builds of ``route-13``): the bank of adb7152 has 37,875 cells and 5,036
-registers, +2 ps (36,976, 5,014 and +2 ps); the tracker of b63b1a9 has 95,489
-cells and 30,175 registers, -33 ps (94,357, 30,111 and -66 ps). The change of
-30e459d and later commits were not synthesized, and nothing was laid out.
+the builds of ``route-13``): the bank of 30e459d, the final bank RTL, has
+38,001 cells and 5,036 registers, +5 ps (36,976, 5,014 and +2 ps; 37,875 cells
+and +2 ps at adb7152); the tracker of b63b1a9, the final tracker RTL, has
+95,489 cells and 30,175 registers, -33 ps (94,357, 30,111 and -66 ps). The
+estimates carry no layout, and nothing was laid out, so the timing at
+1.05 GHz rests on these estimates alone; the top was not synthesized.
 
 Models
 ------
