@@ -100,11 +100,12 @@ check-vt-share-fault:
 
 # BENCH VERDICTS
 # Each made-up log in tests/cases/sim_verdict must get the verdict that its cases line names
-# against tb/misses.list. The bad inputs (a listed run that passes, fails for another reason,
+# against the list of misses kept beside them, tb/misses.list as it stood when all eight runs
+# of the review's open cases were listed. The bad inputs (a listed run that passes, fails for another reason,
 # fails on the bench's own set-up or leaves no verdict, and an unlisted run that fails) must
 # all fail, and a listed miss that fails as listed must not.
 VERDICT_CASES := tests/cases/sim_verdict
-VERDICT_MISSES ?= tb/misses.list
+VERDICT_MISSES ?= $(VERDICT_CASES)/misses.list
 
 .PHONY: check-sim-verdict
 check-sim-verdict:
