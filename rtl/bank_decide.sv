@@ -20,6 +20,8 @@ module bank_decide
   input  logic [15:0]                   victim_hit,
   input  logic [15:0][15:0]             same_line,   // entries i and j hold one line
   input  logic [14:0]                   plru,
+  input  logic                          set_waiting, // requests of this set wait for the bank
+  input  logic                          waiter_replay, // this replay is of such a request
 
   // BANK STATE
   input  logic [15:0]                   way_disable,
@@ -43,6 +45,8 @@ module bank_decide
   output logic [15:0]                   set_ways,    // entries that form the message's set
   output logic                          set_less_requester,
   output logic                          rel_valid,
+  output logic                          waits,
+  output logic                          evicts,
 
   // NEW SET CONTENTS
   output logic [15:0][ENTRY_DATA_W-1:0] next_entry,
@@ -79,6 +83,7 @@ module bank_decide
   // PASS DECODE
   logic              is_core;
   logic              is_update;
+  logic              is_replay;
   logic              is_evdone;
   logic              is_request;
   logic              held;
@@ -93,6 +98,7 @@ module bank_decide
 
   assign is_core           = kind == PASS_CORE;
   assign is_update         = kind == PASS_UPDATE;
+  assign is_replay         = kind == PASS_REPLAY;
   assign is_evdone         = kind == PASS_EVDONE;
   assign is_request        = !is_update;
   assign held              = !is_core || has_txn;
@@ -105,10 +111,17 @@ module bank_decide
   assign requester_segment = core[7:4];
   assign requester_bit     = 16'd1 << core[3:0];
 
-  // An EVDONE pass frees the victim's entries before it decides.
+  // An EVDONE pass frees the victim's entries before it decides. One in error
+  // keeps them, because the matched writer still holds the data.
+  logic evict_freed;
+  logic evict_kept;
+
+  assign evict_freed = is_evdone && !error;
+  assign evict_kept  = is_evdone && error;
+
   always_comb begin
     for (int way = 0; way < 16; way++) begin
-      present[way] = (state[way] != ST_INVALID) && !(is_evdone && victim_hit[way]);
+      present[way] = (state[way] != ST_INVALID) && !(evict_freed && victim_hit[way]);
     end
   end
 
@@ -193,17 +206,27 @@ module bank_decide
   logic read_miss;
   logic need_way;
   logic no_way;
+  logic no_candidate;
   logic can_evict;
   logic needs_entry;
   logic retry;
 
-  assign open_line        = is_request && !line_busy;
+  // While requests of the set wait for the bank or an eviction, a read of the
+  // set waits behind them, unless it is one of them or the request of an
+  // EVDONE.
+  logic held_back;
+
+  assign held_back        = set_waiting && is_read && (is_core || (is_replay && !waiter_replay));
+  assign open_line        = is_request && !line_busy && !held_back;
   assign own_by_requester = line_owned && requester_listed;
   assign read_shared      = open_line && is_rds && any_hit && !line_owned;
   assign read_recall      = open_line && is_rds && line_owned && !requester_listed;
   assign read_miss        = open_line && is_read && !any_hit;
   assign need_way         = !any_segment_hit && (read_miss || read_shared || read_recall);
   assign no_way           = need_way && !free_at_least[0];
+
+  // A set whose every way is disabled or the line's own can never give one.
+  assign no_candidate     = need_way && !(|(enabled & ~hit));
   assign can_evict        = victim_found && !(evict_busy && !is_evdone);
 
   logic out_grant_s;
@@ -213,6 +236,7 @@ module bank_decide
   logic out_evs_ack;
   logic out_bad;
   logic out_retry;
+  logic out_refuse;
   logic want_defer;
   logic want_miss;
   logic want_inval;
@@ -233,12 +257,13 @@ module bank_decide
   assign out_evs_clear = open_line && is_evs && any_hit;
   assign out_evs_ack   = is_request && is_evs && !(open_line && any_hit);
   assign out_bad       = is_request && bad_op;
-  assign want_defer    = is_request && line_busy && is_read;
+  assign want_defer    = is_request && line_busy && is_read && !held_back;
   assign want_miss     = read_miss && !no_way;
   assign want_inval    = (read_recall && !no_way) || (open_line && is_rdx && !own_by_requester && (line_owned || others));
   assign want_wb       = open_line && is_wb;
   assign want_evict    = no_way && can_evict;
-  assign want_wait     = no_way && !can_evict;
+  assign want_wait     = (no_way && !can_evict && !no_candidate) || (is_request && held_back);
+  assign out_refuse    = no_candidate;
   assign needs_entry   = want_defer || want_miss || want_inval || want_wb || want_evict || want_wait;
   assign retry         = !held && needs_entry;
   assign out_retry     = retry;
@@ -251,13 +276,17 @@ module bank_decide
   assign out_wait      = want_wait && !retry;
 
   // UPDATE OUTCOME
+  // The final update of a listed owner's writeback frees its entry, or after
+  // an error response gives it back as owned.
   logic update_error;
   logic update_x;
   logic update_s;
+  logic update_wb;
 
-  assign update_error = is_update && error;
+  assign update_error = is_update && error && !is_wb;
   assign update_x     = is_update && !error && is_rdx;
-  assign update_s     = is_update && !error && !is_rdx;
+  assign update_s     = is_update && !error && !is_rdx && !is_wb;
+  assign update_wb    = is_update && is_wb;
 
   // GRANTEES OF A SHARED UPDATE
   // Grantee 0 is the requester. A grantee shares the entry of its segment, or
@@ -382,9 +411,9 @@ module bank_decide
   always_comb begin
     for (int way = 0; way < 16; way++) begin
       owner_here[way] = make_owner && hit[way] && owner_way[way];
-      freed[way] = (is_evdone && victim_hit[way])
+      freed[way] = (evict_freed && victim_hit[way])
                 || (hit[way] && make_owner && !owner_way[way])
-                || (hit[way] && out_wb && own_by_requester && segment_hit[way])
+                || (update_wb && !error && listed[way])
                 || (hit[way] && out_evs_clear && !other[way])
                 || (hit[way] && update_error && (!other[way] || state[way][1:0] == 2'b00));
       member[way] = (hit[way] && !freed[way]) || alloc[way];
@@ -398,9 +427,9 @@ module bank_decide
         next_state[way] = ST_OWNED;
       end else if (hit[way] && update_s) begin
         next_state[way] = ST_SHARED;
-      end else if (hit[way] && update_error) begin
+      end else if ((hit[way] && (update_error || update_wb)) || (evict_kept && victim_hit[way])) begin
         next_state[way] = {1'b0, state[way][1:0]};
-      end else if ((hit[way] && out_inval) || (victim_line[way] && out_evict)) begin
+      end else if ((hit[way] && (out_inval || (out_wb && own_by_requester))) || (victim_line[way] && out_evict)) begin
         next_state[way] = {1'b1, state[way][1:0]};
       end else begin
         next_state[way] = state[way];
@@ -454,7 +483,7 @@ module bank_decide
   logic [2:0] grant_count;
   logic [31:0] grant_list;
 
-  assign completed = out_grant_s || out_grant_x || out_take || out_evs_clear || out_evs_ack || out_bad || out_retry;
+  assign completed = out_grant_s || out_grant_x || out_take || out_evs_clear || out_evs_ack || out_bad || out_retry || out_refuse;
 
   always_comb begin
     grant_count = 3'd0;
@@ -475,9 +504,11 @@ module bank_decide
       rsp_type = RSP_GNT_S;
     end else if (update_x) begin
       rsp_type = RSP_GNT_X;
-    end else if (update_error || out_bad) begin
+    end else if (update_error || out_bad || (update_wb && error)) begin
       rsp_type = RSP_ERR;
-    end else if (out_retry) begin
+    end else if (update_wb) begin
+      rsp_type = RSP_WB_ACK;
+    end else if (out_retry || out_refuse) begin
       rsp_type = RSP_RETRY;
     end else if (out_grant_s) begin
       rsp_type = RSP_GNT_S;
@@ -516,8 +547,10 @@ module bank_decide
 
   assign msg_valid          = !is_core || !completed;
   assign rel_valid          = is_core && completed;
+  assign waits              = out_wait;
+  assign evicts             = out_evict;
   assign msg_has_txn        = held;
-  assign msg_recall         = no_way ? victim_owned : line_owned;
+  assign msg_recall         = no_way ? victim_owned : (is_wb ? own_by_requester : line_owned);
   assign msg_granted        = update_s ? granted : {3'b000, update_x};
   assign set_ways           = no_way ? victim_line : hit;
   assign set_less_requester = !no_way;

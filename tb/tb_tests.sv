@@ -33,6 +33,8 @@ module tb_tests;
     return aweigh_tb.refmodel.add_line(bank, set, tag);
   endfunction
 
+  // Every core reset, power-on included, is followed by a FLUSH. The slice
+  // takes RDS and RDX again a few cycles after the last flush ack.
   task automatic wait_ready();
     int start;
     start = aweigh_tb.scoreboard.cycle;
@@ -44,6 +46,15 @@ module tb_tests;
         return;
       end
     end
+    while (aweigh_tb.cores.flush_expected) begin
+      cycles(1);
+      if (aweigh_tb.scoreboard.cycle - start > 2000) begin
+        aweigh_tb.scoreboard.fail($sformatf("the flush after the reset has not ended: %0d FLUSH flits, %0d of 256 acks",
+                                            aweigh_tb.cores.flush_flits, aweigh_tb.cores.flush_acks_sent));
+        return;
+      end
+    end
+    cycles(16);
   endtask
 
   task automatic wait_idle(int limit = 20000);
@@ -1707,7 +1718,7 @@ module tb_tests;
     int start;
     int first;
     int write_entry;
-    int read_entry;
+    int recall_entry;
     aweigh_tb.cores.write_percent = 100;
     aweigh_tb.cores.retry_delay_min = 400;
     aweigh_tb.cores.retry_delay_max = 400;
@@ -1773,13 +1784,12 @@ module tb_tests;
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
 
-    // A WB sent again after ERR meets a miss waiting behind another writeback
-    // The writer never changes the line, so the taker's grant from memory is
-    // current although the writer still owns the line after its ERR. The
-    // taker's WRITE is held, the reader's miss waits behind it in an odd
-    // entry, and bank 2's pool is full when the writer sends its WB again.
-    // That WB must be matched to the waiting miss, with no RETRY, and its
-    // WRITE must go ahead of the reader's READ in the same entry.
+    // A WB sent again after ERR meets the recall of its writer
+    // The writer's WRITE is answered with an error, so the writer stays the
+    // listed owner and the taker's RDX recalls it. The writer acks with the
+    // writeback flag set and sends its WB again 400 cycles after the ERR,
+    // when bank 2's pool is full. That WB must be matched to the recall, with
+    // no RETRY, and its WRITE must be sent in the recall's entry.
     aweigh_tb.cores.write_percent = 0;
     aweigh_tb.scoreboard.error_allowed = 1;
     x = line(2, 70, 1);
@@ -1799,19 +1809,12 @@ module tb_tests;
       end
       cycles(1);
     end
-    request(taker, RDX, x);
-    wait_answer(taker, x);
-    cycles(30);
-
-    aweigh_tb.fabric.hold_all = 1;
-    writes = aweigh_tb.fabric.writes;
-    request(taker, WB, x);
-    wait_write(taker, writes + 1);
-    request(reader, RDS, x);
-    cycles(30);
     first = event_line.size();
+    aweigh_tb.fabric.hold_all = 1;
+    request(taker, RDX, x);
+    cycles(30);
     retries = aweigh_tb.scoreboard.retries;
-    for (int k = 0; k < POOL_PER_BANK - 1; k++) request(core_of(k, 10), RDS, line(2, 71 + k, 1));
+    for (int k = 0; k < POOL_PER_BANK; k++) request(core_of(k, 10), RDS, line(2, 71 + k, 1));
     start = aweigh_tb.scoreboard.cycle;
     while (aweigh_tb.scoreboard.retries == retries && aweigh_tb.scoreboard.cycle - start < 200) cycles(1);
     if (aweigh_tb.scoreboard.retries == retries || !aweigh_tb.cores.waiting[slot])
@@ -1829,24 +1832,24 @@ module tb_tests;
     wait_idle();
 
     write_entry = -1;
-    read_entry = -1;
-    for (int i = first; i < event_line.size() && read_entry < 0; i++) begin
+    recall_entry = -1;
+    for (int i = first; i < event_line.size() && write_entry < 0; i++) begin
       if (event_line[i] != x) continue;
+      if (event_kind[i] == EVENT_INV + int'(INV_RECALL_I) && recall_entry < 0) recall_entry = event_txn[i];
       if (event_kind[i] == EVENT_WRITE) write_entry = event_txn[i];
-      if (event_kind[i] == EVENT_READ) read_entry = event_txn[i];
     end
-    $display("line %0d: first READ after the pool filled in entry %0d, WRITE before it in entry %0d", x,
-             read_entry, write_entry);
-    if (read_entry < 0 || read_entry % 2 == 0)
-      aweigh_tb.scoreboard.fail($sformatf("bench: the miss of core %0d took entry %0d, not an odd one", reader, read_entry));
-    if (write_entry != read_entry)
-      aweigh_tb.scoreboard.fail($sformatf("the WB of core %0d was not matched to the miss of core %0d waiting in entry %0d",
-                                          writer, reader, read_entry));
+    $display("line %0d: recall of core %0d in entry %0d, WRITE sent again in entry %0d", x, writer, recall_entry,
+             write_entry);
+    if (recall_entry < 0)
+      aweigh_tb.scoreboard.fail($sformatf("the RDX of core %0d did not recall core %0d after its ERR", taker, writer));
+    else if (write_entry != recall_entry)
+      aweigh_tb.scoreboard.fail($sformatf("the WB of core %0d was not matched to its recall in entry %0d", writer,
+                                          recall_entry));
     if (aweigh_tb.cores.writebacks_resent != resent + 1)
       aweigh_tb.scoreboard.fail($sformatf("core %0d sent its WB %0d times after one ERR", writer,
                                           aweigh_tb.cores.writebacks_resent - resent));
-    if (aweigh_tb.cores.state[reader * LINES + x] != aweigh_tb.cores.SHARED)
-      aweigh_tb.scoreboard.fail($sformatf("core %0d was not granted line %0d", reader, x));
+    if (aweigh_tb.cores.state[taker * LINES + x] != aweigh_tb.cores.MODIFIED)
+      aweigh_tb.scoreboard.fail($sformatf("core %0d was not granted line %0d", taker, x));
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
     final_checks();
@@ -2088,17 +2091,16 @@ module tb_tests;
   endtask
 
   // L4: A CORE RESET ALONE WHILE A WRITE IS OPEN
-  // The cores keep the interface's rules: a WB lost in the slice is not sent
-  // again, and a core acks FLUSH only once its WBs are answered. Under those
-  // rules the flush can hang, so the fault is in the interface's text. The
+  // The cores keep the interface's rules: a WB lost in the slice is sent
+  // again when the FLUSH arrives, and a core acks FLUSH only once its WBs are
+  // answered. The plusarg +keep_waiting gives the rule before the fix, under
+  // which the WB is never sent again and the flush hangs. The
   // writer owns a line with a version that memory lacks and sends WB. With
   // caught set, a fabric reset catches its WRITE, which then waits in the
   // slice to be sent again while the memory side takes nothing; otherwise
   // the memory side takes the WRITE and keeps it. A core reset alone comes in
   // that window. The flush must then end and the writer's WB be answered,
-  // with memory holding its version. The plusarg +resend_on_flush makes the
-  // cores send such a WB again when the FLUSH arrives, the core rule that the
-  // review proposes.
+  // with memory holding its version.
   task automatic core_reset_with_writeback_open(bit caught);
     int writer;
     int x;
@@ -2108,8 +2110,8 @@ module tb_tests;
     int old_responses;
     int unsigned written;
     aweigh_tb.cores.write_percent = 100;
-    aweigh_tb.cores.writeback_rule = $test$plusargs("resend_on_flush") ? aweigh_tb.cores.RESEND_ON_FLUSH :
-                                                                        aweigh_tb.cores.KEEP_WAITING;
+    aweigh_tb.cores.writeback_rule = $test$plusargs("keep_waiting") ? aweigh_tb.cores.KEEP_WAITING :
+                                                                     aweigh_tb.cores.RESEND_ON_FLUSH;
     writer = core_of(3, 6);
     wait_ready();
     x = line(1, 70, 1);
