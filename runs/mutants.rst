@@ -329,3 +329,25 @@ requests.
            changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: nothing fails under the pending row dir_bank:mutants in signoff
            1.6d: remove the row if its fault is mended
+
+Draw after the protocol fixes
+-----------------------------
+
+Run ``mutants-8``: the same command on the RTL and bench of 7765b0a, which
+holds the fixes of review rows L1 to L4, L9 and L10 and their eight directed
+runs, three levels side by side with ``-j 4``. The draw moves with the RTL's
+text, and the bank now misses its bar for all modules:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 646 s     (dir_bank: 25 of 30, 83.3%; control 15 of 20, 75%)
+
+Two bank survivors are new. Mutant 14 inverts bit 12 of
+``add_bits[way] | grantee_bit[grantee]`` (``bank_decide.sv`` line 362), the
+sharer bit that a grouped grant adds for one grantee, and mutant 94 holds
+``is_replay`` at 0 (line 101), the flag by which the fixed L9 order tells a
+replay from a new request. The other eight are those judged above. Both new
+ones need a better test: a grouped grant whose grantee later gets a RECALL or
+an invalidation of that line, and a replay that meets a new read of its set in
+the same cycle. Until those tests exist the bank's row stands in
+signoff/pending without a 'tool:' reason.
