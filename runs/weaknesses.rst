@@ -205,3 +205,23 @@ Still open after this fix:
   WB whose new owner's WB is matched into it) cannot be reached under the new
   rule outside a flush, so no run aims at that path now.
 - The runs with ``fork`` in ``wb_err_owner`` were made in one simulator only.
+
+A matched writeback sent again on FLUSH
+---------------------------------------
+
+Found by a stress trial of the tracker set pool with two slots
+(runs/tracker_ports.rst), in ``core_reset`` seed 1; seeds 2 to 6 pass, and the
+RTL of f2612a9 passes seed 1::
+
+   ERROR cycle 2372: grant to core 226 on line 16 carries version 0010000c, last written 0010001a
+
+Core 103 wrote back version 0c, and the writeback was matched to the recall
+that then granted core 185. The core reset came after that grant and before
+core 103's WB_ACK, which waits behind the final update. During the flush core
+103 sent its WB again, after core 185's WB of 1a, so memory ended with the
+older version and a later read was granted it. The pool only changed the
+timing. doc/interface.rst does not say whether a core whose WB awaits WB_ACK
+sends it again on FLUSH, and the testbench's cores do. Either the core-side
+rule must drop such a line on FLUSH, or the slice must order a flushed WB
+behind a newer owner's. No run of the committed bench reaches this order, and
+it is not fixed.
