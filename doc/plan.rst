@@ -245,6 +245,230 @@ SRAMs, 128 bits a transaction. Each transaction keeps its 256-bit invalidation
 set in flops until its flits are sent. The four-channel ack decrement and the
 completion detect stay in one cycle.
 
+Tracker set pool and message lanes
+----------------------------------
+
+This is a proposal for review. No RTL has changed yet. The sign-off's four
+timing audits of the tracker trace every port on its own, twice in each mode,
+and a whole run of the tracker needs about 13 hours (signoff-tracker-6). Trial
+layouts showed that the time of one trace follows the tracker's ports rather
+than its cells or flops (runs/tracker_ports.rst). The change has three parts:
+a shared pool of invalidation sets, message lanes that spread each message's
+header over both beats, and tracker pins cut to the bits that the tracker
+reads or drives. The pool saves a third of the flops, which shortens the scan
+pins and the other checks. Together the three save 511 of 1,826 ports.
+
+Set pool
+~~~~~~~~
+
+Today each of the 64 transactions has its own 256-bit set (16,384 flops),
+although a set is dead once its flits are sent. We keep eight sets instead.
+
+- Each place of a bank's four-place message queue takes the set of the message
+  that it holds, straight from the two beats, as the store does now.
+- A message that carries a set (INVAL, EVICT, with an entry) is taken from the
+  head of its queue only while a slot is free. Its set is copied into the slot
+  in the cycle after, from the place that it left. The place is written again
+  no earlier than three cycles after its pop, so the copy is safe.
+- The transaction keeps the slot number beside its pending segments. The slot
+  is free again in the cycle after its last flit reads its mask, or at once
+  when the message opens nothing that sends. FLUSH takes no slot.
+
+While no slot is free, the message stays at the head of its bank's queue and
+the bank's later messages stay behind it. The tracker returns no credit for
+that bank, so once the bank's five message credits are spent the crossbar
+issues it no pass. Heads of the other banks are still taken. Neither the bank
+nor the hub changes for this.
+
+The size comes from what the invalidation channel can drain. The sender works
+through one set at a time: it picks the entry, reads the line from the payload
+memory and then sends one flit a cycle for each listed segment, so a set takes
+at least five cycles and the channel drains at most 0.2 sets a cycle. The
+sustained workload opens 0.085 recalls a cycle (5% of 1.7 requests), each one
+flit, which keeps the sender about 43% busy. With that load the chance that
+more than eight sets wait at once is roughly 0.43 to the eighth power, about
+0.1%. In the present RTL the bench's workload runs never had more than six sets
+live, counting those still in the queues (three seeds). Eight slots cost 2,048
+flops and a 3-bit slot number.
+
+Message lanes
+~~~~~~~~~~~~~
+
+Each bank's lane to the tracker keeps its valid, beat and two-beat rhythm, so
+a bank still sends one message every two cycles and the message path never
+costs a pass. The header now rides over both beats beside the set halves, and
+a lane carries 176 bits a beat in place of 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - ``msg_word`` [175:128]
+     - ``msg_word`` [127:0]
+   * - 0
+     - header [94:47]
+     - set, cores 0 to 127
+   * - 1
+     - header [46:0], bit 175 zero
+     - set, cores 128 to 255
+
+The 95-bit header is kind, entry [3:0], has entry, op, core, line, data and
+the recall flag, high bits first. EVICT carries the victim's tag in data
+[26:0] and DONE its grantees in data [3:0], because neither message uses the
+request's data. The entry's bank bits [5:4] are dropped, since the lane gives
+the bank. The relay in the hub packs the beats and holds the second beat's
+47 header bits for one cycle. An empty relay still passes a message straight
+through, so no latency is added.
+
+We also weighed merging the four lanes into fewer in the hub. A merged lane is
+busy with one bank while another bank's message arrives, so a relay then holds
+a message while the tracker's queue still has room, and the five credits of
+each bank no longer bound what the relay must hold. Each relay would need a
+place for every credit, five messages of 382 bits, which is about 6,100 flops
+more in the top, to keep the message path from costing passes. Two banks on one lane of single-beat messages would give
+the same pin count as the packed lanes, with a cycle more on every message.
+
+Tracker pins
+~~~~~~~~~~~~
+
+The top drives constant zeros and drops unread bits outside the tracker, so
+these pins go:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - now
+     - proposed
+   * - ``msg_*`` (four lanes)
+     - 1,032
+     - 712 (``msg_valid``, ``msg_beat``, ``msg_word``)
+   * - ``ack_flit``
+     - 64
+     - 52 (bits [15:3] of each flit)
+   * - ``cfg_data``
+     - 32
+     - 1 (the status clear)
+   * - ``frsp_data``
+     - 96
+     - 42 (op, epoch, entry, version, error)
+   * - ``inv_flit``
+     - 96
+     - 71 (bits [95:25])
+   * - ``freq_data``
+     - 96
+     - 83 (bits [95:13])
+   * - ``scan_in``, ``scan_out``
+     - 80 each
+     - 52 each
+
+The pool takes the tracker from 30,111 to about 19,100 flops, so 52 chains of
+at most 390 flops leave room for late changes. The slice's scan ports drop
+from 182 to 154 bits.
+
+Throughput
+~~~~~~~~~~
+
+Hits send no message and see no change. A transaction's messages keep the
+same lane rate and credits, so only a full pool can slow a bank. In a trial of
+the pool in the present top, the workload reached 1.70 to 1.74 requests a
+cycle on five seeds, as today, with the pool never full and at most five slots
+in use. Hit latency stays 10 cycles.
+
+Deadlock
+~~~~~~~~
+
+- Pool full. A slot is freed by the sender alone, which needs only the
+  entry open, invalidation credits and a turn at the payload read port. The
+  router always returns invalidation credits and the read port is shared
+  round robin. A set whose transaction is held behind another on its line
+  keeps its slot until that transaction ends. The bank sends INVAL or EVICT
+  only for a line that it does not hold busy, so the transaction in front is a
+  writeback, which ends on its fabric write and its WB_ACK. Neither needs a
+  bank message place, so a held set never waits for its own bank's queue.
+  This is argued, not yet proved: the protocol model must check it.
+- Lanes full. The lanes keep today's credits and rhythm, and nothing new waits
+  on a lane.
+- A FLUSH in progress. FLUSH takes no slot, and requests that need an entry are
+  refused meanwhile apart from WB, which carries no set, so the flush's 16
+  flits wait only for invalidation credits.
+
+Resets
+~~~~~~
+
+- A core reset alone clears the free slots with everything else in the core
+  domain: the queues, the relays and the crossbar's credits. The sets that it
+  drops belong to transactions that the flush replaces, and acks of the old
+  epoch are dropped as now.
+- A fabric reset alone touches no set. A set held behind a writeback whose
+  WRITE the reset caught keeps its slot until the WRITE sent again is
+  answered, which the bridge's return from reset bounds.
+
+Size and sign-off time
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - now (route-13)
+     - proposed (trial B)
+   * - ports
+     - 1,826
+     - 1,315
+   * - synthesized cells
+     - 94,355
+     - 78,030
+   * - flops
+     - 30,111
+     - 19,117
+   * - placed cells
+     - 127,247
+     - 98,889
+   * - core area (um2, 55%)
+     - 33,324
+     - 24,472
+   * - audit trace rate (ports a minute, func)
+     - 4.85
+     - 7.40
+   * - whole run (hours)
+     - 13.2
+     - 5.3 to 6.6
+
+The rates come from the audits of runs ``signoff-tracker-6`` and ``so-b``
+(runs/tracker_ports.rst). The upper figure counts from the end of the audit's
+set-up, as today's 13 hours were counted, and the lower from the first traced
+port. The whole run drops from about 13 hours to between 5.3 and 6.6, so
+the proposal alone misses five hours by up to a third. A trace of trial B took
+about half the time of one of trial A, whose netlist is within 7% of B's but
+which keeps 1,826 ports, so the audits grow faster than the port count. About
+35 more pins are easy to cut: the victim tag folded into ``treq_data`` for
+EVDONE (27), the four ``free_mask`` bits of the eviction entries, which are
+always zero, and 50 scan chains in place of 52. Beyond that the lanes would
+have to narrow further, which needs a second relay place for each bank. The
+audit sessions also need patience 7 at this length, against 2 today.
+
+Documents and models
+~~~~~~~~~~~~~~~~~~~~
+
+doc/interface.rst changes in its tracker port table (the lanes, ``ack_flit``,
+``cfg_data``, ``frsp_data``, ``inv_flit``, ``freq_data`` and scan widths) and
+in the slice's ``scan_in`` and ``scan_out`` width. Its text on credits,
+message order and the relay stands. This plan's Tracker section, its scan
+counts, the floorplan's tracker width and the partition pin tables follow, and
+signoff/dir_tracker.toml drops the unread-input entries whose pins go.
+
+The Murphi models need these changes before the RTL:
+
+- ``protocol.m``: a pool of one or two sets; an INVAL or EVICT message is taken
+  from the queue only with a free slot and otherwise stays at its head; the
+  invalidations go out in a rule of their own once the transaction is open,
+  and that rule frees the slot; a held transaction keeps its slot. The run
+  must still find no deadlock, which checks the argument above.
+- ``pipeline.m``: the crossbar's message credits (today one place a queue), so
+  that a bank whose tracker queue is blocked gets no pass while the set rule
+  and write order still hold.
+
 Partition budgets
 -----------------
 

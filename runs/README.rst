@@ -709,3 +709,25 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 12,836
      - eco_a.rst
+   * - ``trial-a``
+     - f2612a9 and scratch RTL
+     - ``dir_tracker``, set pool alone (not committed)
+     - finish, GDS
+     - +23.6
+     - 0
+     - +5.4
+     -
+     - 0
+     - 16,107
+     - tracker_ports.rst
+   * - ``trial-b``
+     - f2612a9 and scratch RTL
+     - ``dir_tracker``, set pool, packed lanes, pins cut (not committed)
+     - finish, GDS
+     - +31.7
+     - 0
+     - +7.5
+     -
+     - 0
+     - 15,328
+     - tracker_ports.rst
