@@ -933,3 +933,15 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 15,328
      - tracker_ports.rst
+   * - ``mutants-8``
+     - 7765b0a
+     - all
+     - mutants after the protocol fixes: bank 25/30 (fails its 85% bar),
+       tracker 27/30 and 16/20
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
