@@ -937,7 +937,7 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 7765b0a
      - all
      - mutants after the protocol fixes: bank 25/30 (fails its 85% bar),
-       tracker 27/30 and 16/20
+       tracker 27/30 and 16/20, top 28/30 and 17/20
      -
      -
      -

@@ -341,6 +341,8 @@ text, and the bank now misses its bar for all modules:
 .. code-block:: text
 
    FAIL  mutants      1 of 2 items passed, 646 s     (dir_bank: 25 of 30, 83.3%; control 15 of 20, 75%)
+   PASS  mutants      2 of 2 items passed, 958 s     (dir_tracker: 27 of 30, 90%; control 16 of 20, 80%)
+   PASS  mutants      2 of 2 items passed, 1176 s    (aweigh_dir: 28 of 30, 93.3%; control 17 of 20, 85%)
 
 Two bank survivors are new. Mutant 14 inverts bit 12 of
 ``add_bits[way] | grantee_bit[grantee]`` (``bank_decide.sv`` line 362), the
