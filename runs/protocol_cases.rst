@@ -118,8 +118,8 @@ Bench runs
 
 Run ``protocol-sim-1`` is the four-state simulator on 30e459d and later, seeds
 1 to 5, and run ``protocol-sim-2`` is Verilator on 30e459d, seed 1. Both read
-19 passed, no listed miss; ``protocol-sim-1`` was repeated after eff1f21
-(seed 1, 19 passed).
+19 passed, no listed miss. Both were repeated on ee383ea, after the bench's
+change of eff1f21 (seed 1, 19 passed in each).
 
 .. list-table::
    :header-rows: 1
