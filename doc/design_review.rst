@@ -301,3 +301,176 @@ in runs/weaknesses.rst.
      - defined as the order in which the tracker takes the WAIT messages, and
        the three events are named (Allocation and victims)
      - run ``park_order``
+
+Review of the tracker set pool
+------------------------------
+
+The proposal "Tracker set pool and message lanes" in doc/plan.rst and its
+measurements in runs/tracker_ports.rst were read by a reviewer who had no part
+in them, with the interface, the rest of the plan and the present RTL of the
+tracker, crossbar, relays and bank. The proposal has no RTL yet, so each case
+was traced by hand through its text and through the present modules that it
+keeps. No simulation or Murphi run was made. The bursts of P2 were also counted
+in a rough cycle model of the message path, made for this review and not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - A pool full of held sets deadlocks the slice. A set held behind a
+       writeback from a core that is not listed is freed only after that
+       writeback's WB_ACK leaves the tracker, which needs a credit of the
+       crossbar's tracker queue. That queue is served in order, and its head
+       can be a pass for the bank whose queue head waits for a slot. The
+       plan's Deadlock and Resets bullets miss this link. A held set needs
+       such a writeback on a line listed for other cores, which we found only
+       after an uncorrectable entry dropped the owner, or after a grant that
+       outlived a core reset (the open case ``RESPONSES_SURVIVE_RESET``).
+     - high
+     - A held INVAL or EVICT sends its flits and counts its acks at once, and
+       only its completion and fabric accesses wait behind the writeback, so
+       no slot waits for the crossbar. Change B must then count such a
+       transaction as one that sent invalidations.
+     - to be written: run ``pool_held_sets``, which builds the trace below.
+       The message model opens an INVAL without looking for such a writeback
+       and loses no entries, so the proposed pool of one set cannot reach
+       this case as it stands
+   * - P2
+     - While the pool is full, more stops than the plan says. A bank whose
+       head waits for a slot gets no pass at all, hits included, and a pass
+       for that bank at the head of the crossbar's tracker queue holds back
+       the final updates, replays, EVDONEs and own answers of every bank.
+       Sets then leave at 0.2 a cycle, against the 0.5 opening messages a
+       cycle that the tracker takes today. The sustained workload never fills
+       the pool.
+     - medium
+     - State the cost in the plan's Throughput section and measure it; no
+       change is needed for the 1.6 requests a cycle.
+     - to be written: ``recall_burst``, 15 RDX recalls to each bank within
+       30 cycles, reporting the cycles that each lane spends without credit
+   * - P3
+     - Cutting ``cfg_data`` to bit 0 removes the clear of change B, which
+       makes TRK_STATUS[1] a sticky RW1C bit cleared by bit 1 of the written
+       value (``access_clear_stray`` takes ``cfg_data[1]``). A CFG_WR of 0x2
+       to TRK_STATUS then leaves the bit set, and an ECO cannot add the pin.
+     - medium
+     - Keep ``cfg_data[1:0]`` (1,316 ports).
+     - run ``stray_ack`` of change B, step "a write of 1 clears it", on the
+       new pins
+   * - P4
+     - The Deadlock bullet says that the payload read port is shared round
+       robin. ``trk_payload`` grants it in fixed order (invalidations, fabric,
+       crossbar requests), so the sender is never kept waiting. The argument
+       stands.
+     - low
+     - Correct the text.
+     - none
+
+Trace of P1
+~~~~~~~~~~~
+
+Eight lines A0 to A7, four in bank 0 and four in bank 2, are each listed
+SHARED by core 3, while core 20 still holds each one modified, because its
+owner entry was found uncorrectable and written empty before core 3 read the
+line. A directed run can build this with INJECT.
+
+#. ``fabric_rst_n`` falls, so no fabric request leaves the tracker.
+#. Core 20 sends WB for A0 to A7. Each pass finds the line SHARED without
+   the writer and sends WB with the recall flag clear. The tracker opens eight
+   KIND_WB entries with ``writer_listed`` clear, and the bank leaves the lines
+   not busy.
+#. Core 40 sends RDX for A0 to A7. Each pass finds the line SHARED by core 3
+   and not busy, and sends INVAL. In the tracker the open writeback of the
+   line is the root, so each INVAL becomes HELD and keeps slots 0 to 7.
+#. In bank 1, RDX of line B (shared by core 5) sends INVAL, which waits at
+   the head of bank 1's queue. Four later misses of bank 1 fill its three
+   other places and its relay, so the crossbar's message credits of bank 1
+   reach zero.
+#. Transaction 17 of bank 1, whose flits left before the pool filled, gets
+   its last ack. The tracker sends its UPDATE, which reaches the head of the
+   crossbar's tracker queue and waits for a message credit of bank 1. Three
+   UPDATEs of bank 3 fill the queue behind it, and the tracker's four
+   credits are spent.
+#. The bridge leaves reset, and the eight WRITEs are sent and answered. Each
+   writeback is complete, but its WB_ACK (``JOB_WB_END``) needs a credit, so
+   none is built, no writeback reaches RELEASE and no held INVAL opens.
+
+No slot, credit or timer frees any of these, and every bank stops once its
+tracker passes stop. The same loop follows a fabric reset that catches the
+WRITEs, so the plan's "which the bridge's return from reset bounds" does not
+hold.
+
+Trace of P2
+~~~~~~~~~~~
+
+Cores send RDX to lines owned in another segment, 15 to each bank, so that
+every bank issues a recall pass every two cycles. The tracker takes one
+opening message every two cycles. The sender spends five cycles on a set of
+one segment, and a slot is held for at least seven cycles, from the pop until
+the cycle after its flit reads the mask. About 20 cycles after the first
+message, eight sets wait, and from then on the tracker takes a set only when
+the sender frees a slot. Each bank's four places and relay fill, its message
+credits reach zero, and the crossbar issues that bank neither recalls nor
+hits. In the rough count the last message was taken after about 270 cycles
+against about 130 today, and each lane spent about 90 cycles more without
+credit. With eight recalls to each bank the lanes spent 3 to 12 cycles more.
+A burst in one bank added nothing, because its 15 entries fit the eight slots
+and five places while the sender runs.
+
+Cases that held
+~~~~~~~~~~~~~~~
+
+- Sustained workload. The 0.085 recalls a cycle keep the sender 43% busy and
+  about one slot in use, so no pass is lost. The packed lanes keep the
+  two-beat rhythm and the credits, so neither passes nor hit latency change.
+- Evictions. Each bank has one eviction entry, so four EVICT sets at most,
+  which never fill the pool alone.
+- Flush. The core reset before it frees every slot, and during the flush
+  only WBs get entries, which carry no set. FLUSH takes no slot, and its
+  entry (63, bank 3's eviction entry) cannot be wanted by a miss meanwhile.
+- Invalidation credits withheld. Only open sets wait, and they drain once the
+  credits return. Acks and fabric responses are taken every cycle and do not
+  pass through a bank's queue.
+- DONE and EVDONE behind a waiting head. A bank's DONE always precedes its
+  later INVAL or EVICT in the same queue, so no set is held behind a final
+  update, and a writeback from a core that is not listed ends without a DONE.
+- Reuse of a place. A place popped in cycle p is written again at the end of
+  p+3 at the earliest (credit in p+1, relay in p+2, tracker port register in
+  p+3), and its set is copied in p+1.
+- Core reset. The top and the partitions leave reset on the same edge, so no
+  half-sent message, held header bits or slot outlives it. The credits
+  restart at five (crossbar) and four (relay) with empty queues and every
+  slot free, and acks of the old epoch are dropped.
+- Lane format. The 95 header bits are kind 4, entry 4, has entry 1, op 3,
+  core 8, line 42, data 32 and recall 1, so beat 0 carries the line down to
+  bit 14. Only RDS and RDX evict, and their data is zero and reaches only a
+  later pass's ``in_data``, which no response carries. The tracker never
+  reads DONE's data, and it ignores ``msg_txn[5:4]`` today. The bank holds
+  its header through beat 1. A held message's header can be rewritten only in
+  the cycle of its second beat, after that beat reads it, because the credits
+  keep a new first beat out of the cycle in which the held one leaves.
+- Pins. ``ack_flit[2:0]`` and the line and zero bits of ``frsp_data`` are
+  not read, ``inv_flit[24:0]`` is written as zero and not stored by the
+  egress, and ``freq_data[12:0]`` is zero. In shift mode their flops, where
+  synthesis keeps them, carry scan data that nothing reads. Fifty-two chains of 390 hold 19,117 flops
+  with 1,163 to spare. ``msg_word[175]`` is also zero in beat 0 (kind bit 3,
+  with eight kinds), so four more pins could go.
+
+Not checked
+~~~~~~~~~~~
+
+- The proposal's RTL, its simulation and the changed models, none of which
+  exist yet. In the tracker's queue the second beat's header bits must be
+  registered in their own beat, because in the cycle of assembly the port
+  register can already hold the next message's first beat, as in the first
+  trial's fault.
+- Fairness between banks for a freed slot. The message round robin also
+  advances on messages without a set, and no starvation trace was built.
+- Timing and area of the copy of 256 bits from 16 places into a slot, the
+  sign-off time predictions, scan stitching and equivalence.
