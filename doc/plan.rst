@@ -248,7 +248,8 @@ completion detect stay in one cycle.
 Tracker set pool and message lanes
 ----------------------------------
 
-This is a proposal for review. No RTL has changed yet. The sign-off's four
+This is a proposal, reviewed once (doc/design_review.rst, rows P1 to P4) and
+revised after that review. No RTL has changed yet. The sign-off's four
 timing audits of the tracker trace every port on its own, twice in each mode,
 and a whole run of the tracker needs about 13 hours (signoff-tracker-6). Trial
 layouts showed that the time of one trace follows the tracker's ports rather
@@ -256,7 +257,7 @@ than its cells or flops (runs/tracker_ports.rst). The change has three parts:
 a shared pool of invalidation sets, message lanes that spread each message's
 header over both beats, and tracker pins cut to the bits that the tracker
 reads or drives. The pool saves a third of the flops, which shortens the scan
-pins and the other checks. Together the three save 511 of 1,826 ports.
+pins and the other checks. Together the three save 545 of 1,826 ports, leaving 1,281.
 
 Set pool
 ~~~~~~~~
@@ -273,6 +274,12 @@ although a set is dead once its flits are sent. We keep eight sets instead.
 - The transaction keeps the slot number beside its pending segments. The slot
   is free again in the cycle after its last flit reads its mask, or at once
   when the message opens nothing that sends. FLUSH takes no slot.
+- A transaction that is held behind a writeback on its line sends its
+  invalidations and counts their acks at once, as any other does. Only its
+  completion and its fabric accesses wait for the writeback to end. So no slot
+  ever waits for a WB_ACK, which needs a credit of the crossbar's tracker
+  queue (P1). Change B counts such a transaction as one that sent
+  invalidations.
 
 While no slot is free, the message stays at the head of its bank's queue and
 the bank's later messages stay behind it. The tracker returns no credit for
@@ -342,13 +349,21 @@ these pins go:
      - proposed
    * - ``msg_*`` (four lanes)
      - 1,032
-     - 712 (``msg_valid``, ``msg_beat``, ``msg_word``)
+     - 708 (``msg_valid``, ``msg_beat``, ``msg_word`` [174:0]; kinds fit in
+       three bits, so bit 175 is zero in both beats)
+   * - ``treq_victim_tag``
+     - 27
+     - 0 (EVDONE carries the victim's tag in ``treq_data``, which it does
+       not otherwise use)
+   * - ``free_mask``
+     - 64
+     - 60 (the eviction entries are never freed this way)
    * - ``ack_flit``
      - 64
      - 52 (bits [15:3] of each flit)
    * - ``cfg_data``
      - 32
-     - 1 (the status clear)
+     - 2 (the status clear and the clear of change B's bit)
    * - ``frsp_data``
      - 96
      - 42 (op, epoch, entry, version, error)
@@ -369,7 +384,13 @@ from 182 to 154 bits.
 Throughput
 ~~~~~~~~~~
 
-Hits send no message and see no change. A transaction's messages keep the
+Hits send no message and see no change. While the pool is full, a bank whose
+queue head waits for a slot gets no pass at all, hits included, and its pass
+at the head of the crossbar's tracker queue holds back the final updates,
+replays and EVDONEs of every bank (P2). Sets then leave at 0.2 a cycle. The
+review's rough count gave 3 to 12 cycles of loss for bursts of eight recalls to
+each bank and about 140 for fifteen. The directed run ``recall_burst`` measures
+it. A transaction's messages keep the
 same lane rate and credits, so only a full pool can slow a bank. In a trial of
 the pool in the present top, the workload reached 1.70 to 1.74 requests a
 cycle on five seeds, as today, with the pool never full and at most five slots
@@ -378,15 +399,16 @@ in use. Hit latency stays 10 cycles.
 Deadlock
 ~~~~~~~~
 
-- Pool full. A slot is freed by the sender alone, which needs only the
-  entry open, invalidation credits and a turn at the payload read port. The
-  router always returns invalidation credits and the read port is shared
-  round robin. A set whose transaction is held behind another on its line
-  keeps its slot until that transaction ends. The bank sends INVAL or EVICT
-  only for a line that it does not hold busy, so the transaction in front is a
-  writeback, which ends on its fabric write and its WB_ACK. Neither needs a
-  bank message place, so a held set never waits for its own bank's queue.
-  This is argued, not yet proved: the protocol model must check it.
+- Pool full. A slot is freed by the sender alone, which needs only
+  invalidation credits and a turn at the payload read port. The router always
+  returns invalidation credits, and the read port serves the sender first (a
+  fixed priority of invalidations, then fabric, then crossbar requests). A
+  held transaction sends as soon as it opens, so no slot depends on a
+  writeback, its WB_ACK or the crossbar's tracker queue. In the first version
+  of this proposal a held set kept its slot, and eight of them could block a
+  bank's queue head and, through the in-order tracker queue of the crossbar,
+  the WB_ACKs that would free them (P1). This is argued, not yet proved: the
+  protocol model must check it.
 - Lanes full. The lanes keep today's credits and rhythm, and nothing new waits
   on a lane.
 - A FLUSH in progress. FLUSH takes no slot, and requests that need an entry are
@@ -441,10 +463,13 @@ set-up, as today's 13 hours were counted, and the lower from the first traced
 port. The whole run drops from about 13 hours to between 5.3 and 6.6, so
 the proposal alone misses five hours by up to a third. A trace of trial B took
 about half the time of one of trial A, whose netlist is within 7% of B's but
-which keeps 1,826 ports, so the audits grow faster than the port count. About
-35 more pins are easy to cut: the victim tag folded into ``treq_data`` for
-EVDONE (27), the four ``free_mask`` bits of the eviction entries, which are
-always zero, and 50 scan chains in place of 52. Beyond that the lanes would
+which keeps 1,826 ports, so the audits grow faster than the port count. The
+revision after the review cuts 35 more (the victim tag, ``free_mask`` and
+bit 175 of each lane) and keeps one ``cfg_data`` bit more, so 1,281 ports
+remain. By the 2.7th power that the audits followed between trials A and B,
+that is about 6% less audit time than trial B, so the revised change is still
+predicted above five hours, and it is measured on its own layout before
+anything more is cut. Beyond that the lanes would
 have to narrow further, which needs a second relay place for each bank. The
 audit sessions also need patience 7 at this length, against 2 today.
 
