@@ -23,6 +23,13 @@ set bridge_width 30.24
 # as a whole used 12.8% of its tracks, so the placer spreads it thinner.
 set place_density 0.35
 
+# CLOCK PINS
+# A partition's clock pin is a short M5 stub on its edge, and the gcells across that edge hold
+# three horizontal tracks. The tree's leaf net into bank 1's pin, at double width and spacing,
+# took all three, and that edge overflowed in the route after repair. The leaf nets into the
+# partitions are short, so they keep the default rule.
+set plain_clock_pin_masters {dir_bank dir_tracker}
+
 # KEEP-OUTS
 set halo_x 1.08
 set halo_y 1.08

@@ -68,6 +68,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set macro_clock_buffer BUFx12_ASAP7_75t_R
 set hold_buffer BUFx2_ASAP7_75t_R
 set clock_max_skew 30
+# Blocks whose clock pins take their leaf net without the tree's wide rule
+set plain_clock_pin_masters {}
 set macro_clock_pins {clk rclk wclk}
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so every level keeps 10 ps.
 set hold_margin 10

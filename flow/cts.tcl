@@ -120,6 +120,13 @@ puts "clock: [llength $held_clock_pins] SRAM clock pins on the register tree, $c
 detailed_placement
 global_connect
 balance_clock_tree $clock_max_skew
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $plain_clock_pin_masters} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { $net setNonDefaultRule NULL }
+  }
+}
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean arrival at the registers once the tree is built.
