@@ -123,7 +123,8 @@ layout_environment_$1_$2 = DESIGN=$1 BUILD=$(BUILD)/$1 NETLIST=$(BUILD)/$1/synth
   INPUT=$(call output,$1,$(previous_$2)) THREADS=$(THREADS) \
   $(if $(filter $(layout_hooks),$(scripts_$2)),LAYOUT_HOOKS=$(layout_hooks))
 layout_inputs_$1_$2 = $(call output,$1,$(previous_$2)) flow/common.tcl flow/$1.tcl $(scripts_$2) \
-  constraints/$1.func.sdc $(SDC_PIECES_$1) $(if $(filter floorplan,$2),$(BLOCKS_$1))
+  constraints/$1.func.sdc $(SDC_PIECES_$1) $(if $(filter floorplan,$2),$(BLOCKS_$1)) \
+  $(if $(filter cts route repair eco finish,$2),$(VIEWS_$1))
 
 $(BUILD)/$1/stamps/$2.sha256: $(call output,$1,$(previous_$2)) $(if $(filter floorplan,$2),$(BLOCKS_$1)) FORCE
 	$$(call stamp,$$@,$$(layout_inputs_$1_$2),$$(layout_environment_$1_$2) $$(layout_command) $$(layout_version))
@@ -161,6 +162,7 @@ gds-$1: $(BUILD)/$1/$1.gds
 endef
 
 # The top's later stages time the partitions by their finished views, and its GDS takes theirs.
+# The views' contents count in those stages' stamps.
 VIEWS_aweigh_dir := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/$(level).$(corner).lib))
 $(BUILD)/aweigh_dir/stamps/cts.sha256 $(BUILD)/aweigh_dir/stamps/route.sha256 $(BUILD)/aweigh_dir/stamps/repair.sha256 \
   $(BUILD)/aweigh_dir/stamps/eco.sha256 $(BUILD)/aweigh_dir/stamps/finish.sha256: $(VIEWS_aweigh_dir)
