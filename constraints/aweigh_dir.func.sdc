@@ -25,10 +25,9 @@ set_output_delay {*}$fabric_outside -min 0 $memory_outputs
 
 # Scan chains
 # The scan flops time SI whatever scan_en holds, but the chains carry no functional data in this
-# mode, so their inputs keep only 10% of the period outside, as the partitions' scan ports do.
-# A partition's chain end already leaves the top only that 10% for the way to the edge, so
-# the outputs keep 2% outside, since the sign-off takes no zero budget. The shift mode
-# holds them to their port budgets.
+# mode, so their inputs keep only 10% of the period outside and the outputs 2%, since the
+# sign-off takes no zero budget. The rest goes to the wires across the die between these ports
+# and the partitions' chain ends. The shift mode holds them to their port budgets.
 source constraints/scan_chains.tcl
 set scan_budget [expr {0.1 * $core_period}]
 set fabric_scan_inputs {}

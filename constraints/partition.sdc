@@ -22,24 +22,15 @@ if {![info exists ::env(PARTITION_VIEWS)]} {
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
-# Every port is registered next to its pin, so the top gets 60% of the period.
+# Every port is registered next to its pin, so the top gets 60% of the period. That holds for
+# the scan ports too: the scan flops time SI in every mode, and the top's wires between its scan
+# ports and a partition's chain ends cross the die (about 420 ps at the slow corner). With 10%
+# for them in func mode, the tracker's chain ends took 400 ps inside and the flat timing missed
+# by 3.4 ps at scan_out[122].
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set budget [expr {0.6 * $core_period}]
-set scan_ports [get_ports {scan_in* scan_out*}]
-set inputs [delete_from_list [all_inputs -no_clocks] $scan_ports]
-set outputs [delete_from_list [all_outputs] $scan_ports]
-set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
-
-# Scan chains
-# The chains carry no functional data while scan_en is low, yet the scan flops time SI in
-# every mode. So in func mode their ports give the top only 10% of the period, which the
-# top's own bound on its scan wiring matches; shift mode holds them to the shift budget.
-set scan_budget [expr {$scan_en_value ? 0.6 * $core_period : 0.1 * $core_period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max $budget [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
