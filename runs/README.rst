@@ -945,3 +945,48 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - mutants.rst
+   * - ``route-16a``
+     - f6d54f9
+     - all, the fixed RTL
+     - partitions to GDS; top stopped in its route stage
+     - +38.3 / +22.0
+     - 0
+     - +8.0 / +2.3
+     - 1 (top, after repair)
+     - 0
+     -
+     - fixed_rtl_layout.rst
+   * - ``route-16b``
+     - 5aba29a
+     - all, plain rule on the partitions' clock leaf nets
+     - GDS; flat SS -3.4 ps
+     - +16.0 (top)
+     - 0
+     - +10.6 (top)
+     - 0
+     - 0
+     -
+     - fixed_rtl_layout.rst
+   * - ``route-16``
+     - e6464db
+     - all, scan ports at 60% in every mode
+     - GDS
+     - +45.2 / +12.4 / +23.8
+     - 0
+     - +8.7 / +0.8 / +10.9
+     - 0
+     - 0
+     - 12,554 / 21,525 / 136,123
+     - fixed_rtl_layout.rst
+   * - ``checks-16``
+     - e6464db
+     - all (``route-16``), flat
+     - equivalence, floorplan, flow gate, scan shift, reset, flat timing (SS +12.4 ps,
+       FF hold +0.8 ps), clock report, SLVT, FIFO proofs: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - fixed_rtl_layout.rst
