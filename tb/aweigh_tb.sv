@@ -155,7 +155,9 @@ module aweigh_tb;
   end
 
   // VERDICT
-  bit finished = 0;
+  bit    finished = 0;
+  string test;
+  string failed_case;
 
   task automatic finish_run();
     if (finished) return;
@@ -165,6 +167,7 @@ module aweigh_tb;
              fabric.reads, fabric.writes);
     if (scoreboard.failed) begin
       cores.report();
+      if (failed_case != test) $display("first failure in case %s", failed_case);
       $display("BENCH FAIL %s", scoreboard.reason);
       $finish;
     end else begin
@@ -175,7 +178,6 @@ module aweigh_tb;
 
   // RUN
   initial begin
-    string test;
     int seed;
     core_rst_n = 0;
     fabric_rst_n = 0;
@@ -196,14 +198,19 @@ module aweigh_tb;
   initial begin
     #(1.0);
     wait (scoreboard.failed);
+    failed_case = tests.current_case;
     repeat (tests.fail_grace) @(tick);
     finish_run();
   end
 
+  // The limit holds for each case of a group on its own.
   initial begin
     #(1.0);
-    repeat (tests.cycle_limit) @(tick);
-    scoreboard.fail($sformatf("watchdog: the run took more than %0d cycles", tests.cycle_limit));
+    forever begin
+      @(tick);
+      if (scoreboard.cycle - tests.case_start == tests.cycle_limit)
+        scoreboard.fail($sformatf("watchdog: the run took more than %0d cycles", tests.cycle_limit));
+    end
   end
 
   initial begin

@@ -85,17 +85,8 @@ module tb_cores;
       flush_wait[c] = 0;
     end
     for (int t = 0; t < TXNS; t++) inv_segments[t] = '0;
-    write_percent = 50;
-    ack_delay_max = 0;
-    combine_percent = 50;
-    retry_delay_min = 8;
-    retry_delay_max = 40;
-    writeback_delay = 0;
-    channel_mode = -1;
-    hold_acks = 0;
-    hold_ack_line = -1;
+    default_knobs();
     flush_expected = 1;       // the reset at power-on is flushed too
-    writeback_rule = RESEND_ON_FLUSH;
     next_version = 32'h0010_0000;
     generation = 0;
     late_acks = 0;
@@ -108,6 +99,19 @@ module tb_cores;
     writeback_acks = 0;
     writebacks_resent = 0;
   end
+
+  function automatic void default_knobs();
+    write_percent = 50;
+    ack_delay_max = 0;
+    combine_percent = 50;
+    retry_delay_min = 8;
+    retry_delay_max = 40;
+    writeback_delay = 0;
+    channel_mode = -1;
+    hold_acks = 0;
+    hold_ack_line = -1;
+    writeback_rule = RESEND_ON_FLUSH;
+  endfunction
 
   function automatic int slot_of(int core, int index);
     return core * LINES + index;

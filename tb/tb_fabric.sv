@@ -58,14 +58,7 @@ module tb_fabric
     end
     presenting = 0;
     response = '0;
-    ready_percent = 100;
-    latency_min = 4;
-    latency_max = 12;
-    hold_all = 0;
-    hold_line = -1;
-    error_line = -1;
-    write_error_line = -1;
-    write_error_next = 0;
+    default_knobs();
     checks_on = 0;
     cycle = 0;
     reads = 0;
@@ -79,6 +72,26 @@ module tb_fabric
     mem_rsp_valid = 0;
     mem_rsp_data = '0;
   end
+
+  function automatic void default_knobs();
+    ready_percent = 100;
+    latency_min = 4;
+    latency_max = 12;
+    hold_all = 0;
+    hold_line = -1;
+    error_line = -1;
+    write_error_line = -1;
+    write_error_next = 0;
+  endfunction
+
+  // Counts that a run reads as totals since its start
+  function automatic void clear_counts();
+    for (int i = 0; i < LINES; i++) begin
+      read_count[i] = 0;
+      errors_delivered[i] = 0;
+    end
+    old_epoch_taken = 0;
+  endfunction
 
   function automatic int pick_response();
     bit seen [int];

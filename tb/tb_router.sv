@@ -67,20 +67,14 @@ module tb_router
       ack_credits[ch] = 0;
     end
     for (int ch = 0; ch < 3; ch++) begin
-      capacity[ch] = 8;
       slice_credits[ch] = 0;
       credit_owed[ch] = 0;
-      hold_credit[ch] = 0;
-      delay_min[ch] = 0;
-      delay_max[ch] = 0;
       arrivals[ch] = 0;
     end
-    send_percent = 100;
-    ack_percent = 100;
+    default_knobs();
     in_reset = 1;
     release_cycle = 0;
     grant_cycle = -1;
-    grant_delay = 6;
     first_credit_cycle = -1;
     checks_on = 0;
     trace = $test$plusargs("trace");
@@ -94,6 +88,18 @@ module tb_router
     rsp1_credit = 0;
     inv_credit = 0;
   end
+
+  function automatic void default_knobs();
+    for (int ch = 0; ch < 3; ch++) begin
+      capacity[ch] = 8;
+      hold_credit[ch] = 0;
+      delay_min[ch] = 0;
+      delay_max[ch] = 0;
+    end
+    send_percent = 100;
+    ack_percent = 100;
+    grant_delay = 6;
+  endfunction
 
   function automatic void push_request(int channel, logic [FLIT_W-1:0] flit, int owner);
     req_queue[channel].push_back(flit);

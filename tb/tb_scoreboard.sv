@@ -55,8 +55,7 @@ module tb_scoreboard;
       config_done[c] = 0;
     end
     outstanding = 0;
-    retry_allowed = 1;
-    error_allowed = 0;
+    default_knobs();
     flush_phase = 0;
     cycle = 0;
     answered = 0;
@@ -69,6 +68,11 @@ module tb_scoreboard;
     max_latency = 0;
     last_answer_cycle = 0;
   end
+
+  function automatic void default_knobs();
+    retry_allowed = 1;
+    error_allowed = 0;
+  endfunction
 
   function automatic void fail(string text);
     error_count++;

@@ -2343,18 +2343,82 @@ module tb_tests;
     final_checks();
   endtask
 
-  // DISPATCH
-  task automatic run(string name);
+  // CASE GROUPS
+  // A group runs its cases one after another in one simulation. Every case
+  // after the first starts as it would alone: the slice is reset twice, both
+  // domains at once, the first time to flush what the cores still hold and
+  // the second from caches that hold nothing, and the bench's knobs, counts
+  // and line watch are back at their starting values.
+  string current_case = "";
+  int    case_start = 0;
+
+  function automatic void group_cases(string name, ref string cases [$]);
+    cases.delete();
+    case (name)
+      "cases_resets": begin
+        cases.push_back("fabric_reset_resend");
+        cases.push_back("l3_overlapping_resets");
+        cases.push_back("l4_caught_write_core_reset");
+        cases.push_back("l4_plain_wb_core_reset");
+      end
+      "cases_errors": begin
+        cases.push_back("wb_err_owner");
+        cases.push_back("l1_write_error_owner");
+        cases.push_back("l2_evict_write_error");
+      end
+      "cases_order": begin
+        cases.push_back("park_order");
+        cases.push_back("l9_new_request_overtakes");
+        cases.push_back("l9_replay_waits_again");
+        cases.push_back("l10_no_candidate_way");
+      end
+      default: cases.push_back(name);
+    endcase
+  endfunction
+
+  task automatic reset_both_domains();
+    @(negedge aweigh_tb.core_clk);
+    #(0.3);
+    aweigh_tb.core_rst_n = 0;
+    aweigh_tb.fabric_rst_n = 0;
+    aweigh_tb.refmodel.epoch = 0;
+    repeat (8) @(negedge aweigh_tb.fabric_clk);
+    #(0.3);
+    aweigh_tb.core_rst_n = 1;
+    aweigh_tb.fabric_rst_n = 1;
+  endtask
+
+  task automatic restart();
+    traffic_on = 0;
+    wait_idle();
+    aweigh_tb.cores.default_knobs();
+    aweigh_tb.router.default_knobs();
+    aweigh_tb.fabric.default_knobs();
+    aweigh_tb.scoreboard.default_knobs();
+    reset_both_domains();
+    cycles(2);
+    wait_ready();
+    wait_idle();
+    reset_both_domains();
+
+    // Bench state of the case before
+    fail_grace = 2;
+    pool_lines.delete();
+    pool_cores.delete();
     pool_rate = 0;
     pool_reads_only = 0;
     pool_config = 0;
-    traffic_on = 0;
-    fork
-      traffic();
-    join_none
+    watched.delete();
+    event_line.delete();
+    event_kind.delete();
+    event_core.delete();
+    event_txn.delete();
+    aweigh_tb.fabric.clear_counts();
+    for (int t = 0; t < TXNS; t++) aweigh_tb.cores.inv_segments[t] = '0;
     cycles(2);
-    aweigh_tb.router.checks_on = 1;
-    aweigh_tb.fabric.checks_on = 1;
+  endtask
+
+  task automatic run_case(string name);
     case (name)
       "workload":     run_workload();
       "latency":      run_latency();
@@ -2377,6 +2441,36 @@ module tb_tests;
       "wb_err_owner": run_wb_err_owner();
       default:        aweigh_tb.scoreboard.fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // DISPATCH
+  task automatic run(string name);
+    string cases [$];
+    int seed;
+    group_cases(name, cases);
+    pool_rate = 0;
+    pool_reads_only = 0;
+    pool_config = 0;
+    traffic_on = 0;
+    fork
+      traffic();
+    join_none
+    cycles(2);
+    aweigh_tb.router.checks_on = 1;
+    aweigh_tb.fabric.checks_on = 1;
+    foreach (cases[i]) begin
+      // Each case draws from the run's seed, as it would alone.
+      if (i > 0) begin
+        restart();
+        if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      end
+      current_case = cases[i];
+      case_start = aweigh_tb.scoreboard.cycle;
+      if (cases.size() > 1) $display("%0d case %s", case_start, cases[i]);
+      run_case(cases[i]);
+      if (cases.size() > 1) $display("%0d case %s took %0d cycles", aweigh_tb.scoreboard.cycle, cases[i],
+                                     aweigh_tb.scoreboard.cycle - case_start);
+    end
   endtask
 
 endmodule
