@@ -2343,6 +2343,144 @@ module tb_tests;
     final_checks();
   endtask
 
+  // GROUPED GRANT INTO THE OWNER'S SEGMENT
+  // A recall for RDS ends in a grouped grant: the requester gets an entry of
+  // its own, and a reader that waited behind the recall in the owner's
+  // segment is added to the owner's entry. The owner's entry takes each of
+  // the 16 ways of set 5 of bank 0 in turn, and a write by a fourth core must
+  // then invalidate exactly the owner, the requester and the added reader.
+  task automatic run_grant_in_owner_segment();
+    int owner;
+    int reader;
+    int joiner;
+    int writer;
+    int lines [WAYS];
+    int first;
+    int expected [$];
+    int seen [$];
+    owner = core_of(2, 3);
+    reader = core_of(6, 3);
+    joiner = core_of(2, 5);
+    writer = core_of(9, 3);
+    expected = '{owner, joiner, reader};
+    expected.sort();
+    wait_ready();
+    for (int way = 0; way < WAYS; way++) begin
+      lines[way] = line(0, 5, 100 + way);
+      watch(lines[way]);
+      request(owner, RDX, lines[way]);
+      wait_idle();
+
+      // The owner's line fills the set in way 15, so the writeback of the
+      // first line frees way 0 for the requester's entry.
+      if (way == WAYS - 1) begin
+        request(writer, WB, lines[0]);
+        wait_idle();
+      end
+
+      aweigh_tb.cores.hold_ack_line = lines[way];
+      request(reader, RDS, lines[way]);
+      cycles(40);
+      request(joiner, RDS, lines[way]);
+      cycles(40);
+      aweigh_tb.cores.hold_ack_line = -1;
+      wait_idle();
+      foreach (expected[i])
+        if (aweigh_tb.cores.state[expected[i] * LINES + lines[way]] != aweigh_tb.cores.SHARED)
+          aweigh_tb.scoreboard.fail($sformatf("core %0d does not share line %0d after the grouped grant, owner's entry in way %0d",
+                                              expected[i], lines[way], way));
+
+      first = event_line.size();
+      request(writer, RDX, lines[way]);
+      wait_idle();
+      seen.delete();
+      for (int i = first; i < event_line.size(); i++)
+        if (event_line[i] == lines[way] && event_kind[i] >= EVENT_INV) seen.push_back(event_core[i]);
+      seen.sort();
+      if (core_list(seen) != core_list(expected))
+        aweigh_tb.scoreboard.fail($sformatf("the write of line %0d invalidated cores %s, the listed cores are %s (owner's entry in way %0d)",
+                                            lines[way], core_list(seen), core_list(expected), way));
+    end
+    final_checks();
+  endtask
+
+  // DEFERRED READ BEHIND AN EVICTION
+  // Set 6 of bank 0 is full, its last way holding a miss whose READ is kept
+  // back, and a second reader of that line waits behind the miss. A miss of
+  // another line of the set then evicts a victim whose ack is kept back. When
+  // the READ returns, the second reader is replayed from the line's waiting
+  // list and, with a request of its set waiting for an eviction, must wait
+  // for the bank behind it: no grant before the eviction's ack is let go.
+  function automatic int invalidations(int lines [$]);
+    int total;
+    total = 0;
+    foreach (lines[i]) total += aweigh_tb.cores.inv_flits[lines[i]];
+    return total;
+  endfunction
+
+  task automatic run_deferred_read_behind_eviction();
+    int first;
+    int second;
+    int asker;
+    int x;
+    int y;
+    int filled [$];
+    int flits;
+    int start;
+    first = core_of(5, 7);
+    second = core_of(5, 8);
+    asker = core_of(9, 7);
+    wait_ready();
+    for (int i = 0; i < WAYS - 1; i++) begin
+      filled.push_back(line(0, 6, 10 + i));
+      request(core_of(i, 3), RDS, filled[i]);
+    end
+    wait_idle();
+    y = line(0, 6, 40);
+    x = line(0, 6, 41);
+    watch(y);
+    watch(x);
+
+    aweigh_tb.fabric.hold_line = y;
+    request(first, RDS, y);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.read_count[y] == 0) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no READ for line %0d", y));
+        return;
+      end
+      cycles(1);
+    end
+    request(second, RDS, y);
+    cycles(40);
+
+    flits = invalidations(filled);
+    aweigh_tb.cores.hold_acks = 1;
+    request(asker, RDS, x);
+    start = aweigh_tb.scoreboard.cycle;
+    while (invalidations(filled) == flits) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: the miss of line %0d into the full set evicted nothing", x));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(20);
+    aweigh_tb.fabric.hold_line = -1;
+    wait_answer(first, y);
+    cycles(200);
+    if (aweigh_tb.scoreboard.pending_op(second, y) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("core %0d was granted line %0d while a miss of its set waited for an eviction",
+                                          second, y));
+    aweigh_tb.cores.hold_acks = 0;
+    wait_idle();
+    if (aweigh_tb.cores.state[second * LINES + y] != aweigh_tb.cores.SHARED ||
+        aweigh_tb.cores.state[asker * LINES + x] != aweigh_tb.cores.SHARED)
+      aweigh_tb.scoreboard.fail($sformatf("core %0d on line %0d and core %0d on line %0d not granted after the eviction",
+                                          second, y, asker, x));
+    final_checks();
+  endtask
+
   // CASE GROUPS
   // A group runs its cases one after another in one simulation. Every case
   // after the first starts as it would alone: the slice is reset twice, both
@@ -2371,6 +2509,8 @@ module tb_tests;
         cases.push_back("l9_new_request_overtakes");
         cases.push_back("l9_replay_waits_again");
         cases.push_back("l10_no_candidate_way");
+        cases.push_back("grant_in_owner_segment");
+        cases.push_back("deferred_read_behind_eviction");
       end
       default: cases.push_back(name);
     endcase
@@ -2436,6 +2576,8 @@ module tb_tests;
       "l9_new_request_overtakes": run_l9_new_request_overtakes();
       "l9_replay_waits_again": run_l9_replay_waits_again();
       "l10_no_candidate_way": run_l10_no_candidate_way();
+      "grant_in_owner_segment": run_grant_in_owner_segment();
+      "deferred_read_behind_eviction": run_deferred_read_behind_eviction();
       "fill":         run_fill();
       "park_order":   run_park_order();
       "wb_err_owner": run_wb_err_owner();
