@@ -1,7 +1,11 @@
-SIM_RUNS    := workload latency random directed config core_reset fabric_reset fill fabric_reset_resend \
-               park_order wb_err_owner l1_write_error_owner l2_evict_write_error l3_overlapping_resets \
-               l4_caught_write_core_reset l4_plain_wb_core_reset l9_new_request_overtakes \
-               l9_replay_waits_again l10_no_candidate_way
+# The runs of sim-all, the sign-off's list: the eight base runs and the groups, each of which runs
+# its cases one after another in one simulation. Every case also runs alone as sim-CASE.
+SIM_RUNS    := workload latency random directed config core_reset fabric_reset fill \
+               cases_resets cases_errors cases_order
+SIM_CASES   := fabric_reset_resend l3_overlapping_resets l4_caught_write_core_reset l4_plain_wb_core_reset \
+               wb_err_owner l1_write_error_owner l2_evict_write_error \
+               park_order l9_new_request_overtakes l9_replay_waits_again l10_no_candidate_way \
+               grant_in_owner_segment deferred_read_behind_eviction
 SIM_DIR     := build/tb
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 0.952
@@ -9,7 +13,8 @@ SIM_SEED    ?= 1
 SIM_TOOL    ?= verilator
 
 # Runs that fail on the present RTL, one a line: the run, its case in doc/design_review.rst and
-# the failure that it must show (an extended regular expression on its BENCH FAIL line).
+# the failure that it must show (an extended regular expression on its BENCH FAIL line). A case
+# that fails is listed under its own name for sim-CASE and under its group for sim-all.
 SIM_MISSES  ?= tb/misses.list
 SIM_LISTED   = $(shell awk 'NF {print $$1}' $(SIM_MISSES))
 SIM_VERDICT  = sh checks/sim_verdict.sh $(1) $(SIM_DIR)/logs/$(1).log $(SIM_MISSES)
@@ -26,7 +31,7 @@ SIM_BUILD  := $(SIM_DIR)/verilator/Vaweigh_tb
 SIM_RUN     = $(SIM_DIR)/verilator/Vaweigh_tb +verilator+quiet $(call SIM_ARGS,$(1))
 endif
 
-.PHONY: sim-all sim-build $(addprefix sim-,$(SIM_RUNS))
+.PHONY: sim-all sim-build $(addprefix sim-,$(SIM_RUNS) $(SIM_CASES))
 
 sim-build: $(SIM_BUILD)
 
@@ -42,14 +47,14 @@ $(SIM_DIR)/files.f: $(SIM_FILES)
 
 # A run passes only when its last line is BENCH PASS. A listed miss must fail instead, with the
 # listed failure (MISS); one that passes (FIXED) or fails otherwise fails the target.
-$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BUILD)
+$(addprefix sim-,$(SIM_RUNS) $(SIM_CASES)): sim-%: $(SIM_BUILD)
 	@mkdir -p $(SIM_DIR)/logs
 	$(call SIM_RUN,$*) > $(SIM_DIR)/logs/$*.log 2>&1; tail -3 $(SIM_DIR)/logs/$*.log
 	@$(call SIM_VERDICT,$*)
 
 sim-all: $(SIM_BUILD)
 	@mkdir -p $(SIM_DIR)/logs
-	@unknown="$(filter-out $(SIM_RUNS),$(SIM_LISTED))"; \
+	@unknown="$(filter-out $(SIM_RUNS) $(SIM_CASES),$(SIM_LISTED))"; \
 	if [ -n "$$unknown" ]; then echo "FAIL $(SIM_MISSES) lists runs that the bench does not run: $$unknown"; exit 1; fi
 	@passed=0; missed=0; failed=0; for run in $(SIM_RUNS); do \
 	  $(call SIM_RUN,$$run) > $(SIM_DIR)/logs/$$run.log 2>&1; \
