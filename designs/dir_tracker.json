@@ -13,10 +13,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=random", "+test=directed", "+test=config",
                  "+test=core_reset", "+test=fabric_reset", "+test=fill",
-                 "+test=fabric_reset_resend", "+test=park_order", "+test=wb_err_owner",
-                 "+test=l1_write_error_owner", "+test=l2_evict_write_error", "+test=l3_overlapping_resets",
-                 "+test=l4_caught_write_core_reset", "+test=l4_plain_wb_core_reset",
-                 "+test=l9_new_request_overtakes", "+test=l9_replay_waits_again", "+test=l10_no_candidate_way"]
+                 "+test=cases_resets", "+test=cases_errors", "+test=cases_order"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/tb_refmodel.sv",
