@@ -135,10 +135,10 @@ open.
      - high
      - The crossbar issues a request even with no free entry. One that needs
        an entry is answered RETRY, and a writeback to a busy line needs none.
-     - bench runs ``fill``, ``directed`` and ``fabric_reset_resend``; the
-       last found writebacks sent again after ERR meeting their transactions
-       still open, so a matched writer's answer now follows the final update
-       (runs/deadlock.rst)
+     - bench runs ``fill``, ``directed`` and ``cases_resets`` (case
+       ``fabric_reset_resend``); the last found writebacks sent again after
+       ERR meeting their transactions still open, so a matched writer's
+       answer now follows the final update (runs/deadlock.rst)
    * - S2
      - A miss waiting for an eviction left its line unmarked. Another request
        allocated the line, and the eviction's update allocated it again.
@@ -189,9 +189,11 @@ caught by a fabric reset is sent again instead of answering ERR (df9eea9). A
 reviewer who had no part in them read only the interface, the plan and the
 change, and worked cases through them. No simulation was run for the review.
 Rows L5 to L8 and L11 were fixed in the text. Rows L1 to L4, L9 and L10 were
-fixed later in the text, the RTL and the models, each with a directed run that
-failed before its fix (runs/protocol_cases.rst). What they leave open stands
-in runs/weaknesses.rst.
+fixed later in the text, the RTL and the models, each with a directed case that
+failed before its fix (runs/protocol_cases.rst). The cases run in the grouped
+bench runs ``cases_resets``, ``cases_errors`` and ``cases_order``, and each
+still runs alone by its own name. What they leave open stands in
+runs/weaknesses.rst.
 
 .. list-table::
    :header-rows: 1
@@ -212,9 +214,9 @@ in runs/weaknesses.rst.
        its final update frees it with WB_ACK or, after an error response,
        writes it back as owned with ERR, and the writer drops a copy kept for
        RECALL_S (Requests, Core rules; 1ed7b22, 01208d7, eff1f21)
-     - run ``l1_write_error_owner``; ``wb_err_owner`` (third case
-       rewritten, 203f632); message model variant ``protocol_errors``,
-       fault ``WB_UNLISTS_WRITER``
+     - run ``cases_errors``, cases ``l1_write_error_owner`` and
+       ``wb_err_owner`` (third part rewritten, 203f632); message model
+       variant ``protocol_errors``, fault ``WB_UNLISTS_WRITER``
    * - L2
      - An EVDONE whose matched WRITE gets an error response is both in error
        and freeing its victim, and the text names no requester for it.
@@ -223,8 +225,8 @@ in runs/weaknesses.rst.
        stays owner; the EVDONE decides the waiting request, the eviction's
        requester, which is not answered ERR (Fabric error responses;
        1ed7b22, 01208d7)
-     - run ``l2_evict_write_error``; variant ``protocol_errors``, fault
-       ``WB_UNLISTS_WRITER``
+     - run ``cases_errors``, case ``l2_evict_write_error``; variant
+       ``protocol_errors``, fault ``WB_UNLISTS_WRITER``
    * - L3
      - A fabric reset that overlaps a core reset counts as a reset of both
        domains, so no FLUSH is sent while other tiles' cores may still hold
@@ -233,8 +235,8 @@ in runs/weaknesses.rst.
      - a FLUSH follows every core reset, power-on included (Flush after a
        core reset; 1ed7b22, 014cf4b); the epoch rule is unchanged, see
        runs/weaknesses.rst
-     - run ``l3_overlapping_resets``; every run starts after the FLUSH of
-       power-on; variant ``protocol_reset``, fault
+     - run ``cases_resets``, case ``l3_overlapping_resets``; every run and
+       every case starts after a FLUSH; variant ``protocol_reset``, fault
        ``FLUSH_AFTER_EVERY_RESET``
    * - L4
      - A core reset alone while a caught WRITE waits to be sent again loses
@@ -247,16 +249,17 @@ in runs/weaknesses.rst.
        rules; 1ed7b22); the bench's cores do so by default (a65762f); no RTL
        change. A WB whose write completed but whose answer was lost is sent
        again too and can overwrite newer data: open
-     - runs ``l4_caught_write_core_reset``, ``l4_plain_wb_core_reset``,
-       ``core_reset``; variant ``protocol_reset``, fault
-       ``RESEND_ON_FLUSH``; open case ``RESEND_WRITTEN_WB``
+     - run ``cases_resets``, cases ``l4_caught_write_core_reset`` and
+       ``l4_plain_wb_core_reset``; run ``core_reset``; variant
+       ``protocol_reset``, fault ``RESEND_ON_FLUSH``; open case
+       ``RESEND_WRITTEN_WB``
    * - L5
      - Nothing said that the memory side drops the requests it took before a
        fabric reset, so a WRITE sent again could be answered twice.
      - medium
      - the interface states it (Fabric reset)
-     - bench model of the fabric; runs ``fabric_reset_resend``,
-       ``wb_err_owner``
+     - bench model of the fabric; runs ``cases_resets`` (case
+       ``fabric_reset_resend``) and ``cases_errors`` (case ``wb_err_owner``)
    * - L6
      - Grouped grants of a read transaction that ends in error were undefined.
      - medium
@@ -273,7 +276,7 @@ in runs/weaknesses.rst.
      - low
      - defined as the first core cycle of the synchronized reset; a second
        pulse within one bridge reset is the same reset
-     - runs ``fabric_reset_resend`` (two resets)
+     - run ``cases_resets``, case ``fabric_reset_resend`` (two resets)
    * - L9
      - A new request of the same line can reach the bank between a bank event
        and the replay of an older waiter, and is served first.
@@ -282,9 +285,11 @@ in runs/weaknesses.rst.
        of requests waiting for the bank or an eviction holds every new read
        of the set behind them (Requests waiting for the bank; 1ed7b22,
        b63b1a9, adb7152, 30e459d); a waiter behind a busy line is still open
-     - runs ``l9_new_request_overtakes``, ``l9_replay_waits_again``,
-       ``park_order``; pipeline model, faults ``REPLAY_ALL_WAITERS`` and
-       ``HOLD_NEW_READS``; open case ``ORDER_BEHIND_BUSY_LINE``
+     - run ``cases_order``, cases ``l9_new_request_overtakes``,
+       ``l9_replay_waits_again``, ``park_order`` and
+       ``deferred_read_behind_eviction``; pipeline model, faults
+       ``REPLAY_ALL_WAITERS`` and ``HOLD_NEW_READS``; open case
+       ``ORDER_BEHIND_BUSY_LINE``
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.
@@ -293,11 +298,12 @@ in runs/weaknesses.rst.
      - a read whose set has every way disabled or its own is answered RETRY,
        and a WAY_DISABLE write replays nothing (Allocation and victims;
        1ed7b22, 646ee42)
-     - run ``l10_no_candidate_way`` (the models leave out way disable)
+     - run ``cases_order``, case ``l10_no_candidate_way`` (the models leave
+       out way disable)
    * - L11
      - "Arrival order" and the events that replay the bank's waiters were not
        defined.
      - low
      - defined as the order in which the tracker takes the WAIT messages, and
        the three events are named (Allocation and victims)
-     - run ``park_order``
+     - run ``cases_order``, case ``park_order``
