@@ -8,12 +8,16 @@ RUMUR         ?= rumur
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  ?= -std=gnu11 -O2 -mcx16
 
+# Unpacked states check about a sixth faster, and the largest run then peaks near 3 GB.
+MODEL_RUMURFLAGS ?= --deadlock-detection stuttering --pack-state off
+
 MODELS := protocol pipeline
 
 # variants of a model, one switch away from it, checked as models of their own
 MODEL_VARIANTS := \
   protocol_errors:protocol:WRITE_ERRORS:0:1 \
-  protocol_reset:protocol:CORE_RESETS:0:1
+  protocol_reset:protocol:CORE_RESETS:0:1 \
+  protocol_slots:protocol:SET_SLOTS:1:2
 
 variant_names := $(foreach variant,$(MODEL_VARIANTS),$(word 1,$(subst :, ,$(variant))))
 variant_sources := $(addprefix $(MODEL_BUILD)/variants/,$(addsuffix .m,$(variant_names)))
@@ -29,7 +33,8 @@ MODEL_FAULTS := \
   pipeline:SET_RULE_BY_SLOT:true:false \
   pipeline:WRITE_AGE:2:3 \
   pipeline:REPLAY_ALL_WAITERS:false:true \
-  pipeline:HOLD_NEW_READS:true:false
+  pipeline:HOLD_NEW_READS:true:false \
+  protocol:FREE_SLOT_AT_OPEN:false:true
 
 # each open case, turned on by one switch, must still make its model fail
 MODEL_OPEN := \
@@ -50,7 +55,7 @@ $(MODEL_BUILD)/variants/$1.m: $(MODEL_SOURCE)/$2.m
 	@if cmp -s $$< $$@; then echo "variant $1: switch $3 not found"; rm -f $$@; exit 1; fi
 
 $(MODEL_BUILD)/$1.c: $(MODEL_BUILD)/variants/$1.m | $(MODEL_BUILD)
-	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $$@ $$<
+	$(RUMUR) --threads $(MODEL_THREADS) $(MODEL_RUMURFLAGS) --output $$@ $$<
 endef
 
 variant_word = $(word $2,$(subst :, ,$1))
@@ -60,7 +65,7 @@ $(MODEL_BUILD) $(MODEL_BUILD)/faults:
 	mkdir -p $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m | $(MODEL_BUILD)
-	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $@ $<
+	$(RUMUR) --threads $(MODEL_THREADS) $(MODEL_RUMURFLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
@@ -77,6 +82,7 @@ $(addprefix model-,$(MODELS) $(variant_names)): model-%: $(MODEL_BUILD)/%.verifi
 	  echo "model $*: FAILED, see $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi
 
+# A cover that is never hit also counts as an error, so only an error trace counts as found.
 model-faults model-open: $(variant_sources) | $(MODEL_BUILD)/faults
 	@label="$(if $(filter model-open,$@),open case,fault)"; \
 	for fault in $(if $(filter model-open,$@),$(MODEL_OPEN),$(MODEL_FAULTS)); do \
@@ -85,10 +91,10 @@ model-faults model-open: $(variant_sources) | $(MODEL_BUILD)/faults
 	  dir=$(MODEL_BUILD)/faults/$$1-$$2; mkdir -p $$dir; \
 	  sed "s/^\( *$$2: *\)$$3;/\1$$4;/" $$source > $$dir/$$1.m; \
 	  if cmp -s $$source $$dir/$$1.m; then echo "$$label $$2: switch not found"; exit 1; fi; \
-	  $(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuttering --output $$dir/$$1.c $$dir/$$1.m || exit 1; \
+	  $(RUMUR) --threads $(MODEL_THREADS) $(MODEL_RUMURFLAGS) --output $$dir/$$1.c $$dir/$$1.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$dir/$$1.verifier $$dir/$$1.c -lpthread || exit 1; \
 	  timeout $(MODEL_TIMEOUT) $$dir/$$1.verifier > $$dir/$$1.log 2>&1; \
-	  if grep -q "error(s) found" $$dir/$$1.log; then \
+	  if grep -q "error trace for the error" $$dir/$$1.log; then \
 	    echo "$$label $$2: found ($$(grep -v 'states explored' $$dir/$$1.log | grep -m1 -A2 'error trace for the error' | tail -1 | sed 's/^[[:space:]]*//'))"; \
 	  else \
 	    echo "$$label $$2: NOT found, see $$dir/$$1.log"; exit 1; \

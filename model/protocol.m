@@ -32,8 +32,13 @@ const
   WRITE_ERRORS: 0;
   CORE_RESETS: 0;
 
+  -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
+  -- sent as its message is taken
+  SET_POOL: true;
+  SET_SLOTS: 1;
+
   -- new requests between two quiet points, fewer in the variants to stay in five minutes
-  BURST: 4 - WRITE_ERRORS - 2 * CORE_RESETS;
+  BURST: 4 - WRITE_ERRORS - 2 * CORE_RESETS - (SET_SLOTS - 1);
 
   -- true gives the rules before L1 and L2: a plain WB frees its writer's entry at its pass,
   -- and an eviction in error frees its victim
@@ -58,6 +63,9 @@ const
   -- that waits again goes to the back, and new reads are not held behind the waiters
   REPLAY_ALL_WAITERS: false;
 
+  -- true frees a slot when its transaction opens, before its flits are sent
+  FREE_SLOT_AT_OPEN: false;
+
 type
   Core: 0..CORE_COUNT-1;
   Segment: 0..1;
@@ -65,6 +73,7 @@ type
   Way: 0..WAY_COUNT-1;
   Txn: 0..TXN_COUNT-1;
   Value: scalarset(2);
+  Slot: scalarset(SET_SLOTS);
 
   Op: enum {RDS, RDX, WB, EVS};
   RspType: enum {GNT_S, GNT_X, WB_ACK, EVS_ACK, RETRY, ERR};
@@ -180,6 +189,15 @@ type
     requester: Txn;              -- eviction: the request waiting for it
     failed: boolean;             -- an error response came back
     listed: boolean;             -- a WB whose writer's entry the bank holds busy
+    setDue: boolean;             -- its set waits in a slot to be sent
+    slot: Slot;
+    invKind: InvType;
+  end;
+
+  SetSlot: record
+    used: boolean;
+    other: boolean;              -- another bank's set
+    set: CoreSet;
   end;
 
   CoreLine: record
@@ -211,6 +229,7 @@ var
   txn: array [Txn] of Transaction;
   bankWait: record items: array [0..TXN_COUNT-1] of Txn; count: 0..TXN_COUNT; end;
   treq: record items: array [0..TREQ_PLACES-1] of TrackerRequest; count: 0..TREQ_PLACES; end;
+  slots: array [Slot] of SetSlot;
 
   -- MEMORY SIDE
   freq: record items: array [0..FREQ_PLACES-1] of FabricRequest; count: 0..FREQ_PLACES; end;
@@ -795,7 +814,7 @@ end;
 
 -- TRACKER
 
-procedure SendInvalidations(t: Txn; l: Line; var set: CoreSet; recall: boolean; kind: InvType);
+procedure SendInvalidations(t: Txn; l: Line; var set: CoreSet; kind: InvType);
 var n: 0..CORE_COUNT;
 begin
   n := 0;
@@ -803,12 +822,71 @@ begin
     if set[c] then
       assert !inv[c][l].full "second invalidation of one line in flight";
       inv[c][l].full := true;
-      if recall then inv[c][l].kind := kind; else inv[c][l].kind := INV; endif;
+      inv[c][l].kind := kind;
       inv[c][l].txn := t;
       n := n + 1;
     endif;
   endfor;
   txn[t].acks := n;
+end;
+
+-- SET POOL
+
+function SlotFree(): boolean;
+begin
+  return exists s: Slot do !slots[s].used endexists;
+end;
+
+function CarriesSet(var m: Message): boolean;
+begin
+  return m.kind = M_INVAL | m.kind = M_EVICT;
+end;
+
+procedure FreeSlot(s: Slot);
+begin
+  slots[s].used := false;
+  slots[s].other := false;
+  for c: Core do slots[s].set[c] := false; endfor;
+end;
+
+-- the set goes to a free slot, and is sent by a rule of its own; a set with no core frees
+-- its slot at once
+procedure OpenSet(t: Txn; var set: CoreSet; kind: InvType);
+var found: boolean;
+begin
+  txn[t].setDue := false;
+  if !SET_POOL then
+    SendInvalidations(t, txn[t].line, set, kind);
+    return;
+  endif;
+  if !(exists c: Core do set[c] endexists) then return; endif;
+  found := false;
+  for s: Slot do
+    if !found & !slots[s].used then
+      slots[s].used := !FREE_SLOT_AT_OPEN;
+      slots[s].other := false;
+      slots[s].set := set;
+      txn[t].slot := s;
+      found := true;
+    endif;
+  endfor;
+  assert found "set taken with no free slot";
+  txn[t].setDue := true;
+  txn[t].invKind := kind;
+end;
+
+-- a transaction whose line has another transaction in the tracker is held behind it
+function LineHeld(t: Txn): boolean;
+begin
+  return exists u: Txn do u != t & (txn[u].state = OPEN | txn[u].state = UPDATING) &
+    txn[u].line = txn[t].line endexists;
+end;
+
+function InvKindOf(var m: Message): InvType;
+begin
+  if !m.recall then return INV; endif;
+  if m.kind = M_INVAL & m.op = RDS then return RECALL_S; endif;
+  return RECALL_I;
 end;
 
 procedure OpenTxn(t: Txn; kind: TxnKind; var m: Message);
@@ -830,6 +908,7 @@ begin
   txn[t].waitCount := 0;
   txn[t].failed := false;
   txn[t].listed := false;
+  txn[t].setDue := false;
 end;
 
 -- a waiting request keeps its request in its own entry
@@ -933,11 +1012,7 @@ begin
     txn[m.txn].rdNeed := true;
   case M_INVAL:
     OpenTxn(m.txn, K_INVAL, m);
-    if m.op = RDS then
-      SendInvalidations(m.txn, m.line, m.set, m.recall, RECALL_S);
-    else
-      SendInvalidations(m.txn, m.line, m.set, m.recall, RECALL_I);
-    endif;
+    OpenSet(m.txn, m.set, InvKindOf(m));
   case M_WB:
     FindLineTxn(m.line, found, h);
     assert !found "writeback beside a busy line";
@@ -984,7 +1059,7 @@ begin
     txn[EVICT_TXN].requester := m.txn;
     txn[EVICT_TXN].failed := false;
     txn[EVICT_TXN].listed := false;
-    SendInvalidations(EVICT_TXN, m.victim, m.set, m.recall, RECALL_I);
+    OpenSet(EVICT_TXN, m.set, InvKindOf(m));
   case M_WAIT:
     HoldRequest(m.txn, WAITBANK, m);
     if !waiter then AddBankWaiter(m.txn); endif;
@@ -1051,6 +1126,7 @@ ruleset v: Value do
       lastWrite[l] := v;
     endfor;
     budget := BURST;
+    for s: Slot do FreeSlot(s); endfor;
     setWaiting := 0;
     for t: Txn do marked[t] := false; endfor;
     errorsLeft := WRITE_ERRORS;
@@ -1309,8 +1385,10 @@ endrule;
 
 -- TRACKER RULES
 
+-- a message with a set waits at the head of the queue for a free slot, and the bank's later
+-- messages wait behind it
 rule "tracker takes a bank message"
-  msgq.count > 0
+  msgq.count > 0 & (!SET_POOL | !CarriesSet(msgq.items[0]) | SlotFree())
 ==>
 var m: Message;
 begin
@@ -1356,8 +1434,16 @@ ruleset t: Txn do
       x.rdSent := true;
     endrule;
 
+    rule "tracker sends a set"
+      x.state = OPEN & x.setDue & !LineHeld(t)
+    ==>
+      SendInvalidations(t, x.line, slots[x.slot].set, x.invKind);
+      x.setDue := false;
+      if !FREE_SLOT_AT_OPEN then FreeSlot(x.slot); endif;
+    endrule;
+
     rule "tracker ends a transaction"
-      x.state = OPEN & x.acks = 0 & (!x.flagged | x.matched) & (!x.matched | x.wrDone) &
+      x.state = OPEN & !x.setDue & x.acks = 0 & (!x.flagged | x.matched) & (!x.matched | x.wrDone) &
       (!x.rdNeed | x.rdDone)
     ==>
     var n: 0..GRANT_MAX;
@@ -1387,6 +1473,32 @@ ruleset t: Txn do
     endrule;
 
   endalias;
+endruleset;
+
+-- Other banks' sets take a free slot only while this bank's head message carries a set, or
+-- while one of its sets waits to be sent from a slot already marked free. Taken earlier, they
+-- would only add states that differ in when the slot was filled. A take is enabled only where
+-- the head could be taken as well, so the churn hides no deadlock and needs no budget.
+function SetPending(): boolean;
+begin
+  return (msgq.count > 0 & CarriesSet(msgq.items[0])) |
+    (exists t: Txn do txn[t].state = OPEN & txn[t].setDue & !slots[txn[t].slot].used endexists);
+end;
+
+ruleset s: Slot do
+  rule "another bank's set takes a slot"
+    SET_POOL & !slots[s].used & SetPending()
+  ==>
+    slots[s].used := true;
+    slots[s].other := true;
+    for c: Core do slots[s].set[c] := false; endfor;
+  endrule;
+
+  rule "another bank's set is sent"
+    slots[s].used & slots[s].other
+  ==>
+    FreeSlot(s);
+  endrule;
 endruleset;
 
 -- MEMORY SIDE
@@ -1456,6 +1568,7 @@ begin
   (forall s: Segment do reqq[s].count = 0 endforall) &
   (forall c: Core do rspq[c].count = 0 endforall) &
   (forall t: Txn do txn[t].state = FREE endforall) &
+  (forall s: Slot do !slots[s].used endforall) &
   (forall c: Core do forall l: Line do
      cache[c][l].pend = P_NONE & !cache[c][l].wbPend & !inv[c][l].full & !ack[c][l].full
    endforall endforall);
@@ -1518,6 +1631,7 @@ ruleset both: boolean do
       undefine frsp[i];
       frsp[i].full := false;
     endfor;
+    for s: Slot do FreeSlot(s); endfor;
     if !RESPONSES_SURVIVE_RESET then
       undefine rspq;
       for c: Core do rspq[c].count := 0; endfor;
@@ -1624,3 +1738,7 @@ invariant "a shared line has a current memory copy"
     (forall c: Core do cache[c][l].perm != C_M endforall &
      !(exists c: Core do cache[c][l].wbPend endexists)) -> memory[l] = lastWrite[l]
   endforall;
+
+-- the pool is seen full with a set message at the head and another message behind it
+cover "a message waits behind a set message"
+  !SET_POOL | (msgq.count > 1 & CarriesSet(msgq.items[0]) & !SlotFree());
