@@ -34,7 +34,8 @@ MODEL_FAULTS := \
   pipeline:WRITE_AGE:2:3 \
   pipeline:REPLAY_ALL_WAITERS:false:true \
   pipeline:HOLD_NEW_READS:true:false \
-  protocol:FREE_SLOT_AT_OPEN:false:true
+  protocol:FREE_SLOT_AT_OPEN:false:true \
+  pipeline:FREE_SLOT_AT_OPEN:false:true
 
 # each open case, turned on by one switch, must still make its model fail
 MODEL_OPEN := \

@@ -10,7 +10,11 @@ const
   EVICT_TXN: 3;
   REQ_PLACES: 2;
   TREQ_PLACES: 6;
-  RELAY_PLACES: 2;           -- messages between the bank and the tracker
+
+  -- Places between the bank and the tracker, one held by each pass. The set rule lets at
+  -- most two passes be in flight, so two credits cost no pass while the tracker keeps up.
+  MSG_CREDITS: 2;
+
   GRANT_MAX: 2;              -- two other cores can wait behind a reader
   BURST: 3;
 
@@ -35,6 +39,14 @@ const
   -- of its line can still overtake between the final update and the replay (open)
   ORDER_BEHIND_BUSY_LINE: false;
 
+  -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
+  -- used as its message is taken
+  SET_POOL: true;
+  SET_SLOTS: 1;
+
+  -- true frees a slot when its transaction opens, before its flits are sent
+  FREE_SLOT_AT_OPEN: false;
+
 type
   Core: 0..CORE_COUNT-1;
   Segment: 0..1;
@@ -43,6 +55,7 @@ type
   Way: 0..WAY_COUNT-1;
   Txn: 0..TXN_COUNT-1;
   Age: 0..WRITE_AGE;
+  Slot: scalarset(SET_SLOTS);
 
   Op: enum {RDS, RDX, WB};
   EntryState: enum {SHARED, OWNED, BUSY_NEW, BUSY_SHARED, BUSY_OWNED};
@@ -120,6 +133,13 @@ type
     waiters: array [0..TXN_COUNT-1] of Txn;
     waitCount: 0..TXN_COUNT;
     requester: Txn;
+    setDue: boolean;             -- its set waits in a slot to be sent
+    slot: Slot;
+  end;
+
+  SetSlot: record
+    used: boolean;
+    set: CoreSet;
   end;
 
   CoreState: record
@@ -149,7 +169,11 @@ var
   txn: array [Txn] of Transaction;
   bankWait: record items: array [0..TXN_COUNT-1] of Txn; count: 0..TXN_COUNT; end;
   treq: record items: array [0..TREQ_PLACES-1] of TrackerRequest; count: 0..TREQ_PLACES; end;
-  relay: record items: array [0..RELAY_PLACES-1] of Message; count: 0..RELAY_PLACES; end;
+  relay: record items: array [0..MSG_CREDITS-1] of Message; count: 0..MSG_CREDITS; end;
+  slots: array [Slot] of SetSlot;
+
+  -- CROSSBAR
+  credits: 0..MSG_CREDITS;
 
   budget: 0..BURST;
 
@@ -683,6 +707,7 @@ begin
   txn[t].kind := kind;
   txn[t].recall := false;
   txn[t].matched := false;
+  txn[t].setDue := false;
 end;
 
 -- sharers drop their copies, an owner is asked for its writeback
@@ -700,6 +725,54 @@ begin
       endif;
     endif;
   endfor;
+end;
+
+-- SET POOL
+
+function SlotFree(): boolean;
+begin
+  return exists s: Slot do !slots[s].used endexists;
+end;
+
+function CarriesSet(var m: Message): boolean;
+begin
+  return m.kind = M_INVAL | m.kind = M_EVICT;
+end;
+
+procedure FreeSlot(s: Slot);
+begin
+  slots[s].used := false;
+  for c: Core do slots[s].set[c] := false; endfor;
+end;
+
+-- the set goes to a free slot and is sent by a rule of its own; a set with no core frees its
+-- slot at once
+procedure OpenSet(t: Txn; l: Line; var set: CoreSet);
+var found: boolean;
+begin
+  if !SET_POOL then
+    Invalidate(t, l, set);
+    return;
+  endif;
+  if !(exists c: Core do set[c] endexists) then return; endif;
+  found := false;
+  for s: Slot do
+    if !found & !slots[s].used then
+      slots[s].used := !FREE_SLOT_AT_OPEN;
+      slots[s].set := set;
+      txn[t].slot := s;
+      found := true;
+    endif;
+  endfor;
+  assert found "set taken with no free slot";
+  txn[t].setDue := true;
+end;
+
+-- a transaction whose line has another transaction in the tracker is held behind it
+function LineHeld(t: Txn): boolean;
+begin
+  return exists u: Txn do u != t & (txn[u].state = OPEN | txn[u].state = UPDATING) &
+    txn[u].line = txn[t].line endexists;
 end;
 
 procedure TakeMessage(var m: Message);
@@ -729,7 +802,7 @@ begin
     Open(m.txn, K_MISS, m);
   case M_INVAL:
     Open(m.txn, K_INVAL, m);
-    Invalidate(m.txn, m.line, m.set);
+    OpenSet(m.txn, m.line, m.set);
   case M_WB:
     FindLineTxn(m.line, found, h);
     assert !found "writeback beside a busy line";
@@ -761,7 +834,8 @@ begin
     txn[EVICT_TXN].matched := false;
     txn[EVICT_TXN].waitCount := 0;
     txn[EVICT_TXN].requester := m.txn;
-    Invalidate(EVICT_TXN, m.victim, m.set);
+    txn[EVICT_TXN].setDue := false;
+    OpenSet(EVICT_TXN, m.victim, m.set);
   case M_WAIT:
     Hold(m.txn, WAITBANK, m);
     if !waiter then
@@ -801,12 +875,12 @@ end;
 
 function CanIssueTreq(): boolean;
 begin
-  return treq.count > 0 & SetAllowed(SetOf(TreqLine(treq.items[0])));
+  return credits > 0 & treq.count > 0 & SetAllowed(SetOf(TreqLine(treq.items[0])));
 end;
 
 function CanIssueCore(ch: Segment): boolean;
 begin
-  return reqq[ch].count > 0 & SetAllowed(SetOf(reqq[ch].items[0].line));
+  return credits > 0 & reqq[ch].count > 0 & SetAllowed(SetOf(reqq[ch].items[0].line));
 end;
 
 procedure ReadSet(var p: Pass);
@@ -927,6 +1001,8 @@ startstate "empty bank"
   treq.count := 0;
   undefine relay;
   relay.count := 0;
+  for s: Slot do FreeSlot(s); endfor;
+  credits := MSG_CREDITS;
   budget := BURST;
 endstartstate;
 
@@ -990,7 +1066,7 @@ endruleset;
 -- recalled owner's writeback has been matched and, for a miss, no writeback of the line is open
 ruleset t: Txn do
   rule "transaction ends"
-    txn[t].state = OPEN & (!txn[t].recall | txn[t].matched) &
+    txn[t].state = OPEN & !txn[t].setDue & (!txn[t].recall | txn[t].matched) &
     !(txn[t].kind = K_MISS &
       exists u: Txn do (txn[u].state = OPEN | txn[u].state = UPDATING) &
         txn[u].kind = K_WB & txn[u].line = txn[t].line endexists)
@@ -1018,6 +1094,16 @@ ruleset t: Txn do
   endrule;
 endruleset;
 
+ruleset t: Txn do
+  rule "tracker sends a set"
+    txn[t].state = OPEN & txn[t].setDue & !LineHeld(t)
+  ==>
+    Invalidate(t, txn[t].line, slots[txn[t].slot].set);
+    txn[t].setDue := false;
+    if !FREE_SLOT_AT_OPEN then FreeSlot(txn[t].slot); endif;
+  endrule;
+endruleset;
+
 -- CLOCK
 
 function Quiet(): boolean;
@@ -1032,7 +1118,6 @@ end;
 -- one issue slot of two cycles: decide, write, deliver the message, then issue
 ruleset pick: Segment do
   rule "slot"
-    relay.count < RELAY_PLACES &
     (PipeBusy() | CanIssueTreq() | CanIssueCore(pick) |
      (SET_RULE_BY_SLOT & (lastSet[0].valid | lastSet[1].valid))) &
     (CanIssueTreq() | CanIssueCore(pick) | !CanIssueCore(1 - pick))
@@ -1048,9 +1133,11 @@ ruleset pick: Segment do
         sram[SetOf(p2.line)] := p2.ways;
         sramWaiting[SetOf(p2.line)] := p2.waiting;
         if p2.message.kind != M_NONE then
-          assert relay.count < RELAY_PLACES "message relay overflow";
+          assert relay.count < MSG_CREDITS "message relay overflow";
           relay.items[relay.count] := p2.message;
           relay.count := relay.count + 1;
+        else
+          credits := credits + 1;
         endif;
       endalias;
     endif;
@@ -1070,7 +1157,10 @@ ruleset pick: Segment do
       IssueCore(p, pick);
       issued := true;
     endif;
-    if issued then pipe[0] := p; endif;
+    if issued then
+      pipe[0] := p;
+      credits := credits - 1;
+    endif;
 
     if SET_RULE_BY_SLOT | issued then
       lastSet[1] := lastSet[0];
@@ -1085,14 +1175,16 @@ ruleset pick: Segment do
   endrule;
 endruleset;
 
--- the tracker takes the bank's messages in order, some slots after the pass wrote
+-- The tracker takes the bank's messages in order, some slots after the pass wrote. A message
+-- with a set waits at the head for a free slot, and the bank's later messages wait behind it.
 rule "tracker takes a bank message"
-  relay.count > 0
+  relay.count > 0 & (!SET_POOL | !CarriesSet(relay.items[0]) | SlotFree())
 ==>
 var m: Message;
 begin
   m := relay.items[0];
-  for i: 0..RELAY_PLACES-2 do
+  credits := credits + 1;
+  for i: 0..MSG_CREDITS-2 do
     if i + 1 < relay.count then relay.items[i] := relay.items[i+1]; endif;
   endfor;
   undefine relay.items[relay.count-1];
@@ -1118,3 +1210,10 @@ invariant "single writer or many readers"
   forall l: Line do forall c: Core do forall d: Core do
     (c != d & core[c].perm[l] = C_M) -> core[d].perm[l] = C_I
   endforall endforall endforall;
+
+-- the pool is seen full with a set message at the head, and the crossbar out of credits
+cover "a set message waits for a slot"
+  !SET_POOL | (relay.count > 0 & CarriesSet(relay.items[0]) & !SlotFree());
+
+cover "every credit spent while a set message waits"
+  !SET_POOL | (credits = 0 & relay.count > 0 & CarriesSet(relay.items[0]) & !SlotFree());
