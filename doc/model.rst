@@ -3,11 +3,12 @@ Protocol and pipeline models
 
 We check the protocol of doc/interface.rst before the RTL with two Murphi
 models, run by rumur. ``make -f model/model.mk model`` builds and runs both, and
-two variants of the message model, with 4 threads and fails on any error,
-deadlock or run past five minutes. ``make -f model/model.mk model-faults`` puts
-each fault below back into its model by one switch and fails unless the model
-finds it. ``make -f model/model.mk model-open`` does the same for the open cases,
-whose counterexamples must still show.
+three variants of the message model, with 4 threads and fails on any error,
+deadlock, cover never reached or run past five minutes.
+``make -f model/model.mk model-faults`` puts each fault below back into its
+model by one switch and fails unless the model finds it with an error trace.
+``make -f model/model.mk model-open`` does the same for the open cases, whose
+counterexamples must still show.
 
 .. list-table::
    :header-rows: 1
@@ -16,24 +17,31 @@ whose counterexamples must still show.
      - states
      - time (4 threads)
      - result
-   * - ``model/protocol.m``
-     - 15,815,486
-     - 187 s
+   * - ``model/protocol.m`` (one set slot)
+     - 18,237,936
+     - 198 s
      - no error
    * - ``protocol_errors`` (one fabric WRITE error, 3 new requests)
-     - 10,311,146
-     - 117 s
+     - 11,962,748
+     - 123 s
      - no error
    * - ``protocol_reset`` (one core reset, 2 new requests)
-     - 2,628,062
-     - 36 s
+     - 2,900,250
+     - 35 s
      - no error
-   * - ``model/pipeline.m``
-     - 20,351,081
-     - 191 s
+   * - ``protocol_slots`` (two set slots, 3 new requests)
+     - 5,317,490
+     - 59 s
+     - no error
+   * - ``model/pipeline.m`` (one set slot, two message credits)
+     - 21,657,893
+     - 174 s
      - no error
 
-The figures are those of run ``protocol-model-1`` (runs/protocol_cases.rst).
+The figures are those of run ``model-pool-1`` at 8b75e42 (runs/pool_model.rst).
+The largest run peaks at 3.2 GB. Before the set pool, run ``model-pool-0``
+(f6d54f9) gave 15,815,486 states in 190 s for the message model and
+20,351,081 in 184 s for the pipeline model.
 
 Message model
 -------------
@@ -63,7 +71,17 @@ contains:
   alone or with a fabric reset inside it, the FLUSH after it and the cores'
   FLUSH rules;
 - the bank's count of waiters for the set, head-of-list replay and new reads
-  held behind the waiters.
+  held behind the waiters;
+- the tracker's shared invalidation sets (``SET_POOL``), one slot or two
+  (``SET_SLOTS``, two in the variant ``protocol_slots``). An INVAL or EVICT
+  message waits at the head of the message queue until a slot is free, and the
+  bank's later messages wait behind it. Its set is sent by a rule of its own
+  once the transaction is open and no other transaction of its line is open or
+  updating, and that rule frees the slot. A set with no core takes no slot,
+  and a core reset empties every slot;
+- other banks' sets, which take any free slot while this bank's head message
+  carries a set, or while one of its own sets waits in a slot already marked
+  free (only fault 11 does that), and leave at any time.
 
 At a core reset the model drops the invalidations, acks and responses on the
 mesh with everything inside the slice. A core forgets a request that the slice
@@ -76,7 +94,12 @@ checks are single writer or many readers, cached data equal to the last write,
 memory current whenever no core owns the line or has a writeback in flight,
 every grant carrying the last write, responses to a core arriving in the order
 of its requests, no core waiting to ack FLUSH for a WB that the reset lost,
-and no deadlock.
+and no deadlock. A cover makes sure that the run reaches the pool full with a
+set message at the head of the queue and another message behind it.
+
+``SET_POOL`` set false gives back a set for each transaction, sent as its
+message is taken. The message model then has exactly the states of
+``model-pool-0``.
 
 Pipeline model
 --------------
@@ -89,15 +112,24 @@ in either of the two previous slots used. Three lines (two in set 0, one in
 set 1), three cores and two ways per set are modeled, with the same entries,
 pool, eviction entry, deferral, replay, bank waits, grouped grants and
 writeback matching as the message model, with three pool entries, the waiter
-count in each set, read and written with it, and a relay of two messages
-between bank and tracker, which takes a message some slots after its pass.
-The bank has no stall and no bypass.
+count in each set, read and written with it, and two places between bank
+and tracker, from which the tracker takes a message some slots after its pass.
+The crossbar issues a pass only with one of two message credits. A credit comes
+back when the tracker takes the pass's message, or when the pass writes
+without one. The set rule lets no more than two passes be in flight, so the
+credits alone never cost a pass. The bank has no stall and no bypass.
+
+The tracker keeps one set slot, as in the message model. Two INVALs of lines 0
+and 1 can be open at once, so one can wait at the head for the other's slot.
+Covers make sure that the run reaches a set message waiting for the slot, and
+every credit spent meanwhile.
 
 Its checks are that every pass reads a set only after every earlier pass to
-that set has written it, that no line ever has two entries in one segment, that
-no two owners or an owner and a reader exist, that no RDX takes its line or
-joins its waiting list ahead of an older RDX of its channel that waits for the
-bank or an eviction, and no deadlock.
+that set has written it, that the places between bank and tracker never
+overflow, that no line ever has two entries in one segment, that no two owners
+or an owner and a reader exist, that no RDX takes its line or joins its waiting
+list ahead of an older RDX of its channel that waits for the bank or an
+eviction, and no deadlock.
 
 What the models leave out
 -------------------------
@@ -105,8 +137,15 @@ What the models leave out
 - Configuration passes, way disable, ECC, fabric resets and the epoch. Core
   resets and FLUSH are only in ``protocol_reset``, fabric errors only in
   ``protocol_errors``.
-- Credits, beyond a place in each queue, and the combining of acks (every ack
-  counts one core).
+- Credits, beyond a place in each queue and the pipeline model's two message
+  credits (the RTL has five), and the combining of acks (every ack counts one
+  core).
+- In the set pool, the copy of a set a cycle after its pop, slot numbers, and
+  the sender's flits, invalidation credits and turns at the payload read port.
+  A set is sent in one step. Other banks' sets hold no line of this bank and
+  are never held.
+- A set that waits behind another transaction of its line. The rule is in both
+  models, but no run reaches it (see The set pool below).
 - The pseudo-LRU tree (any non-busy way of another line is a victim) and the
   chain links (a line's chain is every entry with its tag).
 - In the pipeline model, issue gaps of an odd number of cycles. The model
@@ -114,12 +153,16 @@ What the models leave out
   a gap of three cycles (it forbids one and five).
 - In the pipeline model, acks and fabric accesses. An open transaction may end
   in any slot once a recalled owner's writeback has been matched, and
-  invalidated sharers drop their copies when the transaction opens.
+  invalidated sharers drop their copies when the transaction's set is sent.
+- A pass held back for lack of a credit while a set message waits. Within
+  three new requests a burst, the pipeline model spends its last credit only
+  when nothing is left to issue, and the message model's queue never holds
+  more than two messages behind a waiting set message (it has four places).
 
 To stay under five minutes, both models let the cores start at most a fixed
 number of new requests between two points where the slice is quiet (4 in the
-message model, 3 in ``protocol_errors`` and the pipeline model, 2 in
-``protocol_reset``). Resent requests and the writebacks
+message model, 3 in ``protocol_errors``, ``protocol_slots`` and the pipeline
+model, 2 in ``protocol_reset``). Resent requests and the writebacks
 that recalls cause are not counted. With 4, the pipeline model had explored more
 than 17 million states after 5 minutes with 2 threads. The second
 line of the message model and the set-1 line of the pipeline model are only
@@ -218,6 +261,11 @@ that the model fails.
    * - 10. new reads not held behind a set's waiters (L9)
      - ``HOLD_NEW_READS``
      - RDX taken ahead of an older RDX that waits for the bank
+   * - 11. a set slot freed when its transaction opens, before its flits are
+       sent
+     - ``FREE_SLOT_AT_OPEN``, in both models
+     - grant carries a stale version (message model), second owner (pipeline
+       model)
 
 Fault 1. Core 2 owns line 0 and sends WB. Core 1's RDS reaches the bank first,
 so RECALL_S goes to core 2. The WB is matched, its write completes and WB_ACK
@@ -254,6 +302,15 @@ this fault.
 Fault 5 is not in the specification. It shows that the read-before-write check
 fails when the write comes later than the set rule covers.
 
+Fault 11. In the message model, core 0 owns line 0 and core 1 sends RDX. The
+INVAL that recalls core 0 is taken and its slot freed at once. Another bank's
+set takes the slot and overwrites it, so the transaction sends no recall, ends
+with no ack and grants core 1 the version in memory, which is stale. In the
+pipeline model, core 1 shares line 0 and core 2 shares line 1. Core 0 sends
+RDX for line 0 and core 1 for line 1. The second INVAL overwrites the slot that
+the first freed, so the first transaction invalidates core 2's copy of line 0,
+which it does not hold, and core 0 owns line 0 while core 1 still shares it.
+
 Faults 6 to 10 are the rules before the fixes of review rows L1 to L4 and L9
 (doc/design_review.rst). Each counterexample is the old rule's, found on the
 present models. Fault 9 ends in deadlock rather than an order failure,
@@ -282,8 +339,60 @@ model still finds it.
    * - a grant on the mesh at a core reset reaches its core after the FLUSH,
        and the core owns a line that the directory has forgotten
      - ``RESPONSES_SURVIVE_RESET`` (``protocol_reset``)
-     - grant carries a stale version
+     - a stale grant, a second owner, or a writeback matched after the fabric
+       read; which comes first depends on the threads
    * - a WB whose write completed but whose answer the reset lost is sent
        again on FLUSH and overwrites a newer owner's version
      - ``RESEND_WRITTEN_WB`` (``protocol_reset``)
      - a shared line has a current memory copy (failed)
+
+The set pool
+------------
+
+The tracker change in doc/plan.rst (Tracker set pool and message lanes) keeps
+eight invalidation sets for all banks in place of one a transaction. Its
+deadlock argument for a full pool has two parts. A slot is freed by the sender
+alone, and a set held behind another transaction of its line keeps its slot
+until that transaction, a writeback, ends. The models check the first part.
+With one slot, with two, with a WRITE error and with a core reset, no run finds
+a deadlock or a failed check, and the pool is seen full with messages waiting
+behind a set message. In the message model, up to two messages wait behind
+it. The eviction of line 1 and the recall of line 0 by a replayed waiter can
+each hold a set, so the bank's own sets also wait for each other. A run with
+two slots and four new requests a burst found no error either, but it took
+447 s, so ``make model`` runs two slots with three requests.
+
+No run reaches a held set. An invariant that no set waits behind another
+transaction of its line, added to copies of both models and of each variant,
+held in every state. The bank sends INVAL or EVICT only for a line that it does
+not hold busy. Every transaction that holds a line busy ends with a bank pass
+whose DONE reaches the tracker ahead of any later message of that bank. The
+only transaction left on a line that the bank does not hold busy is a
+writeback whose writer is not listed. In these models that comes only from the
+FLUSH after a core reset, and the slice refuses RDS and RDX until every FLUSH
+WB has been answered. The second part of the argument is therefore not checked.
+
+Read against the RTL, the second part has a gap. The writeback in front does
+need a bank message place. Its WB_ACK comes from its final UPDATE pass, which
+the crossbar issues only with a message credit of that bank, and the held
+transaction is released only when the tracker takes that pass's DONE from the
+same queue (``dir_tracker`` keeps a transaction whose UPDATE was sent as the
+head of its line until then). The pool can then lock up as follows:
+
+1. Every slot holds a set of bank b whose transaction waits behind a
+   writeback of bank b.
+2. Another INVAL of bank b reaches the head of its queue and waits for a slot.
+3. The writebacks' DONE messages queue behind it. Once bank b's five credits
+   are spent, their UPDATE passes are not issued at all.
+4. No writeback ends, so no held set is sent and no slot is freed.
+
+The smallest fix keeps the hold but lets a held transaction send its set as an
+open one does. The hold then delays only its fabric READ and its final update,
+every slot is freed by the sender alone, and the argument needs no second
+part. The acks of a held transaction must then be counted as for an open one.
+The models cannot show the fix, because they never hold a set. Without the
+pool, the message model already sends a set as soon as its message is taken.
+Before the RTL keeps the hold as proposed, a directed test should show whether
+a set message can meet a writeback of its line, for example after a core reset
+or a fabric error.
+

@@ -945,3 +945,15 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - mutants.rst
+   * - ``model-pool-1``
+     - 8b75e42
+     - message and pipeline models with the set pool and message credits
+     - ``make model``, faults and open cases; no deadlock, held sets not
+       reached
+     -
+     -
+     -
+     -
+     -
+     -
+     - pool_model.rst
