@@ -983,6 +983,13 @@ DRC counts the router's markers, and area is the level's design area in um2
      - all (``route-16``), flat
      - equivalence, floorplan, flow gate, scan shift, reset, flat timing (SS +12.4 ps,
        FF hold +0.8 ps), clock report, SLVT, FIFO proofs: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - fixed_rtl_layout.rst
    * - ``model-pool-1``
      - 8b75e42
      - message and pipeline models with the set pool and message credits
@@ -994,5 +1001,4 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      -
-     - fixed_rtl_layout.rst
      - pool_model.rst
