@@ -945,3 +945,16 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - mutants.rst
+   * - ``mutants-9``
+     - 9bd6bb0
+     - all
+     - bench, coverage and mutants with the grouped bench runs (eleven) and
+       two new bank cases: bank 26/30 and 16/20, tracker 27/30 and 16/20, top
+       28/30 and 17/20
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst

@@ -314,7 +314,7 @@ survivor is one judged above: at the bank the chained flags
 (``member_below``), the inverted decide clock, the early WAY_DISABLE write, a
 link-way bit of the entry (bit 53, which no output reads before change A), and
 in control ``msg_has_txn``, ``msg_op``, the bad-op check and the repeated
-status write of ``stage3_valid``; at the tracker the order between HELD entries
+status write of ``stage3_valid``; at the tracker, as in ``mutants-8``, the order between HELD entries
 (``older``, line 324), the round robin of final updates, the eviction kind on
 entry 35, the flush's free check on entry 63, the early write of
 ``entry_sent``, the FLUSH flit's line and the release term of
@@ -353,3 +353,216 @@ ones need a better test: a grouped grant whose grantee later gets a RECALL or
 an invalidation of that line, and a replay that meets a new read of its set in
 the same cycle. Until those tests exist the bank's row stands in
 signoff/pending without a 'tool:' reason.
+
+Tests for the two new survivors
+-------------------------------
+
+Run ``mutants-9``: ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,mutants,coverage -j 4`` with signoff 1.6d, one level at a
+time, on the RTL of 7765b0a (unchanged up to 9bd6bb0) with the bench of
+9bd6bb0. The draws are those of ``mutants-8`` at every level.
+
+The netlist that the check simulates places mutant 14 in the term of the first
+grantee that the tracker adds to an update (``grant_cores`` byte 0), for one
+way of the set. The tracker never adds a reader of the requester's segment,
+and never two of one segment, so the only added grantee whose segment already
+has an entry of the line is one in a recalled owner's segment. The case
+``grant_in_owner_segment`` builds exactly that: an owner's line of set 5 of
+bank 0, an RDS from another segment that recalls it while the owner's ack is
+kept back, and a reader in the owner's segment that waits behind the recall.
+The update grants both readers, and an RDX from a fourth core must then
+invalidate exactly the owner, the requester and the added reader. The owner's
+entry takes each of the 16 ways in turn, because the mutated way is not named.
+
+Mutant 94 lets a request replayed from a busy line's waiting list pass a set
+whose count is raised. In ``deferred_read_behind_eviction`` set 6 of bank 0 is
+full, a miss holds the last way with its READ kept back, and a second reader
+of that line waits behind it. A miss of another line of the set then evicts a
+victim whose ack is kept back. When the READ returns, the second reader is
+replayed and must wait for the bank behind the eviction, as the interface
+states (Requests waiting for the bank). It is checked 200 cycles after the
+first reader's grant, with the ack still held, and must be granted once the
+ack is let go.
+
+Both cases are in the grouped run ``cases_order`` and are caught there:
+
+.. code-block:: text
+
+   14,all,caught,test=cases_order,"rtl/bank_decide.sv:362: bit 12 of 'add_bits[way] | grantee_bit[grantee]' inverted ..."
+   94,control,caught,test=cases_order,rtl/bank_decide.sv:101: u_decide.is_replay stuck at 0
+
+   ERROR cycle 25057: INV to core 44 on line 00000320515, which cannot be listed
+   ERROR cycle 29468: core 88 was granted line 764 while a miss of its set waited for an eviction
+
+Core 44 is position 12 of segment 2, the phantom sharer, in the first step
+(owner's entry in way 0). Before the sign-off each case was seen to fail on a
+scratch copy of the RTL with its mutant written in (bit 12 inverted for the
+first added grantee in every way, ``is_replay`` tied to 0) and to pass on the
+RTL, in four-state simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - lines, branches
+     - bench time
+     - mutants time
+   * - ``dir_bank``
+     - 26 of 30 (25 in ``mutants-8``)
+     - 16 of 20 (15)
+     - 100%, 99.5%
+     - 17.5 s
+     - 906 s
+   * - ``dir_tracker``
+     - 27 of 30
+     - 16 of 20
+     - 98.4%, 97.1%
+     - 21.7 s
+     - 1,240 s
+   * - ``aweigh_dir``
+     - 28 of 30
+     - 17 of 20
+     - 99.3%, 98.2%
+     - 17.9 s
+     - 1,391 s
+
+Bench time is the sign-off's ``rtl_simulation_s``, the eleven runs together in
+Verilator (limit 40 s). Design, bench and coverage pass at every level, and so
+does mutants at the tracker and the top. At the bank the mutants check fails
+only on the pending row, which nothing fails under any more:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 906 s
+           fail pending/*: nothing fails under the pending row dir_bank:mutants: remove the row
+
+The row dir_bank:mutants in signoff/pending must therefore be removed; this
+run leaves signoff/pending unchanged.
+
+Every survivor left is one judged before:
+
+- bank: the chained flags (``member_below[12]``), the inverted decide clock,
+  the early WAY_DISABLE write (``cfg_valid``) and the link-way bit 53, and in
+  control ``msg_has_txn``, ``msg_op``, the bad-op check and the repeated
+  status write of ``stage3_valid``;
+- tracker, as in ``mutants-8``: the order between HELD entries (``older``),
+  the round robin of final updates, the eviction kind on entry 35, the
+  flush's free check on entry 63, the early write of ``entry_sent``, the FLUSH
+  flit's line and the release term of ``message_blocked``;
+- top, as in ``mutants-8``: the credit reset of the inv egress, ``multiple``
+  of bank 1's replacement, bank 3's ``out_bad``, ``target_entry[0]`` of
+  ``target_ok`` and a queue match of ``top_ingress.sv``.
+
+Grouped bench runs
+------------------
+
+The sign-off allows twelve bench runs and the list had 19. The eleven directed
+cases now run in three groups, each one simulation that runs its cases in
+turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - ``cases_resets``
+     - ``fabric_reset_resend``, ``l3_overlapping_resets``,
+       ``l4_caught_write_core_reset``, ``l4_plain_wb_core_reset``
+   * - ``cases_errors``
+     - ``wb_err_owner``, ``l1_write_error_owner``, ``l2_evict_write_error``
+   * - ``cases_order``
+     - ``park_order``, ``l9_new_request_overtakes``,
+       ``l9_replay_waits_again``, ``l10_no_candidate_way``,
+       ``grant_in_owner_segment``, ``deferred_read_behind_eviction``
+
+Before each case after the first, the bench waits until the slice is idle,
+sets its knobs back to their defaults and resets both domains at once. Once
+the FLUSH after that reset has ended, with the cores' owned lines written back,
+it resets both domains again, clears its per-line counts, line watch and
+event log and reseeds from the run's seed, so the case starts as at power-on
+from caches that hold nothing. Since the slice is idle before each reset, no
+ack of an earlier transaction is left to meet the cleared epoch. The cycle
+watchdog counts from the start of each case. A failing group reports the case
+of its first failure, and every case still runs alone as ``make sim-CASE``.
+
+Each case in its group took the same cycles as alone within 4% in four-state
+simulation, and printed the same outcome lines (FLUSH counts, RETRY counts,
+``park_order``'s entries and grant order). A scratch copy of the bench with
+``hold_acks`` set in ``l3_overlapping_resets`` and ``hold_all`` in
+``l10_no_candidate_way``, not committed, failed both groups on the broken case:
+
+.. code-block:: text
+
+   first failure in case l3_overlapping_resets
+   BENCH FAIL no answer to core 101 on line 78
+   FAIL cases_resets: no answer to core 101 on line 78
+
+   first failure in case l10_no_candidate_way
+   BENCH FAIL watchdog: 3 requests open and no response for 4000 cycles
+   FAIL cases_order: watchdog: 3 requests open and no response for 4000 cycles
+
+``make sim-all`` on 9bd6bb0, seed 1, passes in both simulators: 11 passed,
+0 failed, 0 listed misses. Every case also passes alone (``make sim-CASE``) in
+Verilator, and the three groups pass with seeds 2 to 5 in four-state
+simulation. In the project's own Verilator build the eleven runs took 14.3 s
+together, ``cases_order`` the longest at 4.0 s; that build itself took 75
+minutes on a loaded machine, because the simulator's C++ for the whole slice
+is compiled as one file. The whole of ``make sim-all`` in four-state
+simulation took 21 s.
+
+Wall time of each run in the sign-off's Verilator build (``mutants-9``, bench
+check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``dir_bank``
+     - ``dir_tracker``
+     - ``aweigh_dir``
+   * - ``workload``
+     - 3.34 s
+     - 4.13 s
+     - 3.42 s
+   * - ``latency``
+     - 0.12 s
+     - 0.12 s
+     - 0.15 s
+   * - ``random``
+     - 1.48 s
+     - 2.08 s
+     - 1.48 s
+   * - ``directed``
+     - 2.19 s
+     - 2.67 s
+     - 2.15 s
+   * - ``config``
+     - 0.77 s
+     - 0.96 s
+     - 1.28 s
+   * - ``core_reset``
+     - 0.78 s
+     - 1.27 s
+     - 0.88 s
+   * - ``fabric_reset``
+     - 0.64 s
+     - 1.02 s
+     - 0.93 s
+   * - ``fill``
+     - 0.59 s
+     - 0.75 s
+     - 0.64 s
+   * - ``cases_resets``
+     - 1.13 s
+     - 1.43 s
+     - 1.17 s
+   * - ``cases_errors``
+     - 0.95 s
+     - 1.23 s
+     - 0.84 s
+   * - ``cases_order``
+     - 5.52 s
+     - 6.08 s
+     - 4.93 s

@@ -267,3 +267,19 @@ sends it again on FLUSH, and the testbench's cores do. Either the core-side
 rule must drop such a line on FLUSH, or the slice must order a flushed WB
 behind a newer owner's. No run of the committed bench reaches this order, and
 it is not fixed.
+
+Grouped grants take one reader a segment
+----------------------------------------
+
+Found by reading the RTL for ``mutants-9`` (runs/mutants.rst), not by a run.
+The tracker builds a grouped grant only from waiting RDS requests whose
+segment differs from the requester's and from each other's (``build_used`` in
+``trk_control.sv``), while the interface says that the final update grants the
+oldest three waiting readers (Grouped grants). A waiting reader of a segment
+already chosen is replayed after the update and granted one pass later, so
+every reader is still granted, but not in the update that the text describes.
+The bank's handling of a grantee that follows an earlier grantee of its own
+segment (``grantee_follows``, ``grantee_shares`` in ``bank_decide.sv``) is
+reached by no input that the tracker gives, so mutants there can survive any
+bench. Either the text or the tracker should change, and neither is changed
+here.
