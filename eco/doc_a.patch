@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -429,12 +429,15 @@
+@@ -450,12 +450,15 @@
  An owner receives RECALL_S or RECALL_I, every other listed core INV.
  
  Allocation and victims. A request that needs an entry takes a free way that is
@@ -22,9 +22,9 @@
  The eviction's final update frees the victim's entries and then decides the
  waiting request in the same pass as if it had just arrived, so a line that
  another request allocated meanwhile is never allocated twice. If every
-@@ -446,6 +449,15 @@
- the tracker takes the DONE of one of that bank's final updates or the message
- of its EVDONE pass, and when it sends the end of one of its writebacks.
+@@ -464,6 +467,15 @@
+ in which every way is disabled or holds the requested line has no candidate
+ that could ever come free, so such a request is answered RETRY instead.
  
 +Chained ways. A way is chained when its entry belongs to a line that has more
 +than one entry in the set. The replacement word holds one chained flag for each
@@ -35,6 +35,6 @@
 +and following each node's pointer, except that the walk takes the other half
 +wherever the half pointed to holds no way of the group.
 +
- Grouped grants. When a read transaction (a miss or a recall for RDS) ends, its
- final update also grants up to three more waiting RDS requests for that line,
- the oldest ones, in one write, with entries added for new segments where free
+ Requests waiting for the bank. The requests waiting for one bank form one list
+ in the order in which the tracker took their WAIT messages. Only the head of
+ the list is replayed. A replay that is told to wait again stays at the head,

@@ -5,10 +5,10 @@
    input  logic [15:0][15:0]             same_line,   // entries i and j hold one line
    input  logic [14:0]                   plru,
 +  input  logic [15:0]                   chained,     // the way's line has more than one entry
+   input  logic                          set_waiting, // requests of this set wait for the bank
+   input  logic                          waiter_replay, // this replay is of such a request
  
-   // BANK STATE
-   input  logic [15:0]                   way_disable,
-@@ -169,6 +170,7 @@
+@@ -182,6 +183,7 @@
    bank_victim u_victim (
      .plru      (plru),
      .candidate (candidate),
@@ -23,17 +23,17 @@
    input  logic               check_load,
    output logic [14:0]        plru,
 +  output logic [15:0]        chained,
+   output logic               set_waiting,
    output logic               corrected,
    output logic               failed,
- 
-@@ -44,7 +45,6 @@
+@@ -47,7 +48,6 @@
    // READ REGISTER
    logic                    read_clk;
    logic [ENTRY_W-1:0]      read_word;
 -  logic [15:0]             chained;
+   logic [3:0]              waiting;
  
    clock_gate u_read_gate (
-     .clk       (clk),
 --- a/rtl/bank_victim.sv
 +++ b/rtl/bank_victim.sv
 @@ -1,15 +1,27 @@
@@ -94,22 +94,22 @@
    // REPLACEMENT WORD
    logic [14:0] plru;
 +  logic [15:0] chained;
-   logic        replacement_corrected;
-   logic        replacement_failed;
-   logic        touch_valid_q;
-@@ -350,6 +351,7 @@
+   logic        set_waiting;
+   logic        wait_add_q;
+   logic        wait_sub_q;
+@@ -353,6 +354,7 @@
      .read_load   (stage1_read),
      .check_load  (stage2_read),
      .plru        (plru),
 +    .chained     (chained),
+     .set_waiting (set_waiting),
      .corrected   (replacement_corrected),
      .failed      (replacement_failed),
-     .encode_load (stage4_read),
-@@ -446,6 +448,7 @@
+@@ -456,6 +458,7 @@
      .victim_hit         (victim_hit),
      .same_line          (same_line),
      .plru               (plru),
 +    .chained            (chained),
+     .set_waiting        (set_waiting),
+     .waiter_replay      (waiter_replay),
      .way_disable        (way_disable),
-     .evict_busy         (evict_busy),
-     .rsp_valid          (decided_rsp_valid),
