@@ -1,6 +1,6 @@
 // Victim choice of change A: the unchained candidates, or every candidate when all are chained.
 module change_a (candidate, candidate_n, chained_n, state_n, busy_way_n, hit_n, enabled, victim_hit_n, is_evdone,
-    is_evdone_n, choice, choice_n);
+    error_n, choice, choice_n, sum_choice, sum_choice_n);
   input [15:0] candidate;
   input [15:0] candidate_n;
   input [15:0] chained_n;
@@ -10,9 +10,11 @@ module change_a (candidate, candidate_n, chained_n, state_n, busy_way_n, hit_n, 
   input [15:0] enabled;
   input [15:0] victim_hit_n;
   input [0:0] is_evdone;
-  input [0:0] is_evdone_n;
+  input [0:0] error_n;
   output [15:0] choice;
   output [15:0] choice_n;
+  output [13:0] sum_choice;
+  output [13:0] sum_choice_n;
   wire [15:0] valid;
   wire [15:0] ready_other;
   wire [15:0] ready_evdone;
@@ -22,12 +24,14 @@ module change_a (candidate, candidate_n, chained_n, state_n, busy_way_n, hit_n, 
   wire [7:0] evdone_pair_none;
   wire [3:0] evdone_quad_any;
   wire [1:0] evdone_half_none;
+  wire evict_freed;
+  wire evict_freed_n;
   wire [3:0] none;
   wire [15:0] drop;
 
   // UNCHAINED CANDIDATES OF EITHER KIND OF PASS
-  // The candidate set of an EVDONE pass leaves out the victim's ways. Both sets come from
-  // registers alone, so the late pass kind only selects between their two summaries.
+  // The candidate set of an EVDONE pass that frees the victim leaves out the victim's ways. Both
+  // sets come from registers alone, so the late pass kind only selects between their two summaries.
   NAND3x2_ASAP7_75t_SL valid0 (.A(state_n[0]), .B(state_n[1]), .C(state_n[2]), .Y(valid[0]));
   NAND3x2_ASAP7_75t_SL valid1 (.A(state_n[3]), .B(state_n[4]), .C(state_n[5]), .Y(valid[1]));
   NAND3x2_ASAP7_75t_SL valid2 (.A(state_n[6]), .B(state_n[7]), .C(state_n[8]), .Y(valid[2]));
@@ -109,12 +113,17 @@ module change_a (candidate, candidate_n, chained_n, state_n, busy_way_n, hit_n, 
   NOR2x2_ASAP7_75t_SL evdone_half0 (.A(evdone_quad_any[0]), .B(evdone_quad_any[1]), .Y(evdone_half_none[0]));
   NOR2x2_ASAP7_75t_SL evdone_half1 (.A(evdone_quad_any[2]), .B(evdone_quad_any[3]), .Y(evdone_half_none[1]));
 
+  // VICTIM FREED
+  // An EVDONE pass in error keeps the victim's entries.
+  AND2x2_ASAP7_75t_SL freed (.A(is_evdone[0]), .B(error_n[0]), .Y(evict_freed));
+  NAND2x1_ASAP7_75t_SL kept (.A(is_evdone[0]), .B(error_n[0]), .Y(evict_freed_n));
+
   // NO UNCHAINED CANDIDATE
   // One copy for each four ways, since the halves' summaries come early and the choice late.
-  AO33x2_ASAP7_75t_SL none0 (.A1(is_evdone[0]), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(is_evdone_n[0]), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[0]));
-  AO33x2_ASAP7_75t_SL none1 (.A1(is_evdone[0]), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(is_evdone_n[0]), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[1]));
-  AO33x2_ASAP7_75t_SL none2 (.A1(is_evdone[0]), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(is_evdone_n[0]), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[2]));
-  AO33x2_ASAP7_75t_SL none3 (.A1(is_evdone[0]), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(is_evdone_n[0]), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[3]));
+  AO33x2_ASAP7_75t_SL none0 (.A1(evict_freed), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(evict_freed_n), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[0]));
+  AO33x2_ASAP7_75t_SL none1 (.A1(evict_freed), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(evict_freed_n), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[1]));
+  AO33x2_ASAP7_75t_SL none2 (.A1(evict_freed), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(evict_freed_n), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[2]));
+  AO33x2_ASAP7_75t_SL none3 (.A1(evict_freed), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(evict_freed_n), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[3]));
 
   // CHOICE
   // Either polarity, to match the base's candidate net that it replaces.
@@ -166,4 +175,35 @@ module change_a (candidate, candidate_n, chained_n, state_n, busy_way_n, hit_n, 
   OR2x4_ASAP7_75t_SL choice_n13 (.A(candidate_n[13]), .B(drop[13]), .Y(choice_n[13]));
   OR2x4_ASAP7_75t_SL choice_n14 (.A(candidate_n[14]), .B(drop[14]), .Y(choice_n[14]));
   OR2x4_ASAP7_75t_SL choice_n15 (.A(candidate_n[15]), .B(drop[15]), .Y(choice_n[15]));
+
+  // SUBTREE SUMS OF THE CHOICE
+  // The base builds some of the pick's subtree sums from the candidate's terms, beside the candidate nets.
+  OR2x2_ASAP7_75t_SL sum0 (.A(choice[0]), .B(choice[1]), .Y(sum_choice[0]));
+  NOR2x1_ASAP7_75t_SL sum_n0 (.A(choice[0]), .B(choice[1]), .Y(sum_choice_n[0]));
+  OR2x2_ASAP7_75t_SL sum1 (.A(choice[2]), .B(choice[3]), .Y(sum_choice[1]));
+  NOR2x1_ASAP7_75t_SL sum_n1 (.A(choice[2]), .B(choice[3]), .Y(sum_choice_n[1]));
+  OR2x2_ASAP7_75t_SL sum2 (.A(choice[4]), .B(choice[5]), .Y(sum_choice[2]));
+  NOR2x1_ASAP7_75t_SL sum_n2 (.A(choice[4]), .B(choice[5]), .Y(sum_choice_n[2]));
+  OR2x2_ASAP7_75t_SL sum3 (.A(choice[6]), .B(choice[7]), .Y(sum_choice[3]));
+  NOR2x1_ASAP7_75t_SL sum_n3 (.A(choice[6]), .B(choice[7]), .Y(sum_choice_n[3]));
+  OR2x2_ASAP7_75t_SL sum4 (.A(choice[8]), .B(choice[9]), .Y(sum_choice[4]));
+  NOR2x1_ASAP7_75t_SL sum_n4 (.A(choice[8]), .B(choice[9]), .Y(sum_choice_n[4]));
+  OR2x2_ASAP7_75t_SL sum5 (.A(choice[10]), .B(choice[11]), .Y(sum_choice[5]));
+  NOR2x1_ASAP7_75t_SL sum_n5 (.A(choice[10]), .B(choice[11]), .Y(sum_choice_n[5]));
+  OR2x2_ASAP7_75t_SL sum6 (.A(choice[12]), .B(choice[13]), .Y(sum_choice[6]));
+  NOR2x1_ASAP7_75t_SL sum_n6 (.A(choice[12]), .B(choice[13]), .Y(sum_choice_n[6]));
+  OR2x2_ASAP7_75t_SL sum7 (.A(choice[14]), .B(choice[15]), .Y(sum_choice[7]));
+  NOR2x1_ASAP7_75t_SL sum_n7 (.A(choice[14]), .B(choice[15]), .Y(sum_choice_n[7]));
+  OR4x2_ASAP7_75t_SL sum8 (.A(choice[0]), .B(choice[1]), .C(choice[2]), .D(choice[3]), .Y(sum_choice[8]));
+  NOR4xp25_ASAP7_75t_SL sum_n8 (.A(choice[0]), .B(choice[1]), .C(choice[2]), .D(choice[3]), .Y(sum_choice_n[8]));
+  OR4x2_ASAP7_75t_SL sum9 (.A(choice[4]), .B(choice[5]), .C(choice[6]), .D(choice[7]), .Y(sum_choice[9]));
+  NOR4xp25_ASAP7_75t_SL sum_n9 (.A(choice[4]), .B(choice[5]), .C(choice[6]), .D(choice[7]), .Y(sum_choice_n[9]));
+  OR4x2_ASAP7_75t_SL sum10 (.A(choice[8]), .B(choice[9]), .C(choice[10]), .D(choice[11]), .Y(sum_choice[10]));
+  NOR4xp25_ASAP7_75t_SL sum_n10 (.A(choice[8]), .B(choice[9]), .C(choice[10]), .D(choice[11]), .Y(sum_choice_n[10]));
+  OR4x2_ASAP7_75t_SL sum11 (.A(choice[12]), .B(choice[13]), .C(choice[14]), .D(choice[15]), .Y(sum_choice[11]));
+  NOR4xp25_ASAP7_75t_SL sum_n11 (.A(choice[12]), .B(choice[13]), .C(choice[14]), .D(choice[15]), .Y(sum_choice_n[11]));
+  OR2x2_ASAP7_75t_SL sum12 (.A(sum_choice[8]), .B(sum_choice[9]), .Y(sum_choice[12]));
+  NOR2x1_ASAP7_75t_SL sum_n12 (.A(sum_choice[8]), .B(sum_choice[9]), .Y(sum_choice_n[12]));
+  OR2x2_ASAP7_75t_SL sum13 (.A(sum_choice[10]), .B(sum_choice[11]), .Y(sum_choice[13]));
+  NOR2x1_ASAP7_75t_SL sum_n13 (.A(sum_choice[10]), .B(sum_choice[11]), .Y(sum_choice_n[13]));
 endmodule
