@@ -30,6 +30,13 @@ proc repair_design_held_ports {args} {
   repair_design -case_ports {*}$args
 }
 
+# REPAIR IN PLACE
+# laypnr's repair_timing also moves cells, for shorter wires or along late paths, unless told
+# -skip_cell_moves. OpenROAD's repair_timing moves none.
+proc repair_timing_in_place {args} {
+  repair_timing {*}$args -skip_cell_moves
+}
+
 # ROUTED REPAIR
 # repair_routed_timing repairs a routed layout on extracted parasitics, routes and extracts again
 # round by round, and undoes a round that loses. OpenROAD repairs on estimates only. The margins,
