@@ -34,6 +34,7 @@ report_corners base
 remove_fillers
 set before [net_pins]
 set status [placement_status]
+set early [register_nets]
 global_route -start_incremental
 source $::env(PATCH)
 set added [new_cells $status]
@@ -42,10 +43,20 @@ puts "eco: [llength $added] cells added"
 # PLACEMENT
 # The global placer moves only the new cells, from the mean places of their connections, with
 # the base cells locked and the timing aim on, since the new paths lie between registers far apart.
-place_near $added
-lock_base $status
-global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
-unlock_base $status
+# With ECO_PLACE set to near, the new cells stay at the mean places of their connections but those
+# to registers, and only the legalizer moves them, for new logic whose late inputs and loads lie
+# together and whose register inputs come from far off.
+set placement [expr {[info exists ::env(ECO_PLACE)] ? $::env(ECO_PLACE) : "global"}]
+switch -- $placement {
+  global {
+    place_near $added
+    lock_base $status
+    global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow 0
+    unlock_base $status
+  }
+  near { place_near $added $early }
+  default { error "eco: ECO_PLACE must be global or near, not $placement" }
+}
 legalize_new $status
 foreach inst $added {
   if {![$inst isPlaced]} { error "eco: [$inst getName] is not placed" }
@@ -60,7 +71,12 @@ puts "routed: [llength $changed] nets changed, $destroyed of them had wires, [ma
 # ROUNDS
 # Each round times the changed nets on their own extraction and the rest on the base's, and
 # repairs only the new cells and the changed nets where a corner misses. A repair opens its own
-# incremental global route, and the nets it changed are routed in the same way.
+# incremental global route, and the nets it changed are routed in the same way. ECO_SETUP_MARGIN
+# (ps) is the setup slack that a round must reach on these figures, and that the repair aims for,
+# since the full extraction reads a few ps worse. ECO_ROUNDS bounds the rounds.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+if {$eco_setup_margin > $setup_margin} { set setup_margin $eco_setup_margin }
 set rounds 0
 while {1} {
   set changed [changed_nets $before]
@@ -68,10 +84,11 @@ while {1} {
   set figures [corner_figures incremental]
   set misses 0
   foreach {corner check worst} $figures {
-    if {$worst ne "" && $worst < 0} { incr misses }
+    set floor [expr {$check eq "setup" ? $eco_setup_margin : 0}]
+    if {$worst ne "" && $worst < $floor} { incr misses }
   }
   puts "round: $rounds, [llength $changed] changed nets, $misses corner checks missed"
-  if {$misses == 0 || $rounds == 3} { break }
+  if {$misses == 0 || $rounds == $eco_rounds} { break }
   incr rounds
   set snapshot [net_pins]
   global_route -start_incremental
