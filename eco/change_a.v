@@ -1,209 +1,223 @@
-// Victim choice of change A: the unchained candidates, or every candidate when all are chained.
-module change_a (candidate, candidate_n, chained_n, state_n, busy_way_n, hit_n, enabled, victim_hit_n, is_evdone,
-    error_n, choice, choice_n, sum_choice, sum_choice_n);
-  input [15:0] candidate;
+// Victim choice of change A: a second pseudo-LRU pick among the unchained candidates, which takes the
+// base's victim's place whenever one of the candidates is unchained.
+module change_a (candidate_n, chained, plru, plru_n, victim, victim_new_n);
   input [15:0] candidate_n;
-  input [15:0] chained_n;
-  input [47:0] state_n;
-  input [15:0] busy_way_n;
-  input [15:0] hit_n;
-  input [15:0] enabled;
-  input [15:0] victim_hit_n;
-  input [0:0] is_evdone;
-  input [0:0] error_n;
-  output [15:0] choice;
-  output [15:0] choice_n;
-  output [13:0] sum_choice;
-  output [13:0] sum_choice_n;
-  wire [15:0] valid;
-  wire [15:0] ready_other;
-  wire [15:0] ready_evdone;
-  wire [7:0] other_pair_none;
-  wire [3:0] other_quad_any;
-  wire [1:0] other_half_none;
-  wire [7:0] evdone_pair_none;
-  wire [3:0] evdone_quad_any;
-  wire [1:0] evdone_half_none;
-  wire evict_freed;
-  wire evict_freed_n;
+  input [15:0] chained;
+  input [14:0] plru;
+  input [14:0] plru_n;
+  input [15:0] victim;
+  output [15:0] victim_new_n;
+  wire [15:0] candidate_copy_n;
+  wire [15:0] unchained;
+  wire [15:0] leaf_open;
+  wire [15:0] pair_term;
+  wire [15:0] quad_term;
+  wire [15:0] half_term;
+  wire [7:0] pair_open;
+  wire [7:0] quad_part;
+  wire [3:0] quad_open;
+  wire [7:0] half_part;
+  wire [3:0] half_open;
+  wire [15:0] upper;
+  wire [7:0] pair_none;
+  wire [1:0] half_none;
   wire [3:0] none;
-  wire [15:0] drop;
 
-  // UNCHAINED CANDIDATES OF EITHER KIND OF PASS
-  // The candidate set of an EVDONE pass that frees the victim leaves out the victim's ways. Both
-  // sets come from registers alone, so the late pass kind only selects between their two summaries.
-  NAND3x2_ASAP7_75t_SL valid0 (.A(state_n[0]), .B(state_n[1]), .C(state_n[2]), .Y(valid[0]));
-  NAND3x2_ASAP7_75t_SL valid1 (.A(state_n[3]), .B(state_n[4]), .C(state_n[5]), .Y(valid[1]));
-  NAND3x2_ASAP7_75t_SL valid2 (.A(state_n[6]), .B(state_n[7]), .C(state_n[8]), .Y(valid[2]));
-  NAND3x2_ASAP7_75t_SL valid3 (.A(state_n[9]), .B(state_n[10]), .C(state_n[11]), .Y(valid[3]));
-  NAND3x2_ASAP7_75t_SL valid4 (.A(state_n[12]), .B(state_n[13]), .C(state_n[14]), .Y(valid[4]));
-  NAND3x2_ASAP7_75t_SL valid5 (.A(state_n[15]), .B(state_n[16]), .C(state_n[17]), .Y(valid[5]));
-  NAND3x2_ASAP7_75t_SL valid6 (.A(state_n[18]), .B(state_n[19]), .C(state_n[20]), .Y(valid[6]));
-  NAND3x2_ASAP7_75t_SL valid7 (.A(state_n[21]), .B(state_n[22]), .C(state_n[23]), .Y(valid[7]));
-  NAND3x2_ASAP7_75t_SL valid8 (.A(state_n[24]), .B(state_n[25]), .C(state_n[26]), .Y(valid[8]));
-  NAND3x2_ASAP7_75t_SL valid9 (.A(state_n[27]), .B(state_n[28]), .C(state_n[29]), .Y(valid[9]));
-  NAND3x2_ASAP7_75t_SL valid10 (.A(state_n[30]), .B(state_n[31]), .C(state_n[32]), .Y(valid[10]));
-  NAND3x2_ASAP7_75t_SL valid11 (.A(state_n[33]), .B(state_n[34]), .C(state_n[35]), .Y(valid[11]));
-  NAND3x2_ASAP7_75t_SL valid12 (.A(state_n[36]), .B(state_n[37]), .C(state_n[38]), .Y(valid[12]));
-  NAND3x2_ASAP7_75t_SL valid13 (.A(state_n[39]), .B(state_n[40]), .C(state_n[41]), .Y(valid[13]));
-  NAND3x2_ASAP7_75t_SL valid14 (.A(state_n[42]), .B(state_n[43]), .C(state_n[44]), .Y(valid[14]));
-  NAND3x2_ASAP7_75t_SL valid15 (.A(state_n[45]), .B(state_n[46]), .C(state_n[47]), .Y(valid[15]));
-  AND4x2_ASAP7_75t_SL ready_other0 (.A(busy_way_n[0]), .B(hit_n[0]), .C(enabled[0]), .D(chained_n[0]), .Y(ready_other[0]));
-  AND4x2_ASAP7_75t_SL ready_other1 (.A(busy_way_n[1]), .B(hit_n[1]), .C(enabled[1]), .D(chained_n[1]), .Y(ready_other[1]));
-  AND4x2_ASAP7_75t_SL ready_other2 (.A(busy_way_n[2]), .B(hit_n[2]), .C(enabled[2]), .D(chained_n[2]), .Y(ready_other[2]));
-  AND4x2_ASAP7_75t_SL ready_other3 (.A(busy_way_n[3]), .B(hit_n[3]), .C(enabled[3]), .D(chained_n[3]), .Y(ready_other[3]));
-  AND4x2_ASAP7_75t_SL ready_other4 (.A(busy_way_n[4]), .B(hit_n[4]), .C(enabled[4]), .D(chained_n[4]), .Y(ready_other[4]));
-  AND4x2_ASAP7_75t_SL ready_other5 (.A(busy_way_n[5]), .B(hit_n[5]), .C(enabled[5]), .D(chained_n[5]), .Y(ready_other[5]));
-  AND4x2_ASAP7_75t_SL ready_other6 (.A(busy_way_n[6]), .B(hit_n[6]), .C(enabled[6]), .D(chained_n[6]), .Y(ready_other[6]));
-  AND4x2_ASAP7_75t_SL ready_other7 (.A(busy_way_n[7]), .B(hit_n[7]), .C(enabled[7]), .D(chained_n[7]), .Y(ready_other[7]));
-  AND4x2_ASAP7_75t_SL ready_other8 (.A(busy_way_n[8]), .B(hit_n[8]), .C(enabled[8]), .D(chained_n[8]), .Y(ready_other[8]));
-  AND4x2_ASAP7_75t_SL ready_other9 (.A(busy_way_n[9]), .B(hit_n[9]), .C(enabled[9]), .D(chained_n[9]), .Y(ready_other[9]));
-  AND4x2_ASAP7_75t_SL ready_other10 (.A(busy_way_n[10]), .B(hit_n[10]), .C(enabled[10]), .D(chained_n[10]), .Y(ready_other[10]));
-  AND4x2_ASAP7_75t_SL ready_other11 (.A(busy_way_n[11]), .B(hit_n[11]), .C(enabled[11]), .D(chained_n[11]), .Y(ready_other[11]));
-  AND4x2_ASAP7_75t_SL ready_other12 (.A(busy_way_n[12]), .B(hit_n[12]), .C(enabled[12]), .D(chained_n[12]), .Y(ready_other[12]));
-  AND4x2_ASAP7_75t_SL ready_other13 (.A(busy_way_n[13]), .B(hit_n[13]), .C(enabled[13]), .D(chained_n[13]), .Y(ready_other[13]));
-  AND4x2_ASAP7_75t_SL ready_other14 (.A(busy_way_n[14]), .B(hit_n[14]), .C(enabled[14]), .D(chained_n[14]), .Y(ready_other[14]));
-  AND4x2_ASAP7_75t_SL ready_other15 (.A(busy_way_n[15]), .B(hit_n[15]), .C(enabled[15]), .D(chained_n[15]), .Y(ready_other[15]));
-  AND5x2_ASAP7_75t_SL ready_evdone0 (.A(busy_way_n[0]), .B(hit_n[0]), .C(enabled[0]), .D(chained_n[0]), .E(victim_hit_n[0]), .Y(ready_evdone[0]));
-  AND5x2_ASAP7_75t_SL ready_evdone1 (.A(busy_way_n[1]), .B(hit_n[1]), .C(enabled[1]), .D(chained_n[1]), .E(victim_hit_n[1]), .Y(ready_evdone[1]));
-  AND5x2_ASAP7_75t_SL ready_evdone2 (.A(busy_way_n[2]), .B(hit_n[2]), .C(enabled[2]), .D(chained_n[2]), .E(victim_hit_n[2]), .Y(ready_evdone[2]));
-  AND5x2_ASAP7_75t_SL ready_evdone3 (.A(busy_way_n[3]), .B(hit_n[3]), .C(enabled[3]), .D(chained_n[3]), .E(victim_hit_n[3]), .Y(ready_evdone[3]));
-  AND5x2_ASAP7_75t_SL ready_evdone4 (.A(busy_way_n[4]), .B(hit_n[4]), .C(enabled[4]), .D(chained_n[4]), .E(victim_hit_n[4]), .Y(ready_evdone[4]));
-  AND5x2_ASAP7_75t_SL ready_evdone5 (.A(busy_way_n[5]), .B(hit_n[5]), .C(enabled[5]), .D(chained_n[5]), .E(victim_hit_n[5]), .Y(ready_evdone[5]));
-  AND5x2_ASAP7_75t_SL ready_evdone6 (.A(busy_way_n[6]), .B(hit_n[6]), .C(enabled[6]), .D(chained_n[6]), .E(victim_hit_n[6]), .Y(ready_evdone[6]));
-  AND5x2_ASAP7_75t_SL ready_evdone7 (.A(busy_way_n[7]), .B(hit_n[7]), .C(enabled[7]), .D(chained_n[7]), .E(victim_hit_n[7]), .Y(ready_evdone[7]));
-  AND5x2_ASAP7_75t_SL ready_evdone8 (.A(busy_way_n[8]), .B(hit_n[8]), .C(enabled[8]), .D(chained_n[8]), .E(victim_hit_n[8]), .Y(ready_evdone[8]));
-  AND5x2_ASAP7_75t_SL ready_evdone9 (.A(busy_way_n[9]), .B(hit_n[9]), .C(enabled[9]), .D(chained_n[9]), .E(victim_hit_n[9]), .Y(ready_evdone[9]));
-  AND5x2_ASAP7_75t_SL ready_evdone10 (.A(busy_way_n[10]), .B(hit_n[10]), .C(enabled[10]), .D(chained_n[10]), .E(victim_hit_n[10]), .Y(ready_evdone[10]));
-  AND5x2_ASAP7_75t_SL ready_evdone11 (.A(busy_way_n[11]), .B(hit_n[11]), .C(enabled[11]), .D(chained_n[11]), .E(victim_hit_n[11]), .Y(ready_evdone[11]));
-  AND5x2_ASAP7_75t_SL ready_evdone12 (.A(busy_way_n[12]), .B(hit_n[12]), .C(enabled[12]), .D(chained_n[12]), .E(victim_hit_n[12]), .Y(ready_evdone[12]));
-  AND5x2_ASAP7_75t_SL ready_evdone13 (.A(busy_way_n[13]), .B(hit_n[13]), .C(enabled[13]), .D(chained_n[13]), .E(victim_hit_n[13]), .Y(ready_evdone[13]));
-  AND5x2_ASAP7_75t_SL ready_evdone14 (.A(busy_way_n[14]), .B(hit_n[14]), .C(enabled[14]), .D(chained_n[14]), .E(victim_hit_n[14]), .Y(ready_evdone[14]));
-  AND5x2_ASAP7_75t_SL ready_evdone15 (.A(busy_way_n[15]), .B(hit_n[15]), .C(enabled[15]), .D(chained_n[15]), .E(victim_hit_n[15]), .Y(ready_evdone[15]));
+  // CANDIDATE COPIES
+  // The parts of the new logic that come early load a copy of each candidate net, and only the sums
+  // that decide late read the candidate nets themselves, so that the base's pick keeps most of its own
+  // timing.
+  BUFx4f_ASAP7_75t_SL candidate_copy0 (.A(candidate_n[0]), .Y(candidate_copy_n[0]));
+  BUFx4f_ASAP7_75t_SL candidate_copy1 (.A(candidate_n[1]), .Y(candidate_copy_n[1]));
+  BUFx4f_ASAP7_75t_SL candidate_copy2 (.A(candidate_n[2]), .Y(candidate_copy_n[2]));
+  BUFx4f_ASAP7_75t_SL candidate_copy3 (.A(candidate_n[3]), .Y(candidate_copy_n[3]));
+  BUFx4f_ASAP7_75t_SL candidate_copy4 (.A(candidate_n[4]), .Y(candidate_copy_n[4]));
+  BUFx4f_ASAP7_75t_SL candidate_copy5 (.A(candidate_n[5]), .Y(candidate_copy_n[5]));
+  BUFx4f_ASAP7_75t_SL candidate_copy6 (.A(candidate_n[6]), .Y(candidate_copy_n[6]));
+  BUFx4f_ASAP7_75t_SL candidate_copy7 (.A(candidate_n[7]), .Y(candidate_copy_n[7]));
+  BUFx4f_ASAP7_75t_SL candidate_copy8 (.A(candidate_n[8]), .Y(candidate_copy_n[8]));
+  BUFx4f_ASAP7_75t_SL candidate_copy9 (.A(candidate_n[9]), .Y(candidate_copy_n[9]));
+  BUFx4f_ASAP7_75t_SL candidate_copy10 (.A(candidate_n[10]), .Y(candidate_copy_n[10]));
+  BUFx4f_ASAP7_75t_SL candidate_copy11 (.A(candidate_n[11]), .Y(candidate_copy_n[11]));
+  BUFx4f_ASAP7_75t_SL candidate_copy12 (.A(candidate_n[12]), .Y(candidate_copy_n[12]));
+  BUFx4f_ASAP7_75t_SL candidate_copy13 (.A(candidate_n[13]), .Y(candidate_copy_n[13]));
+  BUFx4f_ASAP7_75t_SL candidate_copy14 (.A(candidate_n[14]), .Y(candidate_copy_n[14]));
+  BUFx4f_ASAP7_75t_SL candidate_copy15 (.A(candidate_n[15]), .Y(candidate_copy_n[15]));
 
-  // NO UNCHAINED CANDIDATE IN EITHER HALF, OTHER PASSES
-  AOI22x1_ASAP7_75t_SL other_pair0 (.A1(valid[0]), .A2(ready_other[0]), .B1(valid[1]), .B2(ready_other[1]), .Y(other_pair_none[0]));
-  AOI22x1_ASAP7_75t_SL other_pair1 (.A1(valid[2]), .A2(ready_other[2]), .B1(valid[3]), .B2(ready_other[3]), .Y(other_pair_none[1]));
-  AOI22x1_ASAP7_75t_SL other_pair2 (.A1(valid[4]), .A2(ready_other[4]), .B1(valid[5]), .B2(ready_other[5]), .Y(other_pair_none[2]));
-  AOI22x1_ASAP7_75t_SL other_pair3 (.A1(valid[6]), .A2(ready_other[6]), .B1(valid[7]), .B2(ready_other[7]), .Y(other_pair_none[3]));
-  AOI22x1_ASAP7_75t_SL other_pair4 (.A1(valid[8]), .A2(ready_other[8]), .B1(valid[9]), .B2(ready_other[9]), .Y(other_pair_none[4]));
-  AOI22x1_ASAP7_75t_SL other_pair5 (.A1(valid[10]), .A2(ready_other[10]), .B1(valid[11]), .B2(ready_other[11]), .Y(other_pair_none[5]));
-  AOI22x1_ASAP7_75t_SL other_pair6 (.A1(valid[12]), .A2(ready_other[12]), .B1(valid[13]), .B2(ready_other[13]), .Y(other_pair_none[6]));
-  AOI22x1_ASAP7_75t_SL other_pair7 (.A1(valid[14]), .A2(ready_other[14]), .B1(valid[15]), .B2(ready_other[15]), .Y(other_pair_none[7]));
-  NAND2x2_ASAP7_75t_SL other_quad0 (.A(other_pair_none[0]), .B(other_pair_none[1]), .Y(other_quad_any[0]));
-  NAND2x2_ASAP7_75t_SL other_quad1 (.A(other_pair_none[2]), .B(other_pair_none[3]), .Y(other_quad_any[1]));
-  NAND2x2_ASAP7_75t_SL other_quad2 (.A(other_pair_none[4]), .B(other_pair_none[5]), .Y(other_quad_any[2]));
-  NAND2x2_ASAP7_75t_SL other_quad3 (.A(other_pair_none[6]), .B(other_pair_none[7]), .Y(other_quad_any[3]));
-  NOR2x2_ASAP7_75t_SL other_half0 (.A(other_quad_any[0]), .B(other_quad_any[1]), .Y(other_half_none[0]));
-  NOR2x2_ASAP7_75t_SL other_half1 (.A(other_quad_any[2]), .B(other_quad_any[3]), .Y(other_half_none[1]));
+  // UNCHAINED CANDIDATES
+  NOR2x2_ASAP7_75t_SL unchained0 (.A(candidate_copy_n[0]), .B(chained[0]), .Y(unchained[0]));
+  NOR2x2_ASAP7_75t_SL unchained1 (.A(candidate_copy_n[1]), .B(chained[1]), .Y(unchained[1]));
+  NOR2x2_ASAP7_75t_SL unchained2 (.A(candidate_copy_n[2]), .B(chained[2]), .Y(unchained[2]));
+  NOR2x2_ASAP7_75t_SL unchained3 (.A(candidate_copy_n[3]), .B(chained[3]), .Y(unchained[3]));
+  NOR2x2_ASAP7_75t_SL unchained4 (.A(candidate_copy_n[4]), .B(chained[4]), .Y(unchained[4]));
+  NOR2x2_ASAP7_75t_SL unchained5 (.A(candidate_copy_n[5]), .B(chained[5]), .Y(unchained[5]));
+  NOR2x2_ASAP7_75t_SL unchained6 (.A(candidate_copy_n[6]), .B(chained[6]), .Y(unchained[6]));
+  NOR2x2_ASAP7_75t_SL unchained7 (.A(candidate_copy_n[7]), .B(chained[7]), .Y(unchained[7]));
+  NOR2x2_ASAP7_75t_SL unchained8 (.A(candidate_copy_n[8]), .B(chained[8]), .Y(unchained[8]));
+  NOR2x2_ASAP7_75t_SL unchained9 (.A(candidate_copy_n[9]), .B(chained[9]), .Y(unchained[9]));
+  NOR2x2_ASAP7_75t_SL unchained10 (.A(candidate_copy_n[10]), .B(chained[10]), .Y(unchained[10]));
+  NOR2x2_ASAP7_75t_SL unchained11 (.A(candidate_copy_n[11]), .B(chained[11]), .Y(unchained[11]));
+  NOR2x2_ASAP7_75t_SL unchained12 (.A(candidate_copy_n[12]), .B(chained[12]), .Y(unchained[12]));
+  NOR2x2_ASAP7_75t_SL unchained13 (.A(candidate_copy_n[13]), .B(chained[13]), .Y(unchained[13]));
+  NOR2x2_ASAP7_75t_SL unchained14 (.A(candidate_copy_n[14]), .B(chained[14]), .Y(unchained[14]));
+  NOR2x2_ASAP7_75t_SL unchained15 (.A(candidate_copy_n[15]), .B(chained[15]), .Y(unchained[15]));
 
-  // NO UNCHAINED CANDIDATE IN EITHER HALF, EVDONE PASS
-  AOI22x1_ASAP7_75t_SL evdone_pair0 (.A1(valid[0]), .A2(ready_evdone[0]), .B1(valid[1]), .B2(ready_evdone[1]), .Y(evdone_pair_none[0]));
-  AOI22x1_ASAP7_75t_SL evdone_pair1 (.A1(valid[2]), .A2(ready_evdone[2]), .B1(valid[3]), .B2(ready_evdone[3]), .Y(evdone_pair_none[1]));
-  AOI22x1_ASAP7_75t_SL evdone_pair2 (.A1(valid[4]), .A2(ready_evdone[4]), .B1(valid[5]), .B2(ready_evdone[5]), .Y(evdone_pair_none[2]));
-  AOI22x1_ASAP7_75t_SL evdone_pair3 (.A1(valid[6]), .A2(ready_evdone[6]), .B1(valid[7]), .B2(ready_evdone[7]), .Y(evdone_pair_none[3]));
-  AOI22x1_ASAP7_75t_SL evdone_pair4 (.A1(valid[8]), .A2(ready_evdone[8]), .B1(valid[9]), .B2(ready_evdone[9]), .Y(evdone_pair_none[4]));
-  AOI22x1_ASAP7_75t_SL evdone_pair5 (.A1(valid[10]), .A2(ready_evdone[10]), .B1(valid[11]), .B2(ready_evdone[11]), .Y(evdone_pair_none[5]));
-  AOI22x1_ASAP7_75t_SL evdone_pair6 (.A1(valid[12]), .A2(ready_evdone[12]), .B1(valid[13]), .B2(ready_evdone[13]), .Y(evdone_pair_none[6]));
-  AOI22x1_ASAP7_75t_SL evdone_pair7 (.A1(valid[14]), .A2(ready_evdone[14]), .B1(valid[15]), .B2(ready_evdone[15]), .Y(evdone_pair_none[7]));
-  NAND2x2_ASAP7_75t_SL evdone_quad0 (.A(evdone_pair_none[0]), .B(evdone_pair_none[1]), .Y(evdone_quad_any[0]));
-  NAND2x2_ASAP7_75t_SL evdone_quad1 (.A(evdone_pair_none[2]), .B(evdone_pair_none[3]), .Y(evdone_quad_any[1]));
-  NAND2x2_ASAP7_75t_SL evdone_quad2 (.A(evdone_pair_none[4]), .B(evdone_pair_none[5]), .Y(evdone_quad_any[2]));
-  NAND2x2_ASAP7_75t_SL evdone_quad3 (.A(evdone_pair_none[6]), .B(evdone_pair_none[7]), .Y(evdone_quad_any[3]));
-  NOR2x2_ASAP7_75t_SL evdone_half0 (.A(evdone_quad_any[0]), .B(evdone_quad_any[1]), .Y(evdone_half_none[0]));
-  NOR2x2_ASAP7_75t_SL evdone_half1 (.A(evdone_quad_any[2]), .B(evdone_quad_any[3]), .Y(evdone_half_none[1]));
+  // EARLY TERMS
+  // A term is high when its way is chained or when the node points away from the way's side, so that
+  // the way cannot turn the walk. The terms come from the check register alone, ahead of the candidates.
+  OR2x2_ASAP7_75t_SL pair_term0 (.A(chained[0]), .B(plru[3]), .Y(pair_term[0]));
+  OR2x2_ASAP7_75t_SL quad_term0 (.A(chained[0]), .B(plru[1]), .Y(quad_term[0]));
+  OR2x2_ASAP7_75t_SL half_term0 (.A(chained[0]), .B(plru[0]), .Y(half_term[0]));
+  OR2x2_ASAP7_75t_SL pair_term1 (.A(chained[1]), .B(plru[3]), .Y(pair_term[1]));
+  OR2x2_ASAP7_75t_SL quad_term1 (.A(chained[1]), .B(plru[1]), .Y(quad_term[1]));
+  OR2x2_ASAP7_75t_SL half_term1 (.A(chained[1]), .B(plru[0]), .Y(half_term[1]));
+  OR2x2_ASAP7_75t_SL pair_term2 (.A(chained[2]), .B(plru_n[3]), .Y(pair_term[2]));
+  OR2x2_ASAP7_75t_SL quad_term2 (.A(chained[2]), .B(plru[1]), .Y(quad_term[2]));
+  OR2x2_ASAP7_75t_SL half_term2 (.A(chained[2]), .B(plru[0]), .Y(half_term[2]));
+  OR2x2_ASAP7_75t_SL pair_term3 (.A(chained[3]), .B(plru_n[3]), .Y(pair_term[3]));
+  OR2x2_ASAP7_75t_SL quad_term3 (.A(chained[3]), .B(plru[1]), .Y(quad_term[3]));
+  OR2x2_ASAP7_75t_SL half_term3 (.A(chained[3]), .B(plru[0]), .Y(half_term[3]));
+  OR2x2_ASAP7_75t_SL pair_term4 (.A(chained[4]), .B(plru[4]), .Y(pair_term[4]));
+  OR2x2_ASAP7_75t_SL quad_term4 (.A(chained[4]), .B(plru_n[1]), .Y(quad_term[4]));
+  OR2x2_ASAP7_75t_SL half_term4 (.A(chained[4]), .B(plru[0]), .Y(half_term[4]));
+  OR2x2_ASAP7_75t_SL pair_term5 (.A(chained[5]), .B(plru[4]), .Y(pair_term[5]));
+  OR2x2_ASAP7_75t_SL quad_term5 (.A(chained[5]), .B(plru_n[1]), .Y(quad_term[5]));
+  OR2x2_ASAP7_75t_SL half_term5 (.A(chained[5]), .B(plru[0]), .Y(half_term[5]));
+  OR2x2_ASAP7_75t_SL pair_term6 (.A(chained[6]), .B(plru_n[4]), .Y(pair_term[6]));
+  OR2x2_ASAP7_75t_SL quad_term6 (.A(chained[6]), .B(plru_n[1]), .Y(quad_term[6]));
+  OR2x2_ASAP7_75t_SL half_term6 (.A(chained[6]), .B(plru[0]), .Y(half_term[6]));
+  OR2x2_ASAP7_75t_SL pair_term7 (.A(chained[7]), .B(plru_n[4]), .Y(pair_term[7]));
+  OR2x2_ASAP7_75t_SL quad_term7 (.A(chained[7]), .B(plru_n[1]), .Y(quad_term[7]));
+  OR2x2_ASAP7_75t_SL half_term7 (.A(chained[7]), .B(plru[0]), .Y(half_term[7]));
+  OR2x2_ASAP7_75t_SL pair_term8 (.A(chained[8]), .B(plru[5]), .Y(pair_term[8]));
+  OR2x2_ASAP7_75t_SL quad_term8 (.A(chained[8]), .B(plru[2]), .Y(quad_term[8]));
+  OR2x2_ASAP7_75t_SL half_term8 (.A(chained[8]), .B(plru_n[0]), .Y(half_term[8]));
+  OR2x2_ASAP7_75t_SL pair_term9 (.A(chained[9]), .B(plru[5]), .Y(pair_term[9]));
+  OR2x2_ASAP7_75t_SL quad_term9 (.A(chained[9]), .B(plru[2]), .Y(quad_term[9]));
+  OR2x2_ASAP7_75t_SL half_term9 (.A(chained[9]), .B(plru_n[0]), .Y(half_term[9]));
+  OR2x2_ASAP7_75t_SL pair_term10 (.A(chained[10]), .B(plru_n[5]), .Y(pair_term[10]));
+  OR2x2_ASAP7_75t_SL quad_term10 (.A(chained[10]), .B(plru[2]), .Y(quad_term[10]));
+  OR2x2_ASAP7_75t_SL half_term10 (.A(chained[10]), .B(plru_n[0]), .Y(half_term[10]));
+  OR2x2_ASAP7_75t_SL pair_term11 (.A(chained[11]), .B(plru_n[5]), .Y(pair_term[11]));
+  OR2x2_ASAP7_75t_SL quad_term11 (.A(chained[11]), .B(plru[2]), .Y(quad_term[11]));
+  OR2x2_ASAP7_75t_SL half_term11 (.A(chained[11]), .B(plru_n[0]), .Y(half_term[11]));
+  OR2x2_ASAP7_75t_SL pair_term12 (.A(chained[12]), .B(plru[6]), .Y(pair_term[12]));
+  OR2x2_ASAP7_75t_SL quad_term12 (.A(chained[12]), .B(plru_n[2]), .Y(quad_term[12]));
+  OR2x2_ASAP7_75t_SL half_term12 (.A(chained[12]), .B(plru_n[0]), .Y(half_term[12]));
+  OR2x2_ASAP7_75t_SL pair_term13 (.A(chained[13]), .B(plru[6]), .Y(pair_term[13]));
+  OR2x2_ASAP7_75t_SL quad_term13 (.A(chained[13]), .B(plru_n[2]), .Y(quad_term[13]));
+  OR2x2_ASAP7_75t_SL half_term13 (.A(chained[13]), .B(plru_n[0]), .Y(half_term[13]));
+  OR2x2_ASAP7_75t_SL pair_term14 (.A(chained[14]), .B(plru_n[6]), .Y(pair_term[14]));
+  OR2x2_ASAP7_75t_SL quad_term14 (.A(chained[14]), .B(plru_n[2]), .Y(quad_term[14]));
+  OR2x2_ASAP7_75t_SL half_term14 (.A(chained[14]), .B(plru_n[0]), .Y(half_term[14]));
+  OR2x2_ASAP7_75t_SL pair_term15 (.A(chained[15]), .B(plru_n[6]), .Y(pair_term[15]));
+  OR2x2_ASAP7_75t_SL quad_term15 (.A(chained[15]), .B(plru_n[2]), .Y(quad_term[15]));
+  OR2x2_ASAP7_75t_SL half_term15 (.A(chained[15]), .B(plru_n[0]), .Y(half_term[15]));
 
-  // VICTIM FREED
-  // An EVDONE pass in error keeps the victim's entries.
-  AND2x2_ASAP7_75t_SL freed (.A(is_evdone[0]), .B(error_n[0]), .Y(evict_freed));
-  NAND2x1_ASAP7_75t_SL kept (.A(is_evdone[0]), .B(error_n[0]), .Y(evict_freed_n));
+  // OPEN SIDES
+  // A side stays open when its node points to it or the other side holds no unchained candidate.
+  OR3x2_ASAP7_75t_SL leaf_open0 (.A(candidate_copy_n[1]), .B(chained[1]), .C(plru_n[7]), .Y(leaf_open[0]));
+  OR3x2_ASAP7_75t_SL leaf_open1 (.A(candidate_copy_n[0]), .B(chained[0]), .C(plru[7]), .Y(leaf_open[1]));
+  OR3x2_ASAP7_75t_SL leaf_open2 (.A(candidate_copy_n[3]), .B(chained[3]), .C(plru_n[8]), .Y(leaf_open[2]));
+  OR3x2_ASAP7_75t_SL leaf_open3 (.A(candidate_copy_n[2]), .B(chained[2]), .C(plru[8]), .Y(leaf_open[3]));
+  OR3x2_ASAP7_75t_SL leaf_open4 (.A(candidate_copy_n[5]), .B(chained[5]), .C(plru_n[9]), .Y(leaf_open[4]));
+  OR3x2_ASAP7_75t_SL leaf_open5 (.A(candidate_copy_n[4]), .B(chained[4]), .C(plru[9]), .Y(leaf_open[5]));
+  OR3x2_ASAP7_75t_SL leaf_open6 (.A(candidate_copy_n[7]), .B(chained[7]), .C(plru_n[10]), .Y(leaf_open[6]));
+  OR3x2_ASAP7_75t_SL leaf_open7 (.A(candidate_copy_n[6]), .B(chained[6]), .C(plru[10]), .Y(leaf_open[7]));
+  OR3x2_ASAP7_75t_SL leaf_open8 (.A(candidate_copy_n[9]), .B(chained[9]), .C(plru_n[11]), .Y(leaf_open[8]));
+  OR3x2_ASAP7_75t_SL leaf_open9 (.A(candidate_copy_n[8]), .B(chained[8]), .C(plru[11]), .Y(leaf_open[9]));
+  OR3x2_ASAP7_75t_SL leaf_open10 (.A(candidate_copy_n[11]), .B(chained[11]), .C(plru_n[12]), .Y(leaf_open[10]));
+  OR3x2_ASAP7_75t_SL leaf_open11 (.A(candidate_copy_n[10]), .B(chained[10]), .C(plru[12]), .Y(leaf_open[11]));
+  OR3x2_ASAP7_75t_SL leaf_open12 (.A(candidate_copy_n[13]), .B(chained[13]), .C(plru_n[13]), .Y(leaf_open[12]));
+  OR3x2_ASAP7_75t_SL leaf_open13 (.A(candidate_copy_n[12]), .B(chained[12]), .C(plru[13]), .Y(leaf_open[13]));
+  OR3x2_ASAP7_75t_SL leaf_open14 (.A(candidate_copy_n[15]), .B(chained[15]), .C(plru_n[14]), .Y(leaf_open[14]));
+  OR3x2_ASAP7_75t_SL leaf_open15 (.A(candidate_copy_n[14]), .B(chained[14]), .C(plru[14]), .Y(leaf_open[15]));
+  OA22x2_ASAP7_75t_SL pair_open0 (.A1(candidate_copy_n[2]), .A2(pair_term[2]), .B1(candidate_copy_n[3]), .B2(pair_term[3]), .Y(pair_open[0]));
+  OA22x2_ASAP7_75t_SL pair_open1 (.A1(candidate_copy_n[0]), .A2(pair_term[0]), .B1(candidate_copy_n[1]), .B2(pair_term[1]), .Y(pair_open[1]));
+  OA22x2_ASAP7_75t_SL pair_open2 (.A1(candidate_copy_n[6]), .A2(pair_term[6]), .B1(candidate_copy_n[7]), .B2(pair_term[7]), .Y(pair_open[2]));
+  OA22x2_ASAP7_75t_SL pair_open3 (.A1(candidate_copy_n[4]), .A2(pair_term[4]), .B1(candidate_copy_n[5]), .B2(pair_term[5]), .Y(pair_open[3]));
+  OA22x2_ASAP7_75t_SL pair_open4 (.A1(candidate_copy_n[10]), .A2(pair_term[10]), .B1(candidate_copy_n[11]), .B2(pair_term[11]), .Y(pair_open[4]));
+  OA22x2_ASAP7_75t_SL pair_open5 (.A1(candidate_copy_n[8]), .A2(pair_term[8]), .B1(candidate_copy_n[9]), .B2(pair_term[9]), .Y(pair_open[5]));
+  OA22x2_ASAP7_75t_SL pair_open6 (.A1(candidate_copy_n[14]), .A2(pair_term[14]), .B1(candidate_copy_n[15]), .B2(pair_term[15]), .Y(pair_open[6]));
+  OA22x2_ASAP7_75t_SL pair_open7 (.A1(candidate_copy_n[12]), .A2(pair_term[12]), .B1(candidate_copy_n[13]), .B2(pair_term[13]), .Y(pair_open[7]));
+  OA22x2_ASAP7_75t_SL quad_part0 (.A1(candidate_n[4]), .A2(quad_term[4]), .B1(candidate_n[5]), .B2(quad_term[5]), .Y(quad_part[0]));
+  OA22x2_ASAP7_75t_SL quad_part1 (.A1(candidate_n[6]), .A2(quad_term[6]), .B1(candidate_n[7]), .B2(quad_term[7]), .Y(quad_part[1]));
+  AND2x2_ASAP7_75t_SL quad_open0 (.A(quad_part[0]), .B(quad_part[1]), .Y(quad_open[0]));
+  OA22x2_ASAP7_75t_SL quad_part2 (.A1(candidate_n[0]), .A2(quad_term[0]), .B1(candidate_n[1]), .B2(quad_term[1]), .Y(quad_part[2]));
+  OA22x2_ASAP7_75t_SL quad_part3 (.A1(candidate_n[2]), .A2(quad_term[2]), .B1(candidate_n[3]), .B2(quad_term[3]), .Y(quad_part[3]));
+  AND2x2_ASAP7_75t_SL quad_open1 (.A(quad_part[2]), .B(quad_part[3]), .Y(quad_open[1]));
+  OA22x2_ASAP7_75t_SL quad_part4 (.A1(candidate_n[12]), .A2(quad_term[12]), .B1(candidate_n[13]), .B2(quad_term[13]), .Y(quad_part[4]));
+  OA22x2_ASAP7_75t_SL quad_part5 (.A1(candidate_n[14]), .A2(quad_term[14]), .B1(candidate_n[15]), .B2(quad_term[15]), .Y(quad_part[5]));
+  AND2x2_ASAP7_75t_SL quad_open2 (.A(quad_part[4]), .B(quad_part[5]), .Y(quad_open[2]));
+  OA22x2_ASAP7_75t_SL quad_part6 (.A1(candidate_n[8]), .A2(quad_term[8]), .B1(candidate_n[9]), .B2(quad_term[9]), .Y(quad_part[6]));
+  OA22x2_ASAP7_75t_SL quad_part7 (.A1(candidate_n[10]), .A2(quad_term[10]), .B1(candidate_n[11]), .B2(quad_term[11]), .Y(quad_part[7]));
+  AND2x2_ASAP7_75t_SL quad_open3 (.A(quad_part[6]), .B(quad_part[7]), .Y(quad_open[3]));
+  OA22x2_ASAP7_75t_SL half_part0 (.A1(candidate_n[8]), .A2(half_term[8]), .B1(candidate_n[9]), .B2(half_term[9]), .Y(half_part[0]));
+  OA22x2_ASAP7_75t_SL half_part1 (.A1(candidate_n[10]), .A2(half_term[10]), .B1(candidate_n[11]), .B2(half_term[11]), .Y(half_part[1]));
+  OA22x2_ASAP7_75t_SL half_part2 (.A1(candidate_n[12]), .A2(half_term[12]), .B1(candidate_n[13]), .B2(half_term[13]), .Y(half_part[2]));
+  OA22x2_ASAP7_75t_SL half_part3 (.A1(candidate_n[14]), .A2(half_term[14]), .B1(candidate_n[15]), .B2(half_term[15]), .Y(half_part[3]));
+  OA22x2_ASAP7_75t_SL half_part4 (.A1(candidate_n[0]), .A2(half_term[0]), .B1(candidate_n[1]), .B2(half_term[1]), .Y(half_part[4]));
+  OA22x2_ASAP7_75t_SL half_part5 (.A1(candidate_n[2]), .A2(half_term[2]), .B1(candidate_n[3]), .B2(half_term[3]), .Y(half_part[5]));
+  OA22x2_ASAP7_75t_SL half_part6 (.A1(candidate_n[4]), .A2(half_term[4]), .B1(candidate_n[5]), .B2(half_term[5]), .Y(half_part[6]));
+  OA22x2_ASAP7_75t_SL half_part7 (.A1(candidate_n[6]), .A2(half_term[6]), .B1(candidate_n[7]), .B2(half_term[7]), .Y(half_part[7]));
+  // One copy for each four ways.
+  AND4x2_ASAP7_75t_SL half_open0 (.A(half_part[0]), .B(half_part[1]), .C(half_part[2]), .D(half_part[3]), .Y(half_open[0]));
+  AND4x2_ASAP7_75t_SL half_open1 (.A(half_part[0]), .B(half_part[1]), .C(half_part[2]), .D(half_part[3]), .Y(half_open[1]));
+  AND4x2_ASAP7_75t_SL half_open2 (.A(half_part[4]), .B(half_part[5]), .C(half_part[6]), .D(half_part[7]), .Y(half_open[2]));
+  AND4x2_ASAP7_75t_SL half_open3 (.A(half_part[4]), .B(half_part[5]), .C(half_part[6]), .D(half_part[7]), .Y(half_open[3]));
+
+  // SECOND PICK BELOW THE ROOT
+  AND4x2_ASAP7_75t_SL upper0 (.A(unchained[0]), .B(leaf_open[0]), .C(pair_open[0]), .D(quad_open[0]), .Y(upper[0]));
+  AND4x2_ASAP7_75t_SL upper1 (.A(unchained[1]), .B(leaf_open[1]), .C(pair_open[0]), .D(quad_open[0]), .Y(upper[1]));
+  AND4x2_ASAP7_75t_SL upper2 (.A(unchained[2]), .B(leaf_open[2]), .C(pair_open[1]), .D(quad_open[0]), .Y(upper[2]));
+  AND4x2_ASAP7_75t_SL upper3 (.A(unchained[3]), .B(leaf_open[3]), .C(pair_open[1]), .D(quad_open[0]), .Y(upper[3]));
+  AND4x2_ASAP7_75t_SL upper4 (.A(unchained[4]), .B(leaf_open[4]), .C(pair_open[2]), .D(quad_open[1]), .Y(upper[4]));
+  AND4x2_ASAP7_75t_SL upper5 (.A(unchained[5]), .B(leaf_open[5]), .C(pair_open[2]), .D(quad_open[1]), .Y(upper[5]));
+  AND4x2_ASAP7_75t_SL upper6 (.A(unchained[6]), .B(leaf_open[6]), .C(pair_open[3]), .D(quad_open[1]), .Y(upper[6]));
+  AND4x2_ASAP7_75t_SL upper7 (.A(unchained[7]), .B(leaf_open[7]), .C(pair_open[3]), .D(quad_open[1]), .Y(upper[7]));
+  AND4x2_ASAP7_75t_SL upper8 (.A(unchained[8]), .B(leaf_open[8]), .C(pair_open[4]), .D(quad_open[2]), .Y(upper[8]));
+  AND4x2_ASAP7_75t_SL upper9 (.A(unchained[9]), .B(leaf_open[9]), .C(pair_open[4]), .D(quad_open[2]), .Y(upper[9]));
+  AND4x2_ASAP7_75t_SL upper10 (.A(unchained[10]), .B(leaf_open[10]), .C(pair_open[5]), .D(quad_open[2]), .Y(upper[10]));
+  AND4x2_ASAP7_75t_SL upper11 (.A(unchained[11]), .B(leaf_open[11]), .C(pair_open[5]), .D(quad_open[2]), .Y(upper[11]));
+  AND4x2_ASAP7_75t_SL upper12 (.A(unchained[12]), .B(leaf_open[12]), .C(pair_open[6]), .D(quad_open[3]), .Y(upper[12]));
+  AND4x2_ASAP7_75t_SL upper13 (.A(unchained[13]), .B(leaf_open[13]), .C(pair_open[6]), .D(quad_open[3]), .Y(upper[13]));
+  AND4x2_ASAP7_75t_SL upper14 (.A(unchained[14]), .B(leaf_open[14]), .C(pair_open[7]), .D(quad_open[3]), .Y(upper[14]));
+  AND4x2_ASAP7_75t_SL upper15 (.A(unchained[15]), .B(leaf_open[15]), .C(pair_open[7]), .D(quad_open[3]), .Y(upper[15]));
 
   // NO UNCHAINED CANDIDATE
-  // One copy for each four ways, since the halves' summaries come early and the choice late.
-  AO33x2_ASAP7_75t_SL none0 (.A1(evict_freed), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(evict_freed_n), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[0]));
-  AO33x2_ASAP7_75t_SL none1 (.A1(evict_freed), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(evict_freed_n), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[1]));
-  AO33x2_ASAP7_75t_SL none2 (.A1(evict_freed), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(evict_freed_n), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[2]));
-  AO33x2_ASAP7_75t_SL none3 (.A1(evict_freed), .A2(evdone_half_none[0]), .A3(evdone_half_none[1]), .B1(evict_freed_n), .B2(other_half_none[0]), .B3(other_half_none[1]), .Y(none[3]));
+  // One copy for each four ways.
+  OA22x2_ASAP7_75t_SL pair_none0 (.A1(candidate_n[0]), .A2(chained[0]), .B1(candidate_n[1]), .B2(chained[1]), .Y(pair_none[0]));
+  OA22x2_ASAP7_75t_SL pair_none1 (.A1(candidate_n[2]), .A2(chained[2]), .B1(candidate_n[3]), .B2(chained[3]), .Y(pair_none[1]));
+  OA22x2_ASAP7_75t_SL pair_none2 (.A1(candidate_n[4]), .A2(chained[4]), .B1(candidate_n[5]), .B2(chained[5]), .Y(pair_none[2]));
+  OA22x2_ASAP7_75t_SL pair_none3 (.A1(candidate_n[6]), .A2(chained[6]), .B1(candidate_n[7]), .B2(chained[7]), .Y(pair_none[3]));
+  OA22x2_ASAP7_75t_SL pair_none4 (.A1(candidate_n[8]), .A2(chained[8]), .B1(candidate_n[9]), .B2(chained[9]), .Y(pair_none[4]));
+  OA22x2_ASAP7_75t_SL pair_none5 (.A1(candidate_n[10]), .A2(chained[10]), .B1(candidate_n[11]), .B2(chained[11]), .Y(pair_none[5]));
+  OA22x2_ASAP7_75t_SL pair_none6 (.A1(candidate_n[12]), .A2(chained[12]), .B1(candidate_n[13]), .B2(chained[13]), .Y(pair_none[6]));
+  OA22x2_ASAP7_75t_SL pair_none7 (.A1(candidate_n[14]), .A2(chained[14]), .B1(candidate_n[15]), .B2(chained[15]), .Y(pair_none[7]));
+  AND4x2_ASAP7_75t_SL half_none0 (.A(pair_none[0]), .B(pair_none[1]), .C(pair_none[2]), .D(pair_none[3]), .Y(half_none[0]));
+  AND4x2_ASAP7_75t_SL half_none1 (.A(pair_none[4]), .B(pair_none[5]), .C(pair_none[6]), .D(pair_none[7]), .Y(half_none[1]));
+  AND2x2_ASAP7_75t_SL none0 (.A(half_none[0]), .B(half_none[1]), .Y(none[0]));
+  AND2x2_ASAP7_75t_SL none1 (.A(half_none[0]), .B(half_none[1]), .Y(none[1]));
+  AND2x2_ASAP7_75t_SL none2 (.A(half_none[0]), .B(half_none[1]), .Y(none[2]));
+  AND2x2_ASAP7_75t_SL none3 (.A(half_none[0]), .B(half_none[1]), .Y(none[3]));
 
   // CHOICE
-  // Either polarity, to match the base's candidate net that it replaces.
-  OA21x2_ASAP7_75t_SL choice0 (.A1(chained_n[0]), .A2(none[0]), .B(candidate[0]), .Y(choice[0]));
-  OA21x2_ASAP7_75t_SL choice1 (.A1(chained_n[1]), .A2(none[0]), .B(candidate[1]), .Y(choice[1]));
-  OA21x2_ASAP7_75t_SL choice2 (.A1(chained_n[2]), .A2(none[0]), .B(candidate[2]), .Y(choice[2]));
-  OA21x2_ASAP7_75t_SL choice3 (.A1(chained_n[3]), .A2(none[0]), .B(candidate[3]), .Y(choice[3]));
-  OA21x2_ASAP7_75t_SL choice4 (.A1(chained_n[4]), .A2(none[1]), .B(candidate[4]), .Y(choice[4]));
-  OA21x2_ASAP7_75t_SL choice5 (.A1(chained_n[5]), .A2(none[1]), .B(candidate[5]), .Y(choice[5]));
-  OA21x2_ASAP7_75t_SL choice6 (.A1(chained_n[6]), .A2(none[1]), .B(candidate[6]), .Y(choice[6]));
-  OA21x2_ASAP7_75t_SL choice7 (.A1(chained_n[7]), .A2(none[1]), .B(candidate[7]), .Y(choice[7]));
-  OA21x2_ASAP7_75t_SL choice8 (.A1(chained_n[8]), .A2(none[2]), .B(candidate[8]), .Y(choice[8]));
-  OA21x2_ASAP7_75t_SL choice9 (.A1(chained_n[9]), .A2(none[2]), .B(candidate[9]), .Y(choice[9]));
-  OA21x2_ASAP7_75t_SL choice10 (.A1(chained_n[10]), .A2(none[2]), .B(candidate[10]), .Y(choice[10]));
-  OA21x2_ASAP7_75t_SL choice11 (.A1(chained_n[11]), .A2(none[2]), .B(candidate[11]), .Y(choice[11]));
-  OA21x2_ASAP7_75t_SL choice12 (.A1(chained_n[12]), .A2(none[3]), .B(candidate[12]), .Y(choice[12]));
-  OA21x2_ASAP7_75t_SL choice13 (.A1(chained_n[13]), .A2(none[3]), .B(candidate[13]), .Y(choice[13]));
-  OA21x2_ASAP7_75t_SL choice14 (.A1(chained_n[14]), .A2(none[3]), .B(candidate[14]), .Y(choice[14]));
-  OA21x2_ASAP7_75t_SL choice15 (.A1(chained_n[15]), .A2(none[3]), .B(candidate[15]), .Y(choice[15]));
-  NOR2x2_ASAP7_75t_SL drop0 (.A(chained_n[0]), .B(none[0]), .Y(drop[0]));
-  NOR2x2_ASAP7_75t_SL drop1 (.A(chained_n[1]), .B(none[0]), .Y(drop[1]));
-  NOR2x2_ASAP7_75t_SL drop2 (.A(chained_n[2]), .B(none[0]), .Y(drop[2]));
-  NOR2x2_ASAP7_75t_SL drop3 (.A(chained_n[3]), .B(none[0]), .Y(drop[3]));
-  NOR2x2_ASAP7_75t_SL drop4 (.A(chained_n[4]), .B(none[1]), .Y(drop[4]));
-  NOR2x2_ASAP7_75t_SL drop5 (.A(chained_n[5]), .B(none[1]), .Y(drop[5]));
-  NOR2x2_ASAP7_75t_SL drop6 (.A(chained_n[6]), .B(none[1]), .Y(drop[6]));
-  NOR2x2_ASAP7_75t_SL drop7 (.A(chained_n[7]), .B(none[1]), .Y(drop[7]));
-  NOR2x2_ASAP7_75t_SL drop8 (.A(chained_n[8]), .B(none[2]), .Y(drop[8]));
-  NOR2x2_ASAP7_75t_SL drop9 (.A(chained_n[9]), .B(none[2]), .Y(drop[9]));
-  NOR2x2_ASAP7_75t_SL drop10 (.A(chained_n[10]), .B(none[2]), .Y(drop[10]));
-  NOR2x2_ASAP7_75t_SL drop11 (.A(chained_n[11]), .B(none[2]), .Y(drop[11]));
-  NOR2x2_ASAP7_75t_SL drop12 (.A(chained_n[12]), .B(none[3]), .Y(drop[12]));
-  NOR2x2_ASAP7_75t_SL drop13 (.A(chained_n[13]), .B(none[3]), .Y(drop[13]));
-  NOR2x2_ASAP7_75t_SL drop14 (.A(chained_n[14]), .B(none[3]), .Y(drop[14]));
-  NOR2x2_ASAP7_75t_SL drop15 (.A(chained_n[15]), .B(none[3]), .Y(drop[15]));
-  OR2x4_ASAP7_75t_SL choice_n0 (.A(candidate_n[0]), .B(drop[0]), .Y(choice_n[0]));
-  OR2x4_ASAP7_75t_SL choice_n1 (.A(candidate_n[1]), .B(drop[1]), .Y(choice_n[1]));
-  OR2x4_ASAP7_75t_SL choice_n2 (.A(candidate_n[2]), .B(drop[2]), .Y(choice_n[2]));
-  OR2x4_ASAP7_75t_SL choice_n3 (.A(candidate_n[3]), .B(drop[3]), .Y(choice_n[3]));
-  OR2x4_ASAP7_75t_SL choice_n4 (.A(candidate_n[4]), .B(drop[4]), .Y(choice_n[4]));
-  OR2x4_ASAP7_75t_SL choice_n5 (.A(candidate_n[5]), .B(drop[5]), .Y(choice_n[5]));
-  OR2x4_ASAP7_75t_SL choice_n6 (.A(candidate_n[6]), .B(drop[6]), .Y(choice_n[6]));
-  OR2x4_ASAP7_75t_SL choice_n7 (.A(candidate_n[7]), .B(drop[7]), .Y(choice_n[7]));
-  OR2x4_ASAP7_75t_SL choice_n8 (.A(candidate_n[8]), .B(drop[8]), .Y(choice_n[8]));
-  OR2x4_ASAP7_75t_SL choice_n9 (.A(candidate_n[9]), .B(drop[9]), .Y(choice_n[9]));
-  OR2x4_ASAP7_75t_SL choice_n10 (.A(candidate_n[10]), .B(drop[10]), .Y(choice_n[10]));
-  OR2x4_ASAP7_75t_SL choice_n11 (.A(candidate_n[11]), .B(drop[11]), .Y(choice_n[11]));
-  OR2x4_ASAP7_75t_SL choice_n12 (.A(candidate_n[12]), .B(drop[12]), .Y(choice_n[12]));
-  OR2x4_ASAP7_75t_SL choice_n13 (.A(candidate_n[13]), .B(drop[13]), .Y(choice_n[13]));
-  OR2x4_ASAP7_75t_SL choice_n14 (.A(candidate_n[14]), .B(drop[14]), .Y(choice_n[14]));
-  OR2x4_ASAP7_75t_SL choice_n15 (.A(candidate_n[15]), .B(drop[15]), .Y(choice_n[15]));
-
-  // SUBTREE SUMS OF THE CHOICE
-  // The base builds some of the pick's subtree sums from the candidate's terms, beside the candidate nets.
-  OR2x2_ASAP7_75t_SL sum0 (.A(choice[0]), .B(choice[1]), .Y(sum_choice[0]));
-  NOR2x1_ASAP7_75t_SL sum_n0 (.A(choice[0]), .B(choice[1]), .Y(sum_choice_n[0]));
-  OR2x2_ASAP7_75t_SL sum1 (.A(choice[2]), .B(choice[3]), .Y(sum_choice[1]));
-  NOR2x1_ASAP7_75t_SL sum_n1 (.A(choice[2]), .B(choice[3]), .Y(sum_choice_n[1]));
-  OR2x2_ASAP7_75t_SL sum2 (.A(choice[4]), .B(choice[5]), .Y(sum_choice[2]));
-  NOR2x1_ASAP7_75t_SL sum_n2 (.A(choice[4]), .B(choice[5]), .Y(sum_choice_n[2]));
-  OR2x2_ASAP7_75t_SL sum3 (.A(choice[6]), .B(choice[7]), .Y(sum_choice[3]));
-  NOR2x1_ASAP7_75t_SL sum_n3 (.A(choice[6]), .B(choice[7]), .Y(sum_choice_n[3]));
-  OR2x2_ASAP7_75t_SL sum4 (.A(choice[8]), .B(choice[9]), .Y(sum_choice[4]));
-  NOR2x1_ASAP7_75t_SL sum_n4 (.A(choice[8]), .B(choice[9]), .Y(sum_choice_n[4]));
-  OR2x2_ASAP7_75t_SL sum5 (.A(choice[10]), .B(choice[11]), .Y(sum_choice[5]));
-  NOR2x1_ASAP7_75t_SL sum_n5 (.A(choice[10]), .B(choice[11]), .Y(sum_choice_n[5]));
-  OR2x2_ASAP7_75t_SL sum6 (.A(choice[12]), .B(choice[13]), .Y(sum_choice[6]));
-  NOR2x1_ASAP7_75t_SL sum_n6 (.A(choice[12]), .B(choice[13]), .Y(sum_choice_n[6]));
-  OR2x2_ASAP7_75t_SL sum7 (.A(choice[14]), .B(choice[15]), .Y(sum_choice[7]));
-  NOR2x1_ASAP7_75t_SL sum_n7 (.A(choice[14]), .B(choice[15]), .Y(sum_choice_n[7]));
-  OR4x2_ASAP7_75t_SL sum8 (.A(choice[0]), .B(choice[1]), .C(choice[2]), .D(choice[3]), .Y(sum_choice[8]));
-  NOR4xp25_ASAP7_75t_SL sum_n8 (.A(choice[0]), .B(choice[1]), .C(choice[2]), .D(choice[3]), .Y(sum_choice_n[8]));
-  OR4x2_ASAP7_75t_SL sum9 (.A(choice[4]), .B(choice[5]), .C(choice[6]), .D(choice[7]), .Y(sum_choice[9]));
-  NOR4xp25_ASAP7_75t_SL sum_n9 (.A(choice[4]), .B(choice[5]), .C(choice[6]), .D(choice[7]), .Y(sum_choice_n[9]));
-  OR4x2_ASAP7_75t_SL sum10 (.A(choice[8]), .B(choice[9]), .C(choice[10]), .D(choice[11]), .Y(sum_choice[10]));
-  NOR4xp25_ASAP7_75t_SL sum_n10 (.A(choice[8]), .B(choice[9]), .C(choice[10]), .D(choice[11]), .Y(sum_choice_n[10]));
-  OR4x2_ASAP7_75t_SL sum11 (.A(choice[12]), .B(choice[13]), .C(choice[14]), .D(choice[15]), .Y(sum_choice[11]));
-  NOR4xp25_ASAP7_75t_SL sum_n11 (.A(choice[12]), .B(choice[13]), .C(choice[14]), .D(choice[15]), .Y(sum_choice_n[11]));
-  OR2x2_ASAP7_75t_SL sum12 (.A(sum_choice[8]), .B(sum_choice[9]), .Y(sum_choice[12]));
-  NOR2x1_ASAP7_75t_SL sum_n12 (.A(sum_choice[8]), .B(sum_choice[9]), .Y(sum_choice_n[12]));
-  OR2x2_ASAP7_75t_SL sum13 (.A(sum_choice[10]), .B(sum_choice[11]), .Y(sum_choice[13]));
-  NOR2x1_ASAP7_75t_SL sum_n13 (.A(sum_choice[10]), .B(sum_choice[11]), .Y(sum_choice_n[13]));
+  // The base's victim when no candidate is unchained, else the second pick. The base nets that carry
+  // the victim are low-active, and so is the choice.
+  AOI22x1_ASAP7_75t_SL victim_new0 (.A1(victim[0]), .A2(none[0]), .B1(upper[0]), .B2(half_open[0]), .Y(victim_new_n[0]));
+  AOI22x1_ASAP7_75t_SL victim_new1 (.A1(victim[1]), .A2(none[0]), .B1(upper[1]), .B2(half_open[0]), .Y(victim_new_n[1]));
+  AOI22x1_ASAP7_75t_SL victim_new2 (.A1(victim[2]), .A2(none[0]), .B1(upper[2]), .B2(half_open[0]), .Y(victim_new_n[2]));
+  AOI22x1_ASAP7_75t_SL victim_new3 (.A1(victim[3]), .A2(none[0]), .B1(upper[3]), .B2(half_open[0]), .Y(victim_new_n[3]));
+  AOI22x1_ASAP7_75t_SL victim_new4 (.A1(victim[4]), .A2(none[1]), .B1(upper[4]), .B2(half_open[1]), .Y(victim_new_n[4]));
+  AOI22x1_ASAP7_75t_SL victim_new5 (.A1(victim[5]), .A2(none[1]), .B1(upper[5]), .B2(half_open[1]), .Y(victim_new_n[5]));
+  AOI22x1_ASAP7_75t_SL victim_new6 (.A1(victim[6]), .A2(none[1]), .B1(upper[6]), .B2(half_open[1]), .Y(victim_new_n[6]));
+  AOI22x1_ASAP7_75t_SL victim_new7 (.A1(victim[7]), .A2(none[1]), .B1(upper[7]), .B2(half_open[1]), .Y(victim_new_n[7]));
+  AOI22x1_ASAP7_75t_SL victim_new8 (.A1(victim[8]), .A2(none[2]), .B1(upper[8]), .B2(half_open[2]), .Y(victim_new_n[8]));
+  AOI22x1_ASAP7_75t_SL victim_new9 (.A1(victim[9]), .A2(none[2]), .B1(upper[9]), .B2(half_open[2]), .Y(victim_new_n[9]));
+  AOI22x1_ASAP7_75t_SL victim_new10 (.A1(victim[10]), .A2(none[2]), .B1(upper[10]), .B2(half_open[2]), .Y(victim_new_n[10]));
+  AOI22x1_ASAP7_75t_SL victim_new11 (.A1(victim[11]), .A2(none[2]), .B1(upper[11]), .B2(half_open[2]), .Y(victim_new_n[11]));
+  AOI22x1_ASAP7_75t_SL victim_new12 (.A1(victim[12]), .A2(none[3]), .B1(upper[12]), .B2(half_open[3]), .Y(victim_new_n[12]));
+  AOI22x1_ASAP7_75t_SL victim_new13 (.A1(victim[13]), .A2(none[3]), .B1(upper[13]), .B2(half_open[3]), .Y(victim_new_n[13]));
+  AOI22x1_ASAP7_75t_SL victim_new14 (.A1(victim[14]), .A2(none[3]), .B1(upper[14]), .B2(half_open[3]), .Y(victim_new_n[14]));
+  AOI22x1_ASAP7_75t_SL victim_new15 (.A1(victim[15]), .A2(none[3]), .B1(upper[15]), .B2(half_open[3]), .Y(victim_new_n[15]));
 endmodule

@@ -113,11 +113,12 @@ $(ECO_A_DIR)/patch.tcl: $(ECO_A_DIR)/patch.stamp ;
 
 eco-a-patch: $(ECO_A_DIR)/patch.stamp
 
-# A copy of the new logic whose choice keeps the chained candidates must be caught by the
-# generator's own check against the new netlist.
+# A copy of the new logic whose second pick takes way 5 as unchained whenever it is a candidate must
+# be caught by the generator's own check against the new netlist.
 eco-a-patch-faults: $(ECO_A_DIR)/roots/refuted.txt $(ECO_A_OUT)/synth/dir_bank.v
 	@mkdir -p $(ECO_A_DIR)/faults
-	@sed 's/choice5 (\.A1(chained_n\[5\])/choice5 (.A1(candidate[5])/' eco/change_a.v > $(ECO_A_DIR)/faults/change_a.v
+	@sed 's/unchained5 (\.A(candidate_copy_n\[5\]), \.B(chained\[5\])/unchained5 (.A(candidate_copy_n[5]), .B(candidate_copy_n[5])/' \
+	  eco/change_a.v > $(ECO_A_DIR)/faults/change_a.v
 	@sed 's|^logic = .*|logic = "$(ECO_A_DIR)/faults/change_a.v"|' eco/change_a.toml > $(ECO_A_DIR)/faults/change_a.toml
 	@if cmp -s $(ECO_A_DIR)/faults/change_a.v eco/change_a.v; then \
 	  echo "eco-a-patch-faults: the pin to spoil is not in eco/change_a.v"; exit 1; fi
@@ -150,10 +151,15 @@ eco-a-patch-base-eq: $(ECO_A_DIR)/patched.odb $(ECO_A_DIR)/registers.txt
 # LAYOUT
 # The patch goes into a copy of the finished bank, only the new cells are placed, only the nets
 # that they touch are routed, and only those cells and nets are repaired.
+# The new cells stay by the candidate nets and the victim's loads, since the register taps come
+# from far off and early. The repair may size the base logic cells next to the new nets, but keeps
+# the base's own nets as they are. The full extraction read up to 5.5 ps worse than the rounds'
+# figures, so the rounds aim 5 ps above setup.
 eco_a_layout_environment = DESIGN=dir_bank BUILD=$(ECO_A_OUT) SDC=constraints/dir_bank.func.sdc \
-  INPUT=$(ECO_A_BASE)/7_finish.odb PATCH=$(ECO_A_DIR)/patch.tcl THREADS=$(THREADS) LAYOUT_HOOKS=$(layout_hooks)
+  INPUT=$(ECO_A_BASE)/7_finish.odb PATCH=$(ECO_A_DIR)/patch.tcl THREADS=$(THREADS) LAYOUT_HOOKS=$(layout_hooks) \
+  ECO_PLACE=near ECO_SIZE_NEIGHBOURS=1 ECO_KEEP_BASE_NETS=1 ECO_SETUP_MARGIN=5 ECO_ROUNDS=5
 
-$(ECO_A_OUT)/7_finish.odb: $(ECO_A_DIR)/patch.tcl flow/eco_patch.tcl flow/eco_steps.tcl flow/common.tcl \
+$(ECO_A_OUT)/7_finish.odb: $(ECO_A_DIR)/patch.tcl eco/eco_a.mk flow/eco_patch.tcl flow/eco_steps.tcl flow/common.tcl \
   flow/dir_bank.tcl $(layout_hooks) constraints/dir_bank.func.sdc $(SDC_PIECES_dir_bank) | eco-a-base
 	@echo "eco dir_bank (change A)"
 	@start=$$(date +%s); $(eco_a_layout_environment) $(layout_command) flow/eco_patch.tcl > $(ECO_A_OUT)/eco.log 2>&1 \

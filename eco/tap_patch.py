@@ -26,15 +26,11 @@ class Change:
         self.registers = spec.get("registers", [])
         self.inverter = spec.get("inverter")
         self.fallbacks = spec.get("fallbacks", {})
-        self.optional = spec.get("optional", [])
         for tap in list(self.cuts) + list(self.fallbacks):
             if tap not in self.taps:
                 raise PatchError(f"{path}: {tap} is not a tap")
             if tap in self.cuts and tap in self.fallbacks:
                 raise PatchError(f"{path}: the cut {tap} cannot fall back on new logic")
-        for tap in self.optional:
-            if tap not in self.cuts:
-                raise PatchError(f"{path}: the optional tap {tap} is not a cut")
 
 
 def bit_name(name, bit):
@@ -92,7 +88,7 @@ class Taps:
                 nets = {net: False for net in index.get(value, [])}
                 nets.update({net: True for net in index.get(value ^ self.mask, [])})
                 if not nets:
-                    if name in change.fallbacks or name in change.optional:
+                    if name in change.fallbacks:
                         found[(name, bit)] = {}
                         continue
                     raise PatchError(f"tap {bit_name(name, bit)} has no base net of its value")
@@ -183,7 +179,6 @@ class Patch:
         self.connections = []      # (cell, pin, net)
         self.moved = []            # (cell, pin, old net, new net)
         self.inverted = {}
-        self.uncut = []
         self.counter = 0
 
     def fresh(self, kind):
@@ -324,9 +319,6 @@ class Patch:
         for tap, output in self.change.cuts.items():
             for bit in range(self.change.taps[tap]):
                 roots = self.roots.get((tap, bit))
-                if not roots and tap in self.change.optional:
-                    self.uncut.append(bit_name(tap, bit))
-                    continue
                 if not roots:
                     raise PatchError(f"cut {bit_name(tap, bit)} has no proved base net")
                 for root, inverted in sorted(roots.items()):
@@ -648,8 +640,6 @@ def main():
             raise PatchError("new registers join a chain, but no --scan-record was given")
         added = scan_record(args.scan_record, f"{args.output}/scan.log", patch)
     cut_nets = len({old for _, _, old, _ in patch.moved})
-    if patch.uncut:
-        print(f"tap patch: {len(patch.uncut)} optional cuts have no base net: {', '.join(patch.uncut)}")
     if patch.fallen:
         print(f"tap patch: {len(patch.fallen)} tap bits built by the new logic: {', '.join(patch.fallen)}")
     print(f"tap patch: {len(patch.cells)} cells added, {len(patch.nets)} nets added, "
