@@ -60,12 +60,12 @@ workload = "test=workload"
 
 # ECO REVISION
 # Change A is patched into the routed base: its new cells (eco_a_*) are added, and every
-# base cell keeps its master and place. Its RTL and bench are the patched copies in build/eco/
-# (make eco-sim).
+# base cell keeps its master and place but the few that the ECO's repair resizes. Its RTL and
+# bench are the patched copies in build/eco/ (make eco-sim).
 [frozen]
 start = "build/dir_bank/7_finish.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "Change A rewires the loads of the 16 candidate nets to its new cells (eco_a_*), so the netlist and the logic of the victim's cone differ from the base, and the repair's buffers and the new cells stand where fill stood: netlist, logic and base_layers are not kept. No base cell is removed, resized or moved (placement), and the clock tree, pins and outline stay."
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+reason = "Change A hands the loads of the 16 victim nets to its new cells (eco_a_*), so the netlist and the logic of the victim's cone differ from the base, and the new cells and the repair's buffers stand where fill stood: netlist, logic and base_layers are not kept. The ECO's repair also resizes base logic cells next to the new nets (55 in eco-a-29), which the placement item would count as changed, so placement is not kept either. The goals below bound the added and the removed, resized or moved cells, and the clock tree, pins and outline stay."
 
 [[goal]]
 figure = "cells_added"
