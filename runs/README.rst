@@ -945,3 +945,59 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - mutants.rst
+   * - ``eco-a-17``
+     - 8f9a2f0
+     - ``dir_bank`` of the present RTL, masking patch fitted to it (141 cells)
+     - GDS
+     - -378.5
+     - -71,940
+     - +8.2
+     - 4
+     - 0
+     - 12,487
+     - eco_a.rst
+   * - ``eco-a-18``
+     - between 8f9a2f0 and 4504a03
+     - ``dir_bank`` of the present RTL, first second pick (140 cells)
+     - GDS
+     - -216.3
+     - -32,357
+     - +8.1
+     - 8
+     - 0
+     - 12,480
+     - eco_a.rst
+   * - ``eco-a-23``
+     - between 8f9a2f0 and 4504a03
+     - ``dir_bank`` of the present RTL, flat second pick (189 cells), base cells sized
+     - GDS
+     - -1.6
+     - -2
+     - +8.8
+     - 16
+     - 0
+     - 12,495
+     - eco_a.rst
+   * - ``eco-a-29``
+     - 4504a03
+     - ``dir_bank`` of the present RTL, second pick (205 cells), 238 added, 55 resized
+     - GDS
+     - +1.3
+     - 0
+     - +8.2
+     - 16
+     - 0
+     - 12,489
+     - eco_a.rst
+   * - ``so-eco-a-29``
+     - 4504a03
+     - ``dir_bank`` with change A (``eco-a-29``)
+     - slack, electrical, frozen, goals: slack and frozen pass, electrical fails on 17 scan
+       enable pins at SS, goals error on the die area
+     - +11.3
+     -
+     - +7.8
+     -
+     -
+     -
+     - eco_a.rst

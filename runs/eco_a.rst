@@ -2,12 +2,14 @@ Change A on the frozen bank
 ===========================
 
 Change A (``eco/rtl_a.patch``) makes the bank's victim the pseudo-LRU way among the unchained
-candidates, or among all candidates when every one is chained. We made it as an ECO on the routed
-bank in ``build/dir_bank/7_finish.odb`` (``route-13``), read and never remade. Runs ``eco-a-1`` to
-``eco-a-7`` copied the changed registers' cones from a new synthesis (the cone patch, below, as it
-stood at be94e30). From ``eco-a-8`` on, a hand-written netlist of the new choice is wired into the
-base in front of its pseudo-LRU pick (the masking patch, next section). Every step is a make
-target of ``eco/eco_a.mk``, and ``ECO_A_BASE`` names the base build:
+candidates, or among all candidates when every one is chained. We make it as an ECO on the routed
+bank in ``build/dir_bank/7_finish.odb``, read and never remade. Runs ``eco-a-1`` to ``eco-a-16``
+patched the bank of ``route-13``: ``eco-a-1`` to ``eco-a-7`` copied the changed registers' cones
+from a new synthesis (the cone patch, as it stood at be94e30), and from ``eco-a-8`` on a
+hand-written netlist of the new choice was wired in front of the base's pseudo-LRU pick (the
+masking patch). From ``eco-a-17`` on the base is the bank of the present RTL, and the kept patch
+is a second pick beside the base's, chosen behind its victim nets (next sections). Every step is a
+make target of ``eco/eco_a.mk``, and ``ECO_A_BASE`` names the base build:
 
 .. code-block:: text
 
@@ -28,8 +30,392 @@ target of ``eco/eco_a.mk``, and ``ECO_A_BASE`` names the base build:
 
 ``make eco-a`` makes the GDS, both proofs of the layout and the count.
 
-The masking patch
------------------
+The bank of the present RTL
+---------------------------
+
+The protocol fixes changed the bank's RTL after ``route-13``, and the bank was laid out again from
+the present RTL. We copied that layout into ``build/dir_bank`` as the base of ``eco-a-17`` on. Its
+synthesis stamp matches the worktree's RTL, so no stage is remade. Its finish figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - +38.3
+     - +19.7
+   * - FF
+     - +193.2
+     - +8.0
+
+``eco/rtl_a.patch`` no longer applied without fuzz (the new ports of ``bank_decide`` and
+``bank_replacement`` and the instances in ``dir_bank`` had moved), and neither did the
+interface paragraph of ``eco/doc_a.patch``. Both were rebased at 5ad2c17 with the same content.
+Every ECO patch now applies in the order of ``make eco-sim``, and that bench passes all 21 runs on
+the patched RTL in Verilator with seed 1, ``victim_chain`` and ``stray_ack`` among them (45 min,
+most of it the compile).
+
+The masking patch as committed then failed on the new base in the generator's own check, at 27 of
+6,728 points (every ``msg_victim_tag`` bit), for two reasons:
+
+- In the present RTL an EVDONE pass in error keeps the victim's entries, so they stay candidates.
+  The patch now forms the EVDONE choice from ``is_evdone`` and ``error``, since synthesis built no
+  net for ``evict_freed``.
+- The new base's synthesis built some of the pick's subtree sums (the pair of ways 2 and 3, among
+  others) from the candidate's own terms, beside the candidate nets, so the cut of the candidate
+  nets missed them. Those sums are cut too, where they have a net of their own (10 of 14).
+
+With these (8f9a2f0) the whole chain of ``make eco-a`` runs on the new base. That is ``eco-a-17``:
+141 patch cells, 174 added, none moved, proved EQUIVALENT, and SS setup -378.5 ps.
+
+Cause on the new base
+---------------------
+
+The worst path of ``eco-a-17`` at SS runs from a way's state register through the whole
+"no unchained candidate" sum and the choice into the base's pick and its victim trees:
+
+.. code-block:: text
+
+   eco-a-17, g_way[13] entry[29] to msg_set[26], slack -378.5 ps
+   load_slew15696  BUFx6f   fanout  5  wire 92.8 um  arrival  535.8
+   eco_a_valid13   NAND3x2  fanout  2  wire 42.5 um  arrival  665.1
+   eco_a_other_pair6 AOI22x1 fanout 1  wire 63.6 um  arrival  736.7
+   eco_a_none3     AO33x2   fanout  6  wire 27.1 um  arrival  898.7
+   eco_a_choice12  OA21x2   fanout  5  wire 48.8 um  arrival  957.8
+   eco_a_sum_n11   NOR4xp25 fanout  2  wire 11.9 um  arrival 1081.5
+   remap7599 (base pick) ... msg_set[26]/D                  arrival 1618.2
+   wire on the path 522.3 um
+
+In the base the pick's nets have little room at SS. The candidate nets arrive at 590 to 668 ps with
+54 to 110 ps of slack, and the nets that carry the victim (an OR gate for each way) at 722 to
+761 ps with 54 to 63 ps. Below the victim, 16 to 28 loads of the victim trees and about 500 ps of
+base logic follow. Any patch in front of the candidate nets puts a 16-way sum of registers spread
+over the bank ahead of the whole pick, which takes far more than 110 ps. A pick of the unchained
+ways beside the base's, from the same candidate nets, needs only the sum's depth in parallel and
+one gate behind the victim nets, where 54 ps are left.
+
+On the new base every one of the 16 victim outputs has a net of its own, and the generator's
+check passes with the cut at those nets, so the obstacle of ``eco-a-9`` (victim bits built from
+the pick's inner nodes) does not arise here.
+
+The second pick
+---------------
+
+``eco/change_a.v`` (4504a03) is a pseudo-LRU pick of its own among the unchained candidates. It
+reads the 16 candidate nets that the base's pick reads, the chained flags and the 15 tree bits of
+the check register, and the 16 victim nets, whose loads it takes over (``[cuts] victim``). For
+each way the choice is
+
+.. code-block:: text
+
+   victim_new = pick | (victim & none)
+
+where ``pick`` is the way of the second pick and ``none`` says that no candidate is unchained. A
+side of a tree node stays open to a way when the node points to its side or the other side holds
+no unchained candidate, so ``pick`` is the way's unchained flag ANDed with one term for each level.
+
+- The flags and tree bits come from registers, early. They are ORed ahead of the candidates
+  (48 gates), so each level's term is one OA22 for two ways from the candidate nets, an AND of
+  two or four of them, and the final AOI22.
+- Each candidate net takes four new loads: a copy buffer, which feeds the terms that come early
+  (the way's own unchained flag, the sibling way and the sibling pair), and the three sums that
+  decide late (four ways, eight ways, and "none").
+- The eight-way terms and "none" have one copy for each four ways.
+
+The generator adds 31 inverters: 16 behind the victim nets, which are low-active, 13 on the
+register taps and 2 on the candidate nets of ways 0 and 10, whose base nets have only the other
+polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - taps, tap bits
+     - 4, 63
+   * - root nets offered, proved, refuted
+     - 64, 64, 0 (and the control pair, refuted)
+   * - cells of the patch, of them inverters from the generator
+     - 205, 31
+   * - base pins moved, from nets
+     - 29, 16
+   * - points checked on the patterns
+     - 6,728, all equal to the new netlist
+
+``make eco-a-patch-faults`` now takes way 5 as unchained whenever it is a candidate, in one gate of a
+copy of the new logic, and the generator stops: ``the patched base differs from the new netlist at
+27 of 6728 points``.
+
+Layout changes for the second pick
+----------------------------------
+
+Three settings of ``flow/eco_patch.tcl`` (fca3fb5), given by ``eco/eco_a.mk``, took the second
+pick from -150 ps to closure. Without them the stage runs as before.
+
+- ``ECO_PLACE=near``: the new cells stay at the mean place of their connections, leaving out the
+  nets that a register drives (directly or through one buffer or inverter), and only the legalizer
+  moves them. The global placer had pulled the pick 25 um towards the check register, which stands
+  70 um from the candidate nets.
+- ``ECO_SIZE_NEIGHBOURS=1``: the repair may resize base logic cells that share a net with a new
+  cell (registers, clock-tree cells and macros aside), with no buffer removal, pin swap or cell
+  move. Resized base cells are legalized with the new cells and count as moved. The resizer leaves
+  locked cells alone, so these cells stay placed, not locked, during the repair (the first try,
+  ``eco-a-20``, resized none).
+- ``ECO_KEEP_BASE_NETS=1``: nets that a base logic cell drives keep their own wiring. On the
+  candidate nets the repair had buffered the base's own loads, which slowed the base's pick.
+
+``ECO_SETUP_MARGIN=5`` makes the rounds aim at +5 ps on their figures and ``ECO_ROUNDS=5`` allows
+two more rounds. A cell that is resized or moved now changes its nets, so they are rerouted and
+extracted again in the next round.
+
+Runs on the new base
+--------------------
+
+Each run is ``make eco-a`` on the base above with 4 threads. Setup and hold are in ps, as the full
+extraction after fill and the last round's figures (the changed nets' own parasitics over the
+base's SPEF). ``eco-a-18`` to ``eco-a-28`` ran from working copies between 8f9a2f0 and 4504a03.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - patch
+     - cells
+     - added, moved
+     - SS setup full, inc.
+     - SS hold full, inc.
+     - FF setup full, inc.
+     - FF hold full, inc.
+     - next step because
+   * - ``eco-a-17``
+     - masking patch fitted to the new base
+     - 141
+     - 174, 0
+     - -378.5, -370.7
+     - +19.8, +19.7
+     - +135.1, +139.2
+     - +8.2, +8.0
+     - the 16-way sum stands ahead of the pick
+   * - ``eco-a-18``
+     - second pick as a tree of two-input gates, six levels
+     - 140
+     - 144, 0
+     - -216.3, -213.6
+     - +19.9, +19.7
+     - +192.9, +193.2
+     - +8.1, +8.0
+     - 330 ps from candidate to choice, against 110 in the base's pick
+   * - ``eco-a-19``
+     - flat second pick: OA33 sums from the candidate nets, NAND3 and OA21
+     - 139
+     - 148, 0
+     - -149.7, -148.2
+     - +19.8, +19.7
+     - +193.0, +193.2
+     - +8.1, +8.0
+     - a candidate driver (OR5x1) with eight more loads, 155 ps of slew
+   * - ``eco-a-20``
+     - as ``eco-a-19``, base drivers next to new nets may be resized
+     - 139
+     - 148, 0
+     - -145.6, -144.6
+     - +19.8, +19.7
+     - +193.0, +193.2
+     - +8.1, +8.0
+     - no base cell was resized, the pick stands 25 um off its nets
+   * - ``eco-a-21``
+     - as ``eco-a-20``, new cells placed by their late nets
+     - 139
+     - 171, 0
+     - -130.0, -127.9
+     - +20.0, +19.7
+     - +191.6, +193.2
+     - +8.1, +8.0
+     - locked base cells are not resized
+   * - ``eco-a-22``
+     - as ``eco-a-21``, neighbours left placed for the repair
+     - 139
+     - 166, 36
+     - -43.7, -42.4
+     - +19.8, +19.7
+     - +191.6, +193.2
+     - +8.1, +8.0
+     - OA33, AND4 with eight loads and NAND3 ahead of OA21
+   * - ``eco-a-23``
+     - flag and tree-bit ORs ahead of the candidates, OA22 sums, AOI22 choice
+     - 189
+     - 289, 57
+     - -1.6, +3.8
+     - +19.6, +19.7
+     - +191.4, +193.2
+     - +8.8, +8.0
+     - the full extraction reads 5.5 ps worse than the rounds
+   * - ``eco-a-24``
+     - as ``eco-a-23``, rounds aim at +10 ps, five rounds
+     - 189
+     - 220, 31
+     - -8.3, -7.5
+     - +19.6, +19.7
+     - +192.3, +193.2
+     - +8.2, +8.0
+     - the repair stalled at -7.4 ps; AOI22x1 drives the far victim loads
+   * - ``eco-a-25``
+     - OA21 choice on the victim nets, NAND2 pick
+     - 189
+     - 291, 48
+     - -5.7, -0.8
+     - +19.8, +19.7
+     - +192.2, +193.2
+     - +8.2, +8.0
+     - four-way sum, AND2 and AND4 ahead of the pick
+   * - ``eco-a-26``
+     - as ``eco-a-25``, NAND3 pick
+     - 189
+     - 342, 69
+     - -10.3, -6.6
+     - +19.6, +19.7
+     - +191.2, +193.2
+     - +8.2, +8.0
+     - eight-way path longer, worse; back to the AOI22 choice
+   * - ``eco-a-27``
+     - ``eco-a-23``'s netlist behind one copy buffer on each candidate net
+     - 205
+     - 334, 52
+     - -16.1, -10.7
+     - +19.7, +19.7
+     - +191.4, +193.2
+     - +8.2, +8.0
+     - the repair buffered the base's loads of the candidate nets
+   * - ``eco-a-28``
+     - as ``eco-a-27``, base nets kept as they are
+     - 205
+     - 254, 58
+     - -17.4, -12.8
+     - +19.8, +19.7
+     - +192.7, +193.2
+     - +8.1, +8.0
+     - the copy buffer adds 24 ps to the "none" sum
+   * - ``eco-a-29``
+     - as ``eco-a-28``, the late sums read the candidate nets themselves
+     - 205
+     - 238, 55
+     - +1.3, +1.8
+     - +20.3, +19.7
+     - +192.4, +193.2
+     - +8.2, +8.0
+     - kept (4504a03)
+
+TNS at SS was -71.9 ns in ``eco-a-17``, -20.1 ns in ``eco-a-19``, -2.1 ps in ``eco-a-23`` and 0 in
+``eco-a-29``. Every run routed with no marker after fill, and each full figure is the layout's own
+extraction. ``eco-a-24`` ran the same patch as ``eco-a-23``, and only the repair's aim and rounds
+differed, so the repair moves these figures by several ps either way.
+
+The kept layout
+---------------
+
+``eco-a-29`` has 238 cells added (205 of the patch, 33 buffers of the repair) and 55 base cells
+resized, none removed and none moved otherwise. The worst path at SS now runs through the "none"
+sum of ways 14 and 15:
+
+.. code-block:: text
+
+   eco-a-29, g_way[14] entry[28] to msg_set[74], slack +1.3 ps
+   remap10767 (candidate 14)  NAND2x2  fanout  7  wire  6.9 um  arrival 653.4
+   eco_a_pair_none7           OA22x2   fanout  1  wire  4.9 um  arrival 683.5
+   eco_a_half_none1           AND4x2   fanout  4  wire 18.4 um  arrival 719.0
+   eco_a_none3                AND2x4   fanout  4  wire 10.8 um  arrival 751.7
+   eco_a_victim_new12         AOI22x1  fanout  1  wire  3.5 um  arrival 778.8
+   rebuffer13505 (base) ... msg_set[74]/D                       arrival 1242.8
+   wire on the path 350.0 um
+
+Seventeen ends have less than 10 ps of slack. All but three pass through the "none" sum, and the
+first that passes through a victim net and the inverter behind it has +8.1 ps, so both sides of
+the choice are nearly even and a faster "none" alone would gain at most about 7 ps.
+
+``make eco-a BUILD=/var/cache/h-ecoa/clean ECO_A_BASE=/var/cache/h-ecoa/dir_bank`` rebuilt every
+step from an empty build folder in 4 min 8 s and wrote the same DEF (md5 c9907025). The layout
+stage took 96 to 100 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - against
+     - verdict
+   * - synthesized from the patched RTL (``make eco-a-synth-eq``)
+     - patched RTL
+     - EQUIVALENT (exit 0)
+   * - taps' roots (``make eco-a-roots``)
+     - probe netlist, register by register
+     - 64 proved, control refuted
+   * - patch, unplaced (``make eco-a-patch-eq``)
+     - patched RTL
+     - EQUIVALENT (exit 0)
+   * - patch, unplaced (``make eco-a-patch-base-eq``)
+     - base layout
+     - differs at exactly the 204 points of ``eco-a-points``, none undecided
+   * - ECO layout (``make eco-a-eq``)
+     - patched RTL
+     - EQUIVALENT (exit 0)
+   * - ECO layout (``make eco-a-base-eq``)
+     - base layout
+     - differs at exactly the 204 points, none undecided
+
+.. code-block:: text
+
+   count: 238 added, 0 removed, 55 resized, 0 moved, 55 moved in all
+   PASS count: 238 added, 55 moved, 555 clock nets and 572 pins kept, 0 new clock sinks
+
+``make eco-a-count-faults`` catches all five spoiled copies (639 added, 856 moved in all, a clock
+gate, a pin, a macro). No ECO database over the limits exists for the new base, so
+``ECO_A_COUNT_BAD`` was not given.
+
+Run ``so-eco-a-29`` is the sign-off command on this layout (4504a03, ``signoff/dir_bank_eco.toml``
+with ``--only slack,electrical,frozen,placement,goals``):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 17 pins over; worst load_slew13294/A 0.3833 ns (at most 0.32),
+           scan_en_l0_68/A 0.3832 ns (at most 0.32)
+   ERROR goals        2 of 3 items passed
+   figures: setup_slack_ns=0.011267 hold_slack_ns=0.007842 eco_cells_moved=75
+
+Its own extraction gives setup +11.3 ps at SS and hold +22.4 ps at SS and +7.8 ps at FF. The
+frozen check counts 55 resized and 20 moved cells, and the 20 are resized cells that the
+legalizer shifted, which ``eco/count_changes.tcl`` counts once, so the goal reads 75 where the
+count reads 55. Both lie far under 800. The die-area goal has no figure, because the placement
+check was not run although it was asked for (as in ``so-frozen-a``). The two worst slew misses
+are inputs of the scan enable's buffers, in both modes. The run's folder does not list the other
+15 pins; see the open points.
+
+Open on the new bank
+--------------------
+
+- The kept layout meets SS setup by 1.3 ps only. The repair ends there on the rounds' figures
+  (+1.8 ps), short of its +5 ps aim, and a few ps of change in the repair moved other runs either
+  way (``eco-a-23`` and ``eco-a-24``).
+- The choice adds a gate behind each victim net, and the base's victim trees below it cannot
+  change, so the base's 54 to 63 ps at those nets bound what any second pick can leave.
+- ``[frozen]`` of ``signoff/dir_bank_eco.toml`` no longer keeps placement, since 55 base cells are
+  resized. The goals bound them instead.
+- The patch and its settings are fitted to this base: the victim nets' polarity, which candidate
+  nets the copies feed, and the 16 victim nets as cut points come from its netlist.
+- Change B's layout uses the same stage script and was not run again after fca3fb5. Its settings
+  are the defaults, with which the stage runs as before, but its figures are unchecked.
+- ``so-eco-a-29`` fails electrical on 17 pins at SS. The two worst are loads of the scan enable's
+  net ``scan_en_l1_2_net`` (0.383 ns against 0.32), which the ECO does not touch, nor its driver.
+  Our own timing reads the same slew at those two pins on the base and on the ECO layout (60.30 and
+  60.29 ps, with either mode's constraints), so the miss looks like the base's. The other 15 pins
+  are not known, and the sign-off check on the base was not run.
+- No whole sign-off run, no partition views and no top GDS were made for the ECO revision.
+
+The masking patch on the ``route-13`` bank
+------------------------------------------
 
 The 204 points of ``make eco-a-points`` (``msg_set``, ``msg_victim_tag``, ``set_ways_q``, the
 ways' ``next_entry[29]`` and ``next_write``, ``msg_recall``) all lie behind the victim, and the RTL
@@ -68,8 +454,8 @@ its value on 4,096 random patterns over a probe netlist that leads the taps out 
 logic, and the generator stops: ``the patched base differs from the new netlist at 25 of 6706
 points``.
 
-Layout and count
-----------------
+Layout and count on the ``route-13`` bank
+-----------------------------------------
 
 ``flow/eco_patch.tcl`` (with ``flow/eco_steps.tcl``) reads the finished bank, extracts it once and
 keeps that SPEF, takes the fill out, opens an incremental global route and sources the patch. The
@@ -157,8 +543,8 @@ The repair gains little here. In ``eco-a-11`` its first pass reached -86.6 ps on
 and then took its moves back (RSZ-9934, "a few ends lie far behind all others"). In ``eco-a-14``
 it resized 11 new cells for 7 ps in the first round, and the later rounds changed nothing.
 
-Equivalence
------------
+Equivalence on the ``route-13`` bank
+------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +568,8 @@ Equivalence
      - base layout
      - differs at exactly the 204 points, none undecided
 
-Count faults
-------------
+Count faults on the ``route-13`` bank
+-------------------------------------
 
 ``make eco-a-count-faults ECO_A_COUNT_BAD=/var/cache/eco/b/eco_a/dir_bank/7_finish.odb``:
 
@@ -200,8 +586,8 @@ Count faults
 The last is ``eco-a-4``'s layout: by this count it added 6,321 cells and removed, resized or
 moved 3,781.
 
-Open
-----
+Open on the ``route-13`` bank
+-----------------------------
 
 - ``eco-a-14`` misses setup at SS by 351.2 ps (TNS -63.1 ns). The choice gate now waits for a sum
   of registers over all 16 ways, which stand over 160 um of the bank, and the base left 52 to 88 ps
