@@ -24,7 +24,9 @@ byte lines).
    * - line bits
      - use
    * - [5:0]
-     - slice number; not checked by the slice
+     - slice number, not checked by the slice. INV, RECALL, responses and
+       fabric requests carry the bits of the request that they serve, and
+       those for an evicted line carry the bits of the request that evicted it
    * - [7:6]
      - bank
    * - [14:8]
@@ -200,8 +202,9 @@ Response flit (``rspN_flit``)
    * - [83:42]
      - line address (zero for CFG_ACK)
    * - [41:10]
-     - data: the version from the fabric read for a grant that followed one,
-       the register value for CFG_ACK, else zero
+     - data: the version from the fabric READ for every reader that the
+       final update of a miss grants, the register value for CFG_ACK, else
+       zero
    * - [9:0]
      - zero
 
@@ -309,7 +312,12 @@ credit for each free place in the receiver and sends only while it holds one.
 - After a core reset the slice holds no egress credits, and it grants its
   ingress buffer sizes (16 pulses on each request channel and 2 on each ack
   channel, one pulse a cycle) only once its own reset has ended and every bank
-  has swept its sets. The router is expected to do the same on its side.
+  has swept its sets.
+- The slice's core logic leaves reset three ``core_clk`` edges after
+  ``core_rst_n`` rises (two synchronizer stages and a register), and an egress
+  credit pulse before then is lost. After a core reset the router therefore
+  holds no credits of the slice's egress channels, and it sends its first
+  egress credit pulse only after the slice's first ingress credit pulse.
 
 A flit that arrives without a credit is a protocol error of the sender; the
 testbench asserts that the slice never sends one.
@@ -424,6 +432,10 @@ A transaction ends when the count of expected acks has reached zero, every
 writeback that an ack flagged has been matched, and every fabric access of the
 transaction has completed.
 
+RETRY keeps no order and no bound. A request sent again after RETRY is decided
+like a new one, and while every tracker entry is taken a core can be answered
+RETRY for tens of thousands of cycles.
+
 Fabric error responses. A fabric response with its error bit set completes its
 access but puts the transaction in error, and TRK_STATUS[0] is set. When the
 transaction ends, after its other accesses, its requester gets ERR, and so
@@ -455,7 +467,10 @@ among those that are not busy, not disabled and not the requested line's, and
 the victim's whole chain is evicted through the bank's eviction entry (number
 16b+15 for bank b). The pseudo-LRU is the binary tree of 15 bits over the 16
 ways, updated on every hit and allocation so that each node on the way's path
-points away from it. The request then waits in its own entry for that eviction.
+points away from it. The pseudo-LRU way among a group of ways is found by
+walking the tree from its root and following each node's pointer, except that
+the walk takes the other half wherever the half pointed to holds no way of the
+group. The request then waits in its own entry for that eviction.
 The eviction's final update frees the victim's entries and then decides the
 waiting request in the same pass as if it had just arrived, so a line that
 another request allocated meanwhile is never allocated twice. If every
@@ -574,7 +589,9 @@ Configuration registers
 
 A CFG_RD or CFG_WR request names a target and a register. Each is answered with
 one CFG_ACK carrying the register's value (after the write, for CFG_WR). An
-unknown register reads as zero and ignores writes.
+unknown register, and every register of the targets 5 to 7, reads as zero and
+ignores writes. Every CFG_WR to TRK_COUNTS clears all three of its counts,
+whatever its data.
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +630,8 @@ unknown register reads as zero and ignores writes.
    * -
      -
      - [23:16]
-     - RW1C (any write of bit 0 clears it too)
+     - RW1C: a write with bit 0 or any bit of [23:16] set clears the whole
+       count, and other writes leave it
      - corrected single-bit errors, saturating at 255
    * - bank 0 to 3
      - 2 INJECT
@@ -661,18 +679,18 @@ unknown register reads as zero and ignores writes.
    * - tracker (4)
      - 1 TRK_COUNTS
      - [7:0]
-     - RW1C (any write clears)
-     - acks dropped because of an old epoch, saturating
+     - any write clears
+     - ack flits dropped because of an old epoch, saturating
    * -
      -
      - [15:8]
-     -
-     - acks dropped because their count would take a counter below zero or
+     - any write clears
+     - ack flits dropped because their count would take a counter below zero or
        named an entry with no expected acks, saturating
    * -
      -
      - [23:16]
-     -
+     - any write clears
      - fabric responses dropped because of an old epoch, saturating
 
 ECC. Each 64-bit SRAM word holds 57 data bits and 7 check bits of a SEC-DED
@@ -701,6 +719,12 @@ Epoch. Every transaction number that leaves the slice (invalidations, fabric
 requests) carries the epoch bit. A core reset during which the fabric reset was
 not seen toggles the epoch; a reset of both domains clears it. Acks and fabric
 responses of the other epoch are dropped and counted in TRK_COUNTS.
+
+The fabric half of the bridge sees a core reset through two synchronizer stages
+and a register, at the third or fourth ``fabric_clk`` edge after ``core_rst_n``
+falls. Until then it can still hand a request of the old epoch to the memory
+side and take the response to it. The reset of the bridge FIFO then drops that
+response, and it is not counted in TRK_COUNTS[23:16].
 
 Flush after a core reset. Other tiles' cores keep their caches through this
 slice's core reset, but the directory has forgotten them. A fabric reset that
