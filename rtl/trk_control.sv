@@ -121,7 +121,7 @@ module trk_control (
   localparam logic [1:0] SENT_EVDONE = 2'd2;
 
   // CROSSBAR REQUEST JOBS
-  localparam logic [2:0] JOB_ACK    = 3'd0;  // matched writer of an eviction, read ahead of its EVDONE
+  localparam logic [2:0] JOB_ACK    = 3'd0;  // matched writer's answer, read ahead of the final pass
   localparam logic [2:0] JOB_UPDATE = 3'd1;
   localparam logic [2:0] JOB_WB_END = 3'd2;  // WB_ACK or ERR that ends the writeback of a core not listed
   localparam logic [2:0] JOB_EVDONE = 3'd3;
@@ -641,6 +641,8 @@ module trk_control (
   logic [2:0]  build_state;
   logic [2:0]  build_job;
   logic        build_answer;    // the transaction owes its matched writer WB_ACK or ERR
+  logic        build_early;     // that answer is WB_ACK and leaves ahead of the final pass
+  logic [2:0]  build_resume;    // final pass to build once the answer has left
   logic [5:0]  build_entry;
   logic [5:0]  build_read_entry;
   logic [1:0]  build_step;
@@ -747,10 +749,11 @@ module trk_control (
   assign build_send = build_state == BUILD_DATA && build_job != JOB_ACK;
 
   // MATCHED WRITER'S ANSWER
-  // WB_ACK or ERR goes to the crossbar after the transaction's UPDATE or
-  // EVDONE, so the final pass reaches the bank first. A writer that sends its
-  // WB again after ERR then finds the line no longer BUSY. The writer and line
-  // are held here, because the entry may be reused before a credit comes back.
+  // WB_ACK goes to the crossbar ahead of the transaction's UPDATE or EVDONE,
+  // so it reaches the egress before any grant that follows the write. ERR goes
+  // after the final pass, so a writer that sends its WB again finds the line
+  // no longer BUSY. The writer and line are held here, because the entry may
+  // be reused before a credit comes back.
   assign answer_take = build_state == BUILD_DATA && (build_job == JOB_ACK || (build_job == JOB_UPDATE && build_answer));
   assign answer_send = build_state == BUILD_ANSWER && credits != 3'd0;
 
@@ -775,6 +778,8 @@ module trk_control (
       build_state <= BUILD_IDLE;
       build_job <= JOB_ACK;
       build_answer <= 1'b0;
+      build_early <= 1'b0;
+      build_resume <= JOB_UPDATE;
       build_entry <= '0;
       build_read_entry <= '0;
       build_step <= '0;
@@ -803,7 +808,11 @@ module trk_control (
           build_used <= 16'(1) << entry_core[build_entry][7:4];
           if (build_abort) begin
             build_state <= BUILD_IDLE;
-          end else if (build_job == JOB_EVDONE && build_answer) begin
+          end else if (credits == 3'd0) begin
+            build_state <= BUILD_CHECK;
+          end else if (build_answer && (build_job == JOB_EVDONE || !response_failed[build_entry])) begin
+            build_early <= !response_failed[build_entry];
+            build_resume <= build_job;
             build_job <= JOB_ACK;
             build_state <= BUILD_READ;
           end else if (build_job == JOB_EVDONE) begin
@@ -834,7 +843,9 @@ module trk_control (
           end
         end
         BUILD_DATA: begin
-          if (build_job == JOB_ACK) begin
+          if (build_job == JOB_ACK && build_early) begin
+            build_state <= BUILD_ANSWER;
+          end else if (build_job == JOB_ACK) begin
             build_job <= JOB_EVDONE;
             build_read_entry <= {build_bank, evict_waiter[build_bank]};
             build_state <= BUILD_READ;
@@ -845,7 +856,12 @@ module trk_control (
           end
         end
         BUILD_ANSWER: begin
-          if (answer_send) begin
+          if (answer_send && build_early) begin
+            build_early <= 1'b0;
+            build_answer <= 1'b0;
+            build_job <= build_resume;
+            build_state <= BUILD_CHECK;
+          end else if (answer_send) begin
             build_state <= BUILD_IDLE;
           end
         end
