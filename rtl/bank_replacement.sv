@@ -26,7 +26,7 @@ module bank_replacement
   input  logic [15:0]        touch,
   input  logic [15:0]        member,
   input  logic [15:0]        freed,
-  input  logic               wait_add,
+  input  logic [3:0]         wait_add,
   input  logic               wait_sub
 );
 
@@ -151,7 +151,7 @@ module bank_replacement
   logic [3:0] next_waiting;
 
   assign set_waiting  = waiting != 4'd0;
-  assign next_waiting = waiting + {3'd0, wait_add} - {3'd0, wait_sub && set_waiting};
+  assign next_waiting = waiting + wait_add - {3'd0, wait_sub && set_waiting};
 
   // ENCODE AND WRITE REGISTER
   logic [ENTRY_DATA_W-1:0] next_word;

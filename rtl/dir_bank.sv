@@ -333,7 +333,7 @@ module dir_bank
   // REPLACEMENT WORD
   logic [14:0] plru;
   logic        set_waiting;
-  logic        wait_add_q;
+  logic [3:0]  wait_add_q;
   logic        wait_sub_q;
   logic        replacement_corrected;
   logic        replacement_failed;
@@ -546,15 +546,36 @@ module dir_bank
   // WAITERS
   // A set's count is raised by each request told to wait for the bank or an
   // eviction, and lowered by each EVDONE pass and each replay of an entry that
-  // the bank marked when it told it to wait. Shift and mask, as in the grant
-  // list.
+  // the bank marked when it told it to wait. An UPDATE or EVDONE also marks the
+  // waiters of its line that the tracker moves to the bank's list (in the
+  // unused victim tag of an UPDATE and grant list of an EVDONE) and raises the
+  // count by their number. Shift and mask, as in the grant list.
+  logic [15:0] pass_moved;
+  logic [3:0]  moved_count;
+
   assign waiter_replay = pass_kind == PASS_REPLAY && |(bank_waiter & (16'd1 << pass_txn[3:0]));
+
+  always_comb begin
+    if (pass_kind == PASS_UPDATE) begin
+      pass_moved = pass_victim_tag[15:0];
+    end else if (pass_kind == PASS_EVDONE) begin
+      pass_moved = pass_grant_cores[15:0];
+    end else begin
+      pass_moved = 16'd0;
+    end
+    moved_count = '0;
+    for (int txn = 0; txn < POOL_PER_BANK; txn++) begin
+      moved_count = moved_count + 4'(pass_moved[txn]);
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
       bank_waiter <= '0;
     end else if (decide_request && pass_kind != PASS_UPDATE && pass_has_txn) begin
-      bank_waiter <= (bank_waiter & ~(16'd1 << pass_txn[3:0])) | (16'(decided_waits) << pass_txn[3:0]);
+      bank_waiter <= (bank_waiter & ~(16'd1 << pass_txn[3:0])) | (16'(decided_waits) << pass_txn[3:0]) | pass_moved;
+    end else if (decide_request) begin
+      bank_waiter <= bank_waiter | pass_moved;
     end
   end
 
@@ -571,7 +592,7 @@ module dir_bank
       decided_set   <= '0;
       set_ways_q    <= '0;
       set_less_q    <= 1'b0;
-      wait_add_q    <= 1'b0;
+      wait_add_q    <= '0;
       wait_sub_q    <= 1'b0;
     end else if (decide_request) begin
       member_q      <= decided_member;
@@ -581,7 +602,7 @@ module dir_bank
       decided_set   <= pass_set;
       set_ways_q    <= decided_set_ways;
       set_less_q    <= decided_set_less;
-      wait_add_q    <= decided_waits || decided_evicts;
+      wait_add_q    <= moved_count + 4'(decided_waits || decided_evicts);
       wait_sub_q    <= waiter_replay || pass_kind == PASS_EVDONE;
     end
   end

@@ -674,6 +674,11 @@ module trk_control (
   logic [7:0]  answer_core;
   logic [41:0] answer_line;
   logic        answer_error;
+  logic [15:0] move_candidates;
+  logic        move_blocked;
+  logic [15:0] build_movers;    // waiters that the final pass moves to the bank's list
+  logic [15:0] build_queued;
+  logic        move_send;
 
   // BANK WAITERS
   // Only the oldest request waiting for its bank is replayed. One whose replay
@@ -747,6 +752,37 @@ module trk_control (
   assign grant_local = encode16(grant_pick);
   assign grant_entry = {build_bank, grant_local};
   assign build_send = build_state == BUILD_DATA && build_job != JOB_ACK;
+
+  // WAITERS MOVED BY THE FINAL PASS
+  // When the UPDATE or EVDONE is sent, the line's waiters other than its
+  // grantees go to the end of the bank's waiting list, and the pass marks them
+  // at the bank and raises the set's count by their number. They are replayed
+  // from the list on bank events, the first being the pass's own DONE or
+  // EVDONE message, so their replays reach the bank behind the pass. A queued
+  // transaction of the line keeps the list instead, as the bank holds its line
+  // busy. The set is taken while the payload is read, so the pass and the moves
+  // name the same entries, and a request deferred after that is handed on as
+  // before.
+  always_comb begin
+    move_blocked = 1'b0;
+    for (int local_entry = 0; local_entry < 16; local_entry++) begin
+      move_candidates[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
+                                  && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
+                                  && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0;
+      move_blocked = move_blocked || (is_held[{build_bank, 4'(local_entry)}] && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      build_movers <= '0;
+    end else if (build_state == BUILD_READ) begin
+      build_movers <= move_blocked ? 16'd0 : move_candidates;
+    end
+  end
+
+  assign move_send = build_send && (build_job == JOB_UPDATE || build_job == JOB_EVDONE);
+  assign build_queued = listed[{build_bank, 4'd0} +: 16] | park_for_bank[{build_bank, 4'd0} +: 16];
 
   // MATCHED WRITER'S ANSWER
   // WB_ACK goes to the crossbar ahead of the transaction's UPDATE or EVDONE,
@@ -940,6 +976,7 @@ module trk_control (
           JOB_UPDATE: begin
             treq_kind <= TREQ_UPDATE;
             treq_data <= (entry_kind[build_entry] == KIND_MISS && !txn_error[build_entry]) ? read_version : 32'd0;
+            treq_victim_tag <= 27'(build_movers);
             treq_grants <= build_grants;
             treq_grant_cores <= build_cores;
             treq_error <= txn_error[build_entry];
@@ -947,6 +984,7 @@ module trk_control (
           JOB_EVDONE: begin
             treq_kind <= TREQ_EVDONE;
             treq_victim_tag <= payload_read_b[58:32];
+            treq_grant_cores <= 24'(build_movers);
             treq_error <= txn_error[build_entry];
           end
           default: begin
@@ -1084,6 +1122,19 @@ module trk_control (
           sent_next[build_entry] = SENT_REPLAY;
         end
       endcase
+    end
+
+    // Moved waiters keep their order behind every other waiter of the bank.
+    if (move_send) begin
+      for (int local_entry = 0; local_entry < 16; local_entry++) begin
+        if (build_movers[local_entry]) begin
+          state_next[{build_bank, 4'(local_entry)}] = ENTRY_PARKED;
+          park_next[{build_bank, 4'(local_entry)}] = 1'b1;
+          older_next[{build_bank, 4'(local_entry)}] = (older[{build_bank, 4'(local_entry)}] & build_movers) | (build_queued & ~build_movers);
+        end else begin
+          older_next[{build_bank, 4'(local_entry)}] = older[{build_bank, 4'(local_entry)}] & ~build_movers;
+        end
+      end
     end
 
     // MESSAGES
