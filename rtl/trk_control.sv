@@ -646,7 +646,6 @@ module trk_control (
   logic [5:0]  build_entry;
   logic [5:0]  build_read_entry;
   logic [1:0]  build_step;
-  logic [15:0] build_used;
   logic [1:0]  build_grants;
   logic [23:0] build_cores;
   logic [2:0]  credits;
@@ -740,8 +739,7 @@ module trk_control (
       grant_candidates[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
                                    && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
                                    && entry_rds[{build_bank, 4'(local_entry)}]
-                                   && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0
-                                   && !build_used[entry_core[{build_bank, 4'(local_entry)}][7:4]];
+                                   && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0;
     end
     for (int local_entry = 0; local_entry < 16; local_entry++) begin
       grant_pick[local_entry] = grant_candidates[local_entry] && (older[{build_bank, 4'(local_entry)}] & grant_candidates) == '0;
@@ -819,7 +817,6 @@ module trk_control (
       build_entry <= '0;
       build_read_entry <= '0;
       build_step <= '0;
-      build_used <= '0;
       build_grants <= '0;
       build_cores <= '0;
     end else begin
@@ -841,7 +838,6 @@ module trk_control (
           build_step <= '0;
           build_grants <= '0;
           build_cores <= '0;
-          build_used <= 16'(1) << entry_core[build_entry][7:4];
           if (build_abort) begin
             build_state <= BUILD_IDLE;
           end else if (credits == 3'd0) begin
@@ -862,7 +858,6 @@ module trk_control (
         end
         BUILD_GRANT: begin
           if (grant_found) begin
-            build_used <= build_used | (16'(1) << entry_core[grant_entry][7:4]);
             // Shift and mask, as in the bank's grant list (a step of 3 writes nothing).
             build_cores <= (build_cores & ~(24'hff << (8 * build_step)))
                          | (24'(entry_core[grant_entry]) << (8 * build_step));
