@@ -121,7 +121,7 @@ module trk_control (
   localparam logic [1:0] SENT_EVDONE = 2'd2;
 
   // CROSSBAR REQUEST JOBS
-  localparam logic [2:0] JOB_ACK    = 3'd0;  // matched writer of an eviction, read ahead of its EVDONE
+  localparam logic [2:0] JOB_ACK    = 3'd0;  // matched writer's answer, read ahead of the final pass
   localparam logic [2:0] JOB_UPDATE = 3'd1;
   localparam logic [2:0] JOB_WB_END = 3'd2;  // WB_ACK or ERR that ends the writeback of a core not listed
   localparam logic [2:0] JOB_EVDONE = 3'd3;
@@ -641,10 +641,11 @@ module trk_control (
   logic [2:0]  build_state;
   logic [2:0]  build_job;
   logic        build_answer;    // the transaction owes its matched writer WB_ACK or ERR
+  logic        build_early;     // that answer is WB_ACK and leaves ahead of the final pass
+  logic [2:0]  build_resume;    // final pass to build once the answer has left
   logic [5:0]  build_entry;
   logic [5:0]  build_read_entry;
   logic [1:0]  build_step;
-  logic [15:0] build_used;
   logic [1:0]  build_grants;
   logic [23:0] build_cores;
   logic [2:0]  credits;
@@ -672,6 +673,11 @@ module trk_control (
   logic [7:0]  answer_core;
   logic [41:0] answer_line;
   logic        answer_error;
+  logic [15:0] move_candidates;
+  logic        move_blocked;
+  logic [15:0] build_movers;    // waiters that the final pass moves to the bank's list
+  logic [15:0] build_queued;
+  logic        move_send;
 
   // BANK WAITERS
   // Only the oldest request waiting for its bank is replayed. One whose replay
@@ -733,8 +739,7 @@ module trk_control (
       grant_candidates[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
                                    && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
                                    && entry_rds[{build_bank, 4'(local_entry)}]
-                                   && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0
-                                   && !build_used[entry_core[{build_bank, 4'(local_entry)}][7:4]];
+                                   && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0;
     end
     for (int local_entry = 0; local_entry < 16; local_entry++) begin
       grant_pick[local_entry] = grant_candidates[local_entry] && (older[{build_bank, 4'(local_entry)}] & grant_candidates) == '0;
@@ -746,11 +751,43 @@ module trk_control (
   assign grant_entry = {build_bank, grant_local};
   assign build_send = build_state == BUILD_DATA && build_job != JOB_ACK;
 
+  // WAITERS MOVED BY THE FINAL PASS
+  // When the UPDATE or EVDONE is sent, the line's waiters other than its
+  // grantees go to the end of the bank's waiting list, and the pass marks them
+  // at the bank and raises the set's count by their number. They are replayed
+  // from the list on bank events, the first being the pass's own DONE or
+  // EVDONE message, so their replays reach the bank behind the pass. A queued
+  // transaction of the line keeps the list instead, as the bank holds its line
+  // busy. The set is taken while the payload is read, so the pass and the moves
+  // name the same entries, and a request deferred after that is handed on as
+  // before.
+  always_comb begin
+    move_blocked = 1'b0;
+    for (int local_entry = 0; local_entry < 16; local_entry++) begin
+      move_candidates[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
+                                  && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
+                                  && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0;
+      move_blocked = move_blocked || (is_held[{build_bank, 4'(local_entry)}] && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      build_movers <= '0;
+    end else if (build_state == BUILD_READ) begin
+      build_movers <= move_blocked ? 16'd0 : move_candidates;
+    end
+  end
+
+  assign move_send = build_send && (build_job == JOB_UPDATE || build_job == JOB_EVDONE);
+  assign build_queued = listed[{build_bank, 4'd0} +: 16] | park_for_bank[{build_bank, 4'd0} +: 16];
+
   // MATCHED WRITER'S ANSWER
-  // WB_ACK or ERR goes to the crossbar after the transaction's UPDATE or
-  // EVDONE, so the final pass reaches the bank first. A writer that sends its
-  // WB again after ERR then finds the line no longer BUSY. The writer and line
-  // are held here, because the entry may be reused before a credit comes back.
+  // WB_ACK goes to the crossbar ahead of the transaction's UPDATE or EVDONE,
+  // so it reaches the egress before any grant that follows the write. ERR goes
+  // after the final pass, so a writer that sends its WB again finds the line
+  // no longer BUSY. The writer and line are held here, because the entry may
+  // be reused before a credit comes back.
   assign answer_take = build_state == BUILD_DATA && (build_job == JOB_ACK || (build_job == JOB_UPDATE && build_answer));
   assign answer_send = build_state == BUILD_ANSWER && credits != 3'd0;
 
@@ -775,10 +812,11 @@ module trk_control (
       build_state <= BUILD_IDLE;
       build_job <= JOB_ACK;
       build_answer <= 1'b0;
+      build_early <= 1'b0;
+      build_resume <= JOB_UPDATE;
       build_entry <= '0;
       build_read_entry <= '0;
       build_step <= '0;
-      build_used <= '0;
       build_grants <= '0;
       build_cores <= '0;
     end else begin
@@ -800,10 +838,13 @@ module trk_control (
           build_step <= '0;
           build_grants <= '0;
           build_cores <= '0;
-          build_used <= 16'(1) << entry_core[build_entry][7:4];
           if (build_abort) begin
             build_state <= BUILD_IDLE;
-          end else if (build_job == JOB_EVDONE && build_answer) begin
+          end else if (credits == 3'd0) begin
+            build_state <= BUILD_CHECK;
+          end else if (build_answer && (build_job == JOB_EVDONE || !response_failed[build_entry])) begin
+            build_early <= !response_failed[build_entry];
+            build_resume <= build_job;
             build_job <= JOB_ACK;
             build_state <= BUILD_READ;
           end else if (build_job == JOB_EVDONE) begin
@@ -817,7 +858,6 @@ module trk_control (
         end
         BUILD_GRANT: begin
           if (grant_found) begin
-            build_used <= build_used | (16'(1) << entry_core[grant_entry][7:4]);
             // Shift and mask, as in the bank's grant list (a step of 3 writes nothing).
             build_cores <= (build_cores & ~(24'hff << (8 * build_step)))
                          | (24'(entry_core[grant_entry]) << (8 * build_step));
@@ -834,7 +874,9 @@ module trk_control (
           end
         end
         BUILD_DATA: begin
-          if (build_job == JOB_ACK) begin
+          if (build_job == JOB_ACK && build_early) begin
+            build_state <= BUILD_ANSWER;
+          end else if (build_job == JOB_ACK) begin
             build_job <= JOB_EVDONE;
             build_read_entry <= {build_bank, evict_waiter[build_bank]};
             build_state <= BUILD_READ;
@@ -845,7 +887,12 @@ module trk_control (
           end
         end
         BUILD_ANSWER: begin
-          if (answer_send) begin
+          if (answer_send && build_early) begin
+            build_early <= 1'b0;
+            build_answer <= 1'b0;
+            build_job <= build_resume;
+            build_state <= BUILD_CHECK;
+          end else if (answer_send) begin
             build_state <= BUILD_IDLE;
           end
         end
@@ -924,6 +971,7 @@ module trk_control (
           JOB_UPDATE: begin
             treq_kind <= TREQ_UPDATE;
             treq_data <= (entry_kind[build_entry] == KIND_MISS && !txn_error[build_entry]) ? read_version : 32'd0;
+            treq_victim_tag <= 27'(build_movers);
             treq_grants <= build_grants;
             treq_grant_cores <= build_cores;
             treq_error <= txn_error[build_entry];
@@ -931,6 +979,7 @@ module trk_control (
           JOB_EVDONE: begin
             treq_kind <= TREQ_EVDONE;
             treq_victim_tag <= payload_read_b[58:32];
+            treq_grant_cores <= 24'(build_movers);
             treq_error <= txn_error[build_entry];
           end
           default: begin
@@ -1068,6 +1117,19 @@ module trk_control (
           sent_next[build_entry] = SENT_REPLAY;
         end
       endcase
+    end
+
+    // Moved waiters keep their order behind every other waiter of the bank.
+    if (move_send) begin
+      for (int local_entry = 0; local_entry < 16; local_entry++) begin
+        if (build_movers[local_entry]) begin
+          state_next[{build_bank, 4'(local_entry)}] = ENTRY_PARKED;
+          park_next[{build_bank, 4'(local_entry)}] = 1'b1;
+          older_next[{build_bank, 4'(local_entry)}] = (older[{build_bank, 4'(local_entry)}] & build_movers) | (build_queued & ~build_movers);
+        end else begin
+          older_next[{build_bank, 4'(local_entry)}] = older[{build_bank, 4'(local_entry)}] & ~build_movers;
+        end
+      end
     end
 
     // MESSAGES
