@@ -138,24 +138,65 @@ module top_crossbar
   end
 
   // RESPONSE PLACES
-  // Places are taken in a fixed order within a cycle: the queue head, then
-  // banks 0 to 3, then the hub. Each bank or hub check leaves room for
-  // everything ahead of it, so the queue head is never starved.
+  // The queue head takes its places first. The lanes (banks 0 to 3, then
+  // the hub) follow in a rotating order, and the lane at position k of it
+  // must leave room for the k lanes ahead, so no more places are promised
+  // than are free.
+  localparam int LANES = BANKS + 1;
+
   logic [1:0][FREE_W-1:0]      places_free;
   logic [1:0][FREE_W:0]        head_claim;
   logic                        tracker_places_open;
+  logic [LANES-1:0][1:0]       position_open;
+  logic [LANES-1:0]            lead;            // one-hot, the lane at position 0
   logic [BANKS:0][1:0]         places_open;
 
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
       head_claim[channel] = head_valid ? (FREE_W+1)'(head_need[channel]) : '0;
-      for (int bank = 0; bank <= BANKS; bank++) begin
-        places_open[bank][channel] = (FREE_W+1)'(places_free[channel]) > head_claim[channel] + (FREE_W+1)'(bank);
+      for (int position = 0; position < LANES; position++) begin
+        position_open[position][channel] = (FREE_W+1)'(places_free[channel]) > head_claim[channel] + (FREE_W+1)'(position);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      places_open[lane] = '0;
+      for (int position = 0; position < LANES; position++) begin
+        if (lead[(lane + LANES - position) % LANES]) begin
+          places_open[lane] = places_open[lane] | position_open[position];
+        end
       end
     end
   end
 
   assign tracker_places_open = (FREE_W+1)'(places_free[0]) >= head_claim[0] && (FREE_W+1)'(places_free[1]) >= head_claim[1];
+
+  // LANE ORDER
+  // The lead stays on a lane while its request waits, so one place beyond
+  // the head's claim is enough for it however slowly the channels drain.
+  logic [LANES-1:0] lane_waiting;
+  logic [LANES-1:0] lane_took;
+  logic             lead_stays;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_waiting[lane] = request_valid[0][lane] || request_valid[1][lane];
+      lane_took[lane] = request_pop[0][lane] || request_pop[1][lane];
+    end
+  end
+
+  assign lead_stays = (lead & lane_waiting & ~lane_took) != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lead <= LANES'(1);
+    end
+    else if (!lead_stays) begin
+      lead <= {lead[LANES-2:0], lead[LANES-1]};
+    end
+  end
 
   // BANK LANES
   logic [BANKS-1:0]           take_tracker;
