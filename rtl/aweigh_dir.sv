@@ -278,34 +278,45 @@ module aweigh_dir
   );
 
   // RESPONSE EGRESS
+  logic [1:0][$clog2(RSP_QUEUE):0] answers_taken;
+  logic [1:0][$clog2(RSP_QUEUE):0] answers_sent;
+
   top_rsp_egress u_egress0 (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .scan_en      (scan_en),
-    .source_mask  (source_mask[0]),
-    .source_type  (source_type),
-    .source_cores (source_cores),
-    .source_line  (source_line),
-    .source_data  (source_data),
-    .emitted      (emitted[0]),
-    .port_valid   (rsp0_valid),
-    .port_flit    (rsp0_flit),
-    .port_credit  (rsp0_credit)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .source_mask   (source_mask[0]),
+    .source_type   (source_type),
+    .source_cores  (source_cores),
+    .source_line   (source_line),
+    .source_data   (source_data),
+    .answers_taken (answers_taken[0]),
+    .answers_sent  (answers_sent[0]),
+    .other_taken   (answers_taken[1]),
+    .other_sent    (answers_sent[1]),
+    .emitted       (emitted[0]),
+    .port_valid    (rsp0_valid),
+    .port_flit     (rsp0_flit),
+    .port_credit   (rsp0_credit)
   );
 
   top_rsp_egress u_egress1 (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .scan_en      (scan_en),
-    .source_mask  (source_mask[1]),
-    .source_type  (source_type),
-    .source_cores (source_cores),
-    .source_line  (source_line),
-    .source_data  (source_data),
-    .emitted      (emitted[1]),
-    .port_valid   (rsp1_valid),
-    .port_flit    (rsp1_flit),
-    .port_credit  (rsp1_credit)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .source_mask   (source_mask[1]),
+    .source_type   (source_type),
+    .source_cores  (source_cores),
+    .source_line   (source_line),
+    .source_data   (source_data),
+    .answers_taken (answers_taken[1]),
+    .answers_sent  (answers_sent[1]),
+    .other_taken   (answers_taken[0]),
+    .other_sent    (answers_sent[0]),
+    .emitted       (emitted[1]),
+    .port_valid    (rsp1_valid),
+    .port_flit     (rsp1_flit),
+    .port_credit   (rsp1_credit)
   );
 
   // INVALIDATION EGRESS

@@ -14,6 +14,12 @@ module top_rsp_egress
   input  logic [BANKS:0][LINE_W-1:0]     source_line,
   input  logic [BANKS:0][DATA_W-1:0]     source_data,
 
+  // WB answers (WB_ACK and ERR) taken in and sent, by both channels
+  output logic [$clog2(RSP_QUEUE):0]     answers_taken,
+  output logic [$clog2(RSP_QUEUE):0]     answers_sent,
+  input  logic [$clog2(RSP_QUEUE):0]     other_taken,
+  input  logic [$clog2(RSP_QUEUE):0]     other_sent,
+
   output logic                           emitted,
   output logic                           port_valid,
   output logic [FLIT_W-1:0]              port_flit,
@@ -47,16 +53,41 @@ module top_rsp_egress
     end
   end
 
+  // WRITEBACK ANSWERS
+  // A grant may leave only once every WB answer that entered the other
+  // channel's queue in an earlier cycle has left it. ERR is counted
+  // whatever it answers, since the record does not say.
+  logic [SOURCES-1:0] answer_in;
+  logic [SOURCES-1:0] grant_in;
+  logic [PTR_W:0]     answer_count;
+  logic               answers_open;   // none of the other channel's answers waits
+
+  always_comb begin
+    answer_count = '0;
+    for (int source = 0; source < SOURCES; source++) begin
+      answer_in[source] = writes[source] && (source_type[source] == RSP_WB_ACK || source_type[source] == RSP_ERR);
+      grant_in[source] = source_type[source] == RSP_GNT_S || source_type[source] == RSP_GNT_X;
+      answer_count = answer_count + (PTR_W+1)'(answer_in[source]);
+    end
+  end
+
+  assign answers_open = other_taken == other_sent;
+
   // HEAD OF THE QUEUE
   // With the queue empty the first incoming record is the head, so a record
   // reaches the port register in the cycle after the hub register took it.
   logic [RECORD_W-1:0]  entry_record [RSP_QUEUE];
   logic [3:0]           entry_mask [RSP_QUEUE];
+  logic                 entry_held [RSP_QUEUE];
+  logic [PTR_W:0]       entry_fence [RSP_QUEUE];
   logic                 stored;
   logic [RECORD_W-1:0]  first_record;
   logic [3:0]           first_mask;
+  logic                 first_grant;
   logic [RECORD_W-1:0]  head_record;
   logic [3:0]           head_mask;
+  logic                 head_held;
+  logic                 head_answer;
   logic [3:0]           lowest;
   logic [3:0]           mask_left;
   logic [CORE_W-1:0]    head_core;
@@ -66,10 +97,12 @@ module top_rsp_egress
   always_comb begin
     first_record = '0;
     first_mask = '0;
+    first_grant = 1'b0;
     for (int source = 0; source < SOURCES; source++) begin
       if (first_source[source]) begin
         first_record = source_record[source];
         first_mask = source_mask[source];
+        first_grant = grant_in[source];
       end
     end
   end
@@ -77,9 +110,11 @@ module top_rsp_egress
   assign stored = count != '0;
   assign head_record = stored ? entry_record[head] : first_record;
   assign head_mask = stored ? entry_mask[head] : first_mask;
+  assign head_held = stored ? entry_held[head] && other_sent != entry_fence[head] : first_grant && !answers_open;
+  assign head_answer = head_record[RECORD_W-1 -: 4] == RSP_WB_ACK || head_record[RECORD_W-1 -: 4] == RSP_ERR;
   assign lowest = head_mask & (~head_mask + 4'd1);
   assign mask_left = head_mask & ~lowest;
-  assign emitted = head_mask != '0 && router_credits != '0;
+  assign emitted = head_mask != '0 && router_credits != '0 && !head_held;
   assign pop = emitted && mask_left == '0;
 
   always_comb begin
@@ -97,11 +132,15 @@ module top_rsp_egress
       head <= '0;
       tail <= '0;
       count <= '0;
+      answers_taken <= '0;
+      answers_sent <= '0;
     end
     else begin
       head <= head + PTR_W'(pop);
       tail <= tail + PTR_W'(write_count);
       count <= count + write_count - (PTR_W+1)'(pop);
+      answers_taken <= answers_taken + answer_count;
+      answers_sent <= answers_sent + (PTR_W+1)'(pop && head_answer);
     end
   end
 
@@ -110,16 +149,19 @@ module top_rsp_egress
     logic [SOURCES-1:0]  select;
     logic [RECORD_W-1:0] record_in;
     logic [3:0]          mask_in;
+    logic                grant;
     logic                entry_clk;
 
     always_comb begin
       record_in = '0;
       mask_in = '0;
+      grant = 1'b0;
       for (int source = 0; source < SOURCES; source++) begin
         select[source] = writes[source] && write_index[source] == PTR_W'(entry);
         if (select[source]) begin
           record_in = source_record[source];
           mask_in = (first_source[source] && !stored && emitted) ? mask_left : source_mask[source];
+          grant = grant_in[source];
         end
       end
     end
@@ -132,12 +174,30 @@ module top_rsp_egress
     );
 
     logic [RECORD_W-1:0] held;
+    logic [PTR_W:0]      fence;   // the other channel's answers taken before this record
 
     always_ff @(posedge entry_clk) begin
       held <= record_in;
+      fence <= other_taken;
     end
 
     assign entry_record[entry] = held;
+    assign entry_fence[entry] = fence;
+
+    // The flag drops when the other channel's sent count reaches the fence.
+    // That count moves by one a cycle at most and never passes its taken
+    // count, so equality is enough however long the record waits.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_held[entry] <= 1'b0;
+      end
+      else if (select != '0) begin
+        entry_held[entry] <= grant && !answers_open;
+      end
+      else if (other_sent == fence) begin
+        entry_held[entry] <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
