@@ -65,12 +65,14 @@ module aweigh_dir
   logic bridge_fabric_reset;
   logic epoch;
   logic flush_start;
+  logic banks_ready;
 
   top_reset u_reset (
     .core_clk            (core_clk),
     .fabric_clk          (fabric_clk),
     .core_rst_n          (core_rst_n),
     .fabric_rst_n        (fabric_rst_n),
+    .banks_ready         (banks_ready),
     .partition_rst_n     (partition_rst_n),
     .core_reset          (core_reset),
     .bridge_core_reset   (bridge_core_reset),
@@ -146,7 +148,6 @@ module aweigh_dir
   logic                 frsp_valid;
   logic [FLIT_W-1:0]    frsp_data;
   logic                 fabric_down;
-  logic                 banks_ready;
   logic                 flush_active;
   logic                 cfg_valid;
   logic                 cfg_write;
@@ -161,12 +162,14 @@ module aweigh_dir
   logic [1:0][BANKS:0]              request_channel;
   logic [1:0][BANKS:0]              request_to_tracker;
   logic [1:0][BANKS:0]              request_pop;
+  logic                             flush_sent;
 
   top_ingress u_ingress0 (
     .clk                  (core_clk),
     .reset                (core_reset),
     .scan_en              (scan_en),
     .banks_ready          (banks_ready),
+    .flush_sent           (flush_sent),
     .port_valid           (req0_valid),
     .port_flit            (req0_flit),
     .port_credit          (req0_credit),
@@ -183,6 +186,7 @@ module aweigh_dir
     .reset                (core_reset),
     .scan_en              (scan_en),
     .banks_ready          (banks_ready),
+    .flush_sent           (flush_sent),
     .port_valid           (req1_valid),
     .port_flit            (req1_flit),
     .port_credit          (req1_credit),
@@ -329,7 +333,8 @@ module aweigh_dir
     .tracker_credit (tracker_inv_credit),
     .port_valid     (inv_valid),
     .port_flit      (inv_flit),
-    .port_credit    (inv_credit)
+    .port_credit    (inv_credit),
+    .flush_sent     (flush_sent)
   );
 
   // FABRIC BRIDGE

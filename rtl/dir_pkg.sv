@@ -36,6 +36,9 @@ package dir_pkg;
   localparam int TREQ_QUEUE   = 4;   // tracker requests waiting at the crossbar
   localparam int FREQ_QUEUE   = 4;   // fabric requests in the bridge
 
+  // CORE RESET
+  localparam int QUIET        = 1024;  // core cycles from the ingress credits to FLUSH
+
   // LINE ADDRESS FIELDS
   localparam int LINE_SLICE_LSB = 0;
   localparam int LINE_BANK_LSB  = 6;
@@ -77,6 +80,7 @@ package dir_pkg;
   localparam logic [2:0] OP_EVS    = 3'd3;
   localparam logic [2:0] OP_CFG_RD = 3'd4;
   localparam logic [2:0] OP_CFG_WR = 3'd5;
+  localparam logic [2:0] OP_FLUSH_OPEN = 3'd6;   // the core has seen FLUSH; never answered
 
   // RESPONSE TYPES (response flit)
   localparam logic [3:0] RSP_GNT_S   = 4'd0;

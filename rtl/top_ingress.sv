@@ -6,6 +6,7 @@ module top_ingress
   input  logic                          reset,
   input  logic                          scan_en,
   input  logic                          banks_ready,
+  input  logic                          flush_sent,
 
   input  logic                          port_valid,
   input  logic [FLIT_W-1:0]             port_flit,
@@ -30,6 +31,33 @@ module top_ingress
   localparam int SET_AT     = RQ_LINE_LSB + LINE_SET_LSB - RQ_REG_LSB;
   localparam int TARGET_AT  = RQ_TGT_LSB - RQ_REG_LSB;
 
+  // OPEN CORES
+  // One flag per core of this channel, at {core[7:5], core[3:0]}. FLUSH_OPEN
+  // sets its core's flag only once FLUSH has left the slice, since an earlier
+  // one was sent before the reset. FLUSH_OPEN and every flit of a core whose
+  // flag is clear are dropped here without an answer, and their credits are
+  // returned.
+  localparam int OPEN_CORES = CORES / 2;
+
+  logic [OPEN_CORES-1:0]         core_open;
+  logic [$clog2(OPEN_CORES)-1:0] port_index;
+  logic                          port_marker;
+  logic                          port_keep;
+  logic                          dropped;
+
+  assign port_index = {port_flit[RQ_CORE_LSB+5 +: 3], port_flit[RQ_CORE_LSB +: 4]};
+  assign port_marker = port_flit[RQ_OP_LSB +: 3] == OP_FLUSH_OPEN;
+  assign port_keep = core_open[port_index] && !port_marker;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_open <= '0;
+    end
+    else if (port_valid && port_marker && flush_sent) begin
+      core_open[port_index] <= 1'b1;
+    end
+  end
+
   // PORT REGISTER
   logic               arrival_valid;
   logic [STORE_W-1:0] arrival;
@@ -42,9 +70,11 @@ module top_ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       arrival_valid <= 1'b0;
+      dropped <= 1'b0;
     end
     else begin
-      arrival_valid <= port_valid;
+      arrival_valid <= port_valid && port_keep;
+      dropped <= port_valid && !port_keep;
     end
   end
 
@@ -61,7 +91,7 @@ module top_ingress
 
   // QUEUE OF THE ARRIVAL
   // Coherence requests go by line bank, configuration by target; tracker
-  // targets, unknown targets and unknown ops go to the hub's own queue.
+  // targets, unknown targets and op 7 go to the hub's own queue.
   assign arrival_op = arrival[OP_AT+1 +: 2];
   assign arrival_target = arrival[TARGET_AT +: 3];
 
@@ -230,7 +260,7 @@ module top_ingress
   logic [2:0] leaves;
 
   always_comb begin
-    leaves = '0;
+    leaves = 3'(dropped);
     for (int queue = 0; queue < QUEUES; queue++) begin
       leaves = leaves + 3'(pop[queue]);
     end

@@ -10,7 +10,8 @@ module top_inv_egress
   output logic              tracker_credit,
   output logic              port_valid,
   output logic [FLIT_W-1:0] port_flit,
-  input  logic              port_credit
+  input  logic              port_credit,
+  output logic              flush_sent     // a FLUSH flit has left since the reset
 );
 
   localparam int STORE_W  = FLIT_W - IV_TXN_LSB;    // bits [95:25]
@@ -53,6 +54,16 @@ module top_inv_egress
       router_credits <= router_credits + CREDIT_W'(credit_in) - CREDIT_W'(send);
       port_valid <= send;
       tracker_credit <= send;
+    end
+  end
+
+  // FLUSH SENT
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flush_sent <= 1'b0;
+    end
+    else if (send && queued_flit[IV_TYPE_LSB-IV_TXN_LSB +: 2] == INV_FLUSH) begin
+      flush_sent <= 1'b1;
     end
   end
 

@@ -1,9 +1,12 @@
 // Reset synchronizers, the bridge reset handshake and the epoch of the slice.
-module top_reset (
+module top_reset
+  import dir_pkg::*;
+(
   input  logic core_clk,
   input  logic fabric_clk,
   input  logic core_rst_n,
   input  logic fabric_rst_n,
+  input  logic banks_ready,         // the sweep is done and the ingress credits are granted
   output logic partition_rst_n,     // synchronized core reset for the partitions
   output logic core_reset,          // top core logic, active high
   output logic bridge_core_reset,   // core half of the bridge FIFOs
@@ -44,8 +47,8 @@ module top_reset (
   end
 
   // EPOCH AND FLUSH
-  // None of these flops is reset, because the epoch must live through a core
-  // reset alone. A reset of both domains defines them before it ends.
+  // The epoch's flops are not reset, because the epoch must live through a
+  // core reset alone. A reset of both domains defines them before it ends.
   logic core_reset_q;
   logic fabric_seen;
 
@@ -71,9 +74,26 @@ module top_reset (
   end
 
   // Every core reset is flushed. A fabric reset inside it does not reset the
-  // other tiles' cores, and looks the same as the reset at power-on.
+  // other tiles' cores, and looks the same as the reset at power-on. The
+  // tracker is told QUIET cycles after the ingress credits are granted, so
+  // that the flits and acks of before the reset have all been delivered
+  // when FLUSH leaves.
+  logic                     quiet;
+  logic [$clog2(QUIET)-1:0] quiet_count;
+
   always_ff @(posedge core_clk) begin
-    flush_start <= core_reset_q && !core_reset;
+    if (core_reset) begin
+      quiet <= 1'b1;
+      quiet_count <= '0;
+      flush_start <= 1'b0;
+    end
+    else begin
+      if (quiet && banks_ready) begin
+        quiet <= quiet_count != $clog2(QUIET)'(QUIET - 1);
+        quiet_count <= quiet_count + 1'b1;
+      end
+      flush_start <= quiet && banks_ready && quiet_count == $clog2(QUIET)'(QUIET - 1);
+    end
   end
 
   // BRIDGE RESET, CORE HALF
