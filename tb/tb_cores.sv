@@ -7,10 +7,12 @@ module tb_cores;
   localparam byte unsigned INVALID  = 0;
   localparam byte unsigned SHARED   = 1;
   localparam byte unsigned MODIFIED = 2;
+  localparam int FLUSH_OPEN = 6;          // request op: the core has seen FLUSH
+  localparam int QUIET = 1024;            // cycles from the ingress credits to FLUSH
 
   // What a core does with a WB that a core reset of the slice has lost
   localparam int KEEP_WAITING    = 0;   // waits for an answer that never comes (the rule before L4)
-  localparam int RESEND_AT_RESET = 1;   // sent again at once, which no rule asks
+  localparam int RESEND_AT_RESET = 1;   // sent again at once, which no rule asks (only without FLUSH_OPEN)
   localparam int RESEND_ON_FLUSH = 2;   // the interface's core rule: sent again on FLUSH
 
   // CACHE STATE PER CORE AND LINE
@@ -28,6 +30,14 @@ module tb_cores;
   bit           flush_wait [CORES];
   int           inv_flits [LINES];
   logic [15:0]  inv_segments [TXNS];       // segments that each transaction number has invalidated
+
+  // REQUESTS SENT AGAIN AFTER THE FLUSH ACK
+  int           resend_index [CORES][$];
+  int           resend_op [CORES][$];
+  bit           resend_config [CORES];
+  logic [FLIT_W-1:0] config_flit [CORES];
+  logic [31:0]  config_expect [CORES];
+  logic [31:0]  config_mask [CORES];
 
   // REQUESTS AND ACKS FOR LATER CYCLES
   int           later_due [$];
@@ -50,6 +60,7 @@ module tb_cores;
   int hold_ack_line;
   bit flush_expected;
   int writeback_rule;        // open WBs after a core reset: see core_reset()
+  bit flush_open;            // FLUSH_OPEN and every open request sent again; +no_flush_open for the rule before
 
   // COUNTS
   int unsigned next_version;
@@ -83,7 +94,12 @@ module tb_cores;
     for (int c = 0; c < CORES; c++) begin
       writebacks_open[c] = 0;
       flush_wait[c] = 0;
+      resend_config[c] = 0;
+      config_flit[c] = '0;
+      config_expect[c] = '0;
+      config_mask[c] = '0;
     end
+    flush_open = !$test$plusargs("no_flush_open");
     for (int t = 0; t < TXNS; t++) inv_segments[t] = '0;
     default_knobs();
     flush_expected = 1;       // the reset at power-on is flushed too
@@ -122,18 +138,36 @@ module tb_cores;
     return int'($urandom_range(1));
   endfunction
 
+  // The slice's ingress gate is kept per request channel, so from a core
+  // reset until the flush ends every core keeps to its own channel. A request
+  // on the other channel would pass or be dropped by another core's bit.
+  function automatic int channel_of(int core, int channel);
+    if (flush_open && flush_expected) return (core >> 4) & 1;
+    return channel < 0 ? pick_channel() : channel;
+  endfunction
+
   // SENDING
   function automatic void send(int core, int op, int index, int channel);
     logic [FLIT_W-1:0] flit;
     int slot;
+    int number;
     slot = slot_of(core, index);
     flit = '0;
     flit[RQ_OP_LSB +: 3] = op[2:0];
     flit[RQ_CORE_LSB +: CORE_W] = core[7:0];
     flit[RQ_LINE_LSB +: LINE_W] = aweigh_tb.refmodel.line_addr[index];
     if (op == int'(OP_WB)) flit[RQ_DATA_LSB +: DATA_W] = writeback_version[slot];
-    aweigh_tb.scoreboard.open_request(core, index, op);
-    aweigh_tb.router.push_request(channel < 0 ? pick_channel() : channel, flit, slot);
+    number = aweigh_tb.scoreboard.open_request(core, index, op);
+    aweigh_tb.router.push_request(channel_of(core, channel), flit, slot, number);
+  endfunction
+
+  function automatic void send_open(int core);
+    logic [FLIT_W-1:0] flit;
+    flit = '0;
+    flit[RQ_OP_LSB +: 3] = 3'(FLUSH_OPEN);
+    flit[RQ_CORE_LSB +: CORE_W] = core[7:0];
+    aweigh_tb.scoreboard.opens_sent[core]++;
+    aweigh_tb.router.push_request((core >> 4) & 1, flit, -1 - core, 0);
   endfunction
 
   function automatic void send_later(int core, int op, int index, int delay);
@@ -198,8 +232,16 @@ module tb_cores;
     flit[RQ_DATA_LSB +: DATA_W] = value;
     flit[RQ_TGT_LSB +: 3] = target[2:0];
     flit[RQ_REG_LSB +: 4] = register[3:0];
-    aweigh_tb.scoreboard.open_config(core, expect_value, mask);
-    aweigh_tb.router.push_request(channel < 0 ? pick_channel() : channel, flit, -1 - core);
+    config_flit[core] = flit;
+    config_expect[core] = expect_value;
+    config_mask[core] = mask;
+    send_config(core, channel);
+  endfunction
+
+  function automatic void send_config(int core, int channel);
+    int number;
+    number = aweigh_tb.scoreboard.open_config(core, config_expect[core], config_mask[core]);
+    aweigh_tb.router.push_request(channel_of(core, channel), config_flit[core], -1 - core, number);
   endfunction
 
   function automatic void drop(int core, int index);
@@ -236,6 +278,7 @@ module tb_cores;
       if (flush_acks_sent >= CORES) begin
         aweigh_tb.scoreboard.flush_phase = 0;
         flush_expected = 0;
+        check_flushed();
       end
       return;
     end
@@ -399,6 +442,10 @@ module tb_cores;
     if (kind == int'(INV_FLUSH)) begin
       if (!flush_expected || addr != '0 || mask != 16'hffff || tag[5:0] != 6'(FLUSH_TXN) || flush_segments[segment])
         aweigh_tb.scoreboard.fail($sformatf("unexpected FLUSH flit %h", flit));
+      if (flush_open && flush_flits == 0 && aweigh_tb.router.first_credit_cycle >= 0 &&
+          aweigh_tb.scoreboard.cycle - aweigh_tb.router.first_credit_cycle < QUIET)
+        aweigh_tb.scoreboard.fail($sformatf("first FLUSH flit %0d cycles after the ingress credits, before the quiet window of %0d ended",
+                                            aweigh_tb.scoreboard.cycle - aweigh_tb.router.first_credit_cycle, QUIET));
       flush_segments[segment] = 1;
       flush_flits++;
       for (int k = 0; k < SEG_CORES; k++) flush_core(segment * SEG_CORES + k);
@@ -449,7 +496,72 @@ module tb_cores;
   endfunction
 
   // FLUSH
+  // Every request still open at FLUSH was sent before the core's FLUSH_OPEN,
+  // and its answer would have come before FLUSH, so it is taken as lost. The
+  // WBs go again at once, the other requests once the core has sent its
+  // flush ack.
   function automatic void flush_core(int core);
+    if (!flush_open) begin
+      flush_writebacks_only(core);
+      return;
+    end
+
+    // Copies, held invalidations and lost requests
+    for (int index = 0; index < aweigh_tb.refmodel.line_count; index++) begin
+      int slot;
+      int op;
+      slot = slot_of(core, index);
+      held_kind[slot] = 0;
+      used_once[slot] = 0;
+      if (state[slot] == SHARED) state[slot] = INVALID;
+      op = aweigh_tb.scoreboard.pending_op(core, index);
+      if (op >= 0) begin
+        aweigh_tb.scoreboard.forget(core, index);
+        if (op != int'(OP_WB)) begin
+          resend_index[core].push_back(index);
+          resend_op[core].push_back(op);
+        end
+      end
+    end
+    if (aweigh_tb.scoreboard.config_pending[core]) begin
+      aweigh_tb.scoreboard.forget_config(core);
+      resend_config[core] = 1;
+    end
+
+    send_open(core);
+
+    // Owned lines and open WBs
+    for (int index = 0; index < aweigh_tb.refmodel.line_count; index++) begin
+      int slot;
+      slot = slot_of(core, index);
+      if (state[slot] == MODIFIED) begin
+        state[slot] = INVALID;
+        open_writeback(core, index);
+        send(core, int'(OP_WB), index, -1);
+      end else if (writeback[slot] && !waiting[slot] && writeback_rule != KEEP_WAITING) begin
+        writebacks_resent++;
+        send(core, int'(OP_WB), index, -1);
+      end
+    end
+    flush_wait[core] = 1;
+  endfunction
+
+  function automatic void resend_open_requests(int core);
+    while (resend_index[core].size() != 0) begin
+      int index;
+      int op;
+      index = resend_index[core].pop_front();
+      op = resend_op[core].pop_front();
+      send(core, op, index, -1);
+    end
+    if (resend_config[core]) begin
+      resend_config[core] = 0;
+      send_config(core, -1);
+    end
+  endfunction
+
+  // The rule before FLUSH_OPEN: only WBs are sent again.
+  function automatic void flush_writebacks_only(int core);
     for (int index = 0; index < aweigh_tb.refmodel.line_count; index++) begin
       int slot;
       slot = slot_of(core, index);
@@ -470,21 +582,33 @@ module tb_cores;
     flush_wait[core] = 1;
   endfunction
 
-  // A core reset loses what is inside the slice. Recalls held for lost
-  // grants are answered late. Writebacks lost with it are sent again when the
-  // FLUSH arrives, as the interface's core rules ask; the other two rules
-  // stay as knobs. A WB still in the router's queue reaches the slice after
-  // the reset and is not sent again, which the bench knows and a core does
-  // not.
+  // At the end of the flush no core holds a copy: every copy went at FLUSH,
+  // and a grant during the flush already fails the run.
+  function automatic void check_flushed();
+    for (int core = 0; core < CORES; core++)
+      for (int index = 0; index < aweigh_tb.refmodel.line_count; index++)
+        if (state[slot_of(core, index)] != INVALID)
+          aweigh_tb.scoreboard.fail($sformatf("core %0d keeps line %0d in state %0d at the end of the flush",
+                                              core, index, state[slot_of(core, index)]));
+  endfunction
+
+  // A core reset loses what is inside the slice, and the cores learn of it
+  // only from FLUSH. Under the rule before FLUSH_OPEN the bench drops the
+  // requests that reached the slice, answers held recalls late and sends
+  // WBs again as writeback_rule says. A WB still in the router's queue
+  // reaches the slice after the reset and is not sent again, which the bench
+  // knows and a core does not.
   function automatic void core_reset();
     logic [6:0] tag;
-    aweigh_tb.scoreboard.drop_sent();
+    if (!flush_open) aweigh_tb.scoreboard.drop_sent();
+    aweigh_tb.scoreboard.close_gates();
     for (int core = 0; core < CORES; core++) begin
       for (int index = 0; index < aweigh_tb.refmodel.line_count; index++) begin
         int slot;
         slot = slot_of(core, index);
-        used_once[slot] = 0;
         owed[slot] = 0;
+        if (flush_open) continue;
+        used_once[slot] = 0;
         if (held_kind[slot] != 0) begin
           tag = held_tag[slot];
           schedule_ack(core / SEG_CORES, tag, 1, 0, -1, '0);
@@ -510,7 +634,8 @@ module tb_cores;
 
   function automatic bit idle();
     if (later_due.size() != 0 || ack_due.size() != 0) return 0;
-    for (int c = 0; c < CORES; c++) if (writebacks_open[c] != 0 || flush_wait[c]) return 0;
+    for (int c = 0; c < CORES; c++)
+      if (writebacks_open[c] != 0 || flush_wait[c] || resend_index[c].size() != 0 || resend_config[c]) return 0;
     return 1;
   endfunction
 
@@ -577,6 +702,7 @@ module tb_cores;
           end
         end
         if (ready != '0) answer_segment(segment, {aweigh_tb.refmodel.epoch, 6'(FLUSH_TXN)}, -1, ready);
+        for (int k = 0; k < SEG_CORES; k++) if (ready[k]) resend_open_requests(segment * SEG_CORES + k);
       end
     end
   endfunction

@@ -93,6 +93,12 @@ module tb_fabric
     old_epoch_taken = 0;
   endfunction
 
+  // Cores number their versions upwards from 0x0010_0000, and every line
+  // starts with a version of 0x4000_0000 and above, older than all of them.
+  function automatic int unsigned version_rank(int unsigned version);
+    return version >= 32'h4000_0000 ? 0 : version;
+  endfunction
+
   function automatic int pick_response();
     bit seen [int];
     for (int i = 0; i < held_request.size(); i++) begin
@@ -128,6 +134,9 @@ module tb_fabric
         write_error_line = -1;
         write_error_next = 0;
       end else begin
+        if (version_rank(request[MQ_DATA_LSB +: DATA_W]) < version_rank(mem_version[index]))
+          aweigh_tb.scoreboard.fail($sformatf("memory of line %0d goes back from version %h to the older %h",
+                                              index, mem_version[index], request[MQ_DATA_LSB +: DATA_W]));
         mem_version[index] = request[MQ_DATA_LSB +: DATA_W];
       end
     end else begin

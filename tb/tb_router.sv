@@ -31,6 +31,7 @@ module tb_router
   // INGRESS QUEUES
   logic [FLIT_W-1:0] req_queue [2][$];
   int                req_owner [2][$];   // core * LINES + line, or -1 - core for configuration
+  int                req_serial [2][$];  // the scoreboard's number of the request
   logic [ACK_W-1:0]  ack_queue [4][$];
   longint            ack_owner [4][$];   // line, segment and mask of the cores answered
   int                req_credits [2];
@@ -101,9 +102,10 @@ module tb_router
     grant_delay = 6;
   endfunction
 
-  function automatic void push_request(int channel, logic [FLIT_W-1:0] flit, int owner);
+  function automatic void push_request(int channel, logic [FLIT_W-1:0] flit, int owner, int number);
     req_queue[channel].push_back(flit);
     req_owner[channel].push_back(owner);
+    req_serial[channel].push_back(number);
   endfunction
 
   function automatic void push_ack(int channel, logic [ACK_W-1:0] flit, longint owner);
@@ -197,8 +199,10 @@ module tb_router
       for (int ch = 0; ch < 2; ch++) begin
         if (req_credits[ch] > 0 && req_queue[ch].size() != 0 && $urandom_range(99) < send_percent) begin
           int owner;
+          int number;
           logic [FLIT_W-1:0] flit;
           owner = req_owner[ch].pop_front();
+          number = req_serial[ch].pop_front();
           flit = req_queue[ch].pop_front();
           if (ch == 0) begin
             req0_valid <= 1;
@@ -210,8 +214,8 @@ module tb_router
           req_credits[ch]--;
           if (trace) $display("%0d req%0d op %0d core %0d line %h data %h", cycle, ch, flit[RQ_OP_LSB +: 3],
                               flit[RQ_CORE_LSB +: CORE_W], flit[RQ_LINE_LSB +: LINE_W], flit[RQ_DATA_LSB +: DATA_W]);
-          if (owner >= 0) aweigh_tb.scoreboard.request_sent(owner / LINES, owner % LINES);
-          else aweigh_tb.scoreboard.request_sent(-1 - owner, -1);
+          if (owner >= 0) aweigh_tb.scoreboard.request_sent(owner / LINES, owner % LINES, number, ch, int'(flit[RQ_OP_LSB +: 3]));
+          else aweigh_tb.scoreboard.request_sent(-1 - owner, -1, number, ch, int'(flit[RQ_OP_LSB +: 3]));
         end
       end
       for (int ch = 0; ch < 4; ch++) begin

@@ -21,6 +21,19 @@ module tb_scoreboard;
   logic [31:0]  config_value [CORES];
   bit           config_done [CORES];
 
+  // INGRESS GATE
+  // The slice drops each request of a core until that core's FLUSH_OPEN has
+  // come after the first FLUSH flit. The bench keeps the same bits, one per
+  // core index on each request channel, and numbers every request, so that a
+  // request the core has already given up is told from the one sent again.
+  bit           gate [2][128];
+  int           serial [CORES*LINES];
+  bit           dropped [CORES*LINES];    // reached the slice while its bit was clear
+  int           config_serial [CORES];
+  bit           config_dropped [CORES];
+  int           next_serial;
+  int           opens_sent [CORES];
+
   // RULES OF THE CURRENT PHASE
   bit retry_allowed;
   bit error_allowed;
@@ -46,6 +59,17 @@ module tb_scoreboard;
       pending[i] = 0;
       sent_cycle[i] = 0;
     end
+    for (int i = 0; i < CORES*LINES; i++) begin
+      serial[i] = 0;
+      dropped[i] = 0;
+    end
+    for (int c = 0; c < CORES; c++) begin
+      config_serial[c] = 0;
+      config_dropped[c] = 0;
+      opens_sent[c] = 0;
+    end
+    next_serial = 0;
+    close_gates();
     for (int c = 0; c < CORES; c++) begin
       config_pending[c] = 0;
       config_sent[c] = 0;
@@ -88,27 +112,75 @@ module tb_scoreboard;
     return int'(pending[core*LINES + index]) - 1;
   endfunction
 
-  function automatic void open_request(int core, int index, int op);
+  function automatic int open_request(int core, int index, int op);
     if (pending[core*LINES + index] != 0) fail($sformatf("core %0d has two requests on line %0d", core, index));
     pending[core*LINES + index] = byte'(op + 1);
     sent_cycle[core*LINES + index] = -1;
+    dropped[core*LINES + index] = 0;
+    next_serial++;
+    serial[core*LINES + index] = next_serial;
     outstanding++;
+    return next_serial;
   endfunction
 
-  function automatic void open_config(int core, logic [31:0] expect_value, logic [31:0] mask);
+  function automatic int open_config(int core, logic [31:0] expect_value, logic [31:0] mask);
     if (config_pending[core]) fail($sformatf("core %0d has two configuration requests", core));
     config_pending[core] = 1;
     config_sent[core] = -1;
+    config_dropped[core] = 0;
     config_expect[core] = expect_value;
     config_mask[core] = mask;
     config_done[core] = 0;
+    next_serial++;
+    config_serial[core] = next_serial;
     outstanding++;
+    return next_serial;
   endfunction
 
-  // The router calls this when the flit is presented to the slice.
-  function automatic void request_sent(int core, int index);
-    if (index < 0) config_sent[core] = cycle;
-    else sent_cycle[core*LINES + index] = cycle;
+  // The core gives up a request at FLUSH, and sends it again later.
+  function automatic void forget(int core, int index);
+    pending[core*LINES + index] = 0;
+    dropped[core*LINES + index] = 0;
+    outstanding--;
+  endfunction
+
+  function automatic void forget_config(int core);
+    config_pending[core] = 0;
+    config_dropped[core] = 0;
+    outstanding--;
+  endfunction
+
+  // GATE
+  function automatic int gate_index(int core);
+    return ((core >> 5) << 4) | (core & 15);
+  endfunction
+
+  function automatic void close_gates();
+    for (int ch = 0; ch < 2; ch++)
+      for (int i = 0; i < 128; i++) gate[ch][i] = 0;
+  endfunction
+
+  function automatic bit gate_open(int channel, int core);
+    return !aweigh_tb.cores.flush_open || gate[channel][gate_index(core)];
+  endfunction
+
+  // The router calls this when the flit is presented to the slice. A
+  // FLUSH_OPEN that comes before the first FLUSH flit is a stale one and
+  // opens nothing. A request that a core has given up changes nothing here.
+  function automatic void request_sent(int core, int index, int number, int channel, int op);
+    if (op == aweigh_tb.cores.FLUSH_OPEN) begin
+      if (aweigh_tb.cores.flush_open && aweigh_tb.cores.flush_flits != 0) gate[channel][gate_index(core)] = 1;
+      return;
+    end
+    if (index < 0) begin
+      if (number != config_serial[core]) return;
+      config_sent[core] = cycle;
+      config_dropped[core] = !gate_open(channel, core);
+    end else begin
+      if (number != serial[core*LINES + index]) return;
+      sent_cycle[core*LINES + index] = cycle;
+      dropped[core*LINES + index] = !gate_open(channel, core);
+    end
   endfunction
 
   // Requests inside the slice are lost at a core reset. Those still in the
@@ -152,6 +224,9 @@ module tb_scoreboard;
         fail($sformatf("CFG_ACK to core %0d without a configuration request", core));
         return -1;
       end
+      if (config_sent[core] < 0 || config_dropped[core])
+        fail($sformatf("CFG_ACK to core %0d for a configuration request that the slice dropped before the core's FLUSH_OPEN",
+                       core));
       if (addr != '0) fail("CFG_ACK with a nonzero line");
       config_pending[core] = 0;
       config_done[core] = 1;
@@ -165,10 +240,17 @@ module tb_scoreboard;
 
     index = aweigh_tb.refmodel.find_line(addr);
     op = pending_op(core, index);
+    if (op < 0 && addr == '0 && opens_sent[core] != 0) begin
+      fail($sformatf("response type %0d to core %0d, whose FLUSH_OPEN must not be answered", kind, core));
+      return -1;
+    end
     if (op < 0) begin
       fail($sformatf("response type %0d to core %0d for line %h that it has not requested", kind, core, addr));
       return -1;
     end
+    if (sent_cycle[core*LINES + index] < 0 || dropped[core*LINES + index])
+      fail($sformatf("response type %0d to core %0d on line %h for a request that the slice dropped before the core's FLUSH_OPEN",
+                     kind, core, addr));
     pending[core*LINES + index] = 0;
     outstanding--;
     last_latency = cycle - sent_cycle[core*LINES + index];

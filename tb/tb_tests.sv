@@ -48,7 +48,7 @@ module tb_tests;
     end
     while (aweigh_tb.cores.flush_expected) begin
       cycles(1);
-      if (aweigh_tb.scoreboard.cycle - start > 2000) begin
+      if (aweigh_tb.scoreboard.cycle - start > aweigh_tb.cores.QUIET + 2000) begin
         aweigh_tb.scoreboard.fail($sformatf("the flush after the reset has not ended: %0d FLUSH flits, %0d of 256 acks",
                                             aweigh_tb.cores.flush_flits, aweigh_tb.cores.flush_acks_sent));
         return;
@@ -132,8 +132,9 @@ module tb_tests;
         aweigh_tb.cores.issue_config(core, 0, $urandom_range(4), $urandom_range(7), '0, '0, '0);
       return;
     end
+    // Op 6 is FLUSH_OPEN, which no answer follows, so only op 7 tests ERR.
     if (pool_config && draw < 3) begin
-      void'(aweigh_tb.cores.issue(core, 6 + $urandom_range(1), index));
+      void'(aweigh_tb.cores.issue(core, 7, index));
       return;
     end
     case (aweigh_tb.cores.state[slot])
@@ -2074,9 +2075,10 @@ module tb_tests;
     // first failure is the same whatever the channels and latencies drawn
     start = aweigh_tb.scoreboard.cycle;
     request(taker, RDX, x);
-    wait_answer(taker, x, 2000);
+    wait_answer(taker, x, aweigh_tb.cores.QUIET + 2000);
     request(writer, RDX, y);
-    while (aweigh_tb.cores.flush_acks_sent < CORES && aweigh_tb.scoreboard.cycle - start < 2000) cycles(1);
+    while (aweigh_tb.cores.flush_acks_sent < CORES && aweigh_tb.scoreboard.cycle - start < aweigh_tb.cores.QUIET + 2000)
+      cycles(1);
     $display("%0d FLUSH flits and %0d flush acks by %0d cycles after the reset", aweigh_tb.cores.flush_flits,
              aweigh_tb.cores.flush_acks_sent, aweigh_tb.scoreboard.cycle - start);
     if (aweigh_tb.cores.flush_flits != SEGMENTS || aweigh_tb.cores.flush_acks_sent < CORES)
