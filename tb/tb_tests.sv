@@ -432,10 +432,12 @@ module tb_tests;
     aweigh_tb.scoreboard.close_window();
     $display("window: %0d answered, %0d retries, %0d channel cycles without a credit",
              aweigh_tb.scoreboard.window_answered, aweigh_tb.scoreboard.retries - retries, stalls);
-    // The check takes the figure as printed, to two decimals.
-    figure = real'((aweigh_tb.scoreboard.window_answered * 100 + 2000) / 4000) / 100.0;
-    $display("FIGURE requests_per_cycle %0.2f", figure);
-    if (figure < 1.6 - 1.0e-6) aweigh_tb.scoreboard.fail($sformatf("requests per cycle %0.2f below 1.6", figure));
+    // Five decimals print any count over 4000 cycles exactly, and the
+    // check compares the count itself.
+    figure = real'(aweigh_tb.scoreboard.window_answered) / 4000.0;
+    $display("FIGURE requests_per_cycle %0.5f", figure);
+    if (aweigh_tb.scoreboard.window_answered * 10 < 16 * 4000)
+      aweigh_tb.scoreboard.fail($sformatf("requests per cycle %0.5f below 1.6", figure));
     final_checks();
   endtask
 
