@@ -138,11 +138,12 @@ module tb_cores;
     return int'($urandom_range(1));
   endfunction
 
-  // The slice's ingress gate is kept per request channel, so from a core
-  // reset until the flush ends every core keeps to its own channel. A request
-  // on the other channel would pass or be dropped by another core's bit.
+  // From a core reset until the flush ends every core keeps to its own
+  // channel, as the interface asks. The slice's ingress gate is kept per
+  // request channel, so a request on the other channel would pass or be
+  // dropped by another core's bit.
   function automatic int channel_of(int core, int channel);
-    if (flush_open && flush_expected) return (core >> 4) & 1;
+    if (flush_expected) return (core >> 4) & 1;
     return channel < 0 ? pick_channel() : channel;
   endfunction
 

@@ -16,6 +16,7 @@ module tb_tests;
   int pool_lines [$];
   int pool_cores [$];
   int pool_rate;
+  int pool_queue = 6;   // requests queued in the router that stop the generator
   bit pool_reads_only;
   bit pool_config;
   bit traffic_on;
@@ -155,7 +156,7 @@ module tb_tests;
     forever begin
       cycles(1);
       // Closed loop: the generator waits while the router queues are long.
-      if (traffic_on && aweigh_tb.router.queued_requests(0) + aweigh_tb.router.queued_requests(1) < 6) begin
+      if (traffic_on && aweigh_tb.router.queued_requests(0) + aweigh_tb.router.queued_requests(1) < pool_queue) begin
         repeat (2) if ($urandom_range(99) < pool_rate) random_op();
       end
     end
@@ -195,6 +196,8 @@ module tb_tests;
   int          event_kind [$];
   int          event_core [$];
   int          event_txn [$];
+  int unsigned event_data [$];
+  int          event_cycle [$];
 
   function automatic int watched_index(logic [LINE_W-1:0] addr);
     int index;
@@ -208,11 +211,13 @@ module tb_tests;
     newest[index] = aweigh_tb.refmodel.last_written[index];
   endfunction
 
-  function automatic void note_event(int index, int kind, int core, int txn);
+  function automatic void note_event(int index, int kind, int core, int txn, int unsigned data = 0);
     event_line.push_back(index);
     event_kind.push_back(kind);
     event_core.push_back(core);
     event_txn.push_back(txn);
+    event_data.push_back(data);
+    event_cycle.push_back(aweigh_tb.scoreboard.cycle);
   endfunction
 
   function automatic string op_name(int op);
@@ -280,7 +285,7 @@ module tb_tests;
     core = int'(flit[RS_CORE_LSB +: CORE_W]);
     data = flit[RS_DATA_LSB +: DATA_W];
     $display("%0d %s to core %0d line %0d data %h", aweigh_tb.scoreboard.cycle, response_name(kind), core, index, data);
-    note_event(index, kind, core, -1);
+    note_event(index, kind, core, -1, data);
     if (kind == int'(RSP_GNT_X)) check_exclusive(core, index, data);
   endfunction
 
@@ -2415,6 +2420,9 @@ module tb_tests;
   // the READ returns, the second reader is replayed from the line's waiting
   // list and, with a request of its set waiting for an eviction, must wait
   // for the bank behind it: no grant before the eviction's ack is let go.
+  // The second reader is in another segment than the first, so the READ's
+  // final update cannot take it into a grouped grant, the set having no
+  // free way for a new entry.
   function automatic int invalidations(int lines [$]);
     int total;
     total = 0;
@@ -2432,7 +2440,7 @@ module tb_tests;
     int flits;
     int start;
     first = core_of(5, 7);
-    second = core_of(5, 8);
+    second = core_of(6, 8);
     asker = core_of(9, 7);
     wait_ready();
     for (int i = 0; i < WAYS - 1; i++) begin
@@ -2485,6 +2493,383 @@ module tb_tests;
     final_checks();
   endtask
 
+  // CORE RESET ALONE
+  // The epoch turns and a flush follows, as every core of the mesh sees it.
+  task automatic core_reset_alone(int length);
+    @(negedge aweigh_tb.core_clk);
+    #(0.3);
+    $display("%0d core reset for %0d cycles", aweigh_tb.scoreboard.cycle, length);
+    aweigh_tb.core_rst_n = 0;
+    aweigh_tb.refmodel.epoch = !aweigh_tb.refmodel.epoch;
+    aweigh_tb.cores.flush_expected = 1;
+    aweigh_tb.scoreboard.flush_phase = 1;
+    aweigh_tb.router.grant_delay = 3;
+    cycles(length);
+    #(0.3);
+    aweigh_tb.core_rst_n = 1;
+  endtask
+
+  task automatic wait_flush_end(int start, int limit);
+    while (aweigh_tb.cores.flush_acks_sent < CORES) begin
+      if (aweigh_tb.scoreboard.cycle - start > limit) begin
+        aweigh_tb.scoreboard.fail($sformatf("the flush has not ended %0d cycles after the core reset: %0d FLUSH flits, %0d of 256 acks",
+                                            limit, aweigh_tb.cores.flush_flits, aweigh_tb.cores.flush_acks_sent));
+        return;
+      end
+      cycles(1);
+    end
+    $display("%0d the flush ends, %0d cycles after the core reset", aweigh_tb.scoreboard.cycle,
+             aweigh_tb.scoreboard.cycle - start);
+  endtask
+
+  function automatic bit answered_since(int core, int index, int since);
+    for (int i = 0; i < event_line.size(); i++)
+      if (event_line[i] == index && event_core[i] == core && event_kind[i] < EVENT_READ && event_cycle[i] >= since)
+        return 1;
+    return 0;
+  endfunction
+
+  // RESPONSE PLACES UNDER A FLUSH
+  // The router has one place on each response channel and frees it 0 to 5
+  // cycles after a flit. Twenty lines, sixteen of them in bank 0 and four in
+  // banks 1 to 3, are owned or shared, the four by cores of segments 12 to
+  // 15, whose FLUSH comes last. From the end of a core reset 64 cores send
+  // RDS, RDX, EVS and WB to all twenty, each RETRY sent again 5 to 30 cycles
+  // later, while up to 32 requests wait in the router. Thirty cycles after
+  // the last FLUSH flit, cores that hold nothing read a register of banks 1
+  // to 3 and of targets 5 to 7. Each read must be answered within 2000
+  // cycles of reaching the slice, and the flush must end.
+  task automatic run_flush_under_full_places();
+    int lines [$];
+    int askers [6];
+    int targets [6];
+    int reset_end;
+    int first_flush;
+    int start;
+    string waiting;
+    aweigh_tb.router.set_egress(0, 1, 0, 5);
+    aweigh_tb.router.set_egress(1, 1, 0, 5);
+    aweigh_tb.router.set_egress(2, 8, 0, 5);
+    aweigh_tb.cores.write_percent = 100;
+    aweigh_tb.cores.retry_delay_min = 5;
+    aweigh_tb.cores.retry_delay_max = 30;
+    wait_ready();
+
+    // Lines and owners
+    lines.push_back(line(3, 10, 1805));
+    lines.push_back(line(2, 11, 1805));
+    lines.push_back(line(1, 12, 1805));
+    lines.push_back(line(3, 13, 1805));
+    for (int i = 0; i < 16; i++) lines.push_back(line(0, 10 + i, 1805));
+    for (int i = 0; i < lines.size(); i++)
+      if (i % 10 < 7) request(core_of((i + 12) % SEGMENTS, 14), RDX, lines[i]);
+    wait_idle();
+    foreach (lines[i]) pool_lines.push_back(lines[i]);
+    for (int segment = 0; segment < SEGMENTS; segment++)
+      for (int k = 0; k < 4; k++) pool_cores.push_back(core_of(segment, k));
+    pool_queue = 32;
+    for (int i = 0; i < 6; i++) begin
+      askers[i] = core_of(i, 15);
+      targets[i] = i < 3 ? i + 1 : i + 2;
+    end
+
+    core_reset_alone(10);
+    reset_end = aweigh_tb.scoreboard.cycle;
+    start_traffic(100);
+    while (aweigh_tb.cores.flush_flits == 0) begin
+      if (aweigh_tb.scoreboard.cycle - reset_end > aweigh_tb.cores.QUIET + 2000) begin
+        aweigh_tb.scoreboard.fail("no FLUSH flit after the core reset");
+        return;
+      end
+      cycles(1);
+    end
+    first_flush = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.flush_flits < SEGMENTS && aweigh_tb.scoreboard.cycle - first_flush < 500) cycles(1);
+    cycles(30);
+
+    // A register of every lane but bank 0 and the tracker
+    for (int i = 0; i < 6; i++)
+      aweigh_tb.cores.issue_config(askers[i], 0, targets[i], i < 3 ? int'(REG_BANK_STATUS) : 0, '0, '0, '0);
+    start = aweigh_tb.scoreboard.cycle;
+    forever begin
+      bit late;
+      waiting = "";
+      late = 0;
+      for (int i = 0; i < 6; i++) begin
+        if (aweigh_tb.scoreboard.config_done[askers[i]]) continue;
+        waiting = waiting == "" ? $sformatf("%0d", targets[i]) : $sformatf("%s %0d", waiting, targets[i]);
+        if (aweigh_tb.scoreboard.config_sent[askers[i]] >= 0 &&
+            aweigh_tb.scoreboard.cycle - aweigh_tb.scoreboard.config_sent[askers[i]] > 2000) late = 1;
+      end
+      if (waiting == "") break;
+      if (late) begin
+        aweigh_tb.scoreboard.fail($sformatf("no CFG_ACK within 2000 cycles for targets %s, read during the flush (%0d of 256 acks, first FLUSH flit %0d cycles after the core reset)",
+                                            waiting, aweigh_tb.cores.flush_acks_sent, first_flush - reset_end));
+        return;
+      end
+      if (aweigh_tb.scoreboard.cycle - start > 20000) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: the reads of targets %s did not reach the slice", waiting));
+        return;
+      end
+      cycles(1);
+    end
+    $display("%0d every lane answered, %0d cycles after the reads were sent", aweigh_tb.scoreboard.cycle,
+             aweigh_tb.scoreboard.cycle - start);
+    wait_flush_end(reset_end, first_flush - reset_end + 20000);
+    cycles(1000);
+    final_checks();
+  endtask
+
+  // FLUSH WB OF A WRITE THAT A NEWER OWNER FOLLOWED
+  // The old owner (rsp0, flushed late) owns the line with its own version.
+  // The router's only rsp0 place is taken and kept. The new owner (rsp1,
+  // flushed early) sends RDX, which recalls the old owner, whose WB is
+  // written. A core reset comes while the old owner's WB_ACK is still in
+  // the slice, so the old owner sends its WB again on FLUSH. Memory must
+  // never go back to an older version, and must end with the newest one.
+  task automatic run_flush_wb_after_newer_owner();
+    int old_owner;
+    int new_owner;
+    int reader;
+    int x;
+    int hit_line;
+    int start;
+    int unsigned written;
+    old_owner = core_of(14, 2);
+    new_owner = core_of(1, 2);
+    reader = core_of(5, 2);
+    aweigh_tb.cores.write_percent = 100;
+    aweigh_tb.router.set_egress(0, 1, 0, 0);
+    wait_ready();
+    x = line(1, 90, 1802);
+    hit_line = line(1, 91, 1802);
+    watch(x);
+    request(old_owner, RDX, x);
+    wait_idle();
+    written = aweigh_tb.cores.version[old_owner * LINES + x];
+    $display("core %0d owns line %0d with version %h, memory holds %h", old_owner, x, written,
+             aweigh_tb.fabric.mem_version[x]);
+
+    drain_credits(0, hit_line);
+    request(new_owner, RDX, x);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.mem_version[x] != written) begin
+      if (aweigh_tb.scoreboard.cycle - start > 1000) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: the WB of core %0d was not written", old_owner));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(40);
+    if (!aweigh_tb.cores.writeback[old_owner * LINES + x]) begin
+      aweigh_tb.scoreboard.fail($sformatf("bench: the WB_ACK to core %0d left before the core reset", old_owner));
+      return;
+    end
+    $display("%0d memory holds %h, core %0d in state %0d with version %h", aweigh_tb.scoreboard.cycle,
+             aweigh_tb.fabric.mem_version[x], new_owner, aweigh_tb.cores.state[new_owner * LINES + x],
+             aweigh_tb.cores.version[new_owner * LINES + x]);
+
+    aweigh_tb.router.hold_credit[0] = 0;
+    core_reset_alone(6);
+    wait_flush_end(aweigh_tb.scoreboard.cycle, aweigh_tb.cores.QUIET + 3000);
+    wait_idle();
+    request(reader, RDS, x);
+    wait_idle();
+    $display("line %0d ends with memory at %h, the newest version written is %h", x, aweigh_tb.fabric.mem_version[x],
+             aweigh_tb.refmodel.last_written[x]);
+    if (aweigh_tb.fabric.mem_version[x] != aweigh_tb.refmodel.last_written[x])
+      aweigh_tb.scoreboard.fail($sformatf("line %0d ends with memory at %h, the newest version written is %h",
+                                          x, aweigh_tb.fabric.mem_version[x], aweigh_tb.refmodel.last_written[x]));
+    final_checks();
+  endtask
+
+  // READ HELD AT A CORE RESET
+  // The router's only rsp0 place is taken and kept. Core C's RDS of an
+  // absent line gets its READ and the READ's response, so its GNT_S waits in
+  // the slice, when a core reset comes. C must be answered after the flush,
+  // and granted in the end.
+  task automatic run_read_held_at_core_reset();
+    int reader;
+    int x;
+    int hit_line;
+    int reset_end;
+    int start;
+    reader = core_of(2, 4);
+    aweigh_tb.router.set_egress(0, 1, 0, 0);
+    wait_ready();
+    x = line(2, 80, 1801);
+    hit_line = line(2, 81, 1801);
+    watch(x);
+    drain_credits(0, hit_line);
+    request(reader, RDS, x);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.read_delivered[x] == 0) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no READ response for line %0d", x));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(20);
+    if (aweigh_tb.scoreboard.pending_op(reader, x) < 0) begin
+      aweigh_tb.scoreboard.fail($sformatf("bench: the GNT_S of core %0d left before the core reset", reader));
+      return;
+    end
+
+    aweigh_tb.router.hold_credit[0] = 0;
+    core_reset_alone(6);
+    reset_end = aweigh_tb.scoreboard.cycle;
+    wait_flush_end(reset_end, aweigh_tb.cores.QUIET + 3000);
+    start = aweigh_tb.scoreboard.cycle;
+    while (!answered_since(reader, x, reset_end) && aweigh_tb.scoreboard.cycle - start < 5000) cycles(1);
+    if (!answered_since(reader, x, reset_end)) begin
+      aweigh_tb.scoreboard.fail($sformatf("no answer to core %0d on line %0d within 5000 cycles after the flush, whose GNT_S the slice held at the core reset",
+                                          reader, x));
+      return;
+    end
+    wait_idle();
+    if (aweigh_tb.cores.state[reader * LINES + x] != aweigh_tb.cores.SHARED)
+      aweigh_tb.scoreboard.fail($sformatf("core %0d not granted line %0d after the core reset", reader, x));
+    final_checks();
+  endtask
+
+  // WAITER AHEAD OF A NEW RDX
+  // Core S alone shares the line and holds its ack of the INV that core A's
+  // RDX sends. Core Y1's RDX waits behind the busy line, S acks 20 cycles
+  // later, and core Y2's RDX follows on req0 a given number of cycles after
+  // that ack reached the slice. The line must go to A, Y1 and Y2 in turn.
+  task automatic waiter_ahead_of_new_rdx(int set, int delay);
+    int sharer;
+    int taker;
+    int first;
+    int second;
+    int x;
+    int flits;
+    int start;
+    int expected [$];
+    int seen [$];
+    sharer = core_of(1, 9);
+    taker = core_of(3, 9);
+    first = core_of(4, 9);
+    second = core_of(6, 9);
+    expected = '{taker, first, second};
+    x = line(1, set, 1803);
+    watch(x);
+    request(sharer, RDS, x);
+    wait_idle();
+    flits = aweigh_tb.cores.inv_flits[x];
+    aweigh_tb.cores.hold_ack_line = x;
+    request(taker, RDX, x, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.inv_flits[x] == flits) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no INV for the RDX of core %0d", taker));
+        return;
+      end
+      cycles(1);
+    end
+    request(first, RDX, x, 0);
+    cycles(20);
+    aweigh_tb.cores.hold_ack_line = -1;
+    while (aweigh_tb.cores.owed_total[x] != 0) cycles(1);
+    cycles(delay);
+    request(second, RDX, x, 0);
+    wait_idle();
+    for (int i = 0; i < event_line.size(); i++)
+      if (event_line[i] == x && event_kind[i] == int'(RSP_GNT_X)) seen.push_back(event_core[i]);
+    if (core_list(seen) != core_list(expected))
+      aweigh_tb.scoreboard.fail($sformatf("line %0d granted to cores %s, expected %s: core %0d waited behind the busy line and core %0d sent RDX on req0 %0d cycles after the INV ack",
+                                          x, core_list(seen), core_list(expected), first, second, delay));
+  endtask
+
+  task automatic run_waiter_before_new_rdx();
+    int delays [$];
+    // The sweep goes on after the first failure to show every delay that fails.
+    fail_grace = 20000;
+    wait_ready();
+    for (int delay = 9; delay <= 20; delay++) delays.push_back(delay);
+    delays.push_back(24);
+    delays.push_back(32);
+    foreach (delays[i]) waiter_ahead_of_new_rdx(30 + i, delays[i]);
+    final_checks();
+  endtask
+
+  // OLDEST READERS IN THE FINAL UPDATE
+  // The requester's READ is held while three more RDS of the line arrive and
+  // wait. Once it returns, the final update must grant all three with the
+  // READ's version (a reader replayed later hits and gets no data), and a
+  // write must then invalidate exactly the four readers.
+  task automatic readers_in_final_update(int set, int requester, int waiters [3]);
+    int x;
+    int writer;
+    int start;
+    int first;
+    int readers [$];
+    int seen [$];
+    int unsigned version;
+    writer = core_of(11, 3);
+    x = line(3, set, 1804);
+    watch(x);
+    aweigh_tb.fabric.hold_line = x;
+    request(requester, RDS, x);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.read_count[x] == 0) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no READ for line %0d", x));
+        return;
+      end
+      cycles(1);
+    end
+    for (int i = 0; i < 3; i++) begin
+      request(waiters[i], RDS, x);
+      cycles(10);
+    end
+    cycles(40);
+    aweigh_tb.fabric.hold_line = -1;
+    wait_idle();
+
+    version = aweigh_tb.fabric.read_delivered[x];
+    readers.push_back(requester);
+    for (int i = 0; i < 3; i++) readers.push_back(waiters[i]);
+    foreach (readers[r]) begin
+      int unsigned data;
+      data = 0;
+      for (int i = 0; i < event_line.size(); i++)
+        if (event_line[i] == x && event_core[i] == readers[r] && event_kind[i] == int'(RSP_GNT_S)) data = event_data[i];
+      if (data != version)
+        aweigh_tb.scoreboard.fail($sformatf("core %0d (segment %0d) was granted line %0d with data %h, not the READ's version %h, so the final update did not grant it (readers %s)",
+                                            readers[r], readers[r] / SEG_CORES, x, data, version, core_list(readers)));
+    end
+
+    first = event_line.size();
+    request(writer, RDX, x);
+    wait_idle();
+    for (int i = first; i < event_line.size(); i++)
+      if (event_line[i] == x && event_kind[i] >= EVENT_INV) seen.push_back(event_core[i]);
+    seen.sort();
+    readers.sort();
+    if (core_list(seen) != core_list(readers))
+      aweigh_tb.scoreboard.fail($sformatf("the write of line %0d invalidated cores %s, the granted readers are %s",
+                                          x, core_list(seen), core_list(readers)));
+  endtask
+
+  task automatic run_grouped_grant_oldest_readers();
+    int requester;
+    int mixed [3];
+    int other [3];
+    int same [3];
+    fail_grace = 20000;
+    requester = core_of(2, 1);
+    mixed = '{core_of(2, 5), core_of(7, 1), core_of(7, 5)};
+    other = '{core_of(7, 1), core_of(7, 5), core_of(7, 9)};
+    same = '{core_of(2, 5), core_of(2, 9), core_of(2, 12)};
+    wait_ready();
+    readers_in_final_update(50, requester, mixed);
+    readers_in_final_update(51, requester, other);
+    readers_in_final_update(52, requester, same);
+    final_checks();
+  endtask
+
   // CASE GROUPS
   // A group runs its cases one after another in one simulation. Every case
   // after the first starts as it would alone: the slice is reset twice, both
@@ -2502,6 +2887,9 @@ module tb_tests;
         cases.push_back("l3_overlapping_resets");
         cases.push_back("l4_caught_write_core_reset");
         cases.push_back("l4_plain_wb_core_reset");
+        cases.push_back("flush_under_full_places");
+        cases.push_back("flush_wb_after_newer_owner");
+        cases.push_back("read_held_at_core_reset");
       end
       "cases_errors": begin
         cases.push_back("wb_err_owner");
@@ -2515,6 +2903,8 @@ module tb_tests;
         cases.push_back("l10_no_candidate_way");
         cases.push_back("grant_in_owner_segment");
         cases.push_back("deferred_read_behind_eviction");
+        cases.push_back("waiter_before_new_rdx");
+        cases.push_back("grouped_grant_oldest_readers");
       end
       default: cases.push_back(name);
     endcase
@@ -2550,6 +2940,7 @@ module tb_tests;
     pool_lines.delete();
     pool_cores.delete();
     pool_rate = 0;
+    pool_queue = 6;
     pool_reads_only = 0;
     pool_config = 0;
     watched.delete();
@@ -2557,6 +2948,8 @@ module tb_tests;
     event_kind.delete();
     event_core.delete();
     event_txn.delete();
+    event_data.delete();
+    event_cycle.delete();
     aweigh_tb.fabric.clear_counts();
     for (int t = 0; t < TXNS; t++) aweigh_tb.cores.inv_segments[t] = '0;
     cycles(2);
@@ -2582,6 +2975,11 @@ module tb_tests;
       "l10_no_candidate_way": run_l10_no_candidate_way();
       "grant_in_owner_segment": run_grant_in_owner_segment();
       "deferred_read_behind_eviction": run_deferred_read_behind_eviction();
+      "flush_under_full_places": run_flush_under_full_places();
+      "flush_wb_after_newer_owner": run_flush_wb_after_newer_owner();
+      "read_held_at_core_reset": run_read_held_at_core_reset();
+      "waiter_before_new_rdx": run_waiter_before_new_rdx();
+      "grouped_grant_oldest_readers": run_grouped_grant_oldest_readers();
       "fill":         run_fill();
       "park_order":   run_park_order();
       "wb_err_owner": run_wb_err_owner();
