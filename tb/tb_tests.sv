@@ -2738,7 +2738,7 @@ module tb_tests;
   // RDX sends. Core Y1's RDX waits behind the busy line, S acks 20 cycles
   // later, and core Y2's RDX follows on req0 a given number of cycles after
   // that ack reached the slice. The line must go to A, Y1 and Y2 in turn.
-  task automatic waiter_ahead_of_new_rdx(int set, int delay);
+  task automatic waiter_ahead_of_new_rdx(int set, int delay, output bit wrong);
     int sharer;
     int taker;
     int first;
@@ -2777,20 +2777,27 @@ module tb_tests;
     wait_idle();
     for (int i = 0; i < event_line.size(); i++)
       if (event_line[i] == x && event_kind[i] == int'(RSP_GNT_X)) seen.push_back(event_core[i]);
-    if (core_list(seen) != core_list(expected))
+    wrong = core_list(seen) != core_list(expected);
+    if (wrong)
       aweigh_tb.scoreboard.fail($sformatf("line %0d granted to cores %s, expected %s: core %0d waited behind the busy line and core %0d sent RDX on req0 %0d cycles after the INV ack",
                                           x, core_list(seen), core_list(expected), first, second, delay));
   endtask
 
   task automatic run_waiter_before_new_rdx();
     int delays [$];
+    int failed [$];
     // The sweep goes on after the first failure to show every delay that fails.
     fail_grace = 20000;
     wait_ready();
     for (int delay = 9; delay <= 20; delay++) delays.push_back(delay);
     delays.push_back(24);
     delays.push_back(32);
-    foreach (delays[i]) waiter_ahead_of_new_rdx(30 + i, delays[i]);
+    foreach (delays[i]) begin
+      bit wrong;
+      waiter_ahead_of_new_rdx(30 + i, delays[i], wrong);
+      if (wrong) failed.push_back(delays[i]);
+    end
+    $display("delays with the waiter granted out of order: %s", failed.size() == 0 ? "none" : core_list(failed));
     final_checks();
   endtask
 
@@ -2860,9 +2867,17 @@ module tb_tests;
     int same [3];
     fail_grace = 20000;
     requester = core_of(2, 1);
-    mixed = '{core_of(2, 5), core_of(7, 1), core_of(7, 5)};
-    other = '{core_of(7, 1), core_of(7, 5), core_of(7, 9)};
-    same = '{core_of(2, 5), core_of(2, 9), core_of(2, 12)};
+    // Set element by element, since one simulator left all but the first
+    // element of a pattern of function calls at zero.
+    mixed[0] = core_of(2, 5);
+    mixed[1] = core_of(7, 1);
+    mixed[2] = core_of(7, 5);
+    other[0] = core_of(7, 1);
+    other[1] = core_of(7, 5);
+    other[2] = core_of(7, 9);
+    same[0] = core_of(2, 5);
+    same[1] = core_of(2, 9);
+    same[2] = core_of(2, 12);
     wait_ready();
     readers_in_final_update(50, requester, mixed);
     readers_in_final_update(51, requester, other);
