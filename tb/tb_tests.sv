@@ -2617,6 +2617,18 @@ module tb_tests;
              aweigh_tb.scoreboard.cycle - start);
     wait_flush_end(reset_end, first_flush - reset_end + 20000);
     cycles(1000);
+
+    // The cores piled up about a thousand requests while the slice dropped
+    // them, and sent them all again after their flush acks. So that they
+    // drain in the final checks rather than in RETRYs, the router gets back
+    // eight places on each response channel and RETRYs are sent again 200 to
+    // 400 cycles later.
+    for (int ch = 0; ch < 2; ch++) begin
+      aweigh_tb.router.set_egress(ch, 8, 0, 0);
+      aweigh_tb.router.credit_owed[ch] += 7;
+    end
+    aweigh_tb.cores.retry_delay_min = 200;
+    aweigh_tb.cores.retry_delay_max = 400;
     final_checks();
   endtask
 
