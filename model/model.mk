@@ -3,7 +3,7 @@
 MODEL_SOURCE  ?= model
 MODEL_BUILD   ?= build/model
 MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 300
+MODEL_TIMEOUT ?= 900
 RUMUR         ?= rumur
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  ?= -std=gnu11 -O2 -mcx16
@@ -35,13 +35,17 @@ MODEL_FAULTS := \
   pipeline:REPLAY_ALL_WAITERS:false:true \
   pipeline:HOLD_NEW_READS:true:false \
   protocol:FREE_SLOT_AT_OPEN:false:true \
-  pipeline:FREE_SLOT_AT_OPEN:false:true
+  pipeline:FREE_SLOT_AT_OPEN:false:true \
+  protocol_reset:WB_ACK_FIRST:true:false \
+  protocol_reset:GRANT_FENCE:true:false \
+  protocol_reset:QUIET_WINDOW:true:false \
+  protocol_reset:OPEN_GATE:true:false \
+  protocol_reset:DROP_HELD_INVALIDATIONS:true:false \
+  protocol_reset:RESEND_REQUESTS_ON_FLUSH:true:false
 
 # each open case, turned on by one switch, must still make its model fail
 MODEL_OPEN := \
-  pipeline:ORDER_BEHIND_BUSY_LINE:false:true \
-  protocol_reset:RESPONSES_SURVIVE_RESET:false:true \
-  protocol_reset:RESEND_WRITTEN_WB:false:true
+  pipeline:ORDER_BEHIND_BUSY_LINE:false:true
 
 .PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))
 .SECONDARY:

@@ -14,6 +14,7 @@ const
   FREQ_PLACES: 3;
   FRSP_PLACES: 4;
   GRANT_MAX: 3;
+  EGRESS_PLACES: 3;          -- each response channel's queue inside the slice
 
   -- the second line is only read, by one core of the other segment
   SECOND_LINE_CORE: 2;
@@ -38,7 +39,7 @@ const
   SET_SLOTS: 1;
 
   -- new requests between two quiet points, fewer in the variants to stay in five minutes
-  BURST: 4 - WRITE_ERRORS - 2 * CORE_RESETS - (SET_SLOTS - 1);
+  BURST: 4 - WRITE_ERRORS - CORE_RESETS - (SET_SLOTS - 1);
 
   -- true gives the rules before L1 and L2: a plain WB frees its writer's entry at its pass,
   -- and an eviction in error frees its victim
@@ -47,17 +48,28 @@ const
   -- false gives the rule before L3: a fabric reset inside the core reset leaves out the FLUSH
   FLUSH_AFTER_EVERY_RESET: true;
 
-  -- false gives the core rule before L4: a WB that the core reset lost is not sent again
+  -- false gives the core rule before L4: a WB not answered is not sent again on FLUSH
   RESEND_ON_FLUSH: true;
 
-  -- true keeps the responses on the mesh through a core reset, so that a grant can reach its
-  -- core after the FLUSH (open)
-  RESPONSES_SURVIVE_RESET: false;
+  -- false gives the order before the writeback fence: a matched writer's WB_ACK follows the
+  -- final pass in the tracker's queue
+  WB_ACK_FIRST: true;
 
-  -- true sends again on FLUSH every WB not answered, as the core rule reads, also one whose
-  -- write completed before the reset lost its answer (open: it can overwrite a newer owner's
-  -- version); false sends again only a WB whose write had not completed
-  RESEND_WRITTEN_WB: false;
+  -- false lets a grant leave the slice ahead of an older WB answer of the other channel
+  GRANT_FENCE: true;
+
+  -- false sends FLUSH as soon as the slice has been reset, without the quiet window
+  QUIET_WINDOW: true;
+
+  -- false takes a core's requests after a core reset before its FLUSH_OPEN
+  OPEN_GATE: true;
+
+  -- false lets a core keep the invalidations that it holds across FLUSH
+  DROP_HELD_INVALIDATIONS: true;
+
+  -- false gives the core rule before FLUSH_OPEN: an RDS, RDX or EVS not answered is not sent
+  -- again on FLUSH
+  RESEND_REQUESTS_ON_FLUSH: true;
 
   -- true gives the replay order before L9: every bank waiter is replayed at once, a replay
   -- that waits again goes to the back, and new reads are not held behind the waiters
@@ -75,7 +87,7 @@ type
   Value: scalarset(2);
   Slot: scalarset(SET_SLOTS);
 
-  Op: enum {RDS, RDX, WB, EVS};
+  Op: enum {RDS, RDX, WB, EVS, FLUSH_OPEN};
   RspType: enum {GNT_S, GNT_X, WB_ACK, EVS_ACK, RETRY, ERR};
   InvType: enum {INV, RECALL_S, RECALL_I};
   EntryState: enum {SHARED, OWNED, BUSY_NEW, BUSY_SHARED, BUSY_OWNED};
@@ -109,12 +121,20 @@ type
     full: boolean;
     kind: InvType;
     txn: Txn;
+    old: boolean;                -- of the epoch before a core reset
+  end;
+
+  EgressItem: record
+    core: Core;
+    response: Response;
+    fence: 0..EGRESS_PLACES;     -- grants: WB answers of the other channel still ahead of it
   end;
 
   AckSlot: record
     full: boolean;
     txn: Txn;
     flag: boolean;
+    old: boolean;
   end;
 
   Message: record
@@ -146,7 +166,6 @@ type
     txn: Txn;
     line: Line;
     data: Value;
-    writer: Core;                -- WRITE: whose WB it writes
   end;
 
   FabricResponse: record
@@ -215,6 +234,7 @@ var
   cache: array [Core] of array [Line] of CoreLine;
   reqq: array [Segment] of record items: array [0..REQ_PLACES-1] of Request; count: 0..REQ_PLACES; end;
   rspq: array [Core] of record items: array [0..RSP_PLACES-1] of Response; count: 0..RSP_PLACES; end;
+  egress: array [Segment] of record items: array [0..EGRESS_PLACES-1] of EgressItem; count: 0..EGRESS_PLACES; end;
   inv: array [Core] of array [Line] of InvSlot;
   ack: array [Core] of array [Line] of AckSlot;
 
@@ -249,8 +269,9 @@ var
   flushPend: array [Core] of boolean;      -- a FLUSH flit is on its way to the core
   flushAckDue: array [Core] of boolean;    -- the core owes its FLUSH ack
   flushAcks: 0..CORE_COUNT;
-  lost: array [Core] of array [Line] of boolean;  -- a WB that the core reset lost
-  written: array [Core] of array [Line] of boolean;  -- the core's last WB has been written
+  flushSent: boolean;                      -- the quiet window is over
+  oldResponses: array [Core] of 0..RSP_PLACES;  -- responses on the mesh at the core reset
+  gateOpen: array [Core] of boolean;       -- the ingress takes the core's requests
 
 -- HELPERS
 
@@ -279,7 +300,6 @@ procedure PushWriteback(ch: Segment; c: Core; l: Line; d: Value);
 begin
   PushRequest(ch, WB, c, l);
   reqq[ch].items[reqq[ch].count-1].data := d;
-  if CORE_RESETS > 0 then written[c][l] := false; endif;
 end;
 
 procedure PopRequest(ch: Segment);
@@ -291,27 +311,69 @@ begin
   reqq[ch].count := reqq[ch].count - 1;
 end;
 
-procedure Respond(c: Core; kind: RspType; l: Line; op: Op);
+function IsGrant(var r: Response): boolean;
 begin
-  assert rspq[c].count < RSP_PLACES "response channel overflow";
-  alias r: rspq[c].items[rspq[c].count] do
-    r.kind := kind;
-    r.line := l;
-    if kind = RETRY | kind = ERR then r.op := op; endif;
-  endalias;
-  rspq[c].count := rspq[c].count + 1;
+  return r.kind = GNT_S | r.kind = GNT_X;
+end;
+
+function IsWritebackAnswer(var r: Response): boolean;
+begin
+  return r.kind = WB_ACK | (r.kind = ERR & r.op = WB);
+end;
+
+function WritebackAnswers(ch: Segment): 0..EGRESS_PLACES;
+var n: 0..EGRESS_PLACES;
+begin
+  n := 0;
+  for i: 0..EGRESS_PLACES-1 do
+    if i < egress[ch].count then
+      if IsWritebackAnswer(egress[ch].items[i].response) then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Only the variant with core resets keeps the slice's response queues apart from the mesh,
+-- because only a reset can tell them apart.
+procedure SendResponse(c: Core; var r: Response);
+var ch: Segment;
+begin
+  if CORE_RESETS = 0 then
+    assert rspq[c].count < RSP_PLACES "response channel overflow";
+    rspq[c].items[rspq[c].count] := r;
+    rspq[c].count := rspq[c].count + 1;
+  else
+    ch := ChannelOf(c);
+    assert egress[ch].count < EGRESS_PLACES "response queue overflow";
+    alias e: egress[ch].items[egress[ch].count] do
+      e.core := c;
+      e.response := r;
+      e.fence := 0;
+      if IsGrant(r) then e.fence := WritebackAnswers(1 - ch); endif;
+    endalias;
+    egress[ch].count := egress[ch].count + 1;
+  endif;
+end;
+
+procedure Respond(c: Core; kind: RspType; l: Line; op: Op);
+var r: Response;
+begin
+  undefine r;
+  r.kind := kind;
+  r.line := l;
+  if kind = RETRY | kind = ERR then r.op := op; endif;
+  SendResponse(c, r);
 end;
 
 procedure RespondData(c: Core; kind: RspType; l: Line; d: Value);
+var r: Response;
 begin
   assert d = lastWrite[l] "grant carries a stale version";
-  assert rspq[c].count < RSP_PLACES "response channel overflow";
-  alias r: rspq[c].items[rspq[c].count] do
-    r.kind := kind;
-    r.line := l;
-    r.data := d;
-  endalias;
-  rspq[c].count := rspq[c].count + 1;
+  undefine r;
+  r.kind := kind;
+  r.line := l;
+  r.data := d;
+  SendResponse(c, r);
 end;
 
 procedure PopResponse(c: Core);
@@ -321,6 +383,7 @@ begin
   endfor;
   undefine rspq[c].items[RSP_PLACES-1];
   rspq[c].count := rspq[c].count - 1;
+  if oldResponses[c] > 0 then oldResponses[c] := oldResponses[c] - 1; endif;
 end;
 
 procedure PushMessage(var m: Message);
@@ -824,6 +887,7 @@ begin
       inv[c][l].full := true;
       inv[c][l].kind := kind;
       inv[c][l].txn := t;
+      inv[c][l].old := false;
       n := n + 1;
     endif;
   endfor;
@@ -1106,6 +1170,8 @@ ruleset v: Value do
     for s: Segment do reqq[s].count := 0; endfor;
     undefine rspq;
     for c: Core do rspq[c].count := 0; endfor;
+    undefine egress;
+    for ch: Segment do egress[ch].count := 0; endfor;
     for w: Way do ClearWay(w); endfor;
     evictBusy := false;
     undefine msgq;
@@ -1132,14 +1198,13 @@ ruleset v: Value do
     errorsLeft := WRITE_ERRORS;
     resetsLeft := CORE_RESETS;
     flushActive := false;
+    flushSent := false;
     flushAcks := 0;
     for c: Core do
       flushPend[c] := false;
       flushAckDue[c] := false;
-      for l: Line do
-        lost[c][l] := false;
-        written[c][l] := false;
-      endfor;
+      oldResponses[c] := 0;
+      gateOpen[c] := true;
     endfor;
   endstartstate;
 endruleset;
@@ -1190,7 +1255,7 @@ ruleset c: Core; l: Line do
 
     -- a request is sent again once the crossbar has an entry to give
     rule "core sends a request again"
-      cl.retry & reqq[ch].count < REQ_PLACES & PoolFree()
+      cl.retry & reqq[ch].count < REQ_PLACES & PoolFree() & !flushActive
     ==>
       switch cl.pend
       case P_RDS: PushRequest(ch, RDS, c, l);
@@ -1218,6 +1283,7 @@ ruleset c: Core; l: Line do
       endif;
       ack[c][l].full := true;
       ack[c][l].txn := inv[c][l].txn;
+      ack[c][l].old := inv[c][l].old;
       ack[c][l].flag := false;
       undefine inv[c][l];
       inv[c][l].full := false;
@@ -1230,6 +1296,7 @@ ruleset c: Core; l: Line do
     ==>
       ack[c][l].full := true;
       ack[c][l].txn := inv[c][l].txn;
+      ack[c][l].old := inv[c][l].old;
       if cl.perm = C_M then
         PushWriteback(ch, c, l, cl.data);
         cl.wbPend := true;
@@ -1305,11 +1372,47 @@ ruleset c: Core do
   endrule;
 endruleset;
 
+-- RESPONSE QUEUES OF THE SLICE
+
+-- a grant leaves only after every WB answer that entered the other channel's queue before it
+ruleset ch: Segment do
+  rule "slice sends a response"
+    egress[ch].count > 0 & rspq[egress[ch].items[0].core].count < RSP_PLACES &
+    (!GRANT_FENCE | egress[ch].items[0].fence = 0)
+  ==>
+  var e: EgressItem;
+  begin
+    e := egress[ch].items[0];
+    for i: 0..EGRESS_PLACES-2 do
+      egress[ch].items[i] := egress[ch].items[i+1];
+    endfor;
+    undefine egress[ch].items[EGRESS_PLACES-1];
+    egress[ch].count := egress[ch].count - 1;
+    if IsWritebackAnswer(e.response) then
+      for i: 0..EGRESS_PLACES-1 do
+        if i < egress[1 - ch].count then
+          if egress[1 - ch].items[i].fence > 0 then
+            egress[1 - ch].items[i].fence := egress[1 - ch].items[i].fence - 1;
+          endif;
+        endif;
+      endfor;
+    endif;
+    rspq[e.core].items[rspq[e.core].count] := e.response;
+    rspq[e.core].count := rspq[e.core].count + 1;
+  endrule;
+endruleset;
+
 -- BANK PASSES
 
+-- a pass answers each core at most once
 function RoomForAll(): boolean;
 begin
-  return msgq.count < MSG_PLACES & forall c: Core do rspq[c].count < RSP_PLACES endforall;
+  if CORE_RESETS = 0 then
+    return msgq.count < MSG_PLACES & forall c: Core do rspq[c].count < RSP_PLACES endforall;
+  else
+    return msgq.count < MSG_PLACES &
+      forall ch: Segment do egress[ch].count + 2 - ch <= EGRESS_PLACES endforall;
+  endif;
 end;
 
 ruleset ch: Segment do
@@ -1330,11 +1433,17 @@ ruleset ch: Segment do
     endfor;
     if !hasTxn then t := 0; endif;
     alias r: reqq[ch].items[0] do
-      -- during the flush every RDS and RDX is answered RETRY
-      if flushActive & (r.op = RDS | r.op = RDX) then
-        Respond(r.core, RETRY, r.line, r.op);
-      else
-        Decide(CORE_PASS, t, hasTxn, r);
+      -- FLUSH_OPEN opens its core's gate once FLUSH has left and is never answered. A request
+      -- from a core whose gate is closed is dropped unanswered.
+      if r.op = FLUSH_OPEN then
+        if flushSent then gateOpen[r.core] := true; endif;
+      elsif gateOpen[r.core] | !OPEN_GATE then
+        -- during the flush every RDS and RDX is answered RETRY
+        if flushActive & (r.op = RDS | r.op = RDX) then
+          Respond(r.core, RETRY, r.line, r.op);
+        else
+          Decide(CORE_PASS, t, hasTxn, r);
+        endif;
       endif;
     endalias;
     PopRequest(ch);
@@ -1401,10 +1510,13 @@ ruleset c: Core; l: Line do
   rule "tracker takes an ack"
     ack[c][l].full
   ==>
+    -- acks of the old epoch, and every ack before FLUSH has left, are dropped
     alias x: txn[ack[c][l].txn] do
-      assert x.state = OPEN & x.acks > 0 "ack for a transaction with no expected acks";
-      x.acks := x.acks - 1;
-      if ack[c][l].flag then x.flagged := true; endif;
+      if !ack[c][l].old & !(flushActive & !flushSent) then
+        assert x.state = OPEN & x.acks > 0 "ack for a transaction with no expected acks";
+        x.acks := x.acks - 1;
+        if ack[c][l].flag then x.flagged := true; endif;
+      endif;
     endalias;
     undefine ack[c][l];
     ack[c][l].full := false;
@@ -1419,7 +1531,6 @@ ruleset t: Txn do
     ==>
       PushFabric(WRITE, t, x.line);
       freq.items[freq.count-1].data := x.wbData;
-      if CORE_RESETS > 0 then freq.items[freq.count-1].writer := x.writer; endif;
       x.wrSent := true;
     endrule;
 
@@ -1450,6 +1561,12 @@ ruleset t: Txn do
     begin
       x.state := UPDATING;
 
+      -- a matched writer's WB_ACK goes ahead of the final pass, so that it leaves the slice
+      -- before the grant that follows the write
+      if WB_ACK_FIRST & !WB_ACK_AT_WRITE & x.matched & x.kind != K_WB & !x.failed then
+        PushTreqResponse(x.writer, x.line, t, false);
+      endif;
+
       if t = EVICT_TXN then
         PushTreq(T_EVDONE, t);
       else
@@ -1468,8 +1585,10 @@ ruleset t: Txn do
         endif;
       endif;
 
-      -- a matched WB is answered after its writer's ack and behind the final pass
-      if !WB_ACK_AT_WRITE & x.matched & x.kind != K_WB then PushTreqResponse(x.writer, x.line, t, x.failed); endif;
+      -- ERR follows the final pass, so that the WB sent again finds the line no longer busy
+      if !WB_ACK_AT_WRITE & x.matched & x.kind != K_WB & (x.failed | !WB_ACK_FIRST) then
+        PushTreqResponse(x.writer, x.line, t, x.failed);
+      endif;
     endrule;
 
   endalias;
@@ -1524,7 +1643,6 @@ begin
         if q.op = WRITE then
           if !bad then
             memory[q.line] := q.data;
-            if CORE_RESETS > 0 then written[q.writer][q.line] := true; endif;
           endif;
         else
           frsp[i].data := memory[q.line];
@@ -1567,6 +1685,7 @@ begin
   (forall c: Core do !flushPend[c] & !flushAckDue[c] endforall) &
   (forall s: Segment do reqq[s].count = 0 endforall) &
   (forall c: Core do rspq[c].count = 0 endforall) &
+  (forall ch: Segment do egress[ch].count = 0 endforall) &
   (forall t: Txn do txn[t].state = FREE endforall) &
   (forall s: Slot do !slots[s].used endforall) &
   (forall c: Core do forall l: Line do
@@ -1581,31 +1700,10 @@ rule "slice is quiet, cores may start again"
 endrule;
 
 -- CORE RESET OF THE SLICE
--- Everything inside the slice is lost: directory, entries, queues, the bridge FIFO and the
--- fabric responses, which come back in the old epoch. Invalidations and acks on the mesh are
--- dropped as well, which stands for the old epoch's acks that the tracker drops, and so are
--- the responses on the mesh, as in the bench, where they reach the cores at once. The cores
--- keep their caches. A request that the slice held is forgotten by its core, as the bench's
--- cores do. A WB that it held is marked lost, and the core sends it again on FLUSH, unless
--- its write had completed, in which case it counts as answered: a core cannot tell the two
--- apart, which RESEND_WRITTEN_WB shows.
-
-function RequestQueued(c: Core; l: Line; wb: boolean): boolean;
-begin
-  return exists i: 0..REQ_PLACES-1 do
-    i < reqq[ChannelOf(c)].count & reqq[ChannelOf(c)].items[i].core = c &
-    reqq[ChannelOf(c)].items[i].line = l & (reqq[ChannelOf(c)].items[i].op = WB) = wb
-  endexists;
-end;
-
-function AnswerQueued(c: Core; l: Line; wb: boolean): boolean;
-begin
-  return exists i: 0..RSP_PLACES-1 do
-    i < rspq[c].count & rspq[c].items[i].line = l &
-    (rspq[c].items[i].kind = WB_ACK |
-     ((rspq[c].items[i].kind = RETRY | rspq[c].items[i].kind = ERR) & rspq[c].items[i].op = WB)) = wb
-  endexists;
-end;
+-- Everything inside the slice is lost: directory, entries, queues, its response queues, the
+-- bridge FIFO and the fabric responses, which come back in the old epoch. What is on the mesh
+-- stays there and is delivered: requests, responses, invalidations and acks. The cores keep
+-- their caches and know nothing of the reset until FLUSH.
 
 ruleset both: boolean do
   rule "core reset of the slice"
@@ -1632,77 +1730,118 @@ ruleset both: boolean do
       frsp[i].full := false;
     endfor;
     for s: Slot do FreeSlot(s); endfor;
-    if !RESPONSES_SURVIVE_RESET then
-      undefine rspq;
-      for c: Core do rspq[c].count := 0; endfor;
-    endif;
+    undefine egress;
+    for ch: Segment do egress[ch].count := 0; endfor;
     for c: Core do
-      for l: Line do
-        undefine inv[c][l];
-        inv[c][l].full := false;
-        undefine ack[c][l];
-        ack[c][l].full := false;
-        alias cl: cache[c][l] do
-          if cl.pend != P_NONE & !cl.retry & !RequestQueued(c, l, false) & !AnswerQueued(c, l, false) then
-            cl.pend := P_NONE;
-            cl.useOnce := false;
-          endif;
-          if cl.wbPend & !cl.wbRetry & !RequestQueued(c, l, true) & !AnswerQueued(c, l, true) then
-            if RESEND_WRITTEN_WB | !written[c][l] then
-              lost[c][l] := true;
-            else
-              cl.wbPend := false;
-              if cl.perm = C_I then undefine cl.data; endif;
-            endif;
-          endif;
-        endalias;
-      endfor;
+      oldResponses[c] := rspq[c].count;
+      gateOpen[c] := false;
     endfor;
+
+    -- a reset of the cores alone toggles the epoch, a reset of both domains clears it
+    if !both then
+      for c: Core do
+        for l: Line do
+          if inv[c][l].full then inv[c][l].old := true; endif;
+          if ack[c][l].full then ack[c][l].old := true; endif;
+        endfor;
+      endfor;
+    endif;
 
     -- a fabric reset inside the core reset (both) counted as a reset of the cores before L3
     if FLUSH_AFTER_EVERY_RESET | !both then
       flushActive := true;
+      flushSent := false;
       flushAcks := 0;
       for c: Core do
-        flushPend[c] := true;
+        flushPend[c] := false;
         flushAckDue[c] := false;
       endfor;
     endif;
   endrule;
 endruleset;
 
-function FlushWrites(c: Core): 0..LINE_COUNT;
-var n: 0..LINE_COUNT;
+-- a core holds a recall while it waits for a grant
+function HeldInvalidation(c: Core; l: Line): boolean;
 begin
-  n := 0;
+  return inv[c][l].full & inv[c][l].kind != INV &
+    (cache[c][l].pend = P_RDS | cache[c][l].pend = P_RDX);
+end;
+
+-- The quiet window stands for the mesh's delivery bound. It ends once every response of
+-- before the reset has been delivered, every ack has reached the slice and every invalidation
+-- has been answered, except those held.
+function WindowOver(): boolean;
+begin
+  return forall c: Core do oldResponses[c] = 0 &
+    forall l: Line do !ack[c][l].full & (!inv[c][l].full | HeldInvalidation(c, l)) endforall
+  endforall;
+end;
+
+rule "tracker sends FLUSH"
+  flushActive & !flushSent & (!QUIET_WINDOW | WindowOver())
+==>
+  flushSent := true;
+  for c: Core do flushPend[c] := true; endfor;
+endrule;
+
+function FlushSends(c: Core): 0..REQ_PLACES;
+var n: 0..REQ_PLACES;
+begin
+  n := 1;
   for l: Line do
-    if cache[c][l].perm = C_M | (lost[c][l] & RESEND_ON_FLUSH) then n := n + 1; endif;
+    alias cl: cache[c][l] do
+      if cl.perm = C_M | (cl.wbPend & RESEND_ON_FLUSH) |
+         (cl.pend != P_NONE & !cl.retry & RESEND_REQUESTS_ON_FLUSH) then
+        n := n + 1;
+      endif;
+    endalias;
   endfor;
   return n;
 end;
 
--- a core drops every copy, writes back what it owns and sends again each WB that the reset
--- lost, then acks once every WB is answered
+-- A core drops every copy and every invalidation that it holds, opens its gate, writes back
+-- what it owns and sends again every WB and then every other request not answered. Each
+-- answer to a request sent before FLUSH_OPEN would have come before FLUSH, so none is lost
+-- that could still come.
 ruleset c: Core do
   rule "core takes FLUSH"
-    flushPend[c] & reqq[ChannelOf(c)].count + FlushWrites(c) <= REQ_PLACES
+    flushPend[c] & reqq[ChannelOf(c)].count + FlushSends(c) <= REQ_PLACES
   ==>
+    PushRequest(ChannelOf(c), FLUSH_OPEN, c, 0);
     for l: Line do
       alias cl: cache[c][l] do
-        if lost[c][l] & RESEND_ON_FLUSH then
-          PushWriteback(ChannelOf(c), c, l, cl.data);
-          lost[c][l] := false;
+        if DROP_HELD_INVALIDATIONS & inv[c][l].full then
+          undefine inv[c][l];
+          inv[c][l].full := false;
         endif;
         if cl.perm = C_M then
           PushWriteback(ChannelOf(c), c, l, cl.data);
           cl.wbPend := true;
           cl.perm := C_I;
+        elsif cl.wbPend & RESEND_ON_FLUSH then
+          PushWriteback(ChannelOf(c), c, l, cl.data);
+          cl.wbRetry := false;
+          cl.perm := C_I;
         elsif cl.perm = C_S then
           cl.perm := C_I;
-          if !cl.wbPend then undefine cl.data; endif;
+          undefine cl.data;
         endif;
       endalias;
     endfor;
+    if RESEND_REQUESTS_ON_FLUSH then
+      for l: Line do
+        alias cl: cache[c][l] do
+          if cl.pend != P_NONE & !cl.retry then
+            switch cl.pend
+            case P_RDS: PushRequest(ChannelOf(c), RDS, c, l);
+            case P_RDX: PushRequest(ChannelOf(c), RDX, c, l);
+            case P_EVS: PushRequest(ChannelOf(c), EVS, c, l);
+            endswitch;
+            cl.useOnce := false;
+          endif;
+        endalias;
+      endfor;
+    endif;
     flushPend[c] := false;
     flushAckDue[c] := true;
   endrule;
@@ -1717,11 +1856,6 @@ ruleset c: Core do
 endruleset;
 
 -- PROPERTIES
-
-invariant "the flush waits for no WB that the core reset lost"
-  forall c: Core do forall l: Line do
-    (flushAckDue[c] & cache[c][l].wbPend) -> !lost[c][l]
-  endforall endforall;
 
 invariant "single writer or many readers"
   forall l: Line do forall c: Core do forall d: Core do
