@@ -41,11 +41,14 @@ MODEL_FAULTS := \
   protocol_reset:QUIET_WINDOW:true:false \
   protocol_reset:OPEN_GATE:true:false \
   protocol_reset:DROP_HELD_INVALIDATIONS:true:false \
-  protocol_reset:RESEND_REQUESTS_ON_FLUSH:true:false
+  protocol_reset:RESEND_REQUESTS_ON_FLUSH:true:false \
+  pipeline:MOVE_WAITERS:true:false \
+  pipeline:COUNT_MOVED_WAITERS:true:false \
+  pipeline:GRANT_BY_SEGMENT:false:true
 
 # each open case, turned on by one switch, must still make its model fail
 MODEL_OPEN := \
-  pipeline:ORDER_BEHIND_BUSY_LINE:false:true
+  pipeline:LATE_DEFER:false:true
 
 .PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))
 .SECONDARY:

@@ -35,9 +35,21 @@ const
   -- false lets a new read of a set take a way ahead of the set's waiters
   HOLD_NEW_READS: true;
 
-  -- true also checks the order of an RDX that waited behind a busy line, which a new RDX
-  -- of its line can still overtake between the final update and the replay (open)
-  ORDER_BEHIND_BUSY_LINE: false;
+  -- false gives the end of a transaction before the fix: its waiters are replayed when the
+  -- tracker takes the final pass's DONE, and the bank meanwhile decides new requests of the
+  -- line as if none waited
+  MOVE_WAITERS: true;
+
+  -- false moves the waiters to the end of the bank's list without counting them in the set
+  COUNT_MOVED_WAITERS: true;
+
+  -- true lets a transaction end while a DEFER of its line can still reach the tracker, which
+  -- then replays it uncounted, behind younger waiters (open)
+  LATE_DEFER: false;
+
+  -- true gives the grouped grant before the fix: at most one reader of each segment other
+  -- than the requester's
+  GRANT_BY_SEGMENT: false;
 
   -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
   -- used as its message is taken
@@ -109,6 +121,7 @@ type
     line: Line;
     grants: array [0..GRANT_MAX-1] of Txn;
     grantCount: 0..GRANT_MAX;
+    moved: Count;                -- final passes: waiters of the line that go to the bank's list
     ways: SetWays;               -- read data, then the data to write
     waiting: Count;              -- the set's count of waiting requests, read and written with it
     message: Message;
@@ -119,6 +132,7 @@ type
     txn: Txn;
     grants: array [0..GRANT_MAX-1] of Txn;
     grantCount: 0..GRANT_MAX;
+    waiters: Count;              -- final passes: the line's waiters when it was queued
   end;
 
   Transaction: record
@@ -224,6 +238,7 @@ begin
   treq.items[treq.count].kind := kind;
   treq.items[treq.count].txn := t;
   treq.items[treq.count].grantCount := 0;
+  treq.items[treq.count].waiters := 0;
   treq.count := treq.count + 1;
 end;
 
@@ -296,7 +311,7 @@ begin
   assert core[c].busy & core[c].request.line = l "grant without a request";
   if core[c].request.op = RDX then
     CheckNotAhead(c, l);
-    assert !ORDER_BEHIND_BUSY_LINE | arrival[SegOf(c)][l].items[0] = c "RDX granted ahead of an older RDX of its channel";
+    assert arrival[SegOf(c)][l].items[0] = c "RDX granted ahead of an older RDX of its channel";
     RemoveArrival(c, l);
   endif;
   if exclusive then
@@ -534,6 +549,44 @@ begin
   evictBusy := true;
 end;
 
+-- Each of the oldest GRANT_MAX waiting readers of the line must be granted, unless it finds
+-- no entry of its segment and no free way.
+procedure CheckGroupedGrant(var p: Pass);
+var
+  n: 0..TXN_COUNT;
+  w: Txn;
+begin
+  n := 0;
+  alias x: txn[p.txn] do
+    for i: 0..TXN_COUNT-1 do
+      if i < x.waitCount then
+        w := x.waiters[i];
+        if txn[w].op = RDS & n < GRANT_MAX then
+          n := n + 1;
+          assert p.message.granted[w] |
+            (!HasSegEntry(p.ways, p.line, SegOf(txn[w].core)) & !HasFreeWay(p.ways))
+            "a waiting reader left out of the grouped grant";
+        endif;
+      endif;
+    endfor;
+  endalias;
+end;
+
+-- the waiters that the final pass does not grant wait for the bank, behind the set's waiters
+procedure CountMoved(var p: Pass);
+var n: Count;
+begin
+  if !MOVE_WAITERS | !COUNT_MOVED_WAITERS then return; endif;
+  n := p.moved;
+  if p.kind = UPDATE_PASS then
+    for t: Txn do
+      if p.message.granted[t] then n := n - 1; endif;
+    endfor;
+  endif;
+  assert p.waiting + n <= TXN_COUNT "set count overflow";
+  p.waiting := p.waiting + n;
+end;
+
 procedure DecideUpdate(var p: Pass);
 var
   first: Way;
@@ -579,6 +632,7 @@ begin
           if p.message.granted[g] then Grant(gc, p.line, false); endif;
         endif;
       endfor;
+      CheckGroupedGrant(p);
     else
       found := false;
       for w: Way do
@@ -594,6 +648,7 @@ begin
   else
     error "update of an eviction";
   endswitch;
+  CountMoved(p);
 end;
 
 procedure DecidePass(var p: Pass);
@@ -614,6 +669,7 @@ begin
     FreeLine(p.ways, txn[EVICT_TXN].line);
     evictBusy := false;
     Decide(p);
+    CountMoved(p);
   endswitch;
   if p.kind != UPDATE_PASS & p.hasTxn then
     marked[p.txn] := p.message.kind = M_WAIT;
@@ -678,14 +734,24 @@ begin
   bankWait.count := bankWait.count - 1;
 end;
 
+-- at the end of a transaction its waiters are replayed at once, or, with MOVE_WAITERS, go to
+-- the end of the bank's list, which the final pass has counted
 procedure ReplayWaiters(h: Txn; var granted: TxnSet);
+var w: Txn;
 begin
   for i: 0..TXN_COUNT-1 do
     if i < txn[h].waitCount then
-      if granted[txn[h].waiters[i]] then
-        FreeTxn(txn[h].waiters[i]);
+      w := txn[h].waiters[i];
+      if granted[w] then
+        FreeTxn(w);
+      elsif MOVE_WAITERS then
+        txn[w].state := WAITBANK;
+        marked[w] := COUNT_MOVED_WAITERS;
+        if txn[w].op = RDX then core[txn[w].core].waited := true; endif;
+        bankWait.items[bankWait.count] := w;
+        bankWait.count := bankWait.count + 1;
       else
-        Replay(txn[h].waiters[i]);
+        Replay(w);
       endif;
     endif;
   endfor;
@@ -815,9 +881,10 @@ begin
     txn[h].matched := true;
     txn[h].writer := m.core;
   case M_DEFER:
+    -- a waiter that comes after the final pass was queued is not counted, and is replayed
     FindLineTxn(m.line, found, h);
     Hold(m.txn, DEFERRED, m);
-    if found then
+    if found & (txn[h].state = OPEN | !MOVE_WAITERS) then
       txn[h].waiters[txn[h].waitCount] := m.txn;
       txn[h].waitCount := txn[h].waitCount + 1;
     else
@@ -906,6 +973,7 @@ begin
   p.txn := q.txn;
   p.hasTxn := true;
   p.grantCount := 0;
+  p.moved := q.waiters;
   switch q.kind
   case T_UPDATE:
     p.kind := UPDATE_PASS;
@@ -1062,16 +1130,35 @@ endruleset;
 
 -- TRACKER
 
+-- a request of the line that the bank may still defer behind the transaction
+function DeferMayCome(l: Line): boolean;
+begin
+  return
+    (exists i: 0..MSG_CREDITS-1 do
+       i < relay.count & relay.items[i].kind = M_DEFER & relay.items[i].line = l endexists) |
+    (exists a: Age do
+       pipe[a].valid & pipe[a].line = l & (pipe[a].kind = CORE_PASS | pipe[a].kind = REPLAY_PASS) endexists) |
+    (exists i: 0..TREQ_PLACES-1 do
+       i < treq.count & treq.items[i].kind = T_REPLAY & txn[treq.items[i].txn].line = l endexists) |
+    (exists ch: Segment do exists i: 0..REQ_PLACES-1 do
+       i < reqq[ch].count & reqq[ch].items[i].line = l endexists endexists);
+end;
+
 -- acks and fabric accesses are not modeled: an open transaction may end at any time once its
--- recalled owner's writeback has been matched and, for a miss, no writeback of the line is open
+-- recalled owner's writeback has been matched and, for a miss, no writeback of the line is open,
+-- and unless LATE_DEFER, once no request of its line can still be deferred behind it
 ruleset t: Txn do
   rule "transaction ends"
     txn[t].state = OPEN & !txn[t].setDue & (!txn[t].recall | txn[t].matched) &
+    (LATE_DEFER | !DeferMayCome(txn[t].line)) &
     !(txn[t].kind = K_MISS &
       exists u: Txn do (txn[u].state = OPEN | txn[u].state = UPDATING) &
         txn[u].kind = K_WB & txn[u].line = txn[t].line endexists)
   ==>
-  var n: 0..GRANT_MAX;
+  var
+    n: 0..GRANT_MAX;
+    used: array [Segment] of boolean;
+    g: Txn;
   begin
     txn[t].state := UPDATING;
     if t = EVICT_TXN then
@@ -1080,17 +1167,22 @@ ruleset t: Txn do
       PushTreq(T_UPDATE, t);
       if txn[t].op = RDS & txn[t].kind != K_WB then
         n := 0;
+        for s: Segment do used[s] := false; endfor;
+        used[SegOf(txn[t].core)] := true;
         for i: 0..TXN_COUNT-1 do
           if i < txn[t].waitCount & n < GRANT_MAX then
-            if txn[txn[t].waiters[i]].op = RDS then
-              treq.items[treq.count-1].grants[n] := txn[t].waiters[i];
+            g := txn[t].waiters[i];
+            if txn[g].op = RDS & !(GRANT_BY_SEGMENT & used[SegOf(txn[g].core)]) then
+              treq.items[treq.count-1].grants[n] := g;
               n := n + 1;
+              used[SegOf(txn[g].core)] := true;
             endif;
           endif;
         endfor;
         treq.items[treq.count-1].grantCount := n;
       endif;
     endif;
+    if MOVE_WAITERS then treq.items[treq.count-1].waiters := txn[t].waitCount; endif;
   endrule;
 endruleset;
 
