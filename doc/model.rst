@@ -3,8 +3,9 @@ Protocol and pipeline models
 
 We check the protocol of doc/interface.rst before the RTL with two Murphi
 models, run by rumur. ``make -f model/model.mk model`` builds and runs both, and
-three variants of the message model, with 4 threads and fails on any error,
-deadlock, cover never reached or run past five minutes.
+three variants of the message model, with 4 threads by default
+(``MODEL_THREADS``), and fails on any error, deadlock, cover never reached or
+run past fifteen minutes.
 ``make -f model/model.mk model-faults`` puts each fault below back into its
 model by one switch and fails unless the model finds it with an error trace.
 ``make -f model/model.mk model-open`` does the same for the open cases, whose
@@ -15,33 +16,44 @@ counterexamples must still show.
 
    * - model
      - states
-     - time (4 threads)
+     - rules fired
+     - time (3 threads)
      - result
-   * - ``model/protocol.m`` (one set slot)
-     - 18,237,936
-     - 198 s
+   * - ``model/protocol.m`` (one set slot, 4 new requests)
+     - 17,500,296
+     - 57,527,890
+     - 231 s
      - no error
    * - ``protocol_errors`` (one fabric WRITE error, 3 new requests)
-     - 11,962,748
-     - 123 s
+     - 11,505,534
+     - 34,772,566
+     - 144 s
      - no error
-   * - ``protocol_reset`` (one core reset, 2 new requests)
-     - 2,900,250
-     - 35 s
+   * - ``protocol_reset`` (one core reset, 3 new requests)
+     - 14,705,136
+     - 57,728,570
+     - 241 s
      - no error
    * - ``protocol_slots`` (two set slots, 3 new requests)
-     - 5,317,490
-     - 59 s
+     - 5,006,086
+     - 16,854,734
+     - 76 s
      - no error
-   * - ``model/pipeline.m`` (one set slot, two message credits)
-     - 21,657,893
-     - 174 s
+   * - ``model/pipeline.m`` (one set slot, two message credits, 3 new
+       requests)
+     - 19,424,381
+     - 53,855,927
+     - 217 s
      - no error
 
-The figures are those of run ``model-pool-1`` at 8b75e42 (runs/pool_model.rst).
-The largest run peaks at 3.2 GB. Before the set pool, run ``model-pool-0``
-(f6d54f9) gave 15,815,486 states in 190 s for the message model and
-20,351,081 in 184 s for the pipeline model.
+The figures are those of ``make MODEL_THREADS=3 model`` at the commit that
+brought in the moved waiters and the core-reset rules. The largest run peaks
+at 3.1 GB (the message model, 248 s on a second run). ``make model-faults``
+took about 9 minutes for the message model's thirteen faults and under 4
+minutes for the pipeline model's eight, and the open case is found in 81 s.
+Before these rules, run ``model-pool-1`` (8b75e42, runs/pool_model.rst) gave
+18,237,936 states for the message model, 2,900,250 for ``protocol_reset`` with
+2 new requests and 21,657,893 for the pipeline model, with 4 threads.
 
 Message model
 -------------
@@ -68,7 +80,9 @@ contains:
   ERR to the requester and the matched writer, and a writer kept listed until
   its write completes;
 - in the variant ``protocol_reset``, one core reset of the slice at any time,
-  alone or with a fabric reset inside it, the FLUSH after it and the cores'
+  alone or with a fabric reset inside it, the slice's response queue of each
+  channel with the writeback fence, the quiet window, FLUSH, the FLUSH_OPEN
+  gate at the ingress, the epoch of invalidations and acks, and the cores'
   FLUSH rules;
 - the bank's count of waiters for the set, head-of-list replay and new reads
   held behind the waiters;
@@ -83,23 +97,40 @@ contains:
   carries a set, or while one of its own sets waits in a slot already marked
   free (only fault 11 does that), and leave at any time.
 
-At a core reset the model drops the invalidations, acks and responses on the
-mesh with everything inside the slice. A core forgets a request that the slice
-held, as the bench's cores do, and sends again on FLUSH a WB that the slice
-held, unless its write had completed; both use knowledge that a real core does
-not have (see the open cases).
+A core reset clears everything inside the slice, including the two response
+queues, but what is on the mesh stays there and is delivered. The cores know
+nothing of the reset until FLUSH. The quiet window stands for the mesh's
+delivery bound. The tracker sends FLUSH only when every response that was on
+the mesh at the reset has reached its core, every ack has reached the slice and
+every invalidation has been answered, except a recall that its core holds for
+a grant. Until then the slice drops every request at the ingress and every
+ack. An invalidation or ack of before a reset of the cores alone carries the
+old epoch and is dropped whenever it arrives. After a reset of both domains
+the epoch is the same, so only the quiet window keeps such acks away from new
+transactions.
+
+On FLUSH a core drops its copies and the invalidations that it holds, sends
+FLUSH_OPEN, a WB for each owned line, again every WB not answered, and then
+again every RDS, RDX and EVS not answered. It acks once its WBs are answered.
+A request sent again carries no knowledge that a real core lacks. In
+particular a WB whose write completed before the reset lost its answer is sent
+again, and the writeback fence makes that safe. A matched writer's WB_ACK
+enters the tracker's queue ahead of the final pass, and a grant leaves its
+response queue only after every WB answer that entered the other channel's
+queue before it. Only ``protocol_reset`` keeps the response queues apart from
+the mesh, since without a reset they behave as one queue.
 
 A message that a state does not expect stops the run with an assertion. The
 checks are single writer or many readers, cached data equal to the last write,
 memory current whenever no core owns the line or has a writeback in flight,
 every grant carrying the last write, responses to a core arriving in the order
-of its requests, no core waiting to ack FLUSH for a WB that the reset lost,
-and no deadlock. A cover makes sure that the run reaches the pool full with a
-set message at the head of the queue and another message behind it.
+of its requests and answering exactly one request each, and no deadlock. A
+core that waits for ever for an answer after a reset is a deadlock. A cover
+makes sure that the run reaches the pool full with a set message at the head
+of the queue and another message behind it.
 
 ``SET_POOL`` set false gives back a set for each transaction, sent as its
-message is taken. The message model then has exactly the states of
-``model-pool-0``.
+message is taken, as in ``model-pool-0``.
 
 Pipeline model
 --------------
@@ -124,19 +155,52 @@ and 1 can be open at once, so one can wait at the head for the other's slot.
 Covers make sure that the run reaches a set message waiting for the slot, and
 every credit spent meanwhile.
 
+When a final update or EVDONE pass ends a transaction, the tracker gives the
+number of the line's waiters with the pass. The pass adds to the set's count
+those that it does not grant, in its own write, and when the tracker takes its
+DONE those waiters go to the end of the bank's waiting list, in their order,
+as requests that the bank told to wait. A new RDS or RDX of the set then waits
+behind them, and the list's head-only replays decide them oldest first. A
+DEFER that reaches the tracker once the final pass of its line is queued is
+not counted, so it is replayed at once and its replay waits behind the
+set's waiters. The final update of a read grants the oldest two waiting RDS of
+the line (the model has two other cores), whatever their segments.
+
 Its checks are that every pass reads a set only after every earlier pass to
 that set has written it, that the places between bank and tracker never
 overflow, that no line ever has two entries in one segment, that no two owners
 or an owner and a reader exist, that no RDX takes its line or joins its waiting
 list ahead of an older RDX of its channel that waits for the bank or an
-eviction, and no deadlock.
+eviction, that every RDX is granted after each older RDX of its line and
+channel, that the final update of a read grants each of the oldest waiting
+readers that finds an entry of its segment or a free way, and no deadlock.
+
+The model lets a transaction end only once no request of its line can still be
+deferred behind it, that is with no request of the line on a request channel,
+in a pass, in the tracker's queue as a replay or in the places as a DEFER. The
+RTL gives no such bound, and with ``LATE_DEFER`` the order check fails (see
+Open cases).
 
 What the models leave out
 -------------------------
 
-- Configuration passes, way disable, ECC, fabric resets and the epoch. Core
-  resets and FLUSH are only in ``protocol_reset``, fabric errors only in
-  ``protocol_errors``.
+- Configuration passes, way disable, ECC, and fabric resets other than one
+  inside a core reset. Core resets, FLUSH and the epoch are only in
+  ``protocol_reset``, fabric errors only in ``protocol_errors``.
+- More than one core reset a run. No FLUSH_OPEN of an earlier flush can then
+  arrive late, so the rule that ignores a FLUSH_OPEN before FLUSH has left is
+  in the model but never used, and the epoch never comes back to a value that
+  an old ack carries.
+- The delivery bound QUIET as a number of cycles. The quiet window ends on the
+  state of the mesh, which is what the bound must guarantee.
+- The slice's response queues, and with them the grant's hold behind older WB
+  answers, outside ``protocol_reset``. The WB_ACK ahead of the final pass is
+  in every variant of the message model. On the mesh each core has a
+  response channel of its own.
+- In the message model, the moved waiters. Its transactions still replay
+  their waiters when the tracker takes the DONE, as before. Its only line that
+  an RDX may ask for never waits for its bank, so it cannot show the order
+  either way.
 - Credits, beyond a place in each queue and the pipeline model's two message
   credits (the RTL has five), and the combining of acks (every ack counts one
   core).
@@ -152,23 +216,26 @@ What the models leave out
   issues in fixed slots of two cycles, while doc/interface.rst now also allows
   a gap of three cycles (it forbids one and five).
 - In the pipeline model, acks and fabric accesses. An open transaction may end
-  in any slot once a recalled owner's writeback has been matched, and
-  invalidated sharers drop their copies when the transaction's set is sent.
+  in any slot once a recalled owner's writeback has been matched and no
+  request of its line can still be deferred behind it (see ``LATE_DEFER``),
+  and invalidated sharers drop their copies when the transaction's set is
+  sent.
 - A pass held back for lack of a credit while a set message waits. Within
   three new requests a burst, the pipeline model spends its last credit only
   when nothing is left to issue, and the message model's queue never holds
   more than two messages behind a waiting set message (it has four places).
 
-To stay under five minutes, both models let the cores start at most a fixed
-number of new requests between two points where the slice is quiet (4 in the
-message model, 3 in ``protocol_errors``, ``protocol_slots`` and the pipeline
-model, 2 in ``protocol_reset``). Resent requests and the writebacks
-that recalls cause are not counted. With 4, the pipeline model had explored more
-than 17 million states after 5 minutes with 2 threads. The second
+To keep each run within a few minutes, both models let the cores start at most
+a fixed number of new requests between two points where the slice is quiet (4
+in the message model, 3 in ``protocol_errors``, ``protocol_reset``,
+``protocol_slots`` and the pipeline model). Resent requests and the writebacks
+that recalls and FLUSH cause are not counted. With 4, the pipeline model had
+explored more than 17 million states after 5 minutes with 2 threads. The second
 line of the message model and the set-1 line of the pipeline model are only
-read, by core 2. A core resends a refused request only when the crossbar has
-an entry to give, or, for a WB, when the line is busy, because a resend into a
-full pool only repeats the RETRY. An owner writes the line once, as soon as it
+read, by core 2. A core resends a refused request only when the crossbar has an
+entry to give, or, for a WB, when the line is busy, because a resend into a
+full pool only repeats the RETRY. For the same reason a core resends a refused
+RDS or RDX only after the flush. An owner writes the line once, as soon as it
 is granted, with two data values, so a copy that stayed stale across two
 changes of ownership would not be caught.
 
@@ -184,9 +251,11 @@ below, and each needs a sentence in doc/interface.rst.
   are kept in the transaction's entry, which can hold one, because a line has
   one owner. See fault 3.
 - WB_ACK for a matched WB is sent when its transaction ends, which is after the
-  writer's ack, not when the write completes. It follows the final update in
-  the tracker's queue, so that a writer answered ERR finds the line no longer
-  busy when it sends the WB again. See fault 1.
+  writer's ack, not when the write completes. See fault 1. It goes ahead of
+  the final pass in the tracker's queue, so that it leaves the slice before
+  the grant that follows the write (fault 12). ERR for a matched WB follows the
+  final pass, so that the writer finds the line no longer busy when it sends
+  the WB again.
 - A core sends no request for a line while its WB of that line awaits WB_ACK.
   See fault 2.
 - The set rule counts time, not passes. A set is blocked for the two issue
@@ -200,17 +269,23 @@ below, and each needs a sentence in doc/interface.rst.
   SHARED line from a segment with no entry and no free way also goes through
   eviction. An RDX never needs a new entry, because its final update rewrites
   one of the line's own ways.
-- A transaction stays open for deferral and writeback matching until the
-  tracker takes the DONE message of its final update. The bank's wait list is
-  replayed at that moment, and the eviction entry is freed when the tracker
-  takes the message of the EVDONE pass. The message queue keeps its order, so
-  a DEFER or WAIT decided before a final update always reaches the tracker
-  before that update's DONE.
+- A transaction stays open for writeback matching until the tracker takes the
+  DONE message of its final update. The line's waiters move to the bank's
+  list and the list's head is replayed at that moment, and the eviction entry
+  is freed when the tracker takes the message of the EVDONE pass. The message
+  queue keeps its order, so a DEFER or WAIT decided before a final update
+  always reaches the tracker before that update's DONE.
+- The number of waiters that a final pass carries is taken when the tracker
+  queues the pass. A DEFER that reaches the tracker after that is replayed at
+  once, since the count does not hold it. This is the gap of ``LATE_DEFER``.
 - A WB transaction ends with an UPDATE pass that sends WB_ACK or ERR, and
   frees the writer's entry, or gives it back as owned after ERR, when the
   writer was listed.
-- Grouped grants take the oldest waiting RDS requests and pass over a waiting
-  RDX or WB.
+- Grouped grants take the oldest waiting RDS requests, whatever their
+  segments, and pass over a waiting RDX or WB.
+- During the flush an ack is dropped if it arrives before FLUSH has left or
+  carries the old epoch. An ack after that for a transaction that expects
+  none is an error in the model, as below.
 - A grant that follows no fabric read carries, in the model, the memory's
   version at the granting pass, which stands for the copy that the data network
   delivers.
@@ -247,25 +322,56 @@ that the model fails.
    * - 6. a plain WB frees its writer, an eviction in error frees its victim
        (L1, L2)
      - ``WB_UNLISTS_WRITER`` in ``protocol_errors``
-     - writeback matched after the fabric read (the writer, unlisted by its ERR, sends the WB again into a miss that has read memory)
+     - writeback matched after the fabric read (the writer, unlisted by its
+       ERR, sends the WB again into a miss that has read memory)
    * - 7. no FLUSH after a core reset with a fabric reset inside (L3)
      - ``FLUSH_AFTER_EVERY_RESET`` in ``protocol_reset``
-     - deadlock (a WB that the reset lost is never sent again, since no FLUSH comes)
-   * - 8. a WB lost in a core reset is not sent again (L4)
+     - deadlock (no FLUSH comes, so no core opens its gate or sends again
+       what the reset lost)
+   * - 8. a WB not answered is not sent again on FLUSH (L4)
      - ``RESEND_ON_FLUSH`` in ``protocol_reset``
-     - a core waits to ack FLUSH for a WB that the reset lost
+     - deadlock (a core waits to ack FLUSH for a WB that the reset lost)
    * - 9. every bank waiter replayed at once, a replay that waits again at
        the back (L9)
      - ``REPLAY_ALL_WAITERS``
      - deadlock
    * - 10. new reads not held behind a set's waiters (L9)
      - ``HOLD_NEW_READS``
-     - RDX taken ahead of an older RDX that waits for the bank
+     - RDX granted ahead of an older RDX of its channel
    * - 11. a set slot freed when its transaction opens, before its flits are
        sent
      - ``FREE_SLOT_AT_OPEN``, in both models
-     - grant carries a stale version (message model), second owner (pipeline
-       model)
+     - grant carries a stale version or a second owner (message model, which
+       comes first depends on the threads), second owner (pipeline model)
+   * - 12. a matched writer's WB_ACK behind the final pass
+     - ``WB_ACK_FIRST`` in ``protocol_reset``
+     - a shared line has a current memory copy (failed)
+   * - 13. a grant leaves ahead of an older WB answer of the other channel
+     - ``GRANT_FENCE`` in ``protocol_reset``
+     - a shared line has a current memory copy (failed)
+   * - 14. FLUSH as soon as the slice is reset, with no quiet window
+     - ``QUIET_WINDOW`` in ``protocol_reset``
+     - second RETRY, or a response that the core does not expect
+   * - 15. requests taken after a core reset before the core's FLUSH_OPEN
+     - ``OPEN_GATE`` in ``protocol_reset``
+     - second RETRY
+   * - 16. held invalidations kept across FLUSH
+     - ``DROP_HELD_INVALIDATIONS`` in ``protocol_reset``
+     - ack for a transaction with no expected acks
+   * - 17. RDS, RDX and EVS not answered are not sent again on FLUSH
+     - ``RESEND_REQUESTS_ON_FLUSH`` in ``protocol_reset``
+     - deadlock
+   * - 18. waiters replayed when the tracker takes the final pass's DONE
+       (defect 4)
+     - ``MOVE_WAITERS``
+     - RDX granted ahead of an older RDX of its channel
+   * - 19. moved waiters not counted in the set's count
+     - ``COUNT_MOVED_WAITERS``
+     - RDX granted ahead of an older RDX of its channel
+   * - 20. grouped grant of one reader a segment, none in the requester's
+       (defect 5)
+     - ``GRANT_BY_SEGMENT``
+     - a waiting reader left out of the grouped grant
 
 Fault 1. Core 2 owns line 0 and sends WB. Core 1's RDS reaches the bank first,
 so RECALL_S goes to core 2. The WB is matched, its write completes and WB_ACK
@@ -305,11 +411,40 @@ fails when the write comes later than the set rule covers.
 Fault 11. In the message model, core 0 owns line 0 and core 1 sends RDX. The
 INVAL that recalls core 0 is taken and its slot freed at once. Another bank's
 set takes the slot and overwrites it, so the transaction sends no recall, ends
-with no ack and grants core 1 the version in memory, which is stale. In the
+with no ack and grants core 1 while core 0 still owns the line. In the
 pipeline model, core 1 shares line 0 and core 2 shares line 1. Core 0 sends
 RDX for line 0 and core 1 for line 1. The second INVAL overwrites the slot that
 the first freed, so the first transaction invalidates core 2's copy of line 0,
 which it does not hold, and core 0 owns line 0 while core 1 still shares it.
+
+Faults 12 and 13. A core owns line 0 and another core's RDX recalls it. The WB
+is matched and written, and the final update grants the new owner, which
+writes a newer version. The old owner's WB_ACK is still inside the slice when
+the core reset clears it, behind the grant in the queue of the channel that
+both cores share (fault 12), or in its own channel's queue while the grant has
+left on the other channel (fault 13). The new owner's version reaches memory,
+and the old owner then sends its unanswered WB again on FLUSH, which puts the
+older version back. With both rules a core whose WB is unanswered at FLUSH
+knows that no grant of the line left after the write, so the WB sent again
+writes the newest version.
+
+Faults 14 and 15. A request answered RETRY before the reset, or sent before the
+reset and taken by the slice after it, is also sent again on FLUSH, so the core
+gets two answers for one request. Without the quiet window the old answer
+reaches the core after FLUSH, and without the gate the slice answers the old
+request during the flush. With a grant in place of the RETRY the core would own
+a line that the directory has forgotten.
+
+Fault 16. Core 0 holds a recall because its own RDX waits for a grant, and a
+reset of both domains keeps the epoch at 0. After the flush core 0 is granted
+its RDX sent again, answers the old recall, and the ack reaches the tracker as
+a current one.
+
+Faults 18 and 19 are defect 4 of the slice. Core 0's RDX waits behind a busy
+line, the final update makes the line free and a newer RDX of the same channel
+is decided before core 0's replay. Fault 20 is defect 5. A read's final update
+grants only the first waiting reader of the other segment, and the check finds
+a waiting reader of the requester's segment that had a way.
 
 Faults 6 to 10 are the rules before the fixes of review rows L1 to L4 and L9
 (doc/design_review.rst). Each counterexample is the old rule's, found on the
@@ -324,7 +459,10 @@ Open cases
 
 Each open case has a switch that turns on a behaviour which the interface
 allows and the fixes do not yet cover. ``make model-open`` checks that the
-model still finds it.
+model still finds it. The open cases of a grant on the mesh at a core reset
+and of a WB sent again after its write completed are closed by faults 12 to 17
+and are now part of ``protocol_reset``, and the RDX overtaken behind a busy
+line is closed by the moved waiters, as long as ``LATE_DEFER`` is off.
 
 .. list-table::
    :header-rows: 1
@@ -332,19 +470,29 @@ model still finds it.
    * - case
      - switch
      - model result
-   * - an RDX that waits behind a busy line is overtaken by a new RDX of its
-       line between the final update and its replay
-     - ``ORDER_BEHIND_BUSY_LINE`` (pipeline)
-     - RDX granted ahead of an older RDX of its channel
-   * - a grant on the mesh at a core reset reaches its core after the FLUSH,
-       and the core owns a line that the directory has forgotten
-     - ``RESPONSES_SURVIVE_RESET`` (``protocol_reset``)
-     - a stale grant, a second owner, or a writeback matched after the fabric
-       read; which comes first depends on the threads
-   * - a WB whose write completed but whose answer the reset lost is sent
-       again on FLUSH and overwrites a newer owner's version
-     - ``RESEND_WRITTEN_WB`` (``protocol_reset``)
-     - a shared line has a current memory copy (failed)
+   * - a transaction ends while a DEFER of its line is still on its way to
+       the tracker
+     - ``LATE_DEFER`` (pipeline)
+     - RDX taken ahead of an older RDX that waits for the bank
+
+Cores 0 and 1 send RDX of line 0 on channel 0, and core 2 sends RDS of line 0
+into a set that line 1 fills. Core 2's read evicts line 1, and both RDX wait
+for the bank, core 0 first. The EVDONE pass opens core 2's miss and the list
+replays core 0, whose replay is deferred behind the miss. The miss ends and
+its final update is queued before the tracker takes core 0's DEFER, so the
+update counts no waiter. The DEFER then takes core 0 off the list, which
+replays core 1, and core 0 is replayed at once as the moved-waiter rule says.
+Its replay comes after the final update, finds core 1 still counted, and waits
+again at the end of the list, so core 1 takes the line first.
+
+The moved waiters therefore close the order only if no DEFER of a line can
+reach the tracker after the line's final pass was queued. Counting the DEFER
+in the bank at its own pass would not be enough, because core 1's replay is
+a counted waiter and passes the hold. A fix must either keep the final pass
+of a line back until no request of the line can still be deferred behind it,
+which is what the model assumes with ``LATE_DEFER`` off, or keep a bank waiter
+whose replay is deferred at the head of the list until its line's
+transaction ends. Neither is in the RTL's design yet.
 
 The set pool
 ------------
