@@ -45,7 +45,7 @@ module bank_decide
   output logic [15:0]                   set_ways,    // entries that form the message's set
   output logic                          set_less_requester,
   output logic                          rel_valid,
-  output logic                          waits,
+  output logic                          waits,       // stays a waiter of the bank, counted in its set
   output logic                          evicts,
 
   // NEW SET CONTENTS
@@ -547,7 +547,7 @@ module bank_decide
 
   assign msg_valid          = !is_core || !completed;
   assign rel_valid          = is_core && completed;
-  assign waits              = out_wait;
+  assign waits              = out_wait || (out_defer && waiter_replay);
   assign evicts             = out_evict;
   assign msg_has_txn        = held;
   assign msg_recall         = no_way ? victim_owned : (is_wb ? own_by_requester : line_owned);

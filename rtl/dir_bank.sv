@@ -546,7 +546,9 @@ module dir_bank
   // WAITERS
   // A set's count is raised by each request told to wait for the bank or an
   // eviction, and lowered by each EVDONE pass and each replay of an entry that
-  // the bank marked when it told it to wait. An UPDATE or EVDONE also marks the
+  // the bank marked when it told it to wait. Such a replay that finds its line
+  // busy keeps its mark and raises the count again, because the tracker keeps
+  // it at the head of the bank's list. An UPDATE or EVDONE also marks the
   // waiters of its line that the tracker moves to the bank's list (in the
   // unused victim tag of an UPDATE and grant list of an EVDONE) and raises the
   // count by their number. Shift and mask, as in the grant list.

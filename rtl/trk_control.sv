@@ -380,6 +380,7 @@ module trk_control (
   logic        k_evict;
   logic        k_wait;
   logic        k_done;
+  logic        head_defer;      // a replay from the head of the bank's list found its line busy
   logic [15:0] root_vector;
   logic        root_found;
   logic [3:0]  root_local;
@@ -465,6 +466,7 @@ module trk_control (
   assign k_evict = m_kind == MSG_EVICT;
   assign k_wait = m_kind == MSG_WAIT;
   assign k_done = m_kind == MSG_DONE;
+  assign head_defer = k_defer && park_for_bank[m_entry];
 
   // The open transaction on the line heads its waiting list; the busy transaction
   // that a writeback joins is the one that is not itself a writeback.
@@ -483,8 +485,9 @@ module trk_control (
   assign open_entry = k_evict ? x_entry : m_entry;
 
   // An entry that starts to wait goes behind every entry of its bank that waits
-  // already. A replay that waits for its bank again keeps its place.
-  assign queue_join = m_has && ((root_found && (opens || k_defer)) || (k_wait && !park_for_bank[m_entry]));
+  // already. A replay that waits for its bank again, or is deferred behind its
+  // line, keeps its place.
+  assign queue_join = m_has && ((root_found && opens) || (((root_found && k_defer) || k_wait) && !park_for_bank[m_entry]));
 
   always_comb begin
     if (k_miss) begin
@@ -676,12 +679,16 @@ module trk_control (
   logic [15:0] move_candidates;
   logic        move_blocked;
   logic [15:0] build_movers;    // waiters that the final pass moves to the bank's list
+  logic [15:0] keep_candidates;
+  logic [15:0] build_kept;      // head of the bank's list, parked again in place
   logic [15:0] build_queued;
   logic        move_send;
 
   // BANK WAITERS
   // Only the oldest request waiting for its bank is replayed. One whose replay
-  // waits again stays the oldest, so a later waiter is never decided first.
+  // waits again stays the oldest, so a later waiter is never decided first. So
+  // does one whose replay is deferred behind its line's transaction, which the
+  // bank keeps counted.
   // The mask is registered to keep it off the pick path. Older waiters only
   // leave it, so a stale mask holds a replay back a cycle longer, never less.
   logic [63:0] replay_behind;   // an older request of the bank still waits
@@ -737,6 +744,7 @@ module trk_control (
   always_comb begin
     for (int local_entry = 0; local_entry < 16; local_entry++) begin
       grant_candidates[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
+                                   && !park_for_bank[{build_bank, 4'(local_entry)}]
                                    && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
                                    && entry_rds[{build_bank, 4'(local_entry)}]
                                    && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0;
@@ -760,13 +768,15 @@ module trk_control (
   // transaction of the line keeps the list instead, as the bank holds its line
   // busy. The set is taken while the payload is read, so the pass and the moves
   // name the same entries, and a request deferred after that is handed on as
-  // before.
+  // before. A waiter still at the head of the bank's list is counted already,
+  // so it is neither moved nor granted, but parked again for the next event.
   always_comb begin
     move_blocked = 1'b0;
     for (int local_entry = 0; local_entry < 16; local_entry++) begin
-      move_candidates[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
+      keep_candidates[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
                                   && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
                                   && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0;
+      move_candidates[local_entry] = keep_candidates[local_entry] && !park_for_bank[{build_bank, 4'(local_entry)}];
       move_blocked = move_blocked || (is_held[{build_bank, 4'(local_entry)}] && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]);
     end
   end
@@ -774,8 +784,10 @@ module trk_control (
   always_ff @(posedge clk) begin
     if (reset) begin
       build_movers <= '0;
+      build_kept <= '0;
     end else if (build_state == BUILD_READ) begin
       build_movers <= move_blocked ? 16'd0 : move_candidates;
+      build_kept <= move_blocked ? 16'd0 : keep_candidates & ~move_candidates;
     end
   end
 
@@ -1122,6 +1134,9 @@ module trk_control (
     // Moved waiters keep their order behind every other waiter of the bank.
     if (move_send) begin
       for (int local_entry = 0; local_entry < 16; local_entry++) begin
+        if (build_kept[local_entry]) begin
+          state_next[{build_bank, 4'(local_entry)}] = ENTRY_PARKED;
+        end
         if (build_movers[local_entry]) begin
           state_next[{build_bank, 4'(local_entry)}] = ENTRY_PARKED;
           park_next[{build_bank, 4'(local_entry)}] = 1'b1;
@@ -1164,7 +1179,7 @@ module trk_control (
       // Any other outcome takes the request off its bank's wait list, and the
       // next waiter is replayed, which may have been parked after the last
       // bank event.
-      if (m_has && !k_wait) begin
+      if (m_has && !k_wait && !head_defer) begin
         park_next[m_entry] = 1'b0;
         if (park_for_bank[m_entry]) begin
           bank_event[message_bank] = 1'b1;
