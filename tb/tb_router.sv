@@ -113,6 +113,39 @@ module tb_router
     ack_owner[channel].push_back(owner);
   endfunction
 
+  // A mesh merges the flits of different cores in any order. The newest
+  // flit of a core passes the queued flits of other cores and stays behind
+  // its own core's earlier ones.
+  function automatic void move_ahead(int core);
+    int from;
+    int to;
+    logic [FLIT_W-1:0] flit;
+    int owner;
+    int number;
+    for (int ch = 0; ch < 2; ch++) begin
+      from = -1;
+      for (int i = req_queue[ch].size() - 1; i >= 0 && from < 0; i--)
+        if (owner_core(req_owner[ch][i]) == core) from = i;
+      if (from < 0) continue;
+      to = 0;
+      for (int i = from - 1; i >= 0 && to == 0; i--)
+        if (owner_core(req_owner[ch][i]) == core) to = i + 1;
+      flit = req_queue[ch][from];
+      owner = req_owner[ch][from];
+      number = req_serial[ch][from];
+      req_queue[ch].delete(from);
+      req_owner[ch].delete(from);
+      req_serial[ch].delete(from);
+      req_queue[ch].insert(to, flit);
+      req_owner[ch].insert(to, owner);
+      req_serial[ch].insert(to, number);
+    end
+  endfunction
+
+  function automatic int owner_core(int owner);
+    return owner >= 0 ? owner / LINES : -1 - owner;
+  endfunction
+
   function automatic bit queues_empty();
     for (int ch = 0; ch < 2; ch++) if (req_queue[ch].size() != 0) return 0;
     for (int ch = 0; ch < 4; ch++) if (ack_queue[ch].size() != 0) return 0;

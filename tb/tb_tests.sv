@@ -2535,10 +2535,19 @@ module tb_tests;
   // banks 1 to 3, are owned or shared, the four by cores of segments 12 to
   // 15, whose FLUSH comes last. From the end of a core reset 64 cores send
   // RDS, RDX, EVS and WB to all twenty, each RETRY sent again 5 to 30 cycles
-  // later, while up to 32 requests wait in the router. Thirty cycles after
-  // the last FLUSH flit, cores that hold nothing read a register of banks 1
-  // to 3 and of targets 5 to 7. Each read must be answered within 2000
-  // cycles of reaching the slice, and the flush must end.
+  // later, while up to 32 requests wait in the router. From thirty cycles
+  // after the last FLUSH flit until the flush ends, six cores that hold
+  // nothing read a register of banks 1 to 3 and of targets 5 to 7, each
+  // reading again once answered. Each read must be answered within
+  // lane_bound cycles of reaching the slice, and the flush must end.
+  //
+  // The bound holds a lane to its share of the response places. A waiting
+  // lane keeps the front of the lane order, so a read waits only for the
+  // requests of its own bank queued ahead of it, and about 150 cycles were
+  // seen. With the lanes in a fixed order the later banks and the hub waited
+  // more than 3000 cycles.
+  int lane_bound = 400;
+
   task automatic run_flush_under_full_places();
     int lines [$];
     int askers [6];
@@ -2546,7 +2555,9 @@ module tb_tests;
     int reset_end;
     int first_flush;
     int start;
-    string waiting;
+    bit reading [6];
+    int reads [6];
+    int longest [6];
     aweigh_tb.router.set_egress(0, 1, 0, 5);
     aweigh_tb.router.set_egress(1, 1, 0, 5);
     aweigh_tb.router.set_egress(2, 8, 0, 5);
@@ -2587,34 +2598,52 @@ module tb_tests;
     while (aweigh_tb.cores.flush_flits < SEGMENTS && aweigh_tb.scoreboard.cycle - first_flush < 500) cycles(1);
     cycles(30);
 
-    // A register of every lane but bank 0 and the tracker
-    for (int i = 0; i < 6; i++)
-      aweigh_tb.cores.issue_config(askers[i], 0, targets[i], i < 3 ? int'(REG_BANK_STATUS) : 0, '0, '0, '0);
+    // Register reads of every lane but bank 0 and the tracker
+    // The cores sent again about a thousand requests that the slice dropped
+    // before their FLUSH_OPEN, so each read passes them in the router to
+    // reach the slice while the flush lasts.
+    for (int i = 0; i < 6; i++) begin
+      reading[i] = 0;
+      reads[i] = 0;
+      longest[i] = 0;
+    end
     start = aweigh_tb.scoreboard.cycle;
     forever begin
-      bit late;
-      waiting = "";
-      late = 0;
+      bit flush_over;
+      bit open;
+      flush_over = aweigh_tb.cores.flush_acks_sent >= CORES;
+      open = 0;
       for (int i = 0; i < 6; i++) begin
-        if (aweigh_tb.scoreboard.config_done[askers[i]]) continue;
-        waiting = waiting == "" ? $sformatf("%0d", targets[i]) : $sformatf("%s %0d", waiting, targets[i]);
-        if (aweigh_tb.scoreboard.config_sent[askers[i]] >= 0 &&
-            aweigh_tb.scoreboard.cycle - aweigh_tb.scoreboard.config_sent[askers[i]] > 2000) late = 1;
+        int sent;
+        sent = aweigh_tb.scoreboard.config_sent[askers[i]];
+        if (reading[i] && aweigh_tb.scoreboard.config_done[askers[i]]) begin
+          reading[i] = 0;
+          reads[i]++;
+          if (aweigh_tb.scoreboard.cycle - sent > longest[i]) longest[i] = aweigh_tb.scoreboard.cycle - sent;
+        end
+        if (reading[i] && sent >= 0 && aweigh_tb.scoreboard.cycle - sent > lane_bound) begin
+          aweigh_tb.scoreboard.fail($sformatf("no CFG_ACK within %0d cycles for target %0d, whose read reached the slice %0d cycles after the first FLUSH flit (%0d of 256 acks)",
+                                              lane_bound, targets[i], sent - first_flush, aweigh_tb.cores.flush_acks_sent));
+          return;
+        end
+        if (!reading[i] && !flush_over) begin
+          aweigh_tb.cores.issue_config(askers[i], 0, targets[i], i < 3 ? int'(REG_BANK_STATUS) : 0, '0, '0, '0);
+          aweigh_tb.router.move_ahead(askers[i]);
+          reading[i] = 1;
+        end
+        open |= reading[i];
       end
-      if (waiting == "") break;
-      if (late) begin
-        aweigh_tb.scoreboard.fail($sformatf("no CFG_ACK within 2000 cycles for targets %s, read during the flush (%0d of 256 acks, first FLUSH flit %0d cycles after the core reset)",
-                                            waiting, aweigh_tb.cores.flush_acks_sent, first_flush - reset_end));
-        return;
-      end
+      if (flush_over && !open) break;
       if (aweigh_tb.scoreboard.cycle - start > 20000) begin
-        aweigh_tb.scoreboard.fail($sformatf("bench: the reads of targets %s did not reach the slice", waiting));
+        aweigh_tb.scoreboard.fail($sformatf("the flush has not ended 20000 cycles after the reads began: %0d of 256 acks",
+                                            aweigh_tb.cores.flush_acks_sent));
         return;
       end
       cycles(1);
     end
-    $display("%0d every lane answered, %0d cycles after the reads were sent", aweigh_tb.scoreboard.cycle,
-             aweigh_tb.scoreboard.cycle - start);
+    for (int i = 0; i < 6; i++)
+      $display("target %0d: %0d reads during the flush, answered at most %0d cycles after reaching the slice",
+               targets[i], reads[i], longest[i]);
     wait_flush_end(reset_end, first_flush - reset_end + 20000);
     cycles(1000);
 
