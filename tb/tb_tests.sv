@@ -2842,6 +2842,107 @@ module tb_tests;
     final_checks();
   endtask
 
+  // HEAD REPLAY BEHIND A FINAL UPDATE
+  // Bank 3 has two ways enabled, so that each delay of the sweep fills its
+  // set with three lines. Core C's RDX of line X, shared by one core,
+  // holds X busy while that core keeps its INV ack. A miss of the set then
+  // evicts the other line, its acks kept back, so the RDX of core A and then
+  // of core B for X, both on req0, wait for the bank. The eviction's acks go
+  // first, which replays A from the head of the bank's list, and the ack for
+  // X follows a given number of cycles later, so that C's final update may
+  // come between the replays of A and B. X must go to C, A and B in turn.
+  task automatic head_replay_behind_update(int set, int delay, output bit wrong);
+    int sharer;
+    int other;
+    int taker;
+    int evicter;
+    int first;
+    int second;
+    int x;
+    int v;
+    int y;
+    int flits;
+    int start;
+    int expected [$];
+    int seen [$];
+    sharer = core_of(0, 10);
+    other = core_of(1, 10);
+    taker = core_of(3, 10);
+    evicter = core_of(5, 10);
+    first = core_of(8, 10);
+    second = core_of(12, 10);
+    expected = '{taker, first, second};
+    x = line(3, set, 1);
+    v = line(3, set, 2);
+    y = line(3, set, 3);
+    watch(x);
+    request(sharer, RDS, x);
+    request(other, RDS, v);
+    wait_idle();
+
+    // C's transaction on X
+    flits = aweigh_tb.cores.inv_flits[x];
+    aweigh_tb.cores.hold_ack_line = x;
+    request(taker, RDX, x, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.inv_flits[x] == flits) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no INV for the RDX of core %0d", taker));
+        return;
+      end
+      cycles(1);
+    end
+
+    // An eviction that holds the set
+    flits = aweigh_tb.cores.inv_flits[v];
+    aweigh_tb.cores.hold_acks = 1;
+    request(evicter, RDS, y, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.inv_flits[v] == flits) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: the miss of line %0d evicted nothing", y));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(20);
+
+    // Two waiters for the bank
+    request(first, RDX, x, 0);
+    cycles(30);
+    request(second, RDX, x, 0);
+    cycles(30);
+    if (aweigh_tb.scoreboard.pending_op(first, x) < 0 || aweigh_tb.scoreboard.pending_op(second, x) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDX of core %0d or %0d did not wait", first, second));
+
+    aweigh_tb.cores.hold_acks = 0;
+    cycles(delay);
+    aweigh_tb.cores.hold_ack_line = -1;
+    wait_idle();
+    for (int i = 0; i < event_line.size(); i++)
+      if (event_line[i] == x && event_kind[i] == int'(RSP_GNT_X)) seen.push_back(event_core[i]);
+    wrong = core_list(seen) != core_list(expected);
+    if (wrong)
+      aweigh_tb.scoreboard.fail($sformatf("line %0d granted to cores %s, expected %s: cores %0d and %0d waited for the bank in that order on req0, and the ack that ends the RDX of core %0d came %0d cycles after the eviction's acks",
+                                          x, core_list(seen), core_list(expected), first, second, taker, delay));
+  endtask
+
+  task automatic run_head_replay_behind_update();
+    int failed [$];
+    // The sweep goes on after the first failure to show every delay that fails.
+    fail_grace = 40000;
+    wait_ready();
+    write_register(3, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    for (int delay = 0; delay <= 60; delay++) begin
+      bit wrong;
+      head_replay_behind_update(delay, delay, wrong);
+      if (wrong) failed.push_back(delay);
+    end
+    $display("delays with the head waiter granted out of order: %s", failed.size() == 0 ? "none" : core_list(failed));
+    write_register(3, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
   // OLDEST READERS IN THE FINAL UPDATE
   // The requester's READ is held while three more RDS of the line arrive and
   // wait. Once it returns, the final update must grant all three with the
@@ -2961,6 +3062,7 @@ module tb_tests;
         cases.push_back("deferred_read_behind_eviction");
         cases.push_back("waiter_before_new_rdx");
         cases.push_back("grouped_grant_oldest_readers");
+        cases.push_back("head_replay_behind_update");
       end
       default: cases.push_back(name);
     endcase
@@ -3035,6 +3137,7 @@ module tb_tests;
       "flush_wb_after_newer_owner": run_flush_wb_after_newer_owner();
       "read_held_at_core_reset": run_read_held_at_core_reset();
       "waiter_before_new_rdx": run_waiter_before_new_rdx();
+      "head_replay_behind_update": run_head_replay_behind_update();
       "grouped_grant_oldest_readers": run_grouped_grant_oldest_readers();
       "fill":         run_fill();
       "park_order":   run_park_order();
