@@ -2535,10 +2535,19 @@ module tb_tests;
   // banks 1 to 3, are owned or shared, the four by cores of segments 12 to
   // 15, whose FLUSH comes last. From the end of a core reset 64 cores send
   // RDS, RDX, EVS and WB to all twenty, each RETRY sent again 5 to 30 cycles
-  // later, while up to 32 requests wait in the router. Thirty cycles after
-  // the last FLUSH flit, cores that hold nothing read a register of banks 1
-  // to 3 and of targets 5 to 7. Each read must be answered within 2000
-  // cycles of reaching the slice, and the flush must end.
+  // later, while up to 32 requests wait in the router. From thirty cycles
+  // after the last FLUSH flit until the flush ends, six cores that hold
+  // nothing read a register of banks 1 to 3 and of targets 5 to 7, each
+  // reading again once answered. Each read must be answered within
+  // lane_bound cycles of reaching the slice, and the flush must end.
+  //
+  // The bound holds a lane to its share of the response places. A waiting
+  // lane keeps the front of the lane order, so a read waits only for the
+  // requests of its own bank queued ahead of it, and about 150 cycles were
+  // seen. With the lanes in a fixed order the later banks and the hub waited
+  // more than 3000 cycles.
+  int lane_bound = 400;
+
   task automatic run_flush_under_full_places();
     int lines [$];
     int askers [6];
@@ -2546,7 +2555,9 @@ module tb_tests;
     int reset_end;
     int first_flush;
     int start;
-    string waiting;
+    bit reading [6];
+    int reads [6];
+    int longest [6];
     aweigh_tb.router.set_egress(0, 1, 0, 5);
     aweigh_tb.router.set_egress(1, 1, 0, 5);
     aweigh_tb.router.set_egress(2, 8, 0, 5);
@@ -2587,34 +2598,52 @@ module tb_tests;
     while (aweigh_tb.cores.flush_flits < SEGMENTS && aweigh_tb.scoreboard.cycle - first_flush < 500) cycles(1);
     cycles(30);
 
-    // A register of every lane but bank 0 and the tracker
-    for (int i = 0; i < 6; i++)
-      aweigh_tb.cores.issue_config(askers[i], 0, targets[i], i < 3 ? int'(REG_BANK_STATUS) : 0, '0, '0, '0);
+    // Register reads of every lane but bank 0 and the tracker
+    // The cores sent again about a thousand requests that the slice dropped
+    // before their FLUSH_OPEN, so each read passes them in the router to
+    // reach the slice while the flush lasts.
+    for (int i = 0; i < 6; i++) begin
+      reading[i] = 0;
+      reads[i] = 0;
+      longest[i] = 0;
+    end
     start = aweigh_tb.scoreboard.cycle;
     forever begin
-      bit late;
-      waiting = "";
-      late = 0;
+      bit flush_over;
+      bit open;
+      flush_over = aweigh_tb.cores.flush_acks_sent >= CORES;
+      open = 0;
       for (int i = 0; i < 6; i++) begin
-        if (aweigh_tb.scoreboard.config_done[askers[i]]) continue;
-        waiting = waiting == "" ? $sformatf("%0d", targets[i]) : $sformatf("%s %0d", waiting, targets[i]);
-        if (aweigh_tb.scoreboard.config_sent[askers[i]] >= 0 &&
-            aweigh_tb.scoreboard.cycle - aweigh_tb.scoreboard.config_sent[askers[i]] > 2000) late = 1;
+        int sent;
+        sent = aweigh_tb.scoreboard.config_sent[askers[i]];
+        if (reading[i] && aweigh_tb.scoreboard.config_done[askers[i]]) begin
+          reading[i] = 0;
+          reads[i]++;
+          if (aweigh_tb.scoreboard.cycle - sent > longest[i]) longest[i] = aweigh_tb.scoreboard.cycle - sent;
+        end
+        if (reading[i] && sent >= 0 && aweigh_tb.scoreboard.cycle - sent > lane_bound) begin
+          aweigh_tb.scoreboard.fail($sformatf("no CFG_ACK within %0d cycles for target %0d, whose read reached the slice %0d cycles after the first FLUSH flit (%0d of 256 acks)",
+                                              lane_bound, targets[i], sent - first_flush, aweigh_tb.cores.flush_acks_sent));
+          return;
+        end
+        if (!reading[i] && !flush_over) begin
+          aweigh_tb.cores.issue_config(askers[i], 0, targets[i], i < 3 ? int'(REG_BANK_STATUS) : 0, '0, '0, '0);
+          aweigh_tb.router.move_ahead(askers[i]);
+          reading[i] = 1;
+        end
+        open |= reading[i];
       end
-      if (waiting == "") break;
-      if (late) begin
-        aweigh_tb.scoreboard.fail($sformatf("no CFG_ACK within 2000 cycles for targets %s, read during the flush (%0d of 256 acks, first FLUSH flit %0d cycles after the core reset)",
-                                            waiting, aweigh_tb.cores.flush_acks_sent, first_flush - reset_end));
-        return;
-      end
+      if (flush_over && !open) break;
       if (aweigh_tb.scoreboard.cycle - start > 20000) begin
-        aweigh_tb.scoreboard.fail($sformatf("bench: the reads of targets %s did not reach the slice", waiting));
+        aweigh_tb.scoreboard.fail($sformatf("the flush has not ended 20000 cycles after the reads began: %0d of 256 acks",
+                                            aweigh_tb.cores.flush_acks_sent));
         return;
       end
       cycles(1);
     end
-    $display("%0d every lane answered, %0d cycles after the reads were sent", aweigh_tb.scoreboard.cycle,
-             aweigh_tb.scoreboard.cycle - start);
+    for (int i = 0; i < 6; i++)
+      $display("target %0d: %0d reads during the flush, answered at most %0d cycles after reaching the slice",
+               targets[i], reads[i], longest[i]);
     wait_flush_end(reset_end, first_flush - reset_end + 20000);
     cycles(1000);
 
@@ -2813,6 +2842,107 @@ module tb_tests;
     final_checks();
   endtask
 
+  // HEAD REPLAY BEHIND A FINAL UPDATE
+  // Bank 3 has two ways enabled, so that each delay of the sweep fills its
+  // set with three lines. Core C's RDX of line X, shared by one core,
+  // holds X busy while that core keeps its INV ack. A miss of the set then
+  // evicts the other line, its acks kept back, so the RDX of core A and then
+  // of core B for X, both on req0, wait for the bank. The eviction's acks go
+  // first, which replays A from the head of the bank's list, and the ack for
+  // X follows a given number of cycles later, so that C's final update may
+  // come between the replays of A and B. X must go to C, A and B in turn.
+  task automatic head_replay_behind_update(int set, int delay, output bit wrong);
+    int sharer;
+    int other;
+    int taker;
+    int evicter;
+    int first;
+    int second;
+    int x;
+    int v;
+    int y;
+    int flits;
+    int start;
+    int expected [$];
+    int seen [$];
+    sharer = core_of(0, 10);
+    other = core_of(1, 10);
+    taker = core_of(3, 10);
+    evicter = core_of(5, 10);
+    first = core_of(8, 10);
+    second = core_of(12, 10);
+    expected = '{taker, first, second};
+    x = line(3, set, 1);
+    v = line(3, set, 2);
+    y = line(3, set, 3);
+    watch(x);
+    request(sharer, RDS, x);
+    request(other, RDS, v);
+    wait_idle();
+
+    // C's transaction on X
+    flits = aweigh_tb.cores.inv_flits[x];
+    aweigh_tb.cores.hold_ack_line = x;
+    request(taker, RDX, x, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.inv_flits[x] == flits) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no INV for the RDX of core %0d", taker));
+        return;
+      end
+      cycles(1);
+    end
+
+    // An eviction that holds the set
+    flits = aweigh_tb.cores.inv_flits[v];
+    aweigh_tb.cores.hold_acks = 1;
+    request(evicter, RDS, y, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.inv_flits[v] == flits) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: the miss of line %0d evicted nothing", y));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(20);
+
+    // Two waiters for the bank
+    request(first, RDX, x, 0);
+    cycles(30);
+    request(second, RDX, x, 0);
+    cycles(30);
+    if (aweigh_tb.scoreboard.pending_op(first, x) < 0 || aweigh_tb.scoreboard.pending_op(second, x) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDX of core %0d or %0d did not wait", first, second));
+
+    aweigh_tb.cores.hold_acks = 0;
+    cycles(delay);
+    aweigh_tb.cores.hold_ack_line = -1;
+    wait_idle();
+    for (int i = 0; i < event_line.size(); i++)
+      if (event_line[i] == x && event_kind[i] == int'(RSP_GNT_X)) seen.push_back(event_core[i]);
+    wrong = core_list(seen) != core_list(expected);
+    if (wrong)
+      aweigh_tb.scoreboard.fail($sformatf("line %0d granted to cores %s, expected %s: cores %0d and %0d waited for the bank in that order on req0, and the ack that ends the RDX of core %0d came %0d cycles after the eviction's acks",
+                                          x, core_list(seen), core_list(expected), first, second, taker, delay));
+  endtask
+
+  task automatic run_head_replay_behind_update();
+    int failed [$];
+    // The sweep goes on after the first failure to show every delay that fails.
+    fail_grace = 40000;
+    wait_ready();
+    write_register(3, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    for (int delay = 0; delay <= 60; delay++) begin
+      bit wrong;
+      head_replay_behind_update(delay, delay, wrong);
+      if (wrong) failed.push_back(delay);
+    end
+    $display("delays with the head waiter granted out of order: %s", failed.size() == 0 ? "none" : core_list(failed));
+    write_register(3, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
   // OLDEST READERS IN THE FINAL UPDATE
   // The requester's READ is held while three more RDS of the line arrive and
   // wait. Once it returns, the final update must grant all three with the
@@ -2932,6 +3062,7 @@ module tb_tests;
         cases.push_back("deferred_read_behind_eviction");
         cases.push_back("waiter_before_new_rdx");
         cases.push_back("grouped_grant_oldest_readers");
+        cases.push_back("head_replay_behind_update");
       end
       default: cases.push_back(name);
     endcase
@@ -3006,6 +3137,7 @@ module tb_tests;
       "flush_wb_after_newer_owner": run_flush_wb_after_newer_owner();
       "read_held_at_core_reset": run_read_held_at_core_reset();
       "waiter_before_new_rdx": run_waiter_before_new_rdx();
+      "head_replay_behind_update": run_head_replay_behind_update();
       "grouped_grant_oldest_readers": run_grouped_grant_oldest_readers();
       "fill":         run_fill();
       "park_order":   run_park_order();
