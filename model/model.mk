@@ -44,11 +44,11 @@ MODEL_FAULTS := \
   protocol_reset:RESEND_REQUESTS_ON_FLUSH:true:false \
   pipeline:MOVE_WAITERS:true:false \
   pipeline:COUNT_MOVED_WAITERS:true:false \
-  pipeline:GRANT_BY_SEGMENT:false:true
+  pipeline:GRANT_BY_SEGMENT:false:true \
+  pipeline:HEAD_KEEPS_PLACE:true:false
 
-# each open case, turned on by one switch, must still make its model fail
-MODEL_OPEN := \
-  pipeline:LATE_DEFER:false:true
+# each open case, turned on by one switch, must still make its model fail (none at present)
+MODEL_OPEN :=
 
 .PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))
 .SECONDARY:
@@ -93,6 +93,7 @@ $(addprefix model-,$(MODELS) $(variant_names)): model-%: $(MODEL_BUILD)/%.verifi
 # A cover that is never hit also counts as an error, so only an error trace counts as found.
 model-faults model-open: $(variant_sources) | $(MODEL_BUILD)/faults
 	@label="$(if $(filter model-open,$@),open case,fault)"; \
+	$(if $(filter model-open,$@),$(if $(MODEL_OPEN),,echo "no open case";)) \
 	for fault in $(if $(filter model-open,$@),$(MODEL_OPEN),$(MODEL_FAULTS)); do \
 	  set -- $$(echo $$fault | tr ':' ' '); \
 	  source=$(MODEL_SOURCE)/$$1.m; [ -f $$source ] || source=$(MODEL_BUILD)/variants/$$1.m; \

@@ -43,9 +43,9 @@ const
   -- false moves the waiters to the end of the bank's list without counting them in the set
   COUNT_MOVED_WAITERS: true;
 
-  -- true lets a transaction end while a DEFER of its line can still reach the tracker, which
-  -- then replays it uncounted, behind younger waiters (open)
-  LATE_DEFER: false;
+  -- false takes a head replay that finds its line busy off the bank's list, which then
+  -- replays the next waiter, and leaves it uncounted behind the line's transaction
+  HEAD_KEEPS_PLACE: true;
 
   -- true gives the grouped grant before the fix: at most one reader of each segment other
   -- than the requester's
@@ -262,6 +262,18 @@ procedure ClearEntry(var e: Entry);
 begin
   undefine e;
   e.valid := false;
+end;
+
+function IsBankWaiter(t: Txn): boolean;
+begin
+  return exists i: 0..TXN_COUNT-1 do i < bankWait.count & bankWait.items[i] = t endexists;
+end;
+
+-- a waiter of a line that also heads the bank's list is replayed from the list, so the final
+-- pass neither grants nor moves it
+function KeptHead(t: Txn): boolean;
+begin
+  return HEAD_KEEPS_PLACE & !REPLAY_ALL_WAITERS & IsBankWaiter(t);
 end;
 
 function PoolFree(): boolean;
@@ -561,7 +573,7 @@ begin
     for i: 0..TXN_COUNT-1 do
       if i < x.waitCount then
         w := x.waiters[i];
-        if txn[w].op = RDS & n < GRANT_MAX then
+        if txn[w].op = RDS & !KeptHead(w) & n < GRANT_MAX then
           n := n + 1;
           assert p.message.granted[w] |
             (!HasSegEntry(p.ways, p.line, SegOf(txn[w].core)) & !HasFreeWay(p.ways))
@@ -652,9 +664,11 @@ begin
 end;
 
 procedure DecidePass(var p: Pass);
+var head: boolean;
 begin
   -- a replay of a request that the bank told to wait, and every EVDONE, lowers the count
-  if (p.kind = REPLAY_PASS & marked[p.txn]) | p.kind = EVDONE_PASS then
+  head := p.kind = REPLAY_PASS & marked[p.txn];
+  if head | p.kind = EVDONE_PASS then
     if p.waiting > 0 then p.waiting := p.waiting - 1; endif;
   endif;
   switch p.kind
@@ -671,14 +685,22 @@ begin
     Decide(p);
     CountMoved(p);
   endswitch;
+
+  -- a head replay deferred behind a busy line stays counted, as one told to wait again
+  head := head & HEAD_KEEPS_PLACE & !REPLAY_ALL_WAITERS & p.message.kind = M_DEFER;
+  if head then
+    assert p.waiting < TXN_COUNT "set count overflow";
+    p.waiting := p.waiting + 1;
+  endif;
+
   if p.kind != UPDATE_PASS & p.hasTxn then
-    marked[p.txn] := p.message.kind = M_WAIT;
+    marked[p.txn] := p.message.kind = M_WAIT | head;
   endif;
   if p.kind != UPDATE_PASS & p.op = RDX then
     if p.message.kind = M_MISS | p.message.kind = M_INVAL | p.message.kind = M_EVICT | p.message.kind = M_DEFER then
       CheckNotAhead(p.core, p.line);
     endif;
-    core[p.core].waited := p.message.kind = M_WAIT | p.message.kind = M_EVICT;
+    core[p.core].waited := p.message.kind = M_WAIT | p.message.kind = M_EVICT | head;
   endif;
   if p.kind = CORE_PASS & p.hasTxn & (p.message.kind = M_NONE | p.message.kind = M_WB_MATCH) then
     FreeTxn(p.txn);
@@ -719,11 +741,6 @@ begin
   endif;
 end;
 
-function IsBankWaiter(t: Txn): boolean;
-begin
-  return exists i: 0..TXN_COUNT-1 do i < bankWait.count & bankWait.items[i] = t endexists;
-end;
-
 procedure LeaveBankWaiters(t: Txn);
 begin
   assert bankWait.items[0] = t "a later waiter was decided first";
@@ -735,7 +752,8 @@ begin
 end;
 
 -- at the end of a transaction its waiters are replayed at once, or, with MOVE_WAITERS, go to
--- the end of the bank's list, which the final pass has counted
+-- the end of the bank's list, which the final pass has counted; the list's head stays where
+-- it is and is replayed first
 procedure ReplayWaiters(h: Txn; var granted: TxnSet);
 var w: Txn;
 begin
@@ -744,6 +762,8 @@ begin
       w := txn[h].waiters[i];
       if granted[w] then
         FreeTxn(w);
+      elsif KeptHead(w) then
+        txn[w].state := WAITBANK;
       elsif MOVE_WAITERS then
         txn[w].state := WAITBANK;
         marked[w] := COUNT_MOVED_WAITERS;
@@ -847,13 +867,16 @@ var
   found: boolean;
   none: TxnSet;
   waiter: boolean;
+  leaves: boolean;
 begin
   if m.kind = M_NONE then return; endif;
   for i: Txn do none[i] := false; endfor;
 
-  -- a waiter's replay that does not wait again takes it off the list and replays the next
+  -- a waiter's replay that neither waits again nor is deferred takes it off the list and
+  -- replays the next
   waiter := !REPLAY_ALL_WAITERS & m.pass = REPLAY_PASS & IsBankWaiter(m.txn);
-  if waiter & m.kind != M_WAIT then
+  leaves := waiter & m.kind != M_WAIT & !(HEAD_KEEPS_PLACE & m.kind = M_DEFER);
+  if leaves then
     LeaveBankWaiters(m.txn);
   endif;
 
@@ -881,7 +904,8 @@ begin
     txn[h].matched := true;
     txn[h].writer := m.core;
   case M_DEFER:
-    -- a waiter that comes after the final pass was queued is not counted, and is replayed
+    -- a DEFER that comes after the final pass was queued is replayed at once, as the list's
+    -- head if it is one, and otherwise uncounted
     FindLineTxn(m.line, found, h);
     Hold(m.txn, DEFERRED, m);
     if found & (txn[h].state = OPEN | !MOVE_WAITERS) then
@@ -919,7 +943,7 @@ begin
     endif;
   endswitch;
 
-  if waiter & m.kind != M_WAIT then
+  if leaves then
     ReplayBankWaiters();
   endif;
 end;
@@ -1130,27 +1154,11 @@ endruleset;
 
 -- TRACKER
 
--- a request of the line that the bank may still defer behind the transaction
-function DeferMayCome(l: Line): boolean;
-begin
-  return
-    (exists i: 0..MSG_CREDITS-1 do
-       i < relay.count & relay.items[i].kind = M_DEFER & relay.items[i].line = l endexists) |
-    (exists a: Age do
-       pipe[a].valid & pipe[a].line = l & (pipe[a].kind = CORE_PASS | pipe[a].kind = REPLAY_PASS) endexists) |
-    (exists i: 0..TREQ_PLACES-1 do
-       i < treq.count & treq.items[i].kind = T_REPLAY & txn[treq.items[i].txn].line = l endexists) |
-    (exists ch: Segment do exists i: 0..REQ_PLACES-1 do
-       i < reqq[ch].count & reqq[ch].items[i].line = l endexists endexists);
-end;
-
 -- acks and fabric accesses are not modeled: an open transaction may end at any time once its
--- recalled owner's writeback has been matched and, for a miss, no writeback of the line is open,
--- and unless LATE_DEFER, once no request of its line can still be deferred behind it
+-- recalled owner's writeback has been matched and, for a miss, no writeback of the line is open
 ruleset t: Txn do
   rule "transaction ends"
     txn[t].state = OPEN & !txn[t].setDue & (!txn[t].recall | txn[t].matched) &
-    (LATE_DEFER | !DeferMayCome(txn[t].line)) &
     !(txn[t].kind = K_MISS &
       exists u: Txn do (txn[u].state = OPEN | txn[u].state = UPDATING) &
         txn[u].kind = K_WB & txn[u].line = txn[t].line endexists)
@@ -1172,7 +1180,7 @@ ruleset t: Txn do
         for i: 0..TXN_COUNT-1 do
           if i < txn[t].waitCount & n < GRANT_MAX then
             g := txn[t].waiters[i];
-            if txn[g].op = RDS & !(GRANT_BY_SEGMENT & used[SegOf(txn[g].core)]) then
+            if txn[g].op = RDS & !KeptHead(g) & !(GRANT_BY_SEGMENT & used[SegOf(txn[g].core)]) then
               treq.items[treq.count-1].grants[n] := g;
               n := n + 1;
               used[SegOf(txn[g].core)] := true;
@@ -1182,7 +1190,13 @@ ruleset t: Txn do
         treq.items[treq.count-1].grantCount := n;
       endif;
     endif;
-    if MOVE_WAITERS then treq.items[treq.count-1].waiters := txn[t].waitCount; endif;
+    if MOVE_WAITERS then
+      for i: 0..TXN_COUNT-1 do
+        if i < txn[t].waitCount & !KeptHead(txn[t].waiters[i]) then
+          treq.items[treq.count-1].waiters := treq.items[treq.count-1].waiters + 1;
+        endif;
+      endfor;
+    endif;
   endrule;
 endruleset;
 
@@ -1309,3 +1323,19 @@ cover "a set message waits for a slot"
 
 cover "every credit spent while a set message waits"
   !SET_POOL | (credits = 0 & relay.count > 0 & CarriesSet(relay.items[0]) & !SlotFree());
+
+-- a head replay deferred behind an open transaction, one deferred after its line's transaction
+-- ended, and a deferred head with an RDX of its channel behind it
+cover "a deferred head waits behind an open transaction"
+  bankWait.count > 0 & txn[bankWait.items[0]].state = DEFERRED &
+  exists t: Txn do txn[t].state = OPEN & txn[t].line = txn[bankWait.items[0]].line endexists;
+
+cover "a head's DEFER reaches the tracker after its line's transaction ended"
+  bankWait.count > 0 & relay.count > 0 & relay.items[0].kind = M_DEFER &
+  relay.items[0].pass = REPLAY_PASS & relay.items[0].txn = bankWait.items[0] &
+  !(exists t: Txn do txn[t].state = OPEN & txn[t].line = relay.items[0].line endexists);
+
+cover "a deferred head with a younger RDX of its channel behind it"
+  bankWait.count > 1 & txn[bankWait.items[0]].state = DEFERRED & txn[bankWait.items[0]].op = RDX &
+  txn[bankWait.items[1]].op = RDX &
+  SegOf(txn[bankWait.items[0]].core) = SegOf(txn[bankWait.items[1]].core);
