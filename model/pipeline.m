@@ -122,6 +122,7 @@ type
     grants: array [0..GRANT_MAX-1] of Txn;
     grantCount: 0..GRANT_MAX;
     moved: Count;                -- final passes: waiters of the line that go to the bank's list
+    listed: Count;               -- final passes: waiters of the line when it was queued
     ways: SetWays;               -- read data, then the data to write
     waiting: Count;              -- the set's count of waiting requests, read and written with it
     message: Message;
@@ -132,7 +133,8 @@ type
     txn: Txn;
     grants: array [0..GRANT_MAX-1] of Txn;
     grantCount: 0..GRANT_MAX;
-    waiters: Count;              -- final passes: the line's waiters when it was queued
+    waiters: Count;              -- final passes: the line's waiters when it was queued, to move
+    listed: Count;               -- and all of them, from which the grants were picked
   end;
 
   Transaction: record
@@ -239,6 +241,7 @@ begin
   treq.items[treq.count].txn := t;
   treq.items[treq.count].grantCount := 0;
   treq.items[treq.count].waiters := 0;
+  treq.items[treq.count].listed := 0;
   treq.count := treq.count + 1;
 end;
 
@@ -562,7 +565,8 @@ begin
 end;
 
 -- Each of the oldest GRANT_MAX waiting readers of the line must be granted, unless it finds
--- no entry of its segment and no free way.
+-- no entry of its segment and no free way. Without MOVE_WAITERS a DEFER can still join the
+-- list after the pass was queued, too late for its grants.
 procedure CheckGroupedGrant(var p: Pass);
 var
   n: 0..TXN_COUNT;
@@ -571,7 +575,7 @@ begin
   n := 0;
   alias x: txn[p.txn] do
     for i: 0..TXN_COUNT-1 do
-      if i < x.waitCount then
+      if i < x.waitCount & i < p.listed then
         w := x.waiters[i];
         if txn[w].op = RDS & !KeptHead(w) & n < GRANT_MAX then
           n := n + 1;
@@ -998,6 +1002,7 @@ begin
   p.hasTxn := true;
   p.grantCount := 0;
   p.moved := q.waiters;
+  p.listed := q.listed;
   switch q.kind
   case T_UPDATE:
     p.kind := UPDATE_PASS;
@@ -1190,6 +1195,7 @@ ruleset t: Txn do
         treq.items[treq.count-1].grantCount := n;
       endif;
     endif;
+    treq.items[treq.count-1].listed := txn[t].waitCount;
     if MOVE_WAITERS then
       for i: 0..TXN_COUNT-1 do
         if i < txn[t].waitCount & !KeptHead(txn[t].waiters[i]) then
