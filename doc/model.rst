@@ -22,35 +22,38 @@ counterexamples must still show.
    * - ``model/protocol.m`` (one set slot, 4 new requests)
      - 17,500,296
      - 57,527,890
-     - 231 s
+     - 234 s
      - no error
    * - ``protocol_errors`` (one fabric WRITE error, 3 new requests)
      - 11,505,534
      - 34,772,566
-     - 144 s
+     - 148 s
      - no error
    * - ``protocol_reset`` (one core reset, 3 new requests)
      - 14,705,136
      - 57,728,570
-     - 241 s
+     - 218 s
      - no error
    * - ``protocol_slots`` (two set slots, 3 new requests)
      - 5,006,086
      - 16,854,734
-     - 76 s
+     - 71 s
      - no error
    * - ``model/pipeline.m`` (one set slot, two message credits, 3 new
        requests)
-     - 19,424,381
-     - 53,855,927
-     - 217 s
+     - 24,126,673
+     - 67,804,587
+     - 259 s
      - no error
 
 The figures are those of ``make MODEL_THREADS=3 model`` at the commit that
-brought in the moved waiters and the core-reset rules. The largest run peaks
-at 3.1 GB (the message model, 248 s on a second run). ``make model-faults``
-took about 9 minutes for the message model's thirteen faults and under 4
-minutes for the pipeline model's eight, and the open case is found in 81 s.
+kept a deferred head at the head of the bank's list, on a shared machine with
+``make model-faults`` running beside it, and the pipeline model's from a second
+run alone. Only the pipeline model changed. Without the old end restriction
+it has 24% more states than the 19,424,381 of the moved waiters alone, and it
+is now the largest run, at 3.7 GB. ``make model-faults`` took 13 minutes for
+all twenty-two faults, of which the pipeline model's nine took under 5 minutes
+when run alone.
 Before these rules, run ``model-pool-1`` (8b75e42, runs/pool_model.rst) gave
 18,237,936 states for the message model, 2,900,250 for ``protocol_reset`` with
 2 new requests and 21,657,893 for the pipeline model, with 4 threads.
@@ -161,10 +164,24 @@ those that it does not grant, in its own write, and when the tracker takes its
 DONE those waiters go to the end of the bank's waiting list, in their order,
 as requests that the bank told to wait. A new RDS or RDX of the set then waits
 behind them, and the list's head-only replays decide them oldest first. A
-DEFER that reaches the tracker once the final pass of its line is queued is
-not counted, so it is replayed at once and its replay waits behind the
-set's waiters. The final update of a read grants the oldest two waiting RDS of
-the line (the model has two other cores), whatever their segments.
+new request whose DEFER reaches the tracker once the final pass of its line is
+queued is not counted, so it is replayed at once and its replay waits behind
+the set's waiters. The final update of a read grants the oldest two waiting RDS
+of the line (the model has two other cores), whatever their segments.
+
+A replay from the head of the bank's list that finds its line busy keeps the
+head. The bank adds one to the set's count again in that pass's write, so the
+entry stays counted and marked, and the tracker keeps it at the head while it
+also waits behind the line's transaction. Nothing further is replayed from the
+list until then. The final pass of that transaction neither grants the head
+nor counts it, and the DONE or EVDONE that ends the transaction replays it from
+the head, ahead of the line's other waiters. If the head's DEFER reaches the
+tracker after the final pass was queued, the head is replayed at once and its
+replay, being marked, is not held by the count. ``HEAD_KEEPS_PLACE`` false
+gives the moved waiters alone (fault 21). Three more covers make sure that the
+run reaches a deferred head behind an open transaction, a head's DEFER after
+its line's transaction ended, and a deferred head RDX with a younger RDX of its
+channel behind it.
 
 Its checks are that every pass reads a set only after every earlier pass to
 that set has written it, that the places between bank and tracker never
@@ -172,14 +189,14 @@ overflow, that no line ever has two entries in one segment, that no two owners
 or an owner and a reader exist, that no RDX takes its line or joins its waiting
 list ahead of an older RDX of its channel that waits for the bank or an
 eviction, that every RDX is granted after each older RDX of its line and
-channel, that the final update of a read grants each of the oldest waiting
-readers that finds an entry of its segment or a free way, and no deadlock.
+channel, that the final update of a read grants each of the oldest readers
+that waited when it was queued and find an entry of their segment or a free
+way, and no deadlock.
 
-The model lets a transaction end only once no request of its line can still be
-deferred behind it, that is with no request of the line on a request channel,
-in a pass, in the tracker's queue as a replay or in the places as a DEFER. The
-RTL gives no such bound, and with ``LATE_DEFER`` the order check fails (see
-Open cases).
+A transaction may end in any slot, also while a request of its line is still
+on a request channel, in a pass, or in the places as a DEFER. Up to the commit
+that kept the head, the model allowed an end only once no such request was
+left, which hid fault 21.
 
 What the models leave out
 -------------------------
@@ -197,10 +214,10 @@ What the models leave out
   answers, outside ``protocol_reset``. The WB_ACK ahead of the final pass is
   in every variant of the message model. On the mesh each core has a
   response channel of its own.
-- In the message model, the moved waiters. Its transactions still replay
-  their waiters when the tracker takes the DONE, as before. Its only line that
-  an RDX may ask for never waits for its bank, so it cannot show the order
-  either way.
+- In the message model, the moved waiters and the kept head. Its transactions
+  still replay their waiters when the tracker takes the DONE, as before. Its
+  only line that an RDX may ask for never waits for its bank, so it cannot
+  show the order either way.
 - Credits, beyond a place in each queue and the pipeline model's two message
   credits (the RTL has five), and the combining of acks (every ack counts one
   core).
@@ -216,10 +233,8 @@ What the models leave out
   issues in fixed slots of two cycles, while doc/interface.rst now also allows
   a gap of three cycles (it forbids one and five).
 - In the pipeline model, acks and fabric accesses. An open transaction may end
-  in any slot once a recalled owner's writeback has been matched and no
-  request of its line can still be deferred behind it (see ``LATE_DEFER``),
-  and invalidated sharers drop their copies when the transaction's set is
-  sent.
+  in any slot once a recalled owner's writeback has been matched, and
+  invalidated sharers drop their copies when the transaction's set is sent.
 - A pass held back for lack of a credit while a set message waits. Within
   three new requests a burst, the pipeline model spends its last credit only
   when nothing is left to issue, and the message model's queue never holds
@@ -276,8 +291,13 @@ below, and each needs a sentence in doc/interface.rst.
   queue keeps its order, so a DEFER or WAIT decided before a final update
   always reaches the tracker before that update's DONE.
 - The number of waiters that a final pass carries is taken when the tracker
-  queues the pass. A DEFER that reaches the tracker after that is replayed at
-  once, since the count does not hold it. This is the gap of ``LATE_DEFER``.
+  queues the pass, and leaves out a head of the bank's list that waits behind
+  the line. A DEFER that reaches the tracker after that is replayed at once.
+  The replay of a new request then waits behind the counted waiters, and the
+  head's replay is marked and passes the hold.
+- A grouped grant passes over a head of the bank's list that waits behind the
+  line. That reader is decided by its own replay from the head, at the DONE of
+  the final update, not by the update.
 - A WB transaction ends with an UPDATE pass that sends WB_ACK or ERR, and
   frees the writer's entry, or gives it back as owned after ERR, when the
   writer was listed.
@@ -337,12 +357,13 @@ that the model fails.
      - deadlock
    * - 10. new reads not held behind a set's waiters (L9)
      - ``HOLD_NEW_READS``
-     - RDX granted ahead of an older RDX of its channel
+     - RDX taken ahead of an older RDX that waits for the bank
    * - 11. a set slot freed when its transaction opens, before its flits are
        sent
      - ``FREE_SLOT_AT_OPEN``, in both models
      - grant carries a stale version or a second owner (message model, which
-       comes first depends on the threads), second owner (pipeline model)
+       comes first depends on the threads), second owner or a reader beside
+       an owner (pipeline model, the same)
    * - 12. a matched writer's WB_ACK behind the final pass
      - ``WB_ACK_FIRST`` in ``protocol_reset``
      - a shared line has a current memory copy (failed)
@@ -372,6 +393,10 @@ that the model fails.
        (defect 5)
      - ``GRANT_BY_SEGMENT``
      - a waiting reader left out of the grouped grant
+   * - 21. a head replay deferred behind a busy line leaves the bank's list
+       (moved waiters alone)
+     - ``HEAD_KEEPS_PLACE``
+     - RDX taken ahead of an older RDX that waits for the bank
 
 Fault 1. Core 2 owns line 0 and sends WB. Core 1's RDS reaches the bank first,
 so RECALL_S goes to core 2. The WB is matched, its write completes and WB_ACK
@@ -446,6 +471,20 @@ is decided before core 0's replay. Fault 20 is defect 5. A read's final update
 grants only the first waiting reader of the other segment, and the check finds
 a waiting reader of the requester's segment that had a way.
 
+Fault 21 was the open case ``LATE_DEFER`` until the head kept its place. Cores
+0 and 1 send RDX of line 1 on channel 0, and core 2 sends RDS of line 1 into a
+set that line 0 fills. Core 2's read evicts line 0, and both RDX wait for the
+bank, core 0 first. The EVDONE pass opens core 2's miss and the list replays
+core 0, whose replay is deferred behind the miss. The miss ends and its final
+update is queued before the tracker takes core 0's DEFER, so the update counts
+no waiter. The DEFER then takes core 0 off the list, which replays core 1, and
+core 0 is replayed at once. Its replay comes after the final update, finds
+core 1 still counted, and waits again at the end of the list, so core 1 takes
+the line first. Counting the DEFER in the bank at its own pass would not be
+enough, because core 1's replay is a counted waiter and passes the hold. With
+the kept head, core 0 stays at the head and counted, core 1 is not replayed,
+and core 0's replay decides the line first.
+
 Faults 6 to 10 are the rules before the fixes of review rows L1 to L4 and L9
 (doc/design_review.rst). Each counterexample is the old rule's, found on the
 present models. Fault 9 ends in deadlock rather than an order failure,
@@ -457,42 +496,14 @@ an RDX may ask for never waits for its bank.
 Open cases
 ----------
 
-Each open case has a switch that turns on a behaviour which the interface
-allows and the fixes do not yet cover. ``make model-open`` checks that the
-model still finds it. The open cases of a grant on the mesh at a core reset
-and of a WB sent again after its write completed are closed by faults 12 to 17
-and are now part of ``protocol_reset``, and the RDX overtaken behind a busy
-line is closed by the moved waiters, as long as ``LATE_DEFER`` is off.
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - switch
-     - model result
-   * - a transaction ends while a DEFER of its line is still on its way to
-       the tracker
-     - ``LATE_DEFER`` (pipeline)
-     - RDX taken ahead of an older RDX that waits for the bank
-
-Cores 0 and 1 send RDX of line 0 on channel 0, and core 2 sends RDS of line 0
-into a set that line 1 fills. Core 2's read evicts line 1, and both RDX wait
-for the bank, core 0 first. The EVDONE pass opens core 2's miss and the list
-replays core 0, whose replay is deferred behind the miss. The miss ends and
-its final update is queued before the tracker takes core 0's DEFER, so the
-update counts no waiter. The DEFER then takes core 0 off the list, which
-replays core 1, and core 0 is replayed at once as the moved-waiter rule says.
-Its replay comes after the final update, finds core 1 still counted, and waits
-again at the end of the list, so core 1 takes the line first.
-
-The moved waiters therefore close the order only if no DEFER of a line can
-reach the tracker after the line's final pass was queued. Counting the DEFER
-in the bank at its own pass would not be enough, because core 1's replay is
-a counted waiter and passes the hold. A fix must either keep the final pass
-of a line back until no request of the line can still be deferred behind it,
-which is what the model assumes with ``LATE_DEFER`` off, or keep a bank waiter
-whose replay is deferred at the head of the list until its line's
-transaction ends. Neither is in the RTL's design yet.
+An open case has a switch that turns on a behaviour which the interface
+allows and the fixes do not yet cover, and ``make model-open`` checks that the
+model still finds it. No case is open at present, so the target only says so.
+The cases of a grant on the mesh at a core reset and of a WB sent again after
+its write completed were closed by faults 12 to 17 and are part of
+``protocol_reset``. The RDX overtaken behind a busy line was closed by the
+moved waiters and the kept head (faults 18, 19 and 21), and the pipeline model
+now lets a transaction end while a DEFER of its line is still on its way.
 
 The set pool
 ------------
