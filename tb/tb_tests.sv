@@ -2658,6 +2658,10 @@ module tb_tests;
     end
     aweigh_tb.cores.retry_delay_min = 200;
     aweigh_tb.cores.retry_delay_max = 400;
+    // The interface gives RETRY no bound, and the drain is not what the case
+    // checks: about 23,000 cycles were seen while a deferred head holds its
+    // bank's list.
+    wait_idle(60000);
     final_checks();
   endtask
 
@@ -2927,6 +2931,94 @@ module tb_tests;
                                           x, core_list(seen), core_list(expected), first, second, taker, delay));
   endtask
 
+  // LINE WAITER BEHIND A LATER WAITER FOR THE BANK
+  // Core "early" sends RDX of a busy line and waits behind its transaction.
+  // An eviction then raises the set's count, so core "first", later on the
+  // same channel, waits for the bank. The line's transaction ends the given
+  // delay after the eviction's acks, and "early" must still be granted first.
+  task automatic older_line_waiter(int set, int delay, output bit wrong);
+    int sharer;
+    int other;
+    int taker;
+    int evicter;
+    int early;
+    int first;
+    int x;
+    int v;
+    int y;
+    int flits;
+    int start;
+    int expected [$];
+    int seen [$];
+    sharer = core_of(0, 10);
+    other = core_of(1, 10);
+    taker = core_of(3, 10);
+    evicter = core_of(5, 10);
+    early = core_of(6, 10);
+    first = core_of(8, 10);
+    expected = '{taker, early, first};
+    x = line(3, set, 1);
+    v = line(3, set, 2);
+    y = line(3, set, 3);
+    watch(x);
+    request(sharer, RDS, x);
+    request(other, RDS, v);
+    wait_idle();
+    flits = aweigh_tb.cores.inv_flits[x];
+    aweigh_tb.cores.hold_ack_line = x;
+    request(taker, RDX, x, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.inv_flits[x] == flits) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail("bench: no INV");
+        return;
+      end
+      cycles(1);
+    end
+    request(early, RDX, x, 0);
+    cycles(30);
+    flits = aweigh_tb.cores.inv_flits[v];
+    aweigh_tb.cores.hold_acks = 1;
+    request(evicter, RDS, y, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.inv_flits[v] == flits) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail("bench: no eviction");
+        return;
+      end
+      cycles(1);
+    end
+    cycles(20);
+    request(first, RDX, x, 0);
+    cycles(30);
+    if (aweigh_tb.scoreboard.pending_op(first, x) < 0 || aweigh_tb.scoreboard.pending_op(early, x) < 0)
+      aweigh_tb.scoreboard.fail("bench: an RDX did not wait");
+    aweigh_tb.cores.hold_acks = 0;
+    cycles(delay);
+    aweigh_tb.cores.hold_ack_line = -1;
+    wait_idle();
+    for (int i = 0; i < event_line.size(); i++)
+      if (event_line[i] == x && event_kind[i] == int'(RSP_GNT_X)) seen.push_back(event_core[i]);
+    wrong = core_list(seen) != core_list(expected);
+    $display("delay %0d: line %0d granted to %s, expected %s", delay, x, core_list(seen), core_list(expected));
+  endtask
+
+  task automatic run_older_line_waiter();
+    int failed [$];
+    fail_grace = 40000;
+    wait_ready();
+    write_register(3, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    for (int delay = 0; delay <= 80; delay += 4) begin
+      bit wrong;
+      older_line_waiter(delay, delay, wrong);
+      if (wrong) failed.push_back(delay);
+    end
+    $display("delays with the line waiter granted out of order: %s", failed.size() == 0 ? "none" : core_list(failed));
+    if (failed.size() != 0) aweigh_tb.scoreboard.fail("older line waiter granted after a later RDX of its channel");
+    write_register(3, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
   task automatic run_head_replay_behind_update();
     int failed [$];
     // The sweep goes on after the first failure to show every delay that fails.
@@ -3063,6 +3155,7 @@ module tb_tests;
         cases.push_back("waiter_before_new_rdx");
         cases.push_back("grouped_grant_oldest_readers");
         cases.push_back("head_replay_behind_update");
+        cases.push_back("older_line_waiter");
       end
       default: cases.push_back(name);
     endcase
@@ -3138,6 +3231,7 @@ module tb_tests;
       "read_held_at_core_reset": run_read_held_at_core_reset();
       "waiter_before_new_rdx": run_waiter_before_new_rdx();
       "head_replay_behind_update": run_head_replay_behind_update();
+      "older_line_waiter": run_older_line_waiter();
       "grouped_grant_oldest_readers": run_grouped_grant_oldest_readers();
       "fill":         run_fill();
       "park_order":   run_park_order();
