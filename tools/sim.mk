@@ -7,7 +7,8 @@ SIM_CASES   := fabric_reset_resend l3_overlapping_resets l4_caught_write_core_re
                park_order l9_new_request_overtakes l9_replay_waits_again l10_no_candidate_way \
                grant_in_owner_segment deferred_read_behind_eviction \
                flush_under_full_places flush_wb_after_newer_owner read_held_at_core_reset \
-               waiter_before_new_rdx grouped_grant_oldest_readers head_replay_behind_update
+               waiter_before_new_rdx grouped_grant_oldest_readers head_replay_behind_update \
+               older_line_waiter
 SIM_DIR     := build/tb
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 0.952
