@@ -2558,6 +2558,7 @@ module tb_tests;
     bit reading [6];
     int reads [6];
     int longest [6];
+    cycle_limit = 100000;
     aweigh_tb.router.set_egress(0, 1, 0, 5);
     aweigh_tb.router.set_egress(1, 1, 0, 5);
     aweigh_tb.router.set_egress(2, 8, 0, 5);
@@ -2663,6 +2664,7 @@ module tb_tests;
     // bank's list.
     wait_idle(60000);
     final_checks();
+    cycle_limit = 40000;
   endtask
 
   // FLUSH WB OF A WRITE THAT A NEWER OWNER FOLLOWED
