@@ -1,7 +1,8 @@
 # OUTLINE
 set utilization 0.56
 set core_margin 2.16
-set place_density 0.60
+# At 0.60 the present netlist placed with 15% more wire and overflowed one gcell edge.
+set place_density 0.58
 
 # The way SRAMs stand in two columns, the replacement SRAM on top of one of
 # them, so the core height follows the taller column.
