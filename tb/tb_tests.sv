@@ -2662,6 +2662,7 @@ module tb_tests;
     // The interface gives RETRY no bound, and the drain is not what the case
     // checks: about 23,000 cycles were seen while a deferred head holds its
     // bank's list.
+    traffic_on = 0;
     wait_idle(60000);
     final_checks();
     cycle_limit = 40000;
