@@ -246,13 +246,16 @@ runs/weaknesses.rst.
        WB has the same shape.
      - high
      - a core answering FLUSH sends again every WB that the reset lost (Core
-       rules; 1ed7b22); the bench's cores do so by default (a65762f); no RTL
-       change. A WB whose write completed but whose answer was lost is sent
-       again too and can overwrite newer data: open
+       rules; 1ed7b22); the bench's cores do so by default (a65762f). A WB
+       whose write completed but whose answer was lost is sent again too; a
+       grant leaves only after the WB answers ahead of it and the FLUSH
+       follows a quiet time, so no core holds a newer version (Ordering,
+       Flush after a core reset; 3d0dcec, 660e4a9, 769c6e1)
      - run ``cases_resets``, cases ``l4_caught_write_core_reset`` and
        ``l4_plain_wb_core_reset``; run ``core_reset``; variant
-       ``protocol_reset``, fault ``RESEND_ON_FLUSH``; open case
-       ``RESEND_WRITTEN_WB``
+       ``protocol_reset``, faults ``RESEND_ON_FLUSH``, ``WB_ACK_FIRST``,
+       ``GRANT_FENCE``, ``QUIET_WINDOW``, ``OPEN_GATE``; cases
+       ``flush_wb_after_newer_owner`` and ``read_held_at_core_reset``
    * - L5
      - Nothing said that the memory side drops the requests it took before a
        fabric reset, so a WRITE sent again could be answered twice.
@@ -263,8 +266,8 @@ runs/weaknesses.rst.
    * - L6
      - Grouped grants of a read transaction that ends in error were undefined.
      - medium
-     - such an update grants no waiting reader, and every waiter is replayed
-       (Grouped grants)
+     - such an update grants no waiting reader, and its waiters move to the
+       bank's list (Grouped grants)
      - none
    * - L7
      - No core rule covered ERR on RDS or RDX.
@@ -284,12 +287,18 @@ runs/weaknesses.rst.
      - only the head of a bank's waiting list is replayed, and a set's count
        of requests waiting for the bank or an eviction holds every new read
        of the set behind them (Requests waiting for the bank; 1ed7b22,
-       b63b1a9, adb7152, 30e459d); a waiter behind a busy line is still open
+       b63b1a9, adb7152, 30e459d); the waiters of a line whose transaction
+       ends move to the bank's list, and a head that finds its line busy
+       keeps the head (11c4634, 6c6fa3f). A line waiter that a later request
+       of its channel passed into the bank's list is still granted after it:
+       open
      - run ``cases_order``, cases ``l9_new_request_overtakes``,
        ``l9_replay_waits_again``, ``park_order`` and
        ``deferred_read_behind_eviction``; pipeline model, faults
-       ``REPLAY_ALL_WAITERS`` and ``HOLD_NEW_READS``; open case
-       ``ORDER_BEHIND_BUSY_LINE``
+       ``REPLAY_ALL_WAITERS``, ``HOLD_NEW_READS``, ``MOVE_WAITERS``,
+       ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``; cases
+       ``waiter_before_new_rdx``, ``head_replay_behind_update``, and
+       ``older_line_waiter`` (a listed miss)
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.
@@ -337,7 +346,7 @@ in a rough cycle model of the message path, made for this review and not kept.
        plan's Deadlock and Resets bullets miss this link. A held set needs
        such a writeback on a line listed for other cores, which we found only
        after an uncorrectable entry dropped the owner, or after a grant that
-       outlived a core reset (the open case ``RESPONSES_SURVIVE_RESET``).
+       outlived a core reset, which the quiet time before FLUSH now rules out.
      - high
      - A held INVAL or EVICT sends its flits and counts its acks at once, and
        only its completion and fabric accesses wait behind the writeback, so

@@ -278,20 +278,39 @@ its own clock. Each domain samples its reset through a two-stage synchronizer
 and resets its other flops synchronously from it, and the partitions take the
 synchronized core reset.
 
-A core reset alone returns every core register to its reset value, while the
-SRAMs keep their contents. Each bank then writes all 128 sets as empty, and no
-ingress credit is granted before every bank has finished: after that the
-block returns 16 credit pulses on each request channel and 2 on each ack
-channel, one a cycle. It sends no egress flit before the router has granted
-credits again. Because the other tiles' cores still hold lines that the
-directory has forgotten, the tracker then sends FLUSH to all 16 segments (mask
-0xFFFF, transaction 63) and waits for 256 acks. Until they are in, every RDS
-and RDX is answered RETRY, EVS is acknowledged without change, and a WB is
-written to memory as from an unlisted core. The first access that is served is
-therefore the first RDS or RDX after the FLUSH acks, and TRK_STATUS[2] shows
-the flush. The epoch bit toggles, so acks and fabric responses of the old
-epoch are dropped and counted. A reset of both domains needs no flush and
-clears the epoch.
+A core reset returns every core register to its reset value, while the SRAMs
+keep their contents. Each bank then writes all 128 sets as empty, and no
+ingress credit is granted before every bank has finished: after that the block
+returns 16 credit pulses on each request channel and 2 on each ack channel, one
+a cycle. The router must hold no egress credit of the block after the reset and
+send its first egress credit pulse only after the block's first ingress credit
+pulse, since a pulse in the first three core cycles after ``core_rst_n`` rises
+is lost.
+
+Every core reset is flushed, a reset of both domains and the one at power-on
+included, because the other tiles' cores still hold lines that the directory
+has forgotten. The block waits a quiet time of 1,024 core cycles after it has
+granted its ingress credits, then sends FLUSH to all 16 segments (mask 0xFFFF,
+transaction 63) and waits for 256 acks. The tile must meet two requirements
+for this:
+
+- Within the quiet time the mesh delivers every flit that the block sent
+  before the reset and every flit that a core sent to it before the reset, and
+  the acks of the invalidations that a core answers at once.
+- Each core keeps the core-side rules of doc/interface.rst. On FLUSH it drops
+  every line of this slice and every invalidation of it that it still holds,
+  sends FLUSH_OPEN (request op 6) on its request channel, writes back its owned
+  lines, sends again every WB of this slice not yet answered, acks once those
+  WBs are answered, and sends again every other request not yet answered.
+
+The block drops, without an answer, every request of a core that reaches it
+before that core's FLUSH_OPEN. Until the acks are in, every RDS and RDX is
+answered RETRY, EVS is acknowledged without change, and a WB is written to
+memory as from an unlisted core, and TRK_STATUS[2] shows the flush. The first
+access that is served is therefore the first RDS or RDX after the 256 acks. The
+epoch bit toggles at a core reset alone and is cleared by a reset of both
+domains, and acks and fabric responses of the other epoch are dropped and
+counted.
 
 A fabric reset alone holds both halves of the bridge FIFOs in reset until both
 sides have seen its release. Meanwhile ``mem_req_valid`` and
@@ -302,11 +321,6 @@ again with the same version once the bridge is out of reset, and a caught READ
 ends its transaction in error (ERR to the requester). TRK_STATUS[0] is
 set. The reset is seen in the first core cycle of the synchronized fabric reset,
 and a second pulse before the bridge leaves reset is the same reset.
-
-Two reset cases are open in the specification (doc/design_review.rst). A
-fabric reset that overlaps a core reset counts as a reset of both domains, so
-no FLUSH is sent (L3), and a core reset alone while a caught WRITE waits to be
-sent again loses it (L4).
 
 Scan
 ----

@@ -174,7 +174,7 @@ Request flit (``reqN_flit``)
    * - [95:93]
      - op: 0 RDS (read shared), 1 RDX (read for ownership), 2 WB (writeback of
        an owned line), 3 EVS (clean eviction notice), 4 CFG_RD, 5 CFG_WR;
-       6 and 7 are answered ERR
+       6 FLUSH_OPEN (see Resets), which is never answered; 7 is answered ERR
    * - [92:85]
      - requesting core
    * - [84:43]
@@ -354,7 +354,9 @@ Requests
 
 A request is handled in one pass of its bank when it needs no other core's
 action and no fabric access. Otherwise it opens a transaction, which ends with
-a final update pass in the bank. The slice answers every request exactly once.
+a final update pass in the bank. The slice answers every request that it takes
+exactly once. FLUSH_OPEN and the requests that the ingress drops after a core
+reset (see Resets) are not taken.
 
 .. list-table::
    :header-rows: 1
@@ -403,11 +405,10 @@ a final update pass in the bank. The slice answers every request exactly once.
      - matched to the open transaction, taking no tracker entry and never
        answered RETRY: its fabric WRITE is sent before any fabric READ of that
        transaction, the transaction ends only after the write completes, and
-       the writer's answer is sent when the transaction ends, behind its
-       final update (or EVDONE) in the crossbar's tracker queue. The answer
-       is WB_ACK, or ERR after a fabric error response (see below). A WB
-       that the writer sends again after ERR therefore finds the line no
-       longer busy.
+       the writer is answered when the transaction ends. WB_ACK goes ahead of
+       the final update (or EVDONE) in the crossbar's tracker queue, and ERR,
+       after a fabric error response (see below), goes behind it, so a WB
+       that the writer sends again after ERR finds the line no longer busy.
    * - EVS
      - not busy
      - the requester's bit is cleared (its entry freed when empty), then
@@ -481,9 +482,12 @@ that could ever come free, so such a request is answered RETRY instead.
 
 Requests waiting for the bank. The requests waiting for one bank form one list
 in the order in which the tracker took their WAIT messages. Only the head of
-the list is replayed. A replay that is told to wait again stays at the head,
-and any other outcome takes the request off the list, so a later waiter is
-never decided before an older one. The list is replayed when the tracker takes
+the list is replayed. A replay that is told to wait again, or that finds its
+line busy, stays at the head, and any other outcome takes the request off the
+list, so a later waiter is never decided before an older one. A head that
+waits behind a busy line is replayed from the head once that line's
+transaction has ended, and at once if its wait reaches the tracker after that
+end. The list is replayed when the tracker takes
 the DONE of one of that bank's final updates or the message of its EVDONE
 pass, when it sends the end of one of its writebacks, and when it takes the
 outcome of a waiter's replay that does not wait again.
@@ -495,22 +499,33 @@ list ahead of an older one. This holds for new requests and for requests
 replayed from a busy line's waiting list, not for the waiters' own replays or
 the request that an EVDONE pass decides. Each bank keeps a count of these
 requests for every set in that set's replacement word, raised by each WAIT or
-EVICT outcome and lowered by each replay of a request that waited for the bank
-and by each EVDONE pass. A WAY_DISABLE write replays
-nothing: every waiter has either a busy candidate way or an older waiter ahead
-of it, and the end of that transaction or the older waiter's outcome replays
-the list.
+EVICT outcome, and by a head's replay that finds its line busy, and lowered by
+each replay of a request that waited for the bank and by each EVDONE pass. A
+WAY_DISABLE write replays nothing: every waiter has either a busy candidate way
+or an older waiter ahead of it, and the end of that transaction or the older
+waiter's outcome replays the list.
+
+Waiters of a line whose transaction ends. A final update or EVDONE pass that
+ends a transaction whose line still has waiting requests moves them to the end
+of the bank's list, in their order, and raises the set's count by their number
+in its own write. A waiter that already heads the bank's list stays there.
+Every later RDS or RDX of the set therefore waits for the bank behind them, and
+the line's waiters are decided oldest first, each by its replay at the head of
+the list. A queued writeback transaction on the line, which the bank already
+holds busy, is the exception: it takes the line next and keeps its waiting
+list.
 
 Grouped grants. When a read transaction (a miss or a recall for RDS) ends, its
 final update also grants up to three more waiting RDS requests for that line,
-the oldest ones, in one write, with entries added for new segments where free
-ways allow. A waiting reader that finds no free way is left waiting and is
-replayed after the update. Any other waiter is replayed, oldest first. A final
-update that ends in error grants no waiting reader, and every waiter is
-replayed, oldest first.
+the oldest ones whatever their segments, in one write, with entries added for
+new segments where free ways allow. A waiting reader that finds no free way
+stays waiting, and one that heads the bank's list is decided by its own replay
+instead. The waiters that the update does not grant move to the bank's
+list as above. A final update that ends in error grants no waiting reader.
 
 Deferred requests. A request that found its line busy but reaches the tracker
-after that line's transaction has ended is replayed at once.
+after that line's transaction has ended is replayed at once. While the line's
+moved waiters are not all decided, its replay waits for the bank behind them.
 
 End of a transaction. A transaction stays open until the tracker takes the
 DONE message of its final update. Requests waiting for the bank are replayed
@@ -529,6 +544,12 @@ bank one or five cycles after another, and never issues one whose set equals
 that of a pass it issued to that bank in the four cycles before. With passes
 every two cycles these are the last two passes. Every pass therefore sees the
 writes of all earlier passes to its set.
+
+Responses to one core keep their order. Between the two response channels, a
+grant (GNT_S or GNT_X) leaves the slice only after every WB_ACK and every ERR
+answering a WB that entered the other channel's queue before it has left. With
+WB_ACK queued ahead of the final update, a writer's WB_ACK therefore always
+leaves ahead of the grants that its write allows. Other responses are not held.
 
 Where requests meet:
 
@@ -569,10 +590,15 @@ testbench's core models keep them.
   writeback flag set (keeping a shared copy for RECALL_S); if it has a WB of
   the line not yet acknowledged it acks with the flag set; otherwise it acks
   with the flag clear.
-- A core answers FLUSH by sending WB for each owned line of this slice,
-  sending again each WB of this slice that has not been answered, because the
-  core reset before the FLUSH lost the WBs that the slice held, and dropping
-  every copy. It sends one ack once every one of those WBs has been answered.
+- A core answers FLUSH in this order. It drops every copy of this slice's
+  lines, and drops unanswered every invalidation of this slice that it still
+  holds. It sends FLUSH_OPEN on its request channel, then WB for each owned
+  line of this slice and again each WB of this slice that has not been
+  answered. It sends one ack once every one of those WBs has been answered.
+  It also sends again every other request of this slice that has not been
+  answered (RDS, RDX, EVS, CFG_RD, CFG_WR). Every answer that left the slice
+  before its core reset arrives ahead of the FLUSH (see Resets), so at the
+  FLUSH each unanswered request is known to be lost.
 - A core that receives RETRY sends the same request again later, and so does
   a core whose RDS or RDX is answered ERR. A core whose
   WB is answered ERR, which only a fabric error response causes, still owns
@@ -729,16 +755,37 @@ response, and it is not counted in TRK_COUNTS[23:16].
 Flush after a core reset. Other tiles' cores keep their caches through this
 slice's core reset, but the directory has forgotten them. A fabric reset that
 overlaps the core reset does not reset the cores either, and the slice cannot
-tell such a pair from the reset at power-on. So after every core reset, once
-the sweep is done, the tracker sends FLUSH to all 16 segments (mask 0xFFFF,
-transaction 63) and waits for 256 acks. Until then every RDS and RDX is
-answered RETRY, EVS is acknowledged without change, and each WB is written to
-memory as from a core that is not listed. TRK_STATUS[2] shows the flush. At
-power-on the cores hold nothing and ack the FLUSH at once.
+tell such a pair from the reset at power-on. So every core reset is followed by
+a flush:
 
-The WBs that the slice held at the core reset are lost with it, with their
-fabric WRITEs, caught or not. Their writers send them again on FLUSH (see
-Core-side rules), so the flush ends only after memory holds their data.
+1. Once the sweep is done, the slice grants its ingress credits and then waits
+   a quiet time of 1,024 core cycles. Within the quiet time the mesh and the
+   cores must deliver every flit that the slice sent before the reset, every
+   flit that a core sent to the slice before it, and the acks of the
+   invalidations among them that a core answers at once.
+2. The tracker then sends FLUSH to all 16 segments (mask 0xFFFF, transaction
+   63) and waits for 256 acks. TRK_STATUS[2] shows the flush.
+3. The ingress keeps one bit for each core, cleared by the core reset. A
+   FLUSH_OPEN sets its core's bit once the first FLUSH flit has left the
+   slice, and an earlier one is ignored. A request from a core whose bit is
+   clear is dropped without an answer, and its credit is returned.
+4. Until the 256 acks are in, every RDS and RDX is answered RETRY, EVS is
+   acknowledged without change, and each WB is written to memory as from a core
+   that is not listed.
+
+Acks that arrive before the FLUSH leaves name no transaction that expects acks,
+so they are dropped and counted in TRK_COUNTS. At power-on the cores hold
+nothing and send FLUSH_OPEN and the ack at once.
+
+The requests and WBs that the slice held at the reset are lost with it, with
+their fabric WRITEs, caught or not, and so are the requests that the ingress
+drops. Their cores send them again after FLUSH_OPEN (see Core-side rules), so
+each is answered once and the flush ends only after memory holds the cores'
+data. A grant that was on the mesh at the reset reaches its core ahead of the
+FLUSH, which then drops the line. A WB whose write completed but whose WB_ACK
+the reset lost is sent again and written again with the same version, and no
+core can hold a newer one, since no grant of the line left the slice after the
+write (see Ordering).
 
 Fabric reset. The fabric bridge synchronizes each domain's reset into the
 other. Both halves of each bridge FIFO stay in reset while either reset is
@@ -853,7 +900,9 @@ Bank (``dir_bank``), hub to bank. One pass may be issued every two cycles.
    * - ``in_victim_tag``
      - in
      - 27
-     - tag of the evicted line (EVDONE)
+     - tag of the evicted line (EVDONE); for an UPDATE, [15:0] marks the
+       bank's entries of the line's waiters that the pass moves to the bank's
+       list (see Waiters of a line whose transaction ends)
    * - ``in_grants``
      - in
      - 2
@@ -861,7 +910,8 @@ Bank (``dir_bank``), hub to bank. One pass may be issued every two cycles.
    * - ``in_grant_cores``
      - in
      - 24
-     - those readers, the first at [7:0]
+     - those readers, the first at [7:0]; for an EVDONE, [15:0] marks the
+       bank's entries of the waiters that the pass moves
    * - ``in_error``
      - in
      - 1
