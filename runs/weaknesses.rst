@@ -213,9 +213,11 @@ Still open after this fix:
 Left open by the fixes of L1 to L4, L9 and L10
 ----------------------------------------------
 
-The fixes are in runs/protocol_cases.rst. These cases stay open. The first
-three were found by the models and are kept as open cases of ``make
-model-open``; the others were found by reading and no run or model covers them.
+The fixes are in runs/protocol_cases.rst. These cases stayed open then. The
+first six are closed by the mends of runs/function_defects.rst (the moved
+waiters, the WB answer ahead of later grants, the quiet time and the open gate
+after a core reset), and the last still holds. The text below is as it was
+written.
 
 - A waiter behind a busy line can still be overtaken (``ORDER_BEHIND_BUSY_LINE``,
   pipeline model). Between a transaction's final update and the replay of the
@@ -251,6 +253,8 @@ model-open``; the others were found by reading and no run or model covers them.
 A matched writeback sent again on FLUSH
 ---------------------------------------
 
+Closed by runs/function_defects.rst.
+
 Found by a stress trial of the tracker set pool with two slots
 (runs/tracker_ports.rst), in ``core_reset`` seed 1; seeds 2 to 6 pass, and the
 RTL of f2612a9 passes seed 1::
@@ -270,6 +274,8 @@ it is not fixed.
 
 Grouped grants take one reader a segment
 ----------------------------------------
+
+Closed by runs/function_defects.rst.
 
 Found by reading the RTL for ``mutants-9`` (runs/mutants.rst), not by a run.
 The tracker builds a grouped grant only from waiting RDS requests whose
