@@ -484,31 +484,19 @@ pin-table`` writes the same comparison into doc/partition_pins.rst).
 Open items
 ----------
 
-- The block is not signed off. The bank's last run passes (``signoff-bank-5``)
-  on RTL that the protocol fixes will change again. The tracker's run
-  (``signoff-tracker-6``) is open on its four timing audits, which need about
-  thirteen hours on its 1,828 ports. The top's run (``signoff-top-2``) is open
-  on the static drop, on the partitions' open runs and on the mutants check,
-  which has since run and passed at every level on the rewritten RTL
-  (``mutants-7``). signoff/pending lists the rows.
-- The top's static drop reads 3.43% against 2.5% by the sign-off's model, and
-  2.33% by our own solver with the partitions' current spread along their
-  pin straps.
-- Two protocol weaknesses stay open: a replay that waits again can fall behind
-  a request woken meanwhile, and a WRITE answered with a fabric error response
-  leaves its writer unlisted. The review of the late interface changes holds
-  six open cases, three of high severity (L1, L3, L4 in
-  doc/design_review.rst).
+- The block is not signed off at every level on the mended RTL; the README
+  gives each level's last run. The tracker's four timing audits need about
+  thirteen hours on its ports and are 'tool:' rows in signoff/pending.
+- A line waiter can be granted after a later request of its channel that
+  waited for the bank (the bench's listed miss ``older_line_waiter``, row L9
+  of doc/design_review.rst).
+- After a core reset under load, the requests that the cores send again can
+  keep the response channels busy with RETRYs for tens of thousands of cycles.
 - The ``route-11`` top differs from the later builds with the same inputs,
   and the cause is not found (runs/late_layout.rst).
 - The drc check of every run covers a sample of a fifth of the die's windows.
-- Change A's layout (``eco-a-4``, runs/eco_a.rst) misses setup at SS by 2.0 ps
-  on one end, copies 3,780 cells for a change of some tens and routes every
-  signal net but the clock again. Its script is being rewritten.
-- Change B has no ECO layout, so ``make handoff REVISION=eco`` stops on its
-  missing database, and doc/partition_pins.rst covers the base only.
-- Neither change has a sign-off run, and the ECO revision has no flat timing
-  with its partitions' views.
+- Neither late change has a whole sign-off run on the mended base, and the ECO
+  revision has no flat timing with its partitions' views.
 - Each corner's SPEF comes from the kit's single extraction model, and the top's
   abstract is a rectangle in size (see Deliverables and Outline).
 - No test patterns were generated, and the chains' order is only in the
