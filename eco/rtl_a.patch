@@ -95,7 +95,7 @@
    logic [14:0] plru;
 +  logic [15:0] chained;
    logic        set_waiting;
-   logic        wait_add_q;
+   logic [3:0]  wait_add_q;
    logic        wait_sub_q;
 @@ -353,6 +354,7 @@
      .read_load   (stage1_read),

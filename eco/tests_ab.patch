@@ -1,7 +1,13 @@
 --- a/tb/tb_tests.sv
 +++ b/tb/tb_tests.sv
-@@ -1768,6 +1768,276 @@
-     final_checks();
+@@ -3239,10 +3239,282 @@
+       "fill":         run_fill();
+       "park_order":   run_park_order();
+       "wb_err_owner": run_wb_err_owner();
++      "victim_chain": run_victim_chain();
++      "stray_ack":    run_stray_ack();
+       default:        aweigh_tb.scoreboard.fail($sformatf("unknown test %s", name));
+     endcase
    endtask
  
 +  // VICTIMS AMONG CHAINED LINES
@@ -276,13 +282,4 @@
 +
    // DISPATCH
    task automatic run(string name);
-     pool_rate = 0;
-@@ -1792,6 +2062,8 @@
-       "fill":         run_fill();
-       "park_order":   run_park_order();
-       "wb_err_owner": run_wb_err_owner();
-+      "victim_chain": run_victim_chain();
-+      "stray_ack":    run_stray_ack();
-       default:        aweigh_tb.scoreboard.fail($sformatf("unknown test %s", name));
-     endcase
-   endtask
+     string cases [$];
