@@ -1071,3 +1071,48 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - eco_a.rst
+   * - ``route-17``
+     - e715a3e
+     - all, the mended RTL; bank placement density 0.58
+     - GDS; the same bytes from committed files in a second build
+     - +37.2 / +27.4 / +21.5
+     - 0
+     - +10.4 / +10.1 / +16.3
+     - 0
+     - 0
+     - 12,426 / 21,680 / 137,509
+     - function_defects.rst
+   * - ``checks-17``
+     - e715a3e
+     - all (``route-17``), flat
+     - equivalence, floorplan, flow gate, scan shift, reset, flat timing (SS
+       +3.9 ps, FF hold +10.1 ps), clock report, SLVT, FIFO proofs: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``eco-a-30``
+     - e715a3e
+     - ``dir_bank``, change A on the bank of ``route-17``
+     - GDS; both proofs pass
+     - -14.5
+     -
+     - +28.6 / +10.3
+     - 0
+     - 0
+     -
+     - function_defects.rst
+   * - ``eco-b-2``
+     - e715a3e
+     - ``dir_tracker``, change B on the tracker of ``route-17``
+     - GDS; both proofs pass
+     - +10.2
+     -
+     - +25.9 / +10.1
+     - 0
+     - 0
+     -
+     - function_defects.rst
