@@ -1116,3 +1116,27 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      -
      - function_defects.rst
+   * - ``signoff-tracker-fn-7``
+     - 585f164
+     - ``dir_tracker``, ``--only lock,design,bench,mutants,coverage``
+     - all pass: workload 1.713, latency 10, lines 98.3%, branches 95.0%,
+       mutants 27/30 and 16/20
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``signoff-bank-fn-7``
+     - 585f164
+     - ``dir_bank``, ``--only lock,design,bench,mutants,coverage``
+     - all pass: workload 1.713, latency 10, lines 100%, branches 99.5%,
+       mutants 26/30 and 15/20
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
