@@ -1140,3 +1140,16 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - function_defects.rst
+   * - ``signoff-bank-7``
+     - 585f164
+     - ``dir_bank`` of ``route-17``, whole run, ``--record``
+     - SIGNOFF PASS, 28 checks pass; workload 1.713, mutants 26/30 and 15/20,
+       lines 100%, branches 99.5%, IR 0.38%, 97.9 mW; the case
+       ``older_line_waiter`` is not among its runs
+     - +44.0
+     -
+     - +10.1
+     -
+     - 0
+     - 21,896 (die)
+     - function_defects.rst

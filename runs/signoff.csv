@@ -15,19 +15,19 @@ aweigh_dir,synth_cells,45793
 aweigh_dir,timed_endpoints,59088
 aweigh_dir,wire_length_um,1.41659e+06
 dir_bank,bench_hit_latency_cycles,10
-dir_bank,bench_requests_per_cycle,1.7
-dir_bank,cell_area_um2,6364.42
-dir_bank,core_area_um2,20480.1
-dir_bank,die_area_um2,21807
+dir_bank,bench_requests_per_cycle,1.71275
+dir_bank,cell_area_um2,6219.08
+dir_bank,core_area_um2,20566.9
+dir_bank,die_area_um2,21895.7
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,1
-dir_bank,hold_slack_ns,0.010087
+dir_bank,hold_slack_ns,0.010094
 dir_bank,period_ns,0.952
-dir_bank,power_mw,98.4573
-dir_bank,setup_slack_ns,0.024492
-dir_bank,synth_cells,36959
-dir_bank,timed_endpoints,23420
-dir_bank,wire_length_um,563687
+dir_bank,power_mw,97.8506
+dir_bank,setup_slack_ns,0.044032
+dir_bank,synth_cells,38169
+dir_bank,timed_endpoints,23528
+dir_bank,wire_length_um,539250
 dir_tracker,bench_hit_latency_cycles,10
 dir_tracker,bench_requests_per_cycle,1.7
 dir_tracker,cell_area_um2,20688.2
