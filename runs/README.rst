@@ -1153,3 +1153,16 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 21,896 (die)
      - function_defects.rst
+   * - ``signoff-top-3``
+     - 9c04b01
+     - ``aweigh_dir`` of ``route-17``, whole run, ``--record``
+     - SIGNOFF FAIL: 24 checks pass (slack, drc, lvs, routing, audits); bench,
+       gatesim, coverage and mutants fail on ``older_line_waiter``, then still
+       in ``cases_order``; levels finds no partition run of these GDS files
+     - +20.9
+     -
+     - +15.8
+     -
+     - 0
+     -
+     - function_defects.rst

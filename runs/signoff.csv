@@ -1,19 +1,19 @@
 name,figure,value
 aweigh_dir,bench_hit_latency_cycles,10
-aweigh_dir,bench_requests_per_cycle,1.7
-aweigh_dir,cell_area_um2,13683.7
+aweigh_dir,bench_requests_per_cycle,1.71275
+aweigh_dir,cell_area_um2,14399.5
 aweigh_dir,core_area_um2,291600
 aweigh_dir,die_area_um2,296284
 aweigh_dir,excepted_endpoints,740
 aweigh_dir,exceptions,7
-aweigh_dir,hold_slack_ns,0.009
+aweigh_dir,hold_slack_ns,0.015793
 aweigh_dir,max_delays_ns,0.952
 aweigh_dir,period_ns,0.952
-aweigh_dir,power_mw,442.262
-aweigh_dir,setup_slack_ns,0.030856
-aweigh_dir,synth_cells,45793
-aweigh_dir,timed_endpoints,59088
-aweigh_dir,wire_length_um,1.41659e+06
+aweigh_dir,power_mw,9.32876
+aweigh_dir,setup_slack_ns,0.020889
+aweigh_dir,synth_cells,48044
+aweigh_dir,timed_endpoints,61036
+aweigh_dir,wire_length_um,1.41147e+06
 dir_bank,bench_hit_latency_cycles,10
 dir_bank,bench_requests_per_cycle,1.71275
 dir_bank,cell_area_um2,6219.08
