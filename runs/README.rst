@@ -1154,7 +1154,7 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 21,896 (die)
      - function_defects.rst
    * - ``signoff-top-3``
-     - 9c04b01
+     - 4f87f8e
      - ``aweigh_dir`` of ``route-17``, whole run, ``--record``
      - SIGNOFF FAIL: 24 checks pass (slack, drc, lvs, routing, audits); bench,
        gatesim, coverage and mutants fail on ``older_line_waiter``, then still

@@ -167,8 +167,8 @@ errors, since the sign-off wants every run to pass with no mutant on. The case
 therefore runs alone as a listed miss, outside the sign-off's runs, and
 stands in signoff/pending as the project's own row.
 
-The top's whole run on ``route-17`` (``signoff-top-3``, started at c351646's
-parent, before the case left ``cases_order``) ends in SIGNOFF FAIL. Its
+The top's whole run on ``route-17`` (``signoff-top-3``, started at 4f87f8e,
+before the case left ``cases_order``) ends in SIGNOFF FAIL. Its
 layout checks pass: slack (+20.9 ps setup, +15.8 ps hold), drc, lvs, routing,
 ir, power, equivalence, crossings, the four timing audits, placement and
 macros. bench and gatesim fail, and coverage and mutants end in errors, all on
