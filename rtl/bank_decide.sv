@@ -212,11 +212,12 @@ module bank_decide
   logic retry;
 
   // While requests of the set wait for the bank or an eviction, a read of the
-  // set waits behind them, unless it is one of them or the request of an
-  // EVDONE.
+  // set whose line is not busy waits behind them, unless it is one of them or
+  // the request of an EVDONE. A read of a busy line waits behind the line's
+  // transaction in every case, and moves behind the bank's list when it ends.
   logic held_back;
 
-  assign held_back        = set_waiting && is_read && (is_core || (is_replay && !waiter_replay));
+  assign held_back        = set_waiting && is_read && !line_busy && (is_core || (is_replay && !waiter_replay));
   assign open_line        = is_request && !line_busy && !held_back;
   assign own_by_requester = line_owned && requester_listed;
   assign read_shared      = open_line && is_rds && any_hit && !line_owned;
@@ -257,7 +258,7 @@ module bank_decide
   assign out_evs_clear = open_line && is_evs && any_hit;
   assign out_evs_ack   = is_request && is_evs && !(open_line && any_hit);
   assign out_bad       = is_request && bad_op;
-  assign want_defer    = is_request && line_busy && is_read && !held_back;
+  assign want_defer    = is_request && line_busy && is_read;
   assign want_miss     = read_miss && !no_way;
   assign want_inval    = (read_recall && !no_way) || (open_line && is_rdx && !own_by_requester && (line_owned || others));
   assign want_wb       = open_line && is_wb;

@@ -741,8 +741,18 @@ module trk_control (
   assign build_abort = build_state == BUILD_CHECK && !finished[build_entry];
   assign build_bank = build_entry[5:4];
 
+  // The grouped grant takes readers of the line from the front of its waiting
+  // order and stops at its oldest waiting RDX, so that no reader is granted
+  // ahead of an older RDX of its channel.
+  logic [15:0] grant_writers;   // waiting RDX requests of the line
+  logic [15:0] grant_allowed;   // readers older than every one of them
+
   always_comb begin
     for (int local_entry = 0; local_entry < 16; local_entry++) begin
+      grant_writers[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
+                                && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
+                                && !entry_rds[{build_bank, 4'(local_entry)}]
+                                && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0;
       grant_candidates[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
                                    && !park_for_bank[{build_bank, 4'(local_entry)}]
                                    && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
@@ -750,11 +760,12 @@ module trk_control (
                                    && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0;
     end
     for (int local_entry = 0; local_entry < 16; local_entry++) begin
-      grant_pick[local_entry] = grant_candidates[local_entry] && (older[{build_bank, 4'(local_entry)}] & grant_candidates) == '0;
+      grant_allowed[local_entry] = grant_candidates[local_entry] && (older[{build_bank, 4'(local_entry)}] & grant_writers) == '0;
+      grant_pick[local_entry] = grant_allowed[local_entry] && (older[{build_bank, 4'(local_entry)}] & grant_candidates) == '0;
     end
   end
 
-  assign grant_found = grant_candidates != '0;
+  assign grant_found = grant_allowed != '0;
   assign grant_local = encode16(grant_pick);
   assign grant_entry = {build_bank, grant_local};
   assign build_send = build_state == BUILD_DATA && build_job != JOB_ACK;
