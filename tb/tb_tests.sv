@@ -3158,6 +3158,7 @@ module tb_tests;
         cases.push_back("waiter_before_new_rdx");
         cases.push_back("grouped_grant_oldest_readers");
         cases.push_back("head_replay_behind_update");
+        cases.push_back("older_line_waiter");
       end
       default: cases.push_back(name);
     endcase
