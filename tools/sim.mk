@@ -11,7 +11,7 @@ SIM_CASES   := fabric_reset_resend l3_overlapping_resets l4_caught_write_core_re
                older_line_waiter
 # Cases that fail and stay in as listed misses, kept out of the sign-off's runs: with one run
 # failing, the sign-off measures neither coverage nor mutants. sim-all runs each alone.
-SIM_OPEN    := older_line_waiter
+SIM_OPEN    :=
 SIM_DIR     := build/tb
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 0.952
