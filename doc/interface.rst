@@ -493,11 +493,13 @@ pass, when it sends the end of one of its writebacks, and when it takes the
 outcome of a waiter's replay that does not wait again.
 
 While requests of a set wait for the bank or for an eviction, every RDS or RDX
-of that set waits for the bank too, behind them, whether its line is busy or
-not, so that a new request never takes a way or a place in a line's waiting
-list ahead of an older one. This holds for new requests and for requests
-replayed from a busy line's waiting list, not for the waiters' own replays or
-the request that an EVDONE pass decides. Each bank keeps a count of these
+of that set whose line is not busy waits for the bank too, behind them, so that
+a new request never takes a way ahead of an older one. This holds for new
+requests and for requests replayed from a busy line's waiting list, not for the
+waiters' own replays or the request that an EVDONE pass decides. A read of a
+busy line waits behind that line's transaction in every case. It is newer than
+every request in the bank's list, and moves behind them when the transaction
+ends, so it can never be decided ahead of an older request of its line. Each bank keeps a count of these
 requests for every set in that set's replacement word, raised by each WAIT or
 EVICT outcome, and by a head's replay that finds its line busy, and lowered by
 each replay of a request that waited for the bank and by each EVDONE pass. A
@@ -518,7 +520,9 @@ list.
 Grouped grants. When a read transaction (a miss or a recall for RDS) ends, its
 final update also grants up to three more waiting RDS requests for that line,
 the oldest ones whatever their segments, in one write, with entries added for
-new segments where free ways allow. A waiting reader that finds no free way
+new segments where free ways allow. Only readers older than every waiting RDX
+of the line are granted, so that no reader passes an older RDX of its
+channel. A waiting reader that finds no free way
 stays waiting, and one that heads the bank's list is decided by its own replay
 instead. The waiters that the update does not grant move to the bank's
 list as above. A final update that ends in error grants no waiting reader.
