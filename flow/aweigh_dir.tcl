@@ -51,6 +51,15 @@ set notch_wide_spacing 0.072
 set setup_margin 15
 set routed_setup_floor 10
 
+# CLOCK PIN DELAYS
+# The paths into the lower row of partitions run up to 500 um, from the hub's relays to the
+# tracker's message inputs and from the scan ports at the lower left to the scan inputs of banks
+# 2 and 3, and missed by up to 95 ps on global routes, while the tracker's outputs kept 111 ps.
+# Two BUFx8 in front of each of the three clock pins move their capture later, and leave the
+# paths among them as they were. Repaired on global routes, the top then went from -111.4 to
+# +14.7 ps at the slow corner.
+set clock_pin_delays {u_tracker 2 u_bank2 2 u_bank3 2}
+
 # SCAN
 source constraints/scan_chains.tcl
 set scan_domains [list core_clk $scan_count(TOP_CORE_CHAINS) fabric_clk $scan_count(TOP_FABRIC_CHAINS)]

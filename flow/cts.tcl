@@ -128,6 +128,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# CLOCK PIN DELAYS
+# A partition listed in clock_pin_delays takes that many buffers in front of its clock pin, so
+# that it is clocked later than the tree balanced it.
+if {![info exists clock_pin_delays]} { set clock_pin_delays {} }
+foreach {part count} $clock_pin_delays {
+  set box [[[$block findInst $part] findITerm core_clk] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    insert_buffer -load_pins [get_pins $part/core_clk] -buffer_cell BUFx8_ASAP7_75t_R -location $location \
+      -buffer_name clock_delay_${part}_$stage -net_name clock_delay_${part}_$stage
+  }
+}
+if {$clock_pin_delays ne {}} {
+  detailed_placement
+  global_connect
+}
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean arrival at the registers once the tree is built.
 set ::clock_tree_built 1
