@@ -3122,6 +3122,122 @@ module tb_tests;
     final_checks();
   endtask
 
+  // READERS BEHIND AN OLDER RDX
+  // The READ of core P's RDS miss is held while RDS and RDX requests of the
+  // line arrive, each on its core's own channel, and wait behind the miss.
+  // The final update may grant waiting readers, but on each request channel
+  // the line must be granted in the order in which that channel brought its
+  // requests, so no reader may be granted ahead of an older RDX of its
+  // channel.
+  task automatic readers_behind_rdx(int set, int requester, int waiters [$], int ops [$], output bit wrong);
+    int x;
+    int start;
+    int from;
+    int unsigned version;
+    string order;
+    int arrival [2][$];
+    int seen [2][$];
+    x = line(3, set, 1806);
+    watch(x);
+    from = event_line.size();
+    arrival[requester / SEG_CORES % 2].push_back(requester);
+    foreach (waiters[i]) arrival[waiters[i] / SEG_CORES % 2].push_back(waiters[i]);
+
+    aweigh_tb.fabric.hold_line = x;
+    request(requester, RDS, x, requester / SEG_CORES % 2);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.read_count[x] == 0) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no READ for line %0d", x));
+        return;
+      end
+      cycles(1);
+    end
+    order = "";
+    foreach (waiters[i]) begin
+      request(waiters[i], ops[i], x, waiters[i] / SEG_CORES % 2);
+      order = $sformatf("%s %s %0d", order, op_name(ops[i]), waiters[i]);
+      cycles(10);
+    end
+    cycles(40);
+    foreach (waiters[i])
+      if (aweigh_tb.scoreboard.pending_op(waiters[i], x) < 0)
+        aweigh_tb.scoreboard.fail($sformatf("bench: core %0d was answered on line %0d before the READ returned", waiters[i], x));
+    aweigh_tb.fabric.hold_line = -1;
+    wait_idle();
+
+    for (int i = from; i < event_line.size(); i++)
+      if (event_line[i] == x && (event_kind[i] == int'(RSP_GNT_S) || event_kind[i] == int'(RSP_GNT_X)))
+        seen[event_core[i] / SEG_CORES % 2].push_back(event_core[i]);
+
+    // Readers ahead of every RDX still go with the final update
+    version = aweigh_tb.fabric.read_delivered[x];
+    foreach (waiters[w]) begin
+      int unsigned data;
+      if (ops[w] != RDS) break;
+      data = 0;
+      for (int i = from; i < event_line.size(); i++)
+        if (event_line[i] == x && event_core[i] == waiters[w] && event_kind[i] == int'(RSP_GNT_S)) data = event_data[i];
+      if (data != version)
+        aweigh_tb.scoreboard.fail($sformatf("core %0d, a reader ahead of every RDX of line %0d, was granted with data %h, not the READ's version %h, so the final update did not grant it",
+                                            waiters[w], x, data, version));
+    end
+
+    wrong = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      $display("line %0d after RDS %0d,%s: req%0d brought %s, granted %s", x, requester, order, channel,
+               core_list(arrival[channel]), core_list(seen[channel]));
+      if (core_list(seen[channel]) != core_list(arrival[channel])) begin
+        wrong = 1;
+        aweigh_tb.scoreboard.fail($sformatf("line %0d on req%0d granted to cores %s, not in the order %s of their requests (waiters%s)",
+                                            x, channel, core_list(seen[channel]), core_list(arrival[channel]), order));
+      end
+    end
+  endtask
+
+  task automatic run_grant_behind_older_rdx();
+    int requester;
+    int writer;
+    int writer_odd;
+    int readers [3];
+    int other;
+    int failed [$];
+    bit wrong;
+    fail_grace = 20000;
+    requester = core_of(3, 6);
+    writer = core_of(2, 6);
+    writer_odd = core_of(7, 6);
+    readers[0] = core_of(4, 6);
+    readers[1] = core_of(8, 6);
+    readers[2] = core_of(9, 6);
+    other = core_of(5, 6);
+    wait_ready();
+
+    // RDX first, one reader after it
+    readers_behind_rdx(80, requester, '{writer, readers[0]}, '{RDX, RDS}, wrong);
+    if (wrong) failed.push_back(1);
+
+    // RDX second, a reader on each side
+    readers_behind_rdx(81, requester, '{readers[0], writer, readers[1]}, '{RDS, RDX, RDS}, wrong);
+    if (wrong) failed.push_back(2);
+
+    // RDX first, two readers after it
+    readers_behind_rdx(82, requester, '{writer, readers[0], readers[1]}, '{RDX, RDS, RDS}, wrong);
+    if (wrong) failed.push_back(3);
+
+    // A reader of the other channel between the RDX and a reader of its own
+    readers_behind_rdx(83, requester, '{writer, other, readers[0]}, '{RDX, RDS, RDS}, wrong);
+    if (wrong) failed.push_back(4);
+
+    // All on req1, with the requester
+    readers_behind_rdx(84, requester, '{writer_odd, readers[2]}, '{RDX, RDS}, wrong);
+    if (wrong) failed.push_back(5);
+
+    $display("patterns with a reader granted ahead of an older RDX of its channel: %s",
+             failed.size() == 0 ? "none" : core_list(failed));
+    final_checks();
+  endtask
+
   // CASE GROUPS
   // A group runs its cases one after another in one simulation. Every case
   // after the first starts as it would alone: the slice is reset twice, both
@@ -3159,6 +3275,7 @@ module tb_tests;
         cases.push_back("grouped_grant_oldest_readers");
         cases.push_back("head_replay_behind_update");
         cases.push_back("older_line_waiter");
+        cases.push_back("grant_behind_older_rdx");
       end
       default: cases.push_back(name);
     endcase
@@ -3236,6 +3353,7 @@ module tb_tests;
       "head_replay_behind_update": run_head_replay_behind_update();
       "older_line_waiter": run_older_line_waiter();
       "grouped_grant_oldest_readers": run_grouped_grant_oldest_readers();
+      "grant_behind_older_rdx": run_grant_behind_older_rdx();
       "fill":         run_fill();
       "park_order":   run_park_order();
       "wb_err_owner": run_wb_err_owner();
