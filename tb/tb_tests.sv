@@ -3238,6 +3238,112 @@ module tb_tests;
     final_checks();
   endtask
 
+  // DEFERRED DURING THE FINAL PASS
+  // Core A's RDX of line X holds it busy while the sole sharer keeps its INV
+  // ack. Core Y1 sends RDX of X on req0 a given delay after the ack is let go
+  // (before it, when the delay is negative), and core Y2 a given gap after
+  // Y1, also on req0. Over the sweep Y1 finds X busy shortly before A's final
+  // update, so that its DEFER may reach the tracker after the update has
+  // taken the line's waiters. X must go to A, Y1 and Y2 in turn. The last
+  // owner writes X back, so every run starts from an absent line.
+  task automatic deferred_behind_final_pass(int x, int delay, int gap, output bit wrong, output int update_seen);
+    int sharer;
+    int taker;
+    int first;
+    int second;
+    int flits;
+    int start;
+    int from;
+    int released;
+    int expected [$];
+    int seen [$];
+    sharer = core_of(1, 11);
+    taker = core_of(3, 11);
+    first = core_of(4, 11);
+    second = core_of(6, 11);
+    expected = '{taker, first, second};
+    wrong = 0;
+    update_seen = -1;
+    from = event_line.size();
+    request(sharer, RDS, x);
+    wait_idle();
+
+    // A's transaction on X
+    flits = aweigh_tb.cores.inv_flits[x];
+    aweigh_tb.cores.hold_ack_line = x;
+    request(taker, RDX, x, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.inv_flits[x] == flits) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no INV for the RDX of core %0d", taker));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(20);
+
+    // The ack, Y1 and Y2, at cycles counted from the ack's release
+    released = aweigh_tb.scoreboard.cycle - (delay < 0 ? delay : 0);
+    for (int t = delay < 0 ? delay : 0; t <= 0 || t <= delay + gap; t++) begin
+      if (t == 0) aweigh_tb.cores.hold_ack_line = -1;
+      if (t == delay) request(first, RDX, x, 0);
+      if (t == delay + gap) request(second, RDX, x, 0);
+      cycles(1);
+    end
+    wait_idle();
+
+    for (int i = from; i < event_line.size(); i++) begin
+      if (event_line[i] != x || event_kind[i] != int'(RSP_GNT_X)) continue;
+      seen.push_back(event_core[i]);
+      if (event_core[i] == taker) update_seen = event_cycle[i] - released;
+    end
+    wrong = core_list(seen) != core_list(expected);
+    if (wrong)
+      $display("delay %0d gap %0d: line %0d granted to %s, expected %s", delay, gap, x, core_list(seen),
+               core_list(expected));
+
+    if (seen.size() != 0) request(seen[$], WB, x);
+    wait_idle();
+  endtask
+
+  // A's grant leaves the slice a fixed time after its final update, and Y1
+  // reaches its bank a fixed time after it is sent, so the two cycles, both
+  // counted from the ack's release, show where Y1 met the update.
+  task automatic run_deferred_during_final_pass();
+    int x;
+    int failed [$];
+    // The sweep goes on after the first failure to show every delay that fails.
+    fail_grace = 400000;
+    cycle_limit = 400000;
+    wait_ready();
+    x = line(1, 70, 1805);
+    watch(x);
+    for (int delay = -12; delay <= 16; delay++) begin
+      int gaps [$];
+      int earliest;
+      int latest;
+      earliest = 1 << 30;
+      latest = -1;
+      for (int gap = 1; gap <= 30; gap++) begin
+        bit wrong;
+        int update_seen;
+        deferred_behind_final_pass(x, delay, gap, wrong, update_seen);
+        if (wrong) gaps.push_back(gap);
+        if (update_seen < earliest) earliest = update_seen;
+        if (update_seen > latest) latest = update_seen;
+      end
+      $display("delay %0d: A granted %0d to %0d cycles after the ack was let go, Y2 granted ahead of Y1 at gaps %s",
+               delay, earliest, latest, gaps.size() == 0 ? "none" : core_list(gaps));
+      if (gaps.size() != 0) failed.push_back(delay);
+    end
+    $display("delays with Y2 granted ahead of Y1: %s", failed.size() == 0 ? "none" : core_list(failed));
+    if (failed.size() != 0)
+      aweigh_tb.scoreboard.fail($sformatf("RDX deferred during the final pass granted after a later RDX of its channel (delays %s)",
+                                          core_list(failed)));
+    final_checks();
+    cycle_limit = 40000;
+  endtask
+
   // CASE GROUPS
   // A group runs its cases one after another in one simulation. Every case
   // after the first starts as it would alone: the slice is reset twice, both
@@ -3353,6 +3459,7 @@ module tb_tests;
       "head_replay_behind_update": run_head_replay_behind_update();
       "older_line_waiter": run_older_line_waiter();
       "grouped_grant_oldest_readers": run_grouped_grant_oldest_readers();
+      "deferred_during_final_pass": run_deferred_during_final_pass();
       "grant_behind_older_rdx": run_grant_behind_older_rdx();
       "fill":         run_fill();
       "park_order":   run_park_order();
