@@ -50,6 +50,11 @@ set notch_wide_spacing 0.072
 # 15 ps and repairs a routed layout that keeps less than 10.
 set setup_margin 15
 set routed_setup_floor 10
+# Flat timing reads hold at the top's ports up to 10 ps worse than the top does with the
+# partitions' views, since there the port budgets count from the mean clock arrival of every
+# register, the partitions' included, and those are clocked later (clock pin delays below).
+# The routed top therefore keeps 10 ps of hold.
+set routed_hold_floor 10
 
 # CLOCK PIN DELAYS
 # The paths into the lower row of partitions run up to 500 um, from the hub's relays to the

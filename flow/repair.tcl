@@ -29,6 +29,7 @@ extract_for_timing $rcx_rules
 report_corners routed
 
 # MISSES
+if {![info exists routed_hold_floor]} { set routed_hold_floor 0 }
 set limits [with_scan_enable_live {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }]
@@ -36,7 +37,7 @@ set misses 0
 foreach corner $repair_corners {
   foreach side {max min} {
     set worst [worst_slack $side $corner]
-    set floor [expr {$side eq "max" ? $routed_setup_floor : 0}]
+    set floor [expr {$side eq "max" ? $routed_setup_floor : $routed_hold_floor}]
     if {$worst ne "" && $worst < $floor} { incr misses }
   }
 }
