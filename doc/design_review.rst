@@ -289,16 +289,20 @@ runs/weaknesses.rst.
        of the set behind them (Requests waiting for the bank; 1ed7b22,
        b63b1a9, adb7152, 30e459d); the waiters of a line whose transaction
        ends move to the bank's list, and a head that finds its line busy
-       keeps the head (11c4634, 6c6fa3f). A line waiter that a later request
-       of its channel passed into the bank's list is still granted after it:
-       open
+       keeps the head (11c4634, 6c6fa3f); a read of a busy line waits behind
+       the line even while its set has waiters for the bank, and a grouped
+       grant grants no reader newer than a waiting RDX of the line (ab1b57d).
+       A request deferred just before its line's final update reaches the
+       bank, and taken by the tracker after the update took the line's
+       waiters, can still be passed by a later request of its channel: open
      - run ``cases_order``, cases ``l9_new_request_overtakes``,
-       ``l9_replay_waits_again``, ``park_order`` and
-       ``deferred_read_behind_eviction``; pipeline model, faults
+       ``l9_replay_waits_again``, ``park_order``,
+       ``deferred_read_behind_eviction``, ``waiter_before_new_rdx``,
+       ``head_replay_behind_update``, ``older_line_waiter`` and
+       ``grant_behind_older_rdx``; pipeline model, faults
        ``REPLAY_ALL_WAITERS``, ``HOLD_NEW_READS``, ``MOVE_WAITERS``,
-       ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``; cases
-       ``waiter_before_new_rdx``, ``head_replay_behind_update``, and
-       ``older_line_waiter`` (a listed miss)
+       ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``; case
+       ``deferred_during_final_pass`` (a listed miss)
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.

@@ -487,9 +487,9 @@ Open items
 - The block is not signed off at every level on the mended RTL; the README
   gives each level's last run. The tracker's four timing audits need about
   thirteen hours on its ports and are 'tool:' rows in signoff/pending.
-- A line waiter can be granted after a later request of its channel that
-  waited for the bank (the bench's listed miss ``older_line_waiter``, row L9
-  of doc/design_review.rst).
+- A request deferred just before its line's final update reaches the bank can
+  be granted after a later request of its channel (the bench's listed miss
+  ``deferred_during_final_pass``, row L9 of doc/design_review.rst).
 - After a core reset under load, the requests that the cores send again can
   keep the response channels busy with RETRYs for tens of thousands of cycles.
 - The ``route-11`` top differs from the later builds with the same inputs,
