@@ -14,7 +14,9 @@ set router_outputs [get_ports -filter "direction == output" {req* rsp* inv* ack*
 set_input_delay {*}$core_outside -max 380 $router_inputs
 set_input_delay {*}$core_outside -min 0 $router_inputs
 set_output_delay {*}$core_outside -max 380 $router_outputs
-set_output_delay {*}$core_outside -min 0 $router_outputs
+# The router outputs hold 40 ps past the reference. Timed flat, with the partitions' registers
+# in the mean, the reference falls in a partition's tree, later and with less common path.
+set_output_delay {*}$core_outside -min -40 $router_outputs
 
 # Memory side
 set memory_inputs [get_ports -filter "direction == input" mem_*]

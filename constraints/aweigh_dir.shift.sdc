@@ -24,6 +24,7 @@ set_input_delay {*}$core_outside -max 3200 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 3200 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+set_output_delay {*}$core_outside -min -40 [get_ports -filter "direction == output" {req* rsp* inv* ack*}]
 
 # Fabric domain
 set fabric_inputs [concat [get_ports -filter "direction == input" mem_*] $fabric_chain_inputs]
