@@ -52,6 +52,7 @@ build_clock_tree $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_b
 # register files' channel and read 0.6% of static drop there, so each further buffer of a
 # macro starts four rows lower, on rails of its own.
 set copies 0
+set feeds {}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set buffers_of [dict create]
 foreach held $held_clock_pins {
@@ -110,6 +111,7 @@ foreach held $held_clock_pins {
   set net [odb::dbNet_create $block sram_clock_${copies}_net]
   $net setSigType CLOCK
   [$copy findITerm A] connect $feed
+  lappend feeds [$feed getName]
   [$copy findITerm Y] connect $net
   $iterm connect $net
   $copy setLocation $x $y
@@ -117,6 +119,23 @@ foreach held $held_clock_pins {
   incr copies
 }
 puts "clock: [llength $held_clock_pins] SRAM clock pins on the register tree, $copies leaf copies"
+
+# A tree buffer that feeds SRAM clock buffers spread over the macros can be one of the tree's
+# small ones: in the bank a BUFx4 feeding five of them over 66 um rose with 117 ps of slew and
+# clocked its other branch 40 ps after the rest of the tree. One whose slew passes 60 ps at the
+# slow corner takes the SRAM buffers' size.
+estimate_parasitics -placement
+foreach name [lsort -unique $feeds] {
+  foreach candidate [[$block findNet $name] getITerms] {
+    set upper [$candidate getInst]
+    if {![$candidate isOutputSignal] || ![string match BUF* [[$upper getMaster] getName]]} { continue }
+    set slew [get_property [get_pins [$upper getName]/Y] slew_max]
+    if {$slew > 60 && [[$upper getMaster] getName] ne $macro_clock_buffer} {
+      puts "clock: [$upper getName] feeds SRAM clock buffers at [format %.1f $slew] ps, now $macro_clock_buffer"
+      replace_cell [$upper getName] $macro_clock_buffer
+    }
+  }
+}
 detailed_placement
 global_connect
 balance_clock_tree $clock_max_skew
