@@ -35,6 +35,10 @@ const
   -- false lets a new read of a set take a way ahead of the set's waiters
   HOLD_NEW_READS: true;
 
+  -- false gives the hold before ab1b57d: a read of a busy line also waits for the bank, not
+  -- behind its line, while its set has waiters
+  BUSY_LINE_FIRST: true;
+
   -- false gives the end of a transaction before the fix: its waiters are replayed when the
   -- tracker takes the final pass's DONE, and the bank meanwhile decides new requests of the
   -- line as if none waited
@@ -50,6 +54,10 @@ const
   -- true gives the grouped grant before the fix: at most one reader of each segment other
   -- than the requester's
   GRANT_BY_SEGMENT: false;
+
+  -- false gives the grouped grant before ab1b57d: the oldest waiting readers, also those
+  -- behind a waiting RDX of the line
+  GRANT_STOPS_AT_WRITER: true;
 
   -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
   -- used as its message is taken
@@ -303,8 +311,8 @@ begin
   endif;
 end;
 
--- an RDX that takes its line or joins its waiting list must not pass an older RDX of its
--- channel that waits for the bank or an eviction
+-- an RDX that takes its line, or joins its waiting list by the old hold, must not pass an
+-- older RDX of its channel that waits for the bank or an eviction
 procedure CheckNotAhead(c: Core; l: Line);
 var ahead: boolean;
 begin
@@ -452,8 +460,9 @@ begin
   s := SegOf(p.core);
 
   -- a read of a set with waiters waits behind them, unless it is one of them or the
-  -- request of an EVDONE
+  -- request of an EVDONE, or its line is busy
   if HOLD_NEW_READS & p.waiting > 0 & p.op != WB &
+     !(BUSY_LINE_FIRST & LineBusy(p.ways, p.line)) &
      (p.kind = CORE_PASS | (p.kind = REPLAY_PASS & !marked[p.txn])) then
     if p.kind = CORE_PASS & !p.hasTxn then
       Retry(p.core, p.op, p.line);
@@ -564,19 +573,23 @@ begin
   evictBusy := true;
 end;
 
--- Each of the oldest GRANT_MAX waiting readers of the line must be granted, unless it finds
--- no entry of its segment and no free way. Without MOVE_WAITERS a DEFER can still join the
--- list after the pass was queued, too late for its grants.
+-- Each of the oldest GRANT_MAX waiting readers of the line ahead of its oldest waiting RDX
+-- must be granted, unless it finds no entry of its segment and no free way. Without
+-- MOVE_WAITERS a DEFER can still join the list after the pass was queued, too late for its
+-- grants.
 procedure CheckGroupedGrant(var p: Pass);
 var
   n: 0..TXN_COUNT;
   w: Txn;
+  writer: boolean;
 begin
   n := 0;
+  writer := false;
   alias x: txn[p.txn] do
     for i: 0..TXN_COUNT-1 do
-      if i < x.waitCount & i < p.listed then
+      if i < x.waitCount & i < p.listed & !writer then
         w := x.waiters[i];
+        writer := GRANT_STOPS_AT_WRITER & txn[w].op = RDX;
         if txn[w].op = RDS & !KeptHead(w) & n < GRANT_MAX then
           n := n + 1;
           assert p.message.granted[w] |
@@ -700,8 +713,12 @@ begin
   if p.kind != UPDATE_PASS & p.hasTxn then
     marked[p.txn] := p.message.kind = M_WAIT | head;
   endif;
+  -- With BUSY_LINE_FIRST an RDX of a busy line is deferred even while an older RDX of its
+  -- channel waits for the bank. It joins the bank's list behind that one when the line's
+  -- transaction ends, so its order is only checked when it is granted.
   if p.kind != UPDATE_PASS & p.op = RDX then
-    if p.message.kind = M_MISS | p.message.kind = M_INVAL | p.message.kind = M_EVICT | p.message.kind = M_DEFER then
+    if p.message.kind = M_MISS | p.message.kind = M_INVAL | p.message.kind = M_EVICT |
+       (p.message.kind = M_DEFER & !BUSY_LINE_FIRST) then
       CheckNotAhead(p.core, p.line);
     endif;
     core[p.core].waited := p.message.kind = M_WAIT | p.message.kind = M_EVICT | head;
@@ -1172,6 +1189,7 @@ ruleset t: Txn do
     n: 0..GRANT_MAX;
     used: array [Segment] of boolean;
     g: Txn;
+    writer: boolean;
   begin
     txn[t].state := UPDATING;
     if t = EVICT_TXN then
@@ -1182,9 +1200,11 @@ ruleset t: Txn do
         n := 0;
         for s: Segment do used[s] := false; endfor;
         used[SegOf(txn[t].core)] := true;
+        writer := false;
         for i: 0..TXN_COUNT-1 do
-          if i < txn[t].waitCount & n < GRANT_MAX then
+          if i < txn[t].waitCount & n < GRANT_MAX & !writer then
             g := txn[t].waiters[i];
+            writer := GRANT_STOPS_AT_WRITER & txn[g].op = RDX;
             if txn[g].op = RDS & !KeptHead(g) & !(GRANT_BY_SEGMENT & used[SegOf(txn[g].core)]) then
               treq.items[treq.count-1].grants[n] := g;
               n := n + 1;
