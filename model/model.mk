@@ -45,10 +45,12 @@ MODEL_FAULTS := \
   pipeline:MOVE_WAITERS:true:false \
   pipeline:COUNT_MOVED_WAITERS:true:false \
   pipeline:GRANT_BY_SEGMENT:false:true \
-  pipeline:HEAD_KEEPS_PLACE:true:false
+  pipeline:HEAD_KEEPS_PLACE:true:false \
+  pipeline:GRANT_STOPS_AT_WRITER:true:false
 
-# each open case, turned on by one switch, must still make its model fail (none at present)
-MODEL_OPEN :=
+# each open case, turned on by one switch, must still make its model fail
+MODEL_OPEN := \
+  pipeline:CHECK_BANK_WRITERS:false:true
 
 .PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))
 .SECONDARY:

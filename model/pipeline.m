@@ -59,6 +59,10 @@ const
   -- behind a waiting RDX of the line
   GRANT_STOPS_AT_WRITER: true;
 
+  -- true also checks a grouped grant against an older RDX of the reader's channel that waits
+  -- for the bank, which the final pass does not see (open case)
+  CHECK_BANK_WRITERS: false;
+
   -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
   -- used as its message is taken
   SET_POOL: true;
@@ -201,7 +205,7 @@ var
 
   budget: 0..BURST;
 
-  -- RDX of each line from each channel, in the order that the bank took them
+  -- unanswered reads of each line from each channel, in the order that the bank took them
   arrival: array [Segment] of array [Line] of record items: array [0..1] of Core; count: 0..2; end;
 
 -- HELPERS
@@ -287,6 +291,14 @@ begin
   return HEAD_KEEPS_PLACE & !REPLAY_ALL_WAITERS & IsBankWaiter(t);
 end;
 
+-- A waiting RDX that heads the bank's list joined it before the line became busy, so it is
+-- older than every other waiter of the line and no reader is granted ahead of it.
+function HeadWriterWaits(t: Txn; count: Count): boolean;
+begin
+  return exists i: 0..TXN_COUNT-1 do
+    i < count & KeptHead(txn[t].waiters[i]) & txn[txn[t].waiters[i]].op = RDX endexists;
+end;
+
 function PoolFree(): boolean;
 begin
   return exists t: Txn do t != EVICT_TXN & txn[t].state = FREE endexists;
@@ -321,7 +333,7 @@ begin
     for i: 0..1 do
       if i < a.count then
         if a.items[i] = c then ahead := false; endif;
-        if ahead then
+        if ahead & core[a.items[i]].request.op = RDX then
           assert !core[a.items[i]].waited "RDX taken ahead of an older RDX that waits for the bank";
         endif;
       endif;
@@ -329,14 +341,36 @@ begin
   endalias;
 end;
 
-procedure Grant(c: Core; l: Line; exclusive: boolean);
+-- no read is granted while an older RDX of its line and channel is unanswered; readers of one
+-- channel may pass each other
+procedure CheckGrantOrder(c: Core; l: Line; grouped: boolean);
+var ahead: boolean;
+begin
+  ahead := true;
+  alias a: arrival[SegOf(c)][l] do
+    assert exists i: 0..1 do i < a.count & a.items[i] = c endexists "granted read not in arrival order";
+    for i: 0..1 do
+      if i < a.count then
+        if a.items[i] = c then ahead := false; endif;
+        if ahead & core[a.items[i]].request.op = RDX &
+           !(grouped & core[a.items[i]].waited & !CHECK_BANK_WRITERS) then
+          if core[c].request.op = RDX then
+            error "RDX granted ahead of an older RDX of its channel";
+          else
+            error "RDS granted ahead of an older RDX of its channel";
+          endif;
+        endif;
+      endif;
+    endfor;
+  endalias;
+end;
+
+procedure Grant(c: Core; l: Line; exclusive: boolean; grouped: boolean);
 begin
   assert core[c].busy & core[c].request.line = l "grant without a request";
-  if core[c].request.op = RDX then
-    CheckNotAhead(c, l);
-    assert arrival[SegOf(c)][l].items[0] = c "RDX granted ahead of an older RDX of its channel";
-    RemoveArrival(c, l);
-  endif;
+  if core[c].request.op = RDX then CheckNotAhead(c, l); endif;
+  CheckGrantOrder(c, l, grouped);
+  RemoveArrival(c, l);
   if exclusive then
     assert forall d: Core do d = c | core[d].perm[l] = C_I endforall "second owner";
     core[c].perm[l] := C_M;
@@ -354,7 +388,7 @@ begin
   if op = WB then
     core[c].wbRetry[l] := true;
   else
-    if op = RDX then RemoveArrival(c, l); endif;
+    RemoveArrival(c, l);
     core[c].waited := false;
     core[c].retry := true;
   endif;
@@ -501,7 +535,7 @@ begin
       else
         AllocEntry(p.ways, p.line, SHARED, s, p.core, true);
       endif;
-      Grant(p.core, p.line, false);
+      Grant(p.core, p.line, false, false);
     endif;
   case RDX:
     if !LinePresent(p.ways, p.line) | LineOwned(p.ways, p.line) |
@@ -511,7 +545,7 @@ begin
       for i: Way do
         if p.ways[i].valid & p.ways[i].line = p.line then p.ways[i].state := OWNED; endif;
       endfor;
-      Grant(p.core, p.line, true);
+      Grant(p.core, p.line, true, false);
     endif;
   endswitch;
 
@@ -573,10 +607,10 @@ begin
   evictBusy := true;
 end;
 
--- Each of the oldest GRANT_MAX waiting readers of the line ahead of its oldest waiting RDX
--- must be granted, unless it finds no entry of its segment and no free way. Without
--- MOVE_WAITERS a DEFER can still join the list after the pass was queued, too late for its
--- grants.
+-- Each of the oldest GRANT_MAX waiting readers of the line that are older than every one of
+-- its waiting RDX must be granted, unless it finds no entry of its segment and no free way.
+-- Without MOVE_WAITERS a DEFER can still join the list after the pass was queued, too late for
+-- its grants.
 procedure CheckGroupedGrant(var p: Pass);
 var
   n: 0..TXN_COUNT;
@@ -584,7 +618,7 @@ var
   writer: boolean;
 begin
   n := 0;
-  writer := false;
+  writer := GRANT_STOPS_AT_WRITER & HeadWriterWaits(p.txn, p.listed);
   alias x: txn[p.txn] do
     for i: 0..TXN_COUNT-1 do
       if i < x.waitCount & i < p.listed & !writer then
@@ -641,7 +675,7 @@ begin
         endif;
       endfor;
       assert Listed(p.ways, p.line, p.core) "reader has no entry";
-      Grant(p.core, p.line, false);
+      Grant(p.core, p.line, false, false);
 
       -- grouped grants
       for i: 0..GRANT_MAX-1 do
@@ -658,7 +692,7 @@ begin
             AllocEntry(p.ways, p.line, SHARED, s, gc, true);
             p.message.granted[g] := true;
           endif;
-          if p.message.granted[g] then Grant(gc, p.line, false); endif;
+          if p.message.granted[g] then Grant(gc, p.line, false, true); endif;
         endif;
       endfor;
       CheckGroupedGrant(p);
@@ -672,7 +706,7 @@ begin
       endfor;
       assert found "writer has no entry";
       AllocEntry(p.ways, p.line, OWNED, SegOf(p.core), p.core, true);
-      Grant(p.core, p.line, true);
+      Grant(p.core, p.line, true, false);
     endif;
   else
     error "update of an eviction";
@@ -1050,7 +1084,7 @@ begin
   p.line := reqq[ch].items[0].line;
   p.grantCount := 0;
   PopRequest(ch);
-  if p.op = RDX then
+  if p.op != WB then
     alias a: arrival[SegOf(p.core)][p.line] do
       a.items[a.count] := p.core;
       a.count := a.count + 1;
@@ -1200,7 +1234,7 @@ ruleset t: Txn do
         n := 0;
         for s: Segment do used[s] := false; endfor;
         used[SegOf(txn[t].core)] := true;
-        writer := false;
+        writer := GRANT_STOPS_AT_WRITER & HeadWriterWaits(t, txn[t].waitCount);
         for i: 0..TXN_COUNT-1 do
           if i < txn[t].waitCount & n < GRANT_MAX & !writer then
             g := txn[t].waiters[i];
