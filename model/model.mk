@@ -13,11 +13,15 @@ MODEL_RUMURFLAGS ?= --deadlock-detection stuttering --pack-state off
 
 MODELS := protocol pipeline
 
-# variants of a model, one switch away from it, checked as models of their own
+# Variants of a model, a few switches away from it (NAME:SOURCE:SWITCH:FROM:TO[:SWITCH:FROM:TO]),
+# checked as models of their own. pipeline_pool has a fourth pool entry and four new requests a
+# burst, which a line waiter, a set waiter, the line's writeback and a later RDX need at once. Its
+# line 1 is only read, which keeps it near 20 million states.
 MODEL_VARIANTS := \
   protocol_errors:protocol:WRITE_ERRORS:0:1 \
   protocol_reset:protocol:CORE_RESETS:0:1 \
-  protocol_slots:protocol:SET_SLOTS:1:2
+  protocol_slots:protocol:SET_SLOTS:1:2 \
+  pipeline_pool:pipeline:POOL_SIZE:3:4:BURST:3:4:RDX_LINES:2:1
 
 variant_names := $(foreach variant,$(MODEL_VARIANTS),$(word 1,$(subst :, ,$(variant))))
 variant_sources := $(addprefix $(MODEL_BUILD)/variants/,$(addsuffix .m,$(variant_names)))
@@ -46,7 +50,8 @@ MODEL_FAULTS := \
   pipeline:COUNT_MOVED_WAITERS:true:false \
   pipeline:GRANT_BY_SEGMENT:false:true \
   pipeline:HEAD_KEEPS_PLACE:true:false \
-  pipeline:GRANT_STOPS_AT_WRITER:true:false
+  pipeline:GRANT_STOPS_AT_WRITER:true:false \
+  pipeline_pool:BUSY_LINE_FIRST:true:false
 
 # each open case, turned on by one switch, must still make its model fail
 MODEL_OPEN := \
@@ -57,19 +62,23 @@ MODEL_OPEN := \
 
 model: $(addprefix model-,$(MODELS) $(variant_names))
 
-# $(call model_variant,NAME,SOURCE,SWITCH,FROM,TO)
+# $(call variant_sed,SWITCH FROM TO ...) and $(call variant_check,NAME,SWITCH FROM TO ...)
+variant_sed = $(if $1,-e "s/^\( *$(word 1,$1): *\)$(word 2,$1);/\1$(word 3,$1);/" $(call variant_sed,$(wordlist 4,$(words $1),$1)))
+variant_check = $(if $2,grep -q "^ *$(word 1,$2): *$(word 3,$2);" $$@ || { echo "variant $1: switch $(word 1,$2) not found"; rm -f $$@; exit 1; }; $(call variant_check,$1,$(wordlist 4,$(words $2),$2)))
+
+# $(call model_variant,NAME,SOURCE,SWITCH FROM TO ...)
 define model_variant
 $(MODEL_BUILD)/variants/$1.m: $(MODEL_SOURCE)/$2.m
 	@mkdir -p $(MODEL_BUILD)/variants
-	sed "s/^\( *$3: *\)$4;/\1$5;/" $$< > $$@
-	@if cmp -s $$< $$@; then echo "variant $1: switch $3 not found"; rm -f $$@; exit 1; fi
+	sed $(call variant_sed,$3) $$< > $$@
+	@$(call variant_check,$1,$3)
 
 $(MODEL_BUILD)/$1.c: $(MODEL_BUILD)/variants/$1.m | $(MODEL_BUILD)
 	$(RUMUR) --threads $(MODEL_THREADS) $(MODEL_RUMURFLAGS) --output $$@ $$<
 endef
 
-variant_word = $(word $2,$(subst :, ,$1))
-$(foreach variant,$(MODEL_VARIANTS),$(eval $(call model_variant,$(call variant_word,$(variant),1),$(call variant_word,$(variant),2),$(call variant_word,$(variant),3),$(call variant_word,$(variant),4),$(call variant_word,$(variant),5))))
+variant_words = $(subst :, ,$1)
+$(foreach variant,$(MODEL_VARIANTS),$(eval $(call model_variant,$(word 1,$(call variant_words,$(variant))),$(word 2,$(call variant_words,$(variant))),$(wordlist 3,99,$(call variant_words,$(variant))))))
 
 $(MODEL_BUILD) $(MODEL_BUILD)/faults:
 	mkdir -p $@

@@ -6,10 +6,10 @@ const
   SET_COUNT: 2;
   WAY_COUNT: 2;
   POOL_SIZE: 3;              -- a waiter, an eviction's requester and a third read of the line
-  TXN_COUNT: 4;
-  EVICT_TXN: 3;
+  TXN_COUNT: POOL_SIZE + 1;
+  EVICT_TXN: POOL_SIZE;
   REQ_PLACES: 2;
-  TREQ_PLACES: 6;
+  TREQ_PLACES: TXN_COUNT + 2;
 
   -- Places between the bank and the tracker, one held by each pass. The set rule lets at
   -- most two passes be in flight, so two credits cost no pass while the tracker keeps up.
@@ -21,6 +21,9 @@ const
   -- the line of the other set is only read, by one core, to fill issue slots
   OTHER_SET_LINE: 2;
   OTHER_SET_CORE: 2;
+
+  -- lines below this one may be asked for with RDX
+  RDX_LINES: 2;
 
   -- a pass reads at its issue slot, decides one slot later and writes two slots later
   WRITE_AGE: 2;
@@ -1160,6 +1163,7 @@ ruleset c: Core; l: Line; op: Op do
   rule "core sends a request"
     !core[c].busy & budget > 0 & reqq[SegOf(c)].count < REQ_PLACES &
     (l != OTHER_SET_LINE | (c = OTHER_SET_CORE & op = RDS)) &
+    (op != RDX | l < RDX_LINES) &
     !core[c].recallPend[l] & !core[c].wbPend[l] & !core[c].wbRetry[l] &
     ((op = RDS & core[c].perm[l] = C_I) | (op = RDX & core[c].perm[l] != C_M) | (op = WB & core[c].perm[l] = C_M))
   ==>
