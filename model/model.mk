@@ -55,7 +55,8 @@ MODEL_FAULTS := \
 
 # each open case, turned on by one switch, must still make its model fail
 MODEL_OPEN := \
-  pipeline:CHECK_BANK_WRITERS:false:true
+  pipeline:CHECK_BANK_WRITERS:false:true \
+  pipeline:MSG_CREDITS:2:3
 
 .PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))
 .SECONDARY:

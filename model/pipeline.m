@@ -13,6 +13,8 @@ const
 
   -- Places between the bank and the tracker, one held by each pass. The set rule lets at
   -- most two passes be in flight, so two credits cost no pass while the tracker keeps up.
+  -- They also keep a later request of a channel out of the bank until the tracker has taken
+  -- a DEFER that came after its line's final pass was queued, and three show that open case.
   MSG_CREDITS: 2;
 
   GRANT_MAX: 2;              -- two other cores can wait behind a reader
