@@ -78,6 +78,14 @@ const
   -- true frees a slot when its transaction opens, before its flits are sent
   FREE_SLOT_AT_OPEN: false;
 
+  -- false gives the hold before ab1b57d: a read of a busy line also waits for the bank, not
+  -- behind its line, while its set has waiters
+  BUSY_LINE_FIRST: true;
+
+  -- false gives the grouped grant before ab1b57d: the oldest waiting readers, also those
+  -- behind a waiting RDX of the line
+  GRANT_STOPS_AT_WRITER: true;
+
 type
   Core: 0..CORE_COUNT-1;
   Segment: 0..1;
@@ -600,8 +608,9 @@ begin
   if hasTxn then marked[t] := false; endif;
 
   -- a read of a set with waiters waits behind them, unless it is one of them or the
-  -- request of an EVDONE
+  -- request of an EVDONE, or its line is busy
   if !REPLAY_ALL_WAITERS & setWaiting > 0 & (r.op = RDS | r.op = RDX) &
+     !(BUSY_LINE_FIRST & LineBusy(r.line)) &
      (pass = CORE_PASS | (pass = REPLAY_PASS & !waiter)) then
     if pass = CORE_PASS & !hasTxn then
       Respond(r.core, RETRY, r.line, r.op);
@@ -1557,7 +1566,9 @@ ruleset t: Txn do
       x.state = OPEN & !x.setDue & x.acks = 0 & (!x.flagged | x.matched) & (!x.matched | x.wrDone) &
       (!x.rdNeed | x.rdDone)
     ==>
-    var n: 0..GRANT_MAX;
+    var
+      n: 0..GRANT_MAX;
+      writer: boolean;
     begin
       x.state := UPDATING;
 
@@ -1573,8 +1584,10 @@ ruleset t: Txn do
         PushTreq(T_UPDATE, t);
         if x.op = RDS & x.kind != K_WB & !x.failed then
           n := 0;
+          writer := false;
           for i: 0..TXN_COUNT-1 do
-            if i < x.waitCount & n < GRANT_MAX then
+            if i < x.waitCount & n < GRANT_MAX & !writer then
+              writer := GRANT_STOPS_AT_WRITER & txn[x.waiters[i]].op = RDX;
               if txn[x.waiters[i]].op = RDS then
                 treq.items[treq.count-1].grants[n] := x.waiters[i];
                 n := n + 1;
