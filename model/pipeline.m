@@ -6,13 +6,15 @@ const
   SET_COUNT: 2;
   WAY_COUNT: 2;
   POOL_SIZE: 3;              -- a waiter, an eviction's requester and a third read of the line
-  TXN_COUNT: 4;
-  EVICT_TXN: 3;
+  TXN_COUNT: POOL_SIZE + 1;
+  EVICT_TXN: POOL_SIZE;
   REQ_PLACES: 2;
-  TREQ_PLACES: 6;
+  TREQ_PLACES: TXN_COUNT + 2;
 
   -- Places between the bank and the tracker, one held by each pass. The set rule lets at
   -- most two passes be in flight, so two credits cost no pass while the tracker keeps up.
+  -- They also keep a later request of a channel out of the bank until the tracker has taken
+  -- a DEFER that came after its line's final pass was queued, and three show that open case.
   MSG_CREDITS: 2;
 
   GRANT_MAX: 2;              -- two other cores can wait behind a reader
@@ -21,6 +23,9 @@ const
   -- the line of the other set is only read, by one core, to fill issue slots
   OTHER_SET_LINE: 2;
   OTHER_SET_CORE: 2;
+
+  -- lines below this one may be asked for with RDX
+  RDX_LINES: 2;
 
   -- a pass reads at its issue slot, decides one slot later and writes two slots later
   WRITE_AGE: 2;
@@ -34,6 +39,10 @@ const
 
   -- false lets a new read of a set take a way ahead of the set's waiters
   HOLD_NEW_READS: true;
+
+  -- false gives the hold before ab1b57d: a read of a busy line also waits for the bank, not
+  -- behind its line, while its set has waiters
+  BUSY_LINE_FIRST: true;
 
   -- false gives the end of a transaction before the fix: its waiters are replayed when the
   -- tracker takes the final pass's DONE, and the bank meanwhile decides new requests of the
@@ -50,6 +59,14 @@ const
   -- true gives the grouped grant before the fix: at most one reader of each segment other
   -- than the requester's
   GRANT_BY_SEGMENT: false;
+
+  -- false gives the grouped grant before ab1b57d: the oldest waiting readers, also those
+  -- behind a waiting RDX of the line
+  GRANT_STOPS_AT_WRITER: true;
+
+  -- true also checks a grouped grant against an older RDX of the reader's channel that waits
+  -- for the bank, which the final pass does not see (open case)
+  CHECK_BANK_WRITERS: false;
 
   -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
   -- used as its message is taken
@@ -193,7 +210,7 @@ var
 
   budget: 0..BURST;
 
-  -- RDX of each line from each channel, in the order that the bank took them
+  -- unanswered reads of each line from each channel, in the order that the bank took them
   arrival: array [Segment] of array [Line] of record items: array [0..1] of Core; count: 0..2; end;
 
 -- HELPERS
@@ -279,6 +296,14 @@ begin
   return HEAD_KEEPS_PLACE & !REPLAY_ALL_WAITERS & IsBankWaiter(t);
 end;
 
+-- A waiting RDX that heads the bank's list joined it before the line became busy, so it is
+-- older than every other waiter of the line and no reader is granted ahead of it.
+function HeadWriterWaits(t: Txn; count: Count): boolean;
+begin
+  return exists i: 0..TXN_COUNT-1 do
+    i < count & KeptHead(txn[t].waiters[i]) & txn[txn[t].waiters[i]].op = RDX endexists;
+end;
+
 function PoolFree(): boolean;
 begin
   return exists t: Txn do t != EVICT_TXN & txn[t].state = FREE endexists;
@@ -303,8 +328,8 @@ begin
   endif;
 end;
 
--- an RDX that takes its line or joins its waiting list must not pass an older RDX of its
--- channel that waits for the bank or an eviction
+-- an RDX that takes its line, or joins its waiting list by the old hold, must not pass an
+-- older RDX of its channel that waits for the bank or an eviction
 procedure CheckNotAhead(c: Core; l: Line);
 var ahead: boolean;
 begin
@@ -313,7 +338,7 @@ begin
     for i: 0..1 do
       if i < a.count then
         if a.items[i] = c then ahead := false; endif;
-        if ahead then
+        if ahead & core[a.items[i]].request.op = RDX then
           assert !core[a.items[i]].waited "RDX taken ahead of an older RDX that waits for the bank";
         endif;
       endif;
@@ -321,14 +346,36 @@ begin
   endalias;
 end;
 
-procedure Grant(c: Core; l: Line; exclusive: boolean);
+-- no read is granted while an older RDX of its line and channel is unanswered; readers of one
+-- channel may pass each other
+procedure CheckGrantOrder(c: Core; l: Line; grouped: boolean);
+var ahead: boolean;
+begin
+  ahead := true;
+  alias a: arrival[SegOf(c)][l] do
+    assert exists i: 0..1 do i < a.count & a.items[i] = c endexists "granted read not in arrival order";
+    for i: 0..1 do
+      if i < a.count then
+        if a.items[i] = c then ahead := false; endif;
+        if ahead & core[a.items[i]].request.op = RDX &
+           !(grouped & core[a.items[i]].waited & !CHECK_BANK_WRITERS) then
+          if core[c].request.op = RDX then
+            error "RDX granted ahead of an older RDX of its channel";
+          else
+            error "RDS granted ahead of an older RDX of its channel";
+          endif;
+        endif;
+      endif;
+    endfor;
+  endalias;
+end;
+
+procedure Grant(c: Core; l: Line; exclusive: boolean; grouped: boolean);
 begin
   assert core[c].busy & core[c].request.line = l "grant without a request";
-  if core[c].request.op = RDX then
-    CheckNotAhead(c, l);
-    assert arrival[SegOf(c)][l].items[0] = c "RDX granted ahead of an older RDX of its channel";
-    RemoveArrival(c, l);
-  endif;
+  if core[c].request.op = RDX then CheckNotAhead(c, l); endif;
+  CheckGrantOrder(c, l, grouped);
+  RemoveArrival(c, l);
   if exclusive then
     assert forall d: Core do d = c | core[d].perm[l] = C_I endforall "second owner";
     core[c].perm[l] := C_M;
@@ -346,7 +393,7 @@ begin
   if op = WB then
     core[c].wbRetry[l] := true;
   else
-    if op = RDX then RemoveArrival(c, l); endif;
+    RemoveArrival(c, l);
     core[c].waited := false;
     core[c].retry := true;
   endif;
@@ -452,8 +499,9 @@ begin
   s := SegOf(p.core);
 
   -- a read of a set with waiters waits behind them, unless it is one of them or the
-  -- request of an EVDONE
+  -- request of an EVDONE, or its line is busy
   if HOLD_NEW_READS & p.waiting > 0 & p.op != WB &
+     !(BUSY_LINE_FIRST & LineBusy(p.ways, p.line)) &
      (p.kind = CORE_PASS | (p.kind = REPLAY_PASS & !marked[p.txn])) then
     if p.kind = CORE_PASS & !p.hasTxn then
       Retry(p.core, p.op, p.line);
@@ -492,7 +540,7 @@ begin
       else
         AllocEntry(p.ways, p.line, SHARED, s, p.core, true);
       endif;
-      Grant(p.core, p.line, false);
+      Grant(p.core, p.line, false, false);
     endif;
   case RDX:
     if !LinePresent(p.ways, p.line) | LineOwned(p.ways, p.line) |
@@ -502,7 +550,7 @@ begin
       for i: Way do
         if p.ways[i].valid & p.ways[i].line = p.line then p.ways[i].state := OWNED; endif;
       endfor;
-      Grant(p.core, p.line, true);
+      Grant(p.core, p.line, true, false);
     endif;
   endswitch;
 
@@ -564,19 +612,23 @@ begin
   evictBusy := true;
 end;
 
--- Each of the oldest GRANT_MAX waiting readers of the line must be granted, unless it finds
--- no entry of its segment and no free way. Without MOVE_WAITERS a DEFER can still join the
--- list after the pass was queued, too late for its grants.
+-- Each of the oldest GRANT_MAX waiting readers of the line that are older than every one of
+-- its waiting RDX must be granted, unless it finds no entry of its segment and no free way.
+-- Without MOVE_WAITERS a DEFER can still join the list after the pass was queued, too late for
+-- its grants.
 procedure CheckGroupedGrant(var p: Pass);
 var
   n: 0..TXN_COUNT;
   w: Txn;
+  writer: boolean;
 begin
   n := 0;
+  writer := GRANT_STOPS_AT_WRITER & HeadWriterWaits(p.txn, p.listed);
   alias x: txn[p.txn] do
     for i: 0..TXN_COUNT-1 do
-      if i < x.waitCount & i < p.listed then
+      if i < x.waitCount & i < p.listed & !writer then
         w := x.waiters[i];
+        writer := GRANT_STOPS_AT_WRITER & txn[w].op = RDX;
         if txn[w].op = RDS & !KeptHead(w) & n < GRANT_MAX then
           n := n + 1;
           assert p.message.granted[w] |
@@ -628,7 +680,7 @@ begin
         endif;
       endfor;
       assert Listed(p.ways, p.line, p.core) "reader has no entry";
-      Grant(p.core, p.line, false);
+      Grant(p.core, p.line, false, false);
 
       -- grouped grants
       for i: 0..GRANT_MAX-1 do
@@ -645,7 +697,7 @@ begin
             AllocEntry(p.ways, p.line, SHARED, s, gc, true);
             p.message.granted[g] := true;
           endif;
-          if p.message.granted[g] then Grant(gc, p.line, false); endif;
+          if p.message.granted[g] then Grant(gc, p.line, false, true); endif;
         endif;
       endfor;
       CheckGroupedGrant(p);
@@ -659,7 +711,7 @@ begin
       endfor;
       assert found "writer has no entry";
       AllocEntry(p.ways, p.line, OWNED, SegOf(p.core), p.core, true);
-      Grant(p.core, p.line, true);
+      Grant(p.core, p.line, true, false);
     endif;
   else
     error "update of an eviction";
@@ -700,8 +752,12 @@ begin
   if p.kind != UPDATE_PASS & p.hasTxn then
     marked[p.txn] := p.message.kind = M_WAIT | head;
   endif;
+  -- With BUSY_LINE_FIRST an RDX of a busy line is deferred even while an older RDX of its
+  -- channel waits for the bank. It joins the bank's list behind that one when the line's
+  -- transaction ends, so its order is only checked when it is granted.
   if p.kind != UPDATE_PASS & p.op = RDX then
-    if p.message.kind = M_MISS | p.message.kind = M_INVAL | p.message.kind = M_EVICT | p.message.kind = M_DEFER then
+    if p.message.kind = M_MISS | p.message.kind = M_INVAL | p.message.kind = M_EVICT |
+       (p.message.kind = M_DEFER & !BUSY_LINE_FIRST) then
       CheckNotAhead(p.core, p.line);
     endif;
     core[p.core].waited := p.message.kind = M_WAIT | p.message.kind = M_EVICT | head;
@@ -1033,7 +1089,7 @@ begin
   p.line := reqq[ch].items[0].line;
   p.grantCount := 0;
   PopRequest(ch);
-  if p.op = RDX then
+  if p.op != WB then
     alias a: arrival[SegOf(p.core)][p.line] do
       a.items[a.count] := p.core;
       a.count := a.count + 1;
@@ -1109,6 +1165,7 @@ ruleset c: Core; l: Line; op: Op do
   rule "core sends a request"
     !core[c].busy & budget > 0 & reqq[SegOf(c)].count < REQ_PLACES &
     (l != OTHER_SET_LINE | (c = OTHER_SET_CORE & op = RDS)) &
+    (op != RDX | l < RDX_LINES) &
     !core[c].recallPend[l] & !core[c].wbPend[l] & !core[c].wbRetry[l] &
     ((op = RDS & core[c].perm[l] = C_I) | (op = RDX & core[c].perm[l] != C_M) | (op = WB & core[c].perm[l] = C_M))
   ==>
@@ -1172,6 +1229,7 @@ ruleset t: Txn do
     n: 0..GRANT_MAX;
     used: array [Segment] of boolean;
     g: Txn;
+    writer: boolean;
   begin
     txn[t].state := UPDATING;
     if t = EVICT_TXN then
@@ -1182,9 +1240,11 @@ ruleset t: Txn do
         n := 0;
         for s: Segment do used[s] := false; endfor;
         used[SegOf(txn[t].core)] := true;
+        writer := GRANT_STOPS_AT_WRITER & HeadWriterWaits(t, txn[t].waitCount);
         for i: 0..TXN_COUNT-1 do
-          if i < txn[t].waitCount & n < GRANT_MAX then
+          if i < txn[t].waitCount & n < GRANT_MAX & !writer then
             g := txn[t].waiters[i];
+            writer := GRANT_STOPS_AT_WRITER & txn[g].op = RDX;
             if txn[g].op = RDS & !KeptHead(g) & !(GRANT_BY_SEGMENT & used[SegOf(txn[g].core)]) then
               treq.items[treq.count-1].grants[n] := g;
               n := n + 1;
