@@ -16,44 +16,40 @@ counterexamples must still show.
 
    * - model
      - states
-     - rules fired
-     - time (3 threads)
+     - time (4 threads)
      - result
    * - ``model/protocol.m`` (one set slot, 4 new requests)
-     - 17,500,296
-     - 57,527,890
-     - 234 s
+     - 17,289,818
+     - 182 s
      - no error
    * - ``protocol_errors`` (one fabric WRITE error, 3 new requests)
-     - 11,505,534
-     - 34,772,566
-     - 148 s
+     - 11,476,864
+     - 114 s
      - no error
    * - ``protocol_reset`` (one core reset, 3 new requests)
-     - 14,705,136
-     - 57,728,570
-     - 218 s
+     - 14,672,184
+     - 168 s
      - no error
    * - ``protocol_slots`` (two set slots, 3 new requests)
-     - 5,006,086
-     - 16,854,734
-     - 71 s
+     - 4,981,478
+     - 53 s
      - no error
    * - ``model/pipeline.m`` (one set slot, two message credits, 3 new
        requests)
-     - 24,126,673
-     - 67,804,587
-     - 259 s
+     - 24,646,873
+     - 203 s
+     - no error
+   * - ``pipeline_pool`` (four pool entries, 4 new requests, RDX on line 0
+       only)
+     - 19,990,656
+     - 152 s
      - no error
 
-The figures are those of ``make MODEL_THREADS=3 model`` at the commit that
-kept a deferred head at the head of the bank's list, on a shared machine with
-``make model-faults`` running beside it, and the pipeline model's from a second
-run alone. Only the pipeline model changed. Without the old end restriction
-it has 24% more states than the 19,424,381 of the moved waiters alone, and it
-is now the largest run, at 3.7 GB. ``make model-faults`` took 13 minutes for
-all twenty-two faults, of which the pipeline model's nine took under 5 minutes
-when run alone.
+The figures are those of ``make model`` at ea6953c, on a shared machine, 16
+minutes in all. ``make model-faults`` took 12 minutes for all twenty-four
+faults, and ``make model-open`` one minute for both open cases. RDX on both
+lines in ``pipeline_pool`` passed 55 million states and 9 GB before it was
+stopped, so the variant keeps RDX to line 0.
 Before these rules, run ``model-pool-1`` (8b75e42, runs/pool_model.rst) gave
 18,237,936 states for the message model, 2,900,250 for ``protocol_reset`` with
 2 new requests and 21,657,893 for the pipeline model, with 4 threads.
@@ -166,8 +162,12 @@ as requests that the bank told to wait. A new RDS or RDX of the set then waits
 behind them, and the list's head-only replays decide them oldest first. A
 new request whose DEFER reaches the tracker once the final pass of its line is
 queued is not counted, so it is replayed at once and its replay waits behind
-the set's waiters. The final update of a read grants the oldest two waiting RDS
-of the line (the model has two other cores), whatever their segments.
+the set's waiters. A read of a busy line is deferred behind the line even
+while its set has waiters for the bank (``BUSY_LINE_FIRST``). The final update
+of a read grants the oldest two waiting RDS of the line (the model has two
+other cores), whatever their segments, but none that is newer than a waiting
+RDX of the line, a head of the bank's list among them
+(``GRANT_STOPS_AT_WRITER``).
 
 A replay from the head of the bank's list that finds its line busy keeps the
 head. The bank adds one to the set's count again in that pass's write, so the
@@ -186,10 +186,10 @@ channel behind it.
 Its checks are that every pass reads a set only after every earlier pass to
 that set has written it, that the places between bank and tracker never
 overflow, that no line ever has two entries in one segment, that no two owners
-or an owner and a reader exist, that no RDX takes its line or joins its waiting
-list ahead of an older RDX of its channel that waits for the bank or an
-eviction, that every RDX is granted after each older RDX of its line and
-channel, that the final update of a read grants each of the oldest readers
+or an owner and a reader exist, that no RDX takes its line ahead of an older
+RDX of its channel that waits for the bank or an eviction, that no read is
+granted while an older RDX of its line and channel is unanswered (readers of
+one channel may pass each other), that the final update of a read grants each of the oldest readers
 that waited when it was queued and find an entry of their segment or a free
 way, and no deadlock.
 
@@ -357,7 +357,7 @@ that the model fails.
      - deadlock
    * - 10. new reads not held behind a set's waiters (L9)
      - ``HOLD_NEW_READS``
-     - RDX taken ahead of an older RDX that waits for the bank
+     - RDS granted ahead of an older RDX of its channel
    * - 11. a set slot freed when its transaction opens, before its flits are
        sent
      - ``FREE_SLOT_AT_OPEN``, in both models
@@ -385,10 +385,10 @@ that the model fails.
    * - 18. waiters replayed when the tracker takes the final pass's DONE
        (defect 4)
      - ``MOVE_WAITERS``
-     - RDX granted ahead of an older RDX of its channel
+     - RDS granted ahead of an older RDX of its channel
    * - 19. moved waiters not counted in the set's count
      - ``COUNT_MOVED_WAITERS``
-     - RDX granted ahead of an older RDX of its channel
+     - RDX taken ahead of an older RDX that waits for the bank
    * - 20. grouped grant of one reader a segment, none in the requester's
        (defect 5)
      - ``GRANT_BY_SEGMENT``
@@ -396,6 +396,13 @@ that the model fails.
    * - 21. a head replay deferred behind a busy line leaves the bank's list
        (moved waiters alone)
      - ``HEAD_KEEPS_PLACE``
+     - RDS granted ahead of an older RDX of its channel
+   * - 22. a grouped grant passes a waiting RDX of the line
+     - ``GRANT_STOPS_AT_WRITER``
+     - RDS granted ahead of an older RDX of its channel
+   * - 23. a read of a busy line held behind the set's waiters for the bank
+       (``older_line_waiter``)
+     - ``BUSY_LINE_FIRST`` in ``pipeline_pool``
      - RDX taken ahead of an older RDX that waits for the bank
 
 Fault 1. Core 2 owns line 0 and sends WB. Core 1's RDS reaches the bank first,
@@ -485,6 +492,14 @@ enough, because core 1's replay is a counted waiter and passes the hold. With
 the kept head, core 0 stays at the head and counted, core 1 is not replayed,
 and core 0's replay decides the line first.
 
+Fault 22: core 2's RDS misses on line 0, and core 0's RDX and then core 1's RDS
+of the line are deferred behind it, all on channel 0. The final update grants
+core 1, ahead of core 0's RDX. Fault 23 is the bench's ``older_line_waiter`` and
+shows only in ``pipeline_pool``; the base pipeline model is too small for it.
+Core 2's writeback makes line 0 busy, core 0's RDX of line 0 is deferred behind
+it, core 2's RDS of line 1 waits for the bank, and core 1's RDX of line 0,
+held behind that waiter, is replayed ahead of core 0's moved RDX.
+
 Faults 6 to 10 are the rules before the fixes of review rows L1 to L4 and L9
 (doc/design_review.rst). Each counterexample is the old rule's, found on the
 present models. Fault 9 ends in deadlock rather than an order failure,
@@ -498,7 +513,23 @@ Open cases
 
 An open case has a switch that turns on a behaviour which the interface
 allows and the fixes do not yet cover, and ``make model-open`` checks that the
-model still finds it. No case is open at present, so the target only says so.
+model still finds it. Two cases are open, both with a DEFER that reaches the
+tracker after the final pass of its line was queued:
+
+- ``MSG_CREDITS`` 3 (the RTL has five credits a bank). Core 0's RDX of line 0
+  is deferred behind core 2's miss, and the miss ends before the tracker
+  takes the DEFER. Core 1's RDS then hits the shared line in one pass, ahead
+  of core 0's replay. With two credits the DEFER and the final pass's DONE
+  hold both, so no later request reaches the bank before the replay is
+  queued. This is the bench's listed miss ``deferred_during_final_pass``.
+- ``CHECK_BANK_WRITERS``, a check that a grouped grant passes no older RDX of
+  the line that waits for the bank. Core 2's RDS of line 1 evicts line 0,
+  core 0's RDX of line 1 waits for the bank, the EVDONE opens core 2's miss,
+  core 1's RDS is deferred behind it, and core 0's replay from the head is
+  deferred too, but its DEFER reaches the tracker after the final pass was
+  queued. The grouped grant then gives core 1 GNT_S ahead of core 0's RDX.
+  The rest of the order check stays on by default.
+
 The cases of a grant on the mesh at a core reset and of a WB sent again after
 its write completed were closed by faults 12 to 17 and are part of
 ``protocol_reset``. The RDX overtaken behind a busy line was closed by the
