@@ -3344,6 +3344,147 @@ module tb_tests;
     cycle_limit = 40000;
   endtask
 
+  // GRANT BEHIND A DEFERRED HEAD
+  // Bank 3 has two ways enabled and set 90 holds lines X and V, each read by
+  // one core, so that core S's RDS of line Y evicts one of them, its acks
+  // kept back. Core W's RDX of Y then waits for the bank, on req0 behind S.
+  // Once the acks are let go, the EVDONE pass opens S's miss, whose READ the
+  // fabric keeps, and W's replay from the head of the bank's list finds Y
+  // busy. Core R, in S's segment so that a grouped grant needs no new way,
+  // sends RDS of Y on req0 a given gap after the acks. The READ is answered
+  // a given delay after the fabric took it, which is about when W's replay
+  // reaches the bank, so that S's final update may be built before W's DEFER
+  // reaches the tracker. On req0 the line must go to S, W and R in turn.
+  // Every core then gives up its lines, so each run starts from an empty set.
+  task automatic read_behind_deferred_head(int set, int gap, int delay, output bit wrong);
+    int holders [2];
+    int lines [$];
+    int owners [$];
+    int requester;
+    int writer;
+    int reader;
+    int y;
+    int flits;
+    int reads;
+    int start;
+    int from;
+    int read_seen;
+    int unsigned version;
+    bit in_update;
+    int arrival [2][$];
+    int seen [2][$];
+    holders[0] = core_of(1, 12);
+    holders[1] = core_of(3, 12);
+    requester = core_of(2, 12);
+    reader = core_of(2, 13);
+    writer = core_of(4, 12);
+    lines = '{line(3, set, 1), line(3, set, 2)};
+    y = line(3, set, 3);
+    wrong = 0;
+    in_update = 0;
+    read_seen = -1;
+    from = event_line.size();
+    arrival[0] = '{requester, writer, reader};
+    foreach (holders[i]) request(holders[i], RDS, lines[i], holders[i] / SEG_CORES % 2);
+    wait_idle();
+
+    // S's miss and the eviction that it waits for
+    flits = invalidations(lines);
+    reads = aweigh_tb.fabric.read_count[y];
+    aweigh_tb.fabric.hold_line = y;
+    aweigh_tb.cores.hold_acks = 1;
+    request(requester, RDS, y, 0);
+    start = aweigh_tb.scoreboard.cycle;
+    while (invalidations(lines) == flits) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: the miss of line %0d evicted nothing", y));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(20);
+
+    // W waits for the bank
+    request(writer, RDX, y, 0);
+    cycles(30);
+    if (aweigh_tb.scoreboard.pending_op(writer, y) < 0 || aweigh_tb.scoreboard.pending_op(requester, y) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d or the RDX of core %0d did not wait",
+                                          requester, writer));
+
+    // The acks, R and the READ's answer, at cycles counted from the acks
+    aweigh_tb.cores.hold_acks = 0;
+    for (int t = 0; t < 1000; t++) begin
+      if (t == gap) request(reader, RDS, y, 0);
+      if (read_seen < 0 && aweigh_tb.fabric.read_count[y] != reads) read_seen = t;
+      if (read_seen >= 0 && t == read_seen + delay) aweigh_tb.fabric.hold_line = -1;
+      if (t >= gap && aweigh_tb.fabric.hold_line < 0) break;
+      cycles(1);
+    end
+    if (aweigh_tb.fabric.hold_line >= 0) begin
+      aweigh_tb.fabric.hold_line = -1;
+      aweigh_tb.scoreboard.fail($sformatf("bench: no READ for line %0d after the eviction", y));
+    end
+    wait_idle();
+
+    // A reader that the final update grants carries the READ's version
+    version = aweigh_tb.fabric.read_delivered[y];
+    for (int i = from; i < event_line.size(); i++) begin
+      if (event_line[i] != y || (event_kind[i] != int'(RSP_GNT_S) && event_kind[i] != int'(RSP_GNT_X))) continue;
+      seen[event_core[i] / SEG_CORES % 2].push_back(event_core[i]);
+      if (event_core[i] == reader && event_data[i] == version) in_update = 1;
+    end
+    for (int channel = 0; channel < 2; channel++)
+      if (core_list(seen[channel]) != core_list(arrival[channel])) wrong = 1;
+    $display("gap %0d delay %0d: READ taken %0d cycles after the acks, req0 brought %s, granted %s, R granted %s%s",
+             gap, delay, read_seen, core_list(arrival[0]), core_list(seen[0]),
+             in_update ? "by S's final update" : "later", wrong ? " OUT OF ORDER" : "");
+
+    // Every core gives up its lines
+    owners = '{holders[0], holders[1], requester, reader, writer};
+    lines.push_back(y);
+    foreach (owners[c])
+      foreach (lines[l]) begin
+        if (aweigh_tb.cores.state[owners[c] * LINES + lines[l]] == aweigh_tb.cores.MODIFIED)
+          request(owners[c], WB, lines[l], owners[c] / SEG_CORES % 2);
+        else if (aweigh_tb.cores.state[owners[c] * LINES + lines[l]] == aweigh_tb.cores.SHARED)
+          request(owners[c], EVS, lines[l], owners[c] / SEG_CORES % 2);
+      end
+    wait_idle();
+  endtask
+
+  // The READ goes back as soon as it is let go, so delay 0 is the earliest
+  // answer. Small gaps send R while the eviction is open, and R waits for
+  // the bank behind W.
+  task automatic run_grant_behind_deferred_head();
+    string failed;
+    fail_grace = 400000;
+    cycle_limit = 400000;
+    aweigh_tb.fabric.latency_min = 0;
+    aweigh_tb.fabric.latency_max = 0;
+    wait_ready();
+    write_register(3, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    watch(line(3, 90, 3));
+    failed = "";
+    for (int gap = 0; gap <= 30; gap++) begin
+      int delays [$];
+      for (int delay = 0; delay <= 12; delay++) begin
+        bit wrong;
+        read_behind_deferred_head(90, gap, delay, wrong);
+        if (wrong) delays.push_back(delay);
+      end
+      $display("gap %0d: R granted ahead of W at delays %s", gap, delays.size() == 0 ? "none" : core_list(delays));
+      if (delays.size() != 0) failed = $sformatf("%s%s%0d (delays %s)", failed, failed == "" ? "" : ", ", gap,
+                                                 core_list(delays));
+    end
+    $display("gaps with R granted ahead of W: %s", failed == "" ? "none" : failed);
+    if (failed != "")
+      aweigh_tb.scoreboard.fail($sformatf("RDS granted ahead of an older RDX of its channel that was deferred at the head of the bank's list (gaps %s)",
+                                          failed));
+    write_register(3, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+    cycle_limit = 40000;
+  endtask
+
   // CASE GROUPS
   // A group runs its cases one after another in one simulation. Every case
   // after the first starts as it would alone: the slice is reset twice, both
@@ -3461,6 +3602,7 @@ module tb_tests;
       "grouped_grant_oldest_readers": run_grouped_grant_oldest_readers();
       "deferred_during_final_pass": run_deferred_during_final_pass();
       "grant_behind_older_rdx": run_grant_behind_older_rdx();
+      "grant_behind_deferred_head": run_grant_behind_deferred_head();
       "fill":         run_fill();
       "park_order":   run_park_order();
       "wb_err_owner": run_wb_err_owner();
