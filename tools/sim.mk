@@ -8,10 +8,11 @@ SIM_CASES   := fabric_reset_resend l3_overlapping_resets l4_caught_write_core_re
                grant_in_owner_segment deferred_read_behind_eviction \
                flush_under_full_places flush_wb_after_newer_owner read_held_at_core_reset \
                waiter_before_new_rdx grouped_grant_oldest_readers head_replay_behind_update \
-               older_line_waiter grant_behind_older_rdx deferred_during_final_pass
+               older_line_waiter grant_behind_older_rdx deferred_during_final_pass \
+               grant_behind_deferred_head
 # Cases that fail and stay in as listed misses, kept out of the sign-off's runs: with one run
 # failing, the sign-off measures neither coverage nor mutants. sim-all runs each alone.
-SIM_OPEN    := deferred_during_final_pass
+SIM_OPEN    := deferred_during_final_pass grant_behind_deferred_head
 SIM_DIR     := build/tb
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 0.952
