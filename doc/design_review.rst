@@ -301,8 +301,11 @@ runs/weaknesses.rst.
        ``head_replay_behind_update``, ``older_line_waiter`` and
        ``grant_behind_older_rdx``; pipeline model, faults
        ``REPLAY_ALL_WAITERS``, ``HOLD_NEW_READS``, ``MOVE_WAITERS``,
-       ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``; case
-       ``deferred_during_final_pass`` (a listed miss)
+       ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``,
+       ``GRANT_STOPS_AT_WRITER``, ``BUSY_LINE_FIRST``; cases
+       ``deferred_during_final_pass`` and ``grant_behind_deferred_head``
+       (listed misses); model open cases ``MSG_CREDITS`` and
+       ``CHECK_BANK_WRITERS``
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.

@@ -528,7 +528,8 @@ tracker after the final pass of its line was queued:
   core 1's RDS is deferred behind it, and core 0's replay from the head is
   deferred too, but its DEFER reaches the tracker after the final pass was
   queued. The grouped grant then gives core 1 GNT_S ahead of core 0's RDX.
-  The rest of the order check stays on by default.
+  The rest of the order check stays on by default. The bench's listed miss
+  ``grant_behind_deferred_head`` reaches the same order in the RTL.
 
 The cases of a grant on the mesh at a core reset and of a WB sent again after
 its write completed were closed by faults 12 to 17 and are part of

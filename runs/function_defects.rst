@@ -193,34 +193,160 @@ from the base are exactly the changed registers. Change A misses setup at SS,
 as it did on ``route-16`` (-20.7 ps with the same script), so its closure work
 of runs/eco_a.rst has to be done again.
 
+Order of a line's waiters, second round
+---------------------------------------
+
+``older_line_waiter`` failed because the bank held every read of a set with
+waiters for the bank behind them, busy line or not. An RDX that came while
+its line was busy, but after an eviction had raised the set's count, went to
+the bank's list, ahead of an older waiter of the line that the final pass then
+moved behind it. A read of a busy line now always waits behind the line, and
+only reads of a line that is not busy are held behind the set's waiters
+(ab1b57d, ``bank_decide``). The line's waiters still move to the end of the
+bank's list when its transaction ends, so every request of the bank's list is
+older than any waiter of a busy line of its set.
+
+The grouped grant took the oldest waiting readers and could pass over an older
+waiting RDX of the line. It now grants only readers older than every waiting
+RDX of the line (ab1b57d, ``trk_control``). The new case
+``grant_behind_older_rdx`` has five patterns of RDX and readers behind a miss
+whose READ is held, checks the grants of each channel against its arrival
+order and that the readers ahead of every RDX are still granted with the
+READ's version. It fails all five patterns on the RTL of 2724e0e (for example
+``line 0 on req0 granted to cores 70 38, not in the order 38 70``) and passes
+now. With only the old ``trk_control`` it fails, with only the old
+``bank_decide`` it passes, so it checks the grant rule and
+``older_line_waiter`` the hold.
+
+.. code-block:: text
+
+   make sim-all, four-state simulator, seed 1 (4d8c119)
+   PASS workload (1.75000 requests a cycle)  PASS latency  PASS random  PASS directed
+   PASS config  PASS core_reset  PASS fabric_reset  PASS fill  PASS cases_resets
+   PASS cases_errors  PASS cases_order
+   MISS deferred_during_final_pass (L9): RDX deferred during the final pass granted after a later RDX of its channel
+        (delays -6 -5 -4 -3 -2 -1 0 1 2 3 4 5 6 7 8)
+   sim-all: 11 passed, 0 failed, 1 listed misses
+
+``make eco-sim`` on the same RTL passes all 13 runs, ``victim_chain`` and
+``stray_ack`` among them.
+
+One order case stays open. ``deferred_during_final_pass`` sends RDX Y1 of a
+busy line so that it reaches the bank just before the line's final update, and
+RDX Y2 on the same channel 1 to 30 cycles later. Y1's DEFER reaches the tracker
+at or after the cycle in which the update takes the line's waiters, so the
+update neither moves nor counts it, and Y1 is replayed from the tracker. Y2
+reaches the bank after the update, finds the set's count at zero and opens
+its own transaction, and Y1's replay is deferred behind it. It fails at delays
+-6 to 8 (Y2 1 to 30 cycles after Y1, for each delay a band of gaps) and passes
+at -7 and below, where the DEFER comes a cycle earlier and Y1 is moved, and at
+9 and above, where Y1 finds the line free. The pipeline model shows the same
+race with three message credits a bank (open case ``MSG_CREDITS``), and with
+its wider order check a second one (open case ``CHECK_BANK_WRITERS``): a head
+of the bank's list whose replay is deferred behind a miss, and whose DEFER
+reaches the tracker after the miss's final update was built, is passed by the
+grouped grant of a newer reader of its channel. The bench's case
+``grant_behind_deferred_head`` reaches that order in the RTL. S's RDS evicts a
+line of a set of two ways, W's RDX of the same line waits for the bank, and
+R's RDS of the line, on W's channel, is deferred behind S's miss. When R's
+pass enters the bank between the EVDONE pass and W's replay, the crossbar's
+set spacing pushes W's replay back, and the tracker builds S's update two
+cycles before it takes W's DEFER, so R is in the grouped grant. Over R sent 0
+to 30 cycles after the eviction's acks and the READ answered 0 to 12 cycles
+after the fabric takes it, 15 of 403 runs fail, at gaps 22 to 26
+(``granted 44 45 76, R granted by S's final update OUT OF ORDER``). Seeds 2,
+3 and 11 fail at the same gaps.
+
+A trial counted every deferred request in its set's count as the bank
+deferred it, and sent every waiter of an ended line to the bank's list. It
+closed ``deferred_during_final_pass``, but held every read of a set behind the
+waiters of any busy line of it and put all of a bank's waiters through its one
+list. ``deferred_read_behind_eviction`` could no longer set up its eviction
+(``bench: the miss of line 765 into the full set evicted nothing``) and in
+``fabric_reset`` a miss of an idle set issued no READ within 60 cycles under
+traffic, and the RETRYs of the workload run rose from 780 to 989. It was not
+taken. A mend needs the bank to know, at the final pass, which requests it
+deferred on that line and the tracker had not yet taken, for example a record
+of set and way for each deferred entry, so that the pass counts them and the
+tracker sends them to the bank's list behind the moved waiters.
+
+Layout ``route-18``
+-------------------
+
+Every level was laid out again from the RTL of ab1b57d. Three flow changes
+came out of reading the results:
+
+- The top's route stage first stopped at -111.4 ps on global routes. The
+  tracker's view had lost about 40 ps of clock insertion and the scan inputs
+  of banks 2 and 3 needed 35 ps more setup, and the paths into the lower row of
+  partitions (hub relays to the tracker's message inputs, bank 3's messages to
+  the tracker, scan ports at the lower left to the scan inputs of banks 2 and
+  3) run up to 500 um. The tree stage now puts two BUFx8 in front of the clock
+  pins of the tracker and banks 2 and 3 (f0d9568). Repaired on global routes
+  the top went to +14.7 ps in a trial and +12.4 ps in the flow.
+- Flat timing then failed hold by 2.8 ps at four router outputs, which the
+  top read at +30.1 ps with the partitions' views: flat, the mean clock
+  arrival counts the partitions' registers, so the reference register falls
+  in bank 3's tree, 14 ps later and with 18 ps less clock path in common. The
+  router outputs now hold 40 ps past the reference (2957524), and the routed
+  top keeps 10 ps of hold (21e28fa).
+- The bank's whole run (``signoff-bank-8``) failed one item of clocks: port
+  skew at SS of 53.1 ps against 47.6. Twenty ``msg_victim_tag`` registers sat
+  42 ps after the rest of the tree, behind a BUFx4 that also fed five SRAM
+  clock buffers 66 um apart (117 ps of slew). The tree stage now resizes such a
+  feed buffer to BUFx12 (a8df765), and the bank's port registers spread over
+  30.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS setup, ps
+     - FF hold, ps
+     - area, um2
+   * - ``dir_bank``
+     - +45.0
+     - +10.2
+     - 12,485
+   * - ``dir_tracker``
+     - +15.8
+     - +4.1
+     - 21,726
+   * - ``aweigh_dir``
+     - +15.8
+     - +14.7
+     - 136,994
+
+``checks-18`` on these layouts: flat timing passes in both modes and corners
+(func SS setup +2.2 ps, FF hold +5.0 ps; shift +575.3 ps and +5.0 ps), and the
+clock report gives port skews of 30.1, 20.3 and 24.6 ps at SS. Change A on the
+new bank (``eco-a-32``, 290 cells added, 52 moved) closes at SS setup +4.0 ps
+and FF hold +10.2 ps, so no closure work of runs/eco_a.rst is needed on this
+base, and change B (``eco-b-3``, 104 added) at +15.7 ps and +4.2 ps. Both pass
+their proofs, counts and, for B, the scan shift.
+
 What stays open
 ---------------
 
-- ``older_line_waiter`` (a listed miss of ``cases_order``). An RDX deferred
-  behind a busy line is granted after a later RDX of its channel that waited
-  for the bank because an eviction had raised the set's count. The final pass
-  moves the line's waiters to the end of the bank's list, behind that later
-  waiter. With the kept head it fails at every delay from 0 to 80; with the
-  move alone it failed at delays 0 to 16. A prototype that kept each waiter's
-  age at the move failed only where the later waiter's replay was already on
-  its way, and was not taken. The line lists and the bank's list need one age
-  order for a line, which is a change of the tracker's waiting structure.
+- ``deferred_during_final_pass`` and ``grant_behind_deferred_head`` (listed
+  misses, run alone by ``make sim-all``) and the model's open cases ``MSG_CREDITS`` and
+  ``CHECK_BANK_WRITERS``: a request deferred at the bank just before its
+  line's final update, and taken by the tracker after the update took the
+  line's waiters, can be passed by a later request of its channel, by its own
+  transaction or by a grouped grant (see the second round above).
 - After a core reset under load the cores send again about a thousand
   requests at once. With one router place a response channel this is a storm
   of RETRYs, and the drain after the flush took about 23,000 cycles in
-  ``flush_under_full_places`` with the kept head (17,000 before it). The
-  interface gives RETRY no bound.
+  ``flush_under_full_places``. The interface gives RETRY no bound.
 - The bench's router delivers a flit at once and delays only the credit, so no
   run keeps a grant or an ack on the mesh across a reset. The quiet time is met
   trivially there, and the models are the only check of that rule.
 - A stale FLUSH_OPEN arriving before the FLUSH leaves is reached by no run.
-- The message model holds neither the moved waiters nor the kept head; the
-  pipeline model holds both.
-- The grouped grant takes the oldest waiting RDS and passes over an older
-  waiting RDX of the line, so a newer RDS of that RDX's channel can be granted
-  first. A request deferred while the final pass waits in the crossbar's
-  tracker queue reaches the tracker after the moved set was taken and is
-  handed on as before. Both were found by reading, and no run aims at them.
-- Not run on the mended base: the whole sign-off of the tracker, the bench of
-  the ECO revision (``make eco-sim``), change A's timing closure, and the
-  top's bench, gatesim, coverage and mutants with the present run list.
+- The message model holds neither the moved waiters nor the kept head, and has
+  no order check; the pipeline model holds both.
+- A waiting reader that the grouped grant names but that finds no free way is
+  handed on when the transaction's entry is released, after the moved waiters
+  may already have been replayed, so a newer RDX of its channel can be decided
+  first. Found by reading; no run aims at it.
+- Not run on the mended base: the whole sign-off of the tracker (its four
+  timing audits), the whole sign-off of either ECO revision.
