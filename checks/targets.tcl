@@ -4,7 +4,7 @@ set flop_cells {^(DFF|SDF)}
 set scan_flop_cells {^SDF}
 set clock_gate_cells {^ICG}
 set buffer_cells {^(BUF|HB)}
-set inverter_cells {^INV}
+set inverter_cells {^(INV|CKINVDC)}
 
 # BANK
 dict set targets dir_bank {

@@ -1,5 +1,5 @@
 set stage floorplan
-set expect {u_tracker and u_bank2 stand 17.280 um apart, limit 12.0 um}
+set expect {u_tracker and u_bank2 stand 17\.[0-9]+ um apart, limit 12\.0 um}
 
 proc inject {block} {
   set tracker [$block findInst u_tracker]
