@@ -1166,3 +1166,125 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      -
      - function_defects.rst
+   * - ``route-18``
+     - a8df765
+     - all, RTL of ab1b57d; clock pin delays at the top, router outputs held
+       40 ps, SRAM feed buffers resized
+     - GDS; first top route stopped at -111.4 ps on global routes (f0d9568
+       fixed it)
+     - +45.0 / +15.8 / +15.8
+     - 0
+     - +10.2 / +4.1 / +14.7
+     - 0
+     - 0
+     - 12,485 / 21,726 / 136,994
+     - function_defects.rst
+   * - ``checks-18``
+     - a98f456
+     - all (``route-18``), flat
+     - equivalence, floorplan (with its 24 fault cases), scan shift, reset,
+       flat timing (SS +2.2 ps, FF hold +5.0 ps), clock report (port skew
+       30.1 / 20.3 / 24.6 ps at SS), SLVT, FIFO proofs: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``eco-a-32``
+     - a8df765
+     - ``dir_bank``, change A on the bank of ``route-18``
+     - GDS; both proofs pass; 290 added, 52 moved
+     - +4.0
+     -
+     - +31.1 / +10.2
+     - 0
+     - 0
+     -
+     - function_defects.rst
+   * - ``eco-b-3``
+     - a8df765
+     - ``dir_tracker``, change B on the tracker of ``route-18``
+     - GDS; both proofs and the scan shift pass; 104 added
+     - +15.7
+     -
+     - +10.0 / +4.2
+     - 0
+     - 0
+     -
+     - function_defects.rst
+   * - ``signoff-bank-8``
+     - 4d8c119
+     - ``dir_bank`` of the first ``route-18`` bank, whole run, ``--record``
+     - SIGNOFF FAIL: 27 checks pass; clocks fails on port skew at SS, 53.1 ps
+       against 47.6 (twenty ``msg_victim_tag`` registers behind a slow feed
+       buffer)
+     - +52.3
+     -
+     - +10.7
+     -
+     - 0
+     - 21,896 (die)
+     - function_defects.rst
+   * - ``signoff-bank-9``
+     - a8df765
+     - ``dir_bank`` of ``route-18``, whole run, ``--record``
+     - SIGNOFF PASS, 28 checks pass; workload 1.713, latency 10, lines 100%,
+       branches 99.5%, mutants 26/30 and 15/20, IR 0.38%, port skew 20.0 ps,
+       98.1 mW
+     - +57.5
+     -
+     - +9.6
+     -
+     - 0
+     - 21,896 (die)
+     - function_defects.rst
+   * - ``signoff-tracker-fn-9``
+     - a8df765
+     - ``dir_tracker``, ``--only lock,design,bench,mutants,coverage``
+     - all pass: workload 1.713, latency 10, lines 98.5%, branches 95.3%,
+       mutants 26/30 and 16/20
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``trk-audit-1.6d``
+     - 585f164
+     - ``dir_tracker`` of ``route-17``, ``--only clocks``, signoff 1.6d
+     - OPEN: the func audit traced 798 of 1,828 ports before its 120-minute
+       time-out
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff/pending
+   * - ``signoff-top-4``
+     - 4d8c119
+     - ``aweigh_dir`` of the first ``route-18`` top, whole run
+     - stopped after coverage (lock to coverage passed), when flat timing
+       showed the router outputs' hold and the top was to be laid out again
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``model-18``
+     - ea6953c
+     - the six models, 24 faults and 2 open cases (``make model``,
+       ``model-faults``, ``model-open``)
+     - all pass, every fault found, both open cases fail as listed
+     -
+     -
+     -
+     -
+     -
+     -
+     - doc/model.rst
