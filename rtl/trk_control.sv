@@ -743,16 +743,19 @@ module trk_control (
 
   // The grouped grant takes readers of the line from the front of its waiting
   // order and stops at its oldest waiting RDX, so that no reader is granted
-  // ahead of an older RDX of its channel.
-  logic [15:0] grant_writers;   // waiting RDX requests of the line
+  // ahead of an older RDX of its channel. An RDX of the bank's list counts as
+  // waiting too, whatever its line, since its replay may have been deferred
+  // behind this line with the DEFER not yet taken.
+  logic [15:0] grant_writers;   // waiting RDX requests of the line or the bank
   logic [15:0] grant_allowed;   // readers older than every one of them
 
   always_comb begin
     for (int local_entry = 0; local_entry < 16; local_entry++) begin
-      grant_writers[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
-                                && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
-                                && !entry_rds[{build_bank, 4'(local_entry)}]
-                                && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0;
+      grant_writers[local_entry] = ((is_waiting[{build_bank, 4'(local_entry)}]
+                                     && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
+                                     && entry_slot[{build_bank, 4'(local_entry)}] == 2'd0)
+                                    || park_for_bank[{build_bank, 4'(local_entry)}])
+                                && !entry_rds[{build_bank, 4'(local_entry)}];
       grant_candidates[local_entry] = is_waiting[{build_bank, 4'(local_entry)}]
                                    && !park_for_bank[{build_bank, 4'(local_entry)}]
                                    && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
