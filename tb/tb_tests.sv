@@ -3523,6 +3523,7 @@ module tb_tests;
         cases.push_back("head_replay_behind_update");
         cases.push_back("older_line_waiter");
         cases.push_back("grant_behind_older_rdx");
+        cases.push_back("grant_behind_deferred_head");
       end
       default: cases.push_back(name);
     endcase
