@@ -291,21 +291,21 @@ runs/weaknesses.rst.
        ends move to the bank's list, and a head that finds its line busy
        keeps the head (11c4634, 6c6fa3f); a read of a busy line waits behind
        the line even while its set has waiters for the bank, and a grouped
-       grant grants no reader newer than a waiting RDX of the line (ab1b57d).
+       grant grants no reader newer than a waiting RDX of the line (ab1b57d)
+       or of the bank's list (fd1ed18).
        A request deferred just before its line's final update reaches the
        bank, and taken by the tracker after the update took the line's
        waiters, can still be passed by a later request of its channel: open
      - run ``cases_order``, cases ``l9_new_request_overtakes``,
        ``l9_replay_waits_again``, ``park_order``,
        ``deferred_read_behind_eviction``, ``waiter_before_new_rdx``,
-       ``head_replay_behind_update``, ``older_line_waiter`` and
-       ``grant_behind_older_rdx``; pipeline model, faults
+       ``head_replay_behind_update``, ``older_line_waiter``,
+       ``grant_behind_older_rdx`` and ``grant_behind_deferred_head``; pipeline model, faults
        ``REPLAY_ALL_WAITERS``, ``HOLD_NEW_READS``, ``MOVE_WAITERS``,
        ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``,
-       ``GRANT_STOPS_AT_WRITER``, ``BUSY_LINE_FIRST``; cases
-       ``deferred_during_final_pass`` and ``grant_behind_deferred_head``
-       (listed misses); model open cases ``MSG_CREDITS`` and
-       ``CHECK_BANK_WRITERS``
+       ``GRANT_STOPS_AT_WRITER``, ``BUSY_LINE_FIRST``; case
+       ``deferred_during_final_pass`` (a listed miss); model open case
+       ``MSG_CREDITS``
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.

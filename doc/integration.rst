@@ -493,9 +493,8 @@ Open items
   gives each level's last run. The tracker's four timing audits need about
   thirteen hours on its ports and are 'tool:' rows in signoff/pending.
 - A request deferred just before its line's final update reaches the bank can
-  be granted after a later request of its channel (the bench's listed misses
-  ``deferred_during_final_pass`` and ``grant_behind_deferred_head``, row L9 of
-  doc/design_review.rst).
+  be granted after a later request of its channel (the bench's listed miss
+  ``deferred_during_final_pass``, row L9 of doc/design_review.rst).
 - After a core reset under load, the requests that the cores send again can
   keep the response channels busy with RETRYs for tens of thousands of cycles.
 - The ``route-11`` top differs from the later builds with the same inputs,

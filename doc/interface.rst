@@ -521,8 +521,9 @@ Grouped grants. When a read transaction (a miss or a recall for RDS) ends, its
 final update also grants up to three more waiting RDS requests for that line,
 the oldest ones whatever their segments, in one write, with entries added for
 new segments where free ways allow. Only readers older than every waiting RDX
-of the line are granted, so that no reader passes an older RDX of its
-channel. A waiting reader that finds no free way
+of the line and every RDX that waits for the bank are granted, so that no
+reader passes an older RDX of its channel, even one whose replay was deferred
+behind this line and not yet taken by the tracker. A waiting reader that finds no free way
 stays waiting, and one that heads the bank's list is decided by its own replay
 instead. The waiters that the update does not grant move to the bank's
 list as above. A final update that ends in error grants no waiting reader.

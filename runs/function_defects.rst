@@ -253,9 +253,12 @@ pass enters the bank between the EVDONE pass and W's replay, the crossbar's
 set spacing pushes W's replay back, and the tracker builds S's update two
 cycles before it takes W's DEFER, so R is in the grouped grant. Over R sent 0
 to 30 cycles after the eviction's acks and the READ answered 0 to 12 cycles
-after the fabric takes it, 15 of 403 runs fail, at gaps 22 to 26
-(``granted 44 45 76, R granted by S's final update OUT OF ORDER``). Seeds 2,
-3 and 11 fail at the same gaps.
+after the fabric takes it, 15 of 403 runs failed on the RTL of ab1b57d, at
+gaps 22 to 26 (``granted 44 45 76, R granted by S's final update OUT OF
+ORDER``), and seeds 2, 3 and 11 failed at the same gaps. The grouped grant now
+also stops at every RDX of the bank's list older than the reader, whatever its
+line (fd1ed18), and the case passes on seeds 1 to 3 and runs inside
+``cases_order``. A reader that it passes over is decided by its own replay.
 
 A trial counted every deferred request in its set's count as the bank
 deferred it, and sent every waiter of an ended line to the bank's list. It
@@ -328,12 +331,11 @@ their proofs, counts and, for B, the scan shift.
 What stays open
 ---------------
 
-- ``deferred_during_final_pass`` and ``grant_behind_deferred_head`` (listed
-  misses, run alone by ``make sim-all``) and the model's open cases ``MSG_CREDITS`` and
-  ``CHECK_BANK_WRITERS``: a request deferred at the bank just before its
-  line's final update, and taken by the tracker after the update took the
-  line's waiters, can be passed by a later request of its channel, by its own
-  transaction or by a grouped grant (see the second round above).
+- ``deferred_during_final_pass`` (a listed miss, run alone by ``make
+  sim-all``) and the model's open case ``MSG_CREDITS``: a request deferred at
+  the bank just before its line's final update, and taken by the tracker after
+  the update took the line's waiters, can be passed by a later request of its
+  channel that opens its own transaction (see the second round above).
 - After a core reset under load the cores send again about a thousand
   requests at once. With one router place a response channel this is a storm
   of RETRYs, and the drain after the flush took about 23,000 cycles in
