@@ -60,6 +60,27 @@ proc wiring_faults {} {
   return [check_wiring]
 }
 
+# The nets behind check_wiring's faults, read from its listing: each line names the net after
+# the kind of fault.
+proc wiring_fault_nets {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  check_wiring -verbose
+  set listing [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $listing "\n"] {
+    if {[string index $line 0] eq "\[" || $line eq ""} { continue }
+    foreach word $line {
+      set net [$block findNet $word]
+      if {$net ne "NULL"} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
 # detailed_route -check_only counts and reports the rule violations of a finished route and
 # routes nothing. OpenROAD's detailed_route has no mode that only checks.
 proc check_routing_rules {report} {
