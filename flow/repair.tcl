@@ -61,6 +61,17 @@ if {$misses || $limits} {
   if {[wiring_faults] > 0} {
     detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
   }
+  # A fault that the second pass keeps is routed again from its global route, with its wire gone.
+  set unsound [wiring_fault_nets]
+  if {[llength $unsound]} {
+    global_route -start_incremental
+    foreach net $unsound {
+      puts "repair: [$net getName] routed again"
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  }
   global_connect
 }
 
