@@ -146,6 +146,9 @@ foreach name [lrange $loaded 0 19] { puts "  unannotated load: $name" }
 if {[llength $loaded]} { lappend failures "[llength $loaded] loaded drivers unannotated" }
 
 # CONSTRAINTS
+# The ports are timed against the registers that the top's own session chose (port_reference.tcl).
+if {![info exists ::env(PORT_REFERENCE)] || ![file readable $::env(PORT_REFERENCE)]} { give_up "no port reference" }
+source $::env(PORT_REFERENCE)
 set ::clock_tree_built 1
 attempt "constraints $sdc" { read_sdc $sdc }
 # The partitions time their SRAMs, which have a typical view only, at twice the cells' derate.

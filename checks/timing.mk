@@ -43,7 +43,11 @@ $(foreach level,$(TIMING_LEVELS),$(eval $(call spef_rules,$(level))))
 # time-out or a warning printed outside the check's own capture fails.
 define flat_run
 mkdir -p $$(dirname $3); \
-CORNER=$2 MODE=$1 BUILD=$(BUILD) SPEF_DIR=$(SPEF_DIR) THREADS=$(THREADS) $(if $4,CASE=$4) \
+reference=$$(dirname $3)/port_reference.$1.$2; \
+CORNER=$2 MODE=$1 BUILD=$(BUILD)/aweigh_dir SPEF=$(SPEF_DIR)/aweigh_dir.spef OUTPUT=$$reference.tcl THREADS=$(THREADS) \
+  $(timed_session) checks/port_reference.tcl > $$reference.log 2>&1 \
+  || { grep '^FAIL ' $$reference.log || echo "FAIL flat $1 $2: no port reference, see $$reference.log"; rm -f $$reference.tcl; }; \
+CORNER=$2 MODE=$1 BUILD=$(BUILD) SPEF_DIR=$(SPEF_DIR) THREADS=$(THREADS) PORT_REFERENCE=$$reference.tcl $(if $4,CASE=$4) \
   $(timed_session) checks/flat_timing.tcl > $3 2>&1; \
 status=$$?; \
 grep '^worst ' $3; \
