@@ -5,8 +5,15 @@ source constraints/top.sdc
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set fabric_outside [at_mean_arrival fabric_clk]
+# Flat timing names the registers that the top's own session chose, since there the mean would
+# count the partitions' registers too.
+if {[info exists ::port_reference]} {
+  set core_outside [list -clock core_clk -reference_pin [get_pins $::port_reference(core_clk)]]
+  set fabric_outside [list -clock fabric_clk -reference_pin [get_pins $::port_reference(fabric_clk)]]
+} else {
+  set core_outside [at_mean_arrival core_clk]
+  set fabric_outside [at_mean_arrival fabric_clk]
+}
 
 # Router channels
 set router_inputs [get_ports -filter "direction == input" {req* rsp* inv* ack*}]
@@ -14,9 +21,7 @@ set router_outputs [get_ports -filter "direction == output" {req* rsp* inv* ack*
 set_input_delay {*}$core_outside -max 380 $router_inputs
 set_input_delay {*}$core_outside -min 0 $router_inputs
 set_output_delay {*}$core_outside -max 380 $router_outputs
-# The router outputs hold 40 ps past the reference. Timed flat, with the partitions' registers
-# in the mean, the reference falls in a partition's tree, later and with less common path.
-set_output_delay {*}$core_outside -min -40 $router_outputs
+set_output_delay {*}$core_outside -min 0 $router_outputs
 
 # Memory side
 set memory_inputs [get_ports -filter "direction == input" mem_*]

@@ -8,8 +8,15 @@ source constraints/top.sdc
 # fabric chains.
 source /opt/signoff/sdc.tcl
 source constraints/scan_chains.tcl
-set core_outside [at_mean_arrival core_clk]
-set fabric_outside [at_mean_arrival fabric_clk]
+# Flat timing names the registers that the top's own session chose, since there the mean would
+# count the partitions' registers too.
+if {[info exists ::port_reference]} {
+  set core_outside [list -clock core_clk -reference_pin [get_pins $::port_reference(core_clk)]]
+  set fabric_outside [list -clock fabric_clk -reference_pin [get_pins $::port_reference(fabric_clk)]]
+} else {
+  set core_outside [at_mean_arrival core_clk]
+  set fabric_outside [at_mean_arrival fabric_clk]
+}
 set fabric_chain_inputs {}
 set fabric_chain_outputs {}
 for {set chain $scan_first_fabric_chain} {$chain <= $scan_last_chain} {incr chain} {
@@ -24,7 +31,6 @@ set_input_delay {*}$core_outside -max 3200 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 3200 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
-set_output_delay {*}$core_outside -min -40 [get_ports -filter "direction == output" {req* rsp* inv* ack*}]
 
 # Fabric domain
 set fabric_inputs [concat [get_ports -filter "direction == input" mem_*] $fabric_chain_inputs]

@@ -221,12 +221,9 @@ period less the uncertainty.
      - held at 0
      - held at 1
 
-Every minimum delay is 0, except that the router channels' outputs change no
-earlier than 40 ps after the reference (a minimum output delay of -40 ps). Timed
-flat, with the partitions' registers in the mean, the reference falls inside a
-partition's clock tree, later and with less clock path in common with the
-top's registers, and the outputs read up to 33 ps less hold than at the top.
-Inputs are driven by ``BUFx4_ASAP7_75t_R``, and
+Every minimum delay is 0. The mean is taken over the top's own registers, as
+the top's timing sees them with the partitions as blocks; flat timing uses the
+same reference registers. Inputs are driven by ``BUFx4_ASAP7_75t_R``, and
 outputs see 4 fF, the memory side's 10 fF. The timing views are written with
 the inputs undriven, so that the tile counts its own drivers once.
 
