@@ -64,6 +64,10 @@ const
   -- behind a waiting RDX of the line
   GRANT_STOPS_AT_WRITER: true;
 
+  -- false gives the grouped grant of ab1b57d: an RDX that waits for the bank stops it only as
+  -- a head of the line's waiters, so one whose DEFER has not reached the tracker is passed
+  GRANT_STOPS_AT_BANK_WRITER: true;
+
   -- true also checks a grouped grant against an older RDX of the reader's channel that waits
   -- for the bank, which the final pass does not see (open case)
   CHECK_BANK_WRITERS: false;
@@ -140,6 +144,7 @@ type
     grantCount: 0..GRANT_MAX;
     moved: Count;                -- final passes: waiters of the line that go to the bank's list
     listed: Count;               -- final passes: waiters of the line when it was queued
+    bankStop: Count;             -- final passes: waiters ahead of the first reader behind a bank RDX
     ways: SetWays;               -- read data, then the data to write
     waiting: Count;              -- the set's count of waiting requests, read and written with it
     message: Message;
@@ -152,6 +157,7 @@ type
     grantCount: 0..GRANT_MAX;
     waiters: Count;              -- final passes: the line's waiters when it was queued, to move
     listed: Count;               -- and all of them, from which the grants were picked
+    bankStop: Count;             -- and those ahead of the first reader behind a bank RDX
   end;
 
   Transaction: record
@@ -201,6 +207,7 @@ var
   -- TRACKER
   txn: array [Txn] of Transaction;
   bankWait: record items: array [0..TXN_COUNT-1] of Txn; count: 0..TXN_COUNT; end;
+  bankWriters: array [Txn] of TxnSet;   -- RDX of the bank's list older than a waiting RDS
   treq: record items: array [0..TREQ_PLACES-1] of TrackerRequest; count: 0..TREQ_PLACES; end;
   relay: record items: array [0..MSG_CREDITS-1] of Message; count: 0..MSG_CREDITS; end;
   slots: array [Slot] of SetSlot;
@@ -259,6 +266,7 @@ begin
   treq.items[treq.count].grantCount := 0;
   treq.items[treq.count].waiters := 0;
   treq.items[treq.count].listed := 0;
+  treq.items[treq.count].bankStop := 0;
   treq.count := treq.count + 1;
 end;
 
@@ -271,11 +279,17 @@ begin
   treq.count := treq.count - 1;
 end;
 
+procedure ClearBankWriters(t: Txn);
+begin
+  for u: Txn do bankWriters[t][u] := false; endfor;
+end;
+
 procedure FreeTxn(t: Txn);
 begin
   undefine txn[t];
   txn[t].state := FREE;
   txn[t].waitCount := 0;
+  ClearBankWriters(t);
 end;
 
 procedure ClearEntry(var e: Entry);
@@ -302,6 +316,13 @@ function HeadWriterWaits(t: Txn; count: Count): boolean;
 begin
   return exists i: 0..TXN_COUNT-1 do
     i < count & KeptHead(txn[t].waiters[i]) & txn[txn[t].waiters[i]].op = RDX endexists;
+end;
+
+-- An RDS deferred behind its line takes every RDX of the bank's list as older, and an RDX
+-- that leaves the list is taken off again, so one that joins later is younger.
+function BankWriterAhead(t: Txn): boolean;
+begin
+  return exists u: Txn do bankWriters[t][u] endexists;
 end;
 
 function PoolFree(): boolean;
@@ -613,9 +634,10 @@ begin
 end;
 
 -- Each of the oldest GRANT_MAX waiting readers of the line that are older than every one of
--- its waiting RDX must be granted, unless it finds no entry of its segment and no free way.
--- Without MOVE_WAITERS a DEFER can still join the list after the pass was queued, too late for
--- its grants.
+-- its waiting RDX, and than every RDX of the bank's list, must be granted, unless it finds no
+-- entry of its segment and no free way. Without MOVE_WAITERS a DEFER can still join the list
+-- after the pass was queued, too late for its grants. The bank's list changes while the pass
+-- is queued, so the pass carries the tracker's stop for it, as it carries the listed count.
 procedure CheckGroupedGrant(var p: Pass);
 var
   n: 0..TXN_COUNT;
@@ -626,7 +648,7 @@ begin
   writer := GRANT_STOPS_AT_WRITER & HeadWriterWaits(p.txn, p.listed);
   alias x: txn[p.txn] do
     for i: 0..TXN_COUNT-1 do
-      if i < x.waitCount & i < p.listed & !writer then
+      if i < x.waitCount & i < p.listed & i < p.bankStop & !writer then
         w := x.waiters[i];
         writer := GRANT_STOPS_AT_WRITER & txn[w].op = RDX;
         if txn[w].op = RDS & !KeptHead(w) & n < GRANT_MAX then
@@ -794,6 +816,7 @@ begin
     for i: 0..TXN_COUNT-1 do
       if i < bankWait.count then Replay(bankWait.items[i]); endif;
     endfor;
+    for u: Txn do ClearBankWriters(u); endfor;
     undefine bankWait;
     bankWait.count := 0;
   elsif bankWait.count > 0 & txn[bankWait.items[0]].state = WAITBANK then
@@ -804,6 +827,7 @@ end;
 procedure LeaveBankWaiters(t: Txn);
 begin
   assert bankWait.items[0] = t "a later waiter was decided first";
+  for u: Txn do bankWriters[u][t] := false; endfor;
   for i: 0..TXN_COUNT-2 do
     if i + 1 < bankWait.count then bankWait.items[i] := bankWait.items[i+1]; endif;
   endfor;
@@ -820,6 +844,7 @@ begin
   for i: 0..TXN_COUNT-1 do
     if i < txn[h].waitCount then
       w := txn[h].waiters[i];
+      ClearBankWriters(w);
       if granted[w] then
         FreeTxn(w);
       elsif KeptHead(w) then
@@ -840,6 +865,7 @@ end;
 procedure Hold(t: Txn; st: TxnState; var m: Message);
 begin
   undefine txn[t];
+  ClearBankWriters(t);
   txn[t].state := st;
   txn[t].op := m.op;
   txn[t].core := m.core;
@@ -971,6 +997,9 @@ begin
     if found & (txn[h].state = OPEN | !MOVE_WAITERS) then
       txn[h].waiters[txn[h].waitCount] := m.txn;
       txn[h].waitCount := txn[h].waitCount + 1;
+      if m.op = RDS & !IsBankWaiter(m.txn) then
+        for u: Txn do bankWriters[m.txn][u] := IsBankWaiter(u) & txn[u].op = RDX; endfor;
+      endif;
     else
       Replay(m.txn);
     endif;
@@ -1059,6 +1088,7 @@ begin
   p.grantCount := 0;
   p.moved := q.waiters;
   p.listed := q.listed;
+  p.bankStop := q.bankStop;
   switch q.kind
   case T_UPDATE:
     p.kind := UPDATE_PASS;
@@ -1230,6 +1260,7 @@ ruleset t: Txn do
     used: array [Segment] of boolean;
     g: Txn;
     writer: boolean;
+    bankStop: Count;
   begin
     txn[t].state := UPDATING;
     if t = EVICT_TXN then
@@ -1237,12 +1268,22 @@ ruleset t: Txn do
     else
       PushTreq(T_UPDATE, t);
       if txn[t].op = RDS & txn[t].kind != K_WB then
+        bankStop := txn[t].waitCount;
+        if GRANT_STOPS_AT_BANK_WRITER then
+          for i := TXN_COUNT-1 to 0 by -1 do
+            if i < txn[t].waitCount then
+              if txn[txn[t].waiters[i]].op = RDS & BankWriterAhead(txn[t].waiters[i]) then bankStop := i; endif;
+            endif;
+          endfor;
+        endif;
+        treq.items[treq.count-1].bankStop := bankStop;
+
         n := 0;
         for s: Segment do used[s] := false; endfor;
         used[SegOf(txn[t].core)] := true;
         writer := GRANT_STOPS_AT_WRITER & HeadWriterWaits(t, txn[t].waitCount);
         for i: 0..TXN_COUNT-1 do
-          if i < txn[t].waitCount & n < GRANT_MAX & !writer then
+          if i < bankStop & n < GRANT_MAX & !writer then
             g := txn[t].waiters[i];
             writer := GRANT_STOPS_AT_WRITER & txn[g].op = RDX;
             if txn[g].op = RDS & !KeptHead(g) & !(GRANT_BY_SEGMENT & used[SegOf(txn[g].core)]) then
@@ -1405,3 +1446,14 @@ cover "a deferred head with a younger RDX of its channel behind it"
   bankWait.count > 1 & txn[bankWait.items[0]].state = DEFERRED & txn[bankWait.items[0]].op = RDX &
   txn[bankWait.items[1]].op = RDX &
   SegOf(txn[bankWait.items[0]].core) = SegOf(txn[bankWait.items[1]].core);
+
+-- a final update queued with a reader that only an older RDX of the bank's list holds back
+cover "a grouped grant stops at an older RDX of the bank's list"
+  exists i: 0..TREQ_PLACES-1 do
+    i < treq.count & treq.items[i].kind = T_UPDATE & txn[treq.items[i].txn].op = RDS &
+    treq.items[i].bankStop < treq.items[i].listed &
+    !HeadWriterWaits(treq.items[i].txn, treq.items[i].listed) &
+    forall j: 0..TXN_COUNT-1 do
+      j >= treq.items[i].bankStop | txn[txn[treq.items[i].txn].waiters[j]].op = RDS
+    endforall
+  endexists;
