@@ -51,11 +51,11 @@ MODEL_FAULTS := \
   pipeline:GRANT_BY_SEGMENT:false:true \
   pipeline:HEAD_KEEPS_PLACE:true:false \
   pipeline:GRANT_STOPS_AT_WRITER:true:false \
-  pipeline_pool:BUSY_LINE_FIRST:true:false
+  pipeline_pool:BUSY_LINE_FIRST:true:false \
+  pipeline:GRANT_STOPS_AT_BANK_WRITER:true:false
 
 # each open case, turned on by one switch, must still make its model fail
 MODEL_OPEN := \
-  pipeline:CHECK_BANK_WRITERS:false:true \
   pipeline:MSG_CREDITS:2:3
 
 .PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))

@@ -68,9 +68,9 @@ const
   -- a head of the line's waiters, so one whose DEFER has not reached the tracker is passed
   GRANT_STOPS_AT_BANK_WRITER: true;
 
-  -- true also checks a grouped grant against an older RDX of the reader's channel that waits
-  -- for the bank, which the final pass does not see (open case)
-  CHECK_BANK_WRITERS: false;
+  -- false checks a grouped grant only against an older RDX of the reader's channel that does
+  -- not wait for the bank
+  CHECK_BANK_WRITERS: true;
 
   -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
   -- used as its message is taken
