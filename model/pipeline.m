@@ -144,7 +144,7 @@ type
     grantCount: 0..GRANT_MAX;
     moved: Count;                -- final passes: waiters of the line that go to the bank's list
     listed: Count;               -- final passes: waiters of the line when it was queued
-    bankStop: Count;             -- final passes: waiters ahead of the first reader behind a bank RDX
+    bankStop: Count;             -- final passes: position of the first reader behind a bank RDX
     ways: SetWays;               -- read data, then the data to write
     waiting: Count;              -- the set's count of waiting requests, read and written with it
     message: Message;
@@ -157,7 +157,7 @@ type
     grantCount: 0..GRANT_MAX;
     waiters: Count;              -- final passes: the line's waiters when it was queued, to move
     listed: Count;               -- and all of them, from which the grants were picked
-    bankStop: Count;             -- and those ahead of the first reader behind a bank RDX
+    bankStop: Count;             -- and the position of the first reader behind a bank RDX
   end;
 
   Transaction: record
@@ -1272,7 +1272,8 @@ ruleset t: Txn do
         if GRANT_STOPS_AT_BANK_WRITER then
           for i := TXN_COUNT-1 to 0 by -1 do
             if i < txn[t].waitCount then
-              if txn[txn[t].waiters[i]].op = RDS & BankWriterAhead(txn[t].waiters[i]) then bankStop := i; endif;
+              g := txn[t].waiters[i];
+              if txn[g].op = RDS & BankWriterAhead(g) then bankStop := i; endif;
             endif;
           endfor;
         endif;
