@@ -20,15 +20,15 @@ counterexamples must still show.
      - result
    * - ``model/protocol.m`` (one set slot, 4 new requests)
      - 17,289,818
-     - 182 s
+     - 161 s
      - no error
    * - ``protocol_errors`` (one fabric WRITE error, 3 new requests)
      - 11,476,864
-     - 114 s
+     - 112 s
      - no error
    * - ``protocol_reset`` (one core reset, 3 new requests)
      - 14,672,184
-     - 168 s
+     - 163 s
      - no error
    * - ``protocol_slots`` (two set slots, 3 new requests)
      - 4,981,478
@@ -36,20 +36,22 @@ counterexamples must still show.
      - no error
    * - ``model/pipeline.m`` (one set slot, two message credits, 3 new
        requests)
-     - 24,646,873
-     - 203 s
+     - 24,647,165
+     - 206 s
      - no error
    * - ``pipeline_pool`` (four pool entries, 4 new requests, RDX on line 0
        only)
-     - 19,990,656
-     - 152 s
+     - 20,001,172
+     - 166 s
      - no error
 
-The figures are those of ``make model`` at ea6953c, on a shared machine, 16
-minutes in all. ``make model-faults`` took 12 minutes for all twenty-four
-faults, and ``make model-open`` one minute for both open cases. RDX on both
-lines in ``pipeline_pool`` passed 55 million states and 9 GB before it was
-stopped, so the variant keeps RDX to line 0.
+The figures are those of ``make model MODEL_THREADS=4`` at 81f1376, on a
+shared machine, 17 minutes in all. ``make model-faults`` took 13 minutes for
+the twenty-four faults (25 runs, fault 11 being in both models), and ``make
+model-open`` 19 s for the one open case. The bank-writer rule and its record
+cost the pipeline model 292 states and ``pipeline_pool`` 10,516 over ea6953c.
+RDX on both lines in ``pipeline_pool`` passed 55 million states and 9 GB before
+it was stopped, so the variant keeps RDX to line 0.
 Before these rules, run ``model-pool-1`` (8b75e42, runs/pool_model.rst) gave
 18,237,936 states for the message model, 2,900,250 for ``protocol_reset`` with
 2 new requests and 21,657,893 for the pipeline model, with 4 threads.
@@ -167,7 +169,19 @@ while its set has waiters for the bank (``BUSY_LINE_FIRST``). The final update
 of a read grants the oldest two waiting RDS of the line (the model has two
 other cores), whatever their segments, but none that is newer than a waiting
 RDX of the line, a head of the bank's list among them
-(``GRANT_STOPS_AT_WRITER``).
+(``GRANT_STOPS_AT_WRITER``), and none that is newer than an RDX in the bank's
+list, whatever its line (``GRANT_STOPS_AT_BANK_WRITER``, as in fd1ed18).
+Such an RDX may be a head whose replay was deferred behind this line while its
+DEFER has not yet reached the tracker.
+
+For the second rule the tracker keeps, for each RDS deferred behind its line,
+the RDX that were in the bank's list when the RDS joined the line's waiters.
+An RDX that leaves the list is taken off every record, so an RDX that joins
+the list later counts as newer, as the RTL's age order has it. The grant
+stops at the first waiting reader with such an RDX. The list can change while
+the final pass is queued, so the tracker gives the pass the position of that
+stop, as it gives the number of waiters, and the check of the grouped grant
+demands no grant beyond it.
 
 A replay from the head of the bank's list that finds its line busy keeps the
 head. The bank adds one to the set's count again in that pass's write, so the
@@ -178,10 +192,12 @@ nor counts it, and the DONE or EVDONE that ends the transaction replays it from
 the head, ahead of the line's other waiters. If the head's DEFER reaches the
 tracker after the final pass was queued, the head is replayed at once and its
 replay, being marked, is not held by the count. ``HEAD_KEEPS_PLACE`` false
-gives the moved waiters alone (fault 21). Three more covers make sure that the
+gives the moved waiters alone (fault 21). Four more covers make sure that the
 run reaches a deferred head behind an open transaction, a head's DEFER after
-its line's transaction ended, and a deferred head RDX with a younger RDX of its
-channel behind it.
+its line's transaction ended, a deferred head RDX with a younger RDX of its
+channel behind it, and a final update queued with a reader that only an older
+RDX of the bank's list holds back (344 states in the pipeline model, 2,952 in
+``pipeline_pool``).
 
 Its checks are that every pass reads a set only after every earlier pass to
 that set has written it, that the places between bank and tracker never
@@ -189,9 +205,11 @@ overflow, that no line ever has two entries in one segment, that no two owners
 or an owner and a reader exist, that no RDX takes its line ahead of an older
 RDX of its channel that waits for the bank or an eviction, that no read is
 granted while an older RDX of its line and channel is unanswered (readers of
-one channel may pass each other), that the final update of a read grants each of the oldest readers
-that waited when it was queued and find an entry of their segment or a free
-way, and no deadlock.
+one channel may pass each other, and a grouped grant is checked against an RDX
+that waits for the bank as against any other, ``CHECK_BANK_WRITERS``), that
+the final update of a read grants each of the oldest readers that waited when
+it was queued, have no older RDX in the bank's list and find an entry of their
+segment or a free way, and no deadlock.
 
 A transaction may end in any slot, also while a request of its line is still
 on a request channel, in a pass, or in the places as a DEFER. Up to the commit
@@ -298,6 +316,10 @@ below, and each needs a sentence in doc/interface.rst.
 - A grouped grant passes over a head of the bank's list that waits behind the
   line. That reader is decided by its own replay from the head, at the DONE of
   the final update, not by the update.
+- A grouped grant stops at a reader that is newer than an RDX in the bank's
+  list, whatever the RDX's line. The tracker cannot tell whether that RDX's
+  replay was deferred behind the line, because the DEFER may still be on its
+  way. A reader passed over is decided by its own replay. See fault 24.
 - A WB transaction ends with an UPDATE pass that sends WB_ACK or ERR, and
   frees the writer's entry, or gives it back as owned after ERR, when the
   writer was listed.
@@ -388,7 +410,9 @@ that the model fails.
      - RDS granted ahead of an older RDX of its channel
    * - 19. moved waiters not counted in the set's count
      - ``COUNT_MOVED_WAITERS``
-     - RDX taken ahead of an older RDX that waits for the bank
+     - RDX taken ahead of an older RDX that waits for the bank, or RDX granted
+       ahead of an older RDX of its channel (which comes first depends on the
+       threads)
    * - 20. grouped grant of one reader a segment, none in the requester's
        (defect 5)
      - ``GRANT_BY_SEGMENT``
@@ -404,6 +428,10 @@ that the model fails.
        (``older_line_waiter``)
      - ``BUSY_LINE_FIRST`` in ``pipeline_pool``
      - RDX taken ahead of an older RDX that waits for the bank
+   * - 24. a grouped grant passes an older RDX of the bank's list whose DEFER
+       has not reached the tracker (``grant_behind_deferred_head``)
+     - ``GRANT_STOPS_AT_BANK_WRITER``
+     - RDS granted ahead of an older RDX of its channel
 
 Fault 1. Core 2 owns line 0 and sends WB. Core 1's RDS reaches the bank first,
 so RECALL_S goes to core 2. The WB is matched, its write completes and WB_ACK
@@ -500,6 +528,17 @@ Core 2's writeback makes line 0 busy, core 0's RDX of line 0 is deferred behind
 it, core 2's RDS of line 1 waits for the bank, and core 1's RDX of line 0,
 held behind that waiter, is replayed ahead of core 0's moved RDX.
 
+Fault 24 was the open case ``CHECK_BANK_WRITERS`` until fd1ed18 and is the
+bench's ``grant_behind_deferred_head``. The base pipeline model finds it, in
+8,066,849 states in the ``make model-faults`` run. Cores 0 and 2 share line 1,
+which fills set 0 with both segments. Core 2's RDS of line 0 evicts line 1,
+and core 0's RDX of line 0 waits for the bank. The EVDONE opens core 2's miss
+and replays core 0 from the head. Core 1's RDS of line 0 is deferred behind
+the miss, and so is core 0's replay, but the miss ends before the tracker
+takes that DEFER. The final update then grants core 1 ahead of core 0's RDX,
+both on channel 0. With the rule, core 1 is newer than core 0, which still
+heads the bank's list, so the update grants core 2 alone.
+
 Faults 6 to 10 are the rules before the fixes of review rows L1 to L4 and L9
 (doc/design_review.rst). Each counterexample is the old rule's, found on the
 present models. Fault 9 ends in deadlock rather than an order failure,
@@ -513,23 +552,26 @@ Open cases
 
 An open case has a switch that turns on a behaviour which the interface
 allows and the fixes do not yet cover, and ``make model-open`` checks that the
-model still finds it. Two cases are open, both with a DEFER that reaches the
-tracker after the final pass of its line was queued:
+model still finds it. One case is open, a DEFER that reaches the tracker
+after the final pass of its line was queued and is then passed by a later
+request of its channel:
 
-- ``MSG_CREDITS`` 3 (the RTL has five credits a bank). Core 0's RDX of line 0
-  is deferred behind core 2's miss, and the miss ends before the tracker
-  takes the DEFER. Core 1's RDS then hits the shared line in one pass, ahead
-  of core 0's replay. With two credits the DEFER and the final pass's DONE
-  hold both, so no later request reaches the bank before the replay is
-  queued. This is the bench's listed miss ``deferred_during_final_pass``.
-- ``CHECK_BANK_WRITERS``, a check that a grouped grant passes no older RDX of
-  the line that waits for the bank. Core 2's RDS of line 1 evicts line 0,
-  core 0's RDX of line 1 waits for the bank, the EVDONE opens core 2's miss,
-  core 1's RDS is deferred behind it, and core 0's replay from the head is
-  deferred too, but its DEFER reaches the tracker after the final pass was
-  queued. The grouped grant then gives core 1 GNT_S ahead of core 0's RDX.
-  The rest of the order check stays on by default. The bench's listed miss
-  ``grant_behind_deferred_head`` reaches the same order in the RTL.
+- ``MSG_CREDITS`` 3 (the RTL has five credits a bank). In the run at 81f1376
+  core 0's RDS of line 0 misses, and core 1's RDX of the line is deferred
+  behind the miss, but the miss ends before the tracker takes the DEFER.
+  Core 0, granted by the final update, sends RDX of line 0. The third credit
+  lets it into the bank ahead of core 1's replay, and it takes the line in
+  one pass, ahead of core 1's RDX. The run at ea6953c showed the same order
+  with an RDS of core 1 that hits the shared line ahead of core 0's replay.
+  Which trace comes first depends on the threads. With two credits the DEFER
+  and the final pass's DONE hold both, so no later request reaches the bank
+  before the replay is queued. This is the bench's listed miss
+  ``deferred_during_final_pass``.
+
+``CHECK_BANK_WRITERS`` was the second open case. fd1ed18 closed it in the RTL
+with the grouped grant that stops at an older RDX of the bank's list, the
+pipeline model follows that rule, and the check is now on by default. Its
+trace is fault 24.
 
 The cases of a grant on the mesh at a core reset and of a WB sent again after
 its write completed were closed by faults 12 to 17 and are part of
