@@ -303,7 +303,8 @@ runs/weaknesses.rst.
        ``grant_behind_older_rdx`` and ``grant_behind_deferred_head``; pipeline model, faults
        ``REPLAY_ALL_WAITERS``, ``HOLD_NEW_READS``, ``MOVE_WAITERS``,
        ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``,
-       ``GRANT_STOPS_AT_WRITER``, ``BUSY_LINE_FIRST``; case
+       ``GRANT_STOPS_AT_WRITER``, ``BUSY_LINE_FIRST``,
+       ``GRANT_STOPS_AT_BANK_WRITER``; case
        ``deferred_during_final_pass`` (a listed miss); model open case
        ``MSG_CREDITS``
    * - L10

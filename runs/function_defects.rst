@@ -242,7 +242,8 @@ its own transaction, and Y1's replay is deferred behind it. It fails at delays
 at -7 and below, where the DEFER comes a cycle earlier and Y1 is moved, and at
 9 and above, where Y1 finds the line free. The pipeline model shows the same
 race with three message credits a bank (open case ``MSG_CREDITS``), and with
-its wider order check a second one (open case ``CHECK_BANK_WRITERS``): a head
+its wider order check a second one (then the open case
+``CHECK_BANK_WRITERS``): a head
 of the bank's list whose replay is deferred behind a miss, and whose DEFER
 reaches the tracker after the miss's final update was built, is passed by the
 grouped grant of a newer reader of its channel. The bench's case
@@ -259,6 +260,9 @@ ORDER``), and seeds 2, 3 and 11 failed at the same gaps. The grouped grant now
 also stops at every RDX of the bank's list older than the reader, whatever its
 line (fd1ed18), and the case passes on seeds 1 to 3 and runs inside
 ``cases_order``. A reader that it passes over is decided by its own replay.
+In the pipeline model the same rule is ``GRANT_STOPS_AT_BANK_WRITER``; its
+order check is now on by default, and the old rule is fault 24, found in the
+base model (doc/model.rst). ``MSG_CREDITS`` stays the one open case.
 
 A trial counted every deferred request in its set's count as the bank
 deferred it, and sent every waiter of an ended line to the bank's list. It
