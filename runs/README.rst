@@ -1288,3 +1288,90 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - doc/model.rst
+   * - ``signoff-top-5``
+     - a8df765
+     - ``aweigh_dir`` of ``route-18``, whole run, ``--record``, after
+       ``signoff-bank-9`` in the same build
+     - SIGNOFF FAIL: 28 checks pass (slack, drc, lvs, routing, ir 1.89%, the
+       four audits, bench, gatesim, mutants 90% and 85%, lines 99.3%, branches
+       97.6%); levels fails on the tracker, which has no whole run of this GDS
+       (a 'tool:' row since dddec81)
+     - +18.3
+     -
+     - +14.5
+     -
+     - 0
+     - 296,280 (die)
+     - function_defects.rst
+   * - ``route-19``
+     - ba6df91
+     - all, RTL of fd1ed18; the bank's GDS as in ``route-18``; a kept wiring
+       fault routed again from its global route; router outputs at 0 ps of
+       minimum delay again
+     - GDS
+     - +45.0 / +25.0 / +13.8
+     - 0
+     - +10.2 / +3.1 / +15.2
+     - 0
+     - 0
+     - 12,485 / 21,736 / 137,652
+     - function_defects.rst
+   * - ``checks-19``
+     - ba6df91
+     - all (``route-19``), flat, with the top's own port references
+     - equivalence, floorplan, scan shift, reset, flat timing (SS +10.1 ps,
+       FF hold +3.1 ps), clock report, SLVT (16.2%, 10.1%, 9.6%): all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``eco-a-33``, ``eco-b-4``
+     - ba6df91
+     - changes A and B on ``route-19``
+     - GDS; proofs and counts pass; A 290 added, 52 moved; B 98 added
+     - +4.0 / +10.0
+     -
+     - +10.2 / +3.1
+     - 0
+     - 0
+     -
+     - function_defects.rst
+   * - ``eco-sim-19``
+     - ba6df91
+     - the ECO revision's bench (``make eco-sim``, four-state simulator)
+     - 13 pass, ``deferred_during_final_pass`` the listed miss
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``signoff-tracker-fn-10``, ``signoff-top-fn-10``
+     - fd1ed18
+     - ``dir_tracker`` and ``aweigh_dir``, ``--only
+       lock,design,bench,mutants,coverage``
+     - all pass: tracker lines 98.5%, branches 95.3%, mutants 26/30 and
+       16/20; top lines 99.3%, branches 97.6%, mutants 90% and 85%; workload
+       1.713
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``model-19``
+     - 81f1376
+     - the six models, 25 faults, 1 open case
+     - all pass, every fault found, ``MSG_CREDITS`` fails as listed
+     -
+     -
+     -
+     -
+     -
+     -
+     - doc/model.rst

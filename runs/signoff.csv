@@ -1,33 +1,33 @@
 name,figure,value
 aweigh_dir,bench_hit_latency_cycles,10
 aweigh_dir,bench_requests_per_cycle,1.71275
-aweigh_dir,cell_area_um2,14399.5
+aweigh_dir,cell_area_um2,13795.4
 aweigh_dir,core_area_um2,291600
 aweigh_dir,die_area_um2,296284
 aweigh_dir,excepted_endpoints,740
 aweigh_dir,exceptions,7
-aweigh_dir,hold_slack_ns,0.015793
+aweigh_dir,hold_slack_ns,0.014457
 aweigh_dir,max_delays_ns,0.952
 aweigh_dir,period_ns,0.952
-aweigh_dir,power_mw,9.32876
-aweigh_dir,setup_slack_ns,0.020889
+aweigh_dir,power_mw,401.603
+aweigh_dir,setup_slack_ns,0.01834
 aweigh_dir,synth_cells,48044
 aweigh_dir,timed_endpoints,61036
-aweigh_dir,wire_length_um,1.41147e+06
+aweigh_dir,wire_length_um,1.39816e+06
 dir_bank,bench_hit_latency_cycles,10
 dir_bank,bench_requests_per_cycle,1.71275
-dir_bank,cell_area_um2,6219.08
+dir_bank,cell_area_um2,6278.24
 dir_bank,core_area_um2,20566.9
 dir_bank,die_area_um2,21895.7
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,1
-dir_bank,hold_slack_ns,0.010094
+dir_bank,hold_slack_ns,0.009555
 dir_bank,period_ns,0.952
-dir_bank,power_mw,97.8506
-dir_bank,setup_slack_ns,0.044032
-dir_bank,synth_cells,38169
+dir_bank,power_mw,98.1378
+dir_bank,setup_slack_ns,0.057473
+dir_bank,synth_cells,38032
 dir_bank,timed_endpoints,23528
-dir_bank,wire_length_um,539250
+dir_bank,wire_length_um,520536
 dir_tracker,bench_hit_latency_cycles,10
 dir_tracker,bench_requests_per_cycle,1.7
 dir_tracker,cell_area_um2,20688.2
