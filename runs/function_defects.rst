@@ -332,6 +332,63 @@ and FF hold +10.2 ps, so no closure work of runs/eco_a.rst is needed on this
 base, and change B (``eco-b-3``, 104 added) at +15.7 ps and +4.2 ps. Both pass
 their proofs, counts and, for B, the scan shift.
 
+Layout ``route-19`` and sign-off
+--------------------------------
+
+The grouped grant's rule of fd1ed18 changed the tracker, and with it the top.
+The bank's GDS came out byte for byte as in ``route-18``. The top's routed
+repair first left a loop on one net that its second routing pass kept, so the
+repair stage now routes such a net again from its global route with its wire
+destroyed (97fc232). Flat timing then read -7.4 ps of hold at 22 router
+outputs, with the 40 ps output hold of 2957524 in place: the tracker's clock
+insertion had grown by 50 ps, and the flat reading of the port budgets moved
+with it. Flat timing now takes its port references from a session of the top
+alone, as the sign-off times the top (dc67809), and the router outputs are
+back at a minimum delay of 0 (ba6df91).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS setup, ps
+     - FF hold, ps
+     - area, um2
+   * - ``dir_bank``
+     - +45.0
+     - +10.2
+     - 12,485
+   * - ``dir_tracker``
+     - +25.0
+     - +3.1
+     - 21,736
+   * - ``aweigh_dir``
+     - +13.8
+     - +15.2
+     - 137,652
+
+``checks-19``: flat timing passes in both modes and corners (func SS setup
++10.1 ps, FF hold +3.1 ps inside the tracker), and so do the equivalence
+proofs, the floorplan check, the scan shift, the reset and SLVT checks.
+Changes A and B close again on these bases (``eco-a-33`` +4.0 ps, ``eco-b-4``
++10.0 ps at SS), and the ECO revision's bench passes all 13 runs.
+
+The sign-off runs, one whole run at a time:
+
+.. code-block:: text
+
+   signoff-bank-8  dir_bank, route-18 first bank   SIGNOFF FAIL: clocks, port skew 53.1 ps (at most 47.6)
+   signoff-bank-9  dir_bank, route-18 (a8df765)     SIGNOFF PASS dir_bank: 28 passed
+   signoff-top-5   aweigh_dir, route-18 (a8df765)   SIGNOFF FAIL aweigh_dir (not signed off): 28 passed; failed: levels
+                   fail dir_tracker: no run of its own has judged this GDS
+
+The top's run passes everything but levels: setup +18.3 ps, hold +14.5 ps,
+drc and lvs clean, ir 1.89%, 401.6 mW with the bank's run in the same build,
+the four timing audits, gatesim, lines 99.3%, branches 97.6%, mutants 90% and
+85%. levels needs a whole run of the tracker, whose audits need about eight
+hours, so it stands in signoff/pending as a 'tool:' row. ``route-19`` keeps the
+bank of these runs; its tracker and top have the function checks of fd1ed18
+(``signoff-tracker-fn-10``, ``signoff-top-fn-10``) but no whole run.
+
 What stays open
 ---------------
 
@@ -355,4 +412,5 @@ What stays open
   may already have been replayed, so a newer RDX of its channel can be decided
   first. Found by reading; no run aims at it.
 - Not run on the mended base: the whole sign-off of the tracker (its four
-  timing audits), the whole sign-off of either ECO revision.
+  timing audits), the whole sign-off of the top on ``route-19``, and a passing
+  whole sign-off of either ECO revision.
