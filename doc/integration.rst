@@ -236,20 +236,20 @@ The figures that the block reaches against these budgets:
      - value
      - run
    * - setup and hold of the top, every mode and corner
-     - +30.9 ps, +9.0 ps
-     - ``signoff-top-2``
+     - +18.3 ps, +14.5 ps (``route-18``)
+     - ``signoff-top-5``
    * - setup and hold across the hierarchy, SS and FF, both modes
-     - +8.1 ps, +7.8 ps
-     - ``checks-14``
+     - +10.1 ps, +3.1 ps (``route-19``)
+     - ``checks-19``
    * - core clock latency to the top's registers at SS
-     - 669.7 to 819.9 ps, skew at the ports 45.2 ps
-     - ``checks-14``
+     - 627.6 to 755.5 ps, skew at the ports 35.0 ps (``route-19``)
+     - ``checks-19``
    * - hit latency without contention
      - 10 cycles
-     - ``signoff-bank-4``, ``signoff-tracker-6``
+     - ``signoff-bank-9``, ``signoff-tracker-fn-10``
    * - power on the sign-off's workload
-     - 442.3 mW
-     - ``signoff-top-2``
+     - 401.6 mW (``route-18``)
+     - ``signoff-top-5``
 
 Clocks and resets
 -----------------
