@@ -160,6 +160,11 @@ foreach master $sram_masters {
 foreach file $extra_sdc { attempt "constraints $file" { read_sdc $file } }
 set_propagated_clock [all_clocks]
 
+# TIMING UPDATE
+# The first update warns of nets without parasitics. It runs here, outside the reports that
+# are read back, so its warnings reach the log, where the run's warning gate finds them.
+puts "timing update: [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps of setup slack"
+
 # UNCONSTRAINED INPUTS AND ENDPOINTS
 # An input without a delay leaves its paths untimed while their endpoints stay timed by other
 # paths, so such an input fails unless a path bound times it (the resets). The setup check
