@@ -13,8 +13,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=random", "+test=directed", "+test=config",
                  "+test=core_reset", "+test=fabric_reset", "+test=fill",
-                 "+test=fabric_reset_resend", "+test=park_order", "+test=wb_err_owner",
-                 "+test=victim_chain", "+test=stray_ack"]
+                 "+test=cases_resets", "+test=cases_errors", "+test=cases_order",
+                 "+test=cases_eco"]
   },
   "spec": "build/eco/doc/interface.rst",
   "model": "build/eco/tb/tb_refmodel.sv",

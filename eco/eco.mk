@@ -6,7 +6,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_RTL_PATCHES ?= eco/rtl_a.patch eco/rtl_b.patch
 ECO_TEST_PATCHES ?= eco/tests_ab.patch
 ECO_DOC_PATCHES ?= eco/doc_a.patch eco/doc_b.patch
-ECO_RUNS ?= $(SIM_RUNS) victim_chain stray_ack
+ECO_RUNS ?= $(SIM_RUNS) cases_eco
 
 .PHONY: eco-sim
 

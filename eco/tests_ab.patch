@@ -1,6 +1,17 @@
 --- a/tb/tb_tests.sv
 +++ b/tb/tb_tests.sv
-@@ -3239,10 +3239,282 @@
+@@ -3525,6 +3525,10 @@
+         cases.push_back("grant_behind_older_rdx");
+         cases.push_back("grant_behind_deferred_head");
+       end
++      "cases_eco": begin
++        cases.push_back("victim_chain");
++        cases.push_back("stray_ack");
++      end
+       default: cases.push_back(name);
+     endcase
+   endfunction
+@@ -3607,10 +3611,282 @@
        "fill":         run_fill();
        "park_order":   run_park_order();
        "wb_err_owner": run_wb_err_owner();
