@@ -1375,3 +1375,28 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - doc/model.rst
+   * - ``signoff-bank-eco-3``
+     - a8df765 (ECO bench of ba6df91)
+     - ``dir_bank`` with change A (``eco-a-33``), whole run
+     - SIGNOFF FAIL: 28 checks pass (frozen among them, 67 cells moved);
+       design fails on 13 bench runs against a limit of 12, and record has no
+       row yet
+     - +15.7
+     -
+     - +9.5
+     -
+     - 0
+     - 21,896 (die)
+     - function_defects.rst
+   * - ``signoff-bank-eco-4``
+     - f325e36
+     - ``dir_bank`` with change A (``eco-a-33``), whole run, ``--record``, the
+       ECO bench's twelve runs
+     - SIGNOFF PASS, 29 checks pass; workload 1.713, 98.2 mW
+     - +15.7
+     -
+     - +9.5
+     -
+     - 0
+     - 21,896 (die)
+     - function_defects.rst

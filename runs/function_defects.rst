@@ -389,6 +389,14 @@ hours, so it stands in signoff/pending as a 'tool:' row. ``route-19`` keeps the
 bank of these runs; its tracker and top have the function checks of fd1ed18
 (``signoff-tracker-fn-10``, ``signoff-top-fn-10``) but no whole run.
 
+The bank with change A (``eco-a-33``) had its first whole run. It passed every
+check but design, which counted 13 bench runs against a limit of 12, since the
+ECO configurations still listed the single cases of before the groups and the
+two change cases apart (``signoff-bank-eco-3``). The change cases now run as one
+group, ``cases_eco``, and the ECO revisions run the base's eleven runs and that
+group (f325e36). ``signoff-bank-eco-4`` then ends in SIGNOFF PASS: 29 checks,
+setup +15.7 ps, hold +9.5 ps, frozen passing with 67 cells moved.
+
 What stays open
 ---------------
 
@@ -412,5 +420,5 @@ What stays open
   may already have been replayed, so a newer RDX of its channel can be decided
   first. Found by reading; no run aims at it.
 - Not run on the mended base: the whole sign-off of the tracker (its four
-  timing audits), the whole sign-off of the top on ``route-19``, and a passing
-  whole sign-off of either ECO revision.
+  timing audits), the whole sign-off of the top on ``route-19``, and the whole
+  sign-off of change B and of the ECO top.

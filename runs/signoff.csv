@@ -28,6 +28,21 @@ dir_bank,setup_slack_ns,0.057473
 dir_bank,synth_cells,38032
 dir_bank,timed_endpoints,23528
 dir_bank,wire_length_um,520536
+dir_bank_eco,bench_hit_latency_cycles,10
+dir_bank_eco,bench_requests_per_cycle,1.71275
+dir_bank_eco,cell_area_um2,6310.89
+dir_bank_eco,core_area_um2,20566.9
+dir_bank_eco,die_area_um2,21895.7
+dir_bank_eco,eco_cells_moved,67
+dir_bank_eco,excepted_endpoints,0
+dir_bank_eco,exceptions,1
+dir_bank_eco,hold_slack_ns,0.009515
+dir_bank_eco,period_ns,0.952
+dir_bank_eco,power_mw,98.1634
+dir_bank_eco,setup_slack_ns,0.015686
+dir_bank_eco,synth_cells,37922
+dir_bank_eco,timed_endpoints,23528
+dir_bank_eco,wire_length_um,524349
 dir_tracker,bench_hit_latency_cycles,10
 dir_tracker,bench_requests_per_cycle,1.7
 dir_tracker,cell_area_um2,20688.2
