@@ -105,7 +105,7 @@ Results
      - 1.75 (four-state simulator, seed 1)
    * - ``make model`` (five models)
      - pass with three open cases
-     - pass, no open case (protocol_reset 14.7 M states, pipeline 24.1 M)
+     - pass, no open case then (protocol_reset 14.7 M states, pipeline 24.1 M)
    * - ``make model-faults``
      - 13 faults
      - 22 faults, each caught
