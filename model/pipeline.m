@@ -220,7 +220,7 @@ var
   -- unanswered reads of each line from each channel, in the order that the bank took them
   arrival: array [Segment] of array [Line] of record items: array [0..1] of Core; count: 0..2; end;
 
--- HELPERS
+-- COMMON PROCEDURES
 
 function SegOf(c: Core): Segment;
 begin

@@ -281,7 +281,7 @@ var
   oldResponses: array [Core] of 0..RSP_PLACES;  -- responses on the mesh at the core reset
   gateOpen: array [Core] of boolean;       -- the ingress takes the core's requests
 
--- HELPERS
+-- COMMON PROCEDURES
 
 function SegOf(c: Core): Segment;
 begin
