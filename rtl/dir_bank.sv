@@ -553,6 +553,7 @@ module dir_bank
   // unused victim tag of an UPDATE and grant list of an EVDONE) and raises the
   // count by their number. Shift and mask, as in the grant list.
   logic [15:0] pass_moved;
+  logic        pass_moves;    // the pass ends its line's waiting, bit 16 beside the moved mask
   logic [3:0]  moved_count;
 
   assign waiter_replay = pass_kind == PASS_REPLAY && |(bank_waiter & (16'd1 << pass_txn[3:0]));
@@ -560,10 +561,13 @@ module dir_bank
   always_comb begin
     if (pass_kind == PASS_UPDATE) begin
       pass_moved = pass_victim_tag[15:0];
+      pass_moves = pass_victim_tag[16];
     end else if (pass_kind == PASS_EVDONE) begin
       pass_moved = pass_grant_cores[15:0];
+      pass_moves = pass_grant_cores[16];
     end else begin
       pass_moved = 16'd0;
+      pass_moves = 1'b0;
     end
     moved_count = '0;
     for (int txn = 0; txn < POOL_PER_BANK; txn++) begin
@@ -571,13 +575,95 @@ module dir_bank
     end
   end
 
+  // DEFERRED REQUESTS
+  // Each request deferred behind a busy line leaves its set and the way of
+  // the line's busy entry here until its next pass. The pass that ends the
+  // line's waiting counts every such request that the tracker did not take
+  // in time to move and that it did not grant, and marks it as a waiter of
+  // the bank: the tracker parks these at the end of the bank's list when
+  // their DEFER comes in, or at the DONE when the grant found no way, so a
+  // newer request of the set never passes them.
+  logic [15:0]             deferred;
+  logic [15:0][SET_W-1:0]  deferred_set;
+  logic [15:0][3:0]        deferred_way;
+  logic [15:0][CORE_W-1:0] deferred_core;
+  logic [15:0]             line_ways;
+  logic [15:0]             busy_hit;
+  logic [3:0]              busy_way;
+  logic [15:0]             deferred_line;   // deferred behind the line that this pass ends
+  logic [15:0]             deferred_named;  // among the pass's other grantees
+  logic [3:1][15:0]        named_record;
+  logic [15:0]             deferred_late;
+  logic [3:0]              late_count;
+  logic                    decided_defer;
+
+  assign line_ways = pass_kind == PASS_EVDONE ? victim_hit : hit;
+  assign decided_defer = decided_msg_valid && decided_msg_kind == MSG_DEFER && pass_has_txn && !waiter_replay;
+
+  always_comb begin
+    for (int way = 0; way < 16; way++) begin
+      busy_hit[way] = hit[way] && entry[way][E_STATE_LSB + 2];
+    end
+    busy_way = '0;
+    for (int way = 15; way >= 0; way--) begin
+      if (busy_hit[way]) begin
+        busy_way = 4'(way);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int txn = 0; txn < 16; txn++) begin
+      deferred_line[txn] = deferred[txn] && pass_moves && deferred_set[txn] == pass_set
+                        && line_ways[deferred_way[txn]];
+      deferred_named[txn] = 1'b0;
+      for (int grantee = 1; grantee < 4; grantee++) begin
+        named_record[grantee][txn] = pass_kind == PASS_UPDATE && 2'(grantee) <= pass_grants
+                                  && deferred_core[txn] == pass_grant_cores[8 * grantee - 8 +: 8];
+        deferred_named[txn] = deferred_named[txn] || named_record[grantee][txn];
+      end
+    end
+  end
+
+  // Only the grant's outcome comes late, so it is applied last.
+  always_comb begin
+    late_count = '0;
+    for (int txn = 0; txn < POOL_PER_BANK; txn++) begin
+      late_count = late_count + 4'(deferred_line[txn] && !deferred_named[txn] && !pass_moved[txn]);
+    end
+    deferred_late = deferred_line & ~deferred_named & ~pass_moved;
+    for (int grantee = 1; grantee < 4; grantee++) begin
+      if (!decided_msg_granted[grantee]) begin
+        deferred_late = deferred_late | (deferred_line & named_record[grantee]);
+        late_count = late_count + 4'(|(deferred_line & named_record[grantee]));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      deferred <= '0;
+    end else if (decide_request) begin
+      deferred <= (deferred & ~deferred_line & ~(16'(pass_has_txn && pass_kind != PASS_UPDATE) << pass_txn[3:0]))
+                | (16'(decided_defer) << pass_txn[3:0]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (decide_request && decided_defer) begin
+      deferred_set[pass_txn[3:0]] <= pass_set;
+      deferred_way[pass_txn[3:0]] <= busy_way;
+      deferred_core[pass_txn[3:0]] <= pass_core;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (reset) begin
       bank_waiter <= '0;
     end else if (decide_request && pass_kind != PASS_UPDATE && pass_has_txn) begin
-      bank_waiter <= (bank_waiter & ~(16'd1 << pass_txn[3:0])) | (16'(decided_waits) << pass_txn[3:0]) | pass_moved;
+      bank_waiter <= (bank_waiter & ~(16'd1 << pass_txn[3:0])) | (16'(decided_waits) << pass_txn[3:0]) | pass_moved | deferred_late;
     end else if (decide_request) begin
-      bank_waiter <= bank_waiter | pass_moved;
+      bank_waiter <= bank_waiter | pass_moved | deferred_late;
     end
   end
 
@@ -604,7 +690,7 @@ module dir_bank
       decided_set   <= pass_set;
       set_ways_q    <= decided_set_ways;
       set_less_q    <= decided_set_less;
-      wait_add_q    <= moved_count + 4'(decided_waits || decided_evicts);
+      wait_add_q    <= moved_count + late_count + 4'(decided_waits || decided_evicts);
       wait_sub_q    <= waiter_replay || pass_kind == PASS_EVDONE;
     end
   end

@@ -183,6 +183,8 @@ module trk_control (
   logic [63:0]       writer_listed;   // a writeback whose owner's entry the bank holds busy
   logic [63:0][15:0] older;           // entries of the same bank queued earlier
   logic [3:0][3:0]   evict_waiter;
+  logic [63:0]       moved_out;       // the final pass has taken the line's waiters
+  logic [63:0]       evict_hold;      // head of the bank's list waiting for its eviction
 
   logic [63:0][2:0]  state_next;
   logic [63:0][2:0]  kind_next;
@@ -205,6 +207,8 @@ module trk_control (
   logic [63:0]       listed_next;
   logic [63:0][15:0] older_next;
   logic [3:0][3:0]   evict_waiter_next;
+  logic [63:0]       moved_out_next;
+  logic [63:0]       evict_hold_next;
   logic [63:0]       freed;
   logic [3:0]        bank_event;   // a transaction of the bank ended: wake its parked requests
 
@@ -381,6 +385,8 @@ module trk_control (
   logic        k_wait;
   logic        k_done;
   logic        head_defer;      // a replay from the head of the bank's list found its line busy
+  logic        head_evict;      // such a replay evicts, and stays at the head until its EVDONE
+  logic        late_defer;      // deferred behind a line whose final pass has taken its waiters
   logic [15:0] root_vector;
   logic        root_found;
   logic [3:0]  root_local;
@@ -467,6 +473,7 @@ module trk_control (
   assign k_wait = m_kind == MSG_WAIT;
   assign k_done = m_kind == MSG_DONE;
   assign head_defer = k_defer && park_for_bank[m_entry];
+  assign head_evict = k_evict && park_for_bank[m_entry];
 
   // The open transaction on the line heads its waiting list; the busy transaction
   // that a writeback joins is the one that is not itself a writeback.
@@ -487,7 +494,7 @@ module trk_control (
   // An entry that starts to wait goes behind every entry of its bank that waits
   // already. A replay that waits for its bank again, or is deferred behind its
   // line, keeps its place.
-  assign queue_join = m_has && ((root_found && opens) || (((root_found && k_defer) || k_wait) && !park_for_bank[m_entry]));
+  assign queue_join = m_has && ((root_found && opens) || (((root_found && k_defer) || k_wait || late_defer) && !park_for_bank[m_entry]));
 
   always_comb begin
     if (k_miss) begin
@@ -683,6 +690,7 @@ module trk_control (
   logic [15:0] build_kept;      // head of the bank's list, parked again in place
   logic [15:0] build_queued;
   logic        move_send;
+  logic        build_moves;     // the pass ends its line's waiting
 
   // BANK WAITERS
   // Only the oldest request waiting for its bank is replayed. One whose replay
@@ -781,9 +789,9 @@ module trk_control (
   // EVDONE message, so their replays reach the bank behind the pass. A queued
   // transaction of the line keeps the list instead, as the bank holds its line
   // busy. The set is taken while the payload is read, so the pass and the moves
-  // name the same entries, and a request deferred after that is handed on as
-  // before. A waiter still at the head of the bank's list is counted already,
-  // so it is neither moved nor granted, but parked again for the next event.
+  // name the same entries. A waiter still at the head of the bank's list is
+  // counted already, so it is neither moved nor granted, but parked again for
+  // the next event.
   always_comb begin
     move_blocked = 1'b0;
     for (int local_entry = 0; local_entry < 16; local_entry++) begin
@@ -799,9 +807,38 @@ module trk_control (
     if (reset) begin
       build_movers <= '0;
       build_kept <= '0;
+      build_moves <= 1'b0;
     end else if (build_state == BUILD_READ) begin
       build_movers <= move_blocked ? 16'd0 : move_candidates;
       build_kept <= move_blocked ? 16'd0 : keep_candidates & ~move_candidates;
+      build_moves <= !move_blocked;
+    end
+  end
+
+  // LATE DEFERRALS
+  // A DEFER taken once the final pass has sampled its line's waiters is not
+  // among them, but the bank counted it at that pass, so it goes to the end of
+  // the bank's list, behind the moved waiters. Parked in the sampling cycle,
+  // it is kept out of the movers' older set when they move a cycle later.
+  logic        snapshot;
+  logic [15:0] late_at_snapshot;
+  logic [3:0]  late_wake;        // replay the bank's list a cycle after a late park
+  logic [3:0]  late_wake_next;
+
+  assign snapshot = build_state == BUILD_READ && payload_read_grant && !move_blocked
+                 && (build_job == JOB_UPDATE || build_job == JOB_EVDONE);
+  assign late_defer = k_defer && m_has && !head_defer
+                   && (root_found ? (moved_out[{message_bank, root_local}]
+                                     || (snapshot && build_entry == {message_bank, root_local}))
+                                  : m_match == '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_at_snapshot <= '0;
+      late_wake <= '0;
+    end else begin
+      late_at_snapshot <= (message_go && late_defer && snapshot && message_bank == build_bank) ? 16'd1 << m_local : 16'd0;
+      late_wake <= late_wake_next;
     end
   end
 
@@ -997,7 +1034,7 @@ module trk_control (
           JOB_UPDATE: begin
             treq_kind <= TREQ_UPDATE;
             treq_data <= (entry_kind[build_entry] == KIND_MISS && !txn_error[build_entry]) ? read_version : 32'd0;
-            treq_victim_tag <= 27'(build_movers);
+            treq_victim_tag <= 27'({build_moves, build_movers});
             treq_grants <= build_grants;
             treq_grant_cores <= build_cores;
             treq_error <= txn_error[build_entry];
@@ -1005,7 +1042,7 @@ module trk_control (
           JOB_EVDONE: begin
             treq_kind <= TREQ_EVDONE;
             treq_victim_tag <= payload_read_b[58:32];
-            treq_grant_cores <= 24'(build_movers);
+            treq_grant_cores <= 24'({build_moves, build_movers});
             treq_error <= txn_error[build_entry];
           end
           default: begin
@@ -1050,8 +1087,11 @@ module trk_control (
     listed_next = writer_listed;
     older_next = older;
     evict_waiter_next = evict_waiter;
+    moved_out_next = moved_out;
+    evict_hold_next = evict_hold;
+    late_wake_next = '0;
     freed = '0;
-    bank_event = '0;
+    bank_event = late_wake;
     fabric_error = 1'b0;
 
     // FABRIC
@@ -1113,6 +1153,10 @@ module trk_control (
       ending_next[build_entry] = 1'b0;
     end
 
+    if (snapshot) begin
+      moved_out_next[build_entry] = 1'b1;
+    end
+
     if (build_state == BUILD_GRANT && grant_found) begin
       slot_next[grant_entry] = build_step + 2'd1;
     end
@@ -1137,6 +1181,7 @@ module trk_control (
           handoff_next[build_entry] = 1'b1;
           state_next[build_read_entry] = ENTRY_SENT;
           sent_next[build_read_entry] = SENT_EVDONE;
+          evict_hold_next[build_read_entry] = 1'b0;
         end
         default: begin
           state_next[build_entry] = ENTRY_SENT;
@@ -1146,15 +1191,25 @@ module trk_control (
     end
 
     // Moved waiters keep their order behind every other waiter of the bank.
+    // The readers that an update grants join the bank's list in their place
+    // at once, so that no later waiter is replayed ahead of one that the
+    // update finds no way for.
     if (move_send) begin
       for (int local_entry = 0; local_entry < 16; local_entry++) begin
+        if (build_moves && is_waiting[{build_bank, 4'(local_entry)}] && entry_blocker[{build_bank, 4'(local_entry)}] == build_entry[3:0]
+            && entry_slot[{build_bank, 4'(local_entry)}] != 2'd0) begin
+          park_next[{build_bank, 4'(local_entry)}] = 1'b1;
+        end
         if (build_kept[local_entry]) begin
           state_next[{build_bank, 4'(local_entry)}] = ENTRY_PARKED;
         end
         if (build_movers[local_entry]) begin
           state_next[{build_bank, 4'(local_entry)}] = ENTRY_PARKED;
           park_next[{build_bank, 4'(local_entry)}] = 1'b1;
-          older_next[{build_bank, 4'(local_entry)}] = (older[{build_bank, 4'(local_entry)}] & build_movers) | (build_queued & ~build_movers);
+          older_next[{build_bank, 4'(local_entry)}] = (older[{build_bank, 4'(local_entry)}] & build_movers)
+                                                   | (build_queued & ~build_movers & ~late_at_snapshot);
+        end else if (late_at_snapshot[local_entry]) begin
+          older_next[{build_bank, 4'(local_entry)}] = older[{build_bank, 4'(local_entry)}];
         end else begin
           older_next[{build_bank, 4'(local_entry)}] = older[{build_bank, 4'(local_entry)}] & ~build_movers;
         end
@@ -1173,6 +1228,7 @@ module trk_control (
       end
 
       if (opens) begin
+        moved_out_next[open_entry] = 1'b0;
         state_next[open_entry] = root_found ? ENTRY_HELD : ENTRY_OPEN;
         kind_next[open_entry] = open_kind;
         blocker_next[open_entry] = root_local;
@@ -1193,7 +1249,7 @@ module trk_control (
       // Any other outcome takes the request off its bank's wait list, and the
       // next waiter is replayed, which may have been parked after the last
       // bank event.
-      if (m_has && !k_wait && !head_defer) begin
+      if (m_has && !k_wait && !head_defer && !head_evict) begin
         park_next[m_entry] = 1'b0;
         if (park_for_bank[m_entry]) begin
           bank_event[message_bank] = 1'b1;
@@ -1202,7 +1258,8 @@ module trk_control (
 
       if (k_evict && m_has) begin
         state_next[m_entry] = ENTRY_PARKED;
-        park_next[m_entry] = 1'b0;
+        park_next[m_entry] = head_evict;
+        evict_hold_next[m_entry] = head_evict;
         evict_waiter_next[message_bank] = m_local;
         handoff_next[m_entry] = own_members != '0;
       end
@@ -1213,7 +1270,12 @@ module trk_control (
         handoff_next[m_entry] = own_members != '0;
       end
 
-      if (k_defer && m_has) begin
+      if (late_defer) begin
+        state_next[m_entry] = ENTRY_PARKED;
+        park_next[m_entry] = 1'b1;
+        handoff_next[m_entry] = own_members != '0;
+        late_wake_next[message_bank] = !root_found;
+      end else if (k_defer && m_has) begin
         if (root_found) begin
           state_next[m_entry] = ENTRY_WAITING;
           blocker_next[m_entry] = root_local;
@@ -1236,7 +1298,11 @@ module trk_control (
               slot_next[{message_bank, 4'(local_entry)}] = 2'd0;
               if (m_granted[entry_slot[{message_bank, 4'(local_entry)}]]) begin
                 state_next[{message_bank, 4'(local_entry)}] = ENTRY_FREE;
+                park_next[{message_bank, 4'(local_entry)}] = 1'b0;
                 freed[{message_bank, 4'(local_entry)}] = 1'b1;
+              end else if (park_for_bank[{message_bank, 4'(local_entry)}]) begin
+                state_next[{message_bank, 4'(local_entry)}] = ENTRY_PARKED;
+                late_wake_next[message_bank] = 1'b1;
               end
             end
           end
@@ -1298,9 +1364,16 @@ module trk_control (
       state_next[FLUSH_ENTRY] = ENTRY_FREE;
     end
 
+    for (int entry = 0; entry < 64; entry++) begin
+      if (freed[entry]) begin
+        moved_out_next[entry] = 1'b0;
+        evict_hold_next[entry] = 1'b0;
+      end
+    end
+
     // PARKED REQUESTS OF A BANK
     for (int entry = 0; entry < 64; entry++) begin
-      if (is_parked[entry] && park_for_bank[entry] && bank_event[entry / 16]) begin
+      if (is_parked[entry] && park_for_bank[entry] && !evict_hold[entry] && bank_event[entry / 16]) begin
         state_next[entry] = ENTRY_READY;
       end
     end
@@ -1329,6 +1402,8 @@ module trk_control (
       writer_listed <= '0;
       older <= '0;
       evict_waiter <= '0;
+      moved_out <= '0;
+      evict_hold <= '0;
     end else begin
       entry_state <= state_next;
       entry_kind <= kind_next;
@@ -1351,6 +1426,8 @@ module trk_control (
       writer_listed <= listed_next;
       older <= older_next;
       evict_waiter <= evict_waiter_next;
+      moved_out <= moved_out_next;
+      evict_hold <= evict_hold_next;
     end
   end
 
