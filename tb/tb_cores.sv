@@ -74,6 +74,7 @@ module tb_cores;
   int used_once_grants;
   int writeback_acks;
   int writebacks_resent;    // after RETRY or ERR
+  int writebacks_refused;   // answered RETRY
 
   initial begin
     for (int i = 0; i < CORES*LINES; i++) begin
@@ -114,6 +115,7 @@ module tb_cores;
     used_once_grants = 0;
     writeback_acks = 0;
     writebacks_resent = 0;
+    writebacks_refused = 0;
   end
 
   function automatic void default_knobs();
@@ -411,6 +413,7 @@ module tb_cores;
         if (op == int'(OP_WB) && kind == int'(RSP_ERR) && state[slot] == SHARED) state[slot] = INVALID;
         if (op == int'(OP_WB)) begin
           writebacks_resent++;
+          if (kind == int'(RSP_RETRY)) writebacks_refused++;
           send_later(core, op, index, retry_delay_min + $urandom_range(retry_delay_max - retry_delay_min));
         end else if (kind == int'(RSP_RETRY) && op <= int'(OP_RDX))
           send_later(core, op, index, retry_delay_min + $urandom_range(retry_delay_max - retry_delay_min));

@@ -1260,6 +1260,7 @@ module tb_tests;
     int answered;
     int acks;
     int resent;
+    int refused;
     int x;
     int y;
     int z;
@@ -1298,8 +1299,13 @@ module tb_tests;
     aweigh_tb.fabric.hold_all = 1;
     acks = aweigh_tb.cores.writeback_acks;
     resent = aweigh_tb.cores.writebacks_resent;
+    refused = aweigh_tb.cores.writebacks_refused;
     w = line(0, 47, 3);
     request(core_of(10, 9), RDS, w);
+
+    // Under this traffic reads may wait for their bank behind earlier
+    // waiters, and the bank's tracker entries can all be taken for a while.
+    for (int waited = 0; waited < 1000 && aweigh_tb.fabric.read_count[w] == 0; waited++) cycles(1);
     for (int i = 0; i < 8; i++) request(core_of(8 + i, 8), WB, owned[i]);
     request(core_of(6, 9), RDS, y);
     cycles(60);
@@ -1341,9 +1347,13 @@ module tb_tests;
       aweigh_tb.scoreboard.fail($sformatf("the READ of line %0d caught by the fabric reset was granted", w));
     if (aweigh_tb.cores.state[core_of(6, 9) * LINES + y] != aweigh_tb.cores.SHARED)
       aweigh_tb.scoreboard.fail($sformatf("the recall of line %0d whose WRITE the fabric reset caught was not granted", y));
-    if (aweigh_tb.cores.writeback_acks != acks + 9 || aweigh_tb.cores.writebacks_resent != resent)
-      aweigh_tb.scoreboard.fail($sformatf("%0d WB_ACK and %0d WB sent again for 8 writers and a matched writer at the reset",
-                                          aweigh_tb.cores.writeback_acks - acks, aweigh_tb.cores.writebacks_resent - resent));
+    // A WB that found no tracker entry was answered RETRY and sent again,
+    // which the traffic can cause; any other WB sent again is a fault.
+    if (aweigh_tb.cores.writeback_acks != acks + 9
+        || aweigh_tb.cores.writebacks_resent - resent != aweigh_tb.cores.writebacks_refused - refused)
+      aweigh_tb.scoreboard.fail($sformatf("%0d WB_ACK and %0d WB sent again (%0d after RETRY) for 8 writers and a matched writer at the reset",
+                                          aweigh_tb.cores.writeback_acks - acks, aweigh_tb.cores.writebacks_resent - resent,
+                                          aweigh_tb.cores.writebacks_refused - refused));
     check_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'hf);
     write_register(int'(CFG_TRACKER), int'(REG_TRK_STATUS), 32'h1, 32'h0, 32'hf);
 
@@ -3524,6 +3534,7 @@ module tb_tests;
         cases.push_back("older_line_waiter");
         cases.push_back("grant_behind_older_rdx");
         cases.push_back("grant_behind_deferred_head");
+        cases.push_back("deferred_during_final_pass");
       end
       default: cases.push_back(name);
     endcase
