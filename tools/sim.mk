@@ -12,7 +12,7 @@ SIM_CASES   := fabric_reset_resend l3_overlapping_resets l4_caught_write_core_re
                grant_behind_deferred_head
 # Cases that fail and stay in as listed misses, kept out of the sign-off's runs: with one run
 # failing, the sign-off measures neither coverage nor mutants. sim-all runs each alone.
-SIM_OPEN    := deferred_during_final_pass
+SIM_OPEN    :=
 SIM_DIR     := build/tb
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 0.952
