@@ -56,6 +56,7 @@ module tb_cores;
   int retry_delay_max;
   int writeback_delay;
   int channel_mode;          // -1 random, else the request channel
+  bit own_channel;           // every core keeps to its own channel, also outside a flush
   bit hold_acks;
   int hold_ack_line;
   bit flush_expected;
@@ -75,6 +76,8 @@ module tb_cores;
   int writeback_acks;
   int writebacks_resent;    // after RETRY or ERR
   int writebacks_refused;   // answered RETRY
+  int flush_resends;        // requests given up at FLUSH, sent again after the core's ack
+  int flush_writebacks;     // WBs sent at FLUSH: owned lines and open WBs
 
   initial begin
     for (int i = 0; i < CORES*LINES; i++) begin
@@ -116,6 +119,8 @@ module tb_cores;
     writeback_acks = 0;
     writebacks_resent = 0;
     writebacks_refused = 0;
+    flush_resends = 0;
+    flush_writebacks = 0;
   end
 
   function automatic void default_knobs();
@@ -126,6 +131,7 @@ module tb_cores;
     retry_delay_max = 40;
     writeback_delay = 0;
     channel_mode = -1;
+    own_channel = 0;
     hold_acks = 0;
     hold_ack_line = -1;
     writeback_rule = RESEND_ON_FLUSH;
@@ -145,7 +151,7 @@ module tb_cores;
   // request channel, so a request on the other channel would pass or be
   // dropped by another core's bit.
   function automatic int channel_of(int core, int channel);
-    if (flush_expected) return (core >> 4) & 1;
+    if (flush_expected || own_channel) return (core >> 4) & 1;
     return channel < 0 ? pick_channel() : channel;
   endfunction
 
@@ -524,6 +530,7 @@ module tb_cores;
         if (op != int'(OP_WB)) begin
           resend_index[core].push_back(index);
           resend_op[core].push_back(op);
+          flush_resends++;
         end
       end
     end
@@ -542,9 +549,11 @@ module tb_cores;
         state[slot] = INVALID;
         open_writeback(core, index);
         send(core, int'(OP_WB), index, -1);
+        flush_writebacks++;
       end else if (writeback[slot] && !waiting[slot] && writeback_rule != KEEP_WAITING) begin
         writebacks_resent++;
         send(core, int'(OP_WB), index, -1);
+        flush_writebacks++;
       end
     end
     flush_wait[core] = 1;
@@ -631,6 +640,8 @@ module tb_cores;
     flush_acks = 0;
     flush_acks_sent = 0;
     flush_segments = '0;
+    flush_resends = 0;
+    flush_writebacks = 0;
     flush_expected = 1;
     aweigh_tb.scoreboard.flush_phase = 1;
     aweigh_tb.refmodel.forget_all();

@@ -33,6 +33,7 @@ module tb_scoreboard;
   bit           config_dropped [CORES];
   int           next_serial;
   int           opens_sent [CORES];
+  int           gate_drops;               // requests that met a clear bit, given up or not
 
   // RULES OF THE CURRENT PHASE
   bit retry_allowed;
@@ -69,6 +70,7 @@ module tb_scoreboard;
       opens_sent[c] = 0;
     end
     next_serial = 0;
+    gate_drops = 0;
     close_gates();
     for (int c = 0; c < CORES; c++) begin
       config_pending[c] = 0;
@@ -172,6 +174,7 @@ module tb_scoreboard;
       if (aweigh_tb.cores.flush_open && aweigh_tb.cores.flush_flits != 0) gate[channel][gate_index(core)] = 1;
       return;
     end
+    if (!gate_open(channel, core)) gate_drops++;
     if (index < 0) begin
       if (number != config_serial[core]) return;
       config_sent[core] = cycle;

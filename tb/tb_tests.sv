@@ -3495,6 +3495,314 @@ module tb_tests;
     cycle_limit = 40000;
   endtask
 
+  // BACKLOG AFTER A CORE RESET
+  // 128 cores, positions 0 to 7 of every segment, each on its own request
+  // channel, send RDS, RDX, EVS and WB by their state to 24 lines, 12 in
+  // each of sets 40 and 41 of bank 1: a new request on each channel in about
+  // half the cycles, and a request answered RETRY again 2 to 30 cycles
+  // later. The router has one place on each response channel and frees it
+  // 0 or 1 cycles after a flit. Without a reset the load runs 4,000 cycles,
+  // and the cycles from its stop until every request is answered are the
+  // reference. Then the load runs 2,000 cycles, a core reset of 6 cycles
+  // comes, and the load goes on 2,000 cycles more, the cores learning of the
+  // reset only from FLUSH. From the stop every open request must be
+  // answered and the flush ended within BACKLOG_DRAIN_LIMIT cycles.
+  //
+  // A channel's new requests wait while 16 of its requests are queued in the
+  // router, as the mesh holds the cores back. The two sets evict all the
+  // time, so the slice takes only about 0.02 new requests a cycle on each
+  // channel, and without the bound the load outruns it with no reset at all.
+  // WBs that answer a recall and the requests sent again at FLUSH are not
+  // held back.
+  localparam int BACKLOG_DRAIN_LIMIT = 20000;
+  localparam int BACKLOG_RUN_LIMIT = 390000;   // cycles of the whole case
+
+  int backlog_lines [$];
+  int backlog_cores [2][$];
+  int backlog_sent [2];
+
+  // One new request on the channel, from a core with nothing open on the line
+  function automatic void backlog_request(int channel);
+    repeat (16) begin
+      int core;
+      int index;
+      int op;
+      byte unsigned state;
+      core = backlog_cores[channel][$urandom_range(backlog_cores[channel].size() - 1)];
+      index = backlog_lines[$urandom_range(backlog_lines.size() - 1)];
+      if (aweigh_tb.cores.busy(core, index)) continue;
+      state = aweigh_tb.cores.state[core * LINES + index];
+      if (state == aweigh_tb.cores.MODIFIED) op = WB;
+      else if (state == aweigh_tb.cores.SHARED) op = $urandom_range(1) ? EVS : RDX;
+      else op = $urandom_range(99) < 60 ? RDS : RDX;
+      if (aweigh_tb.cores.issue(core, op, index, channel)) begin
+        backlog_sent[channel]++;
+        return;
+      end
+    end
+  endfunction
+
+  // Cycles of the core reset, of the first FLUSH flit after it and of the flush's end
+  int backlog_reset = -1;
+  int backlog_flush = -1;
+  int backlog_flush_end = -1;
+  int backlog_drops_before = 0;
+  int backlog_quiet_drops = -1;
+
+  function automatic void backlog_watch();
+    int cycle;
+    cycle = aweigh_tb.scoreboard.cycle;
+    if (!aweigh_tb.core_rst_n) begin
+      if (backlog_reset < 0) begin
+        backlog_reset = cycle;
+        backlog_drops_before = aweigh_tb.scoreboard.gate_drops;
+      end
+      return;
+    end
+    if (backlog_reset < 0) return;
+    if (backlog_flush < 0 && aweigh_tb.cores.flush_flits != 0) begin
+      backlog_flush = cycle;
+      backlog_quiet_drops = aweigh_tb.scoreboard.gate_drops - backlog_drops_before;
+    end
+    if (backlog_flush >= 0 && backlog_flush_end < 0 && !aweigh_tb.cores.flush_expected) backlog_flush_end = cycle;
+  endfunction
+
+  task automatic backlog_load(int length);
+    for (int t = 0; t < length; t++) begin
+      for (int ch = 0; ch < 2; ch++)
+        if (aweigh_tb.router.queued_requests(ch) < REQ_BUFFER && $urandom_range(1) == 0) backlog_request(ch);
+      cycles(1);
+      backlog_watch();
+    end
+  endtask
+
+  // Cycles until nothing is open, queued, due again or flushing; -1 past the limit
+  task automatic backlog_drain(int limit, output int length);
+    int start;
+    start = aweigh_tb.scoreboard.cycle;
+    length = -1;
+    while (aweigh_tb.scoreboard.outstanding != 0 || !aweigh_tb.router.queues_empty() || !aweigh_tb.cores.idle() ||
+           aweigh_tb.cores.flush_expected) begin
+      if (aweigh_tb.scoreboard.cycle - start >= limit) return;
+      cycles(1);
+      backlog_watch();
+      if ((aweigh_tb.scoreboard.cycle - start) % 20000 == 0)
+        $display("%0d cycles after the load stopped: %0d requests open, %0d and %0d queued in the router, %0d RETRYs, %0d grants",
+                 aweigh_tb.scoreboard.cycle - start, aweigh_tb.scoreboard.outstanding,
+                 aweigh_tb.router.queued_requests(0), aweigh_tb.router.queued_requests(1),
+                 aweigh_tb.scoreboard.retries, aweigh_tb.scoreboard.grants);
+    end
+    length = aweigh_tb.scoreboard.cycle - start;
+  endtask
+
+  task automatic run_backlog_after_core_reset();
+    int reference;
+    int drain;
+    int retries;
+    int start;
+    int stop;
+    int late;
+    int old_responses;
+    cycle_limit = BACKLOG_RUN_LIMIT + 10000;
+    start = aweigh_tb.scoreboard.cycle;
+    aweigh_tb.router.set_egress(0, 1, 0, 1);
+    aweigh_tb.router.set_egress(1, 1, 0, 1);
+    aweigh_tb.router.set_egress(2, 8, 0, 1);
+    aweigh_tb.cores.own_channel = 1;
+    aweigh_tb.cores.retry_delay_min = 2;
+    aweigh_tb.cores.retry_delay_max = 30;
+    wait_ready();
+    for (int i = 0; i < 24; i++) backlog_lines.push_back(line(1, 40 + i / 12, 300 + i));
+    for (int segment = 0; segment < SEGMENTS; segment++)
+      for (int k = 0; k < 8; k++) backlog_cores[segment % 2].push_back(core_of(segment, k));
+
+    // Reference without a reset
+    backlog_sent = '{0, 0};
+    retries = aweigh_tb.scoreboard.retries;
+    backlog_load(4000);
+    backlog_drain(20000, reference);
+    $display("without a reset: %0d and %0d new requests on req0 and req1 in 4000 cycles, %0d RETRYs, drained %0d cycles after the load stopped",
+             backlog_sent[0], backlog_sent[1], aweigh_tb.scoreboard.retries - retries, reference);
+    if (reference < 0) begin
+      aweigh_tb.scoreboard.fail("bench: the load without a reset did not drain within 20000 cycles");
+      return;
+    end
+
+    // The same load with a core reset inside it
+    backlog_sent = '{0, 0};
+    retries = aweigh_tb.scoreboard.retries;
+    backlog_load(2000);
+    backlog_reset = -1;
+    backlog_flush = -1;
+    backlog_flush_end = -1;
+    backlog_quiet_drops = -1;
+    fork
+      core_reset_alone(6);
+    join_none
+    backlog_load(2006);
+    stop = aweigh_tb.scoreboard.cycle;
+    backlog_drain(BACKLOG_RUN_LIMIT - (stop - start), drain);
+    $display("with a core reset: %0d and %0d new requests on req0 and req1 in 4006 cycles, %0d RETRYs",
+             backlog_sent[0], backlog_sent[1], aweigh_tb.scoreboard.retries - retries);
+    $display("with a core reset: first FLUSH flit %0d cycles after the reset, %0d requests dropped at the ingress before it and %0d in all, %0d given up at FLUSH and sent again after the flush ack, %0d WBs sent at FLUSH",
+             backlog_flush - backlog_reset, backlog_quiet_drops, aweigh_tb.scoreboard.gate_drops - backlog_drops_before,
+             aweigh_tb.cores.flush_resends, aweigh_tb.cores.flush_writebacks);
+    if (backlog_flush_end >= 0)
+      $display("with a core reset: the flush ends %0d cycles after the reset, %0d cycles after the load stopped",
+               backlog_flush_end - backlog_reset, backlog_flush_end - stop);
+    if (drain < 0) begin
+      aweigh_tb.scoreboard.fail($sformatf("after a core reset under load %0d requests are still open %0d cycles after the load stopped (%0d of 256 flush acks), against %0d cycles without a reset",
+                                          aweigh_tb.scoreboard.outstanding, aweigh_tb.scoreboard.cycle - stop,
+                                          aweigh_tb.cores.flush_acks_sent, reference));
+      return;
+    end
+    $display("with a core reset: drained %0d cycles after the load stopped, without a reset %0d", drain, reference);
+    if (drain > BACKLOG_DRAIN_LIMIT)
+      aweigh_tb.scoreboard.fail($sformatf("after a core reset under load the open requests took %0d cycles to drain, limit %0d, against %0d cycles without a reset",
+                                          drain, BACKLOG_DRAIN_LIMIT, reference));
+
+    late = aweigh_tb.cores.late_acks;
+    old_responses = aweigh_tb.fabric.old_epoch_taken;
+    final_checks((old_responses > 255 ? 255 : old_responses) << 16 | (late > 255 ? 255 : late), 32'h00ff_ffff);
+    cycle_limit = 40000;
+  endtask
+
+  // NAMED READER IN A FULL SET
+  // Set 33 of bank 2 holds fifteen lines, each read by one core, so one way
+  // is free. Core Q's RDS of line X takes that way, and the fabric keeps its
+  // READ. Core R, of another segment, sends RDS of X, and core W, on R's
+  // request channel, RDX of X a given gap later; both wait behind the miss.
+  // The READ is answered a given delay after W's RDX. The final update may
+  // name R in a grouped grant, but R's segment has no entry of X and the set
+  // no free way. On R's channel X must go to R before W. Every core then
+  // gives up its lines, so each run starts from the same fifteen lines.
+  function automatic string named_core(int core, int names [3]);
+    if (core == names[0]) return "Q";
+    if (core == names[1]) return "R";
+    if (core == names[2]) return "W";
+    return $sformatf("%0d", core);
+  endfunction
+
+  task automatic named_reader_full_set(int set, int gap, int delay, output bit wrong);
+    int holders [$];
+    int lines [$];
+    int owners [$];
+    int names [3];
+    int x;
+    int reads;
+    int flits;
+    int start;
+    int from;
+    int reader_grant;
+    int writer_grant;
+    string order;
+    names[0] = core_of(2, 9);
+    names[1] = core_of(5, 9);
+    names[2] = core_of(7, 9);
+    for (int i = 0; i < WAYS - 1; i++) begin
+      holders.push_back(core_of(i, 4));
+      lines.push_back(line(2, set, 1 + i));
+    end
+    x = line(2, set, WAYS);
+    wrong = 0;
+    from = event_line.size();
+    foreach (holders[i]) request(holders[i], RDS, lines[i], holders[i] / SEG_CORES % 2);
+    wait_idle();
+
+    // Q's miss takes the free way
+    flits = invalidations(lines);
+    reads = aweigh_tb.fabric.read_count[x];
+    aweigh_tb.fabric.hold_line = x;
+    request(names[0], RDS, x, names[0] / SEG_CORES % 2);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.read_count[x] == reads) begin
+      if (aweigh_tb.scoreboard.cycle - start > 500) begin
+        aweigh_tb.scoreboard.fail($sformatf("bench: no READ for line %0d", x));
+        return;
+      end
+      cycles(1);
+    end
+    cycles(10);
+    if (invalidations(lines) != flits)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the miss of line %0d evicted a line of set %0d, which was meant to have a free way",
+                                          x, set));
+
+    // R, W and the READ's answer, at cycles counted from R's RDS
+    for (int t = 0; t <= gap + delay; t++) begin
+      if (t == 0) request(names[1], RDS, x, names[1] / SEG_CORES % 2);
+      if (t == gap) request(names[2], RDX, x, names[2] / SEG_CORES % 2);
+      if (t == gap + delay) aweigh_tb.fabric.hold_line = -1;
+      cycles(1);
+    end
+    wait_idle();
+
+    // Messages of X in the order they left the slice
+    order = "";
+    reader_grant = -1;
+    writer_grant = -1;
+    for (int i = from; i < event_line.size(); i++) begin
+      if (event_line[i] != x || event_kind[i] == EVENT_READ || event_kind[i] == EVENT_WRITE) continue;
+      order = $sformatf("%s%s%s %s", order, order == "" ? "" : ", ",
+                        event_kind[i] >= EVENT_INV ? invalidation_name(event_kind[i] - EVENT_INV) : response_name(event_kind[i]),
+                        named_core(event_core[i], names));
+      if (event_core[i] == names[1] && event_kind[i] == int'(RSP_GNT_S) && reader_grant < 0) reader_grant = i;
+      if (event_core[i] == names[2] && event_kind[i] == int'(RSP_GNT_X) && writer_grant < 0) writer_grant = i;
+    end
+    wrong = reader_grant < 0 || writer_grant < 0 || writer_grant < reader_grant;
+    $display("gap %0d delay %0d: %s%s", gap, delay, order, wrong ? " OUT OF ORDER" : "");
+
+    // Every core gives up its lines
+    owners = holders;
+    foreach (names[i]) owners.push_back(names[i]);
+    lines.push_back(x);
+    foreach (owners[c])
+      foreach (lines[l]) begin
+        if (aweigh_tb.cores.state[owners[c] * LINES + lines[l]] == aweigh_tb.cores.MODIFIED)
+          request(owners[c], WB, lines[l], owners[c] / SEG_CORES % 2);
+        else if (aweigh_tb.cores.state[owners[c] * LINES + lines[l]] == aweigh_tb.cores.SHARED)
+          request(owners[c], EVS, lines[l], owners[c] / SEG_CORES % 2);
+      end
+    wait_idle();
+  endtask
+
+  task automatic run_named_reader_full_set();
+    int delays [3];
+    string failed;
+    int count;
+    int runs;
+    fail_grace = 400000;
+    cycle_limit = 400000;
+    aweigh_tb.fabric.latency_min = 0;
+    aweigh_tb.fabric.latency_max = 0;
+    delays[0] = 2;
+    delays[1] = 10;
+    delays[2] = 30;
+    wait_ready();
+    watch(line(2, 33, WAYS));
+    failed = "";
+    count = 0;
+    runs = 0;
+    foreach (delays[d]) begin
+      int gaps [$];
+      for (int gap = 1; gap <= 21; gap++) begin
+        bit wrong;
+        named_reader_full_set(33, gap, delays[d], wrong);
+        if (wrong) gaps.push_back(gap);
+        runs++;
+      end
+      $display("delay %0d: W granted ahead of R at gaps %s", delays[d], gaps.size() == 0 ? "none" : core_list(gaps));
+      count += gaps.size();
+      if (gaps.size() != 0) failed = $sformatf("%s%sdelay %0d at gaps %s", failed, failed == "" ? "" : "; ", delays[d],
+                                               core_list(gaps));
+    end
+    $display("runs with W granted ahead of R: %0d of %0d", count, runs);
+    if (failed != "")
+      aweigh_tb.scoreboard.fail($sformatf("RDS of a line whose set has no free way granted after a later RDX of its channel in %0d of %0d runs (%s)",
+                                          count, runs, failed));
+    final_checks();
+    cycle_limit = 40000;
+  endtask
+
   // CASE GROUPS
   // A group runs its cases one after another in one simulation. Every case
   // after the first starts as it would alone: the slice is reset twice, both
@@ -3615,6 +3923,8 @@ module tb_tests;
       "deferred_during_final_pass": run_deferred_during_final_pass();
       "grant_behind_older_rdx": run_grant_behind_older_rdx();
       "grant_behind_deferred_head": run_grant_behind_deferred_head();
+      "backlog_after_core_reset": run_backlog_after_core_reset();
+      "named_reader_full_set": run_named_reader_full_set();
       "fill":         run_fill();
       "park_order":   run_park_order();
       "wb_err_owner": run_wb_err_owner();
