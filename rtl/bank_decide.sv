@@ -22,6 +22,7 @@ module bank_decide
   input  logic [14:0]                   plru,
   input  logic                          set_waiting, // requests of this set wait for the bank
   input  logic                          waiter_replay, // this replay is of such a request
+  input  logic                          spare_entry,   // the request holds one of the bank's spare entries
 
   // BANK STATE
   input  logic [15:0]                   way_disable,
@@ -266,7 +267,7 @@ module bank_decide
   assign want_wait     = (no_way && !can_evict && !no_candidate) || (is_request && held_back);
   assign out_refuse    = no_candidate;
   assign needs_entry   = want_defer || want_miss || want_inval || want_wb || want_evict || want_wait;
-  assign retry         = !held && needs_entry;
+  assign retry         = (!held && needs_entry) || (is_core && spare_entry && (want_defer || want_wait));
   assign out_retry     = retry;
   assign out_defer     = want_defer && !retry;
   assign out_wb_match  = is_request && line_busy && is_wb;

@@ -458,6 +458,7 @@ module dir_bank
     .plru               (plru),
     .set_waiting        (set_waiting),
     .waiter_replay      (waiter_replay),
+    .spare_entry        (pass_kind == PASS_CORE && pass_victim_tag[16]),
     .way_disable        (way_disable),
     .evict_busy         (evict_busy),
     .rsp_valid          (decided_rsp_valid),

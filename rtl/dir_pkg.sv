@@ -48,6 +48,7 @@ package dir_pkg;
   // TRANSACTION NUMBERS
   // Bank b owns numbers 16b to 16b+15; 16b+15 is its eviction entry.
   localparam int POOL_PER_BANK = 15;
+  localparam int POOL_SPARE    = 5;   // entries that only a request opening a transaction may take
   localparam int FLUSH_TXN     = 63;
 
   // ENTRY FIELDS (data bits 56:0, check bits 63:57)

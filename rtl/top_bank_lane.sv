@@ -185,7 +185,12 @@ module top_bank_lane
   end
 
   // POOL ENTRIES
+  // Once no more than POOL_SPARE entries are free, a request is told that its
+  // entry is a spare one, and one that would only wait is answered RETRY. Under
+  // a backlog the waiters of a few busy lines would otherwise hold every entry
+  // and leave one transaction running at a time.
   logic [POOL_PER_BANK-1:0] entry_free;
+  logic                     pool_low;
   logic [POOL_PER_BANK-1:0] entry_pick;
   logic [3:0]               entry_index;
   logic [POOL_PER_BANK-1:0] entry_back;
@@ -212,6 +217,15 @@ module top_bank_lane
     for (int entry = 0; entry < POOL_PER_BANK; entry++) begin
       entry_back[entry] = (free_valid && free_mask[entry]) || (rel_valid && rel_entry && rel_txn[3:0] == 4'(entry));
     end
+  end
+
+  always_comb begin
+    int free_count;
+    free_count = 0;
+    for (int entry = 0; entry < POOL_PER_BANK; entry++) begin
+      free_count = free_count + int'(entry_free[entry]);
+    end
+    pool_low = free_count <= POOL_SPARE;
   end
 
   always_ff @(posedge clk) begin
@@ -307,7 +321,7 @@ module top_bank_lane
     pass_has_txn <= pass_has_txn_next;
     pass_data <= pass_data_next;
     pass_cfg_reg <= pass_cfg_reg_next;
-    pass_victim_tag <= tracker_go ? tracker_victim_tag : '0;
+    pass_victim_tag <= tracker_go ? tracker_victim_tag : TAG_W'(pool_low) << 16;
     pass_grants <= tracker_go ? tracker_grants : '0;
     pass_grant_cores <= tracker_go ? tracker_grant_cores : '0;
     pass_error <= tracker_go && tracker_error;
