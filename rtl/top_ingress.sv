@@ -256,11 +256,45 @@ module top_ingress
     end
   end
 
+  // QUIET TIME PACING
+  // Cores that have not seen the reset keep sending into the drop. After the
+  // first QUIET_FREE drops of the quiet time, which cover what the mesh holds,
+  // a dropped flit's credit comes back only every QUIET_PACE cycles, so the
+  // cores build no large backlog of lost requests before FLUSH.
+  localparam int QUIET_FREE = 64;
+  localparam int QUIET_PACE = 32;
+
+  logic                           quiet;
+  logic [$clog2(QUIET_FREE):0]    quiet_drops;
+  logic [$clog2(REQ_BUFFER):0]    held;
+  logic [$clog2(QUIET_PACE)-1:0]  pace;
+  logic                           hold;
+  logic                           release_held;
+
+  assign quiet = banks_ready && !flush_sent;
+  assign hold = dropped && quiet && quiet_drops == ($clog2(QUIET_FREE)+1)'(QUIET_FREE);
+  assign release_held = held != '0 && (!quiet || pace == '1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quiet_drops <= '0;
+      held <= '0;
+      pace <= '0;
+    end
+    else begin
+      if (dropped && quiet && !hold) begin
+        quiet_drops <= quiet_drops + 1'b1;
+      end
+      held <= held + ($clog2(REQ_BUFFER)+1)'(hold) - ($clog2(REQ_BUFFER)+1)'(release_held);
+      pace <= pace + 1'b1;
+    end
+  end
+
   // CREDITS
   logic [2:0] leaves;
 
   always_comb begin
-    leaves = 3'(dropped);
+    leaves = 3'(dropped && !hold) + 3'(release_held);
     for (int queue = 0; queue < QUEUES; queue++) begin
       leaves = leaves + 3'(pop[queue]);
     end
