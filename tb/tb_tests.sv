@@ -3823,6 +3823,7 @@ module tb_tests;
         cases.push_back("flush_under_full_places");
         cases.push_back("flush_wb_after_newer_owner");
         cases.push_back("read_held_at_core_reset");
+        cases.push_back("backlog_after_core_reset");
       end
       "cases_errors": begin
         cases.push_back("wb_err_owner");
@@ -3843,6 +3844,7 @@ module tb_tests;
         cases.push_back("grant_behind_older_rdx");
         cases.push_back("grant_behind_deferred_head");
         cases.push_back("deferred_during_final_pass");
+        cases.push_back("named_reader_full_set");
       end
       default: cases.push_back(name);
     endcase
