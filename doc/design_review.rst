@@ -154,7 +154,8 @@ open.
      - medium
      - A request that waits for the bank is replayed when any transaction of
        that bank ends or its eviction entry is freed. A deferred request that
-       finds no open transaction is replayed at once.
+       reaches the tracker after its line's final pass has taken the waiters
+       waits at the end of the bank's list, counted by that pass (6cd50b8).
      - pipeline model; bench run ``random``
    * - S4
      - An invalidation overtook a delayed write grant, and the core dropped
@@ -292,21 +293,22 @@ runs/weaknesses.rst.
        keeps the head (11c4634, 6c6fa3f); a read of a busy line waits behind
        the line even while its set has waiters for the bank, and a grouped
        grant grants no reader newer than a waiting RDX of the line (ab1b57d)
-       or of the bank's list (fd1ed18).
-       A request deferred just before its line's final update reaches the
-       bank, and taken by the tracker after the update took the line's
-       waiters, can still be passed by a later request of its channel: open
+       or of the bank's list (fd1ed18); a request deferred just before its
+       line's final update is counted by that update and waits at the end of
+       the bank's list, a named reader that finds no free way waits ahead of
+       the moved waiters, and a head whose replay evicts keeps the head
+       (6cd50b8)
      - run ``cases_order``, cases ``l9_new_request_overtakes``,
        ``l9_replay_waits_again``, ``park_order``,
        ``deferred_read_behind_eviction``, ``waiter_before_new_rdx``,
        ``head_replay_behind_update``, ``older_line_waiter``,
-       ``grant_behind_older_rdx`` and ``grant_behind_deferred_head``; pipeline model, faults
-       ``REPLAY_ALL_WAITERS``, ``HOLD_NEW_READS``, ``MOVE_WAITERS``,
-       ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``,
+       ``grant_behind_older_rdx``, ``grant_behind_deferred_head``,
+       ``deferred_during_final_pass`` and ``named_reader_full_set``; pipeline
+       model, faults ``REPLAY_ALL_WAITERS``, ``HOLD_NEW_READS``,
+       ``MOVE_WAITERS``, ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``,
        ``GRANT_STOPS_AT_WRITER``, ``BUSY_LINE_FIRST``,
-       ``GRANT_STOPS_AT_BANK_WRITER``; case
-       ``deferred_during_final_pass`` (a listed miss); model open case
-       ``MSG_CREDITS``
+       ``GRANT_STOPS_AT_BANK_WRITER``, ``LATE_DEFER_COUNTED``,
+       ``NAMED_READER_PARKED`` and ``EVICT_HEAD_HOLDS``
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.

@@ -298,7 +298,10 @@ for this:
 
 - Within the quiet time the mesh delivers every flit that the block sent
   before the reset and every flit that a core sent to it before the reset, and
-  the acks of the invalidations that a core answers at once.
+  the acks of the invalidations that a core answers at once. In the quiet time
+  the block takes the first 64 request flits of each channel at once and then
+  one every 32 cycles, so the mesh must bring those sent before the reset to
+  the block at that pace.
 - Each core keeps the core-side rules of doc/interface.rst. On FLUSH it drops
   every line of this slice and every invalidation of it that it still holds,
   sends FLUSH_OPEN (request op 6) on its request channel, writes back its owned
@@ -306,7 +309,10 @@ for this:
   WBs are answered, and sends again every other request not yet answered.
 
 The block drops, without an answer, every request of a core that reaches it
-before that core's FLUSH_OPEN. Until the acks are in, every RDS and RDX is
+before that core's FLUSH_OPEN, and returns its credit; in the quiet time it
+holds back the credits of drops beyond the first 64 of a channel as above, so
+that the cores, which keep sending until they see FLUSH, lose few requests.
+Until the acks are in, every RDS and RDX is
 answered RETRY, EVS is acknowledged without change, and a WB is written to
 memory as from an unlisted core, and TRK_STATUS[2] shows the flush. The first
 access that is served is therefore the first RDS or RDX after the 256 acks. The

@@ -428,14 +428,16 @@ reset (see Resets) are not taken.
        except a WB on a busy line)
      - the crossbar had none to give
      - RETRY in one pass, no change; the core sends the request again later
+   * - RDS or RDX that would wait behind a busy line or for the bank
+     - no more than five of the bank's tracker entries free (see Spare entries)
+     - RETRY in one pass, no change
 
 A transaction ends when the count of expected acks has reached zero, every
 writeback that an ack flagged has been matched, and every fabric access of the
 transaction has completed.
 
 RETRY keeps no order and no bound. A request sent again after RETRY is decided
-like a new one, and while every tracker entry is taken a core can be answered
-RETRY for tens of thousands of cycles.
+like a new one.
 
 Fabric error responses. A fabric response with its error bit set completes its
 access but puts the transaction in error, and TRK_STATUS[0] is set. When the
@@ -487,7 +489,8 @@ line busy, stays at the head, and any other outcome takes the request off the
 list, so a later waiter is never decided before an older one. A head that
 waits behind a busy line is replayed from the head once that line's
 transaction has ended, and at once if its wait reaches the tracker after that
-end. The list is replayed when the tracker takes
+end. A head whose replay evicts a victim keeps the head until the EVDONE pass
+has decided it. The list is replayed when the tracker takes
 the DONE of one of that bank's final updates or the message of its EVDONE
 pass, when it sends the end of one of its writebacks, and when it takes the
 outcome of a waiter's replay that does not wait again.
@@ -523,14 +526,27 @@ the oldest ones whatever their segments, in one write, with entries added for
 new segments where free ways allow. Only readers older than every waiting RDX
 of the line and every RDX that waits for the bank are granted, so that no
 reader passes an older RDX of its channel, even one whose replay was deferred
-behind this line and not yet taken by the tracker. A waiting reader that finds no free way
-stays waiting, and one that heads the bank's list is decided by its own replay
-instead. The waiters that the update does not grant move to the bank's
-list as above. A final update that ends in error grants no waiting reader.
+behind this line and not yet taken by the tracker. The readers named join the
+bank's list in their place when the update is sent. One that finds no free way
+is counted in the set's count by the update and is replayed from the bank's
+list, ahead of the waiters that the update moves, and one that heads the
+bank's list is decided by its own replay instead. The waiters that the update
+does not grant move to the bank's list as above. A final update that ends in
+error grants no waiting reader.
 
-Deferred requests. A request that found its line busy but reaches the tracker
-after that line's transaction has ended is replayed at once. While the line's
-moved waiters are not all decided, its replay waits for the bank behind them.
+Deferred requests. The bank keeps, for each request that it defers behind a
+busy line, the set, the way of the line's busy entry and the core until the
+request's next pass. A request deferred just before its line's final pass may
+reach the tracker after the tracker has taken the line's waiters for that
+pass. The pass counts every such request of its line in the set's count and
+marks it as a waiter of the bank, and the tracker puts it at the end of the
+bank's list, behind the moved waiters. A newer request of the set therefore
+waits behind it.
+
+Spare entries. While no more than five of a bank's 15 tracker entries are
+free, a request that would only wait (behind a busy line or for the bank) is
+answered RETRY instead, so that the last entries go to requests that open a
+transaction.
 
 End of a transaction. A transaction stays open until the tracker takes the
 DONE message of its final update. Requests waiting for the bank are replayed
@@ -767,13 +783,18 @@ a flush:
    a quiet time of 1,024 core cycles. Within the quiet time the mesh and the
    cores must deliver every flit that the slice sent before the reset, every
    flit that a core sent to the slice before it, and the acks of the
-   invalidations among them that a core answers at once.
+   invalidations among them that a core answers at once, while the slice
+   takes request flits at the pace of step 3.
 2. The tracker then sends FLUSH to all 16 segments (mask 0xFFFF, transaction
    63) and waits for 256 acks. TRK_STATUS[2] shows the flush.
 3. The ingress keeps one bit for each core, cleared by the core reset. A
    FLUSH_OPEN sets its core's bit once the first FLUSH flit has left the
    slice, and an earlier one is ignored. A request from a core whose bit is
-   clear is dropped without an answer, and its credit is returned.
+   clear is dropped without an answer, and its credit is returned. In the
+   quiet time this holds for the first 64 drops on each request channel.
+   After them the credit of a dropped flit is returned only every 32 cycles,
+   and the credits held back are returned once the first FLUSH flit has left,
+   so the cores, which cannot know of the reset, lose few requests.
 4. Until the 256 acks are in, every RDS and RDX is answered RETRY, EVS is
    acknowledged without change, and each WB is written to memory as from a core
    that is not listed.
