@@ -642,6 +642,9 @@ module trk_control (
     if (message_go && opens) begin
       entry_line[open_entry] <= m_compare_line;
     end
+    if (message_go && m_has && (k_wait || k_defer || k_evict)) begin
+      entry_line[m_entry] <= m_line[41:8];
+    end
     if (message_go && m_has && !k_done && !attach) begin
       entry_core[m_entry] <= m_core;
     end
@@ -701,12 +704,32 @@ module trk_control (
   // leave it, so a stale mask holds a replay back a cycle longer, never less.
   logic [63:0] replay_behind;   // an older request of the bank still waits
 
+  // A head that waits for its eviction holds back only the waiters of its own
+  // line, which must not take the line first; the others go on as if it had
+  // left the list. A bank has one eviction entry, so one such head at most.
+  logic [3:0][33:0] hold_line;
+  logic [63:0]      behind_hold;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      hold_line[bank] = '0;
+      for (int local_entry = 0; local_entry < 16; local_entry++) begin
+        hold_line[bank] = hold_line[bank] | ({34{evict_hold[16*bank+local_entry]}} & entry_line[16*bank+local_entry]);
+      end
+    end
+    for (int entry = 0; entry < 64; entry++) begin
+      behind_hold[entry] = (older[entry] & evict_hold[16*(entry/16) +: 16]) != '0 && entry_line[entry] == hold_line[entry/16];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       replay_behind <= '0;
     end else begin
       for (int entry = 0; entry < 64; entry++) begin
-        replay_behind[entry] <= park_for_bank[entry] && (older[entry] & park_for_bank[16*(entry/16) +: 16]) != '0;
+        replay_behind[entry] <= park_for_bank[entry]
+                             && ((older[entry] & park_for_bank[16*(entry/16) +: 16] & ~evict_hold[16*(entry/16) +: 16]) != '0
+                                 || behind_hold[entry]);
       end
     end
   end
