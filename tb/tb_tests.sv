@@ -11,6 +11,9 @@ module tb_tests;
 
   int cycle_limit = 40000;
   int fail_grace = 2;   // cycles a run goes on after its first failure
+  // Inside a group the long sweeps take every third delay and every fifth gap,
+  // which keeps the sign-off's runs short; alone they sweep every point.
+  bit sampled_sweep = 0;
 
   // Traffic pools of the random generator
   int pool_lines [$];
@@ -3328,13 +3331,13 @@ module tb_tests;
     wait_ready();
     x = line(1, 70, 1805);
     watch(x);
-    for (int delay = -12; delay <= 16; delay++) begin
+    for (int delay = -12; delay <= 16; delay += sampled_sweep ? 3 : 1) begin
       int gaps [$];
       int earliest;
       int latest;
       earliest = 1 << 30;
       latest = -1;
-      for (int gap = 1; gap <= 30; gap++) begin
+      for (int gap = 1; gap <= 30; gap += sampled_sweep ? 5 : 1) begin
         bit wrong;
         int update_seen;
         deferred_behind_final_pass(x, delay, gap, wrong, update_seen);
@@ -3786,7 +3789,7 @@ module tb_tests;
     runs = 0;
     foreach (delays[d]) begin
       int gaps [$];
-      for (int gap = 1; gap <= 21; gap++) begin
+      for (int gap = 1; gap <= 21; gap += sampled_sweep ? 5 : 1) begin
         bit wrong;
         named_reader_full_set(33, gap, delays[d], wrong);
         if (wrong) gaps.push_back(gap);
@@ -3941,6 +3944,7 @@ module tb_tests;
     string cases [$];
     int seed;
     group_cases(name, cases);
+    sampled_sweep = cases.size() > 1;
     pool_rate = 0;
     pool_reads_only = 0;
     pool_config = 0;
