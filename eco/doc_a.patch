@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -463,15 +463,17 @@
+@@ -465,15 +465,17 @@
  An owner receives RECALL_S or RECALL_I, every other listed core INV.
  
  Allocation and victims. A request that needs an entry takes a free way that is
@@ -27,7 +27,7 @@
  The eviction's final update frees the victim's entries and then decides the
  waiting request in the same pass as if it had just arrived, so a line that
  another request allocated meanwhile is never allocated twice. If every
-@@ -480,6 +482,12 @@
+@@ -482,6 +484,12 @@
  in which every way is disabled or holds the requested line has no candidate
  that could ever come free, so such a request is answered RETRY instead.
  

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -598,8 +598,9 @@
+@@ -719,8 +719,9 @@
     * -
       -
       - [1]

@@ -7,8 +7,8 @@
 +  input  logic [15:0]                   chained,     // the way's line has more than one entry
    input  logic                          set_waiting, // requests of this set wait for the bank
    input  logic                          waiter_replay, // this replay is of such a request
- 
-@@ -182,6 +183,7 @@
+   input  logic                          spare_entry,   // the request holds one of the bank's spare entries
+@@ -183,6 +184,7 @@
    bank_victim u_victim (
      .plru      (plru),
      .candidate (candidate),
@@ -112,4 +112,4 @@
 +    .chained            (chained),
      .set_waiting        (set_waiting),
      .waiter_replay      (waiter_replay),
-     .way_disable        (way_disable),
+     .spare_entry        (pass_kind == PASS_CORE && pass_victim_tag[16]),
