@@ -178,15 +178,18 @@ proc scan_stitch {domains} {
   }
 }
 
-# A chain may not end on the first stage of a synchronizer: that stage is
-# moved one place up the chain.
+# A chain may not end on the first stage of a synchronizer: the last flop that
+# is none ends it, and the first stages behind it move ahead of it.
 proc scan_link {index members} {
   set block [ord::get_db_block]
   set last [expr {[llength $members] - 1}]
-  while {$last > 0 && [string match $::scan_first_stage [[lindex $members $last] getName]]} {
-    set members [lreplace $members [expr {$last - 1}] $last \
-      [lindex $members $last] [lindex $members [expr {$last - 1}]]]
-    incr last -1
+  set end $last
+  while {$end >= 0 && [string match $::scan_first_stage [[lindex $members $end] getName]]} {
+    incr end -1
+  }
+  if {$end >= 0 && $end < $last} {
+    set members [concat [lrange $members 0 [expr {$end - 1}]] [lrange $members [expr {$end + 1}] end] \
+      [list [lindex $members $end]]]
   }
 
   set scan_en [scan_port_net scan_en]
