@@ -3357,6 +3357,98 @@ module tb_tests;
     cycle_limit = 40000;
   endtask
 
+  // READER DEFERRED BY AN EVDONE AND GRANTED
+  // Bank 2 keeps ways 0 and 1 of every set. Set 20 holds line X, owned by core
+  // O, and line V, read by core C. Eleven misses whose READs the fabric keeps
+  // take tracker entries 0 to 10 of the bank, so core E's RDS of X, which needs
+  // a way for its segment and evicts V, waits in a high entry. Once the misses
+  // are answered, core Z of O's segment sends RDS of X, which waits for the
+  // bank behind the eviction; a miss of another set then ends and replays it,
+  // and its recall makes X busy. The eviction's ack is let go last: the EVDONE
+  // pass defers E behind the recall, whose final update grants E in V's freed
+  // way. An RDX of X by core W follows, and then a read of X by core U must be
+  // answered at once: nothing of E may stay counted in the set once its grant
+  // has freed its entry.
+  task automatic run_evdone_deferral_granted();
+    int owner;
+    int reader;
+    int evicter;
+    int recaller;
+    int writer;
+    int late;
+    int x;
+    int v;
+    int other;
+    int misses [$];
+    int flits;
+    int start;
+    int retries;
+    owner = core_of(1, 4);
+    reader = core_of(3, 4);
+    evicter = core_of(7, 4);
+    recaller = core_of(1, 5);
+    writer = core_of(9, 4);
+    late = core_of(11, 4);
+    wait_ready();
+    write_register(2, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    x = line(2, 20, 1);
+    v = line(2, 20, 2);
+    other = line(2, 45, 1);
+    watch(x);
+    request(owner, RDX, x);
+    request(reader, RDS, v);
+    wait_idle();
+
+    // Entries 0 to 10 held by misses
+    aweigh_tb.fabric.hold_all = 1;
+    retries = aweigh_tb.scoreboard.retries;
+    for (int i = 0; i < 11; i++) begin
+      misses.push_back(line(2, 30 + i, 1));
+      request(core_of(5, i), RDS, misses[i]);
+    end
+    cycles(100);
+    foreach (misses[i])
+      if (aweigh_tb.scoreboard.pending_op(core_of(5, i), misses[i]) < 0 || aweigh_tb.scoreboard.retries != retries)
+        aweigh_tb.scoreboard.fail($sformatf("bench: the miss of line %0d holds no tracker entry", misses[i]));
+
+    // E's eviction of V, its ack kept
+    aweigh_tb.cores.hold_acks = 1;
+    flits = invalidations('{v});
+    request(evicter, RDS, x);
+    start = aweigh_tb.scoreboard.cycle;
+    while (invalidations('{v}) == flits && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (invalidations('{v}) == flits)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d on line %0d evicted nothing", evicter, x));
+    aweigh_tb.fabric.hold_all = 0;
+    foreach (misses[i]) wait_answer(core_of(5, i), misses[i], 1000);
+
+    // Z waits for the bank, and a miss elsewhere replays it into its recall
+    request(recaller, RDS, x);
+    cycles(40);
+    flits = invalidations('{x});
+    request(core_of(13, 4), RDS, other);
+    start = aweigh_tb.scoreboard.cycle;
+    while (invalidations('{x}) == flits && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (invalidations('{x}) == flits)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d on line %0d recalled nothing", recaller, x));
+
+    // The acks, then the grants of Z and E
+    aweigh_tb.cores.hold_acks = 0;
+    wait_answer(recaller, x, 2000);
+    wait_answer(evicter, x, 2000);
+    if (aweigh_tb.cores.state[evicter * LINES + x] != aweigh_tb.cores.SHARED)
+      aweigh_tb.scoreboard.fail($sformatf("core %0d was not granted line %0d", evicter, x));
+
+    // A write and a read of X after it
+    request(writer, RDX, x);
+    wait_answer(writer, x, 2000);
+    request(late, RDS, x);
+    wait_answer(late, x, 2000);
+
+    write_register(2, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
   // GRANT BEHIND A DEFERRED HEAD
   // Bank 3 has two ways enabled and set 90 holds lines X and V, each read by
   // one core, so that core S's RDS of line Y evicts one of them, its acks
@@ -3850,6 +3942,7 @@ module tb_tests;
         cases.push_back("grant_behind_deferred_head");
         cases.push_back("deferred_during_final_pass");
         cases.push_back("named_reader_full_set");
+        cases.push_back("evdone_deferral_granted");
       end
       default: cases.push_back(name);
     endcase
@@ -3930,6 +4023,7 @@ module tb_tests;
       "deferred_during_final_pass": run_deferred_during_final_pass();
       "grant_behind_older_rdx": run_grant_behind_older_rdx();
       "grant_behind_deferred_head": run_grant_behind_deferred_head();
+      "evdone_deferral_granted": run_evdone_deferral_granted();
       "backlog_after_core_reset": run_backlog_after_core_reset();
       "named_reader_full_set": run_named_reader_full_set();
       "fill":         run_fill();
