@@ -149,8 +149,7 @@ proc scan_enable_network {} {
 
 # Under case analysis the scan enable is a constant with no slew, so repair_design and the
 # limit counts would pass its tree by. At the levels that set live_enable_repair they run with
-# the case lifted, and the mode's value is then set again. The bank's tree meets its limits as
-# built and keeps the layout that was signed off.
+# the case lifted, and the mode's value is then set again.
 set live_enable_repair 0
 proc with_scan_enable_live {script} {
   if {!$::live_enable_repair} { return [uplevel 1 $script] }

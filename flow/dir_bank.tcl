@@ -24,6 +24,9 @@ set hold_strip 2.0
 # SCAN
 source constraints/scan_chains.tcl
 set scan_domains [list core_clk $scan_count(BANK_CHAINS)]
+# In route-20 two buffers at the foot of the enable tree took 359 ps of slew against the 320 of
+# the sign-off, so the repairs see the tree here too.
+set live_enable_repair 1
 
 # ROUTING AND VIEWS
 set max_routing_layer M6
