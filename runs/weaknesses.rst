@@ -289,3 +289,30 @@ segment (``grantee_follows``, ``grantee_shares`` in ``bank_decide.sv``) is
 reached by no input that the tracker gives, so mutants there can survive any
 bench. Either the text or the tracker should change, and neither is changed
 here.
+
+Left open by the third round of function mends
+----------------------------------------------
+
+The mends are in runs/function_defects.rst (third round). What they leave:
+
+- The bank's list is replayed one request at a time, each replay waiting for
+  the outcome of the one before, about 20 to 40 cycles apart under load. The
+  late deferrals are now counted, so more sets wait for their bank, and while
+  reads of a set come faster than the list drains, every new read of the set
+  joins it. In ``fabric_reset``, whose traffic reads eight busy lines of bank
+  0, the run's RETRYs went from 28 to 104 and a miss of an idle set took up to
+  340 cycles to reach the fabric; the workload's measured window is unchanged
+  (7,016 answers, 2 RETRYs).
+- While no more than five of a bank's entries are free, a request that would
+  only wait is answered RETRY. The workload run's RETRYs outside its measured
+  window went from 930 to 1,946; ``random`` has 1,761.
+- The ECO revision drains the backlog after a core reset in about three times
+  the base's cycles (31,663 against 10,682 at seed 1), and 35,705 cycles
+  inside ``cases_resets``, against the limit of 50,000.
+- Outside a flush the bench's cores pick a request channel at random, which the
+  core-side rules do not allow. The order cases and ``backlog_after_core_reset``
+  set each core's channel.
+- A deferral record that a final pass leaves in place, because a queued
+  writeback transaction keeps the line's waiters, can be counted by a later
+  final pass of the same way. The core-side rules keep a WB from meeting a
+  line whose final pass is built, and no run reaches it.
