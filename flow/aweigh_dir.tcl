@@ -70,6 +70,9 @@ source constraints/scan_chains.tcl
 set scan_domains [list core_clk $scan_count(TOP_CORE_CHAINS) fabric_clk $scan_count(TOP_FABRIC_CHAINS)]
 # The enable tree broke its slew limit under case analysis, so it is repaired with the case lifted.
 set live_enable_repair 1
+# In route-21 placement's repair took a buffer out of the foot of the enable tree and left 27
+# loads on a net of the tree (at most 24), so the tree is held through it.
+set hold_enable_at_place 1
 
 # ROUTING AND VIEWS
 set max_routing_layer M7
