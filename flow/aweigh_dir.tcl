@@ -70,8 +70,10 @@ source constraints/scan_chains.tcl
 set scan_domains [list core_clk $scan_count(TOP_CORE_CHAINS) fabric_clk $scan_count(TOP_FABRIC_CHAINS)]
 # The enable tree broke its slew limit under case analysis, so it is repaired with the case lifted.
 set live_enable_repair 1
-# In route-21 placement's repair took a buffer out of the foot of the enable tree and left 27
-# loads on a net of the tree (at most 24), so the tree is held through it.
+# In route-21 placement's timing repair took a buffer out of the foot of the enable tree, which
+# case analysis shows as a constant, and left 27 loads on a net of the tree (at most 24). Holding
+# the tree's nets through that repair left an input path 22 ps short on global routes, so the
+# repair here takes out no buffer at all.
 set hold_enable_at_place 1
 
 # ROUTING AND VIEWS

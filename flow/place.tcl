@@ -30,11 +30,13 @@ global_connect
 
 # REPAIR AND LEGALIZE
 if {![info exists hold_enable_at_place]} { set hold_enable_at_place 0 }
-if {$hold_enable_at_place} { hold_scan_enable }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
-if {$hold_enable_at_place} { release_scan_enable }
+if {$hold_enable_at_place} {
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+} else {
+  repair_timing -setup -repair_tns 100
+}
 detailed_placement
 check_placement
 
