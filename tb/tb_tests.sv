@@ -3142,7 +3142,8 @@ module tb_tests;
   // the line must be granted in the order in which that channel brought its
   // requests, so no reader may be granted ahead of an older RDX of its
   // channel.
-  task automatic readers_behind_rdx(int set, int requester, int waiters [$], int ops [$], output bit wrong);
+  task automatic readers_behind_rdx(int set, int requester, int waiters [$], int ops [$], output bit wrong,
+                                    input int bank = 3);
     int x;
     int start;
     int from;
@@ -3150,7 +3151,7 @@ module tb_tests;
     string order;
     int arrival [2][$];
     int seen [2][$];
-    x = line(3, set, 1806);
+    x = line(bank, set, 1806);
     watch(x);
     from = event_line.size();
     arrival[requester / SEG_CORES % 2].push_back(requester);
@@ -3245,6 +3246,12 @@ module tb_tests;
     // All on req1, with the requester
     readers_behind_rdx(84, requester, '{writer_odd, readers[2]}, '{RDX, RDS}, wrong);
     if (wrong) failed.push_back(5);
+
+    // The first two patterns again in banks 0 and 1, whose grants read their own bank's waiters
+    readers_behind_rdx(80, requester, '{writer, readers[0]}, '{RDX, RDS}, wrong, 0);
+    if (wrong) failed.push_back(6);
+    readers_behind_rdx(81, requester, '{readers[0], writer, readers[1]}, '{RDS, RDX, RDS}, wrong, 1);
+    if (wrong) failed.push_back(7);
 
     $display("patterns with a reader granted ahead of an older RDX of its channel: %s",
              failed.size() == 0 ? "none" : core_list(failed));
