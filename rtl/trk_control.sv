@@ -184,7 +184,7 @@ module trk_control (
   logic [63:0][15:0] older;           // entries of the same bank queued earlier
   logic [3:0][3:0]   evict_waiter;
   logic [63:0]       moved_out;       // the final pass has taken the line's waiters
-  logic [63:0]       evict_hold;      // head of the bank's list waiting for its eviction
+  logic [63:0]       evict_hold;      // request waiting for its eviction
 
   logic [63:0][2:0]  state_next;
   logic [63:0][2:0]  kind_next;
@@ -704,21 +704,26 @@ module trk_control (
   // leave it, so a stale mask holds a replay back a cycle longer, never less.
   logic [63:0] replay_behind;   // an older request of the bank still waits
 
-  // A head that waits for its eviction holds back only the waiters of its own
-  // line, which must not take the line first; the others go on as if it had
-  // left the list. A bank has one eviction entry, so one such head at most.
+  // A request that waits for its eviction holds back the waiters of its own
+  // line in the bank's list that it must go ahead of: every one behind an RDX,
+  // the RDX behind an RDS. The others go on. A bank has one eviction entry, so
+  // one such request at most.
   logic [3:0][33:0] hold_line;
+  logic [3:0]       hold_rds;
   logic [63:0]      behind_hold;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       hold_line[bank] = '0;
+      hold_rds[bank] = 1'b0;
       for (int local_entry = 0; local_entry < 16; local_entry++) begin
         hold_line[bank] = hold_line[bank] | ({34{evict_hold[16*bank+local_entry]}} & entry_line[16*bank+local_entry]);
+        hold_rds[bank] = hold_rds[bank] | (evict_hold[16*bank+local_entry] & entry_rds[16*bank+local_entry]);
       end
     end
     for (int entry = 0; entry < 64; entry++) begin
-      behind_hold[entry] = (older[entry] & evict_hold[16*(entry/16) +: 16]) != '0 && entry_line[entry] == hold_line[entry/16];
+      behind_hold[entry] = evict_hold[16*(entry/16) +: 16] != '0 && !evict_hold[entry] && entry_line[entry] == hold_line[entry/16]
+                        && !(entry_rds[entry] && hold_rds[entry/16]);
     end
   end
 
@@ -1282,7 +1287,7 @@ module trk_control (
       if (k_evict && m_has) begin
         state_next[m_entry] = ENTRY_PARKED;
         park_next[m_entry] = head_evict;
-        evict_hold_next[m_entry] = head_evict;
+        evict_hold_next[m_entry] = 1'b1;
         evict_waiter_next[message_bank] = m_local;
         handoff_next[m_entry] = own_members != '0;
       end
