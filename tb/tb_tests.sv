@@ -3364,6 +3364,74 @@ module tb_tests;
     cycle_limit = 40000;
   endtask
 
+  // RDX BEHIND AN EVICTING READ
+  // Bank 1 keeps ways 0 and 1 of every set. Set 12 holds line X, read by core
+  // A, and line V, read by core C. Core R's RDS of X needs a way for its
+  // segment and evicts V, whose ack is kept. Core W, on R's channel, then sends
+  // RDX of X, which waits for the bank behind the eviction, and a miss of
+  // another set ends meanwhile, which replays the bank's list. X must still
+  // go to R before W.
+  task automatic run_rdx_behind_evicting_read();
+    int sharer;
+    int reader;
+    int evicter;
+    int writer;
+    int x;
+    int v;
+    int other;
+    int flits;
+    int start;
+    int from;
+    int seen [$];
+    sharer = core_of(2, 6);
+    reader = core_of(4, 6);
+    evicter = core_of(5, 6);
+    writer = core_of(7, 6);
+    wait_ready();
+    write_register(1, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    x = line(1, 12, 1);
+    v = line(1, 12, 2);
+    other = line(1, 50, 1);
+    watch(x);
+    request(sharer, RDS, x);
+    request(reader, RDS, v);
+    wait_idle();
+    from = event_line.size();
+
+    // R evicts V, W waits for the bank
+    aweigh_tb.cores.hold_acks = 1;
+    flits = invalidations('{v});
+    request(evicter, RDS, x, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (invalidations('{v}) == flits && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (invalidations('{v}) == flits)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d on line %0d evicted nothing", evicter, x));
+    request(writer, RDX, x, 1);
+    cycles(40);
+    if (aweigh_tb.scoreboard.pending_op(writer, x) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDX of core %0d on line %0d did not wait", writer, x));
+
+    // A bank event, then the eviction's ack
+    request(core_of(9, 6), RDS, other);
+    wait_answer(core_of(9, 6), other, 1000);
+    cycles(40);
+    aweigh_tb.cores.hold_acks = 0;
+    wait_answer(evicter, x, 2000);
+    wait_answer(writer, x, 2000);
+    wait_idle();
+
+    for (int i = from; i < event_line.size(); i++)
+      if (event_line[i] == x && (event_kind[i] == int'(RSP_GNT_S) || event_kind[i] == int'(RSP_GNT_X)))
+        seen.push_back(event_core[i]);
+    $display("line %0d granted to %s, requests from %0d then %0d on req1", x, core_list(seen), evicter, writer);
+    if (core_list(seen) != core_list('{evicter, writer}))
+      aweigh_tb.scoreboard.fail($sformatf("RDX of core %0d granted line %0d ahead of the older RDS of core %0d on its channel (granted %s)",
+                                          writer, x, evicter, core_list(seen)));
+
+    write_register(1, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
   // READER DEFERRED BY AN EVDONE AND GRANTED
   // Bank 2 keeps ways 0 and 1 of every set. Set 20 holds line X, owned by core
   // O, and line V, read by core C. Eleven misses whose READs the fabric keeps
@@ -3950,6 +4018,7 @@ module tb_tests;
         cases.push_back("deferred_during_final_pass");
         cases.push_back("named_reader_full_set");
         cases.push_back("evdone_deferral_granted");
+        cases.push_back("rdx_behind_evicting_read");
       end
       default: cases.push_back(name);
     endcase
@@ -4031,6 +4100,7 @@ module tb_tests;
       "grant_behind_older_rdx": run_grant_behind_older_rdx();
       "grant_behind_deferred_head": run_grant_behind_deferred_head();
       "evdone_deferral_granted": run_evdone_deferral_granted();
+      "rdx_behind_evicting_read": run_rdx_behind_evicting_read();
       "backlog_after_core_reset": run_backlog_after_core_reset();
       "named_reader_full_set": run_named_reader_full_set();
       "fill":         run_fill();
