@@ -86,6 +86,10 @@ const
   -- behind a waiting RDX of the line
   GRANT_STOPS_AT_WRITER: true;
 
+  -- A new request given one of the last SPARE_ENTRIES free pool entries is answered RETRY
+  -- where it would be deferred or told to wait; 0 keeps no spare entry.
+  SPARE_ENTRIES: 1;
+
 type
   Core: 0..CORE_COUNT-1;
   Segment: 0..1;
@@ -584,7 +588,7 @@ begin
 end;
 
 -- a request decided in the bank: at its first pass, a replay, or after its eviction
-procedure Decide(pass: PassKind; t: Txn; hasTxn: boolean; var r: Request);
+procedure Decide(pass: PassKind; t: Txn; hasTxn: boolean; spare: boolean; var r: Request);
 var
   m: Message;
   needTxn: boolean;
@@ -612,7 +616,7 @@ begin
   if !REPLAY_ALL_WAITERS & setWaiting > 0 & (r.op = RDS | r.op = RDX) &
      !(BUSY_LINE_FIRST & LineBusy(r.line)) &
      (pass = CORE_PASS | (pass = REPLAY_PASS & !waiter)) then
-    if pass = CORE_PASS & !hasTxn then
+    if pass = CORE_PASS & (!hasTxn | spare) then
       Respond(r.core, RETRY, r.line, r.op);
     else
       if pass = CORE_PASS then txn[t].state := PENDING; endif;
@@ -644,7 +648,7 @@ begin
       m.data := r.data;
       PushMessage(m);
     else
-      if pass = CORE_PASS & !hasTxn then
+      if pass = CORE_PASS & (!hasTxn | spare) then
         Respond(r.core, RETRY, r.line, r.op);
       else
         NewMessage(m, M_DEFER, pass, t, r);
@@ -780,7 +784,12 @@ begin
     endif;
   endfor;
   if evictBusy | !haveVictim then
-    TellWait(pass, t, r);
+    if pass = CORE_PASS & spare then
+      FreeTxn(t);
+      Respond(r.core, RETRY, r.line, r.op);
+    else
+      TellWait(pass, t, r);
+    endif;
     return;
   endif;
   setWaiting := setWaiting + 1;
@@ -1151,9 +1160,19 @@ begin
   endif;
 end;
 
+function FreeEntries(): 0..POOL_SIZE;
+var n: 0..POOL_SIZE;
+begin
+  n := 0;
+  for t: Txn do
+    if t != EVICT_TXN & txn[t].state = FREE then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
 function PoolFree(): boolean;
 begin
-  return exists t: Txn do t != EVICT_TXN & txn[t].state = FREE endexists;
+  return FreeEntries() > 0;
 end;
 
 -- STARTSTATE
@@ -1262,9 +1281,9 @@ ruleset c: Core; l: Line do
       budget := budget - 1;
     endrule;
 
-    -- a request is sent again once the crossbar has an entry to give
+    -- a request is sent again once the crossbar has an entry to give that is not a spare one
     rule "core sends a request again"
-      cl.retry & reqq[ch].count < REQ_PLACES & PoolFree() & !flushActive
+      cl.retry & reqq[ch].count < REQ_PLACES & FreeEntries() > SPARE_ENTRIES & !flushActive
     ==>
       switch cl.pend
       case P_RDS: PushRequest(ch, RDS, c, l);
@@ -1431,8 +1450,10 @@ ruleset ch: Segment do
   var
     t: Txn;
     hasTxn: boolean;
+    spare: boolean;
   begin
     -- crossbar reserves a pool entry if one is free
+    spare := FreeEntries() <= SPARE_ENTRIES;
     hasTxn := false;
     for i: Txn do
       if !hasTxn & i != EVICT_TXN & txn[i].state = FREE then
@@ -1451,7 +1472,7 @@ ruleset ch: Segment do
         if flushActive & (r.op = RDS | r.op = RDX) then
           Respond(r.core, RETRY, r.line, r.op);
         else
-          Decide(CORE_PASS, t, hasTxn, r);
+          Decide(CORE_PASS, t, hasTxn, hasTxn & spare, r);
         endif;
       endif;
     endalias;
@@ -1478,7 +1499,7 @@ begin
     r.op := txn[q.txn].op;
     r.core := txn[q.txn].core;
     r.line := txn[q.txn].line;
-    Decide(REPLAY_PASS, q.txn, true, r);
+    Decide(REPLAY_PASS, q.txn, true, false, r);
   case T_EVDONE:
     -- an eviction in error keeps its victim, whose matched writer still holds the data
     if txn[EVICT_TXN].failed & !WB_UNLISTS_WRITER then
@@ -1496,7 +1517,7 @@ begin
       r.op := txn[w].op;
       r.core := txn[w].core;
       r.line := txn[w].line;
-      Decide(EVDONE_PASS, w, true, r);
+      Decide(EVDONE_PASS, w, true, false, r);
     endalias;
   endswitch;
 endrule;
@@ -1889,3 +1910,12 @@ invariant "a shared line has a current memory copy"
 -- the pool is seen full with a set message at the head and another message behind it
 cover "a message waits behind a set message"
   !SET_POOL | (msgq.count > 1 & CarriesSet(msgq.items[0]) & !SlotFree());
+
+-- a new read of a busy line meets a pool with only spare entries free, and is refused
+cover "a request meets a busy line with only spare entries free"
+  SPARE_ENTRIES = 0 |
+  exists ch: Segment do
+    reqq[ch].count > 0 & (reqq[ch].items[0].op = RDS | reqq[ch].items[0].op = RDX) &
+    LineBusy(reqq[ch].items[0].line) & FreeEntries() > 0 & FreeEntries() <= SPARE_ENTRIES &
+    !flushActive & gateOpen[reqq[ch].items[0].core]
+  endexists;
