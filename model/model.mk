@@ -15,18 +15,23 @@ MODELS := protocol pipeline
 
 # Variants of a model, a few switches away from it (NAME:SOURCE:SWITCH:FROM:TO[:SWITCH:FROM:TO]),
 # checked as models of their own. pipeline_pool has a fourth pool entry and four new requests a
-# burst, which a line waiter, a set waiter, the line's writeback and a later RDX need at once. Its
-# line 1 is only read, which keeps it near 20 million states.
+# burst, which a line waiter, a set waiter, the line's writeback and a later RDX need at once, and
+# keeps the last free entry spare. Its line 1 is only read, which keeps it near 20 million states.
+# pipeline_credits has a third message credit, which lets a later request into the bank before
+# the tracker has taken a DEFER that came after its line's final pass was queued.
 MODEL_VARIANTS := \
   protocol_errors:protocol:WRITE_ERRORS:0:1 \
   protocol_reset:protocol:CORE_RESETS:0:1 \
   protocol_slots:protocol:SET_SLOTS:1:2 \
-  pipeline_pool:pipeline:POOL_SIZE:3:4:BURST:3:4:RDX_LINES:2:1
+  pipeline_pool:pipeline:POOL_SIZE:3:4:BURST:3:4:RDX_LINES:2:1:SPARE_ENTRIES:0:1 \
+  pipeline_credits:pipeline:MSG_CREDITS:2:3
 
 variant_names := $(foreach variant,$(MODEL_VARIANTS),$(word 1,$(subst :, ,$(variant))))
 variant_sources := $(addprefix $(MODEL_BUILD)/variants/,$(addsuffix .m,$(variant_names)))
 
-# each known fault, put back by one switch, must make its model fail
+# Each known fault, put back by its switch, must make its model fail (MODEL:SWITCH:FROM:TO, and
+# further SWITCH:FROM:TO for the model around it). Fault 23 needs all four entries of
+# pipeline_pool, so its run keeps none spare.
 MODEL_FAULTS := \
   protocol:WB_ACK_AT_WRITE:false:true \
   protocol:REQUEST_DURING_WB:false:true \
@@ -51,12 +56,15 @@ MODEL_FAULTS := \
   pipeline:GRANT_BY_SEGMENT:false:true \
   pipeline:HEAD_KEEPS_PLACE:true:false \
   pipeline:GRANT_STOPS_AT_WRITER:true:false \
-  pipeline_pool:BUSY_LINE_FIRST:true:false \
-  pipeline:GRANT_STOPS_AT_BANK_WRITER:true:false
+  pipeline_pool:BUSY_LINE_FIRST:true:false:SPARE_ENTRIES:1:0 \
+  pipeline:GRANT_STOPS_AT_BANK_WRITER:true:false \
+  pipeline_credits:LATE_DEFER_COUNTED:true:false \
+  pipeline:NAMED_READER_PARKED:true:false \
+  pipeline:EVICT_HEAD_HOLDS:true:false
 
-# each open case, turned on by one switch, must still make its model fail
+# each open case, turned on by its switch, must still make its model fail
 MODEL_OPEN := \
-  pipeline:MSG_CREDITS:2:3
+  pipeline:CHECK_CORE_EVICTS:false:true
 
 .PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))
 .SECONDARY:
@@ -108,16 +116,22 @@ model-faults model-open: $(variant_sources) | $(MODEL_BUILD)/faults
 	$(if $(filter model-open,$@),$(if $(MODEL_OPEN),,echo "no open case";)) \
 	for fault in $(if $(filter model-open,$@),$(MODEL_OPEN),$(MODEL_FAULTS)); do \
 	  set -- $$(echo $$fault | tr ':' ' '); \
-	  source=$(MODEL_SOURCE)/$$1.m; [ -f $$source ] || source=$(MODEL_BUILD)/variants/$$1.m; \
-	  dir=$(MODEL_BUILD)/faults/$$1-$$2; mkdir -p $$dir; \
-	  sed "s/^\( *$$2: *\)$$3;/\1$$4;/" $$source > $$dir/$$1.m; \
-	  if cmp -s $$source $$dir/$$1.m; then echo "$$label $$2: switch not found"; exit 1; fi; \
-	  $(RUMUR) --threads $(MODEL_THREADS) $(MODEL_RUMURFLAGS) --output $$dir/$$1.c $$dir/$$1.m || exit 1; \
-	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$dir/$$1.verifier $$dir/$$1.c -lpthread || exit 1; \
-	  timeout $(MODEL_TIMEOUT) $$dir/$$1.verifier > $$dir/$$1.log 2>&1; \
-	  if grep -q "error trace for the error" $$dir/$$1.log; then \
-	    echo "$$label $$2: found ($$(grep -v 'states explored' $$dir/$$1.log | grep -m1 -A2 'error trace for the error' | tail -1 | sed 's/^[[:space:]]*//'))"; \
+	  model=$$1; name=$$2; shift; \
+	  source=$(MODEL_SOURCE)/$$model.m; [ -f $$source ] || source=$(MODEL_BUILD)/variants/$$model.m; \
+	  dir=$(MODEL_BUILD)/faults/$$model-$$name; mkdir -p $$dir; \
+	  cp $$source $$dir/$$model.m; \
+	  while [ $$# -ge 3 ]; do \
+	    sed "s/^\( *$$1: *\)$$2;/\1$$3;/" $$dir/$$model.m > $$dir/switched.m; \
+	    if cmp -s $$dir/$$model.m $$dir/switched.m; then echo "$$label $$name: switch $$1 not found"; exit 1; fi; \
+	    mv $$dir/switched.m $$dir/$$model.m; shift 3; \
+	  done; \
+	  $(RUMUR) --threads $(MODEL_THREADS) $(MODEL_RUMURFLAGS) --output $$dir/$$model.c $$dir/$$model.m || exit 1; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$dir/$$model.verifier $$dir/$$model.c -lpthread || exit 1; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_TIMEOUT) $$dir/$$model.verifier > $$dir/$$model.log 2>&1; \
+	  if grep -q "error trace for the error" $$dir/$$model.log; then \
+	    echo "$$label $$name: found in $$(grep -v 'states explored' $$dir/$$model.log | grep -m1 -o '[0-9]* states') and $$(( $$(date +%s) - start )) s ($$(grep -v 'states explored' $$dir/$$model.log | grep -m1 -A2 'error trace for the error' | tail -1 | sed 's/^[[:space:]]*//'))"; \
 	  else \
-	    echo "$$label $$2: NOT found, see $$dir/$$1.log"; exit 1; \
+	    echo "$$label $$name: NOT found, see $$dir/$$model.log"; exit 1; \
 	  fi; \
 	done

@@ -14,7 +14,8 @@ const
   -- Places between the bank and the tracker, one held by each pass. The set rule lets at
   -- most two passes be in flight, so two credits cost no pass while the tracker keeps up.
   -- They also keep a later request of a channel out of the bank until the tracker has taken
-  -- a DEFER that came after its line's final pass was queued, and three show that open case.
+  -- a DEFER that came after its line's final pass was queued. Three let that request in
+  -- first, which LATE_DEFER_COUNTED must then hold behind the DEFER.
   MSG_CREDITS: 2;
 
   GRANT_MAX: 2;              -- two other cores can wait behind a reader
@@ -68,9 +69,30 @@ const
   -- a head of the line's waiters, so one whose DEFER has not reached the tracker is passed
   GRANT_STOPS_AT_BANK_WRITER: true;
 
+  -- false gives the rule before 6cd50b8: a DEFER taken once its line's final pass is queued
+  -- is not counted, and is replayed at once to wait behind the set's waiters
+  LATE_DEFER_COUNTED: true;
+
+  -- false gives the rule before 6cd50b8 for a reader that the grouped grant names and finds
+  -- no way for: not counted, and replayed when the transaction is released, after the moved
+  -- waiters
+  NAMED_READER_PARKED: true;
+
+  -- false takes a head replay that evicts off the bank's list, which then replays the next
+  EVICT_HEAD_HOLDS: true;
+
+  -- A new request given one of the last SPARE_ENTRIES free pool entries is answered RETRY
+  -- where it would be deferred or told to wait. Three entries leave none to spare, so the
+  -- model keeps none and pipeline_pool one.
+  SPARE_ENTRIES: 0;
+
   -- false checks a grouped grant only against an older RDX of the reader's channel that does
   -- not wait for the bank
   CHECK_BANK_WRITERS: true;
+
+  -- true also checks a granted RDX against an older RDS of its channel that evicted at its
+  -- core pass, which the bank's list does not hold
+  CHECK_CORE_EVICTS: false;
 
   -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
   -- used as its message is taken
@@ -142,11 +164,12 @@ type
     line: Line;
     grants: array [0..GRANT_MAX-1] of Txn;
     grantCount: 0..GRANT_MAX;
-    moved: Count;                -- final passes: waiters of the line that go to the bank's list
     listed: Count;               -- final passes: waiters of the line when it was queued
     bankStop: Count;             -- final passes: position of the first reader behind a bank RDX
     ways: SetWays;               -- read data, then the data to write
     waiting: Count;              -- the set's count of waiting requests, read and written with it
+    spare: boolean;              -- core passes: the entry is one of the pool's last free ones
+    refused: boolean;            -- answered RETRY for its spare entry
     message: Message;
   end;
 
@@ -155,8 +178,7 @@ type
     txn: Txn;
     grants: array [0..GRANT_MAX-1] of Txn;
     grantCount: 0..GRANT_MAX;
-    waiters: Count;              -- final passes: the line's waiters when it was queued, to move
-    listed: Count;               -- and all of them, from which the grants were picked
+    listed: Count;               -- final passes: the line's waiters when it was queued
     bankStop: Count;             -- and the position of the first reader behind a bank RDX
   end;
 
@@ -174,6 +196,8 @@ type
     requester: Txn;
     setDue: boolean;             -- its set waits in a slot to be sent
     slot: Slot;
+    named: boolean;              -- a waiter that a queued final update grants
+    late: boolean;               -- a waiter whose DEFER came after the final pass was queued
   end;
 
   SetSlot: record
@@ -188,6 +212,7 @@ type
     wbRetry: array [Line] of boolean;
     busy: boolean;               -- a request awaits its answer
     waited: boolean;             -- the request waited for the bank or an eviction
+    evicted: boolean;            -- an RDS that evicted a victim at its core pass
     retry: boolean;
     request: Request;
   end;
@@ -200,6 +225,7 @@ var
   sram: array [SetIndex] of SetWays;
   sramWaiting: array [SetIndex] of Count;
   marked: TxnSet;                -- entries that the bank told to wait for it
+  deferred: array [Txn] of record valid: boolean; line: Line; end;   -- until the next pass
   evictBusy: boolean;
   pipe: array [Age] of Pass;     -- pipe[a] was issued a slots ago
   lastSet: array [0..1] of record valid: boolean; set: SetIndex; end;
@@ -264,7 +290,6 @@ begin
   treq.items[treq.count].kind := kind;
   treq.items[treq.count].txn := t;
   treq.items[treq.count].grantCount := 0;
-  treq.items[treq.count].waiters := 0;
   treq.items[treq.count].listed := 0;
   treq.items[treq.count].bankStop := 0;
   treq.count := treq.count + 1;
@@ -289,6 +314,8 @@ begin
   undefine txn[t];
   txn[t].state := FREE;
   txn[t].waitCount := 0;
+  txn[t].named := false;
+  txn[t].late := false;
   ClearBankWriters(t);
 end;
 
@@ -325,9 +352,19 @@ begin
   return exists u: Txn do bankWriters[t][u] endexists;
 end;
 
+function FreeEntries(): Count;
+var n: Count;
+begin
+  n := 0;
+  for t: Txn do
+    if t != EVICT_TXN & txn[t].state = FREE then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
 function PoolFree(): boolean;
 begin
-  return exists t: Txn do t != EVICT_TXN & txn[t].state = FREE endexists;
+  return FreeEntries() > 0;
 end;
 
 -- RESPONSES, TAKEN BY THE CORES AT ONCE
@@ -367,8 +404,9 @@ begin
   endalias;
 end;
 
--- no read is granted while an older RDX of its line and channel is unanswered; readers of one
--- channel may pass each other
+-- No read is granted while an older RDX of its line and channel is unanswered, and no RDX
+-- while an older RDS is, unless CHECK_CORE_EVICTS is off and that RDS evicted at its core pass.
+-- Readers of one channel may pass each other.
 procedure CheckGrantOrder(c: Core; l: Line; grouped: boolean);
 var ahead: boolean;
 begin
@@ -385,6 +423,10 @@ begin
           else
             error "RDS granted ahead of an older RDX of its channel";
           endif;
+        endif;
+        if ahead & core[a.items[i]].request.op = RDS & core[c].request.op = RDX &
+           !(core[a.items[i]].evicted & !CHECK_CORE_EVICTS) then
+          error "RDX granted ahead of an older RDS of its channel";
         endif;
       endif;
     endfor;
@@ -406,6 +448,7 @@ begin
   endif;
   core[c].busy := false;
   core[c].waited := false;
+  core[c].evicted := false;
   undefine core[c].request;
 end;
 
@@ -416,6 +459,7 @@ begin
   else
     RemoveArrival(c, l);
     core[c].waited := false;
+    core[c].evicted := false;
     core[c].retry := true;
   endif;
 end;
@@ -509,6 +553,18 @@ begin
   p.waiting := p.waiting + 1;
 end;
 
+-- a new request that would only wait is answered RETRY when it holds no entry or a spare one
+function OnlyRetry(var p: Pass): boolean;
+begin
+  return p.kind = CORE_PASS & (!p.hasTxn | p.spare);
+end;
+
+procedure Refuse(var p: Pass);
+begin
+  p.refused := p.spare;
+  Retry(p.core, p.op, p.line);
+end;
+
 -- a request decided on the read data of its pass
 procedure Decide(var p: Pass);
 var
@@ -524,8 +580,8 @@ begin
   if HOLD_NEW_READS & p.waiting > 0 & p.op != WB &
      !(BUSY_LINE_FIRST & LineBusy(p.ways, p.line)) &
      (p.kind = CORE_PASS | (p.kind = REPLAY_PASS & !marked[p.txn])) then
-    if p.kind = CORE_PASS & !p.hasTxn then
-      Retry(p.core, p.op, p.line);
+    if OnlyRetry(p) then
+      Refuse(p);
     else
       TellWait(p);
     endif;
@@ -536,8 +592,8 @@ begin
     if p.op = WB then
       assert p.kind = CORE_PASS "writeback replayed";
       SetMessage(p, M_WB_MATCH);
-    elsif p.kind = CORE_PASS & !p.hasTxn then
-      Retry(p.core, p.op, p.line);
+    elsif OnlyRetry(p) then
+      Refuse(p);
     else
       SetMessage(p, M_DEFER);
     endif;
@@ -621,7 +677,11 @@ begin
     endif;
   endfor;
   if evictBusy | !haveVictim then
-    TellWait(p);
+    if OnlyRetry(p) then
+      Refuse(p);
+    else
+      TellWait(p);
+    endif;
     return;
   endif;
   SetMessage(p, M_EVICT);
@@ -662,17 +722,50 @@ begin
   endalias;
 end;
 
--- the waiters that the final pass does not grant wait for the bank, behind the set's waiters
-procedure CountMoved(var p: Pass);
-var n: Count;
+-- The final pass of transaction h ends the waiting of line l. It counts, in its own write, the
+-- waiters that go to the bank's list and every request deferred behind the line that the
+-- tracker neither moved nor granted, and marks them all as waiters of the bank.
+procedure CountMoved(var p: Pass; h: Txn; l: Line);
+var
+  n: Count;
+  w: Txn;
+  moved: TxnSet;
 begin
-  if !MOVE_WAITERS | !COUNT_MOVED_WAITERS then return; endif;
-  n := p.moved;
-  if p.kind = UPDATE_PASS then
-    for t: Txn do
-      if p.message.granted[t] then n := n - 1; endif;
+  for t: Txn do moved[t] := false; endfor;
+  n := 0;
+
+  -- waiters taken when the pass was queued
+  if MOVE_WAITERS then
+    for i: 0..TXN_COUNT-1 do
+      if i < p.listed then
+        w := txn[h].waiters[i];
+        if !KeptHead(w) & (NAMED_READER_PARKED | !txn[w].named) then
+          moved[w] := true;
+          if COUNT_MOVED_WAITERS & !p.message.granted[w] then
+            n := n + 1;
+            marked[w] := true;
+          endif;
+        endif;
+      endif;
     endfor;
   endif;
+
+  -- late deferrals
+  if MOVE_WAITERS & LATE_DEFER_COUNTED then
+    for t: Txn do
+      if deferred[t].valid & deferred[t].line = l & !moved[t] & !txn[t].named then
+        n := n + 1;
+        marked[t] := true;
+      endif;
+    endfor;
+  endif;
+
+  for t: Txn do
+    if deferred[t].valid & deferred[t].line = l then
+      deferred[t].valid := false;
+      undefine deferred[t].line;
+    endif;
+  endfor;
   assert p.waiting + n <= TXN_COUNT "set count overflow";
   p.waiting := p.waiting + n;
 end;
@@ -738,15 +831,18 @@ begin
   else
     error "update of an eviction";
   endswitch;
-  CountMoved(p);
+  CountMoved(p, p.txn, p.line);
 end;
 
 procedure DecidePass(var p: Pass);
-var head: boolean;
+var
+  waiter: boolean;
+  head: boolean;
 begin
   -- a replay of a request that the bank told to wait, and every EVDONE, lowers the count
-  head := p.kind = REPLAY_PASS & marked[p.txn];
-  if head | p.kind = EVDONE_PASS then
+  waiter := p.kind = REPLAY_PASS & marked[p.txn];
+  head := waiter;
+  if waiter | p.kind = EVDONE_PASS then
     if p.waiting > 0 then p.waiting := p.waiting - 1; endif;
   endif;
   switch p.kind
@@ -761,7 +857,7 @@ begin
     FreeLine(p.ways, txn[EVICT_TXN].line);
     evictBusy := false;
     Decide(p);
-    CountMoved(p);
+    CountMoved(p, EVICT_TXN, txn[EVICT_TXN].line);
   endswitch;
 
   -- a head replay deferred behind a busy line stays counted, as one told to wait again
@@ -774,6 +870,13 @@ begin
   if p.kind != UPDATE_PASS & p.hasTxn then
     marked[p.txn] := p.message.kind = M_WAIT | head;
   endif;
+
+  -- the bank keeps a request deferred behind a busy line until its next pass
+  if p.kind != UPDATE_PASS & p.hasTxn & LATE_DEFER_COUNTED then
+    undefine deferred[p.txn].line;
+    deferred[p.txn].valid := p.message.kind = M_DEFER & !waiter;
+    if deferred[p.txn].valid then deferred[p.txn].line := p.line; endif;
+  endif;
   -- With BUSY_LINE_FIRST an RDX of a busy line is deferred even while an older RDX of its
   -- channel waits for the bank. It joins the bank's list behind that one when the line's
   -- transaction ends, so its order is only checked when it is granted.
@@ -784,6 +887,7 @@ begin
     endif;
     core[p.core].waited := p.message.kind = M_WAIT | p.message.kind = M_EVICT | head;
   endif;
+  if p.kind = CORE_PASS & p.message.kind = M_EVICT then core[p.core].evicted := true; endif;
   if p.kind = CORE_PASS & p.hasTxn & (p.message.kind = M_NONE | p.message.kind = M_WB_MATCH) then
     FreeTxn(p.txn);
   endif;
@@ -806,6 +910,8 @@ end;
 procedure Replay(t: Txn);
 begin
   txn[t].state := REPLAYING;
+  txn[t].named := false;
+  txn[t].late := false;
   PushTreq(T_REPLAY, t);
 end;
 
@@ -835,12 +941,31 @@ begin
   bankWait.count := bankWait.count - 1;
 end;
 
--- at the end of a transaction its waiters are replayed at once, or, with MOVE_WAITERS, go to
--- the end of the bank's list, which the final pass has counted; the list's head stays where
--- it is and is replayed first
+procedure ParkForBank(w: Txn);
+begin
+  txn[w].state := WAITBANK;
+  txn[w].named := false;
+  txn[w].late := false;
+  if txn[w].op = RDX then core[txn[w].core].waited := true; endif;
+  bankWait.items[bankWait.count] := w;
+  bankWait.count := bankWait.count + 1;
+end;
+
+-- A named reader left waiting by the grant is handed on at the release, after the moved
+-- waiters, unless NAMED_READER_PARKED parks it ahead of them.
+function HandedOn(w: Txn): boolean;
+begin
+  return MOVE_WAITERS & !NAMED_READER_PARKED & txn[w].named;
+end;
+
+-- At the end of a transaction its waiters are replayed at once, or, with MOVE_WAITERS, go to
+-- the end of the bank's list, which the final pass has counted: the named readers that found
+-- no way, the other waiters, then the late DEFERs. A head of the list stays where it is and is
+-- replayed first.
 procedure ReplayWaiters(h: Txn; var granted: TxnSet);
 var w: Txn;
 begin
+  -- granted, kept and named
   for i: 0..TXN_COUNT-1 do
     if i < txn[h].waitCount then
       w := txn[h].waiters[i];
@@ -849,15 +974,42 @@ begin
         FreeTxn(w);
       elsif KeptHead(w) then
         txn[w].state := WAITBANK;
-      elsif MOVE_WAITERS then
-        txn[w].state := WAITBANK;
-        marked[w] := COUNT_MOVED_WAITERS;
-        if txn[w].op = RDX then core[txn[w].core].waited := true; endif;
-        bankWait.items[bankWait.count] := w;
-        bankWait.count := bankWait.count + 1;
-      else
-        Replay(w);
+      elsif MOVE_WAITERS & NAMED_READER_PARKED & txn[w].named then
+        ParkForBank(w);
       endif;
+    endif;
+  endfor;
+
+  -- moved
+  for i: 0..TXN_COUNT-1 do
+    if i < txn[h].waitCount then
+      w := txn[h].waiters[i];
+      if txn[w].state = DEFERRED & !txn[w].late & !HandedOn(w) then
+        if MOVE_WAITERS then
+          ParkForBank(w);
+        else
+          Replay(w);
+        endif;
+      endif;
+    endif;
+  endfor;
+
+  -- late
+  for i: 0..TXN_COUNT-1 do
+    if i < txn[h].waitCount then
+      w := txn[h].waiters[i];
+      if txn[w].state = DEFERRED & txn[w].late then ParkForBank(w); endif;
+    endif;
+  endfor;
+end;
+
+procedure HandOnNamed(h: Txn);
+var w: Txn;
+begin
+  for i: 0..TXN_COUNT-1 do
+    if i < txn[h].waitCount then
+      w := txn[h].waiters[i];
+      if txn[w].state = DEFERRED & HandedOn(w) then Replay(w); endif;
     endif;
   endfor;
 end;
@@ -871,6 +1023,8 @@ begin
   txn[t].core := m.core;
   txn[t].line := m.line;
   txn[t].waitCount := 0;
+  txn[t].named := false;
+  txn[t].late := false;
 end;
 
 procedure Open(t: Txn; kind: TxnKind; var m: Message);
@@ -959,9 +1113,11 @@ begin
   for i: Txn do none[i] := false; endfor;
 
   -- a waiter's replay that neither waits again nor is deferred takes it off the list and
-  -- replays the next
-  waiter := !REPLAY_ALL_WAITERS & m.pass = REPLAY_PASS & IsBankWaiter(m.txn);
-  leaves := waiter & m.kind != M_WAIT & !(HEAD_KEEPS_PLACE & m.kind = M_DEFER);
+  -- replays the next; a replay that evicts holds the list until its EVDONE has decided it
+  waiter := !REPLAY_ALL_WAITERS & IsBankWaiter(m.txn) &
+    (m.pass = REPLAY_PASS | (EVICT_HEAD_HOLDS & m.pass = EVDONE_PASS));
+  leaves := waiter & m.kind != M_WAIT & !(HEAD_KEEPS_PLACE & m.kind = M_DEFER) &
+    !(EVICT_HEAD_HOLDS & m.kind = M_EVICT);
   if leaves then
     LeaveBankWaiters(m.txn);
   endif;
@@ -990,8 +1146,9 @@ begin
     txn[h].matched := true;
     txn[h].writer := m.core;
   case M_DEFER:
-    -- a DEFER that comes after the final pass was queued is replayed at once, as the list's
-    -- head if it is one, and otherwise uncounted
+    -- A DEFER that comes after the final pass was queued was counted by that pass, and waits
+    -- to join the bank's list behind the moved waiters. A head of the list is replayed at
+    -- once, and so is every such DEFER without LATE_DEFER_COUNTED, uncounted.
     FindLineTxn(m.line, found, h);
     Hold(m.txn, DEFERRED, m);
     if found & (txn[h].state = OPEN | !MOVE_WAITERS) then
@@ -1000,6 +1157,10 @@ begin
       if m.op = RDS & !IsBankWaiter(m.txn) then
         for u: Txn do bankWriters[m.txn][u] := IsBankWaiter(u) & txn[u].op = RDX; endfor;
       endif;
+    elsif found & LATE_DEFER_COUNTED & !IsBankWaiter(m.txn) then
+      txn[m.txn].late := true;
+      txn[h].waiters[txn[h].waitCount] := m.txn;
+      txn[h].waitCount := txn[h].waitCount + 1;
     else
       Replay(m.txn);
     endif;
@@ -1025,8 +1186,9 @@ begin
   case M_DONE:
     if m.pass = UPDATE_PASS then
       ReplayWaiters(m.txn, m.granted);
-      FreeTxn(m.txn);
       ReplayBankWaiters();
+      HandOnNamed(m.txn);
+      FreeTxn(m.txn);
     else
       FreeTxn(m.txn);
     endif;
@@ -1086,9 +1248,10 @@ begin
   p.txn := q.txn;
   p.hasTxn := true;
   p.grantCount := 0;
-  p.moved := q.waiters;
   p.listed := q.listed;
   p.bankStop := q.bankStop;
+  p.spare := false;
+  p.refused := false;
   switch q.kind
   case T_UPDATE:
     p.kind := UPDATE_PASS;
@@ -1109,7 +1272,7 @@ begin
 end;
 
 procedure IssueCore(var p: Pass; ch: Segment);
-var found: boolean;
+var free: Count;
 begin
   undefine p;
   p.valid := true;
@@ -1125,6 +1288,7 @@ begin
       a.count := a.count + 1;
     endalias;
   endif;
+  free := FreeEntries();
   p.hasTxn := false;
   for t: Txn do
     if !p.hasTxn & t != EVICT_TXN & txn[t].state = FREE then
@@ -1134,6 +1298,8 @@ begin
     endif;
   endfor;
   if !p.hasTxn then p.txn := 0; endif;
+  p.spare := p.hasTxn & free <= SPARE_ENTRIES;
+  p.refused := false;
   ReadSet(p);
 end;
 
@@ -1155,6 +1321,7 @@ startstate "empty bank"
     endfor;
     core[c].busy := false;
     core[c].waited := false;
+    core[c].evicted := false;
     core[c].retry := false;
   endfor;
   undefine reqq;
@@ -1163,7 +1330,11 @@ startstate "empty bank"
     for w: Way do ClearEntry(sram[s][w]); endfor;
     sramWaiting[s] := 0;
   endfor;
-  for t: Txn do marked[t] := false; endfor;
+  for t: Txn do
+    marked[t] := false;
+    undefine deferred[t];
+    deferred[t].valid := false;
+  endfor;
   undefine arrival;
   for ch: Segment do
     for l: Line do arrival[ch][l].count := 0; endfor;
@@ -1235,9 +1406,9 @@ ruleset c: Core; l: Line do
 endruleset;
 
 ruleset c: Core do
-  -- a request is sent again once the crossbar has an entry to give
+  -- a request is sent again once the crossbar has an entry to give that is not a spare one
   rule "core sends a request again"
-    core[c].retry & reqq[SegOf(c)].count < REQ_PLACES & PoolFree()
+    core[c].retry & reqq[SegOf(c)].count < REQ_PLACES & FreeEntries() > SPARE_ENTRIES
   ==>
     PushRequest(c, core[c].request.op, core[c].request.line);
     core[c].retry := false;
@@ -1289,6 +1460,7 @@ ruleset t: Txn do
             writer := GRANT_STOPS_AT_WRITER & txn[g].op = RDX;
             if txn[g].op = RDS & !KeptHead(g) & !(GRANT_BY_SEGMENT & used[SegOf(txn[g].core)]) then
               treq.items[treq.count-1].grants[n] := g;
+              txn[g].named := true;
               n := n + 1;
               used[SegOf(txn[g].core)] := true;
             endif;
@@ -1298,13 +1470,6 @@ ruleset t: Txn do
       endif;
     endif;
     treq.items[treq.count-1].listed := txn[t].waitCount;
-    if MOVE_WAITERS then
-      for i: 0..TXN_COUNT-1 do
-        if i < txn[t].waitCount & !KeptHead(txn[t].waiters[i]) then
-          treq.items[treq.count-1].waiters := treq.items[treq.count-1].waiters + 1;
-        endif;
-      endfor;
-    endif;
   endrule;
 endruleset;
 
@@ -1425,12 +1590,14 @@ invariant "single writer or many readers"
     (c != d & core[c].perm[l] = C_M) -> core[d].perm[l] = C_I
   endforall endforall endforall;
 
--- the pool is seen full with a set message at the head, and the crossbar out of credits
+-- The pool is seen full with a set message at the head, and the crossbar out of credits.
+-- Three credits are never all spent while a set message waits, so the second cover is for two.
 cover "a set message waits for a slot"
   !SET_POOL | (relay.count > 0 & CarriesSet(relay.items[0]) & !SlotFree());
 
 cover "every credit spent while a set message waits"
-  !SET_POOL | (credits = 0 & relay.count > 0 & CarriesSet(relay.items[0]) & !SlotFree());
+  !SET_POOL | MSG_CREDITS > 2 |
+  (credits = 0 & relay.count > 0 & CarriesSet(relay.items[0]) & !SlotFree());
 
 -- a head replay deferred behind an open transaction, one deferred after its line's transaction
 -- ended, and a deferred head with an RDX of its channel behind it
@@ -1458,3 +1625,36 @@ cover "a grouped grant stops at an older RDX of the bank's list"
       j >= treq.items[i].bankStop | txn[txn[treq.items[i].txn].waiters[j]].op = RDS
     endforall
   endexists;
+
+-- a DEFER taken after its line's final pass was queued, waiting to join the bank's list behind
+-- a waiter that the pass moves
+cover "a late DEFER waits behind moved waiters"
+  !LATE_DEFER_COUNTED |
+  exists h: Txn do txn[h].state = UPDATING &
+    exists i: 0..TXN_COUNT-1 do exists j: 0..TXN_COUNT-1 do
+      i < txn[h].waitCount & j < txn[h].waitCount &
+      txn[txn[h].waiters[j]].late & !txn[txn[h].waiters[i]].late &
+      !txn[txn[h].waiters[i]].named & !KeptHead(txn[h].waiters[i])
+    endexists endexists
+  endexists;
+
+-- an update's DONE on its way with a named reader that it found no way for
+cover "a named reader finds no way and waits to be parked"
+  !NAMED_READER_PARKED |
+  exists k: 0..MSG_CREDITS-1 do
+    k < relay.count & relay.items[k].kind = M_DONE & relay.items[k].pass = UPDATE_PASS &
+    exists i: 0..TXN_COUNT-1 do
+      i < txn[relay.items[k].txn].waitCount &
+      txn[txn[relay.items[k].txn].waiters[i]].named &
+      !relay.items[k].granted[txn[relay.items[k].txn].waiters[i]]
+    endexists
+  endexists;
+
+cover "an evicting head holds the bank's list"
+  !EVICT_HEAD_HOLDS |
+  (bankWait.count > 1 & txn[bankWait.items[0]].state = WAITEVICT &
+   txn[bankWait.items[1]].state = WAITBANK);
+
+cover "a request is refused for a spare entry"
+  SPARE_ENTRIES = 0 |
+  exists a: Age do a > 1 & pipe[a].valid & pipe[a].refused endexists;
