@@ -2,12 +2,12 @@ Protocol and pipeline models
 ============================
 
 We check the protocol of doc/interface.rst before the RTL with two Murphi
-models, run by rumur. ``make -f model/model.mk model`` builds and runs both, and
-three variants of the message model, with 4 threads by default
-(``MODEL_THREADS``), and fails on any error, deadlock, cover never reached or
-run past fifteen minutes.
+models, run by rumur. ``make -f model/model.mk model`` builds and runs both,
+three variants of the message model and two of the pipeline model, with 4
+threads by default (``MODEL_THREADS``), and fails on any error, deadlock, cover
+never reached or run past fifteen minutes.
 ``make -f model/model.mk model-faults`` puts each fault below back into its
-model by one switch and fails unless the model finds it with an error trace.
+model by its switch and fails unless the model finds it with an error trace.
 ``make -f model/model.mk model-open`` does the same for the open cases, whose
 counterexamples must still show.
 
@@ -18,43 +18,45 @@ counterexamples must still show.
      - states
      - time (4 threads)
      - result
-   * - ``model/protocol.m`` (one set slot, 4 new requests)
-     - 17,289,818
-     - 161 s
+   * - ``model/protocol.m`` (one set slot, one spare pool entry, 4 new
+       requests)
+     - 11,632,688
+     - 128 s
      - no error
    * - ``protocol_errors`` (one fabric WRITE error, 3 new requests)
-     - 11,476,864
-     - 112 s
+     - 7,814,378
+     - 72 s
      - no error
    * - ``protocol_reset`` (one core reset, 3 new requests)
-     - 14,672,184
-     - 163 s
+     - 14,695,312
+     - 171 s
      - no error
    * - ``protocol_slots`` (two set slots, 3 new requests)
-     - 4,981,478
-     - 53 s
+     - 4,032,654
+     - 44 s
      - no error
-   * - ``model/pipeline.m`` (one set slot, two message credits, 3 new
-       requests)
-     - 24,647,165
-     - 206 s
+   * - ``model/pipeline.m`` (one set slot, two message credits, no spare
+       pool entry, 3 new requests)
+     - 23,728,497
+     - 217 s
      - no error
-   * - ``pipeline_pool`` (four pool entries, 4 new requests, RDX on line 0
-       only)
-     - 20,001,172
-     - 166 s
+   * - ``pipeline_pool`` (four pool entries, one spare, 4 new requests, RDX
+       on line 0 only)
+     - 18,425,282
+     - 172 s
+     - no error
+   * - ``pipeline_credits`` (three message credits)
+     - 27,553,233
+     - 248 s
      - no error
 
-The figures are those of ``make model MODEL_THREADS=4`` at 81f1376, on a
-shared machine, 17 minutes in all. ``make model-faults`` took 13 minutes for
-the twenty-four faults (25 runs, fault 11 being in both models), and ``make
-model-open`` 19 s for the one open case. The bank-writer rule and its record
-cost the pipeline model 292 states and ``pipeline_pool`` 10,516 over ea6953c.
-RDX on both lines in ``pipeline_pool`` passed 55 million states and 9 GB before
-it was stopped, so the variant keeps RDX to line 0.
-Before these rules, run ``model-pool-1`` (8b75e42, runs/pool_model.rst) gave
-18,237,936 states for the message model, 2,900,250 for ``protocol_reset`` with
-2 new requests and 21,657,893 for the pipeline model, with 4 threads.
+The figures are those of ``make model MODEL_THREADS=4`` at 75e1712, on a
+shared machine, 20 minutes in all. The largest run, ``pipeline_credits``,
+peaks near 5 GB. ``make model-faults`` took 20 minutes for the twenty-seven
+faults (28 runs, fault 11 being in both models), and ``make model-open`` 48 s
+for the one open case. RDX on both lines in ``pipeline_pool`` passed 55
+million states and 9 GB before it was stopped, so the variant keeps RDX to
+line 0.
 
 Message model
 -------------
@@ -66,9 +68,9 @@ contains:
 
 - the directory entries of the set, one for each segment that holds a line,
   with presence bits and the states SHARED, OWNED and the three busy states;
-- the bank's pool of two entries and its eviction entry, with waiters in
-  arrival order, replay, the bank wait list, grouped grants and writeback
-  matching;
+- the bank's pool of two entries, the last free one spare (see Spare entries
+  below), and its eviction entry, with waiters in arrival order, replay, the
+  bank wait list, grouped grants and writeback matching;
 - the cores' caches with the core-side rules, including the held recall and
   the read that is used once after an INV;
 - the request channels (one for each segment, in order), the response channel
@@ -153,51 +155,67 @@ credits alone never cost a pass. The bank has no stall and no bypass.
 
 The tracker keeps one set slot, as in the message model. Two INVALs of lines 0
 and 1 can be open at once, so one can wait at the head for the other's slot.
-Covers make sure that the run reaches a set message waiting for the slot, and
-every credit spent meanwhile.
+Covers make sure that the run reaches a set message waiting for the slot, and,
+with two credits, every credit spent meanwhile.
 
 When a final update or EVDONE pass ends a transaction, the tracker gives the
-number of the line's waiters with the pass. The pass adds to the set's count
-those that it does not grant, in its own write, and when the tracker takes its
-DONE those waiters go to the end of the bank's waiting list, in their order,
-as requests that the bank told to wait. A new RDS or RDX of the set then waits
-behind them, and the list's head-only replays decide them oldest first. A
-new request whose DEFER reaches the tracker once the final pass of its line is
-queued is not counted, so it is replayed at once and its replay waits behind
-the set's waiters. A read of a busy line is deferred behind the line even
-while its set has waiters for the bank (``BUSY_LINE_FIRST``). The final update
-of a read grants the oldest two waiting RDS of the line (the model has two
-other cores), whatever their segments, but none that is newer than a waiting
-RDX of the line, a head of the bank's list among them
-(``GRANT_STOPS_AT_WRITER``), and none that is newer than an RDX in the bank's
-list, whatever its line (``GRANT_STOPS_AT_BANK_WRITER``, as in fd1ed18).
-Such an RDX may be a head whose replay was deferred behind this line while its
-DEFER has not yet reached the tracker.
+pass the line's waiters as they were when it queued the pass, and the readers
+that an update names. The pass adds to the set's count, in its own write, every
+one of them that it does not grant, and marks each as a request that the bank
+told to wait. The bank also keeps, for each request that it defers behind a
+busy line, that line until the request's next pass. The final pass counts and
+marks every request so kept for its line that is neither among the waiters
+given with it nor named (``LATE_DEFER_COUNTED``). Such a request is one whose
+DEFER reaches the tracker after the pass was queued, and the tracker holds it
+until the DONE. When the tracker takes the DONE, the named readers that the
+update found no way for go to the end of the bank's waiting list, in their
+order (``NAMED_READER_PARKED``), then the line's other waiters, then the late
+DEFERs. A new RDS or RDX of the set then waits behind them all, and the list's
+head-only replays decide them oldest first. A read of a busy line is deferred
+behind the line even while its set has waiters for the bank
+(``BUSY_LINE_FIRST``). The final update of a read grants the oldest two waiting
+RDS of the line (the model has two other cores), whatever their segments, but
+none that is newer than a waiting RDX of the line, a head of the bank's list
+among them (``GRANT_STOPS_AT_WRITER``), and none that is newer than an RDX in
+the bank's list, whatever its line (``GRANT_STOPS_AT_BANK_WRITER``, as in
+fd1ed18). Such an RDX may be a head whose replay was deferred behind this line
+while its DEFER has not yet reached the tracker.
 
-For the second rule the tracker keeps, for each RDS deferred behind its line,
-the RDX that were in the bank's list when the RDS joined the line's waiters.
-An RDX that leaves the list is taken off every record, so an RDX that joins
-the list later counts as newer, as the RTL's age order has it. The grant
-stops at the first waiting reader with such an RDX. The list can change while
-the final pass is queued, so the tracker gives the pass the position of that
-stop, as it gives the number of waiters, and the check of the grouped grant
-demands no grant beyond it.
+For ``GRANT_STOPS_AT_BANK_WRITER`` the tracker keeps, for each RDS deferred
+behind its line, the RDX that were in the bank's list when the RDS joined the
+line's waiters. An RDX that leaves the list is taken off every record, so an
+RDX that joins the list later counts as newer, as the RTL's age order has it.
+The grant stops at the first waiting reader with such an RDX. The list can
+change while the final pass is queued, so the tracker gives the pass the
+position of that stop, as it gives the number of waiters, and the check of the
+grouped grant demands no grant beyond it.
 
 A replay from the head of the bank's list that finds its line busy keeps the
 head. The bank adds one to the set's count again in that pass's write, so the
 entry stays counted and marked, and the tracker keeps it at the head while it
 also waits behind the line's transaction. Nothing further is replayed from the
-list until then. The final pass of that transaction neither grants the head
-nor counts it, and the DONE or EVDONE that ends the transaction replays it from
-the head, ahead of the line's other waiters. If the head's DEFER reaches the
-tracker after the final pass was queued, the head is replayed at once and its
-replay, being marked, is not held by the count. ``HEAD_KEEPS_PLACE`` false
-gives the moved waiters alone (fault 21). Four more covers make sure that the
-run reaches a deferred head behind an open transaction, a head's DEFER after
-its line's transaction ended, a deferred head RDX with a younger RDX of its
-channel behind it, and a final update queued with a reader that only an older
-RDX of the bank's list holds back (344 states in the pipeline model, 2,952 in
-``pipeline_pool``).
+list until then. The final pass of that transaction does not grant the head,
+and the DONE or EVDONE that ends the transaction replays it from the head,
+ahead of the line's other waiters. If the head's DEFER reaches the tracker
+after the final pass was queued, the head is replayed at once and its replay,
+being marked, is not held by the count. ``HEAD_KEEPS_PLACE`` false gives the
+moved waiters alone (fault 21).
+
+A head replay that evicts keeps the head too, and nothing behind it is
+replayed until its EVDONE pass has decided it (``EVICT_HEAD_HOLDS``). An
+EVDONE pass lowers the count and does not raise it again for a DEFER, so a
+head that it defers behind its line is counted by the final pass of that line,
+from the bank's record, like a late DEFER, and stays at the head.
+
+Four more covers make sure that the run reaches a deferred head behind an open
+transaction, a head's DEFER after its line's transaction ended, a deferred head
+RDX with a younger RDX of its channel behind it, and a final update queued with
+a reader that only an older RDX of the bank's list holds back (hit in 376
+states of the pipeline model and 1,756 of ``pipeline_pool``). Three covers show
+the rules above reached: a late DEFER waiting to join the list behind a waiter
+that its line's final pass moves, an update's DONE on its way with a named
+reader that found no way, and an evicting head holding the list with a waiter
+behind it.
 
 Its checks are that every pass reads a set only after every earlier pass to
 that set has written it, that the places between bank and tracker never
@@ -206,15 +224,41 @@ or an owner and a reader exist, that no RDX takes its line ahead of an older
 RDX of its channel that waits for the bank or an eviction, that no read is
 granted while an older RDX of its line and channel is unanswered (readers of
 one channel may pass each other, and a grouped grant is checked against an RDX
-that waits for the bank as against any other, ``CHECK_BANK_WRITERS``), that
-the final update of a read grants each of the oldest readers that waited when
-it was queued, have no older RDX in the bank's list and find an entry of their
-segment or a free way, and no deadlock.
+that waits for the bank as against any other, ``CHECK_BANK_WRITERS``), that no
+RDX is granted while an older RDS of its line and channel is unanswered,
+unless that RDS evicted at its core pass (``CHECK_CORE_EVICTS``, the open case
+below), that the final update of a read grants each of the oldest readers that
+waited when it was queued, have no older RDX in the bank's list and find an
+entry of their segment or a free way, and no deadlock.
 
 A transaction may end in any slot, also while a request of its line is still
 on a request channel, in a pass, or in the places as a DEFER. Up to the commit
 that kept the head, the model allowed an end only once no such request was
 left, which hid fault 21.
+
+Spare entries
+-------------
+
+When no more than ``SPARE_ENTRIES`` of the bank's pool entries are free, a new
+request takes its entry as a spare one. If it would be deferred behind a busy
+line or told to wait for the bank, it is answered RETRY and the entry is given
+back. Outcomes that open a transaction, and those of one pass, are unchanged.
+The RTL keeps five of its fifteen entries spare. The message model keeps one of
+its two and ``pipeline_pool`` one of its four. The pipeline model and
+``pipeline_credits`` keep none of their three: with one spare, the pipeline
+model never reaches three of its covers (a deferred head with a younger RDX
+behind it, a grouped grant stopped by an RDX of the bank's list, a late DEFER
+behind moved waiters). Fault 23 needs all four entries of ``pipeline_pool``, so
+its run keeps none spare, as they would be in a pool of fifteen. A core sends a
+refused request again only once an entry that is not spare is free, so a
+request that only waits is not refused over and over while the pool stays low,
+and a spare count that left no entry for a waiter would show as a deadlock.
+Covers show a request refused for its spare entry in ``pipeline_pool`` and a
+read of a busy line that meets only the spare entry free in the message model.
+
+The rule is for throughput under a backlog, and no model shows a fault without
+it. With it every model and variant passes, with no error or deadlock. Without
+it the message model has 17,289,818 states and ``pipeline_pool`` 19,012,928.
 
 What the models leave out
 -------------------------
@@ -232,13 +276,18 @@ What the models leave out
   answers, outside ``protocol_reset``. The WB_ACK ahead of the final pass is
   in every variant of the message model. On the mesh each core has a
   response channel of its own.
-- In the message model, the moved waiters and the kept head. Its transactions
-  still replay their waiters when the tracker takes the DONE, as before. Its
-  only line that an RDX may ask for never waits for its bank, so it cannot
-  show the order either way.
+- In the message model, the moved waiters, the kept head, the late DEFERs,
+  the parked named readers and the evicting head's hold. Its transactions
+  replay their waiters when the tracker takes the DONE. Its only line that an
+  RDX may ask for never waits for its bank, so it cannot show the order either
+  way.
+- In the pipeline model, the named readers' place in the bank's list while
+  the update is on its way. The RTL puts them in the list, in their age order,
+  when the update is sent; the model adds those that found no way when the
+  tracker takes the DONE, at the end of the list ahead of the moved waiters.
 - Credits, beyond a place in each queue and the pipeline model's two message
-  credits (the RTL has five), and the combining of acks (every ack counts one
-  core).
+  credits, three in ``pipeline_credits`` (the RTL has five), and the combining
+  of acks (every ack counts one core).
 - In the set pool, the copy of a set a cycle after its pop, slot numbers, and
   the sender's flits, invalidation credits and turns at the payload read port.
   A set is sent in one step. Other banks' sets hold no line of this bank and
@@ -266,11 +315,11 @@ that recalls and FLUSH cause are not counted. With 4, the pipeline model had
 explored more than 17 million states after 5 minutes with 2 threads. The second
 line of the message model and the set-1 line of the pipeline model are only
 read, by core 2. A core resends a refused request only when the crossbar has an
-entry to give, or, for a WB, when the line is busy, because a resend into a
-full pool only repeats the RETRY. For the same reason a core resends a refused
-RDS or RDX only after the flush. An owner writes the line once, as soon as it
-is granted, with two data values, so a copy that stayed stale across two
-changes of ownership would not be caught.
+entry to give that is not spare, or, for a WB, when the line is busy, because a
+resend into a full pool only repeats the RETRY. For the same reason a core
+resends a refused RDS or RDX only after the flush. An owner writes the line
+once, as soon as it is granted, with two data values, so a copy that stayed
+stale across two changes of ownership would not be caught.
 
 Decisions
 ---------
@@ -308,11 +357,12 @@ below, and each needs a sentence in doc/interface.rst.
   is freed when the tracker takes the message of the EVDONE pass. The message
   queue keeps its order, so a DEFER or WAIT decided before a final update
   always reaches the tracker before that update's DONE.
-- The number of waiters that a final pass carries is taken when the tracker
-  queues the pass, and leaves out a head of the bank's list that waits behind
-  the line. A DEFER that reaches the tracker after that is replayed at once.
-  The replay of a new request then waits behind the counted waiters, and the
-  head's replay is marked and passes the hold.
+- The waiters that a final pass moves are those of its line when the tracker
+  queues the pass, less a head of the bank's list that waits behind the line.
+  A DEFER that reaches the tracker after that was counted by the pass from the
+  bank's record, and joins the list behind the moved waiters at the DONE. A
+  head's DEFER is replayed at once instead, and its replay is marked and
+  passes the hold.
 - A grouped grant passes over a head of the bank's list that waits behind the
   line. That reader is decided by its own replay from the head, at the DONE of
   the final update, not by the update.
@@ -337,8 +387,8 @@ below, and each needs a sentence in doc/interface.rst.
 Faults found
 ------------
 
-Each fault has a switch in its model. ``make model-faults`` sets it and checks
-that the model fails.
+Each fault has a switch in its model. ``make model-faults`` sets it, with any
+other switch that its run needs, and checks that the model fails.
 
 .. list-table::
    :header-rows: 1
@@ -420,18 +470,29 @@ that the model fails.
    * - 21. a head replay deferred behind a busy line leaves the bank's list
        (moved waiters alone)
      - ``HEAD_KEEPS_PLACE``
-     - RDS granted ahead of an older RDX of its channel
+     - RDX granted ahead of an older RDS of its channel
    * - 22. a grouped grant passes a waiting RDX of the line
      - ``GRANT_STOPS_AT_WRITER``
      - RDS granted ahead of an older RDX of its channel
    * - 23. a read of a busy line held behind the set's waiters for the bank
        (``older_line_waiter``)
-     - ``BUSY_LINE_FIRST`` in ``pipeline_pool``
+     - ``BUSY_LINE_FIRST`` in ``pipeline_pool``, with no spare entry
      - RDX taken ahead of an older RDX that waits for the bank
    * - 24. a grouped grant passes an older RDX of the bank's list whose DEFER
        has not reached the tracker (``grant_behind_deferred_head``)
      - ``GRANT_STOPS_AT_BANK_WRITER``
      - RDS granted ahead of an older RDX of its channel
+   * - 25. a DEFER taken after its line's final pass was queued is not
+       counted and is replayed at once (``deferred_during_final_pass``)
+     - ``LATE_DEFER_COUNTED`` in ``pipeline_credits``
+     - RDX granted ahead of an older RDX of its channel
+   * - 26. a named reader that the update finds no way for is not counted
+       and is handed on at the release, after the moved waiters
+     - ``NAMED_READER_PARKED``
+     - RDX granted ahead of an older RDS of its channel
+   * - 27. a head replay that evicts leaves the bank's list at its EVICT
+     - ``EVICT_HEAD_HOLDS``
+     - RDX granted ahead of an older RDS of its channel
 
 Fault 1. Core 2 owns line 0 and sends WB. Core 1's RDS reaches the bank first,
 so RECALL_S goes to core 2. The WB is matched, its write completes and WB_ACK
@@ -506,19 +567,16 @@ is decided before core 0's replay. Fault 20 is defect 5. A read's final update
 grants only the first waiting reader of the other segment, and the check finds
 a waiting reader of the requester's segment that had a way.
 
-Fault 21 was the open case ``LATE_DEFER`` until the head kept its place. Cores
-0 and 1 send RDX of line 1 on channel 0, and core 2 sends RDS of line 1 into a
-set that line 0 fills. Core 2's read evicts line 0, and both RDX wait for the
-bank, core 0 first. The EVDONE pass opens core 2's miss and the list replays
-core 0, whose replay is deferred behind the miss. The miss ends and its final
-update is queued before the tracker takes core 0's DEFER, so the update counts
-no waiter. The DEFER then takes core 0 off the list, which replays core 1, and
-core 0 is replayed at once. Its replay comes after the final update, finds
-core 1 still counted, and waits again at the end of the list, so core 1 takes
-the line first. Counting the DEFER in the bank at its own pass would not be
-enough, because core 1's replay is a counted waiter and passes the hold. With
-the kept head, core 0 stays at the head and counted, core 1 is not replayed,
-and core 0's replay decides the line first.
+Fault 21: cores 0 and 1 of segment 0 and core 2 share line 0, whose two
+entries fill set 0. Core 0's RDS of line 1 evicts line 0, and core 1's RDS of
+line 1 waits for the bank. The EVDONE pass opens core 0's miss and the list
+replays core 1, whose replay is deferred behind the miss. Without the kept
+head the DEFER takes core 1 off the list uncounted. The bank keeps no record
+of a waiter's replay, so the miss's final update, queued before the tracker
+took the DEFER, does not count core 1 either. Core 0, granted by that update,
+sends RDX of line 1, which nothing holds back, and it is granted in one pass
+ahead of core 1's older RDS, both on channel 0. With the kept head, core 1
+stays at the head and counted, and core 0's RDX waits for the bank behind it.
 
 Fault 22: core 2's RDS misses on line 0, and core 0's RDX and then core 1's RDS
 of the line are deferred behind it, all on channel 0. The final update grants
@@ -530,14 +588,41 @@ held behind that waiter, is replayed ahead of core 0's moved RDX.
 
 Fault 24 was the open case ``CHECK_BANK_WRITERS`` until fd1ed18 and is the
 bench's ``grant_behind_deferred_head``. The base pipeline model finds it, in
-8,066,849 states in the ``make model-faults`` run. Cores 0 and 2 share line 1,
-which fills set 0 with both segments. Core 2's RDS of line 0 evicts line 1,
-and core 0's RDX of line 0 waits for the bank. The EVDONE opens core 2's miss
-and replays core 0 from the head. Core 1's RDS of line 0 is deferred behind
+12,725,289 states in the ``make model-faults`` run. Cores 0 and 2 share line 0,
+which fills set 0 with both segments. Core 2's RDS of line 1 evicts line 0,
+and core 0's RDX of line 1 waits for the bank. The EVDONE opens core 2's miss
+and replays core 0 from the head. Core 1's RDS of line 1 is deferred behind
 the miss, and so is core 0's replay, but the miss ends before the tracker
 takes that DEFER. The final update then grants core 1 ahead of core 0's RDX,
 both on channel 0. With the rule, core 1 is newer than core 0, which still
 heads the bank's list, so the update grants core 2 alone.
+
+Fault 25 is the bench's ``deferred_during_final_pass`` and shows in
+``pipeline_credits``. Core 2's RDX of line 0 misses, and core 0's RDX of the
+line is deferred behind the miss. The miss's final update is queued before the
+tracker takes that DEFER, so core 0 is not among the waiters given with it. The
+third credit lets core 1's RDX of line 0 into the bank before core 0's replay.
+Without the rule nothing is counted, so core 1 recalls line 0 from core 2, core
+0's replay, sent at once, is deferred behind that recall, and core 1 is granted
+first, both on channel 0. With the rule the update counts core 0 from the
+bank's record, and core 1 waits for the bank behind it. With two credits the
+DEFER and the final pass's DONE hold both, so no later request reaches the bank
+before the tracker has taken the DEFER, and the base model passes without the
+rule.
+
+Faults 26 and 27 start alike. Core 0 owns line 1, whose entry fills one way of
+set 0. Core 2's RDS of line 0 misses into the other way, and core 0's RDS of
+line 0 is deferred behind the miss. Core 1's RDX of line 0 follows on channel
+0, and in both traces it invalidates core 2's copy and is granted ahead of
+core 0's older RDS. In fault 26 the final update names core 0 but finds no
+entry of segment 0 and no free way. Without the rule core 0 is not counted,
+so core 1's RDX is not held, and core 0, handed on at the DONE, is deferred
+behind it. With the rule the update counts core 0, and core 1 waits for the
+bank behind it. In fault 27 core 0's DEFER comes late, so the update counts
+it and the tracker parks it, and core 1's RDX waits for the bank behind it.
+Core 0's replay from the head evicts line 1. Without the rule it leaves the
+list at its EVICT and core 1 is replayed at once. With the rule the list waits
+for core 0's EVDONE pass, which decides core 0 first.
 
 Faults 6 to 10 are the rules before the fixes of review rows L1 to L4 and L9
 (doc/design_review.rst). Each counterexample is the old rule's, found on the
@@ -551,33 +636,32 @@ Open cases
 ----------
 
 An open case has a switch that turns on a behaviour which the interface
-allows and the fixes do not yet cover, and ``make model-open`` checks that the
-model still finds it. One case is open, a DEFER that reaches the tracker
-after the final pass of its line was queued and is then passed by a later
-request of its channel:
+allows and the fixes do not yet cover, or a check that the rules do not yet
+pass, and ``make model-open`` checks that the model still finds it. One case
+is open, an RDS that evicts at its core pass and is passed by a younger RDX of
+its channel:
 
-- ``MSG_CREDITS`` 3 (the RTL has five credits a bank). In the run at 81f1376
-  core 0's RDS of line 0 misses, and core 1's RDX of the line is deferred
-  behind the miss, but the miss ends before the tracker takes the DEFER.
-  Core 0, granted by the final update, sends RDX of line 0. The third credit
-  lets it into the bank ahead of core 1's replay, and it takes the line in
-  one pass, ahead of core 1's RDX. The run at ea6953c showed the same order
-  with an RDS of core 1 that hits the shared line ahead of core 0's replay.
-  Which trace comes first depends on the threads. With two credits the DEFER
-  and the final pass's DONE hold both, so no later request reaches the bank
-  before the replay is queued. This is the bench's listed miss
-  ``deferred_during_final_pass``.
+- ``CHECK_CORE_EVICTS`` true. In the run at 75e1712 core 0 owns line 1 and
+  core 2 owns line 0, which fill set 0. Core 0's RDS of line 0 evicts line 1
+  at its core pass and waits for the eviction in its own entry, outside the
+  bank's list. Core 2's WB makes line 0 busy, and core 1's RDX of line 0 is
+  deferred behind the writeback. The writeback's final update is queued before
+  the tracker takes that DEFER, so the update counts core 1 and the tracker
+  parks it in the bank's list. The DONE replays core 1, whose replay, as a
+  waiter's, is not held by the count that core 0's EVICT raised. It misses on
+  line 0 in the way that the writeback freed and is granted ahead of core 0's
+  older RDS, both on channel 0. The same holds when such an RDX waits for the
+  bank and another transaction of the bank ends first. doc/interface.rst
+  (Where requests meet) has the second of two requests of one line and channel
+  wait behind a first that waits for an eviction, but the bank's list holds
+  only an eviction by its own head.
 
-``CHECK_BANK_WRITERS`` was the second open case. fd1ed18 closed it in the RTL
-with the grouped grant that stops at an older RDX of the bank's list, the
-pipeline model follows that rule, and the check is now on by default. Its
-trace is fault 24.
-
-The cases of a grant on the mesh at a core reset and of a WB sent again after
-its write completed were closed by faults 12 to 17 and are part of
-``protocol_reset``. The RDX overtaken behind a busy line was closed by the
-moved waiters and the kept head (faults 18, 19 and 21), and the pipeline model
-now lets a transaction end while a DEFER of its line is still on its way.
+``pipeline_credits`` runs three message credits, the bench's
+``deferred_during_final_pass``, and passes with the late DEFERs counted (fault
+25 without them). ``CHECK_BANK_WRITERS`` is on by default, with fault 24 as its
+trace. A grant on the mesh at a core reset and a WB sent again after its write
+completed are faults 12 to 17 of ``protocol_reset``, and the RDX overtaken
+behind a busy line is faults 18, 19 and 21.
 
 The set pool
 ------------

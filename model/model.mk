@@ -8,7 +8,7 @@ RUMUR         ?= rumur
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  ?= -std=gnu11 -O2 -mcx16
 
-# Unpacked states check about a sixth faster, and the largest run then peaks near 3 GB.
+# Unpacked states check about a sixth faster, and the largest run then peaks near 5 GB.
 MODEL_RUMURFLAGS ?= --deadlock-detection stuttering --pack-state off
 
 MODELS := protocol pipeline
