@@ -296,14 +296,16 @@ runs/weaknesses.rst.
        or of the bank's list (fd1ed18); a request deferred just before its
        line's final update is counted by that update and waits at the end of
        the bank's list, a named reader that finds no free way waits ahead of
-       the moved waiters, and a head whose replay evicts keeps the head
-       (6cd50b8)
+       the moved waiters, a head whose replay evicts keeps the head
+       (6cd50b8), and a request waiting for its eviction holds back the
+       waiters of its line that it must go ahead of (7de999e)
      - run ``cases_order``, cases ``l9_new_request_overtakes``,
        ``l9_replay_waits_again``, ``park_order``,
        ``deferred_read_behind_eviction``, ``waiter_before_new_rdx``,
        ``head_replay_behind_update``, ``older_line_waiter``,
        ``grant_behind_older_rdx``, ``grant_behind_deferred_head``,
-       ``deferred_during_final_pass`` and ``named_reader_full_set``; pipeline
+       ``deferred_during_final_pass``, ``named_reader_full_set``,
+       ``evdone_deferral_granted`` and ``rdx_behind_evicting_read``; pipeline
        model, faults ``REPLAY_ALL_WAITERS``, ``HOLD_NEW_READS``,
        ``MOVE_WAITERS``, ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``,
        ``GRANT_STOPS_AT_WRITER``, ``BUSY_LINE_FIRST``,

@@ -490,7 +490,10 @@ list, so a later waiter is never decided before an older one. A head that
 waits behind a busy line is replayed from the head once that line's
 transaction has ended, and at once if its wait reaches the tracker after that
 end. A head whose replay evicts a victim keeps the head until the EVDONE pass
-has decided it. The list is replayed when the tracker takes
+has decided it. Any request that waits for its eviction holds back the waiters
+of its line in the bank's list that it must go ahead of: every one behind an
+RDX, and the RDX behind an RDS. Waiters of other lines, and readers behind a
+reader, are replayed meanwhile. The list is replayed when the tracker takes
 the DONE of one of that bank's final updates or the message of its EVDONE
 pass, when it sends the end of one of its writebacks, and when it takes the
 outcome of a waiter's replay that does not wait again.
