@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -719,8 +719,9 @@
+@@ -722,8 +722,9 @@
     * -
       -
       - [1]

@@ -1,8 +1,8 @@
 --- a/tb/tb_tests.sv
 +++ b/tb/tb_tests.sv
-@@ -3846,6 +3846,10 @@
-         cases.push_back("deferred_during_final_pass");
-         cases.push_back("named_reader_full_set");
+@@ -4020,6 +4020,10 @@
+         cases.push_back("evdone_deferral_granted");
+         cases.push_back("rdx_behind_evicting_read");
        end
 +      "cases_eco": begin
 +        cases.push_back("victim_chain");
@@ -11,7 +11,7 @@
        default: cases.push_back(name);
      endcase
    endfunction
-@@ -3930,10 +3934,282 @@
+@@ -4106,10 +4110,282 @@
        "fill":         run_fill();
        "park_order":   run_park_order();
        "wb_err_owner": run_wb_err_owner();
