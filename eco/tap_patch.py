@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import itertools
+import math
 import random
 import re
 import sys
 import tomllib
 from collections import defaultdict
 
-from cone_patch import CLOCK_TREE, PatchError, Simulator, function, read_functions, read_lefs, read_netlist, \
-    tcl_name, verilog_name
+from cone_patch import CLOCK_TREE, PatchError, Simulator, compile_function, function, read_functions, read_lefs, \
+    read_netlist, tcl_name, verilog_name
 
 PASSING = ("BUF", "HB1", "HB2", "HB3", "HB4")
+ASSIGNMENTS = 65536
 
 
 # CHANGE
@@ -26,11 +29,15 @@ class Change:
         self.registers = spec.get("registers", [])
         self.inverter = spec.get("inverter")
         self.fallbacks = spec.get("fallbacks", {})
+        self.folded = spec.get("folded", [])
         for tap in list(self.cuts) + list(self.fallbacks):
             if tap not in self.taps:
                 raise PatchError(f"{path}: {tap} is not a tap")
             if tap in self.cuts and tap in self.fallbacks:
                 raise PatchError(f"{path}: the cut {tap} cannot fall back on new logic")
+        for tap in self.folded:
+            if tap not in self.cuts:
+                raise PatchError(f"{path}: the folded tap {tap} is not a cut")
 
 
 def bit_name(name, bit):
@@ -246,10 +253,12 @@ class Patch:
             special["clock"] = pins["CLK"]
             special["scan_en"] = pins["SE"]
 
+        # An input that no cell of the new logic reads is left alone.
+        read = {net for _, pins in logic.cells.values() for net in pins.values()}
         mapped = {}
         self.fallen = []
         for port, direction in logic.ports.items():
-            if direction != "input":
+            if direction != "input" or port not in read:
                 continue
             if port in special:
                 mapped[port] = special[port]
@@ -261,9 +270,7 @@ class Patch:
             if name not in self.change.taps or bit is None:
                 raise PatchError(f"input {port} of the new logic is no tap bit")
             if not self.roots.get((name, bit)) and name in self.change.fallbacks:
-                if inverted:
-                    raise PatchError(f"input {port} falls back on new logic, which gives one polarity")
-                fallback = bit_name(self.change.fallbacks[name], bit)
+                fallback = bit_name(self.change.fallbacks[name] + ("_n" if inverted else ""), bit)
                 if fallback in logic.ports or fallback not in logic.drivers:
                     raise PatchError(f"the new logic does not build {fallback}")
                 mapped[port] = self.local(fallback)
@@ -322,18 +329,129 @@ class Patch:
                 if not roots:
                     raise PatchError(f"cut {bit_name(tap, bit)} has no proved base net")
                 for root, inverted in sorted(roots.items()):
-                    wanted = bit_name(output + ("_n" if inverted else ""), bit)
-                    other = bit_name(output + ("" if inverted else "_n"), bit)
-                    if wanted in outputs:
-                        target = outputs[wanted]
-                    elif other in outputs:
-                        target = self.invert(outputs[other])
-                    else:
-                        raise PatchError(f"the new logic has no output {wanted} for the cut {bit_name(tap, bit)}")
+                    target = self.cut_output(outputs, tap, bit, inverted)
                     for cell, pin in sorted(self.base.loads.get(root, ())):
                         self.moved.append((cell, pin, root, target))
                     if root in self.base.ports and self.base.ports[root] == "output":
                         raise PatchError(f"cut net {root} is an output port")
+
+    def cut_output(self, outputs, tap, bit, inverted):
+        output = self.change.cuts[tap]
+        wanted = bit_name(output + ("_n" if inverted else ""), bit)
+        other = bit_name(output + ("" if inverted else "_n"), bit)
+        if wanted in outputs:
+            return outputs[wanted]
+        if other in outputs:
+            return self.invert(outputs[other])
+        raise PatchError(f"the new logic has no output {wanted} for the cut {bit_name(tap, bit)}")
+
+    # FOLDED LOADS
+    # Synthesis may build a cut bit again inside a gate that reads it, from the inner nets of the cut's
+    # own logic. Where cut bits put on those pins leave the gate's outputs as they are on the patterns,
+    # the pins take the new outputs; a gate that reads the inner nets for other ends finds no such
+    # assignment and stays.
+    def fold(self, outputs):
+        self.folds = []
+        if not self.change.folded:
+            return
+        values = self.taps.base_values
+        mask = values.mask
+        kept = set()
+        for nets in self.roots.values():
+            for net, inverted in nets.items():
+                kept.update(self.taps.family(net, inverted))
+        for tap in self.change.folded:
+            roots = {net: (bit, inverted) for (name, bit), nets in self.roots.items() if name == tap
+                     for net, inverted in nets.items()}
+            cone, cells = self.cone(roots, kept)
+            inner = cone - kept - set(roots)
+            reach = set()
+            for net in inner:
+                reach.update(member for member in self.taps.family(net, False) if member in inner or member not in cone)
+            readers = defaultdict(dict)
+            for net in reach:
+                for cell, pin in self.base.loads.get(net, ()):
+                    master_name = self.base.cells[cell][0]
+                    if cell in cells or self.masters[master_name].kind != "logic" \
+                            or function(master_name) in PASSING + ("INV",):
+                        continue
+                    readers[cell][pin] = net
+            literals = []
+            for root, (bit, inverted) in sorted(roots.items()):
+                value = values.value(root) ^ (mask if inverted else 0)
+                literals += [((bit, False), value), ((bit, True), value ^ mask)]
+            for cell, pins in sorted(readers.items()):
+                found = self.assignment(cell, pins, literals)
+                if found is None:
+                    continue
+                for pin, (bit, inverted) in found:
+                    target = self.cut_output(outputs, tap, bit, inverted)
+                    self.moved.append((cell, pin, pins[pin], target))
+                    self.folds.append((cell, pin, bit_name(tap, bit)))
+
+    # The cut's logic, from its roots down to kept nets, registers and ports.
+    def cone(self, roots, kept):
+        cone, cells = set(), set()
+        pending = list(roots)
+        while pending:
+            net = pending.pop()
+            if net in cone or self.early(net):
+                continue
+            cell, _ = self.base.drivers[net]
+            master_name, pins = self.base.cells[cell]
+            cone.add(net)
+            if net in kept and net not in roots:
+                continue
+            cells.add(cell)
+            pending += [pins[pin] for pin in self.masters[master_name].inputs if pin in pins]
+        return cone, cells
+
+    # A port, a register's output or a buffer or inverter chain behind one.
+    def early(self, net):
+        while True:
+            driver = self.base.drivers.get(net)
+            if driver is None:
+                return True
+            if self.masters[self.base.cells[driver[0]][0]].kind != "logic":
+                return True
+            source = self.taps.passing(net)
+            if source is None:
+                return False
+            net = source[0]
+
+    # A pin may stand for a cut bit only where one of the two implies the other on the patterns. The
+    # closest choices are tried first.
+    def assignment(self, cell, pins, literals):
+        values = self.taps.base_values
+        mask = values.mask
+        master_name, connections = self.base.cells[cell]
+        master = self.masters[master_name]
+        inputs = {pin: values.value(connections[pin]) for pin in master.inputs if pin in connections}
+        outputs = [pin for pin in master.outputs if pin in connections]
+        choices = []
+        for pin in sorted(pins):
+            value = inputs[pin]
+            near = sorted((bin(value ^ literal).count("1"), key, literal) for key, literal in literals
+                          if not value & ~literal & mask or not literal & ~value & mask)
+            if not near:
+                return None
+            choices.append(near)
+        if math.prod(len(choice) for choice in choices) > ASSIGNMENTS:
+            return None
+        for combination in sorted(itertools.product(*choices), key=lambda items: sum(item[0] for item in items)):
+            trial = dict(inputs)
+            for pin, (_, _, literal) in zip(sorted(pins), combination):
+                trial[pin] = literal
+            if all(self.evaluate(master_name, pin, trial) == values.value(connections[pin]) for pin in outputs):
+                return [(pin, key) for pin, (_, key, _) in zip(sorted(pins), combination)]
+        return None
+
+    def evaluate(self, master_name, pin, inputs):
+        values = self.taps.base_values
+        key = (master_name, pin)
+        if key not in values.compiled:
+            values.compiled[key] = compile_function(values.functions[master_name][pin])
+        return values.compiled[key](inputs, values.mask)
 
     # Logic cells whose outputs reach nothing go, so that an output of the new logic that no cut uses
     # leaves no cell behind.
@@ -624,6 +742,7 @@ def main():
     patch = Patch(change, base, new, masters, taps, roots, change.inverter or args.inverter)
     outputs = patch.build(logic)
     patch.cut(outputs)
+    patch.fold(outputs)
     patch.stitch()
     patch.sweep()
     patched = apply(base, masters, patch)
@@ -640,6 +759,11 @@ def main():
             raise PatchError("new registers join a chain, but no --scan-record was given")
         added = scan_record(args.scan_record, f"{args.output}/scan.log", patch)
     cut_nets = len({old for _, _, old, _ in patch.moved})
+    if patch.folds:
+        cells = len({cell for cell, _, _ in patch.folds})
+        bits = sorted({bit for _, _, bit in patch.folds})
+        print(f"tap patch: {len(patch.folds)} pins of {cells} base cells read {', '.join(bits)} past the cut nets, "
+              f"and take the new outputs")
     if patch.fallen:
         print(f"tap patch: {len(patch.fallen)} tap bits built by the new logic: {', '.join(patch.fallen)}")
     print(f"tap patch: {len(patch.cells)} cells added, {len(patch.nets)} nets added, "
