@@ -1,7 +1,8 @@
 // Stray ack status of change B: a sticky bit set by an ack of an entry that waits for none.
-module change_b (any_hit_n, waiting, entry_state, entry_state_n, entry_kind, entry_kind_n, access, access_write, access_reg_n, reset_n, cfg_data, reply_value_n,
+module change_b (any_hit_n, hit_n, waiting, entry_state, entry_state_n, entry_kind, entry_kind_n, access, access_write, access_reg_n, reset_n, cfg_data, reply_value_n,
     clock, scan_en, reply_n);
   input [63:0] any_hit_n;
+  input [159:156] hit_n;
   input [63:0] waiting;
   input [191:0] entry_state;
   input [191:0] entry_state_n;
@@ -19,6 +20,7 @@ module change_b (any_hit_n, waiting, entry_state, entry_state_n, entry_kind, ent
   wire [63:0] open;
   wire [63:0] counted;
   wire [63:0] waiting_built;
+  wire [39:39] any_hit_built_n;
   wire [31:0] pair_stray;
   wire [7:0] group_stray;
   wire [1:0] half_stray;
@@ -229,6 +231,11 @@ module change_b (any_hit_n, waiting, entry_state, entry_state_n, entry_kind, ent
   AND2x2_ASAP7_75t_R waiting61 (.A(open[61]), .B(counted[61]), .Y(waiting_built[61]));
   AND2x2_ASAP7_75t_R waiting62 (.A(open[62]), .B(counted[62]), .Y(waiting_built[62]));
   AND2x2_ASAP7_75t_R waiting63 (.A(open[63]), .B(counted[63]), .Y(waiting_built[63]));
+
+  // ACK MATCH OF ENTRY 39
+  // The base keeps no net of this entry's match, so it is formed again from the entry's four
+  // channel hit registers.
+  AND4x1_ASAP7_75t_R any_hit39 (.A(hit_n[156]), .B(hit_n[157]), .C(hit_n[158]), .D(hit_n[159]), .Y(any_hit_built_n[39]));
 
   // STRAY ACKS
   // An entry's ack is unexpected when the entry waits for none.
