@@ -1,13 +1,23 @@
 // Victim choice of change A: a second pseudo-LRU pick among the unchained candidates, which takes the
 // base's victim's place whenever one of the candidates is unchained.
-module change_a (candidate_n, chained, plru, plru_n, victim, victim_new_n);
+module change_a (candidate_n, state_n, busy_n, hit_n, enabled, victim_hit_n, evict_freed_n, chained, plru, plru_n, victim,
+    victim_new_n);
   input [15:0] candidate_n;
+  input [28:27] state_n;
+  input [9:9] busy_n;
+  input [9:9] hit_n;
+  input [9:9] enabled;
+  input [9:9] victim_hit_n;
+  input [0:0] evict_freed_n;
   input [15:0] chained;
   input [14:0] plru;
   input [14:0] plru_n;
   input [15:0] victim;
   output [15:0] victim_new_n;
   wire [15:0] candidate_copy_n;
+  wire [9:9] valid_low;
+  wire [9:9] eligible;
+  wire [9:9] candidate_built_n;
   wire [15:0] unchained;
   wire [15:0] leaf_open;
   wire [15:0] pair_term;
@@ -22,6 +32,14 @@ module change_a (candidate_n, chained, plru, plru_n, victim, victim_new_n);
   wire [7:0] pair_none;
   wire [1:0] half_none;
   wire [3:0] none;
+
+  // CANDIDATE OF WAY 9
+  // The base keeps no net of this candidate, so it is formed again and takes the tap's place. A way
+  // that is valid, not busy, not hit and enabled comes from registers alone. Only the EVDONE pass
+  // that frees the victim's entries comes late, and it enters the last gate.
+  NAND2x1_ASAP7_75t_SL valid_low9 (.A(state_n[27]), .B(state_n[28]), .Y(valid_low[9]));
+  AND4x1_ASAP7_75t_SL eligible9 (.A(valid_low[9]), .B(busy_n[9]), .C(hit_n[9]), .D(enabled[9]), .Y(eligible[9]));
+  OAI21x1_ASAP7_75t_SL candidate_built9 (.A1(evict_freed_n[0]), .A2(victim_hit_n[9]), .B(eligible[9]), .Y(candidate_built_n[9]));
 
   // CANDIDATE COPIES
   // The parts of the new logic that come early load a copy of each candidate net, and only the sums
@@ -202,8 +220,9 @@ module change_a (candidate_n, chained, plru, plru_n, victim, victim_new_n);
   AND2x2_ASAP7_75t_SL none3 (.A(half_none[0]), .B(half_none[1]), .Y(none[3]));
 
   // CHOICE
-  // The base's victim when no candidate is unchained, else the second pick. The base nets that carry
-  // the victim are low-active, and so is the choice.
+  // The base's victim when no candidate is unchained, else the second pick. The choice is low-active.
+  // Twelve of the base's victim nets are high-active, and the generator puts an inverter behind the
+  // choice for those.
   AOI22x1_ASAP7_75t_SL victim_new0 (.A1(victim[0]), .A2(none[0]), .B1(upper[0]), .B2(half_open[0]), .Y(victim_new_n[0]));
   AOI22x1_ASAP7_75t_SL victim_new1 (.A1(victim[1]), .A2(none[0]), .B1(upper[1]), .B2(half_open[0]), .Y(victim_new_n[1]));
   AOI22x1_ASAP7_75t_SL victim_new2 (.A1(victim[2]), .A2(none[0]), .B1(upper[2]), .B2(half_open[0]), .Y(victim_new_n[2]));
