@@ -986,3 +986,32 @@ stage took its extraction rules through the layout hooks (309c5af), in 3 min
 46 s. The patch proves equal to the patched RTL, differs from the base at the
 same 204 registers, counts 118 added and 0 moved cells, and the finished DEF
 has the same bytes as that of ``eco-a-14`` (md5 c2b3846a).
+
+On the mended base of ``route-23``
+----------------------------------
+
+The mended bank (6cd50b8, e7ef089) was synthesized anew, and the taps no longer
+all had base nets. Way 9's candidate is folded into the base's pick, so the new
+logic forms it from the way's state, busy, hit, enable and victim-hit registers
+and the EVDONE pass's freeing term (an OR of the free, busy, hit and enable
+terms first left setup at -70.7 ps). Synthesis also built ways 14 and 15's share
+of ``msg_victim_tag`` and the victim line from the pick's inner nets in 13
+gates, which a cut of the 16 victim nets missed: the generator's check found 12
+``msg_victim_tag`` bits wrong. The victim cut is now folded, and takes over the
+base gates whose outputs the cut's bits leave unchanged on the patterns (28
+pins on those 13 gates).
+
+Run ``eco-a-50`` (4e9ccce) on the bank of ``route-23``: the generator's check
+matches at all 7,051 points, the patch and the layout prove equal to the
+patched RTL and differ from the base at the 204 registers of the change, and
+the count passes (338 added, 85 resized, 2 moved). With full extraction hold
+is +25.4 ps at SS and +9.5 ps at FF, but setup at SS misses by 27.3 ps, on
+ends of ``msg_set`` and ``msg_victim_tag``. The patch adds four loads to each
+candidate net and moves the loads of the victim nets, which then arrive 5 to
+50 ps later than in the base; the choice gate's input from a victim net alone
+sits near -20 ps. Five forms of the new logic were tried on the bank of
+``route-20`` (an inverting sum tree -45.3 ps, sums split by polarity -35.3 ps,
+one copy of each candidate net -59.0 ps, a second pick fed from registers -246
+ps with the global placer, and the present one -32.2 ps). Closing it likely
+needs the ECO stage to place register-fed cells beside their registers. The
+miss stands in signoff/pending.

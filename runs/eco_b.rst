@@ -132,3 +132,15 @@ Open
   (``build/eco_top/``) that no make target writes yet.
 - The shift bench ran on the ECO netlist without delays, so it checks the chain's connections and
   polarity, not its shift timing. The shift mode's hold is left to the sign-off's slack check.
+
+On the mended base of ``route-23``
+----------------------------------
+
+In the mended tracker entry 39's ack match (``any_hit[39]``) has no base net,
+so the new logic forms it from the entry's four channel hit registers (a new
+tap of ``u_acks.hit``), beside the ten waiting flags that it already built.
+Run ``eco-b-8`` (4e9ccce) on the tracker of ``route-23``: 11 tap bits fall back
+on the new logic, the generator's check and both proofs pass (the patch and
+the layout equal the patched RTL and differ from the base at the 6 points of
+the change), the count passes, and setup is +5.7 ps at SS, hold +12.4 ps at SS
+and +7.1 ps at FF with full extraction.
