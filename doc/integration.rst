@@ -499,14 +499,17 @@ Open items
 
 - The block is not signed off at every level on the mended RTL; the README
   gives each level's last run. The tracker's four timing audits need about
-  thirteen hours on its ports and are 'tool:' rows in signoff/pending.
+  eight hours on its ports and are 'tool:' rows in signoff/pending. The bank's
+  die is 22,516 um2 against its goal of 21,900 um2, and the tracker's mutants
+  are caught at 80% against 85%.
 - RETRY keeps no bound. After a core reset the drain of the requests sent
   again is bounded only by the testbench's figure above.
 - The ``route-11`` top differs from the later builds with the same inputs,
   and the cause is not found (runs/late_layout.rst).
 - The drc check of every run covers a sample of a fifth of the die's windows.
-- Neither late change has a whole sign-off run on the mended base, and the ECO
-  revision has no flat timing with its partitions' views.
+- Neither late change has a whole sign-off run on the mended base, change A
+  misses setup at SS by 27.3 ps there, and the ECO revision has no flat timing
+  with its partitions' views.
 - Each corner's SPEF comes from the kit's single extraction model, and the top's
   abstract is a rectangle in size (see Deliverables and Outline).
 - No test patterns were generated, and the chains' order is only in the
