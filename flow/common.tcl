@@ -161,20 +161,13 @@ proc with_scan_enable_live {script} {
 }
 
 # The nets of the tree are held, so no repair restructures it. The port's own net stays free
-# for repair_design -case_ports to buffer, and the buffers may be resized for slew. At a level
-# that sets hold_input_ports the nets of its data inputs are held through the same repairs, so
-# that each input meets its port buffer first.
-set hold_input_ports 0
+# for repair_design -case_ports to buffer, and the buffers may be resized for slew.
 proc hold_scan_enable {} {
   lassign [scan_enable_network] nets buffers
   set nets [lrange $nets 1 end]
   if {[llength $nets]} { set_dont_touch [get_nets $nets] }
   set ::scan_enable_buffers [llength $buffers]
   puts "scan: scan_en tree held, [llength $buffers] buffers"
-  if {$::hold_input_ports} {
-    set ::held_inputs [get_nets -of_objects [all_inputs -no_clocks]]
-    set_dont_touch $::held_inputs
-  }
 }
 
 proc release_scan_enable {} {
@@ -183,7 +176,6 @@ proc release_scan_enable {} {
     error "scan: scan_en tree had $::scan_enable_buffers buffers, now [llength $buffers]"
   }
   unset_dont_touch [get_nets [lrange $nets 1 end]]
-  if {$::hold_input_ports} { unset_dont_touch $::held_inputs }
 }
 
 # Global routing: each overflowing gcell edge leaves a marker in the block's "Global route"
