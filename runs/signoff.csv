@@ -16,18 +16,18 @@ aweigh_dir,timed_endpoints,61036
 aweigh_dir,wire_length_um,1.39816e+06
 dir_bank,bench_hit_latency_cycles,10
 dir_bank,bench_requests_per_cycle,1.71275
-dir_bank,cell_area_um2,6278.24
-dir_bank,core_area_um2,20566.9
-dir_bank,die_area_um2,21895.7
+dir_bank,cell_area_um2,6699.93
+dir_bank,core_area_um2,21174.4
+dir_bank,die_area_um2,22516.2
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,1
-dir_bank,hold_slack_ns,0.009555
+dir_bank,hold_slack_ns,0.009268
 dir_bank,period_ns,0.952
 dir_bank,power_mw,98.1378
-dir_bank,setup_slack_ns,0.057473
-dir_bank,synth_cells,38032
-dir_bank,timed_endpoints,23528
-dir_bank,wire_length_um,520536
+dir_bank,setup_slack_ns,0.048848
+dir_bank,synth_cells,40762
+dir_bank,timed_endpoints,24808
+dir_bank,wire_length_um,572640
 dir_bank_eco,bench_hit_latency_cycles,10
 dir_bank_eco,bench_requests_per_cycle,1.71275
 dir_bank_eco,cell_area_um2,6310.89
