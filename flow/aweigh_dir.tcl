@@ -75,10 +75,6 @@ set live_enable_repair 1
 # the tree's nets through that repair left an input path 22 ps short on global routes, so the
 # repair here takes out no buffer at all.
 set hold_enable_at_place 1
-# In route-23 and route-24 the timing repairs of the tree and route stages hung logic on
-# req0_flit[94] and req1_flit[86] beside their port buffers, which the sign-off's port check
-# fails.
-set hold_input_ports 1
 
 # ROUTING AND VIEWS
 set max_routing_layer M7

@@ -179,14 +179,8 @@ with_scan_enable_live { repair_design_held_ports -slew_margin $slew_margin }
 # The enable tree takes repair_design's buffers for slew, and is then held, since
 # repair_timing removes buffers that it reads as needless under case analysis.
 hold_scan_enable
-# A level that sets hold_input_ports keeps the tree stage's timing repair off the nets of its
-# data inputs, and the route stage's from rebuilding logic, so that each input meets its port
-# buffer first.
-if {![info exists hold_input_ports]} { set hold_input_ports 0 }
-if {$hold_input_ports} { set_dont_touch [get_nets -of_objects [all_inputs -no_clocks]] }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-if {$hold_input_ports} { unset_dont_touch [get_nets -of_objects [all_inputs -no_clocks]] }
 detailed_placement
 check_placement
 global_connect

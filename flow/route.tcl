@@ -30,12 +30,7 @@ report_corners groute
 global_route -start_incremental
 with_scan_enable_live { repair_design_held_ports -slew_margin $slew_margin }
 hold_scan_enable
-if {![info exists hold_input_ports]} { set hold_input_ports 0 }
-if {$hold_input_ports} {
-  repair_timing -setup -setup_margin $setup_margin -skip_remap
-} else {
-  repair_timing -setup -setup_margin $setup_margin
-}
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion
