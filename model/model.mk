@@ -31,7 +31,8 @@ variant_sources := $(addprefix $(MODEL_BUILD)/variants/,$(addsuffix .m,$(variant
 
 # Each known fault, put back by its switch, must make its model fail (MODEL:SWITCH:FROM:TO, and
 # further SWITCH:FROM:TO for the model around it). Fault 23 needs all four entries of
-# pipeline_pool, so its run keeps none spare.
+# pipeline_pool, so its run keeps none spare. The line hold of an eviction covers the trace of
+# fault 27, so its run also turns that hold off.
 MODEL_FAULTS := \
   protocol:WB_ACK_AT_WRITE:false:true \
   protocol:REQUEST_DURING_WB:false:true \
@@ -60,11 +61,12 @@ MODEL_FAULTS := \
   pipeline:GRANT_STOPS_AT_BANK_WRITER:true:false \
   pipeline_credits:LATE_DEFER_COUNTED:true:false \
   pipeline:NAMED_READER_PARKED:true:false \
-  pipeline:EVICT_HEAD_HOLDS:true:false
+  pipeline:EVICT_HEAD_HOLDS:true:false:EVICT_HOLDS_LINE:true:false \
+  pipeline:EVICT_HOLDS_LINE:true:false
 
 # each open case, turned on by its switch, must still make its model fail
 MODEL_OPEN := \
-  pipeline:CHECK_CORE_EVICTS:false:true
+  pipeline:CHECK_EVDONE_DEFERS:false:true
 
 .PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))
 .SECONDARY:

@@ -78,8 +78,14 @@ const
   -- waiters
   NAMED_READER_PARKED: true;
 
-  -- false takes a head replay that evicts off the bank's list, which then replays the next
+  -- false takes a head replay that evicts off the bank's list at its EVICT, where it would
+  -- otherwise keep the head until its EVDONE has decided it
   EVICT_HEAD_HOLDS: true;
+
+  -- A request that waits for its eviction holds back, in the bank's list, the waiters of its
+  -- line that it must go ahead of: all of them behind an RDX, the RDX behind an RDS. False
+  -- lets only a head that evicts hold, as before 7de999e, and it holds the whole list.
+  EVICT_HOLDS_LINE: true;
 
   -- A new request given one of the last SPARE_ENTRIES free pool entries is answered RETRY
   -- where it would be deferred or told to wait. Three entries leave none to spare, so the
@@ -90,9 +96,13 @@ const
   -- not wait for the bank
   CHECK_BANK_WRITERS: true;
 
-  -- true also checks a granted RDX against an older RDS of its channel that evicted at its
-  -- core pass, which the bank's list does not hold
-  CHECK_CORE_EVICTS: false;
+  -- false checks a granted RDX only against an older RDS of its channel that did not evict at
+  -- its core pass
+  CHECK_CORE_EVICTS: true;
+
+  -- true also checks it against such an RDS that its EVDONE pass deferred behind its line,
+  -- which no eviction holds any longer
+  CHECK_EVDONE_DEFERS: false;
 
   -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
   -- used as its message is taken
@@ -213,6 +223,7 @@ type
     busy: boolean;               -- a request awaits its answer
     waited: boolean;             -- the request waited for the bank or an eviction
     evicted: boolean;            -- an RDS that evicted a victim at its core pass
+    evdoneDeferred: boolean;     -- and that its EVDONE pass deferred behind its line
     retry: boolean;
     request: Request;
   end;
@@ -404,9 +415,16 @@ begin
   endalias;
 end;
 
+-- An older RDS that evicted at its core pass is not checked without CHECK_CORE_EVICTS, nor,
+-- without CHECK_EVDONE_DEFERS, once its EVDONE pass has deferred it.
+function OrderExempt(d: Core): boolean;
+begin
+  return core[d].evicted & (!CHECK_CORE_EVICTS | (core[d].evdoneDeferred & !CHECK_EVDONE_DEFERS));
+end;
+
 -- No read is granted while an older RDX of its line and channel is unanswered, and no RDX
--- while an older RDS is, unless CHECK_CORE_EVICTS is off and that RDS evicted at its core pass.
--- Readers of one channel may pass each other.
+-- while an older RDS is, unless OrderExempt holds for that RDS. Readers of one channel may
+-- pass each other.
 procedure CheckGrantOrder(c: Core; l: Line; grouped: boolean);
 var ahead: boolean;
 begin
@@ -425,7 +443,7 @@ begin
           endif;
         endif;
         if ahead & core[a.items[i]].request.op = RDS & core[c].request.op = RDX &
-           !(core[a.items[i]].evicted & !CHECK_CORE_EVICTS) then
+           !OrderExempt(a.items[i]) then
           error "RDX granted ahead of an older RDS of its channel";
         endif;
       endif;
@@ -449,6 +467,7 @@ begin
   core[c].busy := false;
   core[c].waited := false;
   core[c].evicted := false;
+  core[c].evdoneDeferred := false;
   undefine core[c].request;
 end;
 
@@ -460,6 +479,7 @@ begin
     RemoveArrival(c, l);
     core[c].waited := false;
     core[c].evicted := false;
+    core[c].evdoneDeferred := false;
     core[c].retry := true;
   endif;
 end;
@@ -888,6 +908,7 @@ begin
     core[p.core].waited := p.message.kind = M_WAIT | p.message.kind = M_EVICT | head;
   endif;
   if p.kind = CORE_PASS & p.message.kind = M_EVICT then core[p.core].evicted := true; endif;
+  if p.kind = EVDONE_PASS & p.message.kind = M_DEFER then core[p.core].evdoneDeferred := true; endif;
   if p.kind = CORE_PASS & p.hasTxn & (p.message.kind = M_NONE | p.message.kind = M_WB_MATCH) then
     FreeTxn(p.txn);
   endif;
@@ -915,8 +936,30 @@ begin
   PushTreq(T_REPLAY, t);
 end;
 
+-- The request that waits for the eviction holds until the tracker sends its EVDONE pass, which
+-- the bank decides ahead of every replay sent after it.
+function EvictionHolds(): boolean;
+begin
+  return EVICT_HOLDS_LINE & txn[EVICT_TXN].state = OPEN;
+end;
+
+function HeldByEviction(w: Txn): boolean;
+var r: Txn;
+begin
+  if !EvictionHolds() then return false; endif;
+  r := txn[EVICT_TXN].requester;
+  return w != r & txn[w].line = txn[r].line & !(txn[w].op = RDS & txn[r].op = RDS);
+end;
+
+-- a head that waits for its eviction keeps its place but lets the next waiter go
+function EvictingHead(): boolean;
+begin
+  return EvictionHolds() & bankWait.count > 0 & bankWait.items[0] = txn[EVICT_TXN].requester;
+end;
+
 -- only the oldest waiter is replayed; it leaves the list when its replay does not wait again
 procedure ReplayBankWaiters();
+var next: Txn;
 begin
   if REPLAY_ALL_WAITERS then
     for i: 0..TXN_COUNT-1 do
@@ -925,17 +968,28 @@ begin
     for u: Txn do ClearBankWriters(u); endfor;
     undefine bankWait;
     bankWait.count := 0;
-  elsif bankWait.count > 0 & txn[bankWait.items[0]].state = WAITBANK then
-    Replay(bankWait.items[0]);
+  elsif bankWait.count > 0 then
+    next := bankWait.items[0];
+    if EvictingHead() & bankWait.count > 1 then next := bankWait.items[1]; endif;
+    if txn[next].state = WAITBANK & !HeldByEviction(next) then Replay(next); endif;
   endif;
 end;
 
+-- the waiter behind a head that evicts may leave ahead of it
 procedure LeaveBankWaiters(t: Txn);
+var found: boolean;
 begin
-  assert bankWait.items[0] = t "a later waiter was decided first";
+  assert bankWait.items[0] = t |
+    (EVICT_HOLDS_LINE & bankWait.count > 1 & bankWait.items[1] = t &
+     txn[EVICT_TXN].state != FREE & txn[EVICT_TXN].requester = bankWait.items[0])
+    "a later waiter was decided first";
   for u: Txn do bankWriters[u][t] := false; endfor;
+  found := false;
   for i: 0..TXN_COUNT-2 do
-    if i + 1 < bankWait.count then bankWait.items[i] := bankWait.items[i+1]; endif;
+    if i < bankWait.count then
+      if bankWait.items[i] = t then found := true; endif;
+    endif;
+    if found & i + 1 < bankWait.count then bankWait.items[i] := bankWait.items[i+1]; endif;
   endfor;
   undefine bankWait.items[bankWait.count-1];
   bankWait.count := bankWait.count - 1;
@@ -1112,8 +1166,9 @@ begin
   if m.kind = M_NONE then return; endif;
   for i: Txn do none[i] := false; endfor;
 
-  -- a waiter's replay that neither waits again nor is deferred takes it off the list and
-  -- replays the next; a replay that evicts holds the list until its EVDONE has decided it
+  -- A waiter's replay that neither waits again nor is deferred takes it off the list and
+  -- replays the next. A head replay that evicts keeps its place until its EVDONE has decided
+  -- it, and the next waiter goes on unless the eviction holds it.
   waiter := !REPLAY_ALL_WAITERS & IsBankWaiter(m.txn) &
     (m.pass = REPLAY_PASS | (EVICT_HEAD_HOLDS & m.pass = EVDONE_PASS));
   leaves := waiter & m.kind != M_WAIT & !(HEAD_KEEPS_PLACE & m.kind = M_DEFER) &
@@ -1147,8 +1202,9 @@ begin
     txn[h].writer := m.core;
   case M_DEFER:
     -- A DEFER that comes after the final pass was queued was counted by that pass, and waits
-    -- to join the bank's list behind the moved waiters. A head of the list is replayed at
-    -- once, and so is every such DEFER without LATE_DEFER_COUNTED, uncounted.
+    -- to join the bank's list behind the moved waiters. A waiter of the list is replayed at
+    -- once if the list lets it go, and every such DEFER without LATE_DEFER_COUNTED is
+    -- replayed at once, uncounted.
     FindLineTxn(m.line, found, h);
     Hold(m.txn, DEFERRED, m);
     if found & (txn[h].state = OPEN | !MOVE_WAITERS) then
@@ -1161,6 +1217,9 @@ begin
       txn[m.txn].late := true;
       txn[h].waiters[txn[h].waitCount] := m.txn;
       txn[h].waitCount := txn[h].waitCount + 1;
+    elsif IsBankWaiter(m.txn) then
+      txn[m.txn].state := WAITBANK;
+      ReplayBankWaiters();
     else
       Replay(m.txn);
     endif;
@@ -1194,7 +1253,7 @@ begin
     endif;
   endswitch;
 
-  if leaves then
+  if leaves | (EVICT_HOLDS_LINE & waiter & m.kind = M_EVICT) then
     ReplayBankWaiters();
   endif;
 end;
@@ -1322,6 +1381,7 @@ startstate "empty bank"
     core[c].busy := false;
     core[c].waited := false;
     core[c].evicted := false;
+    core[c].evdoneDeferred := false;
     core[c].retry := false;
   endfor;
   undefine reqq;
@@ -1650,10 +1710,28 @@ cover "a named reader finds no way and waits to be parked"
     endexists
   endexists;
 
-cover "an evicting head holds the bank's list"
+-- an evicting head ahead of a waiter, and the waiter replayed past it
+cover "an evicting head keeps its place with a waiter behind it"
   !EVICT_HEAD_HOLDS |
   (bankWait.count > 1 & txn[bankWait.items[0]].state = WAITEVICT &
    txn[bankWait.items[1]].state = WAITBANK);
+
+cover "a waiter is replayed behind an evicting head"
+  !EVICT_HEAD_HOLDS | !EVICT_HOLDS_LINE |
+  (bankWait.count > 1 & txn[bankWait.items[0]].state = WAITEVICT &
+   txn[bankWait.items[1]].state = REPLAYING);
+
+-- an RDS that evicted at its core pass, with a younger RDX of its line and channel held
+cover "a core pass eviction holds a younger RDX of its line"
+  !EVICT_HOLDS_LINE |
+  (EvictionHolds() & core[txn[txn[EVICT_TXN].requester].core].evicted &
+   exists i: 0..TXN_COUNT-1 do
+     i < bankWait.count & txn[bankWait.items[i]].op = RDX &
+     txn[bankWait.items[i]].state = WAITBANK & HeldByEviction(bankWait.items[i]) &
+     arrival[SegOf(txn[bankWait.items[i]].core)][txn[bankWait.items[i]].line].count = 2 &
+     arrival[SegOf(txn[bankWait.items[i]].core)][txn[bankWait.items[i]].line].items[0] =
+       txn[txn[EVICT_TXN].requester].core
+   endexists);
 
 cover "a request is refused for a spare entry"
   SPARE_ENTRIES = 0 |
