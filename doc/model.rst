@@ -21,39 +21,39 @@ counterexamples must still show.
    * - ``model/protocol.m`` (one set slot, one spare pool entry, 4 new
        requests)
      - 11,632,688
-     - 128 s
+     - 124 s
      - no error
    * - ``protocol_errors`` (one fabric WRITE error, 3 new requests)
      - 7,814,378
-     - 72 s
+     - 80 s
      - no error
    * - ``protocol_reset`` (one core reset, 3 new requests)
      - 14,695,312
-     - 171 s
+     - 176 s
      - no error
    * - ``protocol_slots`` (two set slots, 3 new requests)
      - 4,032,654
-     - 44 s
+     - 45 s
      - no error
    * - ``model/pipeline.m`` (one set slot, two message credits, no spare
        pool entry, 3 new requests)
-     - 23,728,497
-     - 217 s
+     - 23,753,909
+     - 208 s
      - no error
    * - ``pipeline_pool`` (four pool entries, one spare, 4 new requests, RDX
        on line 0 only)
-     - 18,425,282
-     - 172 s
+     - 18,460,836
+     - 181 s
      - no error
    * - ``pipeline_credits`` (three message credits)
-     - 27,553,233
-     - 248 s
+     - 27,577,925
+     - 261 s
      - no error
 
-The figures are those of ``make model MODEL_THREADS=4`` at 75e1712, on a
-shared machine, 20 minutes in all. The largest run, ``pipeline_credits``,
-peaks near 5 GB. ``make model-faults`` took 20 minutes for the twenty-seven
-faults (28 runs, fault 11 being in both models), and ``make model-open`` 48 s
+The figures are those of ``make model MODEL_THREADS=4`` at 7d8dc7f, on a
+shared machine, 19 minutes in all. The largest run, ``pipeline_credits``,
+peaks near 5 GB. ``make model-faults`` took 21 minutes for the twenty-eight
+faults (29 runs, fault 11 being in both models), and ``make model-open`` 146 s
 for the one open case. RDX on both lines in ``pipeline_pool`` passed 55
 million states and 9 GB before it was stopped, so the variant keeps RDX to
 line 0.
@@ -197,25 +197,39 @@ also waits behind the line's transaction. Nothing further is replayed from the
 list until then. The final pass of that transaction does not grant the head,
 and the DONE or EVDONE that ends the transaction replays it from the head,
 ahead of the line's other waiters. If the head's DEFER reaches the tracker
-after the final pass was queued, the head is replayed at once and its replay,
-being marked, is not held by the count. ``HEAD_KEEPS_PLACE`` false gives the
-moved waiters alone (fault 21).
+after the final pass was queued, the head is replayed at once, unless an
+eviction holds it, and its replay, being marked, is not held by the count.
+``HEAD_KEEPS_PLACE`` false gives the moved waiters alone (fault 21).
 
-A head replay that evicts keeps the head too, and nothing behind it is
-replayed until its EVDONE pass has decided it (``EVICT_HEAD_HOLDS``). An
-EVDONE pass lowers the count and does not raise it again for a DEFER, so a
-head that it defers behind its line is counted by the final pass of that line,
-from the bank's record, like a late DEFER, and stays at the head.
+A request that waits for its eviction holds back the waiters of its line in the
+bank's list that it must go ahead of (``EVICT_HOLDS_LINE``): all of them if it
+is an RDX, the RDX among them if it is an RDS. It does so whether it evicted at
+its core pass, at a replay from the head of the list or at an EVDONE pass.
+Readers of the line behind an RDS, and waiters of other lines, go on. The hold
+ends when the tracker sends the EVDONE pass, which the bank decides ahead of
+every replay sent after it. A held waiter at the front of the list stops the
+replays behind it, as a waiter that waits again does.
+
+A head replay that evicts keeps the head (``EVICT_HEAD_HOLDS``), and when the
+tracker takes the EVICT it replays the next waiter, unless the hold keeps it.
+Once the EVDONE pass has been sent, the head stops the list again until its
+decision reaches the tracker, and it leaves the list then unless it waits
+again. An EVDONE pass lowers the count and does not raise it again for a
+DEFER, so a head that it defers behind its line is counted by the final pass
+of that line, from the bank's record, like a late DEFER, and stays at the head.
+A waiter replayed past an evicting head and deferred behind its own line keeps
+its place behind the head in the same way.
 
 Four more covers make sure that the run reaches a deferred head behind an open
 transaction, a head's DEFER after its line's transaction ended, a deferred head
 RDX with a younger RDX of its channel behind it, and a final update queued with
 a reader that only an older RDX of the bank's list holds back (hit in 376
-states of the pipeline model and 1,756 of ``pipeline_pool``). Three covers show
+states of the pipeline model and 1,828 of ``pipeline_pool``). Five covers show
 the rules above reached: a late DEFER waiting to join the list behind a waiter
 that its line's final pass moves, an update's DONE on its way with a named
-reader that found no way, and an evicting head holding the list with a waiter
-behind it.
+reader that found no way, an evicting head with a waiter behind it, a waiter
+replayed past an evicting head, and an RDS that evicted at its core pass
+holding a younger RDX of its line and channel in the bank's list.
 
 Its checks are that every pass reads a set only after every earlier pass to
 that set has written it, that the places between bank and tracker never
@@ -225,11 +239,12 @@ RDX of its channel that waits for the bank or an eviction, that no read is
 granted while an older RDX of its line and channel is unanswered (readers of
 one channel may pass each other, and a grouped grant is checked against an RDX
 that waits for the bank as against any other, ``CHECK_BANK_WRITERS``), that no
-RDX is granted while an older RDS of its line and channel is unanswered,
-unless that RDS evicted at its core pass (``CHECK_CORE_EVICTS``, the open case
-below), that the final update of a read grants each of the oldest readers that
-waited when it was queued, have no older RDX in the bank's list and find an
-entry of their segment or a free way, and no deadlock.
+RDX is granted while an older RDS of its line and channel is unanswered, also
+one that evicted at its core pass (``CHECK_CORE_EVICTS``), unless the EVDONE
+pass of such an RDS deferred it behind its line (``CHECK_EVDONE_DEFERS``, the
+open case below), that the final update of a read grants each of the oldest
+readers that waited when it was queued, have no older RDX in the bank's list
+and find an entry of their segment or a free way, and no deadlock.
 
 A transaction may end in any slot, also while a request of its line is still
 on a request channel, in a pass, or in the places as a DEFER. Up to the commit
@@ -277,7 +292,7 @@ What the models leave out
   in every variant of the message model. On the mesh each core has a
   response channel of its own.
 - In the message model, the moved waiters, the kept head, the late DEFERs,
-  the parked named readers and the evicting head's hold. Its transactions
+  the parked named readers and the eviction's hold. Its transactions
   replay their waiters when the tracker takes the DONE. Its only line that an
   RDX may ask for never waits for its bank, so it cannot show the order either
   way.
@@ -285,6 +300,13 @@ What the models leave out
   the update is on its way. The RTL puts them in the list, in their age order,
   when the update is sent; the model adds those that found no way when the
   tracker takes the DONE, at the end of the list ahead of the moved waiters.
+- In the pipeline model, the moment at which a waiter goes on once an eviction
+  no longer holds it. The RTL replays a waiter that a bank event has made ready
+  as soon as the hold ends or the evicting head's EVICT arrives. The model
+  replays a held waiter at the next bank event, the EVDONE at the latest, and
+  the waiter behind an evicting head when the tracker takes the EVICT, also if
+  no bank event came since it joined the list. A held waiter still reaches the
+  bank after the EVDONE pass.
 - Credits, beyond a place in each queue and the pipeline model's two message
   credits, three in ``pipeline_credits`` (the RTL has five), and the combining
   of acks (every ack counts one core).
@@ -429,7 +451,9 @@ other switch that its run needs, and checks that the model fails.
      - deadlock
    * - 10. new reads not held behind a set's waiters (L9)
      - ``HOLD_NEW_READS``
-     - RDS granted ahead of an older RDX of its channel
+     - RDS granted ahead of an older RDX of its channel, or RDX taken ahead of
+       an older RDX that waits for the bank (which comes first depends on the
+       threads)
    * - 11. a set slot freed when its transaction opens, before its flits are
        sent
      - ``FREE_SLOT_AT_OPEN``, in both models
@@ -460,9 +484,9 @@ other switch that its run needs, and checks that the model fails.
      - RDS granted ahead of an older RDX of its channel
    * - 19. moved waiters not counted in the set's count
      - ``COUNT_MOVED_WAITERS``
-     - RDX taken ahead of an older RDX that waits for the bank, or RDX granted
-       ahead of an older RDX of its channel (which comes first depends on the
-       threads)
+     - RDX taken ahead of an older RDX that waits for the bank, or RDS or RDX
+       granted ahead of an older RDX of its channel (which comes first depends
+       on the threads)
    * - 20. grouped grant of one reader a segment, none in the requester's
        (defect 5)
      - ``GRANT_BY_SEGMENT``
@@ -490,8 +514,13 @@ other switch that its run needs, and checks that the model fails.
        and is handed on at the release, after the moved waiters
      - ``NAMED_READER_PARKED``
      - RDX granted ahead of an older RDS of its channel
-   * - 27. a head replay that evicts leaves the bank's list at its EVICT
-     - ``EVICT_HEAD_HOLDS``
+   * - 27. no request holds the bank's list for its eviction, and a head
+       replay that evicts leaves the list at its EVICT
+     - ``EVICT_HEAD_HOLDS``, with ``EVICT_HOLDS_LINE`` false
+     - RDX granted ahead of an older RDS of its channel
+   * - 28. only a head of the bank's list holds it for its eviction
+       (``rdx_behind_evicting_read``)
+     - ``EVICT_HOLDS_LINE``
      - RDX granted ahead of an older RDS of its channel
 
 Fault 1. Core 2 owns line 0 and sends WB. Core 1's RDS reaches the bank first,
@@ -588,7 +617,7 @@ held behind that waiter, is replayed ahead of core 0's moved RDX.
 
 Fault 24 was the open case ``CHECK_BANK_WRITERS`` until fd1ed18 and is the
 bench's ``grant_behind_deferred_head``. The base pipeline model finds it, in
-12,725,289 states in the ``make model-faults`` run. Cores 0 and 2 share line 0,
+4,068,794 states in the ``make model-faults`` run. Cores 0 and 2 share line 0,
 which fills set 0 with both segments. Core 2's RDS of line 1 evicts line 0,
 and core 0's RDX of line 1 waits for the bank. The EVDONE opens core 2's miss
 and replays core 0 from the head. Core 1's RDS of line 1 is deferred behind
@@ -610,7 +639,7 @@ DEFER and the final pass's DONE hold both, so no later request reaches the bank
 before the tracker has taken the DEFER, and the base model passes without the
 rule.
 
-Faults 26 and 27 start alike. Core 0 owns line 1, whose entry fills one way of
+Faults 26 and 27 start alike. Core 0 holds line 1, whose entry fills one way of
 set 0. Core 2's RDS of line 0 misses into the other way, and core 0's RDS of
 line 0 is deferred behind the miss. Core 1's RDX of line 0 follows on channel
 0, and in both traces it invalidates core 2's copy and is granted ahead of
@@ -620,9 +649,21 @@ so core 1's RDX is not held, and core 0, handed on at the DONE, is deferred
 behind it. With the rule the update counts core 0, and core 1 waits for the
 bank behind it. In fault 27 core 0's DEFER comes late, so the update counts
 it and the tracker parks it, and core 1's RDX waits for the bank behind it.
-Core 0's replay from the head evicts line 1. Without the rule it leaves the
-list at its EVICT and core 1 is replayed at once. With the rule the list waits
-for core 0's EVDONE pass, which decides core 0 first.
+Core 0's replay from the head evicts line 1. Without either rule it leaves the
+list at its EVICT, nothing holds core 1, and core 1 is replayed at once. The
+line hold alone keeps core 1 until core 0's EVDONE pass has been sent, whether
+or not core 0 keeps the head, so ``EVICT_HEAD_HOLDS`` false alone passes
+(23,729,117 states). The head matters where its EVDONE pass defers it behind
+its line, as in the open case below, and the model does not reach that for a
+head.
+
+Fault 28 is the bench's ``rdx_behind_evicting_read``. Core 1 owns line 0 and
+core 2 shares line 1, which fill set 0. Core 0's RDS of line 1 evicts line 0 at
+its core pass and waits for the eviction outside the bank's list, and core 1's
+RDX of line 1 waits for the bank. Core 2's miss of line 2, in set 1, ends, and
+its DONE replays core 1, which invalidates core 2's copy and is granted ahead
+of core 0's older RDS, both on channel 0. With the line hold core 1 is
+replayed only after core 0's EVDONE pass, which grants core 0 the line.
 
 Faults 6 to 10 are the rules before the fixes of review rows L1 to L4 and L9
 (doc/design_review.rst). Each counterexample is the old rule's, found on the
@@ -638,30 +679,34 @@ Open cases
 An open case has a switch that turns on a behaviour which the interface
 allows and the fixes do not yet cover, or a check that the rules do not yet
 pass, and ``make model-open`` checks that the model still finds it. One case
-is open, an RDS that evicts at its core pass and is passed by a younger RDX of
-its channel:
+is open, an RDS that evicts at its core pass, is deferred behind its line by
+its EVDONE pass and is passed by a younger RDX of its channel:
 
-- ``CHECK_CORE_EVICTS`` true. In the run at 75e1712 core 0 owns line 1 and
-  core 2 owns line 0, which fill set 0. Core 0's RDS of line 0 evicts line 1
-  at its core pass and waits for the eviction in its own entry, outside the
-  bank's list. Core 2's WB makes line 0 busy, and core 1's RDX of line 0 is
-  deferred behind the writeback. The writeback's final update is queued before
-  the tracker takes that DEFER, so the update counts core 1 and the tracker
-  parks it in the bank's list. The DONE replays core 1, whose replay, as a
-  waiter's, is not held by the count that core 0's EVICT raised. It misses on
-  line 0 in the way that the writeback freed and is granted ahead of core 0's
-  older RDS, both on channel 0. The same holds when such an RDX waits for the
-  bank and another transaction of the bank ends first. doc/interface.rst
-  (Where requests meet) has the second of two requests of one line and channel
-  wait behind a first that waits for an eviction, but the bank's list holds
-  only an eviction by its own head.
+- ``CHECK_EVDONE_DEFERS`` true. In the run at 7d8dc7f core 0 owns line 0 and
+  core 2 owns line 1, which fill set 0. Core 0's RDS of line 1 evicts line 0
+  at its core pass, core 1's RDX of line 1 waits for the bank, held by the
+  eviction, and core 2 writes line 1 back, which makes it busy. The tracker
+  sends the EVDONE pass, which ends the hold, and the pass defers core 0 behind
+  the writeback. The writeback's final update is queued before the tracker
+  takes that DEFER, so core 0 waits to join the bank's list at the DONE, while
+  the EVDONE's outcome replays core 1 from the head of the list. Core 1 misses
+  on line 1, which the writeback's update freed, and is granted ahead of core
+  0's older RDS, both on channel 0. doc/interface.rst (Where requests meet) has
+  the second of two requests of one line and channel wait behind a first that
+  waits for an eviction, but the hold ends with the EVDONE pass whatever it
+  decides, and a request that the pass defers reaches the bank's list behind
+  the waiters that it held. A DEFER in time fails alike when core 1's RDX
+  comes after the writeback: it is deferred behind the writeback at its core
+  pass, ahead of core 0, and the DONE moves the two to the list in that order.
+  No hold of the bank's list covers that form.
 
 ``pipeline_credits`` runs three message credits, the bench's
 ``deferred_during_final_pass``, and passes with the late DEFERs counted (fault
 25 without them). ``CHECK_BANK_WRITERS`` is on by default, with fault 24 as its
-trace. A grant on the mesh at a core reset and a WB sent again after its write
-completed are faults 12 to 17 of ``protocol_reset``, and the RDX overtaken
-behind a busy line is faults 18, 19 and 21.
+trace, and so is ``CHECK_CORE_EVICTS``, with fault 28. A grant on the mesh at a
+core reset and a WB sent again after its write completed are faults 12 to 17 of
+``protocol_reset``, and the RDX overtaken behind a busy line is faults 18, 19
+and 21.
 
 The set pool
 ------------
