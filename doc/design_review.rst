@@ -310,7 +310,11 @@ runs/weaknesses.rst.
        ``MOVE_WAITERS``, ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``,
        ``GRANT_STOPS_AT_WRITER``, ``BUSY_LINE_FIRST``,
        ``GRANT_STOPS_AT_BANK_WRITER``, ``LATE_DEFER_COUNTED``,
-       ``NAMED_READER_PARKED`` and ``EVICT_HEAD_HOLDS``
+       ``NAMED_READER_PARKED``, ``EVICT_HEAD_HOLDS`` and
+       ``EVICT_HOLDS_LINE``. An RDS that evicts at its core pass and is then
+       deferred by its EVDONE pass behind a writeback of its line can still
+       be passed by a younger RDX of its channel: the model's open case
+       ``CHECK_EVDONE_DEFERS``, with no bench run
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.

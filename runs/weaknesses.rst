@@ -316,3 +316,10 @@ The mends are in runs/function_defects.rst (third round). What they leave:
   writeback transaction keeps the line's waiters, can be counted by a later
   final pass of the same way. The core-side rules keep a WB from meeting a
   line whose final pass is built, and no run reaches it.
+- An RDS that evicts at its core pass, and that its EVDONE pass then defers
+  behind a writeback of its line, joins the line's waiters only then, while a
+  younger RDX of its channel that waited for the bank behind the eviction is
+  replayed once the EVDONE pass is sent and can take the line first. The
+  pipeline model shows it (open case ``CHECK_EVDONE_DEFERS``); no bench run
+  aims at it, and the mend needs the EVDONE-deferred request to keep its place
+  ahead of the held waiters.
