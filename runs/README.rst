@@ -1400,3 +1400,212 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 21,896 (die)
      - function_defects.rst
+   * - ``route-20``
+     - 5d5a566
+     - all, RTL of 5d5a566 (late deferrals, named readers, spare entries, paced quiet time, same-line evict hold)
+     - GDS
+     - +21.8 / +12.2 / +10.9
+     - 0
+     - +9.3 / +10.0 / +15.4
+     - 0
+     - 0
+     - 12,896 / 23,539 / 141,812
+     - function_defects.rst
+   * - ``checks-20``
+     - 5d5a566
+     - all (``route-20``)
+     - all pass but the top's floorplan check: chain 181 ends on a synchronizer first stage; flat SS +8.0 ps, FF hold +9.3 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``signoff-bank-10``
+     - 3e24b9e
+     - ``dir_bank`` of ``route-20``, whole run
+     - stopped after electrical failed: slew at two scan enable buffers 0.359 ns (at most 0.32)
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``route-21``
+     - 72a68eb
+     - all; the bank's repairs see its enable tree; chains end on no first stage
+     - GDS
+     - +42.4 / +12.2 / +22.3
+     - 0
+     - +9.4 / +10.0 / +16.4
+     - 0
+     - 0
+     - 12,906 / 23,539 / 141,091
+     - function_defects.rst
+   * - ``checks-21``
+     - 72a68eb
+     - all (``route-21``)
+     - all pass but the top's floorplan check: 27 loads on ``scan_en_l1_0_net`` (at most 24)
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``signoff-bank-11``
+     - 7db9170
+     - ``dir_bank`` of ``route-21`` (and of ``route-22`` and ``route-23``), whole run
+     - SIGNOFF FAIL: 27 checks pass; goals (die 22,516 um2, at most 21,900) and record (figures moved)
+     - +48.8
+     -
+     - +9.3
+     -
+     - 0
+     - 22,516 (die)
+     - function_defects.rst
+   * - ``route-22``, first
+     - bd806e2
+     - top, its enable tree held through placement's repairs
+     - route: -22.3 ps on global routes (``req0_flit[87]`` to the ingress), below the stage's -19.0 ps
+     - -22.3
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``route-22``
+     - e48d86f
+     - top, its placement timing repair taking out no buffer; partitions as ``route-21``
+     - GDS
+     - +13.4
+     - 0
+     - +15.0
+     - 0
+     - 0
+     -
+     - function_defects.rst
+   * - ``checks-22``
+     - 63181e1
+     - all (``route-22``)
+     - all pass; flat SS +12.2 ps, FF hold +9.4 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``route-23``
+     - 4a97b41
+     - tracker and top, RTL of 7de999e; the bank's GDS as in ``route-21``
+     - GDS
+     - +42.4 / +17.7 / +21.4
+     - 0
+     - +9.4 / +7.1 / +16.3
+     - 0
+     - 0
+     - 12,906 / 22,308 / 140,993
+     - function_defects.rst
+   * - ``checks-23``
+     - 4a97b41
+     - all (``route-23``), flat, equivalence, floorplan, scan, reset, SLVT
+     - all pass: flat SS +17.7 ps, FF hold +7.1 ps; SLVT 25.3%, 10.8%, 12.8%; at most 24 loads on an enable net
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``signoff-bank-fn-13``, ``signoff-top-fn-13``
+     - 3e24b9e
+     - ``dir_bank`` and ``aweigh_dir``, ``--only lock,design,bench,mutants,coverage``
+     - bank: mutants 25 of 30 (83.3%, at least 85); top: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``signoff-bank-fn-14``, ``signoff-tracker-fn-14``
+     - 72a68eb
+     - ``dir_bank`` and ``dir_tracker``, function only
+     - bank: all pass (with ``evdone_deferral_granted``); tracker: mutants 25 of 30 (83.3%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``eco-sim-23``
+     - 6d2cd51
+     - the ECO revision's bench (``make eco-sim``, four-state simulator)
+     - 12 pass; the drain after the core reset 26,650 cycles in ``cases_resets``
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``route-24``, four tries
+     - b659bb0, beedeec, 2c3d76d, f5f380d
+     - top, its input nets held through the tree, route and repair stages' timing repairs in turn
+     - not taken: 46 router markers (first and third); logic still on ``req1_flit[86]`` (second, +13.6 ps) and on ``req1_flit[86]`` and ``[87]`` (fourth, +15.7 ps)
+     -
+     -
+     -
+     -
+     - 46 / 0
+     -
+     - function_defects.rst
+   * - ``eco-a-50``, ``eco-b-8``
+     - 4e9ccce
+     - changes A and B on ``route-23``
+     - GDS; proofs and counts pass; A 338 added, 85 resized; B 138 added; A misses setup
+     - -27.3 / +5.7
+     -
+     - +9.5 / +7.1
+     -
+     - 0
+     -
+     - eco_a.rst, eco_b.rst
+   * - ``model-23``
+     - 7974841
+     - the seven models, 28 faults, 1 open case
+     - all pass, every fault found, ``CHECK_EVDONE_DEFERS`` fails as listed
+     -
+     -
+     -
+     -
+     -
+     -
+     - doc/model.rst
+   * - ``signoff-tracker-fn-15``
+     - 528ae93
+     - ``dir_tracker``, function only
+     - mutants 24 of 30 (80%); lines 98.2%, branches 94.4%; the rest pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``bank-record-1``
+     - 2c3d76d
+     - ``dir_bank`` of ``route-23``, ``--only size,placement,routing,slack`` and ``--only constrained``, ``--record``
+     - figures renewed in runs/signoff.csv
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst

@@ -397,28 +397,246 @@ group, ``cases_eco``, and the ECO revisions run the base's eleven runs and that
 group (f325e36). ``signoff-bank-eco-4`` then ends in SIGNOFF PASS: 29 checks,
 setup +15.7 ps, hold +9.5 ps, frozen passing with 67 cells moved.
 
+Third round: late deferrals, named readers and the drain after a core reset
+---------------------------------------------------------------------------
+
+Three more faults were found at the ports, on the base and on the ECO revision
+alike, each with a bench case that fails on the RTL of 8050427:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - on 8050427
+     - mended
+   * - ``deferred_during_final_pass`` (RDX Y1 deferred just before its line's
+       final update, RDX Y2 on its channel 1 to 30 cycles later)
+     - Y2 granted first at delays -6 to 8
+     - passes, seeds 1 to 3 (6cd50b8)
+   * - ``named_reader_full_set`` (a reader named by a grouped grant in a set
+       with no free way, an RDX of its channel behind it)
+     - RDX granted first in 42 of 63 runs
+     - 0 of 63 (6cd50b8, 5d5a566)
+   * - ``backlog_after_core_reset`` (128 cores on 24 lines of two sets, core
+       reset under load)
+     - drain 296,924 cycles (241,209 to 254,233 at seeds 2 to 4)
+     - 10,682 to 12,283 cycles (e7ef089, 6377ced, 5d5a566)
+
+Late deferrals. The tracker took a line's waiters for the final pass when it
+read the payload, and a DEFER that the bank decided just before the pass but
+that reached the tracker after that was replayed at once, uncounted; a newer
+RDX of its channel then found the set's count at zero and opened its own
+transaction. The bank now keeps, for each deferred request, the set, the way of
+the line's busy entry and the core until the request's next pass. The final
+pass counts every such request of its line that the tracker neither moved nor
+granted, and the tracker parks a DEFER taken after it sampled the waiters at
+the end of the bank's list, behind the movers. A first try counted the late
+requests as uncounted marks on their line, with reads of a marked line
+deferred behind them; it deadlocked (a waiter's replay held back by a newer
+mark) and, once mended, put whole lines through the bank's list under load,
+and it was not taken.
+
+Named readers without a way. A reader that the grouped grant named but that
+found no free way stayed on the line's list and was handed on at the release,
+after the RDX that the same pass moved. The named readers now join the bank's
+list when the update is sent, and one given no way is counted by the bank and
+replayed from the list ahead of the movers. Its replay then evicts, and a head
+whose replay evicts keeps the head for the waiters of its own line until its
+EVDONE pass (5d5a566); holding the whole list there first halved the rate at
+which the list was served.
+
+The drain after a core reset. Two causes were found. In the quiet time the
+ingress returned each dropped flit's credit at once, so the cores, which know
+nothing of the reset, lost about 1,091 requests there and sent them all again
+after the flush. And once the slice served them, the waiters of a few busy
+lines held every tracker entry of bank 1: thirteen recalls stood waiting for
+WBs that queued in the request channels behind the RETRYed requests, and the
+slice gave about one grant every 50 cycles. The last five entries of a bank
+now go to requests that open a transaction, a request that would only wait
+being answered RETRY (e7ef089), and in the quiet time the credits of drops
+beyond the first 64 a channel come back only every 32 cycles (6377ced). About
+220 requests are now lost. Answering the refused reads at the hub without a
+pass of their bank was tried too, during the flush and while a bank's pool was
+low: ``flush_under_full_places`` then took 37,260 cycles instead of 27,237,
+the drain 163,621, and ``config`` lost an answer, so it was not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, seed 1
+     - 8050427
+     - mended
+   * - ``backlog_after_core_reset``, drain after the load stops (without a
+       reset)
+     - 296,924 (3,541)
+     - 10,682 (3,265)
+   * - same, ECO revision
+     - not run
+     - 31,663 (4,373)
+   * - ``flush_under_full_places``, whole case
+     - 27,237
+     - 6,611 (with 6377ced)
+   * - ``workload``, measured window
+     - 7,000 answered, 0 RETRY
+     - 7,016 answered, 2 RETRY
+   * - ``fabric_reset``, RETRYs in the run
+     - 28
+     - 104
+
+The figure of the ECO revision is about three times the base's, and its drain
+without a reset is longer too: its victim chains keep the bank's single
+eviction entry busy, and the bank's list waits for it. The case's limit is
+50,000 cycles, the bound that doc/integration.rst now gives. With late
+deferrals counted, reads of the busy sets in ``fabric_reset`` wait for their
+bank more often, and the miss of its idle set took up to 340 cycles to reach the
+fabric; that run's setup now waits for the READ, and allows a WB answered RETRY
+for want of an entry to be sent again (d38eca8).
+
+A request that evicts. The pipeline model's new order check (an RDX granted
+ahead of an older RDS of its channel) then found that an RDS evicting at its
+core pass waits outside the bank's list, so a younger RDX of its line and
+channel that waited for the bank was replayed at the next bank event and took
+the line first. The bench's case ``rdx_behind_evicting_read`` shows it on
+63181e1 (``line 0 granted to 118 86, requests from 86 then 118 on req1``).
+Every request that waits for its eviction now holds back the waiters of its
+line that it must go ahead of, all of them behind an RDX and the RDX behind an
+RDS (7de999e).
+
+Mutants. The draws of the new RTL left the bank and the tracker at 25 of 30
+(83.3%, at least 85%) in ``signoff-bank-fn-13`` and ``signoff-tracker-fn-14``.
+Two survivors were reachable and got cases: the deferral record of entry 11
+kept past a grouped grant (bank mutant 3, case ``evdone_deferral_granted``) and
+a grant that read another bank's waiting RDX (tracker mutant 25,
+``grant_behind_older_rdx`` now also in banks 0 and 1). With each mutant put in
+by hand, its case fails. The other survivors change only what no port shows
+(the chained flags and links that only change A reads, a way-disable write a
+cycle early, a clock gate's phase) or a high entry's flag that the spare rule
+keeps unused.
+
+Layouts ``route-20`` to ``route-23``
+------------------------------------
+
+Each layout was read before the next:
+
+- ``route-20`` (RTL of 5d5a566) closed at every level, but the top's floorplan
+  check failed: the top's fabric chain 181 ended on two synchronizer first
+  stages, since the stitching moved only one of them. The last flop that is
+  none now ends a chain (12b566a). The bank's whole run (``signoff-bank-10``)
+  then failed electrical: two buffers at the foot of its scan enable tree took
+  359 ps of slew (at most 320), which its repairs had not seen under case
+  analysis; the bank now repairs with the enable live, as the other levels do
+  (72a68eb). The run was stopped there.
+- ``route-21`` passed the bank's electrical check, but the top's placement
+  repair took a buffer out of the foot of its enable tree and left 27 loads on
+  one of its nets (at most 24). Holding the tree through that repair left the
+  input path from ``req0_flit[87]`` to the ingress's arrival register 22.3 ps
+  short on global routes, and the route stage stopped; the top's placement
+  timing repair now takes out no buffer (e48d86f), which closes the top with
+  the partitions unchanged (``route-22``).
+- ``route-23`` (RTL of 7de999e) changed the tracker and the top only; the bank's
+  GDS is that of ``route-21`` byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, ``route-23``
+     - SS setup, ps
+     - FF hold, ps
+     - area, um2
+   * - ``dir_bank``
+     - +42.4
+     - +9.4
+     - 12,906
+   * - ``dir_tracker``
+     - +17.7
+     - +7.1
+     - 22,308
+   * - ``aweigh_dir``
+     - +21.4
+     - +16.3
+     - 140,993
+
+``checks-23``: flat timing passes in both modes and corners (func SS setup
++17.7 ps, FF hold +7.1 ps), and so do the equivalence proofs of every level,
+the floorplan and scan checks (at most 24 loads on an enable net, 182 chains
+of at most 380 flops), the scan shift, the reset and the SLVT shares (25.3%,
+10.8%, 12.8%).
+
+The top's whole run of ``route-23`` (``signoff-top-6``) failed electrical's
+port check: ``req0_flit[94]`` and ``req1_flit[86]`` meet logic beside their port
+buffers, hung on them by the timing repairs of the tight path from the request
+ports to the ingress's arrival register. Three layouts tried to keep that logic
+off, each read before the next, and none gave a clean top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``route-24`` try
+     - the top's input nets
+     - result
+   * - first (93f1e8b)
+     - held through every timing repair of the tree, route and repair stages
+     - 46 router markers at the inner corner (corner and cut spacing on M5,
+       M6, V4, V6)
+   * - second (bd4b1c3)
+     - held through the tree stage's repair only
+     - clean route, +13.6 ps, but the route stage's repair on global routes
+       hangs an inverter and a NOR on ``req1_flit[86]``
+   * - third (2c3d76d)
+     - held through the tree and route stages' repairs
+     - 46 router markers again
+   * - fourth (6a2d1e4)
+     - held through the tree stage's repair, the route stage rebuilding no
+       logic
+     - clean route, +15.7 ps, but ``req1_flit[86]`` and ``req1_flit[87]``
+       meet inverters: the route stage re-buffers the nets and leaves the
+       gates behind the old buffer on the port
+
+The flow is back to the settings of ``route-23`` (abb01d2), and the miss
+stands in signoff/pending.
+
+Sign-off of the mended base
+---------------------------
+
+.. code-block:: text
+
+   signoff-bank-fn-13  dir_bank, 3e24b9e, function only   mutants 25 of 30 (83.3%, at least 85)
+   signoff-bank-fn-14  dir_bank, 72a68eb, function only   PASS lock, design, bench, coverage, mutants
+   signoff-top-fn-13   aweigh_dir, 3e24b9e, function only PASS lock, design, bench, coverage, mutants
+   signoff-tracker-fn-14  dir_tracker, 72a68eb          mutants 25 of 30 (83.3%)
+   signoff-bank-11     dir_bank, route-21 (the bank of route-23)
+                       SIGNOFF FAIL: 27 passed; failed: goals, record
+                       fail die_area_um2: 22516 (at most 21900)
+
+The bank passes every check of its layout (setup +48.8 ps, hold +9.3 ps, drc,
+lvs, ir, electrical, gatesim, mutants) but its die area: the deferral records
+of 6cd50b8 add some 2,700 cells and 327 um2 of cells (6.5%), and at the
+starting utilization of 56% the die follows them; the bank closed at 21,896
+um2 before. A synthesis late derate of 1.05 or 1.00 instead of 1.10 takes only
+73 to 86 um2 off. The goal stands in signoff/pending with its figure, and the
+record's figures were renewed with ``--record``.
+
 What stays open
 ---------------
 
-- ``deferred_during_final_pass`` (a listed miss, run alone by ``make
-  sim-all``) and the model's open case ``MSG_CREDITS``: a request deferred at
-  the bank just before its line's final update, and taken by the tracker after
-  the update took the line's waiters, can be passed by a later request of its
-  channel that opens its own transaction (see the second round above).
-- After a core reset under load the cores send again about a thousand
-  requests at once. With one router place a response channel this is a storm
-  of RETRYs, and the drain after the flush took about 23,000 cycles in
-  ``flush_under_full_places``. The interface gives RETRY no bound.
 - The bench's router delivers a flit at once and delays only the credit, so no
   run keeps a grant or an ack on the mesh across a reset. The quiet time is met
   trivially there, and the models are the only check of that rule.
 - A stale FLUSH_OPEN arriving before the FLUSH leaves is reached by no run.
 - The message model holds neither the moved waiters nor the kept head, and has
   no order check; the pipeline model holds both.
-- A waiting reader that the grouped grant names but that finds no free way is
-  handed on when the transaction's entry is released, after the moved waiters
-  may already have been replayed, so a newer RDX of its channel can be decided
-  first. Found by reading; no run aims at it.
+- Outside a flush the bench's cores pick a request channel at random, which the
+  core-side rules do not allow; the order cases and
+  ``backlog_after_core_reset`` keep each core to its own channel.
+- RETRY keeps no bound, and the drain after a core reset is bounded only by the
+  bench's figure for its heaviest load. The ECO revision needs about three
+  times the base's drain there.
+- A deferral record that a final pass leaves in place (a pass whose waiters a
+  queued writeback transaction keeps) can be counted by a later final pass of
+  a line that takes the same way; the core-side rules keep a WB from meeting a
+  line whose final pass is built, so no run reaches it.
+- An RDS that evicts at its core pass and is then deferred by its EVDONE pass
+  behind a writeback of its line can be passed by a younger RDX of its
+  channel (the model's open case ``CHECK_EVDONE_DEFERS``; no bench run).
 - Not run on the mended base: the whole sign-off of the tracker (its four
-  timing audits), the whole sign-off of the top on ``route-19``, and the whole
-  sign-off of change B and of the ECO top.
+  timing audits), and the whole runs of the ECO levels.
