@@ -1599,7 +1599,7 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      - function_defects.rst
    * - ``bank-record-1``
-     - 2c3d76d
+     - 528ae93
      - ``dir_bank`` of ``route-23``, ``--only size,placement,routing,slack`` and ``--only constrained``, ``--record``
      - figures renewed in runs/signoff.csv
      -

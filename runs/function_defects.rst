@@ -574,18 +574,18 @@ off, each read before the next, and none gave a clean top:
    * - ``route-24`` try
      - the top's input nets
      - result
-   * - first (93f1e8b)
+   * - first (b659bb0)
      - held through every timing repair of the tree, route and repair stages
      - 46 router markers at the inner corner (corner and cut spacing on M5,
        M6, V4, V6)
-   * - second (bd4b1c3)
+   * - second (beedeec)
      - held through the tree stage's repair only
      - clean route, +13.6 ps, but the route stage's repair on global routes
        hangs an inverter and a NOR on ``req1_flit[86]``
    * - third (2c3d76d)
      - held through the tree and route stages' repairs
      - 46 router markers again
-   * - fourth (6a2d1e4)
+   * - fourth (f5f380d)
      - held through the tree stage's repair, the route stage rebuilding no
        logic
      - clean route, +15.7 ps, but ``req1_flit[86]`` and ``req1_flit[87]``
