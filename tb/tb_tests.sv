@@ -3432,6 +3432,70 @@ module tb_tests;
     final_checks();
   endtask
 
+  // RDX BEHIND A READ DEFERRED BY ITS EVDONE
+  // As rdx_behind_evicting_read, but line X is owned by core O, which writes
+  // it back while the eviction's ack is kept and the fabric keeps the WRITE.
+  // R's EVDONE pass then defers R behind the writeback, W finds X busy too,
+  // and when the write completes X must still go to R before W.
+  task automatic run_rdx_behind_evdone_deferral();
+    int owner;
+    int reader;
+    int evicter;
+    int writer;
+    int x;
+    int v;
+    int flits;
+    int start;
+    int from;
+    int seen [$];
+    owner = core_of(2, 6);
+    reader = core_of(4, 6);
+    evicter = core_of(5, 6);
+    writer = core_of(7, 6);
+    wait_ready();
+    write_register(1, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    x = line(1, 13, 1);
+    v = line(1, 13, 2);
+    watch(x);
+    request(owner, RDX, x);
+    request(reader, RDS, v);
+    wait_idle();
+    from = event_line.size();
+
+    // R evicts V, W waits for the bank
+    aweigh_tb.cores.hold_acks = 1;
+    flits = invalidations('{v});
+    request(evicter, RDS, x, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (invalidations('{v}) == flits && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (invalidations('{v}) == flits)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d on line %0d evicted nothing", evicter, x));
+    request(writer, RDX, x, 1);
+    cycles(40);
+
+    // O writes X back, its WRITE kept, then the eviction's ack
+    aweigh_tb.fabric.hold_line = x;
+    request(owner, WB, x);
+    cycles(60);
+    aweigh_tb.cores.hold_acks = 0;
+    cycles(200);
+    aweigh_tb.fabric.hold_line = -1;
+    wait_answer(evicter, x, 3000);
+    wait_answer(writer, x, 3000);
+    wait_idle();
+
+    for (int i = from; i < event_line.size(); i++)
+      if (event_line[i] == x && (event_kind[i] == int'(RSP_GNT_S) || event_kind[i] == int'(RSP_GNT_X)))
+        seen.push_back(event_core[i]);
+    $display("line %0d granted to %s, requests from %0d then %0d on req1", x, core_list(seen), evicter, writer);
+    if (core_list(seen) != core_list('{evicter, writer}))
+      aweigh_tb.scoreboard.fail($sformatf("RDX of core %0d granted line %0d ahead of the older RDS of core %0d, deferred by its EVDONE (granted %s)",
+                                          writer, x, evicter, core_list(seen)));
+
+    write_register(1, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
   // READER DEFERRED BY AN EVDONE AND GRANTED
   // Bank 2 keeps ways 0 and 1 of every set. Set 20 holds line X, owned by core
   // O, and line V, read by core C. Eleven misses whose READs the fabric keeps
@@ -4101,6 +4165,7 @@ module tb_tests;
       "grant_behind_deferred_head": run_grant_behind_deferred_head();
       "evdone_deferral_granted": run_evdone_deferral_granted();
       "rdx_behind_evicting_read": run_rdx_behind_evicting_read();
+      "rdx_behind_evdone_deferral": run_rdx_behind_evdone_deferral();
       "backlog_after_core_reset": run_backlog_after_core_reset();
       "named_reader_full_set": run_named_reader_full_set();
       "fill":         run_fill();
