@@ -313,8 +313,9 @@ runs/weaknesses.rst.
        ``NAMED_READER_PARKED``, ``EVICT_HEAD_HOLDS`` and
        ``EVICT_HOLDS_LINE``. An RDS that evicts at its core pass and is then
        deferred by its EVDONE pass behind a writeback of its line can still
-       be passed by a younger RDX of its channel: the model's open case
-       ``CHECK_EVDONE_DEFERS``, with no bench run
+       be passed by a younger RDX of its channel: case
+       ``rdx_behind_evdone_deferral`` (a listed miss) and the model's open
+       case ``CHECK_EVDONE_DEFERS``
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.

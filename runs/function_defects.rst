@@ -637,6 +637,7 @@ What stays open
   line whose final pass is built, so no run reaches it.
 - An RDS that evicts at its core pass and is then deferred by its EVDONE pass
   behind a writeback of its line can be passed by a younger RDX of its
-  channel (the model's open case ``CHECK_EVDONE_DEFERS``; no bench run).
+  channel (the listed miss ``rdx_behind_evdone_deferral`` and the model's open
+  case ``CHECK_EVDONE_DEFERS``).
 - Not run on the mended base: the whole sign-off of the tracker (its four
   timing audits), and the whole runs of the ECO levels.

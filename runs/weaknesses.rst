@@ -320,6 +320,6 @@ The mends are in runs/function_defects.rst (third round). What they leave:
   behind a writeback of its line, joins the line's waiters only then, while a
   younger RDX of its channel that waited for the bank behind the eviction is
   replayed once the EVDONE pass is sent and can take the line first. The
-  pipeline model shows it (open case ``CHECK_EVDONE_DEFERS``); no bench run
-  aims at it, and the mend needs the EVDONE-deferred request to keep its place
-  ahead of the held waiters.
+  pipeline model shows it (open case ``CHECK_EVDONE_DEFERS``), and so does the
+  bench's listed miss ``rdx_behind_evdone_deferral``; the mend needs the
+  EVDONE-deferred request to keep its place ahead of the held waiters.
