@@ -1609,3 +1609,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      -
      - function_defects.rst
+   * - ``signoff-top-6``
+     - 528ae93
+     - ``aweigh_dir`` of ``route-23``, whole run
+     - SIGNOFF FAIL: 27 checks pass; electrical (2 inputs meet logic beside their port buffers) and record (power without partition runs in the build, wire length 2.6% off) fail; levels open (tracker)
+     - +24.5
+     -
+     - +15.4
+     -
+     - 0
+     - 296,280 (die)
+     - function_defects.rst

@@ -607,6 +607,10 @@ Sign-off of the mended base
    signoff-bank-11     dir_bank, route-21 (the bank of route-23)
                        SIGNOFF FAIL: 27 passed; failed: goals, record
                        fail die_area_um2: 22516 (at most 21900)
+   signoff-top-6       aweigh_dir, route-23 (528ae93)
+                       SIGNOFF FAIL: 27 passed; failed: electrical, record; open: levels
+                       fail port_buffers: 2 ports meet logic with no buffer or pad between: req0_flit[94], req1_flit[86]
+                       fail power_mw: 9.9443, recorded as 401.6 (within 8.03)
 
 The bank passes every check of its layout (setup +48.8 ps, hold +9.3 ps, drc,
 lvs, ir, electrical, gatesim, mutants) but its die area: the deferral records
@@ -615,6 +619,13 @@ starting utilization of 56% the die follows them; the bank closed at 21,896
 um2 before. A synthesis late derate of 1.05 or 1.00 instead of 1.10 takes only
 73 to 86 um2 off. The goal stands in signoff/pending with its figure, and the
 record's figures were renewed with ``--record``.
+
+The top passes every check but electrical's port check and record (setup +24.5
+ps, hold +15.4 ps, drc, lvs, ir 0.19% without the partitions' currents, the
+four timing audits, gatesim, coverage 99.2% and 97.2%, mutants 90% and 85%).
+Its power counted the top alone, since no partition run stood in its build,
+and its wire length moved 2.6%. levels waits, as before, on the tracker's whole
+run.
 
 What stays open
 ---------------
