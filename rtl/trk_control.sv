@@ -184,7 +184,7 @@ module trk_control (
   logic [63:0][15:0] older;           // entries of the same bank queued earlier
   logic [3:0][3:0]   evict_waiter;
   logic [63:0]       moved_out;       // the final pass has taken the line's waiters
-  logic [63:0]       evict_hold;      // request waiting for its eviction
+  logic [63:0]       evict_hold;      // request waiting for its eviction, until its EVDONE outcome
 
   logic [63:0][2:0]  state_next;
   logic [63:0][2:0]  kind_next;
@@ -387,6 +387,8 @@ module trk_control (
   logic        head_defer;      // a replay from the head of the bank's list found its line busy
   logic        head_evict;      // such a replay evicts, and stays at the head until its EVDONE
   logic        late_defer;      // deferred behind a line whose final pass has taken its waiters
+  logic        hold_requeue;    // an EVDONE outcome that defers or parks its request again
+  logic [15:0] hold_ahead;      // waiters held back by that request, which stay behind it
   logic [15:0] root_vector;
   logic        root_found;
   logic [3:0]  root_local;
@@ -513,6 +515,13 @@ module trk_control (
       own_members[local_entry] = bank_listed[local_entry] && entry_blocker[{message_bank, 4'(local_entry)}] == m_local;
     end
   end
+
+  // A request back from its EVDONE pass that is deferred behind its line or
+  // told to wait again heads the bank's list ahead of the waiters it held, as a
+  // head replay deferred behind its line does. A head that evicted keeps its
+  // place anyway.
+  assign hold_requeue = m_has && evict_hold[m_entry] && !park_for_bank[m_entry] && (k_defer || k_wait);
+  assign hold_ahead = behind_hold[{message_bank, 4'd0} +: 16] & bank_queued;
 
   // An entry still handing on its waiting list cannot take a new message yet.
   assign message_blocked = (m_has && is_release[m_entry]) || (k_evict && is_release[x_entry]) || (retry && !retry_space);
@@ -706,11 +715,15 @@ module trk_control (
 
   // A request that waits for its eviction holds back the waiters of its own
   // line in the bank's list that it must go ahead of: every one behind an RDX,
-  // the RDX behind an RDS. The others go on. A bank has one eviction entry, so
-  // one such request at most.
+  // the RDX behind an RDS. The others go on. The hold lasts until the tracker
+  // takes the outcome of the EVDONE pass, and a request that this outcome
+  // defers or parks again goes ahead of the waiters that it held. A bank has
+  // one eviction entry, and the next EVICT message comes after that outcome,
+  // so one such request at most.
   logic [3:0][33:0] hold_line;
   logic [3:0]       hold_rds;
   logic [63:0]      behind_hold;
+  logic [63:0]      evict_parked;   // still waiting for the eviction itself
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -722,6 +735,7 @@ module trk_control (
       end
     end
     for (int entry = 0; entry < 64; entry++) begin
+      evict_parked[entry] = evict_hold[entry] && is_parked[entry];
       behind_hold[entry] = evict_hold[16*(entry/16) +: 16] != '0 && !evict_hold[entry] && entry_line[entry] == hold_line[entry/16]
                         && !(entry_rds[entry] && hold_rds[entry/16]);
     end
@@ -733,7 +747,7 @@ module trk_control (
     end else begin
       for (int entry = 0; entry < 64; entry++) begin
         replay_behind[entry] <= park_for_bank[entry]
-                             && ((older[entry] & park_for_bank[16*(entry/16) +: 16] & ~evict_hold[16*(entry/16) +: 16]) != '0
+                             && ((older[entry] & park_for_bank[16*(entry/16) +: 16] & ~evict_parked[16*(entry/16) +: 16]) != '0
                                  || behind_hold[entry]);
       end
     end
@@ -1209,7 +1223,6 @@ module trk_control (
           handoff_next[build_entry] = 1'b1;
           state_next[build_read_entry] = ENTRY_SENT;
           sent_next[build_read_entry] = SENT_EVDONE;
-          evict_hold_next[build_read_entry] = 1'b0;
         end
         default: begin
           state_next[build_entry] = ENTRY_SENT;
@@ -1234,7 +1247,7 @@ module trk_control (
         if (build_movers[local_entry]) begin
           state_next[{build_bank, 4'(local_entry)}] = ENTRY_PARKED;
           park_next[{build_bank, 4'(local_entry)}] = 1'b1;
-          older_next[{build_bank, 4'(local_entry)}] = (older[{build_bank, 4'(local_entry)}] & build_movers)
+          older_next[{build_bank, 4'(local_entry)}] = (older[{build_bank, 4'(local_entry)}] & (build_movers | late_at_snapshot))
                                                    | (build_queued & ~build_movers & ~late_at_snapshot);
         end else if (late_at_snapshot[local_entry]) begin
           older_next[{build_bank, 4'(local_entry)}] = older[{build_bank, 4'(local_entry)}];
@@ -1253,6 +1266,7 @@ module trk_control (
       // a request that comes back from an EVDONE pass ends the eviction for WAIT purposes
       if (m_has && entry_state[m_entry] == ENTRY_SENT && entry_sent[m_entry] == SENT_EVDONE) begin
         bank_event[message_bank] = 1'b1;
+        evict_hold_next[m_entry] = 1'b0;
       end
 
       if (opens) begin
@@ -1343,6 +1357,16 @@ module trk_control (
         older_next[open_entry] = bank_queued;
         for (int local_entry = 0; local_entry < 16; local_entry++) begin
           older_next[{message_bank, 4'(local_entry)}][open_entry[3:0]] = 1'b0;
+        end
+      end
+
+      if (hold_requeue) begin
+        park_next[m_entry] = 1'b1;
+        older_next[m_entry] = bank_queued & ~hold_ahead;
+        for (int local_entry = 0; local_entry < 16; local_entry++) begin
+          if (hold_ahead[local_entry]) begin
+            older_next[{message_bank, 4'(local_entry)}][m_local] = 1'b1;
+          end
         end
       end
 

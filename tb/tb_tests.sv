@@ -4083,6 +4083,7 @@ module tb_tests;
         cases.push_back("named_reader_full_set");
         cases.push_back("evdone_deferral_granted");
         cases.push_back("rdx_behind_evicting_read");
+        cases.push_back("rdx_behind_evdone_deferral");
       end
       default: cases.push_back(name);
     endcase
