@@ -13,7 +13,7 @@ SIM_CASES   := fabric_reset_resend l3_overlapping_resets l4_caught_write_core_re
                evdone_deferral_granted rdx_behind_evicting_read rdx_behind_evdone_deferral
 # Cases that fail and stay in as listed misses, kept out of the sign-off's runs: with one run
 # failing, the sign-off measures neither coverage nor mutants. sim-all runs each alone.
-SIM_OPEN    := rdx_behind_evdone_deferral
+SIM_OPEN    :=
 SIM_DIR     := build/tb
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 0.952
