@@ -492,8 +492,12 @@ transaction has ended, and at once if its wait reaches the tracker after that
 end. A head whose replay evicts a victim keeps the head until the EVDONE pass
 has decided it. Any request that waits for its eviction holds back the waiters
 of its line in the bank's list that it must go ahead of: every one behind an
-RDX, and the RDX behind an RDS. Waiters of other lines, and readers behind a
-reader, are replayed meanwhile. The list is replayed when the tracker takes
+RDX, and the RDX behind an RDS. The hold lasts until the tracker takes the
+outcome of the EVDONE pass. If that pass defers the request behind its line or
+tells it to wait again, the request heads the bank's list ahead of the waiters
+that it held, as a head whose replay finds its line busy does, and those
+waiters stay behind it. Waiters of other lines, and readers behind a reader,
+are replayed meanwhile. The list is replayed when the tracker takes
 the DONE of one of that bank's final updates or the message of its EVDONE
 pass, when it sends the end of one of its writebacks, and when it takes the
 outcome of a waiter's replay that does not wait again.
@@ -541,10 +545,12 @@ Deferred requests. The bank keeps, for each request that it defers behind a
 busy line, the set, the way of the line's busy entry and the core until the
 request's next pass. A request deferred just before its line's final pass may
 reach the tracker after the tracker has taken the line's waiters for that
-pass. The pass counts every such request of its line in the set's count and
-marks it as a waiter of the bank, and the tracker puts it at the end of the
-bank's list, behind the moved waiters. A newer request of the set therefore
-waits behind it.
+pass. The pass counts every request of its line that it neither moves nor
+grants in the set's count and marks it as a waiter of the bank. The tracker
+puts such a late request at the end of the bank's list, behind the moved
+waiters, so a newer request of the set waits behind it. A request that its
+EVDONE pass deferred is counted alike, and keeps the place ahead of the
+waiters that it held.
 
 Spare entries. While no more than five of a bank's 15 tracker entries are
 free, a request that would only wait (behind a busy line or for the bank) is
