@@ -3436,61 +3436,137 @@ module tb_tests;
   // As rdx_behind_evicting_read, but line X is owned by core O, which writes
   // it back while the eviction's ack is kept and the fabric keeps the WRITE.
   // R's EVDONE pass then defers R behind the writeback, W finds X busy too,
-  // and when the write completes X must still go to R before W.
-  task automatic run_rdx_behind_evdone_deferral();
+  // and when the write completes X must still go to R before W. Each timing
+  // takes a fresh set of bank 1 and counts its cycles from O's WB: W's RDX
+  // comes before the WB, so that W waits for the bank, or after it, so that
+  // W is deferred behind the writeback; the eviction's ack is let go at a
+  // given cycle and the WRITE a given delay after it. A waiting W is swept
+  // over five ack times and four WRITE delays, a deferred W over two RDX
+  // times and two ack times.
+  function automatic string evdone_timing_name(int writer_at, int ack_at, int write_after);
+    return $sformatf("RDX at %0d, ack at %0d, WRITE let go at %0d", writer_at, ack_at, ack_at + write_after);
+  endfunction
+
+  task automatic evdone_deferral_timing(int set, int writer_at, int ack_at, int write_after, output bit wrong,
+                                        output int x, output string granted);
     int owner;
     int reader;
     int evicter;
     int writer;
-    int x;
     int v;
     int flits;
     int start;
     int from;
+    int written;
+    int taken;
     int seen [$];
     owner = core_of(2, 6);
     reader = core_of(4, 6);
     evicter = core_of(5, 6);
     writer = core_of(7, 6);
-    wait_ready();
-    write_register(1, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
-    x = line(1, 13, 1);
-    v = line(1, 13, 2);
+    wrong = 0;
+    x = line(1, set, 1);
+    v = line(1, set, 2);
     watch(x);
     request(owner, RDX, x);
     request(reader, RDS, v);
     wait_idle();
     from = event_line.size();
 
-    // R evicts V, W waits for the bank
+    // R evicts V, its ack kept
     aweigh_tb.cores.hold_acks = 1;
     flits = invalidations('{v});
     request(evicter, RDS, x, 1);
     start = aweigh_tb.scoreboard.cycle;
     while (invalidations('{v}) == flits && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
-    if (invalidations('{v}) == flits)
+    if (invalidations('{v}) == flits) begin
       aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d on line %0d evicted nothing", evicter, x));
-    request(writer, RDX, x, 1);
-    cycles(40);
+      return;
+    end
 
-    // O writes X back, its WRITE kept, then the eviction's ack
-    aweigh_tb.fabric.hold_line = x;
-    request(owner, WB, x);
-    cycles(60);
-    aweigh_tb.cores.hold_acks = 0;
-    cycles(200);
-    aweigh_tb.fabric.hold_line = -1;
+    // W, O's WB with its WRITE kept, the ack, the WRITE
+    for (int t = -40; t <= ack_at + write_after; t++) begin
+      if (t == writer_at) request(writer, RDX, x, 1);
+      if (t == 0) begin
+        if (writer_at < 0 && aweigh_tb.scoreboard.pending_op(writer, x) < 0)
+          aweigh_tb.scoreboard.fail($sformatf("bench: the RDX of core %0d on line %0d did not wait", writer, x));
+        aweigh_tb.fabric.hold_line = x;
+        request(owner, WB, x);
+        written = aweigh_tb.scoreboard.cycle;
+      end
+      if (t == ack_at) aweigh_tb.cores.hold_acks = 0;
+      if (t == ack_at + write_after) aweigh_tb.fabric.hold_line = -1;
+      cycles(1);
+    end
     wait_answer(evicter, x, 3000);
     wait_answer(writer, x, 3000);
     wait_idle();
 
-    for (int i = from; i < event_line.size(); i++)
-      if (event_line[i] == x && (event_kind[i] == int'(RSP_GNT_S) || event_kind[i] == int'(RSP_GNT_X)))
-        seen.push_back(event_core[i]);
-    $display("line %0d granted to %s, requests from %0d then %0d on req1", x, core_list(seen), evicter, writer);
-    if (core_list(seen) != core_list('{evicter, writer}))
-      aweigh_tb.scoreboard.fail($sformatf("RDX of core %0d granted line %0d ahead of the older RDS of core %0d, deferred by its EVDONE (granted %s)",
-                                          writer, x, evicter, core_list(seen)));
+    // Report when the fabric took the WRITE: it arrives some twenty cycles
+    // after the WB, so a WRITE let go earlier is answered at the fabric's own
+    // latency.
+    taken = -1;
+    for (int i = from; i < event_line.size(); i++) begin
+      if (event_line[i] != x) continue;
+      if (event_kind[i] == EVENT_WRITE && taken < 0) taken = event_cycle[i] - written;
+      if (event_kind[i] == int'(RSP_GNT_S) || event_kind[i] == int'(RSP_GNT_X)) seen.push_back(event_core[i]);
+    end
+    granted = core_list(seen);
+    wrong = granted != core_list('{evicter, writer});
+    $display("%s, WRITE taken at %0d: line %0d granted to %s, requests from %0d then %0d on req1%s",
+             evdone_timing_name(writer_at, ack_at, write_after), taken, x, granted, evicter, writer,
+             wrong ? ", out of order" : "");
+  endtask
+
+  task automatic run_rdx_behind_evdone_deferral();
+    int acks [$] = '{0, 10, 30, 60, 120};
+    int delays [$] = '{0, 10, 50, 200};
+    int late_writers [$] = '{10, 40};
+    int late_acks [$] = '{30, 120};
+    int writer_at [$];
+    int ack_at [$];
+    int write_after [$];
+    int first_x;
+    string first_granted;
+    string failed [$];
+    wait_ready();
+    write_register(1, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+
+    // W waiting for the bank
+    foreach (acks[i])
+      foreach (delays[k]) begin
+        writer_at.push_back(-40);
+        ack_at.push_back(acks[i]);
+        write_after.push_back(delays[k]);
+      end
+
+    // W deferred behind the writeback
+    foreach (late_writers[i])
+      foreach (late_acks[k]) begin
+        writer_at.push_back(late_writers[i]);
+        ack_at.push_back(late_acks[k]);
+        write_after.push_back(50);
+      end
+
+    foreach (writer_at[i]) begin
+      bit wrong;
+      int x;
+      string granted;
+      evdone_deferral_timing(13 + i, writer_at[i], ack_at[i], write_after[i], wrong, x, granted);
+      if (!wrong) continue;
+      if (failed.size() == 0) begin
+        first_x = x;
+        first_granted = granted;
+      end
+      failed.push_back(evdone_timing_name(writer_at[i], ack_at[i], write_after[i]));
+    end
+
+    $display("timings with W granted ahead of R: %0d of %0d", failed.size(), writer_at.size());
+    foreach (failed[i]) $display("  %s", failed[i]);
+    if (failed.size() != 0)
+      aweigh_tb.scoreboard.fail($sformatf("RDX of core %0d granted line %0d ahead of the older RDS of core %0d, deferred by its EVDONE (granted %s; %0d of %0d timings out of order)",
+                                          core_of(7, 6), first_x, core_of(5, 6), first_granted, failed.size(),
+                                          writer_at.size()));
 
     write_register(1, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
     final_checks();
