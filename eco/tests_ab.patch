@@ -1,8 +1,8 @@
 --- a/tb/tb_tests.sv
 +++ b/tb/tb_tests.sv
-@@ -4020,6 +4020,10 @@
-         cases.push_back("evdone_deferral_granted");
+@@ -4161,6 +4161,10 @@
          cases.push_back("rdx_behind_evicting_read");
+         cases.push_back("rdx_behind_evdone_deferral");
        end
 +      "cases_eco": begin
 +        cases.push_back("victim_chain");
@@ -11,7 +11,7 @@
        default: cases.push_back(name);
      endcase
    endfunction
-@@ -4106,10 +4110,282 @@
+@@ -4248,10 +4252,282 @@
        "fill":         run_fill();
        "park_order":   run_park_order();
        "wb_err_owner": run_wb_err_owner();
