@@ -28,6 +28,57 @@ set_wire_rc -clock -layer $clock_wire_layer
 extract_for_timing $rcx_rules
 report_corners routed
 
+# PORT NETS
+# A repair can hang a gate on an input's own net beside its port buffer, where the sign-off
+# wants a buffer alone. Such a gate moves behind the buffer, its wires are routed again, and the
+# port nets are held through this stage's repair so that none gains a gate again.
+set block [ord::get_db_block]
+set port_nets {}
+set moves {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { continue }
+  set buffers {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} { continue }
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell ne "" && [get_property $cell is_buffer]} { lappend buffers $iterm } else { lappend gates $iterm }
+  }
+  if {![llength $buffers]} {
+    if {[llength $gates]} { puts "ports: [$bterm getName] drives [llength $gates] gates and no buffer" }
+    continue
+  }
+  lappend port_nets [$net getName]
+  if {![llength $gates]} { continue }
+  set buffer [[lindex $buffers 0] getInst]
+  set buffered NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { set buffered [$iterm getNet] }
+  }
+  if {$buffered eq "NULL"} { error "ports: [$buffer getName] on [$bterm getName] drives no net" }
+  foreach gate $gates { lappend moves [list $gate $net $buffered] }
+}
+if {[llength $moves]} {
+  global_route -start_incremental
+  set touched {}
+  foreach move $moves {
+    lassign $move iterm from to
+    puts "ports: [[$iterm getInst] getName] moves from [$from getName] to [$to getName]"
+    $iterm disconnect
+    $iterm connect $to
+    lappend touched $from $to
+  }
+  foreach net [lsort -unique $touched] { odb::dbWire_destroy [$net getWire] }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+  extract_for_timing $rcx_rules
+  report_corners ports
+}
+puts "ports: [llength $moves] gates moved behind port buffers, [llength $port_nets] port nets held"
+
 # MISSES
 if {![info exists routed_hold_floor]} { set routed_hold_floor 0 }
 set limits [with_scan_enable_live {
@@ -49,7 +100,9 @@ puts "repair: $misses corner checks under their floor, $limits pins past a limit
 # enable tree keeps its buffers, which repair_timing would read as needless under case analysis.
 if {$misses || $limits} {
   hold_scan_enable
+  if {[llength $port_nets]} { set_dont_touch [get_nets $port_nets] }
   repair_routed_layout
+  if {[llength $port_nets]} { unset_dont_touch [get_nets $port_nets] }
   release_scan_enable
   set limits [with_scan_enable_live {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
