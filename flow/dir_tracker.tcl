@@ -4,7 +4,9 @@
 set utilization 0.55
 set core_height 200.88
 set core_margin 2.16
-set place_density 0.64
+# The route stage's hold buffers for the scan inputs take the tracker to 64%. Placed at 0.64,
+# one gcell edge stayed over after their repair.
+set place_density 0.62
 
 # MACRO PLAN
 # The two register files share one read port. They face each other across a
