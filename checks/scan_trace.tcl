@@ -1,6 +1,7 @@
 set scan_flop {^SDF[HL]x[0-9]+_ASAP7_75t_(R|L|SL)$}
 set plain_flop {^(DFF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$}
-set repeater {^(BUF|HB|INV)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$}
+# A repair may use a clock inverter (CKINVDC) on a data net, the scan path included.
+set repeater {^(BUF|HB|INV|CKINVDC)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)$}
 
 proc give_up {message} {
   puts "FAIL $::level: $message"
@@ -127,7 +128,7 @@ foreach statement [split $text \;] {
     if {[dict get $flops $inst SI] ne ""} { dict lappend loads [dict get $flops $inst SI] [list flop $inst] }
   } elseif {$buffer} {
     if {![dict exists $pins A] || ![dict exists $pins Y]} { continue }
-    dict set repeaters $inst [list [dict get $pins Y] [string match INV* $master]]
+    dict set repeaters $inst [list [dict get $pins Y] [regexp {^(INV|CKINVDC)} $master]]
     dict lappend loads [dict get $pins A] [list repeater $inst]
   } else {
     set count [dict size [dict get $block_chains $master]]
