@@ -4115,6 +4115,241 @@ module tb_tests;
     cycle_limit = 40000;
   endtask
 
+  // HIGH ENTRIES
+  // Misses whose READs the fabric keeps (hold_all set by the caller) take a
+  // bank's lowest entries, one set each from first_set on, so that the next
+  // request of the bank gets the entry after them.
+  task automatic hold_entries(int bank, int count, int first_set, int segment, output int lines [$]);
+    int retries;
+    lines.delete();
+    retries = aweigh_tb.scoreboard.retries;
+    for (int i = 0; i < count; i++) begin
+      lines.push_back(line(bank, first_set + i, 1));
+      request(core_of(segment, i), RDS, lines[i]);
+    end
+    cycles(100);
+    foreach (lines[i])
+      if (aweigh_tb.scoreboard.pending_op(core_of(segment, i), lines[i]) < 0 || aweigh_tb.scoreboard.retries != retries)
+        aweigh_tb.scoreboard.fail($sformatf("bench: the miss of line %0d holds no entry of bank %0d", lines[i], bank));
+  endtask
+
+  task automatic release_entries(int segment, int lines [$]);
+    foreach (lines[i]) wait_answer(core_of(segment, i), lines[i], 1000);
+  endtask
+
+  // Transaction number of the first fabric READ of a watched line since event "from"
+  function automatic int read_entry(int index, int from);
+    for (int i = from; i < event_line.size(); i++)
+      if (event_line[i] == index && event_kind[i] == EVENT_READ) return event_txn[i];
+    return -1;
+  endfunction
+
+  // An evicting request in a high entry whose EVDONE pass finds no way: way 1
+  // of the set is busy with the caller's miss and way 0, the victim's, is
+  // disabled before the victim's ack goes, so the request waits for the bank.
+  task automatic evict_then_wait(int bank, int core, int y, int v);
+    int flits;
+    int start;
+    aweigh_tb.cores.hold_acks = 1;
+    flits = invalidations('{v});
+    request(core, RDX, y);
+    start = aweigh_tb.scoreboard.cycle;
+    while (invalidations('{v}) == flits && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (invalidations('{v}) == flits)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDX of core %0d on line %0d evicted nothing", core, y));
+    write_register(bank, int'(REG_WAY_DISABLE), 32'hfffd, 32'hfffd, 32'hffff);
+  endtask
+
+  // GRANT PAST A FREED WAITER OF THE BANK
+  // Banks 0 and 2 keep ways 0 and 1. In set 40 of bank 0, line V, read by
+  // core C, sits in way 0. Core P's RDS of line X misses into way 1 and entry
+  // 0, and the fabric keeps its READ to the end. Thirteen kept misses take
+  // entries 1 to 13, so core W's RDX of line Y, of the same set, takes entry
+  // 14 and evicts V; its EVDONE pass finds no way, and W waits for the bank.
+  // Core R, in P's segment, then sends RDS of X and waits behind P's miss,
+  // W's entry still queued. Way 0 comes back, a miss of another set replays
+  // W, and W's miss ends, which frees entry 14. In bank 2 a request in entry
+  // 14 evicts and its EVDONE pass defers it behind a writeback whose WRITE
+  // the fabric keeps, so that an entry of the same number waits in another
+  // bank. P's READ then comes back: no RDX waits for bank 0, so its final
+  // update must grant R with the READ's version.
+  task automatic run_grant_past_freed_waiter();
+    int requester;
+    int reader;
+    int writer;
+    int holder;
+    int owner;
+    int sharer;
+    int evicter;
+    int x;
+    int y;
+    int v;
+    int x2;
+    int v2;
+    int other;
+    int fills [$];
+    int flits;
+    int start;
+    int from;
+    int unsigned data;
+    requester = core_of(2, 1);
+    reader = core_of(2, 5);
+    writer = core_of(5, 3);
+    holder = core_of(3, 3);
+    owner = core_of(1, 4);
+    sharer = core_of(3, 4);
+    evicter = core_of(7, 4);
+    wait_ready();
+    x = line(0, 40, 1);
+    v = line(0, 40, 2);
+    y = line(0, 40, 3);
+    x2 = line(2, 40, 1);
+    v2 = line(2, 40, 2);
+    other = line(0, 90, 1);
+    watch(x);
+    watch(y);
+    watch(x2);
+    write_register(0, int'(REG_WAY_DISABLE), 32'hfffe, 32'hfffe, 32'hffff);
+    write_register(2, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    request(holder, RDS, v);
+    request(owner, RDX, x2);
+    request(sharer, RDS, v2);
+    wait_idle();
+    write_register(0, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    from = event_line.size();
+
+    // P's miss in entry 0
+    aweigh_tb.fabric.hold_line = x;
+    request(requester, RDS, x);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.fabric.read_count[x] == 0 && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (read_entry(x, from) != 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the READ of line %0d came from entry %0d, not 0", x, read_entry(x, from)));
+
+    // W in entry 14 waits for the bank
+    aweigh_tb.fabric.hold_all = 1;
+    hold_entries(0, 13, 60, 9, fills);
+    evict_then_wait(0, writer, y, v);
+    aweigh_tb.fabric.hold_all = 0;
+    release_entries(9, fills);
+    aweigh_tb.cores.hold_acks = 0;
+    cycles(100);
+    if (aweigh_tb.scoreboard.pending_op(writer, y) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDX of core %0d on line %0d did not wait for the bank", writer, y));
+
+    // R behind P's miss
+    request(reader, RDS, x);
+    cycles(40);
+    if (aweigh_tb.scoreboard.pending_op(reader, x) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d on line %0d did not wait", reader, x));
+
+    // W's replay and miss
+    write_register(0, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    request(core_of(11, 3), RDS, other);
+    wait_answer(core_of(11, 3), other, 1000);
+    wait_answer(writer, y, 1000);
+    if (read_entry(y, from) != 14)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the READ of line %0d came from entry %0d, not 14", y, read_entry(y, from)));
+
+    // A request of bank 2 deferred in entry 14
+    aweigh_tb.fabric.hold_all = 1;
+    hold_entries(2, 14, 60, 9, fills);
+    aweigh_tb.cores.hold_acks = 1;
+    flits = invalidations('{v2});
+    request(evicter, RDS, x2);
+    start = aweigh_tb.scoreboard.cycle;
+    while (invalidations('{v2}) == flits && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (invalidations('{v2}) == flits)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d on line %0d evicted nothing", evicter, x2));
+    aweigh_tb.fabric.hold_all = 0;
+    release_entries(9, fills);
+    aweigh_tb.fabric.hold_all = 1;
+    request(owner, WB, x2);
+    cycles(40);
+    aweigh_tb.cores.hold_acks = 0;
+    cycles(100);
+    if (aweigh_tb.scoreboard.pending_op(evicter, x2) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d on line %0d was answered before the WRITE", evicter, x2));
+
+    // P's READ goes, the WRITE of bank 2 stays
+    aweigh_tb.fabric.hold_line = x2;
+    aweigh_tb.fabric.hold_all = 0;
+    wait_answer(requester, x, 1000);
+    wait_answer(reader, x, 1000);
+    cycles(4);
+    data = 0;
+    for (int i = from; i < event_line.size(); i++)
+      if (event_line[i] == x && event_core[i] == reader && event_kind[i] == int'(RSP_GNT_S)) data = event_data[i];
+    $display("core %0d granted line %0d with data %h, the READ's version %h", reader, x, data,
+             aweigh_tb.fabric.read_delivered[x]);
+    if (data != aweigh_tb.fabric.read_delivered[x])
+      aweigh_tb.scoreboard.fail($sformatf("core %0d, waiting behind the miss of line %0d with no RDX waiting in its bank, was granted with data %h, not the READ's version %h, so the final update did not grant it",
+                                          reader, x, data, aweigh_tb.fabric.read_delivered[x]));
+
+    aweigh_tb.fabric.hold_line = -1;
+    wait_answer(evicter, x2, 1000);
+    if (read_entry(x2, from) != 46)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the READ of line %0d came from entry %0d, not 46", x2, read_entry(x2, from)));
+    write_register(0, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    write_register(2, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
+  // HIGH ENTRY REPLAYED FROM THE BANK'S LIST
+  // Bank 3 keeps ways 0 and 1. In set 40, line V, read by core C, sits in way
+  // 0, and core M's RDS of line Z misses into way 1 and entry 0. Ten more
+  // misses take entries 1 to 10, all with their READs kept, so core W's RDX
+  // of line Y, of the same set, takes entry 11 and evicts V, and its EVDONE
+  // pass finds no way, so that W waits for the bank. The spare rule answers
+  // a request in entries 10 to 14 RETRY when it would wait at its first
+  // pass, so only an EVDONE pass parks one there. Way 0 then comes back and
+  // the misses end, which replays the bank's list: W must be answered.
+  task automatic run_high_entry_waiter_replayed();
+    int holder;
+    int taker;
+    int writer;
+    int z;
+    int y;
+    int v;
+    int fills [$];
+    int from;
+    holder = core_of(3, 7);
+    taker = core_of(4, 7);
+    writer = core_of(6, 7);
+    wait_ready();
+    z = line(3, 40, 1);
+    v = line(3, 40, 2);
+    y = line(3, 40, 3);
+    watch(y);
+    write_register(3, int'(REG_WAY_DISABLE), 32'hfffe, 32'hfffe, 32'hffff);
+    request(holder, RDS, v);
+    wait_idle();
+    write_register(3, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    from = event_line.size();
+
+    // Entries 0 to 10, then W's eviction
+    aweigh_tb.fabric.hold_all = 1;
+    request(taker, RDS, z);
+    cycles(20);
+    hold_entries(3, 10, 60, 9, fills);
+    evict_then_wait(3, writer, y, v);
+    aweigh_tb.cores.hold_acks = 0;
+    cycles(100);
+    if (aweigh_tb.scoreboard.pending_op(writer, y) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDX of core %0d on line %0d did not wait for the bank", writer, y));
+
+    // The misses end and W is replayed
+    write_register(3, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    aweigh_tb.fabric.hold_all = 0;
+    wait_answer(taker, z, 1000);
+    release_entries(9, fills);
+    wait_answer(writer, y, 1000);
+    if (read_entry(y, from) != 59)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the READ of line %0d came from entry %0d, not 59", y, read_entry(y, from)));
+    write_register(3, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
   // CASE GROUPS
   // A group runs its cases one after another in one simulation. Every case
   // after the first starts as it would alone: the slice is reset twice, both
@@ -4160,6 +4395,8 @@ module tb_tests;
         cases.push_back("evdone_deferral_granted");
         cases.push_back("rdx_behind_evicting_read");
         cases.push_back("rdx_behind_evdone_deferral");
+        cases.push_back("grant_past_freed_waiter");
+        cases.push_back("high_entry_waiter_replayed");
       end
       default: cases.push_back(name);
     endcase
@@ -4245,6 +4482,8 @@ module tb_tests;
       "rdx_behind_evdone_deferral": run_rdx_behind_evdone_deferral();
       "backlog_after_core_reset": run_backlog_after_core_reset();
       "named_reader_full_set": run_named_reader_full_set();
+      "grant_past_freed_waiter": run_grant_past_freed_waiter();
+      "high_entry_waiter_replayed": run_high_entry_waiter_replayed();
       "fill":         run_fill();
       "park_order":   run_park_order();
       "wb_err_owner": run_wb_err_owner();
