@@ -1,8 +1,8 @@
 --- a/tb/tb_tests.sv
 +++ b/tb/tb_tests.sv
-@@ -4161,6 +4161,10 @@
-         cases.push_back("rdx_behind_evicting_read");
-         cases.push_back("rdx_behind_evdone_deferral");
+@@ -4398,6 +4398,10 @@
+         cases.push_back("grant_past_freed_waiter");
+         cases.push_back("high_entry_waiter_replayed");
        end
 +      "cases_eco": begin
 +        cases.push_back("victim_chain");
@@ -11,7 +11,7 @@
        default: cases.push_back(name);
      endcase
    endfunction
-@@ -4248,10 +4252,282 @@
+@@ -4487,10 +4491,282 @@
        "fill":         run_fill();
        "park_order":   run_park_order();
        "wb_err_owner": run_wb_err_owner();
