@@ -388,7 +388,9 @@ module trk_control (
   logic        head_evict;      // such a replay evicts, and stays at the head until its EVDONE
   logic        late_defer;      // deferred behind a line whose final pass has taken its waiters
   logic        hold_requeue;    // an EVDONE outcome that defers or parks its request again
-  logic [15:0] hold_ahead;      // waiters held back by that request, which stay behind it
+  logic [15:0] hold_ahead;      // waiters held back by that request
+  logic [15:0] hold_first;      // the oldest of them
+  logic [15:0] hold_older;      // queued requests older than that one
   logic [15:0] root_vector;
   logic        root_found;
   logic [3:0]  root_local;
@@ -517,11 +519,23 @@ module trk_control (
   end
 
   // A request back from its EVDONE pass that is deferred behind its line or
-  // told to wait again heads the bank's list ahead of the waiters it held, as a
-  // head replay deferred behind its line does. A head that evicted keeps its
-  // place anyway.
+  // told to wait again takes the place of the oldest waiter that it held, as a
+  // head replay deferred behind its line does, and every request from that
+  // waiter on goes behind it. Only ahead of the held waiters themselves, it
+  // could wait for a newer request that waits for one of them. A head that
+  // evicted keeps its place anyway.
   assign hold_requeue = m_has && evict_hold[m_entry] && !park_for_bank[m_entry] && (k_defer || k_wait);
   assign hold_ahead = behind_hold[{message_bank, 4'd0} +: 16] & bank_queued;
+
+  always_comb begin
+    hold_older = bank_queued;
+    for (int local_entry = 0; local_entry < 16; local_entry++) begin
+      hold_first[local_entry] = hold_ahead[local_entry] && (older[{message_bank, 4'(local_entry)}] & hold_ahead) == '0;
+      if (hold_first[local_entry]) begin
+        hold_older = older[{message_bank, 4'(local_entry)}] & bank_queued;
+      end
+    end
+  end
 
   // An entry still handing on its waiting list cannot take a new message yet.
   assign message_blocked = (m_has && is_release[m_entry]) || (k_evict && is_release[x_entry]) || (retry && !retry_space);
@@ -1362,9 +1376,9 @@ module trk_control (
 
       if (hold_requeue) begin
         park_next[m_entry] = 1'b1;
-        older_next[m_entry] = bank_queued & ~hold_ahead;
+        older_next[m_entry] = hold_older;
         for (int local_entry = 0; local_entry < 16; local_entry++) begin
-          if (hold_ahead[local_entry]) begin
+          if (bank_queued[local_entry] && !hold_older[local_entry] && 4'(local_entry) != m_local) begin
             older_next[{message_bank, 4'(local_entry)}][m_local] = 1'b1;
           end
         end

@@ -3448,11 +3448,12 @@ module tb_tests;
   endfunction
 
   task automatic evdone_deferral_timing(int set, int writer_at, int ack_at, int write_after, output bit wrong,
-                                        output int x, output string granted);
+                                        output int x, output string granted, input int victim_at = -100);
     int owner;
     int reader;
     int evicter;
     int writer;
+    int victim_reader;
     int v;
     int flits;
     int start;
@@ -3464,6 +3465,7 @@ module tb_tests;
     reader = core_of(4, 6);
     evicter = core_of(5, 6);
     writer = core_of(7, 6);
+    victim_reader = core_of(9, 6);
     wrong = 0;
     x = line(1, set, 1);
     v = line(1, set, 2);
@@ -3487,6 +3489,7 @@ module tb_tests;
     // W, O's WB with its WRITE kept, the ack, the WRITE
     for (int t = -40; t <= ack_at + write_after; t++) begin
       if (t == writer_at) request(writer, RDX, x, 1);
+      if (t == victim_at) request(victim_reader, RDS, v, 0);
       if (t == 0) begin
         if (writer_at < 0 && aweigh_tb.scoreboard.pending_op(writer, x) < 0)
           aweigh_tb.scoreboard.fail($sformatf("bench: the RDX of core %0d on line %0d did not wait", writer, x));
@@ -3500,6 +3503,7 @@ module tb_tests;
     end
     wait_answer(evicter, x, 3000);
     wait_answer(writer, x, 3000);
+    if (victim_at != -100) wait_answer(victim_reader, v, 3000);
     wait_idle();
 
     // Report when the fabric took the WRITE: it arrives some twenty cycles
@@ -3568,6 +3572,37 @@ module tb_tests;
                                           core_of(7, 6), first_x, core_of(5, 6), first_granted, failed.size(),
                                           writer_at.size()));
 
+    write_register(1, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
+  // A READ OF THE VICTIM BEHIND THE EVDONE DEFERRAL
+  // As the waiting W of rdx_behind_evdone_deferral, but core Z reads line V
+  // while V's eviction is under way, so Z waits behind the eviction and the
+  // EVDONE pass moves it to the bank's list behind W. R, deferred by that pass,
+  // must take W's place ahead of Z as well, or R waits for Z, Z for W and W
+  // for R. Each timing takes a fresh set of bank 1 and checks that all three
+  // are answered, R before W.
+  task automatic run_evdone_deferral_victim_reader();
+    int victim_ats [$] = '{10, 25};
+    int acks [$] = '{30, 60};
+    int timings;
+    int out_of_order;
+    wait_ready();
+    write_register(1, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    foreach (victim_ats[i])
+      foreach (acks[k]) begin
+        bit wrong;
+        int x;
+        string granted;
+        evdone_deferral_timing(40 + timings, -40, acks[k], 50, wrong, x, granted, victim_ats[i]);
+        $display("read of the victim at %0d, ack at %0d: line %0d granted to %s", victim_ats[i], acks[k], x, granted);
+        timings++;
+        if (wrong) out_of_order++;
+      end
+    if (out_of_order != 0)
+      aweigh_tb.scoreboard.fail($sformatf("RDX of core %0d granted ahead of the older RDS of core %0d with a read of the victim waiting (%0d of %0d timings)",
+                                          core_of(7, 6), core_of(5, 6), out_of_order, timings));
     write_register(1, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
     final_checks();
   endtask
@@ -4395,6 +4430,7 @@ module tb_tests;
         cases.push_back("evdone_deferral_granted");
         cases.push_back("rdx_behind_evicting_read");
         cases.push_back("rdx_behind_evdone_deferral");
+        cases.push_back("evdone_deferral_victim_reader");
         cases.push_back("grant_past_freed_waiter");
         cases.push_back("high_entry_waiter_replayed");
       end
@@ -4479,6 +4515,7 @@ module tb_tests;
       "grant_behind_deferred_head": run_grant_behind_deferred_head();
       "evdone_deferral_granted": run_evdone_deferral_granted();
       "rdx_behind_evicting_read": run_rdx_behind_evicting_read();
+      "evdone_deferral_victim_reader": run_evdone_deferral_victim_reader();
       "rdx_behind_evdone_deferral": run_rdx_behind_evdone_deferral();
       "backlog_after_core_reset": run_backlog_after_core_reset();
       "named_reader_full_set": run_named_reader_full_set();
