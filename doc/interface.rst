@@ -494,9 +494,9 @@ has decided it. Any request that waits for its eviction holds back the waiters
 of its line in the bank's list that it must go ahead of: every one behind an
 RDX, and the RDX behind an RDS. The hold lasts until the tracker takes the
 outcome of the EVDONE pass. If that pass defers the request behind its line or
-tells it to wait again, the request heads the bank's list ahead of the waiters
-that it held, as a head whose replay finds its line busy does, and those
-waiters stay behind it. Waiters of other lines, and readers behind a reader,
+tells it to wait again, the request takes the place in the bank's list of the
+oldest waiter that it held, and stays there as a head whose replay finds its
+line busy does. That waiter and every request after it stay behind it. Waiters of other lines, and readers behind a reader,
 are replayed meanwhile. The list is replayed when the tracker takes
 the DONE of one of that bank's final updates or the message of its EVDONE
 pass, when it sends the end of one of its writebacks, and when it takes the
@@ -549,8 +549,8 @@ pass. The pass counts every request of its line that it neither moves nor
 grants in the set's count and marks it as a waiter of the bank. The tracker
 puts such a late request at the end of the bank's list, behind the moved
 waiters, so a newer request of the set waits behind it. A request that its
-EVDONE pass deferred is counted alike, and keeps the place ahead of the
-waiters that it held.
+EVDONE pass deferred is counted alike, and keeps the place that it took in
+the bank's list.
 
 Spare entries. While no more than five of a bank's 15 tracker entries are
 free, a request that would only wait (behind a busy line or for the bank) is
