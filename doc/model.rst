@@ -21,42 +21,42 @@ counterexamples must still show.
    * - ``model/protocol.m`` (one set slot, one spare pool entry, 4 new
        requests)
      - 11,632,688
-     - 124 s
+     - 116 s
      - no error
    * - ``protocol_errors`` (one fabric WRITE error, 3 new requests)
      - 7,814,378
-     - 80 s
+     - 70 s
      - no error
    * - ``protocol_reset`` (one core reset, 3 new requests)
      - 14,695,312
-     - 176 s
+     - 162 s
      - no error
    * - ``protocol_slots`` (two set slots, 3 new requests)
      - 4,032,654
-     - 45 s
+     - 43 s
      - no error
    * - ``model/pipeline.m`` (one set slot, two message credits, no spare
        pool entry, 3 new requests)
-     - 23,753,909
-     - 208 s
+     - 23,741,021
+     - 209 s
      - no error
    * - ``pipeline_pool`` (four pool entries, one spare, 4 new requests, RDX
        on line 0 only)
-     - 18,460,836
-     - 181 s
+     - 18,361,536
+     - 175 s
      - no error
    * - ``pipeline_credits`` (three message credits)
-     - 27,577,925
-     - 261 s
+     - 27,568,333
+     - 250 s
      - no error
 
-The figures are those of ``make model MODEL_THREADS=4`` at 7d8dc7f, on a
-shared machine, 19 minutes in all. The largest run, ``pipeline_credits``,
-peaks near 5 GB. ``make model-faults`` took 21 minutes for the twenty-eight
-faults (29 runs, fault 11 being in both models), and ``make model-open`` 146 s
-for the one open case. RDX on both lines in ``pipeline_pool`` passed 55
-million states and 9 GB before it was stopped, so the variant keeps RDX to
-line 0.
+The figures are those of ``make model MODEL_THREADS=4`` with the eviction's
+hold lasting to the EVDONE outcome, on a shared machine, 19 minutes in all.
+The largest run, ``pipeline_credits``, peaks near 5 GB. ``make model-faults``
+took 21 minutes for the twenty-nine faults (30 runs, fault 11 being in both
+models), and ``make model-open`` 57 s for the one open case. RDX on both lines
+in ``pipeline_pool`` passed 55 million states and 9 GB before it was stopped,
+so the variant keeps RDX to line 0.
 
 Message model
 -------------
@@ -206,9 +206,23 @@ bank's list that it must go ahead of (``EVICT_HOLDS_LINE``): all of them if it
 is an RDX, the RDX among them if it is an RDS. It does so whether it evicted at
 its core pass, at a replay from the head of the list or at an EVDONE pass.
 Readers of the line behind an RDS, and waiters of other lines, go on. The hold
-ends when the tracker sends the EVDONE pass, which the bank decides ahead of
-every replay sent after it. A held waiter at the front of the list stops the
-replays behind it, as a waiter that waits again does.
+lasts until the tracker takes the outcome of the EVDONE pass
+(``EVICT_HOLD_TO_OUTCOME``), so no held waiter reaches the bank between the
+pass and its outcome. A held waiter at the front of the list stops the replays
+behind it, as a waiter that waits again does.
+
+If that outcome defers the request behind its line or tells it to wait again,
+and the request is not already in the bank's list, it goes into the list ahead
+of the waiters that it held and behind every other one. There it is kept as a
+deferred head is. The line's final pass neither grants nor moves it and counts
+it from the bank's record, and the DONE replays it ahead of the waiters that
+it held, which the pass moves behind it. This holds also when the tracker takes
+the DEFER after the final pass was queued, and the request is then replayed as
+soon as it heads the list. The RTL moves the victim's waiters to the list when
+it sends the EVDONE pass, before its outcome, so they stay ahead of it. Where
+the RTL orders the bank's waiters by an age matrix, the model keeps one list,
+and it asserts that no waiter which the request did not hold is behind one
+that it held, where the list would have no place for it (see Open cases).
 
 A head replay that evicts keeps the head (``EVICT_HEAD_HOLDS``), and when the
 tracker takes the EVICT it replays the next waiter, unless the hold keeps it.
@@ -224,12 +238,13 @@ Four more covers make sure that the run reaches a deferred head behind an open
 transaction, a head's DEFER after its line's transaction ended, a deferred head
 RDX with a younger RDX of its channel behind it, and a final update queued with
 a reader that only an older RDX of the bank's list holds back (hit in 376
-states of the pipeline model and 1,828 of ``pipeline_pool``). Five covers show
+states of the pipeline model and 1,828 of ``pipeline_pool``). Six covers show
 the rules above reached: a late DEFER waiting to join the list behind a waiter
 that its line's final pass moves, an update's DONE on its way with a named
 reader that found no way, an evicting head with a waiter behind it, a waiter
-replayed past an evicting head, and an RDS that evicted at its core pass
-holding a younger RDX of its line and channel in the bank's list.
+replayed past an evicting head, an RDS that evicted at its core pass holding a
+younger RDX of its line and channel in the bank's list, and such an RDS sent
+back to the list by its EVDONE pass ahead of that RDX.
 
 Its checks are that every pass reads a set only after every earlier pass to
 that set has written it, that the places between bank and tracker never
@@ -240,11 +255,10 @@ granted while an older RDX of its line and channel is unanswered (readers of
 one channel may pass each other, and a grouped grant is checked against an RDX
 that waits for the bank as against any other, ``CHECK_BANK_WRITERS``), that no
 RDX is granted while an older RDS of its line and channel is unanswered, also
-one that evicted at its core pass (``CHECK_CORE_EVICTS``), unless the EVDONE
-pass of such an RDS deferred it behind its line (``CHECK_EVDONE_DEFERS``, the
-open case below), that the final update of a read grants each of the oldest
-readers that waited when it was queued, have no older RDX in the bank's list
-and find an entry of their segment or a free way, and no deadlock.
+one that evicted at its core pass and one that its EVDONE pass deferred behind
+its line (``CHECK_CORE_EVICTS``), that the final update of a read grants each
+of the oldest readers that waited when it was queued, have no older RDX in the
+bank's list and find an entry of their segment or a free way, and no deadlock.
 
 A transaction may end in any slot, also while a request of its line is still
 on a request channel, in a pass, or in the places as a DEFER. Up to the commit
@@ -271,9 +285,10 @@ and a spare count that left no entry for a waiter would show as a deadlock.
 Covers show a request refused for its spare entry in ``pipeline_pool`` and a
 read of a busy line that meets only the spare entry free in the message model.
 
-The rule is for throughput under a backlog, and no model shows a fault without
-it. With it every model and variant passes, with no error or deadlock. Without
-it the message model has 17,289,818 states and ``pipeline_pool`` 19,012,928.
+The rule is for throughput under a backlog. With it every model and variant
+passes, with no error or deadlock. Without it the message model has 17,289,818
+states, and ``pipeline_pool`` finds the open case below, which the RTL's pool,
+with ten entries that are not spare, can reach.
 
 What the models leave out
 -------------------------
@@ -303,10 +318,10 @@ What the models leave out
 - In the pipeline model, the moment at which a waiter goes on once an eviction
   no longer holds it. The RTL replays a waiter that a bank event has made ready
   as soon as the hold ends or the evicting head's EVICT arrives. The model
-  replays a held waiter at the next bank event, the EVDONE at the latest, and
-  the waiter behind an evicting head when the tracker takes the EVICT, also if
-  no bank event came since it joined the list. A held waiter still reaches the
-  bank after the EVDONE pass.
+  replays a held waiter at the next bank event, the EVDONE outcome at the
+  latest, and the waiter behind an evicting head when the tracker takes the
+  EVICT, also if no bank event came since it joined the list. A held waiter
+  still reaches the bank after the tracker has taken the EVDONE outcome.
 - Credits, beyond a place in each queue and the pipeline model's two message
   credits, three in ``pipeline_credits`` (the RTL has five), and the combining
   of acks (every ack counts one core).
@@ -501,7 +516,8 @@ other switch that its run needs, and checks that the model fails.
    * - 23. a read of a busy line held behind the set's waiters for the bank
        (``older_line_waiter``)
      - ``BUSY_LINE_FIRST`` in ``pipeline_pool``, with no spare entry
-     - RDX taken ahead of an older RDX that waits for the bank
+     - the assertion of the open case, which the run meets first (without it,
+       RDX taken ahead of an older RDX that waits for the bank)
    * - 24. a grouped grant passes an older RDX of the bank's list whose DEFER
        has not reached the tracker (``grant_behind_deferred_head``)
      - ``GRANT_STOPS_AT_BANK_WRITER``
@@ -521,6 +537,11 @@ other switch that its run needs, and checks that the model fails.
    * - 28. only a head of the bank's list holds it for its eviction
        (``rdx_behind_evicting_read``)
      - ``EVICT_HOLDS_LINE``
+     - RDX granted ahead of an older RDS of its channel
+   * - 29. the eviction's hold ends when the tracker sends the EVDONE pass, and
+       a request that the pass defers joins the bank's list behind the waiters
+       that it held (``rdx_behind_evdone_deferral``)
+     - ``EVICT_HOLD_TO_OUTCOME``
      - RDX granted ahead of an older RDS of its channel
 
 Fault 1. Core 2 owns line 0 and sends WB. Core 1's RDS reaches the bank first,
@@ -613,11 +634,13 @@ core 1, ahead of core 0's RDX. Fault 23 is the bench's ``older_line_waiter`` and
 shows only in ``pipeline_pool``; the base pipeline model is too small for it.
 Core 2's writeback makes line 0 busy, core 0's RDX of line 0 is deferred behind
 it, core 2's RDS of line 1 waits for the bank, and core 1's RDX of line 0,
-held behind that waiter, is replayed ahead of core 0's moved RDX.
+held behind that waiter, is replayed ahead of core 0's moved RDX. With no
+spare entry the run meets the open case below first. A copy without the open
+case's assertion gives this order failure in 11,640,622 states.
 
 Fault 24 was the open case ``CHECK_BANK_WRITERS`` until fd1ed18 and is the
 bench's ``grant_behind_deferred_head``. The base pipeline model finds it, in
-4,068,794 states in the ``make model-faults`` run. Cores 0 and 2 share line 0,
+11,054,736 states in the ``make model-faults`` run. Cores 0 and 2 share line 0,
 which fills set 0 with both segments. Core 2's RDS of line 1 evicts line 0,
 and core 0's RDX of line 1 waits for the bank. The EVDONE opens core 2's miss
 and replays core 0 from the head. Core 1's RDS of line 1 is deferred behind
@@ -651,11 +674,10 @@ bank behind it. In fault 27 core 0's DEFER comes late, so the update counts
 it and the tracker parks it, and core 1's RDX waits for the bank behind it.
 Core 0's replay from the head evicts line 1. Without either rule it leaves the
 list at its EVICT, nothing holds core 1, and core 1 is replayed at once. The
-line hold alone keeps core 1 until core 0's EVDONE pass has been sent, whether
-or not core 0 keeps the head, so ``EVICT_HEAD_HOLDS`` false alone passes
-(23,729,117 states). The head matters where its EVDONE pass defers it behind
-its line, as in the open case below, and the model does not reach that for a
-head.
+line hold alone keeps core 1 until the tracker has taken core 0's EVDONE
+outcome, and an outcome that defers core 0 sends it back to the list ahead of
+core 1, whether or not core 0 kept the head. ``EVICT_HEAD_HOLDS`` false alone
+therefore passes (23,716,357 states).
 
 Fault 28 is the bench's ``rdx_behind_evicting_read``. Core 1 owns line 0 and
 core 2 shares line 1, which fill set 0. Core 0's RDS of line 1 evicts line 0 at
@@ -664,6 +686,23 @@ RDX of line 1 waits for the bank. Core 2's miss of line 2, in set 1, ends, and
 its DONE replays core 1, which invalidates core 2's copy and is granted ahead
 of core 0's older RDS, both on channel 0. With the line hold core 1 is
 replayed only after core 0's EVDONE pass, which grants core 0 the line.
+
+Fault 29 was the open case ``CHECK_EVDONE_DEFERS`` and is the bench's
+``rdx_behind_evdone_deferral``. Cores 0 and 1 share line 0 and core 2 owns line
+1, which fill set 0. Core 0's RDS of line 1 evicts line 0 at its core pass,
+core 1's RDX of line 1 waits for the bank, held by the eviction, and core 2
+writes line 1 back, which makes it busy. The EVDONE pass defers core 0 behind
+the writeback, and the writeback's final update is queued before the tracker
+takes that DEFER. Without the rule the hold has ended with the sending of the
+EVDONE pass. Core 0 waits to join the list at the DONE, and the EVDONE's
+outcome replays core 1 from the head. Core 1 misses on line 1, which the
+update freed, and is granted ahead of core 0's older RDS, both on channel 0.
+With the rule core 1 is still held when the tracker takes the DEFER, core 0
+goes into the list ahead of it and is counted by the update, and core 1 is
+replayed only after core 0. The same holds for a DEFER in time when core 1's
+RDX comes after the writeback and is deferred behind it at its core pass,
+ahead of core 0. Core 0 then heads the list, and the DONE moves core 1 behind
+it.
 
 Faults 6 to 10 are the rules before the fixes of review rows L1 to L4 and L9
 (doc/design_review.rst). Each counterexample is the old rule's, found on the
@@ -678,35 +717,37 @@ Open cases
 
 An open case has a switch that turns on a behaviour which the interface
 allows and the fixes do not yet cover, or a check that the rules do not yet
-pass, and ``make model-open`` checks that the model still finds it. One case
-is open, an RDS that evicts at its core pass, is deferred behind its line by
-its EVDONE pass and is passed by a younger RDX of its channel:
+pass, and ``make model-open`` checks that the model still finds it. The former
+case ``CHECK_EVDONE_DEFERS`` is closed by the hold up to the EVDONE outcome.
+Its check is now part of ``CHECK_CORE_EVICTS``, and its trace is fault 29.
 
-- ``CHECK_EVDONE_DEFERS`` true. In the run at 7d8dc7f core 0 owns line 0 and
-  core 2 owns line 1, which fill set 0. Core 0's RDS of line 1 evicts line 0
-  at its core pass, core 1's RDX of line 1 waits for the bank, held by the
-  eviction, and core 2 writes line 1 back, which makes it busy. The tracker
-  sends the EVDONE pass, which ends the hold, and the pass defers core 0 behind
-  the writeback. The writeback's final update is queued before the tracker
-  takes that DEFER, so core 0 waits to join the bank's list at the DONE, while
-  the EVDONE's outcome replays core 1 from the head of the list. Core 1 misses
-  on line 1, which the writeback's update freed, and is granted ahead of core
-  0's older RDS, both on channel 0. doc/interface.rst (Where requests meet) has
-  the second of two requests of one line and channel wait behind a first that
-  waits for an eviction, but the hold ends with the EVDONE pass whatever it
-  decides, and a request that the pass defers reaches the bank's list behind
-  the waiters that it held. A DEFER in time fails alike when core 1's RDX
-  comes after the writeback: it is deferred behind the writeback at its core
-  pass, ahead of core 0, and the DONE moves the two to the list in that order.
-  No hold of the bank's list covers that form.
+One case is open. A request that its EVDONE pass defers or tells to wait again
+goes ahead of the waiters that it held and behind every other waiter, and no
+such place exists once a waiter that it did not hold is behind one that it
+held:
+
+- ``SPARE_ENTRIES`` 0 in ``pipeline_pool``, found in 4,747,326 states and 40 s.
+  Core 1 owns line 0 and core 0 shares line 1, both in segment 0, which fill
+  set 0. Core 2's RDS of line 0 evicts line 1 at its core pass, and core 0's
+  RDX of line 0 waits for the bank, held by the eviction. Core 1 writes line 0
+  back, which makes it busy, and then sends RDS of line 1, which is deferred
+  behind the eviction. The EVDONE pass frees line 1, defers core 2 behind the
+  writeback and moves core 1 to the bank's list behind core 0. Core 2 must go
+  ahead of core 0, which it held, and behind core 1, which it did not, so the
+  assertion fails. In the RTL's age matrix core 2 is then younger than core 1,
+  core 1 than core 0 and core 0 than core 2, and none of the three can be
+  replayed. With one entry spare core 1's RDS is answered RETRY, so ``make
+  model`` does not reach the case. If the model puts core 2 ahead of the first
+  waiter that it held, and so ahead of core 1 as well, the same run passes in
+  18,894,026 states with no deadlock.
 
 ``pipeline_credits`` runs three message credits, the bench's
 ``deferred_during_final_pass``, and passes with the late DEFERs counted (fault
 25 without them). ``CHECK_BANK_WRITERS`` is on by default, with fault 24 as its
-trace, and so is ``CHECK_CORE_EVICTS``, with fault 28. A grant on the mesh at a
-core reset and a WB sent again after its write completed are faults 12 to 17 of
-``protocol_reset``, and the RDX overtaken behind a busy line is faults 18, 19
-and 21.
+trace, and so is ``CHECK_CORE_EVICTS``, with faults 28 and 29. A grant on the
+mesh at a core reset and a WB sent again after its write completed are faults
+12 to 17 of ``protocol_reset``, and the RDX overtaken behind a busy line is
+faults 18, 19 and 21.
 
 The set pool
 ------------

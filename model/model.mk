@@ -62,11 +62,14 @@ MODEL_FAULTS := \
   pipeline_credits:LATE_DEFER_COUNTED:true:false \
   pipeline:NAMED_READER_PARKED:true:false \
   pipeline:EVICT_HEAD_HOLDS:true:false:EVICT_HOLDS_LINE:true:false \
-  pipeline:EVICT_HOLDS_LINE:true:false
+  pipeline:EVICT_HOLDS_LINE:true:false \
+  pipeline:EVICT_HOLD_TO_OUTCOME:true:false
 
-# each open case, turned on by its switch, must still make its model fail
+# Each open case, turned on by its switch, must still make its model fail. Without a spare entry
+# pipeline_pool takes a fourth waiter, as the RTL's pool would, and an EVDONE pass can then send
+# its request back to a bank list whose held RDX has a waiter of another line behind it.
 MODEL_OPEN := \
-  pipeline:CHECK_EVDONE_DEFERS:false:true
+  pipeline_pool:SPARE_ENTRIES:1:0
 
 .PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))
 .SECONDARY:

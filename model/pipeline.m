@@ -87,6 +87,10 @@ const
   -- lets only a head that evicts hold, as before 7de999e, and it holds the whole list.
   EVICT_HOLDS_LINE: true;
 
+  -- false ends that hold when the tracker sends the EVDONE pass, and a request that the pass
+  -- defers or tells to wait again joins the bank's list behind the waiters that it held
+  EVICT_HOLD_TO_OUTCOME: true;
+
   -- A new request given one of the last SPARE_ENTRIES free pool entries is answered RETRY
   -- where it would be deferred or told to wait. Three entries leave none to spare, so the
   -- model keeps none and pipeline_pool one.
@@ -99,10 +103,6 @@ const
   -- false checks a granted RDX only against an older RDS of its channel that did not evict at
   -- its core pass
   CHECK_CORE_EVICTS: true;
-
-  -- true also checks it against such an RDS that its EVDONE pass deferred behind its line,
-  -- which no eviction holds any longer
-  CHECK_EVDONE_DEFERS: false;
 
   -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
   -- used as its message is taken
@@ -223,7 +223,6 @@ type
     busy: boolean;               -- a request awaits its answer
     waited: boolean;             -- the request waited for the bank or an eviction
     evicted: boolean;            -- an RDS that evicted a victim at its core pass
-    evdoneDeferred: boolean;     -- and that its EVDONE pass deferred behind its line
     retry: boolean;
     request: Request;
   end;
@@ -415,11 +414,10 @@ begin
   endalias;
 end;
 
--- An older RDS that evicted at its core pass is not checked without CHECK_CORE_EVICTS, nor,
--- without CHECK_EVDONE_DEFERS, once its EVDONE pass has deferred it.
+-- an older RDS that evicted at its core pass is not checked without CHECK_CORE_EVICTS
 function OrderExempt(d: Core): boolean;
 begin
-  return core[d].evicted & (!CHECK_CORE_EVICTS | (core[d].evdoneDeferred & !CHECK_EVDONE_DEFERS));
+  return core[d].evicted & !CHECK_CORE_EVICTS;
 end;
 
 -- No read is granted while an older RDX of its line and channel is unanswered, and no RDX
@@ -467,7 +465,6 @@ begin
   core[c].busy := false;
   core[c].waited := false;
   core[c].evicted := false;
-  core[c].evdoneDeferred := false;
   undefine core[c].request;
 end;
 
@@ -479,7 +476,6 @@ begin
     RemoveArrival(c, l);
     core[c].waited := false;
     core[c].evicted := false;
-    core[c].evdoneDeferred := false;
     core[c].retry := true;
   endif;
 end;
@@ -908,7 +904,6 @@ begin
     core[p.core].waited := p.message.kind = M_WAIT | p.message.kind = M_EVICT | head;
   endif;
   if p.kind = CORE_PASS & p.message.kind = M_EVICT then core[p.core].evicted := true; endif;
-  if p.kind = EVDONE_PASS & p.message.kind = M_DEFER then core[p.core].evdoneDeferred := true; endif;
   if p.kind = CORE_PASS & p.hasTxn & (p.message.kind = M_NONE | p.message.kind = M_WB_MATCH) then
     FreeTxn(p.txn);
   endif;
@@ -936,11 +931,12 @@ begin
   PushTreq(T_REPLAY, t);
 end;
 
--- The request that waits for the eviction holds until the tracker sends its EVDONE pass, which
--- the bank decides ahead of every replay sent after it.
+-- The request that waits for the eviction holds until the tracker takes the outcome of its
+-- EVDONE pass, so no waiter that it holds reaches the bank between the pass and its outcome.
 function EvictionHolds(): boolean;
 begin
-  return EVICT_HOLDS_LINE & txn[EVICT_TXN].state = OPEN;
+  return EVICT_HOLDS_LINE &
+    (txn[EVICT_TXN].state = OPEN | (EVICT_HOLD_TO_OUTCOME & txn[EVICT_TXN].state = UPDATING));
 end;
 
 function HeldByEviction(w: Txn): boolean;
@@ -951,10 +947,12 @@ begin
   return w != r & txn[w].line = txn[r].line & !(txn[w].op = RDS & txn[r].op = RDS);
 end;
 
--- a head that waits for its eviction keeps its place but lets the next waiter go
+-- A head that waits for its eviction keeps its place but lets the next waiter go. Once its
+-- EVDONE pass has been sent it stops the list again until its outcome is taken.
 function EvictingHead(): boolean;
 begin
-  return EvictionHolds() & bankWait.count > 0 & bankWait.items[0] = txn[EVICT_TXN].requester;
+  return EVICT_HOLDS_LINE & txn[EVICT_TXN].state = OPEN &
+    bankWait.count > 0 & bankWait.items[0] = txn[EVICT_TXN].requester;
 end;
 
 -- only the oldest waiter is replayed; it leaves the list when its replay does not wait again
@@ -993,6 +991,35 @@ begin
   endfor;
   undefine bankWait.items[bankWait.count-1];
   bankWait.count := bankWait.count - 1;
+end;
+
+-- A request that its EVDONE pass defers or tells to wait again goes into the bank's list ahead
+-- of the waiters that it held and behind every other one, and is kept there as a deferred head
+-- is. A waiter that it did not hold behind one that it held would leave no such place.
+procedure RequeueAhead(t: Txn);
+var
+  place: Count;
+  found: boolean;
+begin
+  assert bankWait.count < TXN_COUNT "bank list overflow";
+  found := false;
+  place := bankWait.count;
+  for i: 0..TXN_COUNT-1 do
+    if i < bankWait.count then
+      if HeldByEviction(bankWait.items[i]) then
+        if !found then place := i; endif;
+        found := true;
+      else
+        assert !found "a waiter that the request did not hold is behind one that it held";
+      endif;
+    endif;
+  endfor;
+
+  for i := TXN_COUNT-1 to 1 by -1 do
+    if i > place & i <= bankWait.count then bankWait.items[i] := bankWait.items[i-1]; endif;
+  endfor;
+  bankWait.items[place] := t;
+  bankWait.count := bankWait.count + 1;
 end;
 
 procedure ParkForBank(w: Txn);
@@ -1162,6 +1189,7 @@ var
   none: TxnSet;
   waiter: boolean;
   leaves: boolean;
+  requeue: boolean;
 begin
   if m.kind = M_NONE then return; endif;
   for i: Txn do none[i] := false; endfor;
@@ -1177,8 +1205,12 @@ begin
     LeaveBankWaiters(m.txn);
   endif;
 
+  -- The victim's waiters were queued when the EVDONE pass was sent, so they stay older than a
+  -- request that the pass sends back to the bank's list.
   if m.pass = EVDONE_PASS then
+    requeue := EvictionHolds() & (m.kind = M_DEFER | m.kind = M_WAIT) & !IsBankWaiter(m.txn);
     ReplayWaiters(EVICT_TXN, none);
+    if requeue then RequeueAhead(m.txn); endif;
     FreeTxn(EVICT_TXN);
     ReplayBankWaiters();
   endif;
@@ -1238,7 +1270,7 @@ begin
     OpenSet(EVICT_TXN, m.victim, m.set);
   case M_WAIT:
     Hold(m.txn, WAITBANK, m);
-    if !waiter then
+    if !IsBankWaiter(m.txn) then
       bankWait.items[bankWait.count] := m.txn;
       bankWait.count := bankWait.count + 1;
     endif;
@@ -1381,7 +1413,6 @@ startstate "empty bank"
     core[c].busy := false;
     core[c].waited := false;
     core[c].evicted := false;
-    core[c].evdoneDeferred := false;
     core[c].retry := false;
   endfor;
   undefine reqq;
@@ -1732,6 +1763,15 @@ cover "a core pass eviction holds a younger RDX of its line"
      arrival[SegOf(txn[bankWait.items[i]].core)][txn[bankWait.items[i]].line].items[0] =
        txn[txn[EVICT_TXN].requester].core
    endexists);
+
+-- such an RDS sent back to the bank's list by its EVDONE pass, ahead of that RDX
+cover "an EVDONE pass sends its request back ahead of a younger RDX of its line"
+  !EVICT_HOLDS_LINE | !EVICT_HOLD_TO_OUTCOME |
+  exists i: 0..TXN_COUNT-1 do exists j: 0..TXN_COUNT-1 do
+    i < j & j < bankWait.count & core[txn[bankWait.items[i]].core].evicted &
+    txn[bankWait.items[j]].op = RDX & txn[bankWait.items[j]].line = txn[bankWait.items[i]].line &
+    SegOf(txn[bankWait.items[j]].core) = SegOf(txn[bankWait.items[i]].core)
+  endexists endexists;
 
 cover "a request is refused for a spare entry"
   SPARE_ENTRIES = 0 |
