@@ -3,7 +3,7 @@ Protocol and pipeline models
 
 We check the protocol of doc/interface.rst before the RTL with two Murphi
 models, run by rumur. ``make -f model/model.mk model`` builds and runs both,
-three variants of the message model and two of the pipeline model, with 4
+three variants of the message model and three of the pipeline model, with 4
 threads by default (``MODEL_THREADS``), and fails on any error, deadlock, cover
 never reached or run past fifteen minutes.
 ``make -f model/model.mk model-faults`` puts each fault below back into its
@@ -21,42 +21,47 @@ counterexamples must still show.
    * - ``model/protocol.m`` (one set slot, one spare pool entry, 4 new
        requests)
      - 11,632,688
-     - 116 s
+     - 118 s
      - no error
    * - ``protocol_errors`` (one fabric WRITE error, 3 new requests)
      - 7,814,378
-     - 70 s
+     - 71 s
      - no error
    * - ``protocol_reset`` (one core reset, 3 new requests)
      - 14,695,312
-     - 162 s
+     - 158 s
      - no error
    * - ``protocol_slots`` (two set slots, 3 new requests)
      - 4,032,654
-     - 43 s
+     - 39 s
      - no error
    * - ``model/pipeline.m`` (one set slot, two message credits, no spare
        pool entry, 3 new requests)
      - 23,741,021
-     - 209 s
+     - 208 s
      - no error
    * - ``pipeline_pool`` (four pool entries, one spare, 4 new requests, RDX
        on line 0 only)
      - 18,361,536
-     - 175 s
+     - 171 s
+     - no error
+   * - ``pipeline_pool_full`` (four pool entries, none spare, 4 new requests,
+       RDX on line 0 only)
+     - 18,894,026
+     - 186 s
      - no error
    * - ``pipeline_credits`` (three message credits)
      - 27,568,333
-     - 250 s
+     - 254 s
      - no error
 
-The figures are those of ``make model MODEL_THREADS=4`` with the eviction's
-hold lasting to the EVDONE outcome, on a shared machine, 19 minutes in all.
-The largest run, ``pipeline_credits``, peaks near 5 GB. ``make model-faults``
-took 21 minutes for the twenty-nine faults (30 runs, fault 11 being in both
-models), and ``make model-open`` 57 s for the one open case. RDX on both lines
-in ``pipeline_pool`` passed 55 million states and 9 GB before it was stopped,
-so the variant keeps RDX to line 0.
+The figures are those of ``make model MODEL_THREADS=4`` with a request sent
+back by its EVDONE pass in the place of the oldest waiter that it held, on a
+shared machine, 21 minutes in all. The largest run, ``pipeline_credits``, peaks
+near 5 GB. ``make model-faults`` took 23 minutes for the thirty faults (31
+runs, fault 11 being in both models), and ``make model-open`` has no open case
+to run. RDX on both lines in ``pipeline_pool`` passed 55 million states and 9
+GB before it was stopped, so the variant keeps RDX to line 0.
 
 Message model
 -------------
@@ -212,17 +217,28 @@ pass and its outcome. A held waiter at the front of the list stops the replays
 behind it, as a waiter that waits again does.
 
 If that outcome defers the request behind its line or tells it to wait again,
-and the request is not already in the bank's list, it goes into the list ahead
-of the waiters that it held and behind every other one. There it is kept as a
-deferred head is. The line's final pass neither grants nor moves it and counts
-it from the bank's record, and the DONE replays it ahead of the waiters that
-it held, which the pass moves behind it. This holds also when the tracker takes
-the DEFER after the final pass was queued, and the request is then replayed as
-soon as it heads the list. The RTL moves the victim's waiters to the list when
-it sends the EVDONE pass, before its outcome, so they stay ahead of it. Where
-the RTL orders the bank's waiters by an age matrix, the model keeps one list,
-and it asserts that no waiter which the request did not hold is behind one
-that it held, where the list would have no place for it (see Open cases).
+and the request is not already in the bank's list, it takes the place of the
+oldest waiter that it held (``hold_first`` in the tracker). Every waiter queued
+ahead of that one stays older than the request, and every other waiter, that
+one included, becomes newer. A request that held no waiter goes to the end of
+the list as a new waiter does. There it is kept as a deferred head is. The
+line's final pass neither grants nor moves it and counts it from the bank's
+record, and the DONE replays it ahead of the waiters that it held, which the
+pass moves behind it. This holds also when the tracker takes the DEFER after
+the final pass was queued, and the request is then replayed as soon as it heads
+the list. With ``HEAD_KEEPS_PLACE`` false the list keeps no deferred head, so a
+deferred request stays behind its line alone and is moved at the DONE like any
+other waiter. The RTL moves the victim's waiters to the list when it sends the
+EVDONE pass, before its outcome, so a reader of the victim that lands behind a
+held waiter also becomes newer than the request.
+
+Up to 52f14db the request went ahead of only the waiters that it held and
+behind every other one (``REQUEUE_BEHIND_UNHELD``, fault 30). The two rules
+differ only when a waiter that the request did not hold is behind one that it
+held. The old rule then gives the RTL's age matrix a cycle, and none of the
+requests in it is replayed again. The model keeps the bank's waiters in one
+list, which cannot hold a cycle, so with the switch it asserts that no such
+waiter is there.
 
 A head replay that evicts keeps the head (``EVICT_HEAD_HOLDS``), and when the
 tracker takes the EVICT it replays the next waiter, unless the hold keeps it.
@@ -244,7 +260,10 @@ that its line's final pass moves, an update's DONE on its way with a named
 reader that found no way, an evicting head with a waiter behind it, a waiter
 replayed past an evicting head, an RDS that evicted at its core pass holding a
 younger RDX of its line and channel in the bank's list, and such an RDS sent
-back to the list by its EVDONE pass ahead of that RDX.
+back to the list by its EVDONE pass ahead of that RDX. A seventh cover, met in
+``pipeline_pool_full`` (176 times) and left out of the other runs by their
+configuration, shows a request sent back while a waiter that it did not hold is
+behind one that it held.
 
 Its checks are that every pass reads a set only after every earlier pass to
 that set has written it, that the places between bank and tracker never
@@ -277,18 +296,20 @@ its two and ``pipeline_pool`` one of its four. The pipeline model and
 ``pipeline_credits`` keep none of their three: with one spare, the pipeline
 model never reaches three of its covers (a deferred head with a younger RDX
 behind it, a grouped grant stopped by an RDX of the bank's list, a late DEFER
-behind moved waiters). Fault 23 needs all four entries of ``pipeline_pool``, so
-its run keeps none spare, as they would be in a pool of fifteen. A core sends a
-refused request again only once an entry that is not spare is free, so a
-request that only waits is not refused over and over while the pool stays low,
-and a spare count that left no entry for a waiter would show as a deadlock.
-Covers show a request refused for its spare entry in ``pipeline_pool`` and a
-read of a busy line that meets only the spare entry free in the message model.
+behind moved waiters). ``pipeline_pool_full`` keeps none of its four spare, as
+in a pool of fifteen with ten free, and faults 23 and 30 run in it. A core
+sends a refused request again only once an entry that is not spare is free, so
+a request that only waits is not refused over and over while the pool stays
+low, and a spare count that left no entry for a waiter would show as a
+deadlock. Covers show a request refused for its spare entry in
+``pipeline_pool`` and a read of a busy line that meets only the spare entry
+free in the message model.
 
-The rule is for throughput under a backlog. With it every model and variant
-passes, with no error or deadlock. Without it the message model has 17,289,818
-states, and ``pipeline_pool`` finds the open case below, which the RTL's pool,
-with ten entries that are not spare, can reach.
+The rule is for throughput under a backlog, and the models pass without it as
+well. Without it the message model has 17,289,818 states, and ``pipeline_pool``
+becomes ``pipeline_pool_full``. Only that variant can move a reader of an
+eviction's victim behind a waiter that the eviction holds, which the RTL's
+pool, with ten entries that are not spare, can also do.
 
 What the models leave out
 -------------------------
@@ -438,7 +459,8 @@ other switch that its run needs, and checks that the model fails.
      - deadlock
    * - 2. request sent before WB_ACK
      - ``REQUEST_DURING_WB``
-     - request from the listed owner
+     - request from the listed owner, or deadlock (which comes first depends
+       on the threads)
    * - 3. matched WB takes a pool entry
      - ``WB_MATCH_NEEDS_ENTRY``
      - deadlock
@@ -466,9 +488,9 @@ other switch that its run needs, and checks that the model fails.
      - deadlock
    * - 10. new reads not held behind a set's waiters (L9)
      - ``HOLD_NEW_READS``
-     - RDS granted ahead of an older RDX of its channel, or RDX taken ahead of
-       an older RDX that waits for the bank (which comes first depends on the
-       threads)
+     - RDS granted ahead of an older RDX of its channel, RDX granted ahead of
+       an older RDS of its channel, or RDX taken ahead of an older RDX that
+       waits for the bank (which comes first depends on the threads)
    * - 11. a set slot freed when its transaction opens, before its flits are
        sent
      - ``FREE_SLOT_AT_OPEN``, in both models
@@ -496,7 +518,8 @@ other switch that its run needs, and checks that the model fails.
    * - 18. waiters replayed when the tracker takes the final pass's DONE
        (defect 4)
      - ``MOVE_WAITERS``
-     - RDS granted ahead of an older RDX of its channel
+     - RDS or RDX granted ahead of an older RDX of its channel (which comes
+       first depends on the threads)
    * - 19. moved waiters not counted in the set's count
      - ``COUNT_MOVED_WAITERS``
      - RDX taken ahead of an older RDX that waits for the bank, or RDS or RDX
@@ -515,9 +538,8 @@ other switch that its run needs, and checks that the model fails.
      - RDS granted ahead of an older RDX of its channel
    * - 23. a read of a busy line held behind the set's waiters for the bank
        (``older_line_waiter``)
-     - ``BUSY_LINE_FIRST`` in ``pipeline_pool``, with no spare entry
-     - the assertion of the open case, which the run meets first (without it,
-       RDX taken ahead of an older RDX that waits for the bank)
+     - ``BUSY_LINE_FIRST`` in ``pipeline_pool_full``
+     - RDX taken ahead of an older RDX that waits for the bank
    * - 24. a grouped grant passes an older RDX of the bank's list whose DEFER
        has not reached the tracker (``grant_behind_deferred_head``)
      - ``GRANT_STOPS_AT_BANK_WRITER``
@@ -525,7 +547,8 @@ other switch that its run needs, and checks that the model fails.
    * - 25. a DEFER taken after its line's final pass was queued is not
        counted and is replayed at once (``deferred_during_final_pass``)
      - ``LATE_DEFER_COUNTED`` in ``pipeline_credits``
-     - RDX granted ahead of an older RDX of its channel
+     - RDS or RDX granted ahead of an older RDX of its channel (which comes
+       first depends on the threads)
    * - 26. a named reader that the update finds no way for is not counted
        and is handed on at the release, after the moved waiters
      - ``NAMED_READER_PARKED``
@@ -543,6 +566,11 @@ other switch that its run needs, and checks that the model fails.
        that it held (``rdx_behind_evdone_deferral``)
      - ``EVICT_HOLD_TO_OUTCOME``
      - RDX granted ahead of an older RDS of its channel
+   * - 30. a request that its EVDONE pass defers goes ahead of only the
+       waiters that it held (``evdone_deferral_victim_reader``)
+     - ``REQUEUE_BEHIND_UNHELD`` in ``pipeline_pool_full``
+     - a waiter that the request did not hold is behind one that it held (a
+       cycle of the RTL's age matrix)
 
 Fault 1. Core 2 owns line 0 and sends WB. Core 1's RDS reaches the bank first,
 so RECALL_S goes to core 2. The WB is matched, its write completes and WB_ACK
@@ -634,9 +662,7 @@ core 1, ahead of core 0's RDX. Fault 23 is the bench's ``older_line_waiter`` and
 shows only in ``pipeline_pool``; the base pipeline model is too small for it.
 Core 2's writeback makes line 0 busy, core 0's RDX of line 0 is deferred behind
 it, core 2's RDS of line 1 waits for the bank, and core 1's RDX of line 0,
-held behind that waiter, is replayed ahead of core 0's moved RDX. With no
-spare entry the run meets the open case below first. A copy without the open
-case's assertion gives this order failure in 11,640,622 states.
+held behind that waiter, is replayed ahead of core 0's moved RDX.
 
 Fault 24 was the open case ``CHECK_BANK_WRITERS`` until fd1ed18 and is the
 bench's ``grant_behind_deferred_head``. The base pipeline model finds it, in
@@ -704,6 +730,19 @@ RDX comes after the writeback and is deferred behind it at its core pass,
 ahead of core 0. Core 0 then heads the list, and the DONE moves core 1 behind
 it.
 
+Fault 30 is the bench's ``evdone_deferral_victim_reader`` and shows only
+without a spare entry. Core 1 owns line 0 and core 0 shares line 1, both in
+segment 0, which fill set 0. Core 2's RDS of line 0 evicts line 1 at its core
+pass, and core 0's RDX of line 0 waits for the bank, held by the eviction. Core
+1 writes line 0 back, which makes it busy, and then sends RDS of line 1, which
+is deferred behind the eviction. The EVDONE pass frees line 1, defers core 2
+behind the writeback and moves core 1 to the bank's list behind core 0. Put
+ahead of core 0 only, core 2 is younger than core 1, core 1 than core 0 and
+core 0 than core 2, so the RTL replays none of the three, and the model stops
+at its assertion. With the rule core 2 takes core 0's place, ahead of core 1
+as well, and ``pipeline_pool_full`` passes. With one entry spare core 1's RDS
+is answered RETRY, so ``pipeline_pool`` cannot reach the case.
+
 Faults 6 to 10 are the rules before the fixes of review rows L1 to L4 and L9
 (doc/design_review.rst). Each counterexample is the old rule's, found on the
 present models. Fault 9 ends in deadlock rather than an order failure,
@@ -717,29 +756,11 @@ Open cases
 
 An open case has a switch that turns on a behaviour which the interface
 allows and the fixes do not yet cover, or a check that the rules do not yet
-pass, and ``make model-open`` checks that the model still finds it. The former
-case ``CHECK_EVDONE_DEFERS`` is closed by the hold up to the EVDONE outcome.
-Its check is now part of ``CHECK_CORE_EVICTS``, and its trace is fault 29.
-
-One case is open. A request that its EVDONE pass defers or tells to wait again
-goes ahead of the waiters that it held and behind every other waiter, and no
-such place exists once a waiter that it did not hold is behind one that it
-held:
-
-- ``SPARE_ENTRIES`` 0 in ``pipeline_pool``, found in 4,747,326 states and 40 s.
-  Core 1 owns line 0 and core 0 shares line 1, both in segment 0, which fill
-  set 0. Core 2's RDS of line 0 evicts line 1 at its core pass, and core 0's
-  RDX of line 0 waits for the bank, held by the eviction. Core 1 writes line 0
-  back, which makes it busy, and then sends RDS of line 1, which is deferred
-  behind the eviction. The EVDONE pass frees line 1, defers core 2 behind the
-  writeback and moves core 1 to the bank's list behind core 0. Core 2 must go
-  ahead of core 0, which it held, and behind core 1, which it did not, so the
-  assertion fails. In the RTL's age matrix core 2 is then younger than core 1,
-  core 1 than core 0 and core 0 than core 2, and none of the three can be
-  replayed. With one entry spare core 1's RDS is answered RETRY, so ``make
-  model`` does not reach the case. If the model puts core 2 ahead of the first
-  waiter that it held, and so ahead of core 1 as well, the same run passes in
-  18,894,026 states with no deadlock.
+pass, and ``make model-open`` checks that the model still finds it. No case is
+open now, and ``make model-open`` prints "no open case". The last one, a
+request sent back by its EVDONE pass behind a waiter that it did not hold, is
+closed by 52f14db. ``make model`` now checks the new place in
+``pipeline_pool_full``, and the old rule is fault 30.
 
 ``pipeline_credits`` runs three message credits, the bench's
 ``deferred_during_final_pass``, and passes with the late DEFERs counted (fault

@@ -17,6 +17,8 @@ MODELS := protocol pipeline
 # checked as models of their own. pipeline_pool has a fourth pool entry and four new requests a
 # burst, which a line waiter, a set waiter, the line's writeback and a later RDX need at once, and
 # keeps the last free entry spare. Its line 1 is only read, which keeps it near 20 million states.
+# pipeline_pool_full keeps none of the four spare, as the RTL's pool of fifteen while ten are
+# free, so a reader of an eviction's victim can be moved behind a waiter that the eviction holds.
 # pipeline_credits has a third message credit, which lets a later request into the bank before
 # the tracker has taken a DEFER that came after its line's final pass was queued.
 MODEL_VARIANTS := \
@@ -24,15 +26,16 @@ MODEL_VARIANTS := \
   protocol_reset:protocol:CORE_RESETS:0:1 \
   protocol_slots:protocol:SET_SLOTS:1:2 \
   pipeline_pool:pipeline:POOL_SIZE:3:4:BURST:3:4:RDX_LINES:2:1:SPARE_ENTRIES:0:1 \
+  pipeline_pool_full:pipeline:POOL_SIZE:3:4:BURST:3:4:RDX_LINES:2:1 \
   pipeline_credits:pipeline:MSG_CREDITS:2:3
 
 variant_names := $(foreach variant,$(MODEL_VARIANTS),$(word 1,$(subst :, ,$(variant))))
 variant_sources := $(addprefix $(MODEL_BUILD)/variants/,$(addsuffix .m,$(variant_names)))
 
 # Each known fault, put back by its switch, must make its model fail (MODEL:SWITCH:FROM:TO, and
-# further SWITCH:FROM:TO for the model around it). Fault 23 needs all four entries of
-# pipeline_pool, so its run keeps none spare. The line hold of an eviction covers the trace of
-# fault 27, so its run also turns that hold off.
+# further SWITCH:FROM:TO for the model around it). Faults 23 and 30 need all four entries of
+# the pool. The line hold of an eviction covers the trace of fault 27, so its run also turns
+# that hold off.
 MODEL_FAULTS := \
   protocol:WB_ACK_AT_WRITE:false:true \
   protocol:REQUEST_DURING_WB:false:true \
@@ -57,19 +60,17 @@ MODEL_FAULTS := \
   pipeline:GRANT_BY_SEGMENT:false:true \
   pipeline:HEAD_KEEPS_PLACE:true:false \
   pipeline:GRANT_STOPS_AT_WRITER:true:false \
-  pipeline_pool:BUSY_LINE_FIRST:true:false:SPARE_ENTRIES:1:0 \
+  pipeline_pool_full:BUSY_LINE_FIRST:true:false \
   pipeline:GRANT_STOPS_AT_BANK_WRITER:true:false \
   pipeline_credits:LATE_DEFER_COUNTED:true:false \
   pipeline:NAMED_READER_PARKED:true:false \
   pipeline:EVICT_HEAD_HOLDS:true:false:EVICT_HOLDS_LINE:true:false \
   pipeline:EVICT_HOLDS_LINE:true:false \
-  pipeline:EVICT_HOLD_TO_OUTCOME:true:false
+  pipeline:EVICT_HOLD_TO_OUTCOME:true:false \
+  pipeline_pool_full:REQUEUE_BEHIND_UNHELD:false:true
 
-# Each open case, turned on by its switch, must still make its model fail. Without a spare entry
-# pipeline_pool takes a fourth waiter, as the RTL's pool would, and an EVDONE pass can then send
-# its request back to a bank list whose held RDX has a waiter of another line behind it.
-MODEL_OPEN := \
-  pipeline_pool:SPARE_ENTRIES:1:0
+# Each open case, turned on by its switch, must still make its model fail.
+MODEL_OPEN :=
 
 .PHONY: model model-faults model-open $(addprefix model-,$(MODELS) $(variant_names))
 .SECONDARY:

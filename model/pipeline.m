@@ -91,6 +91,10 @@ const
   -- defers or tells to wait again joins the bank's list behind the waiters that it held
   EVICT_HOLD_TO_OUTCOME: true;
 
+  -- true puts a request that its EVDONE pass defers or tells to wait again ahead of only the
+  -- waiters that it held, behind every other one, as the tracker did before 52f14db
+  REQUEUE_BEHIND_UNHELD: false;
+
   -- A new request given one of the last SPARE_ENTRIES free pool entries is answered RETRY
   -- where it would be deferred or told to wait. Three entries leave none to spare, so the
   -- model keeps none and pipeline_pool one.
@@ -993,25 +997,34 @@ begin
   bankWait.count := bankWait.count - 1;
 end;
 
--- A request that its EVDONE pass defers or tells to wait again goes into the bank's list ahead
--- of the waiters that it held and behind every other one, and is kept there as a deferred head
--- is. A waiter that it did not hold behind one that it held would leave no such place.
+-- a waiter that the eviction does not hold is behind one that it holds
+function UnheldBehindHeld(): boolean;
+begin
+  return exists i: 0..TXN_COUNT-1 do exists j: 0..TXN_COUNT-1 do
+    i < j & j < bankWait.count & HeldByEviction(bankWait.items[i]) &
+    !HeldByEviction(bankWait.items[j])
+  endexists endexists;
+end;
+
+-- A request that its EVDONE pass defers or tells to wait again takes the place of the oldest
+-- waiter that it held, or the end of the bank's list if it held none, and is kept there as a
+-- deferred head is. Placed ahead of only the waiters that it held, it would be younger than a
+-- waiter behind one of them that it did not hold, and the RTL's age matrix would then have a
+-- cycle, which one list cannot hold.
 procedure RequeueAhead(t: Txn);
 var
   place: Count;
   found: boolean;
 begin
   assert bankWait.count < TXN_COUNT "bank list overflow";
+  assert !(REQUEUE_BEHIND_UNHELD & UnheldBehindHeld())
+    "a waiter that the request did not hold is behind one that it held";
   found := false;
   place := bankWait.count;
   for i: 0..TXN_COUNT-1 do
-    if i < bankWait.count then
-      if HeldByEviction(bankWait.items[i]) then
-        if !found then place := i; endif;
-        found := true;
-      else
-        assert !found "a waiter that the request did not hold is behind one that it held";
-      endif;
+    if i < bankWait.count & !found & HeldByEviction(bankWait.items[i]) then
+      place := i;
+      found := true;
     endif;
   endfor;
 
@@ -1205,11 +1218,16 @@ begin
     LeaveBankWaiters(m.txn);
   endif;
 
-  -- The victim's waiters were queued when the EVDONE pass was sent, so they stay older than a
-  -- request that the pass sends back to the bank's list.
+  -- The RTL moves the victim's waiters to the bank's list when it sends the EVDONE pass, so
+  -- they are there before a request that the pass sends back. A deferred request goes back
+  -- only where the list keeps deferred heads. Otherwise the line's DONE would move it to the
+  -- list a second time.
   if m.pass = EVDONE_PASS then
-    requeue := EvictionHolds() & (m.kind = M_DEFER | m.kind = M_WAIT) & !IsBankWaiter(m.txn);
+    requeue := EvictionHolds() & !IsBankWaiter(m.txn) &
+      (m.kind = M_WAIT | (m.kind = M_DEFER & HEAD_KEEPS_PLACE & !REPLAY_ALL_WAITERS));
     ReplayWaiters(EVICT_TXN, none);
+    cover "an EVDONE pass sends its request back with an unheld waiter behind a held one"
+      POOL_SIZE < 4 | SPARE_ENTRIES > 0 | (requeue & UnheldBehindHeld());
     if requeue then RequeueAhead(m.txn); endif;
     FreeTxn(EVICT_TXN);
     ReplayBankWaiters();
