@@ -87,6 +87,14 @@ const
   -- lets only a head that evicts hold, as before 7de999e, and it holds the whole list.
   EVICT_HOLDS_LINE: true;
 
+  -- false ends that hold when the tracker sends the EVDONE pass, and a request that the pass
+  -- defers or tells to wait again joins the bank's list behind the waiters that it held
+  EVICT_HOLD_TO_OUTCOME: true;
+
+  -- true puts a request that its EVDONE pass defers or tells to wait again ahead of only the
+  -- waiters that it held, behind every other one, as the tracker did before 52f14db
+  REQUEUE_BEHIND_UNHELD: false;
+
   -- A new request given one of the last SPARE_ENTRIES free pool entries is answered RETRY
   -- where it would be deferred or told to wait. Three entries leave none to spare, so the
   -- model keeps none and pipeline_pool one.
@@ -99,10 +107,6 @@ const
   -- false checks a granted RDX only against an older RDS of its channel that did not evict at
   -- its core pass
   CHECK_CORE_EVICTS: true;
-
-  -- true also checks it against such an RDS that its EVDONE pass deferred behind its line,
-  -- which no eviction holds any longer
-  CHECK_EVDONE_DEFERS: false;
 
   -- the tracker's shared invalidation sets; false gives every transaction a set of its own,
   -- used as its message is taken
@@ -223,7 +227,6 @@ type
     busy: boolean;               -- a request awaits its answer
     waited: boolean;             -- the request waited for the bank or an eviction
     evicted: boolean;            -- an RDS that evicted a victim at its core pass
-    evdoneDeferred: boolean;     -- and that its EVDONE pass deferred behind its line
     retry: boolean;
     request: Request;
   end;
@@ -415,11 +418,10 @@ begin
   endalias;
 end;
 
--- An older RDS that evicted at its core pass is not checked without CHECK_CORE_EVICTS, nor,
--- without CHECK_EVDONE_DEFERS, once its EVDONE pass has deferred it.
+-- an older RDS that evicted at its core pass is not checked without CHECK_CORE_EVICTS
 function OrderExempt(d: Core): boolean;
 begin
-  return core[d].evicted & (!CHECK_CORE_EVICTS | (core[d].evdoneDeferred & !CHECK_EVDONE_DEFERS));
+  return core[d].evicted & !CHECK_CORE_EVICTS;
 end;
 
 -- No read is granted while an older RDX of its line and channel is unanswered, and no RDX
@@ -467,7 +469,6 @@ begin
   core[c].busy := false;
   core[c].waited := false;
   core[c].evicted := false;
-  core[c].evdoneDeferred := false;
   undefine core[c].request;
 end;
 
@@ -479,7 +480,6 @@ begin
     RemoveArrival(c, l);
     core[c].waited := false;
     core[c].evicted := false;
-    core[c].evdoneDeferred := false;
     core[c].retry := true;
   endif;
 end;
@@ -908,7 +908,6 @@ begin
     core[p.core].waited := p.message.kind = M_WAIT | p.message.kind = M_EVICT | head;
   endif;
   if p.kind = CORE_PASS & p.message.kind = M_EVICT then core[p.core].evicted := true; endif;
-  if p.kind = EVDONE_PASS & p.message.kind = M_DEFER then core[p.core].evdoneDeferred := true; endif;
   if p.kind = CORE_PASS & p.hasTxn & (p.message.kind = M_NONE | p.message.kind = M_WB_MATCH) then
     FreeTxn(p.txn);
   endif;
@@ -936,11 +935,12 @@ begin
   PushTreq(T_REPLAY, t);
 end;
 
--- The request that waits for the eviction holds until the tracker sends its EVDONE pass, which
--- the bank decides ahead of every replay sent after it.
+-- The request that waits for the eviction holds until the tracker takes the outcome of its
+-- EVDONE pass, so no waiter that it holds reaches the bank between the pass and its outcome.
 function EvictionHolds(): boolean;
 begin
-  return EVICT_HOLDS_LINE & txn[EVICT_TXN].state = OPEN;
+  return EVICT_HOLDS_LINE &
+    (txn[EVICT_TXN].state = OPEN | (EVICT_HOLD_TO_OUTCOME & txn[EVICT_TXN].state = UPDATING));
 end;
 
 function HeldByEviction(w: Txn): boolean;
@@ -951,10 +951,12 @@ begin
   return w != r & txn[w].line = txn[r].line & !(txn[w].op = RDS & txn[r].op = RDS);
 end;
 
--- a head that waits for its eviction keeps its place but lets the next waiter go
+-- A head that waits for its eviction keeps its place but lets the next waiter go. Once its
+-- EVDONE pass has been sent it stops the list again until its outcome is taken.
 function EvictingHead(): boolean;
 begin
-  return EvictionHolds() & bankWait.count > 0 & bankWait.items[0] = txn[EVICT_TXN].requester;
+  return EVICT_HOLDS_LINE & txn[EVICT_TXN].state = OPEN &
+    bankWait.count > 0 & bankWait.items[0] = txn[EVICT_TXN].requester;
 end;
 
 -- only the oldest waiter is replayed; it leaves the list when its replay does not wait again
@@ -993,6 +995,44 @@ begin
   endfor;
   undefine bankWait.items[bankWait.count-1];
   bankWait.count := bankWait.count - 1;
+end;
+
+-- a waiter that the eviction does not hold is behind one that it holds
+function UnheldBehindHeld(): boolean;
+begin
+  return exists i: 0..TXN_COUNT-1 do exists j: 0..TXN_COUNT-1 do
+    i < j & j < bankWait.count & HeldByEviction(bankWait.items[i]) &
+    !HeldByEviction(bankWait.items[j])
+  endexists endexists;
+end;
+
+-- A request that its EVDONE pass defers or tells to wait again takes the place of the oldest
+-- waiter that it held, or the end of the bank's list if it held none, and is kept there as a
+-- deferred head is. Placed ahead of only the waiters that it held, it would be younger than a
+-- waiter behind one of them that it did not hold, and the RTL's age matrix would then have a
+-- cycle, which one list cannot hold.
+procedure RequeueAhead(t: Txn);
+var
+  place: Count;
+  found: boolean;
+begin
+  assert bankWait.count < TXN_COUNT "bank list overflow";
+  assert !(REQUEUE_BEHIND_UNHELD & UnheldBehindHeld())
+    "a waiter that the request did not hold is behind one that it held";
+  found := false;
+  place := bankWait.count;
+  for i: 0..TXN_COUNT-1 do
+    if i < bankWait.count & !found & HeldByEviction(bankWait.items[i]) then
+      place := i;
+      found := true;
+    endif;
+  endfor;
+
+  for i := TXN_COUNT-1 to 1 by -1 do
+    if i > place & i <= bankWait.count then bankWait.items[i] := bankWait.items[i-1]; endif;
+  endfor;
+  bankWait.items[place] := t;
+  bankWait.count := bankWait.count + 1;
 end;
 
 procedure ParkForBank(w: Txn);
@@ -1162,6 +1202,7 @@ var
   none: TxnSet;
   waiter: boolean;
   leaves: boolean;
+  requeue: boolean;
 begin
   if m.kind = M_NONE then return; endif;
   for i: Txn do none[i] := false; endfor;
@@ -1177,8 +1218,17 @@ begin
     LeaveBankWaiters(m.txn);
   endif;
 
+  -- The RTL moves the victim's waiters to the bank's list when it sends the EVDONE pass, so
+  -- they are there before a request that the pass sends back. A deferred request goes back
+  -- only where the list keeps deferred heads. Otherwise the line's DONE would move it to the
+  -- list a second time.
   if m.pass = EVDONE_PASS then
+    requeue := EvictionHolds() & !IsBankWaiter(m.txn) &
+      (m.kind = M_WAIT | (m.kind = M_DEFER & HEAD_KEEPS_PLACE & !REPLAY_ALL_WAITERS));
     ReplayWaiters(EVICT_TXN, none);
+    cover "an EVDONE pass sends its request back with an unheld waiter behind a held one"
+      POOL_SIZE < 4 | SPARE_ENTRIES > 0 | (requeue & UnheldBehindHeld());
+    if requeue then RequeueAhead(m.txn); endif;
     FreeTxn(EVICT_TXN);
     ReplayBankWaiters();
   endif;
@@ -1238,7 +1288,7 @@ begin
     OpenSet(EVICT_TXN, m.victim, m.set);
   case M_WAIT:
     Hold(m.txn, WAITBANK, m);
-    if !waiter then
+    if !IsBankWaiter(m.txn) then
       bankWait.items[bankWait.count] := m.txn;
       bankWait.count := bankWait.count + 1;
     endif;
@@ -1381,7 +1431,6 @@ startstate "empty bank"
     core[c].busy := false;
     core[c].waited := false;
     core[c].evicted := false;
-    core[c].evdoneDeferred := false;
     core[c].retry := false;
   endfor;
   undefine reqq;
@@ -1732,6 +1781,15 @@ cover "a core pass eviction holds a younger RDX of its line"
      arrival[SegOf(txn[bankWait.items[i]].core)][txn[bankWait.items[i]].line].items[0] =
        txn[txn[EVICT_TXN].requester].core
    endexists);
+
+-- such an RDS sent back to the bank's list by its EVDONE pass, ahead of that RDX
+cover "an EVDONE pass sends its request back ahead of a younger RDX of its line"
+  !EVICT_HOLDS_LINE | !EVICT_HOLD_TO_OUTCOME |
+  exists i: 0..TXN_COUNT-1 do exists j: 0..TXN_COUNT-1 do
+    i < j & j < bankWait.count & core[txn[bankWait.items[i]].core].evicted &
+    txn[bankWait.items[j]].op = RDX & txn[bankWait.items[j]].line = txn[bankWait.items[i]].line &
+    SegOf(txn[bankWait.items[j]].core) = SegOf(txn[bankWait.items[i]].core)
+  endexists endexists;
 
 cover "a request is refused for a spare entry"
   SPARE_ENTRIES = 0 |
