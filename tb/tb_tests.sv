@@ -4385,6 +4385,137 @@ module tb_tests;
     final_checks();
   endtask
 
+  // RECOUNT AFTER A KEPT DEFERRAL
+  // Bank 1 keeps ways 0 and 1. Set 50 holds line X, owned by core O, and line
+  // V, read by core C; set 51 holds line Y, read by core S, and line Z, owned
+  // by core Q. Eleven kept misses take entries 0 to 10, so core E's RDS of X
+  // takes entry 11 and evicts V, its ack kept. Core R's RDS of Z recalls it,
+  // its ack kept too, and core P's RDS of Y then waits for the bank, as its
+  // only candidate way is busy. Core W's RDX of X waits behind E, and O sends
+  // WB X with the WRITE kept. V's ack goes: the EVDONE pass defers E behind
+  // the WB, and E takes W's place behind P in the bank's list, where P waits
+  // again at every replay while Z's ack is kept. The WRITE is answered with the error bit, so the
+  // final update writes X back as O's and counts E, and O's WB sent again
+  // ends with a second final update of X in the same way before E is
+  // replayed. Once Z's ack goes, P, E and W must be answered, and then a read
+  // of set 50 in the idle slice must be answered at once: E may be counted
+  // in the set only once.
+  task automatic run_recount_after_kept_deferral();
+    int owner;
+    int holder;
+    int sharer;
+    int recalled;
+    int recaller;
+    int parked;
+    int evicter;
+    int writer;
+    int late;
+    int x;
+    int v;
+    int y;
+    int z;
+    int fresh;
+    int fills [$];
+    int flits;
+    int start;
+    int from;
+    int writes;
+    int resent;
+    owner = core_of(1, 2);
+    holder = core_of(3, 2);
+    sharer = core_of(4, 2);
+    recalled = core_of(6, 2);
+    recaller = core_of(6, 3);
+    parked = core_of(8, 2);
+    evicter = core_of(10, 2);
+    writer = core_of(11, 2);
+    late = core_of(13, 2);
+    wait_ready();
+    aweigh_tb.scoreboard.error_allowed = 1;
+    write_register(1, int'(REG_WAY_DISABLE), 32'hfffc, 32'hfffc, 32'hffff);
+    x = line(1, 50, 1);
+    v = line(1, 50, 2);
+    fresh = line(1, 50, 3);
+    y = line(1, 51, 1);
+    z = line(1, 51, 2);
+    watch(x);
+    watch(y);
+    request(owner, RDX, x);
+    request(holder, RDS, v);
+    request(sharer, RDS, y);
+    request(recalled, RDX, z);
+    wait_idle();
+    from = event_line.size();
+
+    // Entries 0 to 10, then E's eviction of V
+    aweigh_tb.fabric.hold_all = 1;
+    hold_entries(1, 11, 60, 12, fills);
+    aweigh_tb.cores.hold_acks = 1;
+    flits = invalidations('{v});
+    request(evicter, RDS, x, 1);
+    start = aweigh_tb.scoreboard.cycle;
+    while (invalidations('{v}) == flits && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (invalidations('{v}) == flits)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d on line %0d evicted nothing", evicter, x));
+    aweigh_tb.fabric.hold_all = 0;
+    release_entries(12, fills);
+
+    // R's recall of Z, then P and W wait for the bank
+    flits = invalidations('{z});
+    request(recaller, RDS, z);
+    start = aweigh_tb.scoreboard.cycle;
+    while (invalidations('{z}) == flits && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (invalidations('{z}) == flits)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the RDS of core %0d on line %0d recalled nothing", recaller, z));
+    request(parked, RDS, y);
+    cycles(40);
+    request(writer, RDX, x, 1);
+    cycles(40);
+    if (aweigh_tb.scoreboard.pending_op(parked, y) < 0 || aweigh_tb.scoreboard.pending_op(writer, x) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: core %0d on line %0d or core %0d on line %0d did not wait",
+                                          parked, y, writer, x));
+
+    // O's WB with its WRITE kept, then V's ack
+    writes = aweigh_tb.fabric.writes;
+    aweigh_tb.fabric.hold_line = x;
+    request(owner, WB, x);
+    wait_write(owner, writes + 1);
+    aweigh_tb.cores.hold_ack_line = z;
+    aweigh_tb.cores.hold_acks = 0;
+    cycles(100);
+
+    // The WRITE fails and O sends its WB again
+    resent = aweigh_tb.cores.writebacks_resent;
+    aweigh_tb.fabric.write_error_line = x;
+    aweigh_tb.fabric.hold_line = -1;
+    wait_writeback_error($sformatf("core %0d", owner), resent);
+    start = aweigh_tb.scoreboard.cycle;
+    while (aweigh_tb.cores.writeback[owner * LINES + x] && aweigh_tb.scoreboard.cycle - start < 500) cycles(1);
+    if (aweigh_tb.cores.writeback[owner * LINES + x])
+      aweigh_tb.scoreboard.fail($sformatf("bench: no WB_ACK to core %0d on line %0d", owner, x));
+    cycles(20);
+    if (aweigh_tb.scoreboard.pending_op(evicter, x) < 0)
+      aweigh_tb.scoreboard.fail($sformatf("bench: core %0d was answered on line %0d before its second final update",
+                                          evicter, x));
+
+    // Z's ack: P, E and W in turn
+    aweigh_tb.cores.hold_ack_line = -1;
+    wait_answer(parked, y, 1000);
+    wait_answer(evicter, x, 1000);
+    wait_answer(writer, x, 1000);
+    if (read_entry(x, from) != 27)
+      aweigh_tb.scoreboard.fail($sformatf("bench: the READ of line %0d came from entry %0d, not 27", x, read_entry(x, from)));
+    wait_idle();
+
+    // A read of set 50 in the idle slice
+    request(late, RDS, fresh);
+    wait_answer(late, fresh, 400);
+
+    clear_fabric_error();
+    write_register(1, int'(REG_WAY_DISABLE), 32'h0, 32'h0, 32'hffff);
+    final_checks();
+  endtask
+
   // CASE GROUPS
   // A group runs its cases one after another in one simulation. Every case
   // after the first starts as it would alone: the slice is reset twice, both
@@ -4431,6 +4562,7 @@ module tb_tests;
         cases.push_back("rdx_behind_evicting_read");
         cases.push_back("rdx_behind_evdone_deferral");
         cases.push_back("evdone_deferral_victim_reader");
+        cases.push_back("recount_after_kept_deferral");
         cases.push_back("grant_past_freed_waiter");
         cases.push_back("high_entry_waiter_replayed");
       end
@@ -4521,6 +4653,7 @@ module tb_tests;
       "named_reader_full_set": run_named_reader_full_set();
       "grant_past_freed_waiter": run_grant_past_freed_waiter();
       "high_entry_waiter_replayed": run_high_entry_waiter_replayed();
+      "recount_after_kept_deferral": run_recount_after_kept_deferral();
       "fill":         run_fill();
       "park_order":   run_park_order();
       "wb_err_owner": run_wb_err_owner();
