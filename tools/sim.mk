@@ -11,7 +11,8 @@ SIM_CASES   := fabric_reset_resend l3_overlapping_resets l4_caught_write_core_re
                older_line_waiter grant_behind_older_rdx deferred_during_final_pass \
                grant_behind_deferred_head backlog_after_core_reset named_reader_full_set \
                evdone_deferral_granted rdx_behind_evicting_read rdx_behind_evdone_deferral \
-               grant_past_freed_waiter high_entry_waiter_replayed evdone_deferral_victim_reader
+               grant_past_freed_waiter high_entry_waiter_replayed evdone_deferral_victim_reader \
+               recount_after_kept_deferral
 # Cases that fail and stay in as listed misses, kept out of the sign-off's runs: with one run
 # failing, the sign-off measures neither coverage nor mutants. sim-all runs each alone.
 SIM_OPEN    :=
