@@ -1,19 +1,19 @@
 name,figure,value
 aweigh_dir,bench_hit_latency_cycles,10
-aweigh_dir,bench_requests_per_cycle,1.71275
-aweigh_dir,cell_area_um2,13795.4
+aweigh_dir,bench_requests_per_cycle,1.69475
+aweigh_dir,cell_area_um2,13713.4
 aweigh_dir,core_area_um2,291600
 aweigh_dir,die_area_um2,296284
 aweigh_dir,excepted_endpoints,740
 aweigh_dir,exceptions,7
-aweigh_dir,hold_slack_ns,0.014457
+aweigh_dir,hold_slack_ns,0.01054
 aweigh_dir,max_delays_ns,0.952
 aweigh_dir,period_ns,0.952
-aweigh_dir,power_mw,401.603
-aweigh_dir,setup_slack_ns,0.01834
-aweigh_dir,synth_cells,48044
-aweigh_dir,timed_endpoints,61036
-aweigh_dir,wire_length_um,1.39816e+06
+aweigh_dir,power_mw,407.635
+aweigh_dir,setup_slack_ns,0.029735
+aweigh_dir,synth_cells,48336
+aweigh_dir,timed_endpoints,61172
+aweigh_dir,wire_length_um,1.38312e+06
 dir_bank,bench_hit_latency_cycles,10
 dir_bank,bench_requests_per_cycle,1.71275
 dir_bank,cell_area_um2,6699.93
