@@ -297,25 +297,26 @@ runs/weaknesses.rst.
        line's final update is counted by that update and waits at the end of
        the bank's list, a named reader that finds no free way waits ahead of
        the moved waiters, a head whose replay evicts keeps the head
-       (6cd50b8), and a request waiting for its eviction holds back the
-       waiters of its line that it must go ahead of (7de999e)
+       (6cd50b8), a request waiting for its eviction holds back the
+       waiters of its line that it must go ahead of (7de999e) until the
+       outcome of its EVDONE pass, and one that this pass defers takes the
+       place of the oldest waiter that it held (b3c7226, 52f14db)
      - run ``cases_order``, cases ``l9_new_request_overtakes``,
        ``l9_replay_waits_again``, ``park_order``,
        ``deferred_read_behind_eviction``, ``waiter_before_new_rdx``,
        ``head_replay_behind_update``, ``older_line_waiter``,
        ``grant_behind_older_rdx``, ``grant_behind_deferred_head``,
        ``deferred_during_final_pass``, ``named_reader_full_set``,
-       ``evdone_deferral_granted`` and ``rdx_behind_evicting_read``; pipeline
+       ``evdone_deferral_granted``, ``rdx_behind_evicting_read``,
+       ``rdx_behind_evdone_deferral`` (24 timings),
+       ``evdone_deferral_victim_reader``, ``grant_past_freed_waiter`` and
+       ``high_entry_waiter_replayed``; pipeline
        model, faults ``REPLAY_ALL_WAITERS``, ``HOLD_NEW_READS``,
        ``MOVE_WAITERS``, ``COUNT_MOVED_WAITERS``, ``HEAD_KEEPS_PLACE``,
        ``GRANT_STOPS_AT_WRITER``, ``BUSY_LINE_FIRST``,
        ``GRANT_STOPS_AT_BANK_WRITER``, ``LATE_DEFER_COUNTED``,
-       ``NAMED_READER_PARKED``, ``EVICT_HEAD_HOLDS`` and
-       ``EVICT_HOLDS_LINE``. An RDS that evicts at its core pass and is then
-       deferred by its EVDONE pass behind a writeback of its line can still
-       be passed by a younger RDX of its channel: case
-       ``rdx_behind_evdone_deferral`` (a listed miss) and the model's open
-       case ``CHECK_EVDONE_DEFERS``
+       ``NAMED_READER_PARKED``, ``EVICT_HEAD_HOLDS``, ``EVICT_HOLDS_LINE``,
+       ``EVICT_HOLD_TO_OUTCOME`` and ``REQUEUE_BEHIND_UNHELD``
    * - L10
      - With ways disabled, a request whose set holds no candidate way at all
        waits for its bank forever, and a WAY_DISABLE write replays nothing.

@@ -492,12 +492,13 @@ transaction has ended, and at once if its wait reaches the tracker after that
 end. A head whose replay evicts a victim keeps the head until the EVDONE pass
 has decided it. Any request that waits for its eviction holds back the waiters
 of its line in the bank's list that it must go ahead of: every one behind an
-RDX, and the RDX behind an RDS. The hold lasts until the tracker takes the
+RDX, and the RDX behind an RDS. Waiters of other lines, and readers behind a
+reader, are replayed meanwhile. The hold lasts until the tracker takes the
 outcome of the EVDONE pass. If that pass defers the request behind its line or
 tells it to wait again, the request takes the place in the bank's list of the
 oldest waiter that it held, and stays there as a head whose replay finds its
-line busy does. That waiter and every request after it stay behind it. Waiters of other lines, and readers behind a reader,
-are replayed meanwhile. The list is replayed when the tracker takes
+line busy does. That waiter and every request after it stay behind it. The
+list is replayed when the tracker takes
 the DONE of one of that bank's final updates or the message of its EVDONE
 pass, when it sends the end of one of its writebacks, and when it takes the
 outcome of a waiter's replay that does not wait again.

@@ -60,9 +60,9 @@ and the entry state hold 29,536 flops. Its planned size is corrected to about
 the ingress buffers, egress queues, hub registers and bridge FIFOs, so its
 planned size is corrected to about 40,000 cells. The mends of the function
 defects (runs/function_defects.rst) then raised the bank to 40,762 cells, the
-tracker to 101,336 and the top's own logic to 48,336 in ``route-23``, so the
-planned sizes are about 41,000, 101,000 and 48,000 cells, and the slice has
-about 313,000 synthesized cells and 70 SRAMs.
+tracker to 107,635 and the top's own logic to 48,336 in ``route-26``, so the
+planned sizes are about 41,000, 108,000 and 48,000 cells, and the slice has
+about 319,000 synthesized cells and 70 SRAMs.
 
 .. list-table::
    :header-rows: 1

@@ -1015,3 +1015,7 @@ one copy of each candidate net -59.0 ps, a second pick fed from registers -246
 ps with the global placer, and the present one -32.2 ps). Closing it likely
 needs the ECO stage to place register-fed cells beside their registers. The
 miss stands in signoff/pending.
+
+The bank of ``route-26`` is that of ``route-21`` to ``route-23`` byte for byte,
+since the later mends changed only the tracker, so ``eco-a-50`` is also change
+A on the base of ``route-26``. It was not run again.

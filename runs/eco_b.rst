@@ -144,3 +144,16 @@ on the new logic, the generator's check and both proofs pass (the patch and
 the layout equal the patched RTL and differ from the base at the 6 points of
 the change), the count passes, and setup is +5.7 ps at SS, hold +12.4 ps at SS
 and +7.1 ps at FF with full extraction.
+
+On the mended base of ``route-26``
+----------------------------------
+
+Run ``eco-b-10`` (228c204) on the tracker of ``route-26``, whose control logic
+changed again with the mends of the EVDONE deferral. The generator offered
+1,089 root nets for 777 tap bits, proved 773 and refuted 316, and four tap bits
+(``waiting[63]``, ``[62]``, ``[56]`` and ``[52]``) fall back on the new logic.
+The patch adds 75 cells, chain 75 takes the two new registers, and the scan
+shift passes through them (80 chains of 324 to 382 flops). Both proofs pass,
+the layout differs from the base at the 6 points of the change, and the count
+passes (83 added, nothing moved, two new clock sinks). With full extraction
+setup is +6.1 ps at SS, hold +9.5 ps at SS and +4.8 ps at FF.

@@ -316,10 +316,15 @@ The mends are in runs/function_defects.rst (third round). What they leave:
   writeback transaction keeps the line's waiters, can be counted by a later
   final pass of the same way. The core-side rules keep a WB from meeting a
   line whose final pass is built, and no run reaches it.
-- An RDS that evicts at its core pass, and that its EVDONE pass then defers
-  behind a writeback of its line, joins the line's waiters only then, while a
-  younger RDX of its channel that waited for the bank behind the eviction is
-  replayed once the EVDONE pass is sent and can take the line first. The
-  pipeline model shows it (open case ``CHECK_EVDONE_DEFERS``), and so does the
-  bench's listed miss ``rdx_behind_evdone_deferral``; the mend needs the
-  EVDONE-deferred request to keep its place ahead of the held waiters.
+- A request that its EVDONE pass defers now heads the bank's list in the
+  place of the oldest waiter that it held (fourth round), so every waiter of
+  the bank from that place on waits for the deferred request's line, as it
+  waits behind any head replay deferred behind its line. Reads of other lines
+  of the bank behind it are replayed later than before.
+- Bank entries 10 to 14 wait only at an EVDONE or replay pass, since a core
+  pass that finds no more than five entries free answers RETRY instead. Some
+  paths of the bank's deferral records for these entries are reached only by
+  the directed cases that fill the lower entries with held misses
+  (``evdone_deferral_granted``, ``grant_past_freed_waiter``,
+  ``high_entry_waiter_replayed``, ``recount_after_kept_deferral``), and never by
+  the random and workload runs.
