@@ -1620,3 +1620,146 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 296,280 (die)
      - function_defects.rst
+   * - ``route-25``
+     - b3c7226, 4e53bca
+     - every level, RTL of b3c7226
+     - not taken (the second mend followed); the tracker at density 0.64 stopped at one gcell edge over, at 0.62 it closed at +15.4 / +6.8; the top's repair stage moved six gates behind the port buffer of ``req1_flit[88]``
+     - +42.4 / +15.4 / +15.4
+     -
+     - +9.4 / +6.8 / +10.1
+     - 1 / 0
+     - 0
+     - 12,906 / 23,265 / 142,199
+     - function_defects.rst
+   * - ``checks-25``, ``eco-b-9``, ``signoff-tracker-fn-16``
+     - 0f750aa
+     - ``route-25``: project checks, change B, the tracker's function checks
+     - the scan trace stopped at a CKINVDCx20 on the tracker's chain 39 (f09fe41 follows clock inverters), then every check passes; change B passes; tracker mutants 24 of 30 (80%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``signoff-bank-12``
+     - f09fe41
+     - ``dir_bank`` of ``route-21`` to ``route-26``, whole run
+     - SIGNOFF FAIL: 27 checks pass, record among them; mutants 25 of 30 (83.3%), since the tracker no longer names a read that its EVDONE pass deferred; goals open (die 22,516 um2)
+     - +48.8
+     -
+     - +9.3
+     -
+     - 0
+     - 22,516 (die)
+     - function_defects.rst
+   * - ``route-26``
+     - 52f14db, 0f750aa
+     - tracker and top, RTL of 52f14db; the bank's GDS as in ``route-21``
+     - GDS
+     - +42.4 / +11.5 / +20.7
+     - 0
+     - +9.4 / +4.8 / +10.9
+     - 0
+     - 0
+     - 12,906 / 24,007 / 142,220
+     - function_defects.rst
+   * - ``checks-26``, ``floorplan-26``
+     - 228c204
+     - all (``route-26``), flat, scan, reset, SLVT, FIFO proofs; ``make check-floorplan``
+     - all pass: flat SS +11.5 ps, FF hold +4.8 ps; SLVT 25.3%, 15.4%, 12.1%; utilization 55.99% and 54.99%, channels 6.48 to 6.91 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``eco-b-10``
+     - 228c204
+     - change B on ``route-26``
+     - GDS; proofs, count (83 added) and scan shift pass
+     - +6.1
+     -
+     - +4.8
+     -
+     - 0
+     -
+     - eco_b.rst
+   * - ``model-26``
+     - 070b031
+     - the eight models, 30 faults, no open case
+     - all pass, every fault found (31 runs), ``make model-open`` has no open case; the new ``pipeline_pool_full`` keeps no spare entry
+     -
+     -
+     -
+     -
+     -
+     -
+     - doc/model.rst
+   * - ``signoff-tracker-fn-17``, ``signoff-bank-fn-15``
+     - 228c204, 1b9b1f2
+     - ``dir_tracker`` and ``dir_bank``, ``--only lock,design,bench,mutants,coverage``
+     - tracker: mutants 26 of 30 (86.7%), 70% of control logic, failed only on its stale pending row; bank: all pass, mutants 26 of 30 with ``recount_after_kept_deferral``
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``eco-sim-26``
+     - 2e94e34
+     - the ECO revision's bench (``make eco-sim``)
+     - 12 pass; the drain after the core reset 26,650 cycles in ``cases_resets``
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``tracker-clocks-3``
+     - f09fe41
+     - ``dir_tracker`` of ``route-25``, ``--only clocks``
+     - the first timing audit (SS, before the exceptions) traced 689 of 1,826 ports in 87 minutes; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``signoff-top-7``
+     - 228c204
+     - ``aweigh_dir`` of ``route-26``, whole run, ``--record``
+     - SIGNOFF FAIL: 27 checks pass; electrical and record fail only on their stale pending rows; levels open (tracker)
+     - +29.7
+     -
+     - +10.5
+     -
+     - 0
+     - 296,284 (die)
+     - function_defects.rst
+   * - ``top-elec-1``, ``signoff-tracker-fn-18``
+     - 2b09fa6
+     - ``aweigh_dir`` ``--only electrical`` and ``dir_tracker`` function checks, the stale rows removed
+     - both pass: 13 of 13 electrical items; tracker mutants 26 of 30, lines 98.2%, branches 94.5%
+     -
+     -
+     -
+     -
+     -
+     -
+     - function_defects.rst
+   * - ``signoff-bank-13``
+     - 46fc0d1
+     - ``dir_bank`` of ``route-21`` to ``route-26``, whole run
+     - SIGNOFF OPEN: 28 checks pass (mutants 26 of 30 with ``recount_after_kept_deferral``); goals open (die 22,516 um2, at most 21,900)
+     - +48.8
+     -
+     - +9.3
+     -
+     - 0
+     - 22,516 (die)
+     - function_defects.rst

@@ -627,6 +627,141 @@ Its power counted the top alone, since no partition run stood in its build,
 and its wire length moved 2.6%. levels waits, as before, on the tracker's whole
 run.
 
+Fourth round: a read deferred by its EVDONE pass
+------------------------------------------------
+
+The last order case of the third round, an RDS that evicts at its core pass
+and is then deferred by its EVDONE pass behind a writeback of its line, was
+mended in two steps.
+
+- The hold of a request that waits for its eviction ended when the tracker
+  sent the EVDONE pass, so the younger RDX that it held was replayed at the
+  next bank event, while the read joined the line's waiters, or the end of the
+  bank's list when its DEFER came late. The hold now lasts until the tracker
+  takes the pass's outcome, and a read that the outcome defers or parks again
+  heads the bank's list as a head replay deferred behind its line does: the
+  line's final pass keeps it in place and the bank counts it from its deferral
+  record (b3c7226).
+- Placed ahead of only the waiters that it held, the read could wait for a
+  newer request that itself waited for one of them. With a read of the victim
+  deferred behind the eviction, which the EVDONE pass moves to the bank's list
+  behind the held RDX, the three waited for each other and none was replayed.
+  The pipeline model found it once its check asked for the place, and the case
+  ``evdone_deferral_victim_reader`` gives no answer to the evicting read on
+  b3c7226. The read now takes the place of the oldest waiter that it held
+  (52f14db).
+
+``rdx_behind_evdone_deferral`` now sweeps 24 timings (5a5ffad): the eviction's
+ack let go 0 to 120 cycles after the WB crossed with the WRITE let go 0 to 200
+cycles after the ack, and an RDX sent 10 or 40 cycles after the WB, which is
+deferred behind the writeback at its core pass. On the RTL of bd130ac 23 of the
+24 give the line to the RDX first; the one that passes sends the RDX after the
+EVDONE pass. All 24 pass on both mends. The list of misses is empty, and
+``make sim-all`` passes its eleven runs.
+
+Layouts. ``route-25`` (RTL of b3c7226) was read and not taken, since the second
+mend followed. It showed three things that the flow and the checks now handle:
+
+- The tracker placed at a density of 0.64 left one gcell edge over by one track
+  after the route stage's 2,564 hold buffers for the scan inputs. It now places
+  at 0.62 (0f750aa).
+- The repair and ECO stages move a gate that a repair hung on an input's own
+  net behind the port buffer, route the two nets again and hold the port nets
+  through their own repair (4e53bca). On that top the repair stage moved six
+  gates off ``req1_flit[88]`` (setup -4.2 ps after the move, +15.6 ps after the
+  stage's repair). On the top of the last ``route-24`` try it moved the three
+  gates that ``signoff-top-6`` found.
+- A timing repair put a CKINVDCx20 on the tracker's shift path into chain 39,
+  and the scan trace, which followed only BUF, HB and INV cells, reported the
+  chain broken. It now takes clock inverters as inverters (f09fe41).
+
+``route-26`` (RTL of 52f14db, flow of 0f750aa) is the layout of the mended base.
+The bank's GDS is that of ``route-21`` byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, ``route-26``
+     - SS setup, ps
+     - FF hold, ps
+     - area, um2
+     - synthesized cells
+   * - ``dir_bank``
+     - +42.4
+     - +9.4
+     - 12,906
+     - 40,762
+   * - ``dir_tracker``
+     - +11.5
+     - +4.8
+     - 24,007
+     - 107,635
+   * - ``aweigh_dir``
+     - +20.7
+     - +10.9
+     - 142,220
+     - 48,336
+
+The tracker grew by 6,299 synthesized cells (6.2%) over ``route-23``, most of
+them in the age matrix's new writes, and its area by 7.6%. The top's repair
+stage moved one gate off ``req0_flit[85]``. ``checks-26`` passes every project
+check: flat timing (func SS setup +11.5 ps, FF hold +4.8 ps), the scan shift
+of 80, 16 and 182 chains, the reset, the SLVT shares (25.3%, 15.4%, 12.1%)
+and the FIFO proofs.
+
+Mutants. The tracker's draw of the mended RTL left six survivors
+(``signoff-tracker-fn-16`` and ``-17`` alike). Two were reachable and got
+cases: an RDX's freed entry that a grouped grant still read as a waiting writer
+(``grant_past_freed_waiter``) and entry 11 of bank 3 never woken from the
+bank's list (``high_entry_waiter_replayed``); each fails on the sign-off's own
+mutated netlist and on a hand-made copy. The two fairness and eviction-entry
+bits left are not seen at the ports, and the DONE's clearing that survives
+touches only the eviction entry, which is never a granted reader. The bank's
+whole run on the same RTL (``signoff-bank-12``) then lost a mutant that
+``evdone_deferral_granted`` used to catch: a deferral record of entry 11 left
+in place once a final pass has counted it. A read that its EVDONE pass defers
+is no longer named by a grouped grant, so that case no longer freed the entry
+without another pass. ``recount_after_kept_deferral`` keeps such a read behind
+an older waiter of the bank while its line takes two final passes (a WB whose
+WRITE fails and the WB sent again), and a later read of the set must be
+answered; it gives no answer on the mutant.
+
+.. code-block:: text
+
+   signoff-tracker-fn-16  dir_tracker, 0f750aa       mutants 24 of 30 (80%, at least 85)
+   signoff-bank-12        dir_bank, f09fe41, whole   SIGNOFF FAIL: 27 passed; failed: mutants; open: goals
+                          fail all: 83.333 % (at least 85), 25 of 30 caught
+   signoff-tracker-fn-17  dir_tracker, 228c204       mutants 26 of 30 (86.7%); fails only the stale pending row
+   signoff-bank-fn-15     dir_bank, 1b9b1f2          PASS lock, design, bench, coverage, mutants (26 of 30)
+   signoff-tracker-fn-18  dir_tracker, 2b09fa6       PASS lock, design, bench, coverage, mutants (26 of 30)
+   signoff-top-7          aweigh_dir, route-26 (228c204), --record
+                          SIGNOFF FAIL aweigh_dir (not signed off): 27 passed; failed: electrical, record; open: levels
+                          fail pending/port_buffers: nothing fails under the pending row aweigh_dir:electrical:port_buffers: remove the row
+                          fail pending/*: nothing fails under the pending row aweigh_dir:record: remove the row
+   top-elec-1             aweigh_dir, route-26, --only electrical, the row removed
+                          PASS  electrical   13 of 13 items passed
+   signoff-bank-13        dir_bank, route-21 to route-26 (46fc0d1), whole
+                          SIGNOFF OPEN dir_bank (not signed off): 28 passed; open: goals
+                          fail die_area_um2: 22516 (at most 21900)
+
+The top's whole run on ``route-26`` passes every check of its layout and
+function (setup +29.7 ps, hold +10.5 ps, drc, lvs, ir 1.93% with the bank's
+currents, the four timing audits, gatesim, coverage 99.2% and 97.2%, mutants
+90% and 85%). Its port check now passes, so the pending row of the port
+buffers failed the run, and so did the row of the record, whose figures the
+run wrote with ``--record`` (power 407.6 mW with the bank's run in the build,
+wire length 1.383e6 um). Both rows are gone (46fc0d1). levels stays open: the
+bank's run in the build predates the second tracker mend, and the tracker has
+no whole run. The bank's whole run on the present RTL and bench
+(``signoff-bank-13``) passes every check but its die-area goal, which stays
+open in signoff/pending.
+
+The tracker's four timing audits were tried again with signoff 1.6d on the
+tracker of ``route-25`` (``tracker-clocks-3``, ``--only clocks``): the first
+audit, at SS, had traced 689 of the 1,826 ports before the exceptions 87
+minutes after it started, the pace of the earlier tries, so the whole run
+still needs about eight hours.
+
 What stays open
 ---------------
 
@@ -646,9 +781,5 @@ What stays open
   queued writeback transaction keeps) can be counted by a later final pass of
   a line that takes the same way; the core-side rules keep a WB from meeting a
   line whose final pass is built, so no run reaches it.
-- An RDS that evicts at its core pass and is then deferred by its EVDONE pass
-  behind a writeback of its line can be passed by a younger RDX of its
-  channel (the listed miss ``rdx_behind_evdone_deferral`` and the model's open
-  case ``CHECK_EVDONE_DEFERS``).
 - Not run on the mended base: the whole sign-off of the tracker (its four
   timing audits), and the whole runs of the ECO levels.
