@@ -1763,3 +1763,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 22,516 (die)
      - function_defects.rst
+   * - ``area-trials-1``
+     - 5c83fda and scratch settings
+     - ``dir_tracker``, synthesis alone: derates, periods, effort, area weight, two bounds
+     - synthesis; the settings give 17,451 to 17,903 um2 and the bounds 16,685 and 17,218, all above the 16,100 that a die of 35,000 allows
+     -
+     -
+     -
+     -
+     -
+     - 16,685 to 17,903 (synthesized)
+     - tracker_area.rst
