@@ -1774,3 +1774,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      -
      - 16,685 to 17,903 (synthesized)
      - tracker_area.rst
+   * - ``signoff-tracker-7``
+     - 8edfaa6
+     - ``dir_tracker`` of ``route-26``, whole run, ``--record``
+     - SIGNOFF OPEN: 23 checks pass; goals open (die 38,029 um2, at most 35,000); the four timing audits time out (547 ports traced in the first)
+     - +22.1
+     -
+     - +3.6
+     -
+     - 0
+     - 38,029 (die)
+     - tracker_area.rst

@@ -44,13 +44,13 @@ dir_bank_eco,synth_cells,37922
 dir_bank_eco,timed_endpoints,23528
 dir_bank_eco,wire_length_um,524349
 dir_tracker,bench_hit_latency_cycles,10
-dir_tracker,bench_requests_per_cycle,1.7
-dir_tracker,cell_area_um2,20688.2
-dir_tracker,core_area_um2,33323.6
-dir_tracker,die_area_um2,34926.7
-dir_tracker,hold_slack_ns,0.002648
+dir_tracker,bench_requests_per_cycle,1.69475
+dir_tracker,cell_area_um2,23408.2
+dir_tracker,core_area_um2,36360.9
+dir_tracker,die_area_um2,38029.3
+dir_tracker,hold_slack_ns,0.003649
 dir_tracker,period_ns,0.952
-dir_tracker,power_mw,39.3848
-dir_tracker,setup_slack_ns,0.033971
-dir_tracker,synth_cells,94355
-dir_tracker,wire_length_um,963087
+dir_tracker,power_mw,40.7438
+dir_tracker,setup_slack_ns,0.022075
+dir_tracker,synth_cells,107635
+dir_tracker,wire_length_um,1.16199e+06
