@@ -1785,3 +1785,14 @@ DRC counts the router's markers, and area is the level's design area in um2
      - 0
      - 38,029 (die)
      - tracker_area.rst
+   * - ``drain-loads-1``
+     - 5c83fda (RTL of 52f14db), base and ECO revision
+     - ``aweigh_dir``, a probe at the ports (not in this tree)
+     - simulation; drains after a core reset of 10,137 to 36,506 cycles under the load of ``backlog_after_core_reset`` and up to 74,058 (ECO revision) and 60,390 (base) under loads that keep 16 or more lines of one set in use
+     -
+     -
+     -
+     -
+     -
+     -
+     - weaknesses.rst

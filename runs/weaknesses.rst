@@ -328,3 +328,59 @@ The mends are in runs/function_defects.rst (third round). What they leave:
   (``evdone_deferral_granted``, ``grant_past_freed_waiter``,
   ``high_entry_waiter_replayed``, ``recount_after_kept_deferral``), and never by
   the random and workload runs.
+
+Drain after a core reset under other loads
+------------------------------------------
+
+``drain-loads-1`` measured the drain after a core reset at the block's ports in
+the simulator, on the RTL of 52f14db (unchanged through 5c83fda) and on the
+ECO revision (that RTL with eco/rtl_a.patch and eco/rtl_b.patch). Its cores
+send RDS, RDX, EVS and WB to a few lines by their own state, keep sending
+through one to four core resets, some of them resets of both domains, of
+which they learn only from FLUSH, and send a request answered RETRY again 2 to
+60 cycles later. The load stops some thousands of cycles after the last
+reset, and the drain is counted from the stop until every request is answered
+and the block is idle. The probe that drove these runs is not in this tree,
+so its figures do not rebuild from committed files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load (requests a cycle a channel, router places a response channel)
+     - base (cycles)
+     - ECO revision (cycles)
+   * - 128 cores, 24 lines in two sets of one bank, 0.5, one place; 16 runs of
+       each revision, with resets
+     - 10,137 to 17,721
+     - 19,482 to 36,506
+   * - the same, 16 runs of each revision without a reset
+     - 2,057 to 5,034
+     - 5,225 to 9,352
+   * - 18 cores on 18 lines of one set, 0.52, six places
+     - no figure
+     - 74,058
+   * - 249 cores on 21 lines of one set, 0.58, one place
+     - 60,390
+     - 71,225
+   * - 201 cores on 24 lines of one set, 0.25, four places
+     - 50,817
+     - 70,752
+   * - 150 cores on four sets of up to 16 lines, 0.75, three places
+     - no figure
+     - 63,356
+   * - 30 cores on sets of up to 27 lines, 0.92, five places
+     - no figure
+     - 51,715
+
+Every drain ended. Each one over 50,000 cycles came from a set that holds 16
+or more of the lines in use, as many as its 16 ways or more; the cause inside
+the slice is not traced further. What this leaves:
+
+- The drain after a core reset has no bound on either revision, and
+  doc/integration.rst now says so, with the longest drain of each revision.
+- The bench's only case that measures the drain, ``backlog_after_core_reset``,
+  keeps 12 lines in each of its two sets and fails a drain over 50,000 cycles.
+  No case of the bench runs a load that keeps 16 or more lines of one set in
+  use across a core reset.
+- The ECO revision drains the first load without a reset in up to 9,352
+  cycles, nearly twice the base's longest.
