@@ -314,16 +314,25 @@ holds back the credits of drops beyond the first 64 of a channel as above, so
 that the cores, which keep sending until they see FLUSH, lose few requests.
 While no more than five of a bank's tracker entries are free, a request that
 would only wait is answered RETRY, so the last entries go to new transactions.
-Under the testbench's heaviest load (128 cores on 24 lines of two sets, one
-router place a response channel) the requests that the cores send again after a
-core reset are all answered within 50,000 cycles of the load stopping, against
-some 2,000 to 6,000 cycles without a reset. Until the acks are in, every RDS and RDX is
-answered RETRY, EVS is acknowledged without change, and a WB is written to
-memory as from an unlisted core, and TRK_STATUS[2] shows the flush. The first
-access that is served is therefore the first RDS or RDX after the 256 acks. The
-epoch bit toggles at a core reset alone and is cleared by a reset of both
-domains, and acks and fabric responses of the other epoch are dropped and
-counted.
+The drain after a core reset, from the load's stop until every request is
+answered and the block is idle, has no bound on either revision. Every drain
+seen has ended, but a load that keeps as many lines of one set in use as the
+set has ways (16) or more drains far longer than one that does not. The
+longest seen is 74,058 cycles on the ECO revision (18 cores on 18 lines of one
+set, 0.52 requests a cycle a channel, six router places a response channel)
+and 60,390 on the base (249 cores on 21 lines of one set, 0.58 requests a
+cycle a channel, one router place). Under the load of the testbench's case
+``backlog_after_core_reset`` (128 cores on 24 lines, 12 in each of two sets,
+0.5 requests a cycle a channel, one router place a response channel), whose
+limit is 50,000 cycles, the drain takes 10,137 to 17,721 cycles on the base
+and 19,482 to 36,506 on the ECO revision, against 2,057 to 5,034 and 5,225 to
+9,352 cycles without a reset (``drain-loads-1``, runs/weaknesses.rst). Until
+the acks are in, every RDS and RDX is answered RETRY, EVS is acknowledged
+without change, a WB is written to memory as from an unlisted core, and
+TRK_STATUS[2] shows the flush. The first access that is served is therefore
+the first RDS or RDX after the 256 acks. The epoch bit toggles at a core reset
+alone and is cleared by a reset of both domains, and acks and fabric
+responses of the other epoch are dropped and counted.
 
 A fabric reset alone holds both halves of the bridge FIFOs in reset until both
 sides have seen its release. Meanwhile ``mem_req_valid`` and
@@ -500,10 +509,11 @@ Open items
 - The block is not signed off at every level on the mended RTL; the README
   gives each level's last run. The tracker's four timing audits need about
   eight hours on its ports and are 'tool:' rows in signoff/pending. The bank's
-  die is 22,516 um2 against its goal of 21,900 um2, and the tracker's mutants
-  are caught at 80% against 85%.
-- RETRY keeps no bound. After a core reset the drain of the requests sent
-  again is bounded only by the testbench's figure above.
+  die area (22,516 um2, goal 21,900) and the tracker's die area (38,029 um2,
+  goal 35,000) are open.
+- RETRY keeps no bound, and nor does the drain after a core reset: the longest
+  seen is 74,058 cycles on the ECO revision and 60,390 on the base, under
+  loads that keep 16 or more lines of one set in use (Clocks and resets).
 - The ``route-11`` top differs from the later builds with the same inputs,
   and the cause is not found (runs/late_layout.rst).
 - The drc check of every run covers a sample of a fifth of the die's windows.

@@ -3858,9 +3858,9 @@ module tb_tests;
   // time, so the slice takes only about 0.02 new requests a cycle on each
   // channel, and without the bound the load outruns it with no reset at all.
   // WBs that answer a recall and the requests sent again at FLUSH are not
-  // held back. The limit is the bound that doc/integration.rst gives for this
-  // load; the ECO revision, whose victim chains keep the bank's eviction entry
-  // busy longer, needs the most of it.
+  // held back. The limit is this case's own; doc/integration.rst gives no
+  // bound, only the drains seen. The ECO revision, whose victim chains keep
+  // the bank's eviction entry busy longer, needs the most of it.
   localparam int BACKLOG_DRAIN_LIMIT = 50000;
   localparam int BACKLOG_RUN_LIMIT = 390000;   // cycles of the whole case
 
